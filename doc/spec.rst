@@ -1,0 +1,496 @@
+.. ============================================================================
+.. spec.rst : Weevil-CSRE design specification
+.. ============================================================================
+
+=====================================
+Weevil-CSRE Ranging Engine
+=====================================
+
+1. Design
+=========
+
+Weevil-CSRE is the Bluetooth LE channel-sounding ranging engine of a wireless
+microcontroller. It is one flat block, ``weevil_csre``, on IHP SG13G2. The
+core clock ``clk_core`` runs at 144 MHz and the AXI4-Lite fabric clock
+``clk_fabric`` at 72 MHz. The block holds six single-port SRAMs and about
+32,000 placed standard cells.
+
+IQ samples arrive on the west edge at 8 MS/s, one every 18 core cycles. The
+tone unit averages each tone into the tone SRAMs. After the last tone of an
+antenna path, the sequencer runs the lanes over the register file: combine
+and rotate, a 128-point inverse FFT, magnitudes and the forward-backward
+covariance. Results leave on the east edge as a 64-bit valid/ready stream
+or are read over AXI4-Lite on the north edge. The correlator bank and the
+attack detector watch the same samples and drive the timestamp strobe on the
+east edge.
+
+The lane count ``LANES`` is a package parameter (2 or 3) and sets the size of
+the block. Section 11 records how it was chosen.
+
+2. Units
+========
+
+The design contains the following units, one module per file.
+
+=================  ===========================  ==================================================
+Unit               Module                       Function
+=================  ===========================  ==================================================
+IQ input           ``iq_input``                 registers ``iq_*`` at the west pins
+Tone unit          ``tone_unit``                averages tones, writes the local half of a tone
+                                                word through a one-word buffer, records channels
+Channel table      ``chan_table``               72 x 7-bit step-to-channel table
+Drift unit         ``drift_unit``               phase of the repeated tone, per-step increment
+Phasor table       ``sincos_table``             quarter-wave sine table, Q14 phasors
+Correlator bank    ``corr_bank``                FM discriminator, eight offsets, scores, strobe
+Attack detector    ``attack_detector``          mismatch accumulator per offset
+Timestamp pipe     ``ts_pipe``                  fixed-latency registers to the east pin
+Register file      ``regfile``                  16 x 32-bit complex words, lane, load and store
+                                                ports, bypass
+Lane               ``lane`` (``LANES`` copies)  complex multiply-accumulate, write-back
+Load/store         ``load_store``               SRAM arbitration, addresses, masks, captures,
+                                                results-held flags
+Sequencer          ``sequencer``                fixed schedule per phase, core registers
+Result streamer    ``result_stream``            64-bit valid/ready results with skid buffer
+AXI slave          ``axi_slave``                AXI4-Lite on the fabric clock
+Register bank      ``csr_bank``                 fabric configuration registers, read latch
+Fabric bridge      ``fabric_bridge``            toggle handshake between fabric and core
+SRAM wrappers      ``sram_256x48``,             macro, DOUT capture register, ``A_DLY`` tied
+                   ``sram_256x64``,             to 1
+                   ``sram_256x32``
+BIST access        ``bist_access``              registered BIST bus, enable sequencing
+Clock gate         ``clock_gate``               ``sg13g2_slgcp_1`` with test enable
+Reset synchronizer ``reset_sync``               two-flop reset synchronizer and sampler
+=================  ===========================  ==================================================
+
+3. Number formats
+=================
+
+3.1 Words
+---------
+
+A complex word is 32 bits, I in bits 31:16 and Q in bits 15:0, each a 16-bit
+two's complement number. Tone values are 12-bit two's complement per part. A
+phasor is Q14, so 1.0 is 16384. Wide results are 32-bit two's complement per
+part.
+
+3.2 Rounding
+------------
+
+Every write-back uses one rule. For an accumulator value ``a`` and a shift
+``s``::
+
+    r = a                          if s = 0
+    r = (a + 2^(s-1)) >> s         if s > 0   (arithmetic shift, round half up)
+    w = saturate(r, N)             N = 16 per part, 12 for the covariance copy,
+                                   32 for wide results
+
+``saturate(r, N)`` clips ``r`` to the range -2^(N-1) to 2^(N-1) - 1. The
+rounding sum is formed at 33 bits, so it never wraps.
+
+3.3 Lane arithmetic
+-------------------
+
+A lane multiplies two complex operands ``A`` and ``B``, either of them
+optionally conjugated, and forms the real and imaginary products at full
+width (33 bits). The accumulator holds 32 bits per part. An accumulate adds
+or subtracts the product and saturates the sum to 32 bits. A saturation sets
+the sticky ``OVERFLOW`` status bit. A clear-and-accumulate loads the
+accumulator with the saturated product. Each accumulator is rounded once, on
+write-back.
+
+4. Memories
+===========
+
+4.1 Macros
+----------
+
+Six IHP single-port macros with bit mask and BIST ports hold the data. Read
+data arrive 5.2 to 5.4 ns after the clock at the slow corner, so every
+``A_DOUT`` goes straight into a capture register beside the macro. A read
+issued in cycle *t* is in the capture register in cycle *t* + 2. ``A_DLY`` is
+tied to 1.
+
+=================  ====================================  ==============================
+Instance           Macro                                 Users
+=================  ====================================  ==============================
+``u_tone_a``       ``RM_IHPSG13_1P_256x48_c2_bm_bist``   tone unit, AXI, load
+``u_tone_b``       ``RM_IHPSG13_1P_256x48_c2_bm_bist``   tone unit, AXI, load
+``u_ifft_ping``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   load, store
+``u_ifft_pong``    ``RM_IHPSG13_1P_256x64_c2_bm_bist``   load, store
+``u_cov``          ``RM_IHPSG13_1P_256x64_c2_bm_bist``   store, AXI read, result streamer
+``u_mag``          ``RM_IHPSG13_1P_256x32_c2_bm_bist``   store, AXI read, result streamer
+=================  ====================================  ==============================
+
+4.2 Word maps
+-------------
+
+The tone SRAMs keep steps in time order. Path *p* uses ``u_tone_a`` for
+p = 0 and 1 and ``u_tone_b`` for p = 2 and 3, at address
+``{p[0], step[6:0]}``.
+
+==========  ======================================================
+Bits        Tone word field
+==========  ======================================================
+47:36       peer I, written over AXI
+35:24       peer Q, written over AXI
+23:12       local I, written by the tone unit
+11:0        local Q, written by the tone unit
+==========  ======================================================
+
+Each IFFT buffer word holds two complex words, the even one in bits 31:0 and
+the odd one in bits 63:32. Complex word *n* (0 to 511) of a buffer is at
+address n >> 1. The buffers hold four frames of 128 complex words.
+
+==========  =============  ========================================================
+Frame       Addresses      Contents
+==========  =============  ========================================================
+0           0 to 63        IFFT data; the combine writes it into ``u_ifft_ping``
+                           in bit-reversed order
+1           64 to 127      the covariance copy, natural order, in ``u_ifft_ping``
+2, 3        128 to 255     not used
+==========  =============  ========================================================
+
+``u_cov`` and ``u_mag`` each hold two paths, path *p* in half ``p[0]``
+(addresses 128 x p[0] onwards). A ``u_cov`` word is one covariance entry,
+real part in bits 63:32 and imaginary part in bits 31:0. Entry *e* (0 to 71)
+is the *e*-th pair (i, j) in the order i = 0 to 7, then j = i to 15 - i. A
+``u_mag`` word is the 32-bit squared magnitude of IFFT bin *k* (0 to 127).
+
+4.3 Results-held flags
+----------------------
+
+Each half has a stream hold bit and a firmware hold bit. When a path is done
+the sequencer sets the stream hold bit of its half if ``STREAM_EN`` is set
+and the firmware hold bit if ``FW_HOLD_EN`` is set. The result streamer clears
+the stream hold bit with ``res_last`` of that half. Firmware clears its bit by
+writing ``RELEASE0`` or ``RELEASE1``. The sequencer starts the magnitude phase
+of a path only when both hold bits of its half are clear. While it waits,
+``STATUS.WAIT_HELD`` is set.
+
+5. Signal processing
+====================
+
+5.1 Tone averaging
+------------------
+
+A tone is a run of valid samples with ``iq_tone`` = 1 and the same
+``iq_ant`` and ``iq_step``. The tone unit sums the first 2^k samples of the
+run (k = ``TONE_LOG2``) and writes::
+
+    local = (sum + 2^(k-1)) >> k     (k > 0; the sum itself when k = 0)
+
+per part, which always fits 12 bits. Samples of the run after the 2^k-th are
+ignored. A run that ends before 2^k samples sets the sticky ``SHORT_TONE``
+status bit and writes nothing. The path is ``iq_ant``. At the write the tone
+unit also records ``iq_chan`` of the step in the channel table. A step index
+above 71 is ignored.
+
+5.2 Drift estimate
+------------------
+
+The procedure repeats one channel at steps ``DRIFT_A`` and ``DRIFT_B``. For
+each path, when the local tone of step ``DRIFT_B`` is averaged, the drift unit
+forms ``p = T_B x conj(T_A)`` exactly (25 bits per part) and its angle by
+CORDIC vectoring in units of 2^-16 turn:
+
+1. If p.re < 0: x = -p.re, y = -p.im, z = 0x8000; else x = p.re, y = p.im,
+   z = 0.
+2. For i = 0 to 15: if y >= 0, then x' = x + (y >> i), y' = y - (x >> i),
+   z' = z + C_i; else x' = x - (y >> i), y' = y + (x >> i), z' = z - C_i.
+   Shifts are arithmetic and x, y are 28-bit signed.
+3. ``C_i = round(65536 x atan(2^-i) / (2 pi))``, so C_0 = 8192. z is kept
+   modulo 2^16 and read as a signed angle theta.
+
+The per-step increment is ``inc = (theta x RECIP) >> 8`` (signed, 2^-24 turn,
+24 bits, arithmetic shift), where ``RECIP`` is 2^16 / (DRIFT_B - DRIFT_A)
+rounded by firmware. A path whose increment was never computed uses 0.
+
+5.3 Phasors
+-----------
+
+``sincos_table`` holds ``T[i] = round(16384 x sin(2 pi i / 1024))`` for
+i = 0 to 256. A 10-bit phase ``f`` gives quadrant q = f[9:8] and index
+i = f[7:0]:
+
+=====  ===============  ===============
+q      cos              sin
+=====  ===============  ===============
+0      T[256 - i]       T[i]
+1      -T[i]            T[256 - i]
+2      -T[256 - i]      -T[i]
+3      T[i]             -T[256 - i]
+=====  ===============  ===============
+
+The phasor of phase ``f`` is ``cos + j sin``.
+
+5.4 Combine
+-----------
+
+For path *p* and each step s = 0 to 71, with local tone ``L``, peer tone
+``P`` and channel ``c`` of the step:
+
+1. ``y = wb(L x P, COMBINE_SHIFT, 16)``.
+2. The drift phase is ``phi = (s x inc_p) mod 2^24`` and ``f = ((phi + 2^13)
+   >> 14) mod 1024``. ``x = wb(y x conj(E(f)), 14, 16)``, where E(f) is the
+   phasor of 5.3.
+3. ``x`` is stored at bin b = c - 2 of the IFFT frame and
+   ``wb(y x conj(E(f)), 14, 12)`` at bin b of the covariance copy.
+
+``wb(v, s, N)`` is the write-back of section 3.2. Channels 2 to 22 and 26 to
+76 give bins 0 to 20 and 24 to 74. A step on another channel is dropped, and
+a bin that no step writes is 0. The three gap bins are interpolated, in both
+frames, each part separately, from the stored 16-bit bins 20 and 24 with Q14
+weights::
+
+    X[21] = wb(12288 X[20] + 4096 X[24], 14, N)
+    X[22] = wb( 8192 X[20] + 8192 X[24], 14, N)
+    X[23] = wb( 4096 X[20] + 12288 X[24], 14, N)
+
+Bins 75 to 127 are 0. If two steps carry one channel, the later step wins.
+
+5.5 Inverse FFT
+---------------
+
+The IFFT is radix-2, decimation in time, 7 stages, with the input in
+bit-reversed order and the output in natural order. Stage s = 0 to 6 has
+half-size m = 2^s. For each group start g = 0, 2m, 4m, ... and k = 0 to
+m - 1, with a = X[g + k], b = X[g + k + m] and twiddle W = E(k x 512 / m)::
+
+    X'[g + k]     = wb(16384 a + b W, 15, 16)
+    X'[g + k + m] = wb(16384 a - b W, 15, 16)
+
+The shift of 15 is the Q14 scale plus the halving of each stage. The stages
+alternate between the buffers, ping to pong first, so the output is in frame
+0 of ``u_ifft_pong``.
+
+5.6 Magnitudes
+--------------
+
+``M[k] = wb(X[k] x conj(X[k]), MAG_SHIFT, 32)``, real part, for k = 0 to 127.
+
+5.7 Covariance
+--------------
+
+With the covariance copy x[0] to x[74], the forward-backward covariance of
+order 16 over 60 subarrays is::
+
+    R[i][j] = sum over k = 0..59 of
+              x[k+i] conj(x[k+j]) + conj(x[k+15-i]) x[k+15-j]
+
+and each unique entry is stored as ``wb(R[i][j], COV_SHIFT, 32)`` per part.
+Because each part of the copy is at most 2047 in magnitude, every partial sum
+stays below 1.03 x 10^9 and the accumulator never saturates, so any order of
+summation gives the same entry. The schedule uses the first row directly and
+the recurrence::
+
+    R[i+1][j+1] = R[i][j] + x[60+i] conj(x[60+j]) - x[i] conj(x[j])
+                          + conj(x[14-i]) x[14-j] - conj(x[74-i]) x[74-j]
+
+kept in the accumulator at full width.
+
+5.8 Correlator
+--------------
+
+The correlator is armed in the cycle in which the registered ``iq_sync`` is 1
+after being 0. Arming clears the counters, shift registers, scores and
+metrics, and the discriminator's previous sample. While armed, every valid
+sample with ``iq_tone`` = 0 is a correlator sample, numbered n = 0, 1, 2 ...
+from arming. Sample n belongs to offset o = n mod 8 and is bit
+j = n div 8 of that offset.
+
+The discriminator forms ``d = I[n-1] Q[n] - Q[n-1] I[n]`` exactly (25 bits)
+with the previous correlator sample (0 for n = 0), and the bit
+``b = 1`` if d > 0, else 0. Bit j of offset o is stored at position j of the
+offset's 128-bit register. When bit j = L - 1 of an offset is stored
+(L = ``SEQ_LEN``), its final score is the number of positions 0 to L - 1 at
+which the register equals ``REF``. The first final score that is at least
+``THRESHOLD`` crosses. Its offset is latched, ``CROSSED`` is set, and the
+timestamp strobe fires. Later crossings set nothing. When offset 7 has its
+final score the window closes: the correlator disarms, and if nothing crossed
+``NO_CROSS`` is set. Both raise ``CORR_DONE``.
+
+The timestamp strobe ``ts_strobe`` is high for exactly one core cycle. If the
+sample that completes the crossing offset is sampled at the pins on rising
+edge 0, ``ts_strobe`` is high from rising edge 8 to rising edge 9. The
+latency of 8 cycles is fixed.
+
+5.9 Attack detector
+-------------------
+
+For each correlator sample the detector forms ``v = d >> 8`` (arithmetic),
+the ideal ``u = +FDEV`` if ``REF[j]`` is 1 and ``-FDEV`` otherwise, and adds
+``|v - u|`` to the metric of offset o, for bits j = 0 to L - 1. Each metric
+is 24 bits and saturates at 2^24 - 1. Arming clears the metrics.
+
+6. Lanes and register file
+==========================
+
+6.1 Lane pipeline
+-----------------
+
+Each lane has five stages.
+
+=====  =================================================================
+Stage  Work
+=====  =================================================================
+RD     reads two operands from the register file through the bypass, or
+       the phasor or a constant for B, into the operand registers
+       ``rd_a_q`` and ``rd_b_q``
+M1     radix-4 Booth partial products of the four real products, reduced
+       to carry-save form
+M2     carry-propagate adds to the full-width real and imaginary products
+AC     adds or subtracts the product into the accumulator, or clears it
+WB     rounds and saturates into ``wb_q``, which writes the register file,
+       feeds the bypass of every lane and the store port
+=====  =================================================================
+
+A dependent accumulation issues every cycle. An operand written back in
+cycle *t* is read from the bypass in cycle *t* + 1 and from the register file
+from cycle *t* + 2.
+
+6.2 Register file
+-----------------
+
+The register file holds 16 complex words. It has 2 x LANES + 1 read ports
+(two per lane and the store port) and LANES + 1 write ports (one per lane and
+the load port). The load port writes one entry per cycle from any SRAM
+capture register, even or odd half, or from a tone word unpacked into a
+complex word (local or peer, each 12-bit part sign-extended to 16 bits). The
+store port reads one entry per cycle, or takes one lane's write-back, and
+writes half or all of an SRAM word by bit mask. A write by two ports to one
+entry in one cycle is a schedule error. The lower-numbered lane wins, and the
+sticky ``RF_CONFLICT`` bit is set. The schedule never reads an entry in the
+cycle a lane writes it except through the bypass, and the register file
+asserts this in simulation.
+
+6.3 Schedule
+------------
+
+Processing of path *p* starts in the first cycle in which the procedure is
+armed, path *p* is the next path of the procedure, and its last tone (step 71)
+has been stored. The phases and their cycle counts at two lanes follow.
+
+============  ==========================================================  ==========
+Phase         Work                                                        Cycles
+============  ==========================================================  ==========
+Combine       tone loads, two products per step, bins and copy stores,   300
+              gap bins, zero fill
+IFFT          7 stages of 64 butterflies, one load and one store a cycle  950
+Magnitude     128 squared magnitudes, wide stores to ``u_mag``            150
+Covariance    first row directly, 56 entries by recurrence                1,700
+Total                                                                      3,100
+============  ==========================================================  ==========
+
+The figures are planning estimates. The bench measures the total as
+``FIGURE path_cycles``, and the limit is 9,000 x 2 / LANES cycles.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+``clk_core`` is 144 MHz (6.944 ns). ``clk_fabric`` is 72 MHz (13.888 ns),
+with its rising edges aligned with every other core edge, and is declared as
+a clock generated from ``clk_core`` divided by two on its own port. Every
+path between the domains is timed as synchronous. Accesses from the AXI slave
+to the core cross by the toggle handshake of ``fabric_bridge``, so that
+neither side depends on the phase.
+
+7.2 Resets
+----------
+
+Each domain has an asynchronous active-low reset port (``rst_core_n``,
+``rst_fabric_n``). A ``reset_sync`` in the domain asserts the domain reset
+asynchronously and releases it two edges after the port rises. Each domain
+also samples both resets in flops, without an asynchronous clear, and uses
+the result as a synchronous clear, ``bridge_clear``, for its half of the
+bridge, for any access waiting in it and for every flop whose output the
+other domain reads. An asynchronous reset therefore never changes a flop that
+feeds the other domain at an untimed moment. In ``test_mode`` the domain
+resets are taken from the reset ports directly. Interface section 5 gives
+what each reset alone does at the ports.
+
+7.3 Modes
+---------
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
+both clocks run at 25 MHz (40 ns) from the tester. Register banks with a
+common enable are clock-gated by ``clock_gate`` (``sg13g2_slgcp_1``, test
+enable from ``scan_en``). Every flop is a scan flop. There are eight chains,
+each within one clock domain: chains 0 to 6 on ``clk_core`` and chain 7 on
+``clk_fabric``. The scan ports stand in the RTL, with ``scan_out`` tied low
+until the flow stitches the chains.
+
+8. Floorplan
+============
+
+The outline is a rectangle with aspect ratio 1.6:1, long side east-west. The
+core is sized so that the synthesized standard cells plus the SRAMs fill 52%
+of it. The SRAMs take 470,730 um2.
+
+::
+
+   north  [ IFFT_PING  R0 ]  AXI pins  [ IFFT_PONG  R0 ]
+   west   [TONE_A R0]                                      east
+   iq_* ->  tone unit     register file and lanes     result streamer -> res_*
+          [TONE_B MX]
+   south    scan and BIST pins  [ COV  MX ]  [ MAG  MX ]
+
+================  ==================================================  ===========
+Macro             Place                                               Orientation
+================  ==================================================  ===========
+``u_ifft_ping``   north-west corner                                   R0
+``u_ifft_pong``   north-east corner, at least 80 um from ping         R0
+``u_tone_a``      west edge, upper of a face-to-face pair             R0
+``u_tone_b``      west edge, lower of the pair                        MX
+``u_cov``         south row, east of the scan and BIST pins            MX
+``u_mag``         south row, east of ``u_cov``                         MX
+================  ==================================================  ===========
+
+Every SRAM's pins face the logic. Channels beside macros are at least 40 um.
+The derived core and die sizes are recorded in section 11 from the first
+synthesis.
+
+9. Power grid
+=============
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps. The block's supply pins are on TopMetal1, and the chip joins them from
+TopMetal2. Metal5 straps cross each SRAM's Metal4 supply pins. Static IR drop
+is at most 3% per rail at the slow corner's power, fed where the chip's
+TopMetal2 crosses the block's TopMetal1 straps. Signals route on Metal1 to
+Metal5.
+
+10. Timing budget
+=================
+
+All targets hold at the slow corner (1.08 V, 125 C) with 5% OCV. Hold is also
+met at the fast corner.
+
+======================================  ==============
+Item                                    Budget
+======================================  ==============
+core clock period                       6.944 ns
+fabric clock period                     13.888 ns
+setup uncertainty, core / fabric        0.21 / 0.42 ns
+hold uncertainty                        0.05 ns
+west IQ input delay                     2.8 ns
+east output and ``res_ready`` delay     3.5 ns
+AXI4-Lite input and output delay        6.2 ns
+SRAM clock tap ahead of registers       0.5 to 0.8 ns
+timestamp latency                       8 core cycles
+======================================  ==============
+
+The SRAM read path and the lane's M1 stage have the least margin. Every input
+port except ``res_ready``, ``axi_rready`` and ``axi_bready`` is registered at
+its pin, and every output comes from a register beside its pin. The three
+ready inputs act on their output registers in the same cycle, so that a
+transfer completes on the edge at which valid and ready are both high. The
+timestamp registers are spaced so that no stage spans more than half the
+block width.
+
+11. Implementation record
+=========================
+
+This section is filled from the runs in ``runs/``.
