@@ -1,0 +1,192 @@
+# ============================================================================
+# test_model.py : self-checks of the Weevil-CSRE reference model
+# ============================================================================
+
+import math
+import random
+import sys
+
+import numpy
+
+import weevil_model as model
+
+
+def check_rounding():
+    cases = [
+        ((1, 1, 16), 1),
+        ((-1, 1, 16), 0),
+        ((3, 1, 16), 2),
+        ((-3, 1, 16), -1),
+        ((0x2000, 14, 16), 1),
+        ((-0x2000, 14, 16), 0),
+        ((-0x2001, 14, 16), -1),
+        ((5, 0, 16), 5),
+        ((40000 << 15, 15, 16), 32767),
+        ((-40000 << 15, 15, 16), -32768),
+        ((3000 << 14, 14, 12), 2047),
+        ((-(1 << 31), 3, 32), -(1 << 28)),
+        (((1 << 31) - 1, 1, 32), 1 << 30),
+    ]
+    errors = []
+    for (value, shift, bits), expected in cases:
+        got = model.write_back(value, shift, bits)
+        if got != expected:
+            errors.append(f"wb({value}, {shift}, {bits}) = {got}, expected {expected}")
+    return errors
+
+
+def check_tone_average():
+    errors = []
+    samples = [(1, -1), (2, -2), (2, -2), (2, -2)]
+    if model.tone_average(samples, 2) != (2, -2):
+        errors.append(f"average {model.tone_average(samples, 2)}, expected (2, -2)")
+    samples = [(2047, -2048)] * 4
+    if model.tone_average(samples, 2) != (2047, -2048):
+        errors.append("full-scale average does not hold")
+    if model.tone_average([(-3, 5)], 0) != (-3, 5):
+        errors.append("TONE_LOG2 = 0 is not the sample itself")
+    return errors
+
+
+def check_phasors():
+    errors = []
+    expected = {0: (16384, 0), 256: (0, 16384), 512: (-16384, 0), 768: (0, -16384)}
+    for phase, value in expected.items():
+        if model.phasor(phase) != value:
+            errors.append(f"E({phase}) = {model.phasor(phase)}, expected {value}")
+    for phase in range(1024):
+        angle = 2 * math.pi * phase / 1024
+        re, im = model.phasor(phase)
+        if abs(re - 16384 * math.cos(angle)) > 0.5 or abs(im - 16384 * math.sin(angle)) > 0.5:
+            errors.append(f"E({phase}) = {(re, im)} is off the unit circle")
+            break
+    return errors
+
+
+def check_ifft():
+    generator = numpy.random.default_rng(7)
+    errors = []
+    all_errors = []
+    for _ in range(20):
+        frame = [(int(generator.integers(-1000, 1001)), int(generator.integers(-1000, 1001)))
+                 for _ in range(model.BINS)]
+        status = model.Status()
+        output = model.ifft(frame, status)
+        reference = numpy.fft.ifft(numpy.array([complex(*value) for value in frame]))
+        for value, ideal in zip(output, reference):
+            all_errors.append(value[0] - ideal.real)
+            all_errors.append(value[1] - ideal.imag)
+    worst = max(abs(error) for error in all_errors)
+    bias = sum(all_errors) / len(all_errors)
+    if worst > 3.0:
+        errors.append(f"IFFT differs from numpy by {worst:.2f} LSB")
+    if abs(bias) > 0.25:
+        errors.append(f"IFFT mean error {bias:.3f} LSB")
+    return errors
+
+
+def check_cordic():
+    generator = random.Random(11)
+    errors = []
+    worst = 0.0
+    for _ in range(2000):
+        tone_a = (generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+        tone_b = (generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+        product = model.drift_product(tone_a, tone_b)
+        if abs(product[0]) + abs(product[1]) < 1000:
+            continue
+        theta = model.cordic_angle(product)
+        ideal = math.atan2(product[1], product[0]) * 65536 / (2 * math.pi)
+        error = (theta - ideal + 32768) % 65536 - 32768
+        worst = max(worst, abs(error))
+    if worst > 4:
+        errors.append(f"CORDIC differs from atan2 by {worst:.2f} LSB")
+    return errors
+
+
+def check_covariance():
+    generator = random.Random(3)
+    errors = []
+    for _ in range(3):
+        copy = [(generator.randint(-2048, 2047), generator.randint(-2048, 2047))
+                for _ in range(model.COPY_BINS)] + [(0, 0)] * (model.BINS - model.COPY_BINS)
+        status = model.Status()
+        sums = model.covariance_sums(copy, status)
+        for (i, j), value in zip(model.covariance_pairs(), sums):
+            direct = model.covariance_direct(copy, i, j, status)
+            if value != direct:
+                errors.append(f"R[{i}][{j}] recurrence {value} != direct {direct}")
+                break
+        if status.overflow:
+            errors.append("covariance saturated on 12-bit data")
+    worst = [(-2048, -2048)] * model.COPY_BINS + [(0, 0)] * (model.BINS - model.COPY_BINS)
+    status = model.Status()
+    model.covariance_sums(worst, status)
+    if status.overflow:
+        errors.append("covariance saturated on the largest copy")
+    return errors
+
+
+def check_overflow():
+    errors = []
+    status = model.Status()
+    mags = model.magnitudes([(-32768, -32768), (-32768, 32767)], 0, status)
+    if mags != [(1 << 31) - 1, 32768 * 32768 + 32767 * 32767]:
+        errors.append(f"magnitudes {mags}")
+    if not status.overflow:
+        errors.append("magnitude of (-32768, -32768) does not set OVERFLOW")
+    status = model.Status()
+    model.magnitudes([(-32768, 32767)], 0, status)
+    if status.overflow:
+        errors.append("magnitude of (-32768, 32767) sets OVERFLOW")
+    return errors
+
+
+def check_combine():
+    errors = []
+    status = model.Status()
+    x, copy = model.combine_step((1000, 500), (-700, 300), 0, 0, 6, status)
+    product = (1000 * -700 - 500 * 300, 1000 * 300 + 500 * -700)
+    expected = (model.write_back(product[0], 6, 16), model.write_back(product[1], 6, 16))
+    if x != expected or copy != (max(min(expected[0], 2047), -2048), max(min(expected[1], 2047), -2048)):
+        errors.append(f"combine step {x} {copy}, expected {expected}")
+    gap = model.interpolate_gap((1000, -1000), (2000, 3), 16, status)
+    if gap != [(1250, -749), (1500, -498), (1750, -248)]:
+        errors.append(f"gap bins {gap}")
+    return errors
+
+
+CHECKS = [
+    check_rounding,
+    check_tone_average,
+    check_phasors,
+    check_ifft,
+    check_cordic,
+    check_covariance,
+    check_overflow,
+    check_combine,
+]
+
+
+def truncating_shift(value, shift):
+    return value >> shift
+
+
+def main():
+    if "--wrong-rounding" in sys.argv[1:]:
+        model.round_shift = truncating_shift
+        print("model rounding replaced by truncation")
+
+    failed = 0
+    for check in CHECKS:
+        errors = check()
+        print(f"{'PASS' if not errors else 'FAIL'} {check.__name__}")
+        for error in errors:
+            print(f"     {error}")
+        failed += bool(errors)
+    print(f"{len(CHECKS) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
