@@ -1,0 +1,299 @@
+// ============================================================================
+// axi_slave.sv : AXI4-Lite slave on the fabric clock
+// ============================================================================
+
+module axi_slave
+  import weevil_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // ---- AXI4-Lite ----
+  input  logic          axi_awvalid,
+  output logic          axi_awready,
+  input  logic [15:0]   axi_awaddr,
+  input  logic          axi_wvalid,
+  output logic          axi_wready,
+  input  logic [31:0]   axi_wdata,
+  input  logic [3:0]    axi_wstrb,
+  output logic          axi_bvalid,
+  input  logic          axi_bready,
+  output logic [1:0]    axi_bresp,
+  input  logic          axi_arvalid,
+  output logic          axi_arready,
+  input  logic [15:0]   axi_araddr,
+  output logic          axi_rvalid,
+  input  logic          axi_rready,
+  output logic [31:0]   axi_rdata,
+  output logic [1:0]    axi_rresp,
+  output logic          axi_irq,
+  input  logic          irq_core,
+
+  // ---- configuration registers ----
+  output logic          csr_wr_valid,
+  output logic [6:0]    csr_wr_addr,
+  output logic [31:0]   csr_wr_data,
+  output logic [3:0]    csr_wr_strb,
+  input  logic          csr_wr_hit,
+  output logic [6:0]    csr_rd_addr,
+  input  logic [31:0]   csr_rd_data,
+  input  logic          csr_rd_hit,
+  output logic          csr_latch_valid,
+  output logic [31:0]   csr_latch_data,
+
+  // ---- bridge, fabric side ----
+  output logic          bridge_req_valid,
+  output bus_request_t  bridge_req,
+  input  logic          bridge_resp_valid,
+  input  bus_response_t bridge_resp,
+  input  logic          bridge_aborted,
+  input  logic          bridge_clear_active
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_ACCEPT,
+    STATE_BRIDGE,
+    STATE_RESPOND
+  } state_t;
+
+  localparam logic [6:0] OFFSET_READ_LATCH = 7'h40;
+
+  // ---- pin registers ----
+  logic        awvalid_q;
+  logic [15:0] awaddr_q;
+  logic        wvalid_q;
+  logic [31:0] wdata_q;
+  logic [3:0]  wstrb_q;
+  logic        arvalid_q;
+  logic [15:0] araddr_q;
+
+  // ---- access in service ----
+  state_t      state_q;
+  logic        write_q;
+  logic [15:0] addr_q;
+  logic [31:0] data_q;
+  logic [3:0]  strb_q;
+
+  logic        write_waiting;
+  logic        read_waiting;
+  logic        start;
+  logic        in_config;
+  logic        in_core;
+  logic        in_tone;
+  logic        in_cov;
+  logic        in_mag;
+  logic        upper_half;
+  logic        local_access;
+  logic [1:0]  local_resp;
+  logic [31:0] local_data;
+  logic        answer;
+  logic [1:0]  answer_resp;
+  logic [31:0] answer_data;
+  logic        response_done;
+
+  // ============================================================================
+  // Pin registers
+  // ============================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      arvalid_q <= 1'b0;
+    end else begin
+      awvalid_q <= axi_awvalid;
+      wvalid_q  <= axi_wvalid;
+      arvalid_q <= axi_arvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    awaddr_q <= axi_awaddr;
+    wdata_q  <= axi_wdata;
+    wstrb_q  <= axi_wstrb;
+    araddr_q <= axi_araddr;
+  end
+
+  // ============================================================================
+  // Acceptance
+  // ============================================================================
+
+  // The ready pulse goes out one cycle after the registered valid is seen.
+  // The master still holds the address then, so the registered copy taken
+  // here is the one handshaken on the next edge.
+  assign write_waiting = awvalid_q && wvalid_q;
+  assign read_waiting  = arvalid_q;
+  assign start         = (state_q == STATE_IDLE) && !bridge_clear_active && (write_waiting || read_waiting);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_awready <= 1'b0;
+      axi_wready  <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
+      axi_awready <= start && write_waiting;
+      axi_wready  <= start && write_waiting;
+      axi_arready <= start && !write_waiting;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      write_q <= write_waiting;
+      addr_q  <= write_waiting ? awaddr_q : araddr_q;
+      data_q  <= wdata_q;
+      strb_q  <= wstrb_q;
+    end
+  end
+
+  // ============================================================================
+  // Address decode
+  // ============================================================================
+
+  assign in_config  = addr_q[15:7] == 9'h000;
+  assign in_core    = addr_q[15:7] == 9'h001;
+  assign in_tone    = addr_q[15:12] == 4'h1;
+  assign in_cov     = addr_q[15:11] == 5'b00100;
+  assign in_mag     = addr_q[15:10] == 6'b001010;
+  assign upper_half = addr_q[2];
+
+  assign csr_wr_addr = addr_q[6:0];
+  assign csr_wr_data = data_q;
+  assign csr_wr_strb = strb_q;
+  assign csr_rd_addr = in_cov ? OFFSET_READ_LATCH : addr_q[6:0];
+
+  // ---- accesses answered in the fabric ----
+  always_comb begin
+    local_access = 1'b1;
+    local_resp   = RESP_OKAY;
+    local_data   = '0;
+    if (write_q) begin
+      if (in_config) begin
+        if (csr_wr_hit) begin
+          local_resp = RESP_OKAY;
+        end else if (csr_rd_hit) begin
+          local_resp = RESP_SLVERR;
+        end else begin
+          local_resp = RESP_DECERR;
+        end
+      end else if (in_core || (in_tone && upper_half)) begin
+        local_access = 1'b0;
+      end else if (in_tone || in_cov || in_mag) begin
+        local_resp = RESP_SLVERR;
+      end else begin
+        local_resp = RESP_DECERR;
+      end
+    end else begin
+      if (in_config || (in_cov && upper_half)) begin
+        local_resp = csr_rd_hit ? RESP_OKAY : RESP_DECERR;
+        local_data = csr_rd_data;
+      end else if (in_core || in_tone || in_cov || in_mag) begin
+        local_access = 1'b0;
+      end else begin
+        local_resp = RESP_DECERR;
+      end
+    end
+  end
+
+  assign csr_wr_valid = (state_q == STATE_ACCEPT) && write_q && in_config && csr_wr_hit;
+
+  // ---- accesses through the bridge ----
+  assign bridge_req_valid  = (state_q == STATE_ACCEPT) && !local_access;
+  assign bridge_req.write  = write_q;
+  assign bridge_req.addr   = addr_q;
+  assign bridge_req.wdata  = data_q;
+  assign bridge_req.wstrb  = strb_q;
+
+  // A u_cov read at offset 0 keeps bits 63:32 for the read at offset 4.
+  assign csr_latch_valid = (state_q == STATE_BRIDGE) && bridge_resp_valid && !bridge_aborted && !write_q && in_cov && (bridge_resp.resp == RESP_OKAY);
+  assign csr_latch_data  = bridge_resp.rdata[63:32];
+
+  // ============================================================================
+  // Sequence
+  // ============================================================================
+
+  assign response_done = (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= STATE_IDLE;
+    end else begin
+      case (state_q)
+        STATE_IDLE: begin
+          if (start) begin
+            state_q <= STATE_ACCEPT;
+          end
+        end
+        STATE_ACCEPT: begin
+          state_q <= local_access ? STATE_RESPOND : STATE_BRIDGE;
+        end
+        STATE_BRIDGE: begin
+          if (answer) begin
+            state_q <= STATE_RESPOND;
+          end
+        end
+        default: begin
+          if (response_done) begin
+            state_q <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // ============================================================================
+  // Responses
+  // ============================================================================
+
+  // An access that the bridge clear cut off completes with SLVERR and data 0.
+  always_comb begin
+    answer      = 1'b0;
+    answer_resp = local_resp;
+    answer_data = local_data;
+    if (state_q == STATE_ACCEPT) begin
+      answer = local_access;
+    end else if (state_q == STATE_BRIDGE) begin
+      answer      = bridge_aborted || bridge_resp_valid;
+      answer_resp = bridge_aborted ? RESP_SLVERR : bridge_resp.resp;
+      answer_data = bridge_aborted ? 32'h0000_0000 : bridge_resp.rdata[31:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_bvalid <= 1'b0;
+      axi_bresp  <= RESP_OKAY;
+      axi_rvalid <= 1'b0;
+      axi_rdata  <= '0;
+      axi_rresp  <= RESP_OKAY;
+    end else begin
+      if (axi_bvalid && axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+      if (axi_rvalid && axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+
+      if (answer && write_q) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp  <= answer_resp;
+      end
+      if (answer && !write_q) begin
+        axi_rvalid <= 1'b1;
+        axi_rresp  <= answer_resp;
+        axi_rdata  <= answer_data;
+      end
+    end
+  end
+
+  // ---- interrupt ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_irq <= 1'b0;
+    end else begin
+      axi_irq <= irq_core;
+    end
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// ============================================================================
+// bist_access.sv : registered BIST bus and SRAM enable sequencing
+// ============================================================================
+
+module bist_access
+  import weevil_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // ---- BIST pins ----
+  input  logic            bist_en,
+  input  logic [2:0]      bist_sel,
+  input  logic [7:0]      bist_addr,
+  input  logic [63:0]     bist_din,
+  input  logic            bist_wen,
+  input  logic            bist_ren,
+  output logic [63:0]     bist_dout,
+
+  // ---- functional requests ----
+  input  sram_req_t [5:0] func_req,
+  output logic            mem_block,
+
+  // ---- macro side ----
+  output sram_req_t [5:0] macro_req,
+  output logic            macro_bist_en,
+  output sram_req_t [5:0] macro_bist_req,
+  input  logic [47:0]     tone_a_q,
+  input  logic [47:0]     tone_b_q,
+  input  logic [63:0]     ping_q,
+  input  logic [63:0]     pong_q,
+  input  logic [63:0]     cov_q,
+  input  logic [31:0]     mag_q
+);
+
+  logic        enable_q;
+  logic        owner_q;
+  logic        settled_q;
+  logic        func_open;
+  logic        bist_open;
+
+  logic [2:0]  sel_q;
+  logic [7:0]  addr_q;
+  logic [63:0] din_q;
+  logic        wen_q;
+  logic        ren_q;
+  logic [2:0]  sel_read_q;
+  logic [2:0]  sel_capture_q;
+  logic [63:0] read_data;
+
+  logic        any_enable;
+  logic        any_enable_prev_q;
+
+  // ---- pin registers ------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      wen_q    <= 1'b0;
+      ren_q    <= 1'b0;
+    end else begin
+      enable_q <= bist_en;
+      wen_q    <= bist_wen;
+      ren_q    <= bist_ren;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sel_q  <= bist_sel;
+    addr_q <= bist_addr;
+    din_q  <= bist_din;
+  end
+
+  // ---- ownership ----------------------------------------------------------------
+  // enable_q blocks every enable as soon as bist_en changes, owner_q drives
+  // A_BIST_EN one cycle later, and settled_q keeps the enables low for one
+  // more cycle after the change.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_q   <= 1'b0;
+      settled_q <= 1'b0;
+    end else begin
+      owner_q   <= enable_q;
+      settled_q <= owner_q;
+    end
+  end
+
+  assign func_open     = !enable_q && !owner_q && !settled_q;
+  assign bist_open     = enable_q && owner_q && settled_q;
+  assign mem_block     = !func_open;
+  assign macro_bist_en = owner_q;
+
+  // ---- requests to the macros -----------------------------------------------------
+  always_comb begin
+    for (int index = 0; index < 6; index++) begin
+      macro_req[index]     = func_req[index];
+      macro_req[index].men = func_req[index].men && func_open;
+      macro_req[index].wen = func_req[index].wen && func_open;
+      macro_req[index].ren = func_req[index].ren && func_open;
+
+      macro_bist_req[index].men  = bist_open && (sel_q == 3'(index)) && (wen_q || ren_q);
+      macro_bist_req[index].wen  = bist_open && (sel_q == 3'(index)) && wen_q;
+      macro_bist_req[index].ren  = bist_open && (sel_q == 3'(index)) && ren_q;
+      macro_bist_req[index].addr = addr_q;
+      macro_bist_req[index].din  = din_q;
+      macro_bist_req[index].bm   = '1;
+    end
+  end
+
+  // ---- read data ------------------------------------------------------------------
+  // The select follows the access to the macro edge and the capture edge.
+  always_ff @(posedge clk) begin
+    sel_read_q    <= sel_q;
+    sel_capture_q <= sel_read_q;
+  end
+
+  always_comb begin
+    case (sel_capture_q)
+      MEM_TONE_A: read_data = {16'h0000, tone_a_q};
+      MEM_TONE_B: read_data = {16'h0000, tone_b_q};
+      MEM_PING:   read_data = ping_q;
+      MEM_PONG:   read_data = pong_q;
+      MEM_COV:    read_data = cov_q;
+      MEM_MAG:    read_data = {32'h0000_0000, mag_q};
+      default:    read_data = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_dout <= '0;
+    end else begin
+      bist_dout <= read_data;
+    end
+  end
+
+  // ---- enable check around A_BIST_EN changes ---------------------------------------
+  always_comb begin
+    any_enable = 1'b0;
+    for (int index = 0; index < 6; index++) begin
+      any_enable = any_enable || macro_req[index].men || macro_req[index].wen || macro_req[index].ren;
+      any_enable = any_enable || macro_bist_req[index].men || macro_bist_req[index].wen || macro_bist_req[index].ren;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      any_enable_prev_q <= 1'b0;
+    end else begin
+      any_enable_prev_q <= any_enable;
+      assert (owner_q == settled_q || (!any_enable && !any_enable_prev_q))
+        else $error("bist_access: SRAM enable high next to an A_BIST_EN change");
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// ============================================================================
+// sram_256x48.sv : 256 x 48 SRAM macro with read capture register
+// ============================================================================
+
+module sram_256x48
+  import weevil_pkg::*;
+(
+  input  logic        clk,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [47:0] din,
+  input  logic [47:0] bm,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [47:0] bist_din,
+  input  logic [47:0] bist_bm,
+  output logic [47:0] dout_q
+);
+
+  logic [47:0] dout;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (bm),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
+  );
+
+  // ---- read capture -------------------------------------------------------------
+  // Read data arrive late in the cycle, so A_DOUT goes straight into this
+  // register with nothing in between.
+  always_ff @(posedge clk) begin
+    dout_q <= dout;
+  end
+
+endmodule
