@@ -1,0 +1,137 @@
+.. ============================================================================
+.. design_review.rst : review findings and the checks that cover them
+.. ============================================================================
+
+=====================================
+Weevil-CSRE Design Review
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Each finding below was fixed in the plan.
+The last column names the bench run (``+test=`` of ``tb/weevil_tb.sv``), the
+assertion or the flow run that exercises it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A peer write waits in the core when ``rst_fabric_n`` pulses. The fabric
+       copies of the toggles clear, the core later flips its acknowledge, and
+       the next write after the reset is taken as done and lost.
+     - high
+     - Each reset reaches the other domain, and either clears both bridge
+       halves and every waiting access. The ready outputs stay low meanwhile.
+     - run ``resets``: each reset alone with a transfer in flight, then an
+       access in the first cycle after release
+   * - 2
+     - Full-scale tones give R[0][0] of 7.65 x 10^9, which wraps a 32-bit
+       accumulator. A butterfly with Q15 twiddles needs 2.59 x 10^9.
+     - high
+     - Saturating accumulate with sticky ``OVERFLOW``, Q14 phasors, and a
+       covariance copy saturated to 12 bits, which bounds every sum.
+     - run ``fullscale``: full-scale tones and IFFT inputs against the model,
+       and a magnitude that sets ``OVERFLOW``
+   * - 3
+     - ``res_ready`` low for 1,500 cycles while the next path runs. Its
+       covariance phase rewrites ``u_cov`` inside the frame being sent.
+     - high
+     - Only the 72 unique entries are stored, so ``u_cov`` and ``u_mag`` hold
+       two paths in halves. A half is held until every enabled consumer
+       releases it.
+     - run ``backpressure``: ``res_ready`` low 2,000 cycles mid-frame across
+       four paths, and AXI readout racing the next path
+   * - 4
+     - Tones in step order land in the wrong IFFT bins when the channel order
+       is shuffled.
+     - high
+     - ``iq_chan`` is recorded per step. The combine stores each product at
+       bin c - 2, interpolates the gap and zero-fills to 128.
+     - run ``channels``: shuffled order with a single-path delay, peak in the
+       expected bin
+   * - 5
+     - Two IFFT buffers with a 200 um gap and end channels need 1,849 um, wider
+       than the 52% core.
+     - high
+     - The AXI gap shrinks to what its pins need (at least 80 um) and the
+       buffers sit in the north corners, for a 1,649 um row.
+     - flow run through placement from the synthesized netlist, with the
+       floorplan check in CI (``make check-floorplan``)
+   * - 6
+     - The combine reads a tone SRAM every cycle while the last tone of the
+       next path is written to it, so a tone is lost or a load is late.
+     - medium
+     - The load unit reads each tone word once and unpacks both halves. The
+       tone unit writes through a one-word buffer in the next idle cycle.
+     - run ``backpressure``: processing of path 0 overlaps the tones of paths
+       1 to 3, with exact results
+   * - 7
+     - Offsets 2 to 6 all cross on a clean sequence, 18 cycles apart, so the
+       strobe rises five times.
+     - medium
+     - Arming on ``iq_sync``, one strobe at the first crossing with fixed
+       latency, final scores latched, ``NO_CROSS`` when nothing crosses.
+     - run ``corr``: one strobe for five crossing offsets, none for none, the
+       latency figure in every run with a strobe
+   * - 8
+     - ``bist_en`` rises while the tone unit writes, although the SRAM allows
+       no access in the cycle before or after ``A_BIST_EN`` changes.
+     - medium
+     - ``bist_en`` passes two registers, the first blocking every enable, with
+       one more blocked cycle after each change.
+     - run ``bist`` with the assertion in ``bist_access`` that no enable is
+       high next to a change of ``A_BIST_EN``
+
+2. Second review
+================
+
+A second reading of the plan and the requirements found four more cases.
+Each held for the plan and was fixed in the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - A core reset alone clears the bridge while the AXI slave still owes a
+       response, so ``RVALID`` never rises. The plan also asked for SLVERR and
+       for low ready outputs in the same period.
+     - high
+     - The slave completes an accepted access with SLVERR when the bridge
+       clear arrives, and accepts nothing new until four cycles after it ends.
+     - run ``resets``: core reset with an AXI read waiting in the core
+   * - 10
+     - An asynchronous reset of one domain clears bridge flops that the other
+       domain samples, inside its setup window.
+     - high
+     - Each domain samples both resets in flops and clears its bridge half,
+       waiting accesses and every flop the other domain reads synchronously.
+     - run ``resets``; the crossing check of the sign-off run after layout
+   * - 11
+     - With four paths the stream releases a half while firmware still reads
+       it, or firmware releases a half the stream has not sent.
+     - high
+     - Separate stream and firmware hold bits per half, each with its enable.
+       A half is reused only when every enabled consumer has released it.
+     - run ``backpressure`` with both consumers enabled
+   * - 12
+     - A ready input registered at its pin reaches the output register a
+       cycle late, so ``RVALID`` stays high after a completed transfer and the
+       master takes a second response.
+     - high
+     - ``res_ready``, ``axi_rready`` and ``axi_bready`` are not registered and
+       act on their output registers in the same cycle.
+     - run ``axi`` with ``axi_rready`` held high over back-to-back reads

@@ -1,0 +1,11 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_cases.sh : regenerate the test cases and compare
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+scratch=${1:-build/test/cases}
+rm -rf "$scratch"
+python3 model/gen_cases.py --out "$scratch"
+diff -r -q "$scratch" tests/cases

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh : the project's test command
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+
+jobs=${JOBS:-8}
+out=build/test
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "---- $name"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        echo "FAILED: $name"
+        failed=$((failed + 1))
+    fi
+}
+
+# ---- reference model ----
+step "model self-checks" python3 model/test_model.py
+step "generated cases are current" scripts/check_cases.sh "$out/cases"
+
+# ---- sign-off: lock, design, bench, mutants ----
+step "signoff lock,design,bench,mutants" \
+    signoff run signoff/weevil_csre.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function"
+
+# ---- four-state reset simulation ----
+step "four-state reset simulation" scripts/xcheck.sh
+step "four-state check fails on a bad input" scripts/xcheck.sh --selftest
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
