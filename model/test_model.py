@@ -156,7 +156,60 @@ def check_combine():
     return errors
 
 
+def check_words():
+    errors = []
+    sample = model.Sample(-1, 5, tone=1, ant=2, step=71, chan=76, sync=1, idle=200)
+    expected = (200 << 48) | (1 << 47) | (1 << 46) | (2 << 44) | (71 << 37) | (76 << 30) \
+        | (0xFFF << 12) | 5
+    if sample.word() != expected:
+        errors.append(f"sample word {sample.word():016x}, expected {expected:016x}")
+    if model.pack_wide((-2, 3)) != 0xFFFFFFFE00000003:
+        errors.append("wide word does not put the real part in bits 63:32")
+    if model.pack_complex((-32768, 1)) != 0x80000001:
+        errors.append("complex word does not put I in bits 31:16")
+    beats = model.stream_beats([(1, 2)] * model.ENTRIES, list(range(model.BINS)))
+    if beats[72] != (1 << 32) | 0 or beats[135] != (127 << 32) | 126:
+        errors.append("magnitude beats are not {M[2n+1], M[2n]}")
+    return errors
+
+
+def check_pipeline():
+    generator = random.Random(5)
+    errors = []
+    delay = 17
+    config = model.Config(npaths=1, tone_log2=1, recip=0, combine_shift=10)
+    peers = [[(0, 0)] * model.STEPS for _ in range(4)]
+    samples = []
+    channels = list(range(2, 23)) + list(range(26, 77))
+    for step, channel in enumerate(channels):
+        angle = -2 * math.pi * (channel - 2) * delay / model.BINS
+        peers[0][step] = (round(1500 * math.cos(angle)), round(1500 * math.sin(angle)))
+        value = (1500 + generator.randint(-3, 3), generator.randint(-3, 3))
+        samples += [model.Sample(*value, tone=1, step=step, chan=channel)] * 2
+    engine = model.Engine(config, peers).run_samples(samples)
+    path = engine.paths[0]
+
+    reference = numpy.fft.ifft(numpy.array([complex(*value) for value in path["frame"]]))
+    worst = max(abs(math.sqrt(mag) - abs(ideal)) for mag, ideal in zip(path["mags"], reference))
+    if worst > 4:
+        errors.append(f"magnitudes differ from numpy by {worst:.1f}")
+    if max(range(model.BINS), key=lambda k: path["mags"][k]) != delay:
+        errors.append("the peak is not at the delay")
+
+    x = numpy.array([complex(*value) for value in path["copy"][:model.COPY_BINS]])
+    for (i, j), entry in zip(model.covariance_pairs(), path["entries"]):
+        ideal = sum(x[k + i] * numpy.conj(x[k + j]) + numpy.conj(x[k + 15 - i]) * x[k + 15 - j]
+                    for k in range(60))
+        if entry != (int(ideal.real), int(ideal.imag)):
+            errors.append(f"R[{i}][{j}] = {entry}, numpy {ideal}")
+            break
+    if len(engine.beats()) != model.BEATS_PER_PATH or engine.halves != 1:
+        errors.append("stream or halves do not match one path")
+    return errors
+
+
 CHECKS = [
+    check_words,
     check_rounding,
     check_tone_average,
     check_phasors,
@@ -165,6 +218,7 @@ CHECKS = [
     check_covariance,
     check_overflow,
     check_combine,
+    check_pipeline,
 ]
 
 

@@ -73,14 +73,18 @@ def bit_reverse(value, bits=7):
 
 # ---- status ---------------------------------------------------------------------
 
+# Clipped counts write-backs that saturate. It is for diagnosis only, since
+# OVERFLOW follows the accumulator alone.
 class Status:
     def __init__(self):
         self.overflow = 0
         self.short_tone = 0
+        self.clipped = 0
 
 
 # ---- lane arithmetic ------------------------------------------------------------
 
+# Products and conjugates are exact, so conj(-32768) is +32768.
 def conjugate(word):
     return (word[0], -word[1])
 
@@ -114,7 +118,10 @@ class Accumulator:
         self._saturate(self.value[0] - product[0], self.value[1] - product[1])
 
     def write_back(self, shift, bits):
-        return write_back_complex(self.value, shift, bits)
+        result = write_back_complex(self.value, shift, bits)
+        rounded = (round_shift(self.value[0], shift), round_shift(self.value[1], shift))
+        self.status.clipped += (result[0] != rounded[0]) + (result[1] != rounded[1])
+        return result
 
 
 # ---- tone averaging ---------------------------------------------------------------
@@ -211,14 +218,14 @@ def interpolate_gap(bin20, bin24, bits, status):
     return result
 
 
-def combine(locals_, peers, channels, increment, combine_shift, status):
-    """Return the IFFT frame and the covariance copy, both in bin order."""
+# IFFT frame and covariance copy, both in bin order
+def combine(local_tones, peer_tones, channels, increment, combine_shift, status):
     frame = [(0, 0)] * BINS
     copy = [(0, 0)] * BINS
 
     for step in range(STEPS):
         bin_index = channel_bin(channels[step])
-        x, x_copy = combine_step(locals_[step], peers[step], step, increment,
+        x, x_copy = combine_step(local_tones[step], peer_tones[step], step, increment,
                                  combine_shift, status)
         if bin_index is not None:
             frame[bin_index] = x
@@ -229,8 +236,8 @@ def combine(locals_, peers, channels, increment, combine_shift, status):
     return frame, copy
 
 
+# u_ifft_ping words 0 to 127 after the combine
 def ping_image(frame, copy):
-    """u_ifft_ping words 0 to 127 after the combine."""
     words = []
     for position in range(0, BINS, 2):
         even = frame[bit_reverse(position)]
@@ -263,16 +270,16 @@ def ifft_stage(data, stage, status):
     return result
 
 
+# bit-reversed buffer in, natural order out
 def ifft_buffer(buffer, status):
-    """Run the 7 stages on the bit-reversed buffer order; output in natural order."""
     data = list(buffer)
     for stage in range(7):
         data = ifft_stage(data, stage, status)
     return data
 
 
+# frame in bin order
 def ifft(frame, status):
-    """IFFT of a frame given in bin order."""
     return ifft_buffer([frame[bit_reverse(i)] for i in range(BINS)], status)
 
 
@@ -302,8 +309,8 @@ def covariance_direct(copy, i, j, status):
     return acc.value
 
 
+# full-width sums in entry order
 def covariance_sums(copy, status):
-    """Full-width sums in entry order, by the first row and the recurrence."""
     sums = {}
     acc = Accumulator(status)
     for j in range(16):
@@ -337,8 +344,8 @@ def stream_beats(entries, mags):
 
 # ---- path processing ------------------------------------------------------------------
 
-def process_path(locals_, peers, channels, increment, config, status):
-    frame, copy = combine(locals_, peers, channels, increment,
+def process_path(local_tones, peer_tones, channels, increment, config, status):
+    frame, copy = combine(local_tones, peer_tones, channels, increment,
                           config.combine_shift, status)
     spectrum = ifft(frame, status)
     mags = magnitudes(spectrum, config.mag_shift, status)
@@ -440,8 +447,8 @@ class Config:
                 raise AttributeError(name)
             setattr(self, name, value)
 
+    # (byte address, data) in write order
     def registers(self):
-        """Configuration register writes as (byte address, data)."""
         proc = ((self.npaths - 1) | (self.tone_log2 << 2) | (self.stream_en << 8)
                 | (self.fw_hold_en << 9))
         drift = self.drift_a | (self.drift_b << 8) | (self.recip << 16)
@@ -474,8 +481,8 @@ class Sample:
 
 # ---- procedure ------------------------------------------------------------------------
 
+# one START, then the samples in time order
 class Engine:
-    """Whole-block model: one START, then the samples in time order."""
 
     def __init__(self, config, peers):
         self.config = config
@@ -484,6 +491,7 @@ class Engine:
         self.tone_memory = [[None] * 256, [None] * 256]
         self.channels = [0] * STEPS
         self.increments = [0] * 4
+        self.last_tone_stored = [False] * 4
         self.paths = []
         self.next_path = 0
         self.mag_memory = [0] * 256
@@ -498,6 +506,7 @@ class Engine:
         value = self.tone_memory[memory][address]
         return (0, 0) if value is None else value
 
+    # A short run on a step above 71 is ignored like the rest of that run.
     def _end_run(self):
         run = self.run
         self.run = None
@@ -531,15 +540,17 @@ class Engine:
             self.increments[path] = drift_increment(
                 self.local_tone(path, self.config.drift_a), value, self.config.recip)
 
-        if step == STEPS - 1 and path == self.next_path and self.next_path < self.config.npaths:
-            self._process(path)
+        if step == STEPS - 1:
+            self.last_tone_stored[path] = True
+        while self.next_path < self.config.npaths and self.last_tone_stored[self.next_path]:
+            self._process(self.next_path)
             self.next_path += 1
 
+    # Processing reads the tone memory as it stands after the last tone.
     def _process(self, path):
-        locals_ = [self.local_tone(path, step) for step in range(STEPS)]
-        peers = self.peers[path]
-        result = process_path(locals_, peers, list(self.channels), self.increments[path],
-                              self.config, self.status)
+        local_tones = [self.local_tone(path, step) for step in range(STEPS)]
+        result = process_path(local_tones, self.peers[path], list(self.channels),
+                              self.increments[path], self.config, self.status)
         result["path"] = path
         result["increment"] = self.increments[path]
         result["ping"] = ping_image(result["frame"], result["copy"])
@@ -552,6 +563,7 @@ class Engine:
         self.halves |= 1 << (path & 1)
         self.paths.append(result)
 
+    # A sample that raises iq_sync is correlator sample 0 if its iq_tone is 0.
     def feed(self, sample, index):
         if sample.sync and not self.sync:
             self.correlator.arm()
