@@ -92,9 +92,16 @@ rounding sum is formed at 33 bits, so it never wraps.
 
 A lane multiplies two complex operands ``A`` and ``B``, either of them
 optionally conjugated, and forms the real and imaginary products at full
-width (33 bits). The accumulator holds 32 bits per part. An accumulate adds
-or subtracts the product and saturates the sum to 32 bits. A saturation sets
-the sticky ``OVERFLOW`` status bit. A clear-and-accumulate loads the
+width (33 bits), so conj(-32768) is +32768. The accumulator holds 32 bits
+per part. An accumulate adds or subtracts the product and saturates the sum
+to 32 bits. A saturation of the accumulator sets the sticky ``OVERFLOW``
+status bit. Saturation at write-back does not.
+
+The operand bounds of section 5 keep every accumulator below 2^31 for any
+input at the ports: IFFT bins 75 to 127 are zero, so no IFFT output exceeds
+about 27,150 per part and no magnitude reaches 2^31. ``OVERFLOW`` therefore
+guards against configurations outside those bounds and is not expected to
+rise. A clear-and-accumulate loads the
 accumulator with the saturated product. Each accumulator is rounded once, on
 write-back.
 
@@ -174,16 +181,19 @@ of a path only when both hold bits of its half are clear. While it waits,
 ------------------
 
 A tone is a run of valid samples with ``iq_tone`` = 1 and the same
-``iq_ant`` and ``iq_step``. The tone unit sums the first 2^k samples of the
+``iq_ant`` and ``iq_step``. A run ends at the next valid sample with another
+antenna or step, or with ``iq_tone`` = 0. Idle cycles do not end a run. The
+tone unit sums the first 2^k samples of the
 run (k = ``TONE_LOG2``) and writes::
 
     local = (sum + 2^(k-1)) >> k     (k > 0; the sum itself when k = 0)
 
 per part, which always fits 12 bits. Samples of the run after the 2^k-th are
 ignored. A run that ends before 2^k samples sets the sticky ``SHORT_TONE``
-status bit and writes nothing. The path is ``iq_ant``. At the write the tone
-unit also records ``iq_chan`` of the step in the channel table. A step index
-above 71 is ignored.
+status bit and writes nothing. The path is ``iq_ant``. With the average the
+tone unit also records ``iq_chan`` of the completing sample in the channel
+table, which all paths share. A sample with a step index above 71 is ignored
+entirely.
 
 5.2 Drift estimate
 ------------------
@@ -203,7 +213,9 @@ CORDIC vectoring in units of 2^-16 turn:
 
 The per-step increment is ``inc = (theta x RECIP) >> 8`` (signed, 2^-24 turn,
 24 bits, arithmetic shift), where ``RECIP`` is 2^16 / (DRIFT_B - DRIFT_A)
-rounded by firmware. A path whose increment was never computed uses 0.
+rounded by firmware. ``START`` clears every increment to 0, so a path
+whose increment was not computed since uses 0. ``RECIP`` and ``FDEV`` are
+unsigned.
 
 5.3 Phasors
 -----------
@@ -292,8 +304,10 @@ kept in the accumulator at full width.
 --------------
 
 The correlator is armed in the cycle in which the registered ``iq_sync`` is 1
-after being 0. Arming clears the counters, shift registers, scores and
-metrics, and the discriminator's previous sample. While armed, every valid
+after being 0. Arming clears the counters, shift registers, scores,
+metrics, ``CROSSED``, ``NO_CROSS`` and ``CROSS_OFFSET``, and the
+discriminator's previous sample. A valid correlator sample in the arming
+cycle is sample 0. While armed, every valid
 sample with ``iq_tone`` = 0 is a correlator sample, numbered n = 0, 1, 2 ...
 from arming. Sample n belongs to offset o = n mod 8 and is bit
 j = n div 8 of that offset.
