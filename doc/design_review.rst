@@ -39,7 +39,9 @@ assertion or the flow run that exercises it.
      - Saturating accumulate with sticky ``OVERFLOW``, Q14 phasors, and a
        covariance copy saturated to 12 bits, which bounds every sum.
      - run ``fullscale``: full-scale tones and IFFT inputs against the model,
-       and a magnitude that sets ``OVERFLOW``
+       with saturating write-backs. A case that sets ``OVERFLOW`` cannot be
+       built from the ports, because the bounds of specification section 3.3
+       keep every accumulator below 2^31. It is listed as open.
    * - 3
      - ``res_ready`` low for 1,500 cycles while the next path runs. Its
        covariance phase rewrites ``u_cov`` inside the frame being sent.
