@@ -1,0 +1,484 @@
+// ============================================================================
+// lane.sv : complex multiply-accumulate lane, five stages
+// ============================================================================
+
+module lane
+  import weevil_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // ---- instruction at RD ----
+  input  logic                      op_valid,
+  input  logic [1:0]                op_acc,
+  input  logic                      op_conj_a,
+  input  logic                      op_conj_b,
+  input  logic                      op_a_bypass,
+  input  logic [1:0]                op_a_lane,
+  input  logic [1:0]                op_b_source,
+  input  logic [1:0]                op_b_select,
+  input  logic                      op_write_back,
+  input  logic [4:0]                op_shift,
+  input  logic                      op_wide,
+  input  logic                      op_rf_write,
+  input  logic [3:0]                op_rf_entry,
+
+  // ---- operands ----
+  input  logic [31:0]               rf_a,
+  input  logic [31:0]               rf_b,
+  input  logic [LANES*32-1:0]       bypass,
+  input  logic signed [15:0]        cos_q,
+  input  logic signed [15:0]        sin_q,
+
+  // ---- write-back ----
+  output logic [63:0]               wb_q,
+  output logic                      wb_write_q,
+  output logic [3:0]                wb_entry_q,
+  output logic                      overflow_q
+);
+
+  localparam logic [1:0] ACC_CLEAR    = 2'd0;
+  localparam logic [1:0] ACC_SUBTRACT = 2'd2;
+
+  localparam logic [1:0] B_REGISTER = 2'd0;
+  localparam logic [1:0] B_BYPASS   = 2'd1;
+  localparam logic [1:0] B_PHASOR   = 2'd2;
+
+  // Sign-extension correction of sixteen Booth rows, -2 x sum(2^(16+2k)) mod 2^33
+  localparam logic [32:0] ROW_CONSTANT = 33'h1_5556_0000;
+
+  // ============================================================================
+  // RD : operand select
+  // ============================================================================
+
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] bypass_a;
+  logic [31:0] bypass_b;
+  logic [15:0] constant_b;
+
+  assign bypass_a = bypass[op_a_lane*32 +: 32];
+  assign bypass_b = bypass[op_b_select*32 +: 32];
+
+  always_comb begin
+    case (op_b_select)
+      2'd0    : constant_b = 16'd16384;
+      2'd1    : constant_b = 16'd12288;
+      2'd2    : constant_b = 16'd8192;
+      default : constant_b = 16'd4096;
+    endcase
+  end
+
+  assign operand_a = op_a_bypass ? bypass_a : rf_a;
+
+  always_comb begin
+    case (op_b_source)
+      B_REGISTER : operand_b = rf_b;
+      B_BYPASS   : operand_b = bypass_b;
+      B_PHASOR   : operand_b = {cos_q, sin_q};
+      default    : operand_b = {constant_b, 16'd0};
+    endcase
+  end
+
+  // ---- operand registers ----
+  logic        rd_clk;
+  logic [31:0] rd_a_q;
+  logic [31:0] rd_b_q;
+
+  clock_gate u_gate_rd (
+    .clk         (clk),
+    .enable      (op_valid),
+    .test_enable (scan_en),
+    .gclk        (rd_clk)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_a_q <= operand_a;
+    rd_b_q <= operand_b;
+  end
+
+  // ---- control to M1 ----
+  logic       m1_valid_q;
+  logic [1:0] m1_acc_q;
+  logic       m1_conj_a_q;
+  logic       m1_conj_b_q;
+  logic       m1_write_back_q;
+  logic [4:0] m1_shift_q;
+  logic       m1_wide_q;
+  logic       m1_rf_write_q;
+  logic [3:0] m1_rf_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_valid_q      <= 1'b0;
+      m1_acc_q        <= 2'd0;
+      m1_conj_a_q     <= 1'b0;
+      m1_conj_b_q     <= 1'b0;
+      m1_write_back_q <= 1'b0;
+      m1_shift_q      <= 5'd0;
+      m1_wide_q       <= 1'b0;
+      m1_rf_write_q   <= 1'b0;
+      m1_rf_entry_q   <= 4'd0;
+    end else begin
+      m1_valid_q      <= op_valid;
+      m1_acc_q        <= op_acc;
+      m1_conj_a_q     <= op_conj_a;
+      m1_conj_b_q     <= op_conj_b;
+      m1_write_back_q <= op_write_back;
+      m1_shift_q      <= op_shift;
+      m1_wide_q       <= op_wide;
+      m1_rf_write_q   <= op_rf_write;
+      m1_rf_entry_q   <= op_rf_entry;
+    end
+  end
+
+  // ============================================================================
+  // M1 : Booth partial products and carry-save reduction
+  // ============================================================================
+
+  // One radix-4 Booth row, sign bit inverted; flip negates the digit
+  function automatic logic [16:0] booth_row(input logic [15:0] multiplicand,
+                                            input logic [2:0]  triplet,
+                                            input logic        flip);
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic [16:0] magnitude;
+    logic [16:0] row;
+    one      = triplet[0] ^ triplet[1];
+    two      = (triplet == 3'b011) || (triplet == 3'b100);
+    negative = triplet[2] ^ flip;
+    if (one) begin
+      magnitude = {multiplicand[15], multiplicand};
+    end else if (two) begin
+      magnitude = {multiplicand, 1'b0};
+    end else begin
+      magnitude = 17'd0;
+    end
+    row = magnitude ^ {17{negative}};
+    return {~row[16], row[15:0]};
+  endfunction
+
+  function automatic logic [2:0] booth_triplet(input logic [15:0] multiplier, input int k);
+    logic [16:0] extended;
+    extended = {multiplier, 1'b0};
+    return extended[2*k +: 3];
+  endfunction
+
+  // Seventeen rows whose sum mod 2^33 is x1*y1*(-1)^f1 + x2*y2*(-1)^f2
+  function automatic logic [17*33-1:0] product_rows(input logic [15:0] x1,
+                                                    input logic [15:0] y1,
+                                                    input logic        f1,
+                                                    input logic [15:0] x2,
+                                                    input logic [15:0] y2,
+                                                    input logic        f2);
+    logic [17*33-1:0] rows;
+    logic [32:0]      row;
+    logic [2:0]       triplet;
+    logic             negative_1;
+    logic             negative_2;
+    rows       = '0;
+    negative_1 = 1'b0;
+    negative_2 = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      row                  = '0;
+      triplet              = booth_triplet(y1, k);
+      row[2*k +: 17]       = booth_row(x1, triplet, f1);
+      if (k > 0) begin
+        row[2*k-2]         = negative_1;
+      end
+      negative_1           = triplet[2] ^ f1;
+      rows[k*33 +: 33]     = row;
+
+      row                  = '0;
+      triplet              = booth_triplet(y2, k);
+      row[2*k +: 17]       = booth_row(x2, triplet, f2);
+      if (k > 0) begin
+        row[2*k-2]         = negative_2;
+      end
+      negative_2           = triplet[2] ^ f2;
+      rows[(k+8)*33 +: 33] = row;
+    end
+    row                    = ROW_CONSTANT;
+    row[14]                = negative_1 ^ negative_2;
+    row[15]                = negative_1 & negative_2;
+    rows[16*33 +: 33]      = row;
+    return rows;
+  endfunction
+
+  function automatic logic [65:0] full_add(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [32:0] sum;
+    logic [31:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a[31:0] & b[31:0]) | (a[31:0] & c[31:0]) | (b[31:0] & c[31:0]);
+    return {carry, 1'b0, sum};
+  endfunction
+
+  // ---- rows ----
+  logic [15:0]      a_re;
+  logic [15:0]      a_im;
+  logic [15:0]      b_re;
+  logic [15:0]      b_im;
+  logic             flip_re;
+  logic [17*33-1:0] re_rows;
+  logic [17*33-1:0] im_rows;
+
+  assign a_re    = rd_a_q[31:16];
+  assign a_im    = rd_a_q[15:0];
+  assign b_re    = rd_b_q[31:16];
+  assign b_im    = rd_b_q[15:0];
+  assign flip_re = ~(m1_conj_a_q ^ m1_conj_b_q);
+
+  assign re_rows = product_rows(a_re, b_re, 1'b0, a_im, b_im, flip_re);
+  assign im_rows = product_rows(a_re, b_im, m1_conj_b_q, a_im, b_re, m1_conj_a_q);
+
+  // ---- carry-save tree, 17 to 12 to 8 to 6 to 4 rows ----
+  function automatic logic [4*33-1:0] reduce_to_four(input logic [17*33-1:0] rows);
+    logic [12*33-1:0] level_1;
+    logic [8*33-1:0]  level_2;
+    logic [6*33-1:0]  level_3;
+    logic [4*33-1:0]  level_4;
+    for (int g = 0; g < 5; g++) begin
+      level_1[g*66 +: 66] = full_add(rows[(3*g)*33 +: 33], rows[(3*g+1)*33 +: 33], rows[(3*g+2)*33 +: 33]);
+    end
+    level_1[10*33 +: 66] = rows[15*33 +: 66];
+    for (int g = 0; g < 4; g++) begin
+      level_2[g*66 +: 66] = full_add(level_1[(3*g)*33 +: 33], level_1[(3*g+1)*33 +: 33], level_1[(3*g+2)*33 +: 33]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level_3[g*66 +: 66] = full_add(level_2[(3*g)*33 +: 33], level_2[(3*g+1)*33 +: 33], level_2[(3*g+2)*33 +: 33]);
+    end
+    level_3[4*33 +: 66] = level_2[6*33 +: 66];
+    for (int g = 0; g < 2; g++) begin
+      level_4[g*66 +: 66] = full_add(level_3[(3*g)*33 +: 33], level_3[(3*g+1)*33 +: 33], level_3[(3*g+2)*33 +: 33]);
+    end
+    return level_4;
+  endfunction
+
+  logic            m1_clk;
+  logic [4*33-1:0] m2_re_rows_q;
+  logic [4*33-1:0] m2_im_rows_q;
+
+  clock_gate u_gate_m1 (
+    .clk         (clk),
+    .enable      (m1_valid_q),
+    .test_enable (scan_en),
+    .gclk        (m1_clk)
+  );
+
+  always_ff @(posedge m1_clk) begin
+    m2_re_rows_q <= reduce_to_four(re_rows);
+    m2_im_rows_q <= reduce_to_four(im_rows);
+  end
+
+  // ---- control to M2 ----
+  logic       m2_valid_q;
+  logic [1:0] m2_acc_q;
+  logic       m2_write_back_q;
+  logic [4:0] m2_shift_q;
+  logic       m2_wide_q;
+  logic       m2_rf_write_q;
+  logic [3:0] m2_rf_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m2_valid_q      <= 1'b0;
+      m2_acc_q        <= 2'd0;
+      m2_write_back_q <= 1'b0;
+      m2_shift_q      <= 5'd0;
+      m2_wide_q       <= 1'b0;
+      m2_rf_write_q   <= 1'b0;
+      m2_rf_entry_q   <= 4'd0;
+    end else begin
+      m2_valid_q      <= m1_valid_q;
+      m2_acc_q        <= m1_acc_q;
+      m2_write_back_q <= m1_write_back_q;
+      m2_shift_q      <= m1_shift_q;
+      m2_wide_q       <= m1_wide_q;
+      m2_rf_write_q   <= m1_rf_write_q;
+      m2_rf_entry_q   <= m1_rf_entry_q;
+    end
+  end
+
+  // ============================================================================
+  // M2 : last carry-save levels and carry-propagate add
+  // ============================================================================
+
+  function automatic logic [32:0] resolve(input logic [4*33-1:0] rows);
+    logic [66-1:0] level_5;
+    logic [66-1:0] level_6;
+    level_5 = full_add(rows[0 +: 33], rows[33 +: 33], rows[66 +: 33]);
+    level_6 = full_add(level_5[0 +: 33], level_5[33 +: 33], rows[99 +: 33]);
+    return level_6[0 +: 33] + level_6[33 +: 33];
+  endfunction
+
+  logic              m2_clk;
+  logic signed [32:0] ac_product_re_q;
+  logic signed [32:0] ac_product_im_q;
+
+  clock_gate u_gate_m2 (
+    .clk         (clk),
+    .enable      (m2_valid_q),
+    .test_enable (scan_en),
+    .gclk        (m2_clk)
+  );
+
+  always_ff @(posedge m2_clk) begin
+    ac_product_re_q <= resolve(m2_re_rows_q);
+    ac_product_im_q <= resolve(m2_im_rows_q);
+  end
+
+  // ---- control to AC ----
+  logic       ac_valid_q;
+  logic [1:0] ac_acc_q;
+  logic       ac_write_back_q;
+  logic [4:0] ac_shift_q;
+  logic       ac_wide_q;
+  logic       ac_rf_write_q;
+  logic [3:0] ac_rf_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ac_valid_q      <= 1'b0;
+      ac_acc_q        <= 2'd0;
+      ac_write_back_q <= 1'b0;
+      ac_shift_q      <= 5'd0;
+      ac_wide_q       <= 1'b0;
+      ac_rf_write_q   <= 1'b0;
+      ac_rf_entry_q   <= 4'd0;
+    end else begin
+      ac_valid_q      <= m2_valid_q;
+      ac_acc_q        <= m2_acc_q;
+      ac_write_back_q <= m2_write_back_q;
+      ac_shift_q      <= m2_shift_q;
+      ac_wide_q       <= m2_wide_q;
+      ac_rf_write_q   <= m2_rf_write_q;
+      ac_rf_entry_q   <= m2_rf_entry_q;
+    end
+  end
+
+  // ============================================================================
+  // AC : saturating accumulate
+  // ============================================================================
+
+  logic signed [31:0] acc_re_q;
+  logic signed [31:0] acc_im_q;
+
+  function automatic logic [32:0] accumulate(input logic signed [31:0] acc,
+                                             input logic signed [32:0] product,
+                                             input logic [1:0]         mode);
+    logic signed [33:0] sum;
+    logic        [31:0] result;
+    logic               clipped;
+    if (mode == ACC_CLEAR) begin
+      sum = {product[32], product};
+    end else if (mode == ACC_SUBTRACT) begin
+      sum = {{2{acc[31]}}, acc} - {product[32], product};
+    end else begin
+      sum = {{2{acc[31]}}, acc} + {product[32], product};
+    end
+    clipped = (sum[33:31] != 3'b000) && (sum[33:31] != 3'b111);
+    if (!clipped) begin
+      result = sum[31:0];
+    end else if (sum[33]) begin
+      result = 32'h8000_0000;
+    end else begin
+      result = 32'h7FFF_FFFF;
+    end
+    return {clipped, result};
+  endfunction
+
+  logic [32:0] acc_re_next;
+  logic [32:0] acc_im_next;
+
+  assign acc_re_next = accumulate(acc_re_q, ac_product_re_q, ac_acc_q);
+  assign acc_im_next = accumulate(acc_im_q, ac_product_im_q, ac_acc_q);
+
+  logic ac_clk;
+
+  clock_gate u_gate_ac (
+    .clk         (clk),
+    .enable      (ac_valid_q),
+    .test_enable (scan_en),
+    .gclk        (ac_clk)
+  );
+
+  always_ff @(posedge ac_clk) begin
+    acc_re_q <= acc_re_next[31:0];
+    acc_im_q <= acc_im_next[31:0];
+  end
+
+  // ---- overflow and control to WB ----
+  logic       wb_valid_q;
+  logic [4:0] wb_shift_q;
+  logic       wb_wide_q;
+  logic       wb_rf_write_q;
+  logic [3:0] wb_rf_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_q    <= 1'b0;
+      wb_valid_q    <= 1'b0;
+      wb_shift_q    <= 5'd0;
+      wb_wide_q     <= 1'b0;
+      wb_rf_write_q <= 1'b0;
+      wb_rf_entry_q <= 4'd0;
+    end else begin
+      overflow_q    <= ac_valid_q && (acc_re_next[32] || acc_im_next[32]);
+      wb_valid_q    <= ac_valid_q && ac_write_back_q;
+      wb_shift_q    <= ac_shift_q;
+      wb_wide_q     <= ac_wide_q;
+      wb_rf_write_q <= ac_valid_q && ac_write_back_q && ac_rf_write_q;
+      wb_rf_entry_q <= ac_rf_entry_q;
+    end
+  end
+
+  // ============================================================================
+  // WB : round half up, saturate
+  // ============================================================================
+
+  function automatic logic [31:0] round_part(input logic signed [31:0] acc,
+                                             input logic [4:0]         shift,
+                                             input logic               wide);
+    logic signed [32:0] biased;
+    logic signed [32:0] shifted;
+    logic        [32:0] half;
+    half    = (shift == 5'd0) ? 33'd0 : (33'd1 << (shift - 5'd1));
+    biased  = {acc[31], acc} + half;
+    shifted = biased >>> shift;
+    if (wide) begin
+      return shifted[31:0];
+    end else if (shifted > 33'sd32767) begin
+      return 32'h0000_7FFF;
+    end else if (shifted < -33'sd32768) begin
+      return 32'hFFFF_8000;
+    end else begin
+      return shifted[31:0];
+    end
+  endfunction
+
+  logic wb_clk;
+
+  clock_gate u_gate_wb (
+    .clk         (clk),
+    .enable      (wb_valid_q),
+    .test_enable (scan_en),
+    .gclk        (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_q <= {round_part(acc_re_q, wb_shift_q, wb_wide_q), round_part(acc_im_q, wb_shift_q, wb_wide_q)};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_write_q <= 1'b0;
+      wb_entry_q <= 4'd0;
+    end else begin
+      wb_write_q <= wb_rf_write_q;
+      wb_entry_q <= wb_rf_entry_q;
+    end
+  end
+
+endmodule

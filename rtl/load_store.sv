@@ -1,0 +1,550 @@
+// ============================================================================
+// load_store.sv : SRAM arbitration, load and store ports, held flags
+// ============================================================================
+
+module load_store
+  import weevil_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                bridge_clear,
+
+  // ---- load command from the sequencer ----
+  input  logic                load_valid,
+  input  logic [1:0]          load_mem,
+  input  logic                load_read,
+  input  logic [7:0]          load_addr,
+  input  logic                load_half,
+  input  logic [3:0]          load_entry,
+
+  // ---- register file load port ----
+  output logic                rf_load_write,
+  output logic [3:0]          rf_load_entry,
+  output logic [31:0]         rf_load_data,
+
+  // ---- store command, aligned with the store port register load ----
+  input  logic                store_valid,
+  input  logic [1:0]          store_mem,
+  input  logic [7:0]          store_addr,
+  input  logic [1:0]          store_half,
+  input  logic                store_sat12,
+  input  logic                store_valid_q,
+  input  logic [63:0]         store_q,
+
+  // ---- tone unit write ----
+  input  tone_write_t         tone_write,
+  output logic                tone_write_done,
+
+  // ---- AXI accesses to the SRAM windows ----
+  input  logic                bus_req_valid,
+  input  bus_request_t        bus_req,
+  output logic                bus_resp_valid,
+  output bus_response_t       bus_resp,
+
+  // ---- result streamer reads ----
+  input  logic                stream_req_valid,
+  input  logic                stream_req_mag,
+  input  logic [7:0]          stream_req_addr,
+  output logic                stream_grant,
+
+  // ---- results-held flags ----
+  input  logic [1:0]          hold_set_stream,
+  input  logic [1:0]          hold_set_fw,
+  input  logic [1:0]          release_fw,
+  input  logic [1:0]          release_stream,
+  output logic [1:0]          held_stream,
+  output logic [1:0]          held_fw,
+
+  // ---- SRAMs ----
+  output sram_req_t [5:0]     mem_req,
+  input  logic                mem_block,
+  input  logic [47:0]         tone_a_q,
+  input  logic [47:0]         tone_b_q,
+  input  logic [63:0]         ping_q,
+  input  logic [63:0]         pong_q,
+  input  logic [63:0]         cov_q,
+  input  logic [31:0]         mag_q
+);
+
+  localparam logic [1:0] LOAD_TONE_A = 2'd0;
+  localparam logic [1:0] LOAD_TONE_B = 2'd1;
+  localparam logic [1:0] LOAD_PING   = 2'd2;
+  localparam logic [1:0] LOAD_PONG   = 2'd3;
+
+  localparam logic [1:0] STORE_PING = 2'd0;
+  localparam logic [1:0] STORE_PONG = 2'd1;
+  localparam logic [1:0] STORE_COV  = 2'd2;
+  localparam logic [1:0] STORE_MAG  = 2'd3;
+
+  localparam logic [1:0] WINDOW_TONE_A = 2'd0;
+  localparam logic [1:0] WINDOW_TONE_B = 2'd1;
+  localparam logic [1:0] WINDOW_COV    = 2'd2;
+  localparam logic [1:0] WINDOW_MAG    = 2'd3;
+
+  // ============================================================================
+  // Load port
+  // ============================================================================
+
+  // Command follows its read to the capture register, three cycles on
+  logic [2:0]  load_valid_p;
+  logic [1:0]  load_mem_p   [3];
+  logic        load_half_p  [3];
+  logic [3:0]  load_entry_p [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid_p <= 3'd0;
+      for (int d = 0; d < 3; d++) begin
+        load_mem_p[d]   <= 2'd0;
+        load_half_p[d]  <= 1'b0;
+        load_entry_p[d] <= 4'd0;
+      end
+    end else begin
+      load_valid_p    <= {load_valid_p[1:0], load_valid};
+      load_mem_p[0]   <= load_mem;
+      load_half_p[0]  <= load_half;
+      load_entry_p[0] <= load_entry;
+      for (int d = 1; d < 3; d++) begin
+        load_mem_p[d]   <= load_mem_p[d-1];
+        load_half_p[d]  <= load_half_p[d-1];
+        load_entry_p[d] <= load_entry_p[d-1];
+      end
+    end
+  end
+
+  // ---- capture select and tone unpacking ----
+  logic [47:0] tone_word;
+
+  assign tone_word = (load_mem_p[2] == LOAD_TONE_B) ? tone_b_q : tone_a_q;
+
+  always_comb begin
+    case (load_mem_p[2])
+      LOAD_PING : rf_load_data = load_half_p[2] ? ping_q[63:32] : ping_q[31:0];
+      LOAD_PONG : rf_load_data = load_half_p[2] ? pong_q[63:32] : pong_q[31:0];
+      default : begin
+        if (load_half_p[2]) begin
+          rf_load_data = {{4{tone_word[47]}}, tone_word[47:36], {4{tone_word[35]}}, tone_word[35:24]};
+        end else begin
+          rf_load_data = {{4{tone_word[23]}}, tone_word[23:12], {4{tone_word[11]}}, tone_word[11:0]};
+        end
+      end
+    endcase
+  end
+
+  assign rf_load_write = load_valid_p[2];
+  assign rf_load_entry = load_entry_p[2];
+
+  // ============================================================================
+  // Store port
+  // ============================================================================
+
+  logic [1:0] store_mem_q;
+  logic [7:0] store_addr_q;
+  logic [1:0] store_half_q;
+  logic       store_sat12_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_mem_q   <= 2'd0;
+      store_addr_q  <= 8'd0;
+      store_half_q  <= 2'd0;
+      store_sat12_q <= 1'b0;
+    end else if (store_valid) begin
+      store_mem_q   <= store_mem;
+      store_addr_q  <= store_addr;
+      store_half_q  <= store_half;
+      store_sat12_q <= store_sat12;
+    end
+  end
+
+  function automatic logic [15:0] saturate12(input logic [15:0] value);
+    if (!value[15] && (value[14:11] != 4'b0000)) begin
+      return 16'h07FF;
+    end else if (value[15] && (value[14:11] != 4'b1111)) begin
+      return 16'hF800;
+    end else begin
+      return value;
+    end
+  endfunction
+
+  logic [31:0] store_word;
+  logic [63:0] store_data;
+
+  assign store_word = store_sat12_q ? {saturate12(store_q[47:32]), saturate12(store_q[15:0])}
+                                    : {store_q[47:32], store_q[15:0]};
+
+  always_comb begin
+    case (store_mem_q)
+      STORE_COV : store_data = store_q;
+      STORE_MAG : store_data = {32'd0, store_q[63:32]};
+      default   : store_data = {store_word, store_word};
+    endcase
+  end
+
+  // ============================================================================
+  // AXI window accesses
+  // ============================================================================
+
+  logic        bus_window;
+  logic        bus_accept;
+  logic        bus_busy_q;
+  logic        bus_answered_q;
+  logic [1:0]  bus_target;
+  logic        bus_offset4;
+  logic        bus_read_only;
+  logic        bus_no_access;
+
+  always_comb begin
+    bus_window = 1'b1;
+    bus_target = WINDOW_TONE_A;
+    if (bus_req.addr[15:11] == 5'b00010) begin
+      bus_target = WINDOW_TONE_A;
+    end else if (bus_req.addr[15:11] == 5'b00011) begin
+      bus_target = WINDOW_TONE_B;
+    end else if (bus_req.addr[15:11] == 5'b00100) begin
+      bus_target = WINDOW_COV;
+    end else if (bus_req.addr[15:10] == 6'b001010) begin
+      bus_target = WINDOW_MAG;
+    end else begin
+      bus_window = 1'b0;
+    end
+  end
+
+  assign bus_offset4   = (bus_target != WINDOW_MAG) && bus_req.addr[2];
+  assign bus_read_only = bus_target[1] || !bus_offset4;
+  assign bus_no_access = (bus_req.write && bus_read_only) || ((bus_target == WINDOW_COV) && bus_offset4);
+
+  logic        axi_pending_q;
+  logic        axi_write_q;
+  logic [1:0]  axi_target_q;
+  logic [7:0]  axi_addr_q;
+  logic        axi_offset4_q;
+  logic [23:0] axi_wdata_q;
+  logic [2:0]  axi_wstrb_q;
+  logic [2:0]  axi_issue_q;
+  logic        axi_grant;
+
+  // One access at a time; the cycle after a response is skipped while the
+  // bridge drops its request.
+  assign bus_accept = bus_req_valid && bus_window && !bus_busy_q && !bridge_clear;
+
+  // ============================================================================
+  // Arbitration
+  // ============================================================================
+
+  logic load_tone_a;
+  logic load_tone_b;
+  logic tone_grant;
+  logic tone_grant_q;
+  logic store_ping;
+  logic store_pong;
+  logic store_cov;
+  logic store_mag;
+  logic axi_on_cov;
+  logic axi_on_mag;
+  logic tone_write_a;
+  logic tone_write_b;
+
+  assign load_tone_a = load_valid && (load_mem == LOAD_TONE_A);
+  assign load_tone_b = load_valid && (load_mem == LOAD_TONE_B);
+  assign store_ping  = store_valid_q && (store_mem_q == STORE_PING);
+  assign store_pong  = store_valid_q && (store_mem_q == STORE_PONG);
+  assign store_cov   = store_valid_q && (store_mem_q == STORE_COV);
+  assign store_mag   = store_valid_q && (store_mem_q == STORE_MAG);
+
+  // ---- tone unit write, into a cycle the load leaves free ----
+  assign tone_grant   = tone_write.valid && !tone_grant_q && !mem_block
+                     && (tone_write.sram_b ? !load_tone_b : !load_tone_a);
+  assign tone_write_a = tone_grant && !tone_write.sram_b;
+  assign tone_write_b = tone_grant && tone_write.sram_b;
+
+  // ---- AXI, behind everything but the streamer ----
+  always_comb begin
+    axi_grant = 1'b0;
+    if (axi_pending_q && !mem_block) begin
+      case (axi_target_q)
+        WINDOW_TONE_A : axi_grant = !load_tone_a && !tone_write_a && !(axi_write_q && tone_grant);
+        WINDOW_TONE_B : axi_grant = !load_tone_b && !tone_write_b && !(axi_write_q && tone_grant);
+        WINDOW_COV    : axi_grant = !store_cov;
+        default       : axi_grant = !store_mag;
+      endcase
+    end
+  end
+
+  assign axi_on_cov = axi_grant && (axi_target_q == WINDOW_COV);
+  assign axi_on_mag = axi_grant && (axi_target_q == WINDOW_MAG);
+
+  // ---- result streamer, last ----
+  assign stream_grant = stream_req_valid && !mem_block
+                     && (stream_req_mag ? (!store_mag && !axi_on_mag) : (!store_cov && !axi_on_cov));
+
+  // ============================================================================
+  // Request registers
+  // ============================================================================
+
+  logic [5:0]  men_q;
+  logic [5:0]  wen_q;
+  logic [5:0]  ren_q;
+  logic [7:0]  addr_q [6];
+  logic [47:0] tone_din_q;
+  logic [3:0]  tone_mask_q;
+  logic [63:0] store_din_q;
+  logic [1:0]  store_mask_q;
+
+  logic [5:0]  men_d;
+  logic [5:0]  wen_d;
+  logic [5:0]  ren_d;
+  logic [7:0]  addr_d [6];
+
+  always_comb begin
+    men_d = 6'd0;
+    wen_d = 6'd0;
+    ren_d = 6'd0;
+    for (int m = 0; m < 6; m++) begin
+      addr_d[m] = addr_q[m];
+    end
+
+    // tone SRAMs: load, tone unit write, AXI
+    if (load_tone_a && load_read) begin
+      ren_d[MEM_TONE_A]  = 1'b1;
+      addr_d[MEM_TONE_A] = load_addr;
+    end else if (tone_write_a) begin
+      wen_d[MEM_TONE_A]  = 1'b1;
+      addr_d[MEM_TONE_A] = tone_write.addr;
+    end else if (axi_grant && (axi_target_q == WINDOW_TONE_A)) begin
+      wen_d[MEM_TONE_A]  = axi_write_q;
+      ren_d[MEM_TONE_A]  = !axi_write_q;
+      addr_d[MEM_TONE_A] = axi_addr_q;
+    end
+
+    if (load_tone_b && load_read) begin
+      ren_d[MEM_TONE_B]  = 1'b1;
+      addr_d[MEM_TONE_B] = load_addr;
+    end else if (tone_write_b) begin
+      wen_d[MEM_TONE_B]  = 1'b1;
+      addr_d[MEM_TONE_B] = tone_write.addr;
+    end else if (axi_grant && (axi_target_q == WINDOW_TONE_B)) begin
+      wen_d[MEM_TONE_B]  = axi_write_q;
+      ren_d[MEM_TONE_B]  = !axi_write_q;
+      addr_d[MEM_TONE_B] = axi_addr_q;
+    end
+
+    // IFFT buffers: load or store, never both
+    if (load_valid && (load_mem == LOAD_PING)) begin
+      ren_d[MEM_PING]  = 1'b1;
+      addr_d[MEM_PING] = load_addr;
+    end else if (store_ping) begin
+      wen_d[MEM_PING]  = 1'b1;
+      addr_d[MEM_PING] = store_addr_q;
+    end
+
+    if (load_valid && (load_mem == LOAD_PONG)) begin
+      ren_d[MEM_PONG]  = 1'b1;
+      addr_d[MEM_PONG] = load_addr;
+    end else if (store_pong) begin
+      wen_d[MEM_PONG]  = 1'b1;
+      addr_d[MEM_PONG] = store_addr_q;
+    end
+
+    // result SRAMs: store, AXI read, streamer
+    if (store_cov) begin
+      wen_d[MEM_COV]  = 1'b1;
+      addr_d[MEM_COV] = store_addr_q;
+    end else if (axi_on_cov) begin
+      ren_d[MEM_COV]  = 1'b1;
+      addr_d[MEM_COV] = axi_addr_q;
+    end else if (stream_grant && !stream_req_mag) begin
+      ren_d[MEM_COV]  = 1'b1;
+      addr_d[MEM_COV] = stream_req_addr;
+    end
+
+    if (store_mag) begin
+      wen_d[MEM_MAG]  = 1'b1;
+      addr_d[MEM_MAG] = store_addr_q;
+    end else if (axi_on_mag) begin
+      ren_d[MEM_MAG]  = 1'b1;
+      addr_d[MEM_MAG] = axi_addr_q;
+    end else if (stream_grant && stream_req_mag) begin
+      ren_d[MEM_MAG]  = 1'b1;
+      addr_d[MEM_MAG] = stream_req_addr;
+    end
+
+    men_d = wen_d | ren_d;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      men_q        <= 6'd0;
+      wen_q        <= 6'd0;
+      ren_q        <= 6'd0;
+      tone_grant_q <= 1'b0;
+      tone_mask_q  <= 4'd0;
+      store_mask_q <= 2'd0;
+      for (int m = 0; m < 6; m++) begin
+        addr_q[m] <= 8'd0;
+      end
+    end else begin
+      men_q        <= men_d;
+      wen_q        <= wen_d;
+      ren_q        <= ren_d;
+      tone_grant_q <= tone_grant;
+      for (int m = 0; m < 6; m++) begin
+        addr_q[m] <= addr_d[m];
+      end
+      if (tone_grant) begin
+        tone_mask_q <= 4'b0001;
+      end else if (axi_grant && axi_write_q) begin
+        tone_mask_q <= {axi_wstrb_q, 1'b0};
+      end
+      if (store_valid_q) begin
+        store_mask_q <= store_half_q;
+      end
+    end
+  end
+
+  // ---- write data, no reset ----
+  always_ff @(posedge clk) begin
+    if (tone_grant) begin
+      tone_din_q <= {24'd0, tone_write.data};
+    end else if (axi_grant && axi_write_q) begin
+      tone_din_q <= {axi_wdata_q, 24'd0};
+    end
+    if (store_valid_q) begin
+      store_din_q <= store_data;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      mem_req[m].men  = men_q[m] && !mem_block;
+      mem_req[m].wen  = wen_q[m] && !mem_block;
+      mem_req[m].ren  = ren_q[m] && !mem_block;
+      mem_req[m].addr = addr_q[m];
+      mem_req[m].din  = store_din_q;
+      mem_req[m].bm   = {{32{store_mask_q[1]}}, {32{store_mask_q[0]}}};
+    end
+    for (int m = 0; m < 2; m++) begin
+      mem_req[m].din = {16'd0, tone_din_q};
+      mem_req[m].bm  = {16'd0, {8{tone_mask_q[3]}}, {8{tone_mask_q[2]}}, {8{tone_mask_q[1]}}, {24{tone_mask_q[0]}}};
+    end
+    mem_req[MEM_COV].bm = {64{1'b1}};
+    mem_req[MEM_MAG].bm = {32'd0, {32{1'b1}}};
+  end
+
+  assign tone_write_done = tone_grant_q && !mem_block;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(load_valid && (load_mem == LOAD_PING) && store_ping))
+        else $error("load and store meet on u_ifft_ping");
+      assert (!(load_valid && (load_mem == LOAD_PONG) && store_pong))
+        else $error("load and store meet on u_ifft_pong");
+    end
+  end
+
+  // ============================================================================
+  // AXI access state
+  // ============================================================================
+
+  logic [63:0] axi_word;
+  logic [63:0] axi_rdata;
+
+  always_comb begin
+    case (axi_target_q)
+      WINDOW_TONE_A : axi_word = {16'd0, tone_a_q};
+      WINDOW_TONE_B : axi_word = {16'd0, tone_b_q};
+      WINDOW_COV    : axi_word = cov_q;
+      default       : axi_word = {32'd0, mag_q};
+    endcase
+    if (axi_target_q[1]) begin
+      axi_rdata = axi_word;
+    end else if (axi_offset4_q) begin
+      axi_rdata = {40'd0, axi_word[47:24]};
+    end else begin
+      axi_rdata = {40'd0, axi_word[23:0]};
+    end
+  end
+
+  // axi_issue_q: request at the SRAM, one cycle later, read data captured
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_pending_q  <= 1'b0;
+      axi_write_q    <= 1'b0;
+      axi_target_q   <= 2'd0;
+      axi_addr_q     <= 8'd0;
+      axi_offset4_q  <= 1'b0;
+      axi_wdata_q    <= 24'd0;
+      axi_wstrb_q    <= 3'd0;
+      axi_issue_q    <= 3'd0;
+      bus_busy_q     <= 1'b0;
+      bus_answered_q <= 1'b0;
+      bus_resp_valid <= 1'b0;
+      bus_resp       <= '0;
+    end else if (bridge_clear) begin
+      axi_pending_q  <= 1'b0;
+      axi_issue_q    <= 3'd0;
+      bus_busy_q     <= 1'b0;
+      bus_answered_q <= 1'b0;
+      bus_resp_valid <= 1'b0;
+      bus_resp       <= '0;
+    end else begin
+      bus_resp_valid <= 1'b0;
+      axi_issue_q    <= {axi_issue_q[1:0], axi_grant};
+      bus_answered_q <= bus_resp_valid;
+      if (bus_accept) begin
+        bus_busy_q <= 1'b1;
+      end else if (bus_answered_q) begin
+        bus_busy_q <= 1'b0;
+      end
+
+      if (bus_accept) begin
+        axi_write_q   <= bus_req.write;
+        axi_target_q  <= bus_target;
+        axi_addr_q    <= (bus_target == WINDOW_MAG) ? bus_req.addr[9:2] : bus_req.addr[10:3];
+        axi_offset4_q <= bus_offset4;
+        axi_wdata_q   <= bus_req.wdata[23:0];
+        axi_wstrb_q   <= bus_req.wstrb[2:0];
+        if (bus_no_access) begin
+          bus_resp_valid <= 1'b1;
+          bus_resp.resp  <= bus_req.write ? RESP_SLVERR : RESP_OKAY;
+          bus_resp.rdata <= 64'd0;
+        end else begin
+          axi_pending_q  <= 1'b1;
+        end
+      end
+
+      if (axi_grant) begin
+        axi_pending_q <= 1'b0;
+      end
+
+      // a request that met the BIST block at the SRAM is tried again
+      if (axi_issue_q[0] && mem_block) begin
+        axi_pending_q <= 1'b1;
+        axi_issue_q   <= 3'd0;
+      end else if (axi_issue_q[0] && axi_write_q) begin
+        bus_resp_valid <= 1'b1;
+        bus_resp.resp  <= RESP_OKAY;
+        bus_resp.rdata <= 64'd0;
+      end else if (axi_issue_q[2] && !axi_write_q) begin
+        bus_resp_valid <= 1'b1;
+        bus_resp.resp  <= RESP_OKAY;
+        bus_resp.rdata <= axi_rdata;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Results-held flags
+  // ============================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_stream <= 2'b00;
+      held_fw     <= 2'b00;
+    end else begin
+      held_stream <= (held_stream & ~release_stream) | hold_set_stream;
+      held_fw     <= (held_fw & ~release_fw) | hold_set_fw;
+    end
+  end
+
+endmodule

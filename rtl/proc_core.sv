@@ -1,0 +1,339 @@
+// ============================================================================
+// proc_core.sv : processing core, lanes, register file and sequencing
+// ============================================================================
+
+module proc_core
+  import weevil_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 bridge_clear,
+  input  logic                 scan_en,
+
+  // ---- configuration ----
+  input  config_t              cfg_live,
+  output config_t              cfg,
+  output logic                 start,
+
+  // ---- tone unit ----
+  input  tone_write_t          tone_write,
+  output logic                 tone_write_done,
+  input  logic                 stored_valid,
+  input  logic [1:0]           stored_path,
+  input  logic [6:0]           stored_step,
+  input  logic                 short_tone,
+  output logic [6:0]           chan_rstep,
+  input  logic [6:0]           chan_rchan,
+  input  logic [PATHS*24-1:0]  drift_inc,
+
+  // ---- correlator ----
+  input  logic                 corr_done,
+  input  corr_status_t         corr_status,
+
+  // ---- bridge core side ----
+  input  logic                 bus_req_valid,
+  input  bus_request_t         bus_req,
+  output logic                 bus_resp_valid,
+  output bus_response_t        bus_resp,
+
+  // ---- SRAMs ----
+  output sram_req_t [5:0]      mem_req,
+  input  logic                 mem_block,
+  input  logic [47:0]          tone_a_q,
+  input  logic [47:0]          tone_b_q,
+  input  logic [63:0]          ping_q,
+  input  logic [63:0]          pong_q,
+  input  logic [63:0]          cov_q,
+  input  logic [31:0]          mag_q,
+
+  // ---- results ----
+  output logic                 res_valid,
+  output logic [63:0]          res_data,
+  output logic                 res_last,
+  input  logic                 res_ready,
+
+  output logic                 irq_q
+);
+
+  // ============================================================================
+  // Internal nets
+  // ============================================================================
+
+  logic                    load_valid;
+  logic [1:0]              load_mem;
+  logic                    load_read;
+  logic [7:0]              load_addr;
+  logic                    load_half;
+  logic [3:0]              load_entry;
+
+  logic [LANES-1:0]        op_valid;
+  logic [LANES*2-1:0]      op_acc;
+  logic [LANES-1:0]        op_conj_b;
+  logic [LANES-1:0]        op_a_bypass;
+  logic [LANES*4-1:0]      op_a_index;
+  logic [LANES*2-1:0]      op_b_source;
+  logic [LANES*4-1:0]      op_b_index;
+  logic [LANES-1:0]        op_write_back;
+  logic [LANES*5-1:0]      op_shift;
+  logic [LANES-1:0]        op_wide;
+  logic [LANES-1:0]        op_rf_write;
+  logic [LANES*4-1:0]      op_rf_entry;
+  logic [9:0]              phase;
+
+  logic                    store_valid;
+  logic [1:0]              store_source;
+  logic [3:0]              store_select;
+  logic [1:0]              store_mem;
+  logic [7:0]              store_addr;
+  logic [1:0]              store_half;
+  logic                    store_sat12;
+  logic                    store_valid_q;
+  logic [63:0]             store_q;
+
+  logic [2*LANES-1:0]      read_en;
+  logic [2*LANES*4-1:0]    read_entry;
+  logic [2*LANES*32-1:0]   read_data;
+  logic [LANES-1:0]        lane_write;
+  logic [LANES*4-1:0]      lane_entry;
+  logic [LANES*64-1:0]     lane_data;
+  logic [LANES*32-1:0]     bypass;
+  logic [LANES-1:0]        lane_overflow;
+  logic                    rf_conflict;
+
+  logic                    rf_load_write;
+  logic [3:0]              rf_load_entry;
+  logic [31:0]             rf_load_data;
+
+  logic signed [15:0]      cos_q;
+  logic signed [15:0]      sin_q;
+
+  logic [1:0]              held_stream;
+  logic [1:0]              held_fw;
+  logic [1:0]              hold_set_stream;
+  logic [1:0]              hold_set_fw;
+  logic [1:0]              release_fw;
+  logic [1:0]              release_stream;
+
+  logic                    stream_req_valid;
+  logic                    stream_req_mag;
+  logic [7:0]              stream_req_addr;
+  logic                    stream_grant;
+
+  logic                    core_resp_valid;
+  bus_response_t           core_resp;
+  logic                    window_resp_valid;
+  bus_response_t           window_resp;
+
+  // ============================================================================
+  // Sequencer
+  // ============================================================================
+
+  sequencer u_sequencer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bridge_clear    (bridge_clear),
+    .scan_en         (scan_en),
+    .cfg_live        (cfg_live),
+    .cfg             (cfg),
+    .start           (start),
+    .stored_valid    (stored_valid),
+    .stored_path     (stored_path),
+    .stored_step     (stored_step),
+    .short_tone      (short_tone),
+    .chan_rstep      (chan_rstep),
+    .chan_rchan      (chan_rchan),
+    .drift_inc       (drift_inc),
+    .corr_done       (corr_done),
+    .corr_status     (corr_status),
+    .bus_req_valid   (bus_req_valid),
+    .bus_req         (bus_req),
+    .bus_resp_valid  (core_resp_valid),
+    .bus_resp        (core_resp),
+    .irq_q           (irq_q),
+    .load_valid      (load_valid),
+    .load_mem        (load_mem),
+    .load_read       (load_read),
+    .load_addr       (load_addr),
+    .load_half       (load_half),
+    .load_entry      (load_entry),
+    .op_valid        (op_valid),
+    .op_acc          (op_acc),
+    .op_conj_b       (op_conj_b),
+    .op_a_bypass     (op_a_bypass),
+    .op_a_index      (op_a_index),
+    .op_b_source     (op_b_source),
+    .op_b_index      (op_b_index),
+    .op_write_back   (op_write_back),
+    .op_shift        (op_shift),
+    .op_wide         (op_wide),
+    .op_rf_write     (op_rf_write),
+    .op_rf_entry     (op_rf_entry),
+    .phase           (phase),
+    .store_valid     (store_valid),
+    .store_source    (store_source),
+    .store_select    (store_select),
+    .store_mem       (store_mem),
+    .store_addr      (store_addr),
+    .store_half      (store_half),
+    .store_sat12     (store_sat12),
+    .lane_overflow   (lane_overflow),
+    .rf_conflict     (rf_conflict),
+    .held_stream     (held_stream),
+    .held_fw         (held_fw),
+    .hold_set_stream (hold_set_stream),
+    .hold_set_fw     (hold_set_fw),
+    .release_fw      (release_fw)
+  );
+
+  // ============================================================================
+  // Phasor table
+  // ============================================================================
+
+  sincos_table u_sincos_table (
+    .clk   (clk),
+    .phase (phase),
+    .cos_q (cos_q),
+    .sin_q (sin_q)
+  );
+
+  // ============================================================================
+  // Register file and lanes
+  // ============================================================================
+
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      read_en[2*n]               = op_valid[n] && !op_a_bypass[n];
+      read_en[2*n+1]             = op_valid[n] && (op_b_source[n*2 +: 2] == 2'd0);
+      read_entry[2*n*4 +: 4]     = op_a_index[n*4 +: 4];
+      read_entry[(2*n+1)*4 +: 4] = op_b_index[n*4 +: 4];
+    end
+  end
+
+  regfile u_regfile (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .read_en       (read_en),
+    .read_entry    (read_entry),
+    .read_data     (read_data),
+    .lane_write    (lane_write),
+    .lane_entry    (lane_entry),
+    .lane_data     (lane_data),
+    .load_write    (rf_load_write),
+    .load_entry    (rf_load_entry),
+    .load_data     (rf_load_data),
+    .store_valid   (store_valid),
+    .store_source  (store_source),
+    .store_select  (store_select),
+    .store_valid_q (store_valid_q),
+    .store_q       (store_q),
+    .conflict_q    (rf_conflict)
+  );
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane
+    logic [63:0] lane_wb;
+
+    assign lane_data[n*64 +: 64] = lane_wb;
+    assign bypass[n*32 +: 32]    = {lane_wb[47:32], lane_wb[15:0]};
+
+    lane u_lane (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .op_valid      (op_valid[n]),
+      .op_acc        (op_acc[n*2 +: 2]),
+      .op_conj_a     (1'b0),
+      .op_conj_b     (op_conj_b[n]),
+      .op_a_bypass   (op_a_bypass[n]),
+      .op_a_lane     (op_a_index[n*4 +: 2]),
+      .op_b_source   (op_b_source[n*2 +: 2]),
+      .op_b_select   (op_b_index[n*4 +: 2]),
+      .op_write_back (op_write_back[n]),
+      .op_shift      (op_shift[n*5 +: 5]),
+      .op_wide       (op_wide[n]),
+      .op_rf_write   (op_rf_write[n]),
+      .op_rf_entry   (op_rf_entry[n*4 +: 4]),
+      .rf_a          (read_data[2*n*32 +: 32]),
+      .rf_b          (read_data[(2*n+1)*32 +: 32]),
+      .bypass        (bypass),
+      .cos_q         (cos_q),
+      .sin_q         (sin_q),
+      .wb_q          (lane_wb),
+      .wb_write_q    (lane_write[n]),
+      .wb_entry_q    (lane_entry[n*4 +: 4]),
+      .overflow_q    (lane_overflow[n])
+    );
+  end
+
+  // ============================================================================
+  // Load/store and result streamer
+  // ============================================================================
+
+  load_store u_load_store (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .bridge_clear     (bridge_clear),
+    .load_valid       (load_valid),
+    .load_mem         (load_mem),
+    .load_read        (load_read),
+    .load_addr        (load_addr),
+    .load_half        (load_half),
+    .load_entry       (load_entry),
+    .rf_load_write    (rf_load_write),
+    .rf_load_entry    (rf_load_entry),
+    .rf_load_data     (rf_load_data),
+    .store_valid      (store_valid),
+    .store_mem        (store_mem),
+    .store_addr       (store_addr),
+    .store_half       (store_half),
+    .store_sat12      (store_sat12),
+    .store_valid_q    (store_valid_q),
+    .store_q          (store_q),
+    .tone_write       (tone_write),
+    .tone_write_done  (tone_write_done),
+    .bus_req_valid    (bus_req_valid),
+    .bus_req          (bus_req),
+    .bus_resp_valid   (window_resp_valid),
+    .bus_resp         (window_resp),
+    .stream_req_valid (stream_req_valid),
+    .stream_req_mag   (stream_req_mag),
+    .stream_req_addr  (stream_req_addr),
+    .stream_grant     (stream_grant),
+    .hold_set_stream  (hold_set_stream),
+    .hold_set_fw      (hold_set_fw),
+    .release_fw       (release_fw),
+    .release_stream   (release_stream),
+    .held_stream      (held_stream),
+    .held_fw          (held_fw),
+    .mem_req          (mem_req),
+    .mem_block        (mem_block),
+    .tone_a_q         (tone_a_q),
+    .tone_b_q         (tone_b_q),
+    .ping_q           (ping_q),
+    .pong_q           (pong_q),
+    .cov_q            (cov_q),
+    .mag_q            (mag_q)
+  );
+
+  result_stream u_result_stream (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .held_stream      (held_stream),
+    .release_stream   (release_stream),
+    .stream_req_valid (stream_req_valid),
+    .stream_req_mag   (stream_req_mag),
+    .stream_req_addr  (stream_req_addr),
+    .stream_grant     (stream_grant),
+    .cov_q            (cov_q),
+    .mag_q            (mag_q),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_last         (res_last),
+    .res_ready        (res_ready)
+  );
+
+  // ---- one responder per access ----
+  assign bus_resp_valid = core_resp_valid || window_resp_valid;
+  assign bus_resp       = window_resp_valid ? window_resp : core_resp;
+
+endmodule

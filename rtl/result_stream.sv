@@ -1,0 +1,185 @@
+// ============================================================================
+// result_stream.sv : covariance and magnitude beats to the east port
+// ============================================================================
+
+module result_stream
+  import weevil_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // ---- halves to send ----
+  input  logic [1:0]  held_stream,
+  output logic [1:0]  release_stream,
+
+  // ---- SRAM reads through load_store ----
+  output logic        stream_req_valid,
+  output logic        stream_req_mag,
+  output logic [7:0]  stream_req_addr,
+  input  logic        stream_grant,
+  input  logic [63:0] cov_q,
+  input  logic [31:0] mag_q,
+
+  // ---- east port ----
+  output logic        res_valid,
+  output logic [63:0] res_data,
+  output logic        res_last,
+  input  logic        res_ready
+);
+
+  localparam int COV_READS = 72;
+  localparam int READS     = 200;
+  localparam int DEPTH     = 4;
+
+  localparam logic [1:0] KIND_COV      = 2'd1;
+  localparam logic [1:0] KIND_MAG_LOW  = 2'd2;
+  localparam logic [1:0] KIND_MAG_HIGH = 2'd3;
+
+  // ============================================================================
+  // Read side
+  // ============================================================================
+
+  logic       active_q;
+  logic       half_q;
+  logic       last_half_q;
+  logic [7:0] read_index_q;
+  logic [2:0] reserved_q;
+  logic       beat_start;
+  logic       is_mag;
+  logic [7:0] mag_index;
+  logic       pop;
+  logic       finish;
+
+  assign is_mag     = (read_index_q >= 8'(COV_READS));
+  assign mag_index  = read_index_q - 8'(COV_READS);
+  assign beat_start = !is_mag || !mag_index[0];
+
+  assign stream_req_valid = active_q && (read_index_q < 8'(READS))
+                         && (!beat_start || (reserved_q < 3'(DEPTH)));
+  assign stream_req_mag   = is_mag;
+  assign stream_req_addr  = {half_q, is_mag ? mag_index[6:0] : read_index_q[6:0]};
+
+  assign finish         = res_valid && res_ready && res_last;
+  assign release_stream = {2{finish}} & {half_q, !half_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q     <= 1'b0;
+      half_q       <= 1'b0;
+      last_half_q  <= 1'b1;
+      read_index_q <= 8'd0;
+    end else if (!active_q) begin
+      read_index_q <= 8'd0;
+      if (held_stream[!last_half_q]) begin
+        active_q <= 1'b1;
+        half_q   <= !last_half_q;
+      end else if (held_stream[last_half_q]) begin
+        active_q <= 1'b1;
+        half_q   <= last_half_q;
+      end
+    end else begin
+      if (stream_grant) begin
+        read_index_q <= read_index_q + 8'd1;
+      end
+      if (finish) begin
+        active_q    <= 1'b0;
+        last_half_q <= half_q;
+      end
+    end
+  end
+
+  // ---- beats reserved in flight and in the buffer ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved_q <= 3'd0;
+    end else begin
+      reserved_q <= reserved_q + 3'(stream_grant && beat_start) - 3'(pop);
+    end
+  end
+
+  // ---- reads in flight, data in the capture register three cycles after the grant ----
+  logic [1:0] kind_p [3];
+  logic [2:0] last_p;
+  logic [1:0] read_kind;
+
+  always_comb begin
+    if (!is_mag) begin
+      read_kind = KIND_COV;
+    end else if (!mag_index[0]) begin
+      read_kind = KIND_MAG_LOW;
+    end else begin
+      read_kind = KIND_MAG_HIGH;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int d = 0; d < 3; d++) begin
+        kind_p[d] <= 2'd0;
+      end
+      last_p <= 3'd0;
+    end else begin
+      kind_p[0] <= stream_grant ? read_kind : 2'd0;
+      kind_p[1] <= kind_p[0];
+      kind_p[2] <= kind_p[1];
+      last_p    <= {last_p[1:0], stream_grant && (read_index_q == 8'(READS - 1))};
+    end
+  end
+
+  // ============================================================================
+  // Skid buffer
+  // ============================================================================
+
+  logic [31:0] low_q;
+  logic [64:0] buffer_q [DEPTH];
+  logic [1:0]  write_ptr_q;
+  logic [1:0]  read_ptr_q;
+  logic [2:0]  count_q;
+  logic        push;
+  logic [64:0] push_data;
+
+  assign push      = (kind_p[2] == KIND_COV) || (kind_p[2] == KIND_MAG_HIGH);
+  assign push_data = (kind_p[2] == KIND_COV) ? {last_p[2], cov_q} : {last_p[2], mag_q, low_q};
+  assign pop       = (count_q != 3'd0) && (!res_valid || res_ready);
+
+  always_ff @(posedge clk) begin
+    if (kind_p[2] == KIND_MAG_LOW) begin
+      low_q <= mag_q;
+    end
+    if (push) begin
+      buffer_q[write_ptr_q] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr_q <= 2'd0;
+      read_ptr_q  <= 2'd0;
+      count_q     <= 3'd0;
+    end else begin
+      write_ptr_q <= write_ptr_q + 2'(push);
+      read_ptr_q  <= read_ptr_q + 2'(pop);
+      count_q     <= count_q + 3'(push) - 3'(pop);
+    end
+  end
+
+  // ============================================================================
+  // Output registers beside the east pins
+  // ============================================================================
+
+  // res_ready acts here directly, so a beat moves on the edge it is accepted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data  <= 64'd0;
+      res_last  <= 1'b0;
+    end else if (pop) begin
+      res_valid <= 1'b1;
+      res_data  <= buffer_q[read_ptr_q][63:0];
+      res_last  <= buffer_q[read_ptr_q][64];
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1131 @@
+// ============================================================================
+// sequencer.sv : path schedule, lane instructions and core registers
+// ============================================================================
+
+module sequencer
+  import weevil_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   bridge_clear,
+  input  logic                   scan_en,
+
+  // ---- configuration and procedure ----
+  input  config_t                cfg_live,
+  output config_t                cfg,
+  output logic                   start,
+  input  logic                   stored_valid,
+  input  logic [1:0]             stored_path,
+  input  logic [6:0]             stored_step,
+  input  logic                   short_tone,
+  output logic [6:0]             chan_rstep,
+  input  logic [6:0]             chan_rchan,
+  input  logic [PATHS*24-1:0]    drift_inc,
+  input  logic                   corr_done,
+  input  corr_status_t           corr_status,
+
+  // ---- core registers over the bridge ----
+  input  logic                   bus_req_valid,
+  input  bus_request_t           bus_req,
+  output logic                   bus_resp_valid,
+  output bus_response_t          bus_resp,
+  output logic                   irq_q,
+
+  // ---- load command, one cycle before the SRAM request ----
+  output logic                   load_valid,
+  output logic [1:0]             load_mem,
+  output logic                   load_read,
+  output logic [7:0]             load_addr,
+  output logic                   load_half,
+  output logic [3:0]             load_entry,
+
+  // ---- lane instructions at RD ----
+  output logic [LANES-1:0]       op_valid,
+  output logic [LANES*2-1:0]     op_acc,
+  output logic [LANES-1:0]       op_conj_b,
+  output logic [LANES-1:0]       op_a_bypass,
+  output logic [LANES*4-1:0]     op_a_index,
+  output logic [LANES*2-1:0]     op_b_source,
+  output logic [LANES*4-1:0]     op_b_index,
+  output logic [LANES-1:0]       op_write_back,
+  output logic [LANES*5-1:0]     op_shift,
+  output logic [LANES-1:0]       op_wide,
+  output logic [LANES-1:0]       op_rf_write,
+  output logic [LANES*4-1:0]     op_rf_entry,
+  output logic [9:0]             phase,
+
+  // ---- store command, in the cycle the store port register loads ----
+  output logic                   store_valid,
+  output logic [1:0]             store_source,
+  output logic [3:0]             store_select,
+  output logic [1:0]             store_mem,
+  output logic [7:0]             store_addr,
+  output logic [1:0]             store_half,
+  output logic                   store_sat12,
+
+  // ---- status from the datapath ----
+  input  logic [LANES-1:0]       lane_overflow,
+  input  logic                   rf_conflict,
+  input  logic [1:0]             held_stream,
+  input  logic [1:0]             held_fw,
+  output logic [1:0]             hold_set_stream,
+  output logic [1:0]             hold_set_fw,
+  output logic [1:0]             release_fw
+);
+
+  // ============================================================================
+  // Local codes and types
+  // ============================================================================
+
+  function automatic logic [6:0] reverse7(input logic [6:0] value);
+    logic [6:0] result;
+    for (int b = 0; b < 7; b++) begin
+      result[b] = value[6-b];
+    end
+    return result;
+  endfunction
+
+  localparam logic [1:0] ACC_CLEAR    = 2'd0;
+  localparam logic [1:0] ACC_ADD      = 2'd1;
+  localparam logic [1:0] ACC_SUBTRACT = 2'd2;
+
+  localparam logic [1:0] B_REGISTER = 2'd0;
+  localparam logic [1:0] B_PHASOR   = 2'd2;
+  localparam logic [1:0] B_CONSTANT = 2'd3;
+
+  localparam logic [3:0] CONST_16384 = 4'd0;
+  localparam logic [3:0] CONST_12288 = 4'd1;
+  localparam logic [3:0] CONST_8192  = 4'd2;
+  localparam logic [3:0] CONST_4096  = 4'd3;
+
+  localparam logic [1:0] LOAD_TONE_A = 2'd0;
+  localparam logic [1:0] LOAD_TONE_B = 2'd1;
+  localparam logic [1:0] LOAD_PING   = 2'd2;
+  localparam logic [1:0] LOAD_PONG   = 2'd3;
+
+  localparam logic [1:0] STORE_PING = 2'd0;
+  localparam logic [1:0] STORE_PONG = 2'd1;
+  localparam logic [1:0] STORE_COV  = 2'd2;
+  localparam logic [1:0] STORE_MAG  = 2'd3;
+
+  localparam logic [1:0] SOURCE_ENTRY = 2'd0;
+  localparam logic [1:0] SOURCE_LANE  = 2'd1;
+  localparam logic [1:0] SOURCE_ZERO  = 2'd2;
+
+  localparam logic [1:0] HALF_LOW  = 2'b01;
+  localparam logic [1:0] HALF_HIGH = 2'b10;
+  localparam logic [1:0] HALF_BOTH = 2'b11;
+
+  // Gap bins and their neighbours in bit-reversed frame 0
+  localparam logic [6:0] WORD_20 = reverse7(7'd20);
+  localparam logic [6:0] WORD_21 = reverse7(7'd21);
+  localparam logic [6:0] WORD_22 = reverse7(7'd22);
+  localparam logic [6:0] WORD_23 = reverse7(7'd23);
+  localparam logic [6:0] WORD_24 = reverse7(7'd24);
+
+  // Slots of each phase
+  localparam int COMBINE_SLOTS = 282;
+  localparam int ZERO_START    = 150;
+  localparam int GAP_START     = 263;
+  localparam int STAGE_SLOTS   = 140;
+  localparam int MAG_SLOTS     = 128;
+  localparam int STREAM_SLOTS  = 150;
+  localparam int CHAIN_SLOTS   = 12;
+  localparam int DRAIN_SLOTS   = 16;
+
+  // Delays from the instruction register to each consumer
+  localparam int LANE_DELAY  = 5;
+  localparam int PHASE_DELAY = 4;
+  localparam int STORE_DELAY = 10;
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_COMBINE,
+    STATE_IFFT,
+    STATE_HELD,
+    STATE_MAG,
+    STATE_COV,
+    STATE_DRAIN
+  } state_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] mem;
+    logic       read;
+    logic [7:0] addr;
+    logic       half;
+    logic [3:0] entry;
+  } load_op_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] acc;
+    logic       conj_b;
+    logic       a_bypass;
+    logic [3:0] a_index;
+    logic [1:0] b_source;
+    logic [3:0] b_index;
+    logic       write_back;
+    logic [4:0] shift;
+    logic       wide;
+    logic       rf_write;
+    logic [3:0] rf_entry;
+  } lane_op_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] source;
+    logic [3:0] select;
+    logic [1:0] mem;
+    logic [7:0] addr;
+    logic [1:0] half;
+    logic       sat12;
+  } store_op_t;
+
+  // ============================================================================
+  // Index helpers
+  // ============================================================================
+
+  function automatic logic [5:0] reverse6(input logic [5:0] value);
+    logic [5:0] result;
+    for (int b = 0; b < 6; b++) begin
+      result[b] = value[5-b];
+    end
+    return result;
+  endfunction
+
+  // Complex index of butterfly q in a stage: q with the upper flag inserted at bit stage
+  function automatic logic [6:0] butterfly_index(input logic [5:0] q,
+                                                 input logic [2:0] stage,
+                                                 input logic       upper);
+    logic [6:0] low;
+    logic [6:0] high;
+    logic [6:0] index;
+    low  = {1'b0, q};
+    high = {q, 1'b0};
+    for (int b = 0; b < 7; b++) begin
+      if (b < int'(stage)) begin
+        index[b] = low[b];
+      end else if (b == int'(stage)) begin
+        index[b] = upper;
+      end else begin
+        index[b] = high[b];
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [9:0] twiddle(input logic [5:0] q, input logic [2:0] stage);
+    logic [5:0] mask;
+    mask = 6'(7'(1) << stage) - 6'd1;
+    return 10'({4'd0, q & mask} << (4'd9 - 4'(stage)));
+  endfunction
+
+  // Offset of covariance row m in entry order, 17m - m^2
+  function automatic logic [6:0] row_offset(input logic [2:0] m);
+    case (m)
+      3'd0    : return 7'd0;
+      3'd1    : return 7'd16;
+      3'd2    : return 7'd30;
+      3'd3    : return 7'd42;
+      3'd4    : return 7'd52;
+      3'd5    : return 7'd60;
+      3'd6    : return 7'd66;
+      default : return 7'd70;
+    endcase
+  endfunction
+
+  function automatic logic bin_written(input logic [74:0] written, input logic [6:0] bin);
+    return (bin <= 7'd74) && written[bin];
+  endfunction
+
+  // Covariance copy word n sits in ping frame 1
+  function automatic load_op_t copy_load(input logic [6:0] n, input logic [3:0] entry);
+    load_op_t op;
+    op.valid = 1'b1;
+    op.mem   = LOAD_PING;
+    op.read  = 1'b1;
+    op.addr  = 8'd64 + {2'd0, n[6:1]};
+    op.half  = n[0];
+    op.entry = entry;
+    return op;
+  endfunction
+
+  // ============================================================================
+  // State
+  // ============================================================================
+
+  state_t      state_q;
+  logic [8:0]  slot_q;
+  logic [2:0]  stage_q;
+  logic [2:0]  pass_q;
+  logic [2:0]  chain_step_q;
+  logic [3:0]  chain_slot_q;
+  logic [1:0]  path_q;
+  logic        busy_q;
+  logic [3:0]  tone_done_q;
+  logic [23:0] phi_q;
+  logic [23:0] increment_q;
+  logic [74:0] written_q;
+
+  logic        half;
+  logic        start_request;
+  logic        path_start;
+  logic        path_done;
+  logic        last_path;
+
+  assign half      = path_q[0];
+  assign last_path = (path_q == cfg.npaths_m1);
+
+  // ============================================================================
+  // Instruction generator
+  // ============================================================================
+
+  load_op_t  gen_load;
+  lane_op_t  gen_lane [2];
+  store_op_t gen_store;
+  logic [9:0] gen_phase;
+  logic       gen_phi_step;
+  logic       gen_mark;
+  logic [6:0] gen_mark_bin;
+
+  // ---- combine fields ----
+  logic [7:0]  combine_u;
+  logic [6:0]  combine_step;
+  logic        chan_valid;
+  logic [6:0]  chan_bin;
+  logic [6:0]  chan_bin_reversed;
+  logic [6:0]  zero_index;
+  logic [5:0]  zero_word;
+  logic [6:0]  zero_low_bin;
+  logic [6:0]  zero_high_bin;
+
+  assign combine_u    = slot_q[8:1];
+  assign combine_step = 7'(combine_u - 8'd3);
+  assign chan_rstep   = combine_step;
+  assign chan_valid   = ((chan_rchan >= 7'd2) && (chan_rchan <= 7'd22))
+                     || ((chan_rchan >= 7'd26) && (chan_rchan <= 7'd76));
+  assign chan_bin          = chan_rchan - 7'd2;
+  assign chan_bin_reversed = reverse7(chan_bin);
+  assign zero_index        = 7'(slot_q - 9'(ZERO_START));
+
+  always_comb begin
+    if (zero_index < 7'd64) begin
+      zero_word     = reverse6(zero_index[5:0]);
+      zero_low_bin  = {1'b0, zero_index[5:0]};
+      zero_high_bin = {1'b1, zero_index[5:0]};
+    end else begin
+      zero_word     = 6'(zero_index - 7'd64);
+      zero_low_bin  = {zero_word, 1'b0};
+      zero_high_bin = {zero_word, 1'b1};
+    end
+  end
+
+  // ---- IFFT fields ----
+  logic [5:0] fly;
+  logic [5:0] fly_previous;
+  logic [6:0] fly_load;
+  logic [6:0] fly_low;
+  logic [6:0] fly_high_previous;
+  logic [1:0] ifft_source;
+  logic [1:0] ifft_target;
+
+  assign fly               = slot_q[6:1];
+  assign fly_previous      = fly - 6'd1;
+  assign fly_load          = butterfly_index(fly, stage_q, slot_q[0]);
+  assign fly_low           = butterfly_index(fly, stage_q, 1'b0);
+  assign fly_high_previous = butterfly_index(fly_previous, stage_q, 1'b1);
+  assign ifft_source       = stage_q[0] ? LOAD_PONG : LOAD_PING;
+  assign ifft_target       = stage_q[0] ? STORE_PING : STORE_PONG;
+
+  // ---- covariance fields ----
+  logic [6:0] lag_0;
+  logic [6:0] lag_1;
+  logic [6:0] stream_n;
+  logic [1:0] term;
+  logic [1:0] term_slot;
+  logic [6:0] chain_i;
+  logic [6:0] term_shared;
+  logic [6:0] term_lag;
+  logic [6:0] term_load;
+  logic [8:0] pass_slots;
+
+  assign lag_0      = {3'd0, pass_q, 1'b0};
+  assign lag_1      = {3'd0, pass_q, 1'b1};
+  assign stream_n   = slot_q[7:1];
+  assign chain_i    = {4'd0, chain_step_q};
+  assign pass_slots = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_q});
+
+  always_comb begin
+    case (chain_slot_q)
+      4'd0, 4'd1, 4'd2    : term = 2'd0;
+      4'd3, 4'd4, 4'd5    : term = 2'd1;
+      4'd6, 4'd7, 4'd8    : term = 2'd2;
+      default             : term = 2'd3;
+    endcase
+    term_slot = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
+  end
+
+  // Recurrence words: x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
+  always_comb begin
+    term_lag = (term_slot == 2'd2) ? lag_1 : lag_0;
+    case (term)
+      2'd0    : term_shared = 7'd60 + chain_i;
+      2'd1    : term_shared = chain_i;
+      2'd2    : term_shared = 7'd14 - chain_i;
+      default : term_shared = 7'd74 - chain_i;
+    endcase
+    if (term_slot == 2'd0) begin
+      term_load = term_shared;
+    end else if (term[1]) begin
+      term_load = term_shared - term_lag;
+    end else begin
+      term_load = term_shared + term_lag;
+    end
+  end
+
+  // Weight of x[n-d] conj(x[n]) in the first-row entry of lag d
+  function automatic logic [1:0] stream_weight(input logic [6:0] n, input logic [6:0] lag);
+    logic first;
+    logic second;
+    first  = (n >= lag) && (n <= lag + 7'd59);
+    second = (n >= 7'd15);
+    return {1'b0, first} + {1'b0, second};
+  endfunction
+
+  function automatic lane_op_t stream_op(input logic [6:0] n,
+                                         input logic       second_slot,
+                                         input logic [6:0] lag,
+                                         input logic [4:0] shift);
+    lane_op_t   op;
+    logic [1:0] weight;
+    weight         = stream_weight(n, lag);
+    op             = '0;
+    op.valid       = second_slot ? (weight == 2'd2) : (weight != 2'd0);
+    op.acc         = ((n == lag) && !second_slot) ? ACC_CLEAR : ACC_ADD;
+    op.conj_b      = 1'b1;
+    op.a_index     = 4'(n - lag);
+    op.b_source    = B_REGISTER;
+    op.b_index     = n[3:0];
+    op.write_back  = (n == 7'd74) && (second_slot || (weight == 2'd1));
+    op.shift       = shift;
+    op.wide        = 1'b1;
+    return op;
+  endfunction
+
+  always_comb begin
+    gen_load     = '0;
+    gen_lane[0]  = '0;
+    gen_lane[1]  = '0;
+    gen_store    = '0;
+    gen_phase    = 10'd0;
+    gen_phi_step = 1'b0;
+    gen_mark     = 1'b0;
+    gen_mark_bin = chan_bin;
+
+    case (state_q)
+
+      // ---- combine: steps, zero fill of unwritten bins, gap bins ----
+      STATE_COMBINE : begin
+        if (slot_q < 9'd144) begin
+          gen_load.valid = 1'b1;
+          gen_load.mem   = path_q[1] ? LOAD_TONE_B : LOAD_TONE_A;
+          gen_load.read  = !slot_q[0];
+          gen_load.addr  = {path_q[0], combine_u[6:0]};
+          gen_load.half  = slot_q[0];
+          gen_load.entry = {1'b0, combine_u[1:0], slot_q[0]};
+          if (slot_q[0]) begin
+            gen_lane[0].valid      = 1'b1;
+            gen_lane[0].acc        = ACC_CLEAR;
+            gen_lane[0].a_index    = {1'b0, combine_u[1:0], 1'b0};
+            gen_lane[0].b_source   = B_REGISTER;
+            gen_lane[0].b_index    = {1'b0, combine_u[1:0], 1'b1};
+            gen_lane[0].write_back = 1'b1;
+            gen_lane[0].shift      = cfg.combine_shift;
+          end
+        end
+
+        if ((slot_q >= 9'd6) && (slot_q < 9'(ZERO_START))) begin
+          if (!slot_q[0]) begin
+            gen_lane[1].valid      = 1'b1;
+            gen_lane[1].acc        = ACC_CLEAR;
+            gen_lane[1].conj_b     = 1'b1;
+            gen_lane[1].a_bypass   = 1'b1;
+            gen_lane[1].a_index    = 4'd0;
+            gen_lane[1].b_source   = B_PHASOR;
+            gen_lane[1].write_back = 1'b1;
+            gen_lane[1].shift      = 5'd14;
+            gen_lane[1].rf_write   = 1'b1;
+            gen_lane[1].rf_entry   = {2'b10, combine_step[1:0]};
+            gen_phase              = 10'(24'(phi_q + 24'd8192) >> 14);
+            gen_phi_step           = 1'b1;
+            gen_mark               = chan_valid;
+            gen_store.valid        = chan_valid;
+            gen_store.source       = SOURCE_LANE;
+            gen_store.select       = 4'd1;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = {2'd0, chan_bin_reversed[6:1]};
+            gen_store.half         = chan_bin_reversed[0] ? HALF_HIGH : HALF_LOW;
+          end else begin
+            gen_store.valid        = chan_valid;
+            gen_store.source       = SOURCE_ENTRY;
+            gen_store.select       = {2'b10, combine_step[1:0]};
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = 8'd64 + {2'd0, chan_bin[6:1]};
+            gen_store.half         = chan_bin[0] ? HALF_HIGH : HALF_LOW;
+            gen_store.sat12        = 1'b1;
+          end
+        end
+
+        if ((slot_q >= 9'(ZERO_START)) && (slot_q < 9'(ZERO_START + 102))) begin
+          gen_store.half[0] = !bin_written(written_q, zero_low_bin);
+          gen_store.half[1] = !bin_written(written_q, zero_high_bin);
+          gen_store.valid   = gen_store.half[0] || gen_store.half[1];
+          gen_store.source  = SOURCE_ZERO;
+          gen_store.mem     = STORE_PING;
+          gen_store.addr    = (zero_index < 7'd64) ? {2'd0, zero_word} : 8'd64 + {2'd0, zero_word};
+        end
+
+        case (slot_q)
+          9'(GAP_START) : begin
+            gen_load.valid = 1'b1;
+            gen_load.mem   = LOAD_PING;
+            gen_load.read  = 1'b1;
+            gen_load.addr  = {2'd0, WORD_20[6:1]};
+            gen_load.half  = WORD_20[0];
+            gen_load.entry = 4'd0;
+          end
+          9'(GAP_START + 1) : begin
+            gen_load.valid = 1'b1;
+            gen_load.mem   = LOAD_PING;
+            gen_load.read  = 1'b1;
+            gen_load.addr  = {2'd0, WORD_24[6:1]};
+            gen_load.half  = WORD_24[0];
+            gen_load.entry = 4'd1;
+            gen_lane[0].valid    = 1'b1;
+            gen_lane[0].acc      = ACC_CLEAR;
+            gen_lane[0].a_index  = 4'd0;
+            gen_lane[0].b_source = B_CONSTANT;
+            gen_lane[0].b_index  = CONST_12288;
+          end
+          9'(GAP_START + 2) : begin
+            gen_lane[0].valid      = 1'b1;
+            gen_lane[0].acc        = ACC_ADD;
+            gen_lane[0].a_index    = 4'd1;
+            gen_lane[0].b_source   = B_CONSTANT;
+            gen_lane[0].b_index    = CONST_4096;
+            gen_lane[0].write_back = 1'b1;
+            gen_lane[0].shift      = 5'd14;
+            gen_lane[0].rf_write   = 1'b1;
+            gen_lane[0].rf_entry   = 4'd12;
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_LANE;
+            gen_store.select       = 4'd0;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = {2'd0, WORD_21[6:1]};
+            gen_store.half         = WORD_21[0] ? HALF_HIGH : HALF_LOW;
+          end
+          9'(GAP_START + 3) : begin
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_ENTRY;
+            gen_store.select       = 4'd12;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = 8'd64 + 8'd10;
+            gen_store.half         = HALF_HIGH;
+            gen_store.sat12        = 1'b1;
+            gen_lane[1].valid      = 1'b1;
+            gen_lane[1].acc        = ACC_CLEAR;
+            gen_lane[1].a_index    = 4'd0;
+            gen_lane[1].b_source   = B_CONSTANT;
+            gen_lane[1].b_index    = CONST_8192;
+          end
+          9'(GAP_START + 4) : begin
+            gen_lane[1].valid      = 1'b1;
+            gen_lane[1].acc        = ACC_ADD;
+            gen_lane[1].a_index    = 4'd1;
+            gen_lane[1].b_source   = B_CONSTANT;
+            gen_lane[1].b_index    = CONST_8192;
+            gen_lane[1].write_back = 1'b1;
+            gen_lane[1].shift      = 5'd14;
+            gen_lane[1].rf_write   = 1'b1;
+            gen_lane[1].rf_entry   = 4'd13;
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_LANE;
+            gen_store.select       = 4'd1;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = {2'd0, WORD_22[6:1]};
+            gen_store.half         = WORD_22[0] ? HALF_HIGH : HALF_LOW;
+          end
+          9'(GAP_START + 5) : begin
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_ENTRY;
+            gen_store.select       = 4'd13;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = 8'd64 + 8'd11;
+            gen_store.half         = HALF_LOW;
+            gen_store.sat12        = 1'b1;
+            gen_lane[0].valid      = 1'b1;
+            gen_lane[0].acc        = ACC_CLEAR;
+            gen_lane[0].a_index    = 4'd0;
+            gen_lane[0].b_source   = B_CONSTANT;
+            gen_lane[0].b_index    = CONST_4096;
+          end
+          9'(GAP_START + 6) : begin
+            gen_lane[0].valid      = 1'b1;
+            gen_lane[0].acc        = ACC_ADD;
+            gen_lane[0].a_index    = 4'd1;
+            gen_lane[0].b_source   = B_CONSTANT;
+            gen_lane[0].b_index    = CONST_12288;
+            gen_lane[0].write_back = 1'b1;
+            gen_lane[0].shift      = 5'd14;
+            gen_lane[0].rf_write   = 1'b1;
+            gen_lane[0].rf_entry   = 4'd14;
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_LANE;
+            gen_store.select       = 4'd0;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = {2'd0, WORD_23[6:1]};
+            gen_store.half         = WORD_23[0] ? HALF_HIGH : HALF_LOW;
+          end
+          9'(GAP_START + 7) : begin
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_ENTRY;
+            gen_store.select       = 4'd14;
+            gen_store.mem          = STORE_PING;
+            gen_store.addr         = 8'd64 + 8'd11;
+            gen_store.half         = HALF_HIGH;
+            gen_store.sat12        = 1'b1;
+          end
+          default : begin
+          end
+        endcase
+      end
+
+      // ---- IFFT stage: two slots per butterfly, lane 1 one slot behind lane 0 ----
+      STATE_IFFT : begin
+        if (slot_q < 9'd128) begin
+          gen_load.valid = 1'b1;
+          gen_load.mem   = ifft_source;
+          gen_load.read  = 1'b1;
+          gen_load.addr  = {2'd0, fly_load[6:1]};
+          gen_load.half  = fly_load[0];
+          gen_load.entry = {1'b0, fly[1:0], slot_q[0]};
+          gen_lane[0].valid    = 1'b1;
+          gen_lane[0].a_index  = {1'b0, fly[1:0], slot_q[0]};
+          if (!slot_q[0]) begin
+            gen_lane[0].acc      = ACC_CLEAR;
+            gen_lane[0].b_source = B_CONSTANT;
+            gen_lane[0].b_index  = CONST_16384;
+          end else begin
+            gen_lane[0].acc        = ACC_ADD;
+            gen_lane[0].b_source   = B_PHASOR;
+            gen_lane[0].write_back = 1'b1;
+            gen_lane[0].shift      = 5'd15;
+            gen_lane[1].valid      = 1'b1;
+            gen_lane[1].acc        = ACC_CLEAR;
+            gen_lane[1].a_index    = {1'b0, fly[1:0], 1'b0};
+            gen_lane[1].b_source   = B_CONSTANT;
+            gen_lane[1].b_index    = CONST_16384;
+            gen_phase              = twiddle(fly, stage_q);
+            gen_store.valid        = 1'b1;
+            gen_store.source       = SOURCE_LANE;
+            gen_store.select       = 4'd0;
+            gen_store.mem          = ifft_target;
+            gen_store.addr         = {2'd0, fly_low[6:1]};
+            gen_store.half         = fly_low[0] ? HALF_HIGH : HALF_LOW;
+          end
+        end
+        if (!slot_q[0] && (slot_q >= 9'd2) && (slot_q <= 9'd128)) begin
+          gen_lane[1].valid      = 1'b1;
+          gen_lane[1].acc        = ACC_SUBTRACT;
+          gen_lane[1].a_index    = {1'b0, fly_previous[1:0], 1'b1};
+          gen_lane[1].b_source   = B_PHASOR;
+          gen_lane[1].write_back = 1'b1;
+          gen_lane[1].shift      = 5'd15;
+          gen_phase              = twiddle(fly_previous, stage_q);
+          gen_store.valid        = 1'b1;
+          gen_store.source       = SOURCE_LANE;
+          gen_store.select       = 4'd1;
+          gen_store.mem          = ifft_target;
+          gen_store.addr         = {2'd0, fly_high_previous[6:1]};
+          gen_store.half         = fly_high_previous[0] ? HALF_HIGH : HALF_LOW;
+        end
+      end
+
+      // ---- magnitudes, one bin a slot on lane 0 ----
+      STATE_MAG : begin
+        gen_load.valid         = 1'b1;
+        gen_load.mem           = LOAD_PONG;
+        gen_load.read          = 1'b1;
+        gen_load.addr          = {2'd0, slot_q[6:1]};
+        gen_load.half          = slot_q[0];
+        gen_load.entry         = {1'b0, slot_q[2:0]};
+        gen_lane[0].valid      = 1'b1;
+        gen_lane[0].acc        = ACC_CLEAR;
+        gen_lane[0].conj_b     = 1'b1;
+        gen_lane[0].a_index    = {1'b0, slot_q[2:0]};
+        gen_lane[0].b_source   = B_REGISTER;
+        gen_lane[0].b_index    = {1'b0, slot_q[2:0]};
+        gen_lane[0].write_back = 1'b1;
+        gen_lane[0].shift      = cfg.mag_shift;
+        gen_lane[0].wide       = 1'b1;
+        gen_store.valid        = 1'b1;
+        gen_store.source       = SOURCE_LANE;
+        gen_store.select       = 4'd0;
+        gen_store.mem          = STORE_MAG;
+        gen_store.addr         = {half, slot_q[6:0]};
+        gen_store.half         = HALF_BOTH;
+      end
+
+      // ---- covariance: first row of two lags streamed, then their recurrence chains ----
+      STATE_COV : begin
+        if (slot_q < 9'(STREAM_SLOTS)) begin
+          if (!slot_q[0]) begin
+            gen_load = copy_load(stream_n, stream_n[3:0]);
+          end
+          gen_lane[0] = stream_op(stream_n, slot_q[0], lag_0, cfg.cov_shift);
+          gen_lane[1] = stream_op(stream_n, slot_q[0], lag_1, cfg.cov_shift);
+          if (slot_q >= 9'd148) begin
+            gen_store.valid  = 1'b1;
+            gen_store.source = SOURCE_LANE;
+            gen_store.select = {3'd0, slot_q[0]};
+            gen_store.mem    = STORE_COV;
+            gen_store.addr   = {half, slot_q[0] ? lag_1 : lag_0};
+            gen_store.half   = HALF_BOTH;
+          end
+        end else begin
+          gen_load = copy_load(term_load, chain_slot_q);
+          if (term_slot != 2'd0) begin
+            gen_lane[term_slot[1]].valid      = 1'b1;
+            gen_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
+            gen_lane[term_slot[1]].conj_b     = 1'b1;
+            gen_lane[term_slot[1]].b_source   = B_REGISTER;
+            gen_lane[term_slot[1]].shift      = cfg.cov_shift;
+            gen_lane[term_slot[1]].wide       = 1'b1;
+            gen_lane[term_slot[1]].write_back = (term == 2'd3);
+            if (term[1]) begin
+              gen_lane[term_slot[1]].a_index = chain_slot_q;
+              gen_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
+            end else begin
+              gen_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
+              gen_lane[term_slot[1]].b_index = chain_slot_q;
+            end
+            if (term == 2'd3) begin
+              gen_store.valid  = 1'b1;
+              gen_store.source = SOURCE_LANE;
+              gen_store.select = {3'd0, term_slot[1]};
+              gen_store.mem    = STORE_COV;
+              gen_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
+              gen_store.half   = HALF_BOTH;
+            end
+          end
+        end
+      end
+
+      default : begin
+      end
+    endcase
+  end
+
+  // ============================================================================
+  // Phase sequencing
+  // ============================================================================
+
+  logic holds_clear;
+  logic last_slot;
+
+  assign holds_clear = !held_stream[half] && !held_fw[half];
+  assign path_start  = busy_q && (state_q == STATE_IDLE) && tone_done_q[path_q];
+
+  always_comb begin
+    case (state_q)
+      STATE_COMBINE : last_slot = (slot_q == 9'(COMBINE_SLOTS - 1));
+      STATE_IFFT    : last_slot = (slot_q == 9'(STAGE_SLOTS - 1));
+      STATE_MAG     : last_slot = (slot_q == 9'(MAG_SLOTS - 1));
+      STATE_COV     : last_slot = (slot_q == pass_slots - 9'd1);
+      STATE_DRAIN   : last_slot = (slot_q == 9'(DRAIN_SLOTS - 1));
+      default       : last_slot = 1'b0;
+    endcase
+  end
+
+  assign path_done = (state_q == STATE_DRAIN) && last_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q      <= STATE_IDLE;
+      slot_q       <= 9'd0;
+      stage_q      <= 3'd0;
+      pass_q       <= 3'd0;
+      chain_step_q <= 3'd0;
+      chain_slot_q <= 4'd0;
+    end else if (start_request) begin
+      state_q      <= STATE_IDLE;
+      slot_q       <= 9'd0;
+    end else begin
+      slot_q <= last_slot ? 9'd0 : slot_q + 9'd1;
+
+      if ((state_q == STATE_COV) && (slot_q >= 9'(STREAM_SLOTS))) begin
+        chain_slot_q <= (chain_slot_q == 4'(CHAIN_SLOTS - 1)) ? 4'd0 : chain_slot_q + 4'd1;
+        if (chain_slot_q == 4'(CHAIN_SLOTS - 1)) begin
+          chain_step_q <= chain_step_q + 3'd1;
+        end
+      end
+
+      case (state_q)
+        STATE_IDLE : begin
+          slot_q <= 9'd0;
+          if (path_start) begin
+            state_q <= STATE_COMBINE;
+          end
+        end
+        STATE_COMBINE : begin
+          if (last_slot) begin
+            state_q <= STATE_IFFT;
+            stage_q <= 3'd0;
+          end
+        end
+        STATE_IFFT : begin
+          if (last_slot) begin
+            stage_q <= stage_q + 3'd1;
+            if (stage_q == 3'd6) begin
+              state_q <= STATE_HELD;
+            end
+          end
+        end
+        STATE_HELD : begin
+          slot_q <= 9'd0;
+          if (holds_clear) begin
+            state_q <= STATE_MAG;
+          end
+        end
+        STATE_MAG : begin
+          if (last_slot) begin
+            state_q      <= STATE_COV;
+            pass_q       <= 3'd0;
+            chain_step_q <= 3'd0;
+            chain_slot_q <= 4'd0;
+          end
+        end
+        STATE_COV : begin
+          if (last_slot) begin
+            pass_q       <= pass_q + 3'd1;
+            chain_step_q <= 3'd0;
+            chain_slot_q <= 4'd0;
+            if (pass_q == 3'd7) begin
+              state_q <= STATE_DRAIN;
+            end
+          end
+        end
+        STATE_DRAIN : begin
+          if (last_slot) begin
+            state_q <= STATE_IDLE;
+          end
+        end
+        default : begin
+          state_q <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ---- drift phase and written bins of the combine ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_q       <= 24'd0;
+      increment_q <= 24'd0;
+      written_q   <= '0;
+    end else if (path_start) begin
+      phi_q       <= 24'd0;
+      increment_q <= drift_inc[path_q*24 +: 24];
+      written_q   <= '0;
+    end else begin
+      if (gen_phi_step) begin
+        phi_q <= phi_q + increment_q;
+      end
+      if (gen_mark) begin
+        written_q[gen_mark_bin] <= 1'b1;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Instruction register and delay lines
+  // ============================================================================
+
+  load_op_t  load_op_q;
+  lane_op_t  lane_line_q  [LANE_DELAY+1][2];
+  logic [9:0] phase_line_q [PHASE_DELAY+1];
+  store_op_t store_line_q [STORE_DELAY+1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_op_q <= '0;
+      for (int d = 0; d <= LANE_DELAY; d++) begin
+        lane_line_q[d][0] <= '0;
+        lane_line_q[d][1] <= '0;
+      end
+      for (int d = 0; d <= PHASE_DELAY; d++) begin
+        phase_line_q[d] <= 10'd0;
+      end
+      for (int d = 0; d <= STORE_DELAY; d++) begin
+        store_line_q[d] <= '0;
+      end
+    end else begin
+      load_op_q          <= gen_load;
+      lane_line_q[0][0]  <= gen_lane[0];
+      lane_line_q[0][1]  <= gen_lane[1];
+      phase_line_q[0]    <= gen_phase;
+      store_line_q[0]    <= gen_store;
+      for (int d = 1; d <= LANE_DELAY; d++) begin
+        lane_line_q[d][0] <= lane_line_q[d-1][0];
+        lane_line_q[d][1] <= lane_line_q[d-1][1];
+      end
+      for (int d = 1; d <= PHASE_DELAY; d++) begin
+        phase_line_q[d] <= phase_line_q[d-1];
+      end
+      for (int d = 1; d <= STORE_DELAY; d++) begin
+        store_line_q[d] <= store_line_q[d-1];
+      end
+    end
+  end
+
+  assign load_valid = load_op_q.valid;
+  assign load_mem = load_op_q.mem;
+  assign load_read = load_op_q.read;
+  assign load_addr = load_op_q.addr;
+  assign load_half = load_op_q.half;
+  assign load_entry = load_op_q.entry;
+
+  assign phase = phase_line_q[PHASE_DELAY];
+
+  always_comb begin
+    op_valid      = '0;
+    op_acc        = '0;
+    op_conj_b     = '0;
+    op_a_bypass   = '0;
+    op_a_index    = '0;
+    op_b_source   = '0;
+    op_b_index    = '0;
+    op_write_back = '0;
+    op_shift      = '0;
+    op_wide       = '0;
+    op_rf_write   = '0;
+    op_rf_entry   = '0;
+    for (int n = 0; n < 2; n++) begin
+      op_valid[n]           = lane_line_q[LANE_DELAY][n].valid;
+      op_acc[n*2 +: 2]      = lane_line_q[LANE_DELAY][n].acc;
+      op_conj_b[n]          = lane_line_q[LANE_DELAY][n].conj_b;
+      op_a_bypass[n]        = lane_line_q[LANE_DELAY][n].a_bypass;
+      op_a_index[n*4 +: 4]  = lane_line_q[LANE_DELAY][n].a_index;
+      op_b_source[n*2 +: 2] = lane_line_q[LANE_DELAY][n].b_source;
+      op_b_index[n*4 +: 4]  = lane_line_q[LANE_DELAY][n].b_index;
+      op_write_back[n]      = lane_line_q[LANE_DELAY][n].write_back;
+      op_shift[n*5 +: 5]    = lane_line_q[LANE_DELAY][n].shift;
+      op_wide[n]            = lane_line_q[LANE_DELAY][n].wide;
+      op_rf_write[n]        = lane_line_q[LANE_DELAY][n].rf_write;
+      op_rf_entry[n*4 +: 4] = lane_line_q[LANE_DELAY][n].rf_entry;
+    end
+  end
+
+  assign store_valid  = store_line_q[STORE_DELAY].valid;
+  assign store_source = store_line_q[STORE_DELAY].source;
+  assign store_select = store_line_q[STORE_DELAY].select;
+  assign store_mem    = store_line_q[STORE_DELAY].mem;
+  assign store_addr   = store_line_q[STORE_DELAY].addr;
+  assign store_half   = store_line_q[STORE_DELAY].half;
+  assign store_sat12  = store_line_q[STORE_DELAY].sat12;
+
+  // ============================================================================
+  // Core registers
+  // ============================================================================
+
+  localparam logic [6:0] REG_CMD        = 7'h00;
+  localparam logic [6:0] REG_STATUS     = 7'h04;
+  localparam logic [6:0] REG_IRQ_STATUS = 7'h08;
+  localparam logic [6:0] REG_IRQ_ENABLE = 7'h0C;
+
+  logic        window;
+  logic        core_range;
+  logic        accept;
+  logic [1:0]  bus_hold_q;
+  logic [6:0]  offset;
+  logic        score_hit;
+  logic        attack_hit;
+  logic        write_cmd;
+  logic        write_irq_status;
+  logic        write_irq_enable;
+
+  assign window     = (bus_req.addr[15:11] == 5'b00010) || (bus_req.addr[15:11] == 5'b00011)
+                   || (bus_req.addr[15:11] == 5'b00100) || (bus_req.addr[15:10] == 6'b001010);
+  assign core_range = (bus_req.addr[15:7] == 9'd1);
+  assign offset     = {bus_req.addr[6:2], 2'b00};
+  assign score_hit  = core_range && (offset[6:5] == 2'b01);
+  assign attack_hit = core_range && (offset[6:5] == 2'b10);
+  assign accept     = bus_req_valid && !window && (bus_hold_q == 2'b00) && !bridge_clear;
+
+  assign write_cmd        = accept && bus_req.write && core_range && (offset == REG_CMD);
+  assign write_irq_status = accept && bus_req.write && core_range && (offset == REG_IRQ_STATUS);
+  assign write_irq_enable = accept && bus_req.write && core_range && (offset == REG_IRQ_ENABLE);
+  assign start_request    = write_cmd && bus_req.wdata[0] && !busy_q;
+
+  // ---- status ----
+  logic       overflow_q;
+  logic       conflict_q;
+  logic       short_tone_q;
+  logic [3:0] irq_status_q;
+  logic [3:0] irq_enable_q;
+  logic       overflow_event;
+  logic [3:0] irq_set;
+  logic [31:0] status_word;
+
+  assign overflow_event = |lane_overflow;
+  assign irq_set        = {overflow_event && !overflow_q, corr_done, path_done && last_path, path_done};
+
+  assign status_word = {15'd0,
+                        corr_status.armed,
+                        held_fw,
+                        held_stream,
+                        corr_status.cross_offset,
+                        corr_status.crossed,
+                        corr_status.no_cross,
+                        short_tone_q,
+                        conflict_q,
+                        overflow_q,
+                        path_q,
+                        state_q == STATE_HELD,
+                        busy_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q       <= 1'b0;
+      path_q       <= 2'd0;
+      tone_done_q  <= 4'd0;
+      overflow_q   <= 1'b0;
+      conflict_q   <= 1'b0;
+      short_tone_q <= 1'b0;
+      irq_status_q <= 4'd0;
+      irq_enable_q <= 4'd0;
+      start        <= 1'b0;
+    end else begin
+      start <= start_request;
+
+      if (start_request) begin
+        busy_q      <= 1'b1;
+        path_q      <= 2'd0;
+        tone_done_q <= 4'd0;
+      end else begin
+        if (stored_valid && (stored_step == 7'(STEPS - 1))) begin
+          tone_done_q[stored_path] <= 1'b1;
+        end
+        if (path_done && last_path) begin
+          busy_q <= 1'b0;
+        end else if (path_done) begin
+          path_q <= path_q + 2'd1;
+        end
+      end
+
+      overflow_q   <= (overflow_q && !start_request) || overflow_event;
+      conflict_q   <= (conflict_q && !start_request) || rf_conflict;
+      short_tone_q <= (short_tone_q && !start_request) || short_tone;
+
+      if (write_irq_status) begin
+        irq_status_q <= (irq_status_q & ~bus_req.wdata[3:0]) | irq_set;
+      end else begin
+        irq_status_q <= irq_status_q | irq_set;
+      end
+      if (write_irq_enable) begin
+        irq_enable_q <= bus_req.wdata[3:0];
+      end
+    end
+  end
+
+  // ---- results-held flags are kept by load_store ----
+  assign hold_set_stream = {2{path_done && cfg.stream_en}} & {half, !half};
+  assign hold_set_fw     = {2{path_done && cfg.fw_hold_en}} & {half, !half};
+  assign release_fw      = {2{write_cmd}} & bus_req.wdata[2:1];
+
+  // ---- configuration shadow ----
+  logic cfg_clk;
+
+  clock_gate u_gate_cfg (
+    .clk         (clk),
+    .enable      (start_request),
+    .test_enable (scan_en),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+    end else begin
+      cfg <= cfg_live;
+    end
+  end
+
+  // ---- bus response ----
+  logic [31:0] read_word;
+  logic [1:0]  response;
+
+  always_comb begin
+    read_word = 32'd0;
+    response  = RESP_DECERR;
+    if (core_range) begin
+      if (score_hit) begin
+        response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
+        read_word = {24'd0, corr_status.scores[offset[4:2]*8 +: 8]};
+      end else if (attack_hit) begin
+        response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
+        read_word = {8'd0, corr_status.attack[offset[4:2]*24 +: 24]};
+      end else begin
+        case (offset)
+          REG_CMD : begin
+            response = RESP_OKAY;
+          end
+          REG_STATUS : begin
+            response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
+            read_word = status_word;
+          end
+          REG_IRQ_STATUS : begin
+            response  = RESP_OKAY;
+            read_word = {28'd0, irq_status_q};
+          end
+          REG_IRQ_ENABLE : begin
+            response  = RESP_OKAY;
+            read_word = {28'd0, irq_enable_q};
+          end
+          default : begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_hold_q     <= 2'b00;
+      bus_resp_valid <= 1'b0;
+      bus_resp       <= '0;
+    end else if (bridge_clear) begin
+      bus_hold_q     <= 2'b00;
+      bus_resp_valid <= 1'b0;
+      bus_resp       <= '0;
+    end else begin
+      bus_hold_q     <= {bus_hold_q[0], accept};
+      bus_resp_valid <= accept;
+      if (accept) begin
+        bus_resp.resp  <= response;
+        bus_resp.rdata <= {32'd0, bus_req.write ? 32'd0 : read_word};
+      end
+    end
+  end
+
+  // ---- interrupt to the fabric domain, cleared by the bridge clear only ----
+  always_ff @(posedge clk) begin
+    if (bridge_clear) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+endmodule
