@@ -226,7 +226,11 @@ module axi_slave
           end
         end
         STATE_ACCEPT: begin
-          state_q <= local_access ? STATE_RESPOND : STATE_BRIDGE;
+          if (local_access) begin
+            state_q <= STATE_RESPOND;
+          end else begin
+            state_q <= STATE_BRIDGE;
+          end
         end
         STATE_BRIDGE: begin
           if (answer) begin

@@ -48,6 +48,8 @@ module bist_access
   logic [2:0]  sel_capture_q;
   logic [63:0] read_data;
 
+  logic [5:0]  func_enables;
+  logic [5:0]  bist_enables;
   logic        any_enable;
   logic        any_enable_prev_q;
 
@@ -90,20 +92,23 @@ module bist_access
   assign macro_bist_en = owner_q;
 
   // ---- requests to the macros -----------------------------------------------------
-  always_comb begin
-    for (int index = 0; index < 6; index++) begin
-      macro_req[index]     = func_req[index];
-      macro_req[index].men = func_req[index].men && func_open;
-      macro_req[index].wen = func_req[index].wen && func_open;
-      macro_req[index].ren = func_req[index].ren && func_open;
+  for (genvar index = 0; index < 6; index++) begin : g_macro
+    assign macro_req[index].men  = func_req[index].men && func_open;
+    assign macro_req[index].wen  = func_req[index].wen && func_open;
+    assign macro_req[index].ren  = func_req[index].ren && func_open;
+    assign macro_req[index].addr = func_req[index].addr;
+    assign macro_req[index].din  = func_req[index].din;
+    assign macro_req[index].bm   = func_req[index].bm;
 
-      macro_bist_req[index].men  = bist_open && (sel_q == 3'(index)) && (wen_q || ren_q);
-      macro_bist_req[index].wen  = bist_open && (sel_q == 3'(index)) && wen_q;
-      macro_bist_req[index].ren  = bist_open && (sel_q == 3'(index)) && ren_q;
-      macro_bist_req[index].addr = addr_q;
-      macro_bist_req[index].din  = din_q;
-      macro_bist_req[index].bm   = '1;
-    end
+    assign macro_bist_req[index].men  = bist_open && (sel_q == 3'(index)) && (wen_q || ren_q);
+    assign macro_bist_req[index].wen  = bist_open && (sel_q == 3'(index)) && wen_q;
+    assign macro_bist_req[index].ren  = bist_open && (sel_q == 3'(index)) && ren_q;
+    assign macro_bist_req[index].addr = addr_q;
+    assign macro_bist_req[index].din  = din_q;
+    assign macro_bist_req[index].bm   = '1;
+
+    assign func_enables[index] = macro_req[index].men || macro_req[index].wen || macro_req[index].ren;
+    assign bist_enables[index] = macro_bist_req[index].men || macro_bist_req[index].wen || macro_bist_req[index].ren;
   end
 
   // ---- read data ------------------------------------------------------------------
@@ -134,13 +139,7 @@ module bist_access
   end
 
   // ---- enable check around A_BIST_EN changes ---------------------------------------
-  always_comb begin
-    any_enable = 1'b0;
-    for (int index = 0; index < 6; index++) begin
-      any_enable = any_enable || macro_req[index].men || macro_req[index].wen || macro_req[index].ren;
-      any_enable = any_enable || macro_bist_req[index].men || macro_bist_req[index].wen || macro_bist_req[index].ren;
-    end
-  end
+  assign any_enable = |{func_enables, bist_enables};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

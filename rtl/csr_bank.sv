@@ -113,17 +113,23 @@ module csr_bank
       cfg_corr_q  <= RESET_CFG_CORR;
       ref_q       <= '0;
     end else if (wr_valid) begin
-      case (wr_word)
-        WORD_CFG_PROC:  cfg_proc_q      <= ((cfg_proc_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_PROC;
-        WORD_CFG_DRIFT: cfg_drift_q     <= ((cfg_drift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_DRIFT;
-        WORD_CFG_SHIFT: cfg_shift_q     <= ((cfg_shift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_SHIFT;
-        WORD_CFG_CORR:  cfg_corr_q      <= ((cfg_corr_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_CORR;
-        WORD_REF0:      ref_q[31:0]     <= (ref_q[31:0] & ~byte_mask) | (wr_data & byte_mask);
-        WORD_REF1:      ref_q[63:32]    <= (ref_q[63:32] & ~byte_mask) | (wr_data & byte_mask);
-        WORD_REF2:      ref_q[95:64]    <= (ref_q[95:64] & ~byte_mask) | (wr_data & byte_mask);
-        WORD_REF3:      ref_q[127:96]   <= (ref_q[127:96] & ~byte_mask) | (wr_data & byte_mask);
-        default:        ;
-      endcase
+      if (wr_word == WORD_CFG_PROC) begin
+        cfg_proc_q <= ((cfg_proc_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_PROC;
+      end
+      if (wr_word == WORD_CFG_DRIFT) begin
+        cfg_drift_q <= ((cfg_drift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_DRIFT;
+      end
+      if (wr_word == WORD_CFG_SHIFT) begin
+        cfg_shift_q <= ((cfg_shift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_SHIFT;
+      end
+      if (wr_word == WORD_CFG_CORR) begin
+        cfg_corr_q <= ((cfg_corr_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_CORR;
+      end
+      for (int word = 0; word < 4; word++) begin
+        if (wr_word == WORD_REF0 + 5'(word)) begin
+          ref_q[32*word +: 32] <= (ref_q[32*word +: 32] & ~byte_mask) | (wr_data & byte_mask);
+        end
+      end
     end
   end
 

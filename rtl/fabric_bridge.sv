@@ -28,6 +28,8 @@ module fabric_bridge
 
   localparam logic [2:0] TAIL_CYCLES = 3'd4;
 
+  logic          clear_both;
+
   // fabric half
   bus_request_t  req_q;
   logic          req_toggle_q;
@@ -43,9 +45,10 @@ module fabric_bridge
   bus_response_t resp_q;
   logic          req_pending;
 
-  // The toggles keep their value through a clear and each side's seen flop
-  // copies the other side's toggle instead.  This empties the handshake
-  // whichever domain's clear starts or ends first.
+  // Each half clears while either domain's clear is high and ignores the
+  // other half meanwhile.  The core's clear starts and ends before the
+  // fabric's, so a half cleared alone would otherwise see a false toggle.
+  assign clear_both = bridge_clear_core || bridge_clear_fabric;
 
   // ============================================================================
   // Fabric half
@@ -54,11 +57,12 @@ module fabric_bridge
   assign resp_pending = resp_toggle_q != resp_seen_q;
 
   always_ff @(posedge clk_fabric) begin
-    if (bridge_clear_fabric) begin
-      req_q       <= '0;
-      resp_seen_q <= resp_toggle_q;
-      busy_q      <= 1'b0;
-      aborted_q   <= busy_q || req_valid;
+    if (clear_both) begin
+      req_q        <= '0;
+      req_toggle_q <= 1'b0;
+      resp_seen_q  <= 1'b0;
+      busy_q       <= 1'b0;
+      aborted_q    <= busy_q || req_valid;
     end else begin
       aborted_q <= 1'b0;
 
@@ -77,7 +81,7 @@ module fabric_bridge
 
   // ---- clear tail ----
   always_ff @(posedge clk_fabric) begin
-    if (bridge_clear_fabric) begin
+    if (clear_both) begin
       tail_q <= TAIL_CYCLES;
     end else if (tail_q != 3'd0) begin
       tail_q <= tail_q - 3'd1;
@@ -85,10 +89,10 @@ module fabric_bridge
   end
 
   assign busy         = busy_q;
-  assign resp_valid   = resp_pending && !bridge_clear_fabric;
+  assign resp_valid   = resp_pending && !clear_both;
   assign resp         = resp_q;
   assign aborted      = aborted_q;
-  assign clear_active = bridge_clear_fabric || (tail_q != 3'd0);
+  assign clear_active = clear_both || (tail_q != 3'd0);
 
   // ============================================================================
   // Core half
@@ -97,9 +101,10 @@ module fabric_bridge
   assign req_pending = req_toggle_q != req_seen_q;
 
   always_ff @(posedge clk_core) begin
-    if (bridge_clear_core) begin
-      req_seen_q <= req_toggle_q;
-      resp_q     <= '0;
+    if (clear_both) begin
+      req_seen_q    <= 1'b0;
+      resp_toggle_q <= 1'b0;
+      resp_q        <= '0;
     end else if (req_pending && bus_resp_valid) begin
       req_seen_q    <= req_toggle_q;
       resp_toggle_q <= !resp_toggle_q;
@@ -107,7 +112,7 @@ module fabric_bridge
     end
   end
 
-  assign bus_req_valid = req_pending && !bridge_clear_core;
+  assign bus_req_valid = req_pending && !clear_both;
   assign bus_req       = req_q;
 
 endmodule
