@@ -2,7 +2,6 @@
 # ============================================================================
 # xcheck.sh : Icarus check for unknown control outputs after reset
 # ============================================================================
-#
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -33,7 +32,11 @@ iverilog -g2012 -DFUNCTIONAL -s weevil_xcheck_tb -o "$work/xcheck.vvp" \
     "$stdcell/sg13g2_udp.v" \
     $rtl \
     tb/weevil_xcheck_tb.sv \
-    > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; echo "xcheck: compile failed"; exit 1; }
+    > "$work/compile.log" 2>&1 || {
+    grep -v "ifnone with an edge-sensitive path" "$work/compile.log" | head -n 40
+    echo "xcheck: compile failed (see $work/compile.log)"
+    exit 1
+}
 
 # ---- simulate ------------------------------------------------------------------
 plusargs=""
