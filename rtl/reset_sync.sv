@@ -30,9 +30,9 @@ module reset_sync
   // No asynchronous clear here: the clear feeds flops that the other domain
   // reads, so it may only change on this domain's edges.
   always_ff @(posedge clk) begin
-    sample_q <= {sample_q[0], !rst_in_n};
+    sample_q <= {sample_q[0], rst_in_n};
   end
 
-  assign clear_q = test_mode ? !rst_in_n : sample_q[1];
+  assign clear_q = test_mode ? !rst_in_n : !sample_q[1];
 
 endmodule
