@@ -1,0 +1,330 @@
+// ============================================================================
+// corr_bank.sv : FM discriminator, eight-offset correlator and strobe fire
+// ============================================================================
+
+module corr_bank
+  import weevil_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  config_t            cfg,
+  input  iq_sample_t         sample,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               fire,
+  output logic               done,
+  output corr_status_t       status,
+  output logic               disc_valid,
+  output logic signed [24:0] disc,
+  output logic [2:0]         disc_offset,
+  output logic [6:0]         disc_bit,
+  output logic               disc_ref,
+  output logic               arm
+);
+
+  localparam int GROUPS     = 8;
+  localparam int GROUP_BITS = SEQ_BITS / GROUPS;
+
+  // ---- arming and sample numbering ------------------------------------------------------
+  logic               sync_q;
+  logic               arm_now;
+  logic               collecting_q;
+  logic               armed_q;
+  logic [9:0]         count_q;
+  logic [9:0]         number;
+  logic               accept;
+  logic               last_sample;
+  logic signed [11:0] previous_i_q;
+  logic signed [11:0] previous_q_q;
+  logic signed [11:0] previous_i;
+  logic signed [11:0] previous_q;
+
+  // ---- stage 1: partial products ------------------------------------------------------------
+  logic               s1_valid_q;
+  logic [2:0]         s1_offset_q;
+  logic [6:0]         s1_bit_q;
+  logic               s1_last_q;
+  logic               s1_close_q;
+  logic signed [17:0] cross_high_q;
+  logic signed [18:0] cross_low_q;
+  logic signed [17:0] back_high_q;
+  logic signed [18:0] back_low_q;
+
+  // ---- stage 2: discriminator and bit -------------------------------------------------------
+  logic signed [24:0] difference;
+  logic               bit_q;
+  logic               s2_last_q;
+  logic               s2_close_q;
+
+  // ---- stage 3 and 4: score ------------------------------------------------------------------
+  logic [SEQ_BITS-2:0] bank [OFFSETS];
+  logic [SEQ_BITS-2:0] position;
+  logic [SEQ_BITS-2:0] selected;
+  logic [SEQ_BITS-1:0] agree;
+  logic [4:0]          group_count [GROUPS];
+  logic                s3_valid_q;
+  logic [2:0]          s3_offset_q;
+  logic                s3_close_q;
+  logic                s3_match_q;
+  logic [4:0]          s3_count_q [GROUPS];
+  logic [7:0]          score;
+  logic                s4_valid_q;
+  logic [2:0]          s4_offset_q;
+  logic                s4_close_q;
+  logic [7:0]          s4_score_q;
+
+  // ---- stage 5: crossing -------------------------------------------------------------------
+  logic                crossing;
+  logic                crossed_q;
+  logic                no_cross_q;
+  logic [2:0]          cross_offset_q;
+  logic [7:0]          score_q [OFFSETS];
+
+  // ---- arming ----------------------------------------------------------------------------
+  // A sample in the arming cycle is already sample 0 of the new window.
+  assign arm_now     = sample.sync && !sync_q;
+  assign accept      = sample.valid && !sample.tone && (arm_now || collecting_q);
+  assign number      = arm_now ? 10'd0 : count_q;
+  assign last_sample = accept && (number[9:3] == cfg.seq_len_m1) && (number[2:0] == 3'd7);
+  assign previous_i  = arm_now ? 12'sd0 : previous_i_q;
+  assign previous_q  = arm_now ? 12'sd0 : previous_q_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_q       <= 1'b0;
+      arm          <= 1'b0;
+      collecting_q <= 1'b0;
+      count_q      <= '0;
+      previous_i_q <= '0;
+      previous_q_q <= '0;
+    end else begin
+      sync_q <= sample.sync;
+      arm    <= arm_now;
+      if (arm_now || accept) begin
+        collecting_q <= !last_sample;
+        count_q      <= number + 10'(accept);
+      end
+      if (arm_now) begin
+        previous_i_q <= '0;
+        previous_q_q <= '0;
+      end
+      if (accept) begin
+        previous_i_q <= sample.i;
+        previous_q_q <= sample.q;
+      end
+    end
+  end
+
+  // ---- stage 1: partial products of the discriminator ----------------------------------------
+  // d = I[n-1] Q[n] - Q[n-1] I[n]. Each product is split on the six-bit halves of
+  // the new sample, since a whole 12 x 12 product does not fit the cycle at the
+  // slow corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid_q  <= 1'b0;
+      s1_offset_q <= '0;
+      s1_bit_q    <= '0;
+      s1_last_q   <= 1'b0;
+      s1_close_q  <= 1'b0;
+    end else begin
+      s1_valid_q  <= accept;
+      s1_offset_q <= number[2:0];
+      s1_bit_q    <= number[9:3];
+      s1_last_q   <= (number[9:3] == cfg.seq_len_m1);
+      s1_close_q  <= last_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cross_high_q <= previous_i * $signed(sample.q[11:6]);
+    cross_low_q  <= previous_i * $signed({1'b0, sample.q[5:0]});
+    back_high_q  <= previous_q * $signed(sample.i[11:6]);
+    back_low_q   <= previous_q * $signed({1'b0, sample.i[5:0]});
+  end
+
+  // ---- stage 2: discriminator and bit --------------------------------------------------------
+  assign difference = ((25'(cross_high_q) - 25'(back_high_q)) <<< 6) + 25'(cross_low_q) - 25'(back_low_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disc_valid  <= 1'b0;
+      disc        <= '0;
+      disc_offset <= '0;
+      disc_bit    <= '0;
+      disc_ref    <= 1'b0;
+      bit_q       <= 1'b0;
+      s2_last_q   <= 1'b0;
+      s2_close_q  <= 1'b0;
+    end else begin
+      disc_valid  <= s1_valid_q && !arm_now;
+      disc        <= difference;
+      disc_offset <= s1_offset_q;
+      disc_bit    <= s1_bit_q;
+      disc_ref    <= cfg.ref_bits[s1_bit_q];
+      bit_q       <= (difference > 0);
+      s2_last_q   <= s1_last_q;
+      s2_close_q  <= s1_close_q;
+    end
+  end
+
+  // ---- sequence banks --------------------------------------------------------------------------
+  // One gated bank per offset, bit j at position j. A score reads positions 0 to
+  // L-2 only after this window has written them, so the banks need neither reset
+  // nor clear. The last position is only ever the completing bit, which the
+  // score takes from the discriminator, so a bank stops one short of SEQ_BITS.
+  for (genvar index = 0; index < SEQ_BITS - 1; index++) begin : gen_position
+    assign position[index] = (disc_bit == 7'(index));
+  end
+
+  for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_bank
+    logic                enable;
+    logic                bank_clk;
+    logic [SEQ_BITS-2:0] bank_q;
+
+    assign enable = disc_valid && (disc_offset == 3'(offset)) && !arm_now;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gclk        (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= (bank_q & ~position) | (position & {(SEQ_BITS-1){bit_q}});
+    end
+
+    assign bank[offset] = bank_q;
+  end
+
+  // ---- stage 3: agreement and group counts -----------------------------------------------------
+  // The completing bit L-1 is being written in this cycle, so the bank supplies
+  // positions 0 to L-2 and the new bit is compared on its own.
+  assign selected = bank[disc_offset];
+
+  for (genvar index = 0; index < SEQ_BITS - 1; index++) begin : gen_agree
+    assign agree[index] = (7'(index) < cfg.seq_len_m1) && (selected[index] == cfg.ref_bits[index]);
+  end
+
+  assign agree[SEQ_BITS-1] = 1'b0;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    logic [1:0] pair [8];
+    logic [2:0] quad [4];
+    logic [3:0] octet [2];
+
+    for (genvar index = 0; index < 8; index++) begin : gen_pair
+      assign pair[index] = {1'b0, agree[GROUP_BITS*group + 2*index]} + {1'b0, agree[GROUP_BITS*group + 2*index + 1]};
+    end
+
+    for (genvar index = 0; index < 4; index++) begin : gen_quad
+      assign quad[index] = {1'b0, pair[2*index]} + {1'b0, pair[2*index + 1]};
+    end
+
+    for (genvar index = 0; index < 2; index++) begin : gen_octet
+      assign octet[index] = {1'b0, quad[2*index]} + {1'b0, quad[2*index + 1]};
+    end
+
+    assign group_count[group] = {1'b0, octet[0]} + {1'b0, octet[1]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid_q  <= 1'b0;
+      s3_offset_q <= '0;
+      s3_close_q  <= 1'b0;
+      s3_match_q  <= 1'b0;
+    end else begin
+      s3_valid_q  <= disc_valid && s2_last_q && !arm_now;
+      s3_offset_q <= disc_offset;
+      s3_close_q  <= s2_close_q;
+      s3_match_q  <= (bit_q == disc_ref);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      s3_count_q[group] <= group_count[group];
+    end
+  end
+
+  // ---- stage 4: score -----------------------------------------------------------------------
+  always_comb begin
+    logic [5:0] half_sum [4];
+    logic [6:0] quarter_sum [2];
+    for (int index = 0; index < 4; index++) begin
+      half_sum[index] = {1'b0, s3_count_q[2*index]} + {1'b0, s3_count_q[2*index + 1]};
+    end
+    for (int index = 0; index < 2; index++) begin
+      quarter_sum[index] = {1'b0, half_sum[2*index]} + {1'b0, half_sum[2*index + 1]};
+    end
+    score = {1'b0, quarter_sum[0]} + {1'b0, quarter_sum[1]} + 8'(s3_match_q);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_valid_q  <= 1'b0;
+      s4_offset_q <= '0;
+      s4_close_q  <= 1'b0;
+      s4_score_q  <= '0;
+    end else begin
+      s4_valid_q  <= s3_valid_q && !arm_now;
+      s4_offset_q <= s3_offset_q;
+      s4_close_q  <= s3_close_q;
+      s4_score_q  <= score;
+    end
+  end
+
+  // ---- stage 5: crossing, window close and status ------------------------------------------------
+  assign crossing = s4_valid_q && !arm_now && !crossed_q && (s4_score_q >= cfg.threshold);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fire           <= 1'b0;
+      done           <= 1'b0;
+      armed_q        <= 1'b0;
+      crossed_q      <= 1'b0;
+      no_cross_q     <= 1'b0;
+      cross_offset_q <= '0;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        score_q[offset] <= '0;
+      end
+    end else if (arm_now) begin
+      fire           <= 1'b0;
+      done           <= 1'b0;
+      armed_q        <= 1'b1;
+      crossed_q      <= 1'b0;
+      no_cross_q     <= 1'b0;
+      cross_offset_q <= '0;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        score_q[offset] <= '0;
+      end
+    end else begin
+      fire <= crossing;
+      done <= crossing || (s4_valid_q && s4_close_q);
+      if (crossing) begin
+        crossed_q      <= 1'b1;
+        cross_offset_q <= s4_offset_q;
+      end
+      if (s4_valid_q) begin
+        score_q[s4_offset_q] <= s4_score_q;
+      end
+      if (s4_valid_q && s4_close_q) begin
+        armed_q    <= 1'b0;
+        no_cross_q <= !crossed_q && !crossing;
+      end
+    end
+  end
+
+  assign status.armed        = armed_q;
+  assign status.crossed      = crossed_q;
+  assign status.no_cross     = no_cross_q;
+  assign status.cross_offset = cross_offset_q;
+  assign status.attack       = '0;
+
+  for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_score
+    assign status.scores[8*offset +: 8] = score_q[offset];
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+// ============================================================================
+// tone_unit.sv : tone averaging, tone write buffer and channel records
+// ============================================================================
+
+module tone_unit
+  import weevil_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  config_t     cfg,
+  input  iq_sample_t  sample,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---- load/store ----
+  output tone_write_t tone_write,
+  input  logic        tone_write_done,
+
+  // ---- drift unit, sequencer and channel table ----
+  output tone_event_t tone_event,
+  output logic        stored_valid,
+  output logic [1:0]  stored_path,
+  output logic [6:0]  stored_step,
+  output logic        chan_we,
+  output logic [6:0]  chan_step,
+  output logic [6:0]  chan_value,
+  output logic        short_tone
+);
+
+  // The DRIFT_B tone is held back from the SRAM until the drift unit has its
+  // increment, 26 cycles after tone_event, because the sequencer may start the
+  // path on the store of that tone.
+  localparam logic [4:0] DRIFT_HOLD = 5'd26;
+
+  logic [7:0]         tone_length;
+  logic               seen;
+  logic               tone_sample;
+  logic               same_run;
+  logic               new_run;
+  logic               take;
+  logic [7:0]         count_next;
+  logic               complete;
+
+  logic               run_open_q;
+  logic [1:0]         run_ant_q;
+  logic [6:0]         run_step_q;
+  logic [6:0]         run_chan_q;
+  logic [7:0]         run_count_q;
+  logic signed [18:0] sum_i_q;
+  logic signed [18:0] sum_q_q;
+  logic               average_go_q;
+
+  logic signed [18:0] rounding;
+  logic signed [11:0] average_i;
+  logic signed [11:0] average_q;
+
+  logic               staged_q;
+  logic [4:0]         staged_hold_q;
+  logic [4:0]         staged_hold_next;
+  logic               move;
+  logic               buffer_full_q;
+  logic [4:0]         buffer_hold_q;
+  logic               buffer_full_next;
+  logic [4:0]         buffer_hold_next;
+  logic               write_valid_q;
+  logic               write_sram_b_q;
+  logic [7:0]         write_addr_q;
+  logic [23:0]        write_data_q;
+
+  // ---- runs -------------------------------------------------------------------------
+  // A tone sample with a step above 71 is not seen at all: it neither ends nor
+  // starts a run.
+  assign tone_length = 8'd1 << cfg.tone_log2;
+  assign seen        = sample.valid && !(sample.tone && (sample.step >= 7'(STEPS)));
+  assign tone_sample = seen && sample.tone;
+  assign same_run    = run_open_q && tone_sample && (sample.ant == run_ant_q) && (sample.step == run_step_q);
+  assign new_run     = tone_sample && !same_run;
+  assign take        = new_run || (same_run && (run_count_q < tone_length));
+  assign count_next  = new_run ? 8'd1 : (run_count_q + 8'd1);
+  assign complete    = take && (count_next == tone_length);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_open_q  <= 1'b0;
+      run_ant_q   <= '0;
+      run_step_q  <= '0;
+      run_chan_q  <= '0;
+      run_count_q <= '0;
+    end else if (seen) begin
+      run_open_q <= tone_sample;
+      if (take) begin
+        run_ant_q   <= sample.ant;
+        run_step_q  <= sample.step;
+        run_chan_q  <= sample.chan;
+        run_count_q <= count_next;
+      end
+    end
+  end
+
+  // ---- short runs ---------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_tone <= 1'b0;
+    end else begin
+      short_tone <= seen && run_open_q && !same_run && (run_count_q < tone_length);
+    end
+  end
+
+  // ---- sums -------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (new_run) begin
+      sum_i_q <= 19'(sample.i);
+      sum_q_q <= 19'(sample.q);
+    end else if (take) begin
+      sum_i_q <= sum_i_q + 19'(sample.i);
+      sum_q_q <= sum_q_q + 19'(sample.q);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_go_q <= 1'b0;
+    end else begin
+      average_go_q <= complete;
+    end
+  end
+
+  // ---- average ------------------------------------------------------------------------
+  // The sum of 2^k twelve-bit parts plus the rounding half fits 19 bits, and the
+  // shifted result always fits 12.
+  assign rounding  = 19'(tone_length >> 1);
+  assign average_i = 12'((sum_i_q + rounding) >>> cfg.tone_log2);
+  assign average_q = 12'((sum_q_q + rounding) >>> cfg.tone_log2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_event <= '0;
+      chan_we    <= 1'b0;
+      chan_step  <= '0;
+      chan_value <= '0;
+    end else begin
+      tone_event.valid <= average_go_q;
+      chan_we          <= average_go_q;
+      if (average_go_q) begin
+        tone_event.path <= run_ant_q;
+        tone_event.step <= run_step_q;
+        tone_event.i    <= average_i;
+        tone_event.q    <= average_q;
+        chan_step       <= run_step_q;
+        chan_value      <= run_chan_q;
+      end
+    end
+  end
+
+  // ---- staging word ---------------------------------------------------------------------
+  // The averaged tone waits in the tone_event fields until the write buffer is
+  // free, so a second tone can wait behind a held one.
+  assign move             = staged_q && (!buffer_full_q || tone_write_done);
+  assign staged_hold_next = (staged_hold_q == 5'd0) ? 5'd0 : (staged_hold_q - 5'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_q      <= 1'b0;
+      staged_hold_q <= '0;
+    end else if (tone_event.valid) begin
+      staged_q      <= 1'b1;
+      staged_hold_q <= (tone_event.step == cfg.drift_step_b) ? (DRIFT_HOLD - 5'd1) : 5'd0;
+    end else begin
+      staged_q      <= staged_q && !move;
+      staged_hold_q <= staged_hold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (average_go_q) begin
+      assert (!staged_q || move) else $error("tone_unit: tone averaged while the previous tone still waits for the write buffer");
+    end
+  end
+
+  // ---- write buffer ---------------------------------------------------------------------
+  always_comb begin
+    buffer_full_next = buffer_full_q && !tone_write_done;
+    buffer_hold_next = (buffer_hold_q == 5'd0) ? 5'd0 : (buffer_hold_q - 5'd1);
+    if (move) begin
+      buffer_full_next = 1'b1;
+      buffer_hold_next = staged_hold_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_full_q    <= 1'b0;
+      buffer_hold_q    <= '0;
+      write_valid_q    <= 1'b0;
+    end else begin
+      buffer_full_q    <= buffer_full_next;
+      buffer_hold_q    <= buffer_hold_next;
+      write_valid_q    <= buffer_full_next && (buffer_hold_next == 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      write_sram_b_q <= tone_event.path[1];
+      write_addr_q   <= {tone_event.path[0], tone_event.step};
+      write_data_q   <= {tone_event.i, tone_event.q};
+    end
+  end
+
+  assign tone_write.valid  = write_valid_q;
+  assign tone_write.sram_b = write_sram_b_q;
+  assign tone_write.addr   = write_addr_q;
+  assign tone_write.data   = write_data_q;
+
+  // ---- stored --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_valid <= 1'b0;
+      stored_path  <= '0;
+      stored_step  <= '0;
+    end else begin
+      stored_valid <= tone_write.valid && tone_write_done;
+      if (tone_write.valid && tone_write_done) begin
+        stored_path <= {tone_write.sram_b, tone_write.addr[7]};
+        stored_step <= tone_write.addr[6:0];
+      end
+    end
+  end
+
+endmodule
