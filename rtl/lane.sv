@@ -329,9 +329,10 @@ module lane
     ac_product_im_q <= resolve(m2_im_rows_q);
   end
 
-  // ---- control to AC ----
+  // ---- control to AC, decoded ----
   logic       ac_valid_q;
-  logic [1:0] ac_acc_q;
+  logic       ac_clear_q;
+  logic       ac_subtract_q;
   logic       ac_write_back_q;
   logic [4:0] ac_shift_q;
   logic       ac_wide_q;
@@ -341,7 +342,8 @@ module lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ac_valid_q      <= 1'b0;
-      ac_acc_q        <= 2'd0;
+      ac_clear_q      <= 1'b0;
+      ac_subtract_q   <= 1'b0;
       ac_write_back_q <= 1'b0;
       ac_shift_q      <= 5'd0;
       ac_wide_q       <= 1'b0;
@@ -349,7 +351,8 @@ module lane
       ac_rf_entry_q   <= 4'd0;
     end else begin
       ac_valid_q      <= m2_valid_q;
-      ac_acc_q        <= m2_acc_q;
+      ac_clear_q      <= (m2_acc_q == ACC_CLEAR);
+      ac_subtract_q   <= (m2_acc_q == ACC_SUBTRACT);
       ac_write_back_q <= m2_write_back_q;
       ac_shift_q      <= m2_shift_q;
       ac_wide_q       <= m2_wide_q;
@@ -365,20 +368,20 @@ module lane
   logic signed [31:0] acc_re_q;
   logic signed [31:0] acc_im_q;
 
-  function automatic logic [32:0] accumulate(input logic signed [31:0] acc,
-                                             input logic signed [32:0] product,
-                                             input logic [1:0]         mode);
-    logic signed [33:0] sum;
-    logic        [31:0] result;
-    logic               clipped;
-    if (mode == ACC_CLEAR) begin
-      sum = {product[32], product};
-    end else if (mode == ACC_SUBTRACT) begin
-      sum = {{2{acc[31]}}, acc} - {product[32], product};
-    end else begin
-      sum = {{2{acc[31]}}, acc} + {product[32], product};
-    end
-    clipped = (sum[33:31] != 3'b000) && (sum[33:31] != 3'b111);
+  // Subtraction inverts the product and carries in one
+  function automatic logic [32:0] accumulate(input logic [31:0] acc,
+                                             input logic [32:0] product,
+                                             input logic        clear,
+                                             input logic        subtract);
+    logic [33:0] acc_term;
+    logic [33:0] product_term;
+    logic [33:0] sum;
+    logic [31:0] result;
+    logic        clipped;
+    acc_term     = clear ? 34'd0 : {{2{acc[31]}}, acc};
+    product_term = {product[32], product} ^ {34{subtract}};
+    sum          = acc_term + product_term + {33'd0, subtract};
+    clipped      = (sum[33:31] != 3'b000) && (sum[33:31] != 3'b111);
     if (!clipped) begin
       result = sum[31:0];
     end else if (sum[33]) begin
@@ -392,8 +395,8 @@ module lane
   logic [32:0] acc_re_next;
   logic [32:0] acc_im_next;
 
-  assign acc_re_next = accumulate(acc_re_q, ac_product_re_q, ac_acc_q);
-  assign acc_im_next = accumulate(acc_im_q, ac_product_im_q, ac_acc_q);
+  assign acc_re_next = accumulate(acc_re_q, ac_product_re_q, ac_clear_q, ac_subtract_q);
+  assign acc_im_next = accumulate(acc_im_q, ac_product_im_q, ac_clear_q, ac_subtract_q);
 
   logic ac_clk;
 
@@ -438,23 +441,36 @@ module lane
   // WB : round half up, saturate
   // ============================================================================
 
-  function automatic logic [31:0] round_part(input logic signed [31:0] acc,
-                                             input logic [4:0]         shift,
-                                             input logic               wide);
-    logic signed [32:0] biased;
-    logic signed [32:0] shifted;
-    logic        [32:0] half;
-    half    = (shift == 5'd0) ? 33'd0 : (33'd1 << (shift - 5'd1));
-    biased  = {acc[31], acc} + half;
-    shifted = biased >>> shift;
+  // (a + 2^(s-1)) >> s is (a >> s) plus bit s-1 of a. One shift of a with a
+  // zero appended gives both, and the 16-bit limits are tested on the shifted
+  // value beside the increment.
+  function automatic logic [31:0] round_part(input logic [31:0] acc,
+                                             input logic [4:0]  shift,
+                                             input logic        wide);
+    logic signed [33:0] extended;
+    logic signed [33:0] shifted;
+    logic        [32:0] whole;
+    logic               half_bit;
+    logic        [32:0] rounded;
+    logic               above;
+    logic               below;
+    extended = {acc[31], acc, 1'b0};
+    shifted  = extended >>> shift;
+    whole    = shifted[33:1];
+    half_bit = shifted[0];
+    rounded  = whole + {32'd0, half_bit};
+    above    = !whole[32] && ((whole[31:15] != 17'h00000)
+                              || (half_bit && (whole[14:0] == 15'h7FFF)));
+    below    = whole[32] && (whole[31:15] != 17'h1FFFF)
+                         && !(half_bit && (whole[31:15] == 17'h1FFFE) && (whole[14:0] == 15'h7FFF));
     if (wide) begin
-      return shifted[31:0];
-    end else if (shifted > 33'sd32767) begin
+      return rounded[31:0];
+    end else if (above) begin
       return 32'h0000_7FFF;
-    end else if (shifted < -33'sd32768) begin
+    end else if (below) begin
       return 32'hFFFF_8000;
     end else begin
-      return shifted[31:0];
+      return {{16{rounded[15]}}, rounded[15:0]};
     end
   endfunction
 
