@@ -234,6 +234,8 @@ module load_store
 
   logic load_tone_a;
   logic load_tone_b;
+  logic read_tone_a;
+  logic read_tone_b;
   logic tone_grant;
   logic tone_grant_q;
   logic store_ping;
@@ -247,24 +249,28 @@ module load_store
 
   assign load_tone_a = load_valid && (load_mem == LOAD_TONE_A);
   assign load_tone_b = load_valid && (load_mem == LOAD_TONE_B);
+  assign read_tone_a = load_tone_a && load_read;
+  assign read_tone_b = load_tone_b && load_read;
   assign store_ping  = store_valid_q && (store_mem_q == STORE_PING);
   assign store_pong  = store_valid_q && (store_mem_q == STORE_PONG);
   assign store_cov   = store_valid_q && (store_mem_q == STORE_COV);
   assign store_mag   = store_valid_q && (store_mem_q == STORE_MAG);
 
-  // ---- tone unit write, into a cycle the load leaves free ----
+  // ---- tone unit write, into a cycle without a load read ----
   assign tone_grant   = tone_write.valid && !tone_grant_q && !mem_block
-                     && (tone_write.sram_b ? !load_tone_b : !load_tone_a);
+                     && (tone_write.sram_b ? !read_tone_b : !read_tone_a);
   assign tone_write_a = tone_grant && !tone_write.sram_b;
   assign tone_write_b = tone_grant && tone_write.sram_b;
 
   // ---- AXI, behind everything but the streamer ----
+  // A read must also keep out of the cycle in which the load reuses the
+  // capture register for the peer half; a write leaves that register alone.
   always_comb begin
     axi_grant = 1'b0;
     if (axi_pending_q && !mem_block) begin
       case (axi_target_q)
-        WINDOW_TONE_A : axi_grant = !load_tone_a && !tone_write_a && !(axi_write_q && tone_grant);
-        WINDOW_TONE_B : axi_grant = !load_tone_b && !tone_write_b && !(axi_write_q && tone_grant);
+        WINDOW_TONE_A : axi_grant = (axi_write_q ? !read_tone_a && !tone_grant : !load_tone_a && !tone_write_a);
+        WINDOW_TONE_B : axi_grant = (axi_write_q ? !read_tone_b && !tone_grant : !load_tone_b && !tone_write_b);
         WINDOW_COV    : axi_grant = !store_cov;
         default       : axi_grant = !store_mag;
       endcase
@@ -305,7 +311,7 @@ module load_store
     end
 
     // tone SRAMs: load, tone unit write, AXI
-    if (load_tone_a && load_read) begin
+    if (read_tone_a) begin
       ren_d[MEM_TONE_A]  = 1'b1;
       addr_d[MEM_TONE_A] = load_addr;
     end else if (tone_write_a) begin
@@ -317,7 +323,7 @@ module load_store
       addr_d[MEM_TONE_A] = axi_addr_q;
     end
 
-    if (load_tone_b && load_read) begin
+    if (read_tone_b) begin
       ren_d[MEM_TONE_B]  = 1'b1;
       addr_d[MEM_TONE_B] = load_addr;
     end else if (tone_write_b) begin
