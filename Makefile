@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile : flow stages, floorplan checks and tests
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= build/flow
+FLOW_CONFIG  ?= flow/config.mk
+NUM_CORES    ?= 8
+OPENROAD     ?= openroad
+
+BUILD_DIR    := $(abspath $(FLOW_BUILD))
+RESULTS      := $(BUILD_DIR)/results/ihp-sg13g2/weevil_csre/base
+LOGS         := $(BUILD_DIR)/logs/ihp-sg13g2/weevil_csre/base
+STAMPS       := $(BUILD_DIR)/stamps
+
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES    := $(sort $(wildcard flow/*.sdc))
+FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl)
+PLACE_HOOKS     := $(addprefix flow/,scan_stitch.tcl pins.tcl place_checks.tcl detail_place.tcl fastroute.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	WORK_HOME=$(BUILD_DIR) \
+	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
+	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
+
+.PHONY: all synth floorplan place ci-flow test check-floorplan check-floorplan-selftest clean-flow
+
+all: place
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+# A stage runs again only when the content of its inputs changed: the names
+# and hashes of its files, the stamp of the stage before it and the tool
+# versions make its stamp.  File dates play no part, since every checkout
+# is laid anew.  Any SDC object that matches nothing stops the stage.
+
+# $(1) stage, $(2) log prefix, $(3) inputs, $(4) stage before, $(5) ORFS targets, $(6) result
+define stage
+$(1): $(4)
+	@mkdir -p $(STAMPS)
+	@hash=$$$$( { sha256sum $(3); $(if $(4),cat $(STAMPS)/$(4);) $(OPENROAD) -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/$(6) ] && [ "$$$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(RESULTS)/$(6) kept"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && \
+	  $(ORFS) $(5) && \
+	  if grep -hE '\[WARNING STA-[0-9]+\].*not found' $(LOGS)/$(2)*.log; then \
+	    echo "$(1): SDC names that match nothing" >&2; exit 1; \
+	  fi && \
+	  echo "$$$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+$(eval $(call stage,synth,1_,$(RTL_FILES) $(SDC_FILES) $(FLOW_CONFIG),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,floorplan,2_,$(FLOORPLAN_HOOKS) $(FLOW_CONFIG),synth,do-floorplan,2_floorplan.odb))
+$(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place,3_place.odb))
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+CHECK_DB           ?= $(RESULTS)/3_place.odb
+CHECK_FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
+CHECK_SETTINGS     ?= $(FLOW_CONFIG)
+SELFTEST_DIR       := $(BUILD_DIR)/selftest
+
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must fail on a database with one macro flipped and on settings
+# that route signals on TopMetal1.
+check-floorplan-selftest:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	CHECK_DB=$(CHECK_DB) DAMAGED_DB=$(SELFTEST_DIR)/flipped.odb \
+	SETTINGS=$(FLOW_CONFIG) DAMAGED_SETTINGS=$(SELFTEST_DIR)/config.mk \
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad/damage.tcl
+	@passed=0; failed=0; \
+	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
+	  set -- $$case; \
+	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/$$3.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL.*$$3" $(SELFTEST_DIR)/$$3.log; then \
+	    echo "bad input $$3: check failed as it must"; passed=$$((passed + 1)); \
+	  else \
+	    echo "bad input $$3: check did not fail (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-flow: place
+	$(MAKE) --no-print-directory check-floorplan
+
+# ============================================================================
+# Tests
+# ============================================================================
+
+test:
+	./scripts/run_tests.sh
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

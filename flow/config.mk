@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk : ORFS settings for weevil_csre on IHP SG13G2
+# ============================================================================
+
+# ---- design -----------------------------------------------------------------
+export DESIGN_NAME        = weevil_csre
+export DESIGN_NICKNAME    = weevil_csre
+export PLATFORM           = ihp-sg13g2
+
+RTL_FILES                ?= rtl/weevil_pkg.sv $(filter-out rtl/weevil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export VERILOG_FILES      = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = flow/weevil_csre.sdc
+
+# Hooks read this after SDC_FILE has left the environment.
+export FLOW_SDC_FILE      = $(abspath $(SDC_FILE))
+export FLOW_HOOKS         = $(abspath flow)
+
+# ---- memories ---------------------------------------------------------------
+SRAM_DIR                  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS                = RM_IHPSG13_1P_256x48_c2_bm_bist \
+                            RM_IHPSG13_1P_256x64_c2_bm_bist \
+                            RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS       = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+
+# ---- corners ----------------------------------------------------------------
+# Synthesis maps at the slow corner, where setup is judged.
+export CORNERS            = slow fast
+export LIB_FILES          = $(SLOW_LIB_FILES)
+
+# ---- synthesis --------------------------------------------------------------
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6944
+
+# The phasor table is a 512 x 15 ROM in logic, above the flow's memory limit.
+export SYNTH_MEMORY_MAX_BITS  = 8192
+
+# ---- floorplan --------------------------------------------------------------
+# Die and core come from flow/floorplan.tcl, not from CORE_UTILIZATION.
+export FLOORPLAN_UTILIZATION ?= 52
+export FLOORPLAN_ASPECT       = 1.6
+export DIE_MARGIN             = 20
+export MACRO_CHANNEL          = 40
+export NARROW_CHANNEL         = 100
+export NORTH_GAP              = 80
+export SOUTH_GAP              = 80
+export TONE_CHANNEL           = 120
+export WIDEST_MACRO_ROW       = 1649
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_HOOKS)/scan_replace.tcl
+export MAKE_TRACKS            = $(FLOW_HOOKS)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_HOOKS)/fastroute.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_HOOKS)/macros.tcl
+export MACRO_PLACE_HALO       = 40 40
+export PDN_TCL                = $(FLOW_HOOKS)/pdn.tcl
+
+# ---- pins -------------------------------------------------------------------
+# Pins sit on the lowest layer that runs across their edge: Metal2 on the north
+# and south edges, Metal3 on the east and west.  Metal4 carries the SRAM supply
+# pins and Metal5 the straps.
+export IO_PLACER_V            = Metal2
+export IO_PLACER_H            = Metal3
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_HOOKS)/pins.tcl
+
+# ---- routing layers ---------------------------------------------------------
+# Metal1 serves pin access inside the rows; global routing starts at Metal2.
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
+# ---- placement --------------------------------------------------------------
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 0
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_HOOKS)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_HOOKS)/detail_place.tcl
+export SCAN_CHAINS                   = 8
+export SCAN_FABRIC_CHAINS            = 1
+
+# ---- clock tree -------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_HOOKS)/post_cts.tcl
+export SRAM_CLOCK_ADVANCE     = 0.6
+
+# ---- timing repair ----------------------------------------------------------
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# ---- run --------------------------------------------------------------------
+export NUM_CORES             ?= 8
+export OR_SEED                = 42

@@ -1,0 +1,12 @@
+# ============================================================================
+# fastroute.tcl : global routing layers and capacity
+# ============================================================================
+
+# Metal2 carries most pin access and Metal3 the SRAM pin fan-out; keeping
+# them lightly loaded halves detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,60 @@
+# ============================================================================
+# pins.tcl : port regions by edge, between the SRAMs
+# ============================================================================
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set margin  10.0
+
+# ---- SRAM outlines ------------------------------------------------------------
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {(?:^|[./])(u_[a-z_]+)[./]u_sram$} [$inst getName] -> wrapper]} continue
+  set box [$inst getBBox]
+  set outline($wrapper) [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                              [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+foreach wrapper {u_tone_a u_tone_b u_ifft_ping u_ifft_pong u_cov u_mag} {
+  if {![info exists outline($wrapper)]} {
+    utl::error FLW 921 "no placed SRAM in $wrapper"
+  }
+}
+
+# ---- port groups --------------------------------------------------------------
+set west  {iq_*}
+set east  {res_* ts_strobe}
+set north {axi_* clk_core clk_fabric rst_core_n rst_fabric_n}
+set south {scan_* test_mode bist_*}
+
+# ---- regions ------------------------------------------------------------------
+# West: the channel between the tone buffers, which holds the tone unit.
+set west_y0  [expr {[lindex $outline(u_tone_b) 3] + $margin}]
+set west_y1  [expr {[lindex $outline(u_tone_a) 1] - $margin}]
+
+# East: between the magnitude buffer and the pong buffer.
+set east_y0  [expr {[lindex $outline(u_mag) 3] + $margin}]
+set east_y1  [expr {[lindex $outline(u_ifft_pong) 1] - $margin}]
+
+# North: the gap between the IFFT buffers, with the clocks and resets.
+set north_x0 [expr {[lindex $outline(u_ifft_ping) 2] + $margin}]
+set north_x1 [expr {[lindex $outline(u_ifft_pong) 0] - $margin}]
+
+# South: west of the covariance buffer.
+set south_x0 $margin
+set south_x1 [expr {[lindex $outline(u_cov) 0] - $margin}]
+
+set_io_pin_constraint -pin_names $west  -region [format "left:%.2f-%.2f"   $west_y0 $west_y1]
+set_io_pin_constraint -pin_names $east  -region [format "right:%.2f-%.2f"  $east_y0 $east_y1]
+set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f"    $north_x0 $north_x1]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $south_x0 $south_x1]
+
+set all_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr all_ports
+  }
+}
+set grouped [llength [get_ports [concat $west $east $north $south]]]
+if {$grouped != $all_ports} {
+  utl::error FLW 922 "$grouped of $all_ports ports have an edge"
+}

@@ -1,0 +1,129 @@
+# ============================================================================
+# weevil_csre.sdc : clocks, modes and port budgets
+# ============================================================================
+
+# The mode files set sdc_mode to func or shift.  Without it the flow's own
+# mode applies: functional clocks, test_mode low and scan_en free, so that
+# the shift paths get hold repair in the same run.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$sdc_mode eq "shift"} {
+  create_clock -name clk_core   -period 40.0 [get_ports clk_core]
+  create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
+} else {
+  create_clock -name clk_core -period 6.944 [get_ports clk_core]
+  # Fabric clock: the core clock's source divided by two, rising edges aligned
+  create_generated_clock -name clk_fabric -source [get_ports clk_core] -divide_by 2 [get_ports clk_fabric]
+}
+
+set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.42 [get_clocks clk_fabric]
+set_clock_uncertainty -setup 0.42 -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
+set_clock_uncertainty -setup 0.42 -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_fabric}]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+if {$sdc_mode eq "func"} {
+  # Functional mode: scan shifting off
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: test controls off
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # Shift mode: the tester shifts the chains
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode: clock gates open and resets bypass their synchronizers
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # Flow mode: test controls off, scan_en left free for hold repair
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ============================================================================
+# Drivers, loads and derates
+# ============================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports -filter "direction == output" {res_* ts_* axi_*}]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_outside   [at_mean_arrival clk_core]
+set fabric_outside [at_mean_arrival clk_fabric]
+
+# ---- west: IQ samples --------------------------------------------------------
+set_input_delay  {*}$core_outside -max 2.8 [get_ports iq_*]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports iq_*]
+
+# ---- east: results and timestamp ---------------------------------------------
+set_input_delay  {*}$core_outside -max 3.5 [get_ports res_ready]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core_outside -max 3.5 [get_ports {res_valid res_data* res_last ts_strobe}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {res_valid res_data* res_last ts_strobe}]
+
+# ---- north: AXI4-Lite --------------------------------------------------------
+set_input_delay  {*}$fabric_outside -max 6.2 [get_ports -filter "direction == input" axi_*]
+set_input_delay  {*}$fabric_outside -min 0.0 [get_ports -filter "direction == input" axi_*]
+set_output_delay {*}$fabric_outside -max 6.2 [get_ports -filter "direction == output" axi_*]
+set_output_delay {*}$fabric_outside -min 0.0 [get_ports -filter "direction == output" axi_*]
+
+# ---- south: SRAM BIST --------------------------------------------------------
+# The BIST ports take the IQ budget: their driver is a neighbour on the core
+# clock, like the radio.
+set_input_delay  {*}$core_outside -max 2.8 [get_ports -filter "direction == input" bist_*]
+set_input_delay  {*}$core_outside -min 0.0 [get_ports -filter "direction == input" bist_*]
+set_output_delay {*}$core_outside -max 2.8 [get_ports bist_dout*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports bist_dout*]
+
+# ---- south: scan and test controls -------------------------------------------
+# The tester drives and strobes these ports within a quarter of the period:
+# 10 ns at the 40 ns shift clock, and 1.7 ns of the core clock in the other
+# modes, which a south-edge pin reaches.  Chain 7 runs on the fabric clock.
+set tester_core   [expr {0.25 * [get_property [get_clocks clk_core] period]}]
+set tester_fabric [expr {0.25 * [get_property [get_clocks clk_fabric] period]}]
+set core_chains   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+
+set_input_delay  {*}$core_outside   -max $tester_core   [concat $core_chains [get_ports {scan_en test_mode}]]
+set_input_delay  {*}$core_outside   -min 0.0            [concat $core_chains [get_ports {scan_en test_mode}]]
+set_input_delay  {*}$fabric_outside -max $tester_fabric [get_ports {scan_in[7]}]
+set_input_delay  {*}$fabric_outside -min 0.0            [get_ports {scan_in[7]}]
+set_output_delay {*}$core_outside   -max $tester_core   $core_outputs
+set_output_delay {*}$core_outside   -min 0.0            $core_outputs
+set_output_delay {*}$fabric_outside -max $tester_fabric [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric_outside -min 0.0            [get_ports {scan_out[7]}]
+
+# ---- north: asynchronous resets -----------------------------------------------
+# Each reset enters through a two-flop synchronizer.  Its assertion is
+# asynchronous, so the port gets no hold relation to either clock, and its
+# wire to the synchronizer is bounded to half a core period instead.  In shift
+# mode test_mode hands the port to every register: half the shift period.
+set reset_bound [expr {$sdc_mode eq "shift" ? 20.0 : 3.4}]
+set_input_delay 0.0 -clock clk_core   [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]
+
+# Asynchronous core reset: bounded wire to its synchronizers
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_core_n]
+# Asynchronous core reset: no hold relation to either clock
+set_false_path -hold -from [get_ports rst_core_n]
+# Asynchronous fabric reset: bounded wire to its synchronizers
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_fabric_n]
+# Asynchronous fabric reset: no hold relation to either clock
+set_false_path -hold -from [get_ports rst_fabric_n]
