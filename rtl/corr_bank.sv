@@ -58,10 +58,10 @@ module corr_bank
   logic               s2_close_q;
 
   // ---- stage 3 and 4: score ------------------------------------------------------------------
-  logic [SEQ_BITS-2:0] bank [OFFSETS];
-  logic [SEQ_BITS-2:0] position;
-  logic [SEQ_BITS-2:0] selected;
-  logic [SEQ_BITS-1:0] agree;
+  logic                         shift;
+  logic                         agree_new;
+  logic [OFFSETS*(SEQ_BITS-1):0] history;
+  logic [SEQ_BITS-1:0]          agree;
   logic [4:0]          group_count [GROUPS];
   logic                s3_valid_q;
   logic [2:0]          s3_offset_q;
@@ -169,42 +169,40 @@ module corr_bank
   end
 
   // ---- sequence banks --------------------------------------------------------------------------
-  // One gated bank per offset, bit j at position j. A score reads positions 0 to
-  // L-2 only after this window has written them, so the banks need neither reset
-  // nor clear. The last position is only ever the completing bit, which the
-  // score takes from the discriminator, so a bank stops one short of SEQ_BITS.
-  for (genvar index = 0; index < SEQ_BITS - 1; index++) begin : gen_position
-    assign position[index] = (disc_bit == 7'(index));
-  end
+  // Each correlator sample n shifts its agreement with REF[j] into a delay line
+  // of eight gated 127-bit banks with a common enable, so that history[i] holds
+  // sample n-i. When offset o completes at sample n, its bits 0 to L-2 were
+  // samples n-8k for k = 1 to L-1 and sit at the fixed taps 8k: the score needs
+  // no bank select and no write decode. Taps beyond L-1 hold older samples and
+  // are masked, so the banks need neither reset nor clear.
+  assign shift     = disc_valid && !arm_now;
+  assign agree_new = (bit_q == disc_ref);
 
-  for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_bank
-    logic                enable;
+  assign history[0] = agree_new;
+
+  for (genvar bank = 0; bank < OFFSETS; bank++) begin : gen_bank
     logic                bank_clk;
     logic [SEQ_BITS-2:0] bank_q;
 
-    assign enable = disc_valid && (disc_offset == 3'(offset)) && !arm_now;
-
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (enable),
+      .enable      (shift),
       .test_enable (scan_en),
       .gclk        (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
-      bank_q <= (bank_q & ~position) | (position & {(SEQ_BITS-1){bit_q}});
+      bank_q <= history[(SEQ_BITS-1)*bank +: SEQ_BITS-1];
     end
 
-    assign bank[offset] = bank_q;
+    assign history[(SEQ_BITS-1)*bank + 1 +: SEQ_BITS-1] = bank_q;
   end
 
   // ---- stage 3: agreement and group counts -----------------------------------------------------
-  // The completing bit L-1 is being written in this cycle, so the bank supplies
-  // positions 0 to L-2 and the new bit is compared on its own.
-  assign selected = bank[disc_offset];
-
-  for (genvar index = 0; index < SEQ_BITS - 1; index++) begin : gen_agree
-    assign agree[index] = (7'(index) < cfg.seq_len_m1) && (selected[index] == cfg.ref_bits[index]);
+  // The completing bit L-1 enters the line in this cycle and is counted on its
+  // own.
+  for (genvar tap = 1; tap < SEQ_BITS; tap++) begin : gen_agree
+    assign agree[tap-1] = (7'(tap) <= cfg.seq_len_m1) && history[8*tap];
   end
 
   assign agree[SEQ_BITS-1] = 1'b0;
@@ -239,7 +237,7 @@ module corr_bank
       s3_valid_q  <= disc_valid && s2_last_q && !arm_now;
       s3_offset_q <= disc_offset;
       s3_close_q  <= s2_close_q;
-      s3_match_q  <= (bit_q == disc_ref);
+      s3_match_q  <= agree_new;
     end
   end
 

@@ -37,9 +37,9 @@ module drift_unit
   logic signed [11:0] first_q_used_q;
   logic signed [11:0] real_operand;
   logic signed [11:0] imag_operand;
-  logic signed [8:0]  weight;
-  logic signed [20:0] real_product_q;
-  logic signed [20:0] imag_product_q;
+  logic signed [6:0]  weight;
+  logic signed [18:0] real_product_q;
+  logic signed [18:0] imag_product_q;
   logic               product_odd_q;
   logic               product_subtract_q;
   logic signed [24:0] real_term;
@@ -127,9 +127,10 @@ module drift_unit
     end
   end
 
-  // Steps 0 to 3 multiply the second tone by the high nibble and the low byte
-  // of the first tone's I, then of its Q; a whole 12 x 12 product does not fit
-  // the cycle at the slow corner. Steps 1 to 4 add the registered products.
+  // Steps 0 to 3 multiply the second tone by the signed high half and the
+  // unsigned low half of the first tone's I, then of its Q; a whole 12 x 12
+  // product does not fit the cycle at the slow corner. Steps 1 to 4 add the
+  // registered products.
   always_comb begin
     real_operand = second_i_q;
     imag_operand = second_q_q;
@@ -138,10 +139,10 @@ module drift_unit
       imag_operand = second_i_q;
     end
     case (product_step_q[1:0])
-      2'd0:    weight = 9'($signed(first_i_used_q[11:8]));
-      2'd1:    weight = {1'b0, first_i_used_q[7:0]};
-      2'd2:    weight = 9'($signed(first_q_used_q[11:8]));
-      default: weight = {1'b0, first_q_used_q[7:0]};
+      2'd0:    weight = 7'($signed(first_i_used_q[11:6]));
+      2'd1:    weight = {1'b0, first_i_used_q[5:0]};
+      2'd2:    weight = 7'($signed(first_q_used_q[11:6]));
+      default: weight = {1'b0, first_q_used_q[5:0]};
     endcase
   end
 
@@ -152,8 +153,8 @@ module drift_unit
     product_subtract_q <= product_step_q[1];
   end
 
-  assign real_term = product_odd_q ? 25'(real_product_q) : (25'(real_product_q) <<< 8);
-  assign imag_term = product_odd_q ? 25'(imag_product_q) : (25'(imag_product_q) <<< 8);
+  assign real_term = product_odd_q ? 25'(real_product_q) : (25'(real_product_q) <<< 6);
+  assign imag_term = product_odd_q ? 25'(imag_product_q) : (25'(imag_product_q) <<< 6);
 
   always_ff @(posedge clk) begin
     if (product_busy_q && (product_step_q == 3'd1)) begin
