@@ -27,7 +27,7 @@ module load_store
   input  logic [1:0]          store_mem,
   input  logic [7:0]          store_addr,
   input  logic [1:0]          store_half,
-  input  logic                store_sat12,
+  input  logic                store_copy,
   input  logic                store_valid_q,
   input  logic [63:0]         store_q,
 
@@ -86,28 +86,28 @@ module load_store
   // ============================================================================
 
   // Command follows its read to the capture register, three cycles on
-  logic [2:0]  load_valid_p;
-  logic [1:0]  load_mem_p   [3];
-  logic        load_half_p  [3];
-  logic [3:0]  load_entry_p [3];
+  logic [2:0]  load_line_valid_q;
+  logic [1:0]  load_line_mem_q   [3];
+  logic        load_line_half_q  [3];
+  logic [3:0]  load_line_entry_q [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_valid_p <= 3'd0;
+      load_line_valid_q <= 3'd0;
       for (int d = 0; d < 3; d++) begin
-        load_mem_p[d]   <= 2'd0;
-        load_half_p[d]  <= 1'b0;
-        load_entry_p[d] <= 4'd0;
+        load_line_mem_q[d]   <= 2'd0;
+        load_line_half_q[d]  <= 1'b0;
+        load_line_entry_q[d] <= 4'd0;
       end
     end else begin
-      load_valid_p    <= {load_valid_p[1:0], load_valid};
-      load_mem_p[0]   <= load_mem;
-      load_half_p[0]  <= load_half;
-      load_entry_p[0] <= load_entry;
+      load_line_valid_q    <= {load_line_valid_q[1:0], load_valid};
+      load_line_mem_q[0]   <= load_mem;
+      load_line_half_q[0]  <= load_half;
+      load_line_entry_q[0] <= load_entry;
       for (int d = 1; d < 3; d++) begin
-        load_mem_p[d]   <= load_mem_p[d-1];
-        load_half_p[d]  <= load_half_p[d-1];
-        load_entry_p[d] <= load_entry_p[d-1];
+        load_line_mem_q[d]   <= load_line_mem_q[d-1];
+        load_line_half_q[d]  <= load_line_half_q[d-1];
+        load_line_entry_q[d] <= load_line_entry_q[d-1];
       end
     end
   end
@@ -115,14 +115,14 @@ module load_store
   // ---- capture select and tone unpacking ----
   logic [47:0] tone_word;
 
-  assign tone_word = (load_mem_p[2] == LOAD_TONE_B) ? tone_b_q : tone_a_q;
+  assign tone_word = (load_line_mem_q[2] == LOAD_TONE_B) ? tone_b_q : tone_a_q;
 
   always_comb begin
-    case (load_mem_p[2])
-      LOAD_PING : rf_load_data = load_half_p[2] ? ping_q[63:32] : ping_q[31:0];
-      LOAD_PONG : rf_load_data = load_half_p[2] ? pong_q[63:32] : pong_q[31:0];
+    case (load_line_mem_q[2])
+      LOAD_PING : rf_load_data = load_line_half_q[2] ? ping_q[63:32] : ping_q[31:0];
+      LOAD_PONG : rf_load_data = load_line_half_q[2] ? pong_q[63:32] : pong_q[31:0];
       default : begin
-        if (load_half_p[2]) begin
+        if (load_line_half_q[2]) begin
           rf_load_data = {{4{tone_word[47]}}, tone_word[47:36], {4{tone_word[35]}}, tone_word[35:24]};
         end else begin
           rf_load_data = {{4{tone_word[23]}}, tone_word[23:12], {4{tone_word[11]}}, tone_word[11:0]};
@@ -131,8 +131,8 @@ module load_store
     endcase
   end
 
-  assign rf_load_write = load_valid_p[2];
-  assign rf_load_entry = load_entry_p[2];
+  assign rf_load_write = load_line_valid_q[2];
+  assign rf_load_entry = load_line_entry_q[2];
 
   // ============================================================================
   // Store port
@@ -141,23 +141,23 @@ module load_store
   logic [1:0] store_mem_q;
   logic [7:0] store_addr_q;
   logic [1:0] store_half_q;
-  logic       store_sat12_q;
+  logic       store_copy_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store_mem_q   <= 2'd0;
       store_addr_q  <= 8'd0;
       store_half_q  <= 2'd0;
-      store_sat12_q <= 1'b0;
+      store_copy_q <= 1'b0;
     end else if (store_valid) begin
       store_mem_q   <= store_mem;
       store_addr_q  <= store_addr;
       store_half_q  <= store_half;
-      store_sat12_q <= store_sat12;
+      store_copy_q <= store_copy;
     end
   end
 
-  function automatic logic [15:0] saturate12(input logic [15:0] value);
+  function automatic logic [15:0] saturate_twelve(input logic [15:0] value);
     if (!value[15] && (value[14:11] != 4'b0000)) begin
       return 16'h07FF;
     end else if (value[15] && (value[14:11] != 4'b1111)) begin
@@ -170,7 +170,7 @@ module load_store
   logic [31:0] store_word;
   logic [63:0] store_data;
 
-  assign store_word = store_sat12_q ? {saturate12(store_q[47:32]), saturate12(store_q[15:0])}
+  assign store_word = store_copy_q ? {saturate_twelve(store_q[47:32]), saturate_twelve(store_q[15:0])}
                                     : {store_q[47:32], store_q[15:0]};
 
   always_comb begin

@@ -86,7 +86,7 @@ module proc_core
   logic [1:0]              store_mem;
   logic [7:0]              store_addr;
   logic [1:0]              store_half;
-  logic                    store_sat12;
+  logic                    store_copy;
   logic                    store_valid_q;
   logic [63:0]             store_q;
 
@@ -175,7 +175,7 @@ module proc_core
     .store_mem       (store_mem),
     .store_addr      (store_addr),
     .store_half      (store_half),
-    .store_sat12     (store_sat12),
+    .store_copy     (store_copy),
     .lane_overflow   (lane_overflow),
     .rf_conflict     (rf_conflict),
     .held_stream     (held_stream),
@@ -286,7 +286,7 @@ module proc_core
     .store_mem        (store_mem),
     .store_addr       (store_addr),
     .store_half       (store_half),
-    .store_sat12      (store_sat12),
+    .store_copy      (store_copy),
     .store_valid_q    (store_valid_q),
     .store_q          (store_q),
     .tone_write       (tone_write),

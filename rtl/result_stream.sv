@@ -98,8 +98,8 @@ module result_stream
   end
 
   // ---- reads in flight, data in the capture register three cycles after the grant ----
-  logic [1:0] kind_p [3];
-  logic [2:0] last_p;
+  logic [1:0] kind_line_q [3];
+  logic [2:0] last_line_q;
   logic [1:0] read_kind;
 
   always_comb begin
@@ -115,14 +115,14 @@ module result_stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int d = 0; d < 3; d++) begin
-        kind_p[d] <= 2'd0;
+        kind_line_q[d] <= 2'd0;
       end
-      last_p <= 3'd0;
+      last_line_q <= 3'd0;
     end else begin
-      kind_p[0] <= stream_grant ? read_kind : 2'd0;
-      kind_p[1] <= kind_p[0];
-      kind_p[2] <= kind_p[1];
-      last_p    <= {last_p[1:0], stream_grant && (read_index_q == 8'(READS - 1))};
+      kind_line_q[0] <= stream_grant ? read_kind : 2'd0;
+      kind_line_q[1] <= kind_line_q[0];
+      kind_line_q[2] <= kind_line_q[1];
+      last_line_q    <= {last_line_q[1:0], stream_grant && (read_index_q == 8'(READS - 1))};
     end
   end
 
@@ -132,33 +132,33 @@ module result_stream
 
   logic [31:0] low_q;
   logic [64:0] buffer_q [DEPTH];
-  logic [1:0]  write_ptr_q;
-  logic [1:0]  read_ptr_q;
+  logic [1:0]  write_pointer_q;
+  logic [1:0]  read_pointer_q;
   logic [2:0]  count_q;
   logic        push;
   logic [64:0] push_data;
 
-  assign push      = (kind_p[2] == KIND_COV) || (kind_p[2] == KIND_MAG_HIGH);
-  assign push_data = (kind_p[2] == KIND_COV) ? {last_p[2], cov_q} : {last_p[2], mag_q, low_q};
+  assign push      = (kind_line_q[2] == KIND_COV) || (kind_line_q[2] == KIND_MAG_HIGH);
+  assign push_data = (kind_line_q[2] == KIND_COV) ? {last_line_q[2], cov_q} : {last_line_q[2], mag_q, low_q};
   assign pop       = (count_q != 3'd0) && (!res_valid || res_ready);
 
   always_ff @(posedge clk) begin
-    if (kind_p[2] == KIND_MAG_LOW) begin
+    if (kind_line_q[2] == KIND_MAG_LOW) begin
       low_q <= mag_q;
     end
     if (push) begin
-      buffer_q[write_ptr_q] <= push_data;
+      buffer_q[write_pointer_q] <= push_data;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr_q <= 2'd0;
-      read_ptr_q  <= 2'd0;
+      write_pointer_q <= 2'd0;
+      read_pointer_q  <= 2'd0;
       count_q     <= 3'd0;
     end else begin
-      write_ptr_q <= write_ptr_q + 2'(push);
-      read_ptr_q  <= read_ptr_q + 2'(pop);
+      write_pointer_q <= write_pointer_q + 2'(push);
+      read_pointer_q  <= read_pointer_q + 2'(pop);
       count_q     <= count_q + 3'(push) - 3'(pop);
     end
   end
@@ -175,8 +175,8 @@ module result_stream
       res_last  <= 1'b0;
     end else if (pop) begin
       res_valid <= 1'b1;
-      res_data  <= buffer_q[read_ptr_q][63:0];
-      res_last  <= buffer_q[read_ptr_q][64];
+      res_data  <= buffer_q[read_pointer_q][63:0];
+      res_last  <= buffer_q[read_pointer_q][64];
     end else if (res_ready) begin
       res_valid <= 1'b0;
     end

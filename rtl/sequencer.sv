@@ -61,7 +61,7 @@ module sequencer
   output logic [1:0]             store_mem,
   output logic [7:0]             store_addr,
   output logic [1:0]             store_half,
-  output logic                   store_sat12,
+  output logic                   store_copy,
 
   // ---- status from the datapath ----
   input  logic [LANES-1:0]       lane_overflow,
@@ -123,7 +123,10 @@ module sequencer
   localparam logic [6:0] WORD_23 = reverse7(7'd23);
   localparam logic [6:0] WORD_24 = reverse7(7'd24);
 
-  // Slots of each phase
+  // Slots of each phase. A store reaches its SRAM 13 slots after issue and a
+  // load reads 2 slots after issue, so a phase that reads what the previous
+  // one wrote starts 12 slots after the last store, and loads and stores
+  // never meet on one IFFT buffer.
   localparam int COMBINE_SLOTS = 282;
   localparam int ZERO_START    = 150;
   localparam int GAP_START     = 263;
@@ -133,7 +136,9 @@ module sequencer
   localparam int CHAIN_SLOTS   = 12;
   localparam int DRAIN_SLOTS   = 16;
 
-  // Delays from the instruction register to each consumer
+  // Delays from the instruction register to each consumer: the lanes read at
+  // RD in the slot's loaded data, the phasor table one cycle earlier, the
+  // store port when the slot's result is in wb_q.
   localparam int LANE_DELAY  = 5;
   localparam int PHASE_DELAY = 4;
   localparam int STORE_DELAY = 10;
@@ -179,7 +184,7 @@ module sequencer
     logic [1:0] mem;
     logic [7:0] addr;
     logic [1:0] half;
-    logic       sat12;
+    logic       copy;
   } store_op_t;
 
   // ============================================================================
@@ -281,13 +286,13 @@ module sequencer
   // Instruction generator
   // ============================================================================
 
-  load_op_t  gen_load;
-  lane_op_t  gen_lane [2];
-  store_op_t gen_store;
-  logic [9:0] gen_phase;
-  logic       gen_phi_step;
-  logic       gen_mark;
-  logic [6:0] gen_mark_bin;
+  load_op_t   next_load;
+  lane_op_t   next_lane [2];
+  store_op_t  next_store;
+  logic [9:0] next_phase;
+  logic       next_phi_step;
+  logic       next_mark;
+  logic [6:0] next_mark_bin;
 
   // ---- combine fields ----
   logic [7:0]  combine_u;
@@ -300,11 +305,11 @@ module sequencer
   logic [6:0]  zero_low_bin;
   logic [6:0]  zero_high_bin;
 
-  assign combine_u    = slot_q[8:1];
-  assign combine_step = 7'(combine_u - 8'd3);
-  assign chan_rstep   = combine_step;
-  assign chan_valid   = ((chan_rchan >= 7'd2) && (chan_rchan <= 7'd22))
-                     || ((chan_rchan >= 7'd26) && (chan_rchan <= 7'd76));
+  assign combine_u         = slot_q[8:1];
+  assign combine_step      = 7'(combine_u - 8'd3);
+  assign chan_rstep        = combine_step;
+  assign chan_valid        = ((chan_rchan >= 7'd2) && (chan_rchan <= 7'd22))
+                          || ((chan_rchan >= 7'd26) && (chan_rchan <= 7'd76));
   assign chan_bin          = chan_rchan - 7'd2;
   assign chan_bin_reversed = reverse7(chan_bin);
   assign zero_index        = 7'(slot_q - 9'(ZERO_START));
@@ -322,21 +327,21 @@ module sequencer
   end
 
   // ---- IFFT fields ----
-  logic [5:0] fly;
-  logic [5:0] fly_previous;
-  logic [6:0] fly_load;
-  logic [6:0] fly_low;
-  logic [6:0] fly_high_previous;
+  logic [5:0] butterfly;
+  logic [5:0] butterfly_previous;
+  logic [6:0] butterfly_load;
+  logic [6:0] butterfly_low;
+  logic [6:0] butterfly_high_previous;
   logic [1:0] ifft_source;
   logic [1:0] ifft_target;
 
-  assign fly               = slot_q[6:1];
-  assign fly_previous      = fly - 6'd1;
-  assign fly_load          = butterfly_index(fly, stage_q, slot_q[0]);
-  assign fly_low           = butterfly_index(fly, stage_q, 1'b0);
-  assign fly_high_previous = butterfly_index(fly_previous, stage_q, 1'b1);
-  assign ifft_source       = stage_q[0] ? LOAD_PONG : LOAD_PING;
-  assign ifft_target       = stage_q[0] ? STORE_PING : STORE_PONG;
+  assign butterfly               = slot_q[6:1];
+  assign butterfly_previous      = butterfly - 6'd1;
+  assign butterfly_load          = butterfly_index(butterfly, stage_q, slot_q[0]);
+  assign butterfly_low           = butterfly_index(butterfly, stage_q, 1'b0);
+  assign butterfly_high_previous = butterfly_index(butterfly_previous, stage_q, 1'b1);
+  assign ifft_source             = stage_q[0] ? LOAD_PONG : LOAD_PING;
+  assign ifft_target             = stage_q[0] ? STORE_PING : STORE_PONG;
 
   // ---- covariance fields ----
   logic [6:0] lag_0;
@@ -414,187 +419,190 @@ module sequencer
   endfunction
 
   always_comb begin
-    gen_load     = '0;
-    gen_lane[0]  = '0;
-    gen_lane[1]  = '0;
-    gen_store    = '0;
-    gen_phase    = 10'd0;
-    gen_phi_step = 1'b0;
-    gen_mark     = 1'b0;
-    gen_mark_bin = chan_bin;
+    next_load     = '0;
+    next_lane[0]  = '0;
+    next_lane[1]  = '0;
+    next_store    = '0;
+    next_phase    = 10'd0;
+    next_phi_step = 1'b0;
+    next_mark     = 1'b0;
+    next_mark_bin = chan_bin;
 
     case (state_q)
 
       // ---- combine: steps, zero fill of unwritten bins, gap bins ----
+      // Steps come first so that the shared channel table is read before the
+      // next path's tones overwrite it; the bins no step wrote are zeroed after.
       STATE_COMBINE : begin
         if (slot_q < 9'd144) begin
-          gen_load.valid = 1'b1;
-          gen_load.mem   = path_q[1] ? LOAD_TONE_B : LOAD_TONE_A;
-          gen_load.read  = !slot_q[0];
-          gen_load.addr  = {path_q[0], combine_u[6:0]};
-          gen_load.half  = slot_q[0];
-          gen_load.entry = {1'b0, combine_u[1:0], slot_q[0]};
+          next_load.valid = 1'b1;
+          next_load.mem   = path_q[1] ? LOAD_TONE_B : LOAD_TONE_A;
+          next_load.read  = !slot_q[0];
+          next_load.addr  = {path_q[0], combine_u[6:0]};
+          next_load.half  = slot_q[0];
+          next_load.entry = {1'b0, combine_u[1:0], slot_q[0]};
           if (slot_q[0]) begin
-            gen_lane[0].valid      = 1'b1;
-            gen_lane[0].acc        = ACC_CLEAR;
-            gen_lane[0].a_index    = {1'b0, combine_u[1:0], 1'b0};
-            gen_lane[0].b_source   = B_REGISTER;
-            gen_lane[0].b_index    = {1'b0, combine_u[1:0], 1'b1};
-            gen_lane[0].write_back = 1'b1;
-            gen_lane[0].shift      = cfg.combine_shift;
+            next_lane[0].valid      = 1'b1;
+            next_lane[0].acc        = ACC_CLEAR;
+            next_lane[0].a_index    = {1'b0, combine_u[1:0], 1'b0};
+            next_lane[0].b_source   = B_REGISTER;
+            next_lane[0].b_index    = {1'b0, combine_u[1:0], 1'b1};
+            next_lane[0].write_back = 1'b1;
+            next_lane[0].shift      = cfg.combine_shift;
           end
         end
 
+        // Lane 1 takes y from lane 0's write-back register, five slots after lane 0
         if ((slot_q >= 9'd6) && (slot_q < 9'(ZERO_START))) begin
           if (!slot_q[0]) begin
-            gen_lane[1].valid      = 1'b1;
-            gen_lane[1].acc        = ACC_CLEAR;
-            gen_lane[1].conj_b     = 1'b1;
-            gen_lane[1].a_bypass   = 1'b1;
-            gen_lane[1].a_index    = 4'd0;
-            gen_lane[1].b_source   = B_PHASOR;
-            gen_lane[1].write_back = 1'b1;
-            gen_lane[1].shift      = 5'd14;
-            gen_lane[1].rf_write   = 1'b1;
-            gen_lane[1].rf_entry   = {2'b10, combine_step[1:0]};
-            gen_phase              = 10'(24'(phi_q + 24'd8192) >> 14);
-            gen_phi_step           = 1'b1;
-            gen_mark               = chan_valid;
-            gen_store.valid        = chan_valid;
-            gen_store.source       = SOURCE_LANE;
-            gen_store.select       = 4'd1;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = {2'd0, chan_bin_reversed[6:1]};
-            gen_store.half         = chan_bin_reversed[0] ? HALF_HIGH : HALF_LOW;
+            next_lane[1].valid      = 1'b1;
+            next_lane[1].acc        = ACC_CLEAR;
+            next_lane[1].conj_b     = 1'b1;
+            next_lane[1].a_bypass   = 1'b1;
+            next_lane[1].a_index    = 4'd0;
+            next_lane[1].b_source   = B_PHASOR;
+            next_lane[1].write_back = 1'b1;
+            next_lane[1].shift      = 5'd14;
+            next_lane[1].rf_write   = 1'b1;
+            next_lane[1].rf_entry   = {2'b10, combine_step[1:0]};
+            next_phase              = 10'(24'(phi_q + 24'd8192) >> 14);
+            next_phi_step           = 1'b1;
+            next_mark               = chan_valid;
+            next_store.valid        = chan_valid;
+            next_store.source       = SOURCE_LANE;
+            next_store.select       = 4'd1;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = {2'd0, chan_bin_reversed[6:1]};
+            next_store.half         = chan_bin_reversed[0] ? HALF_HIGH : HALF_LOW;
           end else begin
-            gen_store.valid        = chan_valid;
-            gen_store.source       = SOURCE_ENTRY;
-            gen_store.select       = {2'b10, combine_step[1:0]};
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = 8'd64 + {2'd0, chan_bin[6:1]};
-            gen_store.half         = chan_bin[0] ? HALF_HIGH : HALF_LOW;
-            gen_store.sat12        = 1'b1;
+            next_store.valid        = chan_valid;
+            next_store.source       = SOURCE_ENTRY;
+            next_store.select       = {2'b10, combine_step[1:0]};
+            next_store.mem          = STORE_PING;
+            next_store.addr         = 8'd64 + {2'd0, chan_bin[6:1]};
+            next_store.half         = chan_bin[0] ? HALF_HIGH : HALF_LOW;
+            next_store.copy        = 1'b1;
           end
         end
 
         if ((slot_q >= 9'(ZERO_START)) && (slot_q < 9'(ZERO_START + 102))) begin
-          gen_store.half[0] = !bin_written(written_q, zero_low_bin);
-          gen_store.half[1] = !bin_written(written_q, zero_high_bin);
-          gen_store.valid   = gen_store.half[0] || gen_store.half[1];
-          gen_store.source  = SOURCE_ZERO;
-          gen_store.mem     = STORE_PING;
-          gen_store.addr    = (zero_index < 7'd64) ? {2'd0, zero_word} : 8'd64 + {2'd0, zero_word};
+          next_store.half[0] = !bin_written(written_q, zero_low_bin);
+          next_store.half[1] = !bin_written(written_q, zero_high_bin);
+          next_store.valid   = next_store.half[0] || next_store.half[1];
+          next_store.source  = SOURCE_ZERO;
+          next_store.mem     = STORE_PING;
+          next_store.addr    = (zero_index < 7'd64) ? {2'd0, zero_word} : 8'd64 + {2'd0, zero_word};
         end
 
         case (slot_q)
           9'(GAP_START) : begin
-            gen_load.valid = 1'b1;
-            gen_load.mem   = LOAD_PING;
-            gen_load.read  = 1'b1;
-            gen_load.addr  = {2'd0, WORD_20[6:1]};
-            gen_load.half  = WORD_20[0];
-            gen_load.entry = 4'd0;
+            next_load.valid = 1'b1;
+            next_load.mem   = LOAD_PING;
+            next_load.read  = 1'b1;
+            next_load.addr  = {2'd0, WORD_20[6:1]};
+            next_load.half  = WORD_20[0];
+            next_load.entry = 4'd0;
           end
           9'(GAP_START + 1) : begin
-            gen_load.valid = 1'b1;
-            gen_load.mem   = LOAD_PING;
-            gen_load.read  = 1'b1;
-            gen_load.addr  = {2'd0, WORD_24[6:1]};
-            gen_load.half  = WORD_24[0];
-            gen_load.entry = 4'd1;
-            gen_lane[0].valid    = 1'b1;
-            gen_lane[0].acc      = ACC_CLEAR;
-            gen_lane[0].a_index  = 4'd0;
-            gen_lane[0].b_source = B_CONSTANT;
-            gen_lane[0].b_index  = CONST_12288;
+            next_load.valid = 1'b1;
+            next_load.mem   = LOAD_PING;
+            next_load.read  = 1'b1;
+            next_load.addr  = {2'd0, WORD_24[6:1]};
+            next_load.half  = WORD_24[0];
+            next_load.entry = 4'd1;
+            next_lane[0].valid    = 1'b1;
+            next_lane[0].acc      = ACC_CLEAR;
+            next_lane[0].a_index  = 4'd0;
+            next_lane[0].b_source = B_CONSTANT;
+            next_lane[0].b_index  = CONST_12288;
           end
           9'(GAP_START + 2) : begin
-            gen_lane[0].valid      = 1'b1;
-            gen_lane[0].acc        = ACC_ADD;
-            gen_lane[0].a_index    = 4'd1;
-            gen_lane[0].b_source   = B_CONSTANT;
-            gen_lane[0].b_index    = CONST_4096;
-            gen_lane[0].write_back = 1'b1;
-            gen_lane[0].shift      = 5'd14;
-            gen_lane[0].rf_write   = 1'b1;
-            gen_lane[0].rf_entry   = 4'd12;
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_LANE;
-            gen_store.select       = 4'd0;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = {2'd0, WORD_21[6:1]};
-            gen_store.half         = WORD_21[0] ? HALF_HIGH : HALF_LOW;
+            next_lane[0].valid      = 1'b1;
+            next_lane[0].acc        = ACC_ADD;
+            next_lane[0].a_index    = 4'd1;
+            next_lane[0].b_source   = B_CONSTANT;
+            next_lane[0].b_index    = CONST_4096;
+            next_lane[0].write_back = 1'b1;
+            next_lane[0].shift      = 5'd14;
+            next_lane[0].rf_write   = 1'b1;
+            next_lane[0].rf_entry   = 4'd12;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_LANE;
+            next_store.select       = 4'd0;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = {2'd0, WORD_21[6:1]};
+            next_store.half         = WORD_21[0] ? HALF_HIGH : HALF_LOW;
           end
           9'(GAP_START + 3) : begin
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_ENTRY;
-            gen_store.select       = 4'd12;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = 8'd64 + 8'd10;
-            gen_store.half         = HALF_HIGH;
-            gen_store.sat12        = 1'b1;
-            gen_lane[1].valid      = 1'b1;
-            gen_lane[1].acc        = ACC_CLEAR;
-            gen_lane[1].a_index    = 4'd0;
-            gen_lane[1].b_source   = B_CONSTANT;
-            gen_lane[1].b_index    = CONST_8192;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_ENTRY;
+            next_store.select       = 4'd12;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = 8'd64 + 8'd10;
+            next_store.half         = HALF_HIGH;
+            next_store.copy        = 1'b1;
+            next_lane[1].valid      = 1'b1;
+            next_lane[1].acc        = ACC_CLEAR;
+            next_lane[1].a_index    = 4'd0;
+            next_lane[1].b_source   = B_CONSTANT;
+            next_lane[1].b_index    = CONST_8192;
           end
           9'(GAP_START + 4) : begin
-            gen_lane[1].valid      = 1'b1;
-            gen_lane[1].acc        = ACC_ADD;
-            gen_lane[1].a_index    = 4'd1;
-            gen_lane[1].b_source   = B_CONSTANT;
-            gen_lane[1].b_index    = CONST_8192;
-            gen_lane[1].write_back = 1'b1;
-            gen_lane[1].shift      = 5'd14;
-            gen_lane[1].rf_write   = 1'b1;
-            gen_lane[1].rf_entry   = 4'd13;
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_LANE;
-            gen_store.select       = 4'd1;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = {2'd0, WORD_22[6:1]};
-            gen_store.half         = WORD_22[0] ? HALF_HIGH : HALF_LOW;
+            next_lane[1].valid      = 1'b1;
+            next_lane[1].acc        = ACC_ADD;
+            next_lane[1].a_index    = 4'd1;
+            next_lane[1].b_source   = B_CONSTANT;
+            next_lane[1].b_index    = CONST_8192;
+            next_lane[1].write_back = 1'b1;
+            next_lane[1].shift      = 5'd14;
+            next_lane[1].rf_write   = 1'b1;
+            next_lane[1].rf_entry   = 4'd13;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_LANE;
+            next_store.select       = 4'd1;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = {2'd0, WORD_22[6:1]};
+            next_store.half         = WORD_22[0] ? HALF_HIGH : HALF_LOW;
           end
           9'(GAP_START + 5) : begin
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_ENTRY;
-            gen_store.select       = 4'd13;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = 8'd64 + 8'd11;
-            gen_store.half         = HALF_LOW;
-            gen_store.sat12        = 1'b1;
-            gen_lane[0].valid      = 1'b1;
-            gen_lane[0].acc        = ACC_CLEAR;
-            gen_lane[0].a_index    = 4'd0;
-            gen_lane[0].b_source   = B_CONSTANT;
-            gen_lane[0].b_index    = CONST_4096;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_ENTRY;
+            next_store.select       = 4'd13;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = 8'd64 + 8'd11;
+            next_store.half         = HALF_LOW;
+            next_store.copy        = 1'b1;
+            next_lane[0].valid      = 1'b1;
+            next_lane[0].acc        = ACC_CLEAR;
+            next_lane[0].a_index    = 4'd0;
+            next_lane[0].b_source   = B_CONSTANT;
+            next_lane[0].b_index    = CONST_4096;
           end
           9'(GAP_START + 6) : begin
-            gen_lane[0].valid      = 1'b1;
-            gen_lane[0].acc        = ACC_ADD;
-            gen_lane[0].a_index    = 4'd1;
-            gen_lane[0].b_source   = B_CONSTANT;
-            gen_lane[0].b_index    = CONST_12288;
-            gen_lane[0].write_back = 1'b1;
-            gen_lane[0].shift      = 5'd14;
-            gen_lane[0].rf_write   = 1'b1;
-            gen_lane[0].rf_entry   = 4'd14;
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_LANE;
-            gen_store.select       = 4'd0;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = {2'd0, WORD_23[6:1]};
-            gen_store.half         = WORD_23[0] ? HALF_HIGH : HALF_LOW;
+            next_lane[0].valid      = 1'b1;
+            next_lane[0].acc        = ACC_ADD;
+            next_lane[0].a_index    = 4'd1;
+            next_lane[0].b_source   = B_CONSTANT;
+            next_lane[0].b_index    = CONST_12288;
+            next_lane[0].write_back = 1'b1;
+            next_lane[0].shift      = 5'd14;
+            next_lane[0].rf_write   = 1'b1;
+            next_lane[0].rf_entry   = 4'd14;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_LANE;
+            next_store.select       = 4'd0;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = {2'd0, WORD_23[6:1]};
+            next_store.half         = WORD_23[0] ? HALF_HIGH : HALF_LOW;
           end
           9'(GAP_START + 7) : begin
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_ENTRY;
-            gen_store.select       = 4'd14;
-            gen_store.mem          = STORE_PING;
-            gen_store.addr         = 8'd64 + 8'd11;
-            gen_store.half         = HALF_HIGH;
-            gen_store.sat12        = 1'b1;
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_ENTRY;
+            next_store.select       = 4'd14;
+            next_store.mem          = STORE_PING;
+            next_store.addr         = 8'd64 + 8'd11;
+            next_store.half         = HALF_HIGH;
+            next_store.copy        = 1'b1;
           end
           default : begin
           end
@@ -604,119 +612,121 @@ module sequencer
       // ---- IFFT stage: two slots per butterfly, lane 1 one slot behind lane 0 ----
       STATE_IFFT : begin
         if (slot_q < 9'd128) begin
-          gen_load.valid = 1'b1;
-          gen_load.mem   = ifft_source;
-          gen_load.read  = 1'b1;
-          gen_load.addr  = {2'd0, fly_load[6:1]};
-          gen_load.half  = fly_load[0];
-          gen_load.entry = {1'b0, fly[1:0], slot_q[0]};
-          gen_lane[0].valid    = 1'b1;
-          gen_lane[0].a_index  = {1'b0, fly[1:0], slot_q[0]};
+          next_load.valid = 1'b1;
+          next_load.mem   = ifft_source;
+          next_load.read  = 1'b1;
+          next_load.addr  = {2'd0, butterfly_load[6:1]};
+          next_load.half  = butterfly_load[0];
+          next_load.entry = {1'b0, butterfly[1:0], slot_q[0]};
+          next_lane[0].valid    = 1'b1;
+          next_lane[0].a_index  = {1'b0, butterfly[1:0], slot_q[0]};
           if (!slot_q[0]) begin
-            gen_lane[0].acc      = ACC_CLEAR;
-            gen_lane[0].b_source = B_CONSTANT;
-            gen_lane[0].b_index  = CONST_16384;
+            next_lane[0].acc      = ACC_CLEAR;
+            next_lane[0].b_source = B_CONSTANT;
+            next_lane[0].b_index  = CONST_16384;
           end else begin
-            gen_lane[0].acc        = ACC_ADD;
-            gen_lane[0].b_source   = B_PHASOR;
-            gen_lane[0].write_back = 1'b1;
-            gen_lane[0].shift      = 5'd15;
-            gen_lane[1].valid      = 1'b1;
-            gen_lane[1].acc        = ACC_CLEAR;
-            gen_lane[1].a_index    = {1'b0, fly[1:0], 1'b0};
-            gen_lane[1].b_source   = B_CONSTANT;
-            gen_lane[1].b_index    = CONST_16384;
-            gen_phase              = twiddle(fly, stage_q);
-            gen_store.valid        = 1'b1;
-            gen_store.source       = SOURCE_LANE;
-            gen_store.select       = 4'd0;
-            gen_store.mem          = ifft_target;
-            gen_store.addr         = {2'd0, fly_low[6:1]};
-            gen_store.half         = fly_low[0] ? HALF_HIGH : HALF_LOW;
+            next_lane[0].acc        = ACC_ADD;
+            next_lane[0].b_source   = B_PHASOR;
+            next_lane[0].write_back = 1'b1;
+            next_lane[0].shift      = 5'd15;
+            next_lane[1].valid      = 1'b1;
+            next_lane[1].acc        = ACC_CLEAR;
+            next_lane[1].a_index    = {1'b0, butterfly[1:0], 1'b0};
+            next_lane[1].b_source   = B_CONSTANT;
+            next_lane[1].b_index    = CONST_16384;
+            next_phase              = twiddle(butterfly, stage_q);
+            next_store.valid        = 1'b1;
+            next_store.source       = SOURCE_LANE;
+            next_store.select       = 4'd0;
+            next_store.mem          = ifft_target;
+            next_store.addr         = {2'd0, butterfly_low[6:1]};
+            next_store.half         = butterfly_low[0] ? HALF_HIGH : HALF_LOW;
           end
         end
         if (!slot_q[0] && (slot_q >= 9'd2) && (slot_q <= 9'd128)) begin
-          gen_lane[1].valid      = 1'b1;
-          gen_lane[1].acc        = ACC_SUBTRACT;
-          gen_lane[1].a_index    = {1'b0, fly_previous[1:0], 1'b1};
-          gen_lane[1].b_source   = B_PHASOR;
-          gen_lane[1].write_back = 1'b1;
-          gen_lane[1].shift      = 5'd15;
-          gen_phase              = twiddle(fly_previous, stage_q);
-          gen_store.valid        = 1'b1;
-          gen_store.source       = SOURCE_LANE;
-          gen_store.select       = 4'd1;
-          gen_store.mem          = ifft_target;
-          gen_store.addr         = {2'd0, fly_high_previous[6:1]};
-          gen_store.half         = fly_high_previous[0] ? HALF_HIGH : HALF_LOW;
+          next_lane[1].valid      = 1'b1;
+          next_lane[1].acc        = ACC_SUBTRACT;
+          next_lane[1].a_index    = {1'b0, butterfly_previous[1:0], 1'b1};
+          next_lane[1].b_source   = B_PHASOR;
+          next_lane[1].write_back = 1'b1;
+          next_lane[1].shift      = 5'd15;
+          next_phase              = twiddle(butterfly_previous, stage_q);
+          next_store.valid        = 1'b1;
+          next_store.source       = SOURCE_LANE;
+          next_store.select       = 4'd1;
+          next_store.mem          = ifft_target;
+          next_store.addr         = {2'd0, butterfly_high_previous[6:1]};
+          next_store.half         = butterfly_high_previous[0] ? HALF_HIGH : HALF_LOW;
         end
       end
 
       // ---- magnitudes, one bin a slot on lane 0 ----
       STATE_MAG : begin
-        gen_load.valid         = 1'b1;
-        gen_load.mem           = LOAD_PONG;
-        gen_load.read          = 1'b1;
-        gen_load.addr          = {2'd0, slot_q[6:1]};
-        gen_load.half          = slot_q[0];
-        gen_load.entry         = {1'b0, slot_q[2:0]};
-        gen_lane[0].valid      = 1'b1;
-        gen_lane[0].acc        = ACC_CLEAR;
-        gen_lane[0].conj_b     = 1'b1;
-        gen_lane[0].a_index    = {1'b0, slot_q[2:0]};
-        gen_lane[0].b_source   = B_REGISTER;
-        gen_lane[0].b_index    = {1'b0, slot_q[2:0]};
-        gen_lane[0].write_back = 1'b1;
-        gen_lane[0].shift      = cfg.mag_shift;
-        gen_lane[0].wide       = 1'b1;
-        gen_store.valid        = 1'b1;
-        gen_store.source       = SOURCE_LANE;
-        gen_store.select       = 4'd0;
-        gen_store.mem          = STORE_MAG;
-        gen_store.addr         = {half, slot_q[6:0]};
-        gen_store.half         = HALF_BOTH;
+        next_load.valid         = 1'b1;
+        next_load.mem           = LOAD_PONG;
+        next_load.read          = 1'b1;
+        next_load.addr          = {2'd0, slot_q[6:1]};
+        next_load.half          = slot_q[0];
+        next_load.entry         = {1'b0, slot_q[2:0]};
+        next_lane[0].valid      = 1'b1;
+        next_lane[0].acc        = ACC_CLEAR;
+        next_lane[0].conj_b     = 1'b1;
+        next_lane[0].a_index    = {1'b0, slot_q[2:0]};
+        next_lane[0].b_source   = B_REGISTER;
+        next_lane[0].b_index    = {1'b0, slot_q[2:0]};
+        next_lane[0].write_back = 1'b1;
+        next_lane[0].shift      = cfg.mag_shift;
+        next_lane[0].wide       = 1'b1;
+        next_store.valid        = 1'b1;
+        next_store.source       = SOURCE_LANE;
+        next_store.select       = 4'd0;
+        next_store.mem          = STORE_MAG;
+        next_store.addr         = {half, slot_q[6:0]};
+        next_store.half         = HALF_BOTH;
       end
 
       // ---- covariance: first row of two lags streamed, then their recurrence chains ----
+      // The stream keeps x[n-15] to x[n] in all sixteen entries; x[n+16]
+      // replaces x[n] in the slot after the last read of x[n].
       STATE_COV : begin
         if (slot_q < 9'(STREAM_SLOTS)) begin
           if (!slot_q[0]) begin
-            gen_load = copy_load(stream_n, stream_n[3:0]);
+            next_load = copy_load(stream_n, stream_n[3:0]);
           end
-          gen_lane[0] = stream_op(stream_n, slot_q[0], lag_0, cfg.cov_shift);
-          gen_lane[1] = stream_op(stream_n, slot_q[0], lag_1, cfg.cov_shift);
+          next_lane[0] = stream_op(stream_n, slot_q[0], lag_0, cfg.cov_shift);
+          next_lane[1] = stream_op(stream_n, slot_q[0], lag_1, cfg.cov_shift);
           if (slot_q >= 9'd148) begin
-            gen_store.valid  = 1'b1;
-            gen_store.source = SOURCE_LANE;
-            gen_store.select = {3'd0, slot_q[0]};
-            gen_store.mem    = STORE_COV;
-            gen_store.addr   = {half, slot_q[0] ? lag_1 : lag_0};
-            gen_store.half   = HALF_BOTH;
+            next_store.valid  = 1'b1;
+            next_store.source = SOURCE_LANE;
+            next_store.select = {3'd0, slot_q[0]};
+            next_store.mem    = STORE_COV;
+            next_store.addr   = {half, slot_q[0] ? lag_1 : lag_0};
+            next_store.half   = HALF_BOTH;
           end
         end else begin
-          gen_load = copy_load(term_load, chain_slot_q);
+          next_load = copy_load(term_load, chain_slot_q);
           if (term_slot != 2'd0) begin
-            gen_lane[term_slot[1]].valid      = 1'b1;
-            gen_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
-            gen_lane[term_slot[1]].conj_b     = 1'b1;
-            gen_lane[term_slot[1]].b_source   = B_REGISTER;
-            gen_lane[term_slot[1]].shift      = cfg.cov_shift;
-            gen_lane[term_slot[1]].wide       = 1'b1;
-            gen_lane[term_slot[1]].write_back = (term == 2'd3);
+            next_lane[term_slot[1]].valid      = 1'b1;
+            next_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
+            next_lane[term_slot[1]].conj_b     = 1'b1;
+            next_lane[term_slot[1]].b_source   = B_REGISTER;
+            next_lane[term_slot[1]].shift      = cfg.cov_shift;
+            next_lane[term_slot[1]].wide       = 1'b1;
+            next_lane[term_slot[1]].write_back = (term == 2'd3);
             if (term[1]) begin
-              gen_lane[term_slot[1]].a_index = chain_slot_q;
-              gen_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
+              next_lane[term_slot[1]].a_index = chain_slot_q;
+              next_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
             end else begin
-              gen_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
-              gen_lane[term_slot[1]].b_index = chain_slot_q;
+              next_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
+              next_lane[term_slot[1]].b_index = chain_slot_q;
             end
             if (term == 2'd3) begin
-              gen_store.valid  = 1'b1;
-              gen_store.source = SOURCE_LANE;
-              gen_store.select = {3'd0, term_slot[1]};
-              gen_store.mem    = STORE_COV;
-              gen_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
-              gen_store.half   = HALF_BOTH;
+              next_store.valid  = 1'b1;
+              next_store.source = SOURCE_LANE;
+              next_store.select = {3'd0, term_slot[1]};
+              next_store.mem    = STORE_COV;
+              next_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
+              next_store.half   = HALF_BOTH;
             end
           end
         end
@@ -839,11 +849,11 @@ module sequencer
       increment_q <= drift_inc[path_q*24 +: 24];
       written_q   <= '0;
     end else begin
-      if (gen_phi_step) begin
+      if (next_phi_step) begin
         phi_q <= phi_q + increment_q;
       end
-      if (gen_mark) begin
-        written_q[gen_mark_bin] <= 1'b1;
+      if (next_mark) begin
+        written_q[next_mark_bin] <= 1'b1;
       end
     end
   end
@@ -871,11 +881,11 @@ module sequencer
         store_line_q[d] <= '0;
       end
     end else begin
-      load_op_q          <= gen_load;
-      lane_line_q[0][0]  <= gen_lane[0];
-      lane_line_q[0][1]  <= gen_lane[1];
-      phase_line_q[0]    <= gen_phase;
-      store_line_q[0]    <= gen_store;
+      load_op_q          <= next_load;
+      lane_line_q[0][0]  <= next_lane[0];
+      lane_line_q[0][1]  <= next_lane[1];
+      phase_line_q[0]    <= next_phase;
+      store_line_q[0]    <= next_store;
       for (int d = 1; d <= LANE_DELAY; d++) begin
         lane_line_q[d][0] <= lane_line_q[d-1][0];
         lane_line_q[d][1] <= lane_line_q[d-1][1];
@@ -933,7 +943,7 @@ module sequencer
   assign store_mem    = store_line_q[STORE_DELAY].mem;
   assign store_addr   = store_line_q[STORE_DELAY].addr;
   assign store_half   = store_line_q[STORE_DELAY].half;
-  assign store_sat12  = store_line_q[STORE_DELAY].sat12;
+  assign store_copy  = store_line_q[STORE_DELAY].copy;
 
   // ============================================================================
   // Core registers
