@@ -17,10 +17,31 @@ fi
 # ---- sources -------------------------------------------------------------------
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 stdcell="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-work=build/bench/xcheck
+work=build/xcheck
 mkdir -p "$work"
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# ---- elaborate ---------------------------------------------------------------------
+# Icarus cannot parse the RTL's struct members and array parameters, so the run
+# simulates the RTL as yosys elaborates it: processes only, with no optimization
+# that could hide an unknown value.
+lib="$PDK_ROOT/ihp-sg13g2/libs.ref"
+yosys -q -l "$work/elaborate.log" -p "
+    read_liberty -lib $lib/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+    read_liberty -lib $lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty -lib $lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+    read_liberty -lib $lib/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+    read_slang $rtl --top weevil_csre
+    hierarchy -top weevil_csre
+    proc
+    bwmuxmap
+    demuxmap
+    opt_clean
+    write_verilog -noattr $work/weevil_csre_elaborated.v" || {
+    echo "xcheck: elaboration failed (see $work/elaborate.log)"
+    exit 1
+}
 
 # ---- compile -------------------------------------------------------------------
 iverilog -g2012 -DFUNCTIONAL -s weevil_xcheck_tb -o "$work/xcheck.vvp" \
@@ -30,7 +51,7 @@ iverilog -g2012 -DFUNCTIONAL -s weevil_xcheck_tb -o "$work/xcheck.vvp" \
     "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$stdcell/sg13g2_stdcell.v" \
     "$stdcell/sg13g2_udp.v" \
-    $rtl \
+    "$work/weevil_csre_elaborated.v" \
     tb/weevil_xcheck_tb.sv \
     > "$work/compile.log" 2>&1 || {
     grep -v "ifnone with an edge-sensitive path" "$work/compile.log" | head -n 40
