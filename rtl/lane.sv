@@ -233,12 +233,14 @@ module lane
   assign re_rows = product_rows(a_re, b_re, 1'b0, a_im, b_im, flip_re);
   assign im_rows = product_rows(a_re, b_im, m1_conj_b_q, a_im, b_re, m1_conj_a_q);
 
-  // ---- carry-save tree, 17 to 12 to 8 to 6 to 4 rows ----
-  function automatic logic [4*33-1:0] reduce_to_four(input logic [17*33-1:0] rows);
+  // ---- carry-save tree, 17 to 12 to 8 to 6 to 4 to 3 to 2 rows ----
+  function automatic logic [2*33-1:0] reduce_to_two(input logic [17*33-1:0] rows);
     logic [12*33-1:0] level_1;
     logic [8*33-1:0]  level_2;
     logic [6*33-1:0]  level_3;
     logic [4*33-1:0]  level_4;
+    logic [3*33-1:0]  level_5;
+    logic [2*33-1:0]  level_6;
     for (int g = 0; g < 5; g++) begin
       level_1[g*66 +: 66] = full_add(rows[(3*g)*33 +: 33], rows[(3*g+1)*33 +: 33], rows[(3*g+2)*33 +: 33]);
     end
@@ -253,12 +255,15 @@ module lane
     for (int g = 0; g < 2; g++) begin
       level_4[g*66 +: 66] = full_add(level_3[(3*g)*33 +: 33], level_3[(3*g+1)*33 +: 33], level_3[(3*g+2)*33 +: 33]);
     end
-    return level_4;
+    level_5[0 +: 66]  = full_add(level_4[0 +: 33], level_4[33 +: 33], level_4[66 +: 33]);
+    level_5[66 +: 33] = level_4[99 +: 33];
+    level_6           = full_add(level_5[0 +: 33], level_5[33 +: 33], level_5[66 +: 33]);
+    return level_6;
   endfunction
 
   logic            m1_clk;
-  logic [4*33-1:0] m2_re_rows_q;
-  logic [4*33-1:0] m2_im_rows_q;
+  logic [2*33-1:0] m2_re_rows_q;
+  logic [2*33-1:0] m2_im_rows_q;
 
   clock_gate u_gate_m1 (
     .clk         (clk),
@@ -268,8 +273,8 @@ module lane
   );
 
   always_ff @(posedge m1_clk) begin
-    m2_re_rows_q <= reduce_to_four(re_rows);
-    m2_im_rows_q <= reduce_to_four(im_rows);
+    m2_re_rows_q <= reduce_to_two(re_rows);
+    m2_im_rows_q <= reduce_to_two(im_rows);
   end
 
   // ---- control to M2 ----
@@ -302,15 +307,11 @@ module lane
   end
 
   // ============================================================================
-  // M2 : last carry-save levels and carry-propagate add
+  // M2 : carry-propagate add
   // ============================================================================
 
-  function automatic logic [32:0] resolve(input logic [4*33-1:0] rows);
-    logic [66-1:0] level_5;
-    logic [66-1:0] level_6;
-    level_5 = full_add(rows[0 +: 33], rows[33 +: 33], rows[66 +: 33]);
-    level_6 = full_add(level_5[0 +: 33], level_5[33 +: 33], rows[99 +: 33]);
-    return level_6[0 +: 33] + level_6[33 +: 33];
+  function automatic logic [32:0] resolve(input logic [2*33-1:0] rows);
+    return rows[0 +: 33] + rows[33 +: 33];
   endfunction
 
   logic              m2_clk;

@@ -29,7 +29,7 @@ module result_stream
 
   localparam int COV_READS = 72;
   localparam int READS     = 200;
-  localparam int DEPTH     = 4;
+  localparam int DEPTH     = 2;
 
   localparam logic [1:0] KIND_COV      = 2'd1;
   localparam logic [1:0] KIND_MAG_LOW  = 2'd2;
@@ -43,7 +43,7 @@ module result_stream
   logic       half_q;
   logic       last_half_q;
   logic [7:0] read_index_q;
-  logic [2:0] reserved_q;
+  logic [1:0] reserved_q;
   logic       beat_start;
   logic       is_mag;
   logic [7:0] mag_index;
@@ -55,7 +55,7 @@ module result_stream
   assign beat_start = !is_mag || !mag_index[0];
 
   assign stream_req_valid = active_q && (read_index_q < 8'(READS))
-                         && (!beat_start || (reserved_q < 3'(DEPTH)));
+                         && (!beat_start || (reserved_q < 2'(DEPTH)));
   assign stream_req_mag   = is_mag;
   assign stream_req_addr  = {half_q, is_mag ? mag_index[6:0] : read_index_q[6:0]};
 
@@ -88,12 +88,12 @@ module result_stream
     end
   end
 
-  // ---- beats reserved in flight and in the buffer ----
+  // ---- beats reserved in flight and in the buffer, so a read never overruns it ----
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserved_q <= 3'd0;
+      reserved_q <= 2'd0;
     end else begin
-      reserved_q <= reserved_q + 3'(stream_grant && beat_start) - 3'(pop);
+      reserved_q <= reserved_q + 2'(stream_grant && beat_start) - 2'(pop);
     end
   end
 
@@ -132,15 +132,15 @@ module result_stream
 
   logic [31:0] low_q;
   logic [64:0] buffer_q [DEPTH];
-  logic [1:0]  write_pointer_q;
-  logic [1:0]  read_pointer_q;
-  logic [2:0]  count_q;
+  logic        write_pointer_q;
+  logic        read_pointer_q;
+  logic [1:0]  count_q;
   logic        push;
   logic [64:0] push_data;
 
   assign push      = (kind_line_q[2] == KIND_COV) || (kind_line_q[2] == KIND_MAG_HIGH);
   assign push_data = (kind_line_q[2] == KIND_COV) ? {last_line_q[2], cov_q} : {last_line_q[2], mag_q, low_q};
-  assign pop       = (count_q != 3'd0) && (!res_valid || res_ready);
+  assign pop       = (count_q != 2'd0) && (!res_valid || res_ready);
 
   always_ff @(posedge clk) begin
     if (kind_line_q[2] == KIND_MAG_LOW) begin
@@ -153,13 +153,13 @@ module result_stream
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer_q <= 2'd0;
-      read_pointer_q  <= 2'd0;
-      count_q     <= 3'd0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q  <= 1'b0;
+      count_q         <= 2'd0;
     end else begin
-      write_pointer_q <= write_pointer_q + 2'(push);
-      read_pointer_q  <= read_pointer_q + 2'(pop);
-      count_q     <= count_q + 3'(push) - 3'(pop);
+      write_pointer_q <= write_pointer_q ^ push;
+      read_pointer_q  <= read_pointer_q ^ pop;
+      count_q         <= count_q + 2'(push) - 2'(pop);
     end
   end
 
