@@ -49,7 +49,7 @@ module lane
   localparam logic [32:0] ROW_CONSTANT = 33'h1_5556_0000;
 
   // ============================================================================
-  // RD : operand select
+  // RD, operand select
   // ============================================================================
 
   logic [31:0] operand_a;
@@ -134,10 +134,10 @@ module lane
   end
 
   // ============================================================================
-  // M1 : Booth partial products and carry-save reduction
+  // M1, Booth partial products and carry-save reduction
   // ============================================================================
 
-  // One radix-4 Booth row, sign bit inverted; flip negates the digit
+  // One radix-4 Booth row with its sign bit inverted. Flip negates the digit.
   function automatic logic [16:0] booth_row(input logic [15:0] multiplicand,
                                             input logic [2:0]  triplet,
                                             input logic        flip);
@@ -307,7 +307,7 @@ module lane
   end
 
   // ============================================================================
-  // M2 : carry-propagate add
+  // M2, carry-propagate add
   // ============================================================================
 
   function automatic logic [32:0] resolve(input logic [2*33-1:0] rows);
@@ -363,7 +363,7 @@ module lane
   end
 
   // ============================================================================
-  // AC : saturating accumulate
+  // AC, saturating accumulate
   // ============================================================================
 
   logic signed [31:0] acc_re_q;
@@ -439,7 +439,7 @@ module lane
   end
 
   // ============================================================================
-  // WB : round half up, saturate
+  // WB, round half up and saturate
   // ============================================================================
 
   // (a + 2^(s-1)) >> s is (a >> s) plus bit s-1 of a. One shift of a with a

@@ -224,7 +224,7 @@ module load_store
   logic [2:0]  axi_issue_q;
   logic        axi_grant;
 
-  // One access at a time; the cycle after a response is skipped while the
+  // One access at a time. The cycle after a response is skipped while the
   // bridge drops its request.
   assign bus_accept = bus_req_valid && bus_window && !bus_busy_q && !bridge_clear;
 
@@ -264,7 +264,7 @@ module load_store
 
   // ---- AXI, behind everything but the streamer ----
   // A read must also keep out of the cycle in which the load reuses the
-  // capture register for the peer half; a write leaves that register alone.
+  // capture register for the peer half. A write leaves that register alone.
   always_comb begin
     axi_grant = 1'b0;
     if (axi_pending_q && !mem_block) begin
@@ -310,7 +310,7 @@ module load_store
       addr_d[m] = addr_q[m];
     end
 
-    // tone SRAMs: load, tone unit write, AXI
+    // tone SRAMs by load, tone unit write and AXI
     if (read_tone_a) begin
       ren_d[MEM_TONE_A]  = 1'b1;
       addr_d[MEM_TONE_A] = load_addr;
@@ -335,7 +335,7 @@ module load_store
       addr_d[MEM_TONE_B] = axi_addr_q;
     end
 
-    // IFFT buffers: load or store, never both
+    // IFFT buffers by load or store
     if (load_valid && (load_mem == LOAD_PING)) begin
       ren_d[MEM_PING]  = 1'b1;
       addr_d[MEM_PING] = load_addr;
@@ -352,7 +352,7 @@ module load_store
       addr_d[MEM_PONG] = store_addr_q;
     end
 
-    // result SRAMs: store, AXI read, streamer
+    // result SRAMs by store, AXI read and streamer
     if (store_cov) begin
       wen_d[MEM_COV]  = 1'b1;
       addr_d[MEM_COV] = store_addr_q;
@@ -471,7 +471,7 @@ module load_store
     end
   end
 
-  // axi_issue_q: request at the SRAM, one cycle later, read data captured
+  // axi_issue_q follows a granted access to the SRAM pins and to its capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_pending_q  <= 1'b0;

@@ -136,9 +136,10 @@ module sequencer
   localparam int CHAIN_SLOTS   = 12;
   localparam int DRAIN_SLOTS   = 16;
 
-  // Delays from the instruction register to each consumer: the lanes read at
-  // RD in the slot's loaded data, the phasor table one cycle earlier, the
-  // store port when the slot's result is in wb_q.
+  // Delays from the instruction register to each consumer. The lanes read at
+  // RD once the slot's load has reached the register file, the phasor table
+  // takes its phase one cycle earlier, and the store port loads when the
+  // slot's result is in wb_q.
   localparam int LANE_DELAY  = 5;
   localparam int PHASE_DELAY = 4;
   localparam int STORE_DELAY = 10;
@@ -199,7 +200,7 @@ module sequencer
     return result;
   endfunction
 
-  // Complex index of butterfly q in a stage: q with the upper flag inserted at bit stage
+  // Complex index of butterfly q, with the upper flag inserted at bit stage
   function automatic logic [6:0] butterfly_index(input logic [5:0] q,
                                                  input logic [2:0] stage,
                                                  input logic       upper);
@@ -371,7 +372,7 @@ module sequencer
     term_slot = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
   end
 
-  // Recurrence words: x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
+  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
   always_comb begin
     term_lag = (term_slot == 2'd2) ? lag_1 : lag_0;
     case (term)
@@ -430,9 +431,9 @@ module sequencer
 
     case (state_q)
 
-      // ---- combine: steps, zero fill of unwritten bins, gap bins ----
+      // ---- combine steps, zero fill of unwritten bins, gap bins ----
       // Steps come first so that the shared channel table is read before the
-      // next path's tones overwrite it; the bins no step wrote are zeroed after.
+      // next path's tones overwrite it. The bins no step wrote are zeroed after.
       STATE_COMBINE : begin
         if (slot_q < 9'd144) begin
           next_load.valid = 1'b1;
@@ -609,7 +610,7 @@ module sequencer
         endcase
       end
 
-      // ---- IFFT stage: two slots per butterfly, lane 1 one slot behind lane 0 ----
+      // ---- IFFT stage, two slots a butterfly, lane 1 one slot behind ----
       STATE_IFFT : begin
         if (slot_q < 9'd128) begin
           next_load.valid = 1'b1;
@@ -685,8 +686,8 @@ module sequencer
         next_store.half         = HALF_BOTH;
       end
 
-      // ---- covariance: first row of two lags streamed, then their recurrence chains ----
-      // The stream keeps x[n-15] to x[n] in all sixteen entries; x[n+16]
+      // ---- covariance, two lags streamed, then their recurrence chains ----
+      // The stream keeps x[n-15] to x[n] in all sixteen entries, and x[n+16]
       // replaces x[n] in the slot after the last read of x[n].
       STATE_COV : begin
         if (slot_q < 9'(STREAM_SLOTS)) begin
