@@ -31,13 +31,11 @@ module drift_unit
   logic               product_ready_q;
   logic [2:0]         product_step_q;
   logic [1:0]         product_path_q;
-  logic signed [11:0] second_i_q;
-  logic signed [11:0] second_q_q;
-  logic signed [11:0] first_i_used_q;
-  logic signed [11:0] first_q_used_q;
-  logic signed [11:0] real_operand;
-  logic signed [11:0] imag_operand;
-  logic signed [6:0]  weight;
+  logic signed [11:0] first_i;
+  logic signed [11:0] first_q;
+  logic signed [11:0] real_operand_q;
+  logic signed [11:0] imag_operand_q;
+  logic [27:0]        weights_q;
   logic signed [18:0] real_product_q;
   logic signed [18:0] imag_product_q;
   logic               product_odd_q;
@@ -65,10 +63,11 @@ module drift_unit
   logic [1:0]         scale_step_q;
   logic [1:0]         scale_path_q;
   logic signed [15:0] theta_q;
-  logic signed [8:0]  recip_byte;
-  logic signed [23:0] scale_product;
+  logic [7:0]         recip_byte_q;
+  logic signed [20:0] nibble_low_q;
+  logic signed [20:0] nibble_high_q;
+  logic signed [23:0] byte_product;
   logic signed [23:0] scale_low_q;
-  logic signed [23:0] scale_high_q;
 
   // ---- first tone per path ----------------------------------------------------------
   assign is_first  = tone_event.valid && (tone_event.step == cfg.drift_step_a);
@@ -114,41 +113,36 @@ module drift_unit
 
   always_ff @(posedge clk) begin
     if (is_second) begin
-      second_i_q     <= tone_event.i;
-      second_q_q     <= tone_event.q;
-      first_i_used_q <= is_first ? tone_event.i : first_i_q[tone_event.path];
-      first_q_used_q <= is_first ? tone_event.q : first_q_q[tone_event.path];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (is_second) begin
       assert (start || !(product_busy_q || product_ready_q)) else $error("drift_unit: DRIFT_B tone while the previous product is pending");
     end
   end
 
   // Steps 0 to 3 multiply the second tone by the signed high half and the
   // unsigned low half of the first tone's I, then of its Q; a whole 12 x 12
-  // product does not fit the cycle at the slow corner. Steps 1 to 4 add the
+  // product does not fit the cycle at the slow corner. The halves wait in a
+  // shift register and the operands swap after step 1, so the multipliers
+  // take their inputs straight from registers. Steps 1 to 4 add the
   // registered products.
-  always_comb begin
-    real_operand = second_i_q;
-    imag_operand = second_q_q;
-    if (product_step_q[1]) begin
-      real_operand = second_q_q;
-      imag_operand = second_i_q;
+  assign first_i = is_first ? tone_event.i : first_i_q[tone_event.path];
+  assign first_q = is_first ? tone_event.q : first_q_q[tone_event.path];
+
+  always_ff @(posedge clk) begin
+    if (is_second) begin
+      real_operand_q <= tone_event.i;
+      imag_operand_q <= tone_event.q;
+      weights_q      <= {1'b0, first_q[5:0], first_q[11], first_q[11:6], 1'b0, first_i[5:0], first_i[11], first_i[11:6]};
+    end else begin
+      weights_q <= weights_q >> 7;
+      if (product_step_q == 3'd1) begin
+        real_operand_q <= imag_operand_q;
+        imag_operand_q <= real_operand_q;
+      end
     end
-    case (product_step_q[1:0])
-      2'd0:    weight = 7'($signed(first_i_used_q[11:6]));
-      2'd1:    weight = {1'b0, first_i_used_q[5:0]};
-      2'd2:    weight = 7'($signed(first_q_used_q[11:6]));
-      default: weight = {1'b0, first_q_used_q[5:0]};
-    endcase
   end
 
   always_ff @(posedge clk) begin
-    real_product_q     <= real_operand * weight;
-    imag_product_q     <= imag_operand * weight;
+    real_product_q     <= real_operand_q * $signed(weights_q[6:0]);
+    imag_product_q     <= imag_operand_q * $signed(weights_q[6:0]);
     product_odd_q      <= product_step_q[0];
     product_subtract_q <= product_step_q[1];
   end
@@ -179,6 +173,36 @@ module drift_unit
   end
 
   // ---- rotation stage: CORDIC vectoring, one round a cycle -----------------------------
+  // The round is the unit's longest path, so x and y use a written-out
+  // Kogge-Stone adder; the generic adder left it about a nanosecond slower at
+  // the slow corner. A subtraction adds the inverted operand with carry in.
+  function automatic logic [27:0] prefix_add(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
+    logic [27:0] g;
+    logic [27:0] p;
+    logic [27:0] group_g;
+    logic [27:0] group_p;
+    logic [27:0] next_g;
+    logic [27:0] next_p;
+    g       = a & b;
+    p       = a ^ b;
+    group_g = g;
+    group_p = p;
+    for (int span = 1; span < 28; span = 2 * span) begin
+      next_g = group_g;
+      next_p = group_p;
+      for (int bit_index = span; bit_index < 28; bit_index++) begin
+        next_g[bit_index] = group_g[bit_index] | (group_p[bit_index] & group_g[bit_index-span]);
+        next_p[bit_index] = group_p[bit_index] & group_p[bit_index-span];
+      end
+      group_g = next_g;
+      group_p = next_p;
+    end
+    prefix_add[0] = p[0] ^ carry_in;
+    for (int bit_index = 1; bit_index < 28; bit_index++) begin
+      prefix_add[bit_index] = p[bit_index] ^ (group_g[bit_index-1] | (group_p[bit_index-1] & carry_in));
+    end
+  endfunction
+
   assign rotate_load = product_ready_q && !rotate_busy_q;
   assign rotate_last = (round_q == 4'd15);
   assign x_shifted   = x_q >>> round_q;
@@ -186,12 +210,12 @@ module drift_unit
 
   always_comb begin
     if (!y_q[27]) begin
-      x_next = x_q + y_shifted;
-      y_next = y_q - x_shifted;
+      x_next = prefix_add(x_q, y_shifted, 1'b0);
+      y_next = prefix_add(y_q, ~x_shifted, 1'b1);
       z_next = z_q + ANGLE[round_q];
     end else begin
-      x_next = x_q - y_shifted;
-      y_next = y_q + x_shifted;
+      x_next = prefix_add(x_q, ~y_shifted, 1'b1);
+      y_next = prefix_add(y_q, x_shifted, 1'b0);
       z_next = z_q - ANGLE[round_q];
     end
   end
@@ -231,7 +255,9 @@ module drift_unit
 
   // ---- scale stage: increment = (theta x RECIP) >>> 8 ---------------------------------
   // theta x RECIP always fits 32 bits, so bits 31:8 are the whole increment.
-  // RECIP is taken a byte a cycle, low byte first.
+  // RECIP is taken a byte a cycle, low byte first, each byte as two nibble
+  // products from registered operands: a whole 16 x 8 product does not fit the
+  // cycle at the slow corner.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_busy_q <= 1'b0;
@@ -252,21 +278,17 @@ module drift_unit
 
   always_ff @(posedge clk) begin
     if (rotate_busy_q && rotate_last) begin
-      theta_q <= z_next;
+      theta_q      <= z_next;
+      recip_byte_q <= cfg.drift_recip[7:0];
+    end else begin
+      recip_byte_q <= cfg.drift_recip[15:8];
     end
+    nibble_low_q  <= theta_q * $signed({1'b0, recip_byte_q[3:0]});
+    nibble_high_q <= theta_q * $signed({1'b0, recip_byte_q[7:4]});
+    scale_low_q   <= byte_product;
   end
 
-  assign recip_byte    = scale_step_q[0] ? $signed({1'b0, cfg.drift_recip[15:8]}) : $signed({1'b0, cfg.drift_recip[7:0]});
-  assign scale_product = theta_q * recip_byte;
-
-  always_ff @(posedge clk) begin
-    if (scale_busy_q && (scale_step_q == 2'd0)) begin
-      scale_low_q <= scale_product;
-    end
-    if (scale_busy_q && (scale_step_q == 2'd1)) begin
-      scale_high_q <= scale_product;
-    end
-  end
+  assign byte_product = 24'(nibble_low_q) + (24'(nibble_high_q) <<< 4);
 
   // ---- increments ---------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -279,7 +301,7 @@ module drift_unit
         increment_q[path] <= '0;
       end
     end else if (scale_busy_q && (scale_step_q == 2'd2)) begin
-      increment_q[scale_path_q] <= scale_high_q + (scale_low_q >>> 8);
+      increment_q[scale_path_q] <= byte_product + (scale_low_q >>> 8);
     end
   end
 
