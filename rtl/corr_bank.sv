@@ -37,11 +37,10 @@ module corr_bank
   logic               last_sample;
   logic signed [11:0] previous_i_q;
   logic signed [11:0] previous_q_q;
-  logic signed [11:0] previous_i;
-  logic signed [11:0] previous_q;
 
   // ---- stage 1: partial products ------------------------------------------------------------
   logic               s1_valid_q;
+  logic               s1_first_q;
   logic [2:0]         s1_offset_q;
   logic [6:0]         s1_bit_q;
   logic               s1_last_q;
@@ -87,8 +86,6 @@ module corr_bank
   assign accept      = sample.valid && !sample.tone && (arm_now || collecting_q);
   assign number      = arm_now ? 10'd0 : count_q;
   assign last_sample = accept && (number[9:3] == cfg.seq_len_m1) && (number[2:0] == 3'd7);
-  assign previous_i  = arm_now ? 12'sd0 : previous_i_q;
-  assign previous_q  = arm_now ? 12'sd0 : previous_q_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,10 +102,6 @@ module corr_bank
         collecting_q <= !last_sample;
         count_q      <= number + 10'(accept);
       end
-      if (arm_now) begin
-        previous_i_q <= '0;
-        previous_q_q <= '0;
-      end
       if (accept) begin
         previous_i_q <= sample.i;
         previous_q_q <= sample.q;
@@ -119,16 +112,20 @@ module corr_bank
   // ---- stage 1: partial products of the discriminator ----------------------------------------
   // d = I[n-1] Q[n] - Q[n-1] I[n]. Each product is split on the six-bit halves of
   // the new sample, since a whole 12 x 12 product does not fit the cycle at the
-  // slow corner.
+  // slow corner. Sample 0 has no previous sample: its products are taken from
+  // whatever the previous registers hold and its d is forced to 0 in stage 2,
+  // which keeps the arming logic out of the multipliers' path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q  <= 1'b0;
+      s1_first_q  <= 1'b0;
       s1_offset_q <= '0;
       s1_bit_q    <= '0;
       s1_last_q   <= 1'b0;
       s1_close_q  <= 1'b0;
     end else begin
       s1_valid_q  <= accept;
+      s1_first_q  <= (number == 10'd0);
       s1_offset_q <= number[2:0];
       s1_bit_q    <= number[9:3];
       s1_last_q   <= (number[9:3] == cfg.seq_len_m1);
@@ -137,14 +134,14 @@ module corr_bank
   end
 
   always_ff @(posedge clk) begin
-    cross_high_q <= previous_i * $signed(sample.q[11:6]);
-    cross_low_q  <= previous_i * $signed({1'b0, sample.q[5:0]});
-    back_high_q  <= previous_q * $signed(sample.i[11:6]);
-    back_low_q   <= previous_q * $signed({1'b0, sample.i[5:0]});
+    cross_high_q <= previous_i_q * $signed(sample.q[11:6]);
+    cross_low_q  <= previous_i_q * $signed({1'b0, sample.q[5:0]});
+    back_high_q  <= previous_q_q * $signed(sample.i[11:6]);
+    back_low_q   <= previous_q_q * $signed({1'b0, sample.i[5:0]});
   end
 
   // ---- stage 2: discriminator and bit --------------------------------------------------------
-  assign difference = ((25'(cross_high_q) - 25'(back_high_q)) <<< 6) + 25'(cross_low_q) - 25'(back_low_q);
+  assign difference = s1_first_q ? 25'sd0 : (((25'(cross_high_q) - 25'(back_high_q)) <<< 6) + 25'(cross_low_q) - 25'(back_low_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
