@@ -57,28 +57,28 @@ module corr_bank
   logic               s2_close_q;
 
   // ---- stage 3 and 4: score ------------------------------------------------------------------
-  logic                         shift;
-  logic                         agree_new;
+  logic                          shift;
+  logic                          agree_new;
   logic [OFFSETS*(SEQ_BITS-1):0] history;
-  logic [SEQ_BITS-1:0]          agree;
-  logic [4:0]          group_count [GROUPS];
-  logic                s3_valid_q;
-  logic [2:0]          s3_offset_q;
-  logic                s3_close_q;
-  logic                s3_match_q;
-  logic [4:0]          s3_count_q [GROUPS];
-  logic [7:0]          score;
-  logic                s4_valid_q;
-  logic [2:0]          s4_offset_q;
-  logic                s4_close_q;
-  logic [7:0]          s4_score_q;
+  logic [SEQ_BITS-1:0]           agree;
+  logic [4:0]                    group_count [GROUPS];
+  logic                          s3_valid_q;
+  logic [2:0]                    s3_offset_q;
+  logic                          s3_close_q;
+  logic                          s3_match_q;
+  logic [4:0]                    s3_count_q [GROUPS];
+  logic [7:0]                    score;
+  logic                          s4_valid_q;
+  logic [2:0]                    s4_offset_q;
+  logic                          s4_close_q;
+  logic [7:0]                    s4_score_q;
 
   // ---- stage 5: crossing -------------------------------------------------------------------
-  logic                crossing;
-  logic                crossed_q;
-  logic                no_cross_q;
-  logic [2:0]          cross_offset_q;
-  logic [7:0]          score_q [OFFSETS];
+  logic                          crossing;
+  logic                          crossed_q;
+  logic                          no_cross_q;
+  logic [2:0]                    cross_offset_q;
+  logic [7:0]                    score_q [OFFSETS];
 
   // ---- arming ----------------------------------------------------------------------------
   // A sample in the arming cycle is already sample 0 of the new window.
