@@ -506,7 +506,6 @@ class Engine:
         value = self.tone_memory[memory][address]
         return (0, 0) if value is None else value
 
-    # A short run on a step above 71 is ignored like the rest of that run.
     def _end_run(self):
         run = self.run
         self.run = None
@@ -570,6 +569,8 @@ class Engine:
         self.sync = sample.sync
 
         if sample.tone:
+            if sample.step >= STEPS:
+                return
             self._tone_sample(sample)
         else:
             self._end_run()
