@@ -48,7 +48,8 @@
       "+test=resets",
       "+test=channels",
       "+test=fullscale",
-      "+test=bist"
+      "+test=bist",
+      "+test=drift"
     ]
   },
   "spec": "doc/spec.rst",

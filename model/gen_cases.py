@@ -402,7 +402,41 @@ def fullscale():
     return case
 
 
-CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist]
+# T_A of every path close to the origin and RECIP large, so that every bit of
+# a path's first drift tone moves that path's bins.
+def drift():
+    noise = Noise(909)
+    order = noise.shuffle(CHANNELS)
+    order[2] = order[0]
+    rays = [[(1.0, 5.0), (0.5, 17.0)], [(1.0, 10.5)], [(1.0, 3.0), (0.7, 22.0)], [(1.0, 27.5)]]
+    drifts = [0.0021, -0.0013, 0.0034, -0.0027]
+    paths = [Path(noise, order, ray, amplitude=900.0, drift=rate) for ray, rate in zip(rays, drifts)]
+    for path in paths:
+        path.local[0] *= 0.25
+    tone_log2 = 0
+    config = model.Config(npaths=4, tone_log2=tone_log2, drift_a=0, drift_b=2, recip=32768,
+                          combine_shift=9, cov_shift=3, mag_shift=2)
+    case = Case("drift", config, paths, tone_sequence(noise, paths, tone_log2))
+
+    engine = case.engine
+    for index in range(4):
+        locals_ = [engine.local_tone(index, step) for step in range(model.STEPS)]
+        tone_a = locals_[config.drift_a]
+        tone_b = locals_[config.drift_b]
+        frame = engine.paths[index]["frame"]
+        for bit in range(24):
+            part = bit // 12
+            value = list(tone_a)
+            value[part] = model.wrap(value[part] ^ (1 << (bit % 12)), 12)
+            increment = model.drift_increment(tuple(value), tone_b, config.recip)
+            changed = model.combine(locals_, case.peers[index], engine.channels, increment,
+                                    config.combine_shift, model.Status())[0]
+            if changed == frame:
+                raise SystemExit(f"drift: bit {bit} of T_A of path {index} changes no bin")
+    return case
+
+
+CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift]
 
 
 # ---- files ------------------------------------------------------------------------------
@@ -509,6 +543,8 @@ channels       1       2      all 72 channels shuffled, one ray at delay 9, no
 fullscale      1       1      tones of magnitude 2047 and 2048, combined to
                               IFFT inputs at full scale
 bist           1       2      one ray with drift
+drift          4       0      tones interleaved by path, a drift tone pair two
+                              steps apart with a different drift on each path
 =============  ======  =====  ====================================================
 
 The sounding windows arm on the last sample of a tone, so the first
