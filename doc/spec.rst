@@ -259,6 +259,9 @@ weights::
     X[23] = wb( 4096 X[20] + 12288 X[24], 14, N)
 
 Bins 75 to 127 are 0. If two steps carry one channel, the later step wins.
+All paths of a procedure share one channel per step, so the channel table is
+not rewritten with another channel during a combine. The combine's result is
+undefined if it is.
 
 5.5 Inverse FFT
 ---------------

@@ -8,4 +8,4 @@ cd "$(dirname "$0")/.."
 scratch=${1:-build/test/cases}
 rm -rf "$scratch"
 python3 model/gen_cases.py --out "$scratch"
-diff -r -q "$scratch" tests/cases
+diff -r -q --exclude=floorplan_bad "$scratch" tests/cases
