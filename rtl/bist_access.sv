@@ -36,6 +36,7 @@ module bist_access
   logic        enable_q;
   logic        owner_q;
   logic        settled_q;
+  logic        block_q;
   logic        func_open;
   logic        bist_open;
 
@@ -80,15 +81,19 @@ module bist_access
     if (!rst_n) begin
       owner_q   <= 1'b0;
       settled_q <= 1'b0;
+      block_q   <= 1'b0;
     end else begin
       owner_q   <= enable_q;
       settled_q <= owner_q;
+      block_q   <= bist_en || enable_q || owner_q;
     end
   end
 
+  // block_q is !func_open formed one stage earlier from the pin, so the
+  // arbitration in the core reads the block straight from a flop.
   assign func_open     = !enable_q && !owner_q && !settled_q;
   assign bist_open     = enable_q && owner_q && settled_q;
-  assign mem_block     = !func_open;
+  assign mem_block     = block_q;
   assign macro_bist_en = owner_q;
 
   // ---- requests to the macros -----------------------------------------------------
@@ -130,15 +135,12 @@ module bist_access
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_dout <= '0;
-    end else begin
-      bist_dout <= read_data;
-    end
+  // A capture register for the port alone, so it needs no reset.
+  always_ff @(posedge clk) begin
+    bist_dout <= read_data;
   end
 
-  // ---- enable check around A_BIST_EN changes ---------------------------------------
+  // ---- enable checks around A_BIST_EN changes --------------------------------------
   assign any_enable = |{func_enables, bist_enables};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,6 +150,8 @@ module bist_access
       any_enable_prev_q <= any_enable;
       assert (owner_q == settled_q || (!any_enable && !any_enable_prev_q))
         else $error("bist_access: SRAM enable high next to an A_BIST_EN change");
+      assert (block_q == !func_open)
+        else $error("bist_access: early block differs from the enable gate");
     end
   end
 
