@@ -53,8 +53,7 @@ module axi_slave
   typedef enum logic [1:0] {
     STATE_IDLE,
     STATE_ACCEPT,
-    STATE_BRIDGE,
-    STATE_RESPOND
+    STATE_BRIDGE
   } state_t;
 
   localparam logic [6:0] OFFSET_READ_LATCH = 7'h40;
@@ -90,7 +89,9 @@ module axi_slave
   logic        answer;
   logic [1:0]  answer_resp;
   logic [31:0] answer_data;
-  logic        response_done;
+  logic        response_open;
+  logic        write_answer;
+  logic        read_answer;
 
   // ============================================================================
   // Pin registers
@@ -124,7 +125,8 @@ module axi_slave
   // here is the one handshaken on the next edge.
   assign write_waiting = awvalid_q && wvalid_q;
   assign read_waiting  = arvalid_q;
-  assign start         = (state_q == STATE_IDLE) && !bridge_clear_active && (write_waiting || read_waiting);
+  assign response_open = axi_bvalid || axi_rvalid;
+  assign start         = (state_q == STATE_IDLE) && !response_open && !bridge_clear_active && (write_waiting || read_waiting);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,8 +140,10 @@ module axi_slave
     end
   end
 
+  // Loaded in every idle cycle, since nothing reads the access until the
+  // ready pulse, and this keeps the clear and the handshake off the enable.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state_q == STATE_IDLE) begin
       write_q <= write_waiting;
       addr_q  <= write_waiting ? awaddr_q : araddr_q;
       data_q  <= wdata_q;
@@ -213,8 +217,8 @@ module axi_slave
   // Sequence
   // ============================================================================
 
-  assign response_done = (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready);
-
+  // The sequence returns to idle with the answer and waits there while the
+  // response is open, so the ready inputs reach only the valid registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
@@ -227,20 +231,18 @@ module axi_slave
         end
         STATE_ACCEPT: begin
           if (local_access) begin
-            state_q <= STATE_RESPOND;
+            state_q <= STATE_IDLE;
           end else begin
             state_q <= STATE_BRIDGE;
           end
         end
         STATE_BRIDGE: begin
           if (answer) begin
-            state_q <= STATE_RESPOND;
+            state_q <= STATE_IDLE;
           end
         end
         default: begin
-          if (response_done) begin
-            state_q <= STATE_IDLE;
-          end
+          state_q <= STATE_IDLE;
         end
       endcase
     end
@@ -264,6 +266,10 @@ module axi_slave
     end
   end
 
+  assign write_answer = answer && write_q;
+  assign read_answer  = answer && !write_q;
+
+  // The ready pins reach only these two registers, through their hold terms.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_bvalid <= 1'b0;
@@ -272,21 +278,14 @@ module axi_slave
       axi_rdata  <= '0;
       axi_rresp  <= RESP_OKAY;
     end else begin
-      if (axi_bvalid && axi_bready) begin
-        axi_bvalid <= 1'b0;
+      axi_bvalid <= write_answer || (axi_bvalid && !axi_bready);
+      axi_rvalid <= read_answer || (axi_rvalid && !axi_rready);
+      if (write_answer) begin
+        axi_bresp <= answer_resp;
       end
-      if (axi_rvalid && axi_rready) begin
-        axi_rvalid <= 1'b0;
-      end
-
-      if (answer && write_q) begin
-        axi_bvalid <= 1'b1;
-        axi_bresp  <= answer_resp;
-      end
-      if (answer && !write_q) begin
-        axi_rvalid <= 1'b1;
-        axi_rresp  <= answer_resp;
-        axi_rdata  <= answer_data;
+      if (read_answer) begin
+        axi_rresp <= answer_resp;
+        axi_rdata <= answer_data;
       end
     end
   end
