@@ -67,7 +67,11 @@ fi
 
 status=0
 timeout 300 vvp -n "$work/xcheck.vvp" $plusargs > "$work/sim.log" 2>&1 || status=$?
-grep -E "XCHECK|FATAL|rror" "$work/sim.log" || true
+if [ $selftest -eq 1 ]; then
+    grep -E "XCHECK FAIL [0-9]+ unknown" "$work/sim.log" || true
+else
+    grep -E "XCHECK|FATAL|rror" "$work/sim.log" || true
+fi
 
 passed=0
 if [ $status -eq 0 ] && [ "$(tail -n 2 "$work/sim.log" | grep -c '^XCHECK PASS')" -eq 1 ]; then
