@@ -7,8 +7,8 @@ module fabric_bridge
 (
   input  logic          clk_core,
   input  logic          clk_fabric,
-  input  logic          bridge_clear_core,
-  input  logic          bridge_clear_fabric,
+  input  logic          core_half_clear,
+  input  logic          fabric_half_clear,
 
   // ---- fabric side ----
   input  logic          req_valid,
@@ -28,8 +28,6 @@ module fabric_bridge
 
   localparam logic [2:0] TAIL_CYCLES = 3'd4;
 
-  logic          clear_both;
-
   // fabric half
   bus_request_t  req_q;
   logic          req_toggle_q;
@@ -41,14 +39,16 @@ module fabric_bridge
 
   // core half
   logic          req_seen_q;
+  logic          req_seen_next;
+  logic          resp_taken;
   logic          resp_toggle_q;
   bus_response_t resp_q;
-  logic          req_pending;
+  logic          bus_req_valid_q;
+  bus_request_t  bus_req_q;
 
-  // Each half clears while either domain's clear is high and ignores the
-  // other half meanwhile.  The core's clear starts and ends before the
-  // fabric's, so a half cleared alone would otherwise see a false toggle.
-  assign clear_both = bridge_clear_core || bridge_clear_fabric;
+  // Both clears are copies of one core-clock register that covers either
+  // domain's reset.  Each half clears while it is high and ignores the other
+  // half meanwhile, so neither half sees a false toggle from the other.
 
   // ============================================================================
   // Fabric half
@@ -57,7 +57,7 @@ module fabric_bridge
   assign resp_pending = resp_toggle_q != resp_seen_q;
 
   always_ff @(posedge clk_fabric) begin
-    if (clear_both) begin
+    if (fabric_half_clear) begin
       req_q        <= '0;
       req_toggle_q <= 1'b0;
       resp_seen_q  <= 1'b0;
@@ -81,7 +81,7 @@ module fabric_bridge
 
   // ---- clear tail ----
   always_ff @(posedge clk_fabric) begin
-    if (clear_both) begin
+    if (fabric_half_clear) begin
       tail_q <= TAIL_CYCLES;
     end else if (tail_q != 3'd0) begin
       tail_q <= tail_q - 3'd1;
@@ -89,30 +89,44 @@ module fabric_bridge
   end
 
   assign busy         = busy_q;
-  assign resp_valid   = resp_pending && !clear_both;
+  assign resp_valid   = resp_pending && !fabric_half_clear;
   assign resp         = resp_q;
   assign aborted      = aborted_q;
-  assign clear_active = clear_both || (tail_q != 3'd0);
+  assign clear_active = fabric_half_clear || (tail_q != 3'd0);
 
   // ============================================================================
   // Core half
   // ============================================================================
 
-  assign req_pending = req_toggle_q != req_seen_q;
+  // The request reaches the core from registers on the core clock.  The
+  // valid is formed from the next value of req_seen_q, so it falls in the
+  // cycle after the response exactly as the toggles do, and rises one core
+  // cycle after the fabric toggles.
+  assign resp_taken    = bus_req_valid_q && bus_resp_valid;
+  assign req_seen_next = resp_taken ? req_toggle_q : req_seen_q;
 
   always_ff @(posedge clk_core) begin
-    if (clear_both) begin
-      req_seen_q    <= 1'b0;
-      resp_toggle_q <= 1'b0;
-      resp_q        <= '0;
-    end else if (req_pending && bus_resp_valid) begin
-      req_seen_q    <= req_toggle_q;
-      resp_toggle_q <= !resp_toggle_q;
-      resp_q        <= bus_resp;
+    if (core_half_clear) begin
+      req_seen_q      <= 1'b0;
+      resp_toggle_q   <= 1'b0;
+      resp_q          <= '0;
+      bus_req_valid_q <= 1'b0;
+    end else begin
+      req_seen_q      <= req_seen_next;
+      bus_req_valid_q <= req_toggle_q != req_seen_next;
+      if (resp_taken) begin
+        resp_toggle_q <= !resp_toggle_q;
+        resp_q        <= bus_resp;
+      end
     end
   end
 
-  assign bus_req_valid = req_pending && !clear_both;
-  assign bus_req       = req_q;
+  // The fabric half holds req_q while the request is pending.
+  always_ff @(posedge clk_core) begin
+    bus_req_q <= req_q;
+  end
+
+  assign bus_req_valid = bus_req_valid_q;
+  assign bus_req       = bus_req_q;
 
 endmodule

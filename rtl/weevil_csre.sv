@@ -76,8 +76,11 @@ module weevil_csre
   logic fabric_clear;
   logic core_clear_in_fabric;
   logic fabric_clear_in_core;
-  logic bridge_clear_core;
-  logic bridge_clear_fabric;
+  logic core_side_clear;
+  logic any_clear;
+  logic proc_clear_q;
+  logic core_half_clear_q;
+  logic fabric_half_clear_q;
 
   reset_sync u_rst_core (
     .clk       (clk_core),
@@ -111,8 +114,27 @@ module weevil_csre
     .clear_q   (fabric_clear_in_core)
   );
 
-  assign bridge_clear_core   = core_clear | fabric_clear_in_core;
-  assign bridge_clear_fabric = fabric_clear | core_clear_in_fabric;
+  // ---- bridge clears ----
+  // The clears leave registers so that they reach deep logic from a flop.
+  // Both bridge halves take copies of one register, because a half that
+  // cleared alone would see a false toggle from the other.  Keep stops
+  // synthesis from merging the two copies.
+  assign core_side_clear = core_clear || fabric_clear_in_core;
+  assign any_clear       = core_side_clear || fabric_clear || core_clear_in_fabric;
+
+  always_ff @(posedge clk_core) begin
+    proc_clear_q <= core_side_clear;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    core_half_clear_q <= any_clear;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    fabric_half_clear_q <= any_clear;
+  end
 
   // ============================================================================
   // Front units
@@ -263,7 +285,7 @@ module weevil_csre
   proc_core u_proc (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
-    .bridge_clear    (bridge_clear_core),
+    .bridge_clear    (proc_clear_q),
     .scan_en         (scan_en),
     .cfg_live        (cfg_live),
     .cfg             (cfg),
@@ -381,8 +403,8 @@ module weevil_csre
   fabric_bridge u_bridge (
     .clk_core            (clk_core),
     .clk_fabric          (clk_fabric),
-    .bridge_clear_core   (bridge_clear_core),
-    .bridge_clear_fabric (bridge_clear_fabric),
+    .core_half_clear     (core_half_clear_q),
+    .fabric_half_clear   (fabric_half_clear_q),
     .req_valid           (bridge_req_valid),
     .req                 (bridge_req),
     .busy                (),
