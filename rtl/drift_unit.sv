@@ -20,12 +20,33 @@ module drift_unit
     16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
   };
 
+  localparam int SUM_WIDTH  = 28;
+  localparam int SUM_LEVELS = 5;
+  localparam int SUM_X      = 0;
+  localparam int SUM_Y      = 1;
+  localparam int SUM_REAL   = 2;
+  localparam int SUM_IMAG   = 3;
+  localparam int SUM_Z      = 4;
+  localparam int SUMS       = 5;
+
+  localparam int SUM_BITS [SUMS] = '{28, 28, 25, 25, 16};
+
   logic signed [11:0] first_i_q [PATHS];
   logic signed [11:0] first_q_q [PATHS];
   logic signed [23:0] increment_q [PATHS];
 
-  logic               is_first;
-  logic               is_second;
+  logic [SUM_WIDTH-1:0] sum_a     [SUMS];
+  logic [SUM_WIDTH-1:0] sum_b     [SUMS];
+  logic                 sum_carry [SUMS];
+  logic [SUM_WIDTH-1:0] sum       [SUMS];
+
+  logic [6:0]         step_a_q;
+  logic [6:0]         step_b_q;
+  logic               event_first_q;
+  logic               event_second_q;
+  logic [1:0]         event_path_q;
+  logic signed [11:0] event_i_q;
+  logic signed [11:0] event_q_q;
 
   logic               product_busy_q;
   logic               product_ready_q;
@@ -35,29 +56,39 @@ module drift_unit
   logic signed [11:0] first_q;
   logic signed [11:0] real_operand_q;
   logic signed [11:0] imag_operand_q;
-  logic [27:0]        weights_q;
-  logic signed [18:0] real_product_q;
-  logic signed [18:0] imag_product_q;
-  logic               product_odd_q;
-  logic               product_subtract_q;
-  logic signed [24:0] real_term;
-  logic signed [24:0] imag_term;
+  logic [29:0]        weights_q;
+  logic signed [16:0] real_product_q;
+  logic signed [16:0] imag_product_q;
+  logic               acc_write_q;
+  logic [2:0]         real_select_q;
+  logic [2:0]         imag_select_q;
+  logic               acc_subtract_q;
+  logic               acc_turn_q;
+  logic               acc_write;
+  logic signed [24:0] real_base;
+  logic signed [24:0] imag_base;
   logic signed [24:0] real_acc_q;
   logic signed [24:0] imag_acc_q;
+  logic               turned_q;
 
   logic               rotate_load;
   logic               rotate_busy_q;
+  logic               rotate_last;
   logic [3:0]         round_q;
+  logic [3:0]         shift_q [4];
+  logic [3:0]         shift_n_q [4];
+  logic [15:0]        angle_q;
   logic [1:0]         rotate_path_q;
   logic signed [27:0] x_q;
   logic signed [27:0] y_q;
   logic [15:0]        z_q;
+  logic               x_negative_q;
+  logic               y_negative_q;
+  logic               z_negative_q;
+  logic signed [27:0] shifted [4];
   logic signed [27:0] x_shifted;
   logic signed [27:0] y_shifted;
-  logic signed [27:0] x_next;
-  logic signed [27:0] y_next;
   logic [15:0]        z_next;
-  logic               rotate_last;
 
   logic               scale_busy_q;
   logic [1:0]         scale_step_q;
@@ -68,11 +99,71 @@ module drift_unit
   logic signed [20:0] nibble_high_q;
   logic signed [23:0] byte_product;
   logic signed [23:0] scale_low_q;
+  logic signed [23:0] scale_high_q;
+
+  // ---- adders ---------------------------------------------------------------------------
+  // Kogge-Stone adders for the rotation and the product sums. Keep holds the
+  // generate signals of levels 2 and 4, so that area mapping cannot fold an
+  // adder into a ripple chain. The carry in enters through bit 0's generate.
+  for (genvar adder = 0; adder < SUMS; adder++) begin : gen_sum
+    localparam int WIDTH = SUM_BITS[adder];
+
+    logic [WIDTH-1:0] generate_level [SUM_LEVELS+1];
+    logic [WIDTH-1:0] propagate_level [SUM_LEVELS+1];
+    logic [WIDTH-1:0] half_sum;
+
+    (* keep *)
+    logic [WIDTH-1:0] generate_kept [2];
+
+    assign generate_kept[0] = generate_level[2];
+    assign generate_kept[1] = generate_level[4];
+
+    assign half_sum                     = sum_a[adder][WIDTH-1:0] ^ sum_b[adder][WIDTH-1:0];
+    assign propagate_level[0]           = half_sum;
+    assign generate_level[0][0]         = (sum_a[adder][0] & sum_b[adder][0]) | (half_sum[0] & sum_carry[adder]);
+    assign generate_level[0][WIDTH-1:1] = sum_a[adder][WIDTH-1:1] & sum_b[adder][WIDTH-1:1];
+
+    for (genvar level = 0; level < SUM_LEVELS; level++) begin : gen_level
+      for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+        if (bit_index >= (1 << level)) begin : gen_merge
+          assign generate_level[level+1][bit_index]  = generate_level[level][bit_index]
+                                                     | (propagate_level[level][bit_index] & generate_level[level][bit_index-(1<<level)]);
+          assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index] & propagate_level[level][bit_index-(1<<level)];
+        end else begin : gen_pass
+          assign generate_level[level+1][bit_index]  = generate_level[level][bit_index];
+          assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index];
+        end
+      end
+    end
+
+    assign sum[adder] = SUM_WIDTH'(half_sum ^ {generate_level[SUM_LEVELS][WIDTH-2:0], sum_carry[adder]});
+  end
+
+  // ---- tone register ----------------------------------------------------------------
+  // The tone is registered here with its step decoded, so that the tone unit's
+  // step and the configuration meet only in the compares. A tone in the START
+  // cycle is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_a_q       <= '0;
+      step_b_q       <= '0;
+      event_first_q  <= 1'b0;
+      event_second_q <= 1'b0;
+    end else begin
+      step_a_q       <= cfg.drift_step_a;
+      step_b_q       <= cfg.drift_step_b;
+      event_first_q  <= tone_event.valid && !start && (tone_event.step == step_a_q);
+      event_second_q <= tone_event.valid && !start && (tone_event.step == step_b_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_path_q <= tone_event.path;
+    event_i_q    <= tone_event.i;
+    event_q_q    <= tone_event.q;
+  end
 
   // ---- first tone per path ----------------------------------------------------------
-  assign is_first  = tone_event.valid && (tone_event.step == cfg.drift_step_a);
-  assign is_second = tone_event.valid && (tone_event.step == cfg.drift_step_b);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int path = 0; path < PATHS; path++) begin
@@ -84,9 +175,9 @@ module drift_unit
         first_i_q[path] <= '0;
         first_q_q[path] <= '0;
       end
-    end else if (is_first) begin
-      first_i_q[tone_event.path] <= tone_event.i;
-      first_q_q[tone_event.path] <= tone_event.q;
+    end else if (event_first_q) begin
+      first_i_q[event_path_q] <= event_i_q;
+      first_q_q[event_path_q] <= event_q_q;
     end
   end
 
@@ -101,62 +192,101 @@ module drift_unit
     end else if (start) begin
       product_busy_q <= 1'b0;
       product_step_q <= '0;
-    end else if (is_second) begin
+    end else if (event_second_q) begin
       product_busy_q <= 1'b1;
       product_step_q <= '0;
-      product_path_q <= tone_event.path;
+      product_path_q <= event_path_q;
     end else if (product_busy_q) begin
-      product_busy_q <= (product_step_q != 3'd4);
+      product_busy_q <= (product_step_q != 3'd6);
       product_step_q <= product_step_q + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (is_second) begin
+    if (event_second_q) begin
       assert (start || !(product_busy_q || product_ready_q)) else $error("drift_unit: DRIFT_B tone while the previous product is pending");
     end
   end
 
-  // Steps 0 to 3 multiply the second tone by the signed high half and the
-  // unsigned low half of the first tone's I, then of its Q; a whole 12 x 12
-  // product does not fit the cycle at the slow corner. The halves wait in a
-  // shift register and the operands swap after step 1, so the multipliers
-  // take their inputs straight from registers. Steps 1 to 4 add the
-  // registered products.
-  assign first_i = is_first ? tone_event.i : first_i_q[tone_event.path];
-  assign first_q = is_first ? tone_event.q : first_q_q[tone_event.path];
+  // Steps 0 to 5 multiply the second tone by the four-bit digits of the first
+  // tone's I and Q, high digits first and signed, the others unsigned; a
+  // whole 12 x 12 product does not fit the cycle at the slow corner. The
+  // digits wait in a shift register and the operands swap every step, so the
+  // multipliers take their inputs straight from registers. Step 6 multiplies
+  // by zero.
+  assign first_i = event_first_q ? event_i_q : first_i_q[event_path_q];
+  assign first_q = event_first_q ? event_q_q : first_q_q[event_path_q];
 
   always_ff @(posedge clk) begin
-    if (is_second) begin
-      real_operand_q <= tone_event.i;
-      imag_operand_q <= tone_event.q;
-      weights_q      <= {1'b0, first_q[5:0], first_q[11], first_q[11:6], 1'b0, first_i[5:0], first_i[11], first_i[11:6]};
+    if (event_second_q) begin
+      real_operand_q <= event_i_q;
+      imag_operand_q <= event_q_q;
+      weights_q      <= {1'b0, first_q[3:0], 1'b0, first_i[3:0], 1'b0, first_q[7:4], 1'b0, first_i[7:4],
+                         first_q[11], first_q[11:8], first_i[11], first_i[11:8]};
     end else begin
-      weights_q <= weights_q >> 7;
-      if (product_step_q == 3'd1) begin
-        real_operand_q <= imag_operand_q;
-        imag_operand_q <= real_operand_q;
-      end
+      real_operand_q <= imag_operand_q;
+      imag_operand_q <= real_operand_q;
+      weights_q      <= weights_q >> 5;
     end
   end
 
   always_ff @(posedge clk) begin
-    real_product_q     <= real_operand_q * $signed(weights_q[6:0]);
-    imag_product_q     <= imag_operand_q * $signed(weights_q[6:0]);
-    product_odd_q      <= product_step_q[0];
-    product_subtract_q <= product_step_q[1];
+    real_product_q <= real_operand_q * $signed(weights_q[4:0]);
+    imag_product_q <= imag_operand_q * $signed(weights_q[4:0]);
   end
 
-  assign real_term = product_odd_q ? 25'(real_product_q) : (25'(real_product_q) <<< 6);
-  assign imag_term = product_odd_q ? 25'(imag_product_q) : (25'(imag_product_q) <<< 6);
+  // ---- product sums ---------------------------------------------------------------------
+  // The sums run one step behind the products, Horner style: the sum moves up
+  // four bits before each new pair of digits. A last turn step negates both
+  // sums when p.re < 0, adding the inverted sum to the zero product of
+  // step 6.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_write_q    <= 1'b0;
+      acc_subtract_q <= 1'b0;
+      acc_turn_q     <= 1'b0;
+    end else begin
+      acc_write_q    <= product_busy_q && !start;
+      acc_subtract_q <= product_step_q[0];
+      acc_turn_q     <= (product_step_q == 3'd6);
+    end
+  end
+
+  // Each sum has its own copy of the base selects, one-hot and zero for the
+  // first product; keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    real_select_q <= {product_step_q == 3'd6, (product_step_q == 3'd2) || (product_step_q == 3'd4), product_step_q[0]};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    imag_select_q <= {product_step_q == 3'd6, (product_step_q == 3'd2) || (product_step_q == 3'd4), product_step_q[0]};
+  end
+
+  assign real_base = ({25{real_select_q[0]}} & real_acc_q)
+                   | ({25{real_select_q[1]}} & (real_acc_q <<< 4))
+                   | ({25{real_select_q[2]}} & ~real_acc_q);
+  assign imag_base = ({25{imag_select_q[0]}} & imag_acc_q)
+                   | ({25{imag_select_q[1]}} & (imag_acc_q <<< 4))
+                   | ({25{imag_select_q[2]}} & ~imag_acc_q);
+
+  assign sum_a[SUM_REAL]     = SUM_WIDTH'(real_base);
+  assign sum_b[SUM_REAL]     = SUM_WIDTH'(real_product_q);
+  assign sum_carry[SUM_REAL] = acc_turn_q;
+  assign sum_a[SUM_IMAG]     = SUM_WIDTH'(imag_base);
+  assign sum_b[SUM_IMAG]     = SUM_WIDTH'(imag_product_q) ^ {SUM_WIDTH{acc_subtract_q}};
+  assign sum_carry[SUM_IMAG] = acc_subtract_q || acc_turn_q;
+
+  assign acc_write = acc_write_q && !(acc_turn_q && !real_acc_q[24]);
 
   always_ff @(posedge clk) begin
-    if (product_busy_q && (product_step_q == 3'd1)) begin
-      real_acc_q <= real_term;
-      imag_acc_q <= imag_term;
-    end else if (product_busy_q && (product_step_q != 3'd0)) begin
-      real_acc_q <= real_acc_q + real_term;
-      imag_acc_q <= product_subtract_q ? (imag_acc_q - imag_term) : (imag_acc_q + imag_term);
+    if (acc_write) begin
+      real_acc_q <= sum[SUM_REAL][24:0];
+      imag_acc_q <= sum[SUM_IMAG][24:0];
+    end
+    if (acc_write_q && acc_turn_q) begin
+      turned_q <= real_acc_q[24];
     end
   end
 
@@ -165,7 +295,7 @@ module drift_unit
       product_ready_q <= 1'b0;
     end else if (start) begin
       product_ready_q <= 1'b0;
-    end else if (product_busy_q && (product_step_q == 3'd4)) begin
+    end else if (acc_write_q && acc_turn_q) begin
       product_ready_q <= 1'b1;
     end else if (rotate_load) begin
       product_ready_q <= 1'b0;
@@ -173,52 +303,12 @@ module drift_unit
   end
 
   // ---- rotation stage: CORDIC vectoring, one round a cycle -----------------------------
-  // The round is the unit's longest path, so x and y use a written-out
-  // Kogge-Stone adder; the generic adder left it about a nanosecond slower at
-  // the slow corner. A subtraction adds the inverted operand with carry in.
-  function automatic logic [27:0] prefix_add(input logic [27:0] a, input logic [27:0] b, input logic carry_in);
-    logic [27:0] g;
-    logic [27:0] p;
-    logic [27:0] group_g;
-    logic [27:0] group_p;
-    logic [27:0] next_g;
-    logic [27:0] next_p;
-    g       = a & b;
-    p       = a ^ b;
-    group_g = g;
-    group_p = p;
-    for (int span = 1; span < 28; span = 2 * span) begin
-      next_g = group_g;
-      next_p = group_p;
-      for (int bit_index = span; bit_index < 28; bit_index++) begin
-        next_g[bit_index] = group_g[bit_index] | (group_p[bit_index] & group_g[bit_index-span]);
-        next_p[bit_index] = group_p[bit_index] & group_p[bit_index-span];
-      end
-      group_g = next_g;
-      group_p = next_p;
-    end
-    prefix_add[0] = p[0] ^ carry_in;
-    for (int bit_index = 1; bit_index < 28; bit_index++) begin
-      prefix_add[bit_index] = p[bit_index] ^ (group_g[bit_index-1] | (group_p[bit_index-1] & carry_in));
-    end
-  endfunction
-
+  // The round is the unit's longest path. Its shift amounts, angle and sign of
+  // y come from registers set a cycle ahead, with the shift amount in both
+  // polarities and a copy of the sign for each adder; keep stops synthesis
+  // from merging the copies.
   assign rotate_load = product_ready_q && !rotate_busy_q;
   assign rotate_last = (round_q == 4'd15);
-  assign x_shifted   = x_q >>> round_q;
-  assign y_shifted   = y_q >>> round_q;
-
-  always_comb begin
-    if (!y_q[27]) begin
-      x_next = prefix_add(x_q, y_shifted, 1'b0);
-      y_next = prefix_add(y_q, ~x_shifted, 1'b1);
-      z_next = z_q + ANGLE[round_q];
-    end else begin
-      x_next = prefix_add(x_q, ~y_shifted, 1'b1);
-      y_next = prefix_add(y_q, x_shifted, 1'b0);
-      z_next = z_q - ANGLE[round_q];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,26 +328,103 @@ module drift_unit
     end
   end
 
-  // The rotation registers load the product turned into the right half-plane
-  // and otherwise take a round every cycle, busy or not: no reset or enable
-  // sits in the round's path.
+  for (genvar copy = 0; copy < 4; copy++) begin : gen_shift
+    logic [3:0] amount_q;
+    logic [3:0] amount_n_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rotate_load) begin
+        amount_q   <= 4'b0000;
+        amount_n_q <= 4'b1111;
+      end else if (rotate_busy_q) begin
+        amount_q   <= round_q + 4'd1;
+        amount_n_q <= ~(round_q + 4'd1);
+      end
+    end
+
+    assign shift_q[copy]   = amount_q;
+    assign shift_n_q[copy] = amount_n_q;
+  end
+
   always_ff @(posedge clk) begin
     if (rotate_load) begin
-      x_q <= (real_acc_q < 0) ? -28'(real_acc_q) : 28'(real_acc_q);
-      y_q <= (real_acc_q < 0) ? -28'(imag_acc_q) : 28'(imag_acc_q);
-      z_q <= (real_acc_q < 0) ? 16'h8000 : 16'h0000;
+      angle_q <= ANGLE[0];
+    end else if (rotate_busy_q) begin
+      angle_q <= ANGLE[round_q + 4'd1];
+    end
+  end
+
+  // Each half of each shifter has its own amount registers, and the shift by 8
+  // comes first. Keep holds the output of every level, so that mapping cannot
+  // merge levels into wider selects that load the amount registers again.
+  for (genvar copy = 0; copy < 4; copy++) begin : gen_shifter
+    (* keep *)
+    logic signed [27:0] level_out [5];
+    logic signed [27:0] level_moved [4];
+
+    assign level_out[4] = (copy < 2) ? x_q : y_q;
+
+    for (genvar level = 3; level >= 0; level--) begin : gen_level
+      assign level_moved[level] = level_out[level+1] >>> (1 << level);
+      assign level_out[level]   = ({28{shift_q[copy][level]}} & level_moved[level])
+                                | ({28{shift_n_q[copy][level]}} & level_out[level+1]);
+    end
+
+    assign shifted[copy] = level_out[0];
+  end
+
+  assign x_shifted = {shifted[1][27:14], shifted[0][13:0]};
+  assign y_shifted = {shifted[3][27:14], shifted[2][13:0]};
+
+  assign sum_a[SUM_X]     = x_q;
+  assign sum_b[SUM_X]     = y_shifted ^ {SUM_WIDTH{x_negative_q}};
+  assign sum_carry[SUM_X] = x_negative_q;
+  assign sum_a[SUM_Y]     = y_q;
+  assign sum_b[SUM_Y]     = x_shifted ^ {SUM_WIDTH{!y_negative_q}};
+  assign sum_carry[SUM_Y] = !y_negative_q;
+
+  assign sum_a[SUM_Z]     = SUM_WIDTH'(z_q);
+  assign sum_b[SUM_Z]     = SUM_WIDTH'(angle_q ^ {16{z_negative_q}});
+  assign sum_carry[SUM_Z] = z_negative_q;
+  assign z_next           = sum[SUM_Z][15:0];
+
+  // The rotation registers load the product and otherwise take a round every
+  // cycle, busy or not: no reset or enable sits in the round's path.
+  always_ff @(posedge clk) begin
+    if (rotate_load) begin
+      x_q <= SUM_WIDTH'(real_acc_q);
+      y_q <= SUM_WIDTH'(imag_acc_q);
+      z_q <= turned_q ? 16'h8000 : 16'h0000;
     end else begin
-      x_q <= x_next;
-      y_q <= y_next;
+      x_q <= sum[SUM_X];
+      y_q <= sum[SUM_Y];
       z_q <= z_next;
     end
+  end
+
+  // ---- sign of y ----
+  (* keep *)
+  always_ff @(posedge clk) begin
+    x_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    y_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    z_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
   end
 
   // ---- scale stage: increment = (theta x RECIP) >>> 8 ---------------------------------
   // theta x RECIP always fits 32 bits, so bits 31:8 are the whole increment.
   // RECIP is taken a byte a cycle, low byte first, each byte as two nibble
   // products from registered operands: a whole 16 x 8 product does not fit the
-  // cycle at the slow corner.
+  // cycle at the slow corner. The byte products are registered before the
+  // final sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_busy_q <= 1'b0;
@@ -271,7 +438,7 @@ module drift_unit
       scale_step_q <= '0;
       scale_path_q <= rotate_path_q;
     end else if (scale_busy_q) begin
-      scale_busy_q <= (scale_step_q != 2'd2);
+      scale_busy_q <= (scale_step_q != 2'd3);
       scale_step_q <= scale_step_q + 2'd1;
     end
   end
@@ -285,7 +452,10 @@ module drift_unit
     end
     nibble_low_q  <= theta_q * $signed({1'b0, recip_byte_q[3:0]});
     nibble_high_q <= theta_q * $signed({1'b0, recip_byte_q[7:4]});
-    scale_low_q   <= byte_product;
+    if (scale_step_q == 2'd1) begin
+      scale_low_q <= byte_product;
+    end
+    scale_high_q <= byte_product;
   end
 
   assign byte_product = 24'(nibble_low_q) + (24'(nibble_high_q) <<< 4);
@@ -300,8 +470,8 @@ module drift_unit
       for (int path = 0; path < PATHS; path++) begin
         increment_q[path] <= '0;
       end
-    end else if (scale_busy_q && (scale_step_q == 2'd2)) begin
-      increment_q[scale_path_q] <= byte_product + (scale_low_q >>> 8);
+    end else if (scale_busy_q && (scale_step_q == 2'd3)) begin
+      increment_q[scale_path_q] <= scale_high_q + (scale_low_q >>> 8);
     end
   end
 

@@ -28,9 +28,9 @@ module tone_unit
 );
 
   // The DRIFT_B tone is held back from the SRAM until the drift unit has its
-  // increment, 26 cycles after tone_event, because the sequencer may start the
+  // increment, 31 cycles after tone_event, because the sequencer may start the
   // path on the store of that tone.
-  localparam logic [4:0] DRIFT_HOLD = 5'd26;
+  localparam logic [4:0] DRIFT_HOLD = 5'd31;
 
   logic [7:0]         tone_length;
   logic               seen;
