@@ -32,7 +32,12 @@ module tone_unit
   // path on the store of that tone.
   localparam logic [4:0] DRIFT_HOLD = 5'd31;
 
-  logic [7:0]         tone_length;
+  logic [2:0]         tone_log2_q;
+  logic [7:0]         length_m1_q;
+  logic [7:0]         rounding_q;
+  logic               single_q;
+  logic [6:0]         step_b_q;
+
   logic               seen;
   logic               tone_sample;
   logic               same_run;
@@ -46,6 +51,7 @@ module tone_unit
   logic [6:0]         run_step_q;
   logic [6:0]         run_chan_q;
   logic [7:0]         run_count_q;
+  logic               run_full_q;
   logic signed [18:0] sum_i_q;
   logic signed [18:0] sum_q_q;
   logic               average_go_q;
@@ -67,17 +73,35 @@ module tone_unit
   logic [7:0]         write_addr_q;
   logic [23:0]        write_data_q;
 
+  // ---- configuration ----------------------------------------------------------------
+  // The runs use decoded copies that follow the configuration a cycle late.
+  // That is safe because firmware writes START before the first tone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_log2_q <= '0;
+      length_m1_q <= '0;
+      rounding_q  <= '0;
+      single_q    <= 1'b1;
+      step_b_q    <= '0;
+    end else begin
+      tone_log2_q <= cfg.tone_log2;
+      length_m1_q <= (8'd1 << cfg.tone_log2) - 8'd1;
+      rounding_q  <= (8'd1 << cfg.tone_log2) >> 1;
+      single_q    <= (cfg.tone_log2 == 3'd0);
+      step_b_q    <= cfg.drift_step_b;
+    end
+  end
+
   // ---- runs -------------------------------------------------------------------------
   // A tone sample with a step above 71 is not seen at all: it neither ends nor
-  // starts a run.
-  assign tone_length = 8'd1 << cfg.tone_log2;
+  // starts a run. A full run has taken its 2^k samples.
   assign seen        = sample.valid && !(sample.tone && (sample.step >= 7'(STEPS)));
   assign tone_sample = seen && sample.tone;
   assign same_run    = run_open_q && tone_sample && (sample.ant == run_ant_q) && (sample.step == run_step_q);
   assign new_run     = tone_sample && !same_run;
-  assign take        = new_run || (same_run && (run_count_q < tone_length));
+  assign take        = new_run || (same_run && !run_full_q);
   assign count_next  = new_run ? 8'd1 : (run_count_q + 8'd1);
-  assign complete    = take && (count_next == tone_length);
+  assign complete    = take && (new_run ? single_q : (run_count_q == length_m1_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,6 +110,7 @@ module tone_unit
       run_step_q  <= '0;
       run_chan_q  <= '0;
       run_count_q <= '0;
+      run_full_q  <= 1'b0;
     end else if (seen) begin
       run_open_q <= tone_sample;
       if (take) begin
@@ -93,6 +118,7 @@ module tone_unit
         run_step_q  <= sample.step;
         run_chan_q  <= sample.chan;
         run_count_q <= count_next;
+        run_full_q  <= complete;
       end
     end
   end
@@ -102,7 +128,7 @@ module tone_unit
     if (!rst_n) begin
       short_tone <= 1'b0;
     end else begin
-      short_tone <= seen && run_open_q && !same_run && (run_count_q < tone_length);
+      short_tone <= seen && run_open_q && !same_run && !run_full_q;
     end
   end
 
@@ -128,9 +154,9 @@ module tone_unit
   // ---- average ------------------------------------------------------------------------
   // The sum of 2^k twelve-bit parts plus the rounding half fits 19 bits, and the
   // shifted result always fits 12.
-  assign rounding  = 19'(tone_length >> 1);
-  assign average_i = 12'((sum_i_q + rounding) >>> cfg.tone_log2);
-  assign average_q = 12'((sum_q_q + rounding) >>> cfg.tone_log2);
+  assign rounding  = 19'(rounding_q);
+  assign average_i = 12'((sum_i_q + rounding) >>> tone_log2_q);
+  assign average_q = 12'((sum_q_q + rounding) >>> tone_log2_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,8 +180,10 @@ module tone_unit
 
   // ---- staging word ---------------------------------------------------------------------
   // The averaged tone waits in the tone_event fields until the write buffer is
-  // free, so a second tone can wait behind a held one.
-  assign move             = staged_q && (!buffer_full_q || tone_write_done);
+  // free, so a second tone can wait behind a held one. It moves only into an
+  // empty buffer, a cycle after the write, which keeps the write grant off the
+  // enables of the buffer word.
+  assign move             = staged_q && !buffer_full_q;
   assign staged_hold_next = (staged_hold_q == 5'd0) ? 5'd0 : (staged_hold_q - 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +192,7 @@ module tone_unit
       staged_hold_q <= '0;
     end else if (tone_event.valid) begin
       staged_q      <= 1'b1;
-      staged_hold_q <= (tone_event.step == cfg.drift_step_b) ? (DRIFT_HOLD - 5'd1) : 5'd0;
+      staged_hold_q <= (tone_event.step == step_b_q) ? (DRIFT_HOLD - 5'd1) : 5'd0;
     end else begin
       staged_q      <= staged_q && !move;
       staged_hold_q <= staged_hold_next;
