@@ -94,6 +94,7 @@ check-floorplan-selftest:
 
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest
 
 # ============================================================================
 # Tests

@@ -7,7 +7,7 @@ export DESIGN_NAME        = weevil_csre
 export DESIGN_NICKNAME    = weevil_csre
 export PLATFORM           = ihp-sg13g2
 
-RTL_FILES                ?= rtl/weevil_pkg.sv $(filter-out rtl/weevil_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES                ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_FILES      = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = flow/weevil_csre.sdc
@@ -60,7 +60,6 @@ export POST_FLOORPLAN_TCL     = $(FLOW_HOOKS)/scan_replace.tcl
 export MAKE_TRACKS            = $(FLOW_HOOKS)/tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_HOOKS)/fastroute.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_HOOKS)/macros.tcl
-export MACRO_PLACE_HALO       = 40 40
 export PDN_TCL                = $(FLOW_HOOKS)/pdn.tcl
 
 # ---- pins -------------------------------------------------------------------
@@ -78,6 +77,8 @@ export MAX_ROUTING_LAYER      = Metal5
 
 # ---- placement --------------------------------------------------------------
 export PLACE_DENSITY                 = 0.62
+
+# The timing-driven placer starts by stripping every buffer in the netlist.
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl

@@ -1,0 +1,8 @@
+run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,gpl_congestion,result
+1,synth,2c4ff52 with edits,62606,7059,29,852945,,,,,,,six RTL files still being written
+1,place,2c4ff52 with edits,68674,8447,4811,988659,1964.6 x 1228.5,60.5,-6.70,-4940.19,-0.47,1.17,placed; check_floorplan 65 passed
+2,synth,fdce9a8,56675,6584,29,789726,,,,,,,
+2,place,fdce9a8,,,,,1918.1 x 1202.0,,,,,,stopped in global placement: check_setup found 4 unconstrained reset synchronizer inputs
+3,synth,9b7a956,56675,6584,29,789726,,,,,,,same netlist as run 2
+3,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-19.37,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle counted in core cycles
+4,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-0.60,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle fixed
