@@ -26,9 +26,22 @@ module corr_bank
   localparam int GROUPS     = 8;
   localparam int GROUP_BITS = SEQ_BITS / GROUPS;
 
+  // ---- configuration ----------------------------------------------------------------------
+  logic [6:0]         seq_len_m1_q;
+  logic [7:0]         threshold_q;
+  logic [15:0]        tap_below_q;
+  logic [15:0]        tap_equal_q;
+  logic [7:0]         tap_low_q;
+
+  // ---- input stage -----------------------------------------------------------------------
+  logic               in_candidate_q;
+  logic               in_sync_q;
+  logic signed [11:0] in_i_q;
+  logic signed [11:0] in_q_q;
+
   // ---- arming and sample numbering ------------------------------------------------------
-  logic               sync_q;
-  logic               arm_now;
+  logic               arm_number_q;
+  logic               arm_stages_q;
   logic               collecting_q;
   logic               armed_q;
   logic [9:0]         count_q;
@@ -50,14 +63,14 @@ module corr_bank
   logic signed [17:0] back_high_q;
   logic signed [18:0] back_low_q;
 
-  // ---- stage 2: discriminator and bit -------------------------------------------------------
+  // ---- stage 2: discriminator -------------------------------------------------------------
   logic signed [24:0] difference;
-  logic               bit_q;
   logic               s2_last_q;
   logic               s2_close_q;
 
-  // ---- stage 3 and 4: score ------------------------------------------------------------------
+  // ---- stage 3: agreement and group counts ---------------------------------------------------
   logic                          shift;
+  logic                          disc_positive;
   logic                          agree_new;
   logic [OFFSETS*(SEQ_BITS-1):0] history;
   logic [SEQ_BITS-1:0]           agree;
@@ -67,44 +80,104 @@ module corr_bank
   logic                          s3_close_q;
   logic                          s3_match_q;
   logic [4:0]                    s3_count_q [GROUPS];
-  logic [7:0]                    score;
-  logic                          s4_valid_q;
-  logic [2:0]                    s4_offset_q;
-  logic                          s4_close_q;
-  logic [7:0]                    s4_score_q;
 
-  // ---- stage 5: crossing -------------------------------------------------------------------
+  // ---- stage 4: score, crossing and status -----------------------------------------------------
+  logic [7:0]                    score;
   logic                          crossing;
   logic                          crossed_q;
   logic                          no_cross_q;
   logic [2:0]                    cross_offset_q;
   logic [7:0]                    score_q [OFFSETS];
 
+  // ---- configuration copies ------------------------------------------------------------
+  // The taps up to SEQ_LEN - 1 count, decoded as taps in a lower group of
+  // eight, or in the group of SEQ_LEN - 1 at or below its position there. The
+  // copies follow the configuration a cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_len_m1_q <= '0;
+      threshold_q  <= '0;
+      tap_below_q  <= '0;
+      tap_equal_q  <= 16'd1;
+      tap_low_q    <= 8'd1;
+    end else begin
+      seq_len_m1_q <= cfg.seq_len_m1;
+      threshold_q  <= cfg.threshold;
+      for (int high = 0; high < 16; high++) begin
+        tap_below_q[high] <= (4'(high) < cfg.seq_len_m1[6:3]);
+        tap_equal_q[high] <= (4'(high) == cfg.seq_len_m1[6:3]);
+      end
+      for (int low = 0; low < 8; low++) begin
+        tap_low_q[low] <= (3'(low) <= cfg.seq_len_m1[2:0]);
+      end
+    end
+  end
+
+  // ---- input stage -------------------------------------------------------------------------
+  // The sample is registered again beside the multipliers, so that the wire
+  // from the pin registers has a cycle of its own. The score and the crossing
+  // share a stage, which keeps the timestamp latency. Arming is decoded here
+  // from the incoming sync, in two copies: one for the numbering and one that
+  // clears the later stages; keep stops synthesis from merging them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_candidate_q <= 1'b0;
+      in_sync_q      <= 1'b0;
+      in_i_q         <= '0;
+      in_q_q         <= '0;
+    end else begin
+      in_candidate_q <= sample.valid && !sample.tone;
+      in_sync_q      <= sample.sync;
+      in_i_q         <= sample.i;
+      in_q_q         <= sample.q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_number_q <= 1'b0;
+    end else begin
+      arm_number_q <= sample.sync && !in_sync_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_stages_q <= 1'b0;
+    end else begin
+      arm_stages_q <= sample.sync && !in_sync_q;
+    end
+  end
+
   // ---- arming ----------------------------------------------------------------------------
-  // A sample in the arming cycle is already sample 0 of the new window.
-  assign arm_now     = sample.sync && !sync_q;
-  assign accept      = sample.valid && !sample.tone && (arm_now || collecting_q);
-  assign number      = arm_now ? 10'd0 : count_q;
-  assign last_sample = accept && (number[9:3] == cfg.seq_len_m1) && (number[2:0] == 3'd7);
+  // A sample in the arming cycle is already sample 0 of the new window. The
+  // previous sample is taken from every sample that is not a tone: outside a
+  // window it is never used, since sample 0 forces d to 0.
+  assign accept      = in_candidate_q && (arm_number_q || collecting_q);
+  assign number      = arm_number_q ? 10'd0 : count_q;
+  assign last_sample = accept && !arm_number_q && (count_q[9:3] == seq_len_m1_q) && (count_q[2:0] == 3'd7);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_q       <= 1'b0;
       arm          <= 1'b0;
       collecting_q <= 1'b0;
       count_q      <= '0;
       previous_i_q <= '0;
       previous_q_q <= '0;
     end else begin
-      sync_q <= sample.sync;
-      arm    <= arm_now;
-      if (arm_now || accept) begin
+      arm <= arm_stages_q;
+      if (arm_number_q) begin
+        collecting_q <= 1'b1;
+        count_q      <= 10'(accept);
+      end else if (accept) begin
         collecting_q <= !last_sample;
-        count_q      <= number + 10'(accept);
+        count_q      <= count_q + 10'd1;
       end
-      if (accept) begin
-        previous_i_q <= sample.i;
-        previous_q_q <= sample.q;
+      if (in_candidate_q) begin
+        previous_i_q <= in_i_q;
+        previous_q_q <= in_q_q;
       end
     end
   end
@@ -128,19 +201,19 @@ module corr_bank
       s1_first_q  <= (number == 10'd0);
       s1_offset_q <= number[2:0];
       s1_bit_q    <= number[9:3];
-      s1_last_q   <= (number[9:3] == cfg.seq_len_m1);
+      s1_last_q   <= (number[9:3] == seq_len_m1_q);
       s1_close_q  <= last_sample;
     end
   end
 
   always_ff @(posedge clk) begin
-    cross_high_q <= previous_i_q * $signed(sample.q[11:6]);
-    cross_low_q  <= previous_i_q * $signed({1'b0, sample.q[5:0]});
-    back_high_q  <= previous_q_q * $signed(sample.i[11:6]);
-    back_low_q   <= previous_q_q * $signed({1'b0, sample.i[5:0]});
+    cross_high_q <= previous_i_q * $signed(in_q_q[11:6]);
+    cross_low_q  <= previous_i_q * $signed({1'b0, in_q_q[5:0]});
+    back_high_q  <= previous_q_q * $signed(in_i_q[11:6]);
+    back_low_q   <= previous_q_q * $signed({1'b0, in_i_q[5:0]});
   end
 
-  // ---- stage 2: discriminator and bit --------------------------------------------------------
+  // ---- stage 2: discriminator ----------------------------------------------------------------
   assign difference = s1_first_q ? 25'sd0 : (((25'(cross_high_q) - 25'(back_high_q)) <<< 6) + 25'(cross_low_q) - 25'(back_low_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,16 +223,14 @@ module corr_bank
       disc_offset <= '0;
       disc_bit    <= '0;
       disc_ref    <= 1'b0;
-      bit_q       <= 1'b0;
       s2_last_q   <= 1'b0;
       s2_close_q  <= 1'b0;
     end else begin
-      disc_valid  <= s1_valid_q && !arm_now;
+      disc_valid  <= s1_valid_q && !arm_stages_q;
       disc        <= difference;
       disc_offset <= s1_offset_q;
       disc_bit    <= s1_bit_q;
       disc_ref    <= cfg.ref_bits[s1_bit_q];
-      bit_q       <= (difference > 0);
       s2_last_q   <= s1_last_q;
       s2_close_q  <= s1_close_q;
     end
@@ -172,8 +243,11 @@ module corr_bank
   // samples n-8k for k = 1 to L-1 and sit at the fixed taps 8k: the score needs
   // no bank select and no write decode. Taps beyond L-1 hold older samples and
   // are masked, so the banks need neither reset nor clear.
-  assign shift     = disc_valid && !arm_now;
-  assign agree_new = (bit_q == disc_ref);
+  // The bit b = (d > 0) is taken from the registered d, which keeps the
+  // compare out of the discriminator's sum.
+  assign shift         = disc_valid && !arm_stages_q;
+  assign disc_positive = !disc[24] && (disc[23:0] != '0);
+  assign agree_new     = (disc_positive == disc_ref);
 
   assign history[0] = agree_new;
 
@@ -199,7 +273,7 @@ module corr_bank
   // The completing bit L-1 enters the line in this cycle and is counted on its
   // own.
   for (genvar tap = 1; tap < SEQ_BITS; tap++) begin : gen_agree
-    assign agree[tap-1] = (7'(tap) <= cfg.seq_len_m1) && history[8*tap];
+    assign agree[tap-1] = (tap_below_q[tap/8] || (tap_equal_q[tap/8] && tap_low_q[tap%8])) && history[8*tap];
   end
 
   assign agree[SEQ_BITS-1] = 1'b0;
@@ -231,7 +305,7 @@ module corr_bank
       s3_close_q  <= 1'b0;
       s3_match_q  <= 1'b0;
     end else begin
-      s3_valid_q  <= disc_valid && s2_last_q && !arm_now;
+      s3_valid_q  <= disc_valid && s2_last_q && !arm_stages_q;
       s3_offset_q <= disc_offset;
       s3_close_q  <= s2_close_q;
       s3_match_q  <= agree_new;
@@ -244,7 +318,7 @@ module corr_bank
     end
   end
 
-  // ---- stage 4: score -----------------------------------------------------------------------
+  // ---- stage 4: score, crossing, window close and status ---------------------------------------
   always_comb begin
     logic [5:0] half_sum [4];
     logic [6:0] quarter_sum [2];
@@ -257,22 +331,7 @@ module corr_bank
     score = {1'b0, quarter_sum[0]} + {1'b0, quarter_sum[1]} + 8'(s3_match_q);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s4_valid_q  <= 1'b0;
-      s4_offset_q <= '0;
-      s4_close_q  <= 1'b0;
-      s4_score_q  <= '0;
-    end else begin
-      s4_valid_q  <= s3_valid_q && !arm_now;
-      s4_offset_q <= s3_offset_q;
-      s4_close_q  <= s3_close_q;
-      s4_score_q  <= score;
-    end
-  end
-
-  // ---- stage 5: crossing, window close and status ------------------------------------------------
-  assign crossing = s4_valid_q && !arm_now && !crossed_q && (s4_score_q >= cfg.threshold);
+  assign crossing = s3_valid_q && !arm_stages_q && !crossed_q && (score >= threshold_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,7 +344,7 @@ module corr_bank
       for (int offset = 0; offset < OFFSETS; offset++) begin
         score_q[offset] <= '0;
       end
-    end else if (arm_now) begin
+    end else if (arm_stages_q) begin
       fire           <= 1'b0;
       done           <= 1'b0;
       armed_q        <= 1'b1;
@@ -297,15 +356,15 @@ module corr_bank
       end
     end else begin
       fire <= crossing;
-      done <= crossing || (s4_valid_q && s4_close_q);
+      done <= crossing || (s3_valid_q && s3_close_q);
       if (crossing) begin
         crossed_q      <= 1'b1;
-        cross_offset_q <= s4_offset_q;
+        cross_offset_q <= s3_offset_q;
       end
-      if (s4_valid_q) begin
-        score_q[s4_offset_q] <= s4_score_q;
+      if (s3_valid_q) begin
+        score_q[s3_offset_q] <= score;
       end
-      if (s4_valid_q && s4_close_q) begin
+      if (s3_valid_q && s3_close_q) begin
         armed_q    <= 1'b0;
         no_cross_q <= !crossed_q && !crossing;
       end
