@@ -4,27 +4,45 @@
 
 module reset_sync
   import weevil_pkg::*;
+#(
+  parameter int COPIES = 1
+)
 (
-  input  logic clk,
-  input  logic rst_in_n,
-  input  logic test_mode,
-  output logic rst_out_n,
-  output logic clear_q
+  input  logic              clk,
+  input  logic              rst_in_n,
+  input  logic              test_mode,
+  output logic [COPIES-1:0] rst_out_n,
+  output logic              clear_q
 );
 
-  logic [1:0] release_q;
-  logic [1:0] sample_q;
+  logic              arm_q;
+  logic [COPIES-1:0] release_q;
+  logic [1:0]        sample_q;
 
   // ---- domain reset -----------------------------------------------------------
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
-      release_q <= 2'b00;
+      arm_q <= 1'b0;
     end else begin
-      release_q <= {release_q[0], 1'b1};
+      arm_q <= 1'b1;
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : release_q[1];
+  // The second stage is built once per branch of the reset tree, and keep
+  // stops synthesis from merging the copies back into one flop.  A single
+  // copy goes without it, so a sampler with no domain reset loses the stage.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_release
+    (* keep = COPIES > 1 *)
+    always_ff @(posedge clk or negedge rst_in_n) begin
+      if (!rst_in_n) begin
+        release_q[copy] <= 1'b0;
+      end else begin
+        release_q[copy] <= arm_q;
+      end
+    end
+
+    assign rst_out_n[copy] = test_mode ? rst_in_n : release_q[copy];
+  end
 
   // ---- synchronous clear --------------------------------------------------------
   // No asynchronous clear here: the clear feeds flops that the other domain

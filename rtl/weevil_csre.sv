@@ -70,19 +70,26 @@ module weevil_csre
   // Resets
   // ============================================================================
 
-  logic core_rst_n;
-  logic fabric_rst_n;
-  logic core_clear;
-  logic fabric_clear;
-  logic core_clear_in_fabric;
-  logic fabric_clear_in_core;
-  logic core_side_clear;
-  logic any_clear;
-  logic proc_clear_q;
-  logic core_half_clear_q;
-  logic fabric_half_clear_q;
+  localparam int BRANCH_PROC = 0;
+  localparam int BRANCH_WEST = 1;
+  localparam int BRANCH_CORR = 2;
+  localparam int BRANCHES    = 3;
 
-  reset_sync u_rst_core (
+  logic [BRANCHES-1:0] core_rst_n;
+  logic                fabric_rst_n;
+  logic                core_clear;
+  logic                fabric_clear;
+  logic                core_clear_in_fabric;
+  logic                fabric_clear_in_core;
+  logic                core_side_clear;
+  logic                any_clear;
+  logic                proc_clear_q;
+  logic                core_half_clear_q;
+  logic                fabric_half_clear_q;
+
+  reset_sync #(
+    .COPIES (BRANCHES)
+  ) u_rst_core (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
@@ -173,7 +180,7 @@ module weevil_csre
 
   iq_input u_iq_input (
     .clk      (clk_core),
-    .rst_n    (core_rst_n),
+    .rst_n    (core_rst_n[BRANCH_WEST]),
     .iq_valid (iq_valid),
     .iq_i     (iq_i),
     .iq_q     (iq_q),
@@ -187,7 +194,7 @@ module weevil_csre
 
   tone_unit u_tone_unit (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[BRANCH_WEST]),
     .cfg             (cfg),
     .sample          (sample),
     .tone_write      (tone_write),
@@ -204,7 +211,7 @@ module weevil_csre
 
   chan_table u_chan_table (
     .clk     (clk_core),
-    .rst_n   (core_rst_n),
+    .rst_n   (core_rst_n[BRANCH_WEST]),
     .scan_en (scan_en),
     .we      (chan_we),
     .wstep   (chan_step),
@@ -215,7 +222,7 @@ module weevil_csre
 
   drift_unit u_drift_unit (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[BRANCH_WEST]),
     .cfg        (cfg),
     .start      (start),
     .tone_event (tone_event),
@@ -224,7 +231,7 @@ module weevil_csre
 
   corr_bank u_corr_bank (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[BRANCH_CORR]),
     .scan_en     (scan_en),
     .cfg         (cfg),
     .sample      (sample),
@@ -241,7 +248,7 @@ module weevil_csre
 
   attack_detector u_attack_detector (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_rst_n[BRANCH_CORR]),
     .cfg         (cfg),
     .arm         (corr_arm),
     .disc_valid  (disc_valid),
@@ -259,7 +266,7 @@ module weevil_csre
 
   ts_pipe u_ts_pipe (
     .clk       (clk_core),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[BRANCH_CORR]),
     .fire      (corr_fire),
     .ts_strobe (ts_strobe)
   );
@@ -284,7 +291,7 @@ module weevil_csre
 
   proc_core u_proc (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_rst_n[BRANCH_PROC]),
     .bridge_clear    (proc_clear_q),
     .scan_en         (scan_en),
     .cfg_live        (cfg_live),
@@ -428,7 +435,7 @@ module weevil_csre
 
   bist_access u_bist (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[BRANCH_CORR]),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_addr      (bist_addr),
