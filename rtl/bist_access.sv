@@ -23,7 +23,7 @@ module bist_access
 
   // ---- macro side ----
   output sram_req_t [5:0] macro_req,
-  output logic            macro_bist_en,
+  output logic [5:0]      macro_bist_en,
   output sram_req_t [5:0] macro_bist_req,
   input  logic [47:0]     tone_a_q,
   input  logic [47:0]     tone_b_q,
@@ -37,7 +37,8 @@ module bist_access
   logic        owner_q;
   logic        settled_q;
   logic        block_q;
-  logic        func_open;
+  logic [5:0]  macro_owner_q;
+  logic [5:0]  macro_block_q;
   logic        bist_open;
 
   logic [2:0]  sel_q;
@@ -46,7 +47,7 @@ module bist_access
   logic        wen_q;
   logic        ren_q;
   logic [2:0]  sel_read_q;
-  logic [2:0]  sel_capture_q;
+  logic [5:0]  capture_select_q;
   logic [63:0] read_data;
 
   logic [5:0]  func_enables;
@@ -74,33 +75,56 @@ module bist_access
   end
 
   // ---- ownership ----------------------------------------------------------------
-  // enable_q blocks every enable as soon as bist_en changes, owner_q drives
-  // A_BIST_EN one cycle later, and settled_q keeps the enables low for one
-  // more cycle after the change.
+  // enable_q blocks every enable as soon as bist_en changes, owner_q and its
+  // copies drive A_BIST_EN one cycle later, and settled_q keeps the enables
+  // low for one more cycle after the change.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner_q   <= 1'b0;
       settled_q <= 1'b0;
-      block_q   <= 1'b0;
     end else begin
       owner_q   <= enable_q;
       settled_q <= owner_q;
-      block_q   <= bist_en || enable_q || owner_q;
     end
   end
 
-  // block_q is !func_open formed one stage earlier from the pin, so the
-  // arbitration in the core reads the block straight from a flop.
-  assign func_open     = !enable_q && !owner_q && !settled_q;
+  // The block is formed one stage early from the pin, so that it equals
+  // enable_q || owner_q || settled_q and still comes straight from a flop:
+  // block_q for the arbitration in the core, and one block and one
+  // A_BIST_EN copy per macro, so that each macro's pins have registers of
+  // their own.  Keep stops synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_q <= 1'b0;
+    end else begin
+      block_q <= bist_en || enable_q || owner_q;
+    end
+  end
+
+  for (genvar index = 0; index < 6; index++) begin : g_owner
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        macro_owner_q[index] <= 1'b0;
+        macro_block_q[index] <= 1'b0;
+      end else begin
+        macro_owner_q[index] <= enable_q;
+        macro_block_q[index] <= bist_en || enable_q || owner_q;
+      end
+    end
+  end
+
   assign bist_open     = enable_q && owner_q && settled_q;
   assign mem_block     = block_q;
-  assign macro_bist_en = owner_q;
+  assign macro_bist_en = macro_owner_q;
 
   // ---- requests to the macros -----------------------------------------------------
   for (genvar index = 0; index < 6; index++) begin : g_macro
-    assign macro_req[index].men  = func_req[index].men && func_open;
-    assign macro_req[index].wen  = func_req[index].wen && func_open;
-    assign macro_req[index].ren  = func_req[index].ren && func_open;
+    assign macro_req[index].men  = func_req[index].men && !macro_block_q[index];
+    assign macro_req[index].wen  = func_req[index].wen && !macro_block_q[index];
+    assign macro_req[index].ren  = func_req[index].ren && !macro_block_q[index];
     assign macro_req[index].addr = func_req[index].addr;
     assign macro_req[index].din  = func_req[index].din;
     assign macro_req[index].bm   = func_req[index].bm;
@@ -117,22 +141,23 @@ module bist_access
   end
 
   // ---- read data ------------------------------------------------------------------
-  // The select follows the access to the macro edge and the capture edge.
+  // The select follows the access to the macro edge and the capture edge,
+  // decoded to one flag per macro on the way, so the flags gate the capture
+  // registers with no decode after the flops.
   always_ff @(posedge clk) begin
-    sel_read_q    <= sel_q;
-    sel_capture_q <= sel_read_q;
+    sel_read_q <= sel_q;
+    for (int index = 0; index < 6; index++) begin
+      capture_select_q[index] <= sel_read_q == 3'(index);
+    end
   end
 
   always_comb begin
-    case (sel_capture_q)
-      MEM_TONE_A: read_data = {16'h0000, tone_a_q};
-      MEM_TONE_B: read_data = {16'h0000, tone_b_q};
-      MEM_PING:   read_data = ping_q;
-      MEM_PONG:   read_data = pong_q;
-      MEM_COV:    read_data = cov_q;
-      MEM_MAG:    read_data = {32'h0000_0000, mag_q};
-      default:    read_data = '0;
-    endcase
+    read_data = {64{capture_select_q[MEM_TONE_A]}} & {16'h0000, tone_a_q};
+    read_data = read_data | ({64{capture_select_q[MEM_TONE_B]}} & {16'h0000, tone_b_q});
+    read_data = read_data | ({64{capture_select_q[MEM_PING]}} & ping_q);
+    read_data = read_data | ({64{capture_select_q[MEM_PONG]}} & pong_q);
+    read_data = read_data | ({64{capture_select_q[MEM_COV]}} & cov_q);
+    read_data = read_data | ({64{capture_select_q[MEM_MAG]}} & {32'h0000_0000, mag_q});
   end
 
   // A capture register for the port alone, so it needs no reset.
@@ -150,8 +175,10 @@ module bist_access
       any_enable_prev_q <= any_enable;
       assert (owner_q == settled_q || (!any_enable && !any_enable_prev_q))
         else $error("bist_access: SRAM enable high next to an A_BIST_EN change");
-      assert (block_q == !func_open)
-        else $error("bist_access: early block differs from the enable gate");
+      assert (block_q == (enable_q || owner_q || settled_q))
+        else $error("bist_access: early block differs from the ownership flops");
+      assert (macro_block_q == {6{block_q}} && macro_owner_q == {6{owner_q}})
+        else $error("bist_access: macro copies differ from the ownership flops");
     end
   end
 

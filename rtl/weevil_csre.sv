@@ -430,7 +430,7 @@ module weevil_csre
   // ============================================================================
 
   sram_req_t [5:0] macro_req;
-  logic            macro_bist_en;
+  logic [5:0]      macro_bist_en;
   sram_req_t [5:0] macro_bist_req;
 
   bist_access u_bist (
@@ -464,7 +464,7 @@ module weevil_csre
     .addr      (macro_req[MEM_TONE_A].addr),
     .din       (macro_req[MEM_TONE_A].din[47:0]),
     .bm        (macro_req[MEM_TONE_A].bm[47:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_TONE_A]),
     .bist_men  (macro_bist_req[MEM_TONE_A].men),
     .bist_wen  (macro_bist_req[MEM_TONE_A].wen),
     .bist_ren  (macro_bist_req[MEM_TONE_A].ren),
@@ -482,7 +482,7 @@ module weevil_csre
     .addr      (macro_req[MEM_TONE_B].addr),
     .din       (macro_req[MEM_TONE_B].din[47:0]),
     .bm        (macro_req[MEM_TONE_B].bm[47:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_TONE_B]),
     .bist_men  (macro_bist_req[MEM_TONE_B].men),
     .bist_wen  (macro_bist_req[MEM_TONE_B].wen),
     .bist_ren  (macro_bist_req[MEM_TONE_B].ren),
@@ -500,7 +500,7 @@ module weevil_csre
     .addr      (macro_req[MEM_PING].addr),
     .din       (macro_req[MEM_PING].din[63:0]),
     .bm        (macro_req[MEM_PING].bm[63:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_PING]),
     .bist_men  (macro_bist_req[MEM_PING].men),
     .bist_wen  (macro_bist_req[MEM_PING].wen),
     .bist_ren  (macro_bist_req[MEM_PING].ren),
@@ -518,7 +518,7 @@ module weevil_csre
     .addr      (macro_req[MEM_PONG].addr),
     .din       (macro_req[MEM_PONG].din[63:0]),
     .bm        (macro_req[MEM_PONG].bm[63:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_PONG]),
     .bist_men  (macro_bist_req[MEM_PONG].men),
     .bist_wen  (macro_bist_req[MEM_PONG].wen),
     .bist_ren  (macro_bist_req[MEM_PONG].ren),
@@ -536,7 +536,7 @@ module weevil_csre
     .addr      (macro_req[MEM_COV].addr),
     .din       (macro_req[MEM_COV].din[63:0]),
     .bm        (macro_req[MEM_COV].bm[63:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_COV]),
     .bist_men  (macro_bist_req[MEM_COV].men),
     .bist_wen  (macro_bist_req[MEM_COV].wen),
     .bist_ren  (macro_bist_req[MEM_COV].ren),
@@ -554,7 +554,7 @@ module weevil_csre
     .addr      (macro_req[MEM_MAG].addr),
     .din       (macro_req[MEM_MAG].din[31:0]),
     .bm        (macro_req[MEM_MAG].bm[31:0]),
-    .bist_en   (macro_bist_en),
+    .bist_en   (macro_bist_en[MEM_MAG]),
     .bist_men  (macro_bist_req[MEM_MAG].men),
     .bist_wen  (macro_bist_req[MEM_MAG].wen),
     .bist_ren  (macro_bist_req[MEM_MAG].ren),
