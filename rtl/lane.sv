@@ -48,6 +48,17 @@ module lane
   // Sign-extension correction of sixteen Booth rows, -2 x sum(2^(16+2k)) mod 2^33
   localparam logic [32:0] ROW_CONSTANT = 33'h1_5556_0000;
 
+  // Prefix adders, each 34 bits wide
+  localparam int ADDERS       = 6;
+  localparam int ADD_WIDTH    = 34;
+  localparam int ADD_LEVELS   = 6;
+  localparam int ADD_PRODUCT  = 0;
+  localparam int ADD_ACCUMULATE = 2;
+  localparam int ADD_ROUND    = 4;
+
+  // Clear copies per part in AC
+  localparam int CLEAR_COPIES = 4;
+
   // ============================================================================
   // RD, operand select
   // ============================================================================
@@ -82,9 +93,14 @@ module lane
   end
 
   // ---- operand registers ----
+  // rd_a_q and rd_b_q feed the real rows, copy_a_q and copy_b_q the
+  // imaginary rows. All four are kept, since merging them would double the
+  // load on every operand bit.
   logic        rd_clk;
   logic [31:0] rd_a_q;
   logic [31:0] rd_b_q;
+  logic [31:0] copy_a_q;
+  logic [31:0] copy_b_q;
 
   clock_gate u_gate_rd (
     .clk         (clk),
@@ -93,28 +109,39 @@ module lane
     .gclk        (rd_clk)
   );
 
+  (* keep *)
   always_ff @(posedge rd_clk) begin
     rd_a_q <= operand_a;
     rd_b_q <= operand_b;
   end
 
+  (* keep *)
+  always_ff @(posedge rd_clk) begin
+    copy_a_q <= operand_a;
+    copy_b_q <= operand_b;
+  end
+
   // ---- control to M1 ----
+  // A subtraction negates both real products of each part in the Booth rows,
+  // so AC only adds. Flip 0 and 1 belong to the real part, 2 and 3 to the
+  // imaginary part.
+  logic       subtract;
   logic       m1_valid_q;
-  logic [1:0] m1_acc_q;
-  logic       m1_conj_a_q;
-  logic       m1_conj_b_q;
+  logic       m1_clear_q;
+  logic [3:0] m1_flip_q;
   logic       m1_write_back_q;
   logic [4:0] m1_shift_q;
   logic       m1_wide_q;
   logic       m1_rf_write_q;
   logic [3:0] m1_rf_entry_q;
 
+  assign subtract = (op_acc == ACC_SUBTRACT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_valid_q      <= 1'b0;
-      m1_acc_q        <= 2'd0;
-      m1_conj_a_q     <= 1'b0;
-      m1_conj_b_q     <= 1'b0;
+      m1_clear_q      <= 1'b0;
+      m1_flip_q       <= 4'd0;
       m1_write_back_q <= 1'b0;
       m1_shift_q      <= 5'd0;
       m1_wide_q       <= 1'b0;
@@ -122,9 +149,11 @@ module lane
       m1_rf_entry_q   <= 4'd0;
     end else begin
       m1_valid_q      <= op_valid;
-      m1_acc_q        <= op_acc;
-      m1_conj_a_q     <= op_conj_a;
-      m1_conj_b_q     <= op_conj_b;
+      m1_clear_q      <= (op_acc == ACC_CLEAR);
+      m1_flip_q[0]    <= subtract;
+      m1_flip_q[1]    <= !(op_conj_a ^ op_conj_b) ^ subtract;
+      m1_flip_q[2]    <= op_conj_b ^ subtract;
+      m1_flip_q[3]    <= op_conj_a ^ subtract;
       m1_write_back_q <= op_write_back;
       m1_shift_q      <= op_shift;
       m1_wide_q       <= op_wide;
@@ -134,7 +163,7 @@ module lane
   end
 
   // ============================================================================
-  // M1, Booth partial products and carry-save reduction
+  // M1, Booth partial products and the first carry-save levels
   // ============================================================================
 
   // One radix-4 Booth row with its sign bit inverted. Flip negates the digit.
@@ -215,32 +244,11 @@ module lane
     return {carry, 1'b0, sum};
   endfunction
 
-  // ---- rows ----
-  logic [15:0]      a_re;
-  logic [15:0]      a_im;
-  logic [15:0]      b_re;
-  logic [15:0]      b_im;
-  logic             flip_re;
-  logic [17*33-1:0] re_rows;
-  logic [17*33-1:0] im_rows;
-
-  assign a_re    = rd_a_q[31:16];
-  assign a_im    = rd_a_q[15:0];
-  assign b_re    = rd_b_q[31:16];
-  assign b_im    = rd_b_q[15:0];
-  assign flip_re = ~(m1_conj_a_q ^ m1_conj_b_q);
-
-  assign re_rows = product_rows(a_re, b_re, 1'b0, a_im, b_im, flip_re);
-  assign im_rows = product_rows(a_re, b_im, m1_conj_b_q, a_im, b_re, m1_conj_a_q);
-
-  // ---- carry-save tree, 17 to 12 to 8 to 6 to 4 to 3 to 2 rows ----
-  function automatic logic [2*33-1:0] reduce_to_two(input logic [17*33-1:0] rows);
+  // ---- carry-save levels in M1, 17 to 12 to 8 to 6 rows ----
+  function automatic logic [6*33-1:0] reduce_early(input logic [17*33-1:0] rows);
     logic [12*33-1:0] level_1;
     logic [8*33-1:0]  level_2;
     logic [6*33-1:0]  level_3;
-    logic [4*33-1:0]  level_4;
-    logic [3*33-1:0]  level_5;
-    logic [2*33-1:0]  level_6;
     for (int g = 0; g < 5; g++) begin
       level_1[g*66 +: 66] = full_add(rows[(3*g)*33 +: 33], rows[(3*g+1)*33 +: 33], rows[(3*g+2)*33 +: 33]);
     end
@@ -252,8 +260,16 @@ module lane
       level_3[g*66 +: 66] = full_add(level_2[(3*g)*33 +: 33], level_2[(3*g+1)*33 +: 33], level_2[(3*g+2)*33 +: 33]);
     end
     level_3[4*33 +: 66] = level_2[6*33 +: 66];
+    return level_3;
+  endfunction
+
+  // ---- carry-save levels in M2, 6 to 4 to 3 to 2 rows ----
+  function automatic logic [2*33-1:0] reduce_late(input logic [6*33-1:0] rows);
+    logic [4*33-1:0] level_4;
+    logic [3*33-1:0] level_5;
+    logic [2*33-1:0] level_6;
     for (int g = 0; g < 2; g++) begin
-      level_4[g*66 +: 66] = full_add(level_3[(3*g)*33 +: 33], level_3[(3*g+1)*33 +: 33], level_3[(3*g+2)*33 +: 33]);
+      level_4[g*66 +: 66] = full_add(rows[(3*g)*33 +: 33], rows[(3*g+1)*33 +: 33], rows[(3*g+2)*33 +: 33]);
     end
     level_5[0 +: 66]  = full_add(level_4[0 +: 33], level_4[33 +: 33], level_4[66 +: 33]);
     level_5[66 +: 33] = level_4[99 +: 33];
@@ -261,9 +277,17 @@ module lane
     return level_6;
   endfunction
 
+  // ---- rows ----
+  logic [17*33-1:0] re_rows;
+  logic [17*33-1:0] im_rows;
+
+  assign re_rows = product_rows(rd_a_q[31:16], rd_b_q[31:16], m1_flip_q[0],
+                                rd_a_q[15:0], rd_b_q[15:0], m1_flip_q[1]);
+  assign im_rows = product_rows(copy_a_q[31:16], copy_b_q[15:0], m1_flip_q[2],
+                                copy_a_q[15:0], copy_b_q[31:16], m1_flip_q[3]);
+
   logic            m1_clk;
-  logic [2*33-1:0] m2_re_rows_q;
-  logic [2*33-1:0] m2_im_rows_q;
+  logic [6*33-1:0] m2_rows_q [2];
 
   clock_gate u_gate_m1 (
     .clk         (clk),
@@ -273,13 +297,13 @@ module lane
   );
 
   always_ff @(posedge m1_clk) begin
-    m2_re_rows_q <= reduce_to_two(re_rows);
-    m2_im_rows_q <= reduce_to_two(im_rows);
+    m2_rows_q[0] <= reduce_early(re_rows);
+    m2_rows_q[1] <= reduce_early(im_rows);
   end
 
   // ---- control to M2 ----
   logic       m2_valid_q;
-  logic [1:0] m2_acc_q;
+  logic       m2_clear_q;
   logic       m2_write_back_q;
   logic [4:0] m2_shift_q;
   logic       m2_wide_q;
@@ -289,7 +313,7 @@ module lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m2_valid_q      <= 1'b0;
-      m2_acc_q        <= 2'd0;
+      m2_clear_q      <= 1'b0;
       m2_write_back_q <= 1'b0;
       m2_shift_q      <= 5'd0;
       m2_wide_q       <= 1'b0;
@@ -297,7 +321,7 @@ module lane
       m2_rf_entry_q   <= 4'd0;
     end else begin
       m2_valid_q      <= m1_valid_q;
-      m2_acc_q        <= m1_acc_q;
+      m2_clear_q      <= m1_clear_q;
       m2_write_back_q <= m1_write_back_q;
       m2_shift_q      <= m1_shift_q;
       m2_wide_q       <= m1_wide_q;
@@ -307,16 +331,51 @@ module lane
   end
 
   // ============================================================================
-  // M2, carry-propagate add
+  // Prefix adders
   // ============================================================================
 
-  function automatic logic [32:0] resolve(input logic [2*33-1:0] rows);
-    return rows[0 +: 33] + rows[33 +: 33];
-  endfunction
+  // Kogge-Stone carry trees for the M2 products, the AC sums and the WB
+  // rounding. Their generate and propagate nets are kept: area mapping would
+  // otherwise fold each tree back into a ripple carry.
+  logic [ADD_WIDTH-1:0] add_a   [ADDERS];
+  logic [ADD_WIDTH-1:0] add_b   [ADDERS];
+  logic [ADD_WIDTH-1:0] add_sum [ADDERS];
+
+  for (genvar n = 0; n < ADDERS; n++) begin : g_adder
+    (* keep *) logic [ADD_WIDTH-1:0] carry_generate  [ADD_LEVELS+1];
+    (* keep *) logic [ADD_WIDTH-1:0] carry_propagate [ADD_LEVELS];
+
+    assign carry_generate[0]  = add_a[n] & add_b[n];
+    assign carry_propagate[0] = add_a[n] ^ add_b[n];
+
+    for (genvar level = 0; level < ADD_LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      for (genvar b = 0; b < ADD_WIDTH; b++) begin : g_bit
+        if (b >= SPAN) begin : g_merge
+          assign carry_generate[level+1][b] = carry_generate[level][b]
+                                            | (carry_propagate[level][b] & carry_generate[level][b-SPAN]);
+          if (level < ADD_LEVELS - 1) begin : g_next
+            assign carry_propagate[level+1][b] = carry_propagate[level][b] & carry_propagate[level][b-SPAN];
+          end
+        end else begin : g_pass
+          assign carry_generate[level+1][b] = carry_generate[level][b];
+          if (level < ADD_LEVELS - 1) begin : g_next
+            assign carry_propagate[level+1][b] = carry_propagate[level][b];
+          end
+        end
+      end
+    end
+
+    assign add_sum[n] = carry_propagate[0] ^ {carry_generate[ADD_LEVELS][ADD_WIDTH-2:0], 1'b0};
+  end
+
+  // ============================================================================
+  // M2, last carry-save levels and carry-propagate add
+  // ============================================================================
 
   logic              m2_clk;
-  logic signed [32:0] ac_product_re_q;
-  logic signed [32:0] ac_product_im_q;
+  logic signed [32:0] ac_product_q [2];
 
   clock_gate u_gate_m2 (
     .clk         (clk),
@@ -325,26 +384,41 @@ module lane
     .gclk        (m2_clk)
   );
 
-  always_ff @(posedge m2_clk) begin
-    ac_product_re_q <= resolve(m2_re_rows_q);
-    ac_product_im_q <= resolve(m2_im_rows_q);
+  for (genvar part = 0; part < 2; part++) begin : g_m2
+    logic [2*33-1:0] rows;
+
+    assign rows                     = reduce_late(m2_rows_q[part]);
+    assign add_a[ADD_PRODUCT+part] = {1'b0, rows[0 +: 33]};
+    assign add_b[ADD_PRODUCT+part] = {1'b0, rows[33 +: 33]};
   end
 
-  // ---- control to AC, decoded ----
-  logic       ac_valid_q;
-  logic       ac_clear_q;
-  logic       ac_subtract_q;
-  logic       ac_write_back_q;
-  logic [4:0] ac_shift_q;
-  logic       ac_wide_q;
-  logic       ac_rf_write_q;
-  logic [3:0] ac_rf_entry_q;
+  always_ff @(posedge m2_clk) begin
+    ac_product_q[0] <= add_sum[ADD_PRODUCT][32:0];
+    ac_product_q[1] <= add_sum[ADD_PRODUCT+1][32:0];
+  end
+
+  // ---- control to AC ----
+  // The clear is kept in several copies, each masking a few accumulator bits.
+  logic                    ac_valid_q;
+  logic [2*CLEAR_COPIES-1:0] ac_clear_q;
+  logic                    ac_write_back_q;
+  logic [4:0]              ac_shift_q;
+  logic                    ac_wide_q;
+  logic                    ac_rf_write_q;
+  logic [3:0]              ac_rf_entry_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ac_clear_q <= '0;
+    end else begin
+      ac_clear_q <= {(2*CLEAR_COPIES){m2_clear_q}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ac_valid_q      <= 1'b0;
-      ac_clear_q      <= 1'b0;
-      ac_subtract_q   <= 1'b0;
       ac_write_back_q <= 1'b0;
       ac_shift_q      <= 5'd0;
       ac_wide_q       <= 1'b0;
@@ -352,8 +426,6 @@ module lane
       ac_rf_entry_q   <= 4'd0;
     end else begin
       ac_valid_q      <= m2_valid_q;
-      ac_clear_q      <= (m2_acc_q == ACC_CLEAR);
-      ac_subtract_q   <= (m2_acc_q == ACC_SUBTRACT);
       ac_write_back_q <= m2_write_back_q;
       ac_shift_q      <= m2_shift_q;
       ac_wide_q       <= m2_wide_q;
@@ -366,38 +438,33 @@ module lane
   // AC, saturating accumulate
   // ============================================================================
 
-  logic signed [31:0] acc_re_q;
-  logic signed [31:0] acc_im_q;
+  // A sum can leave the 32-bit range only when the accumulator and the
+  // product share a sign, and then bit 31 of the sum differs from that sign.
+  // The limit follows the accumulator's sign, which is 0 after a clear.
+  logic [31:0] acc_q  [2];
+  logic [31:0] acc_next [2];
+  logic [1:0]  clipped;
 
-  // Subtraction inverts the product and carries in one
-  function automatic logic [32:0] accumulate(input logic [31:0] acc,
-                                             input logic [32:0] product,
-                                             input logic        clear,
-                                             input logic        subtract);
-    logic [33:0] acc_term;
-    logic [33:0] product_term;
-    logic [33:0] sum;
-    logic [31:0] result;
-    logic        clipped;
-    acc_term     = clear ? 34'd0 : {{2{acc[31]}}, acc};
-    product_term = {product[32], product} ^ {34{subtract}};
-    sum          = acc_term + product_term + {33'd0, subtract};
-    clipped      = (sum[33:31] != 3'b000) && (sum[33:31] != 3'b111);
-    if (!clipped) begin
-      result = sum[31:0];
-    end else if (sum[33]) begin
-      result = 32'h8000_0000;
-    end else begin
-      result = 32'h7FFF_FFFF;
+  for (genvar part = 0; part < 2; part++) begin : g_ac
+    logic [ADD_WIDTH-1:0] keep_mask;
+    logic [ADD_WIDTH-1:0] acc_term;
+    logic [31:0]          sum;
+    logic                 sign;
+
+    for (genvar b = 0; b < ADD_WIDTH; b++) begin : g_mask
+      assign keep_mask[b] = !ac_clear_q[part*CLEAR_COPIES + b*CLEAR_COPIES/ADD_WIDTH];
     end
-    return {clipped, result};
-  endfunction
 
-  logic [32:0] acc_re_next;
-  logic [32:0] acc_im_next;
+    assign acc_term = {acc_q[part][31], acc_q[part][31], acc_q[part]} & keep_mask;
+    assign sign     = acc_term[31];
 
-  assign acc_re_next = accumulate(acc_re_q, ac_product_re_q, ac_clear_q, ac_subtract_q);
-  assign acc_im_next = accumulate(acc_im_q, ac_product_im_q, ac_clear_q, ac_subtract_q);
+    assign add_a[ADD_ACCUMULATE+part] = acc_term;
+    assign add_b[ADD_ACCUMULATE+part] = {ac_product_q[part][32], ac_product_q[part]};
+    assign sum                        = add_sum[ADD_ACCUMULATE+part][31:0];
+
+    assign clipped[part]  = (sign == ac_product_q[part][32]) && (sum[31] != sign);
+    assign acc_next[part] = clipped[part] ? {sign, {31{!sign}}} : sum;
+  end
 
   logic ac_clk;
 
@@ -409,30 +476,40 @@ module lane
   );
 
   always_ff @(posedge ac_clk) begin
-    acc_re_q <= acc_re_next[31:0];
-    acc_im_q <= acc_im_next[31:0];
+    acc_q[0] <= acc_next[0];
+    acc_q[1] <= acc_next[1];
   end
 
   // ---- overflow and control to WB ----
+  // Shift and width are kept per part, since each bit drives a whole shifter.
   logic       wb_valid_q;
-  logic [4:0] wb_shift_q;
-  logic       wb_wide_q;
+  logic [4:0] wb_shift_q [2];
+  logic [1:0] wb_wide_q;
   logic       wb_rf_write_q;
   logic [3:0] wb_rf_entry_q;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_shift_q[0] <= 5'd0;
+      wb_shift_q[1] <= 5'd0;
+      wb_wide_q     <= 2'd0;
+    end else begin
+      wb_shift_q[0] <= ac_shift_q;
+      wb_shift_q[1] <= ac_shift_q;
+      wb_wide_q     <= {2{ac_wide_q}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_q    <= 1'b0;
       wb_valid_q    <= 1'b0;
-      wb_shift_q    <= 5'd0;
-      wb_wide_q     <= 1'b0;
       wb_rf_write_q <= 1'b0;
       wb_rf_entry_q <= 4'd0;
     end else begin
-      overflow_q    <= ac_valid_q && (acc_re_next[32] || acc_im_next[32]);
+      overflow_q    <= ac_valid_q && (clipped != 2'b00);
       wb_valid_q    <= ac_valid_q && ac_write_back_q;
-      wb_shift_q    <= ac_shift_q;
-      wb_wide_q     <= ac_wide_q;
       wb_rf_write_q <= ac_valid_q && ac_write_back_q && ac_rf_write_q;
       wb_rf_entry_q <= ac_rf_entry_q;
     end
@@ -445,9 +522,9 @@ module lane
   // (a + 2^(s-1)) >> s is (a >> s) plus bit s-1 of a. One shift of a with a
   // zero appended gives both, and the 16-bit limits are tested on the shifted
   // value beside the increment.
-  function automatic logic [31:0] round_part(input logic [31:0] acc,
-                                             input logic [4:0]  shift,
-                                             input logic        wide);
+  logic [31:0] rounded_part [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_wb
     logic signed [33:0] extended;
     logic signed [33:0] shifted;
     logic        [32:0] whole;
@@ -455,25 +532,33 @@ module lane
     logic        [32:0] rounded;
     logic               above;
     logic               below;
-    extended = {acc[31], acc, 1'b0};
-    shifted  = extended >>> shift;
-    whole    = shifted[33:1];
-    half_bit = shifted[0];
-    rounded  = whole + {32'd0, half_bit};
-    above    = !whole[32] && ((whole[31:15] != 17'h00000)
-                              || (half_bit && (whole[14:0] == 15'h7FFF)));
-    below    = whole[32] && (whole[31:15] != 17'h1FFFF)
-                         && !(half_bit && (whole[31:15] == 17'h1FFFE) && (whole[14:0] == 15'h7FFF));
-    if (wide) begin
-      return rounded[31:0];
-    end else if (above) begin
-      return 32'h0000_7FFF;
-    end else if (below) begin
-      return 32'hFFFF_8000;
-    end else begin
-      return {{16{rounded[15]}}, rounded[15:0]};
+
+    assign extended = {acc_q[part][31], acc_q[part], 1'b0};
+    assign shifted  = extended >>> wb_shift_q[part];
+    assign whole    = shifted[33:1];
+    assign half_bit = shifted[0];
+
+    assign add_a[ADD_ROUND+part] = {whole[32], whole};
+    assign add_b[ADD_ROUND+part] = {{(ADD_WIDTH-1){1'b0}}, half_bit};
+    assign rounded               = add_sum[ADD_ROUND+part][32:0];
+
+    assign above = !whole[32] && ((whole[31:15] != 17'h00000)
+                                  || (half_bit && (whole[14:0] == 15'h7FFF)));
+    assign below = whole[32] && (whole[31:15] != 17'h1FFFF)
+                             && !(half_bit && (whole[31:15] == 17'h1FFFE) && (whole[14:0] == 15'h7FFF));
+
+    always_comb begin
+      if (wb_wide_q[part]) begin
+        rounded_part[part] = rounded[31:0];
+      end else if (above) begin
+        rounded_part[part] = 32'h0000_7FFF;
+      end else if (below) begin
+        rounded_part[part] = 32'hFFFF_8000;
+      end else begin
+        rounded_part[part] = {{16{rounded[15]}}, rounded[15:0]};
+      end
     end
-  endfunction
+  end
 
   logic wb_clk;
 
@@ -485,7 +570,7 @@ module lane
   );
 
   always_ff @(posedge wb_clk) begin
-    wb_q <= {round_part(acc_re_q, wb_shift_q, wb_wide_q), round_part(acc_im_q, wb_shift_q, wb_wide_q)};
+    wb_q <= {rounded_part[0], rounded_part[1]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
