@@ -241,10 +241,6 @@ module sequencer
     endcase
   endfunction
 
-  function automatic logic bin_written(input logic [74:0] written, input logic [6:0] bin);
-    return (bin <= 7'd74) && written[bin];
-  endfunction
-
   // Covariance copy word n sits in ping frame 1
   function automatic load_op_t copy_load(input logic [6:0] n, input logic [3:0] entry);
     load_op_t op;
@@ -292,38 +288,83 @@ module sequencer
   store_op_t  next_store;
   logic [9:0] next_phase;
   logic       next_phi_step;
-  logic       next_mark;
-  logic [6:0] next_mark_bin;
 
   // ---- combine fields ----
   logic [7:0]  combine_u;
   logic [6:0]  combine_step;
-  logic        chan_valid;
-  logic [6:0]  chan_bin;
-  logic [6:0]  chan_bin_reversed;
   logic [6:0]  zero_index;
   logic [5:0]  zero_word;
-  logic [6:0]  zero_low_bin;
-  logic [6:0]  zero_high_bin;
 
-  assign combine_u         = slot_q[8:1];
-  assign combine_step      = 7'(combine_u - 8'd3);
-  assign chan_rstep        = combine_step;
-  assign chan_valid        = ((chan_rchan >= 7'd2) && (chan_rchan <= 7'd22))
-                          || ((chan_rchan >= 7'd26) && (chan_rchan <= 7'd76));
-  assign chan_bin          = chan_rchan - 7'd2;
-  assign chan_bin_reversed = reverse7(chan_bin);
-  assign zero_index        = 7'(slot_q - 9'(ZERO_START));
+  assign combine_u    = slot_q[8:1];
+  assign combine_step = 7'(combine_u - 8'd3);
+  assign zero_index   = 7'(slot_q - 9'(ZERO_START));
+  assign zero_word    = (zero_index < 7'd64) ? reverse6(zero_index[5:0]) : 6'(zero_index - 7'd64);
 
-  always_comb begin
-    if (zero_index < 7'd64) begin
-      zero_word     = reverse6(zero_index[5:0]);
-      zero_low_bin  = {1'b0, zero_index[5:0]};
-      zero_high_bin = {1'b1, zero_index[5:0]};
+  // ---- channel of the step, read ahead ----
+  // Slot s uses the channel of step (s >> 1) - 3. The table is read with the
+  // step of slot s + 2, the channel is registered, and its decode is
+  // registered again, so each is ready in its slot without a table read in
+  // front of it.
+  logic [8:0]  read_slot;
+  logic [6:0]  chan_rstep_q;
+  logic [6:0]  chan_q;
+  logic        mark_ahead;
+  logic        chan_valid_q;
+  logic [6:0]  chan_bin_q;
+  logic [6:0]  chan_bin_reversed_q;
+  logic [74:0] mark_bins_q;
+
+  assign read_slot  = slot_q + 9'd3;
+  assign chan_rstep = chan_rstep_q;
+  assign mark_ahead = (state_q == STATE_COMBINE) && slot_q[0] && (slot_q >= 9'd5) && (slot_q < 9'(ZERO_START - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_rstep_q        <= 7'd0;
+      chan_q              <= 7'd0;
+      chan_valid_q        <= 1'b0;
+      chan_bin_q          <= 7'd0;
+      chan_bin_reversed_q <= 7'd0;
+      mark_bins_q         <= '0;
     end else begin
-      zero_word     = 6'(zero_index - 7'd64);
-      zero_low_bin  = {zero_word, 1'b0};
-      zero_high_bin = {zero_word, 1'b1};
+      chan_rstep_q        <= 7'(read_slot[8:1] - 8'd3);
+      chan_q              <= chan_rchan;
+      chan_valid_q        <= ((chan_q >= 7'd2) && (chan_q <= 7'd22)) || ((chan_q >= 7'd26) && (chan_q <= 7'd76));
+      chan_bin_q          <= chan_q - 7'd2;
+      chan_bin_reversed_q <= reverse7(chan_q - 7'd2);
+      for (int b = 0; b < 75; b++) begin
+        mark_bins_q[b] <= mark_ahead && ((b <= 20) || (b >= 24)) && (chan_q == 7'(b + 2));
+      end
+    end
+  end
+
+  // ---- written bins of the zero fill, looked up a slot ahead ----
+  // The bins of slot s are registered in slot s - 2 and looked up in s - 1.
+  // The last bin is marked in slot 148, before the first lookup in slot 149.
+  logic [6:0]   lookup_index;
+  logic [6:0]   lookup_low_q;
+  logic [6:0]   lookup_high_q;
+  logic [127:0] written_bins;
+  logic [1:0]   zero_half_q;
+
+  assign lookup_index = 7'(slot_q + 9'd2 - 9'(ZERO_START));
+  assign written_bins = {53'd0, written_q};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_low_q  <= 7'd0;
+      lookup_high_q <= 7'd0;
+      zero_half_q   <= 2'b00;
+    end else begin
+      if (lookup_index < 7'd64) begin
+        lookup_low_q  <= {1'b0, lookup_index[5:0]};
+        lookup_high_q <= {1'b1, lookup_index[5:0]};
+      end else begin
+        lookup_low_q  <= {lookup_index[5:0], 1'b0};
+        lookup_high_q <= {lookup_index[5:0], 1'b1};
+      end
+      zero_half_q[0] <= !written_bins[lookup_low_q];
+      zero_half_q[1] <= !written_bins[lookup_high_q];
     end
   end
 
@@ -426,8 +467,6 @@ module sequencer
     next_store    = '0;
     next_phase    = 10'd0;
     next_phi_step = 1'b0;
-    next_mark     = 1'b0;
-    next_mark_bin = chan_bin;
 
     case (state_q)
 
@@ -468,28 +507,26 @@ module sequencer
             next_lane[1].rf_entry   = {2'b10, combine_step[1:0]};
             next_phase              = 10'(24'(phi_q + 24'd8192) >> 14);
             next_phi_step           = 1'b1;
-            next_mark               = chan_valid;
-            next_store.valid        = chan_valid;
+            next_store.valid        = chan_valid_q;
             next_store.source       = SOURCE_LANE;
             next_store.select       = 4'd1;
             next_store.mem          = STORE_PING;
-            next_store.addr         = {2'd0, chan_bin_reversed[6:1]};
-            next_store.half         = chan_bin_reversed[0] ? HALF_HIGH : HALF_LOW;
+            next_store.addr         = {2'd0, chan_bin_reversed_q[6:1]};
+            next_store.half         = chan_bin_reversed_q[0] ? HALF_HIGH : HALF_LOW;
           end else begin
-            next_store.valid        = chan_valid;
+            next_store.valid        = chan_valid_q;
             next_store.source       = SOURCE_ENTRY;
             next_store.select       = {2'b10, combine_step[1:0]};
             next_store.mem          = STORE_PING;
-            next_store.addr         = 8'd64 + {2'd0, chan_bin[6:1]};
-            next_store.half         = chan_bin[0] ? HALF_HIGH : HALF_LOW;
+            next_store.addr         = 8'd64 + {2'd0, chan_bin_q[6:1]};
+            next_store.half         = chan_bin_q[0] ? HALF_HIGH : HALF_LOW;
             next_store.copy        = 1'b1;
           end
         end
 
         if ((slot_q >= 9'(ZERO_START)) && (slot_q < 9'(ZERO_START + 102))) begin
-          next_store.half[0] = !bin_written(written_q, zero_low_bin);
-          next_store.half[1] = !bin_written(written_q, zero_high_bin);
-          next_store.valid   = next_store.half[0] || next_store.half[1];
+          next_store.half    = zero_half_q;
+          next_store.valid   = zero_half_q != 2'b00;
           next_store.source  = SOURCE_ZERO;
           next_store.mem     = STORE_PING;
           next_store.addr    = (zero_index < 7'd64) ? {2'd0, zero_word} : 8'd64 + {2'd0, zero_word};
@@ -840,12 +877,14 @@ module sequencer
   end
 
   // ---- drift phase and written bins of the combine ----
+  // Both start over in every idle cycle, so the last idle cycle, the one
+  // that starts the path, loads its increment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phi_q       <= 24'd0;
       increment_q <= 24'd0;
       written_q   <= '0;
-    end else if (path_start) begin
+    end else if (state_q == STATE_IDLE) begin
       phi_q       <= 24'd0;
       increment_q <= drift_inc[path_q*24 +: 24];
       written_q   <= '0;
@@ -853,9 +892,7 @@ module sequencer
       if (next_phi_step) begin
         phi_q <= phi_q + increment_q;
       end
-      if (next_mark) begin
-        written_q[next_mark_bin] <= 1'b1;
-      end
+      written_q <= written_q | mark_bins_q;
     end
   end
 
