@@ -8,6 +8,7 @@ module load_store
   input  logic                clk,
   input  logic                rst_n,
   input  logic                bridge_clear,
+  input  logic                scan_en,
 
   // ---- load command from the sequencer ----
   input  logic                load_valid,
@@ -28,7 +29,6 @@ module load_store
   input  logic [7:0]          store_addr,
   input  logic [1:0]          store_half,
   input  logic                store_copy,
-  input  logic                store_valid_q,
   input  logic [63:0]         store_q,
 
   // ---- tone unit write ----
@@ -85,51 +85,61 @@ module load_store
   // Load port
   // ============================================================================
 
-  // Command follows its read to the capture register, three cycles on
+  // Command follows its read to the capture register, three cycles on. The
+  // last stage holds the capture select one-hot, one bit per half word.
+  localparam int PICK_TONE_A_LOW  = 0;
+  localparam int PICK_TONE_A_HIGH = 1;
+  localparam int PICK_TONE_B_LOW  = 2;
+  localparam int PICK_TONE_B_HIGH = 3;
+  localparam int PICK_PING_LOW    = 4;
+  localparam int PICK_PING_HIGH   = 5;
+  localparam int PICK_PONG_LOW    = 6;
+  localparam int PICK_PONG_HIGH   = 7;
+
   logic [2:0]  load_line_valid_q;
-  logic [1:0]  load_line_mem_q   [3];
-  logic        load_line_half_q  [3];
+  logic [1:0]  load_line_mem_q   [2];
+  logic        load_line_half_q  [2];
   logic [3:0]  load_line_entry_q [3];
+  logic [7:0]  load_pick_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_line_valid_q <= 3'd0;
+      load_pick_q       <= 8'd0;
+      for (int d = 0; d < 2; d++) begin
+        load_line_mem_q[d]  <= 2'd0;
+        load_line_half_q[d] <= 1'b0;
+      end
       for (int d = 0; d < 3; d++) begin
-        load_line_mem_q[d]   <= 2'd0;
-        load_line_half_q[d]  <= 1'b0;
         load_line_entry_q[d] <= 4'd0;
       end
     end else begin
       load_line_valid_q    <= {load_line_valid_q[1:0], load_valid};
       load_line_mem_q[0]   <= load_mem;
       load_line_half_q[0]  <= load_half;
+      load_line_mem_q[1]   <= load_line_mem_q[0];
+      load_line_half_q[1]  <= load_line_half_q[0];
+      load_pick_q          <= 8'd1 << {load_line_mem_q[1], load_line_half_q[1]};
       load_line_entry_q[0] <= load_entry;
       for (int d = 1; d < 3; d++) begin
-        load_line_mem_q[d]   <= load_line_mem_q[d-1];
-        load_line_half_q[d]  <= load_line_half_q[d-1];
         load_line_entry_q[d] <= load_line_entry_q[d-1];
       end
     end
   end
 
   // ---- capture select and tone unpacking ----
-  logic [47:0] tone_word;
+  function automatic logic [31:0] unpack_tone(input logic [23:0] half_word);
+    return {{4{half_word[23]}}, half_word[23:12], {4{half_word[11]}}, half_word[11:0]};
+  endfunction
 
-  assign tone_word = (load_line_mem_q[2] == LOAD_TONE_B) ? tone_b_q : tone_a_q;
-
-  always_comb begin
-    case (load_line_mem_q[2])
-      LOAD_PING : rf_load_data = load_line_half_q[2] ? ping_q[63:32] : ping_q[31:0];
-      LOAD_PONG : rf_load_data = load_line_half_q[2] ? pong_q[63:32] : pong_q[31:0];
-      default : begin
-        if (load_line_half_q[2]) begin
-          rf_load_data = {{4{tone_word[47]}}, tone_word[47:36], {4{tone_word[35]}}, tone_word[35:24]};
-        end else begin
-          rf_load_data = {{4{tone_word[23]}}, tone_word[23:12], {4{tone_word[11]}}, tone_word[11:0]};
-        end
-      end
-    endcase
-  end
+  assign rf_load_data = ({32{load_pick_q[PICK_PING_LOW]}}    & ping_q[31:0])
+                      | ({32{load_pick_q[PICK_PING_HIGH]}}   & ping_q[63:32])
+                      | ({32{load_pick_q[PICK_PONG_LOW]}}    & pong_q[31:0])
+                      | ({32{load_pick_q[PICK_PONG_HIGH]}}   & pong_q[63:32])
+                      | ({32{load_pick_q[PICK_TONE_A_LOW]}}  & unpack_tone(tone_a_q[23:0]))
+                      | ({32{load_pick_q[PICK_TONE_A_HIGH]}} & unpack_tone(tone_a_q[47:24]))
+                      | ({32{load_pick_q[PICK_TONE_B_LOW]}}  & unpack_tone(tone_b_q[23:0]))
+                      | ({32{load_pick_q[PICK_TONE_B_HIGH]}} & unpack_tone(tone_b_q[47:24]));
 
   assign rf_load_write = load_line_valid_q[2];
   assign rf_load_entry = load_line_entry_q[2];
@@ -138,22 +148,45 @@ module load_store
   // Store port
   // ============================================================================
 
+  // The store's target is registered one-hot, beside the store port register,
+  // so the arbitration starts from a flop of its own.
   logic [1:0] store_mem_q;
   logic [7:0] store_addr_q;
   logic [1:0] store_half_q;
   logic       store_copy_q;
+  logic       store_ping;
+  logic       store_pong;
+  logic       store_cov;
+  logic       store_mag;
+  logic       store_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_mem_q   <= 2'd0;
-      store_addr_q  <= 8'd0;
-      store_half_q  <= 2'd0;
+      store_mem_q  <= 2'd0;
+      store_addr_q <= 8'd0;
+      store_half_q <= 2'd0;
       store_copy_q <= 1'b0;
     end else if (store_valid) begin
-      store_mem_q   <= store_mem;
-      store_addr_q  <= store_addr;
-      store_half_q  <= store_half;
+      store_mem_q  <= store_mem;
+      store_addr_q <= store_addr;
+      store_half_q <= store_half;
       store_copy_q <= store_copy;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_ping <= 1'b0;
+      store_pong <= 1'b0;
+      store_cov  <= 1'b0;
+      store_mag  <= 1'b0;
+      store_any  <= 1'b0;
+    end else begin
+      store_ping <= store_valid && (store_mem == STORE_PING);
+      store_pong <= store_valid && (store_mem == STORE_PONG);
+      store_cov  <= store_valid && (store_mem == STORE_COV);
+      store_mag  <= store_valid && (store_mem == STORE_MAG);
+      store_any  <= store_valid;
     end
   end
 
@@ -171,7 +204,7 @@ module load_store
   logic [63:0] store_data;
 
   assign store_word = store_copy_q ? {saturate_twelve(store_q[47:32]), saturate_twelve(store_q[15:0])}
-                                    : {store_q[47:32], store_q[15:0]};
+                                   : {store_q[47:32], store_q[15:0]};
 
   always_comb begin
     case (store_mem_q)
@@ -186,7 +219,8 @@ module load_store
   // ============================================================================
 
   logic        bus_window;
-  logic        bus_accept;
+  logic        bus_request;
+  logic        bus_accept_q;
   logic        bus_busy_q;
   logic        bus_answered_q;
   logic [1:0]  bus_target;
@@ -214,19 +248,23 @@ module load_store
   assign bus_read_only = bus_target[1] || !bus_offset4;
   assign bus_no_access = (bus_req.write && bus_read_only) || ((bus_target == WINDOW_COV) && bus_offset4);
 
-  logic        axi_pending_q;
+  // One access at a time. The bridge signals go straight into the accept
+  // register, and the access is taken a cycle later from the request that
+  // the bridge still holds. The cycle after a response is skipped while the
+  // bridge drops its request.
+  assign bus_request = bus_req_valid && !bridge_clear && bus_window && !bus_busy_q;
+
+  // ---- waiting access, one wait bit per window ----
   logic        axi_write_q;
-  logic [1:0]  axi_target_q;
   logic [7:0]  axi_addr_q;
   logic        axi_offset4_q;
   logic [23:0] axi_wdata_q;
   logic [2:0]  axi_wstrb_q;
+  logic [1:0]  axi_target_q;
+  logic [3:0]  axi_wait_q;
   logic [2:0]  axi_issue_q;
-  logic        axi_grant;
-
-  // One access at a time. The cycle after a response is skipped while the
-  // bridge drops its request.
-  assign bus_accept = bus_req_valid && bus_window && !bus_busy_q && !bridge_clear;
+  logic [3:0]  axi_grant;
+  logic        axi_granted;
 
   // ============================================================================
   // Arbitration
@@ -238,23 +276,15 @@ module load_store
   logic read_tone_b;
   logic tone_grant;
   logic tone_grant_q;
-  logic store_ping;
-  logic store_pong;
-  logic store_cov;
-  logic store_mag;
-  logic axi_on_cov;
-  logic axi_on_mag;
   logic tone_write_a;
   logic tone_write_b;
+  logic stream_cov;
+  logic stream_mag;
 
   assign load_tone_a = load_valid && (load_mem == LOAD_TONE_A);
   assign load_tone_b = load_valid && (load_mem == LOAD_TONE_B);
   assign read_tone_a = load_tone_a && load_read;
   assign read_tone_b = load_tone_b && load_read;
-  assign store_ping  = store_valid_q && (store_mem_q == STORE_PING);
-  assign store_pong  = store_valid_q && (store_mem_q == STORE_PONG);
-  assign store_cov   = store_valid_q && (store_mem_q == STORE_COV);
-  assign store_mag   = store_valid_q && (store_mem_q == STORE_MAG);
 
   // ---- tone unit write, into a cycle without a load read ----
   assign tone_grant   = tone_write.valid && !tone_grant_q && !mem_block
@@ -265,24 +295,22 @@ module load_store
   // ---- AXI, behind everything but the streamer ----
   // A read must also keep out of the cycle in which the load reuses the
   // capture register for the peer half. A write leaves that register alone.
-  always_comb begin
-    axi_grant = 1'b0;
-    if (axi_pending_q && !mem_block) begin
-      case (axi_target_q)
-        WINDOW_TONE_A : axi_grant = (axi_write_q ? !read_tone_a && !tone_grant : !load_tone_a && !tone_write_a);
-        WINDOW_TONE_B : axi_grant = (axi_write_q ? !read_tone_b && !tone_grant : !load_tone_b && !tone_write_b);
-        WINDOW_COV    : axi_grant = !store_cov;
-        default       : axi_grant = !store_mag;
-      endcase
-    end
-  end
-
-  assign axi_on_cov = axi_grant && (axi_target_q == WINDOW_COV);
-  assign axi_on_mag = axi_grant && (axi_target_q == WINDOW_MAG);
+  assign axi_grant[WINDOW_TONE_A] = axi_wait_q[WINDOW_TONE_A] && !mem_block
+                                 && (axi_write_q ? !read_tone_a && !tone_grant : !load_tone_a && !tone_write_a);
+  assign axi_grant[WINDOW_TONE_B] = axi_wait_q[WINDOW_TONE_B] && !mem_block
+                                 && (axi_write_q ? !read_tone_b && !tone_grant : !load_tone_b && !tone_write_b);
+  assign axi_grant[WINDOW_COV]    = axi_wait_q[WINDOW_COV] && !mem_block && !store_cov;
+  assign axi_grant[WINDOW_MAG]    = axi_wait_q[WINDOW_MAG] && !mem_block && !store_mag;
+  assign axi_granted              = axi_grant != 4'd0;
 
   // ---- result streamer, last ----
+  // A waiting AXI read of the same SRAM goes first, whether or not it is
+  // granted, so the streamer's grant does not wait for the AXI grant.
   assign stream_grant = stream_req_valid && !mem_block
-                     && (stream_req_mag ? (!store_mag && !axi_on_mag) : (!store_cov && !axi_on_cov));
+                     && (stream_req_mag ? !store_mag && !axi_wait_q[WINDOW_MAG]
+                                        : !store_cov && !axi_wait_q[WINDOW_COV]);
+  assign stream_cov   = stream_grant && !stream_req_mag;
+  assign stream_mag   = stream_grant && stream_req_mag;
 
   // ============================================================================
   // Request registers
@@ -317,7 +345,7 @@ module load_store
     end else if (tone_write_a) begin
       wen_d[MEM_TONE_A]  = 1'b1;
       addr_d[MEM_TONE_A] = tone_write.addr;
-    end else if (axi_grant && (axi_target_q == WINDOW_TONE_A)) begin
+    end else if (axi_grant[WINDOW_TONE_A]) begin
       wen_d[MEM_TONE_A]  = axi_write_q;
       ren_d[MEM_TONE_A]  = !axi_write_q;
       addr_d[MEM_TONE_A] = axi_addr_q;
@@ -329,7 +357,7 @@ module load_store
     end else if (tone_write_b) begin
       wen_d[MEM_TONE_B]  = 1'b1;
       addr_d[MEM_TONE_B] = tone_write.addr;
-    end else if (axi_grant && (axi_target_q == WINDOW_TONE_B)) begin
+    end else if (axi_grant[WINDOW_TONE_B]) begin
       wen_d[MEM_TONE_B]  = axi_write_q;
       ren_d[MEM_TONE_B]  = !axi_write_q;
       addr_d[MEM_TONE_B] = axi_addr_q;
@@ -356,10 +384,10 @@ module load_store
     if (store_cov) begin
       wen_d[MEM_COV]  = 1'b1;
       addr_d[MEM_COV] = store_addr_q;
-    end else if (axi_on_cov) begin
+    end else if (axi_grant[WINDOW_COV]) begin
       ren_d[MEM_COV]  = 1'b1;
       addr_d[MEM_COV] = axi_addr_q;
-    end else if (stream_grant && !stream_req_mag) begin
+    end else if (stream_cov) begin
       ren_d[MEM_COV]  = 1'b1;
       addr_d[MEM_COV] = stream_req_addr;
     end
@@ -367,10 +395,10 @@ module load_store
     if (store_mag) begin
       wen_d[MEM_MAG]  = 1'b1;
       addr_d[MEM_MAG] = store_addr_q;
-    end else if (axi_on_mag) begin
+    end else if (axi_grant[WINDOW_MAG]) begin
       ren_d[MEM_MAG]  = 1'b1;
       addr_d[MEM_MAG] = axi_addr_q;
-    end else if (stream_grant && stream_req_mag) begin
+    end else if (stream_mag) begin
       ren_d[MEM_MAG]  = 1'b1;
       addr_d[MEM_MAG] = stream_req_addr;
     end
@@ -399,10 +427,10 @@ module load_store
       end
       if (tone_grant) begin
         tone_mask_q <= 4'b0001;
-      end else if (axi_grant && axi_write_q) begin
+      end else if (axi_write_q && (axi_grant[WINDOW_TONE_A] || axi_grant[WINDOW_TONE_B])) begin
         tone_mask_q <= {axi_wstrb_q, 1'b0};
       end
-      if (store_valid_q) begin
+      if (store_any) begin
         store_mask_q <= store_half_q;
       end
     end
@@ -412,12 +440,22 @@ module load_store
   always_ff @(posedge clk) begin
     if (tone_grant) begin
       tone_din_q <= {24'd0, tone_write.data};
-    end else if (axi_grant && axi_write_q) begin
+    end else if (axi_write_q && (axi_grant[WINDOW_TONE_A] || axi_grant[WINDOW_TONE_B])) begin
       tone_din_q <= {axi_wdata_q, 24'd0};
     end
-    if (store_valid_q) begin
-      store_din_q <= store_data;
-    end
+  end
+
+  logic store_clk;
+
+  clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (store_any),
+    .test_enable (scan_en),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_din_q <= store_data;
   end
 
   always_comb begin
@@ -471,71 +509,89 @@ module load_store
     end
   end
 
+  // ---- the accepted access, taken from the held request ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_write_q   <= 1'b0;
+      axi_target_q  <= 2'd0;
+      axi_addr_q    <= 8'd0;
+      axi_offset4_q <= 1'b0;
+      axi_wdata_q   <= 24'd0;
+      axi_wstrb_q   <= 3'd0;
+    end else if (bus_accept_q) begin
+      axi_write_q   <= bus_req.write;
+      axi_target_q  <= bus_target;
+      axi_addr_q    <= (bus_target == WINDOW_MAG) ? bus_req.addr[9:2] : bus_req.addr[10:3];
+      axi_offset4_q <= bus_offset4;
+      axi_wdata_q   <= bus_req.wdata[23:0];
+      axi_wstrb_q   <= bus_req.wstrb[2:0];
+    end
+  end
+
   // axi_issue_q follows a granted access to the SRAM pins and to its capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      axi_pending_q  <= 1'b0;
-      axi_write_q    <= 1'b0;
-      axi_target_q   <= 2'd0;
-      axi_addr_q     <= 8'd0;
-      axi_offset4_q  <= 1'b0;
-      axi_wdata_q    <= 24'd0;
-      axi_wstrb_q    <= 3'd0;
+      bus_accept_q   <= 1'b0;
+      axi_wait_q     <= 4'd0;
       axi_issue_q    <= 3'd0;
       bus_busy_q     <= 1'b0;
       bus_answered_q <= 1'b0;
       bus_resp_valid <= 1'b0;
-      bus_resp       <= '0;
     end else if (bridge_clear) begin
-      axi_pending_q  <= 1'b0;
+      bus_accept_q   <= 1'b0;
+      axi_wait_q     <= 4'd0;
       axi_issue_q    <= 3'd0;
       bus_busy_q     <= 1'b0;
       bus_answered_q <= 1'b0;
       bus_resp_valid <= 1'b0;
-      bus_resp       <= '0;
     end else begin
+      bus_accept_q   <= bus_request;
       bus_resp_valid <= 1'b0;
-      axi_issue_q    <= {axi_issue_q[1:0], axi_grant};
+      axi_issue_q    <= {axi_issue_q[1:0], axi_granted};
       bus_answered_q <= bus_resp_valid;
-      if (bus_accept) begin
+      if (bus_request) begin
         bus_busy_q <= 1'b1;
       end else if (bus_answered_q) begin
         bus_busy_q <= 1'b0;
       end
 
-      if (bus_accept) begin
-        axi_write_q   <= bus_req.write;
-        axi_target_q  <= bus_target;
-        axi_addr_q    <= (bus_target == WINDOW_MAG) ? bus_req.addr[9:2] : bus_req.addr[10:3];
-        axi_offset4_q <= bus_offset4;
-        axi_wdata_q   <= bus_req.wdata[23:0];
-        axi_wstrb_q   <= bus_req.wstrb[2:0];
+      if (bus_accept_q) begin
         if (bus_no_access) begin
           bus_resp_valid <= 1'b1;
-          bus_resp.resp  <= bus_req.write ? RESP_SLVERR : RESP_OKAY;
-          bus_resp.rdata <= 64'd0;
         end else begin
-          axi_pending_q  <= 1'b1;
+          axi_wait_q[bus_target] <= 1'b1;
         end
       end
 
-      if (axi_grant) begin
-        axi_pending_q <= 1'b0;
+      if (axi_granted) begin
+        axi_wait_q <= 4'd0;
       end
 
       // a request that met the BIST block at the SRAM is tried again
       if (axi_issue_q[0] && mem_block) begin
-        axi_pending_q <= 1'b1;
-        axi_issue_q   <= 3'd0;
+        axi_wait_q[axi_target_q] <= 1'b1;
+        axi_issue_q              <= 3'd0;
       end else if (axi_issue_q[0] && axi_write_q) begin
         bus_resp_valid <= 1'b1;
-        bus_resp.resp  <= RESP_OKAY;
-        bus_resp.rdata <= 64'd0;
       end else if (axi_issue_q[2] && !axi_write_q) begin
         bus_resp_valid <= 1'b1;
-        bus_resp.resp  <= RESP_OKAY;
-        bus_resp.rdata <= axi_rdata;
       end
+    end
+  end
+
+  // ---- response data, taken by the bridge only with the valid ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_resp <= '0;
+    end else if (bus_accept_q && bus_no_access) begin
+      bus_resp.resp  <= bus_req.write ? RESP_SLVERR : RESP_OKAY;
+      bus_resp.rdata <= 64'd0;
+    end else if (axi_issue_q[0] && axi_write_q) begin
+      bus_resp.resp  <= RESP_OKAY;
+      bus_resp.rdata <= 64'd0;
+    end else if (axi_issue_q[2] && !axi_write_q) begin
+      bus_resp.resp  <= RESP_OKAY;
+      bus_resp.rdata <= axi_rdata;
     end
   end
 

@@ -59,70 +59,67 @@ module proc_core
   // Internal nets
   // ============================================================================
 
-  logic                    load_valid;
-  logic [1:0]              load_mem;
-  logic                    load_read;
-  logic [7:0]              load_addr;
-  logic                    load_half;
-  logic [3:0]              load_entry;
+  logic                          load_valid;
+  logic [1:0]                    load_mem;
+  logic                          load_read;
+  logic [7:0]                    load_addr;
+  logic                          load_half;
+  logic [3:0]                    load_entry;
 
-  logic [LANES-1:0]        op_valid;
-  logic [LANES*2-1:0]      op_acc;
-  logic [LANES-1:0]        op_conj_b;
-  logic [LANES-1:0]        op_a_bypass;
-  logic [LANES*4-1:0]      op_a_index;
-  logic [LANES*2-1:0]      op_b_source;
-  logic [LANES*4-1:0]      op_b_index;
-  logic [LANES-1:0]        op_write_back;
-  logic [LANES*5-1:0]      op_shift;
-  logic [LANES-1:0]        op_wide;
-  logic [LANES-1:0]        op_rf_write;
-  logic [LANES*4-1:0]      op_rf_entry;
-  logic [9:0]              phase;
+  logic [LANES-1:0]              op_valid;
+  logic [LANES*2-1:0]            op_acc;
+  logic [LANES-1:0]              op_conj_b;
+  logic [LANES-1:0]              op_a_bypass;
+  logic [LANES*4-1:0]            op_a_index;
+  logic [LANES*2-1:0]            op_b_source;
+  logic [LANES*4-1:0]            op_b_index;
+  logic [LANES-1:0]              op_write_back;
+  logic [LANES*5-1:0]            op_shift;
+  logic [LANES-1:0]              op_wide;
+  logic [LANES-1:0]              op_rf_write;
+  logic [LANES*4-1:0]            op_rf_entry;
+  logic [9:0]                    phase;
 
-  logic                    store_valid;
-  logic [1:0]              store_source;
-  logic [3:0]              store_select;
-  logic [1:0]              store_mem;
-  logic [7:0]              store_addr;
-  logic [1:0]              store_half;
-  logic                    store_copy;
-  logic                    store_valid_q;
-  logic [63:0]             store_q;
+  logic                          store_valid;
+  logic [RF_ENTRIES+LANES-1:0]   store_pick;
+  logic [1:0]                    store_mem;
+  logic [7:0]                    store_addr;
+  logic [1:0]                    store_half;
+  logic                          store_copy;
+  logic [63:0]                   store_q;
 
-  logic [2*LANES-1:0]      read_en;
-  logic [2*LANES*4-1:0]    read_entry;
-  logic [2*LANES*32-1:0]   read_data;
-  logic [LANES-1:0]        lane_write;
-  logic [LANES*4-1:0]      lane_entry;
-  logic [LANES*64-1:0]     lane_data;
-  logic [LANES*32-1:0]     bypass;
-  logic [LANES-1:0]        lane_overflow;
-  logic                    rf_conflict;
+  logic [2*LANES*RF_ENTRIES-1:0] read_pick;
+  logic [2*LANES*32-1:0]         read_data;
+  logic [LANES-1:0]              lane_write;
+  logic [LANES*4-1:0]            lane_entry;
+  logic [LANES*64-1:0]           lane_data;
+  logic [LANES*32-1:0]           bypass;
+  logic [LANES-1:0]              lane_overflow;
+  logic                          rf_conflict;
 
-  logic                    rf_load_write;
-  logic [3:0]              rf_load_entry;
-  logic [31:0]             rf_load_data;
+  logic                          rf_load_write;
+  logic [3:0]                    rf_load_entry;
+  logic [31:0]                   rf_load_data;
 
-  logic signed [15:0]      cos_q;
-  logic signed [15:0]      sin_q;
+  logic signed [15:0]            cos_q;
+  logic signed [15:0]            sin_q;
 
-  logic [1:0]              held_stream;
-  logic [1:0]              held_fw;
-  logic [1:0]              hold_set_stream;
-  logic [1:0]              hold_set_fw;
-  logic [1:0]              release_fw;
-  logic [1:0]              release_stream;
+  logic [1:0]                    held_stream;
+  logic [1:0]                    held_fw;
+  logic [1:0]                    hold_set_stream;
+  logic [1:0]                    hold_set_fw;
+  logic [1:0]                    release_fw;
+  logic [1:0]                    release_stream;
 
-  logic                    stream_req_valid;
-  logic                    stream_req_mag;
-  logic [7:0]              stream_req_addr;
-  logic                    stream_grant;
+  logic                          stream_req_valid;
+  logic                          stream_req_mag;
+  logic [7:0]                    stream_req_addr;
+  logic                          stream_grant;
 
-  logic                    core_resp_valid;
-  bus_response_t           core_resp;
-  logic                    window_resp_valid;
-  bus_response_t           window_resp;
+  logic                          core_resp_valid;
+  bus_response_t                 core_resp;
+  logic                          window_resp_valid;
+  bus_response_t                 window_resp;
 
   // ============================================================================
   // Sequencer
@@ -163,6 +160,7 @@ module proc_core
     .op_a_index      (op_a_index),
     .op_b_source     (op_b_source),
     .op_b_index      (op_b_index),
+    .read_pick       (read_pick),
     .op_write_back   (op_write_back),
     .op_shift        (op_shift),
     .op_wide         (op_wide),
@@ -170,8 +168,7 @@ module proc_core
     .op_rf_entry     (op_rf_entry),
     .phase           (phase),
     .store_valid     (store_valid),
-    .store_source    (store_source),
-    .store_select    (store_select),
+    .store_pick      (store_pick),
     .store_mem       (store_mem),
     .store_addr      (store_addr),
     .store_half      (store_half),
@@ -200,21 +197,11 @@ module proc_core
   // Register file and lanes
   // ============================================================================
 
-  always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      read_en[2*n]               = op_valid[n] && !op_a_bypass[n];
-      read_en[2*n+1]             = op_valid[n] && (op_b_source[n*2 +: 2] == 2'd0);
-      read_entry[2*n*4 +: 4]     = op_a_index[n*4 +: 4];
-      read_entry[(2*n+1)*4 +: 4] = op_b_index[n*4 +: 4];
-    end
-  end
-
   regfile u_regfile (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_en       (read_en),
-    .read_entry    (read_entry),
+    .read_pick     (read_pick),
     .read_data     (read_data),
     .lane_write    (lane_write),
     .lane_entry    (lane_entry),
@@ -223,9 +210,7 @@ module proc_core
     .load_entry    (rf_load_entry),
     .load_data     (rf_load_data),
     .store_valid   (store_valid),
-    .store_source  (store_source),
-    .store_select  (store_select),
-    .store_valid_q (store_valid_q),
+    .store_pick    (store_pick),
     .store_q       (store_q),
     .conflict_q    (rf_conflict)
   );
@@ -273,6 +258,7 @@ module proc_core
     .clk              (clk),
     .rst_n            (rst_n),
     .bridge_clear     (bridge_clear),
+    .scan_en          (scan_en),
     .load_valid       (load_valid),
     .load_mem         (load_mem),
     .load_read        (load_read),
@@ -287,7 +273,6 @@ module proc_core
     .store_addr       (store_addr),
     .store_half       (store_half),
     .store_copy      (store_copy),
-    .store_valid_q    (store_valid_q),
     .store_q          (store_q),
     .tone_write       (tone_write),
     .tone_write_done  (tone_write_done),

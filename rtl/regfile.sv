@@ -9,9 +9,8 @@ module regfile
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  // ---- lane read ports, 2n and 2n+1 for lane n ----
-  input  logic [2*LANES-1:0]            read_en,
-  input  logic [2*LANES*4-1:0]          read_entry,
+  // ---- lane read ports, 2n and 2n+1 for lane n, one-hot entry select ----
+  input  logic [2*LANES*RF_ENTRIES-1:0] read_pick,
   output logic [2*LANES*32-1:0]         read_data,
 
   // ---- lane write ports, from wb_q ----
@@ -24,18 +23,13 @@ module regfile
   input  logic [3:0]                    load_entry,
   input  logic [31:0]                   load_data,
 
-  // ---- store port ----
+  // ---- store port, one-hot select of an entry or a lane ----
   input  logic                          store_valid,
-  input  logic [1:0]                    store_source,
-  input  logic [3:0]                    store_select,
-  output logic                          store_valid_q,
+  input  logic [RF_ENTRIES+LANES-1:0]   store_pick,
   output logic [63:0]                   store_q,
 
   output logic                          conflict_q
 );
-
-  localparam logic [1:0] STORE_ENTRY = 2'd0;
-  localparam logic [1:0] STORE_LANE  = 2'd1;
 
   logic [31:0] entry_q [RF_ENTRIES];
 
@@ -124,7 +118,10 @@ module regfile
 
   always_comb begin
     for (int p = 0; p < 2 * LANES; p++) begin
-      read_data[p*32 +: 32] = entry_q[read_entry[p*4 +: 4]];
+      read_data[p*32 +: 32] = 32'd0;
+      for (int e = 0; e < RF_ENTRIES; e++) begin
+        read_data[p*32 +: 32] |= {32{read_pick[p*RF_ENTRIES + e]}} & entry_q[e];
+      end
     end
   end
 
@@ -132,10 +129,10 @@ module regfile
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2 * LANES; p++) begin
       for (int n = 0; n < LANES; n++) begin
-        if (rst_n && read_en[p] && lane_write[n]) begin
-          assert (read_entry[p*4 +: 4] != lane_entry[n*4 +: 4])
+        if (rst_n && lane_write[n]) begin
+          assert (!read_pick[p*RF_ENTRIES + lane_entry[n*4 +: 4]])
             else $error("lane %0d reads entry %0d through the register file while lane %0d writes it",
-                        p / 2, read_entry[p*4 +: 4], n);
+                        p / 2, lane_entry[n*4 +: 4], n);
         end
       end
     end
@@ -145,25 +142,18 @@ module regfile
   // Store port
   // ============================================================================
 
-  logic [31:0] store_entry_word;
+  // An entry is widened to 32 bits per part, a lane's write-back is taken
+  // whole, and no select stores zero.
   logic [63:0] store_data;
 
-  assign store_entry_word = entry_q[store_select];
-
   always_comb begin
-    case (store_source)
-      STORE_ENTRY : store_data = {{16{store_entry_word[31]}}, store_entry_word[31:16],
-                                  {16{store_entry_word[15]}}, store_entry_word[15:0]};
-      STORE_LANE  : store_data = lane_data[store_select[1:0]*64 +: 64];
-      default     : store_data = 64'd0;
-    endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_valid_q <= 1'b0;
-    end else begin
-      store_valid_q <= store_valid;
+    store_data = 64'd0;
+    for (int e = 0; e < RF_ENTRIES; e++) begin
+      store_data |= {64{store_pick[e]}} & {{16{entry_q[e][31]}}, entry_q[e][31:16],
+                                            {16{entry_q[e][15]}}, entry_q[e][15:0]};
+    end
+    for (int n = 0; n < LANES; n++) begin
+      store_data |= {64{store_pick[RF_ENTRIES + n]}} & lane_data[n*64 +: 64];
     end
   end
 

@@ -39,25 +39,24 @@ module result_stream
   // Read side
   // ============================================================================
 
+  // The request comes from registers: the fields of the next read are
+  // computed from the index before the grant moves it.
   logic       active_q;
   logic       half_q;
   logic       last_half_q;
   logic [7:0] read_index_q;
   logic [1:0] reserved_q;
-  logic       beat_start;
-  logic       is_mag;
-  logic [7:0] mag_index;
+  logic       more_q;
+  logic       is_mag_q;
+  logic       beat_start_q;
+  logic       last_read_q;
+  logic [6:0] read_addr_q;
   logic       pop;
   logic       finish;
 
-  assign is_mag     = (read_index_q >= 8'(COV_READS));
-  assign mag_index  = read_index_q - 8'(COV_READS);
-  assign beat_start = !is_mag || !mag_index[0];
-
-  assign stream_req_valid = active_q && (read_index_q < 8'(READS))
-                         && (!beat_start || (reserved_q < 2'(DEPTH)));
-  assign stream_req_mag   = is_mag;
-  assign stream_req_addr  = {half_q, is_mag ? mag_index[6:0] : read_index_q[6:0]};
+  assign stream_req_valid = active_q && more_q && (!beat_start_q || !reserved_q[1]);
+  assign stream_req_mag   = is_mag_q;
+  assign stream_req_addr  = {half_q, read_addr_q};
 
   assign finish         = res_valid && res_ready && res_last;
   assign release_stream = {2{finish}} & {half_q, !half_q};
@@ -68,8 +67,18 @@ module result_stream
       half_q       <= 1'b0;
       last_half_q  <= 1'b1;
       read_index_q <= 8'd0;
+      more_q       <= 1'b1;
+      is_mag_q     <= 1'b0;
+      beat_start_q <= 1'b1;
+      last_read_q  <= 1'b0;
+      read_addr_q  <= 7'd0;
     end else if (!active_q) begin
       read_index_q <= 8'd0;
+      more_q       <= 1'b1;
+      is_mag_q     <= 1'b0;
+      beat_start_q <= 1'b1;
+      last_read_q  <= 1'b0;
+      read_addr_q  <= 7'd0;
       if (held_stream[!last_half_q]) begin
         active_q <= 1'b1;
         half_q   <= !last_half_q;
@@ -80,6 +89,11 @@ module result_stream
     end else begin
       if (stream_grant) begin
         read_index_q <= read_index_q + 8'd1;
+        more_q       <= (read_index_q != 8'(READS - 1));
+        is_mag_q     <= (read_index_q >= 8'(COV_READS - 1));
+        beat_start_q <= (read_index_q < 8'(COV_READS - 1)) || read_index_q[0];
+        last_read_q  <= (read_index_q == 8'(READS - 2));
+        read_addr_q  <= (read_index_q == 8'(COV_READS - 1)) ? 7'd0 : read_addr_q + 7'd1;
       end
       if (finish) begin
         active_q    <= 1'b0;
@@ -93,7 +107,7 @@ module result_stream
     if (!rst_n) begin
       reserved_q <= 2'd0;
     end else begin
-      reserved_q <= reserved_q + 2'(stream_grant && beat_start) - 2'(pop);
+      reserved_q <= reserved_q + 2'(stream_grant && beat_start_q) - 2'(pop);
     end
   end
 
@@ -103,9 +117,9 @@ module result_stream
   logic [1:0] read_kind;
 
   always_comb begin
-    if (!is_mag) begin
+    if (!is_mag_q) begin
       read_kind = KIND_COV;
-    end else if (!mag_index[0]) begin
+    end else if (beat_start_q) begin
       read_kind = KIND_MAG_LOW;
     end else begin
       read_kind = KIND_MAG_HIGH;
@@ -122,7 +136,7 @@ module result_stream
       kind_line_q[0] <= stream_grant ? read_kind : 2'd0;
       kind_line_q[1] <= kind_line_q[0];
       kind_line_q[2] <= kind_line_q[1];
-      last_line_q    <= {last_line_q[1:0], stream_grant && (read_index_q == 8'(READS - 1))};
+      last_line_q    <= {last_line_q[1:0], stream_grant && last_read_q};
     end
   end
 
@@ -140,7 +154,6 @@ module result_stream
 
   assign push      = (kind_line_q[2] == KIND_COV) || (kind_line_q[2] == KIND_MAG_HIGH);
   assign push_data = (kind_line_q[2] == KIND_COV) ? {last_line_q[2], cov_q} : {last_line_q[2], mag_q, low_q};
-  assign pop       = (count_q != 2'd0) && (!res_valid || res_ready);
 
   always_ff @(posedge clk) begin
     if (kind_line_q[2] == KIND_MAG_LOW) begin
@@ -167,7 +180,16 @@ module result_stream
   // Output registers beside the east pins
   // ============================================================================
 
-  // res_ready acts here directly, so a beat moves on the edge it is accepted
+  // res_ready acts here directly, so a beat moves on the edge it is accepted.
+  // The load conditions with and without res_ready come from registers and
+  // are kept, so res_ready meets only the 2:1 select of the register enable.
+  (* keep *) logic take_ready;
+  (* keep *) logic take_wait;
+
+  assign take_ready = (count_q != 2'd0);
+  assign take_wait  = (count_q != 2'd0) && !res_valid;
+  assign pop        = res_ready ? take_ready : take_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;

@@ -5,72 +5,72 @@
 module sequencer
   import weevil_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   bridge_clear,
-  input  logic                   scan_en,
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          bridge_clear,
+  input  logic                          scan_en,
 
   // ---- configuration and procedure ----
-  input  config_t                cfg_live,
-  output config_t                cfg,
-  output logic                   start,
-  input  logic                   stored_valid,
-  input  logic [1:0]             stored_path,
-  input  logic [6:0]             stored_step,
-  input  logic                   short_tone,
-  output logic [6:0]             chan_rstep,
-  input  logic [6:0]             chan_rchan,
-  input  logic [PATHS*24-1:0]    drift_inc,
-  input  logic                   corr_done,
-  input  corr_status_t           corr_status,
+  input  config_t                       cfg_live,
+  output config_t                       cfg,
+  output logic                          start,
+  input  logic                          stored_valid,
+  input  logic [1:0]                    stored_path,
+  input  logic [6:0]                    stored_step,
+  input  logic                          short_tone,
+  output logic [6:0]                    chan_rstep,
+  input  logic [6:0]                    chan_rchan,
+  input  logic [PATHS*24-1:0]           drift_inc,
+  input  logic                          corr_done,
+  input  corr_status_t                  corr_status,
 
   // ---- core registers over the bridge ----
-  input  logic                   bus_req_valid,
-  input  bus_request_t           bus_req,
-  output logic                   bus_resp_valid,
-  output bus_response_t          bus_resp,
-  output logic                   irq_q,
+  input  logic                          bus_req_valid,
+  input  bus_request_t                  bus_req,
+  output logic                          bus_resp_valid,
+  output bus_response_t                 bus_resp,
+  output logic                          irq_q,
 
   // ---- load command, one cycle before the SRAM request ----
-  output logic                   load_valid,
-  output logic [1:0]             load_mem,
-  output logic                   load_read,
-  output logic [7:0]             load_addr,
-  output logic                   load_half,
-  output logic [3:0]             load_entry,
+  output logic                          load_valid,
+  output logic [1:0]                    load_mem,
+  output logic                          load_read,
+  output logic [7:0]                    load_addr,
+  output logic                          load_half,
+  output logic [3:0]                    load_entry,
 
   // ---- lane instructions at RD ----
-  output logic [LANES-1:0]       op_valid,
-  output logic [LANES*2-1:0]     op_acc,
-  output logic [LANES-1:0]       op_conj_b,
-  output logic [LANES-1:0]       op_a_bypass,
-  output logic [LANES*4-1:0]     op_a_index,
-  output logic [LANES*2-1:0]     op_b_source,
-  output logic [LANES*4-1:0]     op_b_index,
-  output logic [LANES-1:0]       op_write_back,
-  output logic [LANES*5-1:0]     op_shift,
-  output logic [LANES-1:0]       op_wide,
-  output logic [LANES-1:0]       op_rf_write,
-  output logic [LANES*4-1:0]     op_rf_entry,
-  output logic [9:0]             phase,
+  output logic [LANES-1:0]              op_valid,
+  output logic [LANES*2-1:0]            op_acc,
+  output logic [LANES-1:0]              op_conj_b,
+  output logic [LANES-1:0]              op_a_bypass,
+  output logic [LANES*4-1:0]            op_a_index,
+  output logic [LANES*2-1:0]            op_b_source,
+  output logic [LANES*4-1:0]            op_b_index,
+  output logic [2*LANES*RF_ENTRIES-1:0] read_pick,
+  output logic [LANES-1:0]              op_write_back,
+  output logic [LANES*5-1:0]            op_shift,
+  output logic [LANES-1:0]              op_wide,
+  output logic [LANES-1:0]              op_rf_write,
+  output logic [LANES*4-1:0]            op_rf_entry,
+  output logic [9:0]                    phase,
 
   // ---- store command, in the cycle the store port register loads ----
-  output logic                   store_valid,
-  output logic [1:0]             store_source,
-  output logic [3:0]             store_select,
-  output logic [1:0]             store_mem,
-  output logic [7:0]             store_addr,
-  output logic [1:0]             store_half,
-  output logic                   store_copy,
+  output logic                          store_valid,
+  output logic [RF_ENTRIES+LANES-1:0]   store_pick,
+  output logic [1:0]                    store_mem,
+  output logic [7:0]                    store_addr,
+  output logic [1:0]                    store_half,
+  output logic                          store_copy,
 
   // ---- status from the datapath ----
-  input  logic [LANES-1:0]       lane_overflow,
-  input  logic                   rf_conflict,
-  input  logic [1:0]             held_stream,
-  input  logic [1:0]             held_fw,
-  output logic [1:0]             hold_set_stream,
-  output logic [1:0]             hold_set_fw,
-  output logic [1:0]             release_fw
+  input  logic [LANES-1:0]              lane_overflow,
+  input  logic                          rf_conflict,
+  input  logic [1:0]                    held_stream,
+  input  logic [1:0]                    held_fw,
+  output logic [1:0]                    hold_set_stream,
+  output logic [1:0]                    hold_set_fw,
+  output logic [1:0]                    release_fw
 );
 
   // ============================================================================
@@ -975,9 +975,36 @@ module sequencer
     end
   end
 
+  // ---- register file selects, one-hot beside the last line stage ----
+  // Read port 2n is operand A of lane n and port 2n + 1 operand B. Store
+  // select bits 0 to 15 pick an entry, the bits above a lane's write-back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pick  <= '0;
+      store_pick <= '0;
+    end else begin
+      read_pick  <= '0;
+      store_pick <= '0;
+      for (int n = 0; n < 2; n++) begin
+        if (lane_line_q[LANE_DELAY-1][n].valid && !lane_line_q[LANE_DELAY-1][n].a_bypass) begin
+          read_pick[(2*n)*RF_ENTRIES + lane_line_q[LANE_DELAY-1][n].a_index] <= 1'b1;
+        end
+        if (lane_line_q[LANE_DELAY-1][n].valid && (lane_line_q[LANE_DELAY-1][n].b_source == B_REGISTER)) begin
+          read_pick[(2*n+1)*RF_ENTRIES + lane_line_q[LANE_DELAY-1][n].b_index] <= 1'b1;
+        end
+      end
+      if (store_line_q[STORE_DELAY-1].valid) begin
+        case (store_line_q[STORE_DELAY-1].source)
+          SOURCE_ENTRY : store_pick[store_line_q[STORE_DELAY-1].select] <= 1'b1;
+          SOURCE_LANE  : store_pick[RF_ENTRIES + store_line_q[STORE_DELAY-1].select[0]] <= 1'b1;
+          default      : begin
+          end
+        endcase
+      end
+    end
+  end
+
   assign store_valid  = store_line_q[STORE_DELAY].valid;
-  assign store_source = store_line_q[STORE_DELAY].source;
-  assign store_select = store_line_q[STORE_DELAY].select;
   assign store_mem    = store_line_q[STORE_DELAY].mem;
   assign store_addr   = store_line_q[STORE_DELAY].addr;
   assign store_half   = store_line_q[STORE_DELAY].half;
@@ -994,27 +1021,50 @@ module sequencer
 
   logic        window;
   logic        core_range;
-  logic        accept;
-  logic [1:0]  bus_hold_q;
+  logic        request;
+  logic        request_write;
+  logic        accept_q;
+  logic        accept_hold_q;
   logic [6:0]  offset;
   logic        score_hit;
   logic        attack_hit;
-  logic        write_cmd;
-  logic        write_irq_status;
-  logic        write_irq_enable;
+  logic        write_cmd_q;
+  logic        write_start_q;
+  logic        write_irq_status_q;
+  logic        write_irq_enable_q;
 
-  assign window     = (bus_req.addr[15:11] == 5'b00010) || (bus_req.addr[15:11] == 5'b00011)
-                   || (bus_req.addr[15:11] == 5'b00100) || (bus_req.addr[15:10] == 6'b001010);
-  assign core_range = (bus_req.addr[15:7] == 9'd1);
-  assign offset     = {bus_req.addr[6:2], 2'b00};
-  assign score_hit  = core_range && (offset[6:5] == 2'b01);
-  assign attack_hit = core_range && (offset[6:5] == 2'b10);
-  assign accept     = bus_req_valid && !window && (bus_hold_q == 2'b00) && !bridge_clear;
+  assign window        = (bus_req.addr[15:11] == 5'b00010) || (bus_req.addr[15:11] == 5'b00011)
+                      || (bus_req.addr[15:11] == 5'b00100) || (bus_req.addr[15:10] == 6'b001010);
+  assign core_range    = (bus_req.addr[15:7] == 9'd1);
+  assign offset        = {bus_req.addr[6:2], 2'b00};
+  assign score_hit     = core_range && (offset[6:5] == 2'b01);
+  assign attack_hit    = core_range && (offset[6:5] == 2'b10);
+  assign request       = bus_req_valid && !bridge_clear && !window && !accept_q && !accept_hold_q;
+  assign request_write = request && bus_req.write && core_range;
 
-  assign write_cmd        = accept && bus_req.write && core_range && (offset == REG_CMD);
-  assign write_irq_status = accept && bus_req.write && core_range && (offset == REG_IRQ_STATUS);
-  assign write_irq_enable = accept && bus_req.write && core_range && (offset == REG_IRQ_ENABLE);
-  assign start_request    = write_cmd && bus_req.wdata[0] && !busy_q;
+  // The bridge signals go straight into the accept register, and the access
+  // is served a cycle later from the request that the bridge still holds.
+  // The request stays up until the cycle after the response, so the two
+  // cycles after an accept take nothing new.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_q           <= 1'b0;
+      accept_hold_q      <= 1'b0;
+      write_cmd_q        <= 1'b0;
+      write_start_q      <= 1'b0;
+      write_irq_status_q <= 1'b0;
+      write_irq_enable_q <= 1'b0;
+    end else begin
+      accept_q           <= request;
+      accept_hold_q      <= accept_q;
+      write_cmd_q        <= request_write && (offset == REG_CMD);
+      write_start_q      <= request_write && (offset == REG_CMD) && bus_req.wdata[0];
+      write_irq_status_q <= request_write && (offset == REG_IRQ_STATUS);
+      write_irq_enable_q <= request_write && (offset == REG_IRQ_ENABLE);
+    end
+  end
+
+  assign start_request = write_start_q && !busy_q;
 
   // ---- status ----
   logic       overflow_q;
@@ -1076,12 +1126,12 @@ module sequencer
       conflict_q   <= (conflict_q && !start_request) || rf_conflict;
       short_tone_q <= (short_tone_q && !start_request) || short_tone;
 
-      if (write_irq_status) begin
+      if (write_irq_status_q) begin
         irq_status_q <= (irq_status_q & ~bus_req.wdata[3:0]) | irq_set;
       end else begin
         irq_status_q <= irq_status_q | irq_set;
       end
-      if (write_irq_enable) begin
+      if (write_irq_enable_q) begin
         irq_enable_q <= bus_req.wdata[3:0];
       end
     end
@@ -1090,7 +1140,7 @@ module sequencer
   // ---- results-held flags are kept by load_store ----
   assign hold_set_stream = {2{path_done && cfg.stream_en}} & {half, !half};
   assign hold_set_fw     = {2{path_done && cfg.fw_hold_en}} & {half, !half};
-  assign release_fw      = {2{write_cmd}} & bus_req.wdata[2:1];
+  assign release_fw      = {2{write_cmd_q}} & bus_req.wdata[2:1];
 
   // ---- configuration shadow ----
   logic cfg_clk;
@@ -1148,22 +1198,22 @@ module sequencer
     end
   end
 
+  // The bridge takes the response data only with the valid, so the clear
+  // leaves the data alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_hold_q     <= 2'b00;
       bus_resp_valid <= 1'b0;
-      bus_resp       <= '0;
-    end else if (bridge_clear) begin
-      bus_hold_q     <= 2'b00;
-      bus_resp_valid <= 1'b0;
-      bus_resp       <= '0;
     end else begin
-      bus_hold_q     <= {bus_hold_q[0], accept};
-      bus_resp_valid <= accept;
-      if (accept) begin
-        bus_resp.resp  <= response;
-        bus_resp.rdata <= {32'd0, bus_req.write ? 32'd0 : read_word};
-      end
+      bus_resp_valid <= accept_q && !bridge_clear;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_resp <= '0;
+    end else if (accept_q) begin
+      bus_resp.resp  <= response;
+      bus_resp.rdata <= {32'd0, bus_req.write ? 32'd0 : read_word};
     end
   end
 
