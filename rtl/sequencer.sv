@@ -138,10 +138,10 @@ module sequencer
 
   // Delays from the instruction register to each consumer. The lanes read at
   // RD once the slot's load has reached the register file, the phasor table
-  // takes its phase one cycle earlier, and the store port loads when the
-  // slot's result is in wb_q.
+  // takes its phase three cycles earlier for its three register stages, and
+  // the store port loads when the slot's result is in wb_q.
   localparam int LANE_DELAY  = 5;
-  localparam int PHASE_DELAY = 4;
+  localparam int PHASE_DELAY = 2;
   localparam int STORE_DELAY = 10;
 
   typedef enum logic [2:0] {

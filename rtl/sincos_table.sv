@@ -277,44 +277,43 @@ module sincos_table
     return value;
   endfunction
 
-  // ---- quadrant folding ------------------------------------------------------------
-  logic [1:0]         quadrant;
-  logic [8:0]         index_up;
-  logic [8:0]         index_down;
-  logic [14:0]        cos_magnitude;
-  logic [14:0]        sin_magnitude;
-  logic               cos_negative;
-  logic               sin_negative;
-  logic signed [15:0] cos_positive;
-  logic signed [15:0] sin_positive;
-  logic signed [15:0] cos_value;
-  logic signed [15:0] sin_value;
+  // ---- quadrant folding, registered ----
+  logic [8:0]  index_up;
+  logic [8:0]  index_down;
+  logic [8:0]  cos_index_q;
+  logic [8:0]  sin_index_q;
+  logic [1:0]  negative_q;
 
-  assign quadrant   = phase[9:8];
   assign index_up   = {1'b0, phase[7:0]};
   assign index_down = 9'd256 - index_up;
 
-  always_comb begin
-    if (quadrant[0]) begin
-      cos_magnitude = quarter_sine(index_up);
-      sin_magnitude = quarter_sine(index_down);
-    end else begin
-      cos_magnitude = quarter_sine(index_down);
-      sin_magnitude = quarter_sine(index_up);
-    end
+  always_ff @(posedge clk) begin
+    cos_index_q <= phase[8] ? index_up : index_down;
+    sin_index_q <= phase[8] ? index_down : index_up;
+    negative_q  <= {phase[9] ^ phase[8], phase[9]};
   end
 
-  assign cos_negative = quadrant[1] ^ quadrant[0];
-  assign sin_negative = quadrant[1];
-  assign cos_positive = {1'b0, cos_magnitude};
-  assign sin_positive = {1'b0, sin_magnitude};
-  assign cos_value    = cos_negative ? -cos_positive : cos_positive;
-  assign sin_value    = sin_negative ? -sin_positive : sin_positive;
+  // ---- table read, registered ----
+  logic [14:0] cos_magnitude_q;
+  logic [14:0] sin_magnitude_q;
+  logic [1:0]  magnitude_negative_q;
 
-  // ---- output register ---------------------------------------------------------------
   always_ff @(posedge clk) begin
-    cos_q <= cos_value;
-    sin_q <= sin_value;
+    cos_magnitude_q      <= quarter_sine(cos_index_q);
+    sin_magnitude_q      <= quarter_sine(sin_index_q);
+    magnitude_negative_q <= negative_q;
+  end
+
+  // ---- signs, output register ----
+  logic signed [15:0] cos_positive;
+  logic signed [15:0] sin_positive;
+
+  assign cos_positive = {1'b0, cos_magnitude_q};
+  assign sin_positive = {1'b0, sin_magnitude_q};
+
+  always_ff @(posedge clk) begin
+    cos_q <= magnitude_negative_q[1] ? -cos_positive : cos_positive;
+    sin_q <= magnitude_negative_q[0] ? -sin_positive : sin_positive;
   end
 
 endmodule
