@@ -85,12 +85,3 @@ store port ``store_q``             64    -0.89 ns
 load port ``load_q``               32    -0.15 ns
 bypass ``wb_q`` to ``rd_*_q``      128   3.71 ns
 =================================  ====  ==========
-
-Layout
-======
-
-``runs/placed.png`` shows the placed block. The IFFT buffers hold the north
-corners with the AXI, clock and reset pins between them. The tone buffers face
-each other on the west edge around the IQ pins, and the covariance and
-magnitude buffers stand on the south edge with a soft blockage in the 80 um
-gap between them.

@@ -6,3 +6,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 3,synth,9b7a956,56675,6584,29,789726,,,,,,,same netlist as run 2
 3,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-19.37,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle counted in core cycles
 4,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-0.60,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle fixed
+5,synth,13a0aa3 with edits,65150,9186,32,892422,,,,,,,
+5,place,13a0aa3 with edits,63679,8063,1543,979140,1982.4 x 1239.8,59.0,-6.13,-817.98,-0.45,1.14,placed; 3667 tie cells merged; make ci-flow passed
