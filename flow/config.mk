@@ -83,6 +83,7 @@ export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_HOOKS)/place_checks.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_HOOKS)/tie_cells.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_HOOKS)/detail_place.tcl
 export SCAN_CHAINS                   = 8
 export SCAN_FABRIC_CHAINS            = 1
