@@ -29,9 +29,8 @@ module corr_bank
   // ---- configuration ----------------------------------------------------------------------
   logic [6:0]         seq_len_m1_q;
   logic [7:0]         threshold_q;
-  logic [15:0]        tap_below_q;
-  logic [15:0]        tap_equal_q;
-  logic [7:0]         tap_low_q;
+  logic [7:0]         threshold_low_q;
+  logic [SEQ_BITS-2:0] tap_mask_q;
 
   // ---- input stage -----------------------------------------------------------------------
   logic               in_candidate_q;
@@ -63,23 +62,26 @@ module corr_bank
   logic signed [17:0] back_high_q;
   logic signed [18:0] back_low_q;
 
-  // ---- stage 2: discriminator -------------------------------------------------------------
-  logic signed [24:0] difference;
-  logic               s2_last_q;
-  logic               s2_close_q;
+  // ---- stage 2: discriminator and tap counts ------------------------------------------------
+  logic signed [24:0]            difference;
+  logic                          s2_last_q;
+  logic                          s2_close_q;
+  logic [OFFSETS*(SEQ_BITS-1):0] history;
+  logic [GROUPS-1:0]             moving;
+  logic [SEQ_BITS-1:0]           agree;
+  logic [4:0]                    group_count [GROUPS];
+  logic [4:0]                    s2_count_q [GROUPS];
 
-  // ---- stage 3: agreement and group counts ---------------------------------------------------
+  // ---- stage 3: new bit and tap sum --------------------------------------------------------------
   logic                          shift;
   logic                          disc_positive;
   logic                          agree_new;
-  logic [OFFSETS*(SEQ_BITS-1):0] history;
-  logic [SEQ_BITS-1:0]           agree;
-  logic [4:0]                    group_count [GROUPS];
   logic                          s3_valid_q;
   logic [2:0]                    s3_offset_q;
   logic                          s3_close_q;
   logic                          s3_match_q;
-  logic [4:0]                    s3_count_q [GROUPS];
+  logic [7:0]                    tap_sum;
+  logic [7:0]                    s3_sum_q;
 
   // ---- stage 4: score, crossing and status -----------------------------------------------------
   logic [7:0]                    score;
@@ -90,35 +92,33 @@ module corr_bank
   logic [7:0]                    score_q [OFFSETS];
 
   // ---- configuration copies ------------------------------------------------------------
-  // The taps up to SEQ_LEN - 1 count, decoded as taps in a lower group of
-  // eight, or in the group of SEQ_LEN - 1 at or below its position there. The
-  // copies follow the configuration a cycle late.
+  // The copies follow the configuration a cycle late. Each tap has its own
+  // mask register, which it meets beside the bank: a shared decode reached
+  // every bank through a long buffer tree. The crossing also takes THRESHOLD
+  // - 1, floored at 0, for a new bit that agrees.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_len_m1_q <= '0;
-      threshold_q  <= '0;
-      tap_below_q  <= '0;
-      tap_equal_q  <= 16'd1;
-      tap_low_q    <= 8'd1;
+      seq_len_m1_q    <= '0;
+      threshold_q     <= '0;
+      threshold_low_q <= '0;
+      tap_mask_q      <= '0;
     end else begin
-      seq_len_m1_q <= cfg.seq_len_m1;
-      threshold_q  <= cfg.threshold;
-      for (int high = 0; high < 16; high++) begin
-        tap_below_q[high] <= (4'(high) < cfg.seq_len_m1[6:3]);
-        tap_equal_q[high] <= (4'(high) == cfg.seq_len_m1[6:3]);
-      end
-      for (int low = 0; low < 8; low++) begin
-        tap_low_q[low] <= (3'(low) <= cfg.seq_len_m1[2:0]);
+      seq_len_m1_q    <= cfg.seq_len_m1;
+      threshold_q     <= cfg.threshold;
+      threshold_low_q <= (cfg.threshold == 8'd0) ? 8'd0 : (cfg.threshold - 8'd1);
+      for (int tap = 1; tap < SEQ_BITS; tap++) begin
+        tap_mask_q[tap-1] <= (7'(tap) <= cfg.seq_len_m1);
       end
     end
   end
 
   // ---- input stage -------------------------------------------------------------------------
   // The sample is registered again beside the multipliers, so that the wire
-  // from the pin registers has a cycle of its own. The score and the crossing
-  // share a stage, which keeps the timestamp latency. Arming is decoded here
-  // from the incoming sync, in two copies: one for the numbering and one that
-  // clears the later stages; keep stops synthesis from merging them.
+  // from the pin registers has a cycle of its own. The tap counts move into
+  // the stage that forms d, which keeps the timestamp latency. Arming is
+  // decoded here from the incoming sync, in two copies: one for the numbering
+  // and one that clears the later stages; keep stops synthesis from merging
+  // them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_candidate_q <= 1'b0;
@@ -243,6 +243,7 @@ module corr_bank
   // samples n-8k for k = 1 to L-1 and sit at the fixed taps 8k: the score needs
   // no bank select and no write decode. Taps beyond L-1 hold older samples and
   // are masked, so the banks need neither reset nor clear.
+
   // The bit b = (d > 0) is taken from the registered d, which keeps the
   // compare out of the discriminator's sum.
   assign shift         = disc_valid && !arm_stages_q;
@@ -269,11 +270,28 @@ module corr_bank
     assign history[(SEQ_BITS-1)*bank + 1 +: SEQ_BITS-1] = bank_q;
   end
 
-  // ---- stage 3: agreement and group counts -----------------------------------------------------
-  // The completing bit L-1 enters the line in this cycle and is counted on its
-  // own.
+  // ---- stage 2: tap counts -------------------------------------------------------------------
+  // Sample n counts its taps in stage 2, while d is formed. The bits it needs
+  // sit at taps 8k in the cycle it shifts in, but at 8k - 1 while sample n-1
+  // shifts in. Each group of taps has its own copy of that shift, set a cycle
+  // ahead; keep stops synthesis from merging the copies.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_moving
+    logic moving_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        moving_q <= 1'b0;
+      end else begin
+        moving_q <= s1_valid_q && !arm_stages_q && !(sample.sync && !in_sync_q);
+      end
+    end
+
+    assign moving[group] = moving_q;
+  end
+
   for (genvar tap = 1; tap < SEQ_BITS; tap++) begin : gen_agree
-    assign agree[tap-1] = (tap_below_q[tap/8] || (tap_equal_q[tap/8] && tap_low_q[tap%8])) && history[8*tap];
+    assign agree[tap-1] = tap_mask_q[tap-1] && (moving[(tap-1)/GROUP_BITS] ? history[8*tap-1] : history[8*tap]);
   end
 
   assign agree[SEQ_BITS-1] = 1'b0;
@@ -298,6 +316,15 @@ module corr_bank
     assign group_count[group] = {1'b0, octet[0]} + {1'b0, octet[1]};
   end
 
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      s2_count_q[group] <= group_count[group];
+    end
+  end
+
+  // ---- stage 3: new bit and tap sum ------------------------------------------------------------
+  // The completing bit L-1 enters the line in this cycle and is counted on its
+  // own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid_q  <= 1'b0;
@@ -312,26 +339,28 @@ module corr_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      s3_count_q[group] <= group_count[group];
-    end
-  end
-
-  // ---- stage 4: score, crossing, window close and status ---------------------------------------
   always_comb begin
     logic [5:0] half_sum [4];
     logic [6:0] quarter_sum [2];
     for (int index = 0; index < 4; index++) begin
-      half_sum[index] = {1'b0, s3_count_q[2*index]} + {1'b0, s3_count_q[2*index + 1]};
+      half_sum[index] = {1'b0, s2_count_q[2*index]} + {1'b0, s2_count_q[2*index + 1]};
     end
     for (int index = 0; index < 2; index++) begin
       quarter_sum[index] = {1'b0, half_sum[2*index]} + {1'b0, half_sum[2*index + 1]};
     end
-    score = {1'b0, quarter_sum[0]} + {1'b0, quarter_sum[1]} + 8'(s3_match_q);
+    tap_sum = {1'b0, quarter_sum[0]} + {1'b0, quarter_sum[1]};
   end
 
-  assign crossing = s3_valid_q && !arm_stages_q && !crossed_q && (score >= threshold_q);
+  always_ff @(posedge clk) begin
+    s3_sum_q <= tap_sum;
+  end
+
+  // ---- stage 4: score, crossing, window close and status ---------------------------------------
+  // The new bit is added to the stored score only; the crossing compares the
+  // tap sum alone against the threshold it needs.
+  assign score    = s3_sum_q + 8'(s3_match_q);
+  assign crossing = s3_valid_q && !arm_stages_q && !crossed_q
+                 && (s3_sum_q >= (s3_match_q ? threshold_low_q : threshold_q));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
