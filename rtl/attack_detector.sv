@@ -30,15 +30,20 @@ module attack_detector
   logic [OFFSETS-1:0] step_select_q;
   logic signed [17:0] step_error_q;
 
+  logic [17:0]        step_magnitude;
+  logic [23:0]        metric_read;
+  logic [12:0]        low_sum;
+
   logic               add_valid_q;
   logic [2:0]         add_offset_q;
-  logic [16:0]        add_distance_q;
-  logic [23:0]        add_metric_q;
+  logic [11:0]        add_low_q;
+  logic               add_carry_q;
+  logic [11:0]        add_metric_high_q;
+  logic [5:0]         add_distance_high_q;
 
+  logic [12:0]        high_sum;
   logic [23:0]        metric_q [OFFSETS];
   logic               saturated_q [OFFSETS];
-  logic [23:0]        metric_read;
-  logic [24:0]        metric_sum;
 
   // ---- configuration ----------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,10 +75,15 @@ module attack_detector
     end
   end
 
-  // ---- distance and metric read -----------------------------------------------------------
-  // |v - u| is at most 2^16 + FDEV, so 17 bits hold it. Samples of one offset
-  // are eight correlator samples apart, so the read never misses a write. The
-  // read takes a one-hot select, which keeps the select fanout to one word.
+  // ---- metric read and low half of the sum -----------------------------------------------
+  // |v - u| is at most 2^16 + FDEV, so it fits 17 bits, and it is the error
+  // with its bits inverted by the sign plus the sign as carry in. The sum takes
+  // the low twelve bits in this stage and the high bits in the next. Samples
+  // of one offset are eight correlator samples apart, so the read never misses
+  // a write. The read takes a one-hot select, which keeps the select fanout to
+  // one word.
+  assign step_magnitude = step_error_q ^ {18{step_error_q[17]}};
+
   always_comb begin
     metric_read = '0;
     for (int offset = 0; offset < OFFSETS; offset++) begin
@@ -81,24 +91,30 @@ module attack_detector
     end
   end
 
+  assign low_sum = {1'b0, metric_read[11:0]} + {1'b0, step_magnitude[11:0]} + 13'(step_error_q[17]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_valid_q    <= 1'b0;
-      add_offset_q   <= '0;
-      add_distance_q <= '0;
-      add_metric_q   <= '0;
+      add_valid_q         <= 1'b0;
+      add_offset_q        <= '0;
+      add_low_q           <= '0;
+      add_carry_q         <= 1'b0;
+      add_metric_high_q   <= '0;
+      add_distance_high_q <= '0;
     end else begin
-      add_valid_q    <= step_valid_q && !arm;
-      add_offset_q   <= step_offset_q;
-      add_distance_q <= step_error_q[17] ? 17'(-step_error_q) : 17'(step_error_q);
-      add_metric_q   <= metric_read;
+      add_valid_q         <= step_valid_q && !arm;
+      add_offset_q        <= step_offset_q;
+      add_low_q           <= low_sum[11:0];
+      add_carry_q         <= low_sum[12];
+      add_metric_high_q   <= metric_read[23:12];
+      add_distance_high_q <= step_magnitude[17:12];
     end
   end
 
   // ---- saturating metrics ------------------------------------------------------------------
   // A sum that overflows sets a sticky flag that forces the metric to
   // 2^24 - 1 at the output, which keeps the carry out off the 24 data bits.
-  assign metric_sum = {1'b0, add_metric_q} + 25'(add_distance_q);
+  assign high_sum = {1'b0, add_metric_high_q} + 13'(add_distance_high_q) + 13'(add_carry_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,8 +128,8 @@ module attack_detector
         saturated_q[offset] <= 1'b0;
       end
     end else if (add_valid_q) begin
-      metric_q[add_offset_q]    <= metric_sum[23:0];
-      saturated_q[add_offset_q] <= saturated_q[add_offset_q] || metric_sum[24];
+      metric_q[add_offset_q]    <= {high_sum[11:0], add_low_q};
+      saturated_q[add_offset_q] <= saturated_q[add_offset_q] || high_sum[12];
     end
   end
 
