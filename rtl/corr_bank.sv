@@ -57,12 +57,22 @@ module corr_bank
   logic [6:0]         s1_bit_q;
   logic               s1_last_q;
   logic               s1_close_q;
+  logic [15:0]        ref_group_q;
+  logic [7:0]         ref_byte;
+  logic [7:0]         s1_ref_byte_q;
   logic signed [17:0] cross_high_q;
   logic signed [18:0] cross_low_q;
   logic signed [17:0] back_high_q;
   logic signed [18:0] back_low_q;
 
   // ---- stage 2: discriminator and tap counts ------------------------------------------------
+  logic [24:0]                   operand [4];
+  logic [24:0]                   save_sum [2];
+  logic [24:0]                   save_carry [2];
+  logic [24:0]                   generate_level [6];
+  logic [24:0]                   propagate_level [6];
+  (* keep *)
+  logic [24:0]                   disc_kept [2];
   logic signed [24:0]            difference;
   logic                          s2_last_q;
   logic                          s2_close_q;
@@ -206,6 +216,31 @@ module corr_bank
     end
   end
 
+  // REF[j] is taken in two steps, the byte here and the bit in stage 2, so
+  // that neither step carries the whole 128-way select. The byte select is a
+  // one-hot copy of count_q[9:6] that moves on when the count passes a
+  // multiple of 64.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_group_q <= 16'd1;
+    end else if (arm_number_q) begin
+      ref_group_q <= 16'd1;
+    end else if (accept && (count_q[5:0] == 6'h3F)) begin
+      ref_group_q <= {ref_group_q[14:0], ref_group_q[15]};
+    end
+  end
+
+  always_comb begin
+    ref_byte = '0;
+    for (int group = 0; group < 16; group++) begin
+      ref_byte = ref_byte | ({8{ref_group_q[group]}} & cfg.ref_bits[8*group +: 8]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_ref_byte_q <= arm_number_q ? cfg.ref_bits[7:0] : ref_byte;
+  end
+
   always_ff @(posedge clk) begin
     cross_high_q <= previous_i_q * $signed(in_q_q[11:6]);
     cross_low_q  <= previous_i_q * $signed({1'b0, in_q_q[5:0]});
@@ -214,7 +249,43 @@ module corr_bank
   end
 
   // ---- stage 2: discriminator ----------------------------------------------------------------
-  assign difference = s1_first_q ? 25'sd0 : (((25'(cross_high_q) - 25'(back_high_q)) <<< 6) + 25'(cross_low_q) - 25'(back_low_q));
+  // d = (ch - bh) * 64 + cl - bl is summed as ch * 64 + ~(bh * 64) + cl + ~bl
+  // + 2: two carry-save levels, then a Kogge-Stone adder. One of the two ones
+  // enters the first carry vector, the other the carry in. Keep holds the
+  // generate signals of levels 2 and 4, so that area mapping cannot fold the
+  // adder into a ripple chain.
+  assign operand[0] = 25'(cross_high_q) <<< 6;
+  assign operand[1] = ~(25'(back_high_q) <<< 6);
+  assign operand[2] = 25'(cross_low_q);
+  assign operand[3] = ~25'(back_low_q);
+
+  assign save_sum[0]   = operand[0] ^ operand[1] ^ operand[2];
+  assign save_carry[0] = {(operand[0][23:0] & operand[1][23:0]) | (operand[0][23:0] & operand[2][23:0])
+                          | (operand[1][23:0] & operand[2][23:0]), 1'b1};
+  assign save_sum[1]   = save_sum[0] ^ save_carry[0] ^ operand[3];
+  assign save_carry[1] = {(save_sum[0][23:0] & save_carry[0][23:0]) | (save_sum[0][23:0] & operand[3][23:0])
+                          | (save_carry[0][23:0] & operand[3][23:0]), 1'b0};
+
+  assign propagate_level[0]      = save_sum[1] ^ save_carry[1];
+  assign generate_level[0][0]    = (save_sum[1][0] & save_carry[1][0]) | propagate_level[0][0];
+  assign generate_level[0][24:1] = save_sum[1][24:1] & save_carry[1][24:1];
+  assign disc_kept[0]            = generate_level[2];
+  assign disc_kept[1]            = generate_level[4];
+
+  for (genvar level = 0; level < 5; level++) begin : gen_level
+    for (genvar bit_index = 0; bit_index < 25; bit_index++) begin : gen_bit
+      if (bit_index >= (1 << level)) begin : gen_merge
+        assign generate_level[level+1][bit_index]  = generate_level[level][bit_index]
+                                                   | (propagate_level[level][bit_index] & generate_level[level][bit_index-(1<<level)]);
+        assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index] & propagate_level[level][bit_index-(1<<level)];
+      end else begin : gen_pass
+        assign generate_level[level+1][bit_index]  = generate_level[level][bit_index];
+        assign propagate_level[level+1][bit_index] = propagate_level[level][bit_index];
+      end
+    end
+  end
+
+  assign difference = s1_first_q ? 25'sd0 : (propagate_level[0] ^ {generate_level[5][23:0], 1'b1});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -230,7 +301,7 @@ module corr_bank
       disc        <= difference;
       disc_offset <= s1_offset_q;
       disc_bit    <= s1_bit_q;
-      disc_ref    <= cfg.ref_bits[s1_bit_q];
+      disc_ref    <= s1_ref_byte_q[s1_bit_q[2:0]];
       s2_last_q   <= s1_last_q;
       s2_close_q  <= s1_close_q;
     end
