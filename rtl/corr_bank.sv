@@ -49,8 +49,9 @@ module corr_bank
   logic               last_sample;
   logic signed [11:0] previous_i_q;
   logic signed [11:0] previous_q_q;
+  logic signed [12:0] previous_difference_q;
 
-  // ---- stage 1: partial products ------------------------------------------------------------
+  // ---- stage 1: discriminator rows ----------------------------------------------------------
   logic               s1_valid_q;
   logic               s1_first_q;
   logic [2:0]         s1_offset_q;
@@ -60,15 +61,13 @@ module corr_bank
   logic [15:0]        ref_group_q;
   logic [7:0]         ref_byte;
   logic [7:0]         s1_ref_byte_q;
-  logic signed [17:0] cross_high_q;
-  logic signed [18:0] cross_low_q;
-  logic signed [17:0] back_high_q;
-  logic signed [18:0] back_low_q;
+  logic [24:0]        row [13];
+  logic [24:0]        tree_sum [11];
+  logic [24:0]        tree_carry [11];
+  logic [24:0]        s1_sum_q;
+  logic [24:0]        s1_carry_q;
 
   // ---- stage 2: discriminator and tap counts ------------------------------------------------
-  logic [24:0]                   operand [4];
-  logic [24:0]                   save_sum [2];
-  logic [24:0]                   save_carry [2];
   logic [24:0]                   generate_level [6];
   logic [24:0]                   propagate_level [6];
   (* keep *)
@@ -174,8 +173,9 @@ module corr_bank
       arm          <= 1'b0;
       collecting_q <= 1'b0;
       count_q      <= '0;
-      previous_i_q <= '0;
-      previous_q_q <= '0;
+      previous_i_q          <= '0;
+      previous_q_q          <= '0;
+      previous_difference_q <= '0;
     end else begin
       arm <= arm_stages_q;
       if (arm_number_q) begin
@@ -186,18 +186,17 @@ module corr_bank
         count_q      <= count_q + 10'd1;
       end
       if (in_candidate_q) begin
-        previous_i_q <= in_i_q;
-        previous_q_q <= in_q_q;
+        previous_i_q          <= in_i_q;
+        previous_q_q          <= in_q_q;
+        previous_difference_q <= 13'(in_i_q) - 13'(in_q_q);
       end
     end
   end
 
-  // ---- stage 1: partial products of the discriminator ----------------------------------------
-  // d = I[n-1] Q[n] - Q[n-1] I[n]. Each product is split on the six-bit halves of
-  // the new sample, since a whole 12 x 12 product does not fit the cycle at the
-  // slow corner. Sample 0 has no previous sample: its products are taken from
-  // whatever the previous registers hold and its d is forced to 0 in stage 2,
-  // which keeps the arming logic out of the multipliers' path.
+  // ---- stage 1: discriminator rows ------------------------------------------------------------
+  // Sample 0 has no previous sample: its rows are taken from whatever the
+  // previous registers hold and its d is forced to 0 in stage 2, which keeps
+  // the arming logic out of the rows.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q  <= 1'b0;
@@ -241,36 +240,63 @@ module corr_bank
     s1_ref_byte_q <= arm_number_q ? cfg.ref_bits[7:0] : ref_byte;
   end
 
+  // With P = I[n-1] and Q = Q[n-1], d = I[n-1] Q[n] - Q[n-1] I[n] is the sum
+  // over the bits j of the new sample of 2^j (P q_j - Q i_j), negated for the
+  // sign bit j = 11. A row picks 0, P, -Q or P - Q by the bit pair, from
+  // registers, with each negation as the inverted value and a one in a
+  // thirteenth row. A carry-save tree takes the rows to two vectors.
+  function automatic logic [49:0] carry_save(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    logic [24:0] majority;
+    majority   = (a & b) | (a & c) | (b & c);
+    carry_save = {majority[23:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  always_comb begin
+    row[12] = '0;
+    for (int j = 0; j < 11; j++) begin
+      unique case ({in_q_q[j], in_i_q[j]})
+        2'b00:   row[j] = '0;
+        2'b10:   row[j] = 25'(previous_i_q) << j;
+        2'b01:   row[j] = ~(25'(previous_q_q)) << j;
+        default: row[j] = 25'(previous_difference_q) << j;
+      endcase
+      row[12][j] = !in_q_q[j] && in_i_q[j];
+    end
+    unique case ({in_q_q[11], in_i_q[11]})
+      2'b00:   row[11] = '0;
+      2'b10:   row[11] = ~(25'(previous_i_q)) << 11;
+      2'b01:   row[11] = 25'(previous_q_q) << 11;
+      default: row[11] = ~(25'(previous_difference_q)) << 11;
+    endcase
+    row[12][11] = in_q_q[11];
+  end
+
+  // ---- carry-save tree: 13 rows, 9, 6, 4, 3, 2 ----
+  for (genvar index = 0; index < 4; index++) begin : gen_tree_first
+    assign {tree_carry[index], tree_sum[index]} = carry_save(row[3*index], row[3*index + 1], row[3*index + 2]);
+  end
+
+  assign {tree_carry[4], tree_sum[4]}   = carry_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+  assign {tree_carry[5], tree_sum[5]}   = carry_save(tree_carry[1], tree_sum[2], tree_carry[2]);
+  assign {tree_carry[6], tree_sum[6]}   = carry_save(tree_sum[3], tree_carry[3], row[12]);
+  assign {tree_carry[7], tree_sum[7]}   = carry_save(tree_sum[4], tree_carry[4], tree_sum[5]);
+  assign {tree_carry[8], tree_sum[8]}   = carry_save(tree_carry[5], tree_sum[6], tree_carry[6]);
+  assign {tree_carry[9], tree_sum[9]}   = carry_save(tree_sum[7], tree_carry[7], tree_sum[8]);
+  assign {tree_carry[10], tree_sum[10]} = carry_save(tree_sum[9], tree_carry[9], tree_carry[8]);
+
   always_ff @(posedge clk) begin
-    cross_high_q <= previous_i_q * $signed(in_q_q[11:6]);
-    cross_low_q  <= previous_i_q * $signed({1'b0, in_q_q[5:0]});
-    back_high_q  <= previous_q_q * $signed(in_i_q[11:6]);
-    back_low_q   <= previous_q_q * $signed({1'b0, in_i_q[5:0]});
+    s1_sum_q   <= tree_sum[10];
+    s1_carry_q <= tree_carry[10];
   end
 
   // ---- stage 2: discriminator ----------------------------------------------------------------
-  // d = (ch - bh) * 64 + cl - bl is summed as ch * 64 + ~(bh * 64) + cl + ~bl
-  // + 2: two carry-save levels, then a Kogge-Stone adder. One of the two ones
-  // enters the first carry vector, the other the carry in. Keep holds the
-  // generate signals of levels 2 and 4, so that area mapping cannot fold the
-  // adder into a ripple chain.
-  assign operand[0] = 25'(cross_high_q) <<< 6;
-  assign operand[1] = ~(25'(back_high_q) <<< 6);
-  assign operand[2] = 25'(cross_low_q);
-  assign operand[3] = ~25'(back_low_q);
-
-  assign save_sum[0]   = operand[0] ^ operand[1] ^ operand[2];
-  assign save_carry[0] = {(operand[0][23:0] & operand[1][23:0]) | (operand[0][23:0] & operand[2][23:0])
-                          | (operand[1][23:0] & operand[2][23:0]), 1'b1};
-  assign save_sum[1]   = save_sum[0] ^ save_carry[0] ^ operand[3];
-  assign save_carry[1] = {(save_sum[0][23:0] & save_carry[0][23:0]) | (save_sum[0][23:0] & operand[3][23:0])
-                          | (save_carry[0][23:0] & operand[3][23:0]), 1'b0};
-
-  assign propagate_level[0]      = save_sum[1] ^ save_carry[1];
-  assign generate_level[0][0]    = (save_sum[1][0] & save_carry[1][0]) | propagate_level[0][0];
-  assign generate_level[0][24:1] = save_sum[1][24:1] & save_carry[1][24:1];
-  assign disc_kept[0]            = generate_level[2];
-  assign disc_kept[1]            = generate_level[4];
+  // The two vectors meet in a Kogge-Stone adder. Keep holds the generate
+  // signals of levels 2 and 4, so that area mapping cannot fold the adder into
+  // a ripple chain.
+  assign propagate_level[0] = s1_sum_q ^ s1_carry_q;
+  assign generate_level[0]  = s1_sum_q & s1_carry_q;
+  assign disc_kept[0]       = generate_level[2];
+  assign disc_kept[1]       = generate_level[4];
 
   for (genvar level = 0; level < 5; level++) begin : gen_level
     for (genvar bit_index = 0; bit_index < 25; bit_index++) begin : gen_bit
@@ -285,7 +311,7 @@ module corr_bank
     end
   end
 
-  assign difference = s1_first_q ? 25'sd0 : (propagate_level[0] ^ {generate_level[5][23:0], 1'b1});
+  assign difference = s1_first_q ? 25'sd0 : (propagate_level[0] ^ {generate_level[5][23:0], 1'b0});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
