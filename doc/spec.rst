@@ -510,4 +510,35 @@ block width.
 11. Implementation record
 =========================
 
-This section is filled from the runs in ``runs/``.
+11.1 Lane count
+---------------
+
+The first synthesis (run 1 in ``runs/runs.csv``) gave 62,606 cells at two
+lanes, 7,059 of them buffers, against about 32,000 planned. Each lane took
+about 8,700 cells, and a third lane would also widen the register file by two
+read ports and one write port. ``LANES`` is therefore 2, the value nearest
+32,000 placed cells. The schedule at two lanes processes a path in 2,981
+cycles (bench run ``workload``), well within 9,000.
+
+11.2 Derived floorplan
+----------------------
+
+``flow/floorplan.tcl`` sizes the core from the synthesized netlist, leaving
+out the buffers that synthesis inserts and the flow removes, with the 1.6:1
+aspect ratio, and snaps it to the row grid. The die adds 20 um on every side
+for the power ring. The following figures are from run 5.
+
+=======================================  ==================
+Item                                     Value
+=======================================  ==================
+standard-cell area at the floorplan      805,940 um2
+SRAM area                                470,730 um2
+core                                     1,982.4 x 1,239.8 um
+utilization at the floorplan             52.9%
+die                                      core + 20 um on each side
+channels beside macros                   at least 40 um
+north pin gap between the IFFT buffers   at least 80 um
+widest macro row with its end channels   1,729 um
+=======================================  ==================
+
+The figures move with the RTL until the outline is frozen.
