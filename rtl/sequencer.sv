@@ -276,6 +276,39 @@ module sequencer
   logic        path_done;
   logic        last_path;
 
+  // next state of the schedule counters
+  state_t      state_next;
+  logic [8:0]  slot_next;
+  logic [2:0]  stage_next;
+  logic [2:0]  pass_next;
+  logic [2:0]  chain_step_next;
+  logic [3:0]  chain_slot_next;
+
+  // ---- slot decode, registered from the next state ----
+  // The generator below reads ranges, butterfly indices, twiddles and
+  // stream weights from these registers instead of decoding slot_q.
+  logic        last_slot_q;
+  logic        tone_slot_q;
+  logic        lane1_slot_q;
+  logic        zero_slot_q;
+  logic [7:0]  zero_addr_q;
+  logic        gap_slot_q;
+  logic [2:0]  gap_index_q;
+  logic        mark_ahead_q;
+  logic        phi_step_q;
+  logic        butterfly_slot_q;
+  logic        butterfly_late_q;
+  logic [6:0]  butterfly_load_q;
+  logic [6:0]  butterfly_low_q;
+  logic [6:0]  butterfly_high_previous_q;
+  logic [9:0]  twiddle_q;
+  logic [9:0]  twiddle_previous_q;
+  logic        stream_slot_q;
+  logic        stream_store_q;
+  logic [1:0]  stream_weight_q [2];
+  logic [1:0]  stream_clear_q;
+  logic        stream_last_q;
+
   assign half      = path_q[0];
   assign last_path = (path_q == cfg.npaths_m1);
 
@@ -287,18 +320,13 @@ module sequencer
   lane_op_t   next_lane [2];
   store_op_t  next_store;
   logic [9:0] next_phase;
-  logic       next_phi_step;
 
   // ---- combine fields ----
   logic [7:0]  combine_u;
   logic [6:0]  combine_step;
-  logic [6:0]  zero_index;
-  logic [5:0]  zero_word;
 
   assign combine_u    = slot_q[8:1];
   assign combine_step = 7'(combine_u - 8'd3);
-  assign zero_index   = 7'(slot_q - 9'(ZERO_START));
-  assign zero_word    = (zero_index < 7'd64) ? reverse6(zero_index[5:0]) : 6'(zero_index - 7'd64);
 
   // ---- channel of the step, read ahead ----
   // Slot s uses the channel of step (s >> 1) - 3. The table is read with the
@@ -308,7 +336,6 @@ module sequencer
   logic [8:0]  read_slot;
   logic [6:0]  chan_rstep_q;
   logic [6:0]  chan_q;
-  logic        mark_ahead;
   logic        chan_valid_q;
   logic [6:0]  chan_bin_q;
   logic [6:0]  chan_bin_reversed_q;
@@ -316,7 +343,6 @@ module sequencer
 
   assign read_slot  = slot_q + 9'd3;
   assign chan_rstep = chan_rstep_q;
-  assign mark_ahead = (state_q == STATE_COMBINE) && slot_q[0] && (slot_q >= 9'd5) && (slot_q < 9'(ZERO_START - 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -333,7 +359,7 @@ module sequencer
       chan_bin_q          <= chan_q - 7'd2;
       chan_bin_reversed_q <= reverse7(chan_q - 7'd2);
       for (int b = 0; b < 75; b++) begin
-        mark_bins_q[b] <= mark_ahead && ((b <= 20) || (b >= 24)) && (chan_q == 7'(b + 2));
+        mark_bins_q[b] <= mark_ahead_q && ((b <= 20) || (b >= 24)) && (chan_q == 7'(b + 2));
       end
     end
   end
@@ -371,19 +397,13 @@ module sequencer
   // ---- IFFT fields ----
   logic [5:0] butterfly;
   logic [5:0] butterfly_previous;
-  logic [6:0] butterfly_load;
-  logic [6:0] butterfly_low;
-  logic [6:0] butterfly_high_previous;
   logic [1:0] ifft_source;
   logic [1:0] ifft_target;
 
-  assign butterfly               = slot_q[6:1];
-  assign butterfly_previous      = butterfly - 6'd1;
-  assign butterfly_load          = butterfly_index(butterfly, stage_q, slot_q[0]);
-  assign butterfly_low           = butterfly_index(butterfly, stage_q, 1'b0);
-  assign butterfly_high_previous = butterfly_index(butterfly_previous, stage_q, 1'b1);
-  assign ifft_source             = stage_q[0] ? LOAD_PONG : LOAD_PING;
-  assign ifft_target             = stage_q[0] ? STORE_PING : STORE_PONG;
+  assign butterfly          = slot_q[6:1];
+  assign butterfly_previous = butterfly - 6'd1;
+  assign ifft_source        = stage_q[0] ? LOAD_PONG : LOAD_PING;
+  assign ifft_target        = stage_q[0] ? STORE_PING : STORE_PONG;
 
   // ---- covariance fields ----
   logic [6:0] lag_0;
@@ -395,13 +415,11 @@ module sequencer
   logic [6:0] term_shared;
   logic [6:0] term_lag;
   logic [6:0] term_load;
-  logic [8:0] pass_slots;
 
   assign lag_0      = {3'd0, pass_q, 1'b0};
   assign lag_1      = {3'd0, pass_q, 1'b1};
   assign stream_n   = slot_q[7:1];
   assign chain_i    = {4'd0, chain_step_q};
-  assign pass_slots = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_q});
 
   always_comb begin
     case (chain_slot_q)
@@ -431,30 +449,23 @@ module sequencer
     end
   end
 
-  // Weight of x[n-d] conj(x[n]) in the first-row entry of lag d
-  function automatic logic [1:0] stream_weight(input logic [6:0] n, input logic [6:0] lag);
-    logic first;
-    logic second;
-    first  = (n >= lag) && (n <= lag + 7'd59);
-    second = (n >= 7'd15);
-    return {1'b0, first} + {1'b0, second};
-  endfunction
-
+  // Weight, first term and last word come registered from the slot decode
   function automatic lane_op_t stream_op(input logic [6:0] n,
                                          input logic       second_slot,
                                          input logic [6:0] lag,
+                                         input logic [1:0] weight,
+                                         input logic       first,
+                                         input logic       last,
                                          input logic [4:0] shift);
-    lane_op_t   op;
-    logic [1:0] weight;
-    weight         = stream_weight(n, lag);
+    lane_op_t op;
     op             = '0;
     op.valid       = second_slot ? (weight == 2'd2) : (weight != 2'd0);
-    op.acc         = ((n == lag) && !second_slot) ? ACC_CLEAR : ACC_ADD;
+    op.acc         = (first && !second_slot) ? ACC_CLEAR : ACC_ADD;
     op.conj_b      = 1'b1;
     op.a_index     = 4'(n - lag);
     op.b_source    = B_REGISTER;
     op.b_index     = n[3:0];
-    op.write_back  = (n == 7'd74) && (second_slot || (weight == 2'd1));
+    op.write_back  = last && (second_slot || (weight == 2'd1));
     op.shift       = shift;
     op.wide        = 1'b1;
     return op;
@@ -466,7 +477,6 @@ module sequencer
     next_lane[1]  = '0;
     next_store    = '0;
     next_phase    = 10'd0;
-    next_phi_step = 1'b0;
 
     case (state_q)
 
@@ -474,7 +484,7 @@ module sequencer
       // Steps come first so that the shared channel table is read before the
       // next path's tones overwrite it. The bins no step wrote are zeroed after.
       STATE_COMBINE : begin
-        if (slot_q < 9'd144) begin
+        if (tone_slot_q) begin
           next_load.valid = 1'b1;
           next_load.mem   = path_q[1] ? LOAD_TONE_B : LOAD_TONE_A;
           next_load.read  = !slot_q[0];
@@ -493,7 +503,7 @@ module sequencer
         end
 
         // Lane 1 takes y from lane 0's write-back register, five slots after lane 0
-        if ((slot_q >= 9'd6) && (slot_q < 9'(ZERO_START))) begin
+        if (lane1_slot_q) begin
           if (!slot_q[0]) begin
             next_lane[1].valid      = 1'b1;
             next_lane[1].acc        = ACC_CLEAR;
@@ -506,7 +516,6 @@ module sequencer
             next_lane[1].rf_write   = 1'b1;
             next_lane[1].rf_entry   = {2'b10, combine_step[1:0]};
             next_phase              = 10'(24'(phi_q + 24'd8192) >> 14);
-            next_phi_step           = 1'b1;
             next_store.valid        = chan_valid_q;
             next_store.source       = SOURCE_LANE;
             next_store.select       = 4'd1;
@@ -524,16 +533,16 @@ module sequencer
           end
         end
 
-        if ((slot_q >= 9'(ZERO_START)) && (slot_q < 9'(ZERO_START + 102))) begin
+        if (zero_slot_q) begin
           next_store.half    = zero_half_q;
           next_store.valid   = zero_half_q != 2'b00;
           next_store.source  = SOURCE_ZERO;
           next_store.mem     = STORE_PING;
-          next_store.addr    = (zero_index < 7'd64) ? {2'd0, zero_word} : 8'd64 + {2'd0, zero_word};
+          next_store.addr    = zero_addr_q;
         end
 
-        case (slot_q)
-          9'(GAP_START) : begin
+        case ({gap_slot_q, gap_index_q})
+          4'b1000 : begin
             next_load.valid = 1'b1;
             next_load.mem   = LOAD_PING;
             next_load.read  = 1'b1;
@@ -541,7 +550,7 @@ module sequencer
             next_load.half  = WORD_20[0];
             next_load.entry = 4'd0;
           end
-          9'(GAP_START + 1) : begin
+          4'b1001 : begin
             next_load.valid = 1'b1;
             next_load.mem   = LOAD_PING;
             next_load.read  = 1'b1;
@@ -554,7 +563,7 @@ module sequencer
             next_lane[0].b_source = B_CONSTANT;
             next_lane[0].b_index  = CONST_12288;
           end
-          9'(GAP_START + 2) : begin
+          4'b1010 : begin
             next_lane[0].valid      = 1'b1;
             next_lane[0].acc        = ACC_ADD;
             next_lane[0].a_index    = 4'd1;
@@ -571,7 +580,7 @@ module sequencer
             next_store.addr         = {2'd0, WORD_21[6:1]};
             next_store.half         = WORD_21[0] ? HALF_HIGH : HALF_LOW;
           end
-          9'(GAP_START + 3) : begin
+          4'b1011 : begin
             next_store.valid        = 1'b1;
             next_store.source       = SOURCE_ENTRY;
             next_store.select       = 4'd12;
@@ -585,7 +594,7 @@ module sequencer
             next_lane[1].b_source   = B_CONSTANT;
             next_lane[1].b_index    = CONST_8192;
           end
-          9'(GAP_START + 4) : begin
+          4'b1100 : begin
             next_lane[1].valid      = 1'b1;
             next_lane[1].acc        = ACC_ADD;
             next_lane[1].a_index    = 4'd1;
@@ -602,7 +611,7 @@ module sequencer
             next_store.addr         = {2'd0, WORD_22[6:1]};
             next_store.half         = WORD_22[0] ? HALF_HIGH : HALF_LOW;
           end
-          9'(GAP_START + 5) : begin
+          4'b1101 : begin
             next_store.valid        = 1'b1;
             next_store.source       = SOURCE_ENTRY;
             next_store.select       = 4'd13;
@@ -616,7 +625,7 @@ module sequencer
             next_lane[0].b_source   = B_CONSTANT;
             next_lane[0].b_index    = CONST_4096;
           end
-          9'(GAP_START + 6) : begin
+          4'b1110 : begin
             next_lane[0].valid      = 1'b1;
             next_lane[0].acc        = ACC_ADD;
             next_lane[0].a_index    = 4'd1;
@@ -633,7 +642,7 @@ module sequencer
             next_store.addr         = {2'd0, WORD_23[6:1]};
             next_store.half         = WORD_23[0] ? HALF_HIGH : HALF_LOW;
           end
-          9'(GAP_START + 7) : begin
+          4'b1111 : begin
             next_store.valid        = 1'b1;
             next_store.source       = SOURCE_ENTRY;
             next_store.select       = 4'd14;
@@ -649,12 +658,12 @@ module sequencer
 
       // ---- IFFT stage, two slots a butterfly, lane 1 one slot behind ----
       STATE_IFFT : begin
-        if (slot_q < 9'd128) begin
+        if (butterfly_slot_q) begin
           next_load.valid = 1'b1;
           next_load.mem   = ifft_source;
           next_load.read  = 1'b1;
-          next_load.addr  = {2'd0, butterfly_load[6:1]};
-          next_load.half  = butterfly_load[0];
+          next_load.addr  = {2'd0, butterfly_load_q[6:1]};
+          next_load.half  = butterfly_load_q[0];
           next_load.entry = {1'b0, butterfly[1:0], slot_q[0]};
           next_lane[0].valid    = 1'b1;
           next_lane[0].a_index  = {1'b0, butterfly[1:0], slot_q[0]};
@@ -672,29 +681,29 @@ module sequencer
             next_lane[1].a_index    = {1'b0, butterfly[1:0], 1'b0};
             next_lane[1].b_source   = B_CONSTANT;
             next_lane[1].b_index    = CONST_16384;
-            next_phase              = twiddle(butterfly, stage_q);
+            next_phase              = twiddle_q;
             next_store.valid        = 1'b1;
             next_store.source       = SOURCE_LANE;
             next_store.select       = 4'd0;
             next_store.mem          = ifft_target;
-            next_store.addr         = {2'd0, butterfly_low[6:1]};
-            next_store.half         = butterfly_low[0] ? HALF_HIGH : HALF_LOW;
+            next_store.addr         = {2'd0, butterfly_low_q[6:1]};
+            next_store.half         = butterfly_low_q[0] ? HALF_HIGH : HALF_LOW;
           end
         end
-        if (!slot_q[0] && (slot_q >= 9'd2) && (slot_q <= 9'd128)) begin
+        if (!slot_q[0] && butterfly_late_q) begin
           next_lane[1].valid      = 1'b1;
           next_lane[1].acc        = ACC_SUBTRACT;
           next_lane[1].a_index    = {1'b0, butterfly_previous[1:0], 1'b1};
           next_lane[1].b_source   = B_PHASOR;
           next_lane[1].write_back = 1'b1;
           next_lane[1].shift      = 5'd15;
-          next_phase              = twiddle(butterfly_previous, stage_q);
+          next_phase              = twiddle_previous_q;
           next_store.valid        = 1'b1;
           next_store.source       = SOURCE_LANE;
           next_store.select       = 4'd1;
           next_store.mem          = ifft_target;
-          next_store.addr         = {2'd0, butterfly_high_previous[6:1]};
-          next_store.half         = butterfly_high_previous[0] ? HALF_HIGH : HALF_LOW;
+          next_store.addr         = {2'd0, butterfly_high_previous_q[6:1]};
+          next_store.half         = butterfly_high_previous_q[0] ? HALF_HIGH : HALF_LOW;
         end
       end
 
@@ -727,13 +736,15 @@ module sequencer
       // The stream keeps x[n-15] to x[n] in all sixteen entries, and x[n+16]
       // replaces x[n] in the slot after the last read of x[n].
       STATE_COV : begin
-        if (slot_q < 9'(STREAM_SLOTS)) begin
+        if (stream_slot_q) begin
           if (!slot_q[0]) begin
             next_load = copy_load(stream_n, stream_n[3:0]);
           end
-          next_lane[0] = stream_op(stream_n, slot_q[0], lag_0, cfg.cov_shift);
-          next_lane[1] = stream_op(stream_n, slot_q[0], lag_1, cfg.cov_shift);
-          if (slot_q >= 9'd148) begin
+          next_lane[0] = stream_op(stream_n, slot_q[0], lag_0, stream_weight_q[0], stream_clear_q[0],
+                                   stream_last_q, cfg.cov_shift);
+          next_lane[1] = stream_op(stream_n, slot_q[0], lag_1, stream_weight_q[1], stream_clear_q[1],
+                                   stream_last_q, cfg.cov_shift);
+          if (stream_store_q) begin
             next_store.valid  = 1'b1;
             next_store.source = SOURCE_LANE;
             next_store.select = {3'd0, slot_q[0]};
@@ -780,23 +791,82 @@ module sequencer
   // ============================================================================
 
   logic holds_clear;
-  logic last_slot;
 
   assign holds_clear = !held_stream[half] && !held_fw[half];
   assign path_start  = busy_q && (state_q == STATE_IDLE) && tone_done_q[path_q];
+  assign path_done   = (state_q == STATE_DRAIN) && last_slot_q;
 
+  // START is taken only while idle and not busy, where it changes nothing here
   always_comb begin
+    state_next      = state_q;
+    slot_next       = last_slot_q ? 9'd0 : slot_q + 9'd1;
+    stage_next      = stage_q;
+    pass_next       = pass_q;
+    chain_step_next = chain_step_q;
+    chain_slot_next = chain_slot_q;
+
+    if ((state_q == STATE_COV) && !stream_slot_q) begin
+      chain_slot_next = (chain_slot_q == 4'(CHAIN_SLOTS - 1)) ? 4'd0 : chain_slot_q + 4'd1;
+      if (chain_slot_q == 4'(CHAIN_SLOTS - 1)) begin
+        chain_step_next = chain_step_q + 3'd1;
+      end
+    end
+
     case (state_q)
-      STATE_COMBINE : last_slot = (slot_q == 9'(COMBINE_SLOTS - 1));
-      STATE_IFFT    : last_slot = (slot_q == 9'(STAGE_SLOTS - 1));
-      STATE_MAG     : last_slot = (slot_q == 9'(MAG_SLOTS - 1));
-      STATE_COV     : last_slot = (slot_q == pass_slots - 9'd1);
-      STATE_DRAIN   : last_slot = (slot_q == 9'(DRAIN_SLOTS - 1));
-      default       : last_slot = 1'b0;
+      STATE_IDLE : begin
+        slot_next = 9'd0;
+        if (path_start) begin
+          state_next = STATE_COMBINE;
+        end
+      end
+      STATE_COMBINE : begin
+        if (last_slot_q) begin
+          state_next = STATE_IFFT;
+          stage_next = 3'd0;
+        end
+      end
+      STATE_IFFT : begin
+        if (last_slot_q) begin
+          stage_next = stage_q + 3'd1;
+          if (stage_q == 3'd6) begin
+            state_next = STATE_HELD;
+          end
+        end
+      end
+      STATE_HELD : begin
+        slot_next = 9'd0;
+        if (holds_clear) begin
+          state_next = STATE_MAG;
+        end
+      end
+      STATE_MAG : begin
+        if (last_slot_q) begin
+          state_next      = STATE_COV;
+          pass_next       = 3'd0;
+          chain_step_next = 3'd0;
+          chain_slot_next = 4'd0;
+        end
+      end
+      STATE_COV : begin
+        if (last_slot_q) begin
+          pass_next       = pass_q + 3'd1;
+          chain_step_next = 3'd0;
+          chain_slot_next = 4'd0;
+          if (pass_q == 3'd7) begin
+            state_next = STATE_DRAIN;
+          end
+        end
+      end
+      STATE_DRAIN : begin
+        if (last_slot_q) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default : begin
+        state_next = STATE_IDLE;
+      end
     endcase
   end
-
-  assign path_done = (state_q == STATE_DRAIN) && last_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -806,73 +876,99 @@ module sequencer
       pass_q       <= 3'd0;
       chain_step_q <= 3'd0;
       chain_slot_q <= 4'd0;
-    end else if (start_request) begin
-      state_q      <= STATE_IDLE;
-      slot_q       <= 9'd0;
     end else begin
-      slot_q <= last_slot ? 9'd0 : slot_q + 9'd1;
+      state_q      <= state_next;
+      slot_q       <= slot_next;
+      stage_q      <= stage_next;
+      pass_q       <= pass_next;
+      chain_step_q <= chain_step_next;
+      chain_slot_q <= chain_slot_next;
+    end
+  end
 
-      if ((state_q == STATE_COV) && (slot_q >= 9'(STREAM_SLOTS))) begin
-        chain_slot_q <= (chain_slot_q == 4'(CHAIN_SLOTS - 1)) ? 4'd0 : chain_slot_q + 4'd1;
-        if (chain_slot_q == 4'(CHAIN_SLOTS - 1)) begin
-          chain_step_q <= chain_step_q + 3'd1;
-        end
+  // ---- slot decode registers ----
+  logic [8:0] slot_limit;
+  logic [6:0] zero_next;
+  logic [5:0] butterfly_next;
+  logic [6:0] stream_next;
+  logic [6:0] lag_next [2];
+
+  always_comb begin
+    case (state_next)
+      STATE_COMBINE : slot_limit = 9'(COMBINE_SLOTS - 1);
+      STATE_IFFT    : slot_limit = 9'(STAGE_SLOTS - 1);
+      STATE_MAG     : slot_limit = 9'(MAG_SLOTS - 1);
+      STATE_COV     : slot_limit = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_next}) - 9'd1;
+      STATE_DRAIN   : slot_limit = 9'(DRAIN_SLOTS - 1);
+      default       : slot_limit = 9'h1FF;
+    endcase
+  end
+
+  assign zero_next      = 7'(slot_next - 9'(ZERO_START));
+  assign butterfly_next = slot_next[6:1];
+  assign stream_next    = slot_next[7:1];
+  assign lag_next[0]    = {3'd0, pass_next, 1'b0};
+  assign lag_next[1]    = {3'd0, pass_next, 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_slot_q               <= 1'b0;
+      tone_slot_q               <= 1'b0;
+      lane1_slot_q              <= 1'b0;
+      zero_slot_q               <= 1'b0;
+      zero_addr_q               <= 8'd0;
+      gap_slot_q                <= 1'b0;
+      gap_index_q               <= 3'd0;
+      mark_ahead_q              <= 1'b0;
+      phi_step_q                <= 1'b0;
+      butterfly_slot_q          <= 1'b0;
+      butterfly_late_q          <= 1'b0;
+      butterfly_load_q          <= 7'd0;
+      butterfly_low_q           <= 7'd0;
+      butterfly_high_previous_q <= 7'd0;
+      twiddle_q                 <= 10'd0;
+      twiddle_previous_q        <= 10'd0;
+      stream_slot_q             <= 1'b0;
+      stream_store_q            <= 1'b0;
+      stream_weight_q[0]        <= 2'd0;
+      stream_weight_q[1]        <= 2'd0;
+      stream_clear_q            <= 2'd0;
+      stream_last_q             <= 1'b0;
+    end else begin
+      last_slot_q  <= (slot_next == slot_limit);
+
+      // combine: tone loads, lane 1 and its stores, zero fill, gap bins
+      tone_slot_q  <= (slot_next < 9'd144);
+      lane1_slot_q <= (slot_next >= 9'd6) && (slot_next < 9'(ZERO_START));
+      zero_slot_q  <= (slot_next >= 9'(ZERO_START)) && (slot_next < 9'(ZERO_START + 102));
+      zero_addr_q  <= (zero_next < 7'd64) ? {2'd0, reverse6(zero_next[5:0])} : {2'b01, zero_next[5:0]};
+      gap_slot_q   <= (slot_next >= 9'(GAP_START)) && (slot_next < 9'(GAP_START + 8));
+      gap_index_q  <= 3'(slot_next - 9'(GAP_START));
+
+      // A lane 1 slot of the combine marks its bin and steps the drift phase
+      mark_ahead_q <= (state_next == STATE_COMBINE) && slot_next[0]
+                   && (slot_next >= 9'd5) && (slot_next < 9'(ZERO_START - 1));
+      phi_step_q   <= mark_ahead_q;
+
+      // IFFT butterflies
+      butterfly_slot_q          <= (slot_next < 9'd128);
+      butterfly_late_q          <= (slot_next >= 9'd2) && (slot_next <= 9'd128);
+      butterfly_load_q          <= butterfly_index(butterfly_next, stage_next, slot_next[0]);
+      butterfly_low_q           <= butterfly_index(butterfly_next, stage_next, 1'b0);
+      butterfly_high_previous_q <= butterfly_index(butterfly_next - 6'd1, stage_next, 1'b1);
+      twiddle_q                 <= twiddle(butterfly_next, stage_next);
+      twiddle_previous_q        <= twiddle(butterfly_next - 6'd1, stage_next);
+
+      // covariance stream: x[n-d] conj(x[n]) counts in the first-row entry
+      // of lag d once for n in d to d + 59 and once more for n from 15
+      stream_slot_q  <= (slot_next < 9'(STREAM_SLOTS));
+      stream_store_q <= (slot_next >= 9'd148);
+      for (int k = 0; k < 2; k++) begin
+        stream_weight_q[k] <= {1'b0, (stream_next >= lag_next[k]) && (stream_next <= lag_next[k] + 7'd59)}
+                            + {1'b0, stream_next >= 7'd15};
+        stream_clear_q[k]  <= (stream_next == lag_next[k]);
       end
-
-      case (state_q)
-        STATE_IDLE : begin
-          slot_q <= 9'd0;
-          if (path_start) begin
-            state_q <= STATE_COMBINE;
-          end
-        end
-        STATE_COMBINE : begin
-          if (last_slot) begin
-            state_q <= STATE_IFFT;
-            stage_q <= 3'd0;
-          end
-        end
-        STATE_IFFT : begin
-          if (last_slot) begin
-            stage_q <= stage_q + 3'd1;
-            if (stage_q == 3'd6) begin
-              state_q <= STATE_HELD;
-            end
-          end
-        end
-        STATE_HELD : begin
-          slot_q <= 9'd0;
-          if (holds_clear) begin
-            state_q <= STATE_MAG;
-          end
-        end
-        STATE_MAG : begin
-          if (last_slot) begin
-            state_q      <= STATE_COV;
-            pass_q       <= 3'd0;
-            chain_step_q <= 3'd0;
-            chain_slot_q <= 4'd0;
-          end
-        end
-        STATE_COV : begin
-          if (last_slot) begin
-            pass_q       <= pass_q + 3'd1;
-            chain_step_q <= 3'd0;
-            chain_slot_q <= 4'd0;
-            if (pass_q == 3'd7) begin
-              state_q <= STATE_DRAIN;
-            end
-          end
-        end
-        STATE_DRAIN : begin
-          if (last_slot) begin
-            state_q <= STATE_IDLE;
-          end
-        end
-        default : begin
-          state_q <= STATE_IDLE;
-        end
-      endcase
+      stream_last_q  <= (stream_next == 7'd74);
     end
   end
 
@@ -889,7 +985,7 @@ module sequencer
       increment_q <= drift_inc[path_q*24 +: 24];
       written_q   <= '0;
     end else begin
-      if (next_phi_step) begin
+      if (phi_step_q) begin
         phi_q <= phi_q + increment_q;
       end
       written_q <= written_q | mark_bins_q;
@@ -1058,13 +1154,14 @@ module sequencer
       accept_q           <= request;
       accept_hold_q      <= accept_q;
       write_cmd_q        <= request_write && (offset == REG_CMD);
-      write_start_q      <= request_write && (offset == REG_CMD) && bus_req.wdata[0];
+      write_start_q      <= request_write && (offset == REG_CMD) && bus_req.wdata[0] && !busy_q;
       write_irq_status_q <= request_write && (offset == REG_IRQ_STATUS);
       write_irq_enable_q <= request_write && (offset == REG_IRQ_ENABLE);
     end
   end
 
-  assign start_request = write_start_q && !busy_q;
+  // START while busy is ignored, judged in the cycle the bridge presents it
+  assign start_request = write_start_q;
 
   // ---- status ----
   logic       overflow_q;
