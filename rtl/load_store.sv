@@ -287,7 +287,10 @@ module load_store
   assign read_tone_b = load_tone_b && load_read;
 
   // ---- tone unit write, into a cycle without a load read ----
-  assign tone_grant   = tone_write.valid && !tone_grant_q && !mem_block
+  // The tone and AXI grants leave out the BIST block. The block gates every
+  // enable at the SRAM pins in the cycle after the grant, where the tone
+  // unit's done and the AXI retry judge whether the access went out.
+  assign tone_grant   = tone_write.valid && !tone_grant_q
                      && (tone_write.sram_b ? !read_tone_b : !read_tone_a);
   assign tone_write_a = tone_grant && !tone_write.sram_b;
   assign tone_write_b = tone_grant && tone_write.sram_b;
@@ -295,12 +298,12 @@ module load_store
   // ---- AXI, behind everything but the streamer ----
   // A read must also keep out of the cycle in which the load reuses the
   // capture register for the peer half. A write leaves that register alone.
-  assign axi_grant[WINDOW_TONE_A] = axi_wait_q[WINDOW_TONE_A] && !mem_block
+  assign axi_grant[WINDOW_TONE_A] = axi_wait_q[WINDOW_TONE_A]
                                  && (axi_write_q ? !read_tone_a && !tone_grant : !load_tone_a && !tone_write_a);
-  assign axi_grant[WINDOW_TONE_B] = axi_wait_q[WINDOW_TONE_B] && !mem_block
+  assign axi_grant[WINDOW_TONE_B] = axi_wait_q[WINDOW_TONE_B]
                                  && (axi_write_q ? !read_tone_b && !tone_grant : !load_tone_b && !tone_write_b);
-  assign axi_grant[WINDOW_COV]    = axi_wait_q[WINDOW_COV] && !mem_block && !store_cov;
-  assign axi_grant[WINDOW_MAG]    = axi_wait_q[WINDOW_MAG] && !mem_block && !store_mag;
+  assign axi_grant[WINDOW_COV]    = axi_wait_q[WINDOW_COV] && !store_cov;
+  assign axi_grant[WINDOW_MAG]    = axi_wait_q[WINDOW_MAG] && !store_mag;
   assign axi_granted              = axi_grant != 4'd0;
 
   // ---- result streamer, last ----

@@ -303,6 +303,7 @@ module proc_core
   result_stream u_result_stream (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .held_stream      (held_stream),
     .release_stream   (release_stream),
     .stream_req_valid (stream_req_valid),

@@ -7,6 +7,7 @@ module result_stream
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ---- halves to send ----
   input  logic [1:0]  held_stream,
@@ -52,14 +53,15 @@ module result_stream
   logic       last_read_q;
   logic [6:0] read_addr_q;
   logic       pop;
-  logic       finish;
+  logic       finish_q;
 
   assign stream_req_valid = active_q && more_q && (!beat_start_q || !reserved_q[1]);
   assign stream_req_mag   = is_mag_q;
   assign stream_req_addr  = {half_q, read_addr_q};
 
-  assign finish         = res_valid && res_ready && res_last;
-  assign release_stream = {2{finish}} & {half_q, !half_q};
+  // The last beat releases its half a cycle after it transfers, so that
+  // res_ready stays off the results-held flags.
+  assign release_stream = {2{finish_q}} & {half_q, !half_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,7 +97,7 @@ module result_stream
         last_read_q  <= (read_index_q == 8'(READS - 2));
         read_addr_q  <= (read_index_q == 8'(COV_READS - 1)) ? 7'd0 : read_addr_q + 7'd1;
       end
-      if (finish) begin
+      if (finish_q) begin
         active_q    <= 1'b0;
         last_half_q <= half_q;
       end
@@ -182,25 +184,45 @@ module result_stream
 
   // res_ready acts here directly, so a beat moves on the edge it is accepted.
   // The load conditions with and without res_ready come from registers and
-  // are kept, so res_ready meets only the 2:1 select of the register enable.
+  // are kept, so res_ready meets only the 2:1 select of the pop. The pop
+  // enables the clock gate of the data and last registers, which spread
+  // along the east edge.
   (* keep *) logic take_ready;
   (* keep *) logic take_wait;
+  logic            data_clk;
 
   assign take_ready = (count_q != 2'd0);
   assign take_wait  = (count_q != 2'd0) && !res_valid;
   assign pop        = res_ready ? take_ready : take_wait;
 
+  clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= 64'd0;
+      res_last <= 1'b0;
+    end else begin
+      res_data <= buffer_q[read_pointer_q][63:0];
+      res_last <= buffer_q[read_pointer_q][64];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data  <= 64'd0;
-      res_last  <= 1'b0;
-    end else if (pop) begin
-      res_valid <= 1'b1;
-      res_data  <= buffer_q[read_pointer_q][63:0];
-      res_last  <= buffer_q[read_pointer_q][64];
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
+      finish_q  <= 1'b0;
+    end else begin
+      finish_q <= res_valid && res_ready && res_last;
+      if (pop) begin
+        res_valid <= 1'b1;
+      end else if (res_ready) begin
+        res_valid <= 1'b0;
+      end
     end
   end
 
