@@ -56,8 +56,9 @@ module lane
   localparam int ADD_ACCUMULATE = 2;
   localparam int ADD_ROUND    = 4;
 
-  // Clear copies per part in AC
+  // Register copies per part, each driving a slice of the bits
   localparam int CLEAR_COPIES = 4;
+  localparam int SHIFT_COPIES = 4;
 
   // ============================================================================
   // RD, operand select
@@ -398,21 +399,24 @@ module lane
   end
 
   // ---- control to AC ----
-  // The clear is kept in several copies, each masking a few accumulator bits.
-  logic                    ac_valid_q;
-  logic [2*CLEAR_COPIES-1:0] ac_clear_q;
-  logic                    ac_write_back_q;
-  logic [4:0]              ac_shift_q;
-  logic                    ac_wide_q;
-  logic                    ac_rf_write_q;
-  logic [3:0]              ac_rf_entry_q;
+  // The clear is kept in several copies, one register each, so that each
+  // masks a few accumulator bits.
+  logic       ac_valid_q;
+  logic       ac_clear_q [2*CLEAR_COPIES];
+  logic       ac_write_back_q;
+  logic [4:0] ac_shift_q;
+  logic       ac_wide_q;
+  logic       ac_rf_write_q;
+  logic [3:0] ac_rf_entry_q;
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ac_clear_q <= '0;
-    end else begin
-      ac_clear_q <= {(2*CLEAR_COPIES){m2_clear_q}};
+  for (genvar c = 0; c < 2 * CLEAR_COPIES; c++) begin : g_clear
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ac_clear_q[c] <= 1'b0;
+      end else begin
+        ac_clear_q[c] <= m2_clear_q;
+      end
     end
   end
 
@@ -481,23 +485,33 @@ module lane
   end
 
   // ---- overflow and control to WB ----
-  // Shift and width are kept per part, since each bit drives a whole shifter.
+  // The shift is kept in several copies per part, each steering a slice of
+  // the shifter, and the width in one copy per part.
   logic       wb_valid_q;
-  logic [4:0] wb_shift_q [2];
-  logic [1:0] wb_wide_q;
+  logic [4:0] wb_shift_q [2*SHIFT_COPIES];
+  logic       wb_wide_q  [2];
   logic       wb_rf_write_q;
   logic [3:0] wb_rf_entry_q;
 
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      wb_shift_q[0] <= 5'd0;
-      wb_shift_q[1] <= 5'd0;
-      wb_wide_q     <= 2'd0;
-    end else begin
-      wb_shift_q[0] <= ac_shift_q;
-      wb_shift_q[1] <= ac_shift_q;
-      wb_wide_q     <= {2{ac_wide_q}};
+  for (genvar c = 0; c < 2 * SHIFT_COPIES; c++) begin : g_shift
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wb_shift_q[c] <= 5'd0;
+      end else begin
+        wb_shift_q[c] <= ac_shift_q;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_wide
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wb_wide_q[c] <= 1'b0;
+      end else begin
+        wb_wide_q[c] <= ac_wide_q;
+      end
     end
   end
 
@@ -525,16 +539,28 @@ module lane
   logic [31:0] rounded_part [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_wb
-    logic signed [33:0] extended;
-    logic signed [33:0] shifted;
+    logic        [33:0] shift_stage [6];
+    logic        [33:0] shifted;
     logic        [32:0] whole;
     logic               half_bit;
     logic        [32:0] rounded;
     logic               above;
     logic               below;
 
-    assign extended = {acc_q[part][31], acc_q[part], 1'b0};
-    assign shifted  = extended >>> wb_shift_q[part];
+    // arithmetic shift right, by 1, 2, 4, 8 and 16 in turn
+    assign shift_stage[0] = {acc_q[part][31], acc_q[part], 1'b0};
+
+    for (genvar level = 0; level < 5; level++) begin : g_shift_level
+      for (genvar b = 0; b < 34; b++) begin : g_bit
+        localparam int SOURCE = (b + (1 << level) < 34) ? b + (1 << level) : 33;
+        localparam int COPY   = part * SHIFT_COPIES + b * SHIFT_COPIES / 34;
+
+        assign shift_stage[level+1][b] = wb_shift_q[COPY][level] ? shift_stage[level][SOURCE]
+                                                                 : shift_stage[level][b];
+      end
+    end
+
+    assign shifted  = shift_stage[5];
     assign whole    = shifted[33:1];
     assign half_bit = shifted[0];
 
