@@ -37,7 +37,8 @@ all: place
 # versions make its stamp.  File dates play no part, since every checkout
 # is laid anew.  Any SDC object that matches nothing stops the stage.
 
-# $(1) stage, $(2) log prefix, $(3) inputs, $(4) stage before, $(5) ORFS targets, $(6) result
+# $(1) stage, $(2) log prefix, $(3) inputs, $(4) stage before, $(5) ORFS targets, $(6) result,
+# $(7) command after the targets
 define stage
 $(1): $(4)
 	@mkdir -p $(STAMPS)
@@ -46,7 +47,7 @@ $(1): $(4)
 	  echo "$(1): inputs unchanged, $(RESULTS)/$(6) kept"; \
 	else \
 	  rm -f $(STAMPS)/$(1) && \
-	  $(ORFS) $(5) && \
+	  $(ORFS) $(5) && $(if $(7),$(7) &&) \
 	  if grep -hE '\[WARNING STA-[0-9]+\].*not found' $(LOGS)/$(2)*.log; then \
 	    echo "$(1): SDC names that match nothing" >&2; exit 1; \
 	  fi && \
@@ -56,7 +57,11 @@ endef
 
 $(eval $(call stage,synth,1_,$(RTL_FILES) $(SDC_FILES) $(FLOW_CONFIG),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call stage,floorplan,2_,$(FLOORPLAN_HOOKS) $(FLOW_CONFIG),synth,do-floorplan,2_floorplan.odb))
-$(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place,3_place.odb))
+# Placement ends with a timing repair, so that its slack is the sized
+# netlist's rather than that of ABC's and the fan-out repair's weak buffers.
+PLACE_REPAIRED = cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+$(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place do-3_6_place_repair_timing,3_place.odb,$(PLACE_REPAIRED)))
 
 # ============================================================================
 # Checks

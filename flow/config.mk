@@ -76,17 +76,18 @@ export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 
 # ---- placement --------------------------------------------------------------
-export PLACE_DENSITY                 = 0.62
+export PLACE_DENSITY                     = 0.62
 
 # The timing-driven placer starts by stripping every buffer in the netlist.
-export GPL_TIMING_DRIVEN             = 0
-export GPL_ROUTABILITY_DRIVEN        = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_HOOKS)/place_checks.tcl
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_HOOKS)/tie_cells.tcl
-export POST_DETAIL_PLACE_TCL         = $(FLOW_HOOKS)/detail_place.tcl
-export SCAN_CHAINS                   = 8
-export SCAN_FABRIC_CHAINS            = 1
+export GPL_TIMING_DRIVEN                 = 0
+export GPL_ROUTABILITY_DRIVEN            = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL             = $(FLOW_HOOKS)/place_checks.tcl
+export PRE_DETAIL_PLACE_TCL              = $(FLOW_HOOKS)/tie_cells.tcl
+export POST_DETAIL_PLACE_TCL             = $(FLOW_HOOKS)/detail_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_HOOKS)/detail_place.tcl
+export SCAN_CHAINS                       = 8
+export SCAN_FABRIC_CHAINS                = 1
 
 # ---- clock tree -------------------------------------------------------------
 export CTS_CLUSTER_SIZE       = 8

@@ -72,10 +72,20 @@ takes 4.4 ns more, and the sequencer's compare and increment logic after it
 another 4.4 ns. A register on the table's read data would split the path
 near its middle.
 
+Timing repair
+=============
+
+ORFS's ``place_repair_timing`` step, run on this placement, resized 280 cells,
+added 133 buffers and 119 hold buffers, and reached a setup WNS of -0.16 ns
+and a TNS of -3.7 ns in 5.5 minutes. Most of the slack above had been the
+fan-out repair's ``sg13g2_buf_1`` chains. The 60 endpoints still missing after
+it lie on the sequencer's path through the channel table. From run 6 on, the
+``place`` target ends with this repair.
+
 Register-file ports
 ===================
 
-``scripts/report_rf_ports.tcl`` in the functional mode:
+``scripts/report_rf_ports.tcl`` in the functional mode, before the repair:
 
 =================================  ====  ==========
 Port                               Bits  Slack
@@ -88,12 +98,3 @@ store port ``store_q``             64    -1.03 ns
 load port ``load_q``               32    -0.24 ns
 bypass ``wb_q`` to ``rd_*_q``      128   3.00 ns
 =================================  ====  ==========
-
-Layout
-======
-
-``runs/placed.png`` shows the placed block. The IFFT buffers hold the north
-corners with the AXI, clock and reset pins between them. The tone buffers face
-each other on the west edge around the IQ pins, and the covariance and
-magnitude buffers stand on the south edge with a soft blockage in the 80 um
-gap between them.

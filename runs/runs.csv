@@ -8,3 +8,6 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 4,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-0.60,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle fixed
 5,synth,13a0aa3 with edits,65150,9186,32,892422,,,,,,,
 5,place,13a0aa3 with edits,63679,8063,1543,979140,1982.4 x 1239.8,59.0,-6.13,-817.98,-0.45,1.14,placed; 3667 tie cells merged; make ci-flow passed
+5,place repair,13a0aa3 with edits,63908,8173,1543,983733,1982.4 x 1239.8,59.2,-0.16,-3.71,0.00,,ORFS place_repair_timing on run 5: 280 cells resized; 133 buffers and 119 hold buffers added
+6,synth,95aed20,63326,9091,32,890700,,,,,,,
+6,place,95aed20,61654,7680,1508,986146,1984.8 x 1243.6,59.0,0.00,0.00,0.01,1.15,placed and repaired; -1.59 ns before the repair; make ci-flow passed
