@@ -46,11 +46,12 @@ module reset_sync
 
   // ---- synchronous clear --------------------------------------------------------
   // No asynchronous clear here: the clear feeds flops that the other domain
-  // reads, so it may only change on this domain's edges.
+  // reads, so it may only change on this domain's edges.  Test mode leaves
+  // it alone, since every user reaches it through scan flops.
   always_ff @(posedge clk) begin
     sample_q <= {sample_q[0], rst_in_n};
   end
 
-  assign clear_q = test_mode ? !rst_in_n : !sample_q[1];
+  assign clear_q = !sample_q[1];
 
 endmodule
