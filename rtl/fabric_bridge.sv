@@ -9,6 +9,7 @@ module fabric_bridge
   input  logic          clk_fabric,
   input  logic          core_half_clear,
   input  logic          fabric_half_clear,
+  input  logic          next_clear,
 
   // ---- fabric side ----
   input  logic          req_valid,
@@ -47,14 +48,18 @@ module fabric_bridge
   bus_request_t  bus_req_q;
 
   // Both clears are copies of one core-clock register that covers either
-  // domain's reset.  Each half clears while it is high and ignores the other
-  // half meanwhile, so neither half sees a false toggle from the other.
+  // domain's reset, and next_clear is the value they take at the next edge.
+  // Each half clears while it is high and ignores the other half meanwhile,
+  // so neither half sees a false toggle from the other.  Each half also acts
+  // on the other's toggle only while busy_q holds a transfer outstanding, so
+  // a toggle pair left unequal shows as a lost access instead of a spurious
+  // one.
 
   // ============================================================================
   // Fabric half
   // ============================================================================
 
-  assign resp_pending = resp_toggle_q != resp_seen_q;
+  assign resp_pending = busy_q && (resp_toggle_q != resp_seen_q);
 
   always_ff @(posedge clk_fabric) begin
     if (fabric_half_clear) begin
@@ -99,9 +104,10 @@ module fabric_bridge
   // ============================================================================
 
   // The request reaches the core from registers on the core clock.  The
-  // valid is formed from the next value of req_seen_q, so it falls in the
-  // cycle after the response exactly as the toggles do, and rises one core
-  // cycle after the fabric toggles.
+  // valid is formed from the next values of req_seen_q and the clear, so it
+  // falls in the cycle after the response exactly as the toggles do, is low
+  // in every cycle of the clear, and rises one core cycle after the fabric
+  // toggles.
   assign resp_taken    = bus_req_valid_q && bus_resp_valid;
   assign req_seen_next = resp_taken ? req_toggle_q : req_seen_q;
 
@@ -113,7 +119,7 @@ module fabric_bridge
       bus_req_valid_q <= 1'b0;
     end else begin
       req_seen_q      <= req_seen_next;
-      bus_req_valid_q <= req_toggle_q != req_seen_next;
+      bus_req_valid_q <= !next_clear && busy_q && (req_toggle_q != req_seen_next);
       if (resp_taken) begin
         resp_toggle_q <= !resp_toggle_q;
         resp_q        <= bus_resp;
@@ -128,5 +134,11 @@ module fabric_bridge
 
   assign bus_req_valid = bus_req_valid_q;
   assign bus_req       = bus_req_q;
+
+  // ---- check ----
+  always_ff @(posedge clk_core) begin
+    assert (!(bus_req_valid_q && core_half_clear))
+      else $error("fabric_bridge: request valid during the clear");
+  end
 
 endmodule

@@ -79,10 +79,8 @@ module weevil_csre
   logic                fabric_rst_n;
   logic                core_clear;
   logic                fabric_clear;
-  logic                core_clear_in_fabric;
   logic                fabric_clear_in_core;
-  logic                core_side_clear;
-  logic                any_clear;
+  logic                bridge_clear;
   logic                proc_clear_q;
   logic                core_half_clear_q;
   logic                fabric_half_clear_q;
@@ -105,14 +103,6 @@ module weevil_csre
     .clear_q   (fabric_clear)
   );
 
-  reset_sync u_rst_core_in_fabric (
-    .clk       (clk_fabric),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (),
-    .clear_q   (core_clear_in_fabric)
-  );
-
   reset_sync u_rst_fabric_in_core (
     .clk       (clk_core),
     .rst_in_n  (rst_fabric_n),
@@ -122,25 +112,18 @@ module weevil_csre
   );
 
   // ---- bridge clears ----
-  // The clears leave registers so that they reach deep logic from a flop.
-  // Both bridge halves take copies of one register, because a half that
-  // cleared alone would see a false toggle from the other.  Keep stops
-  // synthesis from merging the two copies.
-  assign core_side_clear = core_clear || fabric_clear_in_core;
-  assign any_clear       = core_side_clear || fabric_clear || core_clear_in_fabric;
-
-  always_ff @(posedge clk_core) begin
-    proc_clear_q <= core_side_clear;
-  end
+  // The core clock samples both resets first, so its samples alone make the
+  // clear of the bridge and of any access waiting in the core.  The clear
+  // leaves three copies of one register, for the processing core and for
+  // each bridge half, so that it reaches deep logic from a flop and both
+  // halves clear together.  Keep stops synthesis from merging the copies.
+  assign bridge_clear = core_clear || fabric_clear_in_core;
 
   (* keep *)
   always_ff @(posedge clk_core) begin
-    core_half_clear_q <= any_clear;
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_core) begin
-    fabric_half_clear_q <= any_clear;
+    proc_clear_q        <= bridge_clear;
+    core_half_clear_q   <= bridge_clear;
+    fabric_half_clear_q <= bridge_clear;
   end
 
   // ============================================================================
@@ -412,6 +395,7 @@ module weevil_csre
     .clk_fabric          (clk_fabric),
     .core_half_clear     (core_half_clear_q),
     .fabric_half_clear   (fabric_half_clear_q),
+    .next_clear          (bridge_clear),
     .req_valid           (bridge_req_valid),
     .req                 (bridge_req),
     .busy                (),
