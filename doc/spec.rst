@@ -419,13 +419,17 @@ neither side depends on the phase.
 
 Each domain has an asynchronous active-low reset port (``rst_core_n``,
 ``rst_fabric_n``). A ``reset_sync`` in the domain asserts the domain reset
-asynchronously and releases it two edges after the port rises. Each domain
-also samples both resets in flops, without an asynchronous clear, and uses
-the result as a synchronous clear, ``bridge_clear``, for its half of the
-bridge, for any access waiting in it and for every flop whose output the
-other domain reads. An asynchronous reset therefore never changes a flop that
-feeds the other domain at an untimed moment. In ``test_mode`` the domain
-resets are taken from the reset ports directly. Interface section 5 gives
+asynchronously and releases it two edges after the port rises. The core clock
+also samples both reset ports in flops, without an asynchronous clear, and
+forms from them a registered synchronous clear, ``bridge_clear``, in one copy
+for the core and one for each half of the bridge. It clears both bridge
+halves, any access waiting in them and every flop whose output the other
+domain reads. The fabric clock samples its own reset the same way for the
+configuration registers. An asynchronous reset therefore never changes a flop
+that feeds the other domain at an untimed moment, and every path from the
+clear to its users is timed. In ``test_mode`` the domain resets are taken
+from the reset ports directly. The sampled clears have no test-mode bypass,
+since they reach their users only through scan flops. Interface section 5 gives
 what each reset alone does at the ports.
 
 7.3 Modes
