@@ -258,6 +258,7 @@ module sequencer
   // ============================================================================
 
   state_t      state_q;
+  state_t      state_copy_q;
   logic [8:0]  slot_q;
   logic [2:0]  stage_q;
   logic [2:0]  pass_q;
@@ -406,48 +407,19 @@ module sequencer
   assign ifft_target        = stage_q[0] ? STORE_PING : STORE_PONG;
 
   // ---- covariance fields ----
+  // The recurrence term, its slot, its word and its store address come
+  // registered from the slot decode.
   logic [6:0] lag_0;
   logic [6:0] lag_1;
   logic [6:0] stream_n;
-  logic [1:0] term;
-  logic [1:0] term_slot;
-  logic [6:0] chain_i;
-  logic [6:0] term_shared;
-  logic [6:0] term_lag;
-  logic [6:0] term_load;
+  logic [1:0] term_q;
+  logic [1:0] term_slot_q;
+  logic [6:0] term_load_q;
+  logic [6:0] term_store_q;
 
-  assign lag_0      = {3'd0, pass_q, 1'b0};
-  assign lag_1      = {3'd0, pass_q, 1'b1};
-  assign stream_n   = slot_q[7:1];
-  assign chain_i    = {4'd0, chain_step_q};
-
-  always_comb begin
-    case (chain_slot_q)
-      4'd0, 4'd1, 4'd2    : term = 2'd0;
-      4'd3, 4'd4, 4'd5    : term = 2'd1;
-      4'd6, 4'd7, 4'd8    : term = 2'd2;
-      default             : term = 2'd3;
-    endcase
-    term_slot = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
-  end
-
-  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
-  always_comb begin
-    term_lag = (term_slot == 2'd2) ? lag_1 : lag_0;
-    case (term)
-      2'd0    : term_shared = 7'd60 + chain_i;
-      2'd1    : term_shared = chain_i;
-      2'd2    : term_shared = 7'd14 - chain_i;
-      default : term_shared = 7'd74 - chain_i;
-    endcase
-    if (term_slot == 2'd0) begin
-      term_load = term_shared;
-    end else if (term[1]) begin
-      term_load = term_shared - term_lag;
-    end else begin
-      term_load = term_shared + term_lag;
-    end
-  end
+  assign lag_0    = {3'd0, pass_q, 1'b0};
+  assign lag_1    = {3'd0, pass_q, 1'b1};
+  assign stream_n = slot_q[7:1];
 
   // Weight, first term and last word come registered from the slot decode
   function automatic lane_op_t stream_op(input logic [6:0] n,
@@ -753,28 +725,28 @@ module sequencer
             next_store.half   = HALF_BOTH;
           end
         end else begin
-          next_load = copy_load(term_load, chain_slot_q);
-          if (term_slot != 2'd0) begin
-            next_lane[term_slot[1]].valid      = 1'b1;
-            next_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
-            next_lane[term_slot[1]].conj_b     = 1'b1;
-            next_lane[term_slot[1]].b_source   = B_REGISTER;
-            next_lane[term_slot[1]].shift      = cfg.cov_shift;
-            next_lane[term_slot[1]].wide       = 1'b1;
-            next_lane[term_slot[1]].write_back = (term == 2'd3);
-            if (term[1]) begin
-              next_lane[term_slot[1]].a_index = chain_slot_q;
-              next_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
+          next_load = copy_load(term_load_q, chain_slot_q);
+          if (term_slot_q != 2'd0) begin
+            next_lane[term_slot_q[1]].valid      = 1'b1;
+            next_lane[term_slot_q[1]].acc        = term_q[0] ? ACC_SUBTRACT : ACC_ADD;
+            next_lane[term_slot_q[1]].conj_b     = 1'b1;
+            next_lane[term_slot_q[1]].b_source   = B_REGISTER;
+            next_lane[term_slot_q[1]].shift      = cfg.cov_shift;
+            next_lane[term_slot_q[1]].wide       = 1'b1;
+            next_lane[term_slot_q[1]].write_back = (term_q == 2'd3);
+            if (term_q[1]) begin
+              next_lane[term_slot_q[1]].a_index = chain_slot_q;
+              next_lane[term_slot_q[1]].b_index = chain_slot_q - {2'd0, term_slot_q};
             end else begin
-              next_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
-              next_lane[term_slot[1]].b_index = chain_slot_q;
+              next_lane[term_slot_q[1]].a_index = chain_slot_q - {2'd0, term_slot_q};
+              next_lane[term_slot_q[1]].b_index = chain_slot_q;
             end
-            if (term == 2'd3) begin
+            if (term_q == 2'd3) begin
               next_store.valid  = 1'b1;
               next_store.source = SOURCE_LANE;
-              next_store.select = {3'd0, term_slot[1]};
+              next_store.select = {3'd0, term_slot_q[1]};
               next_store.mem    = STORE_COV;
-              next_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
+              next_store.addr   = {half, term_store_q};
               next_store.half   = HALF_BOTH;
             end
           end
@@ -790,31 +762,34 @@ module sequencer
   // Phase sequencing
   // ============================================================================
 
+  // The schedule counters and their decode use state_copy_q, a kept copy of
+  // state_q, so that they do not wait behind the generator's load on
+  // state_q. Idle and held count as a last slot, which keeps the slot at 0.
   logic holds_clear;
+  logic hold_slot;
 
   assign holds_clear = !held_stream[half] && !held_fw[half];
-  assign path_start  = busy_q && (state_q == STATE_IDLE) && tone_done_q[path_q];
+  assign path_start  = busy_q && (state_copy_q == STATE_IDLE) && tone_done_q[path_q];
   assign path_done   = (state_q == STATE_DRAIN) && last_slot_q;
 
   // START is taken only while idle and not busy, where it changes nothing here
   always_comb begin
-    state_next      = state_q;
+    state_next      = state_copy_q;
     slot_next       = last_slot_q ? 9'd0 : slot_q + 9'd1;
     stage_next      = stage_q;
     pass_next       = pass_q;
     chain_step_next = chain_step_q;
     chain_slot_next = chain_slot_q;
 
-    if ((state_q == STATE_COV) && !stream_slot_q) begin
+    if ((state_copy_q == STATE_COV) && !stream_slot_q) begin
       chain_slot_next = (chain_slot_q == 4'(CHAIN_SLOTS - 1)) ? 4'd0 : chain_slot_q + 4'd1;
       if (chain_slot_q == 4'(CHAIN_SLOTS - 1)) begin
         chain_step_next = chain_step_q + 3'd1;
       end
     end
 
-    case (state_q)
+    case (state_copy_q)
       STATE_IDLE : begin
-        slot_next = 9'd0;
         if (path_start) begin
           state_next = STATE_COMBINE;
         end
@@ -834,7 +809,6 @@ module sequencer
         end
       end
       STATE_HELD : begin
-        slot_next = 9'd0;
         if (holds_clear) begin
           state_next = STATE_MAG;
         end
@@ -868,6 +842,16 @@ module sequencer
     endcase
   end
 
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_copy_q <= STATE_IDLE;
+    end else begin
+      state_copy_q <= state_next;
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q      <= STATE_IDLE;
@@ -887,6 +871,8 @@ module sequencer
   end
 
   // ---- slot decode registers ----
+  // The state, stage and pass change only where the next slot is 0, so a
+  // decode of any other slot takes their present values.
   logic [8:0] slot_limit;
   logic [6:0] zero_next;
   logic [5:0] butterfly_next;
@@ -894,14 +880,53 @@ module sequencer
   logic [6:0] lag_next [2];
 
   always_comb begin
-    case (state_next)
+    case (state_copy_q)
       STATE_COMBINE : slot_limit = 9'(COMBINE_SLOTS - 1);
       STATE_IFFT    : slot_limit = 9'(STAGE_SLOTS - 1);
       STATE_MAG     : slot_limit = 9'(MAG_SLOTS - 1);
-      STATE_COV     : slot_limit = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_next}) - 9'd1;
+      STATE_COV     : slot_limit = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_q}) - 9'd1;
       STATE_DRAIN   : slot_limit = 9'(DRAIN_SLOTS - 1);
       default       : slot_limit = 9'h1FF;
     endcase
+  end
+
+  // the next state is idle or held, and slot 0 repeats
+  assign hold_slot = ((state_copy_q == STATE_IDLE) && !path_start)
+                  || ((state_copy_q == STATE_HELD) && !holds_clear)
+                  || ((state_copy_q == STATE_DRAIN) && last_slot_q)
+                  || ((state_copy_q == STATE_IFFT) && last_slot_q && (stage_q == 3'd6));
+
+  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
+  logic [1:0] term_next;
+  logic [1:0] term_slot_next;
+  logic [6:0] chain_i_next;
+  logic [6:0] term_shared_next;
+  logic [6:0] term_lag_next;
+  logic [6:0] term_load_next;
+
+  always_comb begin
+    case (chain_slot_next)
+      4'd0, 4'd1, 4'd2 : term_next = 2'd0;
+      4'd3, 4'd4, 4'd5 : term_next = 2'd1;
+      4'd6, 4'd7, 4'd8 : term_next = 2'd2;
+      default          : term_next = 2'd3;
+    endcase
+    term_slot_next = 2'(chain_slot_next - {term_next, 1'b0} - {2'd0, term_next});
+    term_lag_next  = (term_slot_next == 2'd2) ? lag_next[1] : lag_next[0];
+    chain_i_next   = {4'd0, chain_step_next};
+    case (term_next)
+      2'd0    : term_shared_next = 7'd60 + chain_i_next;
+      2'd1    : term_shared_next = chain_i_next;
+      2'd2    : term_shared_next = 7'd14 - chain_i_next;
+      default : term_shared_next = 7'd74 - chain_i_next;
+    endcase
+    if (term_slot_next == 2'd0) begin
+      term_load_next = term_shared_next;
+    end else if (term_next[1]) begin
+      term_load_next = term_shared_next - term_lag_next;
+    end else begin
+      term_load_next = term_shared_next + term_lag_next;
+    end
   end
 
   assign zero_next      = 7'(slot_next - 9'(ZERO_START));
@@ -912,7 +937,7 @@ module sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_slot_q               <= 1'b0;
+      last_slot_q               <= 1'b1;
       tone_slot_q               <= 1'b0;
       lane1_slot_q              <= 1'b0;
       zero_slot_q               <= 1'b0;
@@ -934,8 +959,12 @@ module sequencer
       stream_weight_q[1]        <= 2'd0;
       stream_clear_q            <= 2'd0;
       stream_last_q             <= 1'b0;
+      term_q                    <= 2'd0;
+      term_slot_q               <= 2'd0;
+      term_load_q               <= 7'd0;
+      term_store_q              <= 7'd0;
     end else begin
-      last_slot_q  <= (slot_next == slot_limit);
+      last_slot_q  <= (slot_next == 9'd0) ? hold_slot : (slot_next == slot_limit);
 
       // combine: tone loads, lane 1 and its stores, zero fill, gap bins
       tone_slot_q  <= (slot_next < 9'd144);
@@ -946,18 +975,18 @@ module sequencer
       gap_index_q  <= 3'(slot_next - 9'(GAP_START));
 
       // A lane 1 slot of the combine marks its bin and steps the drift phase
-      mark_ahead_q <= (state_next == STATE_COMBINE) && slot_next[0]
+      mark_ahead_q <= (state_copy_q == STATE_COMBINE) && slot_next[0]
                    && (slot_next >= 9'd5) && (slot_next < 9'(ZERO_START - 1));
       phi_step_q   <= mark_ahead_q;
 
       // IFFT butterflies
       butterfly_slot_q          <= (slot_next < 9'd128);
       butterfly_late_q          <= (slot_next >= 9'd2) && (slot_next <= 9'd128);
-      butterfly_load_q          <= butterfly_index(butterfly_next, stage_next, slot_next[0]);
-      butterfly_low_q           <= butterfly_index(butterfly_next, stage_next, 1'b0);
-      butterfly_high_previous_q <= butterfly_index(butterfly_next - 6'd1, stage_next, 1'b1);
-      twiddle_q                 <= twiddle(butterfly_next, stage_next);
-      twiddle_previous_q        <= twiddle(butterfly_next - 6'd1, stage_next);
+      butterfly_load_q          <= butterfly_index(butterfly_next, stage_q, slot_next[0]);
+      butterfly_low_q           <= butterfly_index(butterfly_next, stage_q, 1'b0);
+      butterfly_high_previous_q <= butterfly_index(butterfly_next - 6'd1, stage_q, 1'b1);
+      twiddle_q                 <= twiddle(butterfly_next, stage_q);
+      twiddle_previous_q        <= twiddle(butterfly_next - 6'd1, stage_q);
 
       // covariance stream: x[n-d] conj(x[n]) counts in the first-row entry
       // of lag d once for n in d to d + 59 and once more for n from 15
@@ -969,6 +998,12 @@ module sequencer
         stream_clear_q[k]  <= (stream_next == lag_next[k]);
       end
       stream_last_q  <= (stream_next == 7'd74);
+
+      // covariance recurrence chains
+      term_q       <= term_next;
+      term_slot_q  <= term_slot_next;
+      term_load_q  <= term_load_next;
+      term_store_q <= row_offset(3'(chain_step_next + 3'd1)) + term_lag_next;
     end
   end
 
@@ -1122,6 +1157,9 @@ module sequencer
   logic        accept_q;
   logic        accept_hold_q;
   logic [6:0]  offset;
+  logic        core_range_q;
+  logic        write_q;
+  logic [6:0]  offset_q;
   logic        score_hit;
   logic        attack_hit;
   logic        write_cmd_q;
@@ -1133,8 +1171,8 @@ module sequencer
                       || (bus_req.addr[15:11] == 5'b00100) || (bus_req.addr[15:10] == 6'b001010);
   assign core_range    = (bus_req.addr[15:7] == 9'd1);
   assign offset        = {bus_req.addr[6:2], 2'b00};
-  assign score_hit     = core_range && (offset[6:5] == 2'b01);
-  assign attack_hit    = core_range && (offset[6:5] == 2'b10);
+  assign score_hit     = core_range_q && (offset_q[6:5] == 2'b01);
+  assign attack_hit    = core_range_q && (offset_q[6:5] == 2'b10);
   assign request       = bus_req_valid && !bridge_clear && !window && !accept_q && !accept_hold_q;
   assign request_write = request && bus_req.write && core_range;
 
@@ -1157,6 +1195,19 @@ module sequencer
       write_start_q      <= request_write && (offset == REG_CMD) && bus_req.wdata[0] && !busy_q;
       write_irq_status_q <= request_write && (offset == REG_IRQ_STATUS);
       write_irq_enable_q <= request_write && (offset == REG_IRQ_ENABLE);
+    end
+  end
+
+  // ---- address decode of the access, for its response ----
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_range_q <= 1'b0;
+      write_q      <= 1'b0;
+      offset_q     <= 7'd0;
+    end else if (request) begin
+      core_range_q <= core_range;
+      write_q      <= bus_req.write;
+      offset_q     <= offset;
     end
   end
 
@@ -1264,20 +1315,20 @@ module sequencer
   always_comb begin
     read_word = 32'd0;
     response  = RESP_DECERR;
-    if (core_range) begin
+    if (core_range_q) begin
       if (score_hit) begin
-        response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
-        read_word = {24'd0, corr_status.scores[offset[4:2]*8 +: 8]};
+        response  = write_q ? RESP_SLVERR : RESP_OKAY;
+        read_word = {24'd0, corr_status.scores[offset_q[4:2]*8 +: 8]};
       end else if (attack_hit) begin
-        response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
-        read_word = {8'd0, corr_status.attack[offset[4:2]*24 +: 24]};
+        response  = write_q ? RESP_SLVERR : RESP_OKAY;
+        read_word = {8'd0, corr_status.attack[offset_q[4:2]*24 +: 24]};
       end else begin
-        case (offset)
+        case (offset_q)
           REG_CMD : begin
             response = RESP_OKAY;
           end
           REG_STATUS : begin
-            response  = bus_req.write ? RESP_SLVERR : RESP_OKAY;
+            response  = write_q ? RESP_SLVERR : RESP_OKAY;
             read_word = status_word;
           end
           REG_IRQ_STATUS : begin
@@ -1310,7 +1361,7 @@ module sequencer
       bus_resp <= '0;
     end else if (accept_q) begin
       bus_resp.resp  <= response;
-      bus_resp.rdata <= {32'd0, bus_req.write ? 32'd0 : read_word};
+      bus_resp.rdata <= {32'd0, write_q ? 32'd0 : read_word};
     end
   end
 
