@@ -35,6 +35,7 @@ module lane
   output logic [63:0]               wb_q,
   output logic                      wb_write_q,
   output logic [3:0]                wb_entry_q,
+  output logic [RF_ENTRIES-1:0]     wb_pick_q,
   output logic                      overflow_q
 );
 
@@ -487,6 +488,7 @@ module lane
   // ---- overflow and control to WB ----
   // The shift is kept in several copies per part, each steering a slice of
   // the shifter, and the width in one copy per part.
+  logic [1:0] overflow_part_q;
   logic       wb_valid_q;
   logic [4:0] wb_shift_q [2*SHIFT_COPIES];
   logic       wb_wide_q  [2];
@@ -515,14 +517,16 @@ module lane
     end
   end
 
+  assign overflow_q = overflow_part_q != 2'b00;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_q    <= 1'b0;
+      overflow_part_q <= 2'b00;
       wb_valid_q    <= 1'b0;
       wb_rf_write_q <= 1'b0;
       wb_rf_entry_q <= 4'd0;
     end else begin
-      overflow_q    <= ac_valid_q && (clipped != 2'b00);
+      overflow_part_q <= {2{ac_valid_q}} & clipped;
       wb_valid_q    <= ac_valid_q && ac_write_back_q;
       wb_rf_write_q <= ac_valid_q && ac_write_back_q && ac_rf_write_q;
       wb_rf_entry_q <= ac_rf_entry_q;
@@ -603,9 +607,11 @@ module lane
     if (!rst_n) begin
       wb_write_q <= 1'b0;
       wb_entry_q <= 4'd0;
+      wb_pick_q  <= '0;
     end else begin
       wb_write_q <= wb_rf_write_q;
       wb_entry_q <= wb_rf_entry_q;
+      wb_pick_q  <= wb_rf_write_q ? (RF_ENTRIES'(1) << wb_rf_entry_q) : '0;
     end
   end
 

@@ -92,6 +92,7 @@ module proc_core
   logic [2*LANES*32-1:0]         read_data;
   logic [LANES-1:0]              lane_write;
   logic [LANES*4-1:0]            lane_entry;
+  logic [LANES*RF_ENTRIES-1:0]   lane_pick;
   logic [LANES*64-1:0]           lane_data;
   logic [LANES*32-1:0]           bypass;
   logic [LANES-1:0]              lane_overflow;
@@ -205,6 +206,7 @@ module proc_core
     .read_data     (read_data),
     .lane_write    (lane_write),
     .lane_entry    (lane_entry),
+    .lane_pick     (lane_pick),
     .lane_data     (lane_data),
     .load_write    (rf_load_write),
     .load_entry    (rf_load_entry),
@@ -246,6 +248,7 @@ module proc_core
       .wb_q          (lane_wb),
       .wb_write_q    (lane_write[n]),
       .wb_entry_q    (lane_entry[n*4 +: 4]),
+      .wb_pick_q     (lane_pick[n*RF_ENTRIES +: RF_ENTRIES]),
       .overflow_q    (lane_overflow[n])
     );
   end

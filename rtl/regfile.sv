@@ -13,9 +13,10 @@ module regfile
   input  logic [2*LANES*RF_ENTRIES-1:0] read_pick,
   output logic [2*LANES*32-1:0]         read_data,
 
-  // ---- lane write ports, from wb_q ----
+  // ---- lane write ports, from wb_q, with a one-hot copy of the entry ----
   input  logic [LANES-1:0]              lane_write,
   input  logic [LANES*4-1:0]            lane_entry,
+  input  logic [LANES*RF_ENTRIES-1:0]   lane_pick,
   input  logic [LANES*64-1:0]           lane_data,
 
   // ---- load port ----
@@ -37,17 +38,14 @@ module regfile
   // Load port register
   // ============================================================================
 
-  logic        load_write_q;
-  logic [3:0]  load_entry_q;
-  logic [31:0] load_q;
+  logic [RF_ENTRIES-1:0] load_pick_q;
+  logic [31:0]           load_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_write_q <= 1'b0;
-      load_entry_q <= 4'd0;
+      load_pick_q <= '0;
     end else begin
-      load_write_q <= load_write;
-      load_entry_q <= load_entry;
+      load_pick_q <= load_write ? (RF_ENTRIES'(1) << load_entry) : '0;
     end
   end
 
@@ -59,7 +57,8 @@ module regfile
   // Write ports
   // ============================================================================
 
-  // Lower-numbered lane wins, load port last
+  // Lower-numbered lane wins, load port last. Every write select is a
+  // register bit of its own, so each entry's select starts from a flop.
   logic [RF_ENTRIES-1:0] entry_write;
   logic [31:0]           entry_data [RF_ENTRIES];
   logic                  conflict;
@@ -67,13 +66,10 @@ module regfile
   always_comb begin
     conflict = 1'b0;
     for (int e = 0; e < RF_ENTRIES; e++) begin
-      entry_write[e] = 1'b0;
+      entry_write[e] = load_pick_q[e];
       entry_data[e]  = load_q;
-      if (load_write_q && (load_entry_q == 4'(e))) begin
-        entry_write[e] = 1'b1;
-      end
       for (int n = LANES - 1; n >= 0; n--) begin
-        if (lane_write[n] && (lane_entry[n*4 +: 4] == 4'(e))) begin
+        if (lane_pick[n*RF_ENTRIES + e]) begin
           if (entry_write[e]) begin
             conflict = 1'b1;
           end

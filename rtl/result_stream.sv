@@ -40,7 +40,7 @@ module result_stream
   // Read side
   // ============================================================================
 
-  // The request comes from registers: the fields of the next read are
+  // The request comes from registers. Their values for the next read are
   // computed from the index before the grant moves it.
   logic       active_q;
   logic       half_q;
