@@ -407,19 +407,48 @@ module sequencer
   assign ifft_target        = stage_q[0] ? STORE_PING : STORE_PONG;
 
   // ---- covariance fields ----
-  // The recurrence term, its slot, its word and its store address come
-  // registered from the slot decode.
   logic [6:0] lag_0;
   logic [6:0] lag_1;
   logic [6:0] stream_n;
-  logic [1:0] term_q;
-  logic [1:0] term_slot_q;
-  logic [6:0] term_load_q;
-  logic [6:0] term_store_q;
+  logic [1:0] term;
+  logic [1:0] term_slot;
+  logic [6:0] chain_i;
+  logic [6:0] term_shared;
+  logic [6:0] term_lag;
+  logic [6:0] term_load;
 
-  assign lag_0    = {3'd0, pass_q, 1'b0};
-  assign lag_1    = {3'd0, pass_q, 1'b1};
-  assign stream_n = slot_q[7:1];
+  assign lag_0      = {3'd0, pass_q, 1'b0};
+  assign lag_1      = {3'd0, pass_q, 1'b1};
+  assign stream_n   = slot_q[7:1];
+  assign chain_i    = {4'd0, chain_step_q};
+
+  always_comb begin
+    case (chain_slot_q)
+      4'd0, 4'd1, 4'd2    : term = 2'd0;
+      4'd3, 4'd4, 4'd5    : term = 2'd1;
+      4'd6, 4'd7, 4'd8    : term = 2'd2;
+      default             : term = 2'd3;
+    endcase
+    term_slot = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
+  end
+
+  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
+  always_comb begin
+    term_lag = (term_slot == 2'd2) ? lag_1 : lag_0;
+    case (term)
+      2'd0    : term_shared = 7'd60 + chain_i;
+      2'd1    : term_shared = chain_i;
+      2'd2    : term_shared = 7'd14 - chain_i;
+      default : term_shared = 7'd74 - chain_i;
+    endcase
+    if (term_slot == 2'd0) begin
+      term_load = term_shared;
+    end else if (term[1]) begin
+      term_load = term_shared - term_lag;
+    end else begin
+      term_load = term_shared + term_lag;
+    end
+  end
 
   // Weight, first term and last word come registered from the slot decode
   function automatic lane_op_t stream_op(input logic [6:0] n,
@@ -725,28 +754,28 @@ module sequencer
             next_store.half   = HALF_BOTH;
           end
         end else begin
-          next_load = copy_load(term_load_q, chain_slot_q);
-          if (term_slot_q != 2'd0) begin
-            next_lane[term_slot_q[1]].valid      = 1'b1;
-            next_lane[term_slot_q[1]].acc        = term_q[0] ? ACC_SUBTRACT : ACC_ADD;
-            next_lane[term_slot_q[1]].conj_b     = 1'b1;
-            next_lane[term_slot_q[1]].b_source   = B_REGISTER;
-            next_lane[term_slot_q[1]].shift      = cfg.cov_shift;
-            next_lane[term_slot_q[1]].wide       = 1'b1;
-            next_lane[term_slot_q[1]].write_back = (term_q == 2'd3);
-            if (term_q[1]) begin
-              next_lane[term_slot_q[1]].a_index = chain_slot_q;
-              next_lane[term_slot_q[1]].b_index = chain_slot_q - {2'd0, term_slot_q};
+          next_load = copy_load(term_load, chain_slot_q);
+          if (term_slot != 2'd0) begin
+            next_lane[term_slot[1]].valid      = 1'b1;
+            next_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
+            next_lane[term_slot[1]].conj_b     = 1'b1;
+            next_lane[term_slot[1]].b_source   = B_REGISTER;
+            next_lane[term_slot[1]].shift      = cfg.cov_shift;
+            next_lane[term_slot[1]].wide       = 1'b1;
+            next_lane[term_slot[1]].write_back = (term == 2'd3);
+            if (term[1]) begin
+              next_lane[term_slot[1]].a_index = chain_slot_q;
+              next_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
             end else begin
-              next_lane[term_slot_q[1]].a_index = chain_slot_q - {2'd0, term_slot_q};
-              next_lane[term_slot_q[1]].b_index = chain_slot_q;
+              next_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
+              next_lane[term_slot[1]].b_index = chain_slot_q;
             end
-            if (term_q == 2'd3) begin
+            if (term == 2'd3) begin
               next_store.valid  = 1'b1;
               next_store.source = SOURCE_LANE;
-              next_store.select = {3'd0, term_slot_q[1]};
+              next_store.select = {3'd0, term_slot[1]};
               next_store.mem    = STORE_COV;
-              next_store.addr   = {half, term_store_q};
+              next_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
               next_store.half   = HALF_BOTH;
             end
           end
@@ -896,39 +925,6 @@ module sequencer
                   || ((state_copy_q == STATE_DRAIN) && last_slot_q)
                   || ((state_copy_q == STATE_IFFT) && last_slot_q && (stage_q == 3'd6));
 
-  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
-  logic [1:0] term_next;
-  logic [1:0] term_slot_next;
-  logic [6:0] chain_i_next;
-  logic [6:0] term_shared_next;
-  logic [6:0] term_lag_next;
-  logic [6:0] term_load_next;
-
-  always_comb begin
-    case (chain_slot_next)
-      4'd0, 4'd1, 4'd2 : term_next = 2'd0;
-      4'd3, 4'd4, 4'd5 : term_next = 2'd1;
-      4'd6, 4'd7, 4'd8 : term_next = 2'd2;
-      default          : term_next = 2'd3;
-    endcase
-    term_slot_next = 2'(chain_slot_next - {term_next, 1'b0} - {2'd0, term_next});
-    term_lag_next  = (term_slot_next == 2'd2) ? lag_next[1] : lag_next[0];
-    chain_i_next   = {4'd0, chain_step_next};
-    case (term_next)
-      2'd0    : term_shared_next = 7'd60 + chain_i_next;
-      2'd1    : term_shared_next = chain_i_next;
-      2'd2    : term_shared_next = 7'd14 - chain_i_next;
-      default : term_shared_next = 7'd74 - chain_i_next;
-    endcase
-    if (term_slot_next == 2'd0) begin
-      term_load_next = term_shared_next;
-    end else if (term_next[1]) begin
-      term_load_next = term_shared_next - term_lag_next;
-    end else begin
-      term_load_next = term_shared_next + term_lag_next;
-    end
-  end
-
   assign zero_next      = 7'(slot_next - 9'(ZERO_START));
   assign butterfly_next = slot_next[6:1];
   assign stream_next    = slot_next[7:1];
@@ -959,10 +955,6 @@ module sequencer
       stream_weight_q[1]        <= 2'd0;
       stream_clear_q            <= 2'd0;
       stream_last_q             <= 1'b0;
-      term_q                    <= 2'd0;
-      term_slot_q               <= 2'd0;
-      term_load_q               <= 7'd0;
-      term_store_q              <= 7'd0;
     end else begin
       last_slot_q  <= (slot_next == 9'd0) ? hold_slot : (slot_next == slot_limit);
 
@@ -998,12 +990,6 @@ module sequencer
         stream_clear_q[k]  <= (stream_next == lag_next[k]);
       end
       stream_last_q  <= (stream_next == 7'd74);
-
-      // covariance recurrence chains
-      term_q       <= term_next;
-      term_slot_q  <= term_slot_next;
-      term_load_q  <= term_load_next;
-      term_store_q <= row_offset(3'(chain_step_next + 3'd1)) + term_lag_next;
     end
   end
 
