@@ -76,12 +76,10 @@ module attack_detector
   end
 
   // ---- metric read and low half of the sum -----------------------------------------------
-  // |v - u| is at most 2^16 + FDEV, so it fits 17 bits, and it is the error
-  // with its bits inverted by the sign plus the sign as carry in. The sum takes
-  // the low twelve bits in this stage and the high bits in the next. Samples
+  // |v - u| is the error inverted by its sign, plus the sign as carry in. The
+  // sum forms its low twelve bits here and the rest in the next stage. Samples
   // of one offset are eight correlator samples apart, so the read never misses
-  // a write. The read takes a one-hot select, which keeps the select fanout to
-  // one word.
+  // a write.
   assign step_magnitude = step_error_q ^ {18{step_error_q[17]}};
 
   always_comb begin

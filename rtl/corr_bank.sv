@@ -27,9 +27,9 @@ module corr_bank
   localparam int GROUP_BITS = SEQ_BITS / GROUPS;
 
   // ---- configuration ----------------------------------------------------------------------
-  logic [6:0]         seq_len_m1_q;
-  logic [7:0]         threshold_q;
-  logic [7:0]         threshold_low_q;
+  logic [6:0]          seq_len_m1_q;
+  logic [7:0]          threshold_q;
+  logic [7:0]          threshold_low_q;
   logic [SEQ_BITS-2:0] tap_mask_q;
 
   // ---- input stage -----------------------------------------------------------------------
@@ -102,9 +102,9 @@ module corr_bank
 
   // ---- configuration copies ------------------------------------------------------------
   // The copies follow the configuration a cycle late. Each tap has its own
-  // mask register, which it meets beside the bank: a shared decode reached
-  // every bank through a long buffer tree. The crossing also takes THRESHOLD
-  // - 1, floored at 0, for a new bit that agrees.
+  // mask register, which it meets beside the bank, because a shared decode
+  // reached every bank through a long buffer tree. For a new bit that agrees
+  // the crossing compares with THRESHOLD - 1, floored at 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_len_m1_q    <= '0;
@@ -122,7 +122,7 @@ module corr_bank
   end
 
   // ---- input stage -------------------------------------------------------------------------
-  // The sample is registered again beside the multipliers, so that the wire
+  // The sample is registered again beside the discriminator, so that the wire
   // from the pin registers has a cycle of its own. The tap counts move into
   // the stage that forms d, which keeps the timestamp latency. Arming is
   // decoded here from the incoming sync, in two copies: one for the numbering
@@ -170,9 +170,9 @@ module corr_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm          <= 1'b0;
-      collecting_q <= 1'b0;
-      count_q      <= '0;
+      arm                   <= 1'b0;
+      collecting_q          <= 1'b0;
+      count_q               <= '0;
       previous_i_q          <= '0;
       previous_q_q          <= '0;
       previous_difference_q <= '0;
