@@ -41,6 +41,7 @@ module corr_bank
   // ---- arming and sample numbering ------------------------------------------------------
   logic               arm_number_q;
   logic               arm_stages_q;
+  logic               arm_ref_q;
   logic               collecting_q;
   logic               armed_q;
   logic [9:0]         count_q;
@@ -59,6 +60,7 @@ module corr_bank
   logic               s1_last_q;
   logic               s1_close_q;
   logic [15:0]        ref_group_q;
+  logic               ref_wrap_q;
   logic [7:0]         ref_byte;
   logic [7:0]         s1_ref_byte_q;
   logic [24:0]        row [13];
@@ -125,9 +127,9 @@ module corr_bank
   // The sample is registered again beside the discriminator, so that the wire
   // from the pin registers has a cycle of its own. The tap counts move into
   // the stage that forms d, which keeps the timestamp latency. Arming is
-  // decoded here from the incoming sync, in two copies: one for the numbering
-  // and one that clears the later stages; keep stops synthesis from merging
-  // them.
+  // decoded here from the incoming sync, in three copies: for the numbering,
+  // for the REF select and for clearing the later stages; keep stops
+  // synthesis from merging them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_candidate_q <= 1'b0;
@@ -157,6 +159,15 @@ module corr_bank
       arm_stages_q <= 1'b0;
     end else begin
       arm_stages_q <= sample.sync && !in_sync_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arm_ref_q <= 1'b0;
+    end else begin
+      arm_ref_q <= sample.sync && !in_sync_q;
     end
   end
 
@@ -217,15 +228,20 @@ module corr_bank
 
   // REF[j] is taken in two steps, the byte here and the bit in stage 2, so
   // that neither step carries the whole 128-way select. The byte select is a
-  // one-hot copy of count_q[9:6] that moves on when the count passes a
-  // multiple of 64.
+  // one-hot copy of count_q[9:6] that moves on when the count leaves a
+  // multiple of 64 minus one, which ref_wrap_q marks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_group_q <= 16'd1;
-    end else if (arm_number_q) begin
+      ref_wrap_q  <= 1'b0;
+    end else if (arm_ref_q) begin
       ref_group_q <= 16'd1;
-    end else if (accept && (count_q[5:0] == 6'h3F)) begin
-      ref_group_q <= {ref_group_q[14:0], ref_group_q[15]};
+      ref_wrap_q  <= 1'b0;
+    end else if (in_candidate_q && collecting_q) begin
+      if (ref_wrap_q) begin
+        ref_group_q <= {ref_group_q[14:0], ref_group_q[15]};
+      end
+      ref_wrap_q <= (count_q[5:0] == 6'h3E);
     end
   end
 
@@ -237,7 +253,7 @@ module corr_bank
   end
 
   always_ff @(posedge clk) begin
-    s1_ref_byte_q <= arm_number_q ? cfg.ref_bits[7:0] : ref_byte;
+    s1_ref_byte_q <= arm_ref_q ? cfg.ref_bits[7:0] : ref_byte;
   end
 
   // With P = I[n-1] and Q = Q[n-1], d = I[n-1] Q[n] - Q[n-1] I[n] is the sum
