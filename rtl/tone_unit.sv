@@ -49,9 +49,16 @@ module tone_unit
   logic               run_open_q;
   logic [1:0]         run_ant_q;
   logic [6:0]         run_step_q;
-  logic [6:0]         run_chan_q;
   logic [7:0]         run_count_q;
   logic               run_full_q;
+  logic               take_q;
+  logic               new_run_q;
+  logic               complete_q;
+  logic signed [11:0] part_i_q;
+  logic signed [11:0] part_q_q;
+  logic [1:0]         done_ant_q;
+  logic [6:0]         done_step_q;
+  logic [6:0]         done_chan_q;
   logic signed [18:0] sum_i_q;
   logic signed [18:0] sum_q_q;
   logic               average_go_q;
@@ -108,7 +115,6 @@ module tone_unit
       run_open_q  <= 1'b0;
       run_ant_q   <= '0;
       run_step_q  <= '0;
-      run_chan_q  <= '0;
       run_count_q <= '0;
       run_full_q  <= 1'b0;
     end else if (seen) begin
@@ -116,7 +122,6 @@ module tone_unit
       if (take) begin
         run_ant_q   <= sample.ant;
         run_step_q  <= sample.step;
-        run_chan_q  <= sample.chan;
         run_count_q <= count_next;
         run_full_q  <= complete;
       end
@@ -133,21 +138,37 @@ module tone_unit
   end
 
   // ---- sums -------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (new_run) begin
-      sum_i_q <= 19'(sample.i);
-      sum_q_q <= 19'(sample.q);
-    end else if (take) begin
-      sum_i_q <= sum_i_q + 19'(sample.i);
-      sum_q_q <= sum_q_q + 19'(sample.q);
+  // The sums run a cycle behind the run decisions, which are registered with
+  // the sample parts and the identity of a completing run. That keeps the
+  // compares of the run apart from the select that reaches every sum bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q       <= 1'b0;
+      new_run_q    <= 1'b0;
+      complete_q   <= 1'b0;
+      average_go_q <= 1'b0;
+    end else begin
+      take_q       <= take;
+      new_run_q    <= new_run;
+      complete_q   <= complete;
+      average_go_q <= complete_q;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      average_go_q <= 1'b0;
-    end else begin
-      average_go_q <= complete;
+  always_ff @(posedge clk) begin
+    part_i_q <= sample.i;
+    part_q_q <= sample.q;
+    if (complete) begin
+      done_ant_q  <= sample.ant;
+      done_step_q <= sample.step;
+      done_chan_q <= sample.chan;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_q) begin
+      sum_i_q <= new_run_q ? 19'(part_i_q) : (sum_i_q + 19'(part_i_q));
+      sum_q_q <= new_run_q ? 19'(part_q_q) : (sum_q_q + 19'(part_q_q));
     end
   end
 
@@ -168,12 +189,12 @@ module tone_unit
       tone_event.valid <= average_go_q;
       chan_we          <= average_go_q;
       if (average_go_q) begin
-        tone_event.path <= run_ant_q;
-        tone_event.step <= run_step_q;
+        tone_event.path <= done_ant_q;
+        tone_event.step <= done_step_q;
         tone_event.i    <= average_i;
         tone_event.q    <= average_q;
-        chan_step       <= run_step_q;
-        chan_value      <= run_chan_q;
+        chan_step       <= done_step_q;
+        chan_value      <= done_chan_q;
       end
     end
   end
