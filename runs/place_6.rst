@@ -86,6 +86,18 @@ load port ``load_q``               32    0.30 ns
 bypass ``wb_q`` to ``rd_*_q``      128   3.25 ns
 =================================  ====  ==========
 
+Clock-tree trial
+================
+
+ORFS's ``cts`` step, run on this placement with ``flow/post_cts.tcl``, built
+the trees, read the SDC again on them and moved each SRAM clock pin up its
+tree to the first tap that leads the registers' mean arrival (2.58 ns at the
+slow corner) by 0.5 to 0.8 ns. All six now lead by 0.51 to 0.56 ns. The
+repair that followed resized 8 cells and added 1,292 hold buffers, for a
+setup WNS of 0.02 ns and a hold WNS of 0.03 ns with propagated clocks. The
+block then holds 65,708 cells, 10,144 of them buffers, above the
+specification's ceiling of 64,000.
+
 Layout
 ======
 

@@ -11,3 +11,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 5,place repair,13a0aa3 with edits,63908,8173,1543,983733,1982.4 x 1239.8,59.2,-0.16,-3.71,0.00,,ORFS place_repair_timing on run 5: 280 cells resized; 133 buffers and 119 hold buffers added
 6,synth,95aed20,63326,9091,32,890700,,,,,,,
 6,place,95aed20,61654,7680,1508,986146,1984.8 x 1243.6,59.0,0.00,0.00,0.01,1.15,placed and repaired; -1.59 ns before the repair; make ci-flow passed
+6,cts trial,95aed20,65708,10144,1508,1120307,1984.8 x 1243.6,64.5,0.02,0.00,0.03,,flow/post_cts.tcl: SRAM clocks 0.51 to 0.56 ns ahead; 1292 hold buffers; above the 64000-cell ceiling
