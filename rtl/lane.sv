@@ -50,12 +50,12 @@ module lane
   localparam logic [32:0] ROW_CONSTANT = 33'h1_5556_0000;
 
   // Prefix adders, each 34 bits wide
-  localparam int ADDERS       = 6;
-  localparam int ADD_WIDTH    = 34;
-  localparam int ADD_LEVELS   = 6;
-  localparam int ADD_PRODUCT  = 0;
+  localparam int ADDERS         = 6;
+  localparam int ADD_WIDTH      = 34;
+  localparam int ADD_LEVELS     = 6;
+  localparam int ADD_PRODUCT    = 0;
   localparam int ADD_ACCUMULATE = 2;
-  localparam int ADD_ROUND    = 4;
+  localparam int ADD_ROUND      = 4;
 
   // Register copies per part, each driving a slice of the bits
   localparam int CLEAR_COPIES = 4;
@@ -337,8 +337,8 @@ module lane
   // ============================================================================
 
   // Kogge-Stone carry trees for the M2 products, the AC sums and the WB
-  // rounding. Their generate and propagate nets are kept: area mapping would
-  // otherwise fold each tree back into a ripple carry.
+  // rounding. Their generate and propagate nets are kept, because area
+  // mapping would otherwise fold each tree back into a ripple carry.
   logic [ADD_WIDTH-1:0] add_a   [ADDERS];
   logic [ADD_WIDTH-1:0] add_b   [ADDERS];
   logic [ADD_WIDTH-1:0] add_sum [ADDERS];
@@ -389,7 +389,7 @@ module lane
   for (genvar part = 0; part < 2; part++) begin : g_m2
     logic [2*33-1:0] rows;
 
-    assign rows                     = reduce_late(m2_rows_q[part]);
+    assign rows                    = reduce_late(m2_rows_q[part]);
     assign add_a[ADD_PRODUCT+part] = {1'b0, rows[0 +: 33]};
     assign add_b[ADD_PRODUCT+part] = {1'b0, rows[33 +: 33]};
   end

@@ -958,7 +958,7 @@ module sequencer
     end else begin
       last_slot_q  <= (slot_next == 9'd0) ? hold_slot : (slot_next == slot_limit);
 
-      // combine: tone loads, lane 1 and its stores, zero fill, gap bins
+      // combine ranges, zero-fill address and gap bins
       tone_slot_q  <= (slot_next < 9'd144);
       lane1_slot_q <= (slot_next >= 9'd6) && (slot_next < 9'(ZERO_START));
       zero_slot_q  <= (slot_next >= 9'(ZERO_START)) && (slot_next < 9'(ZERO_START + 102));
@@ -980,8 +980,8 @@ module sequencer
       twiddle_q                 <= twiddle(butterfly_next, stage_q);
       twiddle_previous_q        <= twiddle(butterfly_next - 6'd1, stage_q);
 
-      // covariance stream: x[n-d] conj(x[n]) counts in the first-row entry
-      // of lag d once for n in d to d + 59 and once more for n from 15
+      // Covariance stream weights. x[n-d] conj(x[n]) counts in the first-row
+      // entry of lag d once for n from d to d + 59, and once more from n = 15.
       stream_slot_q  <= (slot_next < 9'(STREAM_SLOTS));
       stream_store_q <= (slot_next >= 9'd148);
       for (int k = 0; k < 2; k++) begin
