@@ -32,7 +32,7 @@ all: place
 # Flow stages
 # ============================================================================
 
-# A stage runs again only when the content of its inputs changed: the names
+# A stage runs again only when the content of its inputs changed.  The names
 # and hashes of its files, the stamp of the stage before it and the tool
 # versions make its stamp.  File dates play no part, since every checkout
 # is laid anew.  Any SDC object that matches nothing stops the stage.

@@ -63,15 +63,15 @@ export MACRO_PLACEMENT_TCL    = $(FLOW_HOOKS)/macros.tcl
 export PDN_TCL                = $(FLOW_HOOKS)/pdn.tcl
 
 # ---- pins -------------------------------------------------------------------
-# Pins sit on the lowest layer that runs across their edge: Metal2 on the north
-# and south edges, Metal3 on the east and west.  Metal4 carries the SRAM supply
-# pins and Metal5 the straps.
+# Pins sit on the lowest layer that runs across their edge, Metal2 on the north
+# and south edges and Metal3 on the east and west.  Metal4 carries the SRAM
+# supply pins and Metal5 the straps.
 export IO_PLACER_V            = Metal2
 export IO_PLACER_H            = Metal3
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_HOOKS)/pins.tcl
 
 # ---- routing layers ---------------------------------------------------------
-# Metal1 serves pin access inside the rows; global routing starts at Metal2.
+# Metal1 serves pin access inside the rows, and global routing starts at Metal2.
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 

@@ -2,7 +2,7 @@
 # fastroute.tcl : global routing layers and capacity
 # ============================================================================
 
-# Metal2 carries most pin access and Metal3 the SRAM pin fan-out; keeping
+# Metal2 carries most pin access and Metal3 the SRAM pin fan-out.  Keeping
 # them lightly loaded halves detailed routing.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50

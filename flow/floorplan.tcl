@@ -29,7 +29,7 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_width  [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_area / $core_width}]
 
-# Snap to the row grid: sites across, rows up.
+# Whole sites across, whole rows up
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -42,8 +42,8 @@ set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # ---- widest macro row ---------------------------------------------------------
-# The two IFFT buffers and the gap between them span the north edge; the core
-# needs that width and a channel at each end.
+# The two IFFT buffers and the gap between them span the north edge.  The
+# core needs that width and a channel at each end.
 set widest [expr {$::env(WIDEST_MACRO_ROW) + 2 * $::env(MACRO_CHANNEL)}]
 if {$core_width < $widest} {
   utl::error FLW 901 [format "core width %.1f um at %s%% utilization is less than the widest macro row with channels (%.1f um): the logic is too small for this floorplan" \

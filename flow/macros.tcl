@@ -94,8 +94,8 @@ set x(u_tone_a)  $core_x0
 set y(u_tone_a)  [snap [expr {$y(u_tone_b) + $height(u_tone_b) + $::env(TONE_CHANNEL)}] $core_y0 $row_step up]
 
 # ---- south: magnitude buffer in the corner, covariance buffer west of it ----
-# Their gap holds rows, so it spans a strap pitch: each supply then has a
-# TopMetal1 strap in it.
+# Their gap holds rows, so it spans a strap pitch, which puts a TopMetal1
+# strap of each supply in it.
 set x(u_mag)     [snap [expr {$core_x1 - $width(u_mag)}] $core_x0 $site_step]
 set y(u_mag)     $core_y0
 set x(u_cov)     [snap [expr {$x(u_mag) - $::env(SOUTH_GAP) - $width(u_cov)}] $core_x0 $site_step]

@@ -27,19 +27,19 @@ set north {axi_* clk_core clk_fabric rst_core_n rst_fabric_n}
 set south {scan_* test_mode bist_*}
 
 # ---- regions ------------------------------------------------------------------
-# West: the channel between the tone buffers, which holds the tone unit.
+# West edge between the tone buffers, beside the tone unit
 set west_y0  [expr {[lindex $outline(u_tone_b) 3] + $margin}]
 set west_y1  [expr {[lindex $outline(u_tone_a) 1] - $margin}]
 
-# East: between the magnitude buffer and the pong buffer.
+# East edge between the magnitude and pong buffers
 set east_y0  [expr {[lindex $outline(u_mag) 3] + $margin}]
 set east_y1  [expr {[lindex $outline(u_ifft_pong) 1] - $margin}]
 
-# North: the gap between the IFFT buffers, with the clocks and resets.
+# North edge in the gap between the IFFT buffers, clocks and resets too
 set north_x0 [expr {[lindex $outline(u_ifft_ping) 2] + $margin}]
 set north_x1 [expr {[lindex $outline(u_ifft_pong) 0] - $margin}]
 
-# South: west of the covariance buffer.
+# South edge west of the covariance buffer
 set south_x0 $margin
 set south_x1 [expr {[lindex $outline(u_cov) 0] - $margin}]
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Every flop of the kit has a reset pin, and the floorplan gives each tied pin
-# a tie cell of its own: over 4,000 cells.  Ties of one kind within a 30 um
+# a tie cell of its own, over 4,000 cells in all.  Ties of one kind within a 30 um
 # square share one cell, up to the kit's fanout limit of 8, and a tie that
 # drives more is split.  Detailed placement then legalizes the new ties.
 set block  [ord::get_db_block]

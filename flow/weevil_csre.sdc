@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The mode files set sdc_mode to func or shift.  Without it the flow's own
-# mode applies: functional clocks, test_mode low and scan_en free, so that
-# the shift paths get hold repair in the same run.
+# mode applies, with functional clocks, test_mode low and scan_en free, so
+# that the shift paths get hold repair in the same run.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -18,7 +18,7 @@ if {$sdc_mode eq "shift"} {
   create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
 } else {
   create_clock -name clk_core -period 6.944 [get_ports clk_core]
-  # Fabric clock: the core clock's source divided by two, rising edges aligned
+  # Fabric clock divided by two from the core clock's source, rising edges aligned
   create_generated_clock -name clk_fabric -source [get_ports clk_core] -divide_by 2 [get_ports clk_fabric]
 }
 
@@ -33,17 +33,17 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_fabric}]
 # ============================================================================
 
 if {$sdc_mode eq "func"} {
-  # Functional mode: scan shifting off
+  # No scan shifting in the functional mode
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: test controls off
+  # Test controls off in the functional mode
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-  # Shift mode: the tester shifts the chains
+  # The tester shifts the chains in shift mode
   set_case_analysis 1 [get_ports scan_en]
-  # Shift mode: clock gates open and resets bypass their synchronizers
+  # Clock gates open and resets bypass their synchronizers in shift mode
   set_case_analysis 1 [get_ports test_mode]
 } else {
-  # Flow mode: test controls off, scan_en left free for hold repair
+  # Test controls off in the flow's mode, scan_en left free for hold repair
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -85,8 +85,8 @@ set_output_delay {*}$fabric_outside -max 6.2 [get_ports -filter "direction == ou
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports -filter "direction == output" axi_*]
 
 # ---- south: SRAM BIST --------------------------------------------------------
-# The BIST ports take the IQ budget: their driver is a neighbour on the core
-# clock, like the radio.
+# The BIST ports take the IQ budget, since their driver is a neighbour on the
+# core clock, like the radio.
 set_input_delay  {*}$core_outside -max 2.8 [get_ports -filter "direction == input" bist_*]
 set_input_delay  {*}$core_outside -min 0.0 [get_ports -filter "direction == input" bist_*]
 set_output_delay {*}$core_outside -max 2.8 [get_ports bist_dout*]
@@ -111,10 +111,10 @@ set_output_delay {*}$fabric_outside -max $tester_fabric [get_ports {scan_out[7]}
 set_output_delay {*}$fabric_outside -min 0.0            [get_ports {scan_out[7]}]
 
 if {$sdc_mode eq "flow"} {
-  # Flow mode: scan_en switches only between shift and capture, with idle
-  # tester cycles around it, so its tree to every scan flop gets four cycles
+  # In the flow's mode scan_en switches only between shift and capture, with
+  # idle tester cycles around it, so its tree to every scan flop gets four cycles
   set_multicycle_path -setup -end 4 -from [get_ports scan_en]
-  # Flow mode: its hold check stays on the launching edge, in the capturing
+  # Its hold check stays on the launching edge, counted in the capturing
   # clock's cycles as for setup
   set_multicycle_path -hold -end 3 -from [get_ports scan_en]
 }
@@ -123,20 +123,20 @@ if {$sdc_mode eq "flow"} {
 # Each reset enters through two-flop synchronizers.  Its assertion is
 # asynchronous, so the port has no input delay and no hold relation to either
 # clock, and its wire to the synchronizers is bounded to half a core period.
-# In shift mode test_mode hands the port to every register: half the shift
-# period.  The flow's own mode clocks the ports as well, since check_setup
-# counts a path bounded by set_max_delay alone as unconstrained.
+# In shift mode test_mode hands the port to every register, and the bound is
+# half the shift period.  The flow's own mode clocks the ports as well, since
+# check_setup counts a path bounded by set_max_delay alone as unconstrained.
 set reset_bound [expr {$sdc_mode eq "shift" ? 20.0 : 3.4}]
 if {$sdc_mode eq "flow"} {
   set_input_delay 0.0 -clock clk_core   [get_ports rst_core_n]
   set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]
 }
 
-# Asynchronous core reset: bounded wire to its synchronizers
+# Asynchronous core reset bounded on its wire to the synchronizers
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_core_n]
-# Asynchronous core reset: no hold relation to either clock
+# Asynchronous core reset with no hold relation to either clock
 set_false_path -hold -from [get_ports rst_core_n]
-# Asynchronous fabric reset: bounded wire to its synchronizers
+# Asynchronous fabric reset bounded on its wire to the synchronizers
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_fabric_n]
-# Asynchronous fabric reset: no hold relation to either clock
+# Asynchronous fabric reset with no hold relation to either clock
 set_false_path -hold -from [get_ports rst_fabric_n]

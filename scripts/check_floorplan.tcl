@@ -395,8 +395,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 verdict [expr {![llength $missing]}] "scan ports" [expr {[llength $missing] ? "missing $missing" : "scan_in, scan_out, scan_en and test_mode present"}]
 
-# Follows a net back through buffers and inverters to its driver: an
-# instance pin, or a port name.
+# Follows a net back through buffers and inverters to its driver, an
+# instance pin or a port name.
 proc driver_of {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Run as: RF_DB=3_place.odb RF_SDC=flow/weevil_csre.sdc openroad -exit scripts/report_rf_ports.tcl
-# The slow corner times the database; a placed one gets placement parasitics.
+# The slow corner times the database, with placement parasitics once placed.
 
 foreach name {RF_DB RF_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
