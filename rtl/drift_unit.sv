@@ -20,16 +20,18 @@ module drift_unit
     16'd41,   16'd20,   16'd10,   16'd5,    16'd3,   16'd1,   16'd1,   16'd0
   };
 
-  localparam int SUM_WIDTH  = 28;
-  localparam int SUM_LEVELS = 5;
-  localparam int SUM_X      = 0;
-  localparam int SUM_Y      = 1;
-  localparam int SUM_REAL   = 2;
-  localparam int SUM_IMAG   = 3;
-  localparam int SUM_Z      = 4;
-  localparam int SUMS       = 5;
+  localparam int SUM_WIDTH   = 28;
+  localparam int SUM_LEVELS  = 5;
+  localparam int SUM_X       = 0;
+  localparam int SUM_Y       = 1;
+  localparam int SUM_REAL    = 2;
+  localparam int SUM_IMAG    = 3;
+  localparam int SUM_Z       = 4;
+  localparam int SUM_PRODUCT = 5;
+  localparam int SUM_NIBBLE  = 7;
+  localparam int SUMS        = 9;
 
-  localparam int SUM_BITS [SUMS] = '{28, 28, 25, 25, 16};
+  localparam int SUM_BITS [SUMS] = '{28, 28, 25, 25, 16, 17, 17, 21, 21};
 
   logic signed [11:0] first_i_q [PATHS];
   logic signed [11:0] first_q_q [PATHS];
@@ -102,9 +104,10 @@ module drift_unit
   logic signed [23:0] scale_high_q;
 
   // ---- adders ---------------------------------------------------------------------------
-  // Kogge-Stone adders for the rotation and the product sums. Keep holds the
-  // generate signals of levels 2 and 4, so that area mapping cannot fold an
-  // adder into a ripple chain. The carry in enters through bit 0's generate.
+  // Kogge-Stone adders for the rotation, the products and their sums. Keep
+  // holds the generate signals of levels 2 and 4, so that area mapping cannot
+  // fold an adder into a ripple chain. The carry in enters through bit 0's
+  // generate.
   for (genvar adder = 0; adder < SUMS; adder++) begin : gen_sum
     localparam int WIDTH = SUM_BITS[adder];
 
@@ -230,9 +233,43 @@ module drift_unit
     end
   end
 
+  // Each product is a sum of rows, the operand shifted by each digit bit, the
+  // sign bit's row inverted with its one in a sixth row. Three carry-save
+  // levels leave two vectors for a prefix adder.
+  function automatic logic [33:0] product_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    logic [16:0] majority;
+    majority     = (a & b) | (a & c) | (b & c);
+    product_save = {majority[15:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  for (genvar side = 0; side < 2; side++) begin : gen_product
+    logic [16:0] operand;
+    logic [16:0] row [6];
+    logic [16:0] tree_sum [4];
+    logic [16:0] tree_carry [4];
+
+    assign operand = (side == 0) ? 17'(real_operand_q) : 17'(imag_operand_q);
+
+    for (genvar digit = 0; digit < 4; digit++) begin : gen_row
+      assign row[digit] = {17{weights_q[digit]}} & (operand << digit);
+    end
+
+    assign row[4] = {17{weights_q[4]}} & (~operand << 4);
+    assign row[5] = 17'(weights_q[4]) << 4;
+
+    assign {tree_carry[0], tree_sum[0]} = product_save(row[0], row[1], row[2]);
+    assign {tree_carry[1], tree_sum[1]} = product_save(row[3], row[4], row[5]);
+    assign {tree_carry[2], tree_sum[2]} = product_save(tree_sum[0], tree_carry[0], tree_sum[1]);
+    assign {tree_carry[3], tree_sum[3]} = product_save(tree_sum[2], tree_carry[2], tree_carry[1]);
+
+    assign sum_a[SUM_PRODUCT+side]     = SUM_WIDTH'(tree_sum[3]);
+    assign sum_b[SUM_PRODUCT+side]     = SUM_WIDTH'(tree_carry[3]);
+    assign sum_carry[SUM_PRODUCT+side] = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    real_product_q <= real_operand_q * $signed(weights_q[4:0]);
-    imag_product_q <= imag_operand_q * $signed(weights_q[4:0]);
+    real_product_q <= sum[SUM_PRODUCT][16:0];
+    imag_product_q <= sum[SUM_PRODUCT+1][16:0];
   end
 
   // ---- product sums ---------------------------------------------------------------------
@@ -450,8 +487,8 @@ module drift_unit
     end else begin
       recip_byte_q <= cfg.drift_recip[15:8];
     end
-    nibble_low_q  <= theta_q * $signed({1'b0, recip_byte_q[3:0]});
-    nibble_high_q <= theta_q * $signed({1'b0, recip_byte_q[7:4]});
+    nibble_low_q  <= sum[SUM_NIBBLE][20:0];
+    nibble_high_q <= sum[SUM_NIBBLE+1][20:0];
     if (scale_step_q == 2'd1) begin
       scale_low_q <= byte_product;
     end
@@ -459,6 +496,31 @@ module drift_unit
   end
 
   assign byte_product = 24'(nibble_low_q) + (24'(nibble_high_q) <<< 4);
+
+  // Each nibble product is the sum of theta shifted by the nibble's bits, two
+  // carry-save levels and a prefix adder.
+  function automatic logic [41:0] nibble_save(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    logic [20:0] majority;
+    majority    = (a & b) | (a & c) | (b & c);
+    nibble_save = {majority[19:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  for (genvar side = 0; side < 2; side++) begin : gen_nibble
+    logic [20:0] row [4];
+    logic [20:0] tree_sum [2];
+    logic [20:0] tree_carry [2];
+
+    for (genvar position = 0; position < 4; position++) begin : gen_row
+      assign row[position] = {21{recip_byte_q[4*side + position]}} & (21'(theta_q) << position);
+    end
+
+    assign {tree_carry[0], tree_sum[0]} = nibble_save(row[0], row[1], row[2]);
+    assign {tree_carry[1], tree_sum[1]} = nibble_save(tree_sum[0], tree_carry[0], row[3]);
+
+    assign sum_a[SUM_NIBBLE+side]     = SUM_WIDTH'(tree_sum[1]);
+    assign sum_b[SUM_NIBBLE+side]     = SUM_WIDTH'(tree_carry[1]);
+    assign sum_carry[SUM_NIBBLE+side] = 1'b0;
+  end
 
   // ---- increments ---------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
