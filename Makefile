@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place ci-flow test check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all synth floorplan place picture ci-flow test check-floorplan check-floorplan-selftest clean-flow
 
 all: place
 
@@ -100,6 +100,17 @@ check-floorplan-selftest:
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+# runs/placed.png is drawn from the placed database's boxes by KLayout.
+picture: place
+	@mkdir -p $(BUILD_DIR)/picture
+	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/picture/boxes.txt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/picture/boxes.txt runs/placed.png
 
 # ============================================================================
 # Tests
