@@ -13,4 +13,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 6,place,95aed20,61654,7680,1508,986146,1984.8 x 1243.6,59.0,0.00,0.00,0.01,1.15,placed and repaired; -1.59 ns before the repair; make ci-flow passed
 6,cts trial,95aed20,65708,10144,1508,1120307,1984.8 x 1243.6,64.5,0.02,0.00,0.03,,flow/post_cts.tcl: SRAM clocks 0.51 to 0.56 ns ahead; 1292 hold buffers; above the 64000-cell ceiling
 7,place,87bccd8,62610,8853,,,1995.4 x 1247.4,59.0,-0.10,-0.58,,,placed and repaired after the RTL timing fixes; 9 endpoints miss; 39 pins over the slew limit
-8,grt,009c074,,,,,1995.4 x 1247.4,,-1.15,-74.24,,,clock tree then global route; route stopped with 2002 overflows (GRT-0116), most in the channel between the tone SRAMs
+8,grt,009c074,,,,,1988.6 x 1243.6,,-1.15,-74.24,,,clock tree then global route; route stopped with 2002 overflows (GRT-0116), most in the channel between the tone SRAMs
