@@ -403,13 +403,15 @@ def fullscale():
 
 
 # T_A of every path close to the origin and RECIP large, so that every bit of
-# a path's first drift tone moves that path's bins.
+# a path's first drift tone moves that path's bins.  Path 3 drifts by more
+# than a quarter turn between the two tones, so its CORDIC starts in the left
+# half-plane.
 def drift():
     noise = Noise(909)
     order = noise.shuffle(CHANNELS)
     order[2] = order[0]
     rays = [[(1.0, 5.0), (0.5, 17.0)], [(1.0, 10.5)], [(1.0, 3.0), (0.7, 22.0)], [(1.0, 27.5)]]
-    drifts = [0.0021, -0.0013, 0.0034, -0.0027]
+    drifts = [0.0021, -0.0013, 0.0034, -0.1720]
     paths = [Path(noise, order, ray, amplitude=900.0, drift=rate) for ray, rate in zip(rays, drifts)]
     for path in paths:
         path.local[0] *= 0.25
@@ -433,6 +435,10 @@ def drift():
                                     config.combine_shift, model.Status())[0]
             if changed == frame:
                 raise SystemExit(f"drift: bit {bit} of T_A of path {index} changes no bin")
+    tone_a = engine.local_tone(3, config.drift_a)
+    tone_b = engine.local_tone(3, config.drift_b)
+    if model.drift_product(tone_a, tone_b)[0] >= 0:
+        raise SystemExit("drift: path 3's drift product is not in the left half-plane")
     return case
 
 
