@@ -419,7 +419,12 @@ neither side depends on the phase.
 
 Each domain has an asynchronous active-low reset port (``rst_core_n``,
 ``rst_fabric_n``). A ``reset_sync`` in the domain asserts the domain reset
-asynchronously and releases it two edges after the port rises. The core clock
+asynchronously and releases it two edges after the port rises. The core
+reset has three branches (processing core, west units, correlator side), and
+each branch has a synchronizer of its own, so that no branch's recovery path
+crosses the whole die. A release close to a clock edge can reach the branches
+one edge apart. This is harmless, since the engine is idle after a core reset
+until ``START`` arrives through the bridge, which opens later. The core clock
 also samples both reset ports in flops, without an asynchronous clear, and
 forms from them a registered synchronous clear, ``bridge_clear``, in one copy
 for the core and one for each half of the bridge. It clears both bridge

@@ -15,29 +15,25 @@ module reset_sync
   output logic              clear_q
 );
 
-  logic              arm_q;
+  logic [COPIES-1:0] arm_q;
   logic [COPIES-1:0] release_q;
   logic [1:0]        sample_q;
 
   // ---- domain reset -----------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      arm_q <= 1'b0;
-    end else begin
-      arm_q <= 1'b1;
-    end
-  end
-
-  // The second stage is built once per branch of the reset tree, and keep
-  // stops synthesis from merging the copies back into one flop.  A single
-  // copy goes without it, so a sampler with no domain reset loses the stage.
+  // Each branch of the reset tree gets a two-stage synchronizer of its own,
+  // and keep stops synthesis from merging the copies back into one.  A
+  // shared first stage would let the copies resolve a late release on
+  // different edges.  A single copy goes without keep, so a sampler with
+  // no domain reset loses both stages.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_release
     (* keep = COPIES > 1 *)
     always_ff @(posedge clk or negedge rst_in_n) begin
       if (!rst_in_n) begin
+        arm_q[copy]     <= 1'b0;
         release_q[copy] <= 1'b0;
       end else begin
-        release_q[copy] <= arm_q;
+        arm_q[copy]     <= 1'b1;
+        release_q[copy] <= arm_q[copy];
       end
     end
 
