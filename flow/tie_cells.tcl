@@ -62,7 +62,7 @@ dict for {key ties} $groups {
       set chunk [lrange $loads $first [expr {$first + $limit - 1}]]
       set name  "[$inst getName]_share_$first"
       set tie   [odb::dbInst_create $block $master $name]
-      set wire  [odb::dbNet_create $block $name]
+      set wire  [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm $pin] connect $wire
       set x 0
       set y 0
