@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place picture ci-flow test check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route finish views signoff power-sources rf-ports picture ci-flow test check-floorplan check-floorplan-selftest clean-flow
 
 all: place
 
@@ -62,6 +62,96 @@ $(eval $(call stage,floorplan,2_,$(FLOORPLAN_HOOKS) $(FLOW_CONFIG),synth,do-floo
 PLACE_REPAIRED = cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 $(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place do-3_6_place_repair_timing,3_place.odb,$(PLACE_REPAIRED)))
+
+# The clock tree is followed by the project's SRAM clock taps and timing
+# repair with the SDC read again (flow/post_cts.tcl).
+CTS_HOOKS   := flow/post_cts.tcl
+GRT_HOOKS   := flow/fastroute.tcl
+ROUTE_HOOKS := flow/fastroute.tcl
+
+$(eval $(call stage,cts,4_,$(CTS_HOOKS) $(FLOW_CONFIG),place,do-cts,4_cts.odb))
+$(eval $(call stage,grt,5_1,$(GRT_HOOKS) $(FLOW_CONFIG),cts,do-5_1_grt,5_1_grt.odb))
+$(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+$(eval $(call stage,finish,6_,$(FLOW_CONFIG),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
+# Each Liberty view is written in an OpenROAD session of its own.
+VIEWS_DIR  := $(BUILD_DIR)/views
+orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+
+views: finish
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	@set -e; for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	  esac; \
+	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_LIBS="$$libs" \
+	  VIEW_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/weevil_csre_func.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { echo "views: $$corner failed, see $(VIEWS_DIR)/$$corner.log" >&2; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/weevil_csre.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/weevil_csre.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/weevil_csre.spef
+	cp flow/weevil_csre.sdc flow/weevil_csre_func.sdc flow/weevil_csre_shift.sdc $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Everything from the sources to GDS, the sign-off command, and the
+# project's own checks of what the command does not judge.  The run goes on
+# past a failing step, so that every result is seen, and fails at the end.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT  ?= build/signoff/weevil_csre
+OWN_OUT      := $(BUILD_DIR)/own
+
+signoff: views
+	@mkdir -p $(OWN_OUT)
+	@failed=""; \
+	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
+	  | tee $(OWN_OUT)/signoff.log || failed="$$failed signoff"; \
+	NETLIST=$(RESULTS)/6_final.v scripts/scan_shift.sh > $(OWN_OUT)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	tail -n 12 $(OWN_OUT)/scan_shift.log; \
+	scripts/xcheck.sh > $(OWN_OUT)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	tail -n 3 $(OWN_OUT)/xcheck.log; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/outline.log 2>&1 || failed="$$failed outline"; \
+	tail -n 3 $(OWN_OUT)/outline.log; \
+	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
+	tail -n 16 $(OWN_OUT)/rf_ports.log; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
+
+# ============================================================================
+# IR-drop feed points
+# ============================================================================
+
+# signoff/weevil_csre.power.toml is generated from the routed database's
+# TopMetal1 straps and committed with its generator.
+power-sources: finish
+	SOURCES_DB=$(RESULTS)/6_final.odb SOURCES_OUT=signoff/weevil_csre.power.toml \
+	$(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
+
+# ============================================================================
+# Register-file port report
+# ============================================================================
+
+# Worst setup slack of each register-file port and of the lane bypass, on the
+# routed database with its extracted parasitics, for the hand-off.
+RF_DB   ?= $(RESULTS)/6_final.odb
+RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
+
+rf-ports:
+	RF_DB=$(RF_DB) RF_SDC=flow/weevil_csre_func.sdc RF_SPEF=$(RF_SPEF) \
+	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
 
 # ============================================================================
 # Checks

@@ -51,7 +51,11 @@ if {$sdc_mode eq "func"} {
 # Drivers, loads and derates
 # ============================================================================
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driver, because the
+# chip's own driver is timed again at the top and would count twice.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports -filter "direction == output" {res_* ts_* axi_*}]
 

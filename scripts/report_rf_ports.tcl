@@ -2,7 +2,7 @@
 # report_rf_ports.tcl : setup slack of register-file ports and bypass
 # ============================================================================
 
-# Run as: RF_DB=3_place.odb RF_SDC=flow/weevil_csre.sdc openroad -exit scripts/report_rf_ports.tcl
+# Run as: RF_DB=3_place.odb RF_SDC=flow/weevil_csre_func.sdc [RF_SPEF=6_final.spef] openroad -exit scripts/report_rf_ports.tcl
 # The slow corner times the database, with placement parasitics once placed.
 
 foreach name {RF_DB RF_SDC} {
@@ -22,6 +22,9 @@ read_db $::env(RF_DB)
 read_sdc $::env(RF_SDC)
 source $platform/setRC.tcl
 
+# ---- parasitics -----------------------------------------------------------------
+# Extracted parasitics and the built tree when RF_SPEF names them, else
+# placement estimates once every cell is placed.
 set placed 1
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
@@ -29,8 +32,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-if {$placed} {
+if {[info exists ::env(RF_SPEF)] && $::env(RF_SPEF) ne ""} {
+  if {![file exists $::env(RF_SPEF)]} {
+    puts "ERROR: RF_SPEF $::env(RF_SPEF) is missing"
+    exit 1
+  }
+  read_spef $::env(RF_SPEF)
+  set_propagated_clock [all_clocks]
+  puts "parasitics: $::env(RF_SPEF), propagated clocks"
+} elseif {$placed} {
   estimate_parasitics -placement
+  puts "parasitics: placement estimate"
 }
 
 # ============================================================================
