@@ -52,7 +52,7 @@ export MACRO_CHANNEL          = 40
 export NARROW_CHANNEL         = 100
 export NORTH_GAP              = 80
 export SOUTH_GAP              = 80
-export TONE_CHANNEL           = 120
+export TONE_CHANNEL           = 280
 export WIDEST_MACRO_ROW       = 1649
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_HOOKS)/floorplan.tcl
@@ -98,9 +98,18 @@ export POST_CTS_TCL           = $(FLOW_HOOKS)/post_cts.tcl
 export SRAM_CLOCK_ADVANCE     = 0.6
 
 # ---- timing repair ----------------------------------------------------------
-export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.0
+# Setup reads about 0.6 ns worse at global route than after the tree, and
+# repair there is slow, so the tree's repair keeps a margin.  A hold margin
+# of 0.03 ns leaves nothing at sign-off.
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.10
 export TNS_END_PERCENT        = 100
+
+# ---- routing and finishing ------------------------------------------------------
+# Fill cells only: decap cells stay out until the checks allow them.
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ---- run --------------------------------------------------------------------
 export NUM_CORES             ?= 8
