@@ -2,7 +2,7 @@
 # weevil_csre.toml : sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/weevil_csre.limits.toml"
+include = ["signoff/weevil_csre.limits.toml", "signoff/weevil_csre.power.toml"]
 design  = "design.json"
 
 [files]
@@ -18,6 +18,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ---- power -------------------------------------------------------------------
+# The workload run gives the activity.  Drop is judged at the slow corner's
+# power, fed where the chip's straps cross the block's (weevil_csre.power.toml).
+[power]
+mode   = "func"
+corner = "slow_1p08V_125C"
 
 # ---- modes -------------------------------------------------------------------
 
@@ -81,3 +88,29 @@ name      = ["res_*", "ts_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
+
+# ---- clock-domain crossings ------------------------------------------------------
+
+# Each reset port is asserted at once and released through two core-clock
+# stages.  The core reset's second stage is built once per branch of its
+# reset tree.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_fabric_n"]
+to     = ["u_rst_core.arm_q", "u_rst_core.release_q", "u_rst_fabric.arm_q", "u_rst_fabric.release_q"]
+reason = "reset ports, asserted asynchronously and released by two-stage synchronizers"
+
+# Both reset ports are also sampled as data, so that the bridge's clear
+# changes only on core clock edges.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_fabric_n"]
+to     = ["u_rst_core.sample_q", "u_rst_fabric.sample_q", "u_rst_fabric_in_core.sample_q"]
+reason = "reset ports sampled by two core-clock stages to form the synchronous bridge clear"
+
+# ---- structure ---------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot"]
+reason = "registers are 32-bit words at word addresses, so the byte offset is unused, and the slave grants every protection type"
