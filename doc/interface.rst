@@ -329,3 +329,13 @@ values.
 An AXI access presented in the first fabric cycle after the bridge clear ends
 waits, with its valid held, until the slave raises its ready, and then
 completes normally.
+
+7. Supply connection
+====================
+
+The block's supply pins are its TopMetal1 straps, a VDD and a VSS strap in
+every 37.8 um, running north-south over the whole core. The chip joins them
+from TopMetal2 straps that run east-west. The block's static IR-drop figure
+assumes a VDD and a VSS TopMetal2 strap in every 100 um of height, each with a
+via stack onto every TopMetal1 strap of its net that it crosses. A sparser
+chip grid adds to the block's own drop.
