@@ -320,8 +320,10 @@ def resets():
     return single_path("resets", 505, 1, 10, 5, 0, [(1.0, 4.0), (0.6, 7.5)], -0.0012)
 
 
+# A drift of about two phasor-table steps per tone step makes the combine
+# read table entries 115 to 141, which no other case reaches.
 def bist():
-    return single_path("bist", 808, 2, 10, 1, 1, [(1.0, 15.0)], 0.0004)
+    return single_path("bist", 808, 2, 10, 1, 1, [(1.0, 15.0)], 0.002)
 
 
 def backpressure():
@@ -445,6 +447,40 @@ def drift():
 CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift]
 
 
+# ---- phasor table reads ----------------------------------------------------------------
+
+# Each phase reads the quarter-wave table at its low byte and at 256 minus it.
+def table_reads(phase):
+    index = phase & 0xFF
+    return {index, 256 - index}
+
+
+def twiddle_reads():
+    reads = set()
+    for stage in range(7):
+        half = 1 << stage
+        for k in range(half):
+            reads |= table_reads(k * 512 // half)
+    return reads
+
+
+def combine_reads(case):
+    reads = set()
+    for path in case.engine.paths:
+        for step in range(model.STEPS):
+            reads |= table_reads(model.drift_phase(step, path["increment"]))
+    return reads
+
+
+def check_table_reads(cases):
+    reads = twiddle_reads()
+    for case in cases:
+        reads |= combine_reads(case)
+    unread = sorted(set(range(257)) - reads)
+    if unread:
+        raise SystemExit(f"phasor table entries {unread} are read by no case")
+
+
 # ---- files ------------------------------------------------------------------------------
 
 def write_hex(directory, name, words, digits):
@@ -564,9 +600,11 @@ def main():
     parser.add_argument("--out", default=default)
     root = parser.parse_args().out
 
+    cases = [build() for build in CASES]
+    check_table_reads(cases)
+
     os.makedirs(root, exist_ok=True)
-    for build in CASES:
-        case = build()
+    for case in cases:
         write_case(root, case)
         meta = case.meta()
         print(f"{case.name:13s} paths {meta[0]}  beats {meta[1]:4d}  samples {meta[2]:5d}  "
