@@ -28,9 +28,9 @@ step() {
 step "model self-checks" python3 model/test_model.py
 step "generated cases are current" scripts/check_cases.sh "$out/cases"
 
-# ---- sign-off: lock, design, bench, mutants ----
-step "signoff lock,design,bench,mutants" \
-    signoff run signoff/weevil_csre.toml --only lock,design,bench,mutants -j "$jobs" --out "$out/function"
+# ---- sign-off: lock, design, bench, coverage, mutants ----
+step "signoff lock,design,bench,coverage,mutants" \
+    signoff run signoff/weevil_csre.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function"
 
 # ---- four-state reset simulation ----
 step "four-state reset simulation" scripts/xcheck.sh
