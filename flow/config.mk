@@ -52,7 +52,7 @@ export MACRO_CHANNEL          = 40
 export NARROW_CHANNEL         = 100
 export NORTH_GAP              = 80
 export SOUTH_GAP              = 80
-export TONE_CHANNEL           = 280
+export TONE_CHANNEL           = 400
 export WIDEST_MACRO_ROW       = 1649
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_HOOKS)/floorplan.tcl
