@@ -14,3 +14,10 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 6,cts trial,95aed20,65708,10144,1508,1120307,1984.8 x 1243.6,64.5,0.02,0.00,0.03,,flow/post_cts.tcl: SRAM clocks 0.51 to 0.56 ns ahead; 1292 hold buffers; above the 64000-cell ceiling
 7,place,87bccd8,62610,8853,,,1995.4 x 1247.4,59.0,-0.10,-0.58,,,placed and repaired after the RTL timing fixes; 9 endpoints miss; 39 pins over the slew limit
 8,grt,009c074,,,,,1988.6 x 1243.6,,-1.15,-74.24,,,clock tree then global route; route stopped with 2002 overflows (GRT-0116), most in the channel between the tone SRAMs
+9,synth,7dd877c,64463,8851,,,,,,,,,per-branch core reset synchronizers
+9,place,7dd877c,62616,,,,1995.4 x 1247.4,59.1,0.003,,,,tone channel 280 um
+9,cts,7dd877c,65446,,,,1995.4 x 1247.4,63.8,0.114,0.00,0.050,,1374 hold buffers
+9,grt,7dd877c,,,,,1995.4 x 1247.4,,-0.026,,,,no overflow in 378 s; stopped during hold repair
+10,place,7dd877c,62612,,,,1995.4 x 1247.4,59.1,-0.005,,,,tone channel 400 um
+10,cts,7dd877c,65375,,,,1995.4 x 1247.4,63.7,0.108,0.00,0.050,,1446 hold buffers
+10,grt,7dd877c,67262,,,,1995.4 x 1247.4,64.8,0.102,0.00,-0.099,,no overflow in 194 s; hold -0.10 after antenna diodes
