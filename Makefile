@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route finish views signoff power-sources rf-ports picture ci-flow test check-floorplan check-floorplan-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -71,8 +71,17 @@ ROUTE_HOOKS := flow/fastroute.tcl
 
 $(eval $(call stage,cts,4_,$(CTS_HOOKS) $(FLOW_CONFIG),place,do-cts,4_cts.odb))
 $(eval $(call stage,grt,5_1,$(GRT_HOOKS) $(FLOW_CONFIG),cts,do-5_1_grt,5_1_grt.odb))
-$(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
-$(eval $(call stage,finish,6_,$(FLOW_CONFIG),route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
+# The routed database is kept as 5_3_routed.odb, which the ECO reads.
+ROUTE_KEPT = cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+
+$(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_3_routed.odb,$(ROUTE_KEPT)))
+
+# The ECO repairs what the extracted layout still misses and writes
+# 5_route.odb again, so that finishing starts from the repaired database.
+ECO_DONE = test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
+$(eval $(call stage,eco,5_4,flow/eco.tcl $(FLOW_CONFIG),route,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,$(ECO_DONE)))
+$(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
 
 # ============================================================================
 # Hand-off views
@@ -119,7 +128,7 @@ signoff: views
 	@failed=""; \
 	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
 	  | tee $(OWN_OUT)/signoff.log || failed="$$failed signoff"; \
-	NETLIST=$(RESULTS)/6_final.v scripts/scan_shift.sh > $(OWN_OUT)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.v > $(OWN_OUT)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
 	tail -n 12 $(OWN_OUT)/scan_shift.log; \
 	scripts/xcheck.sh > $(OWN_OUT)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
 	tail -n 3 $(OWN_OUT)/xcheck.log; \
@@ -190,6 +199,14 @@ check-floorplan-selftest:
 ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
+
+# Shift through all eight scan chains of the final netlist, and the same
+# simulation seen to fail on damaged copies.
+scan-shift:
+	./scripts/scan_shift.sh $(RESULTS)/6_final.v
+
+scan-shift-selftest:
+	./scripts/scan_shift.sh --selftest $(RESULTS)/6_final.v
 
 # ============================================================================
 # Layout picture
