@@ -78,9 +78,28 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 
 # The ECO repairs what the extracted layout still misses and writes
 # 5_route.odb again, so that finishing starts from the repaired database.
-ECO_DONE = test -f $(RESULTS)/5_4_eco.odb && cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+# When the ECO fails, finishing goes on from the routed database, so that
+# sign-off still sees a layout, and eco.failed makes 'make signoff' fail.
+ECO_FAILED := $(BUILD_DIR)/eco.failed
 
-$(eval $(call stage,eco,5_4,flow/eco.tcl $(FLOW_CONFIG),route,run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb,$(ECO_DONE)))
+eco: route
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum flow/eco.tcl $(FLOW_CONFIG); cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/5_route.odb ] && [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
+	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
+	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco.log" >&2; fi; \
+	else \
+	  rm -f $(STAMPS)/eco $(ECO_FAILED); \
+	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && [ -f $(RESULTS)/5_4_eco.odb ]; then \
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	  else \
+	    echo "eco: the ECO failed, see $(LOGS)/5_4_eco.log; finishing from the routed database" >&2; \
+	    echo "$$hash" > $(ECO_FAILED); \
+	    cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb; \
+	  fi; \
+	  echo "$$hash" > $(STAMPS)/eco; \
+	fi
+
 $(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
 
 # ============================================================================
@@ -126,6 +145,7 @@ OWN_OUT      := $(BUILD_DIR)/own
 signoff: views
 	@mkdir -p $(OWN_OUT)
 	@failed=""; \
+	if [ -f $(ECO_FAILED) ]; then failed="$$failed eco"; fi; \
 	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
 	  | tee $(OWN_OUT)/signoff.log || failed="$$failed signoff"; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v > $(OWN_OUT)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
