@@ -534,20 +534,43 @@ cycles (bench run ``workload``), well within 9,000.
 
 ``flow/floorplan.tcl`` sizes the core from the synthesized netlist, leaving
 out the buffers that synthesis inserts and the flow removes, with the 1.6:1
-aspect ratio, and snaps it to the row grid. The die adds 20 um on every side
-for the power ring. The following figures are from run 5.
+aspect ratio, and snaps it to the row grid. The die adds a margin of whole
+sites and rows, about 20 um, on every side for the power ring. The following
+figures are from run 10.
 
 =======================================  ==================
 Item                                     Value
 =======================================  ==================
-standard-cell area at the floorplan      805,940 um2
+standard-cell area at the floorplan      823,130 um2
 SRAM area                                470,730 um2
-core                                     1,982.4 x 1,239.8 um
-utilization at the floorplan             52.9%
-die                                      core + 20 um on each side
+core                                     1,995.36 x 1,247.40 um
+utilization at the floorplan             52.0%
+die                                      2,035.68 x 1,292.76 um
 channels beside macros                   at least 40 um
+channel between the tone SRAMs           400 um
 north pin gap between the IFFT buffers   at least 80 um
 widest macro row with its end channels   1,729 um
 =======================================  ==================
 
-The figures move with the RTL until the outline is frozen.
+The tone SRAMs first stood 120 um apart. Both turn their pin edges into that
+channel, and global routing overflowed there (run 8). At 280 and 400 um it
+routed with no overflow, and 400 um also kept setup after the global-route
+repair (runs 9 and 10).
+
+11.3 RTL freeze and frozen outline
+----------------------------------
+
+The RTL is frozen at commit 7dd877c, the RTL of run 10. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The outline is frozen with it.
+
+=======================================  ==================
+Item                                     Frozen value
+=======================================  ==================
+die                                      2,035.68 x 1,292.76 um
+die area                                 2,631,646 um2
+core                                     1,995.36 x 1,247.40 um
+core origin in the die                   (20.16, 22.68) um
+core aspect ratio                        1.600
+utilization at the floorplan             52.0%
+=======================================  ==================

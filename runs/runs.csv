@@ -21,3 +21,6 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 10,place,7dd877c,62612,,,,1995.4 x 1247.4,59.1,-0.005,,,,tone channel 400 um
 10,cts,7dd877c,65375,,,,1995.4 x 1247.4,63.7,0.108,0.00,0.050,,1446 hold buffers
 10,grt,7dd877c,67262,,,,1995.4 x 1247.4,64.8,0.102,0.00,-0.099,,no overflow in 194 s; hold -0.10 after antenna diodes
+10,route,7dd877c,67282,,,,1995.4 x 1247.4,65,-1.846,-155.73,-0.046,,0 router and antenna violations; slack from the flow's extraction
+10,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.002,,0.050,,repair on extracted parasitics; detailed route stopped with DRT-1010 on 31 nets; not applied
+10,finish,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,GDS from the routed database without the ECO
