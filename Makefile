@@ -154,7 +154,7 @@ signoff: views
 	tail -n 3 $(OWN_OUT)/xcheck.log; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/outline.log 2>&1 || failed="$$failed outline"; \
 	tail -n 3 $(OWN_OUT)/outline.log; \
-	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
+	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
@@ -174,7 +174,8 @@ power-sources: finish
 # ============================================================================
 
 # Worst setup slack of each register-file port and of the lane bypass, on the
-# routed database with its extracted parasitics, for the hand-off.
+# routed database with its extracted parasitics, for the hand-off.  make
+# signoff passes the sign-off run's slow-corner parasitics.
 RF_DB   ?= $(RESULTS)/6_final.odb
 RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
 

@@ -310,9 +310,11 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getName] ni $signal_layers} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != 12} {
+    # Points of a wire path (4, 5) lie on the path's current layer.
+    if {($opcode == 4 || $opcode == 5) && [[$decoder getLayer] getName] ni $signal_layers} {
       incr high_wires
     }
   }
