@@ -41,25 +41,7 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
 }
 
 # ---- repair ---------------------------------------------------------------------------
-# Each signal net is described by its pins with their cells' masters and
-# places, so that a net touched by the repair can be found afterwards.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
-set block  [ord::get_db_block]
 remove_fillers
-set before [net_pins $block]
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
@@ -67,26 +49,29 @@ repair_timing_helper -hold
 detailed_placement
 check_placement
 
-# A net whose pins changed, moved or were resized loses its wires, and the
-# router draws it again.  Every other net keeps its wires.
-set rewired 0
-dict for {name entries} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
-  set wire [[$block findNet $name] getWire]
+# Every signal net loses its wires and is routed again from its guides.
+# Rerouting only the nets that the repair touched stopped the router with
+# DRT-1010 beside SRAM and port pins (run 10).
+set block    [ord::get_db_block]
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr stripped
   }
-  incr rewired
 }
-utl::info FLW 971 "$rewired nets touched by the repair are routed again"
+utl::info FLW 973 "$stripped nets are routed again from their guides"
 global_route -end_incremental
 set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend droute_args -or_seed $::env(OR_SEED)
 }
 detailed_route {*}$droute_args
-repair_antennas
-detailed_route {*}$droute_args
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+  detailed_route {*}$droute_args
+}
 check_antennas
 
 filler_placement $::env(FILL_CELLS)

@@ -8,31 +8,40 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Placed layout](runs/placed.png)
+![Placed layout, run 10](runs/placed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
 
+The RTL is frozen at commit 7dd877c, and the outline with it: die
+2,035.68 x 1,292.76 um (2,631,646 um2), core 1,995.36 x 1,247.40 um
+(specification section 11.3).
+
 ## Targets and results
 
-The table gives each target of the specification against the measured result
-and the run that made it. Runs are listed in `runs/runs.csv`.
+The table gives each target of the specification against the measured
+result and the run that made it. Runs are listed in `runs/runs.csv`. The
+layout figures come from run 10 (RTL 7dd877c), routed and written to GDS
+without its ECO, and from `make signoff RECORD=1` on that layout
+(`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Path processing at two lanes | at most 9,000 cycles | 2,987 cycles | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Placed cells | about 32,000 (estimate) | 62,610 | run 7 |
-| Core clock, slow corner, after placement | 6.944 ns | WNS -0.10 ns, TNS -0.58 ns | run 7 |
-| Fabric clock, after placement | 13.888 ns | met | run 7 |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.4 x 1,247.4 um at 52.0% | run 7 |
-| Static IR drop | 3% per rail | not run yet | |
-| Hold at the fast corner | met | not judged before the clock tree | |
+| Core clock, setup at slow corner | 6.944 ns | WNS -2.59 ns, 295 endpoints | run 10, sign-off |
+| Recovery at slow corner | met | WNS -1.09 ns, 759 endpoints | run 10, sign-off |
+| Hold at fast corner | met | WNS -0.029 ns, 5 endpoints | run 10, sign-off |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 10, sign-off |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 10, sign-off |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 10 |
+| Static IR drop | 3% per rail | VDD 0.62%, VSS 0.18% | run 10, sign-off |
+| Placed cells | about 32,000 (estimate) | 67,282 after routing | run 10 |
 
-The block is not signed off. Routing, the clock tree, GDS and the full
-sign-off run come next.
+The block is not signed off. The last sign-off run ends with the misses
+listed in `signoff/pending`.
 
 ## Tools
 
@@ -51,14 +60,24 @@ The test command, which CI runs, is
     make test
 
 It checks the reference model, regenerates the bench cases and compares them
-with `tests/cases/`, runs `signoff` on the lock, design, bench and mutants, and
-runs the four-state reset simulation with its self-test. CI (`.ci/run`) then
-runs the flow through placement, the floorplan check with its self-test, and
-`signoff run --early` on the placed database.
+with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
+mutants, and runs the four-state reset simulation with its self-test. CI
+(`.ci/run`) then runs the flow through placement, the floorplan check with
+its self-test, and `signoff run --early` on the placed database. CI takes
+about 40 minutes, above the 20-minute aim, because placement with its
+timing repair takes about 27.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
 only and no optimization.
+
+`make signoff` builds everything from the sources to GDS and the hand-off
+views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
+own checks of what the command does not judge: the scan shift through all
+eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
+reset simulation, the floorplan and outline check on the final database,
+and the register-file port report. It takes about four hours at 12 threads
+and runs outside CI.
 
 ## Make targets
 
@@ -67,7 +86,18 @@ only and no optimization.
 | `make test` | the test command |
 | `make synth` | synthesis, `build/flow/results/.../1_synth.odb` |
 | `make floorplan` | floorplan, macros, pins and power grid |
-| `make place` | global and detailed placement |
+| `make place` | global and detailed placement, with timing repair |
+| `make cts` | clock tree, SRAM clock taps and timing repair |
+| `make grt` | global route with repair and antenna diodes |
+| `make route` | detailed route with antenna repair and fill |
+| `make eco` | timing repair on the extracted routed database (`flow/eco.tcl`) |
+| `make finish` | final database and GDS |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make signoff` | all of the above, the sign-off command and the project's own checks |
+| `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
+| `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
+| `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
 | `make ci-flow` | placement and the floorplan check, as CI runs them |
@@ -79,32 +109,47 @@ content of its inputs changes.
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size,
-the bench against the model, mutants, the four-state reset check, the
-constraints by mode and the flow through placement.
+the bench against the model, coverage, mutants, the four-state reset check,
+the scan shift simulation, the constraints by mode, and the flow from the
+sources to GDS. Sign-off passes lock, design, size, bench, coverage, mutants,
+gatesim, equiv, structure, crossings, placement, macros, grid, routing,
+antenna, power, ir, lvs, corners, parasitics, clocks, sdc, constrained and
+exceptions on run 10.
 
 Open:
 
-- The clock tree and global route were tried once (run 8). Detailed routing,
-  GDS, the hand-off views and the full sign-off run in both modes have not
-  been run, so nothing is signed off. Slack after placement uses placement
-  parasitics and ideal clocks.
+- Setup, recovery, hold, slew, capacitance and fan-out miss at sign-off
+  (`signoff/pending`). The flow's layer RC estimates lie well below the
+  extracted values, so the repairs before routing saw light loads and left
+  chains of the smallest fan-out buffers on long wires (`runs/route_10.rst`).
+  The ECO repaired the extracted layout to -0.002 ns, but its detailed route
+  stopped with DRT-1010 on 31 nets that end on SRAM or port pins, so the GDS
+  was written without it, and `make signoff` fails on the ECO step.
+- The rtl check finds no partner for 248 RTL registers that synthesis merged
+  with equal ones (for example `axi_awready` with `axi_wready`, and upper
+  bits of the lane accumulators), and reports those registers and the port
+  as different. The final netlist is proved equal to the synthesized one
+  (`equiv`), and the bench passes on both netlists (`gatesim`).
+- Four gated-clock buffers in the correlator bank drive 16 sinks against
+  the limit of 8.
 - The design holds about twice the 32,000 cells planned. Two lanes is the
   count nearest the plan (specification section 11.1).
-- After placement, 39 pins exceed the slew limit, 33 of them on one net in
-  lane 0 that the fan-out repair left alone (run 7).
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
   straps stand only over the SRAMs, because across the rows they blocked the
   rails' vias and the grid generator stopped.
+- The IR-drop figure assumes the chip's TopMetal2 straps every 100 um
+  (interface section 7).
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
 - Four mutants survive the current draw of the mutation check, which passes
-  its bars: a channel-table clock-gate input inverted, a lost reset on a lane
-  write-back control copy, one level of a kept adder in the drift unit stuck
-  at 0, and a load/store accept flag stuck at 1 in the AXI offset-4 path.
-  The first changes nothing at the ports in zero-delay simulation. The others
-  want better tests, which are not written yet.
-- The first global route (run 8) stopped with 2,002 overflows, most of them
-  in the channel between the tone SRAMs.
-
-Figures come from commit 87bccd8 (the RTL of run 7, unchanged since) and
-the bench and mutation runs of `make test` on commit 7d9b2ae.
+  its bars (27 of 30 and 19 of 20). None changes what the ports show under
+  legal stimulus: a channel-table clock-gate clock inverted (the entry loads
+  the same value half a cycle early, and the specification forbids a rewrite
+  during a combine), a lost reset on a lane write-back control copy (its
+  input is reset and it acts only with a valid operation), one level of a
+  kept adder in the drift unit stuck at 0 (it needs values of 2^23 and more,
+  which 12-bit tones never reach), and a load/store accept flag stuck at 1
+  in the AXI offset-4 path (the request it copies is steady while an access
+  is open).
+- The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
+  abstract writer rounds up to the site grid.
