@@ -12,9 +12,12 @@ Run
 ``make signoff RECORD=1 SIGNOFF_JOBS=10`` ran on run 10's layout (RTL
 7dd877c, routed without the ECO, ``runs/route_10.rst``). Every stage was
 current, so it built the views and then ran ``signoff run`` in full in both
-modes, followed by the project's own checks. ``runs/signoff.csv`` holds the
-recorded figures. ``signoff/pending`` was written from this run's misses
-afterwards, so this run itself ended without pending rows.
+modes, followed by the project's own checks. The command was still in its
+DRC two hours after it started, when this record was written, so it had
+given no verdict and ``runs/signoff.csv`` was not yet written. The figures
+below are the checks' own lines from its log. ``signoff/pending`` was
+written from them. A run with ``--only electrical,slack`` on the same
+layout then reported both checks as open against those rows.
 
 Checks
 ======
@@ -42,7 +45,7 @@ routing        pass
 antenna        pass
 power          pass
 ir             pass    VDD 0.62%, VSS 0.18% at 702 and 660 feed points
-drc            DRC_RESULT
+drc            open    not finished, see below
 lvs            pass    SRAMs are the kit's black boxes
 corners        pass
 parasitics     pass
@@ -108,11 +111,27 @@ proved equal to the synthesized one (``equiv``), and every bench run passes
 on both netlists (``gatesim``), so no functional difference is known. The
 check took 33 minutes.
 
+DRC
+===
+
+The kit's deck runs in nine parts. Two hours after they started, seven had
+finished and two were still running when this record was written. Six
+parts reported no error. The wells part reported 391 violations of NW.b1
+(p-well between n-wells of different nets narrower than 1.8 um), all at the
+tone SRAMs: 196 along the top edge of ``u_tone_a`` (y = 886.1 um), 194 in a
+strip at x = 468 um beside it, and one at the top edge of ``u_tone_b``. The
+rows next to those edges put their n-well within 1.8 um of the macro's.
+The IFFT, covariance and magnitude SRAMs, whose edges lie on the core
+boundary or face rows the other way, show none.
+
 Project checks
 ==============
 
-The scan shift simulation traced eight chains in ``6_final.v`` (seven on
+These were run with the commands of ``make signoff`` on the same layout
+while the sign-off command was still in its DRC. The scan shift simulation
+traced eight chains in ``6_final.v`` (seven on
 ``clk_core`` of 1,116 or 1,117 flops, one on ``clk_fabric`` of 458), found
 them equal to the flow's record, and shifted a 1,245-bit pattern through
 each without an error. The floorplan check passed 65 of 65 on the final
-database, and the four-state reset simulation passed.
+database, and the four-state reset simulation of the RTL passed in make
+test.

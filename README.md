@@ -23,8 +23,9 @@ The RTL is frozen at commit 7dd877c, and the outline with it: die
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
 layout figures come from run 10 (RTL 7dd877c), routed and written to GDS
-without its ECO, and from `make signoff RECORD=1` on that layout
-(`runs/signoff.csv`).
+without its ECO, and from the sign-off run of `make signoff RECORD=1` on
+that layout, whose DRC had not finished when they were written
+(`runs/signoff_10.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,6 +43,20 @@ without its ECO, and from `make signoff RECORD=1` on that layout
 
 The block is not signed off. The last sign-off run ends with the misses
 listed in `signoff/pending`.
+
+The worst setup slack of each register-file port and of the lane bypass, on
+run 10's layout with sign-off's slow-corner parasitics (`make rf-ports`),
+is given below.
+
+| Port | Bits | Slack |
+|---|---|---|
+| read port 0, lane 0 `rd_a_q` | 32 | -2.187 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | -1.829 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | -2.569 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | -2.186 ns |
+| store port `store_q` | 64 | -2.593 ns |
+| load port `load_q` | 32 | +0.040 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | -0.430 ns |
 
 ## Tools
 
@@ -114,7 +129,7 @@ the scan shift simulation, the constraints by mode, and the flow from the
 sources to GDS. Sign-off passes lock, design, size, bench, coverage, mutants,
 gatesim, equiv, structure, crossings, placement, macros, grid, routing,
 antenna, power, ir, lvs, corners, parasitics, clocks, sdc, constrained and
-exceptions on run 10.
+exceptions on run 10 (`runs/signoff_10.rst`).
 
 Open:
 
@@ -122,9 +137,15 @@ Open:
   (`signoff/pending`). The flow's layer RC estimates lie well below the
   extracted values, so the repairs before routing saw light loads and left
   chains of the smallest fan-out buffers on long wires (`runs/route_10.rst`).
-  The ECO repaired the extracted layout to -0.002 ns, but its detailed route
-  stopped with DRT-1010 on 31 nets that end on SRAM or port pins, so the GDS
-  was written without it, and `make signoff` fails on the ECO step.
+  Run 10's ECO stopped in detailed routing with DRT-1010 on 31 nets that
+  end on SRAM or port pins, so its GDS was written without the ECO, and
+  `make signoff` failed on the ECO step. The ECO now routes the whole block
+  again from its guides after the repair. On run 10's database that took
+  setup from -1.85 to -0.64 ns and hold to +0.023 ns on the flow's
+  extraction, with 4 antenna nets left (run 11, `runs/eco_11.rst`). It has
+  not been finished to GDS or signed off.
+- One lane-0 select net with 33 loads keeps a slew of 4.2 ns: the design
+  repair fails to buffer its driver (RSZ-0075).
 - The rtl check finds no partner for 248 RTL registers that synthesis merged
   with equal ones (for example `axi_awready` with `axi_wready`, and upper
   bits of the lane accumulators), and reports those registers and the port
@@ -132,6 +153,10 @@ Open:
   (`equiv`), and the bench passes on both netlists (`gatesim`).
 - Four gated-clock buffers in the correlator bank drive 16 sinks against
   the limit of 8.
+- DRC had not finished two hours into run 10's sign-off. Its finished parts
+  found 391 NW.b1 violations (p-well under 1.8 um between n-wells) along the
+  top edges of the tone SRAMs, where the rows beside them put their n-well
+  too close.
 - The design holds about twice the 32,000 cells planned. Two lanes is the
   count nearest the plan (specification section 11.1).
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
