@@ -12,12 +12,13 @@ Run
 ``make signoff RECORD=1 SIGNOFF_JOBS=10`` ran on run 10's layout (RTL
 7dd877c, routed without the ECO, ``runs/route_10.rst``). Every stage was
 current, so it built the views and then ran ``signoff run`` in full in both
-modes, followed by the project's own checks. The command was still in its
-DRC two hours after it started, when this record was written, so it had
-given no verdict and ``runs/signoff.csv`` was not yet written. The figures
-below are the checks' own lines from its log. ``signoff/pending`` was
-written from them. A run with ``--only electrical,slack`` on the same
-layout then reported both checks as open against those rows.
+modes, followed by the project's own checks. The command took 2 hours 29
+minutes, most of it in DRC (8,914 s), and ended SIGNOFF FAIL with rtl,
+drc, slack and electrical failing, since ``signoff/pending`` did not exist
+when it started. ``runs/signoff.csv`` holds its recorded figures. The
+pending rows were written from this run's misses, and a run with ``--only
+electrical,slack`` on the same layout then reported both checks as open
+against them.
 
 Checks
 ======
@@ -45,7 +46,7 @@ routing        pass
 antenna        pass
 power          pass
 ir             pass    VDD 0.62%, VSS 0.18% at 702 and 660 feed points
-drc            open    not finished, see below
+drc            fail    197 NW.b1, see below
 lvs            pass    SRAMs are the kit's black boxes
 corners        pass
 parasitics     pass
@@ -55,6 +56,7 @@ electrical     fail    slew, capacitance and fan-out, below
 sdc            pass
 constrained    pass
 exceptions     pass
+goals          pass    path cycles, timestamp latency and its spread
 =============  ======  ==================================================
 
 Timing
@@ -114,21 +116,19 @@ check took 33 minutes.
 DRC
 ===
 
-The kit's deck runs in nine parts. Two hours after they started, seven had
-finished and two were still running when this record was written. Six
-parts reported no error. The wells part reported 391 violations of NW.b1
-(p-well between n-wells of different nets narrower than 1.8 um), all at the
-tone SRAMs: 196 along the top edge of ``u_tone_a`` (y = 886.1 um), 194 in a
-strip at x = 468 um beside it, and one at the top edge of ``u_tone_b``. The
-rows next to those edges put their n-well within 1.8 um of the macro's.
-The IFFT, covariance and magnitude SRAMs, whose edges lie on the core
-boundary or face rows the other way, show none.
+The kit's deck found 197 violations of NW.b1 (p-well between n-wells of
+different nets narrower than 1.8 um), all at the tone SRAMs: along the top
+edge of ``u_tone_a`` (y = 887 um) and one at the top edge of ``u_tone_b``
+(y = 365 um). The rows next to those edges put their n-well within 1.8 um of
+the macro's. The IFFT, covariance and magnitude SRAMs, whose edges lie on
+the core boundary or face rows the other way, show none. Every other rule
+passed.
 
 Project checks
 ==============
 
 These were run with the commands of ``make signoff`` on the same layout
-while the sign-off command was still in its DRC. The scan shift simulation
+while the sign-off command was in its DRC. The scan shift simulation
 traced eight chains in ``6_final.v`` (seven on
 ``clk_core`` of 1,116 or 1,117 flops, one on ``clk_fabric`` of 458), found
 them equal to the flow's record, and shifted a 1,245-bit pattern through

@@ -23,9 +23,8 @@ The RTL is frozen at commit 7dd877c, and the outline with it: die
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
 layout figures come from run 10 (RTL 7dd877c), routed and written to GDS
-without its ECO, and from the sign-off run of `make signoff RECORD=1` on
-that layout, whose DRC had not finished when they were written
-(`runs/signoff_10.rst`).
+without its ECO, and from `make signoff RECORD=1` on that layout
+(`runs/signoff_10.rst`, `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,7 +90,7 @@ views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
 own checks of what the command does not judge: the scan shift through all
 eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
 reset simulation, the floorplan and outline check on the final database,
-and the register-file port report. It takes about four hours at 12 threads
+and the register-file port report. It takes about six hours at 12 threads
 and runs outside CI.
 
 ## Make targets
@@ -128,8 +127,8 @@ the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
 sources to GDS. Sign-off passes lock, design, size, bench, coverage, mutants,
 gatesim, equiv, structure, crossings, placement, macros, grid, routing,
-antenna, power, ir, lvs, corners, parasitics, clocks, sdc, constrained and
-exceptions on run 10 (`runs/signoff_10.rst`).
+antenna, power (53.6 mW), ir, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals on run 10 (`runs/signoff_10.rst`).
 
 Open:
 
@@ -153,10 +152,9 @@ Open:
   (`equiv`), and the bench passes on both netlists (`gatesim`).
 - Four gated-clock buffers in the correlator bank drive 16 sinks against
   the limit of 8.
-- DRC had not finished two hours into run 10's sign-off. Its finished parts
-  found 391 NW.b1 violations (p-well under 1.8 um between n-wells) along the
-  top edges of the tone SRAMs, where the rows beside them put their n-well
-  too close.
+- DRC finds 197 NW.b1 violations (p-well under 1.8 um between n-wells)
+  along the top edges of the tone SRAMs, where the rows beside them put
+  their n-well too close. Every other rule passes.
 - The design holds about twice the 32,000 cells planned. Two lanes is the
   count nearest the plan (specification section 11.1).
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
