@@ -78,19 +78,27 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 
 # The ECO repairs what the extracted layout still misses and writes
 # 5_route.odb again, so that finishing starts from the repaired database.
-# When the ECO fails, finishing goes on from the routed database, so that
-# sign-off still sees a layout, and eco.failed makes 'make signoff' fail.
+# It reads the sign-off command's own extraction of the routed database at
+# each corner (signoff run --only parasitics), so that the repair sees the
+# parasitics that sign-off times with.  When the ECO fails, finishing goes
+# on from the routed database, so that sign-off still sees a layout, and
+# eco.failed makes 'make signoff' fail.
 ECO_FAILED := $(BUILD_DIR)/eco.failed
+ECO_RC     := $(BUILD_DIR)/eco_parasitics
+ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
 eco: route
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum flow/eco.tcl $(FLOW_CONFIG); cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(ECO_INPUTS); cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; signoff --version; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(RESULTS)/5_route.odb ] && [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
 	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco.log" >&2; fi; \
 	else \
 	  rm -f $(STAMPS)/eco $(ECO_FAILED); \
-	  if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && [ -f $(RESULTS)/5_4_eco.odb ]; then \
+	  if signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC) \
+	       -D layout=$(RESULTS)/5_3_routed -j $(NUM_CORES) && \
+	     ECO_SPEF_DIR=$(ECO_RC)/parasitics $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+	     [ -f $(RESULTS)/5_4_eco.odb ]; then \
 	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
 	  else \
 	    echo "eco: the ECO failed, see $(LOGS)/5_4_eco.log; finishing from the routed database" >&2; \

@@ -1,23 +1,53 @@
 # ============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : repair on the routed database, against sign-off's parasitics
 # ============================================================================
 
 # Run by 'make eco' through ORFS's run target, between routing and finishing.
 # It reads the routed database kept as 5_3_routed.odb and writes 5_4_eco.odb,
 # which make copies to 5_route.odb.  An old result goes first, so that a
 # failed run leaves none.
+#
+# Inputs from the environment:
+#   ECO_SPEF_DIR    the parasitics that the sign-off command extracted from
+#                   5_3_routed.odb at each corner (make eco runs it first)
+#   ECO_REPORT_ONLY 1: stop after the report before the repair
+#   ECO_STRIP_ALL   1: route every signal net again, not only those changed
+set eco_dir [file dirname [file normalize [info script]]]
 file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
+source $eco_dir/well_gap.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# ---- extracted parasitics ---------------------------------------------------------
-# The kit has one set of extraction rules.  Both corners take that set, which
-# lies about 11% inside sign-off's corner RC, so the repair keeps margins.
-proc extract_both_corners {spef} {
+proc env_flag {name} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" && $::env($name)}]
+}
+
+# ---- parasitics ------------------------------------------------------------------
+# The repair reads the sign-off command's own extraction of this database,
+# one SPEF a corner, so that it sees the corner RC that sign-off times with.
+# The flow's extraction at nominal RC read 0.75 ns better than sign-off's
+# slow corner on run 10.
+proc read_corner_spefs {dir} {
+  set sign_off_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $sign_off_name $corner]} {
+      utl::error FLW 960 "no sign-off corner for the flow corner $corner"
+    }
+    set spef [file join $dir [dict get $sign_off_name $corner].spef]
+    if {![file exists $spef]} {
+      utl::error FLW 961 "sign-off parasitics $spef missing"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# The flow's own extraction, at nominal RC, for the report after the repair
+# (sign-off then extracts the finished database itself).
+proc extract_nominal {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -34,41 +64,373 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract_both_corners $::env(RESULTS_DIR)/5_4_eco_before.spef
-report_slack before
-if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
+  utl::error FLW 962 "ECO_SPEF_DIR is not set"
+}
+read_corner_spefs $::env(ECO_SPEF_DIR)
+report_slack "before (sign-off parasitics of the routed database)"
+if {[env_flag ECO_REPORT_ONLY]} {
   return
 }
 
+# ---- what the database holds before the repair -------------------------------------
+# An instance's master and place, and a net's pins: a net is routed again when
+# either changed.
+proc inst_state {inst} {
+  set loc [$inst getLocation]
+  return "[[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]"
+}
+
+proc snapshot {block} {
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [inst_state $inst]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# ---- loads split into groups ------------------------------------------------------------
+# A new buffer of MASTER named NAME, driven from IN_NET, takes over the load
+# pins in PART (items of {x y iterm}) on a net of its own and stands at their
+# centre until legalisation.
+proc drive_group {block master in_net part name sig_type {at ""}} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net  [odb::dbNet_create $block "${name}_net"]
+  $net setSigType $sig_type
+  set sx 0
+  set sy 0
+  foreach item $part {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+    incr sx [lindex $item 0]
+    incr sy [lindex $item 1]
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$inst findITerm [$mterm getName]] connect $in_net
+    } else {
+      [$inst findITerm [$mterm getName]] connect $net
+    }
+  }
+  if {$at eq ""} {
+    set at [list [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]]
+  }
+  $inst setLocation {*}$at
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Load iterms of NET as {x y iterm}, sorted by x, cut into groups of at most
+# LIMIT.
+proc load_groups {net driver limit} {
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+    set loc [[$iterm getInst] getLocation]
+    lappend keyed [list [lindex $loc 0] [lindex $loc 1] $iterm]
+  }
+  set keyed  [lsort -integer -index 0 $keyed]
+  set count  [expr {max(1, int(ceil(double([llength $keyed]) / $limit)))}]
+  set size   [expr {int(ceil(double([llength $keyed]) / $count))}]
+  set groups {}
+  for {set g 0} {$g < $count} {incr g} {
+    set part [lrange $keyed [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+    if {$part ne {}} { lappend groups $part }
+  }
+  return $groups
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# ---- clock buffers over the fan-out limit --------------------------------------------
+# The tree builder left four buffers behind the correlator bank's clock gates
+# with 16 sinks each against the kit's limit of 8 (run 10).  Each such buffer
+# gets twins on the same input net, one for each further group of sinks,
+# grouped by position; legalisation places them.
+proc split_clock_fanout {block limit} {
+  set made 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set in_net ""
+    set out_term ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        set out_term $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set in_net [$iterm getNet]
+      }
+    }
+    if {$in_net eq "" || $in_net eq "NULL" || $out_term eq ""} continue
+    set out_net [$out_term getNet]
+    if {$out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} continue
+    if {[llength [$out_net getITerms]] - 1 <= $limit} continue
+    set groups [load_groups $out_net $out_term $limit]
+    for {set g 1} {$g < [llength $groups]} {incr g} {
+      drive_group $block [$inst getMaster] $in_net [lindex $groups $g] \
+        "[$inst getName]_twin$g" [$out_net getSigType]
+      incr made
+    }
+  }
+  utl::info FLW 964 "$made clock buffer twins for sinks over fan-out $limit"
+  return $made
+}
+
+# ---- nets that the design repair cannot buffer --------------------------------------
+# RSZ-0075 (makeBufferedNet failed) left one lane select net of 33 loads at
+# a slew of 4.5 ns (runs 10 and 11).  Each net that still has slew violators
+# after the design repair and more loads than the fan-out limit gets one
+# buffer for each group of loads, grouped by position; the next design
+# repair sizes them.
+proc split_slow_nets {block limit cell} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    lappend nets [sta::sta_to_db_net $net]
+  }
+  set master [[ord::get_db] findMaster $cell]
+  set made   0
+  set count  0
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set groups [load_groups $net $driver $limit]
+    if {[llength $groups] < 2} continue
+    incr count
+    foreach part $groups {
+      drive_group $block $master $net $part "eco_split_$made" SIGNAL
+      incr made
+    }
+  }
+  utl::info FLW 965 "$made buffers on $count nets with slew violators and over $limit loads"
+  return $made
+}
+
+# ---- drivers over their limits -------------------------------------------------------
+# The design repair leaves some drivers over the capacitance or slew limit on
+# the routed nets' parasitics (62 and 10 after two rounds on run 10), mostly
+# sg13g2_buf_1 fan-out buffers on long wires.  Each such driver takes the next
+# larger size of its own cell, for up to three rounds.
+proc violator_pins {check} {
+  # The body runs in the redirect's own scope, so the check goes in by value.
+  sta::with_output_to_variable text [list report_check_types $check -violators]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} continue
+    if {![regexp {^\s*(\S+)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} { return "" }
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    set next [[ord::get_db] findMaster "$stem$larger"]
+    if {$next ne "NULL"} { return $next }
+  }
+  return ""
+}
+
+# SRAM outputs over their capacitance limit (A_DOUT at 64 fF at the fast
+# corner; 12 pins on run 10) get a buffer beside the pin that takes over
+# every load.
+proc buffer_macro_outputs {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set made 0
+  set seen [dict create]
+  foreach pin [violator_pins -max_capacitance] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    set driver [driver_iterm $db_net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    if {[dict exists $seen [$db_net getName]]} continue
+    dict set seen [$db_net getName] 1
+    set box   [$driver getBBox]
+    set macro [[$driver getInst] getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] + [$box yMax] < [$macro yMin] + [$macro yMax]} {
+      set at [list $x [expr {[$macro yMin] - 6000}]]
+    } else {
+      set at [list $x [expr {[$macro yMax] + 2500}]]
+    }
+    set groups [load_groups $db_net $driver 1000000]
+    drive_group $block $master $db_net [lindex $groups 0] "eco_macro_buf_$made" SIGNAL $at
+    incr made
+  }
+  utl::info FLW 969 "$made SRAM outputs over their capacitance limit buffered"
+  return $made
+}
+
+proc upsize_violators {} {
+  set total 0
+  for {set round 0} {$round < 3} {incr round} {
+    set drivers [dict create]
+    foreach check {-max_capacitance -max_slew} {
+      foreach pin [violator_pins $check] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} continue
+        set driver [driver_iterm $db_net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+      set next [next_size [$inst getMaster]]
+      if {$next ne ""} {
+        $inst swapMaster $next
+        incr swapped
+      }
+    }
+    utl::info FLW 968 "round [expr {$round + 1}]: [dict size $drivers] drivers over a limit, $swapped sized up"
+    incr total $swapped
+    if {$swapped == 0} break
+  }
+  return $total
+}
+
 # ---- repair ---------------------------------------------------------------------------
+set block [ord::get_db_block]
 remove_fillers
+lassign [snapshot $block] before_insts before_nets
+
 global_route -start_incremental
+lassign [::well_gap::cut_rows $block] cut_rows off_row
+utl::info FLW 966 "rows cut beside SRAM n-wells: [join $cut_rows {, }]; [llength $off_row] cells to place again"
+set off_row_names [dict create]
+foreach inst $off_row {
+  dict set off_row_names [$inst getName] 1
+}
+
 repair_design_helper
+split_slow_nets $block 8 sg13g2_buf_4
+split_clock_fanout $block 8
+repair_design_helper
+buffer_macro_outputs $block sg13g2_buf_4
+upsize_violators
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Only new, resized and displaced cells move: every other cell is locked
+# through legalisation and gets its status back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $before_insts $name]} continue
+  if {[dict get $before_insts $name] ne [inst_state $inst]} continue
+  if {[dict exists $off_row_names $name]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 967 "[llength $locked] unchanged cells locked through legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
-# Every signal net loses its wires and is routed again from its guides.
-# Rerouting only the nets that the repair touched stopped the router with
-# DRT-1010 beside SRAM and port pins (run 10).
-set block    [ord::get_db_block]
-set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
+# ---- routing ---------------------------------------------------------------------------
+# A net is routed again when its pins or any of its cells changed, and so is
+# every net on an SRAM or block pin: run 10's ECO stopped with DRT-1010
+# (non-orthogonal wires) on 31 such nets that it had kept.
+proc nets_to_route {block before_insts before_nets} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins {}
+    set redo [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      set inst  [$iterm getInst]
+      set iname [$inst getName]
+      lappend pins "$iname/[[$iterm getMTerm] getName]"
+      if {[[$inst getMaster] isBlock]} { set redo 1 }
+      if {![dict exists $before_insts $iname] || [dict get $before_insts $iname] ne [inst_state $inst]} {
+        set redo 1
+      }
+    }
+    if {!$redo && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort $pins])} {
+      set redo 1
+    }
+    if {$redo} { lappend names $net }
   }
+  return $names
 }
-utl::info FLW 973 "$stripped nets are routed again from their guides"
+
+proc strip_wires {nets} {
+  set stripped 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  return $stripped
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+if {[env_flag ECO_STRIP_ALL]} {
+  set redo [signal_nets $block]
+} else {
+  set redo [nets_to_route $block $before_insts $before_nets]
+}
+utl::info FLW 973 "[strip_wires $redo] of [llength $redo] nets lose their wires and are routed again"
 global_route -end_incremental
+
 set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend droute_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$droute_args
+# Should the router refuse a kept wire, every signal net is routed again
+# from its guides, which converged on run 11.
+if {[catch {detailed_route {*}$droute_args} message]} {
+  utl::warn FLW 974 "detailed route of the changed nets stopped ($message); routing every signal net again"
+  utl::info FLW 975 "[strip_wires [signal_nets $block]] nets lose their wires"
+  detailed_route {*}$droute_args
+}
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$droute_args
 }
@@ -78,8 +440,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_both_corners $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_slack after
+extract_nominal $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_slack "after (flow's extraction at nominal RC)"
 
 if {![design_is_routed]} {
   utl::error FLW 970 "the ECO left unrouted nets"

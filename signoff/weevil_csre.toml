@@ -5,10 +5,15 @@
 include = ["signoff/weevil_csre.limits.toml", "signoff/weevil_csre.power.toml"]
 design  = "design.json"
 
+# The database to judge: the final one, or the routed one ahead of the ECO,
+# whose parasitics the ECO reads (make eco).
+[vars]
+layout = "build/flow/results/ihp-sg13g2/weevil_csre/base/6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/weevil_csre/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/weevil_csre/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/weevil_csre/base/6_final.gds"
+odb   = "$layout.odb"
+gds   = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
