@@ -342,6 +342,11 @@ repair_design_helper
 buffer_macro_outputs $block sg13g2_buf_4
 upsize_violators
 repair_timing_helper -setup
+# The hold repair keeps 0.15 ns in hand rather than the flow's 0.05 ns: the
+# nets that the ECO routes again afterwards (every SRAM net among them) came
+# out up to 0.13 ns faster than their parasitics before the repair, which
+# left run 12 at -0.081 ns on tone SRAM inputs.
+set ::env(HOLD_SLACK_MARGIN) 0.15
 repair_timing_helper -hold
 
 # Only new, resized and displaced cells move: every other cell is locked
@@ -440,10 +445,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_nominal $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_slack "after (flow's extraction at nominal RC)"
-
 if {![design_is_routed]} {
   utl::error FLW 970 "the ECO left unrouted nets"
 }
+# The database is written ahead of the extraction, which drops the router's
+# patches: run 12 wrote it after, and sign-off's routing check then found
+# 19,380 minimum-area violations where the patches had stood.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+extract_nominal $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_slack "after (flow's extraction at nominal RC)"
