@@ -574,3 +574,31 @@ core origin in the die                   (20.16, 22.68) um
 core aspect ratio                        1.600
 utilization at the floorplan             52.0%
 =======================================  ==================
+
+11.4 Repair on the routed database
+----------------------------------
+
+The repairs before routing time the wires with the platform's layer RC,
+which lies well below extraction on this block's long crowded nets. Run 10
+met setup at global route (+0.10 ns) and missed it by 2.59 ns at sign-off.
+``make eco`` therefore repairs the routed database once more, against the
+sign-off command's own extraction of it (``signoff run --only parasitics``),
+one SPEF a corner. ``flow/eco.tcl`` takes these steps:
+
+1. Cuts the row segments whose n-well side faces an SRAM's n-well edge
+   closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
+   the tone SRAMs the halo left 1.79 um.
+2. Repairs slew, capacitance and fan-out; buffers by position every net
+   that the design repair cannot buffer; gives each clock buffer over
+   fan-out 8 a twin on the same input; buffers SRAM outputs over their
+   capacitance limit; and sizes up the drivers still over a limit.
+3. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
+4. Legalises with every unchanged cell locked.
+5. Routes again every net whose pins or cells changed and every net on an
+   SRAM pin or a port, then repairs antennas in up to three rounds.
+6. Places the fill cells and writes the database, then reports slack on the
+   flow's own extraction.
+
+The floorplan stage does not yet cut the rows of step 1, so a new
+floorplan still needs the ECO for them. Runs 12 and 13 in ``runs/`` give
+the figures.

@@ -342,11 +342,9 @@ repair_design_helper
 buffer_macro_outputs $block sg13g2_buf_4
 upsize_violators
 repair_timing_helper -setup
-# The hold repair keeps 0.15 ns in hand rather than the flow's 0.05 ns: the
-# nets that the ECO routes again afterwards (every SRAM net among them) came
-# out up to 0.13 ns faster than their parasitics before the repair, which
-# left run 12 at -0.081 ns on tone SRAM inputs.
-set ::env(HOLD_SLACK_MARGIN) 0.15
+# The hold repair keeps the flow's 0.05 ns.  With 0.15 ns in hand (run 13)
+# it inserted 1,040 buffers against 82, hold at sign-off rose from -0.081 to
+# -0.018 ns, and setup fell from -1.62 to -2.20 ns, so the margin went back.
 repair_timing_helper -hold
 
 # Only new, resized and displaced cells move: every other cell is locked

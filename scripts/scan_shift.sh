@@ -30,8 +30,10 @@ sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
 # Traces, compiles and simulates one netlist in its own folder.  Prints one
 # line starting with "scan_shift: PASS" or "scan_shift: FAIL".
+# The whole check of run 13's final netlist took 3 min 55 s alone, and its
+# simulation ran past 300 s with the machine shared, so the limit is 900 s.
 shift_check() {
-    local netlist=$1 record=$2 folder=$3 limit=${4:-${SCAN_SHIFT_TIMEOUT:-300}}
+    local netlist=$1 record=$2 folder=$3 limit=${4:-${SCAN_SHIFT_TIMEOUT:-900}}
     rm -rf "$folder"
     mkdir -p "$folder"
 

@@ -22,40 +22,45 @@ The RTL is frozen at commit 7dd877c, and the outline with it: die
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 10 (RTL 7dd877c), routed and written to GDS
-without its ECO, and from `make signoff RECORD=1` on that layout
-(`runs/signoff_10.rst`, `runs/signoff.csv`).
+layout figures come from run 13 (RTL 7dd877c): run 10's routed database
+repaired by the ECO, finished to GDS and judged by sign-off checks run
+alone (`runs/eco_13.rst`). Power and IR drop come from the full
+`make signoff RECORD=1` on run 10 (`runs/signoff_10.rst`,
+`runs/signoff.csv`), the last full sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Path processing at two lanes | at most 9,000 cycles | 2,987 cycles | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | WNS -2.59 ns, 295 endpoints | run 10, sign-off |
-| Recovery at slow corner | met | WNS -1.09 ns, 759 endpoints | run 10, sign-off |
-| Hold at fast corner | met | WNS -0.029 ns, 5 endpoints | run 10, sign-off |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 10, sign-off |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 10, sign-off |
+| Core clock, setup at slow corner | 6.944 ns | WNS -2.20 ns, 126 endpoints | run 13, sign-off slack check |
+| Recovery at slow corner | met | met | run 13, sign-off slack check |
+| Hold at fast corner | met | WNS -0.018 ns, 1 endpoint | run 13, sign-off slack check |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 13, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 10 sign-off; `clocks` on run 13 |
 | Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 10 |
 | Static IR drop | 3% per rail | VDD 0.62%, VSS 0.18% | run 10, sign-off |
-| Placed cells | about 32,000 (estimate) | 67,282 after routing | run 10 |
+| Placed cells | about 32,000 (estimate) | 68,536 after the ECO | run 13 |
 
-The block is not signed off. The last sign-off run ends with the misses
-listed in `signoff/pending`.
+The block is not signed off. The misses of run 13 stand in
+`signoff/pending`. Run 12, the same ECO with the flow's hold margin, reached
+setup -1.62 ns at sign-off but lost the router's patches
+(`runs/eco_12.rst`); `flow/eco.tcl` now combines run 12's margin with run
+13's fix, and that combination has not been run.
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 10's layout with sign-off's slow-corner parasitics (`make rf-ports`),
+run 13's layout with sign-off's slow-corner parasitics (`make rf-ports`),
 is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | -2.187 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | -1.829 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | -2.569 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | -2.186 ns |
-| store port `store_q` | 64 | -2.593 ns |
-| load port `load_q` | 32 | +0.040 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | -0.430 ns |
+| read port 0, lane 0 `rd_a_q` | 32 | -2.204 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | -1.527 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | -0.305 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | -0.217 ns |
+| store port `store_q` | 64 | -0.383 ns |
+| load port `load_q` | 32 | +0.239 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +1.215 ns |
 
 ## Tools
 
@@ -78,8 +83,8 @@ with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) then runs the flow through placement, the floorplan check with
 its self-test, and `signoff run --early` on the placed database. CI takes
-about 40 minutes, above the 20-minute aim, because placement with its
-timing repair takes about 27.
+about 40 minutes (40.8 on a clean clone of commit 84875c9), above the
+20-minute aim, because placement with its timing repair takes about 27.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -104,7 +109,7 @@ and runs outside CI.
 | `make cts` | clock tree, SRAM clock taps and timing repair |
 | `make grt` | global route with repair and antenna diodes |
 | `make route` | detailed route with antenna repair and fill |
-| `make eco` | timing repair on the extracted routed database (`flow/eco.tcl`) |
+| `make eco` | repair on the routed database against sign-off's own extraction of it (`flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
@@ -125,36 +130,38 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS. Sign-off passes lock, design, size, bench, coverage, mutants,
+sources to GDS. Sign-off passed lock, design, size, bench, coverage, mutants,
 gatesim, equiv, structure, crossings, placement, macros, grid, routing,
 antenna, power (53.6 mW), ir, lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and goals on run 10 (`runs/signoff_10.rst`).
+constrained, exceptions and goals on run 10 (`runs/signoff_10.rst`). On run
+13's GDS, checks run alone passed routing, clocks, placement, macros, grid,
+equiv, gatesim, structure, crossings, lvs, parasitics and corners
+(`runs/eco_13.rst`).
 
 Open:
 
-- Setup, recovery, hold, slew, capacitance and fan-out miss at sign-off
-  (`signoff/pending`). The flow's layer RC estimates lie well below the
-  extracted values, so the repairs before routing saw light loads and left
-  chains of the smallest fan-out buffers on long wires (`runs/route_10.rst`).
-  Run 10's ECO stopped in detailed routing with DRT-1010 on 31 nets that
-  end on SRAM or port pins, so its GDS was written without the ECO, and
-  `make signoff` failed on the ECO step. The ECO now routes the whole block
-  again from its guides after the repair. On run 10's database that took
-  setup from -1.85 to -0.64 ns and hold to +0.023 ns on the flow's
-  extraction, with 4 antenna nets left (run 11, `runs/eco_11.rst`). It has
-  not been finished to GDS or signed off.
-- One lane-0 select net with 33 loads keeps a slew of 4.2 ns: the design
-  repair fails to buffer its driver (RSZ-0075).
+- Setup, hold, slew and capacitance miss at sign-off, and 13 nets break the
+  antenna rule (`signoff/pending`, run 13). The flow's layer RC estimates
+  lie well below extraction, so the repairs before routing saw light loads
+  and left chains of the smallest fan-out buffers on long wires
+  (`runs/route_10.rst`). The ECO (`make eco`) now repairs against the
+  sign-off command's own extraction of the routed database. In one round it
+  took setup from -2.59 to -1.62 ns (run 12) or -2.20 ns (run 13, with a
+  wider hold margin), and cleared recovery, fan-out, the lane select net
+  that the design repair could not buffer, and the NW.b1 gaps. What is left
+  comes from nets that the ECO adds or routes again after its repair: it
+  times new nets without wire (EST-0027), and routing every SRAM net again
+  brings antenna diodes. Next: estimated parasitics for new nets, a second
+  round on fresh extraction, and fewer nets routed again.
+- The full sign-off has not been rerun since run 10; run 13 was judged by
+  checks run alone, and drc by the kit's n-well tables only (no violation).
+  The combination in `flow/eco.tcl` now (run 12's hold margin, run 13's
+  write order) has not been run.
 - The rtl check finds no partner for 248 RTL registers that synthesis merged
   with equal ones (for example `axi_awready` with `axi_wready`, and upper
   bits of the lane accumulators), and reports those registers and the port
   as different. The final netlist is proved equal to the synthesized one
   (`equiv`), and the bench passes on both netlists (`gatesim`).
-- Four gated-clock buffers in the correlator bank drive 16 sinks against
-  the limit of 8.
-- DRC finds 197 NW.b1 violations (p-well under 1.8 um between n-wells)
-  along the top edges of the tone SRAMs, where the rows beside them put
-  their n-well too close. Every other rule passes.
 - The design holds about twice the 32,000 cells planned. Two lanes is the
   count nearest the plan (specification section 11.1).
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
