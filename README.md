@@ -95,8 +95,11 @@ views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
 own checks of what the command does not judge: the scan shift through all
 eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
 reset simulation, the floorplan and outline check on the final database,
-and the register-file port report. It takes about six hours at 12 threads
-and runs outside CI.
+and the register-file port report. It runs outside CI. At 12 threads the
+flow to the routed database takes about two and a half hours (run 10), the
+ECO 73 to 83 minutes (runs 12 and 13), finishing and the views 11 minutes,
+and the sign-off command about two and a half hours (run 10), most of it in
+DRC.
 
 ## Make targets
 
