@@ -67,6 +67,11 @@ proc report_slack {label} {
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
+# Nets that the repair makes or changes are timed on placement estimates
+# from here on; every other net keeps sign-off's extracted parasitics.
+# Without the estimates run 13's repair timed new fan-out buffers with no
+# wire (EST-0027) and left a sg13g2_buf_1 driving 340 fF.
+estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF_DIR)
 report_slack "before (sign-off parasitics of the routed database)"
 if {[env_flag ECO_REPORT_ONLY]} {
