@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -247,6 +247,11 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/picture/boxes.txt \
 	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/picture/boxes.txt runs/placed.png
+
+# The final GDS, its signal routing in the kit's layer colours.
+picture-final: finish
+	$${PYTHON_EXE:-python3} scripts/gds_picture.py $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  $(RESULTS)/6_final.gds runs/final.png
 
 # ============================================================================
 # Tests
