@@ -27,3 +27,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 11,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.640,-4.164,0.023,,full reroute after the ECO repair on run 10's routed database; 4 antenna nets left; not finished to GDS
 12,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.616,-16.68,-0.081,,ECO on sign-off's parasitics of run 10's routed database (commit 74de117); sign-off checks run alone on its GDS; routing check failed on minimum area where extraction had dropped the router's patches; 3 antenna nets; NW.b1 cleared
 13,eco,7dd877c,68536,,,,1995.4 x 1247.4,65.6,-2.204,-94.12,-0.018,,ECO as run 12 with the database written before extraction and a 0.15 ns hold margin (commit 84875c9; 1040 hold buffers); sign-off checks run alone on its GDS: routing lvs equiv gatesim pass; 13 antenna nets
+14,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.040,-2.57,-0.118,,run 12's ECO with the database written first (commit 9b84924); flow's extraction only; stopped in finishing; no sign-off check
+15,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,ECO with placement estimates for new nets (commit 3ca8913); sign-off checks run alone on its GDS: antenna and routing pass; slew 11 pins; capacitance 6 pins; full sign-off stopped in drc by a machine restart
