@@ -49,15 +49,15 @@ Port               Dir    Description
 1.3 Results and timestamp (east, ``clk_core``)
 ----------------------------------------------
 
-=================  =====  ========================================================
-Port               Dir    Description
-=================  =====  ========================================================
-``res_valid``      out    result beat valid
-``res_data[63:0]`` out    result beat
-``res_last``       out    last beat of a path's results
-``res_ready``      in     the link layer accepts the beat
-``ts_strobe``      out    timestamp strobe, one cycle
-=================  =====  ========================================================
+==================  =====  ========================================================
+Port                Dir    Description
+==================  =====  ========================================================
+``res_valid``       out    result beat valid
+``res_data[63:0]``  out    result beat
+``res_last``        out    last beat of a path's results
+``res_ready``       in     the link layer accepts the beat
+``ts_strobe``       out    timestamp strobe, one cycle
+==================  =====  ========================================================
 
 A beat transfers on a rising edge at which ``res_valid`` and ``res_ready``
 are both high. ``res_valid`` never falls and ``res_data`` never changes

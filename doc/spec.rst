@@ -32,35 +32,35 @@ the block. Section 11 records how it was chosen.
 
 The design contains the following units, one module per file.
 
-=================  ===========================  ==================================================
-Unit               Module                       Function
-=================  ===========================  ==================================================
-IQ input           ``iq_input``                 registers ``iq_*`` at the west pins
-Tone unit          ``tone_unit``                averages tones, writes the local half of a tone
-                                                word through a one-word buffer, records channels
-Channel table      ``chan_table``               72 x 7-bit step-to-channel table
-Drift unit         ``drift_unit``               phase of the repeated tone, per-step increment
-Phasor table       ``sincos_table``             quarter-wave sine table, Q14 phasors
-Correlator bank    ``corr_bank``                FM discriminator, eight offsets, scores, strobe
-Attack detector    ``attack_detector``          mismatch accumulator per offset
-Timestamp pipe     ``ts_pipe``                  fixed-latency registers to the east pin
-Register file      ``regfile``                  16 x 32-bit complex words, lane, load and store
-                                                ports, bypass
-Lane               ``lane`` (``LANES`` copies)  complex multiply-accumulate, write-back
-Load/store         ``load_store``               SRAM arbitration, addresses, masks, captures,
-                                                results-held flags
-Sequencer          ``sequencer``                fixed schedule per phase, core registers
-Result streamer    ``result_stream``            64-bit valid/ready results with skid buffer
-AXI slave          ``axi_slave``                AXI4-Lite on the fabric clock
-Register bank      ``csr_bank``                 fabric configuration registers, read latch
-Fabric bridge      ``fabric_bridge``            toggle handshake between fabric and core
-SRAM wrappers      ``sram_256x48``,             macro, DOUT capture register, ``A_DLY`` tied
-                   ``sram_256x64``,             to 1
-                   ``sram_256x32``
-BIST access        ``bist_access``              registered BIST bus, enable sequencing
-Clock gate         ``clock_gate``               ``sg13g2_slgcp_1`` with test enable
-Reset synchronizer ``reset_sync``               two-flop reset synchronizer and sampler
-=================  ===========================  ==================================================
+==================  ===========================  ==================================================
+Unit                Module                       Function
+==================  ===========================  ==================================================
+IQ input            ``iq_input``                 registers ``iq_*`` at the west pins
+Tone unit           ``tone_unit``                averages tones, writes the local half of a tone
+                                                 word through a one-word buffer, records channels
+Channel table       ``chan_table``               72 x 7-bit step-to-channel table
+Drift unit          ``drift_unit``               phase of the repeated tone, per-step increment
+Phasor table        ``sincos_table``             quarter-wave sine table, Q14 phasors
+Correlator bank     ``corr_bank``                FM discriminator, eight offsets, scores, strobe
+Attack detector     ``attack_detector``          mismatch accumulator per offset
+Timestamp pipe      ``ts_pipe``                  fixed-latency registers to the east pin
+Register file       ``regfile``                  16 x 32-bit complex words, lane, load and store
+                                                 ports, bypass
+Lane                ``lane`` (``LANES`` copies)  complex multiply-accumulate, write-back
+Load/store          ``load_store``               SRAM arbitration, addresses, masks, captures,
+                                                 results-held flags
+Sequencer           ``sequencer``                fixed schedule per phase, core registers
+Result streamer     ``result_stream``            64-bit valid/ready results with skid buffer
+AXI slave           ``axi_slave``                AXI4-Lite on the fabric clock
+Register bank       ``csr_bank``                 fabric configuration registers, read latch
+Fabric bridge       ``fabric_bridge``            toggle handshake between fabric and core
+SRAM wrappers       ``sram_256x48``,             macro, DOUT capture register, ``A_DLY`` tied
+                    ``sram_256x64``,             to 1
+                    ``sram_256x32``
+BIST access         ``bist_access``              registered BIST bus, enable sequencing
+Clock gate          ``clock_gate``               ``sg13g2_slgcp_1`` with test enable
+Reset synchronizer  ``reset_sync``               two-flop reset synchronizer and sampler
+==================  ===========================  ==================================================
 
 3. Number formats
 =================
@@ -390,12 +390,12 @@ has been stored. The phases and their cycle counts at two lanes follow.
 ============  ==========================================================  ==========
 Phase         Work                                                        Cycles
 ============  ==========================================================  ==========
-Combine       tone loads, two products per step, bins and copy stores,   300
+Combine       tone loads, two products per step, bins and copy stores,    300
               gap bins, zero fill
 IFFT          7 stages of 64 butterflies, one load and one store a cycle  950
 Magnitude     128 squared magnitudes, wide stores to ``u_mag``            150
 Covariance    first row directly, 56 entries by recurrence                1,700
-Total                                                                      3,100
+Total                                                                     3,100
 ============  ==========================================================  ==========
 
 The figures are planning estimates. The bench measures the total as
@@ -588,17 +588,22 @@ one SPEF a corner. ``flow/eco.tcl`` takes these steps:
 1. Cuts the row segments whose n-well side faces an SRAM's n-well edge
    closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
    the tone SRAMs the halo left 1.79 um.
-2. Repairs slew, capacitance and fan-out; buffers by position every net
+2. Times every net that the repair makes or changes on placement
+   estimates, and every other net on the extracted SPEFs. Without the
+   estimates the repair timed new fan-out buffers with no wire (run 13).
+3. Repairs slew, capacitance and fan-out; buffers by position every net
    that the design repair cannot buffer; gives each clock buffer over
    fan-out 8 a twin on the same input; buffers SRAM outputs over their
    capacitance limit; and sizes up the drivers still over a limit.
-3. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
-4. Legalises with every unchanged cell locked.
-5. Routes again every net whose pins or cells changed and every net on an
+4. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
+5. Legalises with every unchanged cell locked.
+6. Routes again every net whose pins or cells changed and every net on an
    SRAM pin or a port, then repairs antennas in up to three rounds.
-6. Places the fill cells and writes the database, then reports slack on the
+7. Places the fill cells and writes the database, then reports slack on the
    flow's own extraction.
 
 The floorplan stage does not yet cut the rows of step 1, so a new
-floorplan still needs the ECO for them. Runs 12 and 13 in ``runs/`` give
-the figures.
+floorplan still needs the ECO for them. Runs 12 to 16 in ``runs/`` give
+the figures. The flow's extraction after the repair reads about 0.5 ns
+better than sign-off's on the same layout (runs 15 and 16: setup -0.455
+against -0.967 ns), so one round stops short of the target.
