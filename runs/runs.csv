@@ -1,31 +1,36 @@
-run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,gpl_congestion,result
-1,synth,2c4ff52 with edits,62606,7059,29,852945,,,,,,,six RTL files still being written
-1,place,2c4ff52 with edits,68674,8447,4811,988659,1964.6 x 1228.5,60.5,-6.70,-4940.19,-0.47,1.17,placed; check_floorplan 65 passed
-2,synth,fdce9a8,56675,6584,29,789726,,,,,,,
-2,place,fdce9a8,,,,,1918.1 x 1202.0,,,,,,stopped in global placement: check_setup found 4 unconstrained reset synchronizer inputs
-3,synth,9b7a956,56675,6584,29,789726,,,,,,,same netlist as run 2
-3,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-19.37,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle counted in core cycles
-4,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-0.60,1.16,placed; check_floorplan 65 passed; scan_en hold multicycle fixed
-5,synth,13a0aa3 with edits,65150,9186,32,892422,,,,,,,
-5,place,13a0aa3 with edits,63679,8063,1543,979140,1982.4 x 1239.8,59.0,-6.13,-817.98,-0.45,1.14,placed; 3667 tie cells merged; make ci-flow passed
-5,place repair,13a0aa3 with edits,63908,8173,1543,983733,1982.4 x 1239.8,59.2,-0.16,-3.71,0.00,,ORFS place_repair_timing on run 5: 280 cells resized; 133 buffers and 119 hold buffers added
-6,synth,95aed20,63326,9091,32,890700,,,,,,,
-6,place,95aed20,61654,7680,1508,986146,1984.8 x 1243.6,59.0,0.00,0.00,0.01,1.15,placed and repaired; -1.59 ns before the repair; make ci-flow passed
-6,cts trial,95aed20,65708,10144,1508,1120307,1984.8 x 1243.6,64.5,0.02,0.00,0.03,,flow/post_cts.tcl: SRAM clocks 0.51 to 0.56 ns ahead; 1292 hold buffers; above the 64000-cell ceiling
-7,place,87bccd8,62610,8853,,,1995.4 x 1247.4,59.0,-0.10,-0.58,,,placed and repaired after the RTL timing fixes; 9 endpoints miss; 39 pins over the slew limit
-8,grt,009c074,,,,,1988.6 x 1243.6,,-1.15,-74.24,,,clock tree then global route; route stopped with 2002 overflows (GRT-0116), most in the channel between the tone SRAMs
-9,synth,7dd877c,64463,8851,,,,,,,,,per-branch core reset synchronizers
-9,place,7dd877c,62616,,,,1995.4 x 1247.4,59.1,0.003,,,,tone channel 280 um
-9,cts,7dd877c,65446,,,,1995.4 x 1247.4,63.8,0.114,0.00,0.050,,1374 hold buffers
-9,grt,7dd877c,,,,,1995.4 x 1247.4,,-0.026,,,,no overflow in 378 s; stopped during hold repair
-10,place,7dd877c,62612,,,,1995.4 x 1247.4,59.1,-0.005,,,,tone channel 400 um
-10,cts,7dd877c,65375,,,,1995.4 x 1247.4,63.7,0.108,0.00,0.050,,1446 hold buffers
-10,grt,7dd877c,67262,,,,1995.4 x 1247.4,64.8,0.102,0.00,-0.099,,no overflow in 194 s; hold -0.10 after antenna diodes
-10,route,7dd877c,67282,,,,1995.4 x 1247.4,65,-1.846,-155.73,-0.046,,0 router and antenna violations; slack from the flow's extraction
-10,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.002,,0.050,,repair on extracted parasitics; detailed route stopped with DRT-1010 on 31 nets; not applied
-10,finish,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,GDS from the routed database without the ECO
-11,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.640,-4.164,0.023,,full reroute after the ECO repair on run 10's routed database; 4 antenna nets left; not finished to GDS
-12,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.616,-16.68,-0.081,,ECO on sign-off's parasitics of run 10's routed database (commit 74de117); sign-off checks run alone on its GDS; routing check failed on minimum area where extraction had dropped the router's patches; 3 antenna nets; NW.b1 cleared
-13,eco,7dd877c,68536,,,,1995.4 x 1247.4,65.6,-2.204,-94.12,-0.018,,ECO as run 12 with the database written before extraction and a 0.15 ns hold margin (commit 84875c9; 1040 hold buffers); sign-off checks run alone on its GDS: routing lvs equiv gatesim pass; 13 antenna nets
-14,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.040,-2.57,-0.118,,run 12's ECO with the database written first (commit 9b84924); flow's extraction only; stopped in finishing; no sign-off check
-15,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,ECO with placement estimates for new nets (commit 3ca8913); sign-off checks run alone on its GDS: antenna and routing pass; slew 11 pins; capacitance 6 pins; full sign-off stopped in drc by a machine restart
+run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,gpl_congestion,drc_violations,result
+1,synth,2c4ff52 with edits,62606,7059,29,852945,,,,,,,,six RTL files still being written
+1,place,2c4ff52 with edits,68674,8447,4811,988659,1964.6 x 1228.5,60.5,-6.70,-4940.19,-0.47,1.17,,placed; check_floorplan 65 passed
+2,synth,fdce9a8,56675,6584,29,789726,,,,,,,,
+2,place,fdce9a8,,,,,1918.1 x 1202.0,,,,,,,stopped in global placement: check_setup found 4 unconstrained reset synchronizer inputs
+3,synth,9b7a956,56675,6584,29,789726,,,,,,,,same netlist as run 2
+3,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-19.37,1.16,,placed; check_floorplan 65 passed; scan_en hold multicycle counted in core cycles
+4,place,9b7a956,62499,7993,4526,919939,1918.1 x 1202.0,60.3,-5.44,-1918.91,-0.60,1.16,,placed; check_floorplan 65 passed; scan_en hold multicycle fixed
+5,synth,13a0aa3 with edits,65150,9186,32,892422,,,,,,,,
+5,place,13a0aa3 with edits,63679,8063,1543,979140,1982.4 x 1239.8,59.0,-6.13,-817.98,-0.45,1.14,,placed; 3667 tie cells merged; make ci-flow passed
+5,place repair,13a0aa3 with edits,63908,8173,1543,983733,1982.4 x 1239.8,59.2,-0.16,-3.71,0.00,,,ORFS place_repair_timing on run 5: 280 cells resized; 133 buffers and 119 hold buffers added
+6,synth,95aed20,63326,9091,32,890700,,,,,,,,
+6,place,95aed20,61654,7680,1508,986146,1984.8 x 1243.6,59.0,0.00,0.00,0.01,1.15,,placed and repaired; -1.59 ns before the repair; make ci-flow passed
+6,cts trial,95aed20,65708,10144,1508,1120307,1984.8 x 1243.6,64.5,0.02,0.00,0.03,,,flow/post_cts.tcl: SRAM clocks 0.51 to 0.56 ns ahead; 1292 hold buffers; above the 64000-cell ceiling
+7,place,87bccd8,62610,8853,,,1995.4 x 1247.4,59.0,-0.10,-0.58,,,,placed and repaired after the RTL timing fixes; 9 endpoints miss; 39 pins over the slew limit
+8,grt,009c074,,,,,1988.6 x 1243.6,,-1.15,-74.24,,,,"clock tree then global route; route stopped with 2002 overflows (GRT-0116), most in the channel between the tone SRAMs"
+9,synth,7dd877c,64463,8851,,,,,,,,,,per-branch core reset synchronizers
+9,place,7dd877c,62616,,,,1995.4 x 1247.4,59.1,0.003,,,,,tone channel 280 um
+9,cts,7dd877c,65446,,,,1995.4 x 1247.4,63.8,0.114,0.00,0.050,,,1374 hold buffers
+9,grt,7dd877c,,,,,1995.4 x 1247.4,,-0.026,,,,,no overflow in 378 s; stopped during hold repair
+10,place,7dd877c,62612,,,,1995.4 x 1247.4,59.1,-0.005,,,,,tone channel 400 um
+10,cts,7dd877c,65375,,,,1995.4 x 1247.4,63.7,0.108,0.00,0.050,,,1446 hold buffers
+10,grt,7dd877c,67262,,,,1995.4 x 1247.4,64.8,0.102,0.00,-0.099,,,no overflow in 194 s; hold -0.10 after antenna diodes
+10,route,7dd877c,67282,,,,1995.4 x 1247.4,65,-1.846,-155.73,-0.046,,,0 router and antenna violations; slack from the flow's extraction
+10,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.002,,0.050,,,repair on extracted parasitics; detailed route stopped with DRT-1010 on 31 nets; not applied
+10,finish,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,197,GDS from the routed database without the ECO
+11,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.640,-4.164,0.023,,,full reroute after the ECO repair on run 10's routed database; 4 antenna nets left; not finished to GDS
+12,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.616,-16.68,-0.081,,,ECO on sign-off's parasitics of run 10's routed database (commit 74de117); sign-off checks run alone on its GDS; routing check failed on minimum area where extraction had dropped the router's patches; 3 antenna nets; NW.b1 cleared
+13,eco,7dd877c,68536,,,,1995.4 x 1247.4,65.6,-2.204,-94.12,-0.018,,,ECO as run 12 with the database written before extraction and a 0.15 ns hold margin (commit 84875c9; 1040 hold buffers); sign-off checks run alone on its GDS: routing lvs equiv gatesim pass; 13 antenna nets
+14,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.040,-2.57,-0.118,,,run 12's ECO with the database written first (commit 9b84924); flow's extraction only; stopped in finishing; no sign-off check
+15,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,,ECO with placement estimates for new nets (commit 3ca8913); sign-off checks run alone on its GDS: antenna and routing pass; slew 11 pins; capacitance 6 pins; full sign-off stopped in drc by a machine restart
+16,route,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,,make signoff RECORD=1 at commit dae8825 from an empty build folder at 12 threads; detailed route equal to run 10 (19649 violations after the first pass and 0 at the end)
+16,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.455,-6.956,-0.141,,,one ECO round with counts equal to run 15; slack from the flow extraction
+16,signoff,7dd877c,67547,,,1146797,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,0,full sign-off in both modes: SIGNOFF OPEN with 26 passed and rtl slack electrical open; drc 0 violations in 7855 s (runs/signoff_16.rst)
+17,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.450,-6.46,0.046,,,second ECO round on run 16 first-round database (probe at 3 threads); sign-off checks run alone on the database: recovery and hold met; slew 14 pins; capacitance 3 pins; antenna pass; no GDS (runs/eco_17.rst)
+18,grt,7dd877c,,,,,1995.4 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)
