@@ -78,33 +78,54 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 
 # The ECO repairs what the extracted layout still misses and writes
 # 5_route.odb again, so that finishing starts from the repaired database.
-# It reads the sign-off command's own extraction of the routed database at
-# each corner (signoff run --only parasitics), so that the repair sees the
-# parasitics that sign-off times with.  When the ECO fails, finishing goes
-# on from the routed database, so that sign-off still sees a layout, and
+# Each round reads the sign-off command's own extraction of its input
+# database at each corner (signoff run --only parasitics), so that the
+# repair sees the parasitics that sign-off times with.  The first round
+# repairs the routed database (5_4_eco.odb); with ECO_ROUNDS=2, the
+# default, a second round repairs the first round's result on its own
+# fresh extraction (5_4_eco2.odb).  One round stops short because the
+# flow's extraction reads better than sign-off's: on run 16 the second
+# round took sign-off's setup from -0.967 to -0.450 ns and cleared recovery
+# and hold (runs/eco_17.rst).  When a round fails, finishing goes on from the last
+# database that was written, so that sign-off still sees a layout, and
 # eco.failed makes 'make signoff' fail.
 ECO_FAILED := $(BUILD_DIR)/eco.failed
 ECO_RC     := $(BUILD_DIR)/eco_parasitics
+ECO_ROUNDS ?= 2
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
+
+# One ECO round: $(1) round, $(2) input stem, $(3) output stem.
+eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$(1) \
+	       -D layout=$(RESULTS)/$(2) -j $(NUM_CORES) && \
+	     ECO_SPEF_DIR=$(ECO_RC)$(1)/parasitics ECO_INPUT=$(2).odb ECO_OUTPUT=$(3).odb ECO_ROUND=$(1) \
+	       $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) && \
+	     [ -f $(RESULTS)/$(3).odb ]
 
 eco: route
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum $(ECO_INPUTS); cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; signoff --version; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(ECO_INPUTS); echo "rounds $(ECO_ROUNDS)"; cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; signoff --version; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(RESULTS)/5_route.odb ] && [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
-	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco.log" >&2; fi; \
+	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco*.log" >&2; fi; \
 	else \
-	  rm -f $(STAMPS)/eco $(ECO_FAILED); \
-	  if signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC) \
-	       -D layout=$(RESULTS)/5_3_routed -j $(NUM_CORES) && \
-	     ECO_SPEF_DIR=$(ECO_RC)/parasitics $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
-	     [ -f $(RESULTS)/5_4_eco.odb ]; then \
-	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; \
+	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco2.odb; \
+	  last=5_3_routed; \
+	  if $(call eco_round,,5_3_routed,5_4_eco); then \
+	    last=5_4_eco; \
 	  else \
-	    echo "eco: the ECO failed, see $(LOGS)/5_4_eco.log; finishing from the routed database" >&2; \
+	    echo "eco: the first round failed, see $(LOGS)/5_4_eco.log" >&2; \
 	    echo "$$hash" > $(ECO_FAILED); \
-	    cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb; \
 	  fi; \
+	  if [ $$last = 5_4_eco ] && [ $(ECO_ROUNDS) -ge 2 ]; then \
+	    if $(call eco_round,2,5_4_eco,5_4_eco2); then \
+	      last=5_4_eco2; \
+	    else \
+	      echo "eco: the second round failed, see $(LOGS)/5_4_eco2.log" >&2; \
+	      echo "$$hash" > $(ECO_FAILED); \
+	    fi; \
+	  fi; \
+	  echo "eco: finishing from $$last.odb"; \
+	  cp $(RESULTS)/$$last.odb $(RESULTS)/5_route.odb; \
 	  echo "$$hash" > $(STAMPS)/eco; \
 	fi
 

@@ -606,4 +606,9 @@ The floorplan stage does not yet cut the rows of step 1, so a new
 floorplan still needs the ECO for them. Runs 12 to 16 in ``runs/`` give
 the figures. The flow's extraction after the repair reads about 0.5 ns
 better than sign-off's on the same layout (runs 15 and 16: setup -0.455
-against -0.967 ns), so one round stops short of the target.
+against -0.967 ns), so one round stops short of the target. ``make eco``
+therefore runs a second round (``ECO_ROUNDS``, 2 by default) on the
+sign-off command's extraction of the first round's database. As a probe on
+run 16's first round it took setup from -0.967 to -0.450 ns and cleared
+recovery and hold (run 17); the full flow with two rounds has not been run
+to GDS.

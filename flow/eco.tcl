@@ -3,19 +3,31 @@
 # ============================================================================
 
 # Run by 'make eco' through ORFS's run target, between routing and finishing.
-# It reads the routed database kept as 5_3_routed.odb and writes 5_4_eco.odb,
-# which make copies to 5_route.odb.  An old result goes first, so that a
+# A first round reads the routed database kept as 5_3_routed.odb and writes
+# 5_4_eco.odb; a second round reads that and writes 5_4_eco2.odb.  make
+# copies the last to 5_route.odb.  An old result goes first, so that a
 # failed run leaves none.
 #
 # Inputs from the environment:
 #   ECO_SPEF_DIR    the parasitics that the sign-off command extracted from
-#                   5_3_routed.odb at each corner (make eco runs it first)
+#                   the input database at each corner (make eco runs it first)
+#   ECO_INPUT       input database in the results folder (5_3_routed.odb)
+#   ECO_OUTPUT      output database in the results folder (5_4_eco.odb)
+#   ECO_ROUND       round number, appended to the names of new cells (1)
 #   ECO_REPORT_ONLY 1: stop after the report before the repair
 #   ECO_STRIP_ALL   1: route every signal net again, not only those changed
 set eco_dir [file dirname [file normalize [info script]]]
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+set eco_input  [env_or ECO_INPUT 5_3_routed.odb]
+set eco_output [env_or ECO_OUTPUT 5_4_eco.odb]
+set eco_round  [env_or ECO_ROUND 1]
+set eco_stem   [file rootname $eco_output]
+file delete -force $::env(RESULTS_DIR)/$eco_output
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_route.sdc
+load_design $eco_input 5_route.sdc
 source $eco_dir/well_gap.tcl
 
 set ::clock_tree_built 1
@@ -67,11 +79,6 @@ proc report_slack {label} {
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
-# Nets that the repair makes or changes are timed on placement estimates
-# from here on; every other net keeps sign-off's extracted parasitics.
-# Without the estimates run 13's repair timed new fan-out buffers with no
-# wire (EST-0027) and left a sg13g2_buf_1 driving 340 fF.
-estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF_DIR)
 report_slack "before (sign-off parasitics of the routed database)"
 if {[env_flag ECO_REPORT_ONLY]} {
@@ -103,13 +110,31 @@ proc snapshot {block} {
   return [list $insts $nets]
 }
 
+# ---- names of new cells -----------------------------------------------------------
+# A second round must not take a name that the first gave: dbNet_create
+# returns NULL for a net name in use.  Names carry the round, and a number
+# if they are still taken.
+proc fresh_name {block base} {
+  set name "${base}_r$::eco_round"
+  set n 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+    incr n
+    set name "${base}_r${::eco_round}_$n"
+  }
+  return $name
+}
+
 # ---- loads split into groups ------------------------------------------------------------
 # A new buffer of MASTER named NAME, driven from IN_NET, takes over the load
 # pins in PART (items of {x y iterm}) on a net of its own and stands at their
 # centre until legalisation.
-proc drive_group {block master in_net part name sig_type {at ""}} {
+proc drive_group {block master in_net part base sig_type {at ""}} {
+  set name [fresh_name $block $base]
   set inst [odb::dbInst_create $block $master $name]
   set net  [odb::dbNet_create $block "${name}_net"]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 976 "cannot create the buffer $name or its net"
+  }
   $net setSigType $sig_type
   set sx 0
   set sy 0
@@ -215,7 +240,8 @@ proc split_slow_nets {block limit cell} {
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    lappend nets [sta::sta_to_db_net $net]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net ne "NULL"} { lappend nets $db_net }
   }
   set master [[ord::get_db] findMaster $cell]
   set made   0
@@ -275,6 +301,7 @@ proc buffer_macro_outputs {block cell} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
     set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} continue
     set driver [driver_iterm $db_net]
     if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
     if {[dict exists $seen [$db_net getName]]} continue
@@ -304,7 +331,7 @@ proc upsize_violators {} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] eq "CLOCK"} continue
+        if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
         set driver [driver_iterm $db_net]
         if {$driver eq ""} continue
         set inst [$driver getInst]
@@ -333,6 +360,15 @@ remove_fillers
 lassign [snapshot $block] before_insts before_nets
 
 global_route -start_incremental
+# Nets that the repair makes or changes are timed on placement estimates
+# from here on; every other net keeps sign-off's extracted parasitics.
+# Without the estimates run 13's repair timed new fan-out buffers with no
+# wire (EST-0027) and left a sg13g2_buf_1 driving 340 fF.  The estimate
+# follows the incremental start: ahead of it, on a database that an ECO
+# round has written, repair_design stops with EST-0104 (parasitics state
+# inconsistent).
+estimate_parasitics -placement
+read_corner_spefs $::env(ECO_SPEF_DIR)
 lassign [::well_gap::cut_rows $block] cut_rows off_row
 utl::info FLW 966 "rows cut beside SRAM n-wells: [join $cut_rows {, }]; [llength $off_row] cells to place again"
 set off_row_names [dict create]
@@ -428,7 +464,7 @@ if {[env_flag ECO_STRIP_ALL]} {
 utl::info FLW 973 "[strip_wires $redo] of [llength $redo] nets lose their wires and are routed again"
 global_route -end_incremental
 
-set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set droute_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend droute_args -or_seed $::env(OR_SEED)
 }
@@ -454,7 +490,7 @@ if {![design_is_routed]} {
 # The database is written ahead of the extraction, which drops the router's
 # patches: run 12 wrote it after, and sign-off's routing check then found
 # 19,380 minimum-area violations where the patches had stood.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
 
-extract_nominal $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_nominal $::env(RESULTS_DIR)/${eco_stem}_after.spef
 report_slack "after (flow's extraction at nominal RC)"
