@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Placed layout, run 10](runs/placed.png)
+![Final layout of run 16, Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -22,45 +22,44 @@ The RTL is frozen at commit 7dd877c, and the outline with it: die
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 13 (RTL 7dd877c): run 10's routed database
-repaired by the ECO, finished to GDS and judged by sign-off checks run
-alone (`runs/eco_13.rst`). Power and IR drop come from the full
-`make signoff RECORD=1` on run 10 (`runs/signoff_10.rst`,
-`runs/signoff.csv`), the last full sign-off run.
+layout figures come from run 16: `make signoff RECORD=1` on commit dae8825
+with an empty build folder, which built the design from the sources to GDS
+with one ECO round and ran the whole sign-off command in both modes
+(`runs/signoff_16.rst`, `runs/signoff.csv`). Run 16 reproduced run 15's
+layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Path processing at two lanes | at most 9,000 cycles | 2,987 cycles | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | WNS -2.20 ns, 126 endpoints | run 13, sign-off slack check |
-| Recovery at slow corner | met | met | run 13, sign-off slack check |
-| Hold at fast corner | met | WNS -0.018 ns, 1 endpoint | run 13, sign-off slack check |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 13, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 10 sign-off; `clocks` on run 13 |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 10 |
-| Static IR drop | 3% per rail | VDD 0.62%, VSS 0.18% | run 10, sign-off |
-| Placed cells | about 32,000 (estimate) | 68,536 after the ECO | run 13 |
+| Core clock, setup at slow corner | 6.944 ns | WNS -0.967 ns, 126 endpoints, TNS -45.7 ns | run 16, sign-off slack check |
+| Recovery at slow corner | met | WNS -0.197 ns, 22 endpoints | run 16, sign-off slack check |
+| Hold at fast corner | met | WNS -0.109 ns, 37 endpoints (typ -0.041 ns, 10) | run 16, sign-off slack check |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 16, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 16, sign-off |
+| Slew and capacitance limits | met | 11 pins over the slew limit (3.60 ns), 6 over capacitance (618 fF) | run 16, sign-off electrical check |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 16, floorplan check |
+| Power, bench workload | no limit; reported | 53.63 mW at the slow corner, 29.8 mW of it in the clock network | run 16, sign-off power check |
+| Static IR drop | 3% per rail | VDD 0.11%, VSS 0.18% | run 16, sign-off |
+| Placed cells | about 32,000 (estimate) | 67,547, the sign-off placement check's count after the ECO | run 16 |
 
-The block is not signed off. The misses of run 13 stand in
-`signoff/pending`. Run 12, the same ECO with the flow's hold margin, reached
-setup -1.62 ns at sign-off but lost the router's patches
-(`runs/eco_12.rst`); `flow/eco.tcl` now combines run 12's margin with run
-13's fix, and that combination has not been run.
+The block is not signed off: run 16 ended SIGNOFF OPEN, and its misses stand
+in `signoff/pending` with their causes.
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 13's layout with sign-off's slow-corner parasitics (`make rf-ports`),
-is given below.
+run 16's layout with sign-off's slow-corner parasitics (`make rf-ports`,
+run by `make signoff`), is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | -2.204 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | -1.527 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | -0.305 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | -0.217 ns |
-| store port `store_q` | 64 | -0.383 ns |
-| load port `load_q` | 32 | +0.239 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +1.215 ns |
+| read port 0, lane 0 `rd_a_q` | 32 | -0.967 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | -0.523 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | -0.644 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | -0.752 ns |
+| store port `store_q` | 64 | -0.535 ns |
+| load port `load_q` | 32 | +0.697 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +1.865 ns |
 
 ## Tools
 
@@ -81,10 +80,11 @@ The test command, which CI runs, is
 It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
-(`.ci/run`) then runs the flow through placement, the floorplan check with
-its self-test, and `signoff run --early` on the placed database. CI takes
-about 40 minutes (40.8 on a clean clone of commit 84875c9), above the
-20-minute aim, because placement with its timing repair takes about 27.
+(`.ci/run`) runs the test command and, side by side with it, the flow through
+placement with the floorplan check and its self-test (`make ci-flow`), then
+`signoff run --early` on the placed database. CI took 23.8 minutes on a
+clean clone of commit dae8825 with an empty HOME, above the 20-minute aim,
+because placement with its timing repair takes most of it.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -95,11 +95,11 @@ views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
 own checks of what the command does not judge: the scan shift through all
 eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
 reset simulation, the floorplan and outline check on the final database,
-and the register-file port report. It runs outside CI. At 12 threads the
-flow to the routed database takes about two and a half hours (run 10), the
-ECO 73 to 83 minutes (runs 12 and 13), finishing and the views 11 minutes,
-and the sign-off command about two and a half hours (run 10), most of it in
-DRC.
+and the register-file port report. It runs outside CI. In run 16, at 12
+threads and 12 sign-off jobs on an empty build folder, the flow to the
+routed database took 1 hour 48 minutes, the ECO 50 minutes, finishing and
+the views 7 minutes, the sign-off command 2 hours 11 minutes (most of it in
+DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 
 ## Make targets
 
@@ -112,7 +112,7 @@ DRC.
 | `make cts` | clock tree, SRAM clock taps and timing repair |
 | `make grt` | global route with repair and antenna diodes |
 | `make route` | detailed route with antenna repair and fill |
-| `make eco` | repair on the routed database against sign-off's own extraction of it (`flow/eco.tcl`, specification section 11.4) |
+| `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (2 by default; `flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
@@ -124,6 +124,7 @@ DRC.
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
 | `make ci-flow` | placement and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
+| `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
 Each stage keeps its database under `build/flow` and runs again only when the
 content of its inputs changes.
@@ -133,38 +134,49 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS. Sign-off passed lock, design, size, bench, coverage, mutants,
-gatesim, equiv, structure, crossings, placement, macros, grid, routing,
-antenna, power (53.6 mW), ir, lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and goals on run 10 (`runs/signoff_10.rst`). On run
-13's GDS, checks run alone passed routing, clocks, placement, macros, grid,
-equiv, gatesim, structure, crossings, lvs, parasitics and corners
-(`runs/eco_13.rst`).
+sources to GDS with one ECO round. Run 16 ran the whole sign-off command on
+the result in both modes (`runs/signoff_16.rst`); it passed lock,
+design, size, bench, coverage, mutants, gatesim, equiv, structure,
+crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, clocks, sdc, constrained, exceptions and goals, and
+left rtl, slack and electrical open against `signoff/pending`. The scan
+shift, four-state reset and floorplan checks passed on the final netlist
+and database.
 
 Open:
 
-- Setup, hold, slew and capacitance miss at sign-off, and 13 nets break the
-  antenna rule (`signoff/pending`, run 13). The flow's layer RC estimates
-  lie well below extraction, so the repairs before routing saw light loads
-  and left chains of the smallest fan-out buffers on long wires
-  (`runs/route_10.rst`). The ECO (`make eco`) now repairs against the
-  sign-off command's own extraction of the routed database. In one round it
-  took setup from -2.59 to -1.62 ns (run 12) or -2.20 ns (run 13, with a
-  wider hold margin), and cleared recovery, fan-out, the lane select net
-  that the design repair could not buffer, and the NW.b1 gaps. What is left
-  comes from nets that the ECO adds or routes again after its repair: it
-  times new nets without wire (EST-0027), and routing every SRAM net again
-  brings antenna diodes. Next: estimated parasitics for new nets, a second
-  round on fresh extraction, and fewer nets routed again.
-- The full sign-off has not been rerun since run 10; run 13 was judged by
-  checks run alone, and drc by the kit's n-well tables only (no violation).
-  The combination in `flow/eco.tcl` now (run 12's hold margin, run 13's
-  write order) has not been run.
+- Setup, recovery, hold, slew and capacitance miss at sign-off
+  (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
+  extraction on this block's long, crowded wires: fitted to run 16's
+  routed database, sign-off's slow corner holds 1.32 times the capacitance
+  that the platform's layer values give, and Metal5 2.34 times
+  (`scripts/rc_fit.py`, `runs/rc_fit_16.txt`). The repairs before routing
+  therefore saw light loads and left chains of the smallest fan-out buffers
+  on long wires. The ECO repairs against sign-off's own extraction and took
+  setup from -2.59 to -0.97 ns in one round, but the flow's extraction after
+  it reads 0.5 ns better than sign-off's, so one round stops short. A
+  second round, run as a probe on run 16's first round, took setup to
+  -0.450 ns (39 endpoints) and cleared recovery and hold, with 14 pins over
+  the slew limit and 3 over capacitance (`runs/eco_17.rst`); `make eco` now
+  runs both rounds, and that flow has not been run to GDS. Next: the fitted
+  capacitances in the flow from placement on (`runs/grt_18.rst`: with them
+  setup reads -1.60 ns at global route, where the flow can still act), and
+  fewer nets routed again by the ECO.
+- The worst setup path starts at the lane select register
+  `u_sequencer/read_pick[4]`, whose fan-out tree carries 3.7 ns of the path.
+  Duplicating that register in the RTL would need a reason from a report
+  after the freeze; run 16's timing report is one.
 - The rtl check finds no partner for 248 RTL registers that synthesis merged
   with equal ones (for example `axi_awready` with `axi_wready`, and upper
   bits of the lane accumulators), and reports those registers and the port
   as different. The final netlist is proved equal to the synthesized one
-  (`equiv`), and the bench passes on both netlists (`gatesim`).
+  (`equiv`), and the bench passes on both netlists (`gatesim`). Keeping the
+  flip-flops' names through synthesis, which the sign-off command's help
+  suggests, has not been tried.
+- The sign-off command's DRC ran 862 rules with no violation but did not
+  run the density rules, so metal and active density are not judged.
+- The floorplan stage does not cut the rows beside the tone SRAMs' n-well
+  edges; the ECO does (specification section 11.4).
 - The design holds about twice the 32,000 cells planned. Two lanes is the
   count nearest the plan (specification section 11.1).
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
@@ -186,3 +198,4 @@ Open:
   is open).
 - The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
   abstract writer rounds up to the site grid.
+- CI takes about 24 minutes against the 20-minute aim.
