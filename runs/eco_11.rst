@@ -38,4 +38,4 @@ pass, none at the end), and one antenna round inserted 59 diodes. The lane
 0 net that the design repair cannot buffer (RSZ-0075 on its driver) still
 reaches a slew of 4.24 ns at 33 loads.
 
-Run 11's database was not finished to GDS or signed off in this session.
+Run 11's database was not finished to GDS or signed off.
