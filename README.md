@@ -82,9 +82,10 @@ with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow through
 placement with the floorplan check and its self-test (`make ci-flow`), then
-`signoff run --early` on the placed database. CI took 23.8 minutes on a
-clean clone of commit dae8825 with an empty HOME, above the 20-minute aim,
-because placement with its timing repair takes most of it.
+`signoff run --early` on the placed database. CI took 23.8 and 36.9
+minutes on clean clones of commits dae8825 and 293806f with an empty HOME,
+above the 20-minute aim, because placement with its timing repair takes
+most of it.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -198,4 +199,4 @@ Open:
   is open).
 - The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
   abstract writer rounds up to the site grid.
-- CI takes about 24 minutes against the 20-minute aim.
+- CI takes 24 to 37 minutes against the 20-minute aim.
