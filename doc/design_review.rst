@@ -137,3 +137,34 @@ Each held for the plan and was fixed in the specification before the RTL.
      - ``res_ready``, ``axi_rready`` and ``axi_bready`` are not registered and
        act on their output registers in the same cycle.
      - run ``axi`` with ``axi_rready`` held high over back-to-back reads
+
+3. Cases found after the RTL freeze
+===================================
+
+The second review's case of tones arriving for the next procedure had no fix
+in the specification when the RTL was frozen. It is entered here with its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - ``START`` while ``BUSY`` is ignored, but the radio delivers the next
+       procedure's tones anyway. The tone unit writes them at the
+       ``{path[0], step}`` words of paths that are not combined yet (path 3
+       of a four-path procedure waiting on a held result half while
+       ``res_ready`` is low) and over the channel table that all paths
+       share.
+     - high
+     - Once every path of the armed procedure has stored its step-71 tone,
+       the tone unit drops each further tone until ``BUSY`` falls and sets
+       the sticky ``TONE_DROP`` status bit. Firmware waits for ``BUSY`` low
+       before the next ``START``.
+     - run ``overrun``: ``res_ready`` held low while the next procedure's
+       tones arrive
+

@@ -194,7 +194,7 @@ Offset  Register          Access   Fields
                                    [4] OVERFLOW, [5] RF_CONFLICT, [6] SHORT_TONE,
                                    [7] NO_CROSS, [8] CROSSED, [11:9] CROSS_OFFSET,
                                    [13:12] HELD_STREAM, [15:14] HELD_FW,
-                                   [16] CORR_ARMED
+                                   [16] CORR_ARMED, [17] TONE_DROP
 0x088   ``IRQ_STATUS``    W1C      [0] PATH_DONE, [1] PROC_DONE, [2] CORR_DONE,
                                    [3] OVERFLOW
 0x08C   ``IRQ_ENABLE``    RW       as ``IRQ_STATUS``
@@ -290,6 +290,19 @@ covariance and magnitudes of a path are never overwritten before its
 ``START`` while ``BUSY`` is ignored and does not change the configuration
 copy. A new ``iq_sync`` rising edge while the correlator is armed re-arms it
 and discards the current window.
+
+The radio can deliver the next procedure's tones while the current one is
+still processing, for example while path 3 of a four-path procedure waits
+for a held result half with ``res_ready`` low. Its tones would land on the
+tone SRAM words and channel table entries of paths not yet combined. Once
+every path of the armed procedure has stored its step-71 tone, the tone unit
+drops each further tone until ``BUSY`` falls and sets ``TONE_DROP``
+(section 5.1 of the specification). The current procedure's results are
+unchanged. Firmware must wait for ``BUSY`` low (or ``PROC_DONE``) before it
+writes the next configuration and ``START`` and lets the next procedure's
+tones begin. It reads ``TONE_DROP`` before that ``START``: when the bit is
+set, tones of the next procedure arrived early and some were lost, so that
+procedure must be repeated.
 
 5.5 Core registers
 ------------------

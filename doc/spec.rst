@@ -195,6 +195,15 @@ tone unit also records ``iq_chan`` of the completing sample in the channel
 table, which all paths share. A sample with a step index above 71 is ignored
 entirely.
 
+Tones are held once the procedure has all of its tones. From the cycle after
+every path of the armed procedure (paths 0 to NPATHS - 1) has stored its
+step-71 tone until ``BUSY`` falls, a completed average is dropped: it is
+written neither to the tone SRAM nor to the channel table, and it sets the
+sticky ``TONE_DROP`` status bit, which ``START`` clears. The tones of a path
+that is still waiting for its combine therefore stay as they were stored,
+and so do the channels that every path of the procedure shares. Tones that
+arrive while no procedure is armed are written as usual.
+
 5.2 Drift estimate
 ------------------
 
