@@ -142,7 +142,20 @@ Each held for the plan and was fixed in the specification before the RTL.
 ===================================
 
 The second review's case of tones arriving for the next procedure had no fix
-in the specification when the RTL was frozen. It is entered here with its fix.
+in the specification when the RTL was frozen. The fix was written into
+section 5.1 of the specification and section 5.4 of the interface, and a
+reviewer with no part in it then worked concrete cases through the changed
+sections against the requirements. That reading showed eight faults in the
+first text, each fixed in the text before any RTL change: dropped tones
+still fed the drift unit; the hold began at a store, which can come 31
+cycles after the average, so a next-procedure tone could slip in; antennas
+at or above NPATHS set ``TONE_DROP`` on every procedure; a short run during
+the hold set ``SHORT_TONE``; neither edge of the hold was defined at the
+pins; the step-71 tones were not limited to those since the latest
+``START``; ``START``'s clear list and the core reset case left out
+``TONE_DROP``; and peer writes for the next procedure were not covered. The
+same reading found that the schedule misses the path latency of the
+requirements, entered as finding 14.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +171,26 @@ in the specification when the RTL was frozen. It is entered here with its fix.
        procedure's tones anyway. The tone unit writes them at the
        ``{path[0], step}`` words of paths that are not combined yet (path 3
        of a four-path procedure waiting on a held result half while
-       ``res_ready`` is low) and over the channel table that all paths
-       share.
+       ``res_ready`` is low), over their drift increments and over the
+       channel table that all paths share.
      - high
-     - Once every path of the armed procedure has stored its step-71 tone,
-       the tone unit drops each further tone until ``BUSY`` falls and sets
-       the sticky ``TONE_DROP`` status bit. Firmware waits for ``BUSY`` low
-       before the next ``START``.
-     - run ``overrun``: ``res_ready`` held low while the next procedure's
-       tones arrive
-
+     - Once every path of the armed procedure has had its step-71 tone
+       judged, each further tone is dropped until ``BUSY`` falls, and one of
+       a path below NPATHS sets the sticky ``TONE_DROP`` status bit.
+       Firmware waits for ``BUSY`` low before the next peer writes and
+       ``START``.
+     - open until the RTL follows: run ``overrun``, with ``res_ready`` held
+       low while the next procedure's tones arrive
+   * - 14
+     - With tones in step order and the paths of a four-path procedure
+       processed one after another, path 3 waits for paths 0 to 2. Path 0
+       takes 2,987 cycles from its last tone to its first result (bench
+       workload, run 16), so path 3 ends about 4 x 2,987 - 3 x 18 cycles,
+       about 11,900, after its last tone at ``TONE_LOG2`` = 0, against
+       9,000 cycles at two lanes. The bench figure ``path_cycles``
+       measures path 0 only.
+     - high
+     - none yet. Meeting it needs a shorter path schedule or a third lane,
+       an architecture change after the RTL freeze.
+     - open: the figure is an estimate from the schedule's cycle counts,
+       not a bench measurement

@@ -203,8 +203,8 @@ Offset  Register          Access   Fields
                                    apart
 ======  ================  =======  ===================================================
 
-``START`` copies the configuration, clears ``OVERFLOW``, ``RF_CONFLICT`` and
-``SHORT_TONE``, sets ``BUSY`` and arms the procedure at path 0. ``START``
+``START`` copies the configuration, clears ``OVERFLOW``, ``RF_CONFLICT``,
+``SHORT_TONE`` and ``TONE_DROP``, sets ``BUSY`` and arms the procedure at path 0. ``START``
 while ``BUSY`` is ignored. ``BUSY`` falls when the last path of the
 procedure is done, which also raises ``PROC_DONE``. Each path done raises
 ``PATH_DONE``. ``OVERFLOW`` in ``IRQ_STATUS`` rises with the status bit.
@@ -294,15 +294,20 @@ and discards the current window.
 The radio can deliver the next procedure's tones while the current one is
 still processing, for example while path 3 of a four-path procedure waits
 for a held result half with ``res_ready`` low. Its tones would land on the
-tone SRAM words and channel table entries of paths not yet combined. Once
-every path of the armed procedure has stored its step-71 tone, the tone unit
-drops each further tone until ``BUSY`` falls and sets ``TONE_DROP``
-(section 5.1 of the specification). The current procedure's results are
+tone SRAM words, drift increments and channel table entries of paths not yet
+combined. Once every path of the armed procedure has had its step-71 tone
+judged, the tone unit drops each further tone until ``BUSY`` falls, and a
+dropped tone of a path below NPATHS sets ``TONE_DROP`` (section 5.1 of the
+specification gives the exact edges). The current procedure's results are
 unchanged. Firmware must wait for ``BUSY`` low (or ``PROC_DONE``) before it
-writes the next configuration and ``START`` and lets the next procedure's
-tones begin. It reads ``TONE_DROP`` before that ``START``: when the bit is
-set, tones of the next procedure arrived early and some were lost, so that
-procedure must be repeated.
+writes the next procedure's peer values, configuration and ``START``, and
+before it lets the next procedure's tones begin, because a peer write during
+``BUSY`` lands on the word of a path that may still be waiting. It reads
+``TONE_DROP`` before that ``START``: when the bit is set, tones of the next
+procedure arrived early and some were lost, so that procedure must be
+repeated. A core reset ends ``BUSY`` and clears ``TONE_DROP``, so the
+procedure in flight and any procedure whose tones arrived during it must be
+repeated.
 
 5.5 Core registers
 ------------------

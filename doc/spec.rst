@@ -195,20 +195,32 @@ tone unit also records ``iq_chan`` of the completing sample in the channel
 table, which all paths share. A sample with a step index above 71 is ignored
 entirely.
 
-Tones are held once the procedure has all of its tones. From the cycle after
-every path of the armed procedure (paths 0 to NPATHS - 1) has stored its
-step-71 tone until ``BUSY`` falls, a completed average is dropped: it is
-written neither to the tone SRAM nor to the channel table, and it sets the
-sticky ``TONE_DROP`` status bit, which ``START`` clears. The tones of a path
-that is still waiting for its combine therefore stay as they were stored,
-and so do the channels that every path of the procedure shares. Tones that
-arrive while no procedure is armed are written as usual.
+A tone is judged in the cycle in which its 2^k-th valid sample is at the
+pins, and a short run in the cycle in which the sample that ends it is at the
+pins. Every other rule of this section applies to tones in the order in which
+they are judged.
+
+Tones are held once the procedure has all of its tones. The hold begins with
+the first tone judged after every path of the armed procedure (paths 0 to
+NPATHS - 1) has had its step-71 tone judged since the latest ``START``, and
+it ends when ``BUSY`` falls. A tone judged during the hold is dropped. It is
+written neither to the tone SRAM nor to the channel table, the drift unit
+does not use it as T_A or T_B, and a short run sets no ``SHORT_TONE``. A
+dropped tone of a path below NPATHS sets the sticky ``TONE_DROP`` status bit,
+which ``START`` clears, and a dropped tone of a path at or above NPATHS sets
+nothing. The tones, increments and channels of a path that is still waiting
+for its combine therefore stay as they were, and the pending store of the
+last step-71 tone completes. For a tone judged within 8 cycles before or
+after ``BUSY`` falls the order is free: it is either written or dropped, and
+``TONE_DROP`` is set exactly when it was dropped. Tones judged while no
+procedure is armed are written as usual.
 
 5.2 Drift estimate
 ------------------
 
 The procedure repeats one channel at steps ``DRIFT_A`` and ``DRIFT_B``. For
-each path, when the local tone of step ``DRIFT_B`` is averaged, the drift unit
+each path, when the local tone of step ``DRIFT_B`` is averaged and not
+dropped (section 5.1), the drift unit
 forms ``p = T_B x conj(T_A)`` exactly (25 bits per part) and its angle by
 CORDIC vectoring in units of 2^-16 turn:
 
@@ -394,7 +406,8 @@ asserts this in simulation.
 
 Processing of path *p* starts in the first cycle in which the procedure is
 armed, path *p* is the next path of the procedure, and its last tone (step 71)
-has been stored. The phases and their cycle counts at two lanes follow.
+has been stored since the latest ``START``. The phases and their cycle
+counts at two lanes follow.
 
 ============  ==========================================================  ==========
 Phase         Work                                                        Cycles
