@@ -514,7 +514,10 @@ Metal5.
 =================
 
 All targets hold at the slow corner (1.08 V, 125 C) with 5% OCV. Hold is also
-met at the fast corner.
+met at the fast corner (1.32 V, -40 C). The kit characterizes the SRAMs at
+1.32 V and -55 C only, so sign-off's fast corner times the macros with that
+view and the standard cells at -40 C. The typical corner uses the macros'
+1.20 V, 25 C view, which matches the cells'.
 
 ======================================  ==============
 Item                                    Budget
