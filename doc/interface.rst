@@ -112,8 +112,8 @@ Port                   Dir    Description
 =====================  =====  ====================================================
 ``scan_in[7:0]``       in     scan chain inputs
 ``scan_out[7:0]``      out    scan chain outputs
-``scan_en``            in     scan shift enable
-``test_mode``          in     test mode: resets from the ports, clock gates open
+``scan_en``            in     scan shift enable, clock gates open
+``test_mode``          in     test mode: resets from the ports
 ``bist_en``            in     BIST owns the SRAMs (``clk_core``)
 ``bist_sel[2:0]``      in     SRAM select, codes as in section 4
 ``bist_addr[7:0]``     in     SRAM address
@@ -327,7 +327,9 @@ No port accepts a transfer while the logic behind it is in reset.
 The AXI slave and the configuration registers are cleared. Both halves of the
 bridge and any AXI access waiting in the core are cleared synchronously. The
 core goes on with its current procedure on its configuration copy. While the
-fabric reset or the bridge clear is active, every AXI output is low.
+fabric reset or the bridge clear is active, every AXI output is low, and the
+slave accepts no new access until four fabric cycles after the bridge clear
+ends, as after a core reset.
 
 6.2 Core reset alone
 --------------------

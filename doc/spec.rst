@@ -13,7 +13,7 @@ Weevil-CSRE is the Bluetooth LE channel-sounding ranging engine of a wireless
 microcontroller. It is one flat block, ``weevil_csre``, on IHP SG13G2. The
 core clock ``clk_core`` runs at 144 MHz and the AXI4-Lite fabric clock
 ``clk_fabric`` at 72 MHz. The block holds six single-port SRAMs and about
-32,000 placed standard cells.
+64,000 placed standard cells (section 11.1).
 
 IQ samples arrive on the west edge at 8 MS/s, one every 18 core cycles. The
 tone unit averages each tone into the tone SRAMs. After the last tone of an
@@ -551,8 +551,11 @@ The first synthesis (run 1 in ``runs/runs.csv``) gave 62,606 cells at two
 lanes, 7,059 of them buffers, against about 32,000 planned. Each lane took
 about 8,700 cells, and a third lane would also widen the register file by two
 read ports and one write port. ``LANES`` is therefore 2, the value nearest
-32,000 placed cells. The schedule at two lanes processes a path in 2,981
-cycles (bench run ``workload``), well within 9,000.
+32,000 placed cells, and the planned size was corrected to about 64,000
+cells. The schedule at two lanes takes 2,987 cycles from the last tone of
+path 0 to its first result (bench run ``workload``, run 16). With the paths
+of a four-path procedure processed one after another, path 3 waits for the
+other three and misses 9,000 cycles (finding 14 of the design review).
 
 11.2 Derived floorplan
 ----------------------

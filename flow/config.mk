@@ -65,7 +65,7 @@ export PDN_TCL                = $(FLOW_HOOKS)/pdn.tcl
 # ---- pins -------------------------------------------------------------------
 # Pins sit on the lowest layer that runs across their edge, Metal2 on the north
 # and south edges and Metal3 on the east and west.  Metal4 carries the SRAM
-# supply pins and Metal5 the straps.
+# supply pins, and Metal5 the supply ring and the straps over the SRAMs.
 export IO_PLACER_V            = Metal2
 export IO_PLACER_H            = Metal3
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_HOOKS)/pins.tcl

@@ -38,9 +38,9 @@ if {$sdc_mode eq "func"} {
   # Test controls off in the functional mode
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-  # The tester shifts the chains in shift mode
+  # The tester shifts the chains in shift mode, with the clock gates open
   set_case_analysis 1 [get_ports scan_en]
-  # Clock gates open and resets bypass their synchronizers in shift mode
+  # Resets bypass their synchronizers in shift mode
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # Test controls off in the flow's mode, scan_en left free for hold repair
