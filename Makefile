@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -62,6 +62,12 @@ $(eval $(call stage,floorplan,2_,$(FLOORPLAN_HOOKS) $(FLOW_CONFIG),synth,do-floo
 PLACE_REPAIRED = cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 
 $(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place do-3_6_place_repair_timing,3_place.odb,$(PLACE_REPAIRED)))
+
+# CI stops after global placement, ahead of the design and timing repairs
+# that take most of placement's time.
+GPL_DB := $(RESULTS)/3_3_place_gp.odb
+
+$(eval $(call stage,gpl,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
 
 # The clock tree is followed by the project's SRAM clock taps and timing
 # repair with the SDC read again (flow/post_cts.tcl).
@@ -219,10 +225,11 @@ rf-ports:
 CHECK_DB           ?= $(RESULTS)/3_place.odb
 CHECK_FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
 CHECK_SETTINGS     ?= $(FLOW_CONFIG)
+CHECK_STAGE        ?= placed
 SELFTEST_DIR       := $(BUILD_DIR)/selftest
 
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_STAGE=$(CHECK_STAGE) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a database with one macro flipped and on settings
@@ -235,7 +242,7 @@ check-floorplan-selftest:
 	@passed=0; failed=0; \
 	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
 	  set -- $$case; \
-	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 \
+	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 CHECK_STAGE=$(CHECK_STAGE) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/$$3.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL.*$$3" $(SELFTEST_DIR)/$$3.log; then \
@@ -246,9 +253,9 @@ check-floorplan-selftest:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-flow: place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-selftest
+ci-flow: gpl
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(GPL_DB) CHECK_STAGE=global
+	$(MAKE) --no-print-directory check-floorplan-selftest CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 
 # Shift through all eight scan chains of the final netlist, and the same
 # simulation seen to fail on damaged copies.

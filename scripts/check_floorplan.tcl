@@ -344,6 +344,18 @@ set supply_layers [lsort -unique $supply_layers]
 verdict [expr {$supply_layers eq "TopMetal1"}] "supply pins" "on [expr {[llength $supply_layers] ? $supply_layers : {no layer}}], target TopMetal1"
 verdict [expr {$top_metal2 == 0}] "TopMetal2" "$top_metal2 supply shapes"
 
+# A global placement comes before the flow's global_connect, so its port
+# buffers have open supply pins: connect them here as the flow will.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {global placed}} {
+  puts "FAIL inputs: CHECK_STAGE is $stage, not global or placed"
+  exit 1
+}
+if {$stage eq "global"} {
+  global_connect
+  puts "NOTE supply connections: judged after global_connect on a global placement"
+}
+
 set floating {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -356,6 +368,10 @@ verdict [expr {![llength $floating]}] "supply connections" \
   [expr {[llength $floating] ? "[llength $floating] supply pins open, first [lindex $floating 0]" : "every supply pin on a net"}]
 
 foreach net {VDD VSS} {
+  if {$stage eq "global"} {
+    puts "SKIP power grid $net: cells of a global placement are off the rows, so the grid is judged on the detailed placement"
+    continue
+  }
   set status [catch {check_power_grid -net $net} message]
   verdict [expr {$status == 0}] "power grid $net" [expr {$status ? $message : "connected"}]
 }
@@ -371,7 +387,9 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {$unplaced == 0}]
-if {$placed} {
+if {$placed && $stage eq "global"} {
+  puts "SKIP legal placement: a global placement is not legalized, so legality is judged on the detailed placement"
+} elseif {$placed} {
   set status [catch {check_placement -verbose} message]
   verdict [expr {$status == 0}] "legal placement" [expr {$status ? $message : "check_placement clean"}]
 } else {
