@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -211,6 +211,50 @@ RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
 rf-ports:
 	RF_DB=$(RF_DB) RF_SDC=flow/weevil_csre_func.sdc RF_SPEF=$(RF_SPEF) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
+
+# ============================================================================
+# Wire RC fitted to sign-off's extraction
+# ============================================================================
+
+# flow/rc_fitted.tcl is generated from a routed database and sign-off's
+# extraction of it, and committed with its generator.  RC_RUN names the run
+# that made the database.  RC_PREVIOUS, a table of an earlier fit, makes the
+# target fail where a value moved by more than 5%.
+RC_FIT_DB    ?= $(RESULTS)/6_final.odb
+RC_FIT_SPEFS ?= $(SIGNOFF_OUT)/parasitics
+RC_FIT_TABLE ?= $(BUILD_DIR)/rc_fit.txt
+RC_FIT_TCL   ?= flow/rc_fitted.tcl
+
+rc-fit:
+	RC_DB=$(RC_FIT_DB) RC_SPEF=$(RC_FIT_SPEFS)/slow_1p08V_125C.spef \
+	RC_FAST_SPEF=$(RC_FIT_SPEFS)/fast_1p32V_m40C.spef RC_OUT=$(RC_FIT_TABLE) \
+	RC_TCL=$(RC_FIT_TCL) RC_RUN=$(RC_RUN) RC_PREVIOUS=$(RC_PREVIOUS) \
+	$(OPENROAD) -python -exit scripts/rc_fit.py
+
+# The comparison must fail on a table with Metal5 10% heavier and on one
+# without its clock row.
+rc-fit-selftest:
+	@rm -rf $(BUILD_DIR)/rc_fit_selftest && mkdir -p $(BUILD_DIR)/rc_fit_selftest
+	@dir=$(BUILD_DIR)/rc_fit_selftest; table=runs/rc_fit_16.txt; \
+	awk '$$1 == "Metal5" && !done { $$3 = sprintf("%.4e", $$3 * 1.1); done = 1 } { print }' $$table > $$dir/heavy.txt; \
+	grep -v '^clock ' $$table > $$dir/no_clock.txt; \
+	passed=0; failed=0; \
+	if RC_COMPARE="$$table $$table" python3 scripts/rc_fit.py > $$dir/same.log 2>&1; then \
+	  echo "same table: comparison passed as it must"; passed=$$((passed + 1)); \
+	else \
+	  echo "same table: comparison failed"; failed=$$((failed + 1)); \
+	fi; \
+	for case in "heavy Metal5" "no_clock clock"; do \
+	  set -- $$case; \
+	  RC_COMPARE="$$table $$dir/$$1.txt" python3 scripts/rc_fit.py > $$dir/$$1.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL.*$$2" $$dir/$$1.log; then \
+	    echo "bad table $$1: comparison failed as it must"; passed=$$((passed + 1)); \
+	  else \
+	    echo "bad table $$1: comparison did not fail (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # ============================================================================
 # Checks

@@ -36,5 +36,8 @@ step "signoff lock,design,bench,coverage,mutants" \
 step "four-state reset simulation" scripts/xcheck.sh
 step "four-state check fails on a bad input" scripts/xcheck.sh --selftest
 
+# ---- wire RC fit ----
+step "fit comparison fails on bad tables" make --no-print-directory rc-fit-selftest
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
