@@ -11,7 +11,8 @@ Run
 
 A probe, not in the flow. ``scripts/rc_fit.py`` fitted wire capacitance
 per layer to sign-off's slow-corner extraction of run 16's routed database
-(``runs/rc_fit_16.txt``): the platform's layer values give 1.32 times less
+(``runs/rc_fit_16.txt`` as of commit 124f2c2, on the database before
+the ECO): the platform's layer values give 1.32 times less
 capacitance than sign-off extracts, and Metal5 2.34 times less. With
 ``RC_TCL`` the script wrote those values as ``set_layer_rc`` and
 ``set_wire_rc`` commands, each layer taking the larger of its fit and the

@@ -118,6 +118,8 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make rc-fit` | regenerates `flow/rc_fitted.tcl`, wire capacitance fitted to sign-off's extraction of a routed database (`RC_RUN`; `RC_PREVIOUS` compares with an earlier fit) |
+| `make rc-fit-selftest` | shows the fit comparison failing on bad tables |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
@@ -149,9 +151,10 @@ Open:
 - Setup, recovery, hold, slew and capacitance miss at sign-off
   (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
   extraction on this block's long, crowded wires: fitted to run 16's
-  routed database, sign-off's slow corner holds 1.32 times the capacitance
-  that the platform's layer values give, and Metal5 2.34 times
-  (`scripts/rc_fit.py`, `runs/rc_fit_16.txt`). The repairs before routing
+  final database, sign-off's slow corner holds 1.30 times the capacitance
+  that the platform's layer values give, and Metal5 2.38 times, since the
+  platform gives Metal5 half the value of the other layers
+  (`runs/rc_fit_16.rst`). The repairs before routing
   therefore saw light loads and left chains of the smallest fan-out buffers
   on long wires. The ECO repairs against sign-off's own extraction and took
   setup from -2.59 to -0.97 ns in one round, but the flow's extraction after
@@ -160,7 +163,8 @@ Open:
   -0.450 ns (39 endpoints) and cleared recovery and hold, with 14 pins over
   the slew limit and 3 over capacitance (`runs/eco_17.rst`); `make eco` now
   runs both rounds, and that flow has not been run to GDS. Next: the fitted
-  capacitances in the flow from placement on (`runs/grt_18.rst`: with them
+  capacitances of `flow/rc_fitted.tcl` in the flow from placement on
+  (`runs/grt_18.rst`, with the former fit: with them
   setup reads -1.60 ns at global route, where the flow can still act), and
   fewer nets routed again by the ECO.
 - The worst setup path starts at the lane select register
