@@ -15,7 +15,7 @@ STAMPS       := $(BUILD_DIR)/stamps
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
-FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl)
+FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl rc_fitted.tcl)
 PLACE_HOOKS     := $(addprefix flow/,scan_stitch.tcl pins.tcl place_checks.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -98,7 +98,7 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 ECO_FAILED := $(BUILD_DIR)/eco.failed
 ECO_RC     := $(BUILD_DIR)/eco_parasitics
 ECO_ROUNDS ?= 2
-ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
+ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
 # One ECO round: $(1) round, $(2) input stem, $(3) output stem.
 eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$(1) \

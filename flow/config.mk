@@ -16,6 +16,10 @@ export SDC_FILE           = flow/weevil_csre.sdc
 export FLOW_SDC_FILE      = $(abspath $(SDC_FILE))
 export FLOW_HOOKS         = $(abspath flow)
 
+# Wire RC fitted to sign-off's extraction, so that every repair from the
+# floorplan on sees sign-off's loads (runs/rc_fit_16.rst).
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/rc_fitted.tcl
+
 # ---- memories ---------------------------------------------------------------
 SRAM_DIR                  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS                = RM_IHPSG13_1P_256x48_c2_bm_bist \
