@@ -490,12 +490,49 @@ synthesis.
 9. Power grid
 =============
 
-The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps. The block's supply pins are on TopMetal1, and the chip joins them from
-TopMetal2. Metal5 straps cross each SRAM's Metal4 supply pins. Static IR drop
-is at most 3% per rail at the slow corner's power, fed where the chip's
-TopMetal2 crosses the block's TopMetal1 straps. Signals route on Metal1 to
-Metal5.
+The block's supply pins are its TopMetal1 straps and ring sides, and the
+chip joins them from TopMetal2 (interface section 7). Signals route on
+Metal1 to Metal5. Static IR drop is at most 3% per rail at the slow corner's
+power, fed where the chip's TopMetal2 crosses the block's TopMetal1 straps.
+
+The Metal1 rails climb straight to the TopMetal1 straps. A Metal5 strap
+across the rows would cut the via stacks of the other net's rails beside it,
+so Metal5 carries straps only in the ring and over the SRAMs, whose supply
+pins run upright on Metal4. The grid as built (``flow/pdn.tcl``, run 16) is
+given in the following table.
+
+================  ==========================================================
+Part              Build
+================  ==========================================================
+Rails             Metal1, 0.44 um, on the row edges, VDD and VSS alternating
+                  every 3.78 um
+TopMetal1 straps  2.2 um wide, north-south across the core and the ring, a
+                  VDD and a VSS strap in every 37.8 um, 18.9 um apart, the
+                  first (VSS) 13.6 um from the core's west edge
+Via stacks        Via1 to Via4 with five cuts each and TopVia1 with two
+                  cuts, at each crossing of a rail with a strap of its net
+Ring              5.0 um wide, 2.0 um apart and 4.5 um outside the core,
+                  Metal5 on the north and south sides and TopMetal1 on the
+                  east and west sides, VDD outside
+SRAM grid         Metal5 straps 2.2 um wide over each SRAM, a VDD and a VSS
+                  strap in every 15 um, joined to the SRAM's Metal4 supply
+                  pins below and the TopMetal1 straps above
+================  ==========================================================
+
+The strap pitch of 37.8 um puts straps of both nets into the 80 um gap
+between ``u_cov`` and ``u_mag``, which holds rows. The width of 2.2 um takes
+two TopVia1 cuts across the strap with the kit's enclosure, which needs at
+least 2.10 um. Each stack lands 1.93 um wide pads on Metal2 to Metal5, so
+each strap takes five or six Metal2 and Metal4 tracks along its length in
+the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
+layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
+on each side for about 2.5 um.
+
+Run 16 measured a static drop of 0.11% on VDD and 0.18% on VSS at the slow
+corner's power on the bench workload (53.63 mW), fed at the crossings of
+TopMetal2 straps every 100 um. The SRAMs enter that analysis as their
+abstracts, which draw their current at their Metal4 supply pins, so the drop
+inside them is not included and the figures are estimates there.
 
 10. Timing budget
 =================
