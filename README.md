@@ -13,6 +13,7 @@ AXI4-Lite slave at 72 MHz and six SRAMs.
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
+The integration notes for the chip are in `doc/integration.rst`.
 
 The RTL is frozen at commit 7dd877c, and the outline with it: die
 2,035.68 x 1,292.76 um (2,631,646 um2), core 1,995.36 x 1,247.40 um
