@@ -7,10 +7,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set out   [open $::env(PICTURE_BOXES) w]
 
-proc put_box {channel kind box dbu} {
-  puts $channel [format "%s %.3f %.3f %.3f %.3f" $kind \
+# Instance boxes carry the instance and master names after the corners.
+proc put_box {channel kind box dbu {names ""}} {
+  puts $channel [string trimright [format "%s %.3f %.3f %.3f %.3f %s" $kind \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] $names]]
 }
 
 # ---- outline ----
@@ -20,10 +21,11 @@ put_box $out core [$block getCoreArea] $dbu
 # ---- instances ----
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set names  "[$inst getName] [$master getName]"
   if {[$master isBlock]} {
-    put_box $out macro [$inst getBBox] $dbu
+    put_box $out macro [$inst getBBox] $dbu $names
   } elseif {[$master isCore]} {
-    put_box $out cell [$inst getBBox] $dbu
+    put_box $out cell [$inst getBBox] $dbu $names
   }
 }
 

@@ -26,7 +26,7 @@ for kind in styles:
 # ---- shapes ----
 with open(boxes_file) as handle:
     for line in handle:
-        kind, x0, y0, x1, y1 = line.split()
+        kind, x0, y0, x1, y1 = line.split()[:5]
         box = db.DBox(float(x0), float(y0), float(x1), float(y1))
         top.shapes(layers[kind]).insert(box)
 
