@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -268,6 +268,36 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/picture/boxes.txt \
 	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/picture/boxes.txt runs/placed.png
+
+# runs/units_<run>.png colours the cells of UNITS_DB by unit, and the
+# script prints each unit's count, box, centroid and spread.  UNITS_RUN
+# names the run in the file and the title.
+UNITS_DB  ?= $(RESULTS)/3_place.odb
+UNITS_DIR := $(BUILD_DIR)/units
+
+picture-units:
+	@test -n "$(UNITS_RUN)" || { echo "picture-units: UNITS_RUN is not set" >&2; exit 1; }
+	@mkdir -p $(UNITS_DIR)
+	PICTURE_DB=$(UNITS_DB) PICTURE_BOXES=$(UNITS_DIR)/boxes.txt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_units.py $(UNITS_DIR)/boxes.txt runs/units_$(UNITS_RUN).png \
+	  "Run $(UNITS_RUN), $(notdir $(UNITS_DB)), cells by unit"
+
+# The picture must fail on boxes without the timestamp pipe, the smallest
+# unit and the easiest to lose.
+picture-units-selftest:
+	@mkdir -p $(UNITS_DIR)
+	PICTURE_DB=$(UNITS_DB) PICTURE_BOXES=$(UNITS_DIR)/boxes.txt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
+	grep -v ' u_ts_pipe/' $(UNITS_DIR)/boxes.txt > $(UNITS_DIR)/damaged.txt
+	@if $${PYTHON_EXE:-python3} scripts/layout_units.py $(UNITS_DIR)/damaged.txt $(UNITS_DIR)/damaged.png \
+	     selftest > $(UNITS_DIR)/selftest.log 2>&1; then \
+	  echo "boxes without u_ts_pipe: the picture did not fail"; exit 1; \
+	elif grep -q 'no cell matches the prefixes u_ts_pipe/' $(UNITS_DIR)/selftest.log; then \
+	  echo "boxes without u_ts_pipe: the picture failed as it must"; \
+	else \
+	  cat $(UNITS_DIR)/selftest.log; exit 1; \
+	fi
 
 # The final GDS, its signal routing in the kit's layer colours.
 picture-final: finish
