@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -211,6 +211,17 @@ RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
 rf-ports:
 	RF_DB=$(RF_DB) RF_SDC=flow/weevil_csre_func.sdc RF_SPEF=$(RF_SPEF) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
+
+# ============================================================================
+# Read-port wire lengths
+# ============================================================================
+
+# Lengths of the read-select trees and read-data paths of each register-file
+# read port, from the cell positions of a placed database.
+WIRES_DB ?= $(RESULTS)/3_place.odb
+
+read-wires:
+	WIRES_DB=$(WIRES_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_read_wires.tcl
 
 # ============================================================================
 # Checks
