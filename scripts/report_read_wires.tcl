@@ -126,6 +126,9 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
+
+  # Tie cells carry their register's name with a suffix
+  if {![[$inst getMaster] isSequential]} continue
   if {[regexp {^u_proc/u_sequencer/read_pick\\\[(\d+)\\\]} $name -> bit]} {
     dict set pick $bit $inst
   } elseif {[regexp {^u_proc/g_lane\\\[(\d+)\\\]\.u_lane/rd_(a|b)_q\\\[(\d+)\\\]} $name -> lane side bit]} {
