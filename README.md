@@ -118,6 +118,7 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make read-wires` | read-select and read-data wire lengths of each register-file read port, from `WIRES_DB` |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
@@ -125,6 +126,8 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
 | `make ci-flow` | placement and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
+| `make picture-units` | draws `runs/units_<UNITS_RUN>.png`, the cells of `UNITS_DB` by unit, and prints each unit's spread |
+| `make picture-units-selftest` | shows that picture failing when a unit matches no cell |
 | `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
 Each stage keeps its database under `build/flow` and runs again only when the
