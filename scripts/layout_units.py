@@ -49,8 +49,9 @@ FLOW_COLOUR = 0xa8a8a8
 
 # Repairs name their cells inside the hierarchy of the net they buffer, so
 # a flow cell is known by its own name or master, wherever it stands.
-FLOW_NAMES   = re.compile(r"^(fanout|wire|load_slew|max_cap|hold|rebuffer|split|input|output|"
-                          r"clkbuf|clkload|delaybuf|eco_|TAP|PHY|FILLER|ANTENNA)")
+FLOW_NAMES   = re.compile(r"^((fanout|wire|load_slew|max_cap|hold|rebuffer|split|"
+                          r"input|output|place|clkload)\d+$"
+                          r"|(clkbuf|delaybuf|eco|TAP|PHY|FILLER|ANTENNA)_)")
 FLOW_MASTERS = re.compile(r"^sg13g2_(tiehi|tielo|fill|decap|antenna)")
 
 # Cells at the top level, below no module, go to the unit with prefix "".
