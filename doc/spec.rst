@@ -590,9 +590,10 @@ about 8,700 cells, and a third lane would also widen the register file by two
 read ports and one write port. ``LANES`` is therefore 2, the value nearest
 32,000 placed cells, and the planned size was corrected to about 64,000
 cells. The schedule at two lanes takes 2,987 cycles from the last tone of
-path 0 to its first result (bench run ``workload``, run 16). With the paths
-of a four-path procedure processed one after another, path 3 waits for the
-other three and misses 9,000 cycles (finding 14 of the design review).
+path 0 to its first result (bench run ``workload``, run 16). The paths of a
+procedure are processed one after another, so counted from its own last
+tone, path 3 of a four-path procedure waits for the other three and misses
+9,000 cycles (finding 14 of the design review).
 
 11.2 Derived floorplan
 ----------------------
