@@ -545,16 +545,16 @@ cycles (bench run ``workload``), well within 9,000.
 out the buffers that synthesis inserts and the flow removes, with the 1.6:1
 aspect ratio, and snaps it to the row grid. The die adds a margin of whole
 sites and rows, about 20 um, on every side for the power ring. The following
-figures are from run 10.
+figures are from run 16.
 
 =======================================  ==================
 Item                                     Value
 =======================================  ==================
-standard-cell area at the floorplan      823,130 um2
+standard-cell area at the floorplan      823,251 um2
 SRAM area                                470,730 um2
-core                                     1,995.36 x 1,247.40 um
+core                                     1,995.84 x 1,247.40 um
 utilization at the floorplan             52.0%
-die                                      2,035.68 x 1,292.76 um
+die                                      2,036.16 x 1,292.76 um
 channels beside macros                   at least 40 um
 channel between the tone SRAMs           400 um
 north pin gap between the IFFT buffers   at least 80 um
@@ -571,18 +571,27 @@ repair (runs 9 and 10).
 
 The RTL is frozen at commit 7dd877c, the RTL of run 10. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The outline is frozen with it.
+commit. The outline is frozen with it, as the following table gives it.
 
 =======================================  ==================
 Item                                     Frozen value
 =======================================  ==================
-die                                      2,035.68 x 1,292.76 um
-die area                                 2,631,646 um2
-core                                     1,995.36 x 1,247.40 um
+die                                      2,036.16 x 1,292.76 um
+die area                                 2,632,266 um2
+core                                     1,995.84 x 1,247.40 um
 core origin in the die                   (20.16, 22.68) um
 core aspect ratio                        1.600
 utilization at the floorplan             52.0%
 =======================================  ==================
+
+The table first gave a die 2,035.68 um wide, taken from the core of run 7,
+whose RTL synthesized to 823,130 um2. The frozen RTL synthesizes to
+823,251 um2, which at 52% and 1.6:1 needs 4,157.01 sites across, so the
+floorplan rounds the core up to 4,158 sites, 1,995.84 um. The database,
+GDS and LEF view of run 16 are therefore all 2,036.16 um wide, and sign-off
+measured a die area of 2,632,266 um2 on runs 10 and 16. The floorplan now
+keeps this die whatever the synthesized area (``FROZEN_DIE``), since an area
+about 6 um2 smaller would have narrowed the core by a site.
 
 11.4 Repair on the routed database
 ----------------------------------

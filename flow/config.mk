@@ -55,6 +55,9 @@ export SOUTH_GAP              = 80
 export TONE_CHANNEL           = 400
 export WIDEST_MACRO_ROW       = 1649
 
+# Die frozen with the RTL, 4,158 sites by 330 rows of core inside the margins
+export FROZEN_DIE             = 2036.16 1292.76
+
 export PRE_FLOORPLAN_TCL      = $(FLOW_HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_HOOKS)/scan_replace.tcl
 export MAKE_TRACKS            = $(FLOW_HOOKS)/tracks.tcl

@@ -55,10 +55,24 @@ set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
 set die_x    [expr {$core_width + 2 * $margin_x}]
 set die_y    [expr {$core_height + 2 * $margin_y}]
+
+# ---- frozen outline ---------------------------------------------------------------
+# The outline is frozen with the RTL (specification section 11.3).  The frozen
+# RTL needs 4,157.01 sites across, so a synthesized area a few um2 smaller
+# would narrow the derived core by a site; the frozen die holds it.
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  lassign $::env(FROZEN_DIE) frozen_x frozen_y
+  puts [format "Floorplan: derived die %.2f x %.2f um, frozen die %.2f x %.2f um kept" \
+    $die_x $die_y $frozen_x $frozen_y]
+  set die_x       $frozen_x
+  set die_y       $frozen_y
+  set core_width  [expr {$die_x - 2 * $margin_x}]
+  set core_height [expr {$die_y - 2 * $margin_y}]
+}
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_x $die_y]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
-puts [format "Floorplan: cells %.0f um2 (ABC buffers %.0f left out), macros %.0f um2, core %.1f x %.1f um at %.1f%%" \
+puts [format "Floorplan: cells %.0f um2 (ABC buffers %.0f left out), macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $buffer_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -15,7 +15,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 `doc/design_review.rst`.
 
 The RTL is frozen at commit 7dd877c, and the outline with it: die
-2,035.68 x 1,292.76 um (2,631,646 um2), core 1,995.36 x 1,247.40 um
+2,036.16 x 1,292.76 um (2,632,266 um2), core 1,995.84 x 1,247.40 um
 (specification section 11.3).
 
 ## Targets and results
@@ -39,7 +39,7 @@ layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
 | Fabric clock | 13.888 ns | included in the setup figure above | run 16, sign-off slack check |
 | Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 16, sign-off |
 | Slew and capacitance limits | met | 11 pins over the slew limit (3.60 ns), 6 over capacitance (618 fF) | run 16, sign-off electrical check |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 16, floorplan check |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 16, floorplan check |
 | Power, bench workload | no limit; reported | 53.63 mW at the slow corner, 29.8 mW of it in the clock network | run 16, sign-off power check |
 | Static IR drop | 3% per rail | VDD 0.11%, VSS 0.18% | run 16, sign-off |
 | Placed cells | about 32,000 (estimate) | 67,547, the sign-off placement check's count after the ECO | run 16 |
@@ -197,6 +197,4 @@ Open:
   which 12-bit tones never reach), and a load/store accept flag stuck at 1
   in the AXI offset-4 path (the request it copies is steady while an access
   is open).
-- The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
-  abstract writer rounds up to the site grid.
 - CI takes 24 to 37 minutes against the 20-minute aim.
