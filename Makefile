@@ -135,29 +135,40 @@ $(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
-# Each Liberty view is written in an OpenROAD session of its own.
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
+# of each mode.  The SPEFs are the sign-off command's own extraction, as for
+# the ECO, so that the views time as sign-off does.  Each Liberty view is
+# written in an OpenROAD session of its own, and each mode's SDC in one with
+# every corner (scripts/write_mode_sdc.tcl).
 VIEWS_DIR  := $(BUILD_DIR)/views
+VIEWS_RC   := $(BUILD_DIR)/views_parasitics
 orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+view_libs   = VIEW_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" VIEW_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
+	      VIEW_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)"
 
 views: finish
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
+	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES)
 	@set -e; for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
-	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
-	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)";  rc=typ_1p20V_25C ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)"; rc=fast_1p32V_m40C ;; \
 	  esac; \
+	  cp $(VIEWS_RC)/parasitics/$$rc.spef $(VIEWS_DIR)/weevil_csre_$$corner.spef; \
 	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_LIBS="$$libs" \
 	  VIEW_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/weevil_csre_func.sdc \
+	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/weevil_csre_$$corner.spef VIEW_SDC=flow/weevil_csre_func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { echo "views: $$corner failed, see $(VIEWS_DIR)/$$corner.log" >&2; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/weevil_csre.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/weevil_csre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/weevil_csre.spef
-	cp flow/weevil_csre.sdc flow/weevil_csre_func.sdc flow/weevil_csre_shift.sdc $(VIEWS_DIR)/
+	@set -e; for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_OUT=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb $(view_libs) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { echo "views: $$mode SDC failed, see $(VIEWS_DIR)/$$mode.log" >&2; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/weevil_csre.gds
 	@ls $(VIEWS_DIR)
 
 # ============================================================================

@@ -16,8 +16,7 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 
 # ---- parasitics --------------------------------------------------------------
-# Extracted at this corner's interconnect when the kit's rules allow it,
-# else the flow's extraction.
+# The hand-off SPEF of this corner
 if {[file exists $::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -34,5 +33,18 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name weevil_csre_$corner $out/weevil_csre_$corner.lib
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $out/weevil_csre.lef
+
+  # Antenna diodes stay in the netlist, since the GDS and the SPEF hold
+  # them and each one loads its net.
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set type [$master getType]
+      if {$type in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* $type]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $out/weevil_csre.v
 }
 puts "views for $corner written to $out"
