@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views views-check views-check-selftest signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -172,6 +172,23 @@ views: finish
 	@ls $(VIEWS_DIR)
 
 # ============================================================================
+# Hand-off view checks
+# ============================================================================
+
+# The views alone in OpenSTA, one mode and corner a session: no object of the
+# SDC or the SPEF may go unmatched, and the worst setup and hold slack must be
+# within 2% of the sign-off run's.  The self-test damages copies of the views.
+VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+views-check:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) --jobs $(NUM_CORES)
+
+views-check-selftest:
+	@rm -rf $(BUILD_DIR)/selftest_views
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) \
+	  --selftest $(BUILD_DIR)/selftest_views
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -196,6 +213,8 @@ signoff: views
 	tail -n 3 $(OWN_OUT)/outline.log; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
+	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
+	tail -n 20 $(OWN_OUT)/views_check.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
