@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan place cts grt route eco finish views views-check views-check-selftest signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views views-check views-check-selftest liberty-report signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -187,6 +187,11 @@ views-check-selftest:
 	@rm -rf $(BUILD_DIR)/selftest_views
 	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) \
 	  --selftest $(BUILD_DIR)/selftest_views
+
+# Setup, hold and clock-to-output of the Liberty views against full timing
+# of the netlist and SPEF at chosen ports of each interface.
+liberty-report:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/compare_liberty.py $(VIEWS_DIR)
 
 # ============================================================================
 # Sign-off
