@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan place cts grt route eco finish views views-check views-check-selftest liberty-report signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views views-check views-check-selftest liberty-report signoff power-sources rf-ports utilization clock-report picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -246,6 +246,30 @@ RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
 rf-ports:
 	RF_DB=$(RF_DB) RF_SDC=flow/weevil_csre_func.sdc RF_SPEF=$(RF_SPEF) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
+
+# ============================================================================
+# Utilization and clock tree
+# ============================================================================
+
+# Core utilization of a database, and each clock's insertion delay and skew
+# at its registers and at each interface's port registers, at the slow and
+# fast corners on the hand-off SPEFs.
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+CLOCK_DB       ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_DIR ?= $(VIEWS_DIR)
+
+utilization:
+	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_utilization.tcl
+
+clock-report:
+	@set -e; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	  esac; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/weevil_csre_$$corner.spef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl; \
+	done
 
 # ============================================================================
 # Checks
