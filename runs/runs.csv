@@ -18,19 +18,19 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 9,place,7dd877c,62616,,,,1995.4 x 1247.4,59.1,0.003,,,,,tone channel 280 um
 9,cts,7dd877c,65446,,,,1995.4 x 1247.4,63.8,0.114,0.00,0.050,,,1374 hold buffers
 9,grt,7dd877c,,,,,1995.4 x 1247.4,,-0.026,,,,,no overflow in 378 s; stopped during hold repair
-10,place,7dd877c,62612,,,,1995.4 x 1247.4,59.1,-0.005,,,,,tone channel 400 um
-10,cts,7dd877c,65375,,,,1995.4 x 1247.4,63.7,0.108,0.00,0.050,,,1446 hold buffers
-10,grt,7dd877c,67262,,,,1995.4 x 1247.4,64.8,0.102,0.00,-0.099,,,no overflow in 194 s; hold -0.10 after antenna diodes
-10,route,7dd877c,67282,,,,1995.4 x 1247.4,65,-1.846,-155.73,-0.046,,,0 router and antenna violations; slack from the flow's extraction
-10,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.002,,0.050,,,repair on extracted parasitics; detailed route stopped with DRT-1010 on 31 nets; not applied
-10,finish,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,197,GDS from the routed database without the ECO
-11,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.640,-4.164,0.023,,,full reroute after the ECO repair on run 10's routed database; 4 antenna nets left; not finished to GDS
-12,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.616,-16.68,-0.081,,,ECO on sign-off's parasitics of run 10's routed database (commit 74de117); sign-off checks run alone on its GDS; routing check failed on minimum area where extraction had dropped the router's patches; 3 antenna nets; NW.b1 cleared
-13,eco,7dd877c,68536,,,,1995.4 x 1247.4,65.6,-2.204,-94.12,-0.018,,,ECO as run 12 with the database written before extraction and a 0.15 ns hold margin (commit 84875c9; 1040 hold buffers); sign-off checks run alone on its GDS: routing lvs equiv gatesim pass; 13 antenna nets
-14,eco,7dd877c,,,,,1995.4 x 1247.4,,-1.040,-2.57,-0.118,,,run 12's ECO with the database written first (commit 9b84924); flow's extraction only; stopped in finishing; no sign-off check
-15,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,,ECO with placement estimates for new nets (commit 3ca8913); sign-off checks run alone on its GDS: antenna and routing pass; slew 11 pins; capacitance 6 pins; full sign-off stopped in drc by a machine restart
-16,route,7dd877c,67282,,,,1995.4 x 1247.4,65,,,,,,make signoff RECORD=1 at commit dae8825 from an empty build folder at 12 threads; detailed route equal to run 10 (19649 violations after the first pass and 0 at the end)
-16,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.455,-6.956,-0.141,,,one ECO round with counts equal to run 15; slack from the flow extraction
-16,signoff,7dd877c,67547,,,1146797,1995.4 x 1247.4,,-0.967,-45.67,-0.109,,0,full sign-off in both modes: SIGNOFF OPEN with 26 passed and rtl slack electrical open; drc 0 violations in 7855 s (runs/signoff_16.rst)
-17,eco,7dd877c,,,,,1995.4 x 1247.4,,-0.450,-6.46,0.046,,,second ECO round on run 16 first-round database (probe at 3 threads); sign-off checks run alone on the database: recovery and hold met; slew 14 pins; capacitance 3 pins; antenna pass; no GDS (runs/eco_17.rst)
-18,grt,7dd877c,,,,,1995.4 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)
+10,place,7dd877c,62612,,,,1995.8 x 1247.4,59.1,-0.005,,,,,tone channel 400 um
+10,cts,7dd877c,65375,,,,1995.8 x 1247.4,63.7,0.108,0.00,0.050,,,1446 hold buffers
+10,grt,7dd877c,67262,,,,1995.8 x 1247.4,64.8,0.102,0.00,-0.099,,,no overflow in 194 s; hold -0.10 after antenna diodes
+10,route,7dd877c,67282,,,,1995.8 x 1247.4,65,-1.846,-155.73,-0.046,,,0 router and antenna violations; slack from the flow's extraction
+10,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.002,,0.050,,,repair on extracted parasitics; detailed route stopped with DRT-1010 on 31 nets; not applied
+10,finish,7dd877c,67282,,,,1995.8 x 1247.4,65,,,,,197,GDS from the routed database without the ECO
+11,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.640,-4.164,0.023,,,full reroute after the ECO repair on run 10's routed database; 4 antenna nets left; not finished to GDS
+12,eco,7dd877c,,,,,1995.8 x 1247.4,,-1.616,-16.68,-0.081,,,ECO on sign-off's parasitics of run 10's routed database (commit 74de117); sign-off checks run alone on its GDS; routing check failed on minimum area where extraction had dropped the router's patches; 3 antenna nets; NW.b1 cleared
+13,eco,7dd877c,68536,,,,1995.8 x 1247.4,65.6,-2.204,-94.12,-0.018,,,ECO as run 12 with the database written before extraction and a 0.15 ns hold margin (commit 84875c9; 1040 hold buffers); sign-off checks run alone on its GDS: routing lvs equiv gatesim pass; 13 antenna nets
+14,eco,7dd877c,,,,,1995.8 x 1247.4,,-1.040,-2.57,-0.118,,,run 12's ECO with the database written first (commit 9b84924); flow's extraction only; stopped in finishing; no sign-off check
+15,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.967,-45.67,-0.109,,,ECO with placement estimates for new nets (commit 3ca8913); sign-off checks run alone on its GDS: antenna and routing pass; slew 11 pins; capacitance 6 pins; full sign-off stopped in drc by a machine restart
+16,route,7dd877c,67282,,,,1995.8 x 1247.4,65,,,,,,make signoff RECORD=1 at commit dae8825 from an empty build folder at 12 threads; detailed route equal to run 10 (19649 violations after the first pass and 0 at the end)
+16,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.455,-6.956,-0.141,,,one ECO round with counts equal to run 15; slack from the flow extraction
+16,signoff,7dd877c,67547,,,1146797,1995.8 x 1247.4,,-0.967,-45.67,-0.109,,0,full sign-off in both modes: SIGNOFF OPEN with 26 passed and rtl slack electrical open; drc 0 violations in 7855 s (runs/signoff_16.rst)
+17,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.450,-6.46,0.046,,,second ECO round on run 16 first-round database (probe at 3 threads); sign-off checks run alone on the database: recovery and hold met; slew 14 pins; capacitance 3 pins; antenna pass; no GDS (runs/eco_17.rst)
+18,grt,7dd877c,,,,,1995.8 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)
