@@ -32,5 +32,6 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 16,route,7dd877c,67282,,,,1995.8 x 1247.4,65,,,,,,make signoff RECORD=1 at commit dae8825 from an empty build folder at 12 threads; detailed route equal to run 10 (19649 violations after the first pass and 0 at the end)
 16,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.455,-6.956,-0.141,,,one ECO round with counts equal to run 15; slack from the flow extraction
 16,signoff,7dd877c,67547,,,1146797,1995.8 x 1247.4,,-0.967,-45.67,-0.109,,0,full sign-off in both modes: SIGNOFF OPEN with 26 passed and rtl slack electrical open; drc 0 violations in 7855 s (runs/signoff_16.rst)
+16,views,7dd877c,67547,,,1146797,1995.8 x 1247.4,65.0,-0.967,,-0.109,,,hand-off views made again from the final database with commit f753685; views check within 2 ps of sign-off in both modes at three corners (views record of run 16)
 17,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.450,-6.46,0.046,,,second ECO round on run 16 first-round database (probe at 3 threads); sign-off checks run alone on the database: recovery and hold met; slew 14 pins; capacitance 3 pins; antenna pass; no GDS (runs/eco_17.rst)
 18,grt,7dd877c,,,,,1995.8 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)

@@ -96,11 +96,15 @@ views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
 own checks of what the command does not judge: the scan shift through all
 eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
 reset simulation, the floorplan and outline check on the final database,
-and the register-file port report. It runs outside CI. In run 16, at 12
-threads and 12 sign-off jobs on an empty build folder, the flow to the
-routed database took 1 hour 48 minutes, the ECO 50 minutes, finishing and
-the views 7 minutes, the sign-off command 2 hours 11 minutes (most of it in
-DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
+the register-file port report, and the check of the hand-off views alone
+against the sign-off command's slack (`make views-check`). It runs outside
+CI. In run 16, at 12 threads and 12 sign-off jobs on an empty build folder,
+the flow to the routed database took 1 hour 48 minutes, the ECO 50
+minutes, finishing and the views 7 minutes, the sign-off command 2 hours
+11 minutes (most of it in DRC), and the project's own checks 8 minutes,
+5 hours 4 minutes in all. The views now also take the sign-off command's
+extraction, 10 of 19 minutes when they were made again from run 16's
+database at two threads.
 
 ## Make targets
 
@@ -115,9 +119,14 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make route` | detailed route with antenna repair and fill |
 | `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (2 by default; `flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
-| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
-| `make signoff` | all of the above, the sign-off command and the project's own checks |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty and the sign-off command's SPEF at three corners, and a plain SDC of each mode |
+| `make views-check` | times the views alone in OpenSTA against the sign-off report's slack |
+| `make views-check-selftest` | shows that check failing on damaged copies of the views |
+| `make liberty-report` | Liberty views against full timing at ports of each interface |
+| `make signoff` | everything from the sources to the views, the sign-off command and the project's own checks |
 | `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make utilization` | core utilization of the final database, with and without the SRAMs |
+| `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
@@ -197,4 +206,8 @@ Open:
   which 12-bit tones never reach), and a load/store accept flag stuck at 1
   in the AXI offset-4 path (the request it copies is steady while an access
   is open).
+- The Liberty views leave out the SDC's 5% derates, which
+  `write_timing_model` does not carry. On run 16 their input setup and hold
+  constraints read up to 0.17 ns optimistic at the slow corner, and a top
+  that derates delays does not mend them (`make liberty-report`).
 - CI takes 24 to 37 minutes against the 20-minute aim.
