@@ -22,9 +22,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(BUILD_DIR) \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
-	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
+	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization clock-report
 
 all: place
 
@@ -141,30 +141,63 @@ $(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
-# Each Liberty view is written in an OpenROAD session of its own.
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
+# of each mode.  The SPEFs are the sign-off command's own extraction, as for
+# the ECO, so that the views time as sign-off does.  Each Liberty view is
+# written in an OpenROAD session of its own, and each mode's SDC in one with
+# every corner (scripts/write_mode_sdc.tcl).
 VIEWS_DIR  := $(BUILD_DIR)/views
+VIEWS_RC   := $(BUILD_DIR)/views_parasitics
 orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+view_libs   = VIEW_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" VIEW_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
+	      VIEW_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)"
 
 views: finish
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
+	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES)
 	@set -e; for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
-	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
-	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)";  rc=typ_1p20V_25C ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)"; rc=fast_1p32V_m40C ;; \
 	  esac; \
+	  cp $(VIEWS_RC)/parasitics/$$rc.spef $(VIEWS_DIR)/weevil_csre_$$corner.spef; \
 	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_LIBS="$$libs" \
 	  VIEW_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/weevil_csre_func.sdc \
+	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/weevil_csre_$$corner.spef VIEW_SDC=flow/weevil_csre_func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { echo "views: $$corner failed, see $(VIEWS_DIR)/$$corner.log" >&2; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/weevil_csre.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/weevil_csre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/weevil_csre.spef
-	cp flow/weevil_csre.sdc flow/weevil_csre_func.sdc flow/weevil_csre_shift.sdc $(VIEWS_DIR)/
+	@set -e; for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_OUT=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb $(view_libs) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { echo "views: $$mode SDC failed, see $(VIEWS_DIR)/$$mode.log" >&2; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/weevil_csre.gds
 	@ls $(VIEWS_DIR)
+
+# ============================================================================
+# Hand-off view checks
+# ============================================================================
+
+# The views alone in OpenSTA, one mode and corner a session: no object of the
+# SDC or the SPEF may go unmatched, and the worst setup and hold slack must be
+# within 2% of the sign-off run's.  The self-test damages copies of the views.
+VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+views-check:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) --jobs $(NUM_CORES)
+
+views-check-selftest:
+	@rm -rf $(BUILD_DIR)/selftest_views
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) \
+	  --selftest $(BUILD_DIR)/selftest_views
+
+# Setup, hold and clock-to-output of the Liberty views against full timing
+# of the netlist and SPEF at chosen ports of each interface.
+liberty-report:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/compare_liberty.py $(VIEWS_DIR)
 
 # ============================================================================
 # Sign-off
@@ -191,6 +224,8 @@ signoff: views
 	tail -n 3 $(OWN_OUT)/outline.log; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
+	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
+	tail -n 20 $(OWN_OUT)/views_check.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
@@ -272,6 +307,30 @@ WIRES_DB ?= $(RESULTS)/3_place.odb
 
 read-wires:
 	WIRES_DB=$(WIRES_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_read_wires.tcl
+
+# ============================================================================
+# Utilization and clock tree
+# ============================================================================
+
+# Core utilization of a database, and each clock's insertion delay and skew
+# at its registers and at each interface's port registers, at the slow and
+# fast corners on the hand-off SPEFs.
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+CLOCK_DB       ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_DIR ?= $(VIEWS_DIR)
+
+utilization:
+	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_utilization.tcl
+
+clock-report:
+	@set -e; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	  esac; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/weevil_csre_$$corner.spef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl; \
+	done
 
 # ============================================================================
 # Checks
