@@ -112,6 +112,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.10
 export TNS_END_PERCENT        = 100
 
+# The fitted wire capacitance misses single nets by a median 10 to 18% per
+# layer (runs/rc_fit_16.rst), and rerouted nets grow further, so the design
+# repair keeps 20% of every slew and capacitance limit in hand.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ---- routing and finishing ------------------------------------------------------
 # Fill cells only: decap cells stay out until the checks allow them.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2

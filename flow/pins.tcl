@@ -27,13 +27,18 @@ set north {axi_* clk_core clk_fabric rst_core_n rst_fabric_n}
 set south {scan_* test_mode bist_*}
 
 # ---- regions ------------------------------------------------------------------
+# The west and east pins lie between SRAMs whose pin rows face them.  Ports
+# within 10 um of a pin row overflowed global routing at the macro's corner
+# (runs 19 and 20), so those edges keep a macro channel clear.
+set channel  $::env(MACRO_CHANNEL)
+
 # West edge between the tone buffers, beside the tone unit
-set west_y0  [expr {[lindex $outline(u_tone_b) 3] + $margin}]
-set west_y1  [expr {[lindex $outline(u_tone_a) 1] - $margin}]
+set west_y0  [expr {[lindex $outline(u_tone_b) 3] + $channel}]
+set west_y1  [expr {[lindex $outline(u_tone_a) 1] - $channel}]
 
 # East edge between the magnitude and pong buffers
-set east_y0  [expr {[lindex $outline(u_mag) 3] + $margin}]
-set east_y1  [expr {[lindex $outline(u_ifft_pong) 1] - $margin}]
+set east_y0  [expr {[lindex $outline(u_mag) 3] + $channel}]
+set east_y1  [expr {[lindex $outline(u_ifft_pong) 1] - $channel}]
 
 # North edge in the gap between the IFFT buffers, clocks and resets too
 set north_x0 [expr {[lindex $outline(u_ifft_ping) 2] + $margin}]
