@@ -35,3 +35,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 16,views,7dd877c,67547,,,1146797,1995.8 x 1247.4,65.0,-0.967,,-0.109,,,hand-off views made again from the final database with commit f753685; views check within 2 ps of sign-off in both modes at three corners (views record of run 16)
 17,eco,7dd877c,,,,,1995.8 x 1247.4,,-0.450,-6.46,0.046,,,second ECO round on run 16 first-round database (probe at 3 threads); sign-off checks run alone on the database: recovery and hold met; slew 14 pins; capacitance 3 pins; antenna pass; no GDS (runs/eco_17.rst)
 18,grt,7dd877c,,,,,1995.8 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)
+19,grt,7dd877c,,,,,1995.8 x 1247.4,,,,,,,timing-driven global placement with the first fitted RC (probe): 0 buffers removed; wire +10% at global route; stopped with GRT-0116 at 20 overflow beside the tone SRAM pin rows (runs/grt_19_20.rst)
+20,grt,d2803d2,,,,,1995.8 x 1247.4,,,,,,,lane 0 without operand-A bypass and the tone hold; 20% slew and capacitance margins; first fitted RC (probe): stopped with GRT-0116 at 8 overflow beside u_tone_a's pin row (runs/grt_19_20.rst)
