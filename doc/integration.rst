@@ -273,22 +273,33 @@ their rising edges aligned (section 6.1).
 The port budgets of specification section 10 count from the mean arrival of
 each clock at the block's port registers, the registers at which paths from
 or to the ports start or end. The chip's registers that exchange data with
-the block therefore need their clock edge at the port's edge plus that mean
-insertion delay. The following table gives, for each clock in the
-functional mode, the number of its port registers, the mean and the range
-of its insertion delay from the port to them, and their skew. The figures
-are not yet measured (TBD).
+the block therefore need their clock edge at the port's edge plus that
+insertion delay. The following table gives, for each clock and interface in
+the functional mode, the number of port registers, the least, median and
+largest insertion delay from the clock port to their clock pins, and their
+skew, as ``make clock-report`` measured them on run 16's final database with
+sign-off's extraction. The typical corner was not measured.
 
-==============  =======  =========  =========  ==========  =========  ===
-Clock           Corner   Registers  Mean (ns)  Range (ns)  Skew (ns)  Run
-==============  =======  =========  =========  ==========  =========  ===
-``clk_core``    slow     TBD        TBD        TBD         TBD        TBD
-``clk_core``    typical  TBD        TBD        TBD         TBD        TBD
-``clk_core``    fast     TBD        TBD        TBD         TBD        TBD
-``clk_fabric``  slow     TBD        TBD        TBD         TBD        TBD
-``clk_fabric``  typical  TBD        TBD        TBD         TBD        TBD
-``clk_fabric``  fast     TBD        TBD        TBD         TBD        TBD
-==============  =======  =========  =========  ==========  =========  ===
+==============  =============  =======  =========  =========================  =========
+Clock           Registers      Corner   Count      Delay min / median / max   Skew
+==============  =============  =======  =========  =========================  =========
+``clk_core``    IQ, west       slow     43         2.340 / 2.471 / 2.931 ns   0.591 ns
+``clk_core``    results, east  slow     73         2.407 / 2.418 / 2.557 ns   0.149 ns
+``clk_core``    BIST, south    slow     149        2.468 / 2.491 / 2.784 ns   0.316 ns
+``clk_core``    all            slow     7,813      2.281 / 2.501 / 2.931 ns   0.650 ns
+``clk_fabric``  AXI, north     slow     108        0.960 / 1.090 / 1.113 ns   0.153 ns
+``clk_fabric``  all            slow     458        0.942 / 1.092 / 1.116 ns   0.174 ns
+``clk_core``    IQ, west       fast     43         1.017 / 1.078 / 1.367 ns   0.350 ns
+``clk_core``    results, east  fast     73         1.067 / 1.076 / 1.129 ns   0.063 ns
+``clk_core``    BIST, south    fast     149        1.073 / 1.083 / 1.272 ns   0.199 ns
+``clk_core``    all            fast     7,813      1.013 / 1.101 / 1.367 ns   0.354 ns
+``clk_fabric``  AXI, north     fast     108        0.416 / 0.475 / 0.485 ns   0.069 ns
+``clk_fabric``  all            fast     458        0.406 / 0.474 / 0.486 ns   0.079 ns
+==============  =============  =======  =========  =========================  =========
+
+The latest ``clk_core`` register of the block is an IQ port register, so the
+IQ interface carries the widest spread. The hand-off SDC names the register
+nearest each clock's mean arrival as its reference (``make views``).
 
 5. Resets
 =========
