@@ -35,10 +35,8 @@ supply pins            TopMetal1
 left to the chip       TopMetal2
 =====================  ==========================
 
-The die is one site (0.48 um) wider than the outline frozen in
-specification section 11.3. Run 16's synthesis gave 823,251 um2 of cells
-against run 10's 823,130 um2, and the floorplan rounds the core width up to
-the next whole site.
+The die is the outline frozen in specification section 11.3, and the GDS,
+the LEF view and sign-off measure the same 2,036.16 x 1,292.76 um.
 
 2. Pins and keep-outs
 =====================
