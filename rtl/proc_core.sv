@@ -14,6 +14,7 @@ module proc_core
   input  config_t              cfg_live,
   output config_t              cfg,
   output logic                 start,
+  output logic                 busy,
 
   // ---- tone unit ----
   input  tone_write_t          tone_write,
@@ -22,6 +23,7 @@ module proc_core
   input  logic [1:0]           stored_path,
   input  logic [6:0]           stored_step,
   input  logic                 short_tone,
+  input  logic                 tone_drop,
   output logic [6:0]           chan_rstep,
   input  logic [6:0]           chan_rchan,
   input  logic [PATHS*24-1:0]  drift_inc,
@@ -134,10 +136,12 @@ module proc_core
     .cfg_live        (cfg_live),
     .cfg             (cfg),
     .start           (start),
+    .busy            (busy),
     .stored_valid    (stored_valid),
     .stored_path     (stored_path),
     .stored_step     (stored_step),
     .short_tone      (short_tone),
+    .tone_drop       (tone_drop),
     .chan_rstep      (chan_rstep),
     .chan_rchan      (chan_rchan),
     .drift_inc       (drift_inc),

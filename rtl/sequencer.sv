@@ -14,10 +14,12 @@ module sequencer
   input  config_t                       cfg_live,
   output config_t                       cfg,
   output logic                          start,
+  output logic                          busy,
   input  logic                          stored_valid,
   input  logic [1:0]                    stored_path,
   input  logic [6:0]                    stored_step,
   input  logic                          short_tone,
+  input  logic                          tone_drop,
   output logic [6:0]                    chan_rstep,
   input  logic [6:0]                    chan_rchan,
   input  logic [PATHS*24-1:0]           drift_inc,
@@ -798,6 +800,7 @@ module sequencer
   logic hold_slot;
 
   assign holds_clear = !held_stream[half] && !held_fw[half];
+  assign busy        = busy_q;
   assign path_start  = busy_q && (state_copy_q == STATE_IDLE) && tone_done_q[path_q];
   assign path_done   = (state_q == STATE_DRAIN) && last_slot_q;
 
@@ -1204,6 +1207,7 @@ module sequencer
   logic       overflow_q;
   logic       conflict_q;
   logic       short_tone_q;
+  logic       tone_drop_q;
   logic [3:0] irq_status_q;
   logic [3:0] irq_enable_q;
   logic       overflow_event;
@@ -1213,7 +1217,8 @@ module sequencer
   assign overflow_event = |lane_overflow;
   assign irq_set        = {overflow_event && !overflow_q, corr_done, path_done && last_path, path_done};
 
-  assign status_word = {15'd0,
+  assign status_word = {14'd0,
+                        tone_drop_q,
                         corr_status.armed,
                         held_fw,
                         held_stream,
@@ -1235,6 +1240,7 @@ module sequencer
       overflow_q   <= 1'b0;
       conflict_q   <= 1'b0;
       short_tone_q <= 1'b0;
+      tone_drop_q  <= 1'b0;
       irq_status_q <= 4'd0;
       irq_enable_q <= 4'd0;
       start        <= 1'b0;
@@ -1259,6 +1265,7 @@ module sequencer
       overflow_q   <= (overflow_q && !start_request) || overflow_event;
       conflict_q   <= (conflict_q && !start_request) || rf_conflict;
       short_tone_q <= (short_tone_q && !start_request) || short_tone;
+      tone_drop_q  <= (tone_drop_q && !start_request) || tone_drop;
 
       if (write_irq_status_q) begin
         irq_status_q <= (irq_status_q & ~bus_req.wdata[3:0]) | irq_set;

@@ -24,7 +24,12 @@ module tone_unit
   output logic        chan_we,
   output logic [6:0]  chan_step,
   output logic [6:0]  chan_value,
-  output logic        short_tone
+  output logic        short_tone,
+
+  // ---- procedure ----
+  input  logic        start,
+  input  logic        busy,
+  output logic        tone_drop
 );
 
   // The DRIFT_B tone is held back from the SRAM until the drift unit has its
@@ -45,6 +50,12 @@ module tone_unit
   logic               take;
   logic [7:0]         count_next;
   logic               complete;
+
+  logic               run_end;
+  logic               keep;
+  logic [3:0]         path_mask;
+  logic [3:0]         judged_q;
+  logic               hold_q;
 
   logic               run_open_q;
   logic [1:0]         run_ant_q;
@@ -128,12 +139,44 @@ module tone_unit
     end
   end
 
+  // ---- tone hold ----------------------------------------------------------------------
+  // Once every path of the armed procedure has had its step-71 tone judged,
+  // later tones belong to the next procedure and would overwrite words,
+  // channels and increments that a waiting path still needs.  They are
+  // dropped until BUSY falls.
+  assign path_mask = 4'b1111 >> (2'd3 - cfg.npaths_m1);
+  assign run_end   = seen && run_open_q && !same_run && !run_full_q;
+  assign keep      = complete && !hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judged_q <= '0;
+      hold_q   <= 1'b0;
+    end else begin
+      if (start) begin
+        judged_q <= '0;
+      end else if (keep && (sample.step == 7'(STEPS - 1))) begin
+        judged_q[sample.ant] <= 1'b1;
+      end
+      hold_q <= busy && !start && ((judged_q & path_mask) == path_mask);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_drop <= 1'b0;
+    end else begin
+      tone_drop <= hold_q && ((complete && (sample.ant <= cfg.npaths_m1)) ||
+                              (run_end && (run_ant_q <= cfg.npaths_m1)));
+    end
+  end
+
   // ---- short runs ---------------------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       short_tone <= 1'b0;
     end else begin
-      short_tone <= seen && run_open_q && !same_run && !run_full_q;
+      short_tone <= run_end && !hold_q;
     end
   end
 
@@ -150,7 +193,7 @@ module tone_unit
     end else begin
       take_q       <= take;
       new_run_q    <= new_run;
-      complete_q   <= complete;
+      complete_q   <= keep;
       average_go_q <= complete_q;
     end
   end

@@ -145,6 +145,8 @@ module weevil_csre
   logic [6:0]            chan_step;
   logic [6:0]            chan_value;
   logic                  short_tone;
+  logic                  tone_drop;
+  logic                  busy;
   logic [6:0]            chan_rstep;
   logic [6:0]            chan_rchan;
   logic [PATHS*24-1:0]   drift_inc;
@@ -189,7 +191,10 @@ module weevil_csre
     .chan_we         (chan_we),
     .chan_step       (chan_step),
     .chan_value      (chan_value),
-    .short_tone      (short_tone)
+    .short_tone      (short_tone),
+    .start           (start),
+    .busy            (busy),
+    .tone_drop       (tone_drop)
   );
 
   chan_table u_chan_table (
@@ -280,12 +285,14 @@ module weevil_csre
     .cfg_live        (cfg_live),
     .cfg             (cfg),
     .start           (start),
+    .busy            (busy),
     .tone_write      (tone_write),
     .tone_write_done (tone_write_done),
     .stored_valid    (stored_valid),
     .stored_path     (stored_path),
     .stored_step     (stored_step),
     .short_tone      (short_tone),
+    .tone_drop       (tone_drop),
     .chan_rstep      (chan_rstep),
     .chan_rchan      (chan_rchan),
     .drift_inc       (drift_inc),
