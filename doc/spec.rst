@@ -371,9 +371,9 @@ Each lane has five stages.
 =====  =================================================================
 Stage  Work
 =====  =================================================================
-RD     reads two operands from the register file through the bypass, or
-       the phasor or a constant for B, into the operand registers
-       ``rd_a_q`` and ``rd_b_q``
+RD     reads operand A from the register file, or in lane 1 from the
+       bypass, and operand B from the register file, the phasor or a
+       constant, into the operand registers ``rd_a_q`` and ``rd_b_q``
 M1     radix-4 Booth partial products of the four real products, reduced
        to carry-save form
 M2     carry-propagate adds to the full-width real and imaginary products

@@ -4,6 +4,9 @@
 
 module lane
   import weevil_pkg::*;
+#(
+  parameter bit A_FROM_BYPASS = 1'b1
+)
 (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -43,7 +46,6 @@ module lane
   localparam logic [1:0] ACC_SUBTRACT = 2'd2;
 
   localparam logic [1:0] B_REGISTER = 2'd0;
-  localparam logic [1:0] B_BYPASS   = 2'd1;
   localparam logic [1:0] B_PHASOR   = 2'd2;
 
   // Sign-extension correction of sixteen Booth rows, -2 x sum(2^(16+2k)) mod 2^33
@@ -68,11 +70,9 @@ module lane
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] bypass_a;
-  logic [31:0] bypass_b;
   logic [15:0] constant_b;
 
   assign bypass_a = bypass[op_a_lane*32 +: 32];
-  assign bypass_b = bypass[op_b_select*32 +: 32];
 
   always_comb begin
     case (op_b_select)
@@ -83,12 +83,19 @@ module lane
     endcase
   end
 
-  assign operand_a = op_a_bypass ? bypass_a : rf_a;
+  // Only lanes whose schedule reads operand A from the bypass get its
+  // multiplexer.  In the others the select is a constant at the module's
+  // port, which synthesis keeps, so the unused multiplexer would hang 32
+  // gates on one constant net.
+  if (A_FROM_BYPASS) begin : g_a_bypass
+    assign operand_a = op_a_bypass ? bypass_a : rf_a;
+  end else begin : g_a_register
+    assign operand_a = rf_a;
+  end
 
   always_comb begin
     case (op_b_source)
       B_REGISTER : operand_b = rf_b;
-      B_BYPASS   : operand_b = bypass_b;
       B_PHASOR   : operand_b = {cos_q, sin_q};
       default    : operand_b = {constant_b, 16'd0};
     endcase

@@ -227,7 +227,10 @@ module proc_core
     assign lane_data[n*64 +: 64] = lane_wb;
     assign bypass[n*32 +: 32]    = {lane_wb[47:32], lane_wb[15:0]};
 
-    lane u_lane (
+    // The schedule reads operand A from the bypass in lane 1 only
+    lane #(
+      .A_FROM_BYPASS (n == 1)
+    ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
