@@ -15,16 +15,16 @@ STAMPS       := $(BUILD_DIR)/stamps
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
-FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl)
+FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl rc_fitted.tcl)
 PLACE_HOOKS     := $(addprefix flow/,scan_stitch.tcl pins.tcl place_checks.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(BUILD_DIR) \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
-	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
+	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization clock-report
 
 all: place
 
@@ -63,6 +63,12 @@ PLACE_REPAIRED = cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.od
 
 $(eval $(call stage,place,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-place do-3_6_place_repair_timing,3_place.odb,$(PLACE_REPAIRED)))
 
+# CI stops after global placement, ahead of the design and timing repairs
+# that take most of placement's time.
+GPL_DB := $(RESULTS)/3_3_place_gp.odb
+
+$(eval $(call stage,gpl,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+
 # The clock tree is followed by the project's SRAM clock taps and timing
 # repair with the SDC read again (flow/post_cts.tcl).
 CTS_HOOKS   := flow/post_cts.tcl
@@ -92,7 +98,7 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 ECO_FAILED := $(BUILD_DIR)/eco.failed
 ECO_RC     := $(BUILD_DIR)/eco_parasitics
 ECO_ROUNDS ?= 2
-ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
+ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
 # One ECO round: $(1) round, $(2) input stem, $(3) output stem.
 eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$(1) \
@@ -135,30 +141,63 @@ $(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-
 # Hand-off views
 # ============================================================================
 
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
-# Each Liberty view is written in an OpenROAD session of its own.
+# GDS, LEF, Liberty at each corner, netlist, SPEF at each corner and the SDC
+# of each mode.  The SPEFs are the sign-off command's own extraction, as for
+# the ECO, so that the views time as sign-off does.  Each Liberty view is
+# written in an OpenROAD session of its own, and each mode's SDC in one with
+# every corner (scripts/write_mode_sdc.tcl).
 VIEWS_DIR  := $(BUILD_DIR)/views
+VIEWS_RC   := $(BUILD_DIR)/views_parasitics
 orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
+view_libs   = VIEW_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" VIEW_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
+	      VIEW_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)"
 
 views: finish
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
+	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES)
 	@set -e; for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
-	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
-	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)";  rc=typ_1p20V_25C ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)"; rc=fast_1p32V_m40C ;; \
 	  esac; \
+	  cp $(VIEWS_RC)/parasitics/$$rc.spef $(VIEWS_DIR)/weevil_csre_$$corner.spef; \
 	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_LIBS="$$libs" \
 	  VIEW_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
-	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=flow/weevil_csre_func.sdc \
+	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/weevil_csre_$$corner.spef VIEW_SDC=flow/weevil_csre_func.sdc \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { echo "views: $$corner failed, see $(VIEWS_DIR)/$$corner.log" >&2; exit 1; }; \
 	done
-	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/weevil_csre.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/weevil_csre.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/weevil_csre.spef
-	cp flow/weevil_csre.sdc flow/weevil_csre_func.sdc flow/weevil_csre_shift.sdc $(VIEWS_DIR)/
+	@set -e; for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_OUT=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb $(view_libs) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
+	    || { echo "views: $$mode SDC failed, see $(VIEWS_DIR)/$$mode.log" >&2; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/weevil_csre.gds
 	@ls $(VIEWS_DIR)
+
+# ============================================================================
+# Hand-off view checks
+# ============================================================================
+
+# The views alone in OpenSTA, one mode and corner a session: no object of the
+# SDC or the SPEF may go unmatched, and the worst setup and hold slack must be
+# within 2% of the sign-off run's.  The self-test damages copies of the views.
+VIEWS_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+views-check:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) --jobs $(NUM_CORES)
+
+views-check-selftest:
+	@rm -rf $(BUILD_DIR)/selftest_views
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/check_views.py $(VIEWS_DIR) $(VIEWS_REPORT) \
+	  --selftest $(BUILD_DIR)/selftest_views
+
+# Setup, hold and clock-to-output of the Liberty views against full timing
+# of the netlist and SPEF at chosen ports of each interface.
+liberty-report:
+	$(view_libs) $${PYTHON_EXE:-python3} scripts/compare_liberty.py $(VIEWS_DIR)
 
 # ============================================================================
 # Sign-off
@@ -185,6 +224,8 @@ signoff: views
 	tail -n 3 $(OWN_OUT)/outline.log; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
+	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
+	tail -n 20 $(OWN_OUT)/views_check.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
@@ -213,16 +254,96 @@ rf-ports:
 	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
 
 # ============================================================================
+# Wire RC fitted to sign-off's extraction
+# ============================================================================
+
+# flow/rc_fitted.tcl is generated from a routed database and sign-off's
+# extraction of it, and committed with its generator.  RC_RUN names the run
+# that made the database.  RC_PREVIOUS, a table of an earlier fit, makes the
+# target fail where a value moved by more than 5%.
+RC_FIT_DB    ?= $(RESULTS)/6_final.odb
+RC_FIT_SPEFS ?= $(SIGNOFF_OUT)/parasitics
+RC_FIT_TABLE ?= $(BUILD_DIR)/rc_fit.txt
+RC_FIT_TCL   ?= flow/rc_fitted.tcl
+
+rc-fit:
+	RC_DB=$(RC_FIT_DB) RC_SPEF=$(RC_FIT_SPEFS)/slow_1p08V_125C.spef \
+	RC_FAST_SPEF=$(RC_FIT_SPEFS)/fast_1p32V_m40C.spef RC_OUT=$(RC_FIT_TABLE) \
+	RC_TCL=$(RC_FIT_TCL) RC_RUN=$(RC_RUN) RC_PREVIOUS=$(RC_PREVIOUS) \
+	$(OPENROAD) -python -exit scripts/rc_fit.py
+
+# The comparison must fail on a table with Metal5 10% heavier and on one
+# without its clock row.
+rc-fit-selftest:
+	@rm -rf $(BUILD_DIR)/rc_fit_selftest && mkdir -p $(BUILD_DIR)/rc_fit_selftest
+	@dir=$(BUILD_DIR)/rc_fit_selftest; table=runs/rc_fit_16.txt; \
+	awk '$$1 == "Metal5" && !done { $$3 = sprintf("%.4e", $$3 * 1.1); done = 1 } { print }' $$table > $$dir/heavy.txt; \
+	grep -v '^clock ' $$table > $$dir/no_clock.txt; \
+	passed=0; failed=0; \
+	if RC_COMPARE="$$table $$table" python3 scripts/rc_fit.py > $$dir/same.log 2>&1; then \
+	  echo "same table: comparison passed as it must"; passed=$$((passed + 1)); \
+	else \
+	  echo "same table: comparison failed"; failed=$$((failed + 1)); \
+	fi; \
+	for case in "heavy Metal5" "no_clock clock"; do \
+	  set -- $$case; \
+	  RC_COMPARE="$$table $$dir/$$1.txt" python3 scripts/rc_fit.py > $$dir/$$1.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL.*$$2" $$dir/$$1.log; then \
+	    echo "bad table $$1: comparison failed as it must"; passed=$$((passed + 1)); \
+	  else \
+	    echo "bad table $$1: comparison did not fail (exit $$status)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ============================================================================
+# Read-port wire lengths
+# ============================================================================
+
+# Lengths of the read-select trees and read-data paths of each register-file
+# read port, from the cell positions of a placed database.
+WIRES_DB ?= $(RESULTS)/3_place.odb
+
+read-wires:
+	WIRES_DB=$(WIRES_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_read_wires.tcl
+
+# ============================================================================
+# Utilization and clock tree
+# ============================================================================
+
+# Core utilization of a database, and each clock's insertion delay and skew
+# at its registers and at each interface's port registers, at the slow and
+# fast corners on the hand-off SPEFs.
+UTILIZATION_DB ?= $(RESULTS)/6_final.odb
+CLOCK_DB       ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_DIR ?= $(VIEWS_DIR)
+
+utilization:
+	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_utilization.tcl
+
+clock-report:
+	@set -e; for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	  esac; \
+	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/weevil_csre_$$corner.spef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl; \
+	done
+
+# ============================================================================
 # Checks
 # ============================================================================
 
 CHECK_DB           ?= $(RESULTS)/3_place.odb
 CHECK_FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
 CHECK_SETTINGS     ?= $(FLOW_CONFIG)
+CHECK_STAGE        ?= placed
 SELFTEST_DIR       := $(BUILD_DIR)/selftest
 
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_STAGE=$(CHECK_STAGE) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a database with one macro flipped and on settings
@@ -235,7 +356,7 @@ check-floorplan-selftest:
 	@passed=0; failed=0; \
 	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
 	  set -- $$case; \
-	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 \
+	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 CHECK_STAGE=$(CHECK_STAGE) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/$$3.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL.*$$3" $(SELFTEST_DIR)/$$3.log; then \
@@ -246,9 +367,9 @@ check-floorplan-selftest:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-flow: place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan-selftest
+ci-flow: gpl
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(GPL_DB) CHECK_STAGE=global
+	$(MAKE) --no-print-directory check-floorplan-selftest CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 
 # Shift through all eight scan chains of the final netlist, and the same
 # simulation seen to fail on damaged copies.
@@ -268,6 +389,36 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD_DIR)/picture/boxes.txt \
 	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD_DIR)/picture/boxes.txt runs/placed.png
+
+# runs/units_<run>.png colours the cells of UNITS_DB by unit, and the
+# script prints each unit's count, box, centroid and spread.  UNITS_RUN
+# names the run in the file and the title.
+UNITS_DB  ?= $(RESULTS)/3_place.odb
+UNITS_DIR := $(BUILD_DIR)/units
+
+picture-units:
+	@test -n "$(UNITS_RUN)" || { echo "picture-units: UNITS_RUN is not set" >&2; exit 1; }
+	@mkdir -p $(UNITS_DIR)
+	PICTURE_DB=$(UNITS_DB) PICTURE_BOXES=$(UNITS_DIR)/boxes.txt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_units.py $(UNITS_DIR)/boxes.txt runs/units_$(UNITS_RUN).png \
+	  "Run $(UNITS_RUN), $(notdir $(UNITS_DB)), cells by unit"
+
+# The picture must fail on boxes without the timestamp pipe, the smallest
+# unit and the easiest to lose.
+picture-units-selftest:
+	@mkdir -p $(UNITS_DIR)
+	PICTURE_DB=$(UNITS_DB) PICTURE_BOXES=$(UNITS_DIR)/boxes.txt \
+	$(OPENROAD) -no_init -no_splash -exit scripts/layout_boxes.tcl
+	grep -v ' u_ts_pipe/' $(UNITS_DIR)/boxes.txt > $(UNITS_DIR)/damaged.txt
+	@if $${PYTHON_EXE:-python3} scripts/layout_units.py $(UNITS_DIR)/damaged.txt $(UNITS_DIR)/damaged.png \
+	     selftest > $(UNITS_DIR)/selftest.log 2>&1; then \
+	  echo "boxes without u_ts_pipe: the picture did not fail"; exit 1; \
+	elif grep -q 'no cell matches the prefixes u_ts_pipe/' $(UNITS_DIR)/selftest.log; then \
+	  echo "boxes without u_ts_pipe: the picture failed as it must"; \
+	else \
+	  cat $(UNITS_DIR)/selftest.log; exit 1; \
+	fi
 
 # The final GDS, its signal routing in the kit's layer colours.
 picture-final: finish

@@ -13,7 +13,7 @@ Weevil-CSRE is the Bluetooth LE channel-sounding ranging engine of a wireless
 microcontroller. It is one flat block, ``weevil_csre``, on IHP SG13G2. The
 core clock ``clk_core`` runs at 144 MHz and the AXI4-Lite fabric clock
 ``clk_fabric`` at 72 MHz. The block holds six single-port SRAMs and about
-32,000 placed standard cells.
+64,000 placed standard cells (section 11.1).
 
 IQ samples arrive on the west edge at 8 MS/s, one every 18 core cycles. The
 tone unit averages each tone into the tone SRAMs. After the last tone of an
@@ -503,18 +503,58 @@ synthesis.
 9. Power grid
 =============
 
-The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
-straps. The block's supply pins are on TopMetal1, and the chip joins them from
-TopMetal2. Metal5 straps cross each SRAM's Metal4 supply pins. Static IR drop
-is at most 3% per rail at the slow corner's power, fed where the chip's
-TopMetal2 crosses the block's TopMetal1 straps. Signals route on Metal1 to
-Metal5.
+The block's supply pins are its TopMetal1 straps and ring sides, and the
+chip joins them from TopMetal2 (interface section 7). Signals route on
+Metal1 to Metal5. Static IR drop is at most 3% per rail at the slow corner's
+power, fed where the chip's TopMetal2 crosses the block's TopMetal1 straps.
+
+The Metal1 rails climb straight to the TopMetal1 straps. A Metal5 strap
+across the rows would cut the via stacks of the other net's rails beside it,
+so Metal5 carries straps only in the ring and over the SRAMs, whose supply
+pins run upright on Metal4. The grid as built (``flow/pdn.tcl``, run 16) is
+given in the following table.
+
+================  ==========================================================
+Part              Build
+================  ==========================================================
+Rails             Metal1, 0.44 um, on the row edges, VDD and VSS alternating
+                  every 3.78 um
+TopMetal1 straps  2.2 um wide, north-south across the core and the ring, a
+                  VDD and a VSS strap in every 37.8 um, 18.9 um apart, the
+                  first (VSS) 13.6 um from the core's west edge
+Via stacks        Via1 to Via4 with five cuts each and TopVia1 with two
+                  cuts, at each crossing of a rail with a strap of its net
+Ring              5.0 um wide, 2.0 um apart and 4.5 um outside the core,
+                  Metal5 on the north and south sides and TopMetal1 on the
+                  east and west sides, VDD outside
+SRAM grid         Metal5 straps 2.2 um wide over each SRAM, a VDD and a VSS
+                  strap in every 15 um, joined to the SRAM's Metal4 supply
+                  pins below and the TopMetal1 straps above
+================  ==========================================================
+
+The strap pitch of 37.8 um puts straps of both nets into the 80 um gap
+between ``u_cov`` and ``u_mag``, which holds rows. The width of 2.2 um takes
+two TopVia1 cuts across the strap with the kit's enclosure, which needs at
+least 2.10 um. Each stack lands 1.93 um wide pads on Metal2 to Metal5, so
+each strap takes five or six Metal2 and Metal4 tracks along its length in
+the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
+layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
+on each side for about 2.5 um.
+
+Run 16 measured a static drop of 0.11% on VDD and 0.18% on VSS at the slow
+corner's power on the bench workload (53.63 mW), fed at the crossings of
+TopMetal2 straps every 100 um. The SRAMs enter that analysis as their
+abstracts, which draw their current at their Metal4 supply pins, so the drop
+inside them is not included and the figures are estimates there.
 
 10. Timing budget
 =================
 
 All targets hold at the slow corner (1.08 V, 125 C) with 5% OCV. Hold is also
-met at the fast corner.
+met at the fast corner (1.32 V, -40 C). The kit characterizes the SRAMs at
+1.32 V and -55 C only, so sign-off's fast corner times the macros with that
+view and the standard cells at -40 C. The typical corner uses the macros'
+1.20 V, 25 C view, which matches the cells'.
 
 ======================================  ==============
 Item                                    Budget
@@ -548,8 +588,12 @@ The first synthesis (run 1 in ``runs/runs.csv``) gave 62,606 cells at two
 lanes, 7,059 of them buffers, against about 32,000 planned. Each lane took
 about 8,700 cells, and a third lane would also widen the register file by two
 read ports and one write port. ``LANES`` is therefore 2, the value nearest
-32,000 placed cells. The schedule at two lanes processes a path in 2,981
-cycles (bench run ``workload``), well within 9,000.
+32,000 placed cells, and the planned size was corrected to about 64,000
+cells. The schedule at two lanes takes 2,987 cycles from the last tone of
+path 0 to its first result (bench run ``workload``, run 16). The paths of a
+procedure are processed one after another, so counted from its own last
+tone, path 3 of a four-path procedure waits for the other three and misses
+9,000 cycles (finding 14 of the design review).
 
 11.2 Derived floorplan
 ----------------------
@@ -558,16 +602,16 @@ cycles (bench run ``workload``), well within 9,000.
 out the buffers that synthesis inserts and the flow removes, with the 1.6:1
 aspect ratio, and snaps it to the row grid. The die adds a margin of whole
 sites and rows, about 20 um, on every side for the power ring. The following
-figures are from run 10.
+figures are from run 16.
 
 =======================================  ==================
 Item                                     Value
 =======================================  ==================
-standard-cell area at the floorplan      823,130 um2
+standard-cell area at the floorplan      823,251 um2
 SRAM area                                470,730 um2
-core                                     1,995.36 x 1,247.40 um
+core                                     1,995.84 x 1,247.40 um
 utilization at the floorplan             52.0%
-die                                      2,035.68 x 1,292.76 um
+die                                      2,036.16 x 1,292.76 um
 channels beside macros                   at least 40 um
 channel between the tone SRAMs           400 um
 north pin gap between the IFFT buffers   at least 80 um
@@ -584,18 +628,27 @@ repair (runs 9 and 10).
 
 The RTL is frozen at commit 7dd877c, the RTL of run 10. A later RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The outline is frozen with it.
+commit. The outline is frozen with it, as the following table gives it.
 
 =======================================  ==================
 Item                                     Frozen value
 =======================================  ==================
-die                                      2,035.68 x 1,292.76 um
-die area                                 2,631,646 um2
-core                                     1,995.36 x 1,247.40 um
+die                                      2,036.16 x 1,292.76 um
+die area                                 2,632,266 um2
+core                                     1,995.84 x 1,247.40 um
 core origin in the die                   (20.16, 22.68) um
 core aspect ratio                        1.600
 utilization at the floorplan             52.0%
 =======================================  ==================
+
+The table first gave a die 2,035.68 um wide, taken from the core of run 7,
+whose RTL synthesized to 823,130 um2. The frozen RTL synthesizes to
+823,251 um2, which at 52% and 1.6:1 needs 4,157.01 sites across, so the
+floorplan rounds the core up to 4,158 sites, 1,995.84 um. The database,
+GDS and LEF view of run 16 are therefore all 2,036.16 um wide, and sign-off
+measured a die area of 2,632,266 um2 on runs 10 and 16. The floorplan now
+keeps this die whatever the synthesized area (``FROZEN_DIE``), since an area
+about 6 um2 smaller would have narrowed the core by a site.
 
 11.4 Repair on the routed database
 ----------------------------------

@@ -16,6 +16,10 @@ export SDC_FILE           = flow/weevil_csre.sdc
 export FLOW_SDC_FILE      = $(abspath $(SDC_FILE))
 export FLOW_HOOKS         = $(abspath flow)
 
+# Wire RC fitted to sign-off's extraction, so that every repair from the
+# floorplan on sees sign-off's loads (runs/rc_fit_16.rst).
+export LAYER_PARASITICS_FILE = $(FLOW_HOOKS)/rc_fitted.tcl
+
 # ---- memories ---------------------------------------------------------------
 SRAM_DIR                  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_CELLS                = RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -55,6 +59,9 @@ export SOUTH_GAP              = 80
 export TONE_CHANNEL           = 400
 export WIDEST_MACRO_ROW       = 1649
 
+# Die frozen with the RTL, 4,158 sites by 330 rows of core inside the margins
+export FROZEN_DIE             = 2036.16 1292.76
+
 export PRE_FLOORPLAN_TCL      = $(FLOW_HOOKS)/floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_HOOKS)/scan_replace.tcl
 export MAKE_TRACKS            = $(FLOW_HOOKS)/tracks.tcl
@@ -65,7 +72,7 @@ export PDN_TCL                = $(FLOW_HOOKS)/pdn.tcl
 # ---- pins -------------------------------------------------------------------
 # Pins sit on the lowest layer that runs across their edge, Metal2 on the north
 # and south edges and Metal3 on the east and west.  Metal4 carries the SRAM
-# supply pins and Metal5 the straps.
+# supply pins, and Metal5 the supply ring and the straps over the SRAMs.
 export IO_PLACER_V            = Metal2
 export IO_PLACER_H            = Metal3
 export PRE_IO_PLACEMENT_TCL   = $(FLOW_HOOKS)/pins.tcl

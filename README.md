@@ -13,9 +13,10 @@ AXI4-Lite slave at 72 MHz and six SRAMs.
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
+The integration notes for the chip are in `doc/integration.rst`.
 
 The RTL is frozen at commit 7dd877c, and the outline with it: die
-2,035.68 x 1,292.76 um (2,631,646 um2), core 1,995.36 x 1,247.40 um
+2,036.16 x 1,292.76 um (2,632,266 um2), core 1,995.84 x 1,247.40 um
 (specification section 11.3).
 
 ## Targets and results
@@ -39,7 +40,7 @@ layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
 | Fabric clock | 13.888 ns | included in the setup figure above | run 16, sign-off slack check |
 | Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 16, sign-off |
 | Slew and capacitance limits | met | 11 pins over the slew limit (3.60 ns), 6 over capacitance (618 fF) | run 16, sign-off electrical check |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.36 x 1,247.40 um at 52.0% | run 16, floorplan check |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 16, floorplan check |
 | Power, bench workload | no limit; reported | 53.63 mW at the slow corner, 29.8 mW of it in the clock network | run 16, sign-off power check |
 | Static IR drop | 3% per rail | VDD 0.11%, VSS 0.18% | run 16, sign-off |
 | Placed cells | about 32,000 (estimate) | 67,547, the sign-off placement check's count after the ECO | run 16 |
@@ -96,11 +97,15 @@ views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
 own checks of what the command does not judge: the scan shift through all
 eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
 reset simulation, the floorplan and outline check on the final database,
-and the register-file port report. It runs outside CI. In run 16, at 12
-threads and 12 sign-off jobs on an empty build folder, the flow to the
-routed database took 1 hour 48 minutes, the ECO 50 minutes, finishing and
-the views 7 minutes, the sign-off command 2 hours 11 minutes (most of it in
-DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
+the register-file port report, and the check of the hand-off views alone
+against the sign-off command's slack (`make views-check`). It runs outside
+CI. In run 16, at 12 threads and 12 sign-off jobs on an empty build folder,
+the flow to the routed database took 1 hour 48 minutes, the ECO 50
+minutes, finishing and the views 7 minutes, the sign-off command 2 hours
+11 minutes (most of it in DRC), and the project's own checks 8 minutes,
+5 hours 4 minutes in all. The views now also take the sign-off command's
+extraction, 10 of 19 minutes when they were made again from run 16's
+database at two threads.
 
 ## Make targets
 
@@ -115,9 +120,17 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make route` | detailed route with antenna repair and fill |
 | `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (2 by default; `flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
-| `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
-| `make signoff` | all of the above, the sign-off command and the project's own checks |
+| `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty and the sign-off command's SPEF at three corners, and a plain SDC of each mode |
+| `make views-check` | times the views alone in OpenSTA against the sign-off report's slack |
+| `make views-check-selftest` | shows that check failing on damaged copies of the views |
+| `make liberty-report` | Liberty views against full timing at ports of each interface |
+| `make signoff` | everything from the sources to the views, the sign-off command and the project's own checks |
 | `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make rc-fit` | regenerates `flow/rc_fitted.tcl`, wire capacitance fitted to sign-off's extraction of a routed database (`RC_RUN`; `RC_PREVIOUS` compares with an earlier fit) |
+| `make rc-fit-selftest` | shows the fit comparison failing on bad tables |
+| `make read-wires` | read-select and read-data wire lengths of each register-file read port, from `WIRES_DB` |
+| `make utilization` | core utilization of the final database, with and without the SRAMs |
+| `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
@@ -125,6 +138,8 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
 | `make ci-flow` | placement and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
+| `make picture-units` | draws `runs/units_<UNITS_RUN>.png`, the cells of `UNITS_DB` by unit, and prints each unit's spread |
+| `make picture-units-selftest` | shows that picture failing when a unit matches no cell |
 | `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
 Each stage keeps its database under `build/flow` and runs again only when the
@@ -149,9 +164,10 @@ Open:
 - Setup, recovery, hold, slew and capacitance miss at sign-off
   (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
   extraction on this block's long, crowded wires: fitted to run 16's
-  routed database, sign-off's slow corner holds 1.32 times the capacitance
-  that the platform's layer values give, and Metal5 2.34 times
-  (`scripts/rc_fit.py`, `runs/rc_fit_16.txt`). The repairs before routing
+  final database, sign-off's slow corner holds 1.30 times the capacitance
+  that the platform's layer values give, and Metal5 2.38 times, since the
+  platform gives Metal5 half the value of the other layers
+  (`runs/rc_fit_16.rst`). The repairs before routing
   therefore saw light loads and left chains of the smallest fan-out buffers
   on long wires. The ECO repairs against sign-off's own extraction and took
   setup from -2.59 to -0.97 ns in one round, but the flow's extraction after
@@ -160,7 +176,8 @@ Open:
   -0.450 ns (39 endpoints) and cleared recovery and hold, with 14 pins over
   the slew limit and 3 over capacitance (`runs/eco_17.rst`); `make eco` now
   runs both rounds, and that flow has not been run to GDS. Next: the fitted
-  capacitances in the flow from placement on (`runs/grt_18.rst`: with them
+  capacitances of `flow/rc_fitted.tcl` in the flow from placement on
+  (`runs/grt_18.rst`, with the former fit: with them
   setup reads -1.60 ns at global route, where the flow can still act), and
   fewer nets routed again by the ECO.
 - The worst setup path starts at the lane select register
@@ -197,6 +214,8 @@ Open:
   which 12-bit tones never reach), and a load/store accept flag stuck at 1
   in the AXI offset-4 path (the request it copies is steady while an access
   is open).
-- The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
-  abstract writer rounds up to the site grid.
+- The Liberty views leave out the SDC's 5% derates, which
+  `write_timing_model` does not carry. On run 16 their input setup and hold
+  constraints read up to 0.17 ns optimistic at the slow corner, and a top
+  that derates delays does not mend them (`make liberty-report`).
 - CI takes 24 to 37 minutes against the 20-minute aim.
