@@ -208,6 +208,69 @@ def check_pipeline():
     return errors
 
 
+def hold_samples(generator, npaths, first_channel, level):
+    samples = []
+    for step in range(model.STEPS):
+        for path in range(npaths):
+            value = (level + generator.randint(-9, 9), generator.randint(-9, 9))
+            channel = 2 + (first_channel + step) % 21
+            samples.append(model.Sample(*value, tone=1, ant=path, step=step, chan=channel))
+    return samples
+
+
+def tone_state(engine):
+    memory = [list(bank) for bank in engine.tone_memory]
+    return memory, list(engine.channels), list(engine.increments)
+
+
+# Tones of the next procedure arriving while BUSY change nothing and set
+# TONE_DROP. The same tones after BUSY falls are written.
+def check_tone_hold():
+    generator = random.Random(13)
+    errors = []
+    table = [
+        ((4, [True] * 4, True), True),
+        ((4, [True, True, True, False], True), False),
+        ((4, [True] * 4, False), False),
+        ((2, [True, True, False, False], True), True),
+        ((1, [False, True, True, True], True), False),
+    ]
+    for arguments, expected in table:
+        if model.tones_held(*arguments) != expected:
+            errors.append(f"tones_held{arguments} is {not expected}, expected {expected}")
+
+    config = model.Config(npaths=2, tone_log2=0, drift_a=3, drift_b=50, recip=1337)
+    peers = [[(700, -300)] * model.STEPS for _ in range(4)]
+    current = hold_samples(generator, 2, 0, 1200)
+    following = hold_samples(generator, 4, 11, -900)
+
+    engine = model.Engine(config, peers).run_samples(current)
+    before = tone_state(engine)
+    beats = engine.beats()
+    engine.run_samples(following)
+    if not engine.status.tone_drop:
+        errors.append("tones after the last step-71 tone while BUSY do not set TONE_DROP")
+    if tone_state(engine) != before:
+        errors.append("tones after the last step-71 tone while BUSY change the tones, channels or drift")
+    if engine.beats() != beats:
+        errors.append("tones after the last step-71 tone while BUSY change the results")
+
+    engine = model.Engine(config, peers).run_samples(current[:-1])
+    engine.run_samples(following[:8])
+    if engine.status.tone_drop:
+        errors.append("TONE_DROP set while path 1 still waits for its step-71 tone")
+
+    engine = model.Engine(config, peers).run_samples(current)
+    engine.busy_falls()
+    engine.run_samples(following)
+    if engine.status.tone_drop:
+        errors.append("TONE_DROP set by tones after BUSY fell")
+    if engine.local_tone(3, 71) != (following[-1].i, following[-1].q) \
+            or engine.channels[71] != following[-1].chan:
+        errors.append("tones after BUSY fell are not written")
+    return errors
+
+
 CHECKS = [
     check_words,
     check_rounding,
@@ -219,6 +282,7 @@ CHECKS = [
     check_overflow,
     check_combine,
     check_pipeline,
+    check_tone_hold,
 ]
 
 
@@ -226,10 +290,17 @@ def truncating_shift(value, shift):
     return value >> shift
 
 
+def never_held(npaths, last_tone_stored, busy):
+    return False
+
+
 def main():
     if "--wrong-rounding" in sys.argv[1:]:
         model.round_shift = truncating_shift
         print("model rounding replaced by truncation")
+    if "--no-tone-hold" in sys.argv[1:]:
+        model.tones_held = never_held
+        print("model tone hold removed")
 
     failed = 0
     for check in CHECKS:

@@ -79,6 +79,7 @@ class Status:
     def __init__(self):
         self.overflow = 0
         self.short_tone = 0
+        self.tone_drop = 0
         self.clipped = 0
 
 
@@ -133,6 +134,14 @@ def tone_average(samples, tone_log2):
 
 def tone_address(path, step):
     return (path >> 1, ((path & 1) << 7) | step)
+
+
+# ---- tone hold --------------------------------------------------------------------
+
+# From the first tone after every path of the armed procedure has stored its
+# step-71 tone until BUSY falls, a completed average is dropped.
+def tones_held(npaths, last_tone_stored, busy):
+    return busy and all(last_tone_stored[:npaths])
 
 
 # ---- drift estimate ----------------------------------------------------------------
@@ -481,7 +490,9 @@ class Sample:
 
 # ---- procedure ------------------------------------------------------------------------
 
-# one START, then the samples in time order
+# One START, then the samples in time order. BUSY falls when the hardware
+# has sent the last path, which the model cannot time, so the caller says
+# when with busy_falls().
 class Engine:
 
     def __init__(self, config, peers):
@@ -500,6 +511,10 @@ class Engine:
         self.correlator = Correlator(config)
         self.sync = 0
         self.run = None
+        self.busy = True
+
+    def busy_falls(self):
+        self.busy = False
 
     def local_tone(self, path, step):
         memory, address = tone_address(path, step)
@@ -527,6 +542,9 @@ class Engine:
             return
         run["samples"].append((sample.i, sample.q))
         if len(run["samples"]) == length and sample.step < STEPS:
+            if tones_held(self.config.npaths, self.last_tone_stored, self.busy):
+                self.status.tone_drop = 1
+                return
             self._write_tone(sample.ant, sample.step, sample.chan,
                              tone_average(run["samples"], self.config.tone_log2))
 
