@@ -49,7 +49,8 @@
       "+test=channels",
       "+test=fullscale",
       "+test=bist",
-      "+test=drift"
+      "+test=drift",
+      "+test=overrun"
     ]
   },
   "spec": "doc/spec.rst",

@@ -190,6 +190,8 @@ class Case:
         self.paths = paths
         self.samples = samples
         self.expect_peak = expect_peak
+        self.following = None
+        self.tone_file = False
         samples[0].idle = max(samples[0].idle, LEAD_IDLE)
 
         peers = [[(0, 0)] * model.STEPS for _ in range(4)]
@@ -218,6 +220,7 @@ class Case:
             engine.halves,
             peak,
             self.config.combine_shift,
+            engine.status.tone_drop,
         ]
 
 
@@ -444,7 +447,52 @@ def drift():
     return case
 
 
-CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift]
+# The next procedure's tones arrive while the stream holds this one, before
+# path 3 is combined and while it waits, on other channels at every step.
+# The bench then repeats the next procedure after BUSY falls.
+def overrun():
+    noise = Noise(1010)
+    order = noise.shuffle(CHANNELS)
+    order[40] = order[4]
+    rays = [[(1.0, 7.0), (0.5, 21.0)], [(1.0, 12.5)], [(1.0, 4.0), (0.6, 16.0)], [(1.0, 30.5)]]
+    drifts = [0.0017, -0.0021, 0.0009, -0.0030]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=4, tone_log2=0, drift_a=4, drift_b=40, recip=round(65536 / 36),
+                          combine_shift=10, cov_shift=3, mag_shift=2)
+    case = Case("overrun", config, paths, tone_sequence(noise, paths, 0))
+
+    for _ in range(100):
+        next_order = order_with_repeat(noise)
+        if all(mine != other for mine, other in zip(next_order, order)):
+            break
+    else:
+        raise SystemExit("overrun: no channel order differs from the first at every step")
+    next_rays = [[(1.0, 18.0)], [(1.0, 2.5), (0.4, 9.0)], [(1.0, 25.0)], [(1.0, 11.0), (0.7, 14.5)]]
+    next_drifts = [-0.0012, 0.0025, -0.0007, 0.0015]
+    next_paths = [Path(noise, next_order, ray, amplitude=1100.0, drift=rate)
+                  for ray, rate in zip(next_rays, next_drifts)]
+    next_config = model.Config(npaths=4, tone_log2=0, drift_a=0, drift_b=71, recip=round(65536 / 71),
+                               combine_shift=9, cov_shift=2, mag_shift=3)
+    next_samples = tone_sequence(noise, next_paths, 0)
+    case.following = Case("overrun/next", next_config, next_paths, next_samples)
+    case.tone_file = case.following.tone_file = True
+
+    # The same tones after BUSY falls must land, so that the hold is what
+    # keeps them out.
+    held = case.engine
+    stored = [held.local_tone(3, step) for step in range(model.STEPS)]
+    held.run_samples(next_samples)
+    if not held.status.tone_drop or [held.local_tone(3, step) for step in range(model.STEPS)] != stored:
+        raise SystemExit("overrun: the next procedure's tones are not held")
+    probe = model.Engine(config, case.peers).run_samples(case.samples)
+    probe.busy_falls()
+    probe.run_samples(next_samples)
+    if any(probe.local_tone(3, step) == stored[step] for step in range(model.STEPS)):
+        raise SystemExit("overrun: a tone of the next procedure equals the one it would replace")
+    return case
+
+
+CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun]
 
 
 # ---- phasor table reads ----------------------------------------------------------------
@@ -517,6 +565,13 @@ def write_case(root, case):
 
     write_hex(directory, "meta.hex", case.meta(), 8)
 
+    if case.tone_file:
+        tones = [model.pack_tone(engine.local_tone(path, step)) for path in range(4)
+                 for step in range(model.STEPS)]
+        write_hex(directory, "tone.hex", tones, 6)
+    if case.following is not None:
+        write_case(root, case.following)
+
 
 README = """\
 .. ============================================================================
@@ -550,7 +605,10 @@ corr.hex       correlator outcome of the last sounding window
 corr0.hex      ``corr`` case only, outcome of the first window
 corr1.hex      ``corr`` case only, outcome of the second window
 meta.hex       paths, beats, samples, OVERFLOW, SHORT_TONE, meaningful
-               halves, peak bin of path 0, COMBINE_SHIFT
+               halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP
+tone.hex       ``overrun`` cases only, 288 local tones {I[11:0], Q[11:0]}
+               as the tone SRAMs hold them after the procedure, index
+               path x 72 + step
 =============  ===========================================================
 
 A sample word holds the idle slots before the sample in bits 55:48, then
@@ -587,7 +645,16 @@ fullscale      1       1      tones of magnitude 2047 and 2048, combined to
 bist           1       2      one ray with drift
 drift          4       0      tones interleaved by path, a drift tone pair two
                               steps apart with a different drift on each path
+overrun        4       0      tones interleaved by path, drift from steps 4 and
+                              40; the tones of the procedure in ``next`` arrive
+                              while the results are held
 =============  ======  =====  ====================================================
+
+The ``overrun`` folder holds a second procedure in ``overrun/next``, with
+the same files. Its samples are delivered twice, first while the results
+of ``overrun`` are held, where the model drops every tone and sets
+``TONE_DROP``, and again after ``BUSY`` falls and a new ``START``. Its
+channel differs from that of ``overrun`` at every step.
 
 The sounding windows arm on the last sample of a tone, so the first
 correlator sample is the first sample with ``iq_tone`` at 0 after it.
@@ -606,9 +673,12 @@ def main():
     os.makedirs(root, exist_ok=True)
     for case in cases:
         write_case(root, case)
-        meta = case.meta()
-        print(f"{case.name:13s} paths {meta[0]}  beats {meta[1]:4d}  samples {meta[2]:5d}  "
-              f"overflow {meta[3]}  short {meta[4]}")
+        for written in (case, case.following):
+            if written is None:
+                continue
+            meta = written.meta()
+            print(f"{written.name:13s} paths {meta[0]}  beats {meta[1]:4d}  samples {meta[2]:5d}  "
+                  f"overflow {meta[3]}  short {meta[4]}  tone drop {meta[8]}")
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write(README)
 
