@@ -133,19 +133,31 @@ content of its inputs changes.
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size,
-the bench against the model, coverage, mutants, the four-state reset check,
-the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS with one ECO round. Run 16 ran the whole sign-off command on
-the result in both modes (`runs/signoff_16.rst`); it passed lock,
-design, size, bench, coverage, mutants, gatesim, equiv, structure,
-crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs,
-corners, parasitics, clocks, sdc, constrained, exceptions and goals, and
-left rtl, slack and electrical open against `signoff/pending`. The scan
-shift, four-state reset and floorplan checks passed on the final netlist
-and database.
+the bench against the model except the `overrun` run, coverage, mutants,
+the four-state reset check, the scan shift simulation, the constraints by
+mode, and the flow from the sources to GDS with one ECO round. Run 16 ran
+the whole sign-off command on the result in both modes
+(`runs/signoff_16.rst`); it passed lock, design, size, bench, coverage,
+mutants, gatesim, equiv, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
+constrained, exceptions and goals, and left rtl, slack and electrical open
+against `signoff/pending`. The scan shift, four-state reset and floorplan
+checks passed on the final netlist and database. Run 16 came before the
+tone hold of review finding 13 and its `overrun` run.
 
 Open:
 
+- The RTL does not hold tones once a procedure has all of its tones
+  (specification section 5.1, review finding 13), and has no `TONE_DROP`
+  bit. The bench run `overrun` therefore fails, and stands in
+  `signoff/pending`. The next procedure's tones, delivered while path 3
+  waits behind a held result half, overwrite path 3's tones, channels and
+  drift, so its results differ from the model, the tone SRAMs keep the next
+  procedure's tones, and `TONE_DROP` reads 0. The procedure started after
+  `BUSY` falls matches the model. While any run fails, the coverage and
+  mutants checks stop before they start ("does not pass"), so
+  `make test` fails on those two checks as well until the RTL takes the
+  rule.
 - Setup, recovery, hold, slew and capacitance miss at sign-off
   (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
   extraction on this block's long, crowded wires: fitted to run 16's
@@ -188,15 +200,17 @@ Open:
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
 - Four mutants survive the current draw of the mutation check, which passes
-  its bars (27 of 30 and 19 of 20). None changes what the ports show under
-  legal stimulus: a channel-table clock-gate clock inverted (the entry loads
-  the same value half a cycle early, and the specification forbids a rewrite
-  during a combine), a lost reset on a lane write-back control copy (its
-  input is reset and it acts only with a valid operation), one level of a
-  kept adder in the drift unit stuck at 0 (it needs values of 2^23 and more,
-  which 12-bit tones never reach), and a load/store accept flag stuck at 1
-  in the AXI offset-4 path (the request it copies is steady while an access
-  is open).
+  its bars (27 of 30 and 19 of 20, measured with the `overrun` run left
+  out). None changes what the ports show under legal stimulus, and the
+  check's proof does not settle any of them in its time. The table below
+  gives the reasons.
 - The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
   abstract writer rounds up to the site grid.
 - CI takes 24 to 37 minutes against the 20-minute aim.
+
+| Surviving mutant | Why no output changes |
+|---|---|
+| channel-table clock gate, clock inverted | The entry loads the same value half a cycle early, and the specification forbids a rewrite during a combine. |
+| lost reset on lane 0's write-back flag in the sequencer's last delay stage | The flop keeps its old value only until the first clock edge in a reset, where it loads the reset stage before it. The valid bit of its stage is reset, and the lane writes back only with valid. |
+| drift unit, generate of bits 23 to 26 of the rotation's y adder stuck at 0 | The generate can be 1 only when y reaches 2^23, or when a shifted x of 2^23 or more is added to a negative y. With 12-bit tones the drift product is at most 2^23 per part, and neither happens in the 16 rounds. The rounds that run free between rotations are reloaded before use. |
+| load/store AXI offset-4 flag loaded every cycle instead of on accept | The bridge loads its request only when the slave starts a core access, and the slave starts none before the previous one is answered, so the request is steady from accept to response. |
