@@ -179,8 +179,8 @@ requirements, entered as finding 14.
        a path below NPATHS sets the sticky ``TONE_DROP`` status bit.
        Firmware waits for ``BUSY`` low before the next peer writes and
        ``START``.
-     - open until the RTL follows: run ``overrun``, with ``res_ready`` held
-       low while the next procedure's tones arrive
+     - run ``overrun``: ``res_ready`` held low while the next procedure's
+       tones arrive
    * - 14
      - With tones in step order and the paths of a four-path procedure
        processed one after another, path 3 waits for paths 0 to 2. Path 0
