@@ -37,3 +37,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 18,grt,7dd877c,,,,,1995.8 x 1247.4,,-1.60,-4.75,,,,placement to global route with wire capacitance fitted to run 16 extraction (probe; scripts/rc_fit.py); slack on the fitted RC; repair stopped with RSZ-0062 (runs/grt_18.rst)
 19,grt,7dd877c,,,,,1995.8 x 1247.4,,,,,,,timing-driven global placement with the first fitted RC (probe): 0 buffers removed; wire +10% at global route; stopped with GRT-0116 at 20 overflow beside the tone SRAM pin rows (runs/grt_19_20.rst)
 20,grt,d2803d2,,,,,1995.8 x 1247.4,,,,,,,lane 0 without operand-A bypass and the tone hold; 20% slew and capacitance margins; first fitted RC (probe): stopped with GRT-0116 at 8 overflow beside u_tone_a's pin row (runs/grt_19_20.rst)
+21,ci-flow,7dd877c,,,,,1995.8 x 1247.4,,,,,,,CI flow through global placement at 4 threads with the early sign-off run: 16 min 48 s; floorplan check 62 passed with legality and the grid left to the detailed placement; early sign-off lock sdc constrained exceptions passed
+22,function,d2803d2,,,,,,,,,,,,tone hold and lane change: lock design bench (14 of 14 items with the overrun run) coverage and mutants (27 of 30 and 19 of 20) passed
