@@ -408,21 +408,24 @@ foreach inst $locked {
 check_placement
 
 # ---- routing ---------------------------------------------------------------------------
-# A net is routed again when its pins or any of its cells changed, and so is
-# every net on an SRAM or block pin: run 10's ECO stopped with DRT-1010
-# (non-orthogonal wires) on 31 such nets that it had kept.
-proc nets_to_route {block before_insts before_nets} {
+# A net is routed again when its pins or any of its cells changed.  Run 10's
+# ECO stopped with DRT-1010 (non-orthogonal wires) on 31 kept nets on SRAM or
+# block pins, so those are kept only on the first try: should the router
+# refuse them, they are routed again too.  Rerouting all of them (1,890 of
+# 1,963 nets in run 17) lengthened nets after the design repair and left
+# the slew and capacitance misses.
+proc nets_to_route {block before_insts before_nets with_macro_nets} {
   set names {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     set pins {}
-    set redo [expr {[llength [$net getBTerms]] > 0}]
+    set redo [expr {$with_macro_nets && [llength [$net getBTerms]] > 0}]
     foreach iterm [$net getITerms] {
       set inst  [$iterm getInst]
       set iname [$inst getName]
       lappend pins "$iname/[[$iterm getMTerm] getName]"
-      if {[[$inst getMaster] isBlock]} { set redo 1 }
+      if {$with_macro_nets && [[$inst getMaster] isBlock]} { set redo 1 }
       if {![dict exists $before_insts $iname] || [dict get $before_insts $iname] ne [inst_state $inst]} {
         set redo 1
       }
@@ -459,7 +462,7 @@ proc signal_nets {block} {
 if {[env_flag ECO_STRIP_ALL]} {
   set redo [signal_nets $block]
 } else {
-  set redo [nets_to_route $block $before_insts $before_nets]
+  set redo [nets_to_route $block $before_insts $before_nets 0]
 }
 utl::info FLW 973 "[strip_wires $redo] of [llength $redo] nets lose their wires and are routed again"
 global_route -end_incremental
@@ -468,12 +471,18 @@ set droute_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt -verbo
 if {[info exists ::env(OR_SEED)]} {
   lappend droute_args -or_seed $::env(OR_SEED)
 }
-# Should the router refuse a kept wire, every signal net is routed again
-# from its guides, which converged on run 11.
+# Should the router refuse a kept wire, the nets on SRAM and block pins are
+# routed again, and then every signal net from its guides, which converged
+# on run 11.
 if {[catch {detailed_route {*}$droute_args} message]} {
-  utl::warn FLW 974 "detailed route of the changed nets stopped ($message); routing every signal net again"
-  utl::info FLW 975 "[strip_wires [signal_nets $block]] nets lose their wires"
-  detailed_route {*}$droute_args
+  utl::warn FLW 974 "detailed route of the changed nets stopped ($message); routing the SRAM and port nets again"
+  set redo [nets_to_route $block $before_insts $before_nets 1]
+  utl::info FLW 975 "[strip_wires $redo] of [llength $redo] nets lose their wires"
+  if {[catch {detailed_route {*}$droute_args} message]} {
+    utl::warn FLW 977 "detailed route stopped again ($message); routing every signal net again"
+    utl::info FLW 978 "[strip_wires [signal_nets $block]] nets lose their wires"
+    detailed_route {*}$droute_args
+  }
 }
 for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
   detailed_route {*}$droute_args
