@@ -208,19 +208,23 @@ def check_pipeline():
     return errors
 
 
-def hold_samples(generator, npaths, first_channel, level):
+def hold_samples(generator, paths, first_channel, level, tone_log2=0, steps=range(model.STEPS)):
     samples = []
-    for step in range(model.STEPS):
-        for path in range(npaths):
+    for step in steps:
+        for path in paths:
             value = (level + generator.randint(-9, 9), generator.randint(-9, 9))
             channel = 2 + (first_channel + step) % 21
-            samples.append(model.Sample(*value, tone=1, ant=path, step=step, chan=channel))
+            samples += [model.Sample(*value, tone=1, ant=path, step=step, chan=channel)] * (1 << tone_log2)
     return samples
 
 
 def tone_state(engine):
     memory = [list(bank) for bank in engine.tone_memory]
     return memory, list(engine.channels), list(engine.increments)
+
+
+def flags(engine):
+    return engine.status.tone_drop, engine.status.short_tone
 
 
 # Tones of the next procedure arriving while BUSY change nothing and set
@@ -241,8 +245,8 @@ def check_tone_hold():
 
     config = model.Config(npaths=2, tone_log2=0, drift_a=3, drift_b=50, recip=1337)
     peers = [[(700, -300)] * model.STEPS for _ in range(4)]
-    current = hold_samples(generator, 2, 0, 1200)
-    following = hold_samples(generator, 4, 11, -900)
+    current = hold_samples(generator, range(2), 0, 1200)
+    following = hold_samples(generator, range(4), 11, -900)
 
     engine = model.Engine(config, peers).run_samples(current)
     before = tone_state(engine)
@@ -254,6 +258,8 @@ def check_tone_hold():
         errors.append("tones after the last step-71 tone while BUSY change the tones, channels or drift")
     if engine.beats() != beats:
         errors.append("tones after the last step-71 tone while BUSY change the results")
+    if engine.hold_from != len(current) - 1:
+        errors.append(f"hold from sample {engine.hold_from}, expected {len(current) - 1}")
 
     engine = model.Engine(config, peers).run_samples(current[:-1])
     engine.run_samples(following[:8])
@@ -268,6 +274,109 @@ def check_tone_hold():
     if engine.local_tone(3, 71) != (following[-1].i, following[-1].q) \
             or engine.channels[71] != following[-1].chan:
         errors.append("tones after BUSY fell are not written")
+
+    # step-71 tones of an earlier procedure
+    engine = model.Engine(config, peers, tone_memory=engine.tone_memory).run_samples(following[:1])
+    if engine.local_tone(0, 0) != (following[0].i, following[0].q):
+        errors.append("a procedure's first tone is held by the step-71 tones of the one before")
+    return errors
+
+
+# A tone judged between the step-71 tones of two paths is written, the one
+# right after the last is dropped.
+def check_hold_order():
+    generator = random.Random(17)
+    errors = []
+    config = model.Config(npaths=2, tone_log2=0)
+    peers = [[(500, 200)] * model.STEPS for _ in range(4)]
+    current = hold_samples(generator, range(2), 3, 1000)
+    early = model.Sample(-333, 222, tone=1, ant=0, step=5, chan=9)
+    late = model.Sample(-444, 111, tone=1, ant=0, step=6, chan=9)
+
+    engine = model.Engine(config, peers).run_samples(current[:-1] + [early, current[-1], late])
+    if engine.local_tone(0, 5) != (-333, 222):
+        errors.append("a tone judged before the last step-71 tone is not written")
+    if engine.local_tone(0, 6) == (-444, 111) or not engine.status.tone_drop:
+        errors.append("the tone judged right after the last step-71 tone is not dropped")
+    if engine.hold_from != len(current):
+        errors.append(f"hold from sample {engine.hold_from}, expected {len(current)}")
+    return errors
+
+
+# With NPATHS = 2 the step-71 tones of antennas 2 and 3 come after the hold
+# has begun. They and later tones of those antennas are dropped silently.
+def check_hold_paths():
+    generator = random.Random(19)
+    errors = []
+    config = model.Config(npaths=2, tone_log2=0)
+    peers = [[(400, -100)] * model.STEPS for _ in range(4)]
+    current = hold_samples(generator, range(4), 0, 800)
+    following = hold_samples(generator, (2, 3), 7, -600, steps=range(12))
+
+    engine = model.Engine(config, peers).run_samples(current)
+    if engine.status.tone_drop:
+        errors.append("the step-71 tones of antennas 2 and 3 set TONE_DROP with NPATHS = 2")
+    for path in (2, 3):
+        memory, address = model.tone_address(path, 71)
+        if engine.tone_memory[memory][address] is not None:
+            errors.append(f"the step-71 tone of antenna {path} is written during the hold")
+        memory, address = model.tone_address(path, 70)
+        if engine.tone_memory[memory][address] is None:
+            errors.append(f"the step-70 tone of antenna {path} is not written before the hold")
+    before = tone_state(engine)
+    engine.run_samples(following)
+    if engine.status.tone_drop or tone_state(engine) != before:
+        errors.append("tones of antennas 2 and 3 during the hold are written or set TONE_DROP")
+    return errors
+
+
+def short_run(path, step):
+    return model.Sample(5, -5, tone=1, ant=path, step=step, chan=30)
+
+
+# Short runs during the hold set no SHORT_TONE; one of a path below NPATHS
+# sets TONE_DROP.
+def check_hold_short_runs():
+    generator = random.Random(23)
+    errors = []
+    config = model.Config(npaths=2, tone_log2=1)
+    peers = [[(300, 300)] * model.STEPS for _ in range(4)]
+    current = hold_samples(generator, range(2), 5, 900, tone_log2=1)
+    end = model.Sample(0, 0, tone=0)
+
+    engine = model.Engine(config, peers).run_samples(current[:2] + [short_run(1, 60)] + current[2:])
+    if flags(engine) != (0, 1):
+        errors.append(f"a short run before the hold gives TONE_DROP and SHORT_TONE {flags(engine)}, expected (0, 1)")
+
+    engine = model.Engine(config, peers).run_samples(current + [short_run(2, 4), short_run(3, 4), end])
+    if flags(engine) != (0, 0):
+        errors.append(f"short runs of antennas 2 and 3 during the hold give {flags(engine)}, expected (0, 0)")
+    engine.run_samples([short_run(1, 9), end])
+    if flags(engine) != (1, 0):
+        errors.append(f"a short run of path 1 during the hold gives {flags(engine)}, expected (1, 0)")
+    return errors
+
+
+# Dropped tones of the drift steps leave the increment of the waiting path.
+def check_hold_drift():
+    generator = random.Random(29)
+    errors = []
+    config = model.Config(npaths=2, tone_log2=0, drift_a=3, drift_b=50, recip=1337)
+    peers = [[(600, 100)] * model.STEPS for _ in range(4)]
+    current = hold_samples(generator, range(2), 0, 1100)
+    following = hold_samples(generator, range(2), 4, -700, steps=(3, 50))
+    following[1].i, following[3].i = 300, -1500
+
+    engine = model.Engine(config, peers).run_samples(current)
+    increment = engine.increments[1]
+    engine.run_samples(following)
+    if engine.increments[1] != increment:
+        errors.append("dropped tones of DRIFT_A and DRIFT_B change the increment of path 1")
+    tone_a = (following[1].i, following[1].q)
+    tone_b = (following[3].i, following[3].q)
+    if model.drift_increment(engine.local_tone(1, 3), tone_b, config.recip) == increment \
+            or model.drift_increment(tone_a, tone_b, config.recip) == increment:
+        errors.append("the dropped drift tones of the check would give path 1's increment")
     return errors
 
 
@@ -283,6 +392,10 @@ CHECKS = [
     check_combine,
     check_pipeline,
     check_tone_hold,
+    check_hold_order,
+    check_hold_paths,
+    check_hold_short_runs,
+    check_hold_drift,
 ]
 
 
@@ -290,8 +403,22 @@ def truncating_shift(value, shift):
     return value >> shift
 
 
-def never_held(npaths, last_tone_stored, busy):
+def never_held(npaths, last_tone_judged, busy):
     return False
+
+
+# The first text of the rule: every dropped tone sets TONE_DROP, and a short
+# run sets SHORT_TONE also during the hold.
+def first_text_judge(engine, path, step, channel, value):
+    if value is None:
+        engine.status.short_tone = 1
+        return
+    if model.tones_held(engine.config.npaths, engine.last_tone_judged, engine.busy):
+        engine.status.tone_drop = 1
+        return
+    if step == model.STEPS - 1:
+        engine.last_tone_judged[path] = True
+    engine._write_tone(path, step, channel, value)
 
 
 def main():
@@ -301,6 +428,9 @@ def main():
     if "--no-tone-hold" in sys.argv[1:]:
         model.tones_held = never_held
         print("model tone hold removed")
+    if "--first-hold-text" in sys.argv[1:]:
+        model.Engine._judge = first_text_judge
+        print("model tone hold as first written")
 
     failed = 0
     for check in CHECKS:

@@ -138,10 +138,12 @@ def tone_address(path, step):
 
 # ---- tone hold --------------------------------------------------------------------
 
-# From the first tone after every path of the armed procedure has stored its
-# step-71 tone until BUSY falls, a completed average is dropped.
-def tones_held(npaths, last_tone_stored, busy):
-    return busy and all(last_tone_stored[:npaths])
+# Tones and short runs are judged in sample order: a tone at its 2^k-th
+# sample, a short run at the sample that ends it. The hold covers every one
+# judged after each path below NPATHS has had its step-71 tone judged since
+# START, until BUSY falls.
+def tones_held(npaths, last_tone_judged, busy):
+    return busy and all(last_tone_judged[:npaths])
 
 
 # ---- drift estimate ----------------------------------------------------------------
@@ -492,17 +494,21 @@ class Sample:
 
 # One START, then the samples in time order. BUSY falls when the hardware
 # has sent the last path, which the model cannot time, so the caller says
-# when with busy_falls().
+# when with busy_falls(). The tone SRAMs keep their words over START, so a
+# procedure may begin with the memory that an earlier one left.
 class Engine:
 
-    def __init__(self, config, peers):
+    def __init__(self, config, peers, tone_memory=None):
         self.config = config
         self.peers = peers
         self.status = Status()
-        self.tone_memory = [[None] * 256, [None] * 256]
+        if tone_memory is None:
+            tone_memory = [[None] * 256, [None] * 256]
+        self.tone_memory = [list(bank) for bank in tone_memory]
         self.channels = [0] * STEPS
         self.increments = [0] * 4
-        self.last_tone_stored = [False] * 4
+        self.last_tone_judged = [False] * 4
+        self.hold_from = None           # sample whose tone completed the set
         self.paths = []
         self.next_path = 0
         self.mag_memory = [0] * 256
@@ -521,14 +527,15 @@ class Engine:
         value = self.tone_memory[memory][address]
         return (0, 0) if value is None else value
 
+    # A short run is judged at the sample that ends it, before that sample
+    # joins a run of its own.
     def _end_run(self):
         run = self.run
         self.run = None
         if run is not None and len(run["samples"]) < (1 << self.config.tone_log2):
-            if run["step"] < STEPS:
-                self.status.short_tone = 1
+            self._judge(run["ant"], run["step"], None, None)
 
-    def _tone_sample(self, sample):
+    def _tone_sample(self, sample, index):
         run = self.run
         if run is not None and (run["ant"], run["step"]) != (sample.ant, sample.step):
             self._end_run()
@@ -541,12 +548,25 @@ class Engine:
         if len(run["samples"]) >= length:
             return
         run["samples"].append((sample.i, sample.q))
-        if len(run["samples"]) == length and sample.step < STEPS:
-            if tones_held(self.config.npaths, self.last_tone_stored, self.busy):
+        if len(run["samples"]) == length:
+            self._judge(sample.ant, sample.step, sample.chan,
+                        tone_average(run["samples"], self.config.tone_log2))
+            if self.hold_from is None and all(self.last_tone_judged[:self.config.npaths]):
+                self.hold_from = index
+
+    # A value of None is a short run, which the hold drops like a tone. Only
+    # a whole step-71 tone counts towards the hold.
+    def _judge(self, path, step, channel, value):
+        if tones_held(self.config.npaths, self.last_tone_judged, self.busy):
+            if path < self.config.npaths:
                 self.status.tone_drop = 1
-                return
-            self._write_tone(sample.ant, sample.step, sample.chan,
-                             tone_average(run["samples"], self.config.tone_log2))
+            return
+        if value is None:
+            self.status.short_tone = 1
+            return
+        if step == STEPS - 1:
+            self.last_tone_judged[path] = True
+        self._write_tone(path, step, channel, value)
 
     def _write_tone(self, path, step, channel, value):
         memory, address = tone_address(path, step)
@@ -557,9 +577,7 @@ class Engine:
             self.increments[path] = drift_increment(
                 self.local_tone(path, self.config.drift_a), value, self.config.recip)
 
-        if step == STEPS - 1:
-            self.last_tone_stored[path] = True
-        while self.next_path < self.config.npaths and self.last_tone_stored[self.next_path]:
+        while self.next_path < self.config.npaths and self.last_tone_judged[self.next_path]:
             self._process(self.next_path)
             self.next_path += 1
 
@@ -589,7 +607,7 @@ class Engine:
         if sample.tone:
             if sample.step >= STEPS:
                 return
-            self._tone_sample(sample)
+            self._tone_sample(sample, index)
         else:
             self._end_run()
             if self.correlator.armed:
