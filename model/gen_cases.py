@@ -184,7 +184,7 @@ def ideal_deviation(amplitude):
 # ---- case assembly ------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, config, paths, samples, expect_peak=None):
+    def __init__(self, name, config, paths, samples, expect_peak=None, tone_memory=None):
         self.name = name
         self.config = config
         self.paths = paths
@@ -198,7 +198,7 @@ class Case:
         for index, path in enumerate(paths):
             peers[index] = list(path.peer)
         self.peers = peers
-        self.engine = model.Engine(config, peers).run_samples(samples)
+        self.engine = model.Engine(config, peers, tone_memory).run_samples(samples)
 
     def peak_bin(self):
         mags = self.engine.paths[0]["mags"]
@@ -221,7 +221,14 @@ class Case:
             peak,
             self.config.combine_shift,
             engine.status.tone_drop,
+            NONE if engine.hold_from is None else engine.hold_from,
         ]
+
+    def procedures(self):
+        case = self
+        while case is not None:
+            yield case
+            case = case.following
 
 
 def window_words(window):
@@ -234,6 +241,14 @@ def window_words(window):
 
 
 # ---- the cases ------------------------------------------------------------------------
+
+def different_order(noise, order, name):
+    for _ in range(100):
+        next_order = order_with_repeat(noise)
+        if all(mine != other for mine, other in zip(next_order, order)):
+            return next_order
+    raise SystemExit(f"{name}: no channel order differs from the first at every step")
+
 
 def workload():
     noise = Noise(101)
@@ -461,12 +476,7 @@ def overrun():
                           combine_shift=10, cov_shift=3, mag_shift=2)
     case = Case("overrun", config, paths, tone_sequence(noise, paths, 0))
 
-    for _ in range(100):
-        next_order = order_with_repeat(noise)
-        if all(mine != other for mine, other in zip(next_order, order)):
-            break
-    else:
-        raise SystemExit("overrun: no channel order differs from the first at every step")
+    next_order = different_order(noise, order, "overrun")
     next_rays = [[(1.0, 18.0)], [(1.0, 2.5), (0.4, 9.0)], [(1.0, 25.0)], [(1.0, 11.0), (0.7, 14.5)]]
     next_drifts = [-0.0012, 0.0025, -0.0007, 0.0015]
     next_paths = [Path(noise, next_order, ray, amplitude=1100.0, drift=rate)
@@ -474,7 +484,8 @@ def overrun():
     next_config = model.Config(npaths=4, tone_log2=0, drift_a=0, drift_b=71, recip=round(65536 / 71),
                                combine_shift=9, cov_shift=2, mag_shift=3)
     next_samples = tone_sequence(noise, next_paths, 0)
-    case.following = Case("overrun/next", next_config, next_paths, next_samples)
+    case.following = Case("overrun/next", next_config, next_paths, next_samples,
+                          tone_memory=case.engine.tone_memory)
     case.tone_file = case.following.tone_file = True
 
     # The same tones after BUSY falls must land, so that the hold is what
@@ -489,6 +500,17 @@ def overrun():
     probe.run_samples(next_samples)
     if any(probe.local_tone(3, step) == stored[step] for step in range(model.STEPS)):
         raise SystemExit("overrun: a tone of the next procedure equals the one it would replace")
+
+    # Path 3 waits while the next procedure's tones of DRIFT_A and DRIFT_B
+    # arrive. Either of them taken by the drift unit would move its bins.
+    increment = held.increments[3]
+    dropped = {step: probe.local_tone(3, step) for step in (config.drift_a, config.drift_b)}
+    for tone_a in (stored[config.drift_a], dropped[config.drift_a]):
+        slipped = model.drift_increment(tone_a, dropped[config.drift_b], config.recip)
+        result = model.process_path(stored, case.peers[3], held.channels, slipped, config,
+                                    model.Status())
+        if slipped == increment or result["beats"] == held.paths[3]["beats"]:
+            raise SystemExit("overrun: a dropped drift tone would leave path 3's results as they are")
     return case
 
 
@@ -514,7 +536,7 @@ def twiddle_reads():
 
 def combine_reads(case):
     reads = set()
-    for path in case.engine.paths:
+    for path in (path for procedure in case.procedures() for path in procedure.engine.paths):
         for step in range(model.STEPS):
             reads |= table_reads(model.drift_phase(step, path["increment"]))
     return reads
@@ -566,8 +588,13 @@ def write_case(root, case):
     write_hex(directory, "meta.hex", case.meta(), 8)
 
     if case.tone_file:
-        tones = [model.pack_tone(engine.local_tone(path, step)) for path in range(4)
-                 for step in range(model.STEPS)]
+        tones = []
+        for path in range(4):
+            for step in range(model.STEPS):
+                memory, address = model.tone_address(path, step)
+                if engine.tone_memory[memory][address] is None:
+                    raise SystemExit(f"{case.name}: tone word of path {path} step {step} never written")
+                tones.append(model.pack_tone(engine.tone_memory[memory][address]))
         write_hex(directory, "tone.hex", tones, 6)
     if case.following is not None:
         write_case(root, case.following)
@@ -605,10 +632,12 @@ corr.hex       correlator outcome of the last sounding window
 corr0.hex      ``corr`` case only, outcome of the first window
 corr1.hex      ``corr`` case only, outcome of the second window
 meta.hex       paths, beats, samples, OVERFLOW, SHORT_TONE, meaningful
-               halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP
-tone.hex       ``overrun`` cases only, 288 local tones {I[11:0], Q[11:0]}
-               as the tone SRAMs hold them after the procedure, index
-               path x 72 + step
+               halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP, the
+               line of ``samples.hex`` whose tone begins the hold
+               (0xFFFF_FFFF if none)
+tone.hex       ``overrun`` cases only, 288 local tones
+               {I[11:0], Q[11:0]} as the tone SRAMs hold them after the
+               procedure, index path x 72 + step
 =============  ===========================================================
 
 A sample word holds the idle slots before the sample in bits 55:48, then
@@ -673,9 +702,7 @@ def main():
     os.makedirs(root, exist_ok=True)
     for case in cases:
         write_case(root, case)
-        for written in (case, case.following):
-            if written is None:
-                continue
+        for written in case.procedures():
             meta = written.meta()
             print(f"{written.name:13s} paths {meta[0]}  beats {meta[1]:4d}  samples {meta[2]:5d}  "
                   f"overflow {meta[3]}  short {meta[4]}  tone drop {meta[8]}")
