@@ -50,7 +50,8 @@
       "+test=fullscale",
       "+test=bist",
       "+test=drift",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=hold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -514,7 +514,124 @@ def overrun():
     return case
 
 
-CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun]
+# ---- tone hold edges -------------------------------------------------------------------
+
+def tones_in_hold(case):
+    return [sample for sample in case.samples[case.engine.hold_from + 1:] if sample.tone]
+
+
+def end_of_runs():
+    return model.Sample(0, 0, tone=0)
+
+
+# Short runs alone arrive during the hold of a four-path procedure at
+# TONE_LOG2 = 1. Each is a dropped tone, so TONE_DROP rises and SHORT_TONE
+# does not.
+def hold_short(noise):
+    order = order_with_repeat(noise)
+    rays = [[(1.0, 6.0), (0.5, 15.0)], [(1.0, 10.0)], [(1.0, 2.5), (0.6, 28.0)], [(1.0, 19.0)]]
+    drifts = [0.0012, -0.0016, 0.0021, -0.0009]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=4, tone_log2=1, drift_a=0, drift_b=71, recip=round(65536 / 71),
+                          combine_shift=10, cov_shift=3, mag_shift=2)
+    runs = [(0, 12), (1, 12), (2, 30), (3, 30), (1, 47), (0, 65)]
+    tail = [model.Sample(*paths[path].tone_samples(noise, step, 1)[0], tone=1, ant=path, step=step,
+                         chan=order[step]) for path, step in runs]
+    samples = tone_sequence(noise, paths, 1)
+    case = Case("hold/short", config, paths, samples + tail + [end_of_runs()])
+
+    status = case.engine.status
+    if (status.tone_drop, status.short_tone) != (1, 0) or len(tones_in_hold(case)) != len(runs):
+        raise SystemExit("hold/short: the short runs are not all in the hold")
+    if model.Engine(config, case.peers).run_samples(samples).status.tone_drop:
+        raise SystemExit("hold/short: TONE_DROP is set without the short runs")
+    return case
+
+
+# The next procedure's first tone is at the pins in the slot after the last
+# step-71 tone, which is also DRIFT_B, while path 0 loads its tones from the
+# same SRAM. Step 0 has a channel of its own, so that the first held tone,
+# written, would empty a bin of path 1.
+def hold_step71(noise, before):
+    order = noise.shuffle(CHANNELS)
+    order[71] = order[5]
+    rays = [[(1.0, 13.0), (0.4, 24.0)], [(1.0, 5.5), (0.5, 9.0)]]
+    drifts = [-0.0019, 0.0014]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=2, tone_log2=0, drift_a=5, drift_b=71, recip=round(65536 / 66),
+                          combine_shift=10, cov_shift=2, mag_shift=1)
+
+    next_order = different_order(noise, order, "hold/step71")
+    next_paths = [Path(noise, next_order, [(1.0, 20.0)], amplitude=1000.0, drift=0.0023),
+                  Path(noise, next_order, [(1.0, 3.0)], amplitude=1000.0, drift=-0.0011)]
+    samples = tone_sequence(noise, paths, 0)
+    tail = tone_sequence(noise, next_paths, 0)
+    case = Case("hold/step71", config, paths, samples + tail, tone_memory=before.engine.tone_memory)
+
+    engine = case.engine
+    first = tail[0]
+    if engine.hold_from != len(samples) - 1 or first.idle or (first.ant, first.step) != (0, 0):
+        raise SystemExit("hold/step71: the next procedure's first tone is not in the next slot")
+    if engine.local_tone(0, 0) == (first.i, first.q):
+        raise SystemExit("hold/step71: the first held tone equals the one it would replace")
+    channels = list(engine.channels)
+    channels[first.step] = first.chan
+    locals_ = [engine.local_tone(1, step) for step in range(model.STEPS)]
+    slipped = model.process_path(locals_, case.peers[1], channels, engine.increments[1], config,
+                                 model.Status())
+    if slipped["beats"] == engine.paths[1]["beats"]:
+        raise SystemExit("hold/step71: the first held tone written would leave path 1's results")
+    return case
+
+
+# NPATHS = 2 while the radio sends four antennas in each step. The step-71
+# tones of antennas 2 and 3 come after the hold has begun, and so do the
+# next procedure's first tones and short runs of those antennas. All are
+# dropped and none sets TONE_DROP.
+def hold_antennas(noise, before):
+    order = order_with_repeat(noise)
+    rays = [[(1.0, 8.5), (0.6, 12.0)], [(1.0, 17.0)], [(1.0, 4.0)], [(1.0, 26.0)]]
+    drifts = [0.0008, -0.0024, 0.0017, 0.0005]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=2, tone_log2=1, drift_a=0, drift_b=71, recip=round(65536 / 71),
+                          combine_shift=11, cov_shift=4, mag_shift=0)
+
+    next_order = different_order(noise, order, "hold/antennas")
+    next_paths = [Path(noise, next_order, [(1.0, ray)], amplitude=1000.0) for ray in (7.0, 22.0)]
+    samples = tone_sequence(noise, paths, 1)
+    tail = tone_sequence(noise, next_paths, 1, range(8))
+    for sample in tail:
+        sample.ant += 2
+    tail += [model.Sample(*next_paths[path - 2].tone_samples(noise, 8, 1)[0], tone=1, ant=path,
+                          step=8, chan=next_order[8]) for path in (2, 3)]
+    case = Case("hold/antennas", config, paths, samples + tail + [end_of_runs()],
+                tone_memory=before.engine.tone_memory)
+
+    engine = case.engine
+    status = engine.status
+    held = len(tail) + 2 * (1 << config.tone_log2)
+    if (status.tone_drop, status.short_tone) != (0, 0) or len(tones_in_hold(case)) != held:
+        raise SystemExit("hold/antennas: the tones of antennas 2 and 3 are not all in the hold")
+    dropped = samples[engine.hold_from + 1:] + tail[:-2]
+    for first in range(0, len(dropped), 1 << config.tone_log2):
+        run = dropped[first:first + (1 << config.tone_log2)]
+        value = model.tone_average([(sample.i, sample.q) for sample in run], config.tone_log2)
+        if value == engine.local_tone(run[0].ant, run[0].step):
+            raise SystemExit(f"hold/antennas: a dropped tone of antenna {run[0].ant} equals its word")
+    return case
+
+
+def hold():
+    noise = Noise(1111)
+    case = hold_short(noise)
+    case.following = hold_step71(noise, case)
+    case.following.following = hold_antennas(noise, case.following)
+    for procedure in case.procedures():
+        procedure.tone_file = True
+    return case
+
+
+CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun, hold]
 
 
 # ---- phasor table reads ----------------------------------------------------------------
@@ -635,7 +752,7 @@ meta.hex       paths, beats, samples, OVERFLOW, SHORT_TONE, meaningful
                halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP, the
                line of ``samples.hex`` whose tone begins the hold
                (0xFFFF_FFFF if none)
-tone.hex       ``overrun`` cases only, 288 local tones
+tone.hex       ``overrun`` and ``hold`` cases only, 288 local tones
                {I[11:0], Q[11:0]} as the tone SRAMs hold them after the
                procedure, index path x 72 + step
 =============  ===========================================================
@@ -677,6 +794,8 @@ drift          4       0      tones interleaved by path, a drift tone pair two
 overrun        4       0      tones interleaved by path, drift from steps 4 and
                               40; the tones of the procedure in ``next`` arrive
                               while the results are held
+hold           2 or 4  0 or 1 three procedures, each followed during its hold by
+                              tones that the hold drops
 =============  ======  =====  ====================================================
 
 The ``overrun`` folder holds a second procedure in ``overrun/next``, with
@@ -684,6 +803,21 @@ the same files. Its samples are delivered twice, first while the results
 of ``overrun`` are held, where the model drops every tone and sets
 ``TONE_DROP``, and again after ``BUSY`` falls and a new ``START``. Its
 channel differs from that of ``overrun`` at every step.
+
+The ``hold`` run has no files of its own. Its three procedures run in the
+order below, and each one's ``samples.hex`` goes on after the line that
+begins the hold, so those samples arrive while the procedure still
+processes.
+
+=============  ======  =====  ====================================================
+Procedure      Paths   k      Samples after the hold begins
+=============  ======  =====  ====================================================
+hold/short     4       1      six short runs of all four paths, no whole tone
+hold/step71    2       0      the next procedure's tones from the slot after the
+                              last step-71 tone, which is also DRIFT_B
+hold/antennas  2       1      the step-71 tones of antennas 2 and 3, then whole
+                              tones and short runs of those antennas alone
+=============  ======  =====  ====================================================
 
 The sounding windows arm on the last sample of a tone, so the first
 correlator sample is the first sample with ``iq_tone`` at 0 after it.
