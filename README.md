@@ -148,31 +148,23 @@ content of its inputs changes.
 ## Status
 
 Closed: the specification, the reference model, the whole RTL at full size,
-the bench against the model except the `overrun` run, coverage, mutants,
-the four-state reset check, the scan shift simulation, the constraints by
-mode, and the flow from the sources to GDS with one ECO round. Run 16 ran
-the whole sign-off command on the result in both modes
-(`runs/signoff_16.rst`); it passed lock, design, size, bench, coverage,
-mutants, gatesim, equiv, structure, crossings, placement, macros, grid,
-routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc,
-constrained, exceptions and goals, and left rtl, slack and electrical open
-against `signoff/pending`. The scan shift, four-state reset and floorplan
-checks passed on the final netlist and database. Run 16 came before the
-tone hold of review finding 13 and its `overrun` run.
+the bench against the model, coverage, mutants, the four-state reset check,
+the scan shift simulation, the constraints by mode, and the flow from the
+sources to GDS with one ECO round. Run 16 ran the whole sign-off command on
+the result in both modes (`runs/signoff_16.rst`); it passed lock, design,
+size, bench, coverage, mutants, gatesim, equiv, structure, crossings,
+placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
+parasitics, clocks, sdc, constrained, exceptions and goals, and left rtl,
+slack and electrical open against `signoff/pending`. The scan shift,
+four-state reset and floorplan checks passed on the final netlist and
+database. Run 16 came before the tone hold of review finding 13. The bench
+covers the hold with two runs: `overrun` delivers the next procedure's tones
+while path 3 waits behind a held result half, and `hold` sends short runs, a
+tone in the slot after the last step-71 tone, and tones of antennas at or
+above NPATHS during the hold (specification section 5.1).
 
 Open:
 
-- The RTL does not hold tones once a procedure has all of its tones
-  (specification section 5.1, review finding 13), and has no `TONE_DROP`
-  bit. The bench run `overrun` therefore fails, and stands in
-  `signoff/pending`. The next procedure's tones, delivered while path 3
-  waits behind a held result half, overwrite path 3's tones, channels and
-  drift, so its results differ from the model, the tone SRAMs keep the next
-  procedure's tones, and `TONE_DROP` reads 0. The procedure started after
-  `BUSY` falls matches the model. While any run fails, the coverage and
-  mutants checks stop before they start ("does not pass"), so
-  `make test` fails on those two checks as well until the RTL takes the
-  rule.
 - Setup, recovery, hold, slew and capacitance miss at sign-off
   (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
   extraction on this block's long, crowded wires: fitted to run 16's
@@ -217,9 +209,9 @@ Open:
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
 - Four mutants survive the current draw of the mutation check, which passes
-  its bars (27 of 30 and 19 of 20, measured with the `overrun` run left
-  out). None changes what the ports show under legal stimulus, and the
-  check's proof does not settle any of them in its time. The table below
+  its bars (27 of 30 and 19 of 20, with all eleven bench runs). None
+  changes what the ports show under legal stimulus, and the check's proof
+  does not settle any of them in its time. The table below
   gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
   `write_timing_model` does not carry. On run 16 their input setup and hold
