@@ -184,7 +184,7 @@ def ideal_deviation(amplitude):
 # ---- case assembly ------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, config, paths, samples, expect_peak=None):
+    def __init__(self, name, config, paths, samples, expect_peak=None, tone_memory=None):
         self.name = name
         self.config = config
         self.paths = paths
@@ -198,7 +198,7 @@ class Case:
         for index, path in enumerate(paths):
             peers[index] = list(path.peer)
         self.peers = peers
-        self.engine = model.Engine(config, peers).run_samples(samples)
+        self.engine = model.Engine(config, peers, tone_memory).run_samples(samples)
 
     def peak_bin(self):
         mags = self.engine.paths[0]["mags"]
@@ -221,7 +221,14 @@ class Case:
             peak,
             self.config.combine_shift,
             engine.status.tone_drop,
+            NONE if engine.hold_from is None else engine.hold_from,
         ]
+
+    def procedures(self):
+        case = self
+        while case is not None:
+            yield case
+            case = case.following
 
 
 def window_words(window):
@@ -234,6 +241,14 @@ def window_words(window):
 
 
 # ---- the cases ------------------------------------------------------------------------
+
+def different_order(noise, order, name):
+    for _ in range(100):
+        next_order = order_with_repeat(noise)
+        if all(mine != other for mine, other in zip(next_order, order)):
+            return next_order
+    raise SystemExit(f"{name}: no channel order differs from the first at every step")
+
 
 def workload():
     noise = Noise(101)
@@ -461,12 +476,7 @@ def overrun():
                           combine_shift=10, cov_shift=3, mag_shift=2)
     case = Case("overrun", config, paths, tone_sequence(noise, paths, 0))
 
-    for _ in range(100):
-        next_order = order_with_repeat(noise)
-        if all(mine != other for mine, other in zip(next_order, order)):
-            break
-    else:
-        raise SystemExit("overrun: no channel order differs from the first at every step")
+    next_order = different_order(noise, order, "overrun")
     next_rays = [[(1.0, 18.0)], [(1.0, 2.5), (0.4, 9.0)], [(1.0, 25.0)], [(1.0, 11.0), (0.7, 14.5)]]
     next_drifts = [-0.0012, 0.0025, -0.0007, 0.0015]
     next_paths = [Path(noise, next_order, ray, amplitude=1100.0, drift=rate)
@@ -474,7 +484,8 @@ def overrun():
     next_config = model.Config(npaths=4, tone_log2=0, drift_a=0, drift_b=71, recip=round(65536 / 71),
                                combine_shift=9, cov_shift=2, mag_shift=3)
     next_samples = tone_sequence(noise, next_paths, 0)
-    case.following = Case("overrun/next", next_config, next_paths, next_samples)
+    case.following = Case("overrun/next", next_config, next_paths, next_samples,
+                          tone_memory=case.engine.tone_memory)
     case.tone_file = case.following.tone_file = True
 
     # The same tones after BUSY falls must land, so that the hold is what
@@ -489,10 +500,138 @@ def overrun():
     probe.run_samples(next_samples)
     if any(probe.local_tone(3, step) == stored[step] for step in range(model.STEPS)):
         raise SystemExit("overrun: a tone of the next procedure equals the one it would replace")
+
+    # Path 3 waits while the next procedure's tones of DRIFT_A and DRIFT_B
+    # arrive. Either of them taken by the drift unit would move its bins.
+    increment = held.increments[3]
+    dropped = {step: probe.local_tone(3, step) for step in (config.drift_a, config.drift_b)}
+    for tone_a in (stored[config.drift_a], dropped[config.drift_a]):
+        slipped = model.drift_increment(tone_a, dropped[config.drift_b], config.recip)
+        result = model.process_path(stored, case.peers[3], held.channels, slipped, config,
+                                    model.Status())
+        if slipped == increment or result["beats"] == held.paths[3]["beats"]:
+            raise SystemExit("overrun: a dropped drift tone would leave path 3's results as they are")
     return case
 
 
-CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun]
+# ---- tone hold edges -------------------------------------------------------------------
+
+def tones_in_hold(case):
+    return [sample for sample in case.samples[case.engine.hold_from + 1:] if sample.tone]
+
+
+def end_of_runs():
+    return model.Sample(0, 0, tone=0)
+
+
+# Short runs alone arrive during the hold of a four-path procedure at
+# TONE_LOG2 = 1. Each is a dropped tone, so TONE_DROP rises and SHORT_TONE
+# does not.
+def hold_short(noise):
+    order = order_with_repeat(noise)
+    rays = [[(1.0, 6.0), (0.5, 15.0)], [(1.0, 10.0)], [(1.0, 2.5), (0.6, 28.0)], [(1.0, 19.0)]]
+    drifts = [0.0012, -0.0016, 0.0021, -0.0009]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=4, tone_log2=1, drift_a=0, drift_b=71, recip=round(65536 / 71),
+                          combine_shift=10, cov_shift=3, mag_shift=2)
+    runs = [(0, 12), (1, 12), (2, 30), (3, 30), (1, 47), (0, 65)]
+    tail = [model.Sample(*paths[path].tone_samples(noise, step, 1)[0], tone=1, ant=path, step=step,
+                         chan=order[step]) for path, step in runs]
+    samples = tone_sequence(noise, paths, 1)
+    case = Case("hold/short", config, paths, samples + tail + [end_of_runs()])
+
+    status = case.engine.status
+    if (status.tone_drop, status.short_tone) != (1, 0) or len(tones_in_hold(case)) != len(runs):
+        raise SystemExit("hold/short: the short runs are not all in the hold")
+    if model.Engine(config, case.peers).run_samples(samples).status.tone_drop:
+        raise SystemExit("hold/short: TONE_DROP is set without the short runs")
+    return case
+
+
+# The next procedure's first tone is at the pins in the slot after the last
+# step-71 tone, which is also DRIFT_B, while path 0 loads its tones from the
+# same SRAM. Step 0 has a channel of its own, so that the first held tone,
+# written, would empty a bin of path 1.
+def hold_step71(noise, before):
+    order = noise.shuffle(CHANNELS)
+    order[71] = order[5]
+    rays = [[(1.0, 13.0), (0.4, 24.0)], [(1.0, 5.5), (0.5, 9.0)]]
+    drifts = [-0.0019, 0.0014]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=2, tone_log2=0, drift_a=5, drift_b=71, recip=round(65536 / 66),
+                          combine_shift=10, cov_shift=2, mag_shift=1)
+
+    next_order = different_order(noise, order, "hold/step71")
+    next_paths = [Path(noise, next_order, [(1.0, 20.0)], amplitude=1000.0, drift=0.0023),
+                  Path(noise, next_order, [(1.0, 3.0)], amplitude=1000.0, drift=-0.0011)]
+    samples = tone_sequence(noise, paths, 0)
+    tail = tone_sequence(noise, next_paths, 0)
+    case = Case("hold/step71", config, paths, samples + tail, tone_memory=before.engine.tone_memory)
+
+    engine = case.engine
+    first = tail[0]
+    if engine.hold_from != len(samples) - 1 or first.idle or (first.ant, first.step) != (0, 0):
+        raise SystemExit("hold/step71: the next procedure's first tone is not in the next slot")
+    if engine.local_tone(0, 0) == (first.i, first.q):
+        raise SystemExit("hold/step71: the first held tone equals the one it would replace")
+    channels = list(engine.channels)
+    channels[first.step] = first.chan
+    locals_ = [engine.local_tone(1, step) for step in range(model.STEPS)]
+    slipped = model.process_path(locals_, case.peers[1], channels, engine.increments[1], config,
+                                 model.Status())
+    if slipped["beats"] == engine.paths[1]["beats"]:
+        raise SystemExit("hold/step71: the first held tone written would leave path 1's results")
+    return case
+
+
+# NPATHS = 2 while the radio sends four antennas in each step. The step-71
+# tones of antennas 2 and 3 come after the hold has begun, and so do the
+# next procedure's first tones and short runs of those antennas. All are
+# dropped and none sets TONE_DROP.
+def hold_antennas(noise, before):
+    order = order_with_repeat(noise)
+    rays = [[(1.0, 8.5), (0.6, 12.0)], [(1.0, 17.0)], [(1.0, 4.0)], [(1.0, 26.0)]]
+    drifts = [0.0008, -0.0024, 0.0017, 0.0005]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    config = model.Config(npaths=2, tone_log2=1, drift_a=0, drift_b=71, recip=round(65536 / 71),
+                          combine_shift=11, cov_shift=4, mag_shift=0)
+
+    next_order = different_order(noise, order, "hold/antennas")
+    next_paths = [Path(noise, next_order, [(1.0, ray)], amplitude=1000.0) for ray in (7.0, 22.0)]
+    samples = tone_sequence(noise, paths, 1)
+    tail = tone_sequence(noise, next_paths, 1, range(8))
+    for sample in tail:
+        sample.ant += 2
+    tail += [model.Sample(*next_paths[path - 2].tone_samples(noise, 8, 1)[0], tone=1, ant=path,
+                          step=8, chan=next_order[8]) for path in (2, 3)]
+    case = Case("hold/antennas", config, paths, samples + tail + [end_of_runs()],
+                tone_memory=before.engine.tone_memory)
+
+    engine = case.engine
+    status = engine.status
+    held = len(tail) + 2 * (1 << config.tone_log2)
+    if (status.tone_drop, status.short_tone) != (0, 0) or len(tones_in_hold(case)) != held:
+        raise SystemExit("hold/antennas: the tones of antennas 2 and 3 are not all in the hold")
+    dropped = samples[engine.hold_from + 1:] + tail[:-2]
+    for first in range(0, len(dropped), 1 << config.tone_log2):
+        run = dropped[first:first + (1 << config.tone_log2)]
+        value = model.tone_average([(sample.i, sample.q) for sample in run], config.tone_log2)
+        if value == engine.local_tone(run[0].ant, run[0].step):
+            raise SystemExit(f"hold/antennas: a dropped tone of antenna {run[0].ant} equals its word")
+    return case
+
+
+def hold():
+    noise = Noise(1111)
+    case = hold_short(noise)
+    case.following = hold_step71(noise, case)
+    case.following.following = hold_antennas(noise, case.following)
+    for procedure in case.procedures():
+        procedure.tone_file = True
+    return case
+
+
+CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun, hold]
 
 
 # ---- phasor table reads ----------------------------------------------------------------
@@ -514,7 +653,7 @@ def twiddle_reads():
 
 def combine_reads(case):
     reads = set()
-    for path in case.engine.paths:
+    for path in (path for procedure in case.procedures() for path in procedure.engine.paths):
         for step in range(model.STEPS):
             reads |= table_reads(model.drift_phase(step, path["increment"]))
     return reads
@@ -566,8 +705,13 @@ def write_case(root, case):
     write_hex(directory, "meta.hex", case.meta(), 8)
 
     if case.tone_file:
-        tones = [model.pack_tone(engine.local_tone(path, step)) for path in range(4)
-                 for step in range(model.STEPS)]
+        tones = []
+        for path in range(4):
+            for step in range(model.STEPS):
+                memory, address = model.tone_address(path, step)
+                if engine.tone_memory[memory][address] is None:
+                    raise SystemExit(f"{case.name}: tone word of path {path} step {step} never written")
+                tones.append(model.pack_tone(engine.tone_memory[memory][address]))
         write_hex(directory, "tone.hex", tones, 6)
     if case.following is not None:
         write_case(root, case.following)
@@ -605,10 +749,12 @@ corr.hex       correlator outcome of the last sounding window
 corr0.hex      ``corr`` case only, outcome of the first window
 corr1.hex      ``corr`` case only, outcome of the second window
 meta.hex       paths, beats, samples, OVERFLOW, SHORT_TONE, meaningful
-               halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP
-tone.hex       ``overrun`` cases only, 288 local tones {I[11:0], Q[11:0]}
-               as the tone SRAMs hold them after the procedure, index
-               path x 72 + step
+               halves, peak bin of path 0, COMBINE_SHIFT, TONE_DROP, the
+               line of ``samples.hex`` whose tone begins the hold
+               (0xFFFF_FFFF if none)
+tone.hex       ``overrun`` and ``hold`` cases only, 288 local tones
+               {I[11:0], Q[11:0]} as the tone SRAMs hold them after the
+               procedure, index path x 72 + step
 =============  ===========================================================
 
 A sample word holds the idle slots before the sample in bits 55:48, then
@@ -648,6 +794,8 @@ drift          4       0      tones interleaved by path, a drift tone pair two
 overrun        4       0      tones interleaved by path, drift from steps 4 and
                               40; the tones of the procedure in ``next`` arrive
                               while the results are held
+hold           2 or 4  0 or 1 three procedures, each followed during its hold by
+                              tones that the hold drops
 =============  ======  =====  ====================================================
 
 The ``overrun`` folder holds a second procedure in ``overrun/next``, with
@@ -655,6 +803,21 @@ the same files. Its samples are delivered twice, first while the results
 of ``overrun`` are held, where the model drops every tone and sets
 ``TONE_DROP``, and again after ``BUSY`` falls and a new ``START``. Its
 channel differs from that of ``overrun`` at every step.
+
+The ``hold`` run has no files of its own. Its three procedures run in the
+order below, and each one's ``samples.hex`` goes on after the line that
+begins the hold, so those samples arrive while the procedure still
+processes.
+
+=============  ======  =====  ====================================================
+Procedure      Paths   k      Samples after the hold begins
+=============  ======  =====  ====================================================
+hold/short     4       1      six short runs of all four paths, no whole tone
+hold/step71    2       0      the next procedure's tones from the slot after the
+                              last step-71 tone, which is also DRIFT_B
+hold/antennas  2       1      the step-71 tones of antennas 2 and 3, then whole
+                              tones and short runs of those antennas alone
+=============  ======  =====  ====================================================
 
 The sounding windows arm on the last sample of a tone, so the first
 correlator sample is the first sample with ``iq_tone`` at 0 after it.
@@ -673,9 +836,7 @@ def main():
     os.makedirs(root, exist_ok=True)
     for case in cases:
         write_case(root, case)
-        for written in (case, case.following):
-            if written is None:
-                continue
+        for written in case.procedures():
             meta = written.meta()
             print(f"{written.name:13s} paths {meta[0]}  beats {meta[1]:4d}  samples {meta[2]:5d}  "
                   f"overflow {meta[3]}  short {meta[4]}  tone drop {meta[8]}")
