@@ -179,8 +179,9 @@ requirements, entered as finding 14.
        a path below NPATHS sets the sticky ``TONE_DROP`` status bit.
        Firmware waits for ``BUSY`` low before the next peer writes and
        ``START``.
-     - run ``overrun``: ``res_ready`` held low while the next procedure's
-       tones arrive
+     - runs ``overrun`` (``res_ready`` held low while the next procedure's
+       tones arrive) and ``hold`` (short runs, the slot after the last
+       step-71 tone, and antennas at or above NPATHS during the hold)
    * - 14
      - With tones in step order and the paths of a four-path procedure
        processed one after another, path 3 waits for paths 0 to 2. Path 0
