@@ -203,8 +203,8 @@ they are judged.
 Tones are held once the procedure has all of its tones. The hold begins with
 the first tone judged after every path of the armed procedure (paths 0 to
 NPATHS - 1) has had a whole step-71 tone judged since the latest ``START``
-(a short run does not count), and
-it ends when ``BUSY`` falls. A tone judged during the hold is dropped. It is
+(a short run does not count), and it ends when ``BUSY`` falls. A tone judged
+during the hold is dropped. It is
 written neither to the tone SRAM nor to the channel table, the drift unit
 does not use it as T_A or T_B, and a short run sets no ``SHORT_TONE``. A
 dropped tone of a path below NPATHS sets the sticky ``TONE_DROP`` status bit,
