@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION))
 
-.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
+.PHONY: all synth floorplan place cts grt route eco finish views signoff power-sources rf-ports copies copies-selftest picture picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow
 
 all: place
 
@@ -185,6 +185,8 @@ signoff: views
 	tail -n 3 $(OWN_OUT)/outline.log; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
+	$(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || failed="$$failed copies"; \
+	tail -n 1 $(OWN_OUT)/copies.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
@@ -211,6 +213,23 @@ RF_SPEF ?= $(if $(filter %6_final.odb,$(RF_DB)),$(RESULTS)/6_final.spef)
 rf-ports:
 	RF_DB=$(RF_DB) RF_SDC=flow/weevil_csre_func.sdc RF_SPEF=$(RF_SPEF) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/report_rf_ports.tcl
+
+# ============================================================================
+# Register copies
+# ============================================================================
+
+# Every register copied for fan-out keeps a flip-flop of its own through
+# synthesis, and drives no more loads than scripts/register_copies.txt
+# allows, counted through buffers and inverters.  The self-test merges two
+# copies as Yosys would and must see the check fail.
+COPIES_NETLIST ?= $(RESULTS)/1_2_yosys.v
+COPIES_LIST    := scripts/register_copies.txt
+
+copies:
+	python3 scripts/register_fanout.py $(COPIES_NETLIST) $(COPIES_LIST) --work $(BUILD_DIR)/copies
+
+copies-selftest:
+	python3 scripts/register_fanout.py --selftest $(COPIES_NETLIST) $(COPIES_LIST) --work $(BUILD_DIR)/copies_selftest
 
 # ============================================================================
 # Checks
@@ -247,6 +266,7 @@ check-floorplan-selftest:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-flow: place
+	$(MAKE) --no-print-directory copies
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
 

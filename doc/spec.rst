@@ -379,15 +379,17 @@ from cycle *t* + 2.
 
 The register file holds 16 complex words. It has 2 x LANES + 1 read ports
 (two per lane and the store port) and LANES + 1 write ports (one per lane and
-the load port). The load port writes one entry per cycle from any SRAM
-capture register, even or odd half, or from a tone word unpacked into a
-complex word (local or peer, each 12-bit part sign-extended to 16 bits). The
-store port reads one entry per cycle, or takes one lane's write-back, and
-writes half or all of an SRAM word by bit mask. A write by two ports to one
-entry in one cycle is a schedule error. The lower-numbered lane wins, and the
-sticky ``RF_CONFLICT`` bit is set. The schedule never reads an entry in the
-cycle a lane writes it except through the bypass, and the register file
-asserts this in simulation.
+the load port). Each lane read port takes its entry a cycle ahead and
+registers the one-hot select beside its multiplexer, in one copy for each 16
+data bits, so that no select drives more than 16 gates. The load port writes
+one entry per cycle from any SRAM capture register, even or odd half, or from
+a tone word unpacked into a complex word (local or peer, each 12-bit part
+sign-extended to 16 bits). The store port reads one entry per cycle, or takes
+one lane's write-back, and writes half or all of an SRAM word by bit mask. A
+write by two ports to one entry in one cycle is a schedule error. The
+lower-numbered lane wins, and the sticky ``RF_CONFLICT`` bit is set. The
+schedule never reads an entry in the cycle a lane writes it except through
+the bypass, and the register file asserts this in simulation.
 
 6.3 Schedule
 ------------

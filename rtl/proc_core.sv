@@ -88,7 +88,8 @@ module proc_core
   logic                          store_copy;
   logic [63:0]                   store_q;
 
-  logic [2*LANES*RF_ENTRIES-1:0] read_pick;
+  logic [2*LANES-1:0]            read_valid;
+  logic [2*LANES*4-1:0]          read_entry;
   logic [2*LANES*32-1:0]         read_data;
   logic [LANES-1:0]              lane_write;
   logic [LANES*4-1:0]            lane_entry;
@@ -161,13 +162,14 @@ module proc_core
     .op_a_index      (op_a_index),
     .op_b_source     (op_b_source),
     .op_b_index      (op_b_index),
-    .read_pick       (read_pick),
     .op_write_back   (op_write_back),
     .op_shift        (op_shift),
     .op_wide         (op_wide),
     .op_rf_write     (op_rf_write),
     .op_rf_entry     (op_rf_entry),
     .phase           (phase),
+    .read_valid      (read_valid),
+    .read_entry      (read_entry),
     .store_valid     (store_valid),
     .store_pick      (store_pick),
     .store_mem       (store_mem),
@@ -202,7 +204,8 @@ module proc_core
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .read_pick     (read_pick),
+    .read_valid    (read_valid),
+    .read_entry    (read_entry),
     .read_data     (read_data),
     .lane_write    (lane_write),
     .lane_entry    (lane_entry),

@@ -9,8 +9,9 @@ module regfile
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  // ---- lane read ports, 2n and 2n+1 for lane n, one-hot entry select ----
-  input  logic [2*LANES*RF_ENTRIES-1:0] read_pick,
+  // ---- lane read ports, 2n and 2n+1 for lane n, entry a cycle ahead ----
+  input  logic [2*LANES-1:0]            read_valid,
+  input  logic [2*LANES*4-1:0]          read_entry,
   output logic [2*LANES*32-1:0]         read_data,
 
   // ---- lane write ports, from wb_q, with a one-hot copy of the entry ----
@@ -112,21 +113,45 @@ module regfile
   // Read ports
   // ============================================================================
 
-  always_comb begin
-    for (int p = 0; p < 2 * LANES; p++) begin
-      read_data[p*32 +: 32] = 32'd0;
-      for (int e = 0; e < RF_ENTRIES; e++) begin
-        read_data[p*32 +: 32] |= {32{read_pick[p*RF_ENTRIES + e]}} & entry_q[e];
-      end
-    end
-  end
+  // Each port registers its one-hot select beside its multiplexer, in one
+  // copy per group of 16 data bits, so that no select drives more than 16
+  // gates.  Keep stops synthesis from merging the copies.
+  localparam int READ_GROUPS = 2;
+  localparam int GROUP_BITS  = 32 / READ_GROUPS;
 
-  // A lane reading an entry in the cycle a lane writes it gets the old value
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2 * LANES; p++) begin
+  for (genvar p = 0; p < 2 * LANES; p++) begin : g_read
+    logic [RF_ENTRIES-1:0] pick;
+
+    assign pick = read_valid[p] ? (RF_ENTRIES'(1) << read_entry[p*4 +: 4]) : '0;
+
+    for (genvar g = 0; g < READ_GROUPS; g++) begin : g_group
+      logic [RF_ENTRIES-1:0] pick_q;
+      logic [GROUP_BITS-1:0] data;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pick_q <= '0;
+        end else begin
+          pick_q <= pick;
+        end
+      end
+
+      always_comb begin
+        data = '0;
+        for (int e = 0; e < RF_ENTRIES; e++) begin
+          data |= {GROUP_BITS{pick_q[e]}} & entry_q[e][g*GROUP_BITS +: GROUP_BITS];
+        end
+      end
+
+      assign read_data[p*32 + g*GROUP_BITS +: GROUP_BITS] = data;
+    end
+
+    // A lane reading an entry in the cycle a lane writes it gets the old value
+    always_ff @(posedge clk) begin
       for (int n = 0; n < LANES; n++) begin
         if (rst_n && lane_write[n]) begin
-          assert (!read_pick[p*RF_ENTRIES + lane_entry[n*4 +: 4]])
+          assert (!g_group[0].pick_q[lane_entry[n*4 +: 4]])
             else $error("lane %0d reads entry %0d through the register file while lane %0d writes it",
                         p / 2, lane_entry[n*4 +: 4], n);
         end

@@ -47,13 +47,16 @@ module sequencer
   output logic [LANES*4-1:0]            op_a_index,
   output logic [LANES*2-1:0]            op_b_source,
   output logic [LANES*4-1:0]            op_b_index,
-  output logic [2*LANES*RF_ENTRIES-1:0] read_pick,
   output logic [LANES-1:0]              op_write_back,
   output logic [LANES*5-1:0]            op_shift,
   output logic [LANES-1:0]              op_wide,
   output logic [LANES-1:0]              op_rf_write,
   output logic [LANES*4-1:0]            op_rf_entry,
   output logic [9:0]                    phase,
+
+  // ---- register-file reads, a cycle before RD ----
+  output logic [2*LANES-1:0]            read_valid,
+  output logic [2*LANES*4-1:0]          read_entry,
 
   // ---- store command, in the cycle the store port register loads ----
   output logic                          store_valid,
@@ -1092,24 +1095,27 @@ module sequencer
     end
   end
 
-  // ---- register file selects, one-hot beside the last line stage ----
-  // Read port 2n is operand A of lane n and port 2n + 1 operand B. Store
-  // select bits 0 to 15 pick an entry, the bits above a lane's write-back.
+  // ---- register-file reads, a cycle before RD ----
+  // Read port 2n is operand A of lane n and port 2n + 1 operand B.  The
+  // register file registers the one-hot selects beside its multiplexers.
+  always_comb begin
+    read_valid = '0;
+    read_entry = '0;
+    for (int n = 0; n < 2; n++) begin
+      read_valid[2*n]            = lane_line_q[LANE_DELAY-1][n].valid && !lane_line_q[LANE_DELAY-1][n].a_bypass;
+      read_valid[2*n+1]          = lane_line_q[LANE_DELAY-1][n].valid && (lane_line_q[LANE_DELAY-1][n].b_source == B_REGISTER);
+      read_entry[(2*n)*4 +: 4]   = lane_line_q[LANE_DELAY-1][n].a_index;
+      read_entry[(2*n+1)*4 +: 4] = lane_line_q[LANE_DELAY-1][n].b_index;
+    end
+  end
+
+  // ---- store select, one-hot beside the last line stage ----
+  // Bits 0 to 15 pick an entry, the bits above a lane's write-back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pick  <= '0;
       store_pick <= '0;
     end else begin
-      read_pick  <= '0;
       store_pick <= '0;
-      for (int n = 0; n < 2; n++) begin
-        if (lane_line_q[LANE_DELAY-1][n].valid && !lane_line_q[LANE_DELAY-1][n].a_bypass) begin
-          read_pick[(2*n)*RF_ENTRIES + lane_line_q[LANE_DELAY-1][n].a_index] <= 1'b1;
-        end
-        if (lane_line_q[LANE_DELAY-1][n].valid && (lane_line_q[LANE_DELAY-1][n].b_source == B_REGISTER)) begin
-          read_pick[(2*n+1)*RF_ENTRIES + lane_line_q[LANE_DELAY-1][n].b_index] <= 1'b1;
-        end
-      end
       if (store_line_q[STORE_DELAY-1].valid) begin
         case (store_line_q[STORE_DELAY-1].source)
           SOURCE_ENTRY : store_pick[store_line_q[STORE_DELAY-1].select] <= 1'b1;
