@@ -431,22 +431,44 @@ neither side depends on the phase.
 Each domain has an asynchronous active-low reset port (``rst_core_n``,
 ``rst_fabric_n``). A ``reset_sync`` in the domain asserts the domain reset
 asynchronously and releases it two edges after the port rises. The core
-reset has three branches (processing core, west units, correlator side), and
-each branch has a synchronizer of its own, so that no branch's recovery path
-crosses the whole die. A release close to a clock edge can reach the branches
-one edge apart. This is harmless, since the engine is idle after a core reset
-until ``START`` arrives through the bridge, which opens later. The core clock
-also samples both reset ports in flops, without an asynchronous clear, and
-forms from them a registered synchronous clear, ``bridge_clear``, in one copy
-for the core and one for each half of the bridge. It clears both bridge
-halves, any access waiting in them and every flop whose output the other
-domain reads. The fabric clock samples its own reset the same way for the
-configuration registers. An asynchronous reset therefore never changes a flop
-that feeds the other domain at an untimed moment, and every path from the
-clear to its users is timed. In ``test_mode`` the domain resets are taken
-from the reset ports directly. The sampled clears have no test-mode bypass,
-since they reach their users only through scan flops. Interface section 5 gives
-what each reset alone does at the ports.
+reset has one branch for each group of units in the table below, 15 at two
+lanes. Each branch has its own two-stage synchronizer and its own test-mode
+selection, which sit with its units, so that no recovery path crosses the
+die and no selection drives more than about 500 reset pins before the flow
+buffers it. A release close to a clock edge can reach the branches one edge
+apart. This is harmless, since the engine is idle after a core reset until
+``START`` arrives through the bridge, which opens later.
+
+=====================  ===========================================================
+Branch                 Units
+=====================  ===========================================================
+``BRANCH_SCHEDULE``    sequencer schedule: state, slot decode, channel and bins
+``BRANCH_LANE_LINE``   sequencer lane and phasor delay lines
+``BRANCH_STORE_LINE``  sequencer load and store delay lines, store select
+``BRANCH_REGISTERS``   sequencer core registers, status and configuration shadow
+``BRANCH_REGFILE``     register file, with its read selects
+``BRANCH_LOAD_STORE``  load/store
+``BRANCH_RESULT``      result streamer
+``BRANCH_LANE`` + n    lane n
+``BRANCH_BIST``        BIST access
+``BRANCH_CORR``        correlator bank and timestamp pipe
+``BRANCH_ATTACK``      attack detector
+``BRANCH_TONE``        IQ input and tone unit
+``BRANCH_CHAN``        channel table
+``BRANCH_DRIFT``       drift unit
+=====================  ===========================================================
+
+The core clock also samples both reset ports in flops, without an
+asynchronous clear, and forms from them a registered synchronous clear,
+``bridge_clear``, in one copy for the core and one for each half of the
+bridge. It clears both bridge halves, any access waiting in them and every
+flop whose output the other domain reads. The fabric clock samples its own
+reset the same way for the configuration registers. An asynchronous reset
+therefore never changes a flop that feeds the other domain at an untimed
+moment, and every path from the clear to its users is timed. In ``test_mode``
+the domain resets are taken from the reset ports directly. The sampled clears
+have no test-mode bypass, since they reach their users only through scan
+flops. Interface section 5 gives what each reset alone does at the ports.
 
 7.3 Modes
 ---------

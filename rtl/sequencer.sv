@@ -6,7 +6,10 @@ module sequencer
   import weevil_pkg::*;
 (
   input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                          rst_schedule_n,
+  input  logic                          rst_lane_line_n,
+  input  logic                          rst_store_line_n,
+  input  logic                          rst_registers_n,
   input  logic                          bridge_clear,
   input  logic                          scan_en,
 
@@ -348,8 +351,8 @@ module sequencer
   assign read_slot  = slot_q + 9'd3;
   assign chan_rstep = chan_rstep_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       chan_rstep_q        <= 7'd0;
       chan_q              <= 7'd0;
       chan_valid_q        <= 1'b0;
@@ -380,8 +383,8 @@ module sequencer
   assign lookup_index = 7'(slot_q + 9'd2 - 9'(ZERO_START));
   assign written_bins = {53'd0, written_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       lookup_low_q  <= 7'd0;
       lookup_high_q <= 7'd0;
       zero_half_q   <= 2'b00;
@@ -875,8 +878,8 @@ module sequencer
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       state_copy_q <= STATE_IDLE;
     end else begin
       state_copy_q <= state_next;
@@ -884,8 +887,8 @@ module sequencer
   end
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       state_q      <= STATE_IDLE;
       slot_q       <= 9'd0;
       stage_q      <= 3'd0;
@@ -934,8 +937,8 @@ module sequencer
   assign lag_next[0]    = {3'd0, pass_next, 1'b0};
   assign lag_next[1]    = {3'd0, pass_next, 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       last_slot_q               <= 1'b1;
       tone_slot_q               <= 1'b0;
       lane1_slot_q              <= 1'b0;
@@ -999,8 +1002,8 @@ module sequencer
   // ---- drift phase and written bins of the combine ----
   // Both start over in every idle cycle, so the last idle cycle, the one
   // that starts the path, loads its increment.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
       phi_q       <= 24'd0;
       increment_q <= 24'd0;
       written_q   <= '0;
@@ -1025,9 +1028,25 @@ module sequencer
   logic [9:0] phase_line_q [PHASE_DELAY+1];
   store_op_t store_line_q [STORE_DELAY+1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // ---- load and store lines ----
+  always_ff @(posedge clk or negedge rst_store_line_n) begin
+    if (!rst_store_line_n) begin
       load_op_q <= '0;
+      for (int d = 0; d <= STORE_DELAY; d++) begin
+        store_line_q[d] <= '0;
+      end
+    end else begin
+      load_op_q       <= next_load;
+      store_line_q[0] <= next_store;
+      for (int d = 1; d <= STORE_DELAY; d++) begin
+        store_line_q[d] <= store_line_q[d-1];
+      end
+    end
+  end
+
+  // ---- lane and phase lines ----
+  always_ff @(posedge clk or negedge rst_lane_line_n) begin
+    if (!rst_lane_line_n) begin
       for (int d = 0; d <= LANE_DELAY; d++) begin
         lane_line_q[d][0] <= '0;
         lane_line_q[d][1] <= '0;
@@ -1035,24 +1054,16 @@ module sequencer
       for (int d = 0; d <= PHASE_DELAY; d++) begin
         phase_line_q[d] <= 10'd0;
       end
-      for (int d = 0; d <= STORE_DELAY; d++) begin
-        store_line_q[d] <= '0;
-      end
     end else begin
-      load_op_q          <= next_load;
-      lane_line_q[0][0]  <= next_lane[0];
-      lane_line_q[0][1]  <= next_lane[1];
-      phase_line_q[0]    <= next_phase;
-      store_line_q[0]    <= next_store;
+      lane_line_q[0][0] <= next_lane[0];
+      lane_line_q[0][1] <= next_lane[1];
+      phase_line_q[0]   <= next_phase;
       for (int d = 1; d <= LANE_DELAY; d++) begin
         lane_line_q[d][0] <= lane_line_q[d-1][0];
         lane_line_q[d][1] <= lane_line_q[d-1][1];
       end
       for (int d = 1; d <= PHASE_DELAY; d++) begin
         phase_line_q[d] <= phase_line_q[d-1];
-      end
-      for (int d = 1; d <= STORE_DELAY; d++) begin
-        store_line_q[d] <= store_line_q[d-1];
       end
     end
   end
@@ -1111,8 +1122,8 @@ module sequencer
 
   // ---- store select, one-hot beside the last line stage ----
   // Bits 0 to 15 pick an entry, the bits above a lane's write-back.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_store_line_n) begin
+    if (!rst_store_line_n) begin
       store_pick <= '0;
     end else begin
       store_pick <= '0;
@@ -1172,8 +1183,8 @@ module sequencer
   // is served a cycle later from the request that the bridge still holds.
   // The request stays up until the cycle after the response, so the two
   // cycles after an accept take nothing new.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       accept_q           <= 1'b0;
       accept_hold_q      <= 1'b0;
       write_cmd_q        <= 1'b0;
@@ -1191,8 +1202,8 @@ module sequencer
   end
 
   // ---- address decode of the access, for its response ----
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       core_range_q <= 1'b0;
       write_q      <= 1'b0;
       offset_q     <= 7'd0;
@@ -1233,8 +1244,8 @@ module sequencer
                         state_q == STATE_HELD,
                         busy_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       busy_q       <= 1'b0;
       path_q       <= 2'd0;
       tone_done_q  <= 4'd0;
@@ -1292,8 +1303,8 @@ module sequencer
     .gclk        (cfg_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge cfg_clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       cfg <= '0;
     end else begin
       cfg <= cfg_live;
@@ -1340,16 +1351,16 @@ module sequencer
 
   // The bridge takes the response data only with the valid, so the clear
   // leaves the data alone.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       bus_resp_valid <= 1'b0;
     end else begin
       bus_resp_valid <= accept_q && !bridge_clear;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
       bus_resp <= '0;
     end else if (accept_q) begin
       bus_resp.resp  <= response;

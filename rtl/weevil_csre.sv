@@ -70,11 +70,6 @@ module weevil_csre
   // Resets
   // ============================================================================
 
-  localparam int BRANCH_PROC = 0;
-  localparam int BRANCH_WEST = 1;
-  localparam int BRANCH_CORR = 2;
-  localparam int BRANCHES    = 3;
-
   logic [BRANCHES-1:0] core_rst_n;
   logic                fabric_rst_n;
   logic                core_clear;
@@ -85,6 +80,10 @@ module weevil_csre
   logic                core_half_clear_q;
   logic                fabric_half_clear_q;
 
+  // ---- core reset branches ----
+  // Each unit group has a branch of its own, with its own release register
+  // and test-mode selection, so that no branch drives more than about 500
+  // reset pins and each recovery tree stays inside its group.
   reset_sync #(
     .COPIES (BRANCHES)
   ) u_rst_core (
@@ -163,7 +162,7 @@ module weevil_csre
 
   iq_input u_iq_input (
     .clk      (clk_core),
-    .rst_n    (core_rst_n[BRANCH_WEST]),
+    .rst_n    (core_rst_n[BRANCH_TONE]),
     .iq_valid (iq_valid),
     .iq_i     (iq_i),
     .iq_q     (iq_q),
@@ -177,7 +176,7 @@ module weevil_csre
 
   tone_unit u_tone_unit (
     .clk             (clk_core),
-    .rst_n           (core_rst_n[BRANCH_WEST]),
+    .rst_n           (core_rst_n[BRANCH_TONE]),
     .cfg             (cfg),
     .sample          (sample),
     .tone_write      (tone_write),
@@ -194,7 +193,7 @@ module weevil_csre
 
   chan_table u_chan_table (
     .clk     (clk_core),
-    .rst_n   (core_rst_n[BRANCH_WEST]),
+    .rst_n   (core_rst_n[BRANCH_CHAN]),
     .scan_en (scan_en),
     .we      (chan_we),
     .wstep   (chan_step),
@@ -205,7 +204,7 @@ module weevil_csre
 
   drift_unit u_drift_unit (
     .clk        (clk_core),
-    .rst_n      (core_rst_n[BRANCH_WEST]),
+    .rst_n      (core_rst_n[BRANCH_DRIFT]),
     .cfg        (cfg),
     .start      (start),
     .tone_event (tone_event),
@@ -231,7 +230,7 @@ module weevil_csre
 
   attack_detector u_attack_detector (
     .clk         (clk_core),
-    .rst_n       (core_rst_n[BRANCH_CORR]),
+    .rst_n       (core_rst_n[BRANCH_ATTACK]),
     .cfg         (cfg),
     .arm         (corr_arm),
     .disc_valid  (disc_valid),
@@ -274,7 +273,7 @@ module weevil_csre
 
   proc_core u_proc (
     .clk             (clk_core),
-    .rst_n           (core_rst_n[BRANCH_PROC]),
+    .rst_n           (core_rst_n[PROC_BRANCHES-1:0]),
     .bridge_clear    (proc_clear_q),
     .scan_en         (scan_en),
     .cfg_live        (cfg_live),
@@ -419,7 +418,7 @@ module weevil_csre
 
   bist_access u_bist (
     .clk            (clk_core),
-    .rst_n          (core_rst_n[BRANCH_CORR]),
+    .rst_n          (core_rst_n[BRANCH_BIST]),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_addr      (bist_addr),

@@ -13,6 +13,26 @@ package weevil_pkg;
   parameter int SEQ_BITS   = 128;
   parameter int TS_LATENCY = 8;
 
+  // ---- core reset branches ----------------------------------------------------
+  // The processing core takes branches 0 to PROC_BRANCHES - 1, one per lane
+  // from BRANCH_LANE on.
+  parameter int BRANCH_SCHEDULE    = 0;
+  parameter int BRANCH_LANE_LINE   = 1;
+  parameter int BRANCH_STORE_LINE  = 2;
+  parameter int BRANCH_REGISTERS   = 3;
+  parameter int BRANCH_REGFILE     = 4;
+  parameter int BRANCH_LOAD_STORE  = 5;
+  parameter int BRANCH_RESULT      = 6;
+  parameter int BRANCH_LANE        = 7;
+  parameter int PROC_BRANCHES      = BRANCH_LANE + LANES;
+  parameter int BRANCH_BIST        = PROC_BRANCHES;
+  parameter int BRANCH_CORR        = PROC_BRANCHES + 1;
+  parameter int BRANCH_ATTACK      = PROC_BRANCHES + 2;
+  parameter int BRANCH_TONE        = PROC_BRANCHES + 3;
+  parameter int BRANCH_CHAN        = PROC_BRANCHES + 4;
+  parameter int BRANCH_DRIFT       = PROC_BRANCHES + 5;
+  parameter int BRANCHES           = PROC_BRANCHES + 6;
+
   // ---- SRAM select codes ------------------------------------------------------
   parameter logic [2:0] MEM_TONE_A = 3'd0;
   parameter logic [2:0] MEM_TONE_B = 3'd1;
