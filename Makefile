@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization clock-report
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization clock-report copies copies-selftest
 
 all: place
 
@@ -226,6 +226,8 @@ signoff: views
 	tail -n 16 $(OWN_OUT)/rf_ports.log; \
 	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
 	tail -n 20 $(OWN_OUT)/views_check.log; \
+	$(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || failed="$$failed copies"; \
+	tail -n 1 $(OWN_OUT)/copies.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
@@ -333,6 +335,23 @@ clock-report:
 	done
 
 # ============================================================================
+# Register copies
+# ============================================================================
+
+# Every register copied for fan-out keeps a flip-flop of its own through
+# synthesis, and drives no more loads than scripts/register_copies.txt
+# allows, counted through buffers and inverters.  The self-test merges two
+# copies as Yosys would and must see the check fail.
+COPIES_NETLIST ?= $(RESULTS)/1_2_yosys.v
+COPIES_LIST    := scripts/register_copies.txt
+
+copies:
+	python3 scripts/register_fanout.py $(COPIES_NETLIST) $(COPIES_LIST) --work $(BUILD_DIR)/copies
+
+copies-selftest:
+	python3 scripts/register_fanout.py --selftest $(COPIES_NETLIST) $(COPIES_LIST) --work $(BUILD_DIR)/copies_selftest
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -370,6 +389,7 @@ check-floorplan-selftest:
 ci-flow: gpl
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 	$(MAKE) --no-print-directory check-floorplan-selftest CHECK_DB=$(GPL_DB) CHECK_STAGE=global
+	$(MAKE) --no-print-directory copies
 
 # Shift through all eight scan chains of the final netlist, and the same
 # simulation seen to fail on damaged copies.

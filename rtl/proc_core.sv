@@ -5,56 +5,56 @@
 module proc_core
   import weevil_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 bridge_clear,
-  input  logic                 scan_en,
+  input  logic                      clk,
+  input  logic [PROC_BRANCHES-1:0]  rst_n,
+  input  logic                      bridge_clear,
+  input  logic                      scan_en,
 
   // ---- configuration ----
-  input  config_t              cfg_live,
-  output config_t              cfg,
-  output logic                 start,
-  output logic                 busy,
+  input  config_t                   cfg_live,
+  output config_t                   cfg,
+  output logic                      start,
+  output logic                      busy,
 
   // ---- tone unit ----
-  input  tone_write_t          tone_write,
-  output logic                 tone_write_done,
-  input  logic                 stored_valid,
-  input  logic [1:0]           stored_path,
-  input  logic [6:0]           stored_step,
-  input  logic                 short_tone,
-  input  logic                 tone_drop,
-  output logic [6:0]           chan_rstep,
-  input  logic [6:0]           chan_rchan,
-  input  logic [PATHS*24-1:0]  drift_inc,
+  input  tone_write_t               tone_write,
+  output logic                      tone_write_done,
+  input  logic                      stored_valid,
+  input  logic [1:0]                stored_path,
+  input  logic [6:0]                stored_step,
+  input  logic                      short_tone,
+  input  logic                      tone_drop,
+  output logic [6:0]                chan_rstep,
+  input  logic [6:0]                chan_rchan,
+  input  logic [PATHS*24-1:0]       drift_inc,
 
   // ---- correlator ----
-  input  logic                 corr_done,
-  input  corr_status_t         corr_status,
+  input  logic                      corr_done,
+  input  corr_status_t              corr_status,
 
   // ---- bridge core side ----
-  input  logic                 bus_req_valid,
-  input  bus_request_t         bus_req,
-  output logic                 bus_resp_valid,
-  output bus_response_t        bus_resp,
+  input  logic                      bus_req_valid,
+  input  bus_request_t              bus_req,
+  output logic                      bus_resp_valid,
+  output bus_response_t             bus_resp,
 
   // ---- SRAMs ----
-  output sram_req_t [5:0]      mem_req,
-  input  logic                 mem_block,
-  input  logic [47:0]          tone_a_q,
-  input  logic [47:0]          tone_b_q,
-  input  logic [63:0]          ping_q,
-  input  logic [63:0]          pong_q,
-  input  logic [63:0]          cov_q,
-  input  logic [31:0]          mag_q,
+  output sram_req_t [5:0]           mem_req,
+  input  logic                      mem_block,
+  input  logic [47:0]               tone_a_q,
+  input  logic [47:0]               tone_b_q,
+  input  logic [63:0]               ping_q,
+  input  logic [63:0]               pong_q,
+  input  logic [63:0]               cov_q,
+  input  logic [31:0]               mag_q,
 
   // ---- results ----
-  output logic                 res_valid,
-  output logic [63:0]          res_data,
-  output logic                 res_last,
-  input  logic                 res_ready,
+  output logic                      res_valid,
+  output logic [63:0]               res_data,
+  output logic                      res_last,
+  input  logic                      res_ready,
 
-  output logic                 irq_q
+  output logic                      irq_q
 );
 
   // ============================================================================
@@ -90,7 +90,8 @@ module proc_core
   logic                          store_copy;
   logic [63:0]                   store_q;
 
-  logic [2*LANES*RF_ENTRIES-1:0] read_pick;
+  logic [2*LANES-1:0]            read_valid;
+  logic [2*LANES*4-1:0]          read_entry;
   logic [2*LANES*32-1:0]         read_data;
   logic [LANES-1:0]              lane_write;
   logic [LANES*4-1:0]            lane_entry;
@@ -129,62 +130,66 @@ module proc_core
   // ============================================================================
 
   sequencer u_sequencer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .bridge_clear    (bridge_clear),
-    .scan_en         (scan_en),
-    .cfg_live        (cfg_live),
-    .cfg             (cfg),
-    .start           (start),
-    .busy            (busy),
-    .stored_valid    (stored_valid),
-    .stored_path     (stored_path),
-    .stored_step     (stored_step),
-    .short_tone      (short_tone),
-    .tone_drop       (tone_drop),
-    .chan_rstep      (chan_rstep),
-    .chan_rchan      (chan_rchan),
-    .drift_inc       (drift_inc),
-    .corr_done       (corr_done),
-    .corr_status     (corr_status),
-    .bus_req_valid   (bus_req_valid),
-    .bus_req         (bus_req),
-    .bus_resp_valid  (core_resp_valid),
-    .bus_resp        (core_resp),
-    .irq_q           (irq_q),
-    .load_valid      (load_valid),
-    .load_mem        (load_mem),
-    .load_read       (load_read),
-    .load_addr       (load_addr),
-    .load_half       (load_half),
-    .load_entry      (load_entry),
-    .op_valid        (op_valid),
-    .op_acc          (op_acc),
-    .op_conj_b       (op_conj_b),
-    .op_a_bypass     (op_a_bypass),
-    .op_a_index      (op_a_index),
-    .op_b_source     (op_b_source),
-    .op_b_index      (op_b_index),
-    .read_pick       (read_pick),
-    .op_write_back   (op_write_back),
-    .op_shift        (op_shift),
-    .op_wide         (op_wide),
-    .op_rf_write     (op_rf_write),
-    .op_rf_entry     (op_rf_entry),
-    .phase           (phase),
-    .store_valid     (store_valid),
-    .store_pick      (store_pick),
-    .store_mem       (store_mem),
-    .store_addr      (store_addr),
-    .store_half      (store_half),
-    .store_copy     (store_copy),
-    .lane_overflow   (lane_overflow),
-    .rf_conflict     (rf_conflict),
-    .held_stream     (held_stream),
-    .held_fw         (held_fw),
-    .hold_set_stream (hold_set_stream),
-    .hold_set_fw     (hold_set_fw),
-    .release_fw      (release_fw)
+    .clk              (clk),
+    .rst_schedule_n   (rst_n[BRANCH_SCHEDULE]),
+    .rst_lane_line_n  (rst_n[BRANCH_LANE_LINE]),
+    .rst_store_line_n (rst_n[BRANCH_STORE_LINE]),
+    .rst_registers_n  (rst_n[BRANCH_REGISTERS]),
+    .bridge_clear     (bridge_clear),
+    .scan_en          (scan_en),
+    .cfg_live         (cfg_live),
+    .cfg              (cfg),
+    .start            (start),
+    .busy             (busy),
+    .stored_valid     (stored_valid),
+    .stored_path      (stored_path),
+    .stored_step      (stored_step),
+    .short_tone       (short_tone),
+    .tone_drop        (tone_drop),
+    .chan_rstep       (chan_rstep),
+    .chan_rchan       (chan_rchan),
+    .drift_inc        (drift_inc),
+    .corr_done        (corr_done),
+    .corr_status      (corr_status),
+    .bus_req_valid    (bus_req_valid),
+    .bus_req          (bus_req),
+    .bus_resp_valid   (core_resp_valid),
+    .bus_resp         (core_resp),
+    .irq_q            (irq_q),
+    .load_valid       (load_valid),
+    .load_mem         (load_mem),
+    .load_read        (load_read),
+    .load_addr        (load_addr),
+    .load_half        (load_half),
+    .load_entry       (load_entry),
+    .op_valid         (op_valid),
+    .op_acc           (op_acc),
+    .op_conj_b        (op_conj_b),
+    .op_a_bypass      (op_a_bypass),
+    .op_a_index       (op_a_index),
+    .op_b_source      (op_b_source),
+    .op_b_index       (op_b_index),
+    .op_write_back    (op_write_back),
+    .op_shift         (op_shift),
+    .op_wide          (op_wide),
+    .op_rf_write      (op_rf_write),
+    .op_rf_entry      (op_rf_entry),
+    .phase            (phase),
+    .read_valid       (read_valid),
+    .read_entry       (read_entry),
+    .store_valid      (store_valid),
+    .store_pick       (store_pick),
+    .store_mem        (store_mem),
+    .store_addr       (store_addr),
+    .store_half       (store_half),
+    .store_copy       (store_copy),
+    .lane_overflow    (lane_overflow),
+    .rf_conflict      (rf_conflict),
+    .held_stream      (held_stream),
+    .held_fw          (held_fw),
+    .hold_set_stream  (hold_set_stream),
+    .hold_set_fw      (hold_set_fw),
+    .release_fw       (release_fw)
   );
 
   // ============================================================================
@@ -204,9 +209,10 @@ module proc_core
 
   regfile u_regfile (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n[BRANCH_REGFILE]),
     .scan_en       (scan_en),
-    .read_pick     (read_pick),
+    .read_valid    (read_valid),
+    .read_entry    (read_entry),
     .read_data     (read_data),
     .lane_write    (lane_write),
     .lane_entry    (lane_entry),
@@ -232,7 +238,7 @@ module proc_core
       .A_FROM_BYPASS (n == 1)
     ) u_lane (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (rst_n[BRANCH_LANE+n]),
       .scan_en       (scan_en),
       .op_valid      (op_valid[n]),
       .op_acc        (op_acc[n*2 +: 2]),
@@ -266,7 +272,7 @@ module proc_core
 
   load_store u_load_store (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n[BRANCH_LOAD_STORE]),
     .bridge_clear     (bridge_clear),
     .scan_en          (scan_en),
     .load_valid       (load_valid),
@@ -312,7 +318,7 @@ module proc_core
 
   result_stream u_result_stream (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n[BRANCH_RESULT]),
     .scan_en          (scan_en),
     .held_stream      (held_stream),
     .release_stream   (release_stream),
