@@ -15,7 +15,7 @@ STAMPS       := $(BUILD_DIR)/stamps
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
-FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl rc_fitted.tcl)
+FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl well_gap.tcl pdn.tcl rc_fitted.tcl)
 PLACE_HOOKS     := $(addprefix flow/,scan_stitch.tcl pins.tcl place_checks.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -85,6 +85,17 @@ if {[env_flag ECO_REPORT_ONLY]} {
   return
 }
 
+# A round with nothing to mend writes its input unchanged, which spares the
+# second round its reroute when the first one closed.
+if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
+    && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0
+    && [sta::max_fanout_violation_count] == 0} {
+  utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
+  orfs_write_db $::env(RESULTS_DIR)/$eco_output
+  return
+}
+
 # ---- what the database holds before the repair -------------------------------------
 # An instance's master and place, and a net's pins: a net is routed again when
 # either changed.

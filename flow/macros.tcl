@@ -174,3 +174,8 @@ foreach wrapper $wrappers {
   }
 }
 puts "Placed $placed_count SRAMs, $blockages soft blockages"
+
+# ---- rows beside the SRAMs' n-well edges ---------------------------------------
+source $::env(FLOW_HOOKS)/well_gap.tcl
+set cut_rows [lindex [::well_gap::cut_rows $block] 0]
+puts "Rows cut beside SRAM n-wells: [llength $cut_rows]"
