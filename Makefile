@@ -152,17 +152,21 @@ orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
 view_libs   = VIEW_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" VIEW_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
 	      VIEW_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)"
 
+# VIEWS_SPEF_FROM names a sign-off run's folder whose extraction of the final
+# database the views take; without it the views extract it themselves.
+VIEWS_SPEF_FROM ?=
+
 views: finish
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
-	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES)
+	$(if $(VIEWS_SPEF_FROM),,signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
+	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES))
 	@set -e; for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
 	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)";  rc=typ_1p20V_25C ;; \
 	    fast) libs="$(call orfs_value,FAST_LIB_FILES)"; rc=fast_1p32V_m40C ;; \
 	  esac; \
-	  cp $(VIEWS_RC)/parasitics/$$rc.spef $(VIEWS_DIR)/weevil_csre_$$corner.spef; \
+	  cp $(if $(VIEWS_SPEF_FROM),$(VIEWS_SPEF_FROM),$(VIEWS_RC))/parasitics/$$rc.spef $(VIEWS_DIR)/weevil_csre_$$corner.spef; \
 	  VIEW_CORNER=$$corner VIEW_OUT=$(VIEWS_DIR) VIEW_LIBS="$$libs" \
 	  VIEW_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 	  VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/weevil_csre_$$corner.spef VIEW_SDC=flow/weevil_csre_func.sdc \
@@ -210,25 +214,32 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT  ?= build/signoff/weevil_csre
 OWN_OUT      := $(BUILD_DIR)/own
 
-signoff: views
+# The project's checks that need only the final database run beside the
+# sign-off command, and the views take its extraction rather than making
+# their own.
+signoff: finish
 	@mkdir -p $(OWN_OUT)
 	@failed=""; \
 	if [ -f $(ECO_FAILED) ]; then failed="$$failed eco"; fi; \
+	( own=""; \
+	  scripts/scan_shift.sh $(RESULTS)/6_final.v > $(OWN_OUT)/scan_shift.log 2>&1 || own="$$own scan_shift"; \
+	  scripts/xcheck.sh > $(OWN_OUT)/xcheck.log 2>&1 || own="$$own xcheck"; \
+	  $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/outline.log 2>&1 || own="$$own outline"; \
+	  $(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || own="$$own copies"; \
+	  echo "$$own" > $(OWN_OUT)/own.failed ) & \
+	own_pid=$$!; \
 	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
 	  | tee $(OWN_OUT)/signoff.log || failed="$$failed signoff"; \
-	scripts/scan_shift.sh $(RESULTS)/6_final.v > $(OWN_OUT)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	tail -n 12 $(OWN_OUT)/scan_shift.log; \
-	scripts/xcheck.sh > $(OWN_OUT)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
-	tail -n 3 $(OWN_OUT)/xcheck.log; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/outline.log 2>&1 || failed="$$failed outline"; \
-	tail -n 3 $(OWN_OUT)/outline.log; \
+	$(MAKE) --no-print-directory views VIEWS_SPEF_FROM=$(SIGNOFF_OUT) > $(OWN_OUT)/views.log 2>&1 || failed="$$failed views"; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \
-	tail -n 16 $(OWN_OUT)/rf_ports.log; \
 	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
-	tail -n 20 $(OWN_OUT)/views_check.log; \
-	$(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || failed="$$failed copies"; \
-	tail -n 1 $(OWN_OUT)/copies.log; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait $$own_pid; \
+	failed="$$failed $$(cat $(OWN_OUT)/own.failed 2>/dev/null || echo own_checks)"; \
+	for log in scan_shift xcheck outline copies rf_ports views_check; do \
+	  echo "---- $$log"; tail -n 12 $(OWN_OUT)/$$log.log; \
+	done; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every step ran; the verdict is the sign-off command's last line"
 
 # ============================================================================
