@@ -39,3 +39,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 20,grt,d2803d2,,,,,1995.8 x 1247.4,,,,,,,lane 0 without operand-A bypass and the tone hold; 20% slew and capacitance margins; first fitted RC (probe): stopped with GRT-0116 at 8 overflow beside u_tone_a's pin row (runs/grt_19_20.rst)
 21,ci-flow,7dd877c,,,,,1995.8 x 1247.4,,,,,,,CI flow through global placement at 4 threads with the early sign-off run: 16 min 48 s; floorplan check 62 passed with legality and the grid left to the detailed placement; early sign-off lock sdc constrained exceptions passed
 22,function,d2803d2,,,,,,,,,,,,tone hold and lane change: lock design bench (14 of 14 items with the overrun run) coverage and mutants (27 of 30 and 19 of 20) passed
+23,grt,d2803d2,,,,,1995.8 x 1247.4,,0.116,,,,,committed RC fit and 20% repair margins; placement and clock tree closed in the flow's timing; global route stopped after 45 extra iterations with overflow in the west margin beside u_tone_a; Metal2 at 0.50 routed the same database with none (runs/grt_23.rst)
+24,grt,8a72ce1,,,,,1995.8 x 1247.4,,,,,,,register-file read-select copies and reset branches merged; stopped in placement to take the Metal2 change
