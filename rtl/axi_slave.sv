@@ -128,6 +128,9 @@ module axi_slave
   assign response_open = axi_bvalid || axi_rvalid;
   assign start         = (state_q == STATE_IDLE) && !response_open && !bridge_clear_active && (write_waiting || read_waiting);
 
+  // Each ready pin has a register of its own, although awready and wready
+  // carry the same value; keep stops synthesis from merging the two.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_awready <= 1'b0;
