@@ -15,6 +15,7 @@ STAMPS       := $(BUILD_DIR)/stamps
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
+SYNTH_HOOKS     := flow/register_arrays.tcl
 FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl pdn.tcl)
 PLACE_HOOKS     := $(addprefix flow/,scan_stitch.tcl pins.tcl place_checks.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
 
@@ -55,7 +56,7 @@ $(1): $(4)
 	fi
 endef
 
-$(eval $(call stage,synth,1_,$(RTL_FILES) $(SDC_FILES) $(FLOW_CONFIG),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,synth,1_,$(RTL_FILES) $(SDC_FILES) $(SYNTH_HOOKS) $(FLOW_CONFIG),,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call stage,floorplan,2_,$(FLOORPLAN_HOOKS) $(FLOW_CONFIG),synth,do-floorplan,2_floorplan.odb))
 # Placement ends with a timing repair, so that its slack is the sized
 # netlist's rather than that of ABC's and the fan-out repair's weak buffers.

@@ -43,6 +43,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 6944
 # The phasor table is a 512 x 15 ROM in logic, above the flow's memory limit.
 export SYNTH_MEMORY_MAX_BITS  = 8192
 
+# Register arrays become flops as soon as they are read, so that every flop
+# keeps the name of its array element.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_HOOKS)/register_arrays.tcl
+
 # ---- floorplan --------------------------------------------------------------
 # Die and core come from flow/floorplan.tcl, not from CORE_UTILIZATION.
 export FLOORPLAN_UTILIZATION ?= 52
