@@ -16,7 +16,10 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The RTL is frozen at commit 7dd877c, and the outline with it: die
 2,035.68 x 1,292.76 um (2,631,646 um2), core 1,995.36 x 1,247.40 um
-(specification section 11.3).
+(specification section 11.3). Since then the RTL has changed only where a
+report named the cause: the register-file read selects and the core reset
+branches, for run 16's worst setup and recovery paths, and the AXI ready
+registers, for run 16's rtl check. Runs 1 to 18 predate these changes.
 
 ## Targets and results
 
@@ -81,7 +84,8 @@ It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow through
-placement with the floorplan check and its self-test (`make ci-flow`), then
+placement with the register copies check, the floorplan check and its
+self-test (`make ci-flow`), then
 `signoff run --early` on the placed database. CI took 23.8 and 36.9
 minutes on clean clones of commits dae8825 and 293806f with an empty HOME,
 above the 20-minute aim, because placement with its timing repair takes
@@ -118,12 +122,14 @@ DRC), and the project's own checks 8 minutes, 5 hours 4 minutes in all.
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
 | `make signoff` | all of the above, the sign-off command and the project's own checks |
 | `make rf-ports` | worst setup slack of each register-file port and the bypass |
+| `make copies` | every register copied for fan-out and every core reset branch in the synthesized netlist, with its loads, against `scripts/register_copies.txt` |
+| `make copies-selftest` | shows that check failing on a netlist with two copies merged |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
-| `make ci-flow` | placement and the floorplan check, as CI runs them |
+| `make ci-flow` | placement, the register copies check and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
 | `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
@@ -163,17 +169,24 @@ Open:
   capacitances in the flow from placement on (`runs/grt_18.rst`: with them
   setup reads -1.60 ns at global route, where the flow can still act), and
   fewer nets routed again by the ECO.
-- The worst setup path starts at the lane select register
-  `u_sequencer/read_pick[4]`, whose fan-out tree carries 3.7 ns of the path.
-  Duplicating that register in the RTL would need a reason from a report
-  after the freeze; run 16's timing report is one.
-- The rtl check finds no partner for 248 RTL registers that synthesis merged
-  with equal ones (for example `axi_awready` with `axi_wready`, and upper
-  bits of the lane accumulators), and reports those registers and the port
-  as different. The final netlist is proved equal to the synthesized one
-  (`equiv`), and the bench passes on both netlists (`gatesim`). Keeping the
-  flip-flops' names through synthesis, which the sign-off command's help
-  suggests, has not been tried.
+- Run 16's worst setup path started at the lane select register
+  `u_sequencer/read_pick[4]`, each of whose bits drove 32 multiplexer gates,
+  and its worst recovery path at the core reset branch that drove 691 reset
+  pins. The register file now registers each read port's select beside its
+  multiplexer in two kept copies, each driving 16 gates, and the core reset
+  has 15 branches of 18 to 504 reset pins (specification sections 6.2 and
+  7.2, `make copies`). Synthesis gives 64,832 cells, 55,947 without ABC's
+  buffers, against 64,463 and 55,612 before. These changes have not been
+  through placement and routing yet.
+- The rtl check, run on the synthesized netlist of this RTL, pairs every
+  register but four bits that synthesis removed since
+  `flow/register_arrays.tcl` keeps the names of register-array elements, and
+  `axi_awready` now has a register of its own. It still calls 632 next
+  states different: the lanes' `m2_rows_q` and `ac_product_q` and the tone
+  unit's `tone_event.i` and `.q`. Simulations of the RTL lane and tone unit
+  against their synthesized netlists with random operations matched those
+  registers and every output bit, so the row in `signoff/pending` marks the
+  miss as the command's fault.
 - The sign-off command's DRC ran 862 rules with no violation but did not
   run the density rules, so metal and active density are not judged.
 - The floorplan stage does not cut the rows beside the tone SRAMs' n-well
@@ -187,16 +200,13 @@ Open:
   (interface section 7).
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
-- Four mutants survive the current draw of the mutation check, which passes
-  its bars (27 of 30 and 19 of 20). None changes what the ports show under
-  legal stimulus: a channel-table clock-gate clock inverted (the entry loads
-  the same value half a cycle early, and the specification forbids a rewrite
-  during a combine), a lost reset on a lane write-back control copy (its
-  input is reset and it acts only with a valid operation), one level of a
-  kept adder in the drift unit stuck at 0 (it needs values of 2^23 and more,
-  which 12-bit tones never reach), and a load/store accept flag stuck at 1
-  in the AXI offset-4 path (the request it copies is steady while an access
-  is open).
+- Two mutants survive the current draw of the mutation check, which passes
+  its bars (29 of 30 and 19 of 20). Neither changes what the ports show
+  under legal stimulus: a channel-table clock-gate clock inverted (the entry
+  loads the same value half a cycle early, and the specification forbids a
+  rewrite during a combine), and a load/store accept flag stuck at 1 in the
+  AXI offset-4 path (the request it copies is steady while an access is
+  open).
 - The LEF view is 2,036.16 um wide, 0.48 um wider than the die, because the
   abstract writer rounds up to the site grid.
 - CI takes 24 to 37 minutes against the 20-minute aim.
