@@ -89,9 +89,11 @@ export MAX_ROUTING_LAYER      = Metal5
 # ---- placement --------------------------------------------------------------
 export PLACE_DENSITY                     = 0.62
 
-# The timing-driven placer starts by stripping every buffer in the netlist.
+# Timing-driven placement lengthened the wire by 10% at global route and took
+# five times as long (run 19).
 export GPL_TIMING_DRIVEN                 = 0
 export GPL_ROUTABILITY_DRIVEN            = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL      = $(FLOW_HOOKS)/port_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL             = $(FLOW_HOOKS)/place_checks.tcl
 export PRE_DETAIL_PLACE_TCL              = $(FLOW_HOOKS)/tie_cells.tcl
