@@ -36,7 +36,7 @@ layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles | 2,987 cycles | bench, `+test=workload` |
+| Path processing at two lanes | at most 9,000 cycles | path 0: 2,987 cycles; path 3 of four: about 11,900 (estimate, review finding 14) | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
 | Core clock, setup at slow corner | 6.944 ns | WNS -0.967 ns, 126 endpoints, TNS -45.7 ns | run 16, sign-off slack check |
@@ -48,7 +48,7 @@ layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
 | Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 16, floorplan check |
 | Power, bench workload | no limit; reported | 53.63 mW at the slow corner, 29.8 mW of it in the clock network | run 16, sign-off power check |
 | Static IR drop | 3% per rail | VDD 0.11%, VSS 0.18% | run 16, sign-off |
-| Placed cells | about 32,000 (estimate) | 67,547, the sign-off placement check's count after the ECO | run 16 |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,547, the sign-off placement check's count after the ECO | run 16 |
 
 The block is not signed off: run 16 ended SIGNOFF OPEN, and its misses stand
 in `signoff/pending` with their causes.
@@ -98,20 +98,21 @@ Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
 only and no optimization.
 
-`make signoff` builds everything from the sources to GDS and the hand-off
-views, runs `signoff run signoff/weevil_csre.toml`, and then the project's
-own checks of what the command does not judge: the scan shift through all
-eight chains of the final netlist (`scripts/scan_shift.sh`), the four-state
-reset simulation, the floorplan and outline check on the final database,
-the register-file port report, and the check of the hand-off views alone
-against the sign-off command's slack (`make views-check`). It runs outside
-CI. In run 16, at 12 threads and 12 sign-off jobs on an empty build folder,
-the flow to the routed database took 1 hour 48 minutes, the ECO 50
-minutes, finishing and the views 7 minutes, the sign-off command 2 hours
-11 minutes (most of it in DRC), and the project's own checks 8 minutes,
-5 hours 4 minutes in all. The views now also take the sign-off command's
-extraction, 10 of 19 minutes when they were made again from run 16's
-database at two threads.
+`make signoff` builds everything from the sources to GDS, runs `signoff run
+signoff/weevil_csre.toml`, and beside it the project's own checks of what
+the command does not judge: the scan shift through all eight chains of the
+final netlist (`scripts/scan_shift.sh`), the four-state reset simulation,
+the floorplan and outline check on the final database and the register
+copies check. After the command it writes the hand-off views from the
+command's own extraction, and runs the register-file port report and the
+check of the views alone against the command's slack (`make views-check`).
+It runs outside CI. In run 16, at 12 threads and 12 sign-off jobs on an
+empty build folder, the flow to the routed database took 1 hour 48
+minutes, one ECO round 50 minutes, finishing and the views 7 minutes, the
+sign-off command 2 hours 11 minutes (most of it in DRC), and the project's
+own checks 8 minutes, 5 hours 4 minutes in all. The flow now runs two ECO
+rounds, the second only when the first leaves a miss on the command's
+extraction, and the order above has not been timed as a whole.
 
 ## Make targets
 
@@ -158,64 +159,48 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS with one ECO round. Run 16 ran the whole sign-off command on
-the result in both modes (`runs/signoff_16.rst`); it passed lock, design,
+sources to GDS. Run 16 ran the whole sign-off command on the layout of the
+frozen RTL in both modes (`runs/signoff_16.rst`); it passed lock, design,
 size, bench, coverage, mutants, gatesim, equiv, structure, crossings,
 placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
 parasitics, clocks, sdc, constrained, exceptions and goals, and left rtl,
-slack and electrical open against `signoff/pending`. The scan shift,
-four-state reset and floorplan checks passed on the final netlist and
-database. Run 16 came before the tone hold of review finding 13. The bench
-covers the hold with two runs: `overrun` delivers the next procedure's tones
-while path 3 waits behind a held result half, and `hold` sends short runs, a
-tone in the slot after the last step-71 tone, and tones of antennas at or
-above NPATHS during the hold (specification section 5.1).
+slack and electrical open against `signoff/pending`. The bench covers the
+tone hold of review finding 13 with two runs: `overrun` delivers the next
+procedure's tones while path 3 waits behind a held result half, and `hold`
+sends short runs, a tone in the slot after the last step-71 tone, and tones
+of antennas at or above NPATHS during the hold (specification section 5.1).
 
 Open:
 
-- Setup, recovery, hold, slew and capacitance miss at sign-off
-  (`signoff/pending`, run 16). The flow's layer RC lies below sign-off's
-  extraction on this block's long, crowded wires: fitted to run 16's
-  final database, sign-off's slow corner holds 1.30 times the capacitance
-  that the platform's layer values give, and Metal5 2.38 times, since the
-  platform gives Metal5 half the value of the other layers
-  (`runs/rc_fit_16.rst`). The repairs before routing
-  therefore saw light loads and left chains of the smallest fan-out buffers
-  on long wires. The ECO repairs against sign-off's own extraction and took
-  setup from -2.59 to -0.97 ns in one round, but the flow's extraction after
-  it reads 0.5 ns better than sign-off's, so one round stops short. A
-  second round, run as a probe on run 16's first round, took setup to
-  -0.450 ns (39 endpoints) and cleared recovery and hold, with 14 pins over
-  the slew limit and 3 over capacitance (`runs/eco_17.rst`); `make eco` now
-  runs both rounds, and that flow has not been run to GDS. Next: the fitted
-  capacitances of `flow/rc_fitted.tcl` in the flow from placement on
-  (`runs/grt_18.rst`, with the former fit: with them
-  setup reads -1.60 ns at global route, where the flow can still act), and
-  fewer nets routed again by the ECO.
-- Run 16's worst setup path started at the lane select register
-  `u_sequencer/read_pick[4]`, each of whose bits drove 32 multiplexer gates,
-  and its worst recovery path at the core reset branch that drove 691 reset
-  pins. The register file now registers each read port's select beside its
-  multiplexer in two kept copies, each driving 16 gates, and the core reset
-  has 15 branches of 18 to 504 reset pins (specification sections 6.2 and
-  7.2, `make copies`). Synthesis gives 64,832 cells, 55,947 without ABC's
-  buffers, against 64,463 and 55,612 before. These changes have not been
-  through placement and routing yet.
-- The rtl check, run on the synthesized netlist of this RTL, pairs every
-  register but four bits that synthesis removed since
-  `flow/register_arrays.tcl` keeps the names of register-array elements, and
-  `axi_awready` now has a register of its own. It still calls 632 next
-  states different: the lanes' `m2_rows_q` and `ac_product_q` and the tone
-  unit's `tone_event.i` and `.q`. Simulations of the RTL lane and tone unit
-  against their synthesized netlists with random operations matched those
-  registers and every output bit, so the row in `signoff/pending` marks the
-  miss as the command's fault.
+- The block is not signed off. Run 16's setup, recovery, hold, slew and
+  capacitance misses stand in `signoff/pending` with their causes. The
+  changes made for them since have not been through detailed routing and
+  sign-off: the register-file read selects in kept copies beside their
+  multiplexers, the core reset in 15 branches, lane 0 without the operand-A
+  bypass (its constant select drove 32 gates at 5.2 ns of slew), wire RC
+  fitted to sign-off's extraction in the flow from the floorplan on
+  (`runs/rc_fit_16.rst`), 20% slew and capacitance margins, the IQ port
+  registers bound beside their pins, Metal2 derated to 50% so that the
+  margin beside u_tone_a routes, the rows beside the SRAMs' n-well edges cut
+  in the floorplan, and an ECO that keeps the wires of unchanged SRAM and
+  port nets. Runs 19 to 25 judged them at global route
+  (`runs/grt_19_20.rst`, `runs/grt_23.rst`, `runs/grt_25.rst`).
+- The rtl check calls 632 next states different on the synthesized netlist
+  of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
+  unit's `tone_event.i` and `.q`, although every register has a partner
+  since `flow/register_arrays.tcl` keeps the names of register-array
+  elements. The row in `signoff/pending` marks it as the command's fault.
+- Path 3 of a four-path procedure ends about 11,900 cycles after its own
+  last tone, against 9,000, because the paths are processed one after
+  another (review finding 14, an estimate from the schedule). The bench
+  figure measures path 0 only.
 - The sign-off command's DRC ran 862 rules with no violation but did not
-  run the density rules, so metal and active density are not judged.
-- The floorplan stage does not cut the rows beside the tone SRAMs' n-well
-  edges; the ECO does (specification section 11.4).
-- The design holds about twice the 32,000 cells planned. Two lanes is the
-  count nearest the plan (specification section 11.1).
+  run the density rules, so metal and active density are not judged. The
+  TopMetal1 straps cover about 12% of the block, below the kit's minimum
+  density for that layer, which the chip's fill must make up.
+- Scan capture (`scan_en` low, `test_mode` high) is timed in no mode.
+- The offset between the two clock ports that the block tolerates has not
+  been measured, since the paths between the domains lie inside it.
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
   straps stand only over the SRAMs, because across the rows they blocked the
   rails' vias and the grid generator stopped.
@@ -225,16 +210,14 @@ Open:
   the review's overflow case is not run.
 - Two mutants survive the current draw of the mutation check, which passes
   its bars (29 of 30 and 19 of 20). Neither changes what the ports show
-  under legal stimulus: a channel-table clock-gate clock inverted (the entry
-  loads the same value half a cycle early, and the specification forbids a
-  rewrite during a combine), and a load/store accept flag stuck at 1 in the
-  AXI offset-4 path (the request it copies is steady while an access is
-  open).
+  under legal stimulus, and the check's proof does not settle either in its
+  time; the table gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
   `write_timing_model` does not carry. On run 16 their input setup and hold
   constraints read up to 0.17 ns optimistic at the slow corner, and a top
   that derates delays does not mend them (`make liberty-report`).
-- CI takes 24 to 37 minutes against the 20-minute aim.
+- A whole `make signoff` is estimated at more than five hours at 15 cores,
+  since the sign-off command's DRC alone took 2 hours 11 minutes in run 16.
 
 | Surviving mutant | Why no output changes |
 |---|---|
