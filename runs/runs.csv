@@ -42,3 +42,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 23,grt,d2803d2,,,,,1995.8 x 1247.4,,0.116,,,,,committed RC fit and 20% repair margins; placement and clock tree closed in the flow's timing; global route stopped after 45 extra iterations with overflow in the west margin beside u_tone_a; Metal2 at 0.50 routed the same database with none (runs/grt_23.rst)
 24,grt,8a72ce1,,,,,1995.8 x 1247.4,,,,,,,register-file read-select copies and reset branches merged; stopped in placement to take the Metal2 change
 25,grt,ccebc37,,,,,1995.8 x 1247.4,,0.136,,,,,all RTL changes since the freeze with the floorplan row cut and Metal2 at 0.50: placement and clock tree closed in the flow's timing; global route overflowed beside u_tone_a on the iq_chan nets whose registers sat above the SRAM; stopped (runs/grt_25.rst)
+27,ci,e6933cd,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 13 min 45 s beside other runs; make test 15 passed; floorplan check on the global placement; early sign-off passed lock sdc constrained exceptions

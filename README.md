@@ -86,13 +86,14 @@ The test command, which CI runs, is
 It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
-(`.ci/run`) runs the test command and, side by side with it, the flow through
-placement with the register copies check, the floorplan check and its
-self-test (`make ci-flow`), then
-`signoff run --early` on the placed database. CI took 23.8 and 36.9
-minutes on clean clones of commits dae8825 and 293806f with an empty HOME,
-above the 20-minute aim, because placement with its timing repair takes
-most of it.
+(`.ci/run`) runs the test command and, side by side with it, the flow
+through global placement with the register copies check, the floorplan
+check and its self-test (`make ci-flow`), then `signoff run --early` on the
+globally placed database. On a global placement the floorplan check leaves
+legality and the supply grid to the detailed placement and says so. CI took
+13 minutes 45 seconds on a clean clone of commit e6933cd with an empty HOME
+(run 27), with other runs on the machine; with the flow through the full
+placement it had taken 23.8 and 36.9 minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -145,7 +146,7 @@ extraction, and the order above has not been timed as a whole.
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
-| `make ci-flow` | placement, the register copies check and the floorplan check, as CI runs them |
+| `make ci-flow` | global placement, the register copies check and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
 | `make picture-units` | draws `runs/units_<UNITS_RUN>.png`, the cells of `UNITS_DB` by unit, and prints each unit's spread |
 | `make picture-units-selftest` | shows that picture failing when a unit matches no cell |
