@@ -418,6 +418,7 @@ ci-flow: gpl
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 	$(MAKE) --no-print-directory check-floorplan-selftest CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 	$(MAKE) --no-print-directory copies
+	$(MAKE) --no-print-directory rtl-vs-netlist
 
 # Shift through all eight scan chains of the final netlist, and the same
 # simulation seen to fail on damaged copies.

@@ -87,8 +87,8 @@ It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow through
-placement with the register copies check, the floorplan check and its
-self-test (`make ci-flow`), then
+placement with the register copies check, the RTL against netlist
+simulation, the floorplan check and its self-test (`make ci-flow`), then
 `signoff run --early` on the placed database. CI took 23.8 and 36.9
 minutes on clean clones of commits dae8825 and 293806f with an empty HOME,
 above the 20-minute aim, because placement with its timing repair takes
@@ -145,7 +145,7 @@ database at two threads.
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
-| `make ci-flow` | placement, the register copies check and the floorplan check, as CI runs them |
+| `make ci-flow` | placement, the register copies check, the RTL against netlist simulation and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
 | `make picture-units` | draws `runs/units_<UNITS_RUN>.png`, the cells of `UNITS_DB` by unit, and prints each unit's spread |
 | `make picture-units-selftest` | shows that picture failing when a unit matches no cell |
