@@ -207,10 +207,12 @@ Open:
   `flow/register_arrays.tcl` keeps the names of register-array elements, and
   `axi_awready` now has a register of its own. It still calls 632 next
   states different: the lanes' `m2_rows_q` and `ac_product_q` and the tone
-  unit's `tone_event.i` and `.q`. Simulations of the RTL lane and tone unit
-  against their synthesized netlists with random operations matched those
-  registers and every output bit, so the row in `signoff/pending` marks the
-  miss as the command's fault.
+  unit's `tone_event.i` and `.q`. The project's stand-in,
+  `make rtl-vs-netlist`, simulates both lanes and the tone unit of the RTL
+  and of the synthesized netlist side by side and found every output and
+  every bit of those registers that keeps a flop of its name equal in every
+  cycle, 2,000 cycles a lane and 10,000 for the tone unit, so the row in
+  `signoff/pending` marks the miss as the command's fault.
 - The sign-off command's DRC ran 862 rules with no violation but did not
   run the density rules, so metal and active density are not judged.
 - The floorplan stage does not cut the rows beside the tone SRAMs' n-well
