@@ -87,8 +87,8 @@ It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow
-through global placement with the register copies check, the floorplan
-check and its self-test (`make ci-flow`), then `signoff run --early` on the
+through global placement with the register copies check, the RTL against
+netlist simulation, the floorplan check and its self-test (`make ci-flow`), then `signoff run --early` on the
 globally placed database. On a global placement the floorplan check leaves
 legality and the supply grid to the detailed placement and says so. CI took
 13 minutes 45 seconds on a clean clone of commit e6933cd with an empty HOME
@@ -141,12 +141,13 @@ extraction, and the order above has not been timed as a whole.
 | `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
 | `make copies` | every register copied for fan-out and every core reset branch in the synthesized netlist, with its loads, against `scripts/register_copies.txt` |
 | `make copies-selftest` | shows that check failing on a netlist with two copies merged |
+| `make rtl-vs-netlist` | both lanes and the tone unit of the RTL and of the synthesized netlist (`COMPARE_NETLIST`) simulated side by side, every output and `m2_rows_q`, `ac_product_q` and `tone_event` compared each cycle; `make rtl-vs-netlist-selftest` shows it failing on a netlist with one gate changed |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-selftest` | shows that check failing on bad inputs |
-| `make ci-flow` | global placement, the register copies check and the floorplan check, as CI runs them |
+| `make ci-flow` | global placement, the register copies check, the RTL against netlist simulation and the floorplan check, as CI runs them |
 | `make picture` | draws `runs/placed.png` from the placed database |
 | `make picture-units` | draws `runs/units_<UNITS_RUN>.png`, the cells of `UNITS_DB` by unit, and prints each unit's spread |
 | `make picture-units-selftest` | shows that picture failing when a unit matches no cell |
@@ -190,7 +191,10 @@ Open:
   of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
   unit's `tone_event.i` and `.q`, although every register has a partner
   since `flow/register_arrays.tcl` keeps the names of register-array
-  elements. The row in `signoff/pending` marks it as the command's fault.
+  elements. The row in `signoff/pending` marks it as the command's fault,
+  and `make rtl-vs-netlist` stands in: it simulates the RTL lanes and tone
+  unit beside their synthesized netlists from one reset on random legal
+  inputs and finds every output and register bit equal in every cycle.
 - Path 3 of a four-path procedure ends about 11,900 cycles after its own
   last tone, against 9,000, because the paths are processed one after
   another (review finding 14, an estimate from the schedule). The bench
