@@ -88,12 +88,13 @@ with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, and runs the four-state reset simulation with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow
 through global placement with the register copies check, the RTL against
-netlist simulation, the floorplan check and its self-test (`make ci-flow`), then `signoff run --early` on the
-globally placed database. On a global placement the floorplan check leaves
-legality and the supply grid to the detailed placement and says so. CI took
-13 minutes 45 seconds on a clean clone of commit e6933cd with an empty HOME
-(run 27), with other runs on the machine; with the flow through the full
-placement it had taken 23.8 and 36.9 minutes.
+netlist simulation, the floorplan check and its self-test (`make ci-flow`),
+then `signoff run --early` on the globally placed database. On a global
+placement the floorplan check leaves legality and the supply grid to the
+detailed placement and says so. CI took 13 minutes 45 seconds on a clean
+clone of commit e6933cd with an empty HOME (run 27), with other runs on the
+machine and before the RTL against netlist simulation joined it; with the
+flow through the full placement it had taken 23.8 and 36.9 minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
