@@ -43,3 +43,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 24,grt,8a72ce1,,,,,1995.8 x 1247.4,,,,,,,register-file read-select copies and reset branches merged; stopped in placement to take the Metal2 change
 25,grt,ccebc37,,,,,1995.8 x 1247.4,,0.136,,,,,all RTL changes since the freeze with the floorplan row cut and Metal2 at 0.50: placement and clock tree closed in the flow's timing; global route overflowed beside u_tone_a on the iq_chan nets whose registers sat above the SRAM; stopped (runs/grt_25.rst)
 27,ci,e6933cd,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 13 min 45 s beside other runs; make test 15 passed; floorplan check on the global placement; early sign-off passed lock sdc constrained exceptions
+26,place,44574dc,,,,,1995.8 x 1247.4,,,,,,,IQ port registers bound beside the west pins: global placement held them; detailed placement stopped with DPL-0008 (7 of them outside the region after the improvement pass); the region is now released ahead of detailed placement
