@@ -678,37 +678,44 @@ about 6 um2 smaller would have narrowed the core by a site.
 11.4 Repair on the routed database
 ----------------------------------
 
-The repairs before routing time the wires with the platform's layer RC,
-which lies well below extraction on this block's long crowded nets. Run 10
-met setup at global route (+0.10 ns) and missed it by 2.59 ns at sign-off.
-``make eco`` therefore repairs the routed database once more, against the
-sign-off command's own extraction of it (``signoff run --only parasitics``),
-one SPEF a corner. ``flow/eco.tcl`` takes these steps:
+Until run 16 the repairs before routing timed the wires with the platform's
+layer RC, which lies well below extraction on this block's long crowded
+nets. Run 10 met setup at global route (+0.10 ns) and missed it by 2.59 ns
+at sign-off. The flow now reads wire RC fitted to the sign-off command's
+extraction from the floorplan on (``flow/rc_fitted.tcl``), and ``make eco``
+repairs the routed database once more, against the command's own
+extraction of it (``signoff run --only parasitics``), one SPEF a corner.
+``flow/eco.tcl`` takes these steps:
 
-1. Cuts the row segments whose n-well side faces an SRAM's n-well edge
+1. Writes its input unchanged when the extraction shows no setup, hold,
+   slew, capacitance or fan-out miss.
+2. Cuts any row segment whose n-well side faces an SRAM's n-well edge
    closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
-   the tone SRAMs the halo left 1.79 um.
-2. Times every net that the repair makes or changes on placement
+   the tone SRAMs the halo left 1.79 um. The floorplan stage cuts these
+   rows since run 25, so the step finds none left on a new floorplan.
+3. Times every net that the repair makes or changes on placement
    estimates, and every other net on the extracted SPEFs. Without the
    estimates the repair timed new fan-out buffers with no wire (run 13).
-3. Repairs slew, capacitance and fan-out; buffers by position every net
+4. Repairs slew, capacitance and fan-out; buffers by position every net
    that the design repair cannot buffer; gives each clock buffer over
    fan-out 8 a twin on the same input; buffers SRAM outputs over their
    capacitance limit; and sizes up the drivers still over a limit.
-4. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
-5. Legalises with every unchanged cell locked.
-6. Routes again every net whose pins or cells changed and every net on an
-   SRAM pin or a port, then repairs antennas in up to three rounds.
-7. Places the fill cells and writes the database, then reports slack on the
+5. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
+6. Legalises with every unchanged cell locked.
+7. Routes again every net whose pins or cells changed. The wires of
+   unchanged SRAM and port nets are kept, and routed again only if the
+   router refuses them (run 10 stopped with DRT-1010 on 31 such nets), then
+   every signal net if it still refuses. It repairs antennas in up to three
+   rounds.
+8. Places the fill cells and writes the database, then reports slack on the
    flow's own extraction.
 
-The floorplan stage does not yet cut the rows of step 1, so a new
-floorplan still needs the ECO for them. Runs 12 to 16 in ``runs/`` give
-the figures. The flow's extraction after the repair reads about 0.5 ns
-better than sign-off's on the same layout (runs 15 and 16: setup -0.455
-against -0.967 ns), so one round stops short of the target. ``make eco``
-therefore runs a second round (``ECO_ROUNDS``, 2 by default) on the
-sign-off command's extraction of the first round's database. As a probe on
-run 16's first round it took setup from -0.967 to -0.450 ns and cleared
-recovery and hold (run 17); the full flow with two rounds has not been run
+Runs 12 to 17 in ``runs/`` give the figures. The flow's extraction after
+the repair read about 0.5 ns better than sign-off's on the same layout
+(runs 15 and 16: setup -0.455 against -0.967 ns), so one round stopped
+short of the target. ``make eco`` therefore runs a second round
+(``ECO_ROUNDS``, 2 by default) on the sign-off command's extraction of the
+first round's database. As a probe on run 16's first round it took setup
+from -0.967 to -0.450 ns and cleared recovery and hold (run 17). Neither
+the two rounds, the kept SRAM and port nets nor the fitted RC have been run
 to GDS.
