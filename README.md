@@ -91,10 +91,10 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 13 minutes 45 seconds on a clean
-clone of commit e6933cd with an empty HOME (run 27), with other runs on the
-machine and before the RTL against netlist simulation joined it; with the
-flow through the full placement it had taken 23.8 and 36.9 minutes.
+detailed placement and says so. CI took 14 minutes 27 seconds on a clean
+clone of commit ee07769 with an empty HOME (run 29), with a 12-thread flow
+run on the same machine; with the flow through the full placement it had
+taken 23.8 and 36.9 minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
