@@ -129,8 +129,12 @@ foreach inst [$block getInsts] {
 
   # Tie cells carry their register's name with a suffix
   if {![[$inst getMaster] isSequential]} continue
+  # Since the read-select copies, each port's selects stand in the register
+  # file, one copy of 16 entries for each group of 16 data bits.
   if {[regexp {^u_proc/u_sequencer/read_pick\\\[(\d+)\\\]} $name -> bit]} {
     dict set pick $bit $inst
+  } elseif {[regexp {^u_proc/u_regfile/g_read\\\[(\d+)\\\]\.g_group\\\[(\d+)\\\]\.pick_q\\\[(\d+)\\\]} $name -> port group entry]} {
+    dict set pick [expr {($port * 2 + $group) * 16 + $entry}] $inst
   } elseif {[regexp {^u_proc/g_lane\\\[(\d+)\\\]\.u_lane/rd_(a|b)_q\\\[(\d+)\\\]} $name -> lane side bit]} {
     dict set operand [expr {2 * $lane + ($side eq "b")}] $bit $inst
     dict set lanes $lane 1
