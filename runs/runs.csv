@@ -44,5 +44,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 25,grt,ccebc37,,,,,1995.8 x 1247.4,,0.136,,,,,all RTL changes since the freeze with the floorplan row cut and Metal2 at 0.50: placement and clock tree closed in the flow's timing; global route overflowed beside u_tone_a on the iq_chan nets whose registers sat above the SRAM; stopped (runs/grt_25.rst)
 27,ci,e6933cd,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 13 min 45 s beside other runs; make test 15 passed; floorplan check on the global placement; early sign-off passed lock sdc constrained exceptions
 26,place,44574dc,,,,,1995.8 x 1247.4,,,,,,,IQ port registers bound beside the west pins: global placement held them; detailed placement stopped with DPL-0008 (7 of them outside the region after the improvement pass); the region is now released ahead of detailed placement
-28,grt,44574dc,,,,,1995.8 x 1247.4,,,,,,,all RTL and flow changes with the IQ port region released ahead of detailed placement (in progress)
+28,grt,44574dc,,,,,1995.8 x 1247.4,,-0.221,-0.2,,,,all RTL and flow changes: global route with no overflow; route repair to -0.221 ns on 1 endpoint (chan_q); the hold repair's incremental route stopped with GRT-0232 beside u_tone_a and u_ifft_ping; placement inflated cells 54% (runs/grt_28.rst)
 29,ci,ee07769,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 14 min 27 s beside a 12-thread flow run; make test 15 model checks and 5 sign-off checks passed; ci-flow with the copies check and rtl-vs-netlist passed; early sign-off passed
