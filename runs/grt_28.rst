@@ -37,7 +37,7 @@ Setup endpoints before the route repair     2,821           296
 Setup WNS before the route repair           n/a             -5.390 ns
 Setup WNS after the route repair            -1.60 ns        -0.221 ns
 Setup endpoints after the route repair      n/a             1
-Hold endpoints after the setup repair       284 buffers     121
+Hold repair at global route                 284 buffers     121 endpoints, stopped
 ==========================================  ==============  ==============
 
 The route repair ended::
