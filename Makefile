@@ -17,7 +17,7 @@ RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
 SYNTH_HOOKS     := flow/register_arrays.tcl
 FLOORPLAN_HOOKS := $(addprefix flow/,floorplan.tcl scan_replace.tcl tracks.tcl fastroute.tcl macros.tcl well_gap.tcl pdn.tcl rc_fitted.tcl)
-PLACE_HOOKS     := $(addprefix flow/,port_registers.tcl scan_stitch.tcl pins.tcl place_checks.tcl detail_place_pre.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
+PLACE_HOOKS     := $(addprefix flow/,global_place_pre.tcl port_registers.tcl regions.tcl scan_stitch.tcl pins.tcl place_checks.tcl detail_place_pre.tcl tie_cells.tcl detail_place.tcl fastroute.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \

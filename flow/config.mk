@@ -93,7 +93,7 @@ export PLACE_DENSITY                     = 0.62
 # five times as long (run 19).
 export GPL_TIMING_DRIVEN                 = 0
 export GPL_ROUTABILITY_DRIVEN            = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL      = $(FLOW_HOOKS)/port_registers.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL      = $(FLOW_HOOKS)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(FLOW_HOOKS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL             = $(FLOW_HOOKS)/place_checks.tcl
 export PRE_DETAIL_PLACE_TCL              = $(FLOW_HOOKS)/detail_place_pre.tcl

@@ -1,11 +1,11 @@
 # ============================================================================
-# regions.tcl : register file, lanes and read select under ifft_pong
+# regions.tcl : register file and lanes under ifft_pong
 # ============================================================================
 
-# The box spans u_ifft_pong's width and the rows between the north and south
-# SRAMs, less a macro channel at each end.  The read_pick registers go in
-# with the register file, since each of them drives a gate in every bit of
-# one entry.
+# Left free, the placer drew the register file north to the sequencer and
+# the IFFT buffers, away from the lanes it feeds, and the read-data paths
+# grew to 1,330 um (run 28).  The box spans u_ifft_pong's width and the rows
+# between the north and south SRAMs, less a macro channel at each end.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
@@ -46,7 +46,6 @@ if {$x1 <= $x0 || $y1 <= $y0} {
 set units {
   register_file   {^u_proc/u_regfile/}
   lanes           {^u_proc/g_lane\\\[\d+\\\]\.u_lane/}
-  read_select     {^u_proc/u_sequencer/read_pick\\\[\d+\\\]}
 }
 
 set region [odb::dbRegion_create $block rf_lanes]
@@ -70,9 +69,9 @@ foreach {unit pattern} $units {
 
 # ---- capacity -----------------------------------------------------------------
 set fill [expr {$area / (double($x1 - $x0) * ($y1 - $y0))}]
-puts [format "Region rf_lanes %.2f %.2f %.2f %.2f um, %d register-file, %d lane, %d read-select cells, %.0f%% full" \
+puts [format "Region rf_lanes %.2f %.2f %.2f %.2f um, %d register-file and %d lane cells, %.0f%% full" \
   [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-  $count(register_file) $count(lanes) $count(read_select) [expr {100 * $fill}]]
+  $count(register_file) $count(lanes) [expr {100 * $fill}]]
 if {$fill > $density} {
   utl::error FLW 954 [format "the region's cells fill %.0f%% of it, above the placement density %.0f%%" \
     [expr {100 * $fill}] [expr {100 * $density}]]
