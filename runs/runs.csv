@@ -46,3 +46,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 26,place,44574dc,,,,,1995.8 x 1247.4,,,,,,,IQ port registers bound beside the west pins: global placement held them; detailed placement stopped with DPL-0008 (7 of them outside the region after the improvement pass); the region is now released ahead of detailed placement
 28,grt,44574dc,,,,,1995.8 x 1247.4,,-0.221,-0.2,,,,all RTL and flow changes: global route with no overflow; route repair to -0.221 ns on 1 endpoint (chan_q); the hold repair's incremental route stopped with GRT-0232 beside u_tone_a and u_ifft_ping; placement inflated cells 54% (runs/grt_28.rst)
 29,ci,ee07769,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 14 min 27 s beside a 12-thread flow run; make test 15 model checks and 5 sign-off checks passed; ci-flow with the copies check and rtl-vs-netlist passed; early sign-off passed
+30,grt,44574dc,,,,,1995.8 x 1247.4,,-0.062,-0.06,0.050,,,register file and lanes bound under u_ifft_pong: no overflow; setup +0.110 ns after the route repair and -0.062 ns on 1 recovery endpoint after antenna repair; hold met; no slew or capacitance violation (runs/grt_30.rst)
+31,ci,f499fa4,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME with the placement regions: passed in 13 min 18 s beside two flow runs
