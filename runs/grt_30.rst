@@ -65,8 +65,8 @@ Findings
   flow's margin, and hold closed after it. No read-port path is among the
   worst.
 - The stage ends 0.062 ns short on one recovery endpoint, a tail that the
-  ECO is to take. The clock-tree repair leaves fan-out 16 on 16 pins, the
-  flow's own clock buffers over the kit's fan-out limit of 8.
+  ECO is to take. The stage's metrics count 16 pins over the kit's fan-out
+  limit of 8; which nets they are was not traced.
 - The channel table moved north of u_tone_a, beside the sequencer, and the
   west margin beside u_tone_a routed without overflow.
 

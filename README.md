@@ -91,10 +91,10 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 14 minutes 27 seconds on a clean
-clone of commit ee07769 with an empty HOME (run 29), with a 12-thread flow
-run on the same machine; with the flow through the full placement it had
-taken 23.8 and 36.9 minutes.
+detailed placement and says so. CI took 13 minutes 18 seconds on a clean
+clone of commit f499fa4 with an empty HOME (run 31), with two flow runs on
+the same machine; with the flow through the full placement it had taken
+23.8 and 36.9 minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -185,9 +185,16 @@ Open:
   (`runs/rc_fit_16.rst`), 20% slew and capacitance margins, the IQ port
   registers bound beside their pins, Metal2 derated to 50% so that the
   margin beside u_tone_a routes, the rows beside the SRAMs' n-well edges cut
-  in the floorplan, and an ECO that keeps the wires of unchanged SRAM and
-  port nets. Runs 19 to 25 judged them at global route
-  (`runs/grt_19_20.rst`, `runs/grt_23.rst`, `runs/grt_25.rst`).
+  in the floorplan, the register file and lanes bound under u_ifft_pong
+  through global placement, and an ECO that keeps the wires of unchanged
+  SRAM and port nets. Runs 19 to 30 judged them at global route: run 30,
+  with all of them, routed globally with no overflow, met setup after the
+  route repair (+0.110 ns on the fitted RC) and hold (+0.051 ns), and ended
+  the stage with one recovery endpoint at -0.062 ns and no slew or
+  capacitance violation, where run 18 had read -1.60 ns on 2,821 endpoints
+  (`runs/grt_30.rst`, `runs/grt_28.rst`, `runs/grt_25.rst`,
+  `runs/grt_23.rst`, `runs/grt_19_20.rst`). Detailed routing, the ECO and
+  sign-off of this flow have not been run.
 - The rtl check calls 632 next states different on the synthesized netlist
   of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
   unit's `tone_event.i` and `.q`, although every register has a partner
