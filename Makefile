@@ -136,7 +136,12 @@ eco: route
 	  echo "$$hash" > $(STAMPS)/eco; \
 	fi
 
-$(eval $(call stage,finish,6_,$(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds))
+# Finishing ends with the final slack on the flow's own extraction at each
+# corner's RC (flow/final_timing.tcl, log 6_timing.log).
+FINISH_HOOKS := flow/final_timing.tcl
+FINAL_TIMING  = $(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_NAME_STEM=6_timing
+
+$(eval $(call stage,finish,6_,$(FINISH_HOOKS) $(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds,$(FINAL_TIMING)))
 
 # ============================================================================
 # Hand-off views
