@@ -48,3 +48,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 29,ci,ee07769,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 14 min 27 s beside a 12-thread flow run; make test 15 model checks and 5 sign-off checks passed; ci-flow with the copies check and rtl-vs-netlist passed; early sign-off passed
 30,grt,44574dc,,,,,1995.8 x 1247.4,,-0.062,-0.06,0.050,,,register file and lanes bound under u_ifft_pong: no overflow; setup +0.110 ns after the route repair and -0.062 ns on 1 recovery endpoint after antenna repair; hold met; no slew or capacitance violation (runs/grt_30.rst)
 31,ci,f499fa4,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME with the placement regions: passed in 13 min 18 s beside two flow runs
+32,route,44574dc,,,,,1995.8 x 1247.4,,-0.239,-0.613,0.001,,0,detailed route of run 30 in 62 min: 0 violations and 0 antenna violations; the first ECO round read -0.239 ns on sign-off's slow parasitics and repaired to +0.123 ns setup and +0.050 ns hold before its reroute; the machine stopped during the second detailed route (runs/route_32.rst)
