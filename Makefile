@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization clock-report copies copies-selftest rtl-vs-netlist rtl-vs-netlist-selftest
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest rtl-vs-netlist rtl-vs-netlist-selftest
 
 all: place
 
@@ -340,6 +340,11 @@ CLOCK_SPEF_DIR ?= $(VIEWS_DIR)
 
 utilization:
 	UTILIZATION_DB=$(UTILIZATION_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_utilization.tcl
+
+# Signal pins by edge and the SRAM boxes, for the integration notes.
+PINS_DB ?= $(RESULTS)/6_final.odb
+pin-report:
+	PINS_DB=$(PINS_DB) $(OPENROAD) -no_init -no_splash -exit scripts/report_pins.tcl
 
 clock-report:
 	@set -e; for corner in slow fast; do \

@@ -139,6 +139,7 @@ extraction, and the order above has not been timed as a whole.
 | `make rc-fit-selftest` | shows the fit comparison failing on bad tables |
 | `make read-wires` | read-select and read-data wire lengths of each register-file read port, from `WIRES_DB` |
 | `make utilization` | core utilization of the final database, with and without the SRAMs |
+| `make pin-report` | signal pins by edge with layer and position, and the SRAM boxes, on the final database |
 | `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
 | `make copies` | every register copied for fan-out and every core reset branch in the synthesized netlist, with its loads, against `scripts/register_copies.txt` |
 | `make copies-selftest` | shows that check failing on a netlist with two copies merged |
