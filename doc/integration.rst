@@ -17,19 +17,20 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-The figures in these notes come from run 16, which built the block from the
-sources and ran the whole sign-off command on it. The block is not signed
-off yet (section 9), and the figures will be replaced by those of the
-signed-off run. The outline that run 16 built is given in the following
-table, in um from the die's south-west corner.
+The figures in these notes come from run 33, which built the block from the
+sources with an empty build folder and ran the whole sign-off command on it
+in both modes. The block is not signed off yet (section 9), and the figures
+will be replaced by those of the signed-off run. The outline that run 33
+built is given in the following table, in um from the die's south-west
+corner.
 
 =====================  ==========================
-Item                   Run 16
+Item                   Run 33
 =====================  ==========================
 die                    2,036.16 x 1,292.76 um
 core                   1,995.84 x 1,247.40 um
 core origin            (20.16, 22.68) um
-placed cells           67,547
+placed cells           67,940
 signal layers          Metal1 to Metal5
 supply pins            TopMetal1
 left to the chip       TopMetal2
@@ -47,7 +48,8 @@ reaches 0.72 um into the die. The pins of an edge stay in the stretch that
 ``flow/pins.tcl`` keeps clear of the SRAMs, and the bits of a bus are not in
 order along the edge. The tables of this section give the range of
 pin centres of each port along its edge, in um from the die's south-west
-corner, as placed in run 16. The LEF view gives each pin.
+corner, as placed in run 33 (``make pin-report``). The LEF view gives each
+pin.
 
 The block was timed with an ``sg13g2_buf_4`` driving each input and a load
 of 10 fF on each output, 20 fF on the ``res_*``, ``ts_strobe`` and
@@ -62,27 +64,27 @@ and the resets on Metal2, between the IFFT buffers.
 ====================  ===  ====================
 Port                  Dir  x (um)
 ====================  ===  ====================
-``axi_araddr[15:2]``  in   815.52 to 836.64
-``axi_arready``       out  817.44
-``axi_awaddr[15:2]``  in   819.36 to 917.28
-``axi_arvalid``       in   835.68
-``axi_awready``       out  843.36
-``axi_awvalid``       in   844.32
-``axi_bready``        in   845.28
-``axi_bresp[1:0]``    out  846.24 to 847.20
-``axi_bvalid``        out  848.16
-``axi_rdata[31:0]``   out  849.12 to 996.96
-``axi_rready``        in   862.56
-``axi_rresp[1:0]``    out  863.52 to 864.48
-``axi_rvalid``        out  865.44
-``axi_wdata[31:0]``   in   866.40 to 900.00
-``axi_irq``           out  899.04
-``axi_wready``        out  900.96
-``axi_wstrb[3:0]``    in   901.92 to 906.72
-``axi_wvalid``        in   907.68
-``rst_core_n``        in   910.56
-``rst_fabric_n``      in   916.32
-``clk_fabric``        in   1,010.40
+``axi_rdata[31:0]``   out  815.52 to 1,009.44
+``axi_wdata[31:0]``   in   817.44 to 891.36
+``axi_wstrb[3:0]``    in   857.76 to 860.64
+``rst_fabric_n``      in   900.00
+``axi_irq``           out  924.00
+``axi_araddr[15:2]``  in   1,005.60 to 1,184.16
+``axi_awaddr[15:2]``  in   1,023.84 to 1,202.40
+``axi_rresp[1:0]``    out  1,073.76 to 1,114.08
+``axi_bresp[1:0]``    out  1,087.20 to 1,098.72
+``axi_bready``        in   1,116.96
+``axi_bvalid``        out  1,131.36
+``axi_arvalid``       in   1,136.16
+``axi_rready``        in   1,147.68
+``axi_rvalid``        out  1,165.92
+``axi_arready``       out  1,179.36
+``axi_awvalid``       in   1,180.32
+``axi_wvalid``        in   1,181.28
+``axi_wready``        out  1,182.24
+``axi_awready``       out  1,183.20
+``rst_core_n``        in   1,209.12
+``clk_fabric``        in   1,210.08
 ``clk_core``          in   1,211.04
 ``axi_awprot[2:0]``   in   1,212.00 to 1,213.92
 ``axi_awaddr[1:0]``   in   1,214.88 to 1,215.84
@@ -102,17 +104,17 @@ The south edge (y = 0) carries the scan and BIST ports on Metal2, west of
 ===================  ===  ================
 Port                 Dir  x (um)
 ===================  ===  ================
-``scan_en``          in   21.60
-``bist_din[63:0]``   in   182.88 to 724.32
-``scan_in[7:0]``     in   247.20 to 656.16
-``test_mode``        in   248.16
-``bist_addr[7:0]``   in   297.12 to 319.20
-``scan_out[7:0]``    out  335.52 to 657.12
-``bist_wen``         in   627.36
-``bist_sel[2:0]``    in   628.32 to 630.24
-``bist_ren``         in   631.20
-``bist_en``          in   632.16
-``bist_dout[63:0]``  out  635.04 to 705.12
+``scan_en``          in   38.88
+``bist_din[63:0]``   in   136.80 to 724.32
+``scan_in[7:0]``     in   271.20 to 645.60
+``bist_addr[7:0]``   in   298.08 to 370.08
+``scan_out[7:0]``    out  413.28 to 687.84
+``test_mode``        in   607.20
+``bist_wen``         in   616.80
+``bist_sel[2:0]``    in   617.76 to 619.68
+``bist_ren``         in   620.64
+``bist_en``          in   621.60
+``bist_dout[63:0]``  out  622.56 to 685.92
 ===================  ===  ================
 
 2.3 West edge
@@ -124,14 +126,14 @@ SRAMs.
 ================  ===  ================
 Port              Dir  y (um)
 ================  ===  ================
-``iq_sync``       in   375.06
-``iq_q[11:0]``    in   599.34 to 734.58
-``iq_i[11:0]``    in   601.02 to 755.58
-``iq_step[6:0]``  in   727.86 to 748.02
-``iq_ant[1:0]``   in   728.70 to 732.06
-``iq_tone``       in   731.22
-``iq_valid``      in   737.94
-``iq_chan[6:0]``  in   750.54 to 757.26
+``iq_sync``       in   469.98
+``iq_i[11:0]``    in   514.50 to 606.90
+``iq_q[11:0]``    in   515.34 to 611.10
+``iq_tone``       in   637.14
+``iq_valid``      in   638.82
+``iq_ant[1:0]``   in   658.14 to 667.38
+``iq_step[6:0]``  in   660.66 to 669.90
+``iq_chan[6:0]``  in   709.38 to 714.42
 ================  ===  ================
 
 2.4 East edge
@@ -143,11 +145,11 @@ strobe on Metal3, between ``u_mag`` and ``u_ifft_pong``.
 ==================  ===  ================
 Port                Dir  y (um)
 ==================  ===  ================
-``ts_strobe``       out  151.62
-``res_data[63:0]``  out  385.14 to 640.50
-``res_ready``       in   542.22
-``res_last``        out  543.90
-``res_valid``       out  545.58
+``res_data[63:0]``  out  181.86 to 332.22
+``res_last``        out  322.98
+``res_valid``       out  324.66
+``res_ready``       in   325.50
+``ts_strobe``       out  569.94
 ==================  ===  ================
 
 2.5 Keep-outs
@@ -160,7 +162,7 @@ Chip signals routed on TopMetal2 over the block are therefore not in its
 timing figures. The power ring lies between the core and the die edge
 (section 3.1).
 
-The SRAMs of run 16 stand as given in the following table. A soft placement
+The SRAMs of run 33 stand as given in the following table. A soft placement
 blockage fills the 80 um channel between ``u_cov`` and ``u_mag`` and
 concerns only the block's own placement.
 
@@ -184,7 +186,7 @@ SRAM               Orientation  Box (um)
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
 Its supply pins are its TopMetal1 straps and the west and east sides of its
 power ring, all running north-south. Specification section 9 describes the
-grid behind them. The pins as built in run 16 are given in the following
+grid behind them. The pins as built in run 33 are given in the following
 table, with x measured from the die's west edge.
 
 =====  ====================  ===========================  ==================
@@ -204,7 +206,10 @@ onto each TopMetal1 pin of the same net that a strap crosses (interface
 section 7). The IR figure of section 3.3 assumes a VDD and a VSS
 strap in every 100 um of height, at the heights of the following table, and
 an ideal supply at each crossing. ``scripts/power_sources.tcl`` derives
-these feed points from run 16's database.
+these feed points from the final database (``make power-sources``). Run 33
+was analysed with the points derived from run 16's database, whose east
+ring side stood 0.48 um further west; those points lie on run 33's 5.0 um
+ring side as well.
 
 =====  ===================================  ====  ===========
 Net    Strap centre y (um)                  Rows  Feed points
@@ -222,15 +227,15 @@ the same pitch were not analysed.
 The static drops of the levels of a hierarchy add, so the chip's grid may
 use only what the block leaves of the limit of 3% per rail (specification
 section 9). The chip's share runs from its supply to the crossings of
-section 3.2, TopVia2 included. Run 16 measured the block's drop at
+section 3.2, TopVia2 included. Run 33 measured the block's drop at
 the slow corner (1.08 V) with the power of section 8, which leaves the chip
 the following share.
 
 =====  ====================  ==============================
-Rail   Block, run 16         Left to the chip's grid
+Rail   Block, run 33         Left to the chip's grid
 =====  ====================  ==============================
-VDD    0.11% (1.20 mV)       2.88% (31.2 mV)
-VSS    0.18% (1.97 mV)       2.81% (30.4 mV)
+VDD    0.089% (0.97 mV)      2.911% (31.4 mV)
+VSS    0.108% (1.16 mV)      2.892% (31.2 mV)
 =====  ====================  ==============================
 
 The drop inside the SRAMs is not included, because they enter the analysis
@@ -275,29 +280,31 @@ the block therefore need their clock edge at the port's edge plus that
 insertion delay. The following table gives, for each clock and interface in
 the functional mode, the number of port registers, the least, median and
 largest insertion delay from the clock port to their clock pins, and their
-skew, as ``make clock-report`` measured them on run 16's final database with
+skew, as ``make clock-report`` measured them on run 33's final database with
 sign-off's extraction. The typical corner was not measured.
 
 ==============  =============  =======  =========  =========================  =========
 Clock           Registers      Corner   Count      Delay min / median / max   Skew
 ==============  =============  =======  =========  =========================  =========
-``clk_core``    IQ, west       slow     43         2.340 / 2.471 / 2.931 ns   0.591 ns
-``clk_core``    results, east  slow     73         2.407 / 2.418 / 2.557 ns   0.149 ns
-``clk_core``    BIST, south    slow     149        2.468 / 2.491 / 2.784 ns   0.316 ns
-``clk_core``    all            slow     7,813      2.281 / 2.501 / 2.931 ns   0.650 ns
-``clk_fabric``  AXI, north     slow     108        0.960 / 1.090 / 1.113 ns   0.153 ns
-``clk_fabric``  all            slow     458        0.942 / 1.092 / 1.116 ns   0.174 ns
-``clk_core``    IQ, west       fast     43         1.017 / 1.078 / 1.367 ns   0.350 ns
-``clk_core``    results, east  fast     73         1.067 / 1.076 / 1.129 ns   0.063 ns
-``clk_core``    BIST, south    fast     149        1.073 / 1.083 / 1.272 ns   0.199 ns
-``clk_core``    all            fast     7,813      1.013 / 1.101 / 1.367 ns   0.354 ns
-``clk_fabric``  AXI, north     fast     108        0.416 / 0.475 / 0.485 ns   0.069 ns
-``clk_fabric``  all            fast     458        0.406 / 0.474 / 0.486 ns   0.079 ns
+``clk_core``    IQ, west       slow     43         2.417 / 2.423 / 2.427 ns   0.010 ns
+``clk_core``    results, east  slow     73         2.312 / 2.314 / 2.501 ns   0.190 ns
+``clk_core``    BIST, south    slow     149        2.362 / 2.432 / 2.484 ns   0.122 ns
+``clk_core``    all            slow     7,906      2.243 / 2.452 / 2.956 ns   0.714 ns
+``clk_fabric``  AXI, north     slow     109        0.921 / 0.936 / 0.973 ns   0.052 ns
+``clk_fabric``  all            slow     459        0.808 / 0.938 / 0.973 ns   0.165 ns
+``clk_core``    IQ, west       fast     43         1.051 / 1.053 / 1.056 ns   0.006 ns
+``clk_core``    results, east  fast     73         1.003 / 1.006 / 1.094 ns   0.090 ns
+``clk_core``    BIST, south    fast     149        1.041 / 1.059 / 1.083 ns   0.042 ns
+``clk_core``    all            fast     7,906      0.979 / 1.069 / 1.416 ns   0.437 ns
+``clk_fabric``  AXI, north     fast     109        0.392 / 0.401 / 0.423 ns   0.031 ns
+``clk_fabric``  all            fast     459        0.344 / 0.403 / 0.423 ns   0.080 ns
 ==============  =============  =======  =========  =========================  =========
 
-The latest ``clk_core`` register of the block is an IQ port register, so the
-IQ interface carries the widest spread. The hand-off SDC names the register
-nearest each clock's mean arrival as its reference (``make views``).
+The latest ``clk_core`` register of the block is a tone-unit register
+(``u_tone_unit/write_data_q``), not a port register; of the interfaces, the
+result stream on the east edge carries the widest spread. The hand-off SDC
+names the register nearest each clock's mean arrival as its reference
+(``make views``).
 
 5. Resets
 =========
@@ -344,26 +351,25 @@ are taken from the ports directly.
 
 All flops are scan flops, in eight chains that the flow stitches by clock
 domain and location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
-The chains of run 16 are given in the following table. The flow records
+The chains of run 33 are given in the following table. The flow records
 each chain's flop order in ``scan_chains.txt`` with its placement results.
 
 =======  ==============  ===============
-Chain    Clock           Flops, run 16
+Chain    Clock           Flops, run 33
 =======  ==============  ===============
-0 to 5   ``clk_core``    1,116 each
-6        ``clk_core``    1,117
-7        ``clk_fabric``  458
+0 to 6   ``clk_core``    1,129 or 1,130
+7        ``clk_fabric``  459
 =======  ==============  ===============
 
 For shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
 at 25 MHz (40 ns) from the tester. ``scan_en`` opens the clock gates and
 selects the flops' scan inputs, and ``test_mode`` takes the domain resets
-from the ports (specification section 7.3). The longest chain needs 1,117
+from the ports (specification section 7.3). The longest chain needs 1,130
 shift cycles. The scan ports were timed with a quarter of their clock's
 period as input and output delay, which is 10 ns in the shift mode.
 
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the
-timed modes. In run 16 a 1,245-bit pattern was shifted through each chain
+timed modes. In run 33 a 1,258-bit pattern was shifted through each chain
 of the final netlist in simulation without an error. No fault list and no
 test patterns exist yet.
 
@@ -388,7 +394,8 @@ protocol runs on the rising edges of ``clk_core`` as follows:
 
 The BIST ports were timed with 2.8 ns of input and output delay from the
 mean arrival of ``clk_core``, the budget of the IQ inputs. The bench run
-``bist`` exercises the protocol and passed in run 16. The SRAMs' insides are
+``bist`` exercises the protocol and passed in run 33, on the RTL and on the
+synthesized and final netlists. The SRAMs' insides are
 the kit's, and the block's DRC and LVS did not check them.
 
 7. Metal fill and density
@@ -398,24 +405,24 @@ Metal fill and density are left to the chip, over the block's area as well.
 The block's GDS holds the standard cells with filler cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decoupling cells), the wiring
 and the SRAMs, and no metal or active fill shapes. The TopMetal1 straps
-cover about 12% of the block's area. What run 16's physical checks judged
+cover about 12% of the block's area. What run 33's physical checks judged
 is given in the following table.
 
 ===================  ==================================================
-Check                Run 16
+Check                Run 33
 ===================  ==================================================
 DRC, the kit's deck  862 rules on the GDS, no violation
 density rules        not run
 SRAM interiors       not checked, the kit's macros as black boxes
 antenna              pass
-LVS                  pass, 310,553 instances, 67,716 nets and 398 ports
+LVS                  pass, 308,417 instances, 68,120 nets and 398 ports
                      compared, SRAMs as black boxes
 ===================  ==================================================
 
 8. Power
 ========
 
-Run 16 gave the following power at the slow corner (1.08 V, 125 C) in the
+Run 33 gave the following power at the slow corner (1.08 V, 125 C) in the
 functional mode, on the bench workload (``+test=workload``, 187.6 us) and
 with sign-off's slow-corner extraction. The activity comes from a
 simulation without cell delays, which leaves glitch power out. The SRAMs'
@@ -424,50 +431,49 @@ share comes from the kit's Liberty at that corner.
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-clock network          29.76
-sequential cells       22.42
-combinational cells    1.27
+clock network          29.05
+sequential cells       22.87
+combinational cells    1.28
 SRAMs                  0.18
-total                  53.63
+total                  53.38
 =====================  ==========
 
-Of the total, 42.36 mW is internal power, 11.19 mW switching power and
-0.08 mW leakage. The workload takes 10.06 uJ.
+Of the total, 42.47 mW is internal power, 10.83 mW switching power and
+0.08 mW leakage. The workload takes 10.01 uJ.
 
 9. What is not signed off
 =========================
 
-Run 16 ended SIGNOFF OPEN. The sign-off command passed 26 checks, found
-nothing to judge in five, and left the following misses open, each with a
-row in ``signoff/pending``.
-The hand-off views come from this layout and will be written again from
-the signed-off run.
+Run 33 ended SIGNOFF FAIL. The sign-off command passed 27 checks, found
+nothing to judge in five, failed electrical on one fan-out miss, and left
+rtl open against its row in ``signoff/pending``. Every timing check passed
+at every corner in both modes: setup +0.118 ns at the slow corner, hold
++0.047 ns at the fast corner, recovery +1.053 ns and removal +0.209 ns, with
+no pin over its slew or capacitance limit. The hand-off views come from
+this layout and will be written again from the signed-off run.
 
 ==========================  =======  =====================================
-Item                        Corner   Run 16
+Item                        Corner   Run 33
 ==========================  =======  =====================================
-setup, functional mode      slow     -0.967 ns, 126 of 17,648 endpoints,
-                                     total -45.7 ns
-recovery, functional mode   slow     -0.197 ns, 22 of 3,445 endpoints
-hold, functional and shift  fast     -0.109 ns, 37 of 17,640 endpoints
-hold, functional and shift  typical  -0.041 ns, 10 of 17,640 endpoints
-slew                        slow     11 pins over 2.507 ns, worst 3.60 ns
-capacitance                 slow     6 pins over their limits, worst
-                                     618 fF against 600 fF
-RTL against the netlist              ``axi_awready`` and 487 of 8,375
-                                     next states without a partner
+fan-out, shift mode         all      ``u_rst_core/_23_/Y`` drives 15 loads
+                                     against 8
+RTL against the netlist              632 of 8,700 next states reported
+                                     different
 ==========================  =======  =====================================
 
-The last item comes from registers that synthesis merged with equal ones.
-The final netlist is proved equal to the synthesized one, and the bench
-passes on both netlists.
+The fan-out miss is the core reset's test-mode selection, which synthesis
+shares among the 15 reset branches. It carries ``rst_core_n`` in the shift
+mode only and is constant in the functional mode. The ECO now splits it in
+its last round (run 35); a whole sign-off run with that change has not been
+made. The rtl item is a fault of the sign-off command's comparison; the
+project's own RTL-against-netlist simulation finds every output and register
+bit equal, and the bench passes on the synthesized and final netlists.
 
-The following were not run or not judged in run 16:
+The following were not run or not judged in run 33:
 
 - the metal and active density rules (section 7),
 - the interiors of the SRAMs in DRC and LVS,
 - timing of the scan capture, and any fault list or test patterns
   (section 6.1),
 - dynamic IR drop, since the drop of section 3.3 is static,
-- the offset between the clock ports that the block tolerates (section 4.1),
-- the insertion delays and skews of section 4.2.
+- the offset between the clock ports that the block tolerates (section 4.1).
