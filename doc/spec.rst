@@ -566,9 +566,9 @@ the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
 layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
 on each side for about 2.5 um.
 
-Run 16 measured a static drop of 0.11% on VDD and 0.18% on VSS at the slow
-corner's power on the bench workload (53.63 mW), fed at the crossings of
-TopMetal2 straps every 100 um. The SRAMs enter that analysis as their
+Run 33 measured a static drop of 0.089% on VDD and 0.108% on VSS at the slow
+corner's power on the bench workload (53.38 mW), fed at the crossings of
+TopMetal2 straps every 100 um (run 16: 0.11% and 0.18% at 53.63 mW). The SRAMs enter that analysis as their
 abstracts, which draw their current at their Metal4 supply pins, so the drop
 inside them is not included and the figures are estimates there.
 
@@ -716,6 +716,12 @@ the repair read about 0.5 ns better than sign-off's on the same layout
 short of the target. ``make eco`` therefore runs a second round
 (``ECO_ROUNDS``, 2 by default) on the sign-off command's extraction of the
 first round's database. As a probe on run 16's first round it took setup
-from -0.967 to -0.450 ns and cleared recovery and hold (run 17). Neither
-the two rounds, the kept SRAM and port nets nor the fitted RC have been run
-to GDS.
+from -0.967 to -0.450 ns and cleared recovery and hold (run 17).
+
+Run 33 ran the fitted RC, the two rounds and the kept SRAM and port nets to
+GDS from an empty build folder. The routed database read setup -0.239 ns on
+sign-off's extraction; the first round repaired it to -0.067 ns after its
+reroute, the second to +0.118 ns, and sign-off read +0.118 ns setup and
++0.047 ns hold (``runs/signoff_33.rst``). The slack that the finishing stage
+reports at each corner's RC (``flow/final_timing.tcl``) equalled sign-off's
+setup figure.
