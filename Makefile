@@ -101,10 +101,12 @@ ECO_RC     := $(BUILD_DIR)/eco_parasitics
 ECO_ROUNDS ?= 2
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
-# One ECO round: $(1) round, $(2) input stem, $(3) output stem.
+# One ECO round: $(1) round, $(2) input stem, $(3) output stem.  Nets over
+# the fan-out limit in any mode are split in the last round only.
 eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$(1) \
 	       -D layout=$(RESULTS)/$(2) -j $(NUM_CORES) && \
 	     ECO_SPEF_DIR=$(ECO_RC)$(1)/parasitics ECO_INPUT=$(2).odb ECO_OUTPUT=$(3).odb ECO_ROUND=$(1) \
+	       ECO_WIDE_NETS=$(if $(filter $(ECO_ROUNDS),$(or $(1),1)),1,0) \
 	       $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) && \
 	     [ -f $(RESULTS)/$(3).odb ]
 

@@ -90,7 +90,8 @@ if {[env_flag ECO_REPORT_ONLY]} {
 if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0
-    && [sta::max_fanout_violation_count] == 0} {
+    && [sta::max_fanout_violation_count] == 0
+    && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
   return
@@ -273,6 +274,49 @@ proc split_slow_nets {block limit cell} {
   return $made
 }
 
+# ---- nets over the fan-out limit in a mode the flow does not time ------------------
+# The flow times its own mode, with test_mode held low.  There the core
+# reset's test-mode selection, one gate that synthesis shares among the 15
+# reset branches, drives a constant, so the design repair leaves its 15 loads
+# alone; sign-off's shift mode, with test_mode high, found it over the
+# fan-out limit of 8 (run 33).  Every signal net inside the block with more
+# loads than the limit, whatever the mode, gets one buffer for each group of
+# loads, grouped by position.  The split waits for the last round
+# (ECO_WIDE_NETS): made in the first round of run 34, it changed that round's
+# repair and reroute, and the second round's reroute left setup at -0.242 ns
+# on a register-file clock gate where run 33 had ended at +0.118 ns.
+proc wide_nets {block limit} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $limit} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc split_wide_nets {block limit cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set made   0
+  set count  0
+  foreach net [wide_nets $block $limit] {
+    set groups [load_groups $net [driver_iterm $net] $limit]
+    if {[llength $groups] < 2} continue
+    incr count
+    foreach part $groups {
+      drive_group $block $master $net $part "eco_wide_$made" SIGNAL
+      incr made
+    }
+  }
+  utl::info FLW 963 "$made buffers on $count nets over $limit loads in any mode"
+  return $made
+}
+
 # ---- drivers over their limits -------------------------------------------------------
 # The design repair leaves some drivers over the capacitance or slew limit on
 # the routed nets' parasitics (62 and 10 after two rounds on run 10), mostly
@@ -390,6 +434,9 @@ foreach inst $off_row {
 repair_design_helper
 split_slow_nets $block 8 sg13g2_buf_4
 split_clock_fanout $block 8
+if {[env_flag ECO_WIDE_NETS]} {
+  split_wide_nets $block 8 sg13g2_buf_2
+}
 repair_design_helper
 buffer_macro_outputs $block sg13g2_buf_4
 upsize_violators
