@@ -698,8 +698,12 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
    estimates the repair timed new fan-out buffers with no wire (run 13).
 4. Repairs slew, capacitance and fan-out; buffers by position every net
    that the design repair cannot buffer; gives each clock buffer over
-   fan-out 8 a twin on the same input; buffers SRAM outputs over their
-   capacitance limit; and sizes up the drivers still over a limit.
+   fan-out 8 a twin on the same input; in the last round, buffers by
+   position every signal net over fan-out 8 whatever the mode, since the
+   flow times its own mode with ``test_mode`` low, where the core reset's
+   shared test-mode selection is constant (run 33 found it driving 15 loads
+   in the shift mode); buffers SRAM outputs over their capacitance limit;
+   and sizes up the drivers still over a limit.
 5. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
 6. Legalises with every unchanged cell locked.
 7. Routes again every net whose pins or cells changed. The wires of
