@@ -49,3 +49,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 30,grt,44574dc,,,,,1995.8 x 1247.4,,-0.062,-0.06,0.050,,,register file and lanes bound under u_ifft_pong: no overflow; setup +0.110 ns after the route repair and -0.062 ns on 1 recovery endpoint after antenna repair; hold met; no slew or capacitance violation (runs/grt_30.rst)
 31,ci,f499fa4,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME with the placement regions: passed in 13 min 18 s beside two flow runs
 32,route,44574dc,,,,,1995.8 x 1247.4,,-0.239,-0.613,0.001,,0,detailed route of run 30 in 62 min: 0 violations and 0 antenna violations; the first ECO round read -0.239 ns on sign-off's slow parasitics and repaired to +0.123 ns setup and +0.050 ns hold before its reroute; the machine stopped during the second detailed route (runs/route_32.rst)
+33,signoff,44574dc,67940,,,1157057,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make finish and make signoff RECORD=1 from an empty build folder in 2 h 47 min: SIGNOFF FAIL; 27 checks pass; setup recovery hold slew and capacitance met at every corner; DRC 0; electrical fails on one fan-out pin in shift mode (u_rst_core/_23_ 15 loads); rtl open on its tool row; flow's final timing equals sign-off's setup (runs/signoff_33.rst)
+33,ci,d505aae,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 7 min 55 s beside a 12-thread flow run
+34,eco,44574dc,,,,,1995.8 x 1247.4,,-0.242,-0.242,0.050,,,ECO with nets over the fan-out limit split in the first round: 4 buffers on 2 reset nets; the second round's reroute left a register-file clock gate at -0.242 ns on the flow's slow-corner extraction; not signed off (runs/eco_34.rst)
+35,eco,44574dc,,,,,1995.8 x 1247.4,,0.118,0,0.047,,0,ECO with the fan-out split in its last round, from run 33's detailed route: 4 buffers on 2 reset nets; final setup +0.118 ns and hold +0.050 ns on the flow's corner extraction; sign-off's electrical slack routing antenna and placement checks pass every item (runs/eco_34.rst)

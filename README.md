@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Final layout of run 16, Metal2 to Metal5](runs/final.png)
+![Final layout of run 33, Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -28,44 +28,50 @@ of review finding 13. Runs 1 to 18 predate these changes.
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 16: `make signoff RECORD=1` on commit dae8825
-with an empty build folder, which built the design from the sources to GDS
-with one ECO round and ran the whole sign-off command in both modes
-(`runs/signoff_16.rst`, `runs/signoff.csv`). Run 16 reproduced run 15's
-layout: the same repair counts and sign-off figures (`runs/eco_15.rst`).
+layout figures come from run 33: `make finish` and then `make signoff
+RECORD=1` at 12 threads on commit 5668638 (flow d505aae, RTL 44574dc) with
+an empty build folder, which built the design from the sources to GDS with
+two ECO rounds and ran the whole sign-off command in both modes
+(`runs/signoff_33.rst`, `runs/views_33.rst`, `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Path processing at two lanes | at most 9,000 cycles | path 0: 2,987 cycles; path 3 of four: about 11,900 (estimate, review finding 14) | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | WNS -0.967 ns, 126 endpoints, TNS -45.7 ns | run 16, sign-off slack check |
-| Recovery at slow corner | met | WNS -0.197 ns, 22 endpoints | run 16, sign-off slack check |
-| Hold at fast corner | met | WNS -0.109 ns, 37 endpoints (typ -0.041 ns, 10) | run 16, sign-off slack check |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 16, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 16, sign-off |
-| Slew and capacitance limits | met | 11 pins over the slew limit (3.60 ns), 6 over capacitance (618 fF) | run 16, sign-off electrical check |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 16, floorplan check |
-| Power, bench workload | no limit; reported | 53.63 mW at the slow corner, 29.8 mW of it in the clock network | run 16, sign-off power check |
-| Static IR drop | 3% per rail | VDD 0.11%, VSS 0.18% | run 16, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,547, the sign-off placement check's count after the ECO | run 16 |
+| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.118 ns | run 33, sign-off slack check |
+| Recovery and removal | met | met, +1.053 ns at slow, +0.209 ns at fast | run 33, sign-off slack check |
+| Hold at fast and typical corners | met | met, +0.047 ns at fast, +0.104 ns at typical | run 33, sign-off slack check |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 33, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 33, sign-off |
+| Slew and capacitance limits | met | met, no pin over | run 33, sign-off electrical check |
+| Fan-out limit of 8 | met | one pin over in the shift mode: `u_rst_core/_23_/Y` drives 15 | run 33, sign-off electrical check |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 33, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 33, sign-off goals |
+| Core utilization, final database | no limit; reported | 57.3% of the core less the SRAMs, 65.4% with them | run 33, `make utilization` |
+| Clock insertion delay and skew at slow corner | no limit; reported | `clk_core` 2.243 to 2.956 ns, skew 0.714 ns; `clk_fabric` 0.808 to 0.973 ns, skew 0.165 ns | run 33, `make clock-report` |
+| Power, bench workload | no limit; reported | 53.38 mW at the slow corner, 29.05 mW of it in the clock network | run 33, sign-off power check |
+| Static IR drop | 3% per rail | VDD 0.089%, VSS 0.108% | run 33, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,940, the sign-off placement check's count after the ECO | run 33 |
 
-The block is not signed off: run 16 ended SIGNOFF OPEN, and its misses stand
-in `signoff/pending` with their causes.
+The block is not signed off: run 33 ended SIGNOFF FAIL on the fan-out miss
+above, with the rtl check open against its 'tool:' row in `signoff/pending`.
+Every timing, slew and capacitance check passed at every corner in both
+modes, and DRC, LVS, antenna, IR and power passed.
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 16's layout with sign-off's slow-corner parasitics (`make rf-ports`,
-run by `make signoff`), is given below.
+run 33's layout with sign-off's slow-corner parasitics (`make rf-ports`), is
+given below.
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | -0.967 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | -0.523 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | -0.644 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | -0.752 ns |
-| store port `store_q` | 64 | -0.535 ns |
-| load port `load_q` | 32 | +0.697 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +1.865 ns |
+| read port 0, lane 0 `rd_a_q` | 32 | +1.562 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | +0.435 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | +0.730 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | +0.648 ns |
+| store port `store_q` | 64 | +0.118 ns |
+| load port `load_q` | 32 | +1.726 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +3.493 ns |
 
 ## Tools
 
@@ -91,9 +97,9 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 13 minutes 18 seconds on a clean
-clone of commit f499fa4 with an empty HOME (run 31), with two flow runs on
-the same machine; with the flow through the full placement it had taken
+detailed placement and says so. CI took 7 minutes 55 seconds on a clean
+clone of commit d505aae with an empty HOME (run 33's CI run), beside a
+12-thread flow run; with the flow through the full placement it had taken
 23.8 and 36.9 minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
@@ -108,13 +114,16 @@ the floorplan and outline check on the final database and the register
 copies check. After the command it writes the hand-off views from the
 command's own extraction, and runs the register-file port report and the
 check of the views alone against the command's slack (`make views-check`).
-It runs outside CI. In run 16, at 12 threads and 12 sign-off jobs on an
-empty build folder, the flow to the routed database took 1 hour 48
-minutes, one ECO round 50 minutes, finishing and the views 7 minutes, the
-sign-off command 2 hours 11 minutes (most of it in DRC), and the project's
-own checks 8 minutes, 5 hours 4 minutes in all. The flow now runs two ECO
-rounds, the second only when the first leaves a miss on the command's
-extraction, and the order above has not been timed as a whole.
+It runs outside CI. In run 33, at 12 threads and 12 sign-off jobs on an
+empty build folder, the flow to the routed database took 50 minutes, two
+ECO rounds 40 minutes, finishing with the final timing 7 minutes and the
+sign-off command 70 minutes (DRC 4,226 s), 2 hours 47 minutes from the
+empty folder to the verdict; the project's own checks ran beside the
+command. The views, the register-file report and the views check took
+about 10 minutes more, run separately on run 33's database
+(`runs/signoff_33.rst`). Finishing ends with the final slack on the flow's
+own extraction at each corner's RC (`flow/final_timing.tcl`), which read
+run 33's sign-off setup slack to the ps.
 
 ## Make targets
 
@@ -163,39 +172,42 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS. Run 16 ran the whole sign-off command on the layout of the
-frozen RTL in both modes (`runs/signoff_16.rst`); it passed lock, design,
-size, bench, coverage, mutants, gatesim, equiv, structure, crossings,
-placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners,
-parasitics, clocks, sdc, constrained, exceptions and goals, and left rtl,
-slack and electrical open against `signoff/pending`. The bench covers the
-tone hold of review finding 13 with two runs: `overrun` delivers the next
-procedure's tones while path 3 waits behind a held result half, and `hold`
-sends short runs, a tone in the slot after the last step-71 tone, and tones
-of antennas at or above NPATHS during the hold (specification section 5.1).
+sources to GDS. Run 33 built the current RTL from an empty build folder and
+ran the whole sign-off command in both modes (`runs/signoff_33.rst`): it
+passed lock, design, size, bench, coverage, mutants, gatesim, equiv,
+structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions
+and goals, failed electrical on one fan-out pin, and left rtl open against
+its 'tool:' row. Setup, recovery, hold, slew and capacitance, open since run
+10, are met at every corner: the register-file read selects in kept copies
+beside their multiplexers, the core reset in 15 branches, lane 0 without the
+operand-A bypass, wire RC fitted to sign-off's extraction from the floorplan
+on, 20% slew and capacitance margins in the design repair, the register file
+and lanes bound under u_ifft_pong, and an ECO that keeps the wires of
+unchanged SRAM and port nets left the ECO 0.239 ns to mend, against 2.593
+ns in run 16 (`runs/route_32.rst`). The flow's final timing at each corner's
+RC and sign-off's agree on setup to the ps, and a second RC fit on run 33
+agrees with the first within 5% on every layer. The hand-off views of run
+33 load alone in OpenSTA and give sign-off's slack within 2%
+(`runs/views_33.rst`). The bench covers the tone hold of review finding 13
+with two runs: `overrun` delivers the next procedure's tones while path 3
+waits behind a held result half, and `hold` sends short runs, a tone in the
+slot after the last step-71 tone, and tones of antennas at or above NPATHS
+during the hold (specification section 5.1).
 
 Open:
 
-- The block is not signed off. Run 16's setup, recovery, hold, slew and
-  capacitance misses stand in `signoff/pending` with their causes. The
-  changes made for them since have not been through detailed routing and
-  sign-off: the register-file read selects in kept copies beside their
-  multiplexers, the core reset in 15 branches, lane 0 without the operand-A
-  bypass (its constant select drove 32 gates at 5.2 ns of slew), wire RC
-  fitted to sign-off's extraction in the flow from the floorplan on
-  (`runs/rc_fit_16.rst`), 20% slew and capacitance margins, the IQ port
-  registers bound beside their pins, Metal2 derated to 50% so that the
-  margin beside u_tone_a routes, the rows beside the SRAMs' n-well edges cut
-  in the floorplan, the register file and lanes bound under u_ifft_pong
-  through global placement, and an ECO that keeps the wires of unchanged
-  SRAM and port nets. Runs 19 to 30 judged them at global route: run 30,
-  with all of them, routed globally with no overflow, met setup after the
-  route repair (+0.110 ns on the fitted RC) and hold (+0.051 ns), and ended
-  the stage with one recovery endpoint at -0.062 ns and no slew or
-  capacitance violation, where run 18 had read -1.60 ns on 2,821 endpoints
-  (`runs/grt_30.rst`, `runs/grt_28.rst`, `runs/grt_25.rst`,
-  `runs/grt_23.rst`, `runs/grt_19_20.rst`). Detailed routing, the ECO and
-  sign-off of this flow have not been run.
+- The block is not signed off. Run 33's one electrical miss is a fan-out in
+  the shift mode: synthesis shares the core reset's test-mode selection,
+  nand2(`rst_core_n`, `test_mode`), among the 15 reset branches, so one
+  gate drives 15 loads against 8. The flow times its own mode with
+  `test_mode` low, where the net is constant, so no repair saw it. The ECO
+  now splits every net over the limit whatever the mode, in its last round
+  (`runs/eco_34.rst`). Run 34, which split it in the first round, ended
+  setup at -0.242 ns; run 35, with the split in the last round, kept run
+  33's +0.118 ns, and sign-off's electrical, slack, routing, antenna and
+  placement checks passed every item on it. The whole sign-off command has
+  not yet ended on run 35's database, so the block's record stays run 33.
 - The rtl check calls 632 next states different on the synthesized netlist
   of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
   unit's `tone_event.i` and `.q`, although every register has a partner
@@ -227,11 +239,18 @@ Open:
   under legal stimulus, and the check's proof does not settle either in its
   time; the table gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
-  `write_timing_model` does not carry. On run 16 their input setup and hold
-  constraints read up to 0.17 ns optimistic at the slow corner, and a top
-  that derates delays does not mend them (`make liberty-report`).
-- A whole `make signoff` is estimated at more than five hours at 15 cores,
-  since the sign-off command's DRC alone took 2 hours 11 minutes in run 16.
+  `write_timing_model` does not carry. On run 33 their input setup
+  constraints read up to 0.14 ns and their output delays up to 0.18 ns
+  optimistic at the slow corner, and a top that derates delays does not
+  mend them (`make liberty-report`, `runs/views_33.rst`).
+- The ECO's own before-and-after report in its log reads its after-figure
+  on the nominal extraction, which stands above sign-off's slow corner; the
+  repair itself reads sign-off's parasitics, and finishing reports the
+  final slack at each corner's RC.
+- Run 33's IR analysis used feed points derived from run 16's database,
+  whose east ring side stood 0.48 um further west; they lie on run 33's
+  ring as well. `signoff/weevil_csre.power.toml` is now derived from run
+  33's database.
 
 | Surviving mutant | Why no output changes |
 |---|---|
