@@ -97,10 +97,11 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 7 minutes 55 seconds on a clean
-clone of commit d505aae with an empty HOME (run 33's CI run), beside a
-12-thread flow run; with the flow through the full placement it had taken
-23.8 and 36.9 minutes.
+detailed placement and says so. CI took 12 minutes 54 seconds on a clean
+clone of commit a2fa12b with an empty HOME, beside a 12-job sign-off run,
+and 7 minutes 55 seconds on commit d505aae beside a 12-thread flow run;
+with the flow through the full placement it had taken 23.8 and 36.9
+minutes.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
