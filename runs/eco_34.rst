@@ -93,5 +93,5 @@ Findings
 - A change to the ECO's first round moves everything after it. Made in the
   last round, the split leaves the rest of the layout as it was, and the
   final slack is run 33's to the ps.
-- The whole ``make signoff`` of run 35's database had not ended when this
-  record was written.
+- ``make signoff`` of run 35's database ended SIGNOFF OPEN, with only the
+  rtl check open (``runs/signoff_35.rst``).

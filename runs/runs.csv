@@ -54,3 +54,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 34,eco,44574dc,,,,,1995.8 x 1247.4,,-0.242,-0.242,0.050,,,ECO with nets over the fan-out limit split in the first round: 4 buffers on 2 reset nets; the second round's reroute left a register-file clock gate at -0.242 ns on the flow's slow-corner extraction; not signed off (runs/eco_34.rst)
 35,eco,44574dc,,,,,1995.8 x 1247.4,,0.118,0,0.047,,0,ECO with the fan-out split in its last round, from run 33's detailed route: 4 buffers on 2 reset nets; final setup +0.118 ns and hold +0.050 ns on the flow's corner extraction; sign-off's electrical slack routing antenna and placement checks pass every item (runs/eco_34.rst)
 35,ci,a2fa12b,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 12 min 54 s beside a 12-job sign-off run
+35,signoff,44574dc,67945,,,1157100,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make signoff RECORD=1 on run 35: SIGNOFF OPEN; 28 checks pass; rtl open on its tool row; fan-out met (runs/signoff_35.rst)

@@ -45,7 +45,7 @@ two ECO rounds and ran the whole sign-off command in both modes
 | Fabric clock | 13.888 ns | included in the setup figure above | run 33, sign-off slack check |
 | Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 33, sign-off |
 | Slew and capacitance limits | met | met, no pin over | run 33, sign-off electrical check |
-| Fan-out limit of 8 | met | one pin over in the shift mode: `u_rst_core/_23_/Y` drives 15 | run 33, sign-off electrical check |
+| Fan-out limit of 8 | met | met in run 35; in run 33 one pin over in the shift mode (`u_rst_core/_23_/Y`, 15 loads) | run 35, sign-off electrical check |
 | Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 33, floorplan check |
 | Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 33, sign-off goals |
 | Core utilization, final database | no limit; reported | 57.3% of the core less the SRAMs, 65.4% with them | run 33, `make utilization` |
@@ -54,10 +54,12 @@ two ECO rounds and ran the whole sign-off command in both modes
 | Static IR drop | 3% per rail | VDD 0.089%, VSS 0.108% | run 33, sign-off |
 | Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,940, the sign-off placement check's count after the ECO | run 33 |
 
-The block is not signed off: run 33 ended SIGNOFF FAIL on the fan-out miss
-above, with the rtl check open against its 'tool:' row in `signoff/pending`.
-Every timing, slew and capacitance check passed at every corner in both
-modes, and DRC, LVS, antenna, IR and power passed.
+The block is not signed off. Run 35, run 33's layout with the ECO's
+fan-out split (`make signoff RECORD=1` on commit a2fa12b), ended SIGNOFF
+OPEN: 28 checks passed, and the rtl check stays open against its 'tool:'
+row in `signoff/pending` (`runs/signoff_35.rst`). Its other figures equal
+run 33's to within a few ps and a few cells. Run 33 had ended SIGNOFF FAIL
+on the one fan-out pin.
 
 The worst setup slack of each register-file port and of the lane bypass, on
 run 33's layout with sign-off's slow-corner parasitics (`make rf-ports`), is
@@ -198,17 +200,14 @@ during the hold (specification section 5.1).
 
 Open:
 
-- The block is not signed off. Run 33's one electrical miss is a fan-out in
-  the shift mode: synthesis shares the core reset's test-mode selection,
-  nand2(`rst_core_n`, `test_mode`), among the 15 reset branches, so one
-  gate drives 15 loads against 8. The flow times its own mode with
-  `test_mode` low, where the net is constant, so no repair saw it. The ECO
-  now splits every net over the limit whatever the mode, in its last round
-  (`runs/eco_34.rst`). Run 34, which split it in the first round, ended
-  setup at -0.242 ns; run 35, with the split in the last round, kept run
-  33's +0.118 ns, and sign-off's electrical, slack, routing, antenna and
-  placement checks passed every item on it. The whole sign-off command has
-  not yet ended on run 35's database, so the block's record stays run 33.
+- The block is not signed off: the rtl check is open (next item). Run
+  33's one electrical miss, a fan-out in the shift mode, came from the core
+  reset's test-mode selection, which synthesis shares among the 15 reset
+  branches and the flow's own mode holds constant. The ECO now splits every
+  net over the limit whatever the mode, in its last round
+  (`runs/eco_34.rst`), and run 35's sign-off passed electrical. Run 35
+  re-made the ECO and finishing from run 33's detailed route; a whole
+  `make signoff` of this flow from an empty build folder has not been run.
 - The rtl check calls 632 next states different on the synthesized netlist
   of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
   unit's `tone_event.i` and `.q`, although every register has a partner
