@@ -464,8 +464,9 @@ RTL against the netlist              632 of 8,700 next states reported
 The fan-out miss is the core reset's test-mode selection, which synthesis
 shares among the 15 reset branches. It carries ``rst_core_n`` in the shift
 mode only and is constant in the functional mode. The ECO now splits it in
-its last round (run 35); a whole sign-off run with that change has not been
-made. The rtl item is a fault of the sign-off command's comparison; the
+its last round. Run 35, run 33's layout with that split, ended SIGNOFF OPEN
+with the fan-out met and every other figure of these notes unchanged
+within a few ps and a few cells; only the rtl item stays open. The rtl item is a fault of the sign-off command's comparison; the
 project's own RTL-against-netlist simulation finds every output and register
 bit equal, and the bench passes on the synthesized and final netlists.
 
