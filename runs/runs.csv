@@ -52,6 +52,11 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 33,signoff,44574dc,67940,,,1157057,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make finish and make signoff RECORD=1 from an empty build folder in 2 h 47 min: SIGNOFF FAIL; 27 checks pass; setup recovery hold slew and capacitance met at every corner; DRC 0; electrical fails on one fan-out pin in shift mode (u_rst_core/_23_ 15 loads); rtl open on its tool row; flow's final timing equals sign-off's setup (runs/signoff_33.rst)
 33,ci,d505aae,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 7 min 55 s beside a 12-thread flow run
 34,eco,44574dc,,,,,1995.8 x 1247.4,,-0.242,-0.242,0.050,,,ECO with nets over the fan-out limit split in the first round: 4 buffers on 2 reset nets; the second round's reroute left a register-file clock gate at -0.242 ns on the flow's slow-corner extraction; not signed off (runs/eco_34.rst)
-35,eco,44574dc,,,,,1995.8 x 1247.4,,0.118,0,0.047,,0,ECO with the fan-out split in its last round, from run 33's detailed route: 4 buffers on 2 reset nets; final setup +0.118 ns and hold +0.050 ns on the flow's corner extraction; sign-off's electrical slack routing antenna and placement checks pass every item (runs/eco_34.rst)
+35,eco,44574dc,,,,,1995.8 x 1247.4,,0.118,0,0.047,,0,"ECO with the fan-out split in its last round, from run 33's detailed route: 4 buffers on 2 reset nets; final setup +0.118 ns and hold +0.050 ns on the flow's corner extraction; sign-off's electrical slack routing antenna and placement checks pass every item (runs/eco_34.rst)"
 35,ci,a2fa12b,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 12 min 54 s beside a 12-job sign-off run
 35,signoff,44574dc,67945,,,1157100,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make signoff RECORD=1 on run 35: SIGNOFF OPEN; 28 checks pass; rtl open on its tool row; fan-out met (runs/signoff_35.rst)
+36,signoff,44574dc,,,,,1995.8 x 1247.4,,,,,,,make signoff RECORD=1 from an empty build folder on commit 2567972 on an earlier machine: the layout of run 35 again; that machine was replaced before the run's records were committed and its figures are not given (runs/signoff_37.rst)
+36,ci,2567972,,,,,,,,,,,,.ci/run in CI: failed after 287 s: the mutants check's run with no mutant on answered a configuration write with SLVERR at cycle 44; the design and bench files equal a2fa12b's whose CI passed; not repeated here (runs/signoff_37.rst)
+37,ci,9dabe42,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 8 min 17 s beside run 37's placement and global route
+37,signoff,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make signoff RECORD=1 from an empty build folder in 2 h 57 min (flow on 31d1d03; sign-off and views on 9dabe42 with equal design and flow files): SIGNOFF OPEN; 28 checks pass; rtl open on its tool row; DRC 862 rules 0 violations (runs/signoff_37.rst)
+37,release,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,signoff run --release on run 37's database and commit 9dabe42: SIGNOFF FAIL; 29 checks pass; rtl fails since a release honours no pending row; DRC ran 590 rules without the kit's extra rules (runs/signoff_37.rst)
