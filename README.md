@@ -8,12 +8,30 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Final layout of run 33, Metal2 to Metal5](runs/final.png)
+![Layout of release 1.0 (run 37), Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
 `doc/design_review.rst`.
 The integration notes for the chip are in `doc/integration.rst`.
+
+## Release 1.0
+
+Release 1.0 is the layout of run 37, one `make signoff RECORD=1
+SIGNOFF_JOBS=12 NUM_CORES=12` from an empty build folder at 12 threads
+(`runs/signoff_37.rst`). The release commit is 9dabe42: the sign-off
+command, the project's own checks, the hand-off views and the release run
+ran on its checkout. The flow stages of the same run ran on commit 31d1d03,
+whose design, flow and sign-off files equal 9dabe42's (9dabe42 changed only
+`.ci/run`). Later commits up to the tag `v1.0` change only documents and
+`runs/`.
+
+**The block is not signed off.** `make signoff` ended SIGNOFF OPEN: 28
+checks passed, and the rtl check stands open against its 'tool:' row in
+`signoff/pending`. `signoff run signoff/weevil_csre.toml --release` on run
+37's database ended SIGNOFF FAIL: 29 checks passed and rtl failed, since a
+release does not honour a pending row. The rtl item and what stands in for
+it are described under Status.
 
 The RTL is frozen at commit 7dd877c, and the outline with it: die
 2,036.16 x 1,292.76 um (2,632,266 um2), core 1,995.84 x 1,247.40 um
@@ -28,42 +46,41 @@ of review finding 13. Runs 1 to 18 predate these changes.
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 33: `make finish` and then `make signoff
-RECORD=1` at 12 threads on commit 5668638 (flow d505aae, RTL 44574dc) with
-an empty build folder, which built the design from the sources to GDS with
-two ECO rounds and ran the whole sign-off command in both modes
-(`runs/signoff_33.rst`, `runs/views_33.rst`, `runs/signoff.csv`).
+layout figures come from run 37, the run of release 1.0: `make signoff
+RECORD=1` at 12 threads with an empty build folder (flow stages on commit
+31d1d03, sign-off and views on 9dabe42, RTL 44574dc), which built the design
+from the sources to GDS with two ECO rounds, ran the whole sign-off command
+in both modes and wrote the views (`runs/signoff_37.rst`,
+`runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Path processing at two lanes | at most 9,000 cycles | path 0: 2,987 cycles; path 3 of four: about 11,900 (estimate, review finding 14) | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.118 ns | run 33, sign-off slack check |
-| Recovery and removal | met | met, +1.053 ns at slow, +0.209 ns at fast | run 33, sign-off slack check |
-| Hold at fast and typical corners | met | met, +0.047 ns at fast, +0.104 ns at typical | run 33, sign-off slack check |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 33, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 33, sign-off |
-| Slew and capacitance limits | met | met, no pin over | run 33, sign-off electrical check |
-| Fan-out limit of 8 | met | met in run 35; in run 33 one pin over in the shift mode (`u_rst_core/_23_/Y`, 15 loads) | run 35, sign-off electrical check |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um at 52.0% | run 33, floorplan check |
-| Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 33, sign-off goals |
-| Core utilization, final database | no limit; reported | 57.3% of the core less the SRAMs, 65.4% with them | run 33, `make utilization` |
-| Clock insertion delay and skew at slow corner | no limit; reported | `clk_core` 2.243 to 2.956 ns, skew 0.714 ns; `clk_fabric` 0.808 to 0.973 ns, skew 0.165 ns | run 33, `make clock-report` |
-| Power, bench workload | no limit; reported | 53.38 mW at the slow corner, 29.05 mW of it in the clock network | run 33, sign-off power check |
-| Static IR drop | 3% per rail | VDD 0.089%, VSS 0.108% | run 33, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,940, the sign-off placement check's count after the ECO | run 33 |
+| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.118 ns | run 37, sign-off slack check |
+| Recovery and removal | met | met, +1.052 ns at slow, +0.209 ns at fast | run 37, sign-off slack check |
+| Hold at fast and typical corners | met | met, +0.047 ns at fast, +0.104 ns at typical | run 37, sign-off slack check |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 37, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass | run 37, sign-off |
+| Slew and capacitance limits | met | met, no pin over | run 37, sign-off electrical check |
+| Fan-out limit of 8 | met | met, no pin over in either mode | run 37, sign-off electrical check |
+| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um, aspect 1.600; 53.0% at the floorplan, the frozen outline filled by the later RTL (52.0% at the freeze; the check allows 1.5 points) | run 37, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 37, sign-off goals |
+| Core utilization, final database | no limit; reported | 57.3% of the core less the SRAMs, 65.4% with them | run 37, `make utilization` |
+| Clock insertion delay and skew at slow corner | no limit; reported | `clk_core` 2.243 to 2.957 ns, skew 0.714 ns; `clk_fabric` 0.808 to 0.973 ns, skew 0.165 ns | run 37, `make clock-report` |
+| Power, bench workload | no limit; reported | 53.38 mW at the slow corner, 29.05 mW of it in the clock network | run 37, sign-off power check |
+| Static IR drop | 3% per rail | VDD 0.089%, VSS 0.107% | run 37, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 67,945, the sign-off placement check's count after the ECO; 55,953 logic cells in the size check (at most 96,000) | run 37 |
 
-The block is not signed off. Run 35, run 33's layout with the ECO's
-fan-out split (`make signoff RECORD=1` on commit a2fa12b), ended SIGNOFF
-OPEN: 28 checks passed, and the rtl check stays open against its 'tool:'
-row in `signoff/pending` (`runs/signoff_35.rst`). Its other figures equal
-run 33's to within a few ps and a few cells. Run 33 had ended SIGNOFF FAIL
-on the one fan-out pin.
+The block is not signed off. Run 37 ended SIGNOFF OPEN: 28 checks passed,
+and the rtl check stays open against its 'tool:' row in `signoff/pending`.
+The release run on its database ended SIGNOFF FAIL on the rtl check alone
+(section Release 1.0).
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 33's layout with sign-off's slow-corner parasitics (`make rf-ports`), is
-given below.
+run 37's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
+by `make signoff`), is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
@@ -99,11 +116,21 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 12 minutes 54 seconds on a clean
-clone of commit a2fa12b with an empty HOME, beside a 12-job sign-off run,
-and 7 minutes 55 seconds on commit d505aae beside a 12-thread flow run;
-with the flow through the full placement it had taken 23.8 and 36.9
-minutes.
+detailed placement and says so. CI took 8 minutes 17 seconds on a clean
+clone of commit 9dabe42 with an empty HOME, beside run 37's placement and
+global route, and 12 minutes 54 seconds on commit a2fa12b beside a 12-job
+sign-off run; with the flow through the full placement it had taken 23.8
+and 36.9 minutes.
+
+CI failed once, on commit 2567972, whose design and bench files equal
+those of a2fa12b, whose CI passed: in the mutants check, the run with no
+mutant on (`+test=workload` on the RTL as Yosys reads it) answered a
+configuration write with SLVERR at cycle 44. The same run passed in every
+repeat on this machine, at CI's own checkout path too, and its cause is not
+known (`runs/signoff_37.rst`). `.ci/run` prints the compiler, the compiler
+flags in its environment and the tool versions, builds with the tools' own
+flags, and on such a failure repeats the run once from its own command,
+leaving the verdict as it was.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -117,16 +144,16 @@ the floorplan and outline check on the final database and the register
 copies check. After the command it writes the hand-off views from the
 command's own extraction, and runs the register-file port report and the
 check of the views alone against the command's slack (`make views-check`).
-It runs outside CI. In run 33, at 12 threads and 12 sign-off jobs on an
-empty build folder, the flow to the routed database took 50 minutes, two
-ECO rounds 40 minutes, finishing with the final timing 7 minutes and the
-sign-off command 70 minutes (DRC 4,226 s), 2 hours 47 minutes from the
+It runs outside CI. In run 37, at 12 threads and 12 sign-off jobs on an
+empty build folder, the flow to the routed database took 55 minutes, two
+ECO rounds 44 minutes, finishing with the final timing 6 minutes and the
+sign-off command 67 minutes (DRC 4,029 s), 2 hours 52 minutes from the
 empty folder to the verdict; the project's own checks ran beside the
-command. The views, the register-file report and the views check took
-about 10 minutes more, run separately on run 33's database
-(`runs/signoff_33.rst`). Finishing ends with the final slack on the flow's
-own extraction at each corner's RC (`flow/final_timing.tcl`), which read
-run 33's sign-off setup slack to the ps.
+command, and the views, the register-file report and the views check took
+5 minutes more, 2 hours 57 minutes in all (`runs/signoff_37.rst`).
+Finishing ends with the final slack on the flow's own extraction at each
+corner's RC (`flow/final_timing.tcl`), which read run 37's sign-off setup
+slack to the ps.
 
 ## Make targets
 
@@ -175,13 +202,15 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS. Run 33 built the current RTL from an empty build folder and
-ran the whole sign-off command in both modes (`runs/signoff_33.rst`): it
-passed lock, design, size, bench, coverage, mutants, gatesim, equiv,
-structure, crossings, placement, macros, grid, routing, antenna, power, ir,
-drc, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions
-and goals, failed electrical on one fan-out pin, and left rtl open against
-its 'tool:' row. Setup, recovery, hold, slew and capacitance, open since run
+sources to GDS. Run 37, one `make signoff` from an empty build folder,
+built the current RTL and ran the whole sign-off command in both modes
+(`runs/signoff_37.rst`): it passed lock, design, size, bench, coverage,
+mutants, gatesim, equiv, structure, crossings, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions and goals, and left rtl open
+against its 'tool:' row. The scan shift simulation, the four-state reset
+check and the floorplan check passed on its final netlist and database.
+Setup, recovery, hold, slew and capacitance, open since run
 10, are met at every corner: the register-file read selects in kept copies
 beside their multiplexers, the core reset in 15 branches, lane 0 without the
 operand-A bypass, wire RC fitted to sign-off's extraction from the floorplan
@@ -191,8 +220,9 @@ unchanged SRAM and port nets left the ECO 0.239 ns to mend, against 2.593
 ns in run 16 (`runs/route_32.rst`). The flow's final timing at each corner's
 RC and sign-off's agree on setup to the ps, and a second RC fit on run 33
 agrees with the first within 5% on every layer. The hand-off views of run
-33 load alone in OpenSTA and give sign-off's slack within 2%
-(`runs/views_33.rst`). The bench covers the tone hold of review finding 13
+37 load alone in OpenSTA and give sign-off's slack within 2% in six
+sessions, one a mode and corner (`make views-check`; the method is in
+`runs/views_33.rst`). The bench covers the tone hold of review finding 13
 with two runs: `overrun` delivers the next procedure's tones while path 3
 waits behind a held result half, and `hold` sends short runs, a tone in the
 slot after the last step-71 tone, and tones of antennas at or above NPATHS
@@ -200,14 +230,8 @@ during the hold (specification section 5.1).
 
 Open:
 
-- The block is not signed off: the rtl check is open (next item). Run
-  33's one electrical miss, a fan-out in the shift mode, came from the core
-  reset's test-mode selection, which synthesis shares among the 15 reset
-  branches and the flow's own mode holds constant. The ECO now splits every
-  net over the limit whatever the mode, in its last round
-  (`runs/eco_34.rst`), and run 35's sign-off passed electrical. Run 35
-  re-made the ECO and finishing from run 33's detailed route; a whole
-  `make signoff` of this flow from an empty build folder has not been run.
+- The block is not signed off: the rtl check is open (next item), and the
+  release run fails on it, since a release honours no pending row.
 - The rtl check calls 632 next states different on the synthesized netlist
   of the current RTL: the lanes' `m2_rows_q` and `ac_product_q` and the tone
   unit's `tone_event.i` and `.q`, although every register has a partner
@@ -216,6 +240,11 @@ Open:
   and `make rtl-vs-netlist` stands in: it simulates the RTL lanes and tone
   unit beside their synthesized netlists from one reset on random legal
   inputs and finds every output and register bit equal in every cycle.
+  Run 37 ran the check again with signoff 1.6d and got the same 632 of
+  8,700.
+- CI failed once, on commit 2567972, in the mutants check's run with no
+  mutant on, and that failure was not repeated here (section Tests). Its
+  cause is not known.
 - Path 3 of a four-path procedure ends about 11,900 cycles after its own
   last tone, against 9,000, because the paths are processed one after
   another (review finding 14, an estimate from the schedule). The bench
@@ -239,18 +268,18 @@ Open:
   under legal stimulus, and the check's proof does not settle either in its
   time; the table gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
-  `write_timing_model` does not carry. On run 33 their input setup
+  `write_timing_model` does not carry. On run 37, as on run 33, their input setup
   constraints read up to 0.14 ns and their output delays up to 0.18 ns
   optimistic at the slow corner, and a top that derates delays does not
-  mend them (`make liberty-report`, `runs/views_33.rst`).
+  mend them (`make liberty-report`; the method is in `runs/views_33.rst`).
 - The ECO's own before-and-after report in its log reads its after-figure
   on the nominal extraction, which stands above sign-off's slow corner; the
   repair itself reads sign-off's parasitics, and finishing reports the
   final slack at each corner's RC.
-- Run 33's IR analysis used feed points derived from run 16's database,
-  whose east ring side stood 0.48 um further west; they lie on run 33's
-  ring as well. `signoff/weevil_csre.power.toml` is now derived from run
-  33's database.
+- The IR figure rests on the SRAMs' abstracts, which draw their current
+  at their Metal4 supply pins, so the drop inside the SRAMs is left out and
+  the figure is an estimate there. `make power-sources` on run 37's
+  database wrote `signoff/weevil_csre.power.toml` unchanged.
 
 | Surviving mutant | Why no output changes |
 |---|---|
