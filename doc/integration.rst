@@ -17,20 +17,20 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-The figures in these notes come from run 33, which built the block from the
-sources with an empty build folder and ran the whole sign-off command on it
-in both modes. The block is not signed off yet (section 9), and the figures
-will be replaced by those of the signed-off run. The outline that run 33
-built is given in the following table, in um from the die's south-west
-corner.
+The figures in these notes come from run 37, the layout of release 1.0:
+one ``make signoff`` from an empty build folder, which built the block
+from the sources, ran the whole sign-off command on it in both modes and
+wrote the views. The block is not signed off (section 9). The outline that
+run 37 built is given in the following table, in um from the die's
+south-west corner.
 
 =====================  ==========================
-Item                   Run 33
+Item                   Run 37
 =====================  ==========================
 die                    2,036.16 x 1,292.76 um
 core                   1,995.84 x 1,247.40 um
 core origin            (20.16, 22.68) um
-placed cells           67,940
+placed cells           67,945
 signal layers          Metal1 to Metal5
 supply pins            TopMetal1
 left to the chip       TopMetal2
@@ -48,7 +48,7 @@ reaches 0.72 um into the die. The pins of an edge stay in the stretch that
 ``flow/pins.tcl`` keeps clear of the SRAMs, and the bits of a bus are not in
 order along the edge. The tables of this section give the range of
 pin centres of each port along its edge, in um from the die's south-west
-corner, as placed in run 33 (``make pin-report``). The LEF view gives each
+corner, as placed in run 37 (``make pin-report``). The LEF view gives each
 pin.
 
 The block was timed with an ``sg13g2_buf_4`` driving each input and a load
@@ -162,7 +162,7 @@ Chip signals routed on TopMetal2 over the block are therefore not in its
 timing figures. The power ring lies between the core and the die edge
 (section 3.1).
 
-The SRAMs of run 33 stand as given in the following table. A soft placement
+The SRAMs of run 37 stand as given in the following table. A soft placement
 blockage fills the 80 um channel between ``u_cov`` and ``u_mag`` and
 concerns only the block's own placement.
 
@@ -186,7 +186,7 @@ SRAM               Orientation  Box (um)
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
 Its supply pins are its TopMetal1 straps and the west and east sides of its
 power ring, all running north-south. Specification section 9 describes the
-grid behind them. The pins as built in run 33 are given in the following
+grid behind them. The pins as built in run 37 are given in the following
 table, with x measured from the die's west edge.
 
 =====  ====================  ===========================  ==================
@@ -206,10 +206,9 @@ onto each TopMetal1 pin of the same net that a strap crosses (interface
 section 7). The IR figure of section 3.3 assumes a VDD and a VSS
 strap in every 100 um of height, at the heights of the following table, and
 an ideal supply at each crossing. ``scripts/power_sources.tcl`` derives
-these feed points from the final database (``make power-sources``). Run 33
-was analysed with the points derived from run 16's database, whose east
-ring side stood 0.48 um further west; those points lie on run 33's 5.0 um
-ring side as well.
+these feed points from the final database (``make power-sources``), and
+on run 37's database it wrote the points that its IR analysis used
+unchanged.
 
 =====  ===================================  ====  ===========
 Net    Strap centre y (um)                  Rows  Feed points
@@ -227,15 +226,15 @@ the same pitch were not analysed.
 The static drops of the levels of a hierarchy add, so the chip's grid may
 use only what the block leaves of the limit of 3% per rail (specification
 section 9). The chip's share runs from its supply to the crossings of
-section 3.2, TopVia2 included. Run 33 measured the block's drop at
+section 3.2, TopVia2 included. Run 37 measured the block's drop at
 the slow corner (1.08 V) with the power of section 8, which leaves the chip
 the following share.
 
 =====  ====================  ==============================
-Rail   Block, run 33         Left to the chip's grid
+Rail   Block, run 37         Left to the chip's grid
 =====  ====================  ==============================
 VDD    0.089% (0.97 mV)      2.911% (31.4 mV)
-VSS    0.108% (1.16 mV)      2.892% (31.2 mV)
+VSS    0.107% (1.16 mV)      2.893% (31.2 mV)
 =====  ====================  ==============================
 
 The drop inside the SRAMs is not included, because they enter the analysis
@@ -280,16 +279,16 @@ the block therefore need their clock edge at the port's edge plus that
 insertion delay. The following table gives, for each clock and interface in
 the functional mode, the number of port registers, the least, median and
 largest insertion delay from the clock port to their clock pins, and their
-skew, as ``make clock-report`` measured them on run 33's final database with
+skew, as ``make clock-report`` measured them on run 37's final database with
 sign-off's extraction. The typical corner was not measured.
 
 ==============  =============  =======  =========  =========================  =========
 Clock           Registers      Corner   Count      Delay min / median / max   Skew
 ==============  =============  =======  =========  =========================  =========
-``clk_core``    IQ, west       slow     43         2.417 / 2.423 / 2.427 ns   0.010 ns
-``clk_core``    results, east  slow     73         2.312 / 2.314 / 2.501 ns   0.190 ns
+``clk_core``    IQ, west       slow     43         2.417 / 2.423 / 2.428 ns   0.010 ns
+``clk_core``    results, east  slow     73         2.312 / 2.315 / 2.502 ns   0.190 ns
 ``clk_core``    BIST, south    slow     149        2.362 / 2.432 / 2.484 ns   0.122 ns
-``clk_core``    all            slow     7,906      2.243 / 2.452 / 2.956 ns   0.714 ns
+``clk_core``    all            slow     7,906      2.243 / 2.453 / 2.957 ns   0.714 ns
 ``clk_fabric``  AXI, north     slow     109        0.921 / 0.936 / 0.973 ns   0.052 ns
 ``clk_fabric``  all            slow     459        0.808 / 0.938 / 0.973 ns   0.165 ns
 ``clk_core``    IQ, west       fast     43         1.051 / 1.053 / 1.056 ns   0.006 ns
@@ -351,11 +350,11 @@ are taken from the ports directly.
 
 All flops are scan flops, in eight chains that the flow stitches by clock
 domain and location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
-The chains of run 33 are given in the following table. The flow records
+The chains of run 37 are given in the following table. The flow records
 each chain's flop order in ``scan_chains.txt`` with its placement results.
 
 =======  ==============  ===============
-Chain    Clock           Flops, run 33
+Chain    Clock           Flops, run 37
 =======  ==============  ===============
 0 to 6   ``clk_core``    1,129 or 1,130
 7        ``clk_fabric``  459
@@ -369,7 +368,7 @@ shift cycles. The scan ports were timed with a quarter of their clock's
 period as input and output delay, which is 10 ns in the shift mode.
 
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the
-timed modes. In run 33 a 1,258-bit pattern was shifted through each chain
+timed modes. In run 37 a 1,258-bit pattern was shifted through each chain
 of the final netlist in simulation without an error. No fault list and no
 test patterns exist yet.
 
@@ -394,7 +393,7 @@ protocol runs on the rising edges of ``clk_core`` as follows:
 
 The BIST ports were timed with 2.8 ns of input and output delay from the
 mean arrival of ``clk_core``, the budget of the IQ inputs. The bench run
-``bist`` exercises the protocol and passed in run 33, on the RTL and on the
+``bist`` exercises the protocol and passed in run 37, on the RTL and on the
 synthesized and final netlists. The SRAMs' insides are
 the kit's, and the block's DRC and LVS did not check them.
 
@@ -405,24 +404,24 @@ Metal fill and density are left to the chip, over the block's area as well.
 The block's GDS holds the standard cells with filler cells
 (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decoupling cells), the wiring
 and the SRAMs, and no metal or active fill shapes. The TopMetal1 straps
-cover about 12% of the block's area. What run 33's physical checks judged
+cover about 12% of the block's area. What run 37's physical checks judged
 is given in the following table.
 
 ===================  ==================================================
-Check                Run 33
+Check                Run 37
 ===================  ==================================================
 DRC, the kit's deck  862 rules on the GDS, no violation
 density rules        not run
 SRAM interiors       not checked, the kit's macros as black boxes
 antenna              pass
-LVS                  pass, 308,417 instances, 68,120 nets and 398 ports
+LVS                  pass, 308,411 instances, 68,124 nets and 398 ports
                      compared, SRAMs as black boxes
 ===================  ==================================================
 
 8. Power
 ========
 
-Run 33 gave the following power at the slow corner (1.08 V, 125 C) in the
+Run 37 gave the following power at the slow corner (1.08 V, 125 C) in the
 functional mode, on the bench workload (``+test=workload``, 187.6 us) and
 with sign-off's slow-corner extraction. The activity comes from a
 simulation without cell delays, which leaves glitch power out. The SRAMs'
@@ -444,33 +443,29 @@ Of the total, 42.47 mW is internal power, 10.83 mW switching power and
 9. What is not signed off
 =========================
 
-Run 33 ended SIGNOFF FAIL. The sign-off command passed 27 checks, found
-nothing to judge in five, failed electrical on one fan-out miss, and left
-rtl open against its row in ``signoff/pending``. Every timing check passed
-at every corner in both modes: setup +0.118 ns at the slow corner, hold
-+0.047 ns at the fast corner, recovery +1.053 ns and removal +0.209 ns, with
-no pin over its slew or capacitance limit. The hand-off views come from
-this layout and will be written again from the signed-off run.
+Run 37 ended SIGNOFF OPEN. The sign-off command passed 28 checks, found
+nothing to judge in five, and left rtl open against its row in
+``signoff/pending``. Every timing and electrical check passed at every
+corner in both modes: setup +0.118 ns at the slow corner, hold +0.047 ns at
+the fast corner, recovery +1.052 ns and removal +0.209 ns, with no pin over
+its slew, capacitance or fan-out limit. The release run of the sign-off
+command on the same database ended SIGNOFF FAIL on the rtl check alone,
+since a release does not honour a pending row.
 
 ==========================  =======  =====================================
-Item                        Corner   Run 33
+Item                        Corner   Run 37
 ==========================  =======  =====================================
-fan-out, shift mode         all      ``u_rst_core/_23_/Y`` drives 15 loads
-                                     against 8
 RTL against the netlist              632 of 8,700 next states reported
                                      different
 ==========================  =======  =====================================
 
-The fan-out miss is the core reset's test-mode selection, which synthesis
-shares among the 15 reset branches. It carries ``rst_core_n`` in the shift
-mode only and is constant in the functional mode. The ECO now splits it in
-its last round. Run 35, run 33's layout with that split, ended SIGNOFF OPEN
-with the fan-out met and every other figure of these notes unchanged
-within a few ps and a few cells; only the rtl item stays open. The rtl item is a fault of the sign-off command's comparison; the
-project's own RTL-against-netlist simulation finds every output and register
-bit equal, and the bench passes on the synthesized and final netlists.
+The rtl item is a fault of the sign-off command's comparison, recorded as
+such in ``signoff/pending``. The project's own RTL-against-netlist
+simulation of both lanes and the tone unit, the units that the reported
+next states belong to, finds every output and register bit equal in every
+cycle, and the bench passes on the synthesized and final netlists.
 
-The following were not run or not judged in run 33:
+The following were not run or not judged in run 37:
 
 - the metal and active density rules (section 7),
 - the interiors of the SRAMs in DRC and LVS,

@@ -566,9 +566,10 @@ the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
 layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
 on each side for about 2.5 um.
 
-Run 33 measured a static drop of 0.089% on VDD and 0.108% on VSS at the slow
+Run 37 measured a static drop of 0.089% on VDD and 0.107% on VSS at the slow
 corner's power on the bench workload (53.38 mW), fed at the crossings of
-TopMetal2 straps every 100 um (run 16: 0.11% and 0.18% at 53.63 mW). The SRAMs enter that analysis as their
+TopMetal2 straps every 100 um (run 33: 0.089% and 0.108%; run 16: 0.11% and
+0.18% at 53.63 mW). The SRAMs enter that analysis as their
 abstracts, which draw their current at their Metal4 supply pins, so the drop
 inside them is not included and the figures are estimates there.
 
@@ -728,4 +729,6 @@ sign-off's extraction; the first round repaired it to -0.067 ns after its
 reroute, the second to +0.118 ns, and sign-off read +0.118 ns setup and
 +0.047 ns hold (``runs/signoff_33.rst``). The slack that the finishing stage
 reports at each corner's RC (``flow/final_timing.tcl``) equalled sign-off's
-setup figure.
+setup figure. Run 37, one ``make signoff`` from an empty build folder with
+the last round's fan-out split, repeated each of these figures
+(``runs/signoff_37.rst``).

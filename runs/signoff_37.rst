@@ -45,7 +45,10 @@ Run 36, the same command on commit 2567972 on an earlier machine, built
 the same layout; that machine was replaced before its records were
 committed, and its figures are not given here.
 
-The flow repeated run 35 to the cell: global route, the two ECO rounds,
+The ECO read setup -0.239 ns on the routed database with sign-off's
+slow-corner extraction; its first round left -0.067 ns after the reroute
+and the second +0.118 ns, as in runs 33 and 35. The flow repeated run 35
+to the cell: global route, the two ECO rounds,
 67,945 placed cells, and the final timing log ``6_timing.log`` with setup
 +0.118 ns at slow and hold +0.050 ns at fast on the flow's own extraction
 at each corner's RC.
