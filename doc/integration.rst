@@ -473,3 +473,26 @@ The following were not run or not judged in run 37:
   (section 6.1),
 - dynamic IR drop, since the drop of section 3.3 is static,
 - the offset between the clock ports that the block tolerates (section 4.1).
+
+10. Register-file ports
+=======================
+
+The register file of the processing core has four lane read ports, a load
+port and a store port, and operand A of lane 1 can come from the bypass
+of the lanes' write-back registers (specification section 6). The following
+table gives the worst setup slack of each at the slow corner on run 37's
+database (commit 9dabe42) with sign-off's slow-corner parasitics, as
+``make rf-ports`` reports it. These paths lie inside the block; the table
+shows where its setup margin sits.
+
+===============================  ====  ==========
+Port                             Bits  Slack
+===============================  ====  ==========
+read port 0, lane 0 ``rd_a_q``   32    +1.562 ns
+read port 1, lane 0 ``rd_b_q``   32    +0.435 ns
+read port 2, lane 1 ``rd_a_q``   32    +0.730 ns
+read port 3, lane 1 ``rd_b_q``   32    +0.648 ns
+store port ``store_q``           64    +0.118 ns
+load port ``load_q``             32    +1.726 ns
+bypass, ``wb_q`` to ``rd_*_q``   128   +3.493 ns
+===============================  ====  ==========
