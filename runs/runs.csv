@@ -60,3 +60,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 37,ci,9dabe42,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 8 min 17 s beside run 37's placement and global route
 37,signoff,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make signoff RECORD=1 from an empty build folder in 2 h 57 min (flow on 31d1d03; sign-off and views on 9dabe42 with equal design and flow files): SIGNOFF OPEN; 28 checks pass; rtl open on its tool row; DRC 862 rules 0 violations (runs/signoff_37.rst)
 37,release,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,signoff run --release on run 37's database and commit 9dabe42: SIGNOFF FAIL; 29 checks pass; rtl fails since a release honours no pending row; DRC ran 590 rules without the kit's extra rules (runs/signoff_37.rst)
+37,ci,9b4da48,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 6 min 20 s

@@ -116,8 +116,9 @@ through global placement with the register copies check, the RTL against
 netlist simulation, the floorplan check and its self-test (`make ci-flow`),
 then `signoff run --early` on the globally placed database. On a global
 placement the floorplan check leaves legality and the supply grid to the
-detailed placement and says so. CI took 8 minutes 17 seconds on a clean
-clone of commit 9dabe42 with an empty HOME, beside run 37's placement and
+detailed placement and says so. CI took 6 minutes 20 seconds on a clean
+clone of commit 9b4da48 with an empty HOME on an otherwise idle machine,
+8 minutes 17 seconds on commit 9dabe42 beside run 37's placement and
 global route, and 12 minutes 54 seconds on commit a2fa12b beside a 12-job
 sign-off run; with the flow through the full placement it had taken 23.8
 and 36.9 minutes.
