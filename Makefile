@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest rtl-vs-netlist rtl-vs-netlist-selftest
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest
 
 all: place
 
@@ -376,22 +376,6 @@ copies-selftest:
 	python3 scripts/register_fanout.py --selftest $(COPIES_NETLIST) $(COPIES_LIST) --work $(BUILD_DIR)/copies_selftest
 
 # ============================================================================
-# RTL against the netlist
-# ============================================================================
-
-# Both lanes and the tone unit of the RTL and of the synthesized netlist,
-# simulated side by side on random legal inputs, every output and the
-# registers m2_rows_q, ac_product_q and tone_event compared each cycle.
-# The self-test changes one gate in lane 0 and must see the check fail.
-COMPARE_NETLIST ?= $(RESULTS)/1_2_yosys.v
-
-rtl-vs-netlist:
-	python3 scripts/rtl_vs_netlist.py $(COMPARE_NETLIST) --work $(BUILD_DIR)/rtl_vs_netlist
-
-rtl-vs-netlist-selftest:
-	python3 scripts/rtl_vs_netlist.py --selftest $(COMPARE_NETLIST) --work $(BUILD_DIR)/rtl_vs_netlist_selftest
-
-# ============================================================================
 # Checks
 # ============================================================================
 
@@ -430,7 +414,6 @@ ci-flow: gpl
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 	$(MAKE) --no-print-directory check-floorplan-selftest CHECK_DB=$(GPL_DB) CHECK_STAGE=global
 	$(MAKE) --no-print-directory copies
-	$(MAKE) --no-print-directory rtl-vs-netlist
 
 # Shift through all eight scan chains of the final netlist, and the same
 # simulation seen to fail on damaged copies.

@@ -2,11 +2,11 @@
 # register_arrays.tcl : register arrays mapped to flops by element
 # ============================================================================
 
-# Synthesis takes every unpacked register array for a memory, widens it to
-# fewer words and names each flop after word 0 with a running bit index, so
-# that acc_q[1][5] would leave as acc_q[0][37].  Mapped here, right after
-# the sources are read, each flop keeps the name of its element, by which
-# the sign-off rtl check pairs registers.  Output registers stay out of the
-# read ports (-nordff), so that they keep their own names too.
-memory -nomap -nowiden -nordff
+# Synthesis takes every unpacked register array for a memory, and the
+# memory optimizer drops constant bit columns and widens words, so that flops
+# are named by their index in the narrowed word.  Mapped here, right after
+# the sources are read and without the optimizer, each flop keeps the name
+# of its element and bit, by which the sign-off rtl check pairs registers.
+# Constant bits are then removed by name in the later passes.
+memory_collect
 memory_map

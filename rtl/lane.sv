@@ -48,8 +48,11 @@ module lane
   localparam logic [1:0] B_REGISTER = 2'd0;
   localparam logic [1:0] B_PHASOR   = 2'd2;
 
-  // Sign-extension correction of sixteen Booth rows, -2 x sum(2^(16+2k)) mod 2^33
-  localparam logic [32:0] ROW_CONSTANT = 33'h1_5556_0000;
+  // Sign-extension correction of sixteen Booth rows, -2 x sum(2^(16+2k)) mod 2^33.
+  // Its bit 32 is applied to the product in M2 instead of the rows, so that no
+  // M1 register holds a constant 1.
+  localparam logic [32:0] ROW_CONSTANT = 33'h0_5556_0000;
+  localparam logic [32:0] PRODUCT_BIAS = 33'h1_0000_0000;
 
   // Prefix adders, each 34 bits wide
   localparam int ADDERS         = 6;
@@ -402,8 +405,8 @@ module lane
   end
 
   always_ff @(posedge m2_clk) begin
-    ac_product_q[0] <= add_sum[ADD_PRODUCT][32:0];
-    ac_product_q[1] <= add_sum[ADD_PRODUCT+1][32:0];
+    ac_product_q[0] <= add_sum[ADD_PRODUCT][32:0] ^ PRODUCT_BIAS;
+    ac_product_q[1] <= add_sum[ADD_PRODUCT+1][32:0] ^ PRODUCT_BIAS;
   end
 
   // ---- control to AC ----

@@ -38,9 +38,9 @@ module tone_unit
   localparam logic [4:0] DRIFT_HOLD = 5'd31;
 
   logic [2:0]         tone_log2_q;
-  logic [7:0]         length_m1_q;
-  logic [7:0]         rounding_q;
-  logic               single_q;
+  logic [7:0]         length_m1;
+  logic [7:0]         rounding_half;
+  logic               single;
   logic [6:0]         step_b_q;
 
   logic               seen;
@@ -92,23 +92,23 @@ module tone_unit
   logic [23:0]        write_data_q;
 
   // ---- configuration ----------------------------------------------------------------
-  // The runs use decoded copies that follow the configuration a cycle late.
-  // That is safe because firmware writes START before the first tone.
+  // The runs use a copy that follows the configuration a cycle late. That is
+  // safe because firmware writes START before the first tone. The run length
+  // and rounding half are decoded from the copy, not kept in registers of
+  // their own, since such registers equal bits of one another.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_log2_q <= '0;
-      length_m1_q <= '0;
-      rounding_q  <= '0;
-      single_q    <= 1'b1;
       step_b_q    <= '0;
     end else begin
       tone_log2_q <= cfg.tone_log2;
-      length_m1_q <= (8'd1 << cfg.tone_log2) - 8'd1;
-      rounding_q  <= (8'd1 << cfg.tone_log2) >> 1;
-      single_q    <= (cfg.tone_log2 == 3'd0);
       step_b_q    <= cfg.drift_step_b;
     end
   end
+
+  assign length_m1     = (8'd1 << tone_log2_q) - 8'd1;
+  assign rounding_half = (8'd1 << tone_log2_q) >> 1;
+  assign single        = (tone_log2_q == 3'd0);
 
   // ---- runs -------------------------------------------------------------------------
   // A tone sample with a step above 71 is not seen at all: it neither ends nor
@@ -119,7 +119,7 @@ module tone_unit
   assign new_run     = tone_sample && !same_run;
   assign take        = new_run || (same_run && !run_full_q);
   assign count_next  = new_run ? 8'd1 : (run_count_q + 8'd1);
-  assign complete    = take && (new_run ? single_q : (run_count_q == length_m1_q));
+  assign complete    = take && (new_run ? single : (run_count_q == length_m1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,7 +218,7 @@ module tone_unit
   // ---- average ------------------------------------------------------------------------
   // The sum of 2^k twelve-bit parts plus the rounding half fits 19 bits, and the
   // shifted result always fits 12.
-  assign rounding  = 19'(rounding_q);
+  assign rounding  = 19'(rounding_half);
   assign average_i = 12'((sum_i_q + rounding) >>> tone_log2_q);
   assign average_q = 12'((sum_q_q + rounding) >>> tone_log2_q);
 

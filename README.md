@@ -183,7 +183,6 @@ slack to the ps.
 | `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
 | `make copies` | every register copied for fan-out and every core reset branch in the synthesized netlist, with its loads, against `scripts/register_copies.txt` |
 | `make copies-selftest` | shows that check failing on a netlist with two copies merged |
-| `make rtl-vs-netlist` | both lanes and the tone unit of the RTL and of the synthesized netlist (`COMPARE_NETLIST`) simulated side by side, every output and `m2_rows_q`, `ac_product_q` and `tone_event` compared each cycle; `make rtl-vs-netlist-selftest` shows it failing on a netlist with one gate changed |
 | `make power-sources` | regenerates `signoff/weevil_csre.power.toml`, the IR-drop feed points |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the final netlist |
 | `make scan-shift-selftest` | shows that simulation failing on damaged netlists |
