@@ -423,8 +423,11 @@ Covariance    first row directly, 56 entries by recurrence                1,700
 Total                                                                     3,100
 ============  ==========================================================  ==========
 
-The figures are planning estimates. The bench measures the total as
-``FIGURE path_cycles``, and the limit is 9,000 x 2 / LANES cycles.
+The figures are planning estimates. The bench's workload is a four-path
+procedure at ``TONE_LOG2`` = 0, so the last tones of the paths arrive in four
+adjacent slots. Each path is counted from its last tone to its first result
+beat, ``FIGURE path_cycles`` gives the slowest path's count, and the limit is
+9,000 x 2 / LANES cycles.
 
 7. Clocks, resets and modes
 ===========================

@@ -250,12 +250,17 @@ def different_order(noise, order, name):
     raise SystemExit(f"{name}: no channel order differs from the first at every step")
 
 
+# Four paths at TONE_LOG2 = 0 put the last tones of all paths in four
+# adjacent slots, so path 3 waits for the whole processing of paths 0 to 2.
 def workload():
     noise = Noise(101)
     order = order_with_repeat(noise)
-    path = Path(noise, order, [(1.0, 12.0), (0.45, 19.5)], drift=0.0011)
-    tone_log2 = 1
-    samples = tone_sequence(noise, [path], tone_log2)
+    rays = [[(1.0, 12.0), (0.45, 19.5)], [(1.0, 7.5), (0.6, 16.0)], [(1.0, 21.0), (0.35, 26.5)],
+            [(1.0, 3.5), (0.5, 10.0)]]
+    drifts = [0.0011, -0.0017, 0.0023, -0.0006]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    tone_log2 = 0
+    samples = tone_sequence(noise, paths, tone_log2)
     samples[-1].sync = 1
 
     amplitude = 1500.0
@@ -274,11 +279,11 @@ def workload():
     else:
         raise SystemExit("workload: no sounding with a single best offset")
 
-    config = model.Config(npaths=1, tone_log2=tone_log2, drift_a=0, drift_b=71,
+    config = model.Config(npaths=len(paths), tone_log2=tone_log2, drift_a=0, drift_b=71,
                           recip=round(65536 / 71), combine_shift=11, cov_shift=0,
                           mag_shift=0, seq_len=128, threshold=best,
                           fdev=ideal_deviation(amplitude), ref=reference)
-    case = Case("workload", config, [path], samples + sounding_run(sounding))
+    case = Case("workload", config, paths, samples + sounding_run(sounding))
     if case.engine.correlator.windows[0]["crossings"] != 1:
         raise SystemExit("workload: the sounding window does not cross once")
     return case
@@ -775,7 +780,8 @@ Cases
 =============  ======  =====  ====================================================
 Case           Paths   k      Stimulus
 =============  ======  =====  ====================================================
-workload       1       1      two-ray channel, drift from steps 0 and 71, then a
+workload       4       0      tones interleaved by path, a two-ray channel and
+                              drift from steps 0 and 71 on each path, then a
                               128-bit GFSK sounding window with one crossing
 corr           1       1      tones in two halves, each followed by a 32-bit
                               window; offsets 2 to 6 reach THRESHOLD in the
