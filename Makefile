@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest rtl-vs-netlist rtl-vs-netlist-selftest
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest rtl-vs-netlist rtl-vs-netlist-selftest phase-report
 
 all: place
 
@@ -492,6 +492,35 @@ picture-final: finish
 
 test:
 	./scripts/run_tests.sh
+
+# ============================================================================
+# Phase report
+# ============================================================================
+
+# Cycles of every path and phase of the workload run on the RTL, with the
+# share of cycles in which each lane issues and each port moves a word.
+# tb/phase_monitor.sv is bound into proc_core by a top of its own, so the
+# self-checking bench and its netlist runs stay as they are.  The report
+# fails unless the bench passes at two lanes.
+PHASE_DIR    := $(BUILD_DIR)/phase_report
+PHASE_SRAMS  := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_,\
+	core_behavioral_bm_bist.v 256x48_c2_bm_bist.v 256x64_c2_bm_bist.v 256x32_c2_bm_bist.v)
+PHASE_FILES  := tb/clock_gate_cell.sv $(RTL_FILES) tb/weevil_tb.sv tb/phase_monitor.sv tb/phase_report_tb.sv
+
+phase-report:
+	@rm -rf $(PHASE_DIR) && mkdir -p $(PHASE_DIR)
+	@verilator --binary --timing -j $(NUM_CORES) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
+	  -DFUNCTIONAL --top-module phase_report_tb --Mdir $(PHASE_DIR)/obj -o phase_report \
+	  $(PHASE_SRAMS) $(PHASE_FILES) > $(PHASE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(PHASE_DIR)/build.log; echo "phase-report: build failed, see $(PHASE_DIR)/build.log" >&2; exit 1; }
+	@status=0; \
+	timeout 300 $(PHASE_DIR)/obj/phase_report +test=workload > $(PHASE_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^(FIGURE|BENCH)' $(PHASE_DIR)/run.log; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(PHASE_DIR)/run.log || ! grep -q '^BENCH PASS$$' $(PHASE_DIR)/run.log \
+	   || ! grep -q '^FIGURE lanes 2$$' $(PHASE_DIR)/run.log || ! grep -q '^PHASES all paths' $(PHASE_DIR)/run.log; then \
+	  echo "phase-report: the workload run failed or gave no table (exit $$status), see $(PHASE_DIR)/run.log" >&2; exit 1; \
+	fi; \
+	sed -n '/^PHASES lanes/,/^- /p' $(PHASE_DIR)/run.log | grep -v '^- '
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

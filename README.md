@@ -161,6 +161,7 @@ slack to the ps.
 | Target | Does |
 |---|---|
 | `make test` | the test command |
+| `make phase-report` | cycles of every path and phase of the workload on the RTL at two lanes, with each lane's issue share and the load and store ports' shares and word counts |
 | `make synth` | synthesis, `build/flow/results/.../1_synth.odb` |
 | `make floorplan` | floorplan, macros, pins and power grid |
 | `make place` | global and detailed placement, with timing repair |
