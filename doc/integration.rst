@@ -265,9 +265,29 @@ edges aligned at the ports and the setup uncertainty of specification
 section 10. These paths lie inside the block and are not in its Liberty
 views. The chip's timing therefore does not see an offset between the two
 ports, which stand 200.64 um apart on the north edge. The offset that the
-block tolerates has not been measured, and the chip must deliver the edges
-aligned. In the shift mode both clocks run at 25 MHz from the tester with
-their rising edges aligned (section 6.1).
+block tolerates was measured on run 37's final database with sign-off's
+extraction and the constraints of commit 9dabe42, by moving the source
+latency of ``clk_fabric`` against ``clk_core`` with one corner loaded at a
+time. The following table gives, for each check between the domains, the
+worst slack with the edges aligned, which is also the offset at which that
+slack reaches zero.
+
+=========  ===============  ======  =========  ===============================
+Check      Direction        Corner  Slack      ``clk_fabric`` may arrive
+=========  ===============  ======  =========  ===============================
+setup      core to fabric   slow    0.466 ns   up to 0.466 ns early
+hold       core to fabric   fast    0.775 ns   up to 0.775 ns late
+setup      fabric to core   slow    4.404 ns   up to 4.404 ns late
+hold       fabric to core   fast    0.061 ns   up to 0.061 ns early
+=========  ===============  ======  =========  ===============================
+
+The rising edge of ``clk_fabric`` must therefore reach its port between
+0.061 ns before and 0.775 ns after the matching rising edge of ``clk_core``
+at its port, beyond the clock uncertainty that the block already holds. Both
+limits are hold checks on paths of the bridge (``u_bridge/req_q`` to
+``u_bridge/bus_req``, and ``u_bridge/resp`` to ``u_csr_bank/read_latch_q``).
+The typical corner was not measured. In the shift mode both clocks run at
+25 MHz from the tester with their rising edges aligned (section 6.1).
 
 4.2 Insertion delay and skew
 ----------------------------

@@ -18,7 +18,12 @@ if {$sdc_mode eq "shift"} {
   create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
 } else {
   create_clock -name clk_core -period 6.944 [get_ports clk_core]
-  # Fabric clock divided by two from the core clock's source, rising edges aligned
+  # clk_fabric is divided by two from clk_core's source outside the block, with
+  # rising edges aligned.  OpenSTA therefore finds no path between the ports and
+  # warns with STA-1062 on every update, which is expected.  The clock starts at
+  # its port with zero source latency and times as a 13.888 ns create_clock with
+  # edges at 0 and 6.944 ns.  The generated form stays because the crossing
+  # check puts a generated clock in its master's domain.
   create_generated_clock -name clk_fabric -source [get_ports clk_core] -divide_by 2 [get_ports clk_fabric]
 }
 
