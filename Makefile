@@ -405,15 +405,16 @@ check-floorplan:
 	CHECK_DB=$(CHECK_DB) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$(CHECK_SETTINGS) CHECK_STAGE=$(CHECK_STAGE) \
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must fail on a database with one macro flipped and on settings
-# that route signals on TopMetal1.
+# The check must fail on a database with one macro flipped, on one with two
+# bits of res_data swapped and on settings that route signals on TopMetal1.
 check-floorplan-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
-	CHECK_DB=$(CHECK_DB) DAMAGED_DB=$(SELFTEST_DIR)/flipped.odb \
+	CHECK_DB=$(CHECK_DB) DAMAGED_DB=$(SELFTEST_DIR)/flipped.odb SWAPPED_DB=$(SELFTEST_DIR)/swapped.odb \
 	SETTINGS=$(FLOW_CONFIG) DAMAGED_SETTINGS=$(SELFTEST_DIR)/config.mk \
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad/damage.tcl
 	@passed=0; failed=0; \
-	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
+	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(SELFTEST_DIR)/swapped.odb $(FLOW_CONFIG) order" \
+	            "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
 	  set -- $$case; \
 	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 CHECK_STAGE=$(CHECK_STAGE) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(SELFTEST_DIR)/$$3.log 2>&1; \

@@ -53,13 +53,71 @@ set_io_pin_constraint -pin_names $east  -region [format "right:%.2f-%.2f"  $east
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f"    $north_x0 $north_x1]
 set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $south_x0 $south_x1]
 
+# ---- bus order ----------------------------------------------------------------
+# Each bus takes consecutive slots in bit order, so that the chip reaches
+# its bits without crossing them.  The first bit stands at the end named.
+# Single pins fill the slots between the buses near their own logic.
+# bus            first bit
+set bus_order {
+  iq_i           south
+  iq_q           south
+  iq_ant         south
+  iq_step        south
+  iq_chan        south
+  res_data       north
+  axi_awaddr     west
+  axi_awprot     west
+  axi_wdata      west
+  axi_wstrb      west
+  axi_bresp      west
+  axi_araddr     west
+  axi_arprot     west
+  axi_rdata      west
+  axi_rresp      west
+  scan_in        west
+  scan_out       west
+  bist_sel       west
+  bist_addr      west
+  bist_din       west
+  bist_dout      west
+}
+
+# The placer lays an ordered group out with the coordinate rising, from
+# the south or west end.
+foreach {bus first} $bus_order {
+  set bits {}
+  foreach port [get_ports -quiet "$bus\[*\]"] {
+    set name [get_name $port]
+    regexp {\[([0-9]+)\]$} $name -> bit
+    lappend bits [list $bit $name]
+  }
+  if {![llength $bits]} {
+    utl::error FLW 923 "no port of bus $bus"
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  if {$first in {north east}} {
+    set names [lreverse $names]
+  }
+  set_io_pin_constraint -group -order -pin_names $names
+}
+
+# ---- coverage -----------------------------------------------------------------
 set all_ports 0
+set loose {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND}} {
-    incr all_ports
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr all_ports
+  if {[regexp {^(.+)\[[0-9]+\]$} [$bterm getName] -> bus] && [lsearch -exact $bus_order $bus] < 0} {
+    lappend loose [$bterm getName]
   }
 }
 set grouped [llength [get_ports [concat $west $east $north $south]]]
 if {$grouped != $all_ports} {
   utl::error FLW 922 "$grouped of $all_ports ports have an edge"
+}
+if {[llength $loose]} {
+  utl::error FLW 924 "[llength $loose] bus ports without an order, first [lindex $loose 0]"
 }

@@ -36,6 +36,31 @@ set pin_edges {
   south   Metal2   {^(scan_|test_mode$|bist_)}
 }
 
+# bus            first bit
+set bus_first {
+  iq_i           south
+  iq_q           south
+  iq_ant         south
+  iq_step        south
+  iq_chan        south
+  res_data       north
+  axi_awaddr     west
+  axi_awprot     west
+  axi_wdata      west
+  axi_wstrb      west
+  axi_bresp      west
+  axi_araddr     west
+  axi_arprot     west
+  axi_rdata      west
+  axi_rresp      west
+  scan_in        west
+  scan_out       west
+  bist_sel       west
+  bist_addr      west
+  bist_din       west
+  bist_dout      west
+}
+
 # setting               value
 set settings_targets {
   MAX_ROUTING_LAYER     Metal5
@@ -293,9 +318,62 @@ foreach bterm [$block getBTerms] {
     lappend misplaced [format "%s on %s %s at %.1f %.1f, target %s %s" $name $side $layer $x $y $edge $want]
   }
   incr pin_count
+  set along [expr {$side in {west east} ? $y : $x}]
+  lappend edge_pins($side) [list $name $along]
+  if {[regexp {^(.+)\[([0-9]+)\]$} $name -> bus bit]} {
+    lappend bus_bits($bus) [list $bit $along $side]
+  }
 }
 verdict [expr {![llength $misplaced]}] "pins" \
   [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first: [lindex $misplaced 0]" : "$pin_count on their edges and layers"}]
+
+# ---- bus order ------------------------------------------------------------------
+# Every bus runs in bit order from its first bit, on one edge, with no other
+# pin between its ends.
+set disorder {}
+foreach bus [lsort [array names bus_bits]] {
+  if {![dict exists $bus_first $bus]} {
+    lappend disorder "$bus has no target order"
+    continue
+  }
+  set first    [dict get $bus_first $bus]
+  set rising   [expr {$first in {south west}}]
+  set bits     [lsort -integer -index 0 $bus_bits($bus)]
+  set sides    [lsort -unique [lmap member $bits {lindex $member 2}]]
+  set ends     [lsort -real [lmap member $bits {lindex $member 1}]]
+  set problem  ""
+  set previous ""
+  foreach member $bits {
+    lassign $member bit along
+    if {$previous ne "" && ($rising ? $along <= $previous : $along >= $previous)} {
+      set problem [format "%s\[%d\] at %.2f out of order from the %s end" $bus $bit $along $first]
+      break
+    }
+    set previous $along
+  }
+  if {$problem eq "" && [llength $sides] != 1} {
+    set problem "$bus spread over $sides"
+  }
+  if {$problem eq ""} {
+    foreach pin $edge_pins($sides) {
+      lassign $pin name along
+      if {$along > [lindex $ends 0] && $along < [lindex $ends end] && [lindex [split $name {[}] 0] ne $bus} {
+        set problem [format "%s at %.2f inside %s" $name $along $bus]
+        break
+      }
+    }
+  }
+  if {$problem ne ""} {
+    lappend disorder $problem
+  }
+}
+foreach bus [dict keys $bus_first] {
+  if {![info exists bus_bits($bus)]} {
+    lappend disorder "$bus has no pins"
+  }
+}
+verdict [expr {![llength $disorder]}] "bus order" \
+  [expr {[llength $disorder] ? "[llength $disorder] buses out of order, first: [lindex $disorder 0]" : "[array size bus_bits] buses in bit order"}]
 
 # ============================================================================
 # Routing layers and supply

@@ -1,11 +1,37 @@
 # ============================================================================
-# damage.tcl : flipped SRAM and signals on TopMetal1
+# damage.tcl : flipped SRAM, swapped bus pins, signals on TopMetal1
 # ============================================================================
 
-# ---- database: u_cov turned to R0, its pins facing the die edge --------------
 read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---- database: res_data bits 0 and 1 swapped ---------------------------------
+proc swap_pins {first second} {
+  upvar #0 block block dbu dbu
+  foreach name [list $first $second] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      error "no single pin for $name"
+    }
+    set shape [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set place($name) [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [[$shape getTechLayer] getName]]
+  }
+  foreach {name other} [list $first $second $second $first] {
+    lassign $place($other) x0 y0 x1 y1 layer
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+  }
+}
+
+swap_pins {res_data[0]} {res_data[1]}
+write_db $::env(SWAPPED_DB)
+swap_pins {res_data[0]} {res_data[1]}
+
+# ---- database: u_cov turned to R0, its pins facing the die edge --------------
 set flipped 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[regexp {(^|[./])u_cov[./]u_sram$} [$inst getName]]} {
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
