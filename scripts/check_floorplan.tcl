@@ -373,7 +373,7 @@ foreach bus [dict keys $bus_first] {
   }
 }
 verdict [expr {![llength $disorder]}] "bus order" \
-  [expr {[llength $disorder] ? "[llength $disorder] buses out of order, first: [lindex $disorder 0]" : "[array size bus_bits] buses in bit order"}]
+  [expr {[llength $disorder] ? "[llength $disorder] of [dict size $bus_first] buses out of order, first: [lindex $disorder 0]" : "[array size bus_bits] buses in bit order"}]
 
 # ============================================================================
 # Routing layers and supply
