@@ -45,11 +45,26 @@ the LEF view and sign-off measure the same 2,036.16 x 1,292.76 um.
 The signal pins lie on the die edge, on Metal2 on the north and south edges
 and on Metal3 on the west and east edges. Each pin is 0.20 um wide and
 reaches 0.72 um into the die. The pins of an edge stay in the stretch that
-``flow/pins.tcl`` keeps clear of the SRAMs, and the bits of a bus are not in
-order along the edge. The tables of this section give the range of
-pin centres of each port along its edge, in um from the die's south-west
-corner, as placed in run 37 (``make pin-report``). The LEF view gives each
-pin.
+``flow/pins.tcl`` keeps clear of the SRAMs.
+
+Each bus takes adjacent pins in bit order, at a pitch of 0.96 um on the
+north and south edges and 0.84 um on the west and east edges, so that the
+chip can route it to its neighbour without crossing bits. Bit 0 stands at
+the west end on the north and south edges and at the south end on the west
+edge. The logic of the low bits of the wide buses lies toward those ends,
+and the narrow buses follow the same rule. On the east edge the registers
+that drive the low bits of ``res_data`` lie mostly to the north, so bit 0
+stands at the north end. A neighbour whose facing pins run the same way
+meets every bus without a crossing: the IQ front end on the west, the link
+layer on the east, the AXI fabric on the north and the scan and BIST tester
+on the south. Single pins lie between the buses, near the logic that they
+serve.
+
+The tables of this section list the ports of each edge in their order along
+it, with the end that holds bit 0 of each bus and the pin centres in um from
+the die's south-west corner, from bit 0 to the highest bit. The positions
+are those that the flow placed at commit 1b6ad7d (``make pin-report`` on the
+placed database). The LEF view gives each pin.
 
 The block was timed with an ``sg13g2_buf_4`` driving each input and a load
 of 10 fF on each output, 20 fF on the ``res_*``, ``ts_strobe`` and
@@ -59,98 +74,99 @@ of 10 fF on each output, 20 fF on the ``res_*``, ``ts_strobe`` and
 --------------
 
 The north edge (y = 1,292.76 um) carries the AXI4-Lite slave, the clocks
-and the resets on Metal2, between the IFFT buffers.
+and the resets on Metal2, between the IFFT buffers. Its ports are given in
+the following table from west to east.
 
-====================  ===  ====================
-Port                  Dir  x (um)
-====================  ===  ====================
-``axi_rdata[31:0]``   out  815.52 to 1,009.44
-``axi_wdata[31:0]``   in   817.44 to 891.36
-``axi_wstrb[3:0]``    in   857.76 to 860.64
-``rst_fabric_n``      in   900.00
-``axi_irq``           out  924.00
-``axi_araddr[15:2]``  in   1,005.60 to 1,184.16
-``axi_awaddr[15:2]``  in   1,023.84 to 1,202.40
-``axi_rresp[1:0]``    out  1,073.76 to 1,114.08
-``axi_bresp[1:0]``    out  1,087.20 to 1,098.72
-``axi_bready``        in   1,116.96
-``axi_bvalid``        out  1,131.36
-``axi_arvalid``       in   1,136.16
-``axi_rready``        in   1,147.68
-``axi_rvalid``        out  1,165.92
-``axi_arready``       out  1,179.36
-``axi_awvalid``       in   1,180.32
-``axi_wvalid``        in   1,181.28
-``axi_wready``        out  1,182.24
-``axi_awready``       out  1,183.20
-``rst_core_n``        in   1,209.12
-``clk_fabric``        in   1,210.08
-``clk_core``          in   1,211.04
-``axi_awprot[2:0]``   in   1,212.00 to 1,213.92
-``axi_awaddr[1:0]``   in   1,214.88 to 1,215.84
-``axi_arprot[2:0]``   in   1,216.80 to 1,218.72
-``axi_araddr[1:0]``   in   1,219.68 to 1,220.64
-====================  ===  ====================
+====================  ===  ========  ========================
+Port                  Dir  Bit 0     x (um)
+====================  ===  ========  ========================
+``axi_wstrb[3:0]``    in   west end  818.40 to 821.28
+``axi_arprot[2:0]``   in   west end  834.72 to 836.64
+``axi_wdata[31:0]``   in   west end  845.28 to 875.04
+``axi_rdata[31:0]``   out  west end  876.00 to 905.76
+``rst_fabric_n``      in             906.72
+``axi_irq``           out            924.00
+``axi_awprot[2:0]``   in   west end  1,026.72 to 1,028.64
+``axi_rresp[1:0]``    out  west end  1,081.44 to 1,082.40
+``axi_bresp[1:0]``    out  west end  1,096.80 to 1,097.76
+``axi_bready``        in             1,112.16
+``axi_bvalid``        out            1,113.12
+``axi_araddr[15:0]``  in   west end  1,114.08 to 1,128.48
+``axi_awaddr[15:0]``  in   west end  1,129.44 to 1,143.84
+``axi_arvalid``       in             1,144.80
+``axi_rready``        in             1,148.64
+``axi_rvalid``        out            1,165.92
+``axi_arready``       out            1,179.36
+``axi_awvalid``       in             1,180.32
+``axi_wvalid``        in             1,181.28
+``axi_wready``        out            1,183.20
+``axi_awready``       out            1,184.16
+``clk_fabric``        in             1,211.04
+``rst_core_n``        in             1,219.68
+``clk_core``          in             1,220.64
+====================  ===  ========  ========================
 
 The address bits 1 and 0 and the protection inputs are not read by the
-block (interface sections 1.4 and 2).
+block (interface sections 1.4 and 2). The address bits keep their places in
+their buses.
 
 2.2 South edge
 --------------
 
 The south edge (y = 0) carries the scan and BIST ports on Metal2, west of
-``u_cov``.
+``u_cov``. Its ports are given in the following table from west to east.
 
-===================  ===  ================
-Port                 Dir  x (um)
-===================  ===  ================
-``scan_en``          in   38.88
-``bist_din[63:0]``   in   136.80 to 724.32
-``scan_in[7:0]``     in   271.20 to 645.60
-``bist_addr[7:0]``   in   298.08 to 370.08
-``scan_out[7:0]``    out  413.28 to 687.84
-``test_mode``        in   607.20
-``bist_wen``         in   616.80
-``bist_sel[2:0]``    in   617.76 to 619.68
-``bist_ren``         in   620.64
-``bist_en``          in   621.60
-``bist_dout[63:0]``  out  622.56 to 685.92
-===================  ===  ================
+===================  ===  ========  ================
+Port                 Dir  Bit 0     x (um)
+===================  ===  ========  ================
+``scan_en``          in             38.88
+``bist_addr[7:0]``   in   west end  324.96 to 331.68
+``bist_dout[63:0]``  out  west end  516.96 to 577.44
+``scan_in[7:0]``     in   west end  586.08 to 592.80
+``bist_din[63:0]``   in   west end  647.52 to 708.00
+``bist_sel[2:0]``    in   west end  708.96 to 710.88
+``test_mode``        in             713.76
+``bist_wen``         in             714.72
+``bist_en``          in             715.68
+``scan_out[7:0]``    out  west end  716.64 to 723.36
+``bist_ren``         in             724.32
+===================  ===  ========  ================
 
 2.3 West edge
 -------------
 
 The west edge (x = 0) carries the IQ input on Metal3, between the tone
-SRAMs.
+SRAMs. Its ports are given in the following table from south to north.
 
-================  ===  ================
-Port              Dir  y (um)
-================  ===  ================
-``iq_sync``       in   469.98
-``iq_i[11:0]``    in   514.50 to 606.90
-``iq_q[11:0]``    in   515.34 to 611.10
-``iq_tone``       in   637.14
-``iq_valid``      in   638.82
-``iq_ant[1:0]``   in   658.14 to 667.38
-``iq_step[6:0]``  in   660.66 to 669.90
-``iq_chan[6:0]``  in   709.38 to 714.42
-================  ===  ================
+================  ===  =========  ================
+Port              Dir  Bit 0      y (um)
+================  ===  =========  ================
+``iq_sync``       in              469.98
+``iq_i[11:0]``    in   south end  539.70 to 548.94
+``iq_q[11:0]``    in   south end  549.78 to 559.02
+``iq_tone``       in              637.14
+``iq_valid``      in              638.82
+``iq_step[6:0]``  in   south end  657.30 to 662.34
+``iq_ant[1:0]``   in   south end  667.38 to 668.22
+``iq_chan[6:0]``  in   south end  704.34 to 709.38
+================  ===  =========  ================
 
 2.4 East edge
 -------------
 
 The east edge (x = 2,036.16 um) carries the result stream and the timestamp
-strobe on Metal3, between ``u_mag`` and ``u_ifft_pong``.
+strobe on Metal3, between ``u_mag`` and ``u_ifft_pong``. Its ports are given
+in the following table from south to north.
 
-==================  ===  ================
-Port                Dir  y (um)
-==================  ===  ================
-``res_data[63:0]``  out  181.86 to 332.22
-``res_last``        out  322.98
-``res_valid``       out  324.66
-``res_ready``       in   325.50
-``ts_strobe``       out  569.94
-==================  ===  ================
+==================  ===  =========  ================
+Port                Dir  Bit 0      y (um)
+==================  ===  =========  ================
+``res_data[63:0]``  out  north end  342.30 to 289.38
+``res_valid``       out             343.14
+``res_ready``       in              343.98
+``res_last``        out             344.82
+``ts_strobe``       out             569.94
+==================  ===  =========  ================
 
 2.5 Keep-outs
 -------------
@@ -264,7 +280,7 @@ The block times the paths between the two domains as synchronous, with the
 edges aligned at the ports and the setup uncertainty of specification
 section 10. These paths lie inside the block and are not in its Liberty
 views. The chip's timing therefore does not see an offset between the two
-ports, which stand 200.64 um apart on the north edge. The offset that the
+ports, which stand 9.60 um apart on the north edge. The offset that the
 block tolerates has not been measured, and the chip must deliver the edges
 aligned. In the shift mode both clocks run at 25 MHz from the tester with
 their rising edges aligned (section 6.1).
