@@ -1,5 +1,5 @@
 # ============================================================================
-# pins.tcl : port regions by edge, between the SRAMs
+# pins.tcl : port regions by edge, buses in bit order
 # ============================================================================
 
 set block   [ord::get_db_block]
@@ -56,7 +56,8 @@ set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" $sout
 # ---- bus order ----------------------------------------------------------------
 # Each bus takes consecutive slots in bit order, so that the chip reaches
 # its bits without crossing them.  The first bit stands at the end named.
-# Single pins fill the slots between the buses near their own logic.
+# res_data counts southward, because the registers of its low bits lie to
+# the north.  Single pins fill the slots between the buses near their logic.
 # bus            first bit
 set bus_order {
   iq_i           south
