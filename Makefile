@@ -413,7 +413,7 @@ check-floorplan-selftest:
 	SETTINGS=$(FLOW_CONFIG) DAMAGED_SETTINGS=$(SELFTEST_DIR)/config.mk \
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad/damage.tcl
 	@passed=0; failed=0; \
-	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(SELFTEST_DIR)/swapped.odb $(FLOW_CONFIG) order" \
+	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(SELFTEST_DIR)/swapped.odb $(FLOW_CONFIG) buses" \
 	            "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
 	  set -- $$case; \
 	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 CHECK_STAGE=$(CHECK_STAGE) \
