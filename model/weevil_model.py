@@ -98,6 +98,11 @@ def complex_product(a, b, conj_a=False, conj_b=False):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
+# Operand A doubled: each part shifted left by one bit, kept to 16 bits
+def double(word):
+    return (wrap(2 * word[0], 16), wrap(2 * word[1], 16))
+
+
 class Accumulator:
     def __init__(self, status):
         self.status = status
@@ -320,12 +325,27 @@ def covariance_direct(copy, i, j, status):
     return acc.value
 
 
+# First-row entry of lag d in schedule order. A product that both sums hold
+# is accumulated once with operand A doubled.
+def covariance_first_row(copy, d, status):
+    acc = Accumulator(status)
+    for n in range(d, 75):
+        twice = (n <= d + 59) and (n >= 15)
+        a = double(copy[n - d]) if twice else copy[n - d]
+        product = complex_product(a, copy[n], conj_b=True)
+        if n == d:
+            acc.clear(product)
+        else:
+            acc.add(product)
+    return acc.value
+
+
 # full-width sums in entry order
 def covariance_sums(copy, status):
     sums = {}
     acc = Accumulator(status)
     for j in range(16):
-        sums[(0, j)] = covariance_direct(copy, 0, j, status)
+        sums[(0, j)] = covariance_first_row(copy, j, status)
     for i in range(7):
         for j in range(i, 15 - i):
             if j + 1 > 15 - (i + 1):
