@@ -155,7 +155,8 @@ pins; the step-71 tones were not limited to those since the latest
 ``START``; ``START``'s clear list and the core reset case left out
 ``TONE_DROP``; and peer writes for the next procedure were not covered. The
 same reading found that the schedule misses the path latency of the
-requirements, entered as finding 14.
+requirements, entered as finding 14, whose fix was written into section 6.3
+of the specification before any RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +192,10 @@ requirements, entered as finding 14.
        9,000 cycles at two lanes. The bench figure ``path_cycles``
        measures path 0 only.
      - high
-     - none yet. Meeting it needs a shorter path schedule or a third lane,
-       an architecture change after the RTL freeze.
-     - open: the figure is an estimate from the schedule's cycle counts,
-       not a bench measurement
+     - The covariance accumulates a product that both of its sums hold once,
+       with operand A doubled, and its recurrence loads only the words that
+       a step adds. Loads of bins that no step wrote write zero, so the
+       combine has no zero fill. A path takes 2,137 cycles from start to
+       done, and path 3 of four ends about 8,541 cycles after its last tone.
+     - open until the RTL follows specification section 6.3: the
+       bench's four-path workload, slowest path

@@ -92,7 +92,10 @@ rounding sum is formed at 33 bits, so it never wraps.
 
 A lane multiplies two complex operands ``A`` and ``B``, either of them
 optionally conjugated, and forms the real and imaginary products at full
-width (33 bits), so conj(-32768) is +32768. The accumulator holds 32 bits
+width (33 bits), so conj(-32768) is +32768. Operand ``A`` can also be
+doubled, each part shifted left by one bit and kept to 16 bits. The schedule
+doubles only covariance-copy words, whose parts fit 12 bits, so the doubled
+operand and its product are exact. The accumulator holds 32 bits
 per part. An accumulate adds or subtracts the product and saturates the sum
 to 32 bits. A saturation of the accumulator sets the sticky ``OVERFLOW``
 status bit. Saturation at write-back does not.
@@ -151,11 +154,16 @@ address n >> 1. The buffers hold four frames of 128 complex words.
 ==========  =============  ========================================================
 Frame       Addresses      Contents
 ==========  =============  ========================================================
-0           0 to 63        IFFT data; the combine writes it into ``u_ifft_ping``
-                           in bit-reversed order
+0           0 to 63        IFFT data; the combine writes the bins of its steps
+                           and the gap bins into ``u_ifft_ping`` in bit-reversed
+                           order
 1           64 to 127      the covariance copy, natural order, in ``u_ifft_ping``
 2, 3        128 to 255     not used
 ==========  =============  ========================================================
+
+A bin that no step of the path wrote keeps older data in both frames. Its
+loads write zero to the register file instead (section 6.3), so the buffers
+are never zero-filled.
 
 ``u_cov`` and ``u_mag`` each hold two paths, path *p* in half ``p[0]``
 (addresses 128 x p[0] onwards). A ``u_cov`` word is one covariance entry,
@@ -317,13 +325,23 @@ order 16 over 60 subarrays is::
 and each unique entry is stored as ``wb(R[i][j], COV_SHIFT, 32)`` per part.
 Because each part of the copy is at most 2047 in magnitude, every partial sum
 stays below 1.03 x 10^9 and the accumulator never saturates, so any order of
-summation gives the same entry. The schedule uses the first row directly and
-the recurrence::
+summation gives the same entry, and so does one doubled product in place of
+two equal ones.
+
+The schedule forms the first row in one pass over the copy for each lag. For
+lag d the product x[n-d] conj(x[n]) belongs to the forward sum for n = d to
+d + 59 and to the backward sum for n = 15 to 74, so::
+
+    R[0][d] = sum over n = d..74 of w(n) x[n-d] conj(x[n])
+    w(n)    = 1 if n <= 14 or n >= d + 60, else 2
+
+A product of weight 2 is accumulated once, with operand A doubled. The other
+entries follow from the recurrence::
 
     R[i+1][j+1] = R[i][j] + x[60+i] conj(x[60+j]) - x[i] conj(x[j])
                           + conj(x[14-i]) x[14-j] - conj(x[74-i]) x[74-j]
 
-kept in the accumulator at full width.
+kept in the accumulator at full width, with its four terms in this order.
 
 5.8 Correlator
 --------------
@@ -372,9 +390,10 @@ Each lane has five stages.
 =====  =================================================================
 Stage  Work
 =====  =================================================================
-RD     reads operand A from the register file, or in lane 1 from the
-       bypass, and operand B from the register file, the phasor or a
-       constant, into the operand registers ``rd_a_q`` and ``rd_b_q``
+RD     reads operand A from the register file, doubled or not, or in
+       lane 1 from the bypass, and operand B from the register file, the
+       phasor or a constant, into the operand registers ``rd_a_q`` and
+       ``rd_b_q``
 M1     radix-4 Booth partial products of the four real products, reduced
        to carry-save form
 M2     carry-propagate adds to the full-width real and imaginary products
@@ -397,7 +416,8 @@ registers the one-hot select beside its multiplexer, in one copy for each 16
 data bits, so that no select drives more than 16 gates. The load port writes
 one entry per cycle from any SRAM capture register, even or odd half, or from
 a tone word unpacked into a complex word (local or peer, each 12-bit part
-sign-extended to 16 bits). The store port reads one entry per cycle, or takes
+sign-extended to 16 bits). A zero load writes 0 to its entry with the same
+timing and reads no SRAM. The store port reads one entry per cycle, or takes
 one lane's write-back, and writes half or all of an SRAM word by bit mask. A
 write by two ports to one entry in one cycle is a schedule error. The
 lower-numbered lane wins, and the sticky ``RF_CONFLICT`` bit is set. The
@@ -409,21 +429,76 @@ the bypass, and the register file asserts this in simulation.
 
 Processing of path *p* starts in the first cycle in which the procedure is
 armed, path *p* is the next path of the procedure, and its last tone (step 71)
-has been stored since the latest ``START``. The phases and their cycle
-counts at two lanes follow.
+has been stored since the latest ``START``. The paths of a procedure are
+processed one after another, and each phase issues at most one load, one
+store and one operation per lane in a slot. The phases and their slots at
+two lanes follow. Magnitudes start only when the half of the path is free
+(section 4.3), so the held wait adds to the total.
 
 ============  ==========================================================  ==========
-Phase         Work                                                        Cycles
+Phase         Work                                                        Slots
 ============  ==========================================================  ==========
-Combine       tone loads, two products per step, bins and copy stores,    300
-              gap bins, zero fill
-IFFT          7 stages of 64 butterflies, one load and one store a cycle  950
-Magnitude     128 squared magnitudes, wide stores to ``u_mag``            150
-Covariance    first row directly, 56 entries by recurrence                1,700
-Total                                                                     3,100
+Combine       tone loads, two products per step, bin and copy stores,     180
+              gap bins
+IFFT          7 stages of 64 butterflies, one load and one store a slot   980
+Magnitude     128 squared magnitudes, wide stores to ``u_mag``            128
+Covariance    8 passes of two lags, each a stream over the copy and the   832
+              recurrence of both lags
+Drain         last store reaches ``u_cov``                                16
+Total                                                                     2,136
 ============  ==========================================================  ==========
 
-The figures are planning estimates. The bench measures the total as
+The combine issues step s in slots 2s and 2s + 1, and lane 1 rotates it in
+slot 2s + 6. The gap bins load bins 20 and 24, so they start 12 slots after
+the last step's copy store, in slot 161.
+
+The sequencer records the bins that the steps of the path wrote, and the gap
+bins 21 to 23 count as written. A load of a frame-0 bin or a copy word that
+no step wrote, bins 75 to 127 included, is a zero load (section 6.2). The
+IFFT's first stage and the covariance therefore read zero for such a bin,
+although the buffer word holds older data.
+
+Covariance pass p (0 to 7) takes lag 2p on lane 0 and lag 2p + 1 on
+lane 1. Its stream loads copy word n in slot n (n = 0 to 74) into entry
+n mod 16, and each lane issues the product of its lag d for word n in slot n
+for every n from d on, with operand A doubled where the weight of section 5.7
+is 2. The lanes write back after word 74, and lane 1's result is stored one
+slot after lane 0's. The recurrence then takes 7 - p steps, and each step
+issues the four terms of both lags, one operation per term and lane. The
+first step of a pass loads the shared words x[60+i], x[i], x[14-i] and
+x[74-i] and their partners at both lags. A later step loads only the next
+shared word and the partner at lag 2p + 1 for each term, because its partner
+at lag 2p is the previous step's partner at lag 2p + 1. In pass 0 the
+partner at lag 0 is the shared word itself, so a later step loads one word a
+term. A first step takes 8 slots in pass 0 and 12 in the others, and a later
+step 4 and 8.
+
+The following table gives the share of its slots in which each phase uses
+the lanes and the ports.
+
+============  ======  ======  ======  ======
+Phase         Lane 0  Lane 1  Load    Store
+============  ======  ======  ======  ======
+Combine       42%     41%     81%     83%
+IFFT          91%     91%     91%     91%
+Magnitude     100%    0%      100%    100%
+Covariance    79%     78%     99%     9%
+============  ======  ======  ======  ======
+
+The IFFT is bound by both lanes and both ports, and the magnitudes by
+``u_mag``, which takes one 32-bit word a slot. Ports that move a whole SRAM
+word would shorten neither of them. Only the covariance would gain, and the
+schedule above already meets the limit, so each port moves one complex word
+a slot.
+
+With the slot in which the held check passes, a path takes 2,137 cycles
+from start to done and 2,138 from start to the next path's start. Its first
+result beat follows its last tone by 44 cycles more than start to done, for
+the tone store, the start and the first beat, so by about 2,181 cycles. When
+the last tones of a four-path procedure come one IQ slot apart
+(``TONE_LOG2`` = 0), path 3 waits for the three paths before it, and its
+first beat follows its own last tone by about 2,181 + 3 x 2,138 - 3 x 18 =
+8,541 cycles. The bench reports the slowest path of its workload as
 ``FIGURE path_cycles``, and the limit is 9,000 x 2 / LANES cycles.
 
 7. Clocks, resets and modes
@@ -615,11 +690,13 @@ lanes, 7,059 of them buffers, against about 32,000 planned. Each lane took
 about 8,700 cells, and a third lane would also widen the register file by two
 read ports and one write port. ``LANES`` is therefore 2, the value nearest
 32,000 placed cells, and the planned size was corrected to about 64,000
-cells. The schedule at two lanes takes 2,987 cycles from the last tone of
+cells. The first schedule at two lanes took 2,987 cycles from the last tone of
 path 0 to its first result (bench run ``workload``, run 16). The paths of a
 procedure are processed one after another, so counted from its own last
-tone, path 3 of a four-path procedure waits for the other three and misses
-9,000 cycles (finding 14 of the design review).
+tone, path 3 of a four-path procedure waited for the other three and missed
+9,000 cycles (finding 14 of the design review). Section 6.3 gives the schedule
+that replaces it without a third lane. The frozen RTL still runs the first
+schedule.
 
 11.2 Derived floorplan
 ----------------------
