@@ -105,11 +105,14 @@ def tone_run(path_index, step, channel, values):
             for i, q in values]
 
 
-# paths interleaved within each step
-def tone_sequence(noise, paths, tone_log2, steps=range(model.STEPS)):
+# paths interleaved within each step, in the given path order
+def tone_sequence(noise, paths, tone_log2, steps=range(model.STEPS), order=None):
+    if order is None:
+        order = range(len(paths))
     samples = []
     for step in steps:
-        for index, path in enumerate(paths):
+        for index in order:
+            path = paths[index]
             values = path.tone_samples(noise, step, 1 << tone_log2)
             samples += tone_run(index, step, path.order[step], values)
     return samples
@@ -354,6 +357,23 @@ def backpressure():
                           drift_b=71, recip=round(65536 / 71), combine_shift=10,
                           cov_shift=3, mag_shift=2)
     return Case("backpressure", config, paths, tone_sequence(noise, paths, tone_log2))
+
+
+# The antennas of every step come in path order 3, 2, 1, 0, so path 3 is
+# processed first and path 0 last.
+def reverse():
+    noise = Noise(909)
+    order = order_with_repeat(noise)
+    rays = [[(1.0, 5.0)], [(1.0, 10.0), (0.5, 17.0)], [(1.0, 16.5)], [(1.0, 23.0), (0.3, 6.0)]]
+    drifts = [0.0008, -0.0006, 0.0012, 0.0]
+    paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
+    tone_log2 = 7
+    config = model.Config(npaths=4, tone_log2=tone_log2, drift_a=0, drift_b=71,
+                          recip=round(65536 / 71), combine_shift=10, cov_shift=4, mag_shift=3)
+    case = Case("reverse", config, paths, tone_sequence(noise, paths, tone_log2, order=[3, 2, 1, 0]))
+    if case.engine.order != [3, 2, 1, 0]:
+        raise SystemExit(f"reverse: paths processed in order {case.engine.order}")
+    return case
 
 
 def channels():
@@ -631,7 +651,7 @@ def hold():
     return case
 
 
-CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun, hold]
+CASES = [workload, corr, axi, backpressure, resets, channels, fullscale, bist, drift, overrun, hold, reverse]
 
 
 # ---- phasor table reads ----------------------------------------------------------------
@@ -693,6 +713,7 @@ def write_case(root, case):
     write_hex(directory, "samples.hex", samples, 16)
 
     write_hex(directory, "stream.hex", engine.beats(), 16)
+    write_hex(directory, "order.hex", engine.order, 8)
     write_hex(directory, "mag.hex", engine.mag_memory, 8)
     write_hex(directory, "cov.hex", engine.cov_memory, 16)
 
@@ -742,7 +763,11 @@ config.hex     AXI writes before START, {addr[15:0], data[31:0]}, ended
                by 0xFFFF_FFFF_FFFF
 peer.hex       288 peer tones {I[11:0], Q[11:0]}, index path x 72 + step
 samples.hex    IQ samples in time order, ended by 0xFFFF_FFFF_FFFF_FFFF
-stream.hex     expected result beats, 136 a path, path 0 first
+stream.hex     expected result beats, 136 a path, in the order of
+               ``order.hex``
+order.hex      the paths in the order of their step-71 stores, which is the
+               order of processing, of the stream and of the result halves
+               (the n-th path in half n[0])
 mag.hex        expected ``u_mag`` contents, 256 words
 cov.hex        expected ``u_cov`` contents, 256 words
 corr.hex       correlator outcome of the last sounding window
@@ -796,6 +821,8 @@ overrun        4       0      tones interleaved by path, drift from steps 4 and
                               while the results are held
 hold           2 or 4  0 or 1 three procedures, each followed during its hold by
                               tones that the hold drops
+reverse        4       7      the antennas of every step in path order 3, 2, 1,
+                              0, so path 3 is processed and sent first
 =============  ======  =====  ====================================================
 
 The ``overrun`` folder holds a second procedure in ``overrun/next``, with

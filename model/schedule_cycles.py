@@ -22,7 +22,7 @@ OUTSIDE = 2987 - 2943
 # Slots from path done to the start of the next path
 HANDOVER = 1
 
-# Path 3 of four has its last tone three IQ slots after path 0
+# Tones of one step come one tone apart, 18 x 2^k cycles
 TONE_SPACING = 18
 
 
@@ -81,7 +81,7 @@ def revised_phases():
 
 # ---- report -----------------------------------------------------------------
 
-def report(name, phases, paths):
+def report(name, phases, paths, tone_log2):
     print(f"{name}")
     print(f"  {'phase':<12}{'slots':>7}{'lane 0':>9}{'lane 1':>9}{'load':>9}{'store':>9}")
     for phase, slots, lane0, lane1, load, store in phases:
@@ -89,17 +89,32 @@ def report(name, phases, paths):
         print(f"  {phase:<12}{slots:>7}" + "".join(f"{share:>8.0f}%" for share in shares))
     total = sum(phase[1] for phase in phases)
     first = total + OUTSIDE
-    last = first + (paths - 1) * (total + HANDOVER) - (paths - 1) * TONE_SPACING
-    print(f"  start to done {total}, path 0 {first}, path {paths - 1} of {paths} {last}")
-    return last
+    period = total + HANDOVER
+    spacing = TONE_SPACING << tone_log2
+    print(f"  start to done {total}, first path {first} (TONE_LOG2 = {tone_log2})")
+
+    # queued in the order of the step-71 stores, the last waits only for earlier tones
+    queued = max(first, first + (paths - 1) * (period - spacing))
+    print(f"  queued in store order: last of {paths} at most {queued} in any order")
+
+    # in path order, with the step-71 tones reversed
+    reverse = first + (paths - 1) * (period + spacing)
+    print(f"  in path order, step-71 tones reversed: path {paths - 1} {reverse}")
+
+    before_magnitude = phases[0][1] + phases[1][1]
+    release = HANDOVER + period + before_magnitude
+    print(f"  a release within {release} cycles of PATH_DONE adds no wait, "
+          f"and {9000 - queued} cycles of wait are left for the last path")
+    return queued
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--paths", type=int, default=4)
+    parser.add_argument("--tone-log2", type=int, default=0)
     args = parser.parse_args()
-    report("release 1.0", release_phases(), args.paths)
-    report("revised", revised_phases(), args.paths)
+    report("release 1.0", release_phases(), args.paths, args.tone_log2)
+    report("revised", revised_phases(), args.paths, args.tone_log2)
 
 
 if __name__ == "__main__":

@@ -330,6 +330,28 @@ def check_hold_paths():
     return errors
 
 
+# Step-71 tones in path order 3, 2, 2, 0, 1 with NPATHS = 3. Path 2 is
+# processed first into half 0, its second step-71 tone queues nothing, and
+# antenna 3 never joins the queue.
+def check_path_order():
+    generator = random.Random(23)
+    errors = []
+    config = model.Config(npaths=3, tone_log2=0)
+    peers = [[(300 + 50 * path, -200) for _ in range(model.STEPS)] for path in range(4)]
+    samples = hold_samples(generator, range(4), 2, 700, steps=range(model.STEPS - 1))
+    last = hold_samples(generator, (3, 2, 2, 0, 1), 5, -900, steps=[model.STEPS - 1])
+
+    engine = model.Engine(config, peers).run_samples(samples + last)
+    if engine.order != [2, 0, 1]:
+        errors.append(f"paths processed in order {engine.order}, expected [2, 0, 1]")
+    halves = [(result["path"], result["half"]) for result in engine.paths]
+    if halves != [(2, 0), (0, 1), (1, 0)]:
+        errors.append(f"paths and halves {halves}, expected [(2, 0), (0, 1), (1, 0)]")
+    if engine.beats()[:model.ENTRIES] != engine.paths[0]["beats"][:model.ENTRIES]:
+        errors.append("the stream does not begin with the first path processed")
+    return errors
+
+
 def short_run(path, step):
     return model.Sample(5, -5, tone=1, ant=path, step=step, chan=30)
 
@@ -396,6 +418,7 @@ CHECKS = [
     check_hold_paths,
     check_hold_short_runs,
     check_hold_drift,
+    check_path_order,
 ]
 
 
@@ -421,7 +444,16 @@ def first_text_judge(engine, path, step, channel, value):
     engine._write_tone(path, step, channel, value)
 
 
+def index_order_queue(engine, path):
+    while len(engine.order) < engine.config.npaths and engine.last_tone_judged[len(engine.order)]:
+        engine.order.append(len(engine.order))
+        engine._process(engine.order[-1])
+
+
 def main():
+    if "--index-order" in sys.argv[1:]:
+        model.Engine._queue = index_order_queue
+        print("model paths processed in index order")
     if "--wrong-rounding" in sys.argv[1:]:
         model.round_shift = truncating_shift
         print("model rounding replaced by truncation")

@@ -530,7 +530,7 @@ class Engine:
         self.last_tone_judged = [False] * 4
         self.hold_from = None           # sample whose tone completed the set
         self.paths = []
-        self.next_path = 0
+        self.order = []                 # paths in the order of their step-71 stores
         self.mag_memory = [0] * 256
         self.cov_memory = [0] * 256
         self.halves = 0
@@ -597,11 +597,17 @@ class Engine:
             self.increments[path] = drift_increment(
                 self.local_tone(path, self.config.drift_a), value, self.config.recip)
 
-        while self.next_path < self.config.npaths and self.last_tone_judged[self.next_path]:
-            self._process(self.next_path)
-            self.next_path += 1
+        if step == STEPS - 1:
+            self._queue(path)
 
-    # Processing reads the tone memory as it stands after the last tone.
+    def _queue(self, path):
+        if path < self.config.npaths and path not in self.order:
+            self.order.append(path)
+            self._process(path)
+
+    # Paths are processed in the order of their step-71 stores, and the n-th
+    # one uses result half n[0]. Processing reads the tone memory as it
+    # stands after the last tone.
     def _process(self, path):
         local_tones = [self.local_tone(path, step) for step in range(STEPS)]
         result = process_path(local_tones, self.peers[path], list(self.channels),
@@ -610,12 +616,14 @@ class Engine:
         result["increment"] = self.increments[path]
         result["ping"] = ping_image(result["frame"], result["copy"])
 
-        base = 128 * (path & 1)
+        half = len(self.paths) & 1
+        result["half"] = half
+        base = 128 * half
         for k in range(BINS):
             self.mag_memory[base + k] = result["mags"][k] & 0xFFFFFFFF
         for entry in range(ENTRIES):
             self.cov_memory[base + entry] = pack_wide(result["entries"][entry])
-        self.halves |= 1 << (path & 1)
+        self.halves |= 1 << half
         self.paths.append(result)
 
     # A sample that raises iq_sync is correlator sample 0 if its iq_tone is 0.
