@@ -56,7 +56,8 @@ assertion or the flow run that exercises it.
        is shuffled.
      - high
      - ``iq_chan`` is recorded per step. The combine stores each product at
-       bin c - 2, interpolates the gap and zero-fills to 128.
+       bin c - 2, interpolates the gap and zero-fills to 128. Finding 14
+       replaced the zero fill by zero loads of the bins that no step wrote.
      - run ``channels``: shuffled order with a single-path delay, peak in the
        expected bin
    * - 5
@@ -199,3 +200,69 @@ of the specification before any RTL change.
        done, and path 3 of four ends about 8,541 cycles after its last tone.
      - open until the RTL follows specification section 6.3: the
        bench's four-path workload, slowest path
+
+A reviewer with no part in the revision of finding 14 then read the changed
+sections of the specification and reworked its cycle counts, the doubled
+first row of the covariance, the recurrence, the register-file and port use
+and the zero loads. The counts held (2,137 cycles a path, 8,541 for the last
+of four paths in ascending order). The reading found the four faults below,
+each fixed in the text before the RTL followed it. The rule for zero loads
+also had to cover the combine's loads of bins 20 and 24 for the gap, which
+the zero fill had covered before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The paths were processed in path order, but the link layer may
+       present the antennas of a step in any order. With four paths and the
+       step-71 tones in path order 3, 2, 1, 0 at ``TONE_LOG2`` = k, path 3
+       waits for the three others, whose tones came after its own, and ends
+       2,181 + 3 x 2,138 + 54 x 2^k cycles after its last tone: 9,027 at
+       k = 3 and 15,507 at k = 7. Every four-path case sent ascending order.
+     - high
+     - Paths are processed in the order in which their step-71 tones are
+       stored (a four-entry queue of path numbers), so the last path waits
+       only for paths whose tones came earlier, and no path exceeds about
+       8,541 cycles in any order. The result stream follows that order, as
+       the interface now states, and the n-th path processed uses result
+       half n[0], so that no order makes two consecutive paths share a half.
+       ``STATUS`` gives the path being streamed and the path in each half.
+     - run ``reverse`` (four paths, step-71 tones in order 3, 2, 1, 0,
+       ``TONE_LOG2`` = 7): stream in the model's order and slowest path
+       against the limit
+   * - 16
+     - The held wait added to the path time with no bound under which the
+       latency limit still held. With ``FW_HOLD_EN`` and the half of path 1
+       released 4,000 cycles after its ``PATH_DONE``, path 3 of four ends at
+       9,242 cycles. The figure was also measured to the first result beat
+       without saying that ``res_ready`` is high, so a stalled stream counted
+       against a path that had finished in time.
+     - medium
+     - Specification section 6.3 gives the release time (3,299 cycles after
+       ``PATH_DONE`` for no added wait, 459 cycles of added wait in all for
+       the last of four paths) and counts the latency from the path's own
+       last tone to its first result beat with ``res_ready`` high.
+     - run ``workload`` (four paths, ``res_ready`` high), slowest path, and
+       run ``backpressure`` for the held wait
+   * - 17
+     - The rule for zero loads named any load of a frame-0 bin that no step
+       wrote. Frame 0 exists in both IFFT buffers, so read as written the
+       later IFFT stages and the magnitudes would also have read zero.
+     - low
+     - The rule names the loads it covers: the gap loads of bins 20 and 24
+       and the IFFT's stage-0 loads from frame 0 of ``u_ifft_ping``, and the
+       covariance loads from frame 1.
+     - runs ``workload`` (a channel that no step uses) and ``channels`` (a
+       step lost to a short tone)
+   * - 18
+     - The fix of finding 4 still said that the combine zero-fills to 128.
+     - low
+     - The row of finding 4 notes the change of finding 14.
+     - none, text only

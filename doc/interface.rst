@@ -66,6 +66,11 @@ entries in entry order (real part in bits 63:32, imaginary part in bits
 31:0), then 64 magnitude beats, beat *n* holding M[2n] in bits 31:0 and
 M[2n+1] in bits 63:32. ``res_last`` is high with the 136th beat.
 
+The paths are sent in the order in which their step-71 tones were stored
+since ``START``, which is the order in which the link layer presented the
+antennas at step 71. The beats carry no path number. ``STATUS.STREAM_PATH``
+gives the path whose beats are being sent, or were sent last.
+
 1.4 AXI4-Lite slave (north, ``clk_fabric``)
 -------------------------------------------
 
@@ -194,7 +199,9 @@ Offset  Register          Access   Fields
                                    [4] OVERFLOW, [5] RF_CONFLICT, [6] SHORT_TONE,
                                    [7] NO_CROSS, [8] CROSSED, [11:9] CROSS_OFFSET,
                                    [13:12] HELD_STREAM, [15:14] HELD_FW,
-                                   [16] CORR_ARMED, [17] TONE_DROP
+                                   [16] CORR_ARMED, [17] TONE_DROP,
+                                   [19:18] STREAM_PATH, [21:20] HALF0_PATH,
+                                   [23:22] HALF1_PATH
 0x088   ``IRQ_STATUS``    W1C      [0] PATH_DONE, [1] PROC_DONE, [2] CORR_DONE,
                                    [3] OVERFLOW
 0x08C   ``IRQ_ENABLE``    RW       as ``IRQ_STATUS``
@@ -211,6 +218,26 @@ procedure is done, which also raises ``PROC_DONE``. Each path done raises
 Tones are averaged with the configuration of the latest ``START``, so the
 firmware writes the configuration and ``START`` before the procedure's first
 tone.
+
+The status fields that name paths are listed in the following table. The
+paths are processed in the order of their step-71 tones, not in path order,
+and consecutive paths use the two halves of ``u_cov`` and ``u_mag`` in turn
+(specification section 4.2).
+
+===============  ============================================================
+Field            Path
+===============  ============================================================
+``PATH``         being processed, or processed last
+``STREAM_PATH``  whose beats the stream is sending, or sent last
+``HALF0_PATH``   whose results half 0 holds (``u_cov`` and ``u_mag`` words
+                 0 to 127)
+``HALF1_PATH``   whose results half 1 holds (words 128 to 255)
+===============  ============================================================
+
+A half takes its path when the path's magnitude phase starts, and a core
+reset clears the fields to 0. Firmware that reads results over AXI after
+``PATH_DONE`` takes the half from ``HALF0_PATH`` and ``HALF1_PATH`` and
+releases it with ``RELEASE0`` or ``RELEASE1``.
 
 4. SRAM select codes
 ====================
@@ -279,7 +306,9 @@ it except through the bypass.
 
 When ``res_ready`` is low the stream waits, with ``res_valid`` and
 ``res_data`` held. The half being streamed stays held, so the next path that
-needs that half waits before its magnitude phase, with ``WAIT_HELD`` set. The
+needs that half waits before its magnitude phase, with ``WAIT_HELD`` set.
+Specification section 6.3 gives the release time within which the path
+latency holds. The
 covariance and magnitudes of a path are never overwritten before its
 ``res_last`` (with ``STREAM_EN``) and firmware release (with
 ``FW_HOLD_EN``).

@@ -161,12 +161,15 @@ Frame       Addresses      Contents
 2, 3        128 to 255     not used
 ==========  =============  ========================================================
 
-A bin that no step of the path wrote keeps older data in both frames. Its
-loads write zero to the register file instead (section 6.3), so the buffers
-are never zero-filled.
+A bin that no step of the path wrote keeps older data in both frames. The
+loads that read such a bin write zero to the register file instead
+(section 6.3), so the buffers are never zero-filled.
 
-``u_cov`` and ``u_mag`` each hold two paths, path *p* in half ``p[0]``
-(addresses 128 x p[0] onwards). A ``u_cov`` word is one covariance entry,
+``u_cov`` and ``u_mag`` each hold two paths. The *n*-th path processed since
+``START`` (n = 0 to 3) uses half ``n[0]``, at addresses 128 x n[0] onwards,
+so consecutive paths use different halves in any processing order.
+``STATUS.HALF0_PATH`` and ``HALF1_PATH`` give the path that each half holds.
+A ``u_cov`` word is one covariance entry,
 real part in bits 63:32 and imaginary part in bits 31:0. Entry *e* (0 to 71)
 is the *e*-th pair (i, j) in the order i = 0 to 7, then j = i to 15 - i. A
 ``u_mag`` word is the 32-bit squared magnitude of IFFT bin *k* (0 to 127).
@@ -179,7 +182,8 @@ the sequencer sets the stream hold bit of its half if ``STREAM_EN`` is set
 and the firmware hold bit if ``FW_HOLD_EN`` is set. The result streamer clears
 the stream hold bit with ``res_last`` of that half. Firmware clears its bit by
 writing ``RELEASE0`` or ``RELEASE1``. The sequencer starts the magnitude phase
-of a path only when both hold bits of its half are clear. While it waits,
+of a path only when both hold bits of its half are clear, and at that point
+records the path as the one the half holds. While it waits,
 ``STATUS.WAIT_HELD`` is set.
 
 5. Signal processing
@@ -427,13 +431,20 @@ the bypass, and the register file asserts this in simulation.
 6.3 Schedule
 ------------
 
-Processing of path *p* starts in the first cycle in which the procedure is
-armed, path *p* is the next path of the procedure, and its last tone (step 71)
-has been stored since the latest ``START``. The paths of a procedure are
-processed one after another, and each phase issues at most one load, one
-store and one operation per lane in a slot. The phases and their slots at
-two lanes follow. Magnitudes start only when the half of the path is free
-(section 4.3), so the held wait adds to the total.
+The paths of a procedure are processed one after another, in the order in
+which their last tones (step 71) are stored. A path joins a four-entry queue
+of path numbers when its step-71 tone is stored for the first time since the
+latest ``START``, and a later step-71 tone of the same path leaves the queue
+as it is. A path at or above NPATHS never joins it. Processing of the path at the head of the queue starts in the first
+cycle in which the procedure is armed and no path is processing. The link
+layer switches antennas within a step in any order, so the last path stored
+waits for at most three paths whose tones came at least one tone (18 x 2^k
+cycles) earlier.
+
+Each phase issues at most one load, one store and one operation per lane in
+a slot. The phases and their slots at two lanes follow. Magnitudes start
+only when the half of the path is free (section 4.3), so the held wait adds
+to the total.
 
 ============  ==========================================================  ==========
 Phase         Work                                                        Slots
@@ -453,10 +464,13 @@ slot 2s + 6. The gap bins load bins 20 and 24, so they start 12 slots after
 the last step's copy store, in slot 161.
 
 The sequencer records the bins that the steps of the path wrote, and the gap
-bins 21 to 23 count as written. A load of a frame-0 bin or a copy word that
-no step wrote, bins 75 to 127 included, is a zero load (section 6.2). The
-IFFT's first stage and the covariance therefore read zero for such a bin,
-although the buffer word holds older data.
+bins 21 to 23 count as written. Three kinds of load of a bin that was not
+written are zero loads (section 6.2): the combine's loads of bins 20 and 24
+for the gap and the IFFT's stage-0 loads, both from frame 0 of
+``u_ifft_ping``, and the covariance loads from frame 1 of ``u_ifft_ping``.
+Bins 75 to 127 are never written, so their stage-0 loads are always zero
+loads. Every other load reads the buffer, including the later IFFT stages and
+the magnitudes in frame 0 of either buffer.
 
 Covariance pass p (0 to 7) takes lag 2p on lane 0 and lag 2p + 1 on
 lane 1. Its stream loads copy word n in slot n (n = 0 to 74) into entry
@@ -492,14 +506,27 @@ schedule above already meets the limit, so each port moves one complex word
 a slot.
 
 With the slot in which the held check passes, a path takes 2,137 cycles
-from start to done and 2,138 from start to the next path's start. Its first
-result beat follows its last tone by 44 cycles more than start to done, for
-the tone store, the start and the first beat, so by about 2,181 cycles. When
-the last tones of a four-path procedure come one IQ slot apart
-(``TONE_LOG2`` = 0), path 3 waits for the three paths before it, and its
-first beat follows its own last tone by about 2,181 + 3 x 2,138 - 3 x 18 =
-8,541 cycles. The bench reports the slowest path of its workload as
-``FIGURE path_cycles``, and the limit is 9,000 x 2 / LANES cycles.
+from start to done and 2,138 from start to the next path's start. The
+latency of a path is counted from its own last tone at the IQ pins to its
+first result beat, with ``res_ready`` held high. Its first beat follows its
+last tone by 44 cycles more than start to done, for the tone store, the start
+and the first beat, so by about 2,181 cycles when it waits for no other path.
+The last of four paths waits for the other three, whose tones are stored at
+least 18 x 2^k cycles apart, so its first beat follows its own last tone by
+at most 2,181 + 3 x 2,138 - 3 x 18 x 2^k cycles, about 8,541 at
+``TONE_LOG2`` = 0, in any order of the paths. The bench reports the slowest
+path of its workload as ``FIGURE path_cycles``, and the limit is
+9,000 x 2 / LANES cycles.
+
+A path uses the half of the path processed two before it, and reaches its
+magnitude phase no earlier than 3,299 cycles after that path's ``PATH_DONE`` (2,139 for the
+path between and 1,160 for its own combine and IFFT). The stream sends a
+path's 136 beats well within that time. With ``FW_HOLD_EN`` set, a firmware
+release within 3,299 cycles of the ``PATH_DONE`` of the half's path adds no
+wait. A later release delays every path after it by the difference, and the
+latency limit holds for the last of four paths while these delays add up to
+at most 459 cycles, for example a release of the second path's half within
+3,758 cycles of its ``PATH_DONE``.
 
 7. Clocks, resets and modes
 ===========================
@@ -695,8 +722,8 @@ path 0 to its first result (bench run ``workload``, run 16). The paths of a
 procedure are processed one after another, so counted from its own last
 tone, path 3 of a four-path procedure waited for the other three and missed
 9,000 cycles (finding 14 of the design review). Section 6.3 gives the schedule
-that replaces it without a third lane. The frozen RTL still runs the first
-schedule.
+that replaces it without a third lane, with the paths taken in the order of
+their last tones (finding 15).
 
 11.2 Derived floorplan
 ----------------------
