@@ -360,14 +360,15 @@ def backpressure():
 
 
 # The antennas of every step come in path order 3, 2, 1, 0, so path 3 is
-# processed first and path 0 last.
+# processed first and path 0 last. TONE_LOG2 = 6 is the largest whose
+# samples fit the bench's sample memory.
 def reverse():
     noise = Noise(909)
     order = order_with_repeat(noise)
     rays = [[(1.0, 5.0)], [(1.0, 10.0), (0.5, 17.0)], [(1.0, 16.5)], [(1.0, 23.0), (0.3, 6.0)]]
     drifts = [0.0008, -0.0006, 0.0012, 0.0]
     paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
-    tone_log2 = 7
+    tone_log2 = 6
     config = model.Config(npaths=4, tone_log2=tone_log2, drift_a=0, drift_b=71,
                           recip=round(65536 / 71), combine_shift=10, cov_shift=4, mag_shift=3)
     case = Case("reverse", config, paths, tone_sequence(noise, paths, tone_log2, order=[3, 2, 1, 0]))
@@ -488,11 +489,11 @@ def drift():
 def overrun():
     noise = Noise(1010)
     order = noise.shuffle(CHANNELS)
-    order[40] = order[4]
+    order[30] = order[4]
     rays = [[(1.0, 7.0), (0.5, 21.0)], [(1.0, 12.5)], [(1.0, 4.0), (0.6, 16.0)], [(1.0, 30.5)]]
     drifts = [0.0017, -0.0021, 0.0009, -0.0030]
     paths = [Path(noise, order, ray, drift=rate) for ray, rate in zip(rays, drifts)]
-    config = model.Config(npaths=4, tone_log2=0, drift_a=4, drift_b=40, recip=round(65536 / 36),
+    config = model.Config(npaths=4, tone_log2=0, drift_a=4, drift_b=30, recip=round(65536 / 26),
                           combine_shift=10, cov_shift=3, mag_shift=2)
     case = Case("overrun", config, paths, tone_sequence(noise, paths, 0))
 
@@ -817,11 +818,11 @@ bist           1       2      one ray with drift
 drift          4       0      tones interleaved by path, a drift tone pair two
                               steps apart with a different drift on each path
 overrun        4       0      tones interleaved by path, drift from steps 4 and
-                              40; the tones of the procedure in ``next`` arrive
+                              30; the tones of the procedure in ``next`` arrive
                               while the results are held
 hold           2 or 4  0 or 1 three procedures, each followed during its hold by
                               tones that the hold drops
-reverse        4       7      the antennas of every step in path order 3, 2, 1,
+reverse        4       6      the antennas of every step in path order 3, 2, 1,
                               0, so path 3 is processed and sent first
 =============  ======  =====  ====================================================
 
