@@ -26,6 +26,7 @@ module lane
   input  logic                      op_wide,
   input  logic                      op_rf_write,
   input  logic [3:0]                op_rf_entry,
+  input  logic                      double_a_ahead,
 
   // ---- operands ----
   input  logic [31:0]               rf_a,
@@ -63,7 +64,8 @@ module lane
   localparam int ADD_ROUND      = 4;
 
   // Register copies per part, each driving a slice of the bits
-  localparam int CLEAR_COPIES = 4;
+  localparam int DOUBLE_COPIES = 2;
+  localparam int CLEAR_COPIES  = 4;
   localparam int SHIFT_COPIES = 4;
 
   // ============================================================================
@@ -72,6 +74,7 @@ module lane
 
   logic [31:0] operand_a;
   logic [31:0] operand_b;
+  logic [31:0] register_a;
   logic [31:0] bypass_a;
   logic [15:0] constant_b;
 
@@ -86,14 +89,34 @@ module lane
     endcase
   end
 
+  // ---- operand A doubled, select registered beside its multiplexer ----
+  // The schedule doubles only covariance-copy words, whose 12-bit parts
+  // shift left without loss. One select copy drives each part, so that no
+  // select drives more than 16 gates.
+  logic double_q [DOUBLE_COPIES];
+
+  for (genvar c = 0; c < DOUBLE_COPIES; c++) begin : g_double
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        double_q[c] <= 1'b0;
+      end else begin
+        double_q[c] <= double_a_ahead;
+      end
+    end
+  end
+
+  assign register_a[31:16] = double_q[1] ? {rf_a[30:16], 1'b0} : rf_a[31:16];
+  assign register_a[15:0]  = double_q[0] ? {rf_a[14:0], 1'b0} : rf_a[15:0];
+
   // Only lanes whose schedule reads operand A from the bypass get its
   // multiplexer.  In the others the select is a constant at the module's
   // port, which synthesis keeps, so the unused multiplexer would hang 32
   // gates on one constant net.
   if (A_FROM_BYPASS) begin : g_a_bypass
-    assign operand_a = op_a_bypass ? bypass_a : rf_a;
+    assign operand_a = op_a_bypass ? bypass_a : register_a;
   end else begin : g_a_register
-    assign operand_a = rf_a;
+    assign operand_a = register_a;
   end
 
   always_comb begin

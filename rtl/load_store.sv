@@ -17,6 +17,7 @@ module load_store
   input  logic [7:0]          load_addr,
   input  logic                load_half,
   input  logic [3:0]          load_entry,
+  input  logic                load_zero,
 
   // ---- register file load port ----
   output logic                rf_load_write,
@@ -99,6 +100,7 @@ module load_store
   logic [2:0]  load_line_valid_q;
   logic [1:0]  load_line_mem_q   [2];
   logic        load_line_half_q  [2];
+  logic        load_line_zero_q  [2];
   logic [3:0]  load_line_entry_q [3];
   logic [7:0]  load_pick_q;
 
@@ -109,6 +111,7 @@ module load_store
       for (int d = 0; d < 2; d++) begin
         load_line_mem_q[d]  <= 2'd0;
         load_line_half_q[d] <= 1'b0;
+        load_line_zero_q[d] <= 1'b0;
       end
       for (int d = 0; d < 3; d++) begin
         load_line_entry_q[d] <= 4'd0;
@@ -119,7 +122,9 @@ module load_store
       load_line_half_q[0]  <= load_half;
       load_line_mem_q[1]   <= load_line_mem_q[0];
       load_line_half_q[1]  <= load_line_half_q[0];
-      load_pick_q          <= 8'd1 << {load_line_mem_q[1], load_line_half_q[1]};
+      load_line_zero_q[0]  <= load_zero;
+      load_line_zero_q[1]  <= load_line_zero_q[0];
+      load_pick_q          <= load_line_zero_q[1] ? 8'd0 : 8'd1 << {load_line_mem_q[1], load_line_half_q[1]};
       load_line_entry_q[0] <= load_entry;
       for (int d = 1; d < 3; d++) begin
         load_line_entry_q[d] <= load_line_entry_q[d-1];
@@ -367,7 +372,7 @@ module load_store
     end
 
     // IFFT buffers by load or store
-    if (load_valid && (load_mem == LOAD_PING)) begin
+    if (load_valid && !load_zero && (load_mem == LOAD_PING)) begin
       ren_d[MEM_PING]  = 1'b1;
       addr_d[MEM_PING] = load_addr;
     end else if (store_ping) begin
@@ -375,7 +380,7 @@ module load_store
       addr_d[MEM_PING] = store_addr_q;
     end
 
-    if (load_valid && (load_mem == LOAD_PONG)) begin
+    if (load_valid && !load_zero && (load_mem == LOAD_PONG)) begin
       ren_d[MEM_PONG]  = 1'b1;
       addr_d[MEM_PONG] = load_addr;
     end else if (store_pong) begin

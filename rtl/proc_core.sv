@@ -67,6 +67,7 @@ module proc_core
   logic [7:0]                    load_addr;
   logic                          load_half;
   logic [3:0]                    load_entry;
+  logic                          load_zero;
 
   logic [LANES-1:0]              op_valid;
   logic [LANES*2-1:0]            op_acc;
@@ -80,6 +81,7 @@ module proc_core
   logic [LANES-1:0]              op_wide;
   logic [LANES-1:0]              op_rf_write;
   logic [LANES*4-1:0]            op_rf_entry;
+  logic [LANES-1:0]              double_a_ahead;
   logic [9:0]                    phase;
 
   logic                          store_valid;
@@ -114,6 +116,8 @@ module proc_core
   logic [1:0]                    hold_set_fw;
   logic [1:0]                    release_fw;
   logic [1:0]                    release_stream;
+  logic                          stream_begin;
+  logic                          stream_begin_half;
 
   logic                          stream_req_valid;
   logic                          stream_req_mag;
@@ -162,6 +166,7 @@ module proc_core
     .load_addr        (load_addr),
     .load_half        (load_half),
     .load_entry       (load_entry),
+    .load_zero        (load_zero),
     .op_valid         (op_valid),
     .op_acc           (op_acc),
     .op_conj_b        (op_conj_b),
@@ -174,6 +179,7 @@ module proc_core
     .op_wide          (op_wide),
     .op_rf_write      (op_rf_write),
     .op_rf_entry      (op_rf_entry),
+    .double_a_ahead   (double_a_ahead),
     .phase            (phase),
     .read_valid       (read_valid),
     .read_entry       (read_entry),
@@ -187,6 +193,8 @@ module proc_core
     .rf_conflict      (rf_conflict),
     .held_stream      (held_stream),
     .held_fw          (held_fw),
+    .stream_begin     (stream_begin),
+    .stream_begin_half(stream_begin_half),
     .hold_set_stream  (hold_set_stream),
     .hold_set_fw      (hold_set_fw),
     .release_fw       (release_fw)
@@ -253,6 +261,7 @@ module proc_core
       .op_wide       (op_wide[n]),
       .op_rf_write   (op_rf_write[n]),
       .op_rf_entry   (op_rf_entry[n*4 +: 4]),
+      .double_a_ahead(double_a_ahead[n]),
       .rf_a          (read_data[2*n*32 +: 32]),
       .rf_b          (read_data[(2*n+1)*32 +: 32]),
       .bypass        (bypass),
@@ -281,6 +290,7 @@ module proc_core
     .load_addr        (load_addr),
     .load_half        (load_half),
     .load_entry       (load_entry),
+    .load_zero        (load_zero),
     .rf_load_write    (rf_load_write),
     .rf_load_entry    (rf_load_entry),
     .rf_load_data     (rf_load_data),
@@ -322,6 +332,8 @@ module proc_core
     .scan_en          (scan_en),
     .held_stream      (held_stream),
     .release_stream   (release_stream),
+    .stream_begin     (stream_begin),
+    .stream_begin_half(stream_begin_half),
     .stream_req_valid (stream_req_valid),
     .stream_req_mag   (stream_req_mag),
     .stream_req_addr  (stream_req_addr),

@@ -12,6 +12,8 @@ module result_stream
   // ---- halves to send ----
   input  logic [1:0]  held_stream,
   output logic [1:0]  release_stream,
+  output logic        stream_begin,
+  output logic        stream_begin_half,
 
   // ---- SRAM reads through load_store ----
   output logic        stream_req_valid,
@@ -63,6 +65,10 @@ module result_stream
   // res_ready stays off the results-held flags.
   assign release_stream = {2{finish_q}} & {half_q, !half_q};
 
+  // The half taken next, the other one first
+  assign stream_begin      = !active_q && (held_stream != 2'b00);
+  assign stream_begin_half = held_stream[!last_half_q] ? !last_half_q : last_half_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q     <= 1'b0;
@@ -81,12 +87,9 @@ module result_stream
       beat_start_q <= 1'b1;
       last_read_q  <= 1'b0;
       read_addr_q  <= 7'd0;
-      if (held_stream[!last_half_q]) begin
+      if (stream_begin) begin
         active_q <= 1'b1;
-        half_q   <= !last_half_q;
-      end else if (held_stream[last_half_q]) begin
-        active_q <= 1'b1;
-        half_q   <= last_half_q;
+        half_q   <= stream_begin_half;
       end
     end else begin
       if (stream_grant) begin

@@ -43,6 +43,7 @@ module sequencer
   output logic [7:0]                    load_addr,
   output logic                          load_half,
   output logic [3:0]                    load_entry,
+  output logic                          load_zero,
 
   // ---- lane instructions at RD ----
   output logic [LANES-1:0]              op_valid,
@@ -57,6 +58,7 @@ module sequencer
   output logic [LANES-1:0]              op_wide,
   output logic [LANES-1:0]              op_rf_write,
   output logic [LANES*4-1:0]            op_rf_entry,
+  output logic [LANES-1:0]              double_a_ahead,
   output logic [9:0]                    phase,
 
   // ---- register-file reads, a cycle before RD ----
@@ -76,6 +78,8 @@ module sequencer
   input  logic                          rf_conflict,
   input  logic [1:0]                    held_stream,
   input  logic [1:0]                    held_fw,
+  input  logic                          stream_begin,
+  input  logic                          stream_begin_half,
   output logic [1:0]                    hold_set_stream,
   output logic [1:0]                    hold_set_fw,
   output logic [1:0]                    release_fw
@@ -118,7 +122,6 @@ module sequencer
 
   localparam logic [1:0] SOURCE_ENTRY = 2'd0;
   localparam logic [1:0] SOURCE_LANE  = 2'd1;
-  localparam logic [1:0] SOURCE_ZERO  = 2'd2;
 
   localparam logic [1:0] HALF_LOW  = 2'b01;
   localparam logic [1:0] HALF_HIGH = 2'b10;
@@ -135,13 +138,12 @@ module sequencer
   // load reads 2 slots after issue, so a phase that reads what the previous
   // one wrote starts 12 slots after the last store, and loads and stores
   // never meet on one IFFT buffer.
-  localparam int COMBINE_SLOTS = 282;
-  localparam int ZERO_START    = 150;
-  localparam int GAP_START     = 263;
+  localparam int COMBINE_SLOTS = 180;
+  localparam int STEPS_END     = 150;
+  localparam int GAP_START     = 161;
   localparam int STAGE_SLOTS   = 140;
   localparam int MAG_SLOTS     = 128;
-  localparam int STREAM_SLOTS  = 150;
-  localparam int CHAIN_SLOTS   = 12;
+  localparam int STREAM_SLOTS  = 76;
   localparam int DRAIN_SLOTS   = 16;
 
   // Delays from the instruction register to each consumer. The lanes read at
@@ -169,6 +171,7 @@ module sequencer
     logic [7:0] addr;
     logic       half;
     logic [3:0] entry;
+    logic       zero;
   } load_op_t;
 
   typedef struct packed {
@@ -176,6 +179,7 @@ module sequencer
     logic [1:0] acc;
     logic       conj_b;
     logic       a_bypass;
+    logic       double_a;
     logic [3:0] a_index;
     logic [1:0] b_source;
     logic [3:0] b_index;
@@ -199,14 +203,6 @@ module sequencer
   // ============================================================================
   // Index helpers
   // ============================================================================
-
-  function automatic logic [5:0] reverse6(input logic [5:0] value);
-    logic [5:0] result;
-    for (int b = 0; b < 6; b++) begin
-      result[b] = value[5-b];
-    end
-    return result;
-  endfunction
 
   // Complex index of butterfly q, with the upper flag inserted at bit stage
   function automatic logic [6:0] butterfly_index(input logic [5:0] q,
@@ -250,7 +246,7 @@ module sequencer
   endfunction
 
   // Covariance copy word n sits in ping frame 1
-  function automatic load_op_t copy_load(input logic [6:0] n, input logic [3:0] entry);
+  function automatic load_op_t copy_load(input logic [6:0] n, input logic [3:0] entry, input logic zero);
     load_op_t op;
     op.valid = 1'b1;
     op.mem   = LOAD_PING;
@@ -258,6 +254,7 @@ module sequencer
     op.addr  = 8'd64 + {2'd0, n[6:1]};
     op.half  = n[0];
     op.entry = entry;
+    op.zero  = zero;
     return op;
   endfunction
 
@@ -272,7 +269,11 @@ module sequencer
   logic [2:0]  pass_q;
   logic [2:0]  chain_step_q;
   logic [3:0]  chain_slot_q;
-  logic [1:0]  path_q;
+  logic [1:0]  path;
+  logic [1:0]  order_q;
+  logic [1:0]  queue_q [4];
+  logic [3:0]  queued_q;
+  logic [1:0]  queue_count_q;
   logic        busy_q;
   logic [3:0]  tone_done_q;
   logic [23:0] phi_q;
@@ -299,8 +300,6 @@ module sequencer
   logic        last_slot_q;
   logic        tone_slot_q;
   logic        lane1_slot_q;
-  logic        zero_slot_q;
-  logic [7:0]  zero_addr_q;
   logic        gap_slot_q;
   logic [2:0]  gap_index_q;
   logic        mark_ahead_q;
@@ -313,13 +312,17 @@ module sequencer
   logic [9:0]  twiddle_q;
   logic [9:0]  twiddle_previous_q;
   logic        stream_slot_q;
+  logic        stream_load_q;
   logic        stream_store_q;
-  logic [1:0]  stream_weight_q [2];
+  logic [1:0]  stream_issue_q;
+  logic [1:0]  stream_double_q;
   logic [1:0]  stream_clear_q;
   logic        stream_last_q;
 
-  assign half      = path_q[0];
-  assign last_path = (path_q == cfg.npaths_m1);
+  // The n-th path processed takes result half n[0]
+  assign path      = queue_q[order_q];
+  assign half      = order_q[0];
+  assign last_path = (order_q == cfg.npaths_m1);
 
   // ============================================================================
   // Instruction generator
@@ -328,6 +331,8 @@ module sequencer
   load_op_t   next_load;
   lane_op_t   next_lane [2];
   store_op_t  next_store;
+  store_op_t  late_store;
+  store_op_t  late_store_q;
   logic [9:0] next_phase;
 
   // ---- combine fields ----
@@ -373,34 +378,16 @@ module sequencer
     end
   end
 
-  // ---- written bins of the zero fill, looked up a slot ahead ----
-  // The bins of slot s are registered in slot s - 2 and looked up in s - 1.
-  // The last bin is marked in slot 148, before the first lookup in slot 149.
-  logic [6:0]   lookup_index;
-  logic [6:0]   lookup_low_q;
-  logic [6:0]   lookup_high_q;
+  // ---- written bins, for the zero loads ----
+  // The gap bins count as written. The last step marks its bin in slot 148,
+  // before the first zero load in slot 161.
   logic [127:0] written_bins;
-  logic [1:0]   zero_half_q;
+  logic [127:0] written_reversed;
 
-  assign lookup_index = 7'(slot_q + 9'd2 - 9'(ZERO_START));
-  assign written_bins = {53'd0, written_q};
+  assign written_bins = {53'd0, written_q | (75'd7 << 21)};
 
-  always_ff @(posedge clk or negedge rst_schedule_n) begin
-    if (!rst_schedule_n) begin
-      lookup_low_q  <= 7'd0;
-      lookup_high_q <= 7'd0;
-      zero_half_q   <= 2'b00;
-    end else begin
-      if (lookup_index < 7'd64) begin
-        lookup_low_q  <= {1'b0, lookup_index[5:0]};
-        lookup_high_q <= {1'b1, lookup_index[5:0]};
-      end else begin
-        lookup_low_q  <= {lookup_index[5:0], 1'b0};
-        lookup_high_q <= {lookup_index[5:0], 1'b1};
-      end
-      zero_half_q[0] <= !written_bins[lookup_low_q];
-      zero_half_q[1] <= !written_bins[lookup_high_q];
-    end
+  for (genvar k = 0; k < 128; k++) begin : g_written_reversed
+    assign written_reversed[k] = written_bins[reverse7(7'(k))];
   end
 
   // ---- IFFT fields ----
@@ -418,67 +405,163 @@ module sequencer
   logic [6:0] lag_0;
   logic [6:0] lag_1;
   logic [6:0] stream_n;
+
+  assign lag_0    = {3'd0, pass_q, 1'b0};
+  assign lag_1    = {3'd0, pass_q, 1'b1};
+  assign stream_n = slot_q[6:0];
+
+  // Issue, doubling, first product and last word come registered from the
+  // slot decode
+  function automatic lane_op_t stream_op(input logic [6:0] n,
+                                         input logic [6:0] lag,
+                                         input logic       issue,
+                                         input logic       twice,
+                                         input logic       first,
+                                         input logic       last,
+                                         input logic [4:0] shift);
+    lane_op_t op;
+    op             = '0;
+    op.valid       = issue;
+    op.acc         = first ? ACC_CLEAR : ACC_ADD;
+    op.conj_b      = 1'b1;
+    op.double_a    = twice;
+    op.a_index     = 4'(n - lag);
+    op.b_source    = B_REGISTER;
+    op.b_index     = n[3:0];
+    op.write_back  = last;
+    op.shift       = shift;
+    op.wide        = 1'b1;
+    return op;
+  endfunction
+
+  // ---- recurrence steps ----
+  // Term t of step i shares x[60+i], x[i], x[14-i] or x[74-i] between the
+  // lags and pairs it with a partner at each lag. A step of pass 0 or a
+  // later step takes two slots a term (shared word, then the lag 2p + 1
+  // partner), a later step of pass 0 one slot a term (the partner only),
+  // and the first step of the other passes three (shared word, then both
+  // partners). Entry 3t holds the shared word and entries 3t + 1 and
+  // 3t + 2 the partners, the lag 2p + 1 partner of step i in 3t + 1 + i[0],
+  // where the next step reads it as its lag 2p partner. In pass 0 the lag 0
+  // partner is the shared word, so 3t + 2 - i[0] holds both.
+  logic       chain_pass0;
+  logic       chain_first;
   logic [1:0] term;
-  logic [1:0] term_slot;
+  logic [1:0] term_load_kind;
+  logic       term_lane0;
+  logic       term_lane1;
   logic [6:0] chain_i;
   logic [6:0] term_shared;
-  logic [6:0] term_lag;
+  logic [6:0] term_partner [2];
   logic [6:0] term_load;
+  logic [3:0] term_base;
+  logic [3:0] entry_shared;
+  logic [3:0] entry_lag0;
+  logic [3:0] entry_lag1;
+  logic [3:0] term_load_entry;
+  logic [3:0] chain_last_slot;
 
-  assign lag_0      = {3'd0, pass_q, 1'b0};
-  assign lag_1      = {3'd0, pass_q, 1'b1};
-  assign stream_n   = slot_q[7:1];
-  assign chain_i    = {4'd0, chain_step_q};
+  localparam logic [1:0] KIND_SHARED = 2'd0;
+  localparam logic [1:0] KIND_LAG0   = 2'd1;
+  localparam logic [1:0] KIND_LAG1   = 2'd2;
+
+  assign chain_pass0 = (pass_q == 3'd0);
+  assign chain_first = (chain_step_q == 3'd0);
+  assign chain_i     = {4'd0, chain_step_q};
 
   always_comb begin
-    case (chain_slot_q)
-      4'd0, 4'd1, 4'd2    : term = 2'd0;
-      4'd3, 4'd4, 4'd5    : term = 2'd1;
-      4'd6, 4'd7, 4'd8    : term = 2'd2;
-      default             : term = 2'd3;
-    endcase
-    term_slot = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
+    if (chain_pass0 && !chain_first) begin
+      term           = chain_slot_q[1:0];
+      term_load_kind = KIND_LAG1;
+      term_lane0     = 1'b1;
+    end else if (chain_pass0 || !chain_first) begin
+      term           = chain_slot_q[2:1];
+      term_load_kind = chain_slot_q[0] ? KIND_LAG1 : KIND_SHARED;
+      term_lane0     = !chain_slot_q[0];
+    end else begin
+      case (chain_slot_q)
+        4'd0, 4'd1, 4'd2 : term = 2'd0;
+        4'd3, 4'd4, 4'd5 : term = 2'd1;
+        4'd6, 4'd7, 4'd8 : term = 2'd2;
+        default          : term = 2'd3;
+      endcase
+      term_load_kind = 2'(chain_slot_q - {term, 1'b0} - {2'd0, term});
+      term_lane0     = (term_load_kind == KIND_LAG0);
+    end
+    term_lane1 = (term_load_kind == KIND_LAG1);
+
+    if (chain_pass0) begin
+      chain_last_slot = chain_first ? 4'd7 : 4'd3;
+    end else begin
+      chain_last_slot = chain_first ? 4'd11 : 4'd7;
+    end
   end
 
-  // Recurrence words x[60+i], x[i], x[14-i], x[74-i] and their lagged partners
+  // Recurrence words and their entries
   always_comb begin
-    term_lag = (term_slot == 2'd2) ? lag_1 : lag_0;
     case (term)
       2'd0    : term_shared = 7'd60 + chain_i;
       2'd1    : term_shared = chain_i;
       2'd2    : term_shared = 7'd14 - chain_i;
       default : term_shared = 7'd74 - chain_i;
     endcase
-    if (term_slot == 2'd0) begin
-      term_load = term_shared;
-    end else if (term[1]) begin
-      term_load = term_shared - term_lag;
+    if (term[1]) begin
+      term_partner[0] = term_shared - lag_0;
+      term_partner[1] = term_shared - lag_1;
     end else begin
-      term_load = term_shared + term_lag;
+      term_partner[0] = term_shared + lag_0;
+      term_partner[1] = term_shared + lag_1;
     end
+    case (term_load_kind)
+      KIND_SHARED : term_load = term_shared;
+      KIND_LAG0   : term_load = term_partner[0];
+      default     : term_load = term_partner[1];
+    endcase
+
+    term_base    = {1'b0, term, 1'b0} + {2'd0, term};
+    entry_lag1   = term_base + 4'd1 + {3'd0, chain_step_q[0]};
+    entry_lag0   = term_base + 4'd2 - {3'd0, chain_step_q[0]};
+    entry_shared = chain_pass0 ? entry_lag0 : term_base;
+    case (term_load_kind)
+      KIND_SHARED : term_load_entry = entry_shared;
+      KIND_LAG0   : term_load_entry = entry_lag0;
+      default     : term_load_entry = entry_lag1;
+    endcase
   end
 
-  // Weight, first term and last word come registered from the slot decode
-  function automatic lane_op_t stream_op(input logic [6:0] n,
-                                         input logic       second_slot,
-                                         input logic [6:0] lag,
-                                         input logic [1:0] weight,
-                                         input logic       first,
-                                         input logic       last,
-                                         input logic [4:0] shift);
+  // One recurrence term on one lane, operands in the order of its product
+  function automatic lane_op_t chain_op(input logic [1:0] term_index,
+                                        input logic [3:0] shared_entry,
+                                        input logic [3:0] partner_entry,
+                                        input logic [4:0] shift);
     lane_op_t op;
-    op             = '0;
-    op.valid       = second_slot ? (weight == 2'd2) : (weight != 2'd0);
-    op.acc         = (first && !second_slot) ? ACC_CLEAR : ACC_ADD;
-    op.conj_b      = 1'b1;
-    op.a_index     = 4'(n - lag);
-    op.b_source    = B_REGISTER;
-    op.b_index     = n[3:0];
-    op.write_back  = last && (second_slot || (weight == 2'd1));
-    op.shift       = shift;
-    op.wide        = 1'b1;
+    op            = '0;
+    op.valid      = 1'b1;
+    op.acc        = term_index[0] ? ACC_SUBTRACT : ACC_ADD;
+    op.conj_b     = 1'b1;
+    op.b_source   = B_REGISTER;
+    op.shift      = shift;
+    op.wide       = 1'b1;
+    op.write_back = (term_index == 2'd3);
+    if (term_index[1]) begin
+      op.a_index = partner_entry;
+      op.b_index = shared_entry;
+    end else begin
+      op.a_index = shared_entry;
+      op.b_index = partner_entry;
+    end
     return op;
   endfunction
+
+  always_comb begin
+    late_store         = '0;
+    late_store.valid   = (state_q == STATE_COV) && !stream_slot_q && (term == 2'd3) && term_lane0 && term_lane1;
+    late_store.source  = SOURCE_LANE;
+    late_store.select  = 4'd1;
+    late_store.mem     = STORE_COV;
+    late_store.addr    = {half, row_offset(3'(chain_step_q + 3'd1)) + lag_1};
+    late_store.half    = HALF_BOTH;
+  end
 
   always_comb begin
     next_load     = '0;
@@ -489,15 +572,16 @@ module sequencer
 
     case (state_q)
 
-      // ---- combine steps, zero fill of unwritten bins, gap bins ----
+      // ---- combine steps, then gap bins ----
       // Steps come first so that the shared channel table is read before the
-      // next path's tones overwrite it. The bins no step wrote are zeroed after.
+      // next path's tones overwrite it. A gap neighbour that no step wrote
+      // is a zero load.
       STATE_COMBINE : begin
         if (tone_slot_q) begin
           next_load.valid = 1'b1;
-          next_load.mem   = path_q[1] ? LOAD_TONE_B : LOAD_TONE_A;
+          next_load.mem   = path[1] ? LOAD_TONE_B : LOAD_TONE_A;
           next_load.read  = !slot_q[0];
-          next_load.addr  = {path_q[0], combine_u[6:0]};
+          next_load.addr  = {path[0], combine_u[6:0]};
           next_load.half  = slot_q[0];
           next_load.entry = {1'b0, combine_u[1:0], slot_q[0]};
           if (slot_q[0]) begin
@@ -542,14 +626,6 @@ module sequencer
           end
         end
 
-        if (zero_slot_q) begin
-          next_store.half    = zero_half_q;
-          next_store.valid   = zero_half_q != 2'b00;
-          next_store.source  = SOURCE_ZERO;
-          next_store.mem     = STORE_PING;
-          next_store.addr    = zero_addr_q;
-        end
-
         case ({gap_slot_q, gap_index_q})
           4'b1000 : begin
             next_load.valid = 1'b1;
@@ -558,6 +634,7 @@ module sequencer
             next_load.addr  = {2'd0, WORD_20[6:1]};
             next_load.half  = WORD_20[0];
             next_load.entry = 4'd0;
+            next_load.zero  = !written_q[20];
           end
           4'b1001 : begin
             next_load.valid = 1'b1;
@@ -566,6 +643,7 @@ module sequencer
             next_load.addr  = {2'd0, WORD_24[6:1]};
             next_load.half  = WORD_24[0];
             next_load.entry = 4'd1;
+            next_load.zero  = !written_q[24];
             next_lane[0].valid    = 1'b1;
             next_lane[0].acc      = ACC_CLEAR;
             next_lane[0].a_index  = 4'd0;
@@ -674,6 +752,7 @@ module sequencer
           next_load.addr  = {2'd0, butterfly_load_q[6:1]};
           next_load.half  = butterfly_load_q[0];
           next_load.entry = {1'b0, butterfly[1:0], slot_q[0]};
+          next_load.zero  = (stage_q == 3'd0) && !written_reversed[butterfly_load_q];
           next_lane[0].valid    = 1'b1;
           next_lane[0].a_index  = {1'b0, butterfly[1:0], slot_q[0]};
           if (!slot_q[0]) begin
@@ -741,52 +820,49 @@ module sequencer
         next_store.half         = HALF_BOTH;
       end
 
-      // ---- covariance, two lags streamed, then their recurrence chains ----
+      // ---- covariance, two lags streamed, then their recurrence ----
       // The stream keeps x[n-15] to x[n] in all sixteen entries, and x[n+16]
-      // replaces x[n] in the slot after the last read of x[n].
+      // replaces x[n] in the slot after the last read of x[n]. Both lanes
+      // write back on word 74, and lane 1 is stored a slot after lane 0.
       STATE_COV : begin
         if (stream_slot_q) begin
-          if (!slot_q[0]) begin
-            next_load = copy_load(stream_n, stream_n[3:0]);
+          if (stream_load_q) begin
+            next_load = copy_load(stream_n, stream_n[3:0], !written_bins[stream_n]);
           end
-          next_lane[0] = stream_op(stream_n, slot_q[0], lag_0, stream_weight_q[0], stream_clear_q[0],
+          next_lane[0] = stream_op(stream_n, lag_0, stream_issue_q[0], stream_double_q[0], stream_clear_q[0],
                                    stream_last_q, cfg.cov_shift);
-          next_lane[1] = stream_op(stream_n, slot_q[0], lag_1, stream_weight_q[1], stream_clear_q[1],
+          next_lane[1] = stream_op(stream_n, lag_1, stream_issue_q[1], stream_double_q[1], stream_clear_q[1],
                                    stream_last_q, cfg.cov_shift);
           if (stream_store_q) begin
             next_store.valid  = 1'b1;
             next_store.source = SOURCE_LANE;
-            next_store.select = {3'd0, slot_q[0]};
+            next_store.select = {3'd0, !stream_last_q};
             next_store.mem    = STORE_COV;
-            next_store.addr   = {half, slot_q[0] ? lag_1 : lag_0};
+            next_store.addr   = {half, stream_last_q ? lag_0 : lag_1};
             next_store.half   = HALF_BOTH;
           end
         end else begin
-          next_load = copy_load(term_load, chain_slot_q);
-          if (term_slot != 2'd0) begin
-            next_lane[term_slot[1]].valid      = 1'b1;
-            next_lane[term_slot[1]].acc        = term[0] ? ACC_SUBTRACT : ACC_ADD;
-            next_lane[term_slot[1]].conj_b     = 1'b1;
-            next_lane[term_slot[1]].b_source   = B_REGISTER;
-            next_lane[term_slot[1]].shift      = cfg.cov_shift;
-            next_lane[term_slot[1]].wide       = 1'b1;
-            next_lane[term_slot[1]].write_back = (term == 2'd3);
-            if (term[1]) begin
-              next_lane[term_slot[1]].a_index = chain_slot_q;
-              next_lane[term_slot[1]].b_index = chain_slot_q - {2'd0, term_slot};
-            end else begin
-              next_lane[term_slot[1]].a_index = chain_slot_q - {2'd0, term_slot};
-              next_lane[term_slot[1]].b_index = chain_slot_q;
-            end
-            if (term == 2'd3) begin
-              next_store.valid  = 1'b1;
-              next_store.source = SOURCE_LANE;
-              next_store.select = {3'd0, term_slot[1]};
-              next_store.mem    = STORE_COV;
-              next_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + term_lag};
-              next_store.half   = HALF_BOTH;
-            end
+          next_load = copy_load(term_load, term_load_entry, !written_bins[term_load]);
+          if (term_lane0) begin
+            next_lane[0] = chain_op(term, entry_shared, entry_lag0, cfg.cov_shift);
           end
+          if (term_lane1) begin
+            next_lane[1] = chain_op(term, entry_shared, entry_lag1, cfg.cov_shift);
+          end
+
+          // In a later step of pass 0 both lanes write back in one slot, and
+          // lane 1 is stored in the next slot, which stores nothing else.
+          if ((term == 2'd3) && (term_lane0 || term_lane1)) begin
+            next_store.valid  = 1'b1;
+            next_store.source = SOURCE_LANE;
+            next_store.select = {3'd0, !term_lane0};
+            next_store.mem    = STORE_COV;
+            next_store.addr   = {half, row_offset(3'(chain_step_q + 3'd1)) + (term_lane0 ? lag_0 : lag_1)};
+            next_store.half   = HALF_BOTH;
+          end
+        end
+        if (late_store_q.valid) begin
+          next_store = late_store_q;
         end
       end
 
@@ -807,7 +883,7 @@ module sequencer
 
   assign holds_clear = !held_stream[half] && !held_fw[half];
   assign busy        = busy_q;
-  assign path_start  = busy_q && (state_copy_q == STATE_IDLE) && tone_done_q[path_q];
+  assign path_start  = busy_q && (state_copy_q == STATE_IDLE) && queued_q[order_q];
   assign path_done   = (state_q == STATE_DRAIN) && last_slot_q;
 
   // START is taken only while idle and not busy, where it changes nothing here
@@ -820,8 +896,8 @@ module sequencer
     chain_slot_next = chain_slot_q;
 
     if ((state_copy_q == STATE_COV) && !stream_slot_q) begin
-      chain_slot_next = (chain_slot_q == 4'(CHAIN_SLOTS - 1)) ? 4'd0 : chain_slot_q + 4'd1;
-      if (chain_slot_q == 4'(CHAIN_SLOTS - 1)) begin
+      chain_slot_next = (chain_slot_q == chain_last_slot) ? 4'd0 : chain_slot_q + 4'd1;
+      if (chain_slot_q == chain_last_slot) begin
         chain_step_next = chain_step_q + 3'd1;
       end
     end
@@ -912,17 +988,31 @@ module sequencer
   // The state, stage and pass change only where the next slot is 0, so a
   // decode of any other slot takes their present values.
   logic [8:0] slot_limit;
-  logic [6:0] zero_next;
+  logic [8:0] chain_slots;
   logic [5:0] butterfly_next;
   logic [6:0] stream_next;
   logic [6:0] lag_next [2];
+
+  // Recurrence slots of pass p, 8 + 4 x 6 in pass 0 and 12 + 8 x (6 - p) after
+  always_comb begin
+    case (pass_q)
+      3'd0    : chain_slots = 9'd32;
+      3'd1    : chain_slots = 9'd52;
+      3'd2    : chain_slots = 9'd44;
+      3'd3    : chain_slots = 9'd36;
+      3'd4    : chain_slots = 9'd28;
+      3'd5    : chain_slots = 9'd20;
+      3'd6    : chain_slots = 9'd12;
+      default : chain_slots = 9'd0;
+    endcase
+  end
 
   always_comb begin
     case (state_copy_q)
       STATE_COMBINE : slot_limit = 9'(COMBINE_SLOTS - 1);
       STATE_IFFT    : slot_limit = 9'(STAGE_SLOTS - 1);
       STATE_MAG     : slot_limit = 9'(MAG_SLOTS - 1);
-      STATE_COV     : slot_limit = 9'(STREAM_SLOTS) + 9'(CHAIN_SLOTS) * (9'd7 - {6'd0, pass_q}) - 9'd1;
+      STATE_COV     : slot_limit = 9'(STREAM_SLOTS - 1) + chain_slots;
       STATE_DRAIN   : slot_limit = 9'(DRAIN_SLOTS - 1);
       default       : slot_limit = 9'h1FF;
     endcase
@@ -934,9 +1024,8 @@ module sequencer
                   || ((state_copy_q == STATE_DRAIN) && last_slot_q)
                   || ((state_copy_q == STATE_IFFT) && last_slot_q && (stage_q == 3'd6));
 
-  assign zero_next      = 7'(slot_next - 9'(ZERO_START));
   assign butterfly_next = slot_next[6:1];
-  assign stream_next    = slot_next[7:1];
+  assign stream_next    = slot_next[6:0];
   assign lag_next[0]    = {3'd0, pass_next, 1'b0};
   assign lag_next[1]    = {3'd0, pass_next, 1'b1};
 
@@ -945,8 +1034,6 @@ module sequencer
       last_slot_q               <= 1'b1;
       tone_slot_q               <= 1'b0;
       lane1_slot_q              <= 1'b0;
-      zero_slot_q               <= 1'b0;
-      zero_addr_q               <= 8'd0;
       gap_slot_q                <= 1'b0;
       gap_index_q               <= 3'd0;
       mark_ahead_q              <= 1'b0;
@@ -959,25 +1046,24 @@ module sequencer
       twiddle_q                 <= 10'd0;
       twiddle_previous_q        <= 10'd0;
       stream_slot_q             <= 1'b0;
+      stream_load_q             <= 1'b0;
       stream_store_q            <= 1'b0;
-      stream_weight_q[0]        <= 2'd0;
-      stream_weight_q[1]        <= 2'd0;
+      stream_issue_q            <= 2'd0;
+      stream_double_q           <= 2'd0;
       stream_clear_q            <= 2'd0;
       stream_last_q             <= 1'b0;
     end else begin
       last_slot_q  <= (slot_next == 9'd0) ? hold_slot : (slot_next == slot_limit);
 
-      // combine ranges, zero-fill address and gap bins
+      // combine ranges and gap bins
       tone_slot_q  <= (slot_next < 9'd144);
-      lane1_slot_q <= (slot_next >= 9'd6) && (slot_next < 9'(ZERO_START));
-      zero_slot_q  <= (slot_next >= 9'(ZERO_START)) && (slot_next < 9'(ZERO_START + 102));
-      zero_addr_q  <= (zero_next < 7'd64) ? {2'd0, reverse6(zero_next[5:0])} : {2'b01, zero_next[5:0]};
+      lane1_slot_q <= (slot_next >= 9'd6) && (slot_next < 9'(STEPS_END));
       gap_slot_q   <= (slot_next >= 9'(GAP_START)) && (slot_next < 9'(GAP_START + 8));
       gap_index_q  <= 3'(slot_next - 9'(GAP_START));
 
       // A lane 1 slot of the combine marks its bin and steps the drift phase
       mark_ahead_q <= (state_copy_q == STATE_COMBINE) && slot_next[0]
-                   && (slot_next >= 9'd5) && (slot_next < 9'(ZERO_START - 1));
+                   && (slot_next >= 9'd5) && (slot_next < 9'(STEPS_END - 1));
       phi_step_q   <= mark_ahead_q;
 
       // IFFT butterflies
@@ -989,13 +1075,15 @@ module sequencer
       twiddle_q                 <= twiddle(butterfly_next, stage_q);
       twiddle_previous_q        <= twiddle(butterfly_next - 6'd1, stage_q);
 
-      // Covariance stream weights. x[n-d] conj(x[n]) counts in the first-row
-      // entry of lag d once for n from d to d + 59, and once more from n = 15.
+      // Covariance stream. x[n-d] conj(x[n]) counts in the first-row entry of
+      // lag d once for n from d to d + 59 and once more from n = 15, and is
+      // issued once, with operand A doubled where it counts twice.
       stream_slot_q  <= (slot_next < 9'(STREAM_SLOTS));
-      stream_store_q <= (slot_next >= 9'd148);
+      stream_load_q  <= (slot_next < 9'(STREAM_SLOTS - 1));
+      stream_store_q <= (slot_next >= 9'(STREAM_SLOTS - 2)) && (slot_next < 9'(STREAM_SLOTS));
       for (int k = 0; k < 2; k++) begin
-        stream_weight_q[k] <= {1'b0, (stream_next >= lag_next[k]) && (stream_next <= lag_next[k] + 7'd59)}
-                            + {1'b0, stream_next >= 7'd15};
+        stream_issue_q[k]  <= (stream_next >= lag_next[k]) && (stream_next <= 7'd74);
+        stream_double_q[k] <= (stream_next >= 7'd15) && (stream_next <= lag_next[k] + 7'd59);
         stream_clear_q[k]  <= (stream_next == lag_next[k]);
       end
       stream_last_q  <= (stream_next == 7'd74);
@@ -1012,7 +1100,7 @@ module sequencer
       written_q   <= '0;
     end else if (state_q == STATE_IDLE) begin
       phi_q       <= 24'd0;
-      increment_q <= drift_inc[path_q*24 +: 24];
+      increment_q <= drift_inc[path*24 +: 24];
       written_q   <= '0;
     end else begin
       if (phi_step_q) begin
@@ -1034,12 +1122,14 @@ module sequencer
   // ---- load and store lines ----
   always_ff @(posedge clk or negedge rst_store_line_n) begin
     if (!rst_store_line_n) begin
-      load_op_q <= '0;
+      load_op_q    <= '0;
+      late_store_q <= '0;
       for (int d = 0; d <= STORE_DELAY; d++) begin
         store_line_q[d] <= '0;
       end
     end else begin
       load_op_q       <= next_load;
+      late_store_q    <= late_store;
       store_line_q[0] <= next_store;
       for (int d = 1; d <= STORE_DELAY; d++) begin
         store_line_q[d] <= store_line_q[d-1];
@@ -1077,6 +1167,7 @@ module sequencer
   assign load_addr = load_op_q.addr;
   assign load_half = load_op_q.half;
   assign load_entry = load_op_q.entry;
+  assign load_zero = load_op_q.zero;
 
   assign phase = phase_line_q[PHASE_DELAY];
 
@@ -1113,9 +1204,11 @@ module sequencer
   // Read port 2n is operand A of lane n and port 2n + 1 operand B.  The
   // register file registers the one-hot selects beside its multiplexers.
   always_comb begin
-    read_valid = '0;
-    read_entry = '0;
+    read_valid     = '0;
+    read_entry     = '0;
+    double_a_ahead = '0;
     for (int n = 0; n < 2; n++) begin
+      double_a_ahead[n]          = lane_line_q[LANE_DELAY-1][n].double_a;
       read_valid[2*n]            = lane_line_q[LANE_DELAY-1][n].valid && !lane_line_q[LANE_DELAY-1][n].a_bypass;
       read_valid[2*n+1]          = lane_line_q[LANE_DELAY-1][n].valid && (lane_line_q[LANE_DELAY-1][n].b_source == B_REGISTER);
       read_entry[(2*n)*4 +: 4]   = lane_line_q[LANE_DELAY-1][n].a_index;
@@ -1230,11 +1323,21 @@ module sequencer
   logic       overflow_event;
   logic [3:0] irq_set;
   logic [31:0] status_word;
+  logic        queue_store;
+  logic [1:0]  half_path_q [2];
+  logic [1:0]  stream_path_q;
+
+  // A path joins the queue with its first step-71 store since START
+  assign queue_store = stored_valid && (stored_step == 7'(STEPS - 1))
+                    && (stored_path <= cfg.npaths_m1) && !tone_done_q[stored_path];
 
   assign overflow_event = |lane_overflow;
   assign irq_set        = {overflow_event && !overflow_q, corr_done, path_done && last_path, path_done};
 
-  assign status_word = {14'd0,
+  assign status_word = {8'd0,
+                        half_path_q[1],
+                        half_path_q[0],
+                        stream_path_q,
                         tone_drop_q,
                         corr_status.armed,
                         held_fw,
@@ -1245,15 +1348,20 @@ module sequencer
                         short_tone_q,
                         conflict_q,
                         overflow_q,
-                        path_q,
+                        path,
                         state_q == STATE_HELD,
                         busy_q};
 
   always_ff @(posedge clk or negedge rst_registers_n) begin
     if (!rst_registers_n) begin
-      busy_q       <= 1'b0;
-      path_q       <= 2'd0;
-      tone_done_q  <= 4'd0;
+      busy_q        <= 1'b0;
+      order_q       <= 2'd0;
+      queued_q      <= 4'd0;
+      queue_count_q <= 2'd0;
+      tone_done_q   <= 4'd0;
+      for (int k = 0; k < 4; k++) begin
+        queue_q[k] <= 2'd0;
+      end
       overflow_q   <= 1'b0;
       conflict_q   <= 1'b0;
       short_tone_q <= 1'b0;
@@ -1265,17 +1373,25 @@ module sequencer
       start <= start_request;
 
       if (start_request) begin
-        busy_q      <= 1'b1;
-        path_q      <= 2'd0;
-        tone_done_q <= 4'd0;
+        busy_q        <= 1'b1;
+        order_q       <= 2'd0;
+        queued_q      <= 4'd0;
+        queue_count_q <= 2'd0;
+        tone_done_q   <= 4'd0;
+        for (int k = 0; k < 4; k++) begin
+          queue_q[k] <= 2'd0;
+        end
       end else begin
-        if (stored_valid && (stored_step == 7'(STEPS - 1))) begin
+        if (queue_store) begin
           tone_done_q[stored_path] <= 1'b1;
+          queue_q[queue_count_q]   <= stored_path;
+          queued_q[queue_count_q]  <= 1'b1;
+          queue_count_q            <= queue_count_q + 2'd1;
         end
         if (path_done && last_path) begin
           busy_q <= 1'b0;
         end else if (path_done) begin
-          path_q <= path_q + 2'd1;
+          order_q <= order_q + 2'd1;
         end
       end
 
@@ -1291,6 +1407,23 @@ module sequencer
       end
       if (write_irq_enable_q) begin
         irq_enable_q <= bus_req.wdata[3:0];
+      end
+    end
+  end
+
+  // ---- path of each result half and of the stream ----
+  // A half takes its path when the path's magnitudes start.
+  always_ff @(posedge clk or negedge rst_registers_n) begin
+    if (!rst_registers_n) begin
+      half_path_q[0] <= 2'd0;
+      half_path_q[1] <= 2'd0;
+      stream_path_q  <= 2'd0;
+    end else begin
+      if ((state_q == STATE_HELD) && holds_clear) begin
+        half_path_q[half] <= path;
+      end
+      if (stream_begin) begin
+        stream_path_q <= half_path_q[stream_begin_half];
       end
     end
   end
