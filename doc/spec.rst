@@ -514,8 +514,9 @@ and the first beat, so by about 2,181 cycles when it waits for no other path.
 The last of four paths waits for the other three, whose tones are stored at
 least 18 x 2^k cycles apart, so its first beat follows its own last tone by
 at most 2,181 + 3 x 2,138 - 3 x 18 x 2^k cycles, about 8,541 at
-``TONE_LOG2`` = 0, in any order of the paths. The bench reports the slowest
-path of its workload as ``FIGURE path_cycles``, and the limit is
+``TONE_LOG2`` = 0, in any order of the paths. The bench's workload is such
+a procedure, with the last tones of the four paths in adjacent slots.
+``FIGURE path_cycles`` gives the count of its slowest path, and the limit is
 9,000 x 2 / LANES cycles.
 
 A path uses the half of the path processed two before it, and reaches its
