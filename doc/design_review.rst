@@ -198,8 +198,8 @@ of the specification before any RTL change.
        a step adds. Loads of bins that no step wrote write zero, so the
        combine has no zero fill. A path takes 2,137 cycles from start to
        done, and path 3 of four ends about 8,541 cycles after its last tone.
-     - open until the RTL follows specification section 6.3: the
-       bench's four-path workload, slowest path
+     - the bench's four-path workload at ``TONE_LOG2`` = 0, slowest path
+       (8,541 cycles)
 
 A reviewer with no part in the revision of finding 14 then read the changed
 sections of the specification and reworked its cycle counts, the doubled
@@ -235,7 +235,7 @@ the zero fill had covered before.
        half n[0], so that no order makes two consecutive paths share a half.
        ``STATUS`` gives the path being streamed and the path in each half.
      - run ``reverse`` (four paths, step-71 tones in order 3, 2, 1, 0,
-       ``TONE_LOG2`` = 7): stream in the model's order and slowest path
+       ``TONE_LOG2`` = 6): stream in the model's order and slowest path
        against the limit
    * - 16
      - The held wait added to the path time with no bound under which the

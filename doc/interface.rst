@@ -227,7 +227,8 @@ and consecutive paths use the two halves of ``u_cov`` and ``u_mag`` in turn
 ===============  ============================================================
 Field            Path
 ===============  ============================================================
-``PATH``         being processed, or processed last
+``PATH``         being processed, or processed last (0 from ``START`` until
+                 the first path starts)
 ``STREAM_PATH``  whose beats the stream is sending, or sent last
 ``HALF0_PATH``   whose results half 0 holds (``u_cov`` and ``u_mag`` words
                  0 to 127)

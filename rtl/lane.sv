@@ -26,7 +26,7 @@ module lane
   input  logic                      op_wide,
   input  logic                      op_rf_write,
   input  logic [3:0]                op_rf_entry,
-  input  logic                      double_a_ahead,
+  input  logic                      double_ahead,
 
   // ---- operands ----
   input  logic [31:0]               rf_a,
@@ -101,7 +101,7 @@ module lane
       if (!rst_n) begin
         double_q[c] <= 1'b0;
       end else begin
-        double_q[c] <= double_a_ahead;
+        double_q[c] <= double_ahead;
       end
     end
   end

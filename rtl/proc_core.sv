@@ -81,7 +81,7 @@ module proc_core
   logic [LANES-1:0]              op_wide;
   logic [LANES-1:0]              op_rf_write;
   logic [LANES*4-1:0]            op_rf_entry;
-  logic [LANES-1:0]              double_a_ahead;
+  logic [LANES-1:0]              double_ahead;
   logic [9:0]                    phase;
 
   logic                          store_valid;
@@ -117,7 +117,7 @@ module proc_core
   logic [1:0]                    release_fw;
   logic [1:0]                    release_stream;
   logic                          stream_begin;
-  logic                          stream_begin_half;
+  logic                          stream_next_half;
 
   logic                          stream_req_valid;
   logic                          stream_req_mag;
@@ -179,7 +179,7 @@ module proc_core
     .op_wide          (op_wide),
     .op_rf_write      (op_rf_write),
     .op_rf_entry      (op_rf_entry),
-    .double_a_ahead   (double_a_ahead),
+    .double_ahead     (double_ahead),
     .phase            (phase),
     .read_valid       (read_valid),
     .read_entry       (read_entry),
@@ -194,7 +194,7 @@ module proc_core
     .held_stream      (held_stream),
     .held_fw          (held_fw),
     .stream_begin     (stream_begin),
-    .stream_begin_half(stream_begin_half),
+    .stream_next_half (stream_next_half),
     .hold_set_stream  (hold_set_stream),
     .hold_set_fw      (hold_set_fw),
     .release_fw       (release_fw)
@@ -261,7 +261,7 @@ module proc_core
       .op_wide       (op_wide[n]),
       .op_rf_write   (op_rf_write[n]),
       .op_rf_entry   (op_rf_entry[n*4 +: 4]),
-      .double_a_ahead(double_a_ahead[n]),
+      .double_ahead  (double_ahead[n]),
       .rf_a          (read_data[2*n*32 +: 32]),
       .rf_b          (read_data[(2*n+1)*32 +: 32]),
       .bypass        (bypass),
@@ -333,7 +333,7 @@ module proc_core
     .held_stream      (held_stream),
     .release_stream   (release_stream),
     .stream_begin     (stream_begin),
-    .stream_begin_half(stream_begin_half),
+    .stream_next_half (stream_next_half),
     .stream_req_valid (stream_req_valid),
     .stream_req_mag   (stream_req_mag),
     .stream_req_addr  (stream_req_addr),

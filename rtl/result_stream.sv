@@ -13,7 +13,7 @@ module result_stream
   input  logic [1:0]  held_stream,
   output logic [1:0]  release_stream,
   output logic        stream_begin,
-  output logic        stream_begin_half,
+  output logic        stream_next_half,
 
   // ---- SRAM reads through load_store ----
   output logic        stream_req_valid,
@@ -66,8 +66,8 @@ module result_stream
   assign release_stream = {2{finish_q}} & {half_q, !half_q};
 
   // The half taken next, the other one first
-  assign stream_begin      = !active_q && (held_stream != 2'b00);
-  assign stream_begin_half = held_stream[!last_half_q] ? !last_half_q : last_half_q;
+  assign stream_begin     = !active_q && (held_stream != 2'b00);
+  assign stream_next_half = held_stream[!last_half_q] ? !last_half_q : last_half_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,7 +89,7 @@ module result_stream
       read_addr_q  <= 7'd0;
       if (stream_begin) begin
         active_q <= 1'b1;
-        half_q   <= stream_begin_half;
+        half_q   <= stream_next_half;
       end
     end else begin
       if (stream_grant) begin

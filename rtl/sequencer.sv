@@ -58,7 +58,7 @@ module sequencer
   output logic [LANES-1:0]              op_wide,
   output logic [LANES-1:0]              op_rf_write,
   output logic [LANES*4-1:0]            op_rf_entry,
-  output logic [LANES-1:0]              double_a_ahead,
+  output logic [LANES-1:0]              double_ahead,
   output logic [9:0]                    phase,
 
   // ---- register-file reads, a cycle before RD ----
@@ -79,7 +79,7 @@ module sequencer
   input  logic [1:0]                    held_stream,
   input  logic [1:0]                    held_fw,
   input  logic                          stream_begin,
-  input  logic                          stream_begin_half,
+  input  logic                          stream_next_half,
   output logic [1:0]                    hold_set_stream,
   output logic [1:0]                    hold_set_fw,
   output logic [1:0]                    release_fw
@@ -1200,15 +1200,16 @@ module sequencer
     end
   end
 
-  // ---- register-file reads, a cycle before RD ----
+  // ---- register-file reads and operand A doubling, a cycle before RD ----
   // Read port 2n is operand A of lane n and port 2n + 1 operand B.  The
-  // register file registers the one-hot selects beside its multiplexers.
+  // register file registers the one-hot selects beside its multiplexers,
+  // and each lane its doubling select.
   always_comb begin
-    read_valid     = '0;
-    read_entry     = '0;
-    double_a_ahead = '0;
+    read_valid   = '0;
+    read_entry   = '0;
+    double_ahead = '0;
     for (int n = 0; n < 2; n++) begin
-      double_a_ahead[n]          = lane_line_q[LANE_DELAY-1][n].double_a;
+      double_ahead[n]            = lane_line_q[LANE_DELAY-1][n].double_a;
       read_valid[2*n]            = lane_line_q[LANE_DELAY-1][n].valid && !lane_line_q[LANE_DELAY-1][n].a_bypass;
       read_valid[2*n+1]          = lane_line_q[LANE_DELAY-1][n].valid && (lane_line_q[LANE_DELAY-1][n].b_source == B_REGISTER);
       read_entry[(2*n)*4 +: 4]   = lane_line_q[LANE_DELAY-1][n].a_index;
@@ -1423,7 +1424,7 @@ module sequencer
         half_path_q[half] <= path;
       end
       if (stream_begin) begin
-        stream_path_q <= half_path_q[stream_begin_half];
+        stream_path_q <= half_path_q[stream_next_half];
       end
     end
   end
