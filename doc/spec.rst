@@ -435,11 +435,11 @@ The paths of a procedure are processed one after another, in the order in
 which their last tones (step 71) are stored. A path joins a four-entry queue
 of path numbers when its step-71 tone is stored for the first time since the
 latest ``START``, and a later step-71 tone of the same path leaves the queue
-as it is. A path at or above NPATHS never joins it. Processing of the path at the head of the queue starts in the first
-cycle in which the procedure is armed and no path is processing. The link
-layer switches antennas within a step in any order, so the last path stored
-waits for at most three paths whose tones came at least one tone (18 x 2^k
-cycles) earlier.
+as it is. A path at or above NPATHS never joins it. Processing of the path at
+the head of the queue starts in the first cycle in which the procedure is
+armed and no path is processing. The link layer switches antennas within a
+step in any order, so the last path stored waits for at most three paths
+whose tones came at least one tone (18 x 2^k cycles) earlier.
 
 Each phase issues at most one load, one store and one operation per lane in
 a slot. The phases and their slots at two lanes follow. Magnitudes start
@@ -485,7 +485,8 @@ shared word and the partner at lag 2p + 1 for each term, because its partner
 at lag 2p is the previous step's partner at lag 2p + 1. In pass 0 the
 partner at lag 0 is the shared word itself, so a later step loads one word a
 term. A first step takes 8 slots in pass 0 and 12 in the others, and a later
-step 4 and 8.
+step 4 and 8. In a later step of pass 0 both lanes write back in the same
+slot, and lane 1's result is stored in the next slot.
 
 The following table gives the share of its slots in which each phase uses
 the lanes and the ports.
@@ -520,9 +521,9 @@ a procedure, with the last tones of the four paths in adjacent slots.
 9,000 x 2 / LANES cycles.
 
 A path uses the half of the path processed two before it, and reaches its
-magnitude phase no earlier than 3,299 cycles after that path's ``PATH_DONE`` (2,139 for the
-path between and 1,160 for its own combine and IFFT). The stream sends a
-path's 136 beats well within that time. With ``FW_HOLD_EN`` set, a firmware
+magnitude phase no earlier than 3,299 cycles after that path's
+``PATH_DONE`` (2,139 for the path between and 1,160 for its own combine and
+IFFT). The stream sends a path's 136 beats well within that time. With ``FW_HOLD_EN`` set, a firmware
 release within 3,299 cycles of the ``PATH_DONE`` of the half's path adds no
 wait. A later release delays every path after it by the difference, and the
 latency limit holds for the last of four paths while these delays add up to
@@ -724,7 +725,8 @@ procedure are processed one after another, so counted from its own last
 tone, path 3 of a four-path procedure waited for the other three and missed
 9,000 cycles (finding 14 of the design review). Section 6.3 gives the schedule
 that replaces it without a third lane, with the paths taken in the order of
-their last tones (finding 15).
+their last tones (finding 15). On the RTL that follows it, the slowest path
+of the four-path workload takes 8,541 cycles (bench run ``workload``).
 
 11.2 Derived floorplan
 ----------------------
