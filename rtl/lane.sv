@@ -64,7 +64,7 @@ module lane
   localparam int ADD_ROUND      = 4;
 
   // Register copies per part, each driving a slice of the bits
-  localparam int DOUBLE_COPIES = 2;
+  localparam int DOUBLE_COPIES = 4;
   localparam int CLEAR_COPIES  = 4;
   localparam int SHIFT_COPIES = 4;
 
@@ -91,8 +91,9 @@ module lane
 
   // ---- operand A doubled, select registered beside its multiplexer ----
   // The schedule doubles only covariance-copy words, whose 12-bit parts
-  // shift left without loss. One select copy drives each part, so that no
-  // select drives more than 16 gates.
+  // shift left without loss. Synthesis maps each multiplexer bit to two
+  // gates on the select, so one copy drives each byte, to keep every select
+  // within 16 gates.
   logic double_q [DOUBLE_COPIES];
 
   for (genvar c = 0; c < DOUBLE_COPIES; c++) begin : g_double
@@ -106,8 +107,10 @@ module lane
     end
   end
 
-  assign register_a[31:16] = double_q[1] ? {rf_a[30:16], 1'b0} : rf_a[31:16];
-  assign register_a[15:0]  = double_q[0] ? {rf_a[14:0], 1'b0} : rf_a[15:0];
+  assign register_a[31:24] = double_q[3] ? rf_a[30:23] : rf_a[31:24];
+  assign register_a[23:16] = double_q[2] ? {rf_a[22:16], 1'b0} : rf_a[23:16];
+  assign register_a[15:8]  = double_q[1] ? rf_a[14:7] : rf_a[15:8];
+  assign register_a[7:0]   = double_q[0] ? {rf_a[6:0], 1'b0} : rf_a[7:0];
 
   // Only lanes whose schedule reads operand A from the bypass get its
   // multiplexer.  In the others the select is a constant at the module's
