@@ -92,7 +92,10 @@ rounding sum is formed at 33 bits, so it never wraps.
 
 A lane multiplies two complex operands ``A`` and ``B``, either of them
 optionally conjugated, and forms the real and imaginary products at full
-width (33 bits), so conj(-32768) is +32768. The accumulator holds 32 bits
+width (33 bits), so conj(-32768) is +32768. Operand ``A`` can also be
+doubled, each part shifted left by one bit and kept to 16 bits. The schedule
+doubles only covariance-copy words, whose parts fit 12 bits, so the doubled
+operand and its product are exact. The accumulator holds 32 bits
 per part. An accumulate adds or subtracts the product and saturates the sum
 to 32 bits. A saturation of the accumulator sets the sticky ``OVERFLOW``
 status bit. Saturation at write-back does not.
@@ -151,14 +154,22 @@ address n >> 1. The buffers hold four frames of 128 complex words.
 ==========  =============  ========================================================
 Frame       Addresses      Contents
 ==========  =============  ========================================================
-0           0 to 63        IFFT data; the combine writes it into ``u_ifft_ping``
-                           in bit-reversed order
+0           0 to 63        IFFT data; the combine writes the bins of its steps
+                           and the gap bins into ``u_ifft_ping`` in bit-reversed
+                           order
 1           64 to 127      the covariance copy, natural order, in ``u_ifft_ping``
 2, 3        128 to 255     not used
 ==========  =============  ========================================================
 
-``u_cov`` and ``u_mag`` each hold two paths, path *p* in half ``p[0]``
-(addresses 128 x p[0] onwards). A ``u_cov`` word is one covariance entry,
+A bin that no step of the path wrote keeps older data in both frames. The
+loads that read such a bin write zero to the register file instead
+(section 6.3), so the buffers are never zero-filled.
+
+``u_cov`` and ``u_mag`` each hold two paths. The *n*-th path processed since
+``START`` (n = 0 to 3) uses half ``n[0]``, at addresses 128 x n[0] onwards,
+so consecutive paths use different halves in any processing order.
+``STATUS.HALF0_PATH`` and ``HALF1_PATH`` give the path that each half holds.
+A ``u_cov`` word is one covariance entry,
 real part in bits 63:32 and imaginary part in bits 31:0. Entry *e* (0 to 71)
 is the *e*-th pair (i, j) in the order i = 0 to 7, then j = i to 15 - i. A
 ``u_mag`` word is the 32-bit squared magnitude of IFFT bin *k* (0 to 127).
@@ -171,7 +182,8 @@ the sequencer sets the stream hold bit of its half if ``STREAM_EN`` is set
 and the firmware hold bit if ``FW_HOLD_EN`` is set. The result streamer clears
 the stream hold bit with ``res_last`` of that half. Firmware clears its bit by
 writing ``RELEASE0`` or ``RELEASE1``. The sequencer starts the magnitude phase
-of a path only when both hold bits of its half are clear. While it waits,
+of a path only when both hold bits of its half are clear, and at that point
+records the path as the one the half holds. While it waits,
 ``STATUS.WAIT_HELD`` is set.
 
 5. Signal processing
@@ -317,13 +329,23 @@ order 16 over 60 subarrays is::
 and each unique entry is stored as ``wb(R[i][j], COV_SHIFT, 32)`` per part.
 Because each part of the copy is at most 2047 in magnitude, every partial sum
 stays below 1.03 x 10^9 and the accumulator never saturates, so any order of
-summation gives the same entry. The schedule uses the first row directly and
-the recurrence::
+summation gives the same entry, and so does one doubled product in place of
+two equal ones.
+
+The schedule forms the first row in one pass over the copy for each lag. For
+lag d the product x[n-d] conj(x[n]) belongs to the forward sum for n = d to
+d + 59 and to the backward sum for n = 15 to 74, so::
+
+    R[0][d] = sum over n = d..74 of w(n) x[n-d] conj(x[n])
+    w(n)    = 1 if n <= 14 or n >= d + 60, else 2
+
+A product of weight 2 is accumulated once, with operand A doubled. The other
+entries follow from the recurrence::
 
     R[i+1][j+1] = R[i][j] + x[60+i] conj(x[60+j]) - x[i] conj(x[j])
                           + conj(x[14-i]) x[14-j] - conj(x[74-i]) x[74-j]
 
-kept in the accumulator at full width.
+kept in the accumulator at full width, with its four terms in this order.
 
 5.8 Correlator
 --------------
@@ -372,9 +394,10 @@ Each lane has five stages.
 =====  =================================================================
 Stage  Work
 =====  =================================================================
-RD     reads operand A from the register file, or in lane 1 from the
-       bypass, and operand B from the register file, the phasor or a
-       constant, into the operand registers ``rd_a_q`` and ``rd_b_q``
+RD     reads operand A from the register file, doubled or not, or in
+       lane 1 from the bypass, and operand B from the register file, the
+       phasor or a constant, into the operand registers ``rd_a_q`` and
+       ``rd_b_q``
 M1     radix-4 Booth partial products of the four real products, reduced
        to carry-save form
 M2     carry-propagate adds to the full-width real and imaginary products
@@ -397,7 +420,8 @@ registers the one-hot select beside its multiplexer, in one copy for each 16
 data bits, so that no select drives more than 16 gates. The load port writes
 one entry per cycle from any SRAM capture register, even or odd half, or from
 a tone word unpacked into a complex word (local or peer, each 12-bit part
-sign-extended to 16 bits). The store port reads one entry per cycle, or takes
+sign-extended to 16 bits). A zero load writes 0 to its entry with the same
+timing and reads no SRAM. The store port reads one entry per cycle, or takes
 one lane's write-back, and writes half or all of an SRAM word by bit mask. A
 write by two ports to one entry in one cycle is a schedule error. The
 lower-numbered lane wins, and the sticky ``RF_CONFLICT`` bit is set. The
@@ -407,27 +431,104 @@ the bypass, and the register file asserts this in simulation.
 6.3 Schedule
 ------------
 
-Processing of path *p* starts in the first cycle in which the procedure is
-armed, path *p* is the next path of the procedure, and its last tone (step 71)
-has been stored since the latest ``START``. The phases and their cycle
-counts at two lanes follow.
+The paths of a procedure are processed one after another, in the order in
+which their last tones (step 71) are stored. A path joins a four-entry queue
+of path numbers when its step-71 tone is stored for the first time since the
+latest ``START``, and a later step-71 tone of the same path leaves the queue
+as it is. A path at or above NPATHS never joins it. Processing of the path at
+the head of the queue starts in the first cycle in which the procedure is
+armed and no path is processing. The link layer switches antennas within a
+step in any order, so the last path stored waits for at most three paths
+whose tones came at least one tone (18 x 2^k cycles) earlier.
+
+Each phase issues at most one load, one store and one operation per lane in
+a slot. The phases and their slots at two lanes follow. Magnitudes start
+only when the half of the path is free (section 4.3), so the held wait adds
+to the total.
 
 ============  ==========================================================  ==========
-Phase         Work                                                        Cycles
+Phase         Work                                                        Slots
 ============  ==========================================================  ==========
-Combine       tone loads, two products per step, bins and copy stores,    300
-              gap bins, zero fill
-IFFT          7 stages of 64 butterflies, one load and one store a cycle  950
-Magnitude     128 squared magnitudes, wide stores to ``u_mag``            150
-Covariance    first row directly, 56 entries by recurrence                1,700
-Total                                                                     3,100
+Combine       tone loads, two products per step, bin and copy stores,     180
+              gap bins
+IFFT          7 stages of 64 butterflies, one load and one store a slot   980
+Magnitude     128 squared magnitudes, wide stores to ``u_mag``            128
+Covariance    8 passes of two lags, each a stream over the copy and the   832
+              recurrence of both lags
+Drain         last store reaches ``u_cov``                                16
+Total                                                                     2,136
 ============  ==========================================================  ==========
 
-The figures are planning estimates. The bench's workload is a four-path
-procedure at ``TONE_LOG2`` = 0, so the last tones of the paths arrive in four
-adjacent slots. Each path is counted from its last tone to its first result
-beat, ``FIGURE path_cycles`` gives the slowest path's count, and the limit is
+The combine issues step s in slots 2s and 2s + 1, and lane 1 rotates it in
+slot 2s + 6. The gap bins load bins 20 and 24, so they start 12 slots after
+the last step's copy store, in slot 161.
+
+The sequencer records the bins that the steps of the path wrote, and the gap
+bins 21 to 23 count as written. Three kinds of load of a bin that was not
+written are zero loads (section 6.2): the combine's loads of bins 20 and 24
+for the gap and the IFFT's stage-0 loads, both from frame 0 of
+``u_ifft_ping``, and the covariance loads from frame 1 of ``u_ifft_ping``.
+Bins 75 to 127 are never written, so their stage-0 loads are always zero
+loads. Every other load reads the buffer, including the later IFFT stages and
+the magnitudes in frame 0 of either buffer.
+
+Covariance pass p (0 to 7) takes lag 2p on lane 0 and lag 2p + 1 on
+lane 1. Its stream loads copy word n in slot n (n = 0 to 74) into entry
+n mod 16, and each lane issues the product of its lag d for word n in slot n
+for every n from d on, with operand A doubled where the weight of section 5.7
+is 2. The lanes write back after word 74, and lane 1's result is stored one
+slot after lane 0's. The recurrence then takes 7 - p steps, and each step
+issues the four terms of both lags, one operation per term and lane. The
+first step of a pass loads the shared words x[60+i], x[i], x[14-i] and
+x[74-i] and their partners at both lags. A later step loads only the next
+shared word and the partner at lag 2p + 1 for each term, because its partner
+at lag 2p is the previous step's partner at lag 2p + 1. In pass 0 the
+partner at lag 0 is the shared word itself, so a later step loads one word a
+term. A first step takes 8 slots in pass 0 and 12 in the others, and a later
+step 4 and 8. In a later step of pass 0 both lanes write back in the same
+slot, and lane 1's result is stored in the next slot.
+
+The following table gives the share of its slots in which each phase uses
+the lanes and the ports.
+
+============  ======  ======  ======  ======
+Phase         Lane 0  Lane 1  Load    Store
+============  ======  ======  ======  ======
+Combine       42%     41%     81%     83%
+IFFT          91%     91%     91%     91%
+Magnitude     100%    0%      100%    100%
+Covariance    79%     78%     99%     9%
+============  ======  ======  ======  ======
+
+The IFFT is bound by both lanes and both ports, and the magnitudes by
+``u_mag``, which takes one 32-bit word a slot. Ports that move a whole SRAM
+word would shorten neither of them. Only the covariance would gain, and the
+schedule above already meets the limit, so each port moves one complex word
+a slot.
+
+With the slot in which the held check passes, a path takes 2,137 cycles
+from start to done and 2,138 from start to the next path's start. The
+latency of a path is counted from its own last tone at the IQ pins to its
+first result beat, with ``res_ready`` held high. Its first beat follows its
+last tone by 44 cycles more than start to done, for the tone store, the start
+and the first beat, so by about 2,181 cycles when it waits for no other path.
+The last of four paths waits for the other three, whose tones are stored at
+least 18 x 2^k cycles apart, so its first beat follows its own last tone by
+at most 2,181 + 3 x 2,138 - 3 x 18 x 2^k cycles, about 8,541 at
+``TONE_LOG2`` = 0, in any order of the paths. The bench's workload is such
+a procedure, with the last tones of the four paths in adjacent slots.
+``FIGURE path_cycles`` gives the count of its slowest path, and the limit is
 9,000 x 2 / LANES cycles.
+
+A path uses the half of the path processed two before it, and reaches its
+magnitude phase no earlier than 3,299 cycles after that path's
+``PATH_DONE`` (2,139 for the path between and 1,160 for its own combine and
+IFFT). The stream sends a path's 136 beats well within that time. With ``FW_HOLD_EN`` set, a firmware
+release within 3,299 cycles of the ``PATH_DONE`` of the half's path adds no
+wait. A later release delays every path after it by the difference, and the
+latency limit holds for the last of four paths while these delays add up to
+at most 459 cycles, for example a release of the second path's half within
+3,758 cycles of its ``PATH_DONE``.
 
 7. Clocks, resets and modes
 ===========================
@@ -618,11 +719,14 @@ lanes, 7,059 of them buffers, against about 32,000 planned. Each lane took
 about 8,700 cells, and a third lane would also widen the register file by two
 read ports and one write port. ``LANES`` is therefore 2, the value nearest
 32,000 placed cells, and the planned size was corrected to about 64,000
-cells. The schedule at two lanes takes 2,987 cycles from the last tone of
+cells. The first schedule at two lanes took 2,987 cycles from the last tone of
 path 0 to its first result (bench run ``workload``, run 16). The paths of a
 procedure are processed one after another, so counted from its own last
-tone, path 3 of a four-path procedure waits for the other three and misses
-9,000 cycles (finding 14 of the design review).
+tone, path 3 of a four-path procedure waited for the other three and missed
+9,000 cycles (finding 14 of the design review). Section 6.3 gives the schedule
+that replaces it without a third lane, with the paths taken in the order of
+their last tones (finding 15). On the RTL that follows it, the slowest path
+of the four-path workload takes 8,541 cycles (bench run ``workload``).
 
 11.2 Derived floorplan
 ----------------------

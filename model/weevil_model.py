@@ -98,6 +98,11 @@ def complex_product(a, b, conj_a=False, conj_b=False):
     return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
 
 
+# Operand A doubled: each part shifted left by one bit, kept to 16 bits
+def double(word):
+    return (wrap(2 * word[0], 16), wrap(2 * word[1], 16))
+
+
 class Accumulator:
     def __init__(self, status):
         self.status = status
@@ -320,12 +325,27 @@ def covariance_direct(copy, i, j, status):
     return acc.value
 
 
+# First-row entry of lag d in schedule order. A product that both sums hold
+# is accumulated once with operand A doubled.
+def covariance_first_row(copy, d, status):
+    acc = Accumulator(status)
+    for n in range(d, 75):
+        twice = (n <= d + 59) and (n >= 15)
+        a = double(copy[n - d]) if twice else copy[n - d]
+        product = complex_product(a, copy[n], conj_b=True)
+        if n == d:
+            acc.clear(product)
+        else:
+            acc.add(product)
+    return acc.value
+
+
 # full-width sums in entry order
 def covariance_sums(copy, status):
     sums = {}
     acc = Accumulator(status)
     for j in range(16):
-        sums[(0, j)] = covariance_direct(copy, 0, j, status)
+        sums[(0, j)] = covariance_first_row(copy, j, status)
     for i in range(7):
         for j in range(i, 15 - i):
             if j + 1 > 15 - (i + 1):
@@ -510,7 +530,7 @@ class Engine:
         self.last_tone_judged = [False] * 4
         self.hold_from = None           # sample whose tone completed the set
         self.paths = []
-        self.next_path = 0
+        self.order = []                 # paths in the order of their step-71 stores
         self.mag_memory = [0] * 256
         self.cov_memory = [0] * 256
         self.halves = 0
@@ -577,11 +597,17 @@ class Engine:
             self.increments[path] = drift_increment(
                 self.local_tone(path, self.config.drift_a), value, self.config.recip)
 
-        while self.next_path < self.config.npaths and self.last_tone_judged[self.next_path]:
-            self._process(self.next_path)
-            self.next_path += 1
+        if step == STEPS - 1:
+            self._queue(path)
 
-    # Processing reads the tone memory as it stands after the last tone.
+    def _queue(self, path):
+        if path < self.config.npaths and path not in self.order:
+            self.order.append(path)
+            self._process(path)
+
+    # Paths are processed in the order of their step-71 stores, and the n-th
+    # one uses result half n[0]. Processing reads the tone memory as it
+    # stands after the last tone.
     def _process(self, path):
         local_tones = [self.local_tone(path, step) for step in range(STEPS)]
         result = process_path(local_tones, self.peers[path], list(self.channels),
@@ -590,12 +616,14 @@ class Engine:
         result["increment"] = self.increments[path]
         result["ping"] = ping_image(result["frame"], result["copy"])
 
-        base = 128 * (path & 1)
+        half = len(self.paths) & 1
+        result["half"] = half
+        base = 128 * half
         for k in range(BINS):
             self.mag_memory[base + k] = result["mags"][k] & 0xFFFFFFFF
         for entry in range(ENTRIES):
             self.cov_memory[base + entry] = pack_wide(result["entries"][entry])
-        self.halves |= 1 << (path & 1)
+        self.halves |= 1 << half
         self.paths.append(result)
 
     # A sample that raises iq_sync is correlator sample 0 if its iq_tone is 0.

@@ -12,7 +12,7 @@ module phase_report_tb;
     .clk         (clk),
     .busy        (busy),
     .state       (u_sequencer.state_q),
-    .path        (u_sequencer.path_q),
+    .path        (u_sequencer.path),
     .tone_done   (u_sequencer.tone_done_q),
     .lane_issue  (op_valid),
     .load_write  (rf_load_write),
