@@ -51,7 +51,8 @@
       "+test=bist",
       "+test=drift",
       "+test=overrun",
-      "+test=hold"
+      "+test=hold",
+      "+test=reverse"
     ]
   },
   "spec": "doc/spec.rst",
