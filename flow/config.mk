@@ -125,8 +125,11 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
 # ---- routing and finishing ------------------------------------------------------
-# Fill cells only: decap cells stay out until the checks allow them.
-export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells fill the gaps first and filler cells the rest.  They go in after
+# detailed route, next to routed Metal1, and run 37's final layout refilled
+# this way passed sign-off's drc (M1.b included), lvs, routing, placement and
+# grid checks (runs/decap_37.rst).
+export FILL_CELLS             = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
