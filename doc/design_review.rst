@@ -233,7 +233,10 @@ the zero fill had covered before.
        8,541 cycles in any order. The result stream follows that order, as
        the interface now states, and the n-th path processed uses result
        half n[0], so that no order makes two consecutive paths share a half.
-       ``STATUS`` gives the path being streamed and the path in each half.
+       With the half taken from p[0], an order such as 0, 2, 1, 3 would make
+       path 2 wait for the half of path 0, whose release would then be due
+       1,161 cycles after its ``PATH_DONE`` instead of 3,299. ``STATUS``
+       gives the path being streamed and the path in each half.
      - run ``reverse`` (four paths, step-71 tones in order 3, 2, 1, 0,
        ``TONE_LOG2`` = 6): stream in the model's order and slowest path
        against the limit

@@ -55,7 +55,7 @@ in both modes and wrote the views (`runs/signoff_37.rst`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles | path 0: 2,987 cycles; path 3 of four: about 11,900 (estimate, review finding 14) | bench, `+test=workload` |
+| Path processing at two lanes | at most 9,000 cycles | slowest of four paths: 8,541 cycles on the revised schedule (review findings 14 and 15); run 37's layout has the first schedule, about 11,765 by the schedule estimate | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
 | Core clock, setup at slow corner | 6.944 ns | met, WNS +0.118 ns | run 37, sign-off slack check |
@@ -246,10 +246,10 @@ Open:
 - CI failed once, on commit 2567972, in the mutants check's run with no
   mutant on, and that failure was not repeated here (section Tests). Its
   cause is not known.
-- Path 3 of a four-path procedure ends about 11,900 cycles after its own
-  last tone, against 9,000, because the paths are processed one after
-  another (review finding 14, an estimate from the schedule). The bench
-  figure measures path 0 only.
+- The revised schedule of review findings 14 and 15 brings the slowest
+  path of the four-path workload to 8,541 cycles on the RTL, against
+  9,000. It has been synthesized but not laid out, so the layout of run 37
+  still holds the first schedule.
 - The sign-off command's DRC ran 862 rules with no violation but did not
   run the density rules, so metal and active density are not judged. The
   TopMetal1 straps cover about 12% of the block, below the kit's minimum
