@@ -55,7 +55,7 @@ in both modes and wrote the views (`runs/signoff_37.rst`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles | slowest of four paths: 8,541 cycles on the revised schedule (review findings 14 and 15); run 37's layout has the first schedule, about 11,765 by the schedule estimate | bench, `+test=workload` |
+| Path processing at two lanes | at most 9,000 cycles | slowest of four paths: 8,541 cycles on the revised schedule (review findings 14 and 15); the first schedule measured 11,765 (bench on d308881) and is in run 37's layout | bench, `+test=workload` |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
 | Core clock, setup at slow corner | 6.944 ns | met, WNS +0.118 ns | run 37, sign-off slack check |
