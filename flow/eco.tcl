@@ -76,6 +76,31 @@ proc report_slack {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# ---- signal nets over the fan-out limit ----------------------------------------------
+# Defined ahead of the check below, which a round with nothing else to mend
+# reaches first (run 39).
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc wide_nets {block limit} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $limit} { lappend nets $net }
+  }
+  return $nets
+}
+
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
@@ -193,13 +218,6 @@ proc load_groups {net driver limit} {
   return $groups
 }
 
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 # ---- clock buffers over the fan-out limit --------------------------------------------
 # The tree builder left four buffers behind the correlator bank's clock gates
 # with 16 sinks each against the kit's limit of 8 (run 10).  Each such buffer
@@ -285,21 +303,6 @@ proc split_slow_nets {block limit cell} {
 # (ECO_WIDE_NETS): made in the first round of run 34, it changed that round's
 # repair and reroute, and the second round's reroute left setup at -0.242 ns
 # on a register-file clock gate where run 33 had ended at +0.118 ns.
-proc wide_nets {block limit} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    set driver [driver_iterm $net]
-    if {$driver eq ""} continue
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-    }
-    if {$loads > $limit} { lappend nets $net }
-  }
-  return $nets
-}
-
 proc split_wide_nets {block limit cell} {
   set master [[ord::get_db] findMaster $cell]
   set made   0
