@@ -101,6 +101,42 @@ proc wide_nets {block limit} {
   return $nets
 }
 
+# ---- registers on clock trunk nets -----------------------------------------------
+# The tree builder can leave a register on a net that also drives leaf
+# buffers, at the end of a long trunk wire: in run 39 one drift unit flop
+# sat 400 um from its driver with a clock slew of 469 ps at the typical
+# corner, against sign-off's 150.  Each register on a trunk net whose clock
+# slew exceeds LIMIT at a loaded corner gets a buffer of its own beside it,
+# on the trunk net, like the leaf buffers there.  The slow corner reads
+# above the typical one, and of the 36 registers on trunk nets in run 39
+# only that flop read over 0.15 ns there (0.523 ns, the next 0.130 ns).
+proc trunk_sinks {block limit} {
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    set leaves 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        incr leaves
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $limit} {
+          lappend registers $iterm
+        }
+      }
+    }
+    if {$leaves > 0} {
+      lappend sinks {*}$registers
+    }
+  }
+  return $sinks
+}
+
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
@@ -116,6 +152,7 @@ if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0
+    && [llength [trunk_sinks [ord::get_db_block] 0.15]] == 0
     && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
@@ -249,6 +286,20 @@ proc split_clock_fanout {block limit} {
     }
   }
   utl::info FLW 964 "$made clock buffer twins for sinks over fan-out $limit"
+  return $made
+}
+
+proc buffer_trunk_sinks {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set made 0
+  foreach iterm [trunk_sinks $block 0.15] {
+    set inst [$iterm getInst]
+    set loc  [$inst getLocation]
+    drive_group $block $master [$iterm getNet] [list [list {*}$loc $iterm]] \
+      "[$inst getName]_clock" CLOCK $loc
+    incr made
+  }
+  utl::info FLW 981 "$made registers on clock trunk nets get a buffer of their own"
   return $made
 }
 
@@ -437,6 +488,7 @@ foreach inst $off_row {
 repair_design_helper
 split_slow_nets $block 8 sg13g2_buf_4
 split_clock_fanout $block 8
+buffer_trunk_sinks $block sg13g2_buf_4
 if {[env_flag ECO_WIDE_NETS]} {
   split_wide_nets $block 8 sg13g2_buf_2
 }
