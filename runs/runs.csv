@@ -61,3 +61,10 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 37,signoff,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,make signoff RECORD=1 from an empty build folder in 2 h 57 min (flow on 31d1d03; sign-off and views on 9dabe42 with equal design and flow files): SIGNOFF OPEN; 28 checks pass; rtl open on its tool row; DRC 862 rules 0 violations (runs/signoff_37.rst)
 37,release,44574dc,67945,,,1157099,1995.8 x 1247.4,57.3,0.118,0,0.047,,0,signoff run --release on run 37's database and commit 9dabe42: SIGNOFF FAIL; 29 checks pass; rtl fails since a release honours no pending row; DRC ran 590 rules without the kit's extra rules (runs/signoff_37.rst)
 37,ci,9b4da48,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 6 min 20 s
+38,synth,9f6f5e8,,,,,,,,,,,,"rtl check on the synthesized netlist: 632 of 8,700 next states differ (run 37's netlist), 28 with the arrays mapped without the memory optimizer, 4 with the tone unit's single register, 0 with the Booth constant's bit 32 moved to M2 (runs/rtl_38.rst)"
+38,place,1b6ad7d,,,,,,,-0.005,-0.007,-0.035,,,"bus pins in bit order on commit dab1e20's netlist: make place, setup -0.005 ns against -0.003 ns before, wire +0.57%, clock-tree repair +0.103 / +0.050 ns; floorplan check 66 passed (runs/pins_38.rst)"
+38,bench,ca1e46d,,,,,,,,,,,,"four-path workload: slowest path 11,765 cycles on the first schedule (ac7d346), 8,541 on the revised one, reverse path order 5,139 (10fa427); phase report per schedule (runs/schedule_38.rst)"
+38,probe,dab1e20,,,,,,,,,,,0,"run 37's final database refilled with 63,413 decap cells: drc 862 rules 0 markers, lvs, routing, placement and grid pass (runs/decap_37.rst)"
+38,test,ac7d346,,,,,,,,,,,,"make test: the mutants check's no-mutant run failed once with CI's line (write 0x0004 answered SLVERR at cycle 44), its Yosys read had dropped the CSR write-decode table; the next make test passed (runs/mutants_38.rst)"
+38,ci,e7502ae,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 9 min 34 s beside run 39's global and detailed route
+39,signoff,76c1962,,,,,1995.8 x 1247.4,,0.073,,0.050,,,"make signoff RECORD=1 from an empty build folder: the second ECO round stopped on a script error (wide_nets called before its definition); sign-off on the first round's database failed electrical (fan-out 15 in shift mode, 300.1 fF) and clocks (468.7 ps clock slew at typical), 26 checks passed including rtl on the final netlist; stopped in the DRC (runs/signoff_39.rst)"
