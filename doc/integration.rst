@@ -20,17 +20,19 @@ supplies.
 The figures in these notes come from run 37, the layout of release 1.0:
 one ``make signoff`` from an empty build folder, which built the block
 from the sources, ran the whole sign-off command on it in both modes and
-wrote the views. The block is not signed off (section 9). The outline that
-run 37 built is given in the following table, in um from the die's
+wrote the views. The outline, the pins, the clock figures of section 4
+and the fill of section 7 come from the final database of run 40, a later
+run of the flow at commit dd4075b. The block is not signed off (section 9).
+The outline of run 40 is given in the following table, in um from the die's
 south-west corner.
 
 =====================  ==========================
-Item                   Run 37
+Item                   Run 40
 =====================  ==========================
 die                    2,036.16 x 1,292.76 um
 core                   1,995.84 x 1,247.40 um
 core origin            (20.16, 22.68) um
-placed cells           67,945
+placed cells           68,113
 signal layers          Metal1 to Metal5
 supply pins            TopMetal1
 left to the chip       TopMetal2
@@ -63,8 +65,8 @@ serve.
 The tables of this section list the ports of each edge in their order along
 it, with the end that holds bit 0 of each bus and the pin centres in um from
 the die's south-west corner, from bit 0 to the highest bit. The positions
-are those that the flow placed at commit 1b6ad7d (``make pin-report`` on the
-placed database). The LEF view gives each pin.
+are those of run 40's final database at commit dd4075b (``make pin-report``).
+The LEF view gives each pin.
 
 The block was timed with an ``sg13g2_buf_4`` driving each input and a load
 of 10 fF on each output, 20 fF on the ``res_*``, ``ts_strobe`` and
@@ -80,29 +82,29 @@ the following table from west to east.
 ====================  ===  ========  ========================
 Port                  Dir  Bit 0     x (um)
 ====================  ===  ========  ========================
+``rst_fabric_n``      in             815.52
 ``axi_wstrb[3:0]``    in   west end  818.40 to 821.28
 ``axi_arprot[2:0]``   in   west end  834.72 to 836.64
 ``axi_wdata[31:0]``   in   west end  845.28 to 875.04
-``axi_rdata[31:0]``   out  west end  876.00 to 905.76
-``rst_fabric_n``      in             906.72
-``axi_irq``           out            924.00
+``axi_rdata[31:0]``   out  west end  906.72 to 936.48
 ``axi_awprot[2:0]``   in   west end  1,026.72 to 1,028.64
-``axi_rresp[1:0]``    out  west end  1,081.44 to 1,082.40
-``axi_bresp[1:0]``    out  west end  1,096.80 to 1,097.76
-``axi_bready``        in             1,112.16
-``axi_bvalid``        out            1,113.12
-``axi_araddr[15:0]``  in   west end  1,114.08 to 1,128.48
-``axi_awaddr[15:0]``  in   west end  1,129.44 to 1,143.84
-``axi_arvalid``       in             1,144.80
-``axi_rready``        in             1,148.64
-``axi_rvalid``        out            1,165.92
-``axi_arready``       out            1,179.36
-``axi_awvalid``       in             1,180.32
-``axi_wvalid``        in             1,181.28
-``axi_wready``        out            1,183.20
-``axi_awready``       out            1,184.16
-``clk_fabric``        in             1,211.04
-``rst_core_n``        in             1,219.68
+``axi_rresp[1:0]``    out  west end  1,066.08 to 1,067.04
+``axi_bresp[1:0]``    out  west end  1,081.44 to 1,082.40
+``axi_rready``        in             1,089.12
+``axi_arvalid``       in             1,096.80
+``axi_bready``        in             1,099.68
+``axi_rvalid``        out            1,102.56
+``axi_bvalid``        out            1,116.00
+``axi_wready``        out            1,123.68
+``axi_irq``           out            1,124.64
+``axi_awready``       out            1,125.60
+``axi_arready``       out            1,126.56
+``axi_awvalid``       in             1,127.52
+``axi_wvalid``        in             1,128.48
+``axi_araddr[15:0]``  in   west end  1,129.44 to 1,143.84
+``axi_awaddr[15:0]``  in   west end  1,144.80 to 1,159.20
+``rst_core_n``        in             1,215.84
+``clk_fabric``        in             1,219.68
 ``clk_core``          in             1,220.64
 ====================  ===  ========  ========================
 
@@ -119,17 +121,17 @@ The south edge (y = 0) carries the scan and BIST ports on Metal2, west of
 ===================  ===  ========  ================
 Port                 Dir  Bit 0     x (um)
 ===================  ===  ========  ================
-``scan_en``          in             38.88
-``bist_addr[7:0]``   in   west end  324.96 to 331.68
+``scan_en``          in             51.36
+``bist_addr[7:0]``   in   west end  363.36 to 370.08
 ``bist_dout[63:0]``  out  west end  516.96 to 577.44
-``scan_in[7:0]``     in   west end  586.08 to 592.80
+``scan_out[7:0]``    out  west end  586.08 to 592.80
 ``bist_din[63:0]``   in   west end  647.52 to 708.00
-``bist_sel[2:0]``    in   west end  708.96 to 710.88
-``test_mode``        in             713.76
-``bist_wen``         in             714.72
-``bist_en``          in             715.68
-``scan_out[7:0]``    out  west end  716.64 to 723.36
-``bist_ren``         in             724.32
+``scan_in[7:0]``     in   west end  708.96 to 715.68
+``bist_sel[2:0]``    in   west end  716.64 to 718.56
+``bist_ren``         in             721.44
+``bist_wen``         in             722.40
+``bist_en``          in             723.36
+``test_mode``        in             724.32
 ===================  ===  ========  ================
 
 2.3 West edge
@@ -141,13 +143,13 @@ SRAMs. Its ports are given in the following table from south to north.
 ================  ===  =========  ================
 Port              Dir  Bit 0      y (um)
 ================  ===  =========  ================
-``iq_sync``       in              469.98
-``iq_i[11:0]``    in   south end  539.70 to 548.94
-``iq_q[11:0]``    in   south end  549.78 to 559.02
-``iq_tone``       in              637.14
-``iq_valid``      in              638.82
-``iq_step[6:0]``  in   south end  657.30 to 662.34
-``iq_ant[1:0]``   in   south end  667.38 to 668.22
+``iq_sync``       in              466.62
+``iq_q[11:0]``    in   south end  539.70 to 548.94
+``iq_i[11:0]``    in   south end  549.78 to 559.02
+``iq_tone``       in              638.82
+``iq_valid``      in              639.66
+``iq_step[6:0]``  in   south end  651.42 to 656.46
+``iq_ant[1:0]``   in   south end  673.26 to 674.10
 ``iq_chan[6:0]``  in   south end  704.34 to 709.38
 ================  ===  =========  ================
 
@@ -165,7 +167,7 @@ Port                Dir  Bit 0      y (um)
 ``res_valid``       out             343.14
 ``res_ready``       in              343.98
 ``res_last``        out             344.82
-``ts_strobe``       out             569.94
+``ts_strobe``       out             546.42
 ==================  ===  =========  ================
 
 2.5 Keep-outs
@@ -437,9 +439,11 @@ the kit's, and the block's DRC and LVS did not check them.
 =========================
 
 Metal fill and density are left to the chip, over the block's area as well.
-The block's GDS holds the standard cells with filler cells
-(``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decoupling cells), the wiring
-and the SRAMs, and no metal or active fill shapes. The TopMetal1 straps
+The block's GDS holds the standard cells, the cells that fill the rows, the
+wiring and the SRAMs, and no metal or active fill shapes. The rows are
+filled with decoupling cells ahead of filler cells. Run 40's final database
+(commit dd4075b) holds 51,734 ``sg13g2_decap_8``, 11,503 ``sg13g2_decap_4``,
+16,344 ``sg13g2_fill_2`` and 18,556 ``sg13g2_fill_1``. The TopMetal1 straps
 cover about 12% of the block's area. What run 37's physical checks judged
 is given in the following table.
 
