@@ -282,25 +282,25 @@ The block times the paths between the two domains as synchronous, with the
 edges aligned at the ports and the setup uncertainty of specification
 section 10. These paths lie inside the block and are not in its Liberty
 views. The chip's timing therefore does not see an offset between the two
-ports, which stand 9.60 um apart on the north edge (200.64 um in run 37). The offset that the
-block tolerates was measured on run 37's final database with sign-off's
-extraction and the constraints of commit 9dabe42, by moving the source
-latency of ``clk_fabric`` against ``clk_core`` with one corner loaded at a
-time. The following table gives, for each check between the domains, the
+ports, which stand 0.96 um apart on the north edge in run 40. The offset
+that the block tolerates was measured on run 40's final database with
+sign-off's extraction and the constraints of commit dd4075b, by moving the
+source latency of ``clk_fabric`` against ``clk_core`` with one corner loaded
+at a time. The following table gives, for each check between the domains, the
 worst slack with the edges aligned, which is also the offset at which that
 slack reaches zero.
 
 =========  ===============  ======  =========  ===============================
 Check      Direction        Corner  Slack      ``clk_fabric`` may arrive
 =========  ===============  ======  =========  ===============================
-setup      core to fabric   slow    0.466 ns   up to 0.466 ns early
-hold       core to fabric   fast    0.775 ns   up to 0.775 ns late
-setup      fabric to core   slow    4.404 ns   up to 4.404 ns late
-hold       fabric to core   fast    0.061 ns   up to 0.061 ns early
+setup      core to fabric   slow    0.587 ns   up to 0.587 ns early
+hold       core to fabric   fast    0.751 ns   up to 0.751 ns late
+setup      fabric to core   slow    4.068 ns   up to 4.068 ns late
+hold       fabric to core   fast    0.062 ns   up to 0.062 ns early
 =========  ===============  ======  =========  ===============================
 
 The rising edge of ``clk_fabric`` must therefore reach its port between
-0.061 ns before and 0.775 ns after the matching rising edge of ``clk_core``
+0.062 ns before and 0.751 ns after the matching rising edge of ``clk_core``
 at its port, beyond the clock uncertainty that the block already holds. Both
 limits are hold checks on paths of the bridge (``u_bridge/req_q`` to
 ``u_bridge/bus_req``, and ``u_bridge/resp`` to ``u_csr_bank/read_latch_q``).
@@ -317,29 +317,30 @@ the block therefore need their clock edge at the port's edge plus that
 insertion delay. The following table gives, for each clock and interface in
 the functional mode, the number of port registers, the least, median and
 largest insertion delay from the clock port to their clock pins, and their
-skew, as ``make clock-report`` measured them on run 37's final database with
-sign-off's extraction. The typical corner was not measured.
+skew, as ``make clock-report`` measured them on run 40's final database
+(commit dd4075b) with sign-off's extraction. The typical corner was not
+measured.
 
 ==============  =============  =======  =========  =========================  =========
 Clock           Registers      Corner   Count      Delay min / median / max   Skew
 ==============  =============  =======  =========  =========================  =========
-``clk_core``    IQ, west       slow     43         2.417 / 2.423 / 2.428 ns   0.010 ns
-``clk_core``    results, east  slow     73         2.312 / 2.315 / 2.502 ns   0.190 ns
-``clk_core``    BIST, south    slow     149        2.362 / 2.432 / 2.484 ns   0.122 ns
-``clk_core``    all            slow     7,906      2.243 / 2.453 / 2.957 ns   0.714 ns
-``clk_fabric``  AXI, north     slow     109        0.921 / 0.936 / 0.973 ns   0.052 ns
-``clk_fabric``  all            slow     459        0.808 / 0.938 / 0.973 ns   0.165 ns
-``clk_core``    IQ, west       fast     43         1.051 / 1.053 / 1.056 ns   0.006 ns
-``clk_core``    results, east  fast     73         1.003 / 1.006 / 1.094 ns   0.090 ns
-``clk_core``    BIST, south    fast     149        1.041 / 1.059 / 1.083 ns   0.042 ns
-``clk_core``    all            fast     7,906      0.979 / 1.069 / 1.416 ns   0.437 ns
-``clk_fabric``  AXI, north     fast     109        0.392 / 0.401 / 0.423 ns   0.031 ns
-``clk_fabric``  all            fast     459        0.344 / 0.403 / 0.423 ns   0.080 ns
+``clk_core``    IQ, west       slow     43         2.346 / 2.352 / 2.399 ns   0.053 ns
+``clk_core``    results, east  slow     73         2.355 / 2.370 / 2.404 ns   0.050 ns
+``clk_core``    BIST, south    slow     149        2.345 / 2.399 / 2.499 ns   0.155 ns
+``clk_core``    all            slow     7,915      2.217 / 2.397 / 2.719 ns   0.502 ns
+``clk_fabric``  AXI, north     slow     109        0.888 / 1.016 / 1.042 ns   0.155 ns
+``clk_fabric``  all            slow     459        0.849 / 1.005 / 1.042 ns   0.193 ns
+``clk_core``    IQ, west       fast     43         1.028 / 1.030 / 1.039 ns   0.011 ns
+``clk_core``    results, east  fast     73         1.035 / 1.039 / 1.051 ns   0.017 ns
+``clk_core``    BIST, south    fast     149        1.026 / 1.051 / 1.106 ns   0.080 ns
+``clk_core``    all            fast     7,915      0.976 / 1.050 / 1.297 ns   0.321 ns
+``clk_fabric``  AXI, north     fast     109        0.385 / 0.438 / 0.472 ns   0.087 ns
+``clk_fabric``  all            fast     459        0.359 / 0.433 / 0.472 ns   0.113 ns
 ==============  =============  =======  =========  =========================  =========
 
-The latest ``clk_core`` register of the block is a tone-unit register
-(``u_tone_unit/write_data_q``), not a port register; of the interfaces, the
-result stream on the east edge carries the widest spread. The hand-off SDC
+The latest ``clk_core`` register of the block is a drift-unit register
+(``u_drift_unit/imag_acc_q``), not a port register. Of the interfaces, the
+BIST ports on the south edge carry the widest spread. The hand-off SDC
 names the register nearest each clock's mean arrival as its reference
 (``make views``).
 
