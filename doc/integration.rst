@@ -180,7 +180,7 @@ Chip signals routed on TopMetal2 over the block are therefore not in its
 timing figures. The power ring lies between the core and the die edge
 (section 3.1).
 
-The SRAMs of run 37 stand as given in the following table. A soft placement
+The SRAMs of run 40 stand as given in the following table, in the same places as in run 37. A soft placement
 blockage fills the 80 um channel between ``u_cov`` and ``u_mag`` and
 concerns only the block's own placement.
 
@@ -204,8 +204,8 @@ SRAM               Orientation  Box (um)
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
 Its supply pins are its TopMetal1 straps and the west and east sides of its
 power ring, all running north-south. Specification section 9 describes the
-grid behind them. The pins as built in run 37 are given in the following
-table, with x measured from the die's west edge.
+grid behind them. The pins as built in run 40, the same as in run 37, are given in the
+following table, with x measured from the die's west edge.
 
 =====  ====================  ===========================  ==================
 Net    Pins                  Centre x (um)                y (um)
@@ -225,8 +225,7 @@ section 7). The IR figure of section 3.3 assumes a VDD and a VSS
 strap in every 100 um of height, at the heights of the following table, and
 an ideal supply at each crossing. ``scripts/power_sources.tcl`` derives
 these feed points from the final database (``make power-sources``), and
-on run 37's database it wrote the points that its IR analysis used
-unchanged.
+on run 40's database it wrote the same points that its IR analysis used.
 
 =====  ===================================  ====  ===========
 Net    Strap centre y (um)                  Rows  Feed points
@@ -244,15 +243,16 @@ the same pitch were not analysed.
 The static drops of the levels of a hierarchy add, so the chip's grid may
 use only what the block leaves of the limit of 3% per rail (specification
 section 9). The chip's share runs from its supply to the crossings of
-section 3.2, TopVia2 included. Run 37 measured the block's drop at
-the slow corner (1.08 V) with the power of section 8, which leaves the chip
-the following share.
+section 3.2, TopVia2 included. Run 40 measured the block's drop at
+the slow corner (1.08 V) with the power of section 8, on the four-path
+workload, which leaves the chip the following share. Run 37, on the
+one-path workload, had measured 0.089% on VDD and 0.107% on VSS.
 
 =====  ====================  ==============================
-Rail   Block, run 37         Left to the chip's grid
+Rail   Block, run 40         Left to the chip's grid
 =====  ====================  ==============================
-VDD    0.089% (0.97 mV)      2.911% (31.4 mV)
-VSS    0.107% (1.16 mV)      2.893% (31.2 mV)
+VDD    0.102% (1.10 mV)      2.898% (31.3 mV)
+VSS    0.101% (1.09 mV)      2.899% (31.3 mV)
 =====  ====================  ==============================
 
 The drop inside the SRAMs is not included, because they enter the analysis
@@ -521,19 +521,21 @@ The following were not run or not judged in run 37:
 The register file of the processing core has four lane read ports, a load
 port and a store port, and operand A of lane 1 can come from the bypass
 of the lanes' write-back registers (specification section 6). The following
-table gives the worst setup slack of each at the slow corner on run 37's
-database (commit 9dabe42) with sign-off's slow-corner parasitics, as
+table gives the worst setup slack of each at the slow corner on run 40's
+database (commit dd4075b) with sign-off's slow-corner parasitics, as
 ``make rf-ports`` reports it. These paths lie inside the block; the table
-shows where its setup margin sits.
+shows where its setup margin sits. Read port 0 feeds operand A through the
+multiplexer that doubles covariance-copy words (specification section
+6.1), which took it from +1.562 ns in run 37 to +0.146 ns.
 
 ===============================  ====  ==========
 Port                             Bits  Slack
 ===============================  ====  ==========
-read port 0, lane 0 ``rd_a_q``   32    +1.562 ns
-read port 1, lane 0 ``rd_b_q``   32    +0.435 ns
-read port 2, lane 1 ``rd_a_q``   32    +0.730 ns
-read port 3, lane 1 ``rd_b_q``   32    +0.648 ns
-store port ``store_q``           64    +0.118 ns
-load port ``load_q``             32    +1.726 ns
-bypass, ``wb_q`` to ``rd_*_q``   128   +3.493 ns
+read port 0, lane 0 ``rd_a_q``   32    +0.146 ns
+read port 1, lane 0 ``rd_b_q``   32    +0.099 ns
+read port 2, lane 1 ``rd_a_q``   32    +0.308 ns
+read port 3, lane 1 ``rd_b_q``   32    +0.243 ns
+store port ``store_q``           64    +0.204 ns
+load port ``load_q``             32    +1.019 ns
+bypass, ``wb_q`` to ``rd_*_q``   128   +3.765 ns
 ===============================  ====  ==========

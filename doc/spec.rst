@@ -670,10 +670,10 @@ the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
 layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
 on each side for about 2.5 um.
 
-Run 37 measured a static drop of 0.089% on VDD and 0.107% on VSS at the slow
-corner's power on the bench workload (53.38 mW), fed at the crossings of
-TopMetal2 straps every 100 um (run 33: 0.089% and 0.108%; run 16: 0.11% and
-0.18% at 53.63 mW). The SRAMs enter that analysis as their
+Run 40 measured a static drop of 0.102% on VDD and 0.101% on VSS at the slow
+corner's power on the four-path workload (57.9 mW), fed at the crossings of
+TopMetal2 straps every 100 um (run 37, on the one-path workload: 0.089% and
+0.107% at 53.38 mW; run 16: 0.11% and 0.18% at 53.63 mW). The SRAMs enter that analysis as their
 abstracts, which draw their current at their Metal4 supply pins, so the drop
 inside them is not included and the figures are estimates there.
 
@@ -806,7 +806,9 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
    estimates the repair timed new fan-out buffers with no wire (run 13).
 4. Repairs slew, capacitance and fan-out; buffers by position every net
    that the design repair cannot buffer; gives each clock buffer over
-   fan-out 8 a twin on the same input; in the last round, buffers by
+   fan-out 8 a twin on the same input; gives each register on a clock trunk
+   net whose clock slew exceeds 0.15 ns a buffer of its own (run 39 found
+   one at 469 ps at the typical corner); in the last round, buffers by
    position every signal net over fan-out 8 whatever the mode, since the
    flow times its own mode with ``test_mode`` low, where the core reset's
    shared test-mode selection is constant (run 33 found it driving 15 loads
@@ -839,3 +841,14 @@ reports at each corner's RC (``flow/final_timing.tcl``) equalled sign-off's
 setup figure. Run 37, one ``make signoff`` from an empty build folder with
 the last round's fan-out split, repeated each of these figures
 (``runs/signoff_37.rst``).
+
+On the RTL of the revised schedule the first round of run 39 closed setup
+and hold on sign-off's extraction, and its second round, with only the
+fan-out split left to make, stopped on a procedure that the script defined
+after the check that calls it (``runs/signoff_39.rst``). The same run left
+one register on a trunk net of the clock tree, 400 um from its driver, at a
+clock slew of 469 ps against sign-off's 150 ps. Each round now gives such a
+register, where its clock slew exceeds 0.15 ns at a loaded corner, a buffer
+of its own beside it. In run 40 the first round found the one register and
+left setup +0.046 ns and hold -0.076 ns on sign-off's extraction, and the
+second split the two wide nets and repaired hold (``runs/signoff_40.rst``).
