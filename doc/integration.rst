@@ -17,12 +17,11 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-The figures in these notes come from run 37, the layout of release 1.0:
-one ``make signoff`` from an empty build folder, which built the block
-from the sources, ran the whole sign-off command on it in both modes and
-wrote the views. The outline, the pins, the clock figures of section 4
-and the fill of section 7 come from the final database of run 40, a later
-run of the flow at commit dd4075b. The block is not signed off (section 9).
+The figures in these notes come from run 40, the layout of release 1.1
+at commit dd4075b: the flow from the sources to GDS, the whole sign-off
+command in both modes and the views. Where a section gives a figure of
+run 37, the layout of release 1.0, it says so. The block is not signed off
+(section 9).
 The outline of run 40 is given in the following table, in um from the die's
 south-west corner.
 
@@ -180,9 +179,10 @@ Chip signals routed on TopMetal2 over the block are therefore not in its
 timing figures. The power ring lies between the core and the die edge
 (section 3.1).
 
-The SRAMs of run 40 stand as given in the following table, in the same places as in run 37. A soft placement
-blockage fills the 80 um channel between ``u_cov`` and ``u_mag`` and
-concerns only the block's own placement.
+The SRAMs of run 40 stand as given in the following table, in the same
+places as in run 37. A soft placement blockage fills the 80 um channel
+between ``u_cov`` and ``u_mag`` and concerns only the block's own
+placement.
 
 =================  ===========  ============================================
 SRAM               Orientation  Box (um)
@@ -204,8 +204,9 @@ SRAM               Orientation  Box (um)
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
 Its supply pins are its TopMetal1 straps and the west and east sides of its
 power ring, all running north-south. Specification section 9 describes the
-grid behind them. The pins as built in run 40, the same as in run 37, are given in the
-following table, with x measured from the die's west edge.
+grid behind them. The pins as built in run 40, the same as in run 37,
+are given in the following table, with x measured from the die's west
+edge.
 
 =====  ====================  ===========================  ==================
 Net    Pins                  Centre x (um)                y (um)
@@ -389,25 +390,25 @@ are taken from the ports directly.
 
 All flops are scan flops, in eight chains that the flow stitches by clock
 domain and location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
-The chains of run 37 are given in the following table. The flow records
+The chains of run 40 are given in the following table. The flow records
 each chain's flop order in ``scan_chains.txt`` with its placement results.
 
 =======  ==============  ===============
-Chain    Clock           Flops, run 37
+Chain    Clock           Flops, run 40
 =======  ==============  ===============
-0 to 6   ``clk_core``    1,129 or 1,130
+0 to 6   ``clk_core``    1,130 or 1,131
 7        ``clk_fabric``  459
 =======  ==============  ===============
 
 For shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run
 at 25 MHz (40 ns) from the tester. ``scan_en`` opens the clock gates and
 selects the flops' scan inputs, and ``test_mode`` takes the domain resets
-from the ports (specification section 7.3). The longest chain needs 1,130
+from the ports (specification section 7.3). The longest chain needs 1,131
 shift cycles. The scan ports were timed with a quarter of their clock's
 period as input and output delay, which is 10 ns in the shift mode.
 
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the
-timed modes. In run 37 a 1,258-bit pattern was shifted through each chain
+timed modes. In run 40 a 1,259-bit pattern was shifted through each chain
 of the final netlist in simulation without an error. No fault list and no
 test patterns exist yet.
 
@@ -432,7 +433,7 @@ protocol runs on the rising edges of ``clk_core`` as follows:
 
 The BIST ports were timed with 2.8 ns of input and output delay from the
 mean arrival of ``clk_core``, the budget of the IQ inputs. The bench run
-``bist`` exercises the protocol and passed in run 37, on the RTL and on the
+``bist`` exercises the protocol and passed in run 40, on the RTL and on the
 synthesized and final netlists. The SRAMs' insides are
 the kit's, and the block's DRC and LVS did not check them.
 
@@ -445,75 +446,75 @@ wiring and the SRAMs, and no metal or active fill shapes. The rows are
 filled with decoupling cells ahead of filler cells. Run 40's final database
 (commit dd4075b) holds 51,734 ``sg13g2_decap_8``, 11,503 ``sg13g2_decap_4``,
 16,344 ``sg13g2_fill_2`` and 18,556 ``sg13g2_fill_1``. The TopMetal1 straps
-cover about 12% of the block's area. What run 37's physical checks judged
+cover about 12% of the block's area. What run 40's physical checks judged
 is given in the following table.
 
 ===================  ==================================================
-Check                Run 37
+Check                Run 40
 ===================  ==================================================
 DRC, the kit's deck  862 rules on the GDS, no violation
 density rules        not run
 SRAM interiors       not checked, the kit's macros as black boxes
 antenna              pass
-LVS                  pass, 308,411 instances, 68,124 nets and 398 ports
+LVS                  pass, 166,256 instances, 68,328 nets and 398 ports
                      compared, SRAMs as black boxes
 ===================  ==================================================
 
 8. Power
 ========
 
-Run 37 gave the following power at the slow corner (1.08 V, 125 C) in the
-functional mode, on the bench workload (``+test=workload``, 187.6 us) and
-with sign-off's slow-corner extraction. The activity comes from a
+Run 40 gave the following power at the slow corner (1.08 V, 125 C) in the
+functional mode, on the bench workload (``+test=workload``, four paths,
+258.5 us) and with sign-off's slow-corner extraction. Run 37 had read
+53.38 mW on the one-path workload of release 1.0. The activity comes from a
 simulation without cell delays, which leaves glitch power out. The SRAMs'
 share comes from the kit's Liberty at that corner.
 
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-clock network          29.05
-sequential cells       22.87
-combinational cells    1.28
-SRAMs                  0.18
-total                  53.38
+clock network          30.25
+sequential cells       24.07
+combinational cells    2.89
+SRAMs                  0.71
+total                  57.91
 =====================  ==========
 
-Of the total, 42.47 mW is internal power, 10.83 mW switching power and
-0.08 mW leakage. The workload takes 10.01 uJ.
+Of the total, 45.13 mW is internal power, 12.69 mW switching power and
+0.09 mW leakage. The workload takes 14.97 uJ.
 
 9. What is not signed off
 =========================
 
-Run 37 ended SIGNOFF OPEN. The sign-off command passed 28 checks, found
-nothing to judge in five, and left rtl open against its row in
-``signoff/pending``. Every timing and electrical check passed at every
-corner in both modes: setup +0.118 ns at the slow corner, hold +0.047 ns at
-the fast corner, recovery +1.052 ns and removal +0.209 ns, with no pin over
-its slew, capacitance or fan-out limit. The release run of the sign-off
-command on the same database ended SIGNOFF FAIL on the rtl check alone,
-since a release does not honour a pending row.
+Run 40 ended SIGNOFF FAIL. The sign-off command passed 29 checks, found
+nothing to judge in four, and failed electrical on one item. Every timing
+check passed at every corner in both modes: setup +0.043 ns at the slow
+corner, hold +0.015 ns at the fast corner and +0.087 ns at the typical,
+recovery +0.476 ns and removal +0.358 ns. The rtl check passed on the final
+netlist. The release run of the sign-off command on the same database
+ended SIGNOFF FAIL on the same item.
 
 ==========================  =======  =====================================
-Item                        Corner   Run 37
+Item                        Corner   Run 40
 ==========================  =======  =====================================
-RTL against the netlist              632 of 8,700 next states reported
-                                     different
+capacitance of the buffer   slow     300.1 fF against 300 fF, both modes
+driving ``res_data[19]``
 ==========================  =======  =====================================
 
-The rtl item is a fault of the sign-off command's comparison, recorded as
-such in ``signoff/pending``. The project's own RTL-against-netlist
-simulation of both lanes and the tone unit, the units that the reported
-next states belong to, finds every output and register bit equal in every
-cycle, and the bench passes on the synthesized and final netlists.
+The ``res_data`` port registers and their output buffers stand 950 to
+1,760 um from their pins on the east edge, so each buffer drives the whole
+wire. The item stands in ``signoff/pending``. The chip sees the output
+delay of section 2 within its budget (output setup +1.334 ns at slow), so
+the item concerns the buffer's own limit.
 
-The following were not run or not judged in run 37:
+The following were not run or not judged in run 40:
 
 - the metal and active density rules (section 7),
 - the interiors of the SRAMs in DRC and LVS,
 - timing of the scan capture, and any fault list or test patterns
   (section 6.1),
 - dynamic IR drop, since the drop of section 3.3 is static,
-- the offset between the clock ports that the block tolerates (section 4.1).
+- the typical corner of the clock-port offset (section 4.1).
 
 10. Register-file ports
 =======================
