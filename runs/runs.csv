@@ -70,3 +70,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 39,signoff,76c1962,,,,,1995.8 x 1247.4,,0.073,,0.050,,,"make signoff RECORD=1 from an empty build folder: the second ECO round stopped on a script error (wide_nets called before its definition); sign-off on the first round's database failed electrical (fan-out 15 in shift mode, 300.1 fF) and clocks (468.7 ps clock slew at typical), 26 checks passed including rtl on the final netlist; stopped in the DRC (runs/signoff_39.rst)"
 40,signoff,dd4075b,68113,,,,1995.8 x 1247.4,57.4,0.043,0,0.015,,0,"make signoff RECORD=1 in run 39's build folder with its stages up to detailed route kept, ECO to views in 1 h 44 min: SIGNOFF FAIL; 29 checks pass including rtl and goals (path cycles 8,541); electrical fails on 300.1 fF against 300 on the res_data[19] port buffer; views check fails (runs/signoff_40.rst)"
 40,release,dd4075b,68113,,,,1995.8 x 1247.4,57.4,0.043,0,0.015,,0,signoff run --release on run 40's database: SIGNOFF FAIL; 29 checks pass; electrical fails on the same item; DRC ran 590 rules without the kit's extra rules (runs/signoff_40.rst)
+40,ci,274ef1d,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 5 min 39 s

@@ -138,7 +138,8 @@ through global placement with the floorplan check and its self-test and the
 register copies check (`make ci-flow`), then `signoff run --early` on the
 globally placed database. On a global placement the floorplan check leaves
 legality and the supply grid to the detailed placement and says so. CI took
-9 minutes 34 seconds on a clean clone of commit e7502ae with an empty HOME,
+5 minutes 39 seconds on a clean clone of commit 274ef1d with an empty HOME
+on an otherwise idle machine, and 9 minutes 34 seconds on commit e7502ae
 beside run 39's routing. With the flow through the full placement it had
 taken 23.8 and 36.9 minutes.
 
