@@ -233,7 +233,7 @@ and paths are processed in the order of their step-71 tones, so a reverse
 order takes 5,139 (`runs/schedule_38.rst`). The bits of every bus stand in
 order on their edge (`runs/pins_38.rst`), and the fill holds decap cells
 (`runs/decap_37.rst`). The offset between the clock ports that the block
-tolerates was measured on run 37's database (integration notes, section
+tolerates was measured on run 40's database (integration notes, section
 4.1). The flow's final timing at each corner's RC and sign-off's agree on
 setup, and the hand-off views load alone in OpenSTA and give sign-off's
 slack within 2% (`make views-check`; the method is in `runs/views_33.rst`).
@@ -259,10 +259,10 @@ Open:
   about 12% of the block, below the kit's minimum density for that layer,
   which the chip's fill must make up.
 - Scan capture (`scan_en` low, `test_mode` high) is timed in no mode.
-- The clock ports tolerate `clk_fabric` from 0.061 ns early to 0.775 ns
-  late against `clk_core` (run 37's database). The early limit is a hold
-  path of the fabric bridge and is thin; it was not measured again on the
-  final layout.
+- The clock ports tolerate `clk_fabric` from 0.062 ns early to 0.751 ns
+  late against `clk_core` on run 40's database (integration notes, section
+  4.1). The early limit is a hold path of the fabric bridge at the fast
+  corner and is thin. The typical corner was not measured.
 - The path-latency margin is 459 cycles. It holds when firmware releases a
   held result half within 3,299 cycles of `PATH_DONE` and `res_ready` is
   high while a path's first beat waits (specification section 6.3).
