@@ -4,8 +4,9 @@
 
 # Left free, the placer drew the register file north to the sequencer and
 # the IFFT buffers, away from the lanes it feeds, and the read-data paths
-# grew to 1,330 um (run 28).  The box spans u_ifft_pong's width and the rows
-# between the north and south SRAMs, less a macro channel at each end.
+# grew to 1,330 um (run 28).  The box spans u_ifft_pong's width, less the
+# result port strip on the east edge, and the rows between the north and
+# south SRAMs, less a macro channel at each end.
 set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set channel [expr {round($::env(MACRO_CHANNEL) * $dbu)}]
@@ -31,6 +32,16 @@ set core_y0  [[$block getCoreArea] yMin]
 
 set x0 [$box(u_ifft_pong) xMin]
 set x1 [$box(u_ifft_pong) xMax]
+
+# The strip of the result port registers (port_registers.tcl) keeps the
+# east edge.
+set ports [$block findRegion res_ports]
+if {$ports eq "NULL"} {
+  utl::error FLW 955 "no res_ports region ahead of the register-file region"
+}
+foreach strip [$ports getBoundaries] {
+  set x1 [expr {min($x1, [$strip xMin])}]
+}
 set y0 [expr {max([$box(u_cov) yMax], [$box(u_mag) yMax]) + $channel}]
 set y1 [expr {[$box(u_ifft_pong) yMin] - $channel}]
 
