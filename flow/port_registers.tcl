@@ -53,16 +53,17 @@ if {$members == 0} {
 puts [format "Region iq_ports %.2f %.2f %.2f %.2f um, %d cells" \
   [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] $members]
 
-# ---- result port registers --------------------------------------------------------
-# Every output comes from a register beside its pin (specification, timing
-# plan).  Left free, the result port registers sat with the rest of the
-# result stream near x = 960 um, west of the register-file region, and each
-# port buffer drove about 1,050 um of wire to the east edge: 300.1 fF on
-# res_data[19] against 300 (run 40).  The res_valid, res_last and res_data
-# registers, and the cell that drives each one's D input, are bound to a
-# strip along the east edge beside the east pin region.  The register-file
-# region (regions.tcl) stops at the strip's west side.
-set east_depth [expr {round(40.0 * $dbu)}]
+# ---- east port registers ----------------------------------------------------------
+# Every output comes from a register beside its pin.  Left free, the result
+# port registers sat with the rest of the result stream near x = 960 um and
+# each port buffer drove about 1,050 um of wire to the east edge: 300.1 fF on
+# res_data[19] against 300 (run 40).  The timestamp strobe register sat at
+# x = 711 um, 1,324 um from its pin, with the two stages before it beside it.
+# The res_valid, res_last, res_data and ts_strobe registers, and the result
+# stream cell that drives each one's D input, are bound to a strip along the
+# east edge beside the east pin region.  The register-file region
+# (regions.tcl) stops at the strip's west side.
+set strip_depth [expr {round(40.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[regexp {(?:^|[./])(u_mag|u_ifft_pong)[./]u_sram$} [$inst getName] -> wrapper]} {
@@ -74,32 +75,52 @@ foreach wrapper {u_mag u_ifft_pong} {
     utl::error FLW 933 "no placed SRAM in $wrapper"
   }
 }
-set ex1 [$core xMax]
-set ex0 [expr {$ex1 - $east_depth}]
 set ey0 [expr {[$sram(u_mag) yMax] + $channel}]
 set ey1 [expr {[$sram(u_ifft_pong) yMin] - $channel}]
 set ey0 [expr {[$core yMin] + int(ceil(double($ey0 - [$core yMin]) / $row_step)) * $row_step}]
 set ey1 [expr {[$core yMin] + int(floor(double($ey1 - [$core yMin]) / $row_step)) * $row_step}]
 
-set region [odb::dbRegion_create $block res_ports]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $ex0 $ey0 $ex1 $ey1
-set group [odb::dbGroup_create $region res_ports]
-
-# Port registers by name, then the driver of each one's D input when it
-# belongs to the result stream and is not itself a register
-set port_regs {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_proc/u_result_stream/res_(data\\\[[0-9]+\\\]|valid|last)\$} [$inst getName]]} {
-    lappend port_regs $inst
+# Registers found by name: name pattern, count expected
+proc bind_registers {group patterns} {
+  set found {}
+  foreach {pattern expected} $patterns {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        lappend found $inst
+        incr count
+      }
+    }
+    if {$count != $expected} {
+      utl::error FLW 934 "$count registers match $pattern, $expected expected"
+    }
   }
+  foreach inst $found {
+    $group addInst $inst
+  }
+  return $found
 }
-if {[llength $port_regs] != 66} {
-  utl::error FLW 934 "[llength $port_regs] result port registers found, 66 expected"
+
+proc strip {name x0 y0 x1 y1} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  return [odb::dbGroup_create $region $name]
 }
-set members {}
+
+set ex1   [$core xMax]
+set ex0   [expr {$ex1 - $strip_depth}]
+set group [strip east_ports $ex0 $ey0 $ex1 $ey1]
+set port_regs [bind_registers $group {
+  {^u_proc/u_result_stream/res_data\\\[[0-9]+\\\]\$}   64
+  {^u_proc/u_result_stream/res_(valid|last)\$}          2
+  {^u_ts_pipe/ts_strobe\$}                               1
+}]
+
+# The driver of each result register's D input, when it belongs to the
+# result stream and is not itself a register
+set drivers {}
 foreach inst $port_regs {
-  lappend members $inst
   set d [$inst findITerm D]
   if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
   foreach iterm [[$d getNet] getITerms] {
@@ -107,14 +128,25 @@ foreach inst $port_regs {
     set driver [$iterm getInst]
     if {![string match {u_proc/u_result_stream/*} [$driver getName]]} continue
     if {[[$driver getMaster] isSequential]} continue
-    if {[lsearch -exact $members $driver] < 0} {
-      lappend members $driver
+    if {[lsearch -exact $drivers $driver] < 0} {
+      lappend drivers $driver
+      $group addInst $driver
     }
   }
 }
-foreach inst $members {
-  $group addInst $inst
-}
-puts [format "Region res_ports %.2f %.2f %.2f %.2f um, %d registers and %d D-input cells" \
+puts [format "Region east_ports %.2f %.2f %.2f %.2f um, %d registers and %d D-input cells" \
   [expr {double($ex0) / $dbu}] [expr {double($ey0) / $dbu}] [expr {double($ex1) / $dbu}] [expr {double($ey1) / $dbu}] \
-  [llength $port_regs] [expr {[llength $members] - [llength $port_regs]}]]
+  [llength $port_regs] [llength $drivers]]
+
+# ---- timestamp middle stage ---------------------------------------------------------
+# The middle timestamp register stands in a strip just west of the
+# register-file region, so that neither stage into it nor out of it spans
+# more than half the block's width.
+set mx1   [$sram(u_ifft_pong) xMin]
+set mx0   [expr {$mx1 - $strip_depth}]
+set group [strip ts_middle $mx0 $ey0 $mx1 $ey1]
+bind_registers $group {
+  {^u_ts_pipe/fire_middle_q\$}                           1
+}
+puts [format "Region ts_middle %.2f %.2f %.2f %.2f um" \
+  [expr {double($mx0) / $dbu}] [expr {double($ey0) / $dbu}] [expr {double($mx1) / $dbu}] [expr {double($ey1) / $dbu}]]

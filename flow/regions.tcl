@@ -33,11 +33,11 @@ set core_y0  [[$block getCoreArea] yMin]
 set x0 [$box(u_ifft_pong) xMin]
 set x1 [$box(u_ifft_pong) xMax]
 
-# The strip of the result port registers (port_registers.tcl) keeps the
-# east edge.
-set ports [$block findRegion res_ports]
+# The strip of the east port registers (port_registers.tcl) keeps the east
+# edge.
+set ports [$block findRegion east_ports]
 if {$ports eq "NULL"} {
-  utl::error FLW 955 "no res_ports region ahead of the register-file region"
+  utl::error FLW 955 "no east_ports region ahead of the register-file region"
 }
 foreach strip [$ports getBoundaries] {
   set x1 [expr {min($x1, [$strip xMin])}]
