@@ -390,14 +390,17 @@ check-floorplan:
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must fail on a database with one macro flipped, on one with two
-# bits of res_data swapped and on settings that route signals on TopMetal1.
+# bits of res_data swapped, on one with a res_data register moved from its
+# pin and on settings that route signals on TopMetal1.
 check-floorplan-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
 	CHECK_DB=$(CHECK_DB) DAMAGED_DB=$(SELFTEST_DIR)/flipped.odb SWAPPED_DB=$(SELFTEST_DIR)/swapped.odb \
+	MOVED_DB=$(SELFTEST_DIR)/moved.odb \
 	SETTINGS=$(FLOW_CONFIG) DAMAGED_SETTINGS=$(SELFTEST_DIR)/config.mk \
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan_bad/damage.tcl
 	@passed=0; failed=0; \
 	for case in "$(SELFTEST_DIR)/flipped.odb $(FLOW_CONFIG) orientation" "$(SELFTEST_DIR)/swapped.odb $(FLOW_CONFIG) buses" \
+	            "$(SELFTEST_DIR)/moved.odb $(FLOW_CONFIG) registers" \
 	            "$(CHECK_DB) $(SELFTEST_DIR)/config.mk MAX_ROUTING_LAYER"; do \
 	  set -- $$case; \
 	  CHECK_DB=$$1 CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_SETTINGS=$$2 CHECK_STAGE=$(CHECK_STAGE) \

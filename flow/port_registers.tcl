@@ -61,9 +61,10 @@ puts [format "Region iq_ports %.2f %.2f %.2f %.2f um, %d cells" \
 # x = 711 um, 1,324 um from its pin, with the two stages before it beside it.
 # The res_valid, res_last, res_data and ts_strobe registers, and the result
 # stream cell that drives each one's D input, are bound to a strip along the
-# east edge beside the east pin region.  The register-file region
-# (regions.tcl) stops at the strip's west side.
-set strip_depth [expr {round(40.0 * $dbu)}]
+# east edge beside the east pin region.  At 40 um wide the strip spread the
+# 133 cells over 250 um of rows, against 55 um of pins; 80 um halves that.
+# The register-file region (regions.tcl) stops at the strip's west side.
+set strip_depth [expr {round(80.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[regexp {(?:^|[./])(u_mag|u_ifft_pong)[./]u_sram$} [$inst getName] -> wrapper]} {

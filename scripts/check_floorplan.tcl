@@ -598,5 +598,98 @@ if {$placed && ![llength $missing]} {
   verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "scan coverage" "$chained of $scan_flops scan flops in chains"
 }
 
+# ============================================================================
+# Port registers
+# ============================================================================
+
+# Every east output comes from a register beside its pin, and no timestamp
+# stage spans more than half the die's width.  Beside is within 200 um: the
+# port wires of run 40 took 0.27 fF per um, so a port buffer then drives
+# less than a quarter of its 300 fF limit with the 20 fF pin load.
+set beside     200.0
+set half_width [expr {[microns [[$block getDieArea] dx]] / 2.0}]
+
+proc centre {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc span {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+proc port_register {bterm} {
+  set source [driver_of [$bterm getNet]]
+  if {[lindex $source 0] ne "pin"} {
+    return ""
+  }
+  set inst [[lindex $source 1] getInst]
+  if {![[$inst getMaster] isSequential]} {
+    return ""
+  }
+  return $inst
+}
+
+if {$placed} {
+  set far     {}
+  set worst   0.0
+  set counted 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(res_|ts_strobe$)} [$bterm getName]]} continue
+    set register [port_register $bterm]
+    if {$register eq ""} {
+      lappend far "[$bterm getName] has no register behind its buffers"
+      continue
+    }
+    set distance [span [centre [$register getBBox]] [centre [[lindex [$bterm getBPins] 0] getBBox]]]
+    set worst [expr {max($worst, $distance)}]
+    incr counted
+    if {$distance > $beside} {
+      lappend far [format "%s %.1f um from %s" [$bterm getName] $distance [$register getName]]
+    }
+  }
+  verdict [expr {$counted > 0 && ![llength $far]}] "port registers east" \
+    [expr {[llength $far] ? "[llength $far] over $beside um, first: [lindex $far 0]" : [format "%d outputs, worst %.1f um, target %.0f um" $counted $worst $beside]}]
+
+  # Other outputs, for the record: the farthest register of each bus
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [regexp {^(res_|ts_strobe$)} [$bterm getName]]} continue
+    set bus [lindex [split [$bterm getName] {[}] 0]
+    set register [port_register $bterm]
+    set distance [expr {$register eq "" ? -1.0 : [span [centre [$register getBBox]] [centre [[lindex [$bterm getBPins] 0] getBBox]]]}]
+    if {![info exists farthest($bus)] || $distance > $farthest($bus)} {
+      set farthest($bus) $distance
+    }
+  }
+  foreach bus [lsort [array names farthest]] {
+    if {$farthest($bus) < 0} {
+      puts "NOTE port register $bus: no register behind the port's buffers"
+    } else {
+      puts [format "NOTE port register %s: farthest %.1f um from its pin" $bus $farthest($bus)]
+    }
+  }
+
+  set stages {}
+  foreach name {fire_west_q fire_middle_q ts_strobe} {
+    set found ""
+    foreach inst [$block getInsts] {
+      if {[regexp "^u_ts_pipe/$name\\\$" [$inst getName]]} {
+        set found $inst
+      }
+    }
+    lappend stages $found
+  }
+  if {"" in $stages} {
+    verdict 0 "timestamp stages" "the three u_ts_pipe registers are not all present"
+  } else {
+    set points [lmap inst $stages {centre [$inst getBBox]}]
+    lappend points [centre [[lindex [[$block findBTerm ts_strobe] getBPins] 0] getBBox]]
+    set spans {}
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      lappend spans [span [lindex $points [expr {$index - 1}]] [lindex $points $index]]
+    }
+    set longest [tcl::mathfunc::max {*}$spans]
+    verdict [expr {$longest <= $half_width}] "timestamp stages" \
+      [format "spans %s um, target at most %.0f um" [join [lmap value $spans {format %.0f $value}] ", "] $half_width]
+  }
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

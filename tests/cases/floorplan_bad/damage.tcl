@@ -1,5 +1,5 @@
 # ============================================================================
-# damage.tcl : flipped SRAM, swapped bus pins, signals on TopMetal1
+# damage.tcl : flipped SRAM, swapped pins, far register, TopMetal1 signals
 # ============================================================================
 
 read_db $::env(CHECK_DB)
@@ -28,6 +28,26 @@ proc swap_pins {first second} {
 swap_pins {res_data[0]} {res_data[1]}
 write_db $::env(SWAPPED_DB)
 swap_pins {res_data[0]} {res_data[1]}
+
+# ---- database: res_data[0]'s register moved to the die's centre ---------------
+set moved 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_proc/u_result_stream/res_data\\\[0\\\]\$} [$inst getName]]} {
+    set die [$block getDieArea]
+    set home [$inst getLocation]
+    $inst setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [lindex $home 1]
+    incr moved
+  }
+}
+if {$moved != 1} {
+  error "found $moved res_data\[0\] registers to move"
+}
+write_db $::env(MOVED_DB)
+foreach inst [$block getInsts] {
+  if {[regexp {^u_proc/u_result_stream/res_data\\\[0\\\]\$} [$inst getName]]} {
+    $inst setLocation {*}$home
+  }
+}
 
 # ---- database: u_cov turned to R0, its pins facing the die edge --------------
 set flipped 0
