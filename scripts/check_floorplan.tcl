@@ -603,10 +603,12 @@ if {$placed && ![llength $missing]} {
 # ============================================================================
 
 # Every east output comes from a register beside its pin, and no timestamp
-# stage spans more than half the die's width.  Beside is within 200 um: the
-# port wires of run 40 took 0.27 fF per um, so a port buffer then drives
-# less than a quarter of its 300 fF limit with the 20 fF pin load.
-set beside     200.0
+# stage spans more than half the die's width.  The east registers and their
+# D-input cells fill about 180 um of the strip's rows, in no bit order, so
+# beside is taken as within 300 um.  The port wires of run 40 took 0.27 fF
+# per um, so a port buffer then drives about a third of its 300 fF limit
+# with the 20 fF pin load.
+set beside     300.0
 set half_width [expr {[microns [[$block getDieArea] dx]] / 2.0}]
 
 proc centre {box} {
