@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report copies copies-selftest phase-report
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report
 
 all: place
 
@@ -356,6 +356,22 @@ clock-report:
 	  esac; \
 	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/weevil_csre_$$corner.spef \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl; \
+	done
+
+# Worst slack of each check between clk_core and clk_fabric at each corner,
+# which is the offset between the clock ports that the block tolerates.
+OFFSET_DB       ?= $(RESULTS)/6_final.odb
+OFFSET_SPEF_DIR ?= $(VIEWS_DIR)
+
+clock-offset:
+	@set -e; for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)" ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
+	  esac; \
+	  OFFSET_CORNER=$$corner OFFSET_LIBS="$$libs" OFFSET_DB=$(OFFSET_DB) OFFSET_SPEF=$(OFFSET_SPEF_DIR)/weevil_csre_$$corner.spef \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clock_offset.tcl | grep -E '^(OFFSET|ERROR)'; \
 	done
 
 # ============================================================================
