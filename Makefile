@@ -370,8 +370,11 @@ clock-offset:
 	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)" ;; \
 	    fast) libs="$(call orfs_value,FAST_LIB_FILES)" ;; \
 	  esac; \
-	  OFFSET_CORNER=$$corner OFFSET_LIBS="$$libs" OFFSET_DB=$(OFFSET_DB) OFFSET_SPEF=$(OFFSET_SPEF_DIR)/weevil_csre_$$corner.spef \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clock_offset.tcl | grep -E '^(OFFSET|ERROR)'; \
+	  status=0; \
+	  out=$$(OFFSET_CORNER=$$corner OFFSET_LIBS="$$libs" OFFSET_DB=$(OFFSET_DB) OFFSET_SPEF=$(OFFSET_SPEF_DIR)/weevil_csre_$$corner.spef \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/report_clock_offset.tcl 2>&1) || status=$$?; \
+	  echo "$$out" | grep -E '^(OFFSET|ERROR)' || true; \
+	  [ $$status -eq 0 ]; \
 	done
 
 # ============================================================================
