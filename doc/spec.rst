@@ -630,8 +630,8 @@ The derived core and die sizes are recorded in section 11 from the first
 synthesis.
 
 Global placement binds four groups of cells to regions, given in the
-following table. The east and west strips keep the port registers beside
-their pins, and the middle strip keeps each timestamp stage within half the
+following table. The east and west boxes keep the port registers beside
+their pins, and the middle box keeps each timestamp stage within half the
 block's width (1,018 um).
 
 ===============  ==============================================  ==============================================
@@ -639,13 +639,14 @@ Region           Box                                             Cells
 ===============  ==============================================  ==============================================
 ``iq_ports``     100 um along the west edge, between the tone    ``u_iq_input``
                  SRAMs less a 40 um channel
-``east_ports``   80 um along the east edge, between ``u_mag``    ``res_data``, ``res_valid``, ``res_last`` and
-                 and ``u_ifft_pong`` less a 40 um channel        ``ts_strobe`` registers, and the result stream
-                                                                 cells that drive their D inputs
-``ts_middle``    80 um west of ``u_ifft_pong``'s west side,      middle timestamp register
-                 same rows as ``east_ports``
+``east_ports``   80 um along the east edge above ``u_mag``'s     ``res_data``, ``res_valid``, ``res_last`` and
+                 channel, as tall as its cells need at half      ``ts_strobe`` registers, and the result stream
+                 fill (33 rows)                                  cells that drive their D inputs
+``ts_middle``    80 um by 10 rows west of ``u_ifft_pong``'s      middle timestamp register
+                 west side, level with ``east_ports``
 ``rf_lanes``     under ``u_ifft_pong``, west of                  register file and both lanes
-                 ``east_ports``, same rows
+                 ``east_ports``, between the north and south
+                 SRAMs less a 40 um channel
 ===============  ==============================================  ==============================================
 
 9. Power grid

@@ -60,11 +60,14 @@ puts [format "Region iq_ports %.2f %.2f %.2f %.2f um, %d cells" \
 # res_data[19] against 300 (run 40).  The timestamp strobe register sat at
 # x = 711 um, 1,324 um from its pin, with the two stages before it beside it.
 # The res_valid, res_last, res_data and ts_strobe registers, and the result
-# stream cell that drives each one's D input, are bound to a strip along the
-# east edge beside the east pin region.  At 40 um wide the strip spread the
-# 133 cells over 250 um of rows, against 55 um of pins; 80 um halves that.
-# The register-file region (regions.tcl) stops at the strip's west side.
+# stream cell that drives each one's D input, are bound to a box on the east
+# edge just above u_mag's channel, 80 um deep and as tall as the cells need
+# at half fill.  A box as tall as the east pin region let them spread over
+# 180 um of rows, and the cells of other units may not enter a region, so
+# the unused part of it lay empty.  The register-file region (regions.tcl)
+# stops at the box's west side.
 set strip_depth [expr {round(80.0 * $dbu)}]
+set strip_fill  0.5
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[regexp {(?:^|[./])(u_mag|u_ifft_pong)[./]u_sram$} [$inst getName] -> wrapper]} {
@@ -76,13 +79,9 @@ foreach wrapper {u_mag u_ifft_pong} {
     utl::error FLW 933 "no placed SRAM in $wrapper"
   }
 }
-set ey0 [expr {[$sram(u_mag) yMax] + $channel}]
-set ey1 [expr {[$sram(u_ifft_pong) yMin] - $channel}]
-set ey0 [expr {[$core yMin] + int(ceil(double($ey0 - [$core yMin]) / $row_step)) * $row_step}]
-set ey1 [expr {[$core yMin] + int(floor(double($ey1 - [$core yMin]) / $row_step)) * $row_step}]
 
 # Registers found by name: name pattern, count expected
-proc bind_registers {group patterns} {
+proc find_registers {patterns} {
   set found {}
   foreach {pattern expected} $patterns {
     set count 0
@@ -96,23 +95,20 @@ proc bind_registers {group patterns} {
       utl::error FLW 934 "$count registers match $pattern, $expected expected"
     }
   }
-  foreach inst $found {
-    $group addInst $inst
-  }
   return $found
 }
 
-proc strip {name x0 y0 x1 y1} {
+proc strip {name x0 y0 x1 y1 members} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  return [odb::dbGroup_create $region $name]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
 }
 
-set ex1   [$core xMax]
-set ex0   [expr {$ex1 - $strip_depth}]
-set group [strip east_ports $ex0 $ey0 $ex1 $ey1]
-set port_regs [bind_registers $group {
+set port_regs [find_registers {
   {^u_proc/u_result_stream/res_data\\\[[0-9]+\\\]\$}   64
   {^u_proc/u_result_stream/res_(valid|last)\$}          2
   {^u_ts_pipe/ts_strobe\$}                               1
@@ -120,7 +116,7 @@ set port_regs [bind_registers $group {
 
 # The driver of each result register's D input, when it belongs to the
 # result stream and is not itself a register
-set drivers {}
+set members $port_regs
 foreach inst $port_regs {
   set d [$inst findITerm D]
   if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
@@ -129,25 +125,39 @@ foreach inst $port_regs {
     set driver [$iterm getInst]
     if {![string match {u_proc/u_result_stream/*} [$driver getName]]} continue
     if {[[$driver getMaster] isSequential]} continue
-    if {[lsearch -exact $drivers $driver] < 0} {
-      lappend drivers $driver
-      $group addInst $driver
+    if {[lsearch -exact $members $driver] < 0} {
+      lappend members $driver
     }
   }
 }
-puts [format "Region east_ports %.2f %.2f %.2f %.2f um, %d registers and %d D-input cells" \
+
+set area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set rows [expr {int(ceil($area / $strip_fill / $strip_depth / $row_step))}]
+set ex1  [$core xMax]
+set ex0  [expr {$ex1 - $strip_depth}]
+set ey0  [expr {[$sram(u_mag) yMax] + $channel}]
+set ey0  [expr {[$core yMin] + int(ceil(double($ey0 - [$core yMin]) / $row_step)) * $row_step}]
+set ey1  [expr {$ey0 + $rows * $row_step}]
+strip east_ports $ex0 $ey0 $ex1 $ey1 $members
+puts [format "Region east_ports %.2f %.2f %.2f %.2f um, %d registers and %d D-input cells, %d rows" \
   [expr {double($ex0) / $dbu}] [expr {double($ey0) / $dbu}] [expr {double($ex1) / $dbu}] [expr {double($ey1) / $dbu}] \
-  [llength $port_regs] [llength $drivers]]
+  [llength $port_regs] [expr {[llength $members] - [llength $port_regs]}] $rows]
 
 # ---- timestamp middle stage ---------------------------------------------------------
-# The middle timestamp register stands in a strip just west of the
-# register-file region, so that neither stage into it nor out of it spans
-# more than half the block's width.
-set mx1   [$sram(u_ifft_pong) xMin]
-set mx0   [expr {$mx1 - $strip_depth}]
-set group [strip ts_middle $mx0 $ey0 $mx1 $ey1]
-bind_registers $group {
+# The middle timestamp register stands in a small box just west of the
+# register-file region, level with the east box, so that neither stage into
+# it nor out of it spans more than half the block's width.  A strip as tall
+# as the east pin region cut the placement in two (run 41, 12% more wire).
+set mx1 [$sram(u_ifft_pong) xMin]
+set mx0 [expr {$mx1 - $strip_depth}]
+set my0 [expr {$ey0 + (($rows - 10) / 2) * $row_step}]
+set my1 [expr {$my0 + 10 * $row_step}]
+strip ts_middle $mx0 $my0 $mx1 $my1 [find_registers {
   {^u_ts_pipe/fire_middle_q\$}                           1
-}
+}]
 puts [format "Region ts_middle %.2f %.2f %.2f %.2f um" \
-  [expr {double($mx0) / $dbu}] [expr {double($ey0) / $dbu}] [expr {double($mx1) / $dbu}] [expr {double($ey1) / $dbu}]]
+  [expr {double($mx0) / $dbu}] [expr {double($my0) / $dbu}] [expr {double($mx1) / $dbu}] [expr {double($my1) / $dbu}]]
