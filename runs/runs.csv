@@ -71,3 +71,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 40,signoff,dd4075b,68113,,,,1995.8 x 1247.4,57.4,0.043,0,0.015,,0,"make signoff RECORD=1 in run 39's build folder with its stages up to detailed route kept, ECO to views in 1 h 44 min: SIGNOFF FAIL; 29 checks pass including rtl and goals (path cycles 8,541); electrical fails on 300.1 fF against 300 on the res_data[19] port buffer; views check fails (runs/signoff_40.rst)"
 40,release,dd4075b,68113,,,,1995.8 x 1247.4,57.4,0.043,0,0.015,,0,signoff run --release on run 40's database: SIGNOFF FAIL; 29 checks pass; electrical fails on the same item; DRC ran 590 rules without the kit's extra rules (runs/signoff_40.rst)
 40,ci,274ef1d,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 5 min 39 s
+41,grt,36a6726,,,,,1995.8 x 1247.4,,,,,,,"make signoff RECORD=1 from an empty build folder with the east port registers and the middle timestamp register in strips as tall as the east pin region: placement met setup (+0.001 ns after its repair) but global route overflowed (14 in total beside u_tone_a and u_ifft_ping's south-east corner, GRT-0116) with 6.41e6 um of wire against run 40's 5.71e6, because the middle strip stood empty across the core (runs/units_41.png); stopped"
