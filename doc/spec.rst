@@ -639,11 +639,11 @@ Region           Box                                             Cells
 ===============  ==============================================  ==============================================
 ``iq_ports``     100 um along the west edge, between the tone    ``u_iq_input``
                  SRAMs less a 40 um channel
-``east_ports``   80 um along the east edge above ``u_mag``'s     ``res_data``, ``res_valid``, ``res_last`` and
-                 channel, as tall as its cells need at half      ``ts_strobe`` registers, and the result stream
-                 fill (33 rows)                                  cells that drive their D inputs
-``ts_middle``    80 um by 10 rows west of ``u_ifft_pong``'s      middle timestamp register
-                 west side, level with ``east_ports``
+``east_ports``   80 by 302 um on the east edge above ``u_mag``'s  ``res_data``, ``res_valid``, ``res_last`` and
+                 channel                                         ``ts_strobe`` registers, and the result stream
+                                                                 cells that drive their D inputs
+``ts_middle``    80 by 159 um west of ``u_ifft_pong``'s west     middle timestamp register
+                 side, level with ``east_ports``
 ``rf_lanes``     under ``u_ifft_pong``, west of                  register file and both lanes
                  ``east_ports``, between the north and south
                  SRAMs less a 40 um channel

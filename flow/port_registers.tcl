@@ -61,13 +61,16 @@ puts [format "Region iq_ports %.2f %.2f %.2f %.2f um, %d cells" \
 # x = 711 um, 1,324 um from its pin, with the two stages before it beside it.
 # The res_valid, res_last, res_data and ts_strobe registers, and the result
 # stream cell that drives each one's D input, are bound to a box on the east
-# edge just above u_mag's channel, 80 um deep and as tall as the cells need
-# at half fill.  A box as tall as the east pin region let them spread over
-# 180 um of rows, and the cells of other units may not enter a region, so
-# the unused part of it lay empty.  The register-file region (regions.tcl)
-# stops at the box's west side.
+# edge just above u_mag's channel, 80 by 300 um.  A box as tall as the east
+# pin region (run 41) let them spread over 180 um of rows, and the cells of
+# other units may not enter a region, so the unused part of it lay empty.
+# The placer counts 9,696 um2 of dummy cells into every region (GPL-0017),
+# and stopped on a box of 33 rows that the cells alone would have filled to
+# half (GPL-0301, run 42).  The register-file region (regions.tcl) stops at
+# the box's west side.
 set strip_depth [expr {round(80.0 * $dbu)}]
-set strip_fill  0.5
+set east_rows   80
+set middle_rows 42
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[regexp {(?:^|[./])(u_mag|u_ifft_pong)[./]u_sram$} [$inst getName] -> wrapper]} {
@@ -131,12 +134,7 @@ foreach inst $port_regs {
   }
 }
 
-set area 0.0
-foreach inst $members {
-  set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-}
-set rows [expr {int(ceil($area / $strip_fill / $strip_depth / $row_step))}]
+set rows $east_rows
 set ex1  [$core xMax]
 set ex0  [expr {$ex1 - $strip_depth}]
 set ey0  [expr {[$sram(u_mag) yMax] + $channel}]
@@ -148,14 +146,15 @@ puts [format "Region east_ports %.2f %.2f %.2f %.2f um, %d registers and %d D-in
   [llength $port_regs] [expr {[llength $members] - [llength $port_regs]}] $rows]
 
 # ---- timestamp middle stage ---------------------------------------------------------
-# The middle timestamp register stands in a small box just west of the
+# The middle timestamp register stands in a box just west of the
 # register-file region, level with the east box, so that neither stage into
 # it nor out of it spans more than half the block's width.  A strip as tall
 # as the east pin region cut the placement in two (run 41, 12% more wire).
+# The box is the smallest that the placer's dummy cells leave room in.
 set mx1 [$sram(u_ifft_pong) xMin]
 set mx0 [expr {$mx1 - $strip_depth}]
-set my0 [expr {$ey0 + (($rows - 10) / 2) * $row_step}]
-set my1 [expr {$my0 + 10 * $row_step}]
+set my0 [expr {$ey0 + (($rows - $middle_rows) / 2) * $row_step}]
+set my1 [expr {$my0 + $middle_rows * $row_step}]
 strip ts_middle $mx0 $my0 $mx1 $my1 [find_registers {
   {^u_ts_pipe/fire_middle_q\$}                           1
 }]
