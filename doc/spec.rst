@@ -639,8 +639,8 @@ Region           Box                                             Cells
 ===============  ==============================================  ==============================================
 ``iq_ports``     100 um along the west edge, between the tone    ``u_iq_input``
                  SRAMs less a 40 um channel
-``east_ports``   80 by 302 um on the east edge above ``u_mag``'s  ``res_data``, ``res_valid``, ``res_last`` and
-                 channel                                         ``ts_strobe`` registers, and the result stream
+``east_ports``   80 by 302 um on the east edge, above            ``res_data``, ``res_valid``, ``res_last`` and
+                 ``u_mag``'s channel                             ``ts_strobe`` registers, and the result stream
                                                                  cells that drive their D inputs
 ``ts_middle``    80 by 159 um west of ``u_ifft_pong``'s west     middle timestamp register
                  side, level with ``east_ports``
