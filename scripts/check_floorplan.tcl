@@ -617,6 +617,33 @@ proc centre {box} {
 proc span {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
+# Registers whose outputs reach an input pin through logic alone
+proc fanin_registers {iterm} {
+  set found {}
+  set seen  {}
+  set queue [list [$iterm getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 proc port_register {bterm} {
   set source [driver_of [$bterm getNet]]
   if {[lindex $source 0] ne "pin"} {
@@ -683,6 +710,22 @@ if {$placed} {
   } else {
     set points [lmap inst $stages {centre [$inst getBBox]}]
     lappend points [centre [[lindex [[$block findBTerm ts_strobe] getBPins] 0] getBBox]]
+
+    # The first stage starts at the farthest register of the first
+    # register's input cone
+    set first [centre [[lindex $stages 0] getBBox]]
+    set cone  [fanin_registers [[lindex $stages 0] findITerm D]]
+    if {![llength $cone]} {
+      verdict 0 "timestamp stages" "no register drives [[lindex $stages 0] getName]"
+    } else {
+      set origin [lindex $cone 0]
+      foreach inst $cone {
+        if {[span [centre [$inst getBBox]] $first] > [span [centre [$origin getBBox]] $first]} {
+          set origin $inst
+        }
+      }
+      set points [linsert $points 0 [centre [$origin getBBox]]]
+    }
     set spans {}
     for {set index 1} {$index < [llength $points]} {incr index} {
       lappend spans [span [lindex $points [expr {$index - 1}]] [lindex $points $index]]
