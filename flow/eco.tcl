@@ -146,9 +146,40 @@ if {[env_flag ECO_REPORT_ONLY]} {
   return
 }
 
+# ---- router markers left in the input ---------------------------------------------
+# The router can stop with markers that its iterations did not clear (run
+# 42: two Metal2 spacing markers between a register-file net and a clock
+# net).  Their nets lose their wires and are routed again in this round.
+set marker_report [expr {$eco_input eq "5_3_routed.odb" ? "5_route_drc.rpt" : "[file rootname $eco_input]_drc.rpt"}]
+set marker_path   $::env(REPORTS_DIR)/$marker_report
+if {![file exists $marker_path]} {
+  utl::error FLW 985 "no router report $marker_report for $eco_input"
+}
+set marker_nets {}
+set report [open $marker_path]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 986 "router marker on net $name, which the database does not hold"
+    }
+    if {[lsearch -exact $marker_nets $net] < 0} {
+      lappend marker_nets $net
+    }
+  }
+}
+close $report
+utl::info FLW 987 "[llength $marker_nets] nets under router markers in $marker_report"
+
 # A round with nothing to mend writes its input unchanged, which spares the
 # second round its reroute when the first one closed.
-if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
+if {[llength $marker_nets] == 0
+    && [sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0
     && [sta::max_capacitance_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0
@@ -156,6 +187,7 @@ if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
+  close [open $::env(REPORTS_DIR)/${eco_stem}_drc.rpt w]
   return
 }
 
@@ -576,6 +608,11 @@ if {[env_flag ECO_STRIP_ALL]} {
   set redo [signal_nets $block]
 } else {
   set redo [nets_to_route $block $before_insts $before_nets 0]
+}
+foreach net $marker_nets {
+  if {[lsearch -exact $redo $net] < 0} {
+    lappend redo $net
+  }
 }
 utl::info FLW 973 "[strip_wires $redo] of [llength $redo] nets lose their wires and are routed again"
 global_route -end_incremental
