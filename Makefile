@@ -88,27 +88,29 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 # Each round reads the sign-off command's own extraction of its input
 # database at each corner (signoff run --only parasitics), so that the
 # repair sees the parasitics that sign-off times with.  The first round
-# repairs the routed database (5_4_eco.odb); with ECO_ROUNDS=2, the
-# default, a second round repairs the first round's result on its own
-# fresh extraction (5_4_eco2.odb).  One round stops short because the
-# flow's extraction reads better than sign-off's: on run 16 the second
-# round took sign-off's setup from -0.967 to -0.450 ns and cleared recovery
-# and hold (runs/eco_17.rst).  When a round fails, finishing goes on from the last
-# database that was written, so that sign-off still sees a layout, and
-# eco.failed makes 'make signoff' fail.
+# repairs the routed database (5_4_eco.odb), and each further round the
+# last round's result on its own fresh extraction (5_4_eco2.odb,
+# 5_4_eco3.odb).  One round stops short because the flow's extraction reads
+# better than sign-off's: on run 16 the second round took sign-off's setup
+# from -0.967 to -0.450 ns and cleared recovery and hold (runs/eco_17.rst).
+# Run 42's second round left -0.008 ns after its reroute, so ECO_ROUNDS is
+# 3; a round with nothing to mend writes its input unchanged.  When a round
+# fails, finishing goes on from the last database that was written, so that
+# sign-off still sees a layout, and eco.failed makes 'make signoff' fail.
 ECO_FAILED := $(BUILD_DIR)/eco.failed
 ECO_RC     := $(BUILD_DIR)/eco_parasitics
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 3
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
-# One ECO round: $(1) round, $(2) input stem, $(3) output stem.  Nets over
-# the fan-out limit in any mode are split in the last round only.
-eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$(1) \
-	       -D layout=$(RESULTS)/$(2) -j $(NUM_CORES) && \
-	     ECO_SPEF_DIR=$(ECO_RC)$(1)/parasitics ECO_INPUT=$(2).odb ECO_OUTPUT=$(3).odb ECO_ROUND=$(1) \
-	       ECO_WIDE_NETS=$(if $(filter $(ECO_ROUNDS),$(or $(1),1)),1,0) \
-	       $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) && \
-	     [ -f $(RESULTS)/$(3).odb ]
+# One ECO round, from the shell variables round, suffix, input and output.
+# Nets over the fan-out limit in any mode are split from the second round
+# on, or in the one round when there is only one.
+eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$$suffix \
+	       -D layout=$(RESULTS)/$$input -j $(NUM_CORES) && \
+	     ECO_SPEF_DIR=$(ECO_RC)$$suffix/parasitics ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb ECO_ROUND=$$round \
+	       ECO_WIDE_NETS=$$( [ $$round -ge 2 ] || [ $(ECO_ROUNDS) -eq 1 ] && echo 1 || echo 0 ) \
+	       $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$output && \
+	     [ -f $(RESULTS)/$$output.odb ]
 
 eco: route
 	@mkdir -p $(STAMPS)
@@ -117,22 +119,20 @@ eco: route
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
 	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco*.log" >&2; fi; \
 	else \
-	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco2.odb; \
-	  last=5_3_routed; \
-	  if $(call eco_round,,5_3_routed,5_4_eco); then \
-	    last=5_4_eco; \
-	  else \
-	    echo "eco: the first round failed, see $(LOGS)/5_4_eco.log" >&2; \
-	    echo "$$hash" > $(ECO_FAILED); \
-	  fi; \
-	  if [ $$last = 5_4_eco ] && [ $(ECO_ROUNDS) -ge 2 ]; then \
-	    if $(call eco_round,2,5_4_eco,5_4_eco2); then \
-	      last=5_4_eco2; \
+	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco*.odb; \
+	  last=5_3_routed; round=1; \
+	  while [ $$round -le $(ECO_ROUNDS) ]; do \
+	    suffix=$$( [ $$round -eq 1 ] || echo $$round ); \
+	    input=$$last; output=5_4_eco$$suffix; \
+	    if $(eco_round); then \
+	      last=$$output; \
 	    else \
-	      echo "eco: the second round failed, see $(LOGS)/5_4_eco2.log" >&2; \
+	      echo "eco: round $$round failed, see $(LOGS)/$$output.log" >&2; \
 	      echo "$$hash" > $(ECO_FAILED); \
+	      break; \
 	    fi; \
-	  fi; \
+	    round=$$((round + 1)); \
+	  done; \
 	  echo "eco: finishing from $$last.odb"; \
 	  cp $(RESULTS)/$$last.odb $(RESULTS)/5_route.odb; \
 	  echo "$$hash" > $(STAMPS)/eco; \

@@ -722,7 +722,11 @@ timestamp latency                       8 core cycles
 
 The SRAM read path and the lane's M1 stage have the least margin. Every input
 port except ``res_ready``, ``axi_rready`` and ``axi_bready`` is registered at
-its pin, and every output comes from a register beside its pin. The three
+its pin. The result and timestamp outputs on the east edge come from
+registers held beside their pins (section 8). The AXI, BIST and scan outputs
+come from registers that the placer puts beside their logic, up to @@AXI@@ um
+(``axi_rdata``), @@BIST@@ um (``bist_dout``) and @@SCAN@@ um (``scan_out``) from
+their pins in run 42, within their port budgets. The three
 ready inputs act on their output registers in the same cycle, so that a
 transfer completes on the edge at which valid and ready are both high. The
 timestamp registers are spaced so that no stage spans more than half the
@@ -816,7 +820,8 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
 ``flow/eco.tcl`` takes these steps:
 
 1. Writes its input unchanged when the extraction shows no setup, hold,
-   slew, capacitance or fan-out miss.
+   slew, capacitance or fan-out miss and the router's report of the input
+   holds no marker.
 2. Cuts any row segment whose n-well side faces an SRAM's n-well edge
    closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
    the tone SRAMs the halo left 1.79 um. The floorplan stage cuts these
@@ -836,7 +841,10 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
    and sizes up the drivers still over a limit.
 5. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
 6. Legalises with every unchanged cell locked.
-7. Routes again every net whose pins or cells changed. The wires of
+7. Routes again every net whose pins or cells changed, and every net under
+   a marker that the router left in the input (run 42's detailed route
+   held two Metal2 spacing markers from its 16th iteration until its
+   antenna repair rerouted them). The wires of
    unchanged SRAM and port nets are kept, and routed again only if the
    router refuses them (run 10 stopped with DRT-1010 on 31 such nets), then
    every signal net if it still refuses. It repairs antennas in up to three
