@@ -53,9 +53,8 @@ north and south edges and 0.84 um on the west and east edges, so that the
 chip can route it to its neighbour without crossing bits. Bit 0 stands at
 the west end on the north and south edges and at the south end on the west
 edge. The logic of the low bits of the wide buses lies toward those ends,
-and the narrow buses follow the same rule. On the east edge the registers
-that drive the low bits of ``res_data`` lie mostly to the north, so bit 0
-stands at the north end. A neighbour whose facing pins run the same way
+and the narrow buses follow the same rule. On the east edge bit 0 of
+``res_data`` stands at the north end. A neighbour whose facing pins run the same way
 meets every bus without a crossing: the IQ front end on the west, the link
 layer on the east, the AXI fabric on the north and the scan and BIST tester
 on the south. Single pins lie between the buses, near the logic that they
@@ -64,7 +63,7 @@ serve.
 The tables of this section list the ports of each edge in their order along
 it, with the end that holds bit 0 of each bus and the pin centres in um from
 the die's south-west corner, from bit 0 to the highest bit. The positions
-are those of run 40's final database at commit dd4075b (``make pin-report``).
+are those of run 42's final database at commit cd9bdea (``make pin-report``).
 The LEF view gives each pin.
 
 The block was timed with an ``sg13g2_buf_4`` driving each input and a load
@@ -81,30 +80,30 @@ the following table from west to east.
 ====================  ===  ========  ========================
 Port                  Dir  Bit 0     x (um)
 ====================  ===  ========  ========================
-``rst_fabric_n``      in             815.52
 ``axi_wstrb[3:0]``    in   west end  818.40 to 821.28
 ``axi_arprot[2:0]``   in   west end  834.72 to 836.64
 ``axi_wdata[31:0]``   in   west end  845.28 to 875.04
-``axi_rdata[31:0]``   out  west end  906.72 to 936.48
+``axi_rdata[31:0]``   out  west end  937.44 to 967.20
+``axi_irq``           out            1,025.76
 ``axi_awprot[2:0]``   in   west end  1,026.72 to 1,028.64
-``axi_rresp[1:0]``    out  west end  1,066.08 to 1,067.04
-``axi_bresp[1:0]``    out  west end  1,081.44 to 1,082.40
-``axi_rready``        in             1,089.12
-``axi_arvalid``       in             1,096.80
-``axi_bready``        in             1,099.68
-``axi_rvalid``        out            1,102.56
-``axi_bvalid``        out            1,116.00
-``axi_wready``        out            1,123.68
-``axi_irq``           out            1,124.64
-``axi_awready``       out            1,125.60
-``axi_arready``       out            1,126.56
-``axi_awvalid``       in             1,127.52
-``axi_wvalid``        in             1,128.48
+``axi_rresp[1:0]``    out  west end  1,096.80 to 1,097.76
+``axi_bresp[1:0]``    out  west end  1,112.16 to 1,113.12
+``axi_awaddr[15:0]``  in   west end  1,114.08 to 1,128.48
 ``axi_araddr[15:0]``  in   west end  1,129.44 to 1,143.84
-``axi_awaddr[15:0]``  in   west end  1,144.80 to 1,159.20
+``axi_rready``        in             1,144.80
+``axi_bready``        in             1,147.68
+``axi_arvalid``       in             1,155.36
+``axi_rvalid``        out            1,158.24
+``rst_fabric_n``      in             1,161.12
+``axi_bvalid``        out            1,163.04
+``axi_arready``       out            1,182.24
+``axi_wready``        out            1,183.20
+``axi_awready``       out            1,184.16
+``axi_awvalid``       in             1,185.12
+``axi_wvalid``        in             1,186.08
+``clk_fabric``        in             1,207.20
 ``rst_core_n``        in             1,215.84
-``clk_fabric``        in             1,219.68
-``clk_core``          in             1,220.64
+``clk_core``          in             1,219.68
 ====================  ===  ========  ========================
 
 The address bits 1 and 0 and the protection inputs are not read by the
@@ -120,17 +119,17 @@ The south edge (y = 0) carries the scan and BIST ports on Metal2, west of
 ===================  ===  ========  ================
 Port                 Dir  Bit 0     x (um)
 ===================  ===  ========  ================
-``scan_en``          in             51.36
-``bist_addr[7:0]``   in   west end  363.36 to 370.08
-``bist_dout[63:0]``  out  west end  516.96 to 577.44
-``scan_out[7:0]``    out  west end  586.08 to 592.80
-``bist_din[63:0]``   in   west end  647.52 to 708.00
+``scan_en``          in             93.60
+``bist_addr[7:0]``   in   west end  309.60 to 316.32
+``bist_din[63:0]``   in   west end  516.96 to 577.44
+``bist_sel[2:0]``    in   west end  586.08 to 588.00
+``bist_ren``         in             644.64
+``bist_wen``         in             645.60
+``test_mode``        in             646.56
+``bist_dout[63:0]``  out  west end  647.52 to 708.00
 ``scan_in[7:0]``     in   west end  708.96 to 715.68
-``bist_sel[2:0]``    in   west end  716.64 to 718.56
-``bist_ren``         in             721.44
-``bist_wen``         in             722.40
-``bist_en``          in             723.36
-``test_mode``        in             724.32
+``scan_out[7:0]``    out  west end  716.64 to 723.36
+``bist_en``          in             724.32
 ===================  ===  ========  ================
 
 2.3 West edge
@@ -142,14 +141,14 @@ SRAMs. Its ports are given in the following table from south to north.
 ================  ===  =========  ================
 Port              Dir  Bit 0      y (um)
 ================  ===  =========  ================
-``iq_sync``       in              466.62
-``iq_q[11:0]``    in   south end  539.70 to 548.94
-``iq_i[11:0]``    in   south end  549.78 to 559.02
-``iq_tone``       in              638.82
-``iq_valid``      in              639.66
-``iq_step[6:0]``  in   south end  651.42 to 656.46
-``iq_ant[1:0]``   in   south end  673.26 to 674.10
-``iq_chan[6:0]``  in   south end  704.34 to 709.38
+``iq_sync``       in              497.70
+``iq_i[11:0]``    in   south end  566.58 to 575.82
+``iq_q[11:0]``    in   south end  576.66 to 585.90
+``iq_tone``       in              636.30
+``iq_valid``      in              637.98
+``iq_ant[1:0]``   in   south end  655.62 to 656.46
+``iq_step[6:0]``  in   south end  661.50 to 666.54
+``iq_chan[6:0]``  in   south end  701.82 to 706.86
 ================  ===  =========  ================
 
 2.4 East edge
@@ -163,10 +162,10 @@ in the following table from south to north.
 Port                Dir  Bit 0      y (um)
 ==================  ===  =========  ================
 ``res_data[63:0]``  out  north end  342.30 to 289.38
-``res_valid``       out             343.14
-``res_ready``       in              343.98
-``res_last``        out             344.82
-``ts_strobe``       out             546.42
+``ts_strobe``       out             405.30
+``res_last``        out             427.14
+``res_valid``       out             432.18
+``res_ready``       in              469.14
 ==================  ===  =========  ================
 
 2.5 Keep-outs
@@ -179,8 +178,8 @@ Chip signals routed on TopMetal2 over the block are therefore not in its
 timing figures. The power ring lies between the core and the die edge
 (section 3.1).
 
-The SRAMs of run 40 stand as given in the following table, in the same
-places as in run 37. A soft placement blockage fills the 80 um channel
+The SRAMs of run 42 stand as given in the following table, in the same
+places as in run 40. A soft placement blockage fills the 80 um channel
 between ``u_cov`` and ``u_mag`` and concerns only the block's own
 placement.
 
@@ -204,9 +203,10 @@ SRAM               Orientation  Box (um)
 The block has one supply, VDD and VSS, which also feeds the SRAM arrays.
 Its supply pins are its TopMetal1 straps and the west and east sides of its
 power ring, all running north-south. Specification section 9 describes the
-grid behind them. The pins as built in run 40, the same as in run 37,
-are given in the following table, with x measured from the die's west
-edge.
+grid behind them. The pins as built in run 40 are given in the
+following table, with x measured from the die's west edge. They were not
+re-measured on run 42's database, on which the floorplan check found every
+supply pin on TopMetal1 and on its net.
 
 =====  ====================  ===========================  ==================
 Net    Pins                  Centre x (um)                y (um)
@@ -283,29 +283,31 @@ The block times the paths between the two domains as synchronous, with the
 edges aligned at the ports and the setup uncertainty of specification
 section 10. These paths lie inside the block and are not in its Liberty
 views. The chip's timing therefore does not see an offset between the two
-ports, which stand 0.96 um apart on the north edge in run 40. The offset
-that the block tolerates was measured on run 40's final database with
-sign-off's extraction and the constraints of commit dd4075b, by moving the
-source latency of ``clk_fabric`` against ``clk_core`` with one corner loaded
-at a time. The following table gives, for each check between the domains, the
-worst slack with the edges aligned, which is also the offset at which that
-slack reaches zero.
+ports, which stand 12.48 um apart on the north edge in run 42. The offset
+that the block tolerates was measured on run 42's final database with
+sign-off's extraction and the constraints of commit cd9bdea
+(``make clock-offset``), by moving the source latency of ``clk_fabric``
+against ``clk_core`` with one corner loaded at a time. The following table
+gives, for each check between the domains and each corner, the worst slack
+with the edges aligned, which is also the offset at which that slack reaches
+zero. The last column holds the least of the three.
 
-=========  ===============  ======  =========  ===============================
-Check      Direction        Corner  Slack      ``clk_fabric`` may arrive
-=========  ===============  ======  =========  ===============================
-setup      core to fabric   slow    0.587 ns   up to 0.587 ns early
-hold       core to fabric   fast    0.751 ns   up to 0.751 ns late
-setup      fabric to core   slow    4.068 ns   up to 4.068 ns late
-hold       fabric to core   fast    0.062 ns   up to 0.062 ns early
-=========  ===============  ======  =========  ===============================
+=========  ===============  ========  ========  ========  =========================
+Check      Direction        Slow      Typical   Fast      ``clk_fabric`` may arrive
+=========  ===============  ========  ========  ========  =========================
+setup      core to fabric   0.336 ns  2.831 ns  4.162 ns  up to 0.336 ns early
+hold       core to fabric   2.008 ns  1.246 ns  0.828 ns  up to 0.828 ns late
+setup      fabric to core   3.690 ns  4.869 ns  5.516 ns  up to 3.690 ns late
+hold       fabric to core   0.374 ns  0.190 ns  0.071 ns  up to 0.071 ns early
+=========  ===============  ========  ========  ========  =========================
 
 The rising edge of ``clk_fabric`` must therefore reach its port between
-0.062 ns before and 0.751 ns after the matching rising edge of ``clk_core``
+0.071 ns before and 0.828 ns after the matching rising edge of ``clk_core``
 at its port, beyond the clock uncertainty that the block already holds. Both
-limits are hold checks on paths of the bridge (``u_bridge/req_q`` to
-``u_bridge/bus_req``, and ``u_bridge/resp`` to ``u_csr_bank/read_latch_q``).
-The typical corner was not measured. In the shift mode both clocks run at
+limits are hold checks at the fast corner on paths of the bridge
+(``u_bridge/req_q`` to ``u_bridge/bus_req``, and ``u_bridge/resp`` to
+``u_csr_bank/read_latch_q``). Run 40 had allowed 0.062 ns early and
+0.751 ns late. In the shift mode both clocks run at
 25 MHz from the tester with their rising edges aligned (section 6.1).
 
 4.2 Insertion delay and skew
@@ -318,30 +320,31 @@ the block therefore need their clock edge at the port's edge plus that
 insertion delay. The following table gives, for each clock and interface in
 the functional mode, the number of port registers, the least, median and
 largest insertion delay from the clock port to their clock pins, and their
-skew, as ``make clock-report`` measured them on run 40's final database
-(commit dd4075b) with sign-off's extraction. The typical corner was not
+skew, as ``make clock-report`` measured them on run 42's final database
+(commit cd9bdea) with sign-off's extraction. The typical corner was not
 measured.
 
 ==============  =============  =======  =========  =========================  =========
 Clock           Registers      Corner   Count      Delay min / median / max   Skew
 ==============  =============  =======  =========  =========================  =========
-``clk_core``    IQ, west       slow     43         2.346 / 2.352 / 2.399 ns   0.053 ns
-``clk_core``    results, east  slow     73         2.355 / 2.370 / 2.404 ns   0.050 ns
-``clk_core``    BIST, south    slow     149        2.345 / 2.399 / 2.499 ns   0.155 ns
-``clk_core``    all            slow     7,915      2.217 / 2.397 / 2.719 ns   0.502 ns
-``clk_fabric``  AXI, north     slow     109        0.888 / 1.016 / 1.042 ns   0.155 ns
-``clk_fabric``  all            slow     459        0.849 / 1.005 / 1.042 ns   0.193 ns
-``clk_core``    IQ, west       fast     43         1.028 / 1.030 / 1.039 ns   0.011 ns
-``clk_core``    results, east  fast     73         1.035 / 1.039 / 1.051 ns   0.017 ns
-``clk_core``    BIST, south    fast     149        1.026 / 1.051 / 1.106 ns   0.080 ns
-``clk_core``    all            fast     7,915      0.976 / 1.050 / 1.297 ns   0.321 ns
-``clk_fabric``  AXI, north     fast     109        0.385 / 0.438 / 0.472 ns   0.087 ns
-``clk_fabric``  all            fast     459        0.359 / 0.433 / 0.472 ns   0.113 ns
+``clk_core``    IQ, west       slow     43         2.456 / 2.462 / 2.469 ns   0.013 ns
+``clk_core``    results, east  slow     73         2.517 / 2.522 / 2.595 ns   0.078 ns
+``clk_core``    BIST, south    slow     149        2.357 / 2.482 / 2.546 ns   0.190 ns
+``clk_core``    all            slow     7,915      2.205 / 2.491 / 2.889 ns   0.684 ns
+``clk_fabric``  AXI, north     slow     109        0.823 / 0.964 / 0.994 ns   0.171 ns
+``clk_fabric``  all            slow     459        0.823 / 0.961 / 0.995 ns   0.173 ns
+``clk_core``    IQ, west       fast     43         1.076 / 1.082 / 1.088 ns   0.012 ns
+``clk_core``    results, east  fast     73         1.096 / 1.101 / 1.165 ns   0.069 ns
+``clk_core``    BIST, south    fast     149        1.038 / 1.091 / 1.122 ns   0.084 ns
+``clk_core``    all            fast     7,915      0.969 / 1.093 / 1.389 ns   0.420 ns
+``clk_fabric``  AXI, north     fast     109        0.351 / 0.414 / 0.439 ns   0.088 ns
+``clk_fabric``  all            fast     459        0.351 / 0.412 / 0.442 ns   0.092 ns
 ==============  =============  =======  =========  =========================  =========
 
 The latest ``clk_core`` register of the block is a drift-unit register
-(``u_drift_unit/imag_acc_q``), not a port register. Of the interfaces, the
-BIST ports on the south edge carry the widest spread. The hand-off SDC
+(``u_drift_unit/y_q``), not a port register. Of the interfaces, the BIST
+ports on the south edge and the AXI ports on the north edge carry the widest
+spread. The hand-off SDC
 names the register nearest each clock's mean arrival as its reference
 (``make views``).
 
@@ -390,11 +393,11 @@ are taken from the ports directly.
 
 All flops are scan flops, in eight chains that the flow stitches by clock
 domain and location. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
-The chains of run 40 are given in the following table. The flow records
+The chains of run 42 are given in the following table. The flow records
 each chain's flop order in ``scan_chains.txt`` with its placement results.
 
 =======  ==============  ===============
-Chain    Clock           Flops, run 40
+Chain    Clock           Flops, run 42
 =======  ==============  ===============
 0 to 6   ``clk_core``    1,130 or 1,131
 7        ``clk_fabric``  459
@@ -408,7 +411,7 @@ shift cycles. The scan ports were timed with a quarter of their clock's
 period as input and output delay, which is 10 ns in the shift mode.
 
 Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the
-timed modes. In run 40 a 1,259-bit pattern was shifted through each chain
+timed modes. In run 42 a 1,259-bit pattern was shifted through each chain
 of the final netlist in simulation without an error. No fault list and no
 test patterns exist yet.
 
@@ -443,9 +446,9 @@ the kit's, and the block's DRC and LVS did not check them.
 Metal fill and density are left to the chip, over the block's area as well.
 The block's GDS holds the standard cells, the cells that fill the rows, the
 wiring and the SRAMs, and no metal or active fill shapes. The rows are
-filled with decoupling cells ahead of filler cells. Run 40's final database
-(commit dd4075b) holds 51,734 ``sg13g2_decap_8``, 11,503 ``sg13g2_decap_4``,
-16,344 ``sg13g2_fill_2`` and 18,556 ``sg13g2_fill_1``. The TopMetal1 straps
+filled with decoupling cells ahead of filler cells. Run 42's final database
+(commit cd9bdea) holds 51,717 ``sg13g2_decap_8``, 11,294 ``sg13g2_decap_4``,
+16,215 ``sg13g2_fill_2`` and 18,357 ``sg13g2_fill_1``. The TopMetal1 straps
 cover about 12% of the block's area. What run 40's physical checks judged
 is given in the following table.
 
