@@ -17,21 +17,21 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-The figures in these notes come from run 40, the layout of release 1.1
-at commit dd4075b: the flow from the sources to GDS, the whole sign-off
-command in both modes and the views. Where a section gives a figure of
-run 37, the layout of release 1.0, it says so. The block is not signed off
-(section 9).
-The outline of run 40 is given in the following table, in um from the die's
+The figures in these notes come from run 42, the layout of release 1.2
+at commit cd9bdea: the flow from the sources to GDS, the whole sign-off
+command in both modes, the views and the project's checks. Where a
+section gives a figure of run 40, the layout of release 1.1, it says so.
+Run 42 ended SIGNOFF PASS (section 9).
+The outline of run 42 is given in the following table, in um from the die's
 south-west corner.
 
 =====================  ==========================
-Item                   Run 40
+Item                   Run 42
 =====================  ==========================
 die                    2,036.16 x 1,292.76 um
 core                   1,995.84 x 1,247.40 um
 core origin            (20.16, 22.68) um
-placed cells           68,113
+placed cells           68,220
 signal layers          Metal1 to Metal5
 supply pins            TopMetal1
 left to the chip       TopMetal2
@@ -54,11 +54,11 @@ chip can route it to its neighbour without crossing bits. Bit 0 stands at
 the west end on the north and south edges and at the south end on the west
 edge. The logic of the low bits of the wide buses lies toward those ends,
 and the narrow buses follow the same rule. On the east edge bit 0 of
-``res_data`` stands at the north end. A neighbour whose facing pins run the same way
-meets every bus without a crossing: the IQ front end on the west, the link
-layer on the east, the AXI fabric on the north and the scan and BIST tester
-on the south. Single pins lie between the buses, near the logic that they
-serve.
+``res_data`` stands at the north end. A neighbour whose facing pins run the
+same way meets every bus without a crossing: the IQ front end on the west,
+the link layer on the east, the AXI fabric on the north and the scan and
+BIST tester on the south. Single pins lie between the buses, near the logic
+that they serve.
 
 The tables of this section list the ports of each edge in their order along
 it, with the end that holds bit 0 of each bus and the pin centres in um from
@@ -225,8 +225,8 @@ onto each TopMetal1 pin of the same net that a strap crosses (interface
 section 7). The IR figure of section 3.3 assumes a VDD and a VSS
 strap in every 100 um of height, at the heights of the following table, and
 an ideal supply at each crossing. ``scripts/power_sources.tcl`` derives
-these feed points from the final database (``make power-sources``), and
-on run 40's database it wrote the same points that its IR analysis used.
+these feed points from the final database (``make power-sources``). The IR
+analysis of run 42 fed VDD at 702 points and VSS at 660, as in the table.
 
 =====  ===================================  ====  ===========
 Net    Strap centre y (um)                  Rows  Feed points
@@ -244,16 +244,16 @@ the same pitch were not analysed.
 The static drops of the levels of a hierarchy add, so the chip's grid may
 use only what the block leaves of the limit of 3% per rail (specification
 section 9). The chip's share runs from its supply to the crossings of
-section 3.2, TopVia2 included. Run 40 measured the block's drop at
+section 3.2, TopVia2 included. Run 42 measured the block's drop at
 the slow corner (1.08 V) with the power of section 8, on the four-path
-workload, which leaves the chip the following share. Run 37, on the
-one-path workload, had measured 0.089% on VDD and 0.107% on VSS.
+workload, which leaves the chip the following share. Run 40 had measured
+0.102% on VDD and 0.101% on VSS.
 
 =====  ====================  ==============================
-Rail   Block, run 40         Left to the chip's grid
+Rail   Block, run 42         Left to the chip's grid
 =====  ====================  ==============================
-VDD    0.102% (1.10 mV)      2.898% (31.3 mV)
-VSS    0.101% (1.09 mV)      2.899% (31.3 mV)
+VDD    0.094% (1.02 mV)      2.906% (31.4 mV)
+VSS    0.072% (0.78 mV)      2.928% (31.6 mV)
 =====  ====================  ==============================
 
 The drop inside the SRAMs is not included, because they enter the analysis
@@ -307,8 +307,8 @@ at its port, beyond the clock uncertainty that the block already holds. Both
 limits are hold checks at the fast corner on paths of the bridge
 (``u_bridge/req_q`` to ``u_bridge/bus_req``, and ``u_bridge/resp`` to
 ``u_csr_bank/read_latch_q``). Run 40 had allowed 0.062 ns early and
-0.751 ns late. In the shift mode both clocks run at
-25 MHz from the tester with their rising edges aligned (section 6.1).
+0.751 ns late. In the shift mode both clocks run at 25 MHz from the tester
+with their rising edges aligned (section 6.1).
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -436,7 +436,7 @@ protocol runs on the rising edges of ``clk_core`` as follows:
 
 The BIST ports were timed with 2.8 ns of input and output delay from the
 mean arrival of ``clk_core``, the budget of the IQ inputs. The bench run
-``bist`` exercises the protocol and passed in run 40, on the RTL and on the
+``bist`` exercises the protocol and passed in run 42, on the RTL and on the
 synthesized and final netlists. The SRAMs' insides are
 the kit's, and the block's DRC and LVS did not check them.
 
@@ -449,75 +449,76 @@ wiring and the SRAMs, and no metal or active fill shapes. The rows are
 filled with decoupling cells ahead of filler cells. Run 42's final database
 (commit cd9bdea) holds 51,717 ``sg13g2_decap_8``, 11,294 ``sg13g2_decap_4``,
 16,215 ``sg13g2_fill_2`` and 18,357 ``sg13g2_fill_1``. The TopMetal1 straps
-cover about 12% of the block's area. What run 40's physical checks judged
+cover about 12% of the block's area. What run 42's physical checks judged
 is given in the following table.
 
 ===================  ==================================================
-Check                Run 40
+Check                Run 42
 ===================  ==================================================
 DRC, the kit's deck  862 rules on the GDS, no violation
 density rules        not run
 SRAM interiors       not checked, the kit's macros as black boxes
 antenna              pass
-LVS                  pass, 166,256 instances, 68,328 nets and 398 ports
+LVS                  pass, 165,809 instances, 68,422 nets and 398 ports
                      compared, SRAMs as black boxes
 ===================  ==================================================
 
 8. Power
 ========
 
-Run 40 gave the following power at the slow corner (1.08 V, 125 C) in the
+Run 42 gave the following power at the slow corner (1.08 V, 125 C) in the
 functional mode, on the bench workload (``+test=workload``, four paths,
-258.5 us) and with sign-off's slow-corner extraction. Run 37 had read
-53.38 mW on the one-path workload of release 1.0. The activity comes from a
+258.5 us) and with sign-off's slow-corner extraction. Run 40 had read
+57.91 mW on the same workload. The activity comes from a
 simulation without cell delays, which leaves glitch power out. The SRAMs'
 share comes from the kit's Liberty at that corner.
 
 =====================  ==========
 Part                   Power (mW)
 =====================  ==========
-clock network          30.25
-sequential cells       24.07
-combinational cells    2.89
-SRAMs                  0.71
-total                  57.91
+clock network          30.60
+sequential cells       24.02
+combinational cells    2.96
+SRAMs                  0.70
+total                  58.28
 =====================  ==========
 
-Of the total, 45.13 mW is internal power, 12.69 mW switching power and
-0.09 mW leakage. The workload takes 14.97 uJ.
+Of the total, 45.38 mW is internal power, 12.81 mW switching power and
+0.10 mW leakage. The workload takes 15.06 uJ.
 
 9. What is not signed off
 =========================
 
-Run 40 ended SIGNOFF FAIL. The sign-off command passed 29 checks, found
-nothing to judge in four, and failed electrical on one item. Every timing
-check passed at every corner in both modes: setup +0.043 ns at the slow
-corner, hold +0.015 ns at the fast corner and +0.087 ns at the typical,
-recovery +0.476 ns and removal +0.358 ns. The rtl check passed on the final
-netlist. The release run of the sign-off command on the same database
-ended SIGNOFF FAIL on the same item.
+Run 42 ended SIGNOFF PASS. The sign-off command passed 29 checks and found
+nothing to judge in five (frozen, rebuilt, levels, faults and record). Every
+timing check passed at every corner in both modes: setup +0.108 ns at the
+slow corner, hold +0.020 ns at the fast corner and +0.080 ns at the typical,
+recovery +0.516 ns and removal +0.309 ns. The rtl check passed on the final
+netlist, and the electrical check found no pin over its limit. The
+project's checks of run 42 passed as well: the floorplan check (68 items),
+the scan shift of section 6.1, the views against sign-off's timing, the
+register copies and the X-propagation run.
 
-==========================  =======  =====================================
-Item                        Corner   Run 40
-==========================  =======  =====================================
-capacitance of the buffer   slow     300.1 fF against 300 fF, both modes
-driving ``res_data[19]``
-==========================  =======  =====================================
+@@RELEASE@@
 
-The ``res_data`` port registers and their output buffers stand 950 to
-1,760 um from their pins on the east edge, so each buffer drives the whole
-wire. The item stands in ``signoff/pending``. The chip sees the output
-delay of section 2 within its budget (output setup +1.334 ns at slow), so
-the item concerns the buffer's own limit.
+Run 40 had failed one item, the capacitance of the buffer driving
+``res_data[19]`` (300.1 fF against 300 fF). In run 42 the ``res_data``,
+``res_valid``, ``res_last`` and ``ts_strobe`` registers stand in a box on the
+east edge beside their pins (specification section 8), and the farthest
+east output register lies 201.4 um from its pin.
 
-The following were not run or not judged in run 40:
+The following were not run or not judged in run 42:
 
 - the metal and active density rules (section 7),
 - the interiors of the SRAMs in DRC and LVS,
 - timing of the scan capture, and any fault list or test patterns
   (section 6.1),
+- the equivalence of the netlists in the test modes, since the equiv and
+  rtl checks hold ``scan_en`` and ``test_mode`` at 0 and leave out
+  ``scan_out``,
 - dynamic IR drop, since the drop of section 3.3 is static,
-- the typical corner of the clock-port offset (section 4.1).
+- the typical corner of the clock insertion delay (section 4.2),
+- the supply pins on run 42's database (section 3.1).
 
 10. Register-file ports
 =======================
@@ -525,21 +526,22 @@ The following were not run or not judged in run 40:
 The register file of the processing core has four lane read ports, a load
 port and a store port, and operand A of lane 1 can come from the bypass
 of the lanes' write-back registers (specification section 6). The following
-table gives the worst setup slack of each at the slow corner on run 40's
-database (commit dd4075b) with sign-off's slow-corner parasitics, as
+table gives the worst setup slack of each at the slow corner on run 42's
+database (commit cd9bdea) with sign-off's slow-corner parasitics, as
 ``make rf-ports`` reports it. These paths lie inside the block; the table
 shows where its setup margin sits. Read port 0 feeds operand A through the
 multiplexer that doubles covariance-copy words (specification section
-6.1), which took it from +1.562 ns in run 37 to +0.146 ns.
+6.1), which leaves it the least margin of the ports (+0.146 ns in
+run 40).
 
 ===============================  ====  ==========
 Port                             Bits  Slack
 ===============================  ====  ==========
-read port 0, lane 0 ``rd_a_q``   32    +0.146 ns
-read port 1, lane 0 ``rd_b_q``   32    +0.099 ns
-read port 2, lane 1 ``rd_a_q``   32    +0.308 ns
-read port 3, lane 1 ``rd_b_q``   32    +0.243 ns
-store port ``store_q``           64    +0.204 ns
-load port ``load_q``             32    +1.019 ns
-bypass, ``wb_q`` to ``rd_*_q``   128   +3.765 ns
+read port 0, lane 0 ``rd_a_q``   32    +0.164 ns
+read port 1, lane 0 ``rd_b_q``   32    +0.420 ns
+read port 2, lane 1 ``rd_a_q``   32    +1.270 ns
+read port 3, lane 1 ``rd_b_q``   32    +0.723 ns
+store port ``store_q``           64    +0.313 ns
+load port ``load_q``             32    +1.002 ns
+bypass, ``wb_q`` to ``rd_*_q``   128   +4.103 ns
 ===============================  ====  ==========
