@@ -499,7 +499,9 @@ project's checks of run 42 passed as well: the floorplan check (68 items),
 the scan shift of section 6.1, the views against sign-off's timing, the
 register copies and the X-propagation run.
 
-@@RELEASE@@
+The release run of the sign-off command on the same database ended SIGNOFF
+PASS with 30 checks passed, the record of figures among them. At a release
+the DRC runs 590 rules, without the kit's extra rules.
 
 Run 40 had failed one item, the capacitance of the buffer driving
 ``res_data[19]`` (300.1 fF against 300 fF). In run 42 the ``res_data``,

@@ -690,10 +690,10 @@ the rows, 551 of the 4,158 tracks across the core (13%) on each of the two
 layers. On Metal3 and Metal5 a stack takes the track on its rail and the one
 on each side for about 2.5 um.
 
-Run 40 measured a static drop of 0.102% on VDD and 0.101% on VSS at the slow
-corner's power on the four-path workload (57.9 mW), fed at the crossings of
-TopMetal2 straps every 100 um (run 37, on the one-path workload: 0.089% and
-0.107% at 53.38 mW; run 16: 0.11% and 0.18% at 53.63 mW). The SRAMs enter that analysis as their
+Run 42 measured a static drop of 0.094% on VDD and 0.072% on VSS at the slow
+corner's power on the four-path workload (58.3 mW), fed at the crossings of
+TopMetal2 straps every 100 um (run 40: 0.102% and 0.101% at 57.9 mW). The
+SRAMs enter that analysis as their
 abstracts, which draw their current at their Metal4 supply pins, so the drop
 inside them is not included and the figures are estimates there.
 
@@ -724,8 +724,8 @@ The SRAM read path and the lane's M1 stage have the least margin. Every input
 port except ``res_ready``, ``axi_rready`` and ``axi_bready`` is registered at
 its pin. The result and timestamp outputs on the east edge come from
 registers held beside their pins (section 8). The AXI, BIST and scan outputs
-come from registers that the placer puts beside their logic, up to @@AXI@@ um
-(``axi_rdata``), @@BIST@@ um (``bist_dout``) and @@SCAN@@ um (``scan_out``) from
+come from registers that the placer puts beside their logic, up to 438 um
+(``axi_rdata``), 998 um (``bist_dout``) and 1,275 um (``scan_out``) from
 their pins in run 42, within their port budgets. The three
 ready inputs act on their output registers in the same cycle, so that a
 transfer completes on the edge at which valid and ready are both high. The
@@ -856,7 +856,7 @@ Runs 12 to 17 in ``runs/`` give the figures. The flow's extraction after
 the repair read about 0.5 ns better than sign-off's on the same layout
 (runs 15 and 16: setup -0.455 against -0.967 ns), so one round stopped
 short of the target. ``make eco`` therefore runs a second round
-(``ECO_ROUNDS``, 2 by default) on the sign-off command's extraction of the
+(``ECO_ROUNDS``, now 3 by default) on the sign-off command's extraction of the
 first round's database. As a probe on run 16's first round it took setup
 from -0.967 to -0.450 ns and cleared recovery and hold (run 17).
 
@@ -880,3 +880,10 @@ register, where its clock slew exceeds 0.15 ns at a loaded corner, a buffer
 of its own beside it. In run 40 the first round found the one register and
 left setup +0.046 ns and hold -0.076 ns on sign-off's extraction, and the
 second split the two wide nets and repaired hold (``runs/signoff_40.rst``).
+
+In run 42 the second round read +0.121 ns setup before its reroute and
+sign-off read -0.008 ns after it, on the enable of a register-file clock
+gate. ``make eco`` now runs three rounds, each on the sign-off command's
+extraction of the last round's result, and splits wide nets from the
+second round on. Run 42's third round sized up two cells and swapped one
+gate's pins, and routed the six nets that changed (``runs/signoff_42.rst``).

@@ -72,3 +72,8 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 40,release,dd4075b,68113,,,,1995.8 x 1247.4,57.4,0.043,0,0.015,,0,signoff run --release on run 40's database: SIGNOFF FAIL; 29 checks pass; electrical fails on the same item; DRC ran 590 rules without the kit's extra rules (runs/signoff_40.rst)
 40,ci,274ef1d,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 5 min 39 s
 41,grt,36a6726,,,,,1995.8 x 1247.4,,,,,,,"make signoff RECORD=1 from an empty build folder with the east port registers and the middle timestamp register in strips as tall as the east pin region: placement met setup (+0.001 ns after its repair) but global route overflowed (14 in total beside u_tone_a and u_ifft_ping's south-east corner, GRT-0116) with 6.41e6 um of wire against run 40's 5.71e6, because the middle strip stood empty across the core (runs/units_41.png); stopped"
+42,place,3a662ab,,,,,1995.8 x 1247.4,,,,,,,"first attempt of run 42 with an east box of 33 rows and a middle box of 10 rows: global placement stopped at once (GPL-0301), since the placer counts 9,696 um2 of dummy cells into every region"
+42,signoff,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder with the east port box 80 x 302 um and the middle timestamp box 80 x 159 um: global route 5.70e6 um with no overflow; detailed route 87 min (two Metal2 markers until its antenna reroute); ECO rounds 1 and 2 left setup -0.008 ns on sign-off's extraction; round 3 (make eco of cd9bdea) repaired it; SIGNOFF PASS, 29 checks passed, setup +0.108 ns, hold +0.020 ns at fast, electrical met (runs/signoff_42.rst)"
+42,ci,cd9bdea,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 10 min 30 s beside run 42's sign-off command and a release run
+42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 4 on run 42's database, started before run 42's sign-off command had written its figures to runs/signoff.csv: SIGNOFF FAIL on record alone (excepted_endpoints 7196 against run 40's recorded 7192); 29 checks passed"
+42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 10 on run 42's database after its record was written: SIGNOFF PASS, 30 checks passed, record 21 of 21; DRC 590 rules without the kit's extra rules, density not checked; 19.5 min (runs/signoff_42.rst)"
