@@ -146,8 +146,8 @@ less the SRAMs, 65.4% with them, 67,945 standard cells, fillers aside.
 Release run
 ===========
 
-``signoff run signoff/weevil_csre.toml --release -j 4 --out
-/var/cache/release37`` on run 37's final database and the checkout of
+``signoff run signoff/weevil_csre.toml --release -j 4``, with an output
+folder of its own, on run 37's final database and the checkout of
 commit 9dabe42, 00:18 to 00:45 (27 minutes, beside the sign-off command):
 
     SIGNOFF FAIL weevil_csre (not signed off): 29 passed; failed: rtl;

@@ -174,8 +174,8 @@ the fix; it was not made in this run.
 Release run
 ===========
 
-``signoff run signoff/weevil_csre.toml --release -j 4 --out
-/var/cache/release40`` on run 40's final database and commit dd4075b,
+``signoff run signoff/weevil_csre.toml --release -j 4``, with an output
+folder of its own, on run 40's final database and commit dd4075b,
 09:48 to 10:26 (38 minutes, beside the sign-off command)::
 
     SIGNOFF FAIL weevil_csre (not signed off): 29 passed; failed: electrical;
