@@ -77,3 +77,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 42,ci,cd9bdea,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME: passed in 10 min 30 s beside run 42's sign-off command and a release run
 42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 4 on run 42's database, started before run 42's sign-off command had written its figures to runs/signoff.csv: SIGNOFF FAIL on record alone (excepted_endpoints 7196 against run 40's recorded 7192); 29 checks passed"
 42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 10 on run 42's database after its record was written: SIGNOFF PASS, 30 checks passed, record 21 of 21; DRC 590 rules without the kit's extra rules, density not checked; 19.5 min (runs/signoff_42.rst)"
+42,ci,b3e501e,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 5 min 39 s

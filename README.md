@@ -143,9 +143,9 @@ through global placement with the floorplan check and its self-test and the
 register copies check (`make ci-flow`), then `signoff run --early` on the
 globally placed database. On a global placement the floorplan check leaves
 legality and the supply grid to the detailed placement and says so. CI took
-10 minutes 30 seconds on a clean clone of commit cd9bdea with an empty
-HOME, beside run 42's sign-off command and a release run, and 5 minutes 39
-seconds on commit 274ef1d on an otherwise idle machine. With the flow through the full placement it had
+5 minutes 39 seconds on a clean clone of commit b3e501e with an empty HOME
+on an otherwise idle machine, and 10 minutes 30 seconds on commit cd9bdea
+beside run 42's sign-off command and a release run. With the flow through the full placement it had
 taken 23.8 and 36.9 minutes.
 
 CI failed once, on commit 2567972, in the mutants check's run with no
