@@ -181,7 +181,7 @@ views: finish
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { echo "views: $$corner failed, see $(VIEWS_DIR)/$$corner.log" >&2; exit 1; }; \
 	done
-	@set -e; for mode in func shift; do \
+	@set -e; for mode in func shift capture; do \
 	  VIEW_MODE=$$mode VIEW_OUT=$(VIEWS_DIR) VIEW_DB=$(RESULTS)/6_final.odb $(view_libs) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/$$mode.log 2>&1 \
 	    || { echo "views: $$mode SDC failed, see $(VIEWS_DIR)/$$mode.log" >&2; exit 1; }; \

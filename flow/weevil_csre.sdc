@@ -2,9 +2,9 @@
 # weevil_csre.sdc : clocks, modes and port budgets
 # ============================================================================
 
-# The mode files set sdc_mode to func or shift.  Without it the flow's own
-# mode applies, with functional clocks, test_mode low and scan_en free, so
-# that the shift paths get hold repair in the same run.
+# The mode files set sdc_mode to func, shift or capture.  Without it the
+# flow's own mode applies, with functional clocks, test_mode low and scan_en
+# free, so that the shift paths get hold repair in the same run.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -13,7 +13,9 @@ if {![info exists sdc_mode]} {
 # Clocks
 # ============================================================================
 
-if {$sdc_mode eq "shift"} {
+set tester_mode [expr {$sdc_mode in {shift capture}}]
+
+if {$tester_mode} {
   create_clock -name clk_core   -period 40.0 [get_ports clk_core]
   create_clock -name clk_fabric -period 40.0 [get_ports clk_fabric]
 } else {
@@ -46,6 +48,11 @@ if {$sdc_mode eq "func"} {
   # The tester shifts the chains in shift mode, with the clock gates open
   set_case_analysis 1 [get_ports scan_en]
   # Resets bypass their synchronizers in shift mode
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$sdc_mode eq "capture"} {
+  # The chains capture in capture mode, with the clock gates on their enables
+  set_case_analysis 0 [get_ports scan_en]
+  # Resets bypass their synchronizers in capture mode too
   set_case_analysis 1 [get_ports test_mode]
 } else {
   # Test controls off in the flow's mode, scan_en left free for hold repair
@@ -103,10 +110,11 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports bist_dout*]
 
 # ---- south: scan and test controls -------------------------------------------
 # The tester drives and strobes these ports within a quarter of the period:
-# 10 ns at the 40 ns shift clock, and 1.7 ns of the core clock in the other
-# modes, which a south-edge pin reaches.  Chain 7 runs on the fabric clock.
+# 10 ns at the 40 ns tester clock of shift and capture, and 1.7 ns of the
+# core clock in the other modes, which a south-edge pin reaches.  Chain 7
+# runs on the fabric clock.
 set tester_core   [expr {0.25 * [get_property [get_clocks clk_core] period]}]
-set tester_fabric [expr {$sdc_mode eq "shift" ? $tester_core : 2 * $tester_core}]
+set tester_fabric [expr {$tester_mode ? $tester_core : 2 * $tester_core}]
 set core_chains   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
@@ -132,10 +140,10 @@ if {$sdc_mode eq "flow"} {
 # Each reset enters through two-flop synchronizers.  Its assertion is
 # asynchronous, so the port has no input delay and no hold relation to either
 # clock, and its wire to the synchronizers is bounded to half a core period.
-# In shift mode test_mode hands the port to every register, and the bound is
-# half the shift period.  The flow's own mode clocks the ports as well, since
+# In shift and capture test_mode hands the port to every register, and the
+# bound is half the tester's period.  The flow's own mode clocks the ports as well, since
 # check_setup counts a path bounded by set_max_delay alone as unconstrained.
-set reset_bound [expr {$sdc_mode eq "shift" ? 20.0 : 3.4}]
+set reset_bound [expr {$tester_mode ? 20.0 : 3.4}]
 if {$sdc_mode eq "flow"} {
   set_input_delay 0.0 -clock clk_core   [get_ports rst_core_n]
   set_input_delay 0.0 -clock clk_fabric [get_ports rst_fabric_n]

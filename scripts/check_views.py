@@ -153,7 +153,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views")
     parser.add_argument("report")
-    parser.add_argument("--modes", default="func shift")
+    parser.add_argument("--modes", default="func shift capture")
     parser.add_argument("--corners", default="slow typ fast")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--selftest", metavar="SCRATCH")

@@ -41,6 +41,10 @@ sdc  = ["flow/weevil_csre_func.sdc"]
 name = "shift"
 sdc  = ["flow/weevil_csre_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["flow/weevil_csre_capture.sdc"]
+
 # ---- scan added by the flow ----------------------------------------------------
 
 [[inserted]]
@@ -55,7 +59,7 @@ reason = "scan flops and chains are stitched by the flow after synthesis"
 # the same budget as the adjacent IQ front end.
 [[timing.port]]
 name      = ["bist_*"]
-modes     = ["func", "shift"]
+modes     = ["func", "shift", "capture"]
 input_ns  = [0.0, 2.8]
 output_ns = [0.0, 2.8]
 
@@ -67,30 +71,30 @@ modes     = ["func"]
 input_ns  = [0.0, 1.736]
 output_ns = [0.0, 1.736]
 
-# In shift both clocks run at 40 ns from the tester, which takes a quarter of
-# the period on each side of the chains.
+# In shift and capture both clocks run at 40 ns from the tester, which takes
+# a quarter of the period on each side of the chains.
 [[timing.port]]
 name      = ["scan_*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Functional ports keep their functional budgets in shift, where they only
-# load and unload the port registers.
+# Functional ports keep their functional budgets in shift and capture, where
+# they only load and unload the port registers.
 [[timing.port]]
 name      = ["iq_*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 2.8]
 
 [[timing.port]]
 name      = ["axi_*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 6.2]
 output_ns = [0.0, 6.2]
 
 [[timing.port]]
 name      = ["res_*", "ts_*"]
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
