@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report activity-report activity-report-selftest
 
 all: place
 
@@ -527,6 +527,63 @@ phase-report:
 	  echo "phase-report: the workload run failed or gave no table (exit $$status), see $(PHASE_DIR)/run.log" >&2; exit 1; \
 	fi; \
 	sed -n '/^PHASES lanes/,/^- /p' $(PHASE_DIR)/run.log | grep -v '^- '
+
+# ============================================================================
+# Activity report
+# ============================================================================
+
+# Share of cycles in which each register group of the design takes a new
+# value in the workload run on the RTL, with the duty of every clock gate,
+# for choosing the groups worth gating.  A top of its own traces the design
+# under the unchanged bench.  The report fails unless the bench passes and
+# the trace holds every cycle the bench counted.
+ACTIVITY_DIR   := $(BUILD_DIR)/activity_report
+ACTIVITY_FILES := tb/clock_gate_cell.sv $(RTL_FILES) tb/weevil_tb.sv tb/activity_report_tb.sv
+ACTIVITY_SCOPE := activity_report_tb.u_bench.dut
+ACTIVITY_TRACE := $(ACTIVITY_DIR)/workload.vcd
+
+# Every signal of the design is traced as VCD, about 280 MB for the run, and
+# the script keeps only the registers, clocks and gate enables it finds.
+# Verilator 5.046 stops with an internal error in V3Localize when it traces
+# under this bench, so the trace build runs without its optimizations (-O0).
+activity-report:
+	@rm -rf $(ACTIVITY_DIR) && mkdir -p $(ACTIVITY_DIR)
+	@printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "$(ACTIVITY_SCOPE).*"\n' \
+	  > $(ACTIVITY_DIR)/trace.vlt
+	@verilator --binary --timing -O0 --trace --trace-max-array 4096 --trace-max-width 4096 -j $(NUM_CORES) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	  --top-module activity_report_tb --Mdir $(ACTIVITY_DIR)/obj -o activity_report \
+	  $(ACTIVITY_DIR)/trace.vlt $(PHASE_SRAMS) $(ACTIVITY_FILES) > $(ACTIVITY_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(ACTIVITY_DIR)/build.log; echo "activity-report: build failed, see $(ACTIVITY_DIR)/build.log" >&2; exit 1; }
+	@status=0; \
+	timeout 600 $(ACTIVITY_DIR)/obj/activity_report +test=workload +trace=$(ACTIVITY_TRACE) \
+	  > $(ACTIVITY_DIR)/run.log 2>&1 || status=$$?; \
+	grep -E '^(FIGURE|BENCH|ACTIVITY)' $(ACTIVITY_DIR)/run.log; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(ACTIVITY_DIR)/run.log || ! grep -q '^BENCH PASS$$' $(ACTIVITY_DIR)/run.log; then \
+	  echo "activity-report: the workload run failed (exit $$status), see $(ACTIVITY_DIR)/run.log" >&2; exit 1; \
+	fi
+	@python3 scripts/register_activity.py --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/run.log \
+	  --scope $(ACTIVITY_SCOPE) --output $(ACTIVITY_DIR)/activity_report.txt $(RTL_FILES)
+
+# The self-test feeds the report a missing trace, the last run's trace cut
+# short, and its run log turned to a bench failure, and must see all fail.
+ACTIVITY_CHECK = python3 scripts/register_activity.py --scope $(ACTIVITY_SCOPE) $(RTL_FILES)
+
+activity-report-selftest:
+	@test -s $(ACTIVITY_TRACE) || { echo "activity-report-selftest: no trace, run make activity-report first" >&2; exit 1; }
+	@head -n 2000000 $(ACTIVITY_TRACE) > $(ACTIVITY_DIR)/selftest_cut.vcd
+	@sed 's/^BENCH PASS$$/BENCH FAIL 1 failed checks in run workload/' $(ACTIVITY_DIR)/run.log > $(ACTIVITY_DIR)/selftest_run.log
+	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_DIR)/missing.vcd --run-log $(ACTIVITY_DIR)/run.log \
+	    --output $(ACTIVITY_DIR)/selftest.txt > /dev/null; then \
+	  echo "activity-report-selftest: FAIL, a missing trace passed" >&2; exit 1; fi
+	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_DIR)/selftest_cut.vcd --run-log $(ACTIVITY_DIR)/run.log \
+	    --output $(ACTIVITY_DIR)/selftest.txt > /dev/null; then \
+	  echo "activity-report-selftest: FAIL, a cut trace passed" >&2; exit 1; fi
+	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/selftest_run.log \
+	    --output $(ACTIVITY_DIR)/selftest.txt > /dev/null; then \
+	  echo "activity-report-selftest: FAIL, a failed bench run passed" >&2; exit 1; fi
+	@rm -f $(ACTIVITY_DIR)/selftest_cut.vcd
+	@echo "activity-report-selftest: PASS, the report failed on all three bad inputs"
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
