@@ -269,3 +269,105 @@ the zero fill had covered before.
      - low
      - The row of finding 4 notes the change of finding 14.
      - none, text only
+
+4. Clock gating
+===============
+
+Clock gating by register group (specification section 7.4) changes the RTL
+after its freeze, for power. A reviewer with no part in it read the gating
+sections of the specification and the enable of every gate against the
+requirements and the RTL of release 1.2, in ordinary operation, at resets
+of either domain, configuration writes, START and ``res_ready`` low, scan
+shift and capture, and against the timing budgets. The nine findings below
+were fixed in the specification before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - The gate tables named no parent, so a unit's load gates could be read
+       as hanging under any idle gate of the unit. Under the sequencer's
+       schedule gate, the phase accumulator never clears at the end of a
+       path, and the next path starts with the last path's phase and bin
+       marks. Under the tone unit's configuration gate, no tone is ever
+       averaged.
+     - high
+     - Each table gives every gate's clock. Only the drift unit's and the
+       correlator's unit gates and each lane's gate are parents, and a
+       child's enable implies its parent's.
+     - ``make gate-check``, all runs; runs ``workload`` and ``drift``
+   * - 20
+     - Three groups were placed under a unit gate that closes while they can
+       still change: the drift rotation operands keep changing for up to 56
+       cycles after a rotation, the correlator's previous sample follows
+       samples while the correlator is idle, and the correlator's first
+       stages load on every sample, tones included.
+     - medium
+     - The rotation operand gate and the previous-sample gate take the free
+       clock, and the correlator's unit gate holds only the stage controls,
+       stage 2 counts and the bank gates.
+     - ``make gate-check``, runs ``drift`` and ``corr``
+   * - 21
+     - The drift unit's gate omitted the weights still shifting out. A core
+       reset shorter than one cycle during a tone's product phase leaves the
+       products loaded from non-zero weights, and the gate closes before they
+       clear.
+     - low
+     - The enable also covers a non-zero weight and the cycle after one.
+     - ``make gate-check``, run ``resets``
+   * - 22
+     - The SRAM capture look-ahead flops reset to 0. A core reset in the
+       cycle after an SRAM read closes the capture gate, and the capture
+       register keeps the older word, which then shows on ``bist_dout``.
+     - medium
+     - The SRAM wrappers' look-ahead flops have no reset, and the BIST
+       read-out flops reset to 1, so that the gates open.
+     - ``make gate-check``, runs ``resets`` and ``bist``
+   * - 23
+     - Five gates called load gates change only registers whose values are
+       taken with a valid: the sequencer's and load/store's bus responses,
+       load/store's window access registers and tone write data, and the
+       result streamer's low magnitude word. Held open, every run passes.
+     - medium
+     - They are idle gates, with duty bounds.
+     - ``make gate-faults``
+   * - 24
+     - Forcing a gate open or closed never finds an enable that misses a
+       load in a rare cycle, such as a fabric clear of one core cycle at the
+       bridge, or a reset inside a tone's product phase.
+     - medium
+     - ``make gate-check`` runs every testbench run on this RTL and on
+       release 1.2's in lockstep and compares every register common to both
+       after every edge.
+     - ``make gate-check``, all runs
+   * - 25
+     - The specification said every enable is low after a reset except the
+       new flops that reset to 1. The configuration words and the bridge
+       gates stay open while their clear is high, which is how the
+       configuration returns to its reset values after a fabric reset.
+     - low
+     - The text names the gates with a clear term.
+     - run ``resets``
+   * - 26
+     - The enable of load/store's bus response gate was the response's
+       three branch conditions, eight to nine levels deep from the bridge,
+       and one branch cannot be reached from the AXI slave.
+     - medium
+     - The enable is the accept and issue flops alone (two levels), and the
+       response keeps its branch conditions as a data select with a hold.
+     - run ``axi``; gate enable setup at sign-off
+   * - 27
+     - Three enables cross the clock domains without being named, and the
+       lane gate's enable was a 17-input OR from the sequencer, ahead of the
+       register-file gate whose enable already ends the worst setup path.
+     - low
+     - The crossing enables are listed in the specification. The lane
+       enable is registered one stage early, and ``wb_pick_q``, which
+       starts the worst path, stays on the free clock.
+     - gate enable setup at sign-off

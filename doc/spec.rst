@@ -592,12 +592,197 @@ flops. Interface section 5 gives what each reset alone does at the ports.
 ---------
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and
-both clocks run at 25 MHz (40 ns) from the tester. Register banks with a
-common enable are clock-gated by ``clock_gate`` (``sg13g2_slgcp_1``, test
-enable from ``scan_en``). Every flop is a scan flop. There are eight chains,
-each within one clock domain: chains 0 to 6 on ``clk_core`` and chain 7 on
+both clocks run at 25 MHz (40 ns) from the tester. In ``capture``
+``scan_en`` is 0 and ``test_mode`` is 1, with both clocks again at 40 ns from
+the tester, so that the resets bypass their synchronizers and every clock
+gate follows its functional enable. Register banks are clock-gated by
+``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``scan_en``) as section
+7.4 gives. Every flop is a scan flop. There are eight chains, each within
+one clock domain: chains 0 to 6 on ``clk_core`` and chain 7 on
 ``clk_fabric``. The scan ports stand in the RTL, with ``scan_out`` tied low
 until the flow stitches the chains.
+
+7.4 Clock gating
+----------------
+
+On the four-path workload of release 1.2, 94% of the block's 58.3 mW went
+into the clock tree and the flops' clock pins, while the flops took a new
+value in 5.7% of their cycles on average (``make activity-report``). Every
+register group that holds its value in most cycles therefore sits behind a
+``clock_gate``. Gating changes no value of any register in any cycle. A
+gate's enable is high in every cycle in which a register behind it may take
+a new value, and a read of a gated register returns its held value exactly
+as before.
+
+There are two kinds of gate, given in the following table.
+
+=====  ========================================================================
+Kind   Rule
+=====  ========================================================================
+load   The enable is the group's load condition. The registers behind the
+       gate have no hold path of their own and load their next value at every
+       gated edge, so the gate does the holding.
+idle   The enable covers every cycle in which the group or its unit can
+       change, and the registers keep their own load conditions or load every
+       cycle. A unit's idle gate stands ahead of its load gates, whose clocks
+       come from its output.
+=====  ========================================================================
+
+A load gate held open changes register values that the testbench sees, and
+any gate held closed stops its unit. An idle gate held open changes only
+power, so the duty of every gate enable in the workload run is bounded
+(section 7.5). Enables come from flops or from a few levels of logic after
+them, since each enable is timed against the gate's own clock, which
+arrives ahead of its registers' clock. Where a load condition lies deep, a
+flop computes it one cycle ahead.
+
+The gates of each unit are given in the following tables. A gate takes its
+clock from the free clock of its domain (``clk``) unless the Clock column
+names its unit's idle gate, and its enable then implies the unit gate's
+enable. New flops named in an enable reset with their unit to the value
+given.
+
+7.4.1 Sequencer, load/store, result streamer and register file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  =======  ===========================  ===========================================  ====
+Gate                               Clock    Registers                    Enable                                       Kind
+=================================  =======  ===========================  ===========================================  ====
+``u_sequencer.u_gate_schedule``    ``clk``  lane, store and phase delay  the schedule is not idle (``state_copy_q``)  idle
+                                            lines, load op, store
+                                            select, bin marks
+``u_sequencer.u_gate_phase``       ``clk``  drift phase ``phi_q``,       a phase step, or the first idle cycle after  load
+                                            written bins ``written_q``   one (new flop ``drift_dirty_q``, 0)
+``u_sequencer.u_gate_response``    ``clk``  bus response                 a core register access is accepted           idle
+``u_load_store.u_gate_response``   ``clk``  bus response                 a window access is accepted or issued to an  idle
+                                                                         SRAM
+``u_load_store.u_gate_access``     ``clk``  window access registers      a window access is accepted                  idle
+``u_load_store.u_gate_tone_data``  ``clk``  tone write data and mask     a tone write is granted, or an AXI tone      idle
+                                                                         write waits
+``u_result_stream.g_buffer[k]``    ``clk``  beat buffer entry k          a beat is pushed into entry k                load
+``u_result_stream.u_gate_low``     ``clk``  low magnitude word           a low magnitude word arrives                 idle
+``u_result_stream.u_gate_read``    ``clk``  read index, address and      a stream read is granted, or the stream      load
+                                            flags                        rewinds (new flop ``rewind_q``, 0)
+``u_regfile.g_read[p]``            ``clk``  read selects of port p       port p reads, or read in the cycle before    idle
+``u_regfile.u_gate_load``          ``clk``  load select                  the load port writes, or wrote in the cycle  idle
+                                                                         before
+=================================  =======  ===========================  ===========================================  ====
+
+7.4.2 Drift unit, correlator, attack detector, tone unit and phasor table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  ===============  ============================  ============================================  ====
+Gate                                 Clock            Registers                     Enable                                        Kind
+===================================  ===============  ============================  ============================================  ====
+``u_drift_unit.u_gate_unit``         ``clk``          tone steps, event, product,   START, a tone event, any stage busy, or a     idle
+                                                      scale and weight registers    weight not zero, and the three edges after
+                                                                                    START or reset (new flops ``wake_q``, 111,
+                                                                                    and ``weights_live_q``, 1)
+``u_drift_unit.gen_first[p]``        ``u_gate_unit``  first tone of path p          START, or the first tone of path p arrives    load
+``u_drift_unit.gen_increment[p]``    ``u_gate_unit``  increment of path p           START, or the last scale step of path p       load
+``u_drift_unit.u_gate_acc``          ``u_gate_unit``  product sums                  a product is accumulated                      load
+``u_drift_unit.u_gate_rotate``       ``u_gate_unit``  rotation control, angle,      START, or a rotation is loaded or runs        load
+                                                      shifts, angle result
+``u_drift_unit.u_gate_cordic``       ``clk``          rotation operands and signs   a rotation is loaded, or an operand is not    idle
+                                                                                    zero (new flop ``xy_live_q``, 1)
+``u_corr_bank.u_gate_unit``          ``clk``          control of stages 1 to 3,     the correlator is armed, collecting or still  idle
+                                                      stage 2 counts, and the bank  draining its stages
+                                                      gates
+``u_corr_bank.u_gate_window``        ``u_gate_unit``  sample count and reference    the reference is armed, or a candidate        load
+                                                      group                         sample is accepted
+``u_corr_bank.u_gate_previous``      ``clk``          previous sample and           a candidate sample arrives                    load
+                                                      difference
+``u_corr_bank.u_gate_status``        ``u_gate_unit``  scores, crossing flags and    armed, a stage 3 result, or done              idle
+                                                      offset
+``u_corr_bank.u_gate_config``        ``clk``          tap mask, thresholds,         START                                         idle
+                                                      sequence length
+``u_attack_detector.gen_metric[o]``  ``clk``          metric and saturation of      arming, or a metric add for offset o          load
+                                                      offset o
+``u_attack_detector.u_gate_config``  ``clk``          deviation and sequence        START                                         idle
+                                                      length
+``u_tone_unit.u_gate_sum``           ``clk``          tone sums                     a sample is taken                             load
+``u_tone_unit.u_gate_event``         ``clk``          tone event and channel        an average is ready                           load
+                                                      record
+``u_tone_unit.u_gate_write``         ``clk``          tone write data and address   a staged tone moves to the buffer             load
+``u_tone_unit.u_gate_run``           ``clk``          run and done registers        a sample is seen                              load
+``u_tone_unit.u_gate_config``        ``clk``          run length and step           START                                         idle
+``u_sincos_table.u_gate_phasor``     ``clk``          the three table stages        the phase moved, or moved one or two cycles   idle
+                                                                                    before (new flops, 1)
+===================================  ===============  ============================  ============================================  ====
+
+7.4.3 Configuration, AXI slave, bridge, BIST, SRAM capture and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  =======  ============================  ============================================  ====
+Gate                             Clock    Registers                     Enable                                        Kind
+===============================  =======  ============================  ============================================  ====
+``u_csr_bank.u_gate_cfg_drift``  ``clk``  drift configuration word      bridge clear, or a write to the word          load
+``u_csr_bank.u_gate_cfg_corr``   ``clk``  correlator configuration      bridge clear, or a write to the word          load
+                                          word
+``u_csr_bank.u_gate_cfg``        ``clk``  processing and shift words    bridge clear, or a write to either word       load
+``u_csr_bank.g_ref[w]``          ``clk``  reference word w              bridge clear, or a write to the word          load
+``u_csr_bank.u_gate_latch``      ``clk``  read latch                    bridge clear, or a wide read answers          load
+``u_axi_slave.u_gate_rdata``     ``clk``  read data and response        a read answers                                load
+``u_bridge.u_gate_req``          ``clk``  fabric request and its        a request is sent, or the fabric half clears  load
+                                          toggle
+``u_bridge.u_gate_resp``         ``clk``  core response and its toggle  a response is taken, or the core half clears  load
+``u_bridge.u_gate_bus_req``      ``clk``  core copy of the request      a request is open, or a fabric clear was      idle
+                                                                        seen (new flop ``clear_taken_q``)
+SRAM wrapper ``u_gate_dout``     ``clk``  capture register of each      the SRAM was read in the cycle before (new    idle
+                                          SRAM                          flop ``read_q``, no reset)
+``u_bist.u_gate_dout``           ``clk``  BIST read-out register        the selected capture register or the select   idle
+                                                                        moved (new flops, 1)
+lane ``u_gate_lane``             ``clk``  lane and write-back control   an op or a non-idle op field enters, or one   idle
+                                          except ``wb_pick_q``, and     did in the last five cycles (new flop
+                                          the lane's load gates         ``op_busy_q`` one stage ahead, 0, and
+                                                                        counter ``drain_q``, 5)
+===============================  =======  ============================  ============================================  ====
+
+The existing register-file entry, store, result data, channel table,
+correlator bank and configuration shadow gates keep their enables. The
+correlator banks take their clock from ``u_corr_bank.u_gate_unit``, and the
+RD, M1, M2, AC and WB gates of each lane from its ``u_gate_lane``.
+
+Three enables cross between the clocks, and each is timed as a synchronous
+path with the crossing's 0.42 ns uncertainty. The read latch and AXI read
+data gates on ``clk_fabric`` take their enables from the bridge's core-side
+response flops, and the bridge's request copy gate on ``clk_core`` takes its
+enable from the fabric-side busy flop.
+
+Groups stay on the free clock where they load in most cycles or follow their
+pins (the IQ sample, AXI and BIST pin registers, the correlator's and tone
+unit's sample stages, the drift rotation's angle accumulator), where a group
+has fewer than about 16 flops, and for every synchronizer.
+
+In ``shift`` ``scan_en`` opens every gate. In ``capture`` each gate follows
+its enable as computed from the scanned state. A reset of either domain
+reaches every register behind a gate at once, as before. After it, every
+enable is low except those of new flops that reset to 1, which keep their
+gates open for the edges in which registers without a reset settle, and
+those with a clear term (the configuration words and the bridge), which stay
+open while their clear is high. A configuration write while a unit's gate
+is closed lands in the fabric's configuration registers and reaches the
+units at START, which opens every gate that copies it.
+
+7.5 Clock gate checks
+---------------------
+
+Three checks hold the gating to this section.
+
+=====================  =======================================================
+Check                  Fails when
+=====================  =======================================================
+``gate-check``         any register common to this RTL and release 1.2's
+                       differs in value after any clock edge of any of the
+                       testbench's runs, both designs run in lockstep on the
+                       same inputs
+``activity-report``    the workload run fails, or a gate's enable duty
+                       exceeds its bound in ``scripts/gate_duty.txt``
+``gate-faults``        with one gate group held closed, every run passes, or
+                       with one load gate group held open, every run passes,
+                       or with one idle gate group held open, the workload
+                       run keeps every duty within its bound
+=====================  =======================================================
 
 8. Floorplan
 ============
