@@ -13,6 +13,7 @@ module lane
   input  logic                      scan_en,
 
   // ---- instruction at RD ----
+  input  logic                      op_busy,
   input  logic                      op_valid,
   input  logic [1:0]                op_acc,
   input  logic                      op_conj_a,
@@ -67,6 +68,35 @@ module lane
   localparam int DOUBLE_COPIES = 4;
   localparam int CLEAR_COPIES  = 4;
   localparam int SHIFT_COPIES = 4;
+
+  // ============================================================================
+  // Lane clock
+  // ============================================================================
+
+  // An idle op sets every control register to its idle value within five
+  // edges, so the lane clock runs while ops arrive and for five edges after.
+  // The count resets to 5 because the idle values of the clears and of flip
+  // 1 differ from their reset values. It runs on the free clock, so that a
+  // simulation without a reset edge at time zero still loads it.
+  logic       lane_clk;
+  logic [2:0] drain_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_q <= 3'd5;
+    end else if (op_busy) begin
+      drain_q <= 3'd5;
+    end else if (drain_q != 3'd0) begin
+      drain_q <= drain_q - 3'd1;
+    end
+  end
+
+  clock_gate u_gate_lane (
+    .clk         (clk),
+    .enable      (op_busy || (drain_q != 3'd0)),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
 
   // ============================================================================
   // RD, operand select
@@ -141,7 +171,7 @@ module lane
   logic [31:0] copy_b_q;
 
   clock_gate u_gate_rd (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (op_valid),
     .test_enable (scan_en),
     .gclk        (rd_clk)
@@ -175,7 +205,7 @@ module lane
 
   assign subtract = (op_acc == ACC_SUBTRACT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       m1_valid_q      <= 1'b0;
       m1_clear_q      <= 1'b0;
@@ -328,7 +358,7 @@ module lane
   logic [6*33-1:0] m2_rows_q [2];
 
   clock_gate u_gate_m1 (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (m1_valid_q),
     .test_enable (scan_en),
     .gclk        (m1_clk)
@@ -348,7 +378,7 @@ module lane
   logic       m2_rf_write_q;
   logic [3:0] m2_rf_entry_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       m2_valid_q      <= 1'b0;
       m2_clear_q      <= 1'b0;
@@ -416,7 +446,7 @@ module lane
   logic signed [32:0] ac_product_q [2];
 
   clock_gate u_gate_m2 (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (m2_valid_q),
     .test_enable (scan_en),
     .gclk        (m2_clk)
@@ -448,7 +478,7 @@ module lane
 
   for (genvar c = 0; c < 2 * CLEAR_COPIES; c++) begin : g_clear
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         ac_clear_q[c] <= 1'b0;
       end else begin
@@ -457,7 +487,7 @@ module lane
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       ac_valid_q      <= 1'b0;
       ac_write_back_q <= 1'b0;
@@ -510,7 +540,7 @@ module lane
   logic ac_clk;
 
   clock_gate u_gate_ac (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (ac_valid_q),
     .test_enable (scan_en),
     .gclk        (ac_clk)
@@ -533,7 +563,7 @@ module lane
 
   for (genvar c = 0; c < 2 * SHIFT_COPIES; c++) begin : g_shift
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         wb_shift_q[c] <= 5'd0;
       end else begin
@@ -544,7 +574,7 @@ module lane
 
   for (genvar c = 0; c < 2; c++) begin : g_wide
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         wb_wide_q[c] <= 1'b0;
       end else begin
@@ -555,7 +585,7 @@ module lane
 
   assign overflow_q = overflow_part_q != 2'b00;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_part_q <= 2'b00;
       wb_valid_q    <= 1'b0;
@@ -629,7 +659,7 @@ module lane
   logic wb_clk;
 
   clock_gate u_gate_wb (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (wb_valid_q),
     .test_enable (scan_en),
     .gclk        (wb_clk)
@@ -639,15 +669,23 @@ module lane
     wb_q <= {rounded_part[0], rounded_part[1]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_write_q <= 1'b0;
       wb_entry_q <= 4'd0;
-      wb_pick_q  <= '0;
     end else begin
       wb_write_q <= wb_rf_write_q;
       wb_entry_q <= wb_rf_entry_q;
-      wb_pick_q  <= wb_rf_write_q ? (RF_ENTRIES'(1) << wb_rf_entry_q) : '0;
+    end
+  end
+
+  // The write select starts the register file's longest path, so it stays
+  // on the free clock to keep the gate's delay out of its launch.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_pick_q <= '0;
+    end else begin
+      wb_pick_q <= wb_rf_write_q ? (RF_ENTRIES'(1) << wb_rf_entry_q) : '0;
     end
   end
 

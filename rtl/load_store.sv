@@ -420,7 +420,6 @@ module load_store
       wen_q        <= 6'd0;
       ren_q        <= 6'd0;
       tone_grant_q <= 1'b0;
-      tone_mask_q  <= 4'd0;
       store_mask_q <= 2'd0;
       for (int m = 0; m < 6; m++) begin
         addr_q[m] <= 8'd0;
@@ -433,19 +432,37 @@ module load_store
       for (int m = 0; m < 6; m++) begin
         addr_q[m] <= addr_d[m];
       end
-      if (tone_grant) begin
-        tone_mask_q <= 4'b0001;
-      end else if (axi_write_q && (axi_grant[WINDOW_TONE_A] || axi_grant[WINDOW_TONE_B])) begin
-        tone_mask_q <= {axi_wstrb_q, 1'b0};
-      end
       if (store_any) begin
         store_mask_q <= store_half_q;
       end
     end
   end
 
-  // ---- write data, no reset ----
-  always_ff @(posedge clk) begin
+  // ---- tone write data and mask ----
+  // A waiting AXI write opens the gate whether or not it is granted, which
+  // keeps the enable off the arbitration.
+  logic tone_data_clk;
+
+  clock_gate u_gate_tone_data (
+    .clk         (clk),
+    .enable      (tone_grant || (axi_write_q && ((axi_wait_q[WINDOW_TONE_A] && !read_tone_a)
+                                                 || (axi_wait_q[WINDOW_TONE_B] && !read_tone_b)))),
+    .test_enable (scan_en),
+    .gclk        (tone_data_clk)
+  );
+
+  always_ff @(posedge tone_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_mask_q <= 4'd0;
+    end else if (tone_grant) begin
+      tone_mask_q <= 4'b0001;
+    end else if (axi_write_q && (axi_grant[WINDOW_TONE_A] || axi_grant[WINDOW_TONE_B])) begin
+      tone_mask_q <= {axi_wstrb_q, 1'b0};
+    end
+  end
+
+  // no reset
+  always_ff @(posedge tone_data_clk) begin
     if (tone_grant) begin
       tone_din_q <= {24'd0, tone_write.data};
     end else if (axi_write_q && (axi_grant[WINDOW_TONE_A] || axi_grant[WINDOW_TONE_B])) begin
@@ -518,7 +535,16 @@ module load_store
   end
 
   // ---- the accepted access, taken from the held request ----
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic access_clk;
+
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (bus_accept_q),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_write_q   <= 1'b0;
       axi_target_q  <= 2'd0;
@@ -588,7 +614,18 @@ module load_store
   end
 
   // ---- response data, taken by the bridge only with the valid ----
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens on the accept and issue flops alone, and the branch
+  // conditions select the data, to keep the window decode off the enable.
+  logic response_clk;
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (bus_accept_q || axi_issue_q[0] || axi_issue_q[2]),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_resp <= '0;
     end else if (bus_accept_q && bus_no_access) begin

@@ -82,7 +82,9 @@ module proc_core
   logic [LANES-1:0]              op_rf_write;
   logic [LANES*4-1:0]            op_rf_entry;
   logic [LANES-1:0]              double_ahead;
+  logic [LANES-1:0]              op_busy;
   logic [9:0]                    phase;
+  logic [2:0]                    phase_moved;
 
   logic                          store_valid;
   logic [RF_ENTRIES+LANES-1:0]   store_pick;
@@ -180,7 +182,9 @@ module proc_core
     .op_rf_write      (op_rf_write),
     .op_rf_entry      (op_rf_entry),
     .double_ahead     (double_ahead),
+    .op_busy          (op_busy),
     .phase            (phase),
+    .phase_moved      (phase_moved),
     .read_valid       (read_valid),
     .read_entry       (read_entry),
     .store_valid      (store_valid),
@@ -205,10 +209,12 @@ module proc_core
   // ============================================================================
 
   sincos_table u_sincos_table (
-    .clk   (clk),
-    .phase (phase),
-    .cos_q (cos_q),
-    .sin_q (sin_q)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .phase       (phase),
+    .phase_moved (phase_moved),
+    .cos_q       (cos_q),
+    .sin_q       (sin_q)
   );
 
   // ============================================================================
@@ -248,6 +254,7 @@ module proc_core
       .clk           (clk),
       .rst_n         (rst_n[BRANCH_LANE+n]),
       .scan_en       (scan_en),
+      .op_busy       (op_busy[n]),
       .op_valid      (op_valid[n]),
       .op_acc        (op_acc[n*2 +: 2]),
       .op_conj_a     (1'b0),

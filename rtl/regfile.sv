@@ -41,8 +41,26 @@ module regfile
 
   logic [RF_ENTRIES-1:0] load_pick_q;
   logic [31:0]           load_q;
+  logic                  load_write_q;
+  logic                  load_clk;
 
+  // The select clears in the edge after a write
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_write_q <= 1'b0;
+    end else begin
+      load_write_q <= load_write;
+    end
+  end
+
+  clock_gate u_gate_load (
+    .clk         (clk),
+    .enable      (load_write || load_write_q),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_pick_q <= '0;
     end else begin
@@ -121,15 +139,33 @@ module regfile
 
   for (genvar p = 0; p < 2 * LANES; p++) begin : g_read
     logic [RF_ENTRIES-1:0] pick;
+    logic                  valid_q;
+    logic                  read_clk;
 
     assign pick = read_valid[p] ? (RF_ENTRIES'(1) << read_entry[p*4 +: 4]) : '0;
+
+    // The selects clear in the edge after a read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= read_valid[p];
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_valid[p] || valid_q),
+      .test_enable (scan_en),
+      .gclk        (read_clk)
+    );
 
     for (genvar g = 0; g < READ_GROUPS; g++) begin : g_group
       logic [RF_ENTRIES-1:0] pick_q;
       logic [GROUP_BITS-1:0] data;
 
       (* keep *)
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
           pick_q <= '0;
         end else begin

@@ -71,9 +71,46 @@ module result_stream
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q     <= 1'b0;
-      half_q       <= 1'b0;
-      last_half_q  <= 1'b1;
+      active_q    <= 1'b0;
+      half_q      <= 1'b0;
+      last_half_q <= 1'b1;
+    end else if (!active_q) begin
+      if (stream_begin) begin
+        active_q <= 1'b1;
+        half_q   <= stream_next_half;
+      end
+    end else if (finish_q) begin
+      active_q    <= 1'b0;
+      last_half_q <= half_q;
+    end
+  end
+
+  // ---- read index and flags ----
+  // A grant steps them and the first idle cycle after a half rewinds them,
+  // so the gate does the holding in between. The rewind flag resets to 1 to
+  // keep the gate open during a reset, because a simulation that starts with
+  // the reset low sees no reset edge and would leave more_q and
+  // beat_start_q at 0.
+  logic rewind_q;
+  logic read_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_q <= 1'b1;
+    end else begin
+      rewind_q <= active_q && finish_q;
+    end
+  end
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (stream_grant || rewind_q),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_index_q <= 8'd0;
       more_q       <= 1'b1;
       is_mag_q     <= 1'b0;
@@ -87,23 +124,13 @@ module result_stream
       beat_start_q <= 1'b1;
       last_read_q  <= 1'b0;
       read_addr_q  <= 7'd0;
-      if (stream_begin) begin
-        active_q <= 1'b1;
-        half_q   <= stream_next_half;
-      end
     end else begin
-      if (stream_grant) begin
-        read_index_q <= read_index_q + 8'd1;
-        more_q       <= (read_index_q != 8'(READS - 1));
-        is_mag_q     <= (read_index_q >= 8'(COV_READS - 1));
-        beat_start_q <= (read_index_q < 8'(COV_READS - 1)) || read_index_q[0];
-        last_read_q  <= (read_index_q == 8'(READS - 2));
-        read_addr_q  <= (read_index_q == 8'(COV_READS - 1)) ? 7'd0 : read_addr_q + 7'd1;
-      end
-      if (finish_q) begin
-        active_q    <= 1'b0;
-        last_half_q <= half_q;
-      end
+      read_index_q <= read_index_q + 8'd1;
+      more_q       <= (read_index_q != 8'(READS - 1));
+      is_mag_q     <= (read_index_q >= 8'(COV_READS - 1));
+      beat_start_q <= (read_index_q < 8'(COV_READS - 1)) || read_index_q[0];
+      last_read_q  <= (read_index_q == 8'(READS - 2));
+      read_addr_q  <= (read_index_q == 8'(COV_READS - 1)) ? 7'd0 : read_addr_q + 7'd1;
     end
   end
 
@@ -150,7 +177,10 @@ module result_stream
   // ============================================================================
 
   logic [31:0] low_q;
+  // Each entry is written from its own gated block
+  /* verilator lint_off MULTIDRIVEN */
   logic [64:0] buffer_q [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic        write_pointer_q;
   logic        read_pointer_q;
   logic [1:0]  count_q;
@@ -160,12 +190,36 @@ module result_stream
   assign push      = (kind_line_q[2] == KIND_COV) || (kind_line_q[2] == KIND_MAG_HIGH);
   assign push_data = (kind_line_q[2] == KIND_COV) ? {last_line_q[2], cov_q} : {last_line_q[2], mag_q, low_q};
 
-  always_ff @(posedge clk) begin
+  // ---- low magnitude word ----
+  logic low_clk;
+
+  clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (kind_line_q[2] == KIND_MAG_LOW),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     if (kind_line_q[2] == KIND_MAG_LOW) begin
       low_q <= mag_q;
     end
-    if (push) begin
-      buffer_q[write_pointer_q] <= push_data;
+  end
+
+  // ---- buffer entries, one gate each ----
+  // A push is a covariance or high magnitude word, both with kind bit 0 set.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_buffer
+    logic buffer_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (kind_line_q[2][0] && (write_pointer_q == 1'(k))),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q[k] <= push_data;
     end
   end
 

@@ -59,7 +59,9 @@ module sequencer
   output logic [LANES-1:0]              op_rf_write,
   output logic [LANES*4-1:0]            op_rf_entry,
   output logic [LANES-1:0]              double_ahead,
+  output logic [LANES-1:0]              op_busy,
   output logic [9:0]                    phase,
+  output logic [2:0]                    phase_moved,
 
   // ---- register-file reads, a cycle before RD ----
   output logic [2*LANES-1:0]            read_valid,
@@ -324,6 +326,18 @@ module sequencer
   assign half      = order_q[0];
   assign last_path = (order_q == cfg.npaths_m1);
 
+  // ---- schedule clock ----
+  // Between paths the generator issues idle ops and the delay lines hold
+  // them, so the lines, marks and selects need no clock while idle.
+  logic schedule_clk;
+
+  clock_gate u_gate_schedule (
+    .clk         (clk),
+    .enable      (state_copy_q != STATE_IDLE),
+    .test_enable (scan_en),
+    .gclk        (schedule_clk)
+  );
+
   // ============================================================================
   // Instruction generator
   // ============================================================================
@@ -365,13 +379,20 @@ module sequencer
       chan_valid_q        <= 1'b0;
       chan_bin_q          <= 7'd0;
       chan_bin_reversed_q <= 7'd0;
-      mark_bins_q         <= '0;
     end else begin
       chan_rstep_q        <= 7'(read_slot[8:1] - 8'd3);
       chan_q              <= chan_rchan;
       chan_valid_q        <= ((chan_q >= 7'd2) && (chan_q <= 7'd22)) || ((chan_q >= 7'd26) && (chan_q <= 7'd76));
       chan_bin_q          <= chan_q - 7'd2;
       chan_bin_reversed_q <= reverse7(chan_q - 7'd2);
+    end
+  end
+
+  // ---- bin marks, on the schedule clock ----
+  always_ff @(posedge schedule_clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
+      mark_bins_q <= '0;
+    end else begin
       for (int b = 0; b < 75; b++) begin
         mark_bins_q[b] <= mark_ahead_q && ((b <= 20) || (b >= 24)) && (chan_q == 7'(b + 2));
       end
@@ -1090,22 +1111,47 @@ module sequencer
     end
   end
 
-  // ---- drift phase and written bins of the combine ----
-  // Both start over in every idle cycle, so the last idle cycle, the one
-  // that starts the path, loads its increment.
+  // ---- drift increment of the path ----
+  // The last idle cycle, the one that starts the path, loads it.
   always_ff @(posedge clk or negedge rst_schedule_n) begin
     if (!rst_schedule_n) begin
-      phi_q       <= 24'd0;
       increment_q <= 24'd0;
-      written_q   <= '0;
     end else if (state_q == STATE_IDLE) begin
-      phi_q       <= 24'd0;
       increment_q <= drift_inc[path*24 +: 24];
-      written_q   <= '0;
+    end
+  end
+
+  // ---- drift phase and written bins of the combine ----
+  // Both start over when the schedule idles. Bin marks come only with a
+  // phase step, so the gate opens on a step and on the first idle cycle
+  // after one, which clears them.
+  logic drift_dirty_q;
+  logic phase_clk;
+
+  always_ff @(posedge clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
+      drift_dirty_q <= 1'b0;
     end else begin
-      if (phi_step_q) begin
-        phi_q <= phi_q + increment_q;
-      end
+      drift_dirty_q <= (state_q != STATE_IDLE) && (drift_dirty_q || phi_step_q);
+    end
+  end
+
+  clock_gate u_gate_phase (
+    .clk         (clk),
+    .enable      (phi_step_q || ((state_copy_q == STATE_IDLE) && drift_dirty_q)),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_schedule_n) begin
+    if (!rst_schedule_n) begin
+      phi_q     <= 24'd0;
+      written_q <= '0;
+    end else if (state_q == STATE_IDLE) begin
+      phi_q     <= 24'd0;
+      written_q <= '0;
+    end else begin
+      phi_q     <= phi_q + increment_q;
       written_q <= written_q | mark_bins_q;
     end
   end
@@ -1119,17 +1165,25 @@ module sequencer
   logic [9:0] phase_line_q [PHASE_DELAY+1];
   store_op_t store_line_q [STORE_DELAY+1];
 
-  // ---- load and store lines ----
+  // ---- late store, on the free clock ----
+  // It follows the path order, which moves while the schedule idles.
   always_ff @(posedge clk or negedge rst_store_line_n) begin
     if (!rst_store_line_n) begin
-      load_op_q    <= '0;
       late_store_q <= '0;
+    end else begin
+      late_store_q <= late_store;
+    end
+  end
+
+  // ---- load and store lines ----
+  always_ff @(posedge schedule_clk or negedge rst_store_line_n) begin
+    if (!rst_store_line_n) begin
+      load_op_q <= '0;
       for (int d = 0; d <= STORE_DELAY; d++) begin
         store_line_q[d] <= '0;
       end
     end else begin
       load_op_q       <= next_load;
-      late_store_q    <= late_store;
       store_line_q[0] <= next_store;
       for (int d = 1; d <= STORE_DELAY; d++) begin
         store_line_q[d] <= store_line_q[d-1];
@@ -1138,7 +1192,7 @@ module sequencer
   end
 
   // ---- lane and phase lines ----
-  always_ff @(posedge clk or negedge rst_lane_line_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_lane_line_n) begin
     if (!rst_lane_line_n) begin
       for (int d = 0; d <= LANE_DELAY; d++) begin
         lane_line_q[d][0] <= '0;
@@ -1170,6 +1224,34 @@ module sequencer
   assign load_zero = load_op_q.zero;
 
   assign phase = phase_line_q[PHASE_DELAY];
+
+  // ---- phasor table and lane activity, a stage ahead ----
+  // The phase flags reset to 1, so that the table, which has no reset,
+  // settles after a reset.
+  logic [2:0]       phase_moved_q;
+  logic [LANES-1:0] op_busy_q;
+
+  always_ff @(posedge clk or negedge rst_lane_line_n) begin
+    if (!rst_lane_line_n) begin
+      phase_moved_q <= 3'b111;
+      op_busy_q     <= '0;
+    end else begin
+      phase_moved_q <= {phase_moved_q[1:0], phase_line_q[PHASE_DELAY-1] != phase_line_q[PHASE_DELAY]};
+      for (int n = 0; n < 2; n++) begin
+        op_busy_q[n] <= lane_line_q[LANE_DELAY-1][n].valid
+                     || (lane_line_q[LANE_DELAY-1][n].acc != 2'd0)
+                     || lane_line_q[LANE_DELAY-1][n].conj_b
+                     || lane_line_q[LANE_DELAY-1][n].write_back
+                     || (lane_line_q[LANE_DELAY-1][n].shift != 5'd0)
+                     || lane_line_q[LANE_DELAY-1][n].wide
+                     || lane_line_q[LANE_DELAY-1][n].rf_write
+                     || (lane_line_q[LANE_DELAY-1][n].rf_entry != 4'd0);
+      end
+    end
+  end
+
+  assign phase_moved = phase_moved_q;
+  assign op_busy     = op_busy_q;
 
   always_comb begin
     op_valid      = '0;
@@ -1219,7 +1301,7 @@ module sequencer
 
   // ---- store select, one-hot beside the last line stage ----
   // Bits 0 to 15 pick an entry, the bits above a lane's write-back.
-  always_ff @(posedge clk or negedge rst_store_line_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_store_line_n) begin
     if (!rst_store_line_n) begin
       store_pick <= '0;
     end else begin
@@ -1500,7 +1582,16 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_registers_n) begin
+  logic response_clk;
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (accept_q),
+    .test_enable (scan_en),
+    .gclk        (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_registers_n) begin
     if (!rst_registers_n) begin
       bus_resp <= '0;
     end else if (accept_q) begin

@@ -6,7 +6,9 @@ module sincos_table
   import weevil_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic [9:0]         phase,
+  input  logic [2:0]         phase_moved,
   output logic signed [15:0] cos_q,
   output logic signed [15:0] sin_q
 );
@@ -277,6 +279,18 @@ module sincos_table
     return value;
   endfunction
 
+  // ---- table clock ----
+  // Each stage follows the one before it an edge later, so the gate stays
+  // open for three edges after the phase moves.
+  logic phasor_clk;
+
+  clock_gate u_gate_phasor (
+    .clk         (clk),
+    .enable      (phase_moved != 3'b000),
+    .test_enable (scan_en),
+    .gclk        (phasor_clk)
+  );
+
   // ---- quadrant folding, registered ----
   logic [8:0]  index_up;
   logic [8:0]  index_down;
@@ -287,7 +301,7 @@ module sincos_table
   assign index_up   = {1'b0, phase[7:0]};
   assign index_down = 9'd256 - index_up;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phasor_clk) begin
     cos_index_q <= phase[8] ? index_up : index_down;
     sin_index_q <= phase[8] ? index_down : index_up;
     negative_q  <= {phase[9] ^ phase[8], phase[9]};
@@ -298,7 +312,7 @@ module sincos_table
   logic [14:0] sin_magnitude_q;
   logic [1:0]  magnitude_negative_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phasor_clk) begin
     cos_magnitude_q      <= quarter_sine(cos_index_q);
     sin_magnitude_q      <= quarter_sine(sin_index_q);
     magnitude_negative_q <= negative_q;
@@ -311,7 +325,7 @@ module sincos_table
   assign cos_positive = {1'b0, cos_magnitude_q};
   assign sin_positive = {1'b0, sin_magnitude_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phasor_clk) begin
     cos_q <= magnitude_negative_q[1] ? -cos_positive : cos_positive;
     sin_q <= magnitude_negative_q[0] ? -sin_positive : sin_positive;
   end
