@@ -7,6 +7,7 @@ module axi_slave
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // ---- AXI4-Lite ----
   input  logic          axi_awvalid,
@@ -278,18 +279,32 @@ module axi_slave
       axi_bvalid <= 1'b0;
       axi_bresp  <= RESP_OKAY;
       axi_rvalid <= 1'b0;
-      axi_rdata  <= '0;
-      axi_rresp  <= RESP_OKAY;
     end else begin
       axi_bvalid <= write_answer || (axi_bvalid && !axi_bready);
       axi_rvalid <= read_answer || (axi_rvalid && !axi_rready);
       if (write_answer) begin
         axi_bresp <= answer_resp;
       end
-      if (read_answer) begin
-        axi_rresp <= answer_resp;
-        axi_rdata <= answer_data;
-      end
+    end
+  end
+
+  // ---- read data ----
+  logic rdata_clk;
+
+  clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (read_answer),
+    .test_enable (scan_en),
+    .gclk        (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_rdata <= '0;
+      axi_rresp <= RESP_OKAY;
+    end else begin
+      axi_rdata <= answer_data;
+      axi_rresp <= answer_resp;
     end
   end
 

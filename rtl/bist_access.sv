@@ -7,6 +7,7 @@ module bist_access
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // ---- BIST pins ----
   input  logic            bist_en,
@@ -30,7 +31,8 @@ module bist_access
   input  logic [63:0]     ping_q,
   input  logic [63:0]     pong_q,
   input  logic [63:0]     cov_q,
-  input  logic [31:0]     mag_q
+  input  logic [31:0]     mag_q,
+  input  logic [5:0]      dout_load
 );
 
   logic        enable_q;
@@ -47,6 +49,7 @@ module bist_access
   logic        wen_q;
   logic        ren_q;
   logic [2:0]  sel_read_q;
+  logic [5:0]  capture_select_next;
   logic [5:0]  capture_select_q;
   logic [63:0] read_data;
 
@@ -144,11 +147,15 @@ module bist_access
   // The select follows the access to the macro edge and the capture edge,
   // decoded to one flag per macro on the way, so the flags gate the capture
   // registers with no decode after the flops.
-  always_ff @(posedge clk) begin
-    sel_read_q <= sel_q;
+  always_comb begin
     for (int index = 0; index < 6; index++) begin
-      capture_select_q[index] <= sel_read_q == 3'(index);
+      capture_select_next[index] = sel_read_q == 3'(index);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sel_read_q       <= sel_q;
+    capture_select_q <= capture_select_next;
   end
 
   always_comb begin
@@ -160,8 +167,33 @@ module bist_access
     read_data = read_data | ({64{capture_select_q[MEM_MAG]}} & {32'h0000_0000, mag_q});
   end
 
+  // ---- read-out gate ----
+  // read_data moves only after the selected capture register loads or the
+  // select changes.  Both flags reset to 1, so a reset just after a read
+  // keeps the gate open until the word reaches the port.
+  logic dout_move_q;
+  logic select_move_q;
+  logic dout_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout_move_q   <= 1'b1;
+      select_move_q <= 1'b1;
+    end else begin
+      dout_move_q   <= |(dout_load & capture_select_q);
+      select_move_q <= capture_select_next != capture_select_q;
+    end
+  end
+
+  clock_gate u_gate_dout (
+    .clk         (clk),
+    .enable      (dout_move_q || select_move_q),
+    .test_enable (scan_en),
+    .gclk        (dout_clk)
+  );
+
   // A capture register for the port alone, so it needs no reset.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dout_clk) begin
     bist_dout <= read_data;
   end
 

@@ -6,6 +6,7 @@ module csr_bank
   import weevil_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        bridge_clear,
 
   // ---- write port ----
@@ -60,7 +61,10 @@ module csr_bank
   logic [31:0]  cfg_drift_q;
   logic [31:0]  cfg_shift_q;
   logic [31:0]  cfg_corr_q;
+  // Each reference word is written from its own gated block.
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] ref_q;
+  /* verilator lint_on MULTIDRIVEN */
   logic [31:0]  read_latch_q;
 
   assign wr_word   = wr_addr[6:2];
@@ -104,40 +108,105 @@ module csr_bank
 
   // ---- configuration registers ------------------------------------------------------------
   // Cleared synchronously and never asynchronously, because the core copies
-  // them at START on its own edge.
-  always_ff @(posedge clk) begin
+  // them at START on its own edge.  Each word loads only through its gate,
+  // and the byte merge keeps the bytes without a strobe.
+  logic write_drift;
+  logic write_corr;
+  logic write_proc_shift;
+  logic cfg_drift_clk;
+  logic cfg_corr_clk;
+  logic cfg_clk;
+
+  assign write_drift      = wr_valid && (wr_word == WORD_CFG_DRIFT);
+  assign write_corr       = wr_valid && (wr_word == WORD_CFG_CORR);
+  assign write_proc_shift = wr_valid && (wr_word == WORD_CFG_PROC || wr_word == WORD_CFG_SHIFT);
+
+  clock_gate u_gate_cfg_drift (
+    .clk         (clk),
+    .enable      (bridge_clear || write_drift),
+    .test_enable (scan_en),
+    .gclk        (cfg_drift_clk)
+  );
+
+  always_ff @(posedge cfg_drift_clk) begin
+    if (bridge_clear) begin
+      cfg_drift_q <= RESET_CFG_DRIFT;
+    end else begin
+      cfg_drift_q <= ((cfg_drift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_DRIFT;
+    end
+  end
+
+  clock_gate u_gate_cfg_corr (
+    .clk         (clk),
+    .enable      (bridge_clear || write_corr),
+    .test_enable (scan_en),
+    .gclk        (cfg_corr_clk)
+  );
+
+  always_ff @(posedge cfg_corr_clk) begin
+    if (bridge_clear) begin
+      cfg_corr_q <= RESET_CFG_CORR;
+    end else begin
+      cfg_corr_q <= ((cfg_corr_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_CORR;
+    end
+  end
+
+  // ---- processing and shift words, one gate ----
+  clock_gate u_gate_cfg (
+    .clk         (clk),
+    .enable      (bridge_clear || write_proc_shift),
+    .test_enable (scan_en),
+    .gclk        (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (bridge_clear) begin
       cfg_proc_q  <= RESET_CFG_PROC;
-      cfg_drift_q <= RESET_CFG_DRIFT;
       cfg_shift_q <= RESET_CFG_SHIFT;
-      cfg_corr_q  <= RESET_CFG_CORR;
-      ref_q       <= '0;
-    end else if (wr_valid) begin
+    end else begin
       if (wr_word == WORD_CFG_PROC) begin
         cfg_proc_q <= ((cfg_proc_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_PROC;
-      end
-      if (wr_word == WORD_CFG_DRIFT) begin
-        cfg_drift_q <= ((cfg_drift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_DRIFT;
       end
       if (wr_word == WORD_CFG_SHIFT) begin
         cfg_shift_q <= ((cfg_shift_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_SHIFT;
       end
-      if (wr_word == WORD_CFG_CORR) begin
-        cfg_corr_q <= ((cfg_corr_q & ~byte_mask) | (wr_data & byte_mask)) & MASK_CFG_CORR;
-      end
-      for (int word = 0; word < 4; word++) begin
-        if (wr_word == WORD_REF0 + 5'(word)) begin
-          ref_q[32*word +: 32] <= (ref_q[32*word +: 32] & ~byte_mask) | (wr_data & byte_mask);
-        end
+    end
+  end
+
+  // ---- reference words ----
+  for (genvar word = 0; word < 4; word++) begin : g_ref
+    logic ref_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bridge_clear || (wr_valid && wr_word == WORD_REF0 + 5'(word))),
+      .test_enable (scan_en),
+      .gclk        (ref_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
+      if (bridge_clear) begin
+        ref_q[32*word +: 32] <= '0;
+      end else begin
+        ref_q[32*word +: 32] <= (ref_q[32*word +: 32] & ~byte_mask) | (wr_data & byte_mask);
       end
     end
   end
 
   // ---- u_cov high word ----------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  logic latch_clk;
+
+  clock_gate u_gate_latch (
+    .clk         (clk),
+    .enable      (bridge_clear || latch_valid),
+    .test_enable (scan_en),
+    .gclk        (latch_clk)
+  );
+
+  always_ff @(posedge latch_clk) begin
     if (bridge_clear) begin
       read_latch_q <= '0;
-    end else if (latch_valid) begin
+    end else begin
       read_latch_q <= latch_data;
     end
   end

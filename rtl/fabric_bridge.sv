@@ -7,6 +7,7 @@ module fabric_bridge
 (
   input  logic          clk_core,
   input  logic          clk_fabric,
+  input  logic          scan_en,
   input  logic          core_half_clear,
   input  logic          fabric_half_clear,
   input  logic          next_clear,
@@ -46,6 +47,7 @@ module fabric_bridge
   bus_response_t resp_q;
   logic          bus_req_valid_q;
   bus_request_t  bus_req_q;
+  logic          clear_taken_q;
 
   // Both clears are copies of one core-clock register that covers either
   // domain's reset, and next_clear is the value they take at the next edge.
@@ -61,13 +63,34 @@ module fabric_bridge
 
   assign resp_pending = busy_q && (resp_toggle_q != resp_seen_q);
 
-  always_ff @(posedge clk_fabric) begin
+  // ---- request and its toggle ----
+  // The toggle shares the gate of the data it qualifies, so that the core
+  // samples both from one clock subtree.
+  logic req_clk;
+
+  clock_gate u_gate_req (
+    .clk         (clk_fabric),
+    .enable      (fabric_half_clear || req_valid),
+    .test_enable (scan_en),
+    .gclk        (req_clk)
+  );
+
+  always_ff @(posedge req_clk) begin
     if (fabric_half_clear) begin
       req_q        <= '0;
       req_toggle_q <= 1'b0;
-      resp_seen_q  <= 1'b0;
-      busy_q       <= 1'b0;
-      aborted_q    <= busy_q || req_valid;
+    end else begin
+      req_q        <= req;
+      req_toggle_q <= !req_toggle_q;
+    end
+  end
+
+  // ---- transfer state ----
+  always_ff @(posedge clk_fabric) begin
+    if (fabric_half_clear) begin
+      resp_seen_q <= 1'b0;
+      busy_q      <= 1'b0;
+      aborted_q   <= busy_q || req_valid;
     end else begin
       aborted_q <= 1'b0;
 
@@ -77,9 +100,7 @@ module fabric_bridge
       end
 
       if (req_valid) begin
-        req_q        <= req;
-        req_toggle_q <= !req_toggle_q;
-        busy_q       <= 1'b1;
+        busy_q <= 1'b1;
       end
     end
   end
@@ -114,21 +135,53 @@ module fabric_bridge
   always_ff @(posedge clk_core) begin
     if (core_half_clear) begin
       req_seen_q      <= 1'b0;
-      resp_toggle_q   <= 1'b0;
-      resp_q          <= '0;
       bus_req_valid_q <= 1'b0;
     end else begin
       req_seen_q      <= req_seen_next;
       bus_req_valid_q <= !next_clear && busy_q && (req_toggle_q != req_seen_next);
-      if (resp_taken) begin
-        resp_toggle_q <= !resp_toggle_q;
-        resp_q        <= bus_resp;
-      end
     end
   end
 
-  // The fabric half holds req_q while the request is pending.
+  // ---- response and its toggle ----
+  logic resp_clk;
+
+  clock_gate u_gate_resp (
+    .clk         (clk_core),
+    .enable      (core_half_clear || resp_taken),
+    .test_enable (scan_en),
+    .gclk        (resp_clk)
+  );
+
+  always_ff @(posedge resp_clk) begin
+    if (core_half_clear) begin
+      resp_toggle_q <= 1'b0;
+      resp_q        <= '0;
+    end else begin
+      resp_toggle_q <= !resp_toggle_q;
+      resp_q        <= bus_resp;
+    end
+  end
+
+  // ---- request copy ----
+  // req_q moves only at a fabric edge that leaves busy_q set or that the
+  // clear reaches, and the copy follows at the next core edge.
+  // clear_taken_q holds the clear for that edge, because a clear of one core
+  // cycle has already fallen by then.
+  logic bus_req_clk;
+
   always_ff @(posedge clk_core) begin
+    clear_taken_q <= fabric_half_clear;
+  end
+
+  clock_gate u_gate_bus_req (
+    .clk         (clk_core),
+    .enable      (busy_q || clear_taken_q),
+    .test_enable (scan_en),
+    .gclk        (bus_req_clk)
+  );
+
+  // The fabric half holds req_q while the request is pending.
+  always_ff @(posedge bus_req_clk) begin
     bus_req_q <= req_q;
   end
 

@@ -6,6 +6,7 @@ module sram_256x48
   import weevil_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -19,7 +20,8 @@ module sram_256x48
   input  logic [7:0]  bist_addr,
   input  logic [47:0] bist_din,
   input  logic [47:0] bist_bm,
-  output logic [47:0] dout_q
+  output logic [47:0] dout_q,
+  output logic        dout_load
 );
 
   logic [47:0] dout;
@@ -45,10 +47,29 @@ module sram_256x48
   );
 
   // ---- read capture -------------------------------------------------------------
+  // A_DOUT changes only at an edge that reads, so the capture register loads
+  // at the edge after one.  read_q has no reset, because a core reset just
+  // after a read must not close the gate before the word is captured.
+  logic read_q;
+  logic dout_clk;
+
+  always_ff @(posedge clk) begin
+    read_q <= bist_en ? (bist_men && bist_ren) : (men && ren);
+  end
+
+  clock_gate u_gate_dout (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (dout_clk)
+  );
+
   // Read data arrive late in the cycle, so A_DOUT goes straight into this
   // register with nothing in between.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dout_clk) begin
     dout_q <= dout;
   end
+
+  assign dout_load = read_q;
 
 endmodule

@@ -341,6 +341,7 @@ module weevil_csre
   axi_slave u_axi_slave (
     .clk                 (clk_fabric),
     .rst_n               (fabric_rst_n),
+    .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),
     .axi_awaddr          (axi_awaddr),
@@ -382,6 +383,7 @@ module weevil_csre
   // the fabric's own sampled reset as its clear.
   csr_bank u_csr_bank (
     .clk          (clk_fabric),
+    .scan_en      (scan_en),
     .bridge_clear (fabric_clear),
     .wr_valid     (csr_wr_valid),
     .wr_addr      (csr_wr_addr),
@@ -399,6 +401,7 @@ module weevil_csre
   fabric_bridge u_bridge (
     .clk_core            (clk_core),
     .clk_fabric          (clk_fabric),
+    .scan_en             (scan_en),
     .core_half_clear     (core_half_clear_q),
     .fabric_half_clear   (fabric_half_clear_q),
     .next_clear          (bridge_clear),
@@ -422,10 +425,12 @@ module weevil_csre
   sram_req_t [5:0] macro_req;
   logic [5:0]      macro_bist_en;
   sram_req_t [5:0] macro_bist_req;
+  logic [5:0]      dout_load;
 
   bist_access u_bist (
     .clk            (clk_core),
     .rst_n          (core_rst_n[BRANCH_BIST]),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_addr      (bist_addr),
@@ -443,11 +448,13 @@ module weevil_csre
     .ping_q         (ping_q),
     .pong_q         (pong_q),
     .cov_q          (cov_q),
-    .mag_q          (mag_q)
+    .mag_q          (mag_q),
+    .dout_load      (dout_load)
   );
 
   sram_256x48 u_tone_a (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_TONE_A].men),
     .wen       (macro_req[MEM_TONE_A].wen),
     .ren       (macro_req[MEM_TONE_A].ren),
@@ -461,11 +468,13 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_TONE_A].addr),
     .bist_din  (macro_bist_req[MEM_TONE_A].din[47:0]),
     .bist_bm   (macro_bist_req[MEM_TONE_A].bm[47:0]),
-    .dout_q    (tone_a_q)
+    .dout_q    (tone_a_q),
+    .dout_load (dout_load[MEM_TONE_A])
   );
 
   sram_256x48 u_tone_b (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_TONE_B].men),
     .wen       (macro_req[MEM_TONE_B].wen),
     .ren       (macro_req[MEM_TONE_B].ren),
@@ -479,11 +488,13 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_TONE_B].addr),
     .bist_din  (macro_bist_req[MEM_TONE_B].din[47:0]),
     .bist_bm   (macro_bist_req[MEM_TONE_B].bm[47:0]),
-    .dout_q    (tone_b_q)
+    .dout_q    (tone_b_q),
+    .dout_load (dout_load[MEM_TONE_B])
   );
 
   sram_256x64 u_ifft_ping (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_PING].men),
     .wen       (macro_req[MEM_PING].wen),
     .ren       (macro_req[MEM_PING].ren),
@@ -497,11 +508,13 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_PING].addr),
     .bist_din  (macro_bist_req[MEM_PING].din[63:0]),
     .bist_bm   (macro_bist_req[MEM_PING].bm[63:0]),
-    .dout_q    (ping_q)
+    .dout_q    (ping_q),
+    .dout_load (dout_load[MEM_PING])
   );
 
   sram_256x64 u_ifft_pong (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_PONG].men),
     .wen       (macro_req[MEM_PONG].wen),
     .ren       (macro_req[MEM_PONG].ren),
@@ -515,11 +528,13 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_PONG].addr),
     .bist_din  (macro_bist_req[MEM_PONG].din[63:0]),
     .bist_bm   (macro_bist_req[MEM_PONG].bm[63:0]),
-    .dout_q    (pong_q)
+    .dout_q    (pong_q),
+    .dout_load (dout_load[MEM_PONG])
   );
 
   sram_256x64 u_cov (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_COV].men),
     .wen       (macro_req[MEM_COV].wen),
     .ren       (macro_req[MEM_COV].ren),
@@ -533,11 +548,13 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_COV].addr),
     .bist_din  (macro_bist_req[MEM_COV].din[63:0]),
     .bist_bm   (macro_bist_req[MEM_COV].bm[63:0]),
-    .dout_q    (cov_q)
+    .dout_q    (cov_q),
+    .dout_load (dout_load[MEM_COV])
   );
 
   sram_256x32 u_mag (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .men       (macro_req[MEM_MAG].men),
     .wen       (macro_req[MEM_MAG].wen),
     .ren       (macro_req[MEM_MAG].ren),
@@ -551,7 +568,8 @@ module weevil_csre
     .bist_addr (macro_bist_req[MEM_MAG].addr),
     .bist_din  (macro_bist_req[MEM_MAG].din[31:0]),
     .bist_bm   (macro_bist_req[MEM_MAG].bm[31:0]),
-    .dout_q    (mag_q)
+    .dout_q    (mag_q),
+    .dout_load (dout_load[MEM_MAG])
   );
 
   // ============================================================================
