@@ -7,10 +7,12 @@ module attack_detector
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t               cfg,
   input  logic signed [24:0]    disc,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  start,
   input  logic                  arm,
   input  logic                  disc_valid,
   input  logic [2:0]            disc_offset,
@@ -42,11 +44,23 @@ module attack_detector
   logic [5:0]         add_distance_high_q;
 
   logic [12:0]        high_sum;
+  // Each offset's metric loads on a gated clock of its own.
+  /* verilator lint_off MULTIDRIVEN */
   logic [23:0]        metric_q [OFFSETS];
   logic               saturated_q [OFFSETS];
+  /* verilator lint_on MULTIDRIVEN */
 
   // ---- configuration ----------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_clk;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       fdev_q       <= '0;
       seq_len_m1_q <= '0;
@@ -114,20 +128,24 @@ module attack_detector
   // 2^24 - 1 at the output, which keeps the carry out off the 24 data bits.
   assign high_sum = {1'b0, add_metric_high_q} + 13'(add_distance_high_q) + 13'(add_carry_q);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int offset = 0; offset < OFFSETS; offset++) begin
+  for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_metric
+    logic metric_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arm || (add_valid_q && (add_offset_q == 3'(offset)))),
+      .test_enable (scan_en),
+      .gclk        (metric_clk)
+    );
+
+    always_ff @(posedge metric_clk or negedge rst_n) begin
+      if (!rst_n) begin
         metric_q[offset]    <= '0;
         saturated_q[offset] <= 1'b0;
+      end else begin
+        metric_q[offset]    <= arm ? 24'd0 : {high_sum[11:0], add_low_q};
+        saturated_q[offset] <= !arm && (saturated_q[offset] || high_sum[12]);
       end
-    end else if (arm) begin
-      for (int offset = 0; offset < OFFSETS; offset++) begin
-        metric_q[offset]    <= '0;
-        saturated_q[offset] <= 1'b0;
-      end
-    end else if (add_valid_q) begin
-      metric_q[add_offset_q]    <= {high_sum[11:0], add_low_q};
-      saturated_q[add_offset_q] <= saturated_q[add_offset_q] || high_sum[12];
     end
   end
 

@@ -12,6 +12,7 @@ module corr_bank
   input  config_t            cfg,
   input  iq_sample_t         sample,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic               start,
   output logic               fire,
   output logic               done,
   output corr_status_t       status,
@@ -31,6 +32,11 @@ module corr_bank
   logic [7:0]          threshold_q;
   logic [7:0]          threshold_low_q;
   logic [SEQ_BITS-2:0] tap_mask_q;
+
+  // ---- unit gate ----------------------------------------------------------------------------
+  logic [1:0]          wake_q;
+  logic                unit_enable;
+  logic                unit_clk;
 
   // ---- input stage -----------------------------------------------------------------------
   logic               in_candidate_q;
@@ -106,8 +112,19 @@ module corr_bank
   // The copies follow the configuration a cycle late. Each tap has its own
   // mask register, which it meets beside the bank, because a shared decode
   // reached every bank through a long buffer tree. For a new bit that agrees
-  // the crossing compares with THRESHOLD - 1, floored at 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the crossing compares with THRESHOLD - 1, floored at 0. The configuration
+  // only moves at the edge that raises START, so the copies load in the START
+  // cycle alone.
+  logic config_clk;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_len_m1_q    <= '0;
       threshold_q     <= '0;
@@ -171,6 +188,27 @@ module corr_bank
     end
   end
 
+  // ---- unit gate ------------------------------------------------------------------------------
+  // The stage controls and counts follow the sequence length and tap mask on
+  // the two edges after START or a reset, so the gate stays open for those.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_q <= 2'b11;
+    end else begin
+      wake_q <= {wake_q[0], start};
+    end
+  end
+
+  assign unit_enable = arm_stages_q || collecting_q || s1_valid_q || disc_valid || moving[0]
+                    || s3_valid_q || done || (|wake_q);
+
+  clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
   // ---- arming ----------------------------------------------------------------------------
   // A sample in the arming cycle is already sample 0 of the new window. The
   // previous sample is taken from every sample that is not a tone: outside a
@@ -181,26 +219,54 @@ module corr_bank
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm                   <= 1'b0;
-      collecting_q          <= 1'b0;
-      count_q               <= '0;
+      arm <= 1'b0;
+    end else begin
+      arm <= arm_stages_q;
+    end
+  end
+
+  // The window gate opens on arm_ref_q, which equals arm_number_q in every
+  // functional cycle, so the count keeps arm_number_q as its data select.
+  logic window_clk;
+
+  clock_gate u_gate_window (
+    .clk         (unit_clk),
+    .enable      (arm_ref_q || (in_candidate_q && collecting_q)),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collecting_q <= 1'b0;
+      count_q      <= '0;
+    end else if (arm_number_q) begin
+      collecting_q <= 1'b1;
+      count_q      <= 10'(accept);
+    end else begin
+      collecting_q <= !last_sample;
+      count_q      <= count_q + 10'd1;
+    end
+  end
+
+  logic previous_clk;
+
+  clock_gate u_gate_previous (
+    .clk         (clk),
+    .enable      (in_candidate_q),
+    .test_enable (scan_en),
+    .gclk        (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk or negedge rst_n) begin
+    if (!rst_n) begin
       previous_i_q          <= '0;
       previous_q_q          <= '0;
       previous_difference_q <= '0;
     end else begin
-      arm <= arm_stages_q;
-      if (arm_number_q) begin
-        collecting_q <= 1'b1;
-        count_q      <= 10'(accept);
-      end else if (accept) begin
-        collecting_q <= !last_sample;
-        count_q      <= count_q + 10'd1;
-      end
-      if (in_candidate_q) begin
-        previous_i_q          <= in_i_q;
-        previous_q_q          <= in_q_q;
-        previous_difference_q <= 13'(in_i_q) - 13'(in_q_q);
-      end
+      previous_i_q          <= in_i_q;
+      previous_q_q          <= in_q_q;
+      previous_difference_q <= 13'(in_i_q) - 13'(in_q_q);
     end
   end
 
@@ -208,7 +274,7 @@ module corr_bank
   // Sample 0 has no previous sample: its rows are taken from whatever the
   // previous registers hold and its d is forced to 0 in stage 2, which keeps
   // the arming logic out of the rows.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid_q  <= 1'b0;
       s1_first_q  <= 1'b0;
@@ -230,14 +296,14 @@ module corr_bank
   // that neither step carries the whole 128-way select. The byte select is a
   // one-hot copy of count_q[9:6] that moves on when the count leaves a
   // multiple of 64 minus one, which ref_wrap_q marks.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       ref_group_q <= 16'd1;
       ref_wrap_q  <= 1'b0;
     end else if (arm_ref_q) begin
       ref_group_q <= 16'd1;
       ref_wrap_q  <= 1'b0;
-    end else if (in_candidate_q && collecting_q) begin
+    end else begin
       if (ref_wrap_q) begin
         ref_group_q <= {ref_group_q[14:0], ref_group_q[15]};
       end
@@ -336,16 +402,22 @@ module corr_bank
       disc_offset <= '0;
       disc_bit    <= '0;
       disc_ref    <= 1'b0;
-      s2_last_q   <= 1'b0;
-      s2_close_q  <= 1'b0;
     end else begin
       disc_valid  <= s1_valid_q && !arm_stages_q;
       disc        <= difference;
       disc_offset <= s1_offset_q;
       disc_bit    <= s1_bit_q;
       disc_ref    <= s1_ref_byte_q[s1_bit_q[2:0]];
-      s2_last_q   <= s1_last_q;
-      s2_close_q  <= s1_close_q;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_last_q  <= 1'b0;
+      s2_close_q <= 1'b0;
+    end else begin
+      s2_last_q  <= s1_last_q;
+      s2_close_q <= s1_close_q;
     end
   end
 
@@ -370,7 +442,7 @@ module corr_bank
     logic [SEQ_BITS-2:0] bank_q;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (shift),
       .test_enable (scan_en),
       .gclk        (bank_clk)
@@ -429,7 +501,7 @@ module corr_bank
     assign group_count[group] = {1'b0, octet[0]} + {1'b0, octet[1]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
       s2_count_q[group] <= group_count[group];
     end
@@ -438,17 +510,25 @@ module corr_bank
   // ---- stage 3: new bit and tap sum ------------------------------------------------------------
   // The completing bit L-1 enters the line in this cycle and is counted on its
   // own.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid_q  <= 1'b0;
       s3_offset_q <= '0;
       s3_close_q  <= 1'b0;
-      s3_match_q  <= 1'b0;
     end else begin
       s3_valid_q  <= disc_valid && s2_last_q && !arm_stages_q;
       s3_offset_q <= disc_offset;
       s3_close_q  <= s2_close_q;
-      s3_match_q  <= agree_new;
+    end
+  end
+
+  // The new bit follows d, which moves with every sample, so it stays on the
+  // free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_match_q <= 1'b0;
+    end else begin
+      s3_match_q <= agree_new;
     end
   end
 
@@ -475,7 +555,16 @@ module corr_bank
   assign crossing = s3_valid_q && !arm_stages_q && !crossed_q
                  && (s3_sum_q >= (s3_match_q ? threshold_low_q : threshold_q));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic status_clk;
+
+  clock_gate u_gate_status (
+    .clk         (unit_clk),
+    .enable      (arm_stages_q || s3_valid_q || done),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       fire           <= 1'b0;
       done           <= 1'b0;

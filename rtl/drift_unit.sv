@@ -7,6 +7,7 @@ module drift_unit
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t             cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -33,9 +34,12 @@ module drift_unit
 
   localparam int SUM_BITS [SUMS] = '{28, 28, 25, 25, 16, 17, 17, 21, 21};
 
+  // Each path's words load on a gated clock of their own.
+  /* verilator lint_off MULTIDRIVEN */
   logic signed [11:0] first_i_q [PATHS];
   logic signed [11:0] first_q_q [PATHS];
   logic signed [23:0] increment_q [PATHS];
+  /* verilator lint_on MULTIDRIVEN */
 
   logic [SUM_WIDTH-1:0] sum_a     [SUMS];
   logic [SUM_WIDTH-1:0] sum_b     [SUMS];
@@ -102,6 +106,13 @@ module drift_unit
   logic signed [23:0] byte_product;
   logic signed [23:0] scale_low_q;
   logic signed [23:0] scale_high_q;
+  logic signed [23:0] increment_next;
+
+  logic [2:0]         wake_q;
+  logic               weights_live_q;
+  logic               xy_live_q;
+  logic               unit_enable;
+  logic               unit_clk;
 
   // ---- adders ---------------------------------------------------------------------------
   // Kogge-Stone adders for the rotation, the products and their sums. Keep
@@ -142,11 +153,36 @@ module drift_unit
     assign sum[adder] = SUM_WIDTH'(half_sum ^ {generate_level[SUM_LEVELS][WIDTH-2:0], sum_carry[adder]});
   end
 
+  // ---- unit gate ----------------------------------------------------------------------
+  // Registers without a reset settle through the gate after START or a reset,
+  // so it stays open for three edges after either, and while the weights or
+  // the products they feed are not yet zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wake_q         <= 3'b111;
+      weights_live_q <= 1'b1;
+    end else begin
+      wake_q         <= {wake_q[1:0], start};
+      weights_live_q <= (weights_q != '0);
+    end
+  end
+
+  assign unit_enable = start || (|wake_q) || tone_event.valid || event_first_q || event_second_q
+                    || product_busy_q || acc_write_q || product_ready_q || rotate_busy_q || scale_busy_q
+                    || (weights_q != '0) || weights_live_q;
+
+  clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gclk        (unit_clk)
+  );
+
   // ---- tone register ----------------------------------------------------------------
   // The tone is registered here with its step decoded, so that the tone unit's
   // step and the configuration meet only in the compares. A tone in the START
   // cycle is dropped.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_a_q       <= '0;
       step_b_q       <= '0;
@@ -160,34 +196,38 @@ module drift_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     event_path_q <= tone_event.path;
     event_i_q    <= tone_event.i;
     event_q_q    <= tone_event.q;
   end
 
   // ---- first tone per path ----------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int path = 0; path < PATHS; path++) begin
+  for (genvar path = 0; path < PATHS; path++) begin : gen_first
+    logic first_clk;
+
+    clock_gate u_gate (
+      .clk         (unit_clk),
+      .enable      (start || (event_first_q && (event_path_q == 2'(path)))),
+      .test_enable (scan_en),
+      .gclk        (first_clk)
+    );
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
         first_i_q[path] <= '0;
         first_q_q[path] <= '0;
+      end else begin
+        first_i_q[path] <= start ? 12'sd0 : event_i_q;
+        first_q_q[path] <= start ? 12'sd0 : event_q_q;
       end
-    end else if (start) begin
-      for (int path = 0; path < PATHS; path++) begin
-        first_i_q[path] <= '0;
-        first_q_q[path] <= '0;
-      end
-    end else if (event_first_q) begin
-      first_i_q[event_path_q] <= event_i_q;
-      first_q_q[event_path_q] <= event_q_q;
     end
   end
 
   // ---- product stage: p = T_B x conj(T_A) -------------------------------------------
   // A step equal to both DRIFT_A and DRIFT_B takes the new tone as its own first
   // tone, as the tone SRAM would return it after the write.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_busy_q <= 1'b0;
       product_step_q <= '0;
@@ -220,16 +260,24 @@ module drift_unit
   assign first_i = event_first_q ? event_i_q : first_i_q[event_path_q];
   assign first_q = event_first_q ? event_q_q : first_q_q[event_path_q];
 
+  // The operands swap in every cycle, busy or not, so they stay on the free
+  // clock.
   always_ff @(posedge clk) begin
     if (event_second_q) begin
       real_operand_q <= event_i_q;
       imag_operand_q <= event_q_q;
-      weights_q      <= {1'b0, first_q[3:0], 1'b0, first_i[3:0], 1'b0, first_q[7:4], 1'b0, first_i[7:4],
-                         first_q[11], first_q[11:8], first_i[11], first_i[11:8]};
     end else begin
       real_operand_q <= imag_operand_q;
       imag_operand_q <= real_operand_q;
-      weights_q      <= weights_q >> 5;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (event_second_q) begin
+      weights_q <= {1'b0, first_q[3:0], 1'b0, first_i[3:0], 1'b0, first_q[7:4], 1'b0, first_i[7:4],
+                    first_q[11], first_q[11:8], first_i[11], first_i[11:8]};
+    end else begin
+      weights_q <= weights_q >> 5;
     end
   end
 
@@ -267,7 +315,7 @@ module drift_unit
     assign sum_carry[SUM_PRODUCT+side] = 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     real_product_q <= sum[SUM_PRODUCT][16:0];
     imag_product_q <= sum[SUM_PRODUCT+1][16:0];
   end
@@ -277,7 +325,7 @@ module drift_unit
   // four bits before each new pair of digits. A last turn step negates both
   // sums when p.re < 0, adding the inverted sum to the zero product of
   // step 6.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_write_q    <= 1'b0;
       acc_subtract_q <= 1'b0;
@@ -292,12 +340,12 @@ module drift_unit
   // Each sum has its own copy of the base selects, one-hot and zero for the
   // first product; keep stops synthesis from merging the copies.
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     real_select_q <= {product_step_q == 3'd6, (product_step_q == 3'd2) || (product_step_q == 3'd4), product_step_q[0]};
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     imag_select_q <= {product_step_q == 3'd6, (product_step_q == 3'd2) || (product_step_q == 3'd4), product_step_q[0]};
   end
 
@@ -317,17 +365,27 @@ module drift_unit
 
   assign acc_write = acc_write_q && !(acc_turn_q && !real_acc_q[24]);
 
-  always_ff @(posedge clk) begin
-    if (acc_write) begin
-      real_acc_q <= sum[SUM_REAL][24:0];
-      imag_acc_q <= sum[SUM_IMAG][24:0];
-    end
+  logic acc_clk;
+
+  clock_gate u_gate_acc (
+    .clk         (unit_clk),
+    .enable      (acc_write),
+    .test_enable (scan_en),
+    .gclk        (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    real_acc_q <= sum[SUM_REAL][24:0];
+    imag_acc_q <= sum[SUM_IMAG][24:0];
+  end
+
+  always_ff @(posedge unit_clk) begin
     if (acc_write_q && acc_turn_q) begin
       turned_q <= real_acc_q[24];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_ready_q <= 1'b0;
     end else if (start) begin
@@ -347,7 +405,16 @@ module drift_unit
   assign rotate_load = product_ready_q && !rotate_busy_q;
   assign rotate_last = (round_q == 4'd15);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rotate_clk;
+
+  clock_gate u_gate_rotate (
+    .clk         (unit_clk),
+    .enable      (start || product_ready_q || rotate_busy_q),
+    .test_enable (scan_en),
+    .gclk        (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_busy_q <= 1'b0;
       round_q       <= '0;
@@ -359,7 +426,7 @@ module drift_unit
       rotate_busy_q <= 1'b1;
       round_q       <= '0;
       rotate_path_q <= product_path_q;
-    end else if (rotate_busy_q) begin
+    end else begin
       rotate_busy_q <= !rotate_last;
       round_q       <= round_q + 4'd1;
     end
@@ -370,7 +437,7 @@ module drift_unit
     logic [3:0] amount_n_q;
 
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rotate_clk) begin
       if (rotate_load) begin
         amount_q   <= 4'b0000;
         amount_n_q <= 4'b1111;
@@ -384,7 +451,7 @@ module drift_unit
     assign shift_n_q[copy] = amount_n_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotate_clk) begin
     if (rotate_load) begin
       angle_q <= ANGLE[0];
     end else if (rotate_busy_q) begin
@@ -427,32 +494,57 @@ module drift_unit
   assign z_next           = sum[SUM_Z][15:0];
 
   // The rotation registers load the product and otherwise take a round every
-  // cycle, busy or not: no reset or enable sits in the round's path.
+  // cycle, busy or not: no reset or enable sits in the round's path. Once x
+  // and y are both zero a round leaves them and the signs at zero, so their
+  // gate closes one cycle later until the next load.
   always_ff @(posedge clk) begin
+    if (rotate_load) begin
+      z_q <= turned_q ? 16'h8000 : 16'h0000;
+    end else begin
+      z_q <= z_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xy_live_q <= 1'b1;
+    end else begin
+      xy_live_q <= rotate_load || (x_q != '0) || (y_q != '0);
+    end
+  end
+
+  logic cordic_clk;
+
+  clock_gate u_gate_cordic (
+    .clk         (clk),
+    .enable      (rotate_load || xy_live_q),
+    .test_enable (scan_en),
+    .gclk        (cordic_clk)
+  );
+
+  always_ff @(posedge cordic_clk) begin
     if (rotate_load) begin
       x_q <= SUM_WIDTH'(real_acc_q);
       y_q <= SUM_WIDTH'(imag_acc_q);
-      z_q <= turned_q ? 16'h8000 : 16'h0000;
     end else begin
       x_q <= sum[SUM_X];
       y_q <= sum[SUM_Y];
-      z_q <= z_next;
     end
   end
 
   // ---- sign of y ----
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cordic_clk) begin
     x_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cordic_clk) begin
     y_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
+  always_ff @(posedge cordic_clk) begin
     z_negative_q <= rotate_load ? imag_acc_q[24] : sum[SUM_Y][27];
   end
 
@@ -462,7 +554,7 @@ module drift_unit
   // products from registered operands: a whole 16 x 8 product does not fit the
   // cycle at the slow corner. The byte products are registered before the
   // final sum.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_busy_q <= 1'b0;
       scale_step_q <= '0;
@@ -480,9 +572,14 @@ module drift_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotate_clk) begin
     if (rotate_busy_q && rotate_last) begin
-      theta_q      <= z_next;
+      theta_q <= z_next;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rotate_busy_q && rotate_last) begin
       recip_byte_q <= cfg.drift_recip[7:0];
     end else begin
       recip_byte_q <= cfg.drift_recip[15:8];
@@ -523,17 +620,24 @@ module drift_unit
   end
 
   // ---- increments ---------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int path = 0; path < PATHS; path++) begin
+  assign increment_next = scale_high_q + (scale_low_q >>> 8);
+
+  for (genvar path = 0; path < PATHS; path++) begin : gen_increment
+    logic increment_clk;
+
+    clock_gate u_gate (
+      .clk         (unit_clk),
+      .enable      (start || (scale_busy_q && (scale_step_q == 2'd3) && (scale_path_q == 2'(path)))),
+      .test_enable (scan_en),
+      .gclk        (increment_clk)
+    );
+
+    always_ff @(posedge increment_clk or negedge rst_n) begin
+      if (!rst_n) begin
         increment_q[path] <= '0;
+      end else begin
+        increment_q[path] <= start ? 24'sd0 : increment_next;
       end
-    end else if (start) begin
-      for (int path = 0; path < PATHS; path++) begin
-        increment_q[path] <= '0;
-      end
-    end else if (scale_busy_q && (scale_step_q == 2'd3)) begin
-      increment_q[scale_path_q] <= scale_high_q + (scale_low_q >>> 8);
     end
   end
 

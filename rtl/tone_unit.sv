@@ -7,6 +7,7 @@ module tone_unit
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  config_t     cfg,
   input  iq_sample_t  sample,
@@ -17,7 +18,9 @@ module tone_unit
   input  logic        tone_write_done,
 
   // ---- drift unit, sequencer and channel table ----
+  /* verilator lint_off MULTIDRIVEN */
   output tone_event_t tone_event,
+  /* verilator lint_on MULTIDRIVEN */
   output logic        stored_valid,
   output logic [1:0]  stored_path,
   output logic [6:0]  stored_step,
@@ -96,7 +99,16 @@ module tone_unit
   // safe because firmware writes START before the first tone. The run length
   // and rounding half are decoded from the copy, not kept in registers of
   // their own, since such registers equal bits of one another.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic config_clk;
+
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_log2_q <= '0;
       step_b_q    <= '0;
@@ -121,14 +133,23 @@ module tone_unit
   assign count_next  = new_run ? 8'd1 : (run_count_q + 8'd1);
   assign complete    = take && (new_run ? single : (run_count_q == length_m1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_clk;
+
+  clock_gate u_gate_run (
+    .clk         (clk),
+    .enable      (seen),
+    .test_enable (scan_en),
+    .gclk        (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_open_q  <= 1'b0;
       run_ant_q   <= '0;
       run_step_q  <= '0;
       run_count_q <= '0;
       run_full_q  <= 1'b0;
-    end else if (seen) begin
+    end else begin
       run_open_q <= tone_sample;
       if (take) begin
         run_ant_q   <= sample.ant;
@@ -201,6 +222,9 @@ module tone_unit
   always_ff @(posedge clk) begin
     part_i_q <= sample.i;
     part_q_q <= sample.q;
+  end
+
+  always_ff @(posedge run_clk) begin
     if (complete) begin
       done_ant_q  <= sample.ant;
       done_step_q <= sample.step;
@@ -208,11 +232,18 @@ module tone_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_q) begin
-      sum_i_q <= new_run_q ? 19'(part_i_q) : (sum_i_q + 19'(part_i_q));
-      sum_q_q <= new_run_q ? 19'(part_q_q) : (sum_q_q + 19'(part_q_q));
-    end
+  logic sum_clk;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (take_q),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_i_q <= new_run_q ? 19'(part_i_q) : (sum_i_q + 19'(part_i_q));
+    sum_q_q <= new_run_q ? 19'(part_q_q) : (sum_q_q + 19'(part_q_q));
   end
 
   // ---- average ------------------------------------------------------------------------
@@ -224,21 +255,38 @@ module tone_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tone_event <= '0;
-      chan_we    <= 1'b0;
-      chan_step  <= '0;
-      chan_value <= '0;
+      tone_event.valid <= 1'b0;
+      chan_we          <= 1'b0;
     end else begin
       tone_event.valid <= average_go_q;
       chan_we          <= average_go_q;
-      if (average_go_q) begin
-        tone_event.path <= done_ant_q;
-        tone_event.step <= done_step_q;
-        tone_event.i    <= average_i;
-        tone_event.q    <= average_q;
-        chan_step       <= done_step_q;
-        chan_value      <= done_chan_q;
-      end
+    end
+  end
+
+  logic event_clk;
+
+  clock_gate u_gate_event (
+    .clk         (clk),
+    .enable      (average_go_q),
+    .test_enable (scan_en),
+    .gclk        (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_event.path <= '0;
+      tone_event.step <= '0;
+      tone_event.i    <= '0;
+      tone_event.q    <= '0;
+      chan_step       <= '0;
+      chan_value      <= '0;
+    end else begin
+      tone_event.path <= done_ant_q;
+      tone_event.step <= done_step_q;
+      tone_event.i    <= average_i;
+      tone_event.q    <= average_q;
+      chan_step       <= done_step_q;
+      chan_value      <= done_chan_q;
     end
   end
 
@@ -291,12 +339,19 @@ module tone_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      write_sram_b_q <= tone_event.path[1];
-      write_addr_q   <= {tone_event.path[0], tone_event.step};
-      write_data_q   <= {tone_event.i, tone_event.q};
-    end
+  logic write_clk;
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_sram_b_q <= tone_event.path[1];
+    write_addr_q   <= {tone_event.path[0], tone_event.step};
+    write_data_q   <= {tone_event.i, tone_event.q};
   end
 
   assign tone_write.valid  = write_valid_q;

@@ -179,6 +179,7 @@ module weevil_csre
   tone_unit u_tone_unit (
     .clk             (clk_core),
     .rst_n           (core_rst_n[BRANCH_TONE]),
+    .scan_en         (scan_en),
     .cfg             (cfg),
     .sample          (sample),
     .tone_write      (tone_write),
@@ -210,6 +211,7 @@ module weevil_csre
   drift_unit u_drift_unit (
     .clk        (clk_core),
     .rst_n      (core_rst_n[BRANCH_DRIFT]),
+    .scan_en    (scan_en),
     .cfg        (cfg),
     .start      (start),
     .tone_event (tone_event),
@@ -222,6 +224,7 @@ module weevil_csre
     .scan_en     (scan_en),
     .cfg         (cfg),
     .sample      (sample),
+    .start       (start),
     .fire        (corr_fire),
     .done        (corr_done),
     .status      (corr_status_bank),
@@ -236,7 +239,9 @@ module weevil_csre
   attack_detector u_attack_detector (
     .clk         (clk_core),
     .rst_n       (core_rst_n[BRANCH_ATTACK]),
+    .scan_en     (scan_en),
     .cfg         (cfg),
+    .start       (start),
     .arm         (corr_arm),
     .disc_valid  (disc_valid),
     .disc        (disc),
