@@ -44,11 +44,8 @@ module attack_detector
   logic [5:0]         add_distance_high_q;
 
   logic [12:0]        high_sum;
-  // Each offset's metric loads on a gated clock of its own.
-  /* verilator lint_off MULTIDRIVEN */
   logic [23:0]        metric_q [OFFSETS];
   logic               saturated_q [OFFSETS];
-  /* verilator lint_on MULTIDRIVEN */
 
   // ---- configuration ----------------------------------------------------------------
   logic config_clk;
@@ -129,7 +126,9 @@ module attack_detector
   assign high_sum = {1'b0, add_metric_high_q} + 13'(add_distance_high_q) + 13'(add_carry_q);
 
   for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_metric
-    logic metric_clk;
+    logic        metric_clk;
+    logic [23:0] value_q;
+    logic        overflow_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -140,13 +139,16 @@ module attack_detector
 
     always_ff @(posedge metric_clk or negedge rst_n) begin
       if (!rst_n) begin
-        metric_q[offset]    <= '0;
-        saturated_q[offset] <= 1'b0;
+        value_q    <= '0;
+        overflow_q <= 1'b0;
       end else begin
-        metric_q[offset]    <= arm ? 24'd0 : {high_sum[11:0], add_low_q};
-        saturated_q[offset] <= !arm && (saturated_q[offset] || high_sum[12]);
+        value_q    <= arm ? 24'd0 : {high_sum[11:0], add_low_q};
+        overflow_q <= !arm && (overflow_q || high_sum[12]);
       end
     end
+
+    assign metric_q[offset]    = value_q;
+    assign saturated_q[offset] = overflow_q;
   end
 
   for (genvar offset = 0; offset < OFFSETS; offset++) begin : gen_output

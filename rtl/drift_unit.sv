@@ -34,12 +34,9 @@ module drift_unit
 
   localparam int SUM_BITS [SUMS] = '{28, 28, 25, 25, 16, 17, 17, 21, 21};
 
-  // Each path's words load on a gated clock of their own.
-  /* verilator lint_off MULTIDRIVEN */
   logic signed [11:0] first_i_q [PATHS];
   logic signed [11:0] first_q_q [PATHS];
   logic signed [23:0] increment_q [PATHS];
-  /* verilator lint_on MULTIDRIVEN */
 
   logic [SUM_WIDTH-1:0] sum_a     [SUMS];
   logic [SUM_WIDTH-1:0] sum_b     [SUMS];
@@ -204,7 +201,9 @@ module drift_unit
 
   // ---- first tone per path ----------------------------------------------------------
   for (genvar path = 0; path < PATHS; path++) begin : gen_first
-    logic first_clk;
+    logic               first_clk;
+    logic signed [11:0] tone_i_q;
+    logic signed [11:0] tone_q_q;
 
     clock_gate u_gate (
       .clk         (unit_clk),
@@ -215,13 +214,16 @@ module drift_unit
 
     always_ff @(posedge first_clk or negedge rst_n) begin
       if (!rst_n) begin
-        first_i_q[path] <= '0;
-        first_q_q[path] <= '0;
+        tone_i_q <= '0;
+        tone_q_q <= '0;
       end else begin
-        first_i_q[path] <= start ? 12'sd0 : event_i_q;
-        first_q_q[path] <= start ? 12'sd0 : event_q_q;
+        tone_i_q <= start ? 12'sd0 : event_i_q;
+        tone_q_q <= start ? 12'sd0 : event_q_q;
       end
     end
+
+    assign first_i_q[path] = tone_i_q;
+    assign first_q_q[path] = tone_q_q;
   end
 
   // ---- product stage: p = T_B x conj(T_A) -------------------------------------------
@@ -623,7 +625,8 @@ module drift_unit
   assign increment_next = scale_high_q + (scale_low_q >>> 8);
 
   for (genvar path = 0; path < PATHS; path++) begin : gen_increment
-    logic increment_clk;
+    logic               increment_clk;
+    logic signed [23:0] value_q;
 
     clock_gate u_gate (
       .clk         (unit_clk),
@@ -634,11 +637,13 @@ module drift_unit
 
     always_ff @(posedge increment_clk or negedge rst_n) begin
       if (!rst_n) begin
-        increment_q[path] <= '0;
+        value_q <= '0;
       end else begin
-        increment_q[path] <= start ? 24'sd0 : increment_next;
+        value_q <= start ? 24'sd0 : increment_next;
       end
     end
+
+    assign increment_q[path] = value_q;
   end
 
   for (genvar path = 0; path < PATHS; path++) begin : gen_output

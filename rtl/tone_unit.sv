@@ -18,9 +18,7 @@ module tone_unit
   input  logic        tone_write_done,
 
   // ---- drift unit, sequencer and channel table ----
-  /* verilator lint_off MULTIDRIVEN */
   output tone_event_t tone_event,
-  /* verilator lint_on MULTIDRIVEN */
   output logic        stored_valid,
   output logic [1:0]  stored_path,
   output logic [6:0]  stored_step,
@@ -76,6 +74,11 @@ module tone_unit
   logic signed [18:0] sum_i_q;
   logic signed [18:0] sum_q_q;
   logic               average_go_q;
+  logic               event_valid_q;
+  logic [1:0]         event_path_q;
+  logic [6:0]         event_step_q;
+  logic signed [11:0] event_i_q;
+  logic signed [11:0] event_q_q;
 
   logic signed [18:0] rounding;
   logic signed [11:0] average_i;
@@ -255,11 +258,11 @@ module tone_unit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tone_event.valid <= 1'b0;
-      chan_we          <= 1'b0;
+      event_valid_q <= 1'b0;
+      chan_we       <= 1'b0;
     end else begin
-      tone_event.valid <= average_go_q;
-      chan_we          <= average_go_q;
+      event_valid_q <= average_go_q;
+      chan_we       <= average_go_q;
     end
   end
 
@@ -274,21 +277,27 @@ module tone_unit
 
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tone_event.path <= '0;
-      tone_event.step <= '0;
-      tone_event.i    <= '0;
-      tone_event.q    <= '0;
-      chan_step       <= '0;
-      chan_value      <= '0;
+      event_path_q <= '0;
+      event_step_q <= '0;
+      event_i_q    <= '0;
+      event_q_q    <= '0;
+      chan_step    <= '0;
+      chan_value   <= '0;
     end else begin
-      tone_event.path <= done_ant_q;
-      tone_event.step <= done_step_q;
-      tone_event.i    <= average_i;
-      tone_event.q    <= average_q;
-      chan_step       <= done_step_q;
-      chan_value      <= done_chan_q;
+      event_path_q <= done_ant_q;
+      event_step_q <= done_step_q;
+      event_i_q    <= average_i;
+      event_q_q    <= average_q;
+      chan_step    <= done_step_q;
+      chan_value   <= done_chan_q;
     end
   end
+
+  assign tone_event.valid = event_valid_q;
+  assign tone_event.path  = event_path_q;
+  assign tone_event.step  = event_step_q;
+  assign tone_event.i     = event_i_q;
+  assign tone_event.q     = event_q_q;
 
   // ---- staging word ---------------------------------------------------------------------
   // The averaged tone waits in the tone_event fields until the write buffer is
