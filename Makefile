@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report tree-report power-table clock-offset copies copies-selftest phase-report
 
 all: place
 
@@ -72,7 +72,7 @@ $(eval $(call stage,gpl,3_,$(PLACE_HOOKS) $(FLOW_CONFIG),floorplan,do-3_1_place_
 
 # The clock tree is followed by the project's SRAM clock taps and timing
 # repair with the SDC read again (flow/post_cts.tcl).
-CTS_HOOKS   := flow/post_cts.tcl
+CTS_HOOKS   := flow/clock_tree.tcl flow/post_cts.tcl
 GRT_HOOKS   := flow/fastroute.tcl
 ROUTE_HOOKS := flow/fastroute.tcl
 
@@ -357,6 +357,40 @@ clock-report:
 	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$libs" CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/weevil_csre_$$corner.spef \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl; \
 	done
+
+# The clock tree of a database at any stage from the tree on: cells by size
+# and level, sinks behind gates, wire, insertion delay, skew, worst clock
+# slew and the clock group's power, at each corner.  Sign-off's extraction is
+# used where TREE_SPEF_DIR names a folder with one SPEF a corner, else the
+# fitted layer RC on each net's Steiner tree.  TREE_TABLE writes every tree
+# cell and sink for scripts/power_table.py.
+TREE_DB       ?= $(RESULTS)/4_cts.odb
+TREE_SPEF_DIR ?=
+TREE_TABLE    ?=
+
+tree-report:
+	@set -e; for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
+	    typ)  libs="$(call orfs_value,TYP_LIB_FILES)"; rc=typ_1p20V_25C ;; \
+	    fast) libs="$(call orfs_value,FAST_LIB_FILES)"; rc=fast_1p32V_m40C ;; \
+	  esac; \
+	  TREE_CORNER=$$corner TREE_LIBS="$$libs" TREE_DB=$(TREE_DB) \
+	  TREE_SPEF=$(if $(TREE_SPEF_DIR),$(TREE_SPEF_DIR)/$$rc.spef) \
+	  TREE_TABLE=$$( [ $$corner = slow ] && echo "$(TREE_TABLE)" ) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/report_clock_tree.tcl > $(BUILD_DIR)/tree_$$corner.log 2>&1 \
+	    || { tail -n 5 $(BUILD_DIR)/tree_$$corner.log; echo "tree-report: $$corner failed" >&2; exit 1; }; \
+	  grep -E '^(corner|TREE|CELLS|LEVEL|SINKS|DELAY|SLEW)|^Clock|^Total' $(BUILD_DIR)/tree_$$corner.log; \
+	done
+
+# Where the sign-off power goes: by part, tree level, gate and unit, from a
+# sign-off run's power/instances.tsv and the tree table of the same database.
+POWER_DIR ?= $(SIGNOFF_OUT)/power
+
+power-table:
+	@$(MAKE) --no-print-directory tree-report TREE_DB=$(TREE_DB) TREE_TABLE=$(BUILD_DIR)/tree_table.tsv > $(BUILD_DIR)/tree_report.log
+	python3 scripts/power_table.py $(POWER_DIR)/instances.tsv $(BUILD_DIR)/tree_table.tsv \
+	  --wire-um $$(sed -n 's/^TREE wire_um //p' $(BUILD_DIR)/tree_slow.log)
 
 # Worst slack of each check between clk_core and clk_fabric at each corner,
 # which is the offset between the clock ports that the block tolerates.

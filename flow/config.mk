@@ -103,9 +103,8 @@ export SCAN_CHAINS                       = 8
 export SCAN_FABRIC_CHAINS                = 1
 
 # ---- clock tree -------------------------------------------------------------
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 60
-export CTS_BUF_DISTANCE       = 100
+# flow/clock_tree.tcl gives the tree builder its buffers and clusters.
+export PRE_CTS_TCL            = $(FLOW_HOOKS)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_HOOKS)/post_cts.tcl
 export SRAM_CLOCK_ADVANCE     = 0.6

@@ -21,6 +21,36 @@ set latest   [expr {$advance - 0.1}]
 set block    [ord::get_db_block]
 set mean     [mean_clock_arrival clk_core slow]
 
+# The SRAMs left off the tree (clock_tree.tcl) join the nearest leaf net of
+# the core clock first.
+if {[info exists ::clock_tree_srams]} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_.*clk_core} [$inst getName]]} continue
+    lappend leaves $inst
+  }
+  foreach name $::clock_tree_srams {
+    set sram [$block findInst $name]
+    lassign [[$sram findITerm A_CLK] getAvgXY] found x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign [[$leaf findITerm X] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 954 "$name: no leaf of the core clock tree to join"
+    }
+    [$sram findITerm A_CLK] connect [[$best findITerm X] getNet]
+  }
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk_core slow]
+}
+
 # All taps are chosen on the tree as built, then moved.
 set moves {}
 foreach inst [$block getInsts] {
