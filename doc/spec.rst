@@ -662,7 +662,7 @@ Gate                               Clock    Registers                    Enable 
 ``u_result_stream.g_buffer[k]``    ``clk``  beat buffer entry k          a beat is pushed into entry k                load
 ``u_result_stream.u_gate_low``     ``clk``  low magnitude word           a low magnitude word arrives                 idle
 ``u_result_stream.u_gate_read``    ``clk``  read index, address and      a stream read is granted, or the stream      load
-                                            flags                        rewinds (new flop ``rewind_q``, 0)
+                                            flags                        rewinds (new flop ``rewind_q``, 1)
 ``u_regfile.g_read[p]``            ``clk``  read selects of port p       port p reads, or read in the cycle before    idle
 ``u_regfile.u_gate_load``          ``clk``  load select                  the load port writes, or wrote in the cycle  idle
                                                                          before
@@ -686,8 +686,8 @@ Gate                                 Clock            Registers                 
 ``u_drift_unit.u_gate_cordic``       ``clk``          rotation operands and signs   a rotation is loaded, or an operand is not    idle
                                                                                     zero (new flop ``xy_live_q``, 1)
 ``u_corr_bank.u_gate_unit``          ``clk``          control of stages 1 to 3,     the correlator is armed, collecting or still  idle
-                                                      stage 2 counts, and the bank  draining its stages
-                                                      gates
+                                                      stage 2 counts, and the bank  draining its stages, and the two edges after
+                                                      gates                         START or reset (new flops ``wake_q``, 11)
 ``u_corr_bank.u_gate_window``        ``u_gate_unit``  sample count and reference    the reference is armed, or a candidate        load
                                                       group                         sample is accepted
 ``u_corr_bank.u_gate_previous``      ``clk``          previous sample and           a candidate sample arrives                    load
@@ -735,7 +735,7 @@ SRAM wrapper ``u_gate_dout``     ``clk``  capture register of each      the SRAM
 lane ``u_gate_lane``             ``clk``  lane and write-back control   an op or a non-idle op field enters, or one   idle
                                           except ``wb_pick_q``, and     did in the last five cycles (new flop
                                           the lane's load gates         ``op_busy_q`` one stage ahead, 0, and
-                                                                        counter ``drain_q``, 5)
+                                                                        counter ``drain_q`` on ``clk``, 5)
 ===============================  =======  ============================  ============================================  ====
 
 The existing register-file entry, store, result data, channel table,
