@@ -177,9 +177,11 @@ module result_stream
   // ============================================================================
 
   logic [31:0] low_q;
-  // Each entry is written from its own gated block
+  // Each entry is written from its own gated block.  The entries are packed,
+  // so that synthesis keeps them as flops rather than a memory with a write
+  // port on each gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [64:0] buffer_q [DEPTH];
+  logic [DEPTH-1:0][64:0] buffer_q;
   /* verilator lint_on MULTIDRIVEN */
   logic        write_pointer_q;
   logic        read_pointer_q;
