@@ -100,6 +100,23 @@ foreach move $moves {
     [[$clock_pin getInst] getName] [$chosen getName] $lead]
 }
 
+# A tap sits higher in the tree than the SRAM's own leaf and drives a longer
+# wire to it, so each tap's buffer becomes sg13g2_buf_16 to keep the clock
+# edge at the SRAM within 150 ps at the typical corner.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm A_CLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      $driver swapMaster $strong
+    }
+  }
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
