@@ -784,6 +784,39 @@ Check                  Fails when
                        run keeps every duty within its bound
 =====================  =======================================================
 
+7.6 Clock tree
+--------------
+
+Each clock enters through one ``sg13g2_buf_16`` placed beside its pin on the
+north edge, and the tree builder runs a buffered trunk from there to the
+middle of the registers. Liberty allows eight loads on any net, the clock
+included, so each leaf buffer drives at most eight flops within 60 um. The
+sizes follow from the loads in the following table (slow corner).
+
+=================  ======================================  ====================
+Stage              Load                                    Cell
+=================  ======================================  ====================
+root               trunk wire to the middle of the         ``sg13g2_buf_16``
+                   registers
+trunk and branch   eight buffer inputs and up to 200 um    ``sg13g2_buf_8``
+                   of wire
+leaf               eight clock pins of 2.7 fF and the      ``sg13g2_buf_4``
+                   wire of a 60 um cluster, about 45 fF
+SRAM tap           the wire from the tap to the SRAM's     ``sg13g2_buf_16``
+                   clock pin
+=================  ======================================  ====================
+
+Every clock gate is moved to the mean position of the clock pins it drives
+before the tree is built, and its subtree is built below it. The tree builder
+balances the gated subtrees against the free registers. The SRAM clock pins
+are left off the tree, since the builder would otherwise balance them with
+the gates against the registers. Once the tree stands, each SRAM joins the
+leaf nearest its pin and then moves up the tree to the first tap that leads
+the registers' mean arrival by 0.5 to 0.8 ns. Clock nets route on Metal3 to
+Metal5, whose mean resistance is a third of Metal2's and where the clock
+shares little capacity, so no non-default rule is needed. The tree uses no
+dummy loads.
+
 8. Floorplan
 ============
 
