@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
-.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report activity-report activity-report-selftest
+.PHONY: all synth floorplan gpl place cts grt route eco finish views signoff power-sources rf-ports rc-fit rc-fit-selftest read-wires picture picture-units picture-units-selftest picture-final ci-flow test check-floorplan check-floorplan-selftest scan-shift scan-shift-selftest clean-flow views-check views-check-selftest liberty-report utilization pin-report clock-report clock-offset copies copies-selftest phase-report activity-report activity-report-selftest gate-check gate-check-selftest gate-faults gate-faults-selftest
 
 all: place
 
@@ -542,6 +542,12 @@ ACTIVITY_FILES := tb/clock_gate_cell.sv $(RTL_FILES) tb/weevil_tb.sv tb/activity
 ACTIVITY_SCOPE := activity_report_tb.u_bench.dut
 ACTIVITY_TRACE := $(ACTIVITY_DIR)/workload.vcd
 
+# Every gate's duty is the share of its domain's edges at which its gated
+# clock pulses, so that a gate held open inside its cell shows as well, and
+# must stay within its line of scripts/gate_duty.txt.  A gate that no line
+# matches fails the report.
+ACTIVITY_BOUNDS ?= scripts/gate_duty.txt
+
 # Every signal of the design is traced as VCD, about 280 MB for the run, and
 # the script keeps only the registers, clocks and gate enables it finds.
 # Verilator 5.046 stops with an internal error in V3Localize when it traces
@@ -563,11 +569,12 @@ activity-report:
 	  echo "activity-report: the workload run failed (exit $$status), see $(ACTIVITY_DIR)/run.log" >&2; exit 1; \
 	fi
 	@python3 scripts/register_activity.py --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/run.log \
-	  --scope $(ACTIVITY_SCOPE) --output $(ACTIVITY_DIR)/activity_report.txt $(RTL_FILES)
+	  --scope $(ACTIVITY_SCOPE) --bounds $(ACTIVITY_BOUNDS) --output $(ACTIVITY_DIR)/activity_report.txt $(RTL_FILES)
 
 # The self-test feeds the report a missing trace, the last run's trace cut
-# short, and its run log turned to a bench failure, and must see all fail.
-ACTIVITY_CHECK = python3 scripts/register_activity.py --scope $(ACTIVITY_SCOPE) $(RTL_FILES)
+# short, its run log turned to a bench failure, a bound under the result
+# stream gate's duty and bounds without that gate, and must see all fail.
+ACTIVITY_CHECK = python3 scripts/register_activity.py --scope $(ACTIVITY_SCOPE) --bounds $(ACTIVITY_BOUNDS) $(RTL_FILES)
 
 activity-report-selftest:
 	@test -s $(ACTIVITY_TRACE) || { echo "activity-report-selftest: no trace, run make activity-report first" >&2; exit 1; }
@@ -582,8 +589,148 @@ activity-report-selftest:
 	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/selftest_run.log \
 	    --output $(ACTIVITY_DIR)/selftest.txt > /dev/null; then \
 	  echo "activity-report-selftest: FAIL, a failed bench run passed" >&2; exit 1; fi
+	@{ echo 'u_proc.u_result_stream.u_gate_data  1.0  self-test bound'; cat $(ACTIVITY_BOUNDS); } \
+	  > $(ACTIVITY_DIR)/selftest_tight.txt
+	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/run.log \
+	    --bounds $(ACTIVITY_DIR)/selftest_tight.txt --output $(ACTIVITY_DIR)/selftest.txt > $(ACTIVITY_DIR)/selftest_tight.log 2>&1 \
+	    || ! grep -q '^DUTY FAIL u_proc.u_result_stream.u_gate_data pulses at' $(ACTIVITY_DIR)/selftest_tight.log; then \
+	  echo "activity-report-selftest: FAIL, a bound under a gate's duty passed" >&2; exit 1; fi
+	@grep -v '^u_proc.u_result_stream' $(ACTIVITY_BOUNDS) > $(ACTIVITY_DIR)/selftest_partial.txt
+	@if $(ACTIVITY_CHECK) --trace $(ACTIVITY_TRACE) --run-log $(ACTIVITY_DIR)/run.log \
+	    --bounds $(ACTIVITY_DIR)/selftest_partial.txt --output $(ACTIVITY_DIR)/selftest.txt > $(ACTIVITY_DIR)/selftest_partial.log 2>&1 \
+	    || ! grep -q '^DUTY FAIL u_proc.u_result_stream.u_gate_data has no line' $(ACTIVITY_DIR)/selftest_partial.log; then \
+	  echo "activity-report-selftest: FAIL, a gate without a bound passed" >&2; exit 1; fi
+	@grep -h '^DUTY FAIL u_proc.u_result_stream' $(ACTIVITY_DIR)/selftest_tight.log $(ACTIVITY_DIR)/selftest_partial.log
 	@rm -f $(ACTIVITY_DIR)/selftest_cut.vcd
-	@echo "activity-report-selftest: PASS, the report failed on all three bad inputs"
+	@echo "activity-report-selftest: PASS, the report failed on all five bad inputs"
+
+# ============================================================================
+# Gate check
+# ============================================================================
+
+# Every bench run on this RTL with release 1.2's RTL beside it in lockstep,
+# on the same input ports, compares every register common to both after
+# every edge of its clock domain and every common output at every step.
+# The reference is taken from the repository's history and its modules are
+# renamed, so that both designs build into one simulation.  Only registers,
+# clocks and ports are traced (scripts/gate_check.py prepare writes the
+# list), which keeps a trace to a fraction of the full one.
+GATE_REFERENCE  ?= cd9bdea
+GATE_FILES      ?= $(RTL_FILES)
+GATE_DIR        ?= $(BUILD_DIR)/gate_check
+GATE_JOBS       ?= 6
+GATE_MIN_COMMON ?= 90
+GATE_TIMEOUT    ?= 900
+GATE_RUNS       ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+VERILATOR_BENCH  = verilator --binary --timing -O0 -j $(GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -DFUNCTIONAL
+
+gate-check:
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/release
+	@git archive -o $(GATE_DIR)/release.tar $(GATE_REFERENCE) rtl design.json \
+	  && tar -xf $(GATE_DIR)/release.tar -C $(GATE_DIR)/release \
+	  || { echo "gate-check: no RTL of $(GATE_REFERENCE) in the repository" >&2; exit 1; }
+	@reference=$$(cd $(GATE_DIR)/release && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  && python3 scripts/gate_check.py prepare --out $(GATE_DIR) --current $(GATE_FILES) \
+	    --reference $$(for file in $$reference; do echo $(GATE_DIR)/release/$$file; done)
+	@$(VERILATOR_BENCH) --trace --trace-max-array 4096 --trace-max-width 4096 \
+	  --top-module gate_check_tb --Mdir $(GATE_DIR)/obj -o gate_check \
+	  $(GATE_DIR)/trace.vlt $(PHASE_SRAMS) tb/clock_gate_cell.sv $(GATE_FILES) $$(cat $(GATE_DIR)/reference_files.txt) \
+	  tb/weevil_tb.sv $(GATE_DIR)/gate_check_tb.sv > $(GATE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(GATE_DIR)/build.log; echo "gate-check: build failed, see $(GATE_DIR)/build.log" >&2; exit 1; }
+	@reference=$$(cd $(GATE_DIR)/release && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  && python3 scripts/gate_check.py run --sim $(GATE_DIR)/obj/gate_check --work $(GATE_DIR)/runs \
+	    --runs $(GATE_RUNS) --jobs $(GATE_JOBS) --timeout $(GATE_TIMEOUT) --min-common $(GATE_MIN_COMMON) \
+	    --current $(GATE_FILES) --reference $$(for file in $$reference; do echo $(GATE_DIR)/release/$$file; done) \
+	    > $(GATE_DIR)/gate_check.txt; \
+	  status=$$?; cat $(GATE_DIR)/gate_check.txt; exit $$status
+
+# A copy of this RTL with the channel table's entry written one bit off
+# must fail in the workload run, first at that register.
+GATE_SELFTEST := $(BUILD_DIR)/gate_check_selftest
+
+gate-check-selftest:
+	@rm -rf $(GATE_SELFTEST) && mkdir -p $(GATE_SELFTEST)/rtl
+	@cp $(RTL_FILES) $(GATE_SELFTEST)/rtl/
+	@sed -i 's/entry_q <= wchan;/entry_q <= wchan ^ 7'"'"'d1;/' $(GATE_SELFTEST)/rtl/chan_table.sv
+	@! cmp -s rtl/chan_table.sv $(GATE_SELFTEST)/rtl/chan_table.sv \
+	  || { echo "gate-check-selftest: the edit did not apply" >&2; exit 1; }
+	@if $(MAKE) --no-print-directory gate-check GATE_DIR=$(GATE_SELFTEST)/check GATE_RUNS=workload \
+	     GATE_FILES="$(addprefix $(GATE_SELFTEST)/,$(RTL_FILES))" > $(GATE_SELFTEST)/check.log 2>&1; then \
+	  echo "gate-check-selftest: FAIL, the changed copy passed" >&2; exit 1; \
+	elif grep -q 'FIRST MISMATCH u_chan_table.gen_entry\[[0-9]*\].entry_q' $(GATE_SELFTEST)/check.log; then \
+	  grep -E 'FIRST MISMATCH|mismatches in' $(GATE_SELFTEST)/check.log; \
+	  echo "gate-check-selftest: PASS, the changed copy failed at the changed register"; \
+	else \
+	  tail -n 20 $(GATE_SELFTEST)/check.log; echo "gate-check-selftest: FAIL, not failed at the changed register" >&2; exit 1; \
+	fi
+
+# ============================================================================
+# Gate faults
+# ============================================================================
+
+# Each gate group of scripts/gate_faults.txt is held closed and then held
+# open by a fault model of the kit's gate cell (tb/clock_gate_fault_cell.sv,
+# selected by +gate_closed and +gate_open).  Held closed, and held open for a
+# load gate, some run must fail, or hang until the bench's watchdog or the
+# wall-clock limit ends it.  Held open, an idle gate must take the workload
+# run's duty over its bound in scripts/gate_duty.txt.  Every gate must be in
+# exactly one group.  One build serves every run, traced only on demand.
+GATE_FAULT_DIR     ?= $(BUILD_DIR)/gate_faults
+GATE_FAULT_LIST    ?= scripts/gate_faults.txt
+GATE_FAULT_BOUNDS  ?= scripts/gate_duty.txt
+GATE_FAULT_TIMEOUT ?= 300
+GATE_FAULT_ONLY    ?=
+GATE_FAULT_SIM     := $(BUILD_DIR)/gate_faults_sim/gate_faults
+GATE_FAULT_FILES   := tb/clock_gate_fault_cell.sv $(RTL_FILES) tb/weevil_tb.sv tb/gate_faults_tb.sv
+
+$(GATE_FAULT_SIM): $(GATE_FAULT_FILES)
+	@rm -rf $(dir $@) && mkdir -p $(dir $@)
+	@printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "gate_faults_tb.u_bench.dut.*"\n' \
+	  > $(dir $@)trace.vlt
+	@$(VERILATOR_BENCH) --trace --trace-max-array 4096 --trace-max-width 4096 \
+	  --top-module gate_faults_tb --Mdir $(dir $@)obj -o $(abspath $@) \
+	  $(dir $@)trace.vlt $(PHASE_SRAMS) $(GATE_FAULT_FILES) > $(dir $@)build.log 2>&1 \
+	  || { tail -n 20 $(dir $@)build.log; echo "gate-faults: build failed, see $(dir $@)build.log" >&2; exit 1; }
+
+gate-faults: $(GATE_FAULT_SIM)
+	@rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)
+	python3 scripts/gate_faults.py --sim $(GATE_FAULT_SIM) --groups $(GATE_FAULT_LIST) --runs $(GATE_RUNS) \
+	  --work $(GATE_FAULT_DIR) --jobs $(GATE_JOBS) --timeout $(GATE_FAULT_TIMEOUT) \
+	  $(if $(GATE_FAULT_ONLY),--only $(GATE_FAULT_ONLY)) \
+	  --bounds $(GATE_FAULT_BOUNDS) --activity scripts/register_activity.py $(RTL_FILES)
+
+# Three lists: the register-file store gate called idle must be caught by
+# its duty, the same with a bound of 100% must survive and fail the check,
+# and a group whose pattern matches no gate must fail it.
+GATE_FAULT_SELFTEST := $(BUILD_DIR)/gate_faults_selftest
+GATE_FAULT_CASE      = $(MAKE) --no-print-directory gate-faults GATE_FAULT_ONLY=regfile_store \
+	GATE_FAULT_DIR=$(GATE_FAULT_SELFTEST)/$(1) GATE_FAULT_LIST=$(GATE_FAULT_SELFTEST)/$(2) \
+	GATE_FAULT_BOUNDS=$(GATE_FAULT_SELFTEST)/$(3) > $(GATE_FAULT_SELFTEST)/$(1).log 2>&1
+
+gate-faults-selftest: $(GATE_FAULT_SIM)
+	@rm -rf $(GATE_FAULT_SELFTEST) && mkdir -p $(GATE_FAULT_SELFTEST)
+	@sed 's/^\(regfile_store  *[^ ]*  *\)load/\1idle/' $(GATE_FAULT_LIST) > $(GATE_FAULT_SELFTEST)/idle.txt
+	@sed 's/^\(chan_entries  *\)u_chan_table/\1u_chan_tabel/' $(GATE_FAULT_LIST) > $(GATE_FAULT_SELFTEST)/unmatched.txt
+	@{ echo 'u_proc.u_regfile.u_gate_store  100  self-test bound'; cat $(GATE_FAULT_BOUNDS); } \
+	  > $(GATE_FAULT_SELFTEST)/loose.txt
+	@cp $(GATE_FAULT_BOUNDS) $(GATE_FAULT_SELFTEST)/bounds.txt
+	@failed=0; \
+	if $(call GATE_FAULT_CASE,idle,idle.txt,bounds.txt) \
+	   && grep -q 'regfile_store .* open .*duty in workload: DUTY FAIL u_proc.u_regfile.u_gate_store' \
+	        $(GATE_FAULT_SELFTEST)/idle.log; then \
+	  echo "idle store gate held open: caught by its duty"; \
+	else echo "idle store gate held open: not caught by its duty"; failed=1; fi; \
+	if ! $(call GATE_FAULT_CASE,loose,idle.txt,loose.txt) \
+	   && grep -q '^SURVIVOR regfile_store held open' $(GATE_FAULT_SELFTEST)/loose.log; then \
+	  echo "idle store gate with a 100% bound: survives and fails the check"; \
+	else echo "idle store gate with a 100% bound: the check did not fail on it"; failed=1; fi; \
+	if ! $(call GATE_FAULT_CASE,unmatched,unmatched.txt,bounds.txt) \
+	   && grep -q 'chan_entries .* matches 0 gates' $(GATE_FAULT_SELFTEST)/unmatched.log; then \
+	  echo "pattern matching no gate: the check failed"; \
+	else echo "pattern matching no gate: the check did not fail"; failed=1; fi; \
+	if [ $$failed -ne 0 ]; then echo "gate-faults-selftest: FAIL, see $(GATE_FAULT_SELFTEST)" >&2; exit 1; fi; \
+	echo "gate-faults-selftest: PASS"
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

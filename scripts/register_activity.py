@@ -433,6 +433,7 @@ class Gate:
         self.label = ".".join(path[top_depth:])
         self.enable = None
         self.output = None
+        self.parent = None
         self.high = 0
         self.pulses = 0
 
@@ -454,8 +455,20 @@ def unit_of(path, top_depth):
 def elaborate(modules, trace, top_path, top_module, roots):
     groups = []
     gates = {}
+    gate_parents = {}
     absent = []
     instances = []
+    stateful = {}
+
+    # A trace of registers alone leaves out instances without state
+    def has_state(kind):
+        if kind not in stateful:
+            module = modules.get(kind)
+            stateful[kind] = False
+            stateful[kind] = module is not None and (
+                kind == GATE_MODULE or bool(module.processes)
+                or any(has_state(instance["kind"]) for instance in module.instances))
+        return stateful[kind]
 
     def walk(module_name, path, parent):
         module = modules[module_name]
@@ -464,6 +477,8 @@ def elaborate(modules, trace, top_path, top_module, roots):
             for base in trace.expand(path, instance.get("scope", ())):
                 child = base + (instance["name"],)
                 if instance["name"] not in trace.children[base]:
+                    if not has_state(instance["kind"]):
+                        continue
                     fail(f"instance {'.'.join(child)} of {instance['kind']} is not in the trace")
                 if instance["kind"] in modules:
                     walk(instance["kind"], child, (path, base, instance))
@@ -485,8 +500,7 @@ def elaborate(modules, trace, top_path, top_module, roots):
             if len(source) != 1:
                 fail(f"clock of gate {'.'.join(gate_path)} is not a plain net")
             domain, upstream = resolve_clock(module, path, scope_path, instance["scope"], source[0], parent)
-            if upstream is not None:
-                fail(f"gate {'.'.join(gate_path)} sits behind another gate")
+            gate_parents[gate_path] = upstream
             return domain, gate_path
         if declared == () and module.ports.get(name) == "input":
             if parent is None:
@@ -552,6 +566,22 @@ def elaborate(modules, trace, top_path, top_module, roots):
                         gates[gate_path] = Gate(gate_path, group.domain, len(top_path))
                     group.gate = gates[gate_path]
                 groups.append(group)
+
+    # ---- every gate instance, with or without registers of its own ----
+    for module, path, parent in instances:
+        for instance in module.instances:
+            if instance["kind"] != GATE_MODULE:
+                continue
+            source = instance["connections"].get("gclk", [])
+            if len(source) != 1:
+                fail(f"gclk of gate {instance['name']} in {module.name} is not a plain net")
+            for base in trace.expand(path, instance["scope"]):
+                domain, gate_path = resolve_clock(module, path, base, instance["scope"], source[0], parent)
+                if gate_path not in gates:
+                    gates[gate_path] = Gate(gate_path, domain, len(top_path))
+    for gate_path, upstream in gate_parents.items():
+        if gate_path in gates and upstream is not None:
+            gates[gate_path].parent = gates.get(upstream)
 
     for gate in gates.values():
         variables = trace.variables[gate.path]
@@ -807,6 +837,87 @@ def report(groups, gates, absent, cycles, figures, bench_cycles, trace, roots, f
 
 
 # ============================================================================
+# Gate duty bounds
+# ============================================================================
+
+def pattern_regex(pattern):
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+
+def read_bounds(path):
+    bounds = []
+    try:
+        with open(path) as source:
+            text = source.readlines()
+    except OSError as error:
+        fail(f"no duty bounds: {error}")
+    for number, line in enumerate(text, 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        parts = line.split(None, 2)
+        if len(parts) != 3:
+            fail(f"{path}:{number}: a gate pattern, a bound in percent and a reason are expected")
+        try:
+            bound = float(parts[1])
+        except ValueError:
+            fail(f"{path}:{number}: bound {parts[1]} is not a number")
+        if not 0.0 <= bound <= 100.0:
+            fail(f"{path}:{number}: bound {parts[1]} is not a percentage")
+        bounds.append({"pattern": parts[0], "regex": pattern_regex(parts[0]), "bound": bound,
+                       "reason": parts[2], "line": number, "gates": 0})
+    if not bounds:
+        fail(f"{path} holds no bound")
+    return bounds
+
+
+def gate_duties(gates, cycles, bounds, bounds_path):
+    """Duty of every gate from its gated clock's pulses, against its bound."""
+    rows = []
+    problems = []
+    for gate in sorted(gates, key=lambda gate: natural((gate.label,))):
+        total = cycles[gate.domain]
+        duty = 100.0 * gate.pulses / total if total else 0.0
+        bound = None
+        if bounds is not None:
+            bound = next((entry for entry in bounds if entry["regex"].fullmatch(gate.label)), None)
+        verdict = "ok"
+        if gate.pulses != gate.high:
+            problems.append(f"GATE FAIL {gate.label} passes {gate.pulses} pulses with its enable high at "
+                            f"{gate.high} edges")
+            verdict = "enable"
+        if bounds is not None:
+            if bound is None:
+                problems.append(f"DUTY FAIL {gate.label} has no line in {bounds_path}")
+                verdict = "no bound"
+            else:
+                bound["gates"] += 1
+                if duty > bound["bound"]:
+                    problems.append(f"DUTY FAIL {gate.label} pulses at {duty:.1f}% of {gate.domain} edges, "
+                                    f"bound {bound['bound']:g}% ({bounds_path} line {bound['line']})")
+                    verdict = "over"
+        rows.append([gate.label, gate.domain, gate.parent.label if gate.parent else "-", gate.pulses,
+                     f"{duty:.1f}", percent(gate.high, total),
+                     f"{bound['bound']:g}" if bound else "-", verdict])
+    lines = ["GATES duty of every clock gate: share of its domain's edges at which the gated clock pulses"]
+    lines.append("  enable %: share of edges with the enable high just before the edge, bound %: "
+                 + (f"from {bounds_path}" if bounds is not None else "no bounds given"))
+    lines.extend(table(rows, ["gate", "clock", "parent", "pulses", "duty %", "enable %", "bound %", "verdict"],
+                       {3, 4, 5, 6}))
+    if bounds is not None:
+        unused = [entry for entry in bounds if entry["gates"] == 0]
+        for entry in unused:
+            lines.append(f"  note: {bounds_path} line {entry['line']} ({entry['pattern']}) matches no gate")
+    lines.append("")
+    lines.extend(problems)
+    if bounds is not None and not problems:
+        lines.append(f"DUTY PASS {len(gates)} gates within their bounds")
+    elif problems:
+        lines.append(f"DUTY FAIL {len(problems)} failures")
+    return lines, len(problems)
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -832,6 +943,7 @@ def main():
     parser.add_argument("--scope", required=True, help="trace scope of the design top, dotted")
     parser.add_argument("--top", default="weevil_csre")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--bounds", help="maximum gate duties, one gate pattern a line")
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
     roots = ["clk_core", "clk_fabric"]
@@ -866,20 +978,24 @@ def main():
         cycles, figures, finish_time = count_changes(trace, groups, gates, roots, watched)
         if cycles[roots[0]] != bench_cycles:
             fail(f"the trace holds {cycles[roots[0]]} clk_core cycles, the bench ran {bench_cycles}")
-        for gate in gates:
-            if gate.pulses != gate.high:
-                fail(f"gate {gate.label} pulses {gate.pulses} times with its enable high at {gate.high} edges")
         lines = report(groups, gates, absent, cycles, figures, bench_cycles, trace, roots, finish_time, lanes)
+        bounds = read_bounds(arguments.bounds) if arguments.bounds else None
+        duty_lines, failures = gate_duties(gates, cycles, bounds, arguments.bounds)
+        lines.append("")
+        lines.extend(duty_lines)
     except ReportError as error:
         print(f"register_activity: FAIL: {error}", file=sys.stderr)
         return 1
 
     lines.append("")
-    lines.append(f"register_activity: {len(groups)} groups, {cycles[roots[0]]} clk_core cycles, "
+    lines.append(f"register_activity: {len(groups)} groups, {len(gates)} gates, {cycles[roots[0]]} clk_core cycles, "
                  f"{time.time() - started:.0f} s")
     with open(arguments.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failures:
+        print(f"register_activity: FAIL: {failures} gate duty failures", file=sys.stderr)
+        return 1
     return 0
 
 
