@@ -659,7 +659,7 @@ gate-check-selftest:
 	     GATE_FILES="$(addprefix $(GATE_SELFTEST)/,$(RTL_FILES))" > $(GATE_SELFTEST)/check.log 2>&1; then \
 	  echo "gate-check-selftest: FAIL, the changed copy passed" >&2; exit 1; \
 	elif grep -q 'FIRST MISMATCH u_chan_table.gen_entry\[[0-9]*\].entry_q' $(GATE_SELFTEST)/check.log; then \
-	  grep -E 'FIRST MISMATCH|mismatches in' $(GATE_SELFTEST)/check.log; \
+	  grep -E 'FIRST MISMATCH|differing register edges|the bench did not pass' $(GATE_SELFTEST)/check.log; \
 	  echo "gate-check-selftest: PASS, the changed copy failed at the changed register"; \
 	else \
 	  tail -n 20 $(GATE_SELFTEST)/check.log; echo "gate-check-selftest: FAIL, not failed at the changed register" >&2; exit 1; \
