@@ -100,21 +100,54 @@ foreach move $moves {
     [[$clock_pin getInst] getName] [$chosen getName] $lead]
 }
 
-# A tap sits higher in the tree than the SRAM's own leaf and drives a longer
-# wire to it, so each tap's buffer becomes sg13g2_buf_16 to keep the clock
-# edge at the SRAM within 150 ps at the typical corner.
-set strong [[ord::get_db] findMaster sg13g2_buf_16]
+# A tap sits higher in the tree than the SRAM's own leaf and drives a long
+# wire to it, which left the clock edge at an SRAM near 250 ps at the
+# typical corner (limit 150).  Each SRAM pin therefore gets a buffer of its
+# own beside it, and the buffer's input climbs the tree while the pin leads
+# the registers by less than the planned advance.
+proc sram_lead {name mean} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $name/A_CLK] vertices] 0] rise]
+  return [expr {$mean - [sta::time_sta_ui [dict get $times clk_core slow]]}]
+}
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set net [[$inst findITerm A_CLK] getNet]
+  set name [$inst getName]
+  set net  [[$inst findITerm A_CLK] getNet]
   if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-      $driver swapMaster $strong
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [get_pins $name/A_CLK] \
+    -buffer_name ${name}_clock -net_name ${name}_clock -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk_core slow]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set driver ""
+  foreach iterm [[[$inst findITerm A_CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
+  if {$driver eq ""} continue
+  set input [$driver findITerm A]
+  for {set level 0} {$level < 4 && [sram_lead $name $mean] < $latest} {incr level} {
+    set above ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above eq "" || ![regexp {^sg13g2_buf_} [[$above getMaster] getName]]} break
+    set tap [[$above findITerm A] getNet]
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+  }
+  utl::info FLW 956 [format "%s: clock buffer on %s, %.2f ns ahead of the registers" \
+    $name [[$input getNet] getName] [sram_lead $name $mean]]
 }
 
 # ============================================================================

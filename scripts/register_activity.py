@@ -558,9 +558,13 @@ def elaborate(modules, trace, top_path, top_module, roots):
                         if clock_variable is None:
                             fail(f"clock {clock_name} of {group.label} is not in the trace")
                         clocks.add((domain, gate_path, clock_variable[0]))
-                if len({(domain, gate) for domain, gate, _ in clocks}) != 1:
+                # A register may be written in slices, each behind a gate of
+                # its own in one domain; it is then counted under the first.
+                pairs = {(domain, gate) for domain, gate, _ in clocks}
+                if len(pairs) != 1 and (len({domain for domain, _ in pairs}) != 1
+                                        or any(gate is None for _, gate in pairs)):
                     fail(f"register {group.label} is written under more than one clock")
-                group.domain, gate_path, group.clock = next(iter(clocks))
+                group.domain, gate_path, group.clock = sorted(clocks, key=lambda item: str(item[1]))[0]
                 if gate_path is not None:
                     if gate_path not in gates:
                         gates[gate_path] = Gate(gate_path, group.domain, len(top_path))
