@@ -99,6 +99,7 @@ foreach move $moves {
   utl::info FLW 952 [format "%s: clock pin moved to %s, %.2f ns ahead of the registers" \
     [[$clock_pin getInst] getName] [$chosen getName] $lead]
 }
+estimate_parasitics -placement
 
 # A tap sits higher in the tree than the SRAM's own leaf and drives a long
 # wire to it, which left the clock edge at an SRAM near 250 ps at the
