@@ -107,8 +107,7 @@ estimate_parasitics -placement
 # own beside it, and the buffer's input climbs the tree while the pin leads
 # the registers by less than the planned advance.
 proc sram_lead {name mean} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $name/A_CLK] vertices] 0] rise]
-  return [expr {$mean - [sta::time_sta_ui [dict get $times clk_core slow]]}]
+  return [expr {$mean - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
 }
 
 foreach inst [$block getInsts] {
