@@ -22,11 +22,13 @@ set block    [ord::get_db_block]
 set mean     [mean_clock_arrival clk_core slow]
 
 # The SRAMs left off the tree (clock_tree.tcl) join the nearest leaf net of
-# the core clock first.
+# the core clock that does not already lead the registers by more than the
+# planned advance.
 if {[info exists ::clock_tree_srams]} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {![regexp {^clkbuf_leaf_.*clk_core} [$inst getName]]} continue
+    if {$mean - [get_property [get_pins [$inst getName]/X] arrival_max_rise] > $earliest} continue
     lappend leaves $inst
   }
   foreach name $::clock_tree_srams {
