@@ -230,7 +230,7 @@ module corr_bank
   logic window_clk;
 
   clock_gate u_gate_window (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (arm_ref_q || (in_candidate_q && collecting_q)),
     .test_enable (scan_en),
     .gclk        (window_clk)
@@ -442,7 +442,7 @@ module corr_bank
     logic [SEQ_BITS-2:0] bank_q;
 
     clock_gate u_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (shift),
       .test_enable (scan_en),
       .gclk        (bank_clk)

@@ -206,7 +206,7 @@ module drift_unit
     logic signed [11:0] tone_q_q;
 
     clock_gate u_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (start || (event_first_q && (event_path_q == 2'(path)))),
       .test_enable (scan_en),
       .gclk        (first_clk)
@@ -370,7 +370,7 @@ module drift_unit
   logic acc_clk;
 
   clock_gate u_gate_acc (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (acc_write),
     .test_enable (scan_en),
     .gclk        (acc_clk)
@@ -410,7 +410,7 @@ module drift_unit
   logic rotate_clk;
 
   clock_gate u_gate_rotate (
-    .clk         (unit_clk),
+    .clk         (clk),
     .enable      (start || product_ready_q || rotate_busy_q),
     .test_enable (scan_en),
     .gclk        (rotate_clk)
@@ -629,7 +629,7 @@ module drift_unit
     logic signed [23:0] value_q;
 
     clock_gate u_gate (
-      .clk         (unit_clk),
+      .clk         (clk),
       .enable      (start || (scale_busy_q && (scale_step_q == 2'd3) && (scale_path_q == 2'(path)))),
       .test_enable (scan_en),
       .gclk        (increment_clk)

@@ -171,7 +171,7 @@ module lane
   logic [31:0] copy_b_q;
 
   clock_gate u_gate_rd (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (op_valid),
     .test_enable (scan_en),
     .gclk        (rd_clk)
@@ -358,7 +358,7 @@ module lane
   logic [6*33-1:0] m2_rows_q [2];
 
   clock_gate u_gate_m1 (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (m1_valid_q),
     .test_enable (scan_en),
     .gclk        (m1_clk)
@@ -446,7 +446,7 @@ module lane
   logic signed [32:0] ac_product_q [2];
 
   clock_gate u_gate_m2 (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (m2_valid_q),
     .test_enable (scan_en),
     .gclk        (m2_clk)
@@ -540,7 +540,7 @@ module lane
   logic ac_clk;
 
   clock_gate u_gate_ac (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (ac_valid_q),
     .test_enable (scan_en),
     .gclk        (ac_clk)
@@ -659,7 +659,7 @@ module lane
   logic wb_clk;
 
   clock_gate u_gate_wb (
-    .clk         (lane_clk),
+    .clk         (clk),
     .enable      (wb_valid_q),
     .test_enable (scan_en),
     .gclk        (wb_clk)
