@@ -648,7 +648,11 @@ activity-report-selftest:
 # The reference is taken from the repository's history and its modules are
 # renamed, so that both designs build into one simulation.  Only registers,
 # clocks and ports are traced (scripts/gate_check.py prepare writes the
-# list), which keeps a trace to a fraction of the full one.
+# list), which keeps a trace to a fraction of the full one.  The bench holds
+# the resets low from time zero, so the builds take that first fall as an
+# edge (--x-initial-edge), as the flops see it in silicon: otherwise a
+# register behind a gate that is closed during reset never takes its reset
+# value in simulation.
 GATE_REFERENCE  ?= cd9bdea
 GATE_FILES      ?= $(RTL_FILES)
 GATE_DIR        ?= $(BUILD_DIR)/gate_check
@@ -656,8 +660,8 @@ GATE_JOBS       ?= 6
 GATE_MIN_COMMON ?= 90
 GATE_TIMEOUT    ?= 900
 GATE_RUNS       ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
-VERILATOR_BENCH  = verilator --binary --timing -O0 -j $(GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	-Wno-TIMESCALEMOD -DFUNCTIONAL
+VERILATOR_BENCH  = verilator --binary --timing -O0 --x-initial-edge -j $(GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL
 
 gate-check:
 	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)/release

@@ -160,6 +160,38 @@ def shape(group):
     return sorted((variable, width) for variable, _, width in group.elements)
 
 
+def vector_bits(text, width):
+    """A VCD vector value widened to its declared width, as VCD leaves it."""
+    fill = "0" if text[:1] == "1" else text[:1]
+    return text.rjust(width, fill)
+
+
+def packed_slices(now_group, old_group):
+    """Pairs a packed register of this RTL with the array elements of the reference.
+
+    An array written one element a gate is packed in this RTL, so that
+    synthesis keeps it as flops.  Element i of the reference then matches
+    bits i * w to (i + 1) * w - 1 of the packed register."""
+    if len(now_group.elements) != 1:
+        return None
+    variable, now_id, total = now_group.elements[0]
+    indexed = []
+    for name, old_id, width in old_group.elements:
+        found = re.fullmatch(re.escape(variable) + r"\[(\d+)\]", name)
+        if found is None:
+            return None
+        indexed.append((int(found.group(1)), name, old_id, width))
+    indexed.sort()
+    if [index for index, *_ in indexed] != list(range(len(indexed))):
+        return None
+    if sum(width for *_, width in indexed) != total or len({width for *_, width in indexed}) != 1:
+        return None
+    slices = []
+    for index, name, old_id, width in indexed:
+        slices.append((name, now_id, old_id, (index * width, (index + 1) * width, total)))
+    return slices
+
+
 def compare(arguments):
     started = time.time()
     bench_cycles, bench_failure = bench_verdict(arguments.run_log)
@@ -183,9 +215,17 @@ def compare(arguments):
     only_old = sorted(set(old) - set(now))
     widths = []
     domains = []
+    packed = {}
     for label in sorted(set(now) & set(old)):
         if shape(now[label]) != shape(old[label]):
-            widths.append(label)
+            slices = packed_slices(now[label], old[label])
+            if slices is None:
+                widths.append(label)
+            elif now[label].domain != old[label].domain:
+                domains.append(f"{label} ({old[label].domain} in the reference, {now[label].domain} now)")
+            else:
+                packed[label] = slices
+                common.append(label)
         elif now[label].domain != old[label].domain:
             domains.append(f"{label} ({old[label].domain} in the reference, {now[label].domain} now)")
         else:
@@ -199,9 +239,12 @@ def compare(arguments):
     # ---- pairs of trace variables ----
     pairs = []
     for label in common:
+        if label in packed:
+            pairs.extend((label, *entry, now[label].domain) for entry in packed[label])
+            continue
         by_name = {variable: identifier for variable, identifier, _ in old[label].elements}
         for variable, identifier, width in now[label].elements:
-            pairs.append((label, variable, identifier, by_name[variable], now[label].domain))
+            pairs.append((label, variable, identifier, by_name[variable], now[label].domain, None))
     ports = []
     for port, direction in reference[TOP].ports.items():
         if direction == "input" or current[TOP].ports.get(port) != direction:
@@ -220,14 +263,14 @@ def compare(arguments):
         root_ids[variable[0]] = root
 
     watch = collections.defaultdict(list)
-    for index, (_, _, now_id, old_id, domain) in enumerate(pairs):
+    for index, (_, _, now_id, old_id, domain, _) in enumerate(pairs):
         watch[now_id].append((domain, index))
         watch[old_id].append((domain, index))
     port_watch = collections.defaultdict(list)
     for index, (_, now_id, old_id) in enumerate(ports):
         port_watch[now_id].append(index)
         port_watch[old_id].append(index)
-    per_domain = collections.Counter(domain for *_, domain in pairs)
+    per_domain = collections.Counter(domain for *_, domain, _ in pairs)
 
     # ---- one pass over the value changes ----
     value = {}
@@ -253,15 +296,19 @@ def compare(arguments):
             # A pair that differs stays marked, so that every edge it differs after counts
             differing = set()
             for index in dirty[root]:
-                label, variable, now_id, old_id, _ = pairs[index]
-                if value.get(now_id) != value.get(old_id):
+                label, variable, now_id, old_id, _, part = pairs[index]
+                now_value = value.get(now_id)
+                old_value = value.get(old_id)
+                if part is not None and now_value is not None and old_value is not None:
+                    now_value = vector_bits(now_value, part[2])[part[2] - part[1]:part[2] - part[0]]
+                    old_value = vector_bits(old_value, part[1] - part[0])
+                if now_value != old_value:
                     differing.add(index)
                     mismatches += 1
                     mismatched.setdefault(label, 0)
                     mismatched[label] += 1
                     if first is None:
-                        first = (stamp, root, edges[root], f"{label} ({variable})", value.get(now_id),
-                                 value.get(old_id))
+                        first = (stamp, root, edges[root], f"{label} ({variable})", now_value, old_value)
             dirty[root] = differing
         for index in dirty_ports:
             port, now_id, old_id = ports[index]
