@@ -371,3 +371,10 @@ were fixed in the specification before the RTL changed.
        enable is registered one stage early, and ``wb_pick_q``, which
        starts the worst path, stays on the free clock.
      - gate enable setup at sign-off
+
+Runs 44 and 45 then compared the unit gates ahead of their finer gates with
+the finer gates beside them, on the free clock (specification section 7.4).
+Beside them, the ``clk_core`` skew at the tree fell from 0.910 to 0.607 ns
+at the slow corner, so no gate now stands ahead of another, and the parent
+rule of finding 19 has no parent left to apply to. The gate check still
+compares every register with release 1.2's.

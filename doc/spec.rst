@@ -624,8 +624,7 @@ load   The enable is the group's load condition. The registers behind the
        gated edge, so the gate does the holding.
 idle   The enable covers every cycle in which the group or its unit can
        change, and the registers keep their own load conditions or load every
-       cycle. A unit's idle gate stands ahead of its load gates, whose clocks
-       come from its output.
+       cycle.
 =====  ========================================================================
 
 A load gate held open changes register values that the testbench sees, and
@@ -636,112 +635,111 @@ them, since each enable is timed against the gate's own clock, which
 arrives ahead of its registers' clock. Where a load condition lies deep, a
 flop computes it one cycle ahead.
 
-The gates of each unit are given in the following tables. A gate takes its
-clock from the free clock of its domain (``clk``) unless the Clock column
-names its unit's idle gate, and its enable then implies the unit gate's
-enable. New flops named in an enable reset with their unit to the value
-given.
+The gates of each unit are given in the following tables. Every gate takes
+the free clock of its domain (``clk``). New flops named in an enable reset
+with their unit to the value given.
 
 7.4.1 Sequencer, load/store, result streamer and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================================  =======  ===========================  ===========================================  ====
-Gate                               Clock    Registers                    Enable                                       Kind
-=================================  =======  ===========================  ===========================================  ====
-``u_sequencer.u_gate_schedule``    ``clk``  lane, store and phase delay  the schedule is not idle (``state_copy_q``)  idle
-                                            lines, load op, store
-                                            select, bin marks
-``u_sequencer.u_gate_phase``       ``clk``  drift phase ``phi_q``,       a phase step, or the first idle cycle after  load
-                                            written bins ``written_q``   one (new flop ``drift_dirty_q``, 0)
-``u_sequencer.u_gate_response``    ``clk``  bus response                 a core register access is accepted           idle
-``u_load_store.u_gate_response``   ``clk``  bus response                 a window access is accepted or issued to an  idle
-                                                                         SRAM
-``u_load_store.u_gate_access``     ``clk``  window access registers      a window access is accepted                  idle
-``u_load_store.u_gate_tone_data``  ``clk``  tone write data and mask     a tone write is granted, or an AXI tone      idle
-                                                                         write waits
-``u_result_stream.g_buffer[k]``    ``clk``  beat buffer entry k          a beat is pushed into entry k                load
-``u_result_stream.u_gate_low``     ``clk``  low magnitude word           a low magnitude word arrives                 idle
-``u_result_stream.u_gate_read``    ``clk``  read index, address and      a stream read is granted, or the stream      load
-                                            flags                        rewinds (new flop ``rewind_q``, 1)
-``u_regfile.g_read[p]``            ``clk``  read selects of port p       port p reads, or read in the cycle before    idle
-``u_regfile.u_gate_load``          ``clk``  load select                  the load port writes, or wrote in the cycle  idle
-                                                                         before
-=================================  =======  ===========================  ===========================================  ====
+=================================  ==============================  =============================================  ====
+Gate                               Registers                       Enable                                         Kind
+=================================  ==============================  =============================================  ====
+``u_sequencer.u_gate_schedule``    lane, store and phase delay     the schedule is not idle (``state_copy_q``)    idle
+                                   lines, load op, store select,
+                                   bin marks
+``u_sequencer.u_gate_phase``       drift phase ``phi_q``, written  a phase step, or the first idle cycle after    load
+                                   bins ``written_q``              one (new flop ``drift_dirty_q``, 0)
+``u_sequencer.u_gate_response``    bus response                    a core register access is accepted             idle
+``u_load_store.u_gate_response``   bus response                    a window access is accepted or issued to an    idle
+                                                                   SRAM
+``u_load_store.u_gate_access``     window access registers         a window access is accepted                    idle
+``u_load_store.u_gate_tone_data``  tone write data and mask        a tone write is granted, or an AXI tone write  idle
+                                                                   waits
+``u_result_stream.g_buffer[k]``    beat buffer entry k             a beat is pushed into entry k                  load
+``u_result_stream.u_gate_low``     low magnitude word              a low magnitude word arrives                   idle
+``u_result_stream.u_gate_read``    read index, address and flags   a stream read is granted, or the stream        load
+                                                                   rewinds (new flop ``rewind_q``, 1)
+``u_regfile.g_read[p]``            read selects of port p          port p reads, or read in the cycle before      idle
+``u_regfile.u_gate_load``          load select                     the load port writes, or wrote in the cycle    idle
+                                                                   before
+=================================  ==============================  =============================================  ====
 
 7.4.2 Drift unit, correlator, attack detector, tone unit and phasor table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================================  ===============  ============================  ============================================  ====
-Gate                                 Clock            Registers                     Enable                                        Kind
-===================================  ===============  ============================  ============================================  ====
-``u_drift_unit.u_gate_unit``         ``clk``          tone steps, event, product,   START, a tone event, any stage busy, or a     idle
-                                                      scale and weight registers    weight not zero, and the three edges after
-                                                                                    START or reset (new flops ``wake_q``, 111,
-                                                                                    and ``weights_live_q``, 1)
-``u_drift_unit.gen_first[p]``        ``u_gate_unit``  first tone of path p          START, or the first tone of path p arrives    load
-``u_drift_unit.gen_increment[p]``    ``u_gate_unit``  increment of path p           START, or the last scale step of path p       load
-``u_drift_unit.u_gate_acc``          ``u_gate_unit``  product sums                  a product is accumulated                      load
-``u_drift_unit.u_gate_rotate``       ``u_gate_unit``  rotation control, angle,      START, or a rotation is loaded or runs        load
-                                                      shifts, angle result
-``u_drift_unit.u_gate_cordic``       ``clk``          rotation operands and signs   a rotation is loaded, or an operand is not    idle
-                                                                                    zero (new flop ``xy_live_q``, 1)
-``u_corr_bank.u_gate_unit``          ``clk``          control of stages 1 to 3,     the correlator is armed, collecting or still  idle
-                                                      stage 2 counts, and the bank  draining its stages, and the two edges after
-                                                      gates                         START or reset (new flops ``wake_q``, 11)
-``u_corr_bank.u_gate_window``        ``u_gate_unit``  sample count and reference    the reference is armed, or a candidate        load
-                                                      group                         sample is accepted
-``u_corr_bank.u_gate_previous``      ``clk``          previous sample and           a candidate sample arrives                    load
-                                                      difference
-``u_corr_bank.u_gate_status``        ``u_gate_unit``  scores, crossing flags and    armed, a stage 3 result, or done              idle
-                                                      offset
-``u_corr_bank.u_gate_config``        ``clk``          tap mask, thresholds,         START                                         idle
-                                                      sequence length
-``u_attack_detector.gen_metric[o]``  ``clk``          metric and saturation of      arming, or a metric add for offset o          load
-                                                      offset o
-``u_attack_detector.u_gate_config``  ``clk``          deviation and sequence        START                                         idle
-                                                      length
-``u_tone_unit.u_gate_sum``           ``clk``          tone sums                     a sample is taken                             load
-``u_tone_unit.u_gate_event``         ``clk``          tone event and channel        an average is ready                           load
-                                                      record
-``u_tone_unit.u_gate_write``         ``clk``          tone write data and address   a staged tone moves to the buffer             load
-``u_tone_unit.u_gate_run``           ``clk``          run and done registers        a sample is seen                              load
-``u_tone_unit.u_gate_config``        ``clk``          run length and step           START                                         idle
-``u_sincos_table.u_gate_phasor``     ``clk``          the three table stages        the phase moved, or moved one or two cycles   idle
-                                                                                    before (new flops, 1)
-===================================  ===============  ============================  ============================================  ====
+===================================  ================================  ==============================================  ====
+Gate                                 Registers                         Enable                                          Kind
+===================================  ================================  ==============================================  ====
+``u_drift_unit.u_gate_unit``         tone steps, event, product,       START, a tone event, any stage busy, or a       idle
+                                     scale and weight registers        weight not zero, and the three edges after
+                                                                       START or reset (new flops ``wake_q``, 111, and
+                                                                       ``weights_live_q``, 1)
+``u_drift_unit.gen_first[p]``        first tone of path p              START, or the first tone of path p arrives      load
+``u_drift_unit.gen_increment[p]``    increment of path p               START, or the last scale step of path p         load
+``u_drift_unit.u_gate_acc``          product sums                      a product is accumulated                        load
+``u_drift_unit.u_gate_rotate``       rotation control, angle, shifts,  START, or a rotation is loaded or runs          load
+                                     angle result
+``u_drift_unit.u_gate_cordic``       rotation operands and signs       a rotation is loaded, or an operand is not      idle
+                                                                       zero (new flop ``xy_live_q``, 1)
+``u_corr_bank.u_gate_unit``          control of stages 1 to 3 and      the correlator is armed, collecting or still    idle
+                                     stage 2 counts                    draining its stages, and the two edges after
+                                                                       START or reset (new flops ``wake_q``, 11)
+``u_corr_bank.u_gate_window``        sample count and reference group  the reference is armed, or a candidate sample   load
+                                                                       is accepted
+``u_corr_bank.u_gate_previous``      previous sample and difference    a candidate sample arrives                      idle
+``u_corr_bank.u_gate_status``        scores, crossing flags and        armed, a stage 3 result, or done                idle
+                                     offset
+``u_corr_bank.u_gate_config``        tap mask, thresholds, sequence    START                                           idle
+                                     length
+``u_attack_detector.gen_metric[o]``  metric and saturation of offset   arming, or a metric add for offset o            load
+                                     o
+``u_attack_detector.u_gate_config``  deviation and sequence length     START                                           idle
+``u_tone_unit.u_gate_sum``           tone sums                         a sample is taken                               load
+``u_tone_unit.u_gate_event``         tone event and channel record     an average is ready                             idle
+``u_tone_unit.u_gate_write``         tone write data and address       a staged tone moves to the buffer               load
+``u_tone_unit.u_gate_run``           run and done registers            a sample is seen                                load
+``u_tone_unit.u_gate_config``        run length and step               START                                           idle
+``u_sincos_table.u_gate_phasor``     the three table stages            the phase moved, or moved one or two cycles     idle
+                                                                       before (new flops, 1)
+===================================  ================================  ==============================================  ====
 
 7.4.3 Configuration, AXI slave, bridge, BIST, SRAM capture and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===============================  =======  ============================  ============================================  ====
-Gate                             Clock    Registers                     Enable                                        Kind
-===============================  =======  ============================  ============================================  ====
-``u_csr_bank.u_gate_cfg_drift``  ``clk``  drift configuration word      bridge clear, or a write to the word          load
-``u_csr_bank.u_gate_cfg_corr``   ``clk``  correlator configuration      bridge clear, or a write to the word          load
-                                          word
-``u_csr_bank.u_gate_cfg``        ``clk``  processing and shift words    bridge clear, or a write to either word       load
-``u_csr_bank.g_ref[w]``          ``clk``  reference word w              bridge clear, or a write to the word          load
-``u_csr_bank.u_gate_latch``      ``clk``  read latch                    bridge clear, or a wide read answers          load
-``u_axi_slave.u_gate_rdata``     ``clk``  read data and response        a read answers                                load
-``u_bridge.u_gate_req``          ``clk``  fabric request and its        a request is sent, or the fabric half clears  load
-                                          toggle
-``u_bridge.u_gate_resp``         ``clk``  core response and its toggle  a response is taken, or the core half clears  load
-``u_bridge.u_gate_bus_req``      ``clk``  core copy of the request      a request is open, or a fabric clear was      idle
-                                                                        seen (new flop ``clear_taken_q``)
-SRAM wrapper ``u_gate_dout``     ``clk``  capture register of each      the SRAM was read in the cycle before (new    idle
-                                          SRAM                          flop ``read_q``, no reset)
-``u_bist.u_gate_dout``           ``clk``  BIST read-out register        the selected capture register or the select   idle
-                                                                        moved (new flops, 1)
-lane ``u_gate_lane``             ``clk``  lane and write-back control   an op or a non-idle op field enters, or one   idle
-                                          except ``wb_pick_q``, and     did in the last five cycles (new flop
-                                          the lane's load gates         ``op_busy_q`` one stage ahead, 0, and
-                                                                        counter ``drain_q`` on ``clk``, 5)
-===============================  =======  ============================  ============================================  ====
+===============================  =============================  =============================================  ====
+Gate                             Registers                      Enable                                         Kind
+===============================  =============================  =============================================  ====
+``u_csr_bank.u_gate_cfg_drift``  drift configuration word       bridge clear, or a write to the word           load
+``u_csr_bank.u_gate_cfg_corr``   correlator configuration word  bridge clear, or a write to the word           load
+``u_csr_bank.u_gate_cfg``        processing and shift words     bridge clear, or a write to either word        load
+``u_csr_bank.g_ref[w]``          reference word w               bridge clear, or a write to the word           load
+``u_csr_bank.u_gate_latch``      read latch                     bridge clear, or a wide read answers           idle
+``u_axi_slave.u_gate_rdata``     read data and response         a read answers                                 load
+``u_bridge.u_gate_req``          fabric request and its toggle  a request is sent, or the fabric half clears   load
+``u_bridge.u_gate_resp``         core response and its toggle   a response is taken, or the core half clears   load
+``u_bridge.u_gate_bus_req``      core copy of the request       a request is open, or a fabric clear was seen  idle
+                                                                (new flop ``clear_taken_q``)
+SRAM wrapper ``u_gate_dout``     capture register of each SRAM  the SRAM was read in the cycle before (new     idle
+                                                                flop ``read_q``, no reset)
+``u_bist.u_gate_dout``           BIST read-out register         the selected capture register or the select    idle
+                                                                moved (new flops, 1)
+lane ``u_gate_lane``             lane and write-back control    an op or a non-idle op field enters, or one    idle
+                                 except ``wb_pick_q``           did in the last five cycles (new flop
+                                                                ``op_busy_q`` one stage ahead, 0, and counter
+                                                                ``drain_q`` on ``clk``, 5)
+===============================  =============================  =============================================  ====
 
 The existing register-file entry, store, result data, channel table,
-correlator bank and configuration shadow gates keep their enables. The
-correlator banks take their clock from ``u_corr_bank.u_gate_unit``, and the
-RD, M1, M2, AC and WB gates of each lane from its ``u_gate_lane``.
+correlator bank, lane and configuration shadow gates keep their enables.
+
+The unit gates of the lanes, the drift unit and the correlator stand beside
+the finer gates of their unit rather than ahead of them. With the finer
+gates below their unit gates (run 44), the tree builder delayed every other
+branch to match the deeper gated branches: the ``clk_core`` skew at the tree
+was 0.910 ns at the slow corner against 0.607 ns with them beside (run 45),
+with 1,731 hold buffers against 1,301. A unit gate ahead would only have
+stopped the clock of some 20 gate pins.
 
 Three enables cross between the clocks, and each is timed as a synchronous
 path with the crossing's 0.42 ns uncertainty. The read latch and AXI read
