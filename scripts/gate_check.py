@@ -240,7 +240,8 @@ def compare(arguments):
     pairs = []
     for label in common:
         if label in packed:
-            pairs.extend((label, *entry, now[label].domain) for entry in packed[label])
+            pairs.extend((label, name, now_id, old_id, now[label].domain, part)
+                         for name, now_id, old_id, part in packed[label])
             continue
         by_name = {variable: identifier for variable, identifier, _ in old[label].elements}
         for variable, identifier, width in now[label].elements:
