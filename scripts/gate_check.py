@@ -351,7 +351,9 @@ def compare(arguments):
             fail(f"{trace.path}:{line_number}: value change before the first time stamp")
         old_value = value.get(identifier)
         value[identifier] = new
-        if identifier in root_ids and old_value == "0" and new == "1":
+        # A clock that leaves X for 1 at time zero rises too, as the builds
+        # take that first change as an edge
+        if identifier in root_ids and old_value != "1" and new == "1":
             rises.add(root_ids[identifier])
         for domain, index in watch.get(identifier, ()):
             dirty[domain].add(index)
