@@ -5,6 +5,10 @@
 include = ["signoff/weevil_csre.limits.toml", "signoff/weevil_csre.power.toml"]
 design  = "design.json"
 
+# Both clocks come from one source with aligned edges in every mode: divided
+# in the chip, and from the tester at 40 ns in shift and capture.
+related_clocks = [["clk_core", "clk_fabric"]]
+
 # The database to judge: the final one, or the routed one ahead of the ECO,
 # whose parasitics the ECO reads (make eco).
 [vars]
@@ -108,6 +112,14 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
 to     = ["u_rst_core.arm_q", "u_rst_core.release_q", "u_rst_fabric.arm_q", "u_rst_fabric.release_q"]
 reason = "reset ports, asserted asynchronously and released by two-stage synchronizers"
+
+# In capture test_mode hands each reset port to every register of its
+# domain, and the tester holds both resets high through the capture pulses.
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["rst_core_n", "rst_fabric_n"]
+reason = "resets bypass their synchronizers in capture and are held static by the tester while it pulses the clocks"
 
 # Both reset ports are also sampled as data, so that the bridge's clear
 # changes only on core clock edges.
