@@ -63,6 +63,7 @@ set stages {}
 set sinks  {}
 set wire   0.0
 set nets   0
+set routed {}
 foreach port {clk_core clk_fabric} {
   set front [list [list [[$block findBTerm $port] getNet] 0 $port]]
   while {[llength $front]} {
@@ -70,17 +71,14 @@ foreach port {clk_core clk_fabric} {
     foreach item $front {
       lassign $item net level gate
       incr nets
-      set length 0.0
-      set wire_object [$net getWire]
-      if {$wire_object ne "NULL"} {
-        set length [expr {[$wire_object getLength] / 1000.0}]
+      if {[$net getWire] ne "NULL"} {
+        lappend routed [$net getName]
       } else {
         foreach guide [$net getGuides] {
           set box [$guide getBox]
-          set length [expr {$length + max([$box dx], [$box dy]) / 1000.0}]
+          set wire [expr {$wire + max([$box dx], [$box dy]) / 1000.0}]
         }
       }
-      set wire [expr {$wire + $length}]
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
@@ -108,6 +106,22 @@ foreach port {clk_core clk_fabric} {
     }
     set front $next
   }
+}
+
+# ---- routed length ----------------------------------------------------------------
+# Routed clock nets take the router's own length, unrouted ones the long
+# side of each global-route guide.
+if {[llength $routed]} {
+  set lengths [file join [pwd] tree_lengths_$::env(TREE_CORNER).csv]
+  report_wire_length -net $routed -detailed_route -file $lengths
+  set table [open $lengths]
+  foreach line [split [read $table] "\n"] {
+    if {[regexp {^drt: \S+ ([0-9.]+)} $line found length]} {
+      set wire [expr {$wire + $length}]
+    }
+  }
+  close $table
+  file delete $lengths
 }
 
 # ---- tree as a table ------------------------------------------------------------
