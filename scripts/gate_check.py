@@ -363,7 +363,9 @@ def compare(arguments):
         fail(f"{trace.path}:{line_number}: trace cut inside a line")
     if stamp is not None:
         close_step()
-    if edges["clk_core"] != bench_cycles:
+    # Built with --x-initial-edge, the bench also counts the clock's first
+    # change at time zero, which the trace shows as its initial value.
+    if bench_cycles - edges["clk_core"] not in (0, 1):
         fail(f"the trace holds {edges['clk_core']} clk_core edges, the bench counted {bench_cycles}")
 
     # ---- report ----
