@@ -390,7 +390,7 @@ POWER_DIR ?= $(SIGNOFF_OUT)/power
 power-table:
 	@$(MAKE) --no-print-directory tree-report TREE_DB=$(TREE_DB) TREE_TABLE=$(BUILD_DIR)/tree_table.tsv > $(BUILD_DIR)/tree_report.log
 	python3 scripts/power_table.py $(POWER_DIR)/instances.tsv $(BUILD_DIR)/tree_table.tsv \
-	  --wire-um $$(sed -n 's/^TREE wire_um //p' $(BUILD_DIR)/tree_slow.log)
+	  --wire-um $$(sed -n 's/^TREE wire_um \([0-9]*\) on .*/\1/p' $(BUILD_DIR)/tree_slow.log)
 
 # Worst slack of each check between clk_core and clk_fabric at each corner,
 # which is the offset between the clock ports that the block tolerates.

@@ -73,11 +73,6 @@ foreach port {clk_core clk_fabric} {
       incr nets
       if {[$net getWire] ne "NULL"} {
         lappend routed [$net getName]
-      } else {
-        foreach guide [$net getGuides] {
-          set box [$guide getBox]
-          set wire [expr {$wire + max([$box dx], [$box dy]) / 1000.0}]
-        }
       }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -109,8 +104,7 @@ foreach port {clk_core clk_fabric} {
 }
 
 # ---- routed length ----------------------------------------------------------------
-# Routed clock nets take the router's own length, unrouted ones the long
-# side of each global-route guide.
+# The router's own length, on a database with detailed routes
 if {[llength $routed]} {
   set lengths [file join [pwd] tree_lengths_$::env(TREE_CORNER).csv]
   report_wire_length -net $routed -detailed_route -file $lengths
@@ -149,7 +143,11 @@ if {[info exists ::env(TREE_TABLE)] && $::env(TREE_TABLE) ne ""} {
 puts "corner $::env(TREE_CORNER), parasitics $parasitics, database [file tail $::env(TREE_DB)]"
 puts ""
 puts "TREE nets $nets"
-puts [format "TREE wire_um %.0f" $wire]
+if {[llength $routed]} {
+  puts [format "TREE wire_um %.0f on %d routed nets" $wire [llength $routed]]
+} else {
+  puts "TREE wire_um none, the clock nets are not routed"
+}
 
 # ---- cells by master and by level ----------------------------------------------
 set by_master {}
