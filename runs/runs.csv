@@ -78,3 +78,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 4 on run 42's database, started before run 42's sign-off command had written its figures to runs/signoff.csv: SIGNOFF FAIL on record alone (excepted_endpoints 7196 against run 40's recorded 7192); 29 checks passed"
 42,release,cd9bdea,68220,,,1162325,1995.8 x 1247.4,57.6,0.108,0,0.020,,0,"signoff run --release -j 10 on run 42's database after its record was written: SIGNOFF PASS, 30 checks passed, record 21 of 21; DRC 590 rules without the kit's extra rules, density not checked; 19.5 min (runs/signoff_42.rst)"
 42,ci,b3e501e,,,,,,,,,,,,.ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 5 min 39 s
+43,route,a349f6b,,,,,,,,,,,,"make signoff SIGNOFF_JOBS=12 NUM_CORES=12 of release 1.2 from an empty build folder; its routed database ahead of the ECO judged by signoff --only power,timing,crossings: power 58.263 mW at the slow corner, 94% in the clock tree (2,444 sg13g2_buf_16, 30.40 mW) and the flops (24.02 mW); detailed route again held two Metal2 markers for about 40 iterations (runs/power_43.rst)"
+43,cts,a349f6b,,,,,,,,,,,,"twelve clock tree trials on run 43's placed database, tree stage and global route at NUM_CORES=4: buffers sized from their loads halve the clock group's estimate (34.9 to 16.7 mW); skew 0.456 to 0.563 ns and insertion 2.71 to 2.80 ns median at the slow corner; no global-route overflow (runs/tree_43.rst)"
+44,grt,9112bfb,,,,1566401,,63,0.100,,0.050,,,"gated RTL with the clock tree plan, unit gates ahead of their finer gates, to global route at NUM_CORES=6 from an empty build folder: setup met after repair, no overflow, 5.72e6 um; clk_core 3.09 to 4.00 ns with 0.910 ns skew at slow; 1,731 hold buffers after the tree (runs/gating_44.rst)"
+45,grt,768039e,,,,1558096,,63,0.059,,0.050,,,"as run 44 with the finer gates on the free clock and a buffer beside each SRAM clock pin: setup met after repair, no overflow, 5.71e6 um; clk_core 2.90 to 3.59 ns with 0.687 ns skew at slow; 1,319 hold buffers; SRAM pins 0.50 to 0.63 ns ahead (runs/gating_44.rst)"

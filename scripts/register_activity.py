@@ -980,7 +980,9 @@ def main():
             fail(f"{', '.join(missing)} not in the trace")
 
         cycles, figures, finish_time = count_changes(trace, groups, gates, roots, watched)
-        if cycles[roots[0]] != bench_cycles:
+        # A build with --x-initial-edge also counts the clock's first change
+        # at time zero, which the trace shows as its initial value.
+        if bench_cycles - cycles[roots[0]] not in (0, 1):
             fail(f"the trace holds {cycles[roots[0]]} clk_core cycles, the bench ran {bench_cycles}")
         lines = report(groups, gates, absent, cycles, figures, bench_cycles, trace, roots, finish_time, lanes)
         bounds = read_bounds(arguments.bounds) if arguments.bounds else None

@@ -25,6 +25,17 @@ Each release is named by its commit. Run records are in `runs/`.
 | 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 | 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
 
+Release 1.3 is under way on `main` and is not yet built or signed off. It
+recovers power: on release 1.2's workload 94% of the 58.3 mW went into the
+clock tree and the flops' clock pins (run 43, `runs/power_43.rst`). `main`
+now holds clock gating by register group (specification section 7.4, 68 new
+gates, 7,728 of 8,849 flops behind a gate), a clock tree sized from its
+loads (`flow/clock_tree.tcl`, section 7.6) and the scan capture mode
+(`flow/weevil_csre_capture.sdc`). No `make signoff` has run on it yet; runs
+43 to 45 took it to global route (`runs/tree_43.rst`, `runs/gating_44.rst`).
+The power goal of 35 mW therefore has no sign-off figure yet. Release 1.2
+stays the signed-off release of cd9bdea and builds from that commit.
+
 Release 1.2 is the layout of run 42 and the hand-off views written from it
 (`runs/signoff_42.rst`). Run 42 is `make signoff RECORD=1 SIGNOFF_JOBS=12
 NUM_CORES=12` from an empty build folder. The flow stages up to detailed route ran
@@ -93,7 +104,7 @@ the views (`runs/signoff_42.rst`, `runs/signoff.csv`).
 | Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 42, sign-off goals |
 | Core utilization, final database | no limit; reported | 57.6% of the core less the SRAMs, 65.6% with them | run 42, `make utilization` |
 | Clock insertion delay and skew at slow corner | no limit; reported | `clk_core` 2.205 to 2.889 ns, skew 0.684 ns; `clk_fabric` 0.823 to 0.995 ns, skew 0.173 ns | run 42, `make clock-report` |
-| Power, four-path workload | no limit; reported | 58.28 mW at the slow corner on the four-path workload, 30.60 mW of it in the clock network (run 40: 57.91 mW) | run 42, sign-off power check |
+| Power, four-path workload | at most 35 mW, a goal added for release 1.3 | 58.28 mW at the slow corner on the four-path workload, 30.60 mW of it in the clock network (run 40: 57.91 mW); release 1.3's design on `main` not yet measured | run 42, sign-off power check |
 | Static IR drop | 3% per rail | VDD 0.094%, VSS 0.072% | run 42, sign-off |
 | Placed cells | about 64,000 (planned size, at most 1.5 times) | 68,220, the sign-off placement check's count after the ECO; 56,160 logic cells in the size check (at most 96,000) | run 42 |
 
@@ -190,10 +201,16 @@ corner's RC (`flow/final_timing.tcl`).
 |---|---|
 | `make test` | the test command |
 | `make phase-report` | cycles of every path and phase of the workload on the RTL at two lanes, with each lane's issue share and the load and store ports' shares and word counts |
+| `make activity-report` | share of workload cycles in which each register group takes a new value, and each clock gate's duty against its bound in `scripts/gate_duty.txt` |
+| `make activity-report-selftest` | shows that report failing on bad inputs and a bound below a duty |
+| `make gate-check` | every bench run on this RTL and release 1.2's in lockstep, every common register compared after every edge |
+| `make gate-check-selftest` | shows that check failing on an RTL copy with one register changed |
+| `make gate-faults` | every clock gate group held closed and held open (`scripts/gate_faults.txt`), each of which must fail a run or its duty bound |
+| `make gate-faults-selftest` | shows an idle gate held open caught by its duty, and the check failing on a loose bound and on a pattern that matches no gate |
 | `make synth` | synthesis, `build/flow/results/.../1_synth.odb` |
 | `make floorplan` | floorplan, macros, pins and power grid |
 | `make place` | global and detailed placement, with timing repair |
-| `make cts` | clock tree, SRAM clock taps and timing repair |
+| `make cts` | clock tree by `flow/clock_tree.tcl`, SRAM clock taps and timing repair |
 | `make grt` | global route with repair and antenna diodes |
 | `make route` | detailed route with antenna repair and fill |
 | `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (3 by default; `flow/eco.tcl`, specification section 11.4) |
@@ -210,6 +227,8 @@ corner's RC (`flow/final_timing.tcl`).
 | `make utilization` | core utilization of the final database, with and without the SRAMs |
 | `make pin-report` | signal pins by edge with layer and position, and the SRAM boxes, on the final database |
 | `make clock-report` | insertion delay and skew of each clock at its registers and port registers |
+| `make tree-report` | clock tree cells by size and level, sinks behind gates, routed clock wire, insertion delay, skew, worst clock slew and the clock group's power of `TREE_DB` at three corners |
+| `make power-table` | sign-off's power by part, tree level, gate and unit, from `POWER_DIR/instances.tsv` and the tree of `TREE_DB` |
 | `make clock-offset` | worst slack of each check between `clk_core` and `clk_fabric` at three corners, the clock-port offset the block tolerates |
 | `make copies` | every register copied for fan-out and every core reset branch in the synthesized netlist, with its loads, against `scripts/register_copies.txt` |
 | `make copies-selftest` | shows that check failing on a netlist with two copies merged |
@@ -254,7 +273,23 @@ Open:
   rules, so metal and active density are not judged. The TopMetal1 straps
   cover about 12% of the block, below the kit's minimum density for that
   layer, which the chip's fill must make up.
-- Scan capture (`scan_en` low, `test_mode` high) is timed in no mode.
+- Scan capture (`scan_en` low, `test_mode` high) is a mode of its own
+  (`capture`, both clocks at 40 ns from the tester). On run 43's routed
+  database of release 1.2, ahead of its ECO, capture met setup, recovery
+  and removal at every corner and passed the crossing check; its hold
+  misses were the seven of the functional mode, which the ECO repairs
+  there. It has not been judged on a final database.
+- Release 1.3's gated RTL and clock tree have no sign-off run. Judged at
+  global route (run 45), setup met after repair and global route had no
+  overflow, but the `clk_core` tree reads 2.90 to 3.59 ns at the slow
+  corner with 0.687 ns of skew on the flow's estimate, against the plan's
+  aims of 2.0 ns and 0.35 ns, and one flop clock pin reads 182 ps at the
+  typical corner against sign-off's 150 ps (`runs/gating_44.rst`).
+- Two mutants of the gated RTL survive sign-off's draw: a lane gate's
+  clock inverted where it meets a channel-table gate, and the correlator's
+  `collecting_q` stuck at 1 in its unit gate's enable, which only opens the
+  gate more often and would show in the gate duty check, which the mutants
+  check does not run.
 - The AXI, BIST and scan outputs come from registers that the placer puts
   beside their logic, not beside their pins: up to 438 um (`axi_rdata`),
   998 um (`bist_dout`) and 1,275 um (`scan_out`) in run 42. They meet
@@ -285,8 +320,8 @@ Open:
   is left out and the figure is an estimate there.
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
-- Two mutants survive the current draw of the mutation check, which passes
-  its bars (29 of 30 and 19 of 20). Neither changes what the ports show
+- On release 1.2's RTL two mutants survived the draw of the mutation
+  check, which passed its bars (29 of 30 and 19 of 20). Neither changes what the ports show
   under legal stimulus, and the check's proof does not settle either in its
   time; the table gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
