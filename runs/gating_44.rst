@@ -36,34 +36,37 @@ Function
 ========
 
 Every run below is on the gated RTL with the finer gates on the free clock
-(commit 768039e and its checks' later fixes).
+(commit 768039e and the checks' later fixes), given in the following table.
 
-==================================  ===============================================
-Check                               Result
-==================================  ===============================================
+===================================  ==================================================
+Check                                Result
+===================================  ==================================================
 the testbench's 12 runs (Verilator)  all pass
-sign-off's bench, coverage and       pass; mutants with two survivors: a lane
-mutants (``--only``)                 gate's clock inverted at a channel-table gate,
-                                     and ``collecting_q`` stuck at 1 in the
+sign-off's design, bench, coverage   pass; mutants with two survivors: a lane gate's
+and mutants (``--only``)             clock inverted where it meets a channel-table
+                                     gate, and ``collecting_q`` stuck at 1 in the
                                      correlator's unit enable, which only opens the
                                      gate more often
 ``scripts/xcheck.sh``                pass
 ``make activity-report``             178 gates within their duty bounds
-``make gate-faults``                 110 of 110 faults of 55 groups: every gate held
-                                     closed fails a run; 6 held open survived the
-                                     first list and were listed as idle (below)
-``make gate-check``                  pass in all 12 runs: 557 of release 1.2's
-                                     563 register groups common and equal after
-                                     every edge, all 15 outputs equal at every
-                                     step; the six others were renamed
-==================================  ===============================================
+``make gate-faults``                 110 of 110 faults of 55 groups caught: every group
+                                     held closed fails a run, every load group held
+                                     open fails a run, every idle group held open
+                                     exceeds its duty bound
+``make gate-check``                  pass in all 12 runs: 557 of release 1.2's 563
+                                     register groups common and equal after every edge,
+                                     all 15 outputs equal at every step; the other six
+                                     were renamed and are compared through the outputs
+                                     only
+===================================  ==================================================
 
-Held open, the correlator's previous-sample gate, the tone unit's event gate
-and the configuration bank's read latch gate changed only registers whose
-value no run reads, like the nine existing gates that the first fault list
-named, so they are idle gates with duty bounds. Lane 1's RD, M1 and M2
-gates held open survived too: below the lane's own gate their duty can
-never exceed the lane gate's 20.7%, which lies under their 22% bound.
+In the first fault run (on run 44's RTL), held open, the correlator's
+previous-sample gate, the tone unit's event gate and the configuration
+bank's read latch gate changed only registers whose value no run reads,
+like nine existing gates of release 1.2, so they are idle gates with duty
+bounds. Lane 1's RD, M1 and M2 gates held open survived too: below the
+lane's own gate their duty could never exceed the lane gate's 20.7%, under
+their 22% bound. On the free clock they fail it.
 
 Layout
 ======

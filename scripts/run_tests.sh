@@ -32,6 +32,10 @@ step "generated cases are current" scripts/check_cases.sh "$out/cases"
 step "signoff lock,design,bench,coverage,mutants" \
     signoff run signoff/weevil_csre.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out "$out/function"
 
+# ---- clock gates ----
+step "register activity and gate duty bounds" make --no-print-directory activity-report NUM_CORES="$jobs"
+step "every gate held open and closed" make --no-print-directory gate-faults NUM_CORES="$jobs"
+
 # ---- four-state reset simulation ----
 step "four-state reset simulation" scripts/xcheck.sh
 step "four-state check fails on a bad input" scripts/xcheck.sh --selftest

@@ -148,7 +148,10 @@ The test command, which CI runs, is
 
 It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
-mutants, and runs the four-state reset simulation with its self-test. CI
+mutants, runs the workload with every clock gate's duty held to its bound
+(`make activity-report`), holds every gate group open and closed in turn
+(`make gate-faults`), and runs the four-state reset simulation with its
+self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow
 through global placement with the floorplan check and its self-test and the
 register copies check (`make ci-flow`), then `signoff run --early` on the
@@ -179,8 +182,10 @@ only and no optimization.
 signoff/weevil_csre.toml`, and beside it the project's own checks of what
 the command does not judge: the scan shift through all eight chains of the
 final netlist (`scripts/scan_shift.sh`), the four-state reset simulation,
-the floorplan and outline check on the final database and the register
-copies check. After the command it writes the hand-off views from the
+the floorplan and outline check on the final database, the register
+copies check, and the gate check, which runs every bench run on the RTL and
+on release 1.2's in lockstep and compares every common register after
+every edge (`make gate-check`; it needs the repository's history). After the command it writes the hand-off views from the
 command's own extraction, and runs the register-file port report and the
 check of the views alone against the command's slack (`make views-check`).
 The views check times the views with the reference register of each port
