@@ -279,11 +279,11 @@ Open:
   cover about 12% of the block, below the kit's minimum density for that
   layer, which the chip's fill must make up.
 - Scan capture (`scan_en` low, `test_mode` high) is a mode of its own
-  (`capture`, both clocks at 40 ns from the tester). On run 43's routed
-  database of release 1.2, ahead of its ECO, capture met setup, recovery
-  and removal at every corner and passed the crossing check; its hold
-  misses were the seven of the functional mode, which the ECO repairs
-  there. It has not been judged on a final database.
+  (`capture`, both clocks at 40 ns from the tester). On run 43's final
+  database of release 1.2 it met setup, hold, recovery and removal at
+  every corner, with hold +0.020 ns at the fast corner, and passed the
+  crossing check (`runs/capture_43.rst`). It has not been timed on release
+  1.3's gated design.
 - Release 1.3's gated RTL and clock tree have no sign-off run. Judged at
   global route (run 45), setup met after repair and global route had no
   overflow, but the `clk_core` tree reads 2.90 to 3.59 ns at the slow
