@@ -9,8 +9,11 @@ Run 43: Where the Power of Release 1.2 Goes
 Run
 ===
 
-Run 43 is `make signoff SIGNOFF_JOBS=12 NUM_CORES=12` of commit a349f6b
-(release 1.2's design and flow) from an empty build folder. Its routed
+Run 43 is ``make signoff SIGNOFF_JOBS=12 NUM_CORES=12`` of commit a349f6b
+(release 1.2's design and flow) from an empty build folder, stopped once
+its final database was written, since release 1.2's configuration has no
+capture mode for the new limits (``runs/capture_43.rst`` times that
+database with the configuration of release 1.3). Its routed
 database ahead of the ECO (``5_3_routed.odb``) was judged by
 ``signoff run --only power,timing,crossings``, whose power check ran the
 four-path workload on the final netlist at the slow corner: 58.263 mW
