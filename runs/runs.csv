@@ -83,3 +83,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 44,grt,9112bfb,,,,1566401,,63,0.100,,0.050,,,"gated RTL with the clock tree plan, unit gates ahead of their finer gates, to global route at NUM_CORES=6 from an empty build folder: setup met after repair, no overflow, 5.72e6 um; clk_core 3.09 to 4.00 ns with 0.910 ns skew at slow; 1,731 hold buffers after the tree (runs/gating_44.rst)"
 45,grt,768039e,,,,1558096,,63,0.059,,0.050,,,"as run 44 with the finer gates on the free clock and a buffer beside each SRAM clock pin: setup met after repair, no overflow, 5.71e6 um; clk_core 2.90 to 3.59 ns with 0.687 ns skew at slow; 1,319 hold buffers; SRAM pins 0.50 to 0.63 ns ahead (runs/gating_44.rst)"
 43,signoff,fd2ec25,,,,,,,0.108,,0.020,,,"signoff run --only timing,crossings with the capture mode on run 43's final database of release 1.2: SIGNOFF PARTIAL, 9 checks passed; capture hold +0.020 ns at fast, recovery +12.618 ns at slow (runs/capture_43.rst)"
+45,ci,fd2ec25,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside other runs: passed in 12 min 14 s, make test 16 of 16 steps with the gate duty and gate fault checks"

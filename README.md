@@ -159,7 +159,9 @@ globally placed database. On a global placement the floorplan check leaves
 legality and the supply grid to the detailed placement and says so. CI took
 5 minutes 39 seconds on a clean clone of commit b3e501e with an empty HOME
 on an otherwise idle machine, and 10 minutes 30 seconds on commit cd9bdea
-beside run 42's sign-off command and a release run. With the flow through the full placement it had
+beside run 42's sign-off command and a release run, and 12 minutes 14
+seconds on commit fd2ec25, with the gate duty and gate fault checks, beside
+other runs. With the flow through the full placement it had
 taken 23.8 and 36.9 minutes.
 
 CI failed once, on commit 2567972, in the mutants check's run with no
