@@ -118,8 +118,12 @@ foreach inst [$block getInsts] {
   set net  [[$inst findITerm A_CLK] getNet]
   if {$net eq "NULL"} continue
   lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  # insert_buffer puts the buffer into the SRAM's module and prefixes that
+  # module's path itself: a full path here named the net u_tone_a/u_tone_a/...,
+  # which no hierarchical reader of the extraction finds (STA-1650).
+  set leaf [lindex [split $name /] end]
   insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [get_pins $name/A_CLK] \
-    -buffer_name ${name}_clock -net_name ${name}_clock -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    -buffer_name ${leaf}_clock -net_name ${leaf}_clock -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 estimate_parasitics -placement
 set mean [mean_clock_arrival clk_core slow]
