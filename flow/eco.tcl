@@ -137,6 +137,106 @@ proc trunk_sinks {block limit} {
   return $sinks
 }
 
+# ---- registers at the far end of a detoured leaf net ---------------------------------
+# A gated subtree's leaf buffer can stand 150 um or more from its registers,
+# and the router then took such a net round the crowded rows: in run 46 one
+# leaf net of the drift unit's accumulator gate held 1,857 um of wire for six
+# registers whose pins lay within 266 um, and their clock slew read 508 ps
+# at the typical corner against sign-off's 150 (31 registers on 8 nets).
+# Registers on nets with no leaf buffer whose clock slew exceeds LIMIT at a
+# loaded corner are grouped by position, each group within SPAN of its
+# first register, and each group gets a buffer of its own at its centre on
+# the same net; the net loses its wire and is routed again.
+proc slow_leaf_sinks {block limit} {
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    if {![regexp {^(clkbuf|delaybuf)} [$driver_inst getName]]
+        && ![string match *slgcp* [[$driver_inst getMaster] getName]]} continue
+    set leaves 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        incr leaves
+      } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] > $limit} {
+          lappend registers $iterm
+        }
+      }
+    }
+    if {$leaves == 0 && [llength $registers] > 0} {
+      lappend sinks [list $net $registers]
+    }
+  }
+  return $sinks
+}
+
+proc buffer_slow_leaf_sinks {block cell limit span} {
+  set master [[ord::get_db] findMaster $cell]
+  set made 0
+  set nets 0
+  foreach entry [slow_leaf_sinks $block $limit] {
+    lassign $entry net registers
+    incr nets
+    set left {}
+    foreach iterm $registers {
+      set loc [[$iterm getInst] getLocation]
+      lappend left [list [lindex $loc 0] [lindex $loc 1] $iterm]
+    }
+    while {[llength $left] > 0} {
+      lassign [lindex $left 0] x0 y0
+      set part {}
+      set rest {}
+      foreach item $left {
+        if {abs([lindex $item 0] - $x0) + abs([lindex $item 1] - $y0) <= $span} {
+          lappend part $item
+        } else {
+          lappend rest $item
+        }
+      }
+      drive_group $block $master $net $part "[[[lindex $part 0 2] getInst] getName]_leaf" CLOCK
+      incr made
+      set left $rest
+    }
+  }
+  utl::info FLW 988 "$made buffers for registers over the clock slew limit on $nets leaf nets"
+  return $made
+}
+
+# ---- SRAM inputs over their slew limit ---------------------------------------------------
+# An SRAM data input at the end of a long broadcast net read 0.41 ns at the
+# fast corner against its 0.38 ns limit in run 46 (u_ifft_ping's
+# A_BIST_DIN[12]), and no driver size on the net mended it.  Each such pin
+# gets a buffer of its own beside the SRAM's edge.
+proc buffer_macro_inputs {block cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set made 0
+  foreach pin [violator_pins -max_slew] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box   [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] + [$box yMax] < [$macro yMin] + [$macro yMax]} {
+      set at [list $x [expr {[$macro yMin] - 6000}]]
+    } else {
+      set at [list $x [expr {[$macro yMax] + 2500}]]
+    }
+    drive_group $block $master $net [list [list {*}$at $iterm]] "eco_macro_in_$made" SIGNAL $at
+    incr made
+  }
+  utl::info FLW 989 "$made SRAM inputs over their slew limit buffered"
+  return $made
+}
+
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
@@ -184,6 +284,7 @@ if {[llength $marker_nets] == 0
     && [sta::max_capacitance_violation_count] == 0
     && [sta::max_fanout_violation_count] == 0
     && [llength [trunk_sinks [ord::get_db_block] 0.15]] == 0
+    && [llength [slow_leaf_sinks [ord::get_db_block] 0.15]] == 0
     && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
@@ -495,6 +596,31 @@ proc upsize_violators {} {
   return $total
 }
 
+# ---- weak buffers on paths near the limit --------------------------------------------
+# The flow's fan-out buffers on a long path are mostly sg13g2_buf_1 and _2,
+# whose delay follows the wire they drive.  A net that the ECO routes again
+# came out longer than its placement estimate, and in run 46 the register
+# file's write-enable path lost 0.37 ns that way after the last round.  Every
+# such buffer on the worst COUNT paths with less than SLACK of setup slack
+# takes CELL, of the same footprint, ahead of the timing repair.
+proc upsize_critical_buffers {slack count cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set swapped [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $count \
+                      -endpoint_path_count 1 -slack_max $slack -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+      if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+      if {[string match hold* [lindex [split [$inst getName] /] end]]} continue
+      $inst swapMaster $master
+      dict set swapped [$inst getName] 1
+    }
+  }
+  utl::info FLW 990 "[dict size $swapped] fan-out buffers on paths within $slack ns sized to $cell"
+  return [dict size $swapped]
+}
+
 # ---- repair ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 remove_fillers
@@ -517,17 +643,31 @@ foreach inst $off_row {
   dict set off_row_names [$inst getName] 1
 }
 
+# The repair buffers with nothing smaller than sg13g2_buf_4.  Run 46's second
+# and third rounds split a fan-out net of the register-file write enables
+# with an sg13g2_buf_1 that drove 203 fF of estimated wire, and the setup of
+# an entry's clock gate fell from -0.22 to -1.23 ns at once; the routed
+# wire then came out longer than the estimate, which a weak driver turns
+# into most of the 0.37 ns that sign-off read after the last round.
+# The delay cells share the buffers' function, and without the two smallest
+# buffers the design repair took sg13g2_dlygate4sd3_1 (0.78 ns) in their
+# place: they are held back until the hold repair.
+set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate4sd*}]
 repair_design_helper
 split_slow_nets $block 8 sg13g2_buf_4
 split_clock_fanout $block 8
 buffer_trunk_sinks $block sg13g2_buf_4
+buffer_slow_leaf_sinks $block sg13g2_buf_4 0.15 80000
 if {[env_flag ECO_WIDE_NETS]} {
-  split_wide_nets $block 8 sg13g2_buf_2
+  split_wide_nets $block 8 sg13g2_buf_4
 }
 repair_design_helper
 buffer_macro_outputs $block sg13g2_buf_4
+buffer_macro_inputs $block sg13g2_buf_4
 upsize_violators
+upsize_critical_buffers 0.3 200 sg13g2_buf_4
 repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/sg13g2_dlygate4sd*}]
 # The hold repair keeps the flow's 0.05 ns.  With 0.15 ns in hand (run 13)
 # it inserted 1,040 buffers against 82, hold at sign-off rose from -0.081 to
 # -0.018 ns, and setup fell from -1.62 to -2.20 ns, so the margin went back.
