@@ -1054,8 +1054,14 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
    flow times its own mode with ``test_mode`` low, where the core reset's
    shared test-mode selection is constant (run 33 found it driving 15 loads
    in the shift mode); buffers SRAM outputs over their capacitance limit;
-   and sizes up the drivers still over a limit.
-5. Repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
+   and sizes up the drivers still over a limit. Registers over the clock
+   slew limit on leaf nets, grouped within 80 um, get a buffer at their
+   centre, and SRAM inputs over their slew limit a buffer beside the pin
+   (run 46). The design repair uses no buffer below sg13g2_buf_4 and no
+   delay cell (run 46).
+5. Sizes every sg13g2_buf_1 or _2 other than a hold buffer on the worst
+   200 paths within 0.3 ns of the setup limit to sg13g2_buf_4 (run 46),
+   then repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
 6. Legalises with every unchanged cell locked.
 7. Routes again every net whose pins or cells changed, and every net under
    a marker that the router left in the input (run 42's detailed route
@@ -1103,3 +1109,12 @@ gate. ``make eco`` now runs three rounds, each on the sign-off command's
 extraction of the last round's result, and splits wide nets from the
 second round on. Run 42's third round sized up two cells and swapped one
 gate's pins, and routed the six nets that changed (``runs/signoff_42.rst``).
+
+In run 46, on the gated design, the rounds' input read -0.011, -0.035 and
+-0.224 ns, and sign-off read -0.366 ns after the third, on the enable of a
+register-file entry's clock gate. Each round's design repair had split a
+fan-out net of that path with an sg13g2_buf_1 on placement estimates, and
+the routed wire then came out longer than the estimate; the same run left
+31 registers at up to 508 ps of clock slew at the ends of detoured leaf
+nets, and one SRAM input over its slew limit (``runs/signoff_46.rst``).
+The rules of steps 4 and 5 marked run 46 came from it.

@@ -84,3 +84,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 45,grt,768039e,,,,1558096,,63,0.059,,0.050,,,"as run 44 with the finer gates on the free clock and a buffer beside each SRAM clock pin: setup met after repair, no overflow, 5.71e6 um; clk_core 2.90 to 3.59 ns with 0.687 ns skew at slow; 1,319 hold buffers; SRAM pins 0.50 to 0.63 ns ahead (runs/gating_44.rst)"
 43,signoff,fd2ec25,,,,,,,0.108,,0.020,,,"signoff run --only timing,crossings with the capture mode on run 43's final database of release 1.2: SIGNOFF PARTIAL, 9 checks passed; capture hold +0.020 ns at fast, recovery +12.618 ns at slow (runs/capture_43.rst)"
 45,ci,fd2ec25,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside other runs: passed in 12 min 14 s, make test 16 of 16 steps with the gate duty and gate fault checks"
+46,finish,f84977e,,,,,1995.8 x 1247.4,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder on the gated design with the planned clock tree: global route 5.71e6 um with no overflow, detailed route 34 min (clean at its 10th iteration; the Metal2 markers of runs 42 and 43 gone), three ECO rounds 66 min; stopped at finishing on STA-1650, since six SRAM clock nets were named with their module path twice (runs/signoff_46.rst)"
+46,signoff,f84977e,,,,,1995.8 x 1247.4,,-0.366,,,,,"signoff run -j 8 by hand on run 46's final database: SIGNOFF FAIL; power 22.856 mW on the four-path workload at slow (goal 35, run 43 58.263); failed slack (setup -0.366 ns at a register-file gate enable), clocks (31 registers up to 508 ps of clock slew at typical on detoured leaf nets) and electrical (one SRAM BIST input 0.483 ns against 0.476); the other checks passed (runs/signoff_46.rst)"
+46,eco,f84977e,,,,,,,0.240,,,,,"the fixed ECO of 31660f7 on run 46's third-round input, stopped ahead of routing: 19 buffers on 13 slow leaf nets, one at the SRAM input, 38 fan-out buffers sized to sg13g2_buf_4; its own view of setup went from -1.230 to +0.240 ns (runs/signoff_46.rst)"
+46,ci,f84977e,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 46: passed in 12 min 45 s"
