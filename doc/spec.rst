@@ -1041,7 +1041,12 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
 2. Cuts any row segment whose n-well side faces an SRAM's n-well edge
    closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
    the tone SRAMs the halo left 1.79 um. The floorplan stage cuts these
-   rows since run 25, so the step finds none left on a new floorplan.
+   rows since run 25, so the step finds none left on a new floorplan. It
+   also cuts every row segment within 2.40 um of an SRAM's east or west
+   side, where the rows begin 2.08 to 2.24 um away: in run 46 a clock gate
+   in the first site beside ``u_tone_b`` left 1.6 um of p-well between the
+   two n-wells (NW.b1). The cells that stood on a cut segment are
+   legalised again.
 3. Times every net that the repair makes or changes on placement
    estimates, and every other net on the extracted SPEFs. Without the
    estimates the repair timed new fan-out buffers with no wire (run 13).

@@ -209,6 +209,44 @@ proc buffer_slow_leaf_sinks {block cell limit span} {
   return $made
 }
 
+# ---- rows beside the SRAMs' sides -----------------------------------------------------
+# The floorplan cuts the rows whose n-well faces an SRAM's top or bottom edge
+# (flow/well_gap.tcl).  Beside an SRAM's east side the rows begin 2.08 to
+# 2.24 um from it, and in run 46 the clock gate that the tree's plan had
+# moved to its registers' centre stood in the first site there: its n-well
+# came within 1.6 um of the SRAM's (NW.b1, 1.8 um), at the one height where
+# the SRAM's n-well reaches its side.  Every row segment within SPACE of an
+# SRAM's side is cut, and the cells that stood on it are legalised again.
+# The cell's n-well reaches 0.39 um past its edge and the SRAM's about 0.09
+# um past its box, so 1.80 + 0.39 + 0.09 = 2.28 um is needed; SPACE is 2.40.
+proc cut_macro_sides {block space_um {count_only 0}} {
+  set space [expr {round($space_um * [$block getDbUnitsPerMicron])}]
+  set moved {}
+  set cut 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set m [$inst getBBox]
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r yMax] <= [$m yMin] || [$r yMin] >= [$m yMax]} continue
+      if {[$r xMin] >= [$m xMax] && [$r xMin] < [$m xMax] + $space} {
+        set range [list [$m xMax] [expr {[$m xMax] + $space}]]
+      } elseif {[$r xMax] <= [$m xMin] && [$r xMax] > [$m xMin] - $space} {
+        set range [list [expr {[$m xMin] - $space}] [$m xMin]]
+      } else {
+        continue
+      }
+      incr cut
+      if {$count_only} continue
+      lappend moved {*}[::well_gap::split_row $block $row {*}$range]
+    }
+  }
+  if {!$count_only} {
+    utl::info FLW 991 "$cut row segments beside SRAM sides cut; [llength [lsort -unique $moved]] cells to place again"
+  }
+  return [list $cut [lsort -unique $moved]]
+}
+
 # ---- SRAM inputs over their slew limit ---------------------------------------------------
 # An SRAM data input at the end of a long broadcast net read 0.41 ns at the
 # fast corner against its 0.38 ns limit in run 46 (u_ifft_ping's
@@ -285,6 +323,7 @@ if {[llength $marker_nets] == 0
     && [sta::max_fanout_violation_count] == 0
     && [llength [trunk_sinks [ord::get_db_block] 0.15]] == 0
     && [llength [slow_leaf_sinks [ord::get_db_block] 0.15]] == 0
+    && [lindex [cut_macro_sides [ord::get_db_block] 2.40 1] 0] == 0
     && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
@@ -638,6 +677,7 @@ estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF_DIR)
 lassign [::well_gap::cut_rows $block] cut_rows off_row
 utl::info FLW 966 "rows cut beside SRAM n-wells: [join $cut_rows {, }]; [llength $off_row] cells to place again"
+lappend off_row {*}[lindex [cut_macro_sides $block 2.40] 1]
 set off_row_names [dict create]
 foreach inst $off_row {
   dict set off_row_names [$inst getName] 1

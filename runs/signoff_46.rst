@@ -55,8 +55,9 @@ names.
 Sign-off on the final database
 ==============================
 
-The sign-off command on run 46's final database ended SIGNOFF FAIL with
-three checks failed and the rest passed:
+The sign-off command on run 46's final database (42 minutes) ended
+SIGNOFF FAIL: 24 checks passed; failed were drc, slack, clocks,
+electrical and record:
 
 - slack: setup -0.366 ns at the slow corner, from
   ``u_proc/g_lane[0].u_lane/wb_pick_q[15]`` to the enable of register-file
@@ -68,10 +69,25 @@ three checks failed and the rest passed:
   at the typical corner against 0.476 and 0.408 ns at the fast corner
   against 0.38.
 
+DRC failed one item as well: NW.b1 (p-well width between n-wells of
+different nets at least 1.8 um) at (617.53, 276.76), between ``u_tone_b``'s
+east side and the clock gate ``u_corr_bank/u_gate_unit``, which the tree's
+plan had moved to its registers' centre and legalisation had put in the
+first site of a row 2.08 um from the SRAM. The record check failed as well,
+as it must on a new design: it compares with release 1.2's figures.
+
 Power passed: 22.856 mW on the four-path workload at the slow corner
 against the goal of at most 35 mW (run 43: 58.263 mW). The other checks
 passed, among them LVS, routing, antenna, IR drop, the rtl check, gate
-simulation and crossings; DRC is given below.
+simulation, crossings and the goals (path cycles 8,541, four paths, the
+timestamp at 8 cycles). The capture mode met setup, hold, recovery and
+removal at every corner. The mutants check passed its bars with three
+survivors: a lane gate's clock inverted at a channel-table gate, the
+correlator's ``collecting_q`` stuck at 1 in its unit gate's enable, and
+lane 0's ``wb_valid_q`` stuck at 1, which only opens the lane's
+write-back gate in more cycles; the gate duty check of ``make test``
+holds that gate to 10% of the workload's cycles, but the mutants check
+does not run it.
 
 Causes
 ======
@@ -91,9 +107,13 @@ Causes
   The ECO's rule for registers on trunk nets does not cover leaf nets.
 - SRAM input slew. A BIST data net broadcast to the SRAMs ended at one pin
   over its limit, and no size of its driver mended it.
+- NW.b1. The floorplan cuts the rows facing an SRAM's top and bottom edges
+  but not those beside its sides, where rows begin 2.08 to 2.24 um away.
+  Run 42 had placed no cell there at a height where the SRAM's n-well
+  reaches its side.
 
-Fixes (commit 31660f7, ``flow/eco.tcl``)
-========================================
+Fixes (``flow/eco.tcl``)
+========================
 
 - The ECO's design repair takes no buffer smaller than sg13g2_buf_4 and no
   delay cell (without the two smallest buffers it had taken
@@ -106,6 +126,9 @@ Fixes (commit 31660f7, ``flow/eco.tcl``)
   within 80 um, and each group gets an sg13g2_buf_4 at its centre.
 - An SRAM input over its slew limit gets an sg13g2_buf_4 beside the SRAM's
   edge.
+- Every row segment within 2.40 um of an SRAM's east or west side is cut,
+  and the cells on it are legalised again (on run 46's third-round input:
+  128 segments, 40 cells; the clock gate moved to 2.56 um from the SRAM).
 
 On run 46's third-round input (``5_4_eco2.odb`` with sign-off's extraction
 of it), the new repair put 19 buffers on 13 leaf nets, one at the SRAM pin,
