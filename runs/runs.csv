@@ -88,3 +88,5 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 46,signoff,f84977e,,,,,1995.8 x 1247.4,,-0.366,,,,,"signoff run -j 8 by hand on run 46's final database: SIGNOFF FAIL; power 22.856 mW on the four-path workload at slow (goal 35, run 43 58.263); failed slack (setup -0.366 ns at a register-file gate enable), clocks (31 registers up to 508 ps of clock slew at typical on detoured leaf nets) and electrical (one SRAM BIST input 0.483 ns against 0.476); the other checks passed (runs/signoff_46.rst)"
 46,eco,f84977e,,,,,,,0.240,,,,,"the fixed ECO of 31660f7 on run 46's third-round input, stopped ahead of routing: 19 buffers on 13 slow leaf nets, one at the SRAM input, 38 fan-out buffers sized to sg13g2_buf_4; its own view of setup went from -1.230 to +0.240 ns (runs/signoff_46.rst)"
 46,ci,f84977e,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 46: passed in 12 min 45 s"
+48,signoff,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder; started on 31660f7, checkout moved to a2cf667 (only flow/eco.tcl and documents differ) during global route; three ECO rounds with the new rules; SIGNOFF PASS, 29 checks passed, power 22.888 mW (goal 35), setup +0.195 ns, hold +0.039 ns at fast, clock slew 100.5 ps; every project check passed (runs/signoff_48.rst)"
+48,release,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"signoff run --release -j 10 on run 48's database with its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 18 min (runs/signoff_48.rst)"
