@@ -17,7 +17,20 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-The figures in these notes come from run 42, the layout of release 1.2
+Release 1.3 (commit a2cf667, run 48) keeps release 1.2's ports, outline,
+floorplan and SRAM places, and gates the clocks of most registers inside
+the block. Run 48 ended SIGNOFF PASS; its power on the workload of section
+8 is 22.888 mW at the slow corner (9.72 mW in the clock network), its
+static drop 0.053%, its setup slack +0.195 ns and hold +0.039 ns, and it
+tolerates ``clk_fabric`` from 0.054 ns early to 0.858 ns late against
+``clk_core`` (``runs/signoff_48.rst``). The scan capture mode (``scan_en``
+0, ``test_mode`` 1, both clocks at 40 ns) is timed in release 1.3 and met
+setup, hold and recovery at every corner. The clock arrival at the port
+registers was not measured again on run 48 (``make clock-report`` stops on
+its gated registers), and the other figures of these notes were not
+measured again on it either.
+
+The figures below come from run 42, the layout of release 1.2
 at commit cd9bdea: the flow from the sources to GDS, the whole sign-off
 command in both modes, the views and the project's checks. Where a
 section gives a figure of run 40, the layout of release 1.1, it says so.

@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Layout of release 1.2 (run 42), Metal2 to Metal5](runs/final.png)
+![Layout of release 1.3 (run 48), Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -21,22 +21,39 @@ Each release is named by its commit. Run records are in `runs/`.
 
 | Release | Commit | Layout | `make signoff` | `--release` |
 |---|---|---|---|---|
+| 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | cd9bdea | run 42 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 | 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
 
-Release 1.3 is under way on `main` and is not yet built or signed off. It
-recovers power: on release 1.2's workload 94% of the 58.3 mW went into the
-clock tree and the flops' clock pins (run 43, `runs/power_43.rst`). `main`
-now holds clock gating by register group (specification section 7.4, 68 new
-gates, 7,728 of 8,849 flops behind a gate), a clock tree sized from its
-loads (`flow/clock_tree.tcl`, section 7.6) and the scan capture mode
-(`flow/weevil_csre_capture.sdc`). No `make signoff` has run on it yet; runs
-43 to 45 took it to global route (`runs/tree_43.rst`, `runs/gating_44.rst`).
-The power goal of 35 mW therefore has no sign-off figure yet. Release 1.2
-stays the signed-off release of cd9bdea and builds from that commit.
+**Release 1.3 is signed off.** It is commit a2cf667, the layout of run 48
+and the views written from it (`runs/signoff_48.rst`). It recovers power:
+on release 1.2's four-path workload 94% of the 58.3 mW went into the clock
+tree and the flops' clock pins (run 43, `runs/power_43.rst`). Release 1.3
+gates every register group that holds its value in most cycles
+(specification section 7.4: 178 gates, 7,326 of 8,421 clock sinks behind
+a gate), builds the clock tree from a plan sized by its loads
+(`flow/clock_tree.tcl`, section 7.6), and times scan capture as a mode of
+its own (`flow/weevil_csre_capture.sdc`). Run 48 read 22.888 mW against the
+goal of at most 35 mW. Function is release 1.2's: the bench, and
+`make gate-check`, which runs every bench run on both RTLs in lockstep and
+compares every common register after every edge.
 
-Release 1.2 is the layout of run 42 and the hand-off views written from it
+Run 48 is `make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` from an empty
+build folder, one command from the sources to the views. It started on
+commit 31660f7; while global route ran, its checkout moved to a2cf667, which
+changes only `flow/eco.tcl` (a rule from run 46's DRC) and documents. The ECO
+and all later stages ran on a2cf667, and the stages before read no file that
+differs between the two commits. A run from an empty folder on a2cf667
+without that move has not been made. It ended SIGNOFF PASS with 29 checks
+passed and `signoff/pending` empty, every project check passed, and the
+release run on its database ended SIGNOFF PASS with 30 checks passed,
+record 21 of 21. Run 46, the first full run of the gated design, failed
+setup, clock slew, one SRAM input slew and one DRC item; their causes and
+the ECO fixes are in `runs/signoff_46.rst`.
+
+Release 1.2 stays the signed-off release of cd9bdea and builds from that
+commit. It is the layout of run 42 and the hand-off views written from it
 (`runs/signoff_42.rst`). Run 42 is `make signoff RECORD=1 SIGNOFF_JOBS=12
 NUM_CORES=12` from an empty build folder. The flow stages up to detailed route ran
 on commit 3a662ab, whose design and flow files equal cd9bdea's but for the
@@ -80,55 +97,81 @@ changes the placement regions, the ECO and the project's checks.
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 42, `make signoff RECORD=1` at 12 threads from
-an empty build folder, which built the design from the sources to GDS with
-three ECO rounds, ran the whole sign-off command in both modes and wrote
-the views (`runs/signoff_42.rst`, `runs/signoff.csv`).
+layout figures come from run 48, release 1.3, `make signoff RECORD=1` at 12
+threads from an empty build folder, which built the design from the sources
+to GDS with three ECO rounds, ran the whole sign-off command in its three
+modes and wrote the views (`runs/signoff_48.rst`, `runs/signoff.csv`).
+Release 1.2's figures (run 42) are in `runs/signoff_42.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles (first schedule: 11,765); 5,139 with the step-71 tones in reverse path order | bench `+test=workload` and `+test=reverse`, run 42 |
-| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 42 |
+| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles; 5,139 with the step-71 tones in reverse path order | bench `+test=workload` and `+test=reverse`, run 48 |
+| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 48 |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.108 ns (run 40: +0.043 ns) | run 42, sign-off slack check |
-| Recovery and removal | met | met, recovery +0.516 ns at slow, removal +0.309 ns at fast | run 42, sign-off slack check |
-| Hold at fast and typical corners | met | met, +0.020 ns at fast, +0.080 ns at typical | run 42, sign-off slack check |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 42, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.132 ns | run 42, sign-off |
-| Slew and capacitance limits | met | met, no pin over in either mode (run 40: 300.1 fF against 300 fF on the `res_data[19]` port buffer) | run 42, sign-off electrical check |
-| Fan-out limit of 8 | met | met, no pin over in either mode | run 42, sign-off electrical check |
-| East outputs from registers beside their pins | beside the pin | 67 outputs, the farthest register 201.4 um from its pin, within the check's 300 um (run 40: 1,037.7 um) | run 42, floorplan check |
-| Timestamp stages | none over half the block's width (1,018 um) | spans of 52, 21, 821 and 121 um (run 40: 95, 173, 18 and 1,452 um) | run 42, floorplan check |
-| Outline | 1.6:1, 52% at the floorplan | core 1,995.84 x 1,247.40 um, aspect 1.600; 53.2% at the floorplan, the frozen outline filled by the later RTL (52.0% at the freeze; the check allows 1.5 points) | run 42, floorplan check |
-| Die area | at most 2,632,300 um2 | 2,632,266 um2 | run 42, sign-off goals |
-| Core utilization, final database | no limit; reported | 57.6% of the core less the SRAMs, 65.6% with them | run 42, `make utilization` |
-| Clock insertion delay and skew at slow corner | no limit; reported | `clk_core` 2.205 to 2.889 ns, skew 0.684 ns; `clk_fabric` 0.823 to 0.995 ns, skew 0.173 ns | run 42, `make clock-report` |
-| Power, four-path workload | at most 35 mW, a goal added for release 1.3 | 58.28 mW at the slow corner on the four-path workload, 30.60 mW of it in the clock network (run 40: 57.91 mW); release 1.3's design on `main` not yet measured | run 42, sign-off power check |
-| Static IR drop | 3% per rail | VDD 0.094%, VSS 0.072% | run 42, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 68,220, the sign-off placement check's count after the ECO; 56,160 logic cells in the size check (at most 96,000) | run 42 |
+| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.195 ns (run 42: +0.108 ns) | run 48, sign-off slack check |
+| Recovery and removal | met | met, recovery +0.435 ns at slow, removal +0.333 ns at fast | run 48, sign-off slack check |
+| Hold at fast and typical corners | met | met, +0.039 ns at fast, +0.098 ns at typical (run 42: +0.020, +0.080) | run 48, sign-off slack check |
+| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.413 ns at slow, hold +0.039 ns at fast, recovery +12.413 ns | run 48, sign-off slack check, mode `capture` |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 48, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.442 ns at slow (limit 0.5; run 42: 0.132) | run 48, sign-off |
+| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 100.5 ps at typical (limit 150) | run 48, sign-off electrical and clocks checks |
+| Fan-out limit of 8 | met | met, no pin over in any mode | run 48, sign-off electrical check |
+| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 48, floorplan check |
+| Timestamp stages | none over half the block's width (1,018 um) | spans of 118, 69, 835 and 143 um | run 48, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 48, sign-off goals |
+| Core utilization, final database | no limit; reported | 62.8% with the SRAMs (run 42: 65.6%) | run 48, sign-off |
+| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.888 mW at the slow corner, 9.72 mW of it in the clock network (run 42: 58.28 and 30.60 mW) | run 48, sign-off power check |
+| Static IR drop | 3% per rail | 0.053% (run 42: VDD 0.094%) | run 48, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,514 | run 48, sign-off |
 
-The block is signed off. Run 42 ended SIGNOFF PASS: 29 checks passed and
+Power by part, by `make power-table` on sign-off's `power/instances.tsv`
+(run 43 is release 1.2's design rebuilt, `runs/power_43.rst`; run 48 is
+release 1.3, `runs/power_48.txt`):
+
+| Part | Before, run 43 | After, run 48 |
+|---|---|---|
+| clock buffers and inverters | 30.40 mW (2,820 cells, 2,444 `sg13g2_buf_16`) | 9.40 mW (2,732 cells, 2 `sg13g2_buf_16`, 2,215 `_8`, 515 `_4`) |
+| flops and latches | 24.02 mW | 9.55 mW |
+| logic | 2.93 mW | 2.90 mW |
+| SRAMs | 0.70 mW | 0.70 mW |
+| clock gates | 0.20 mW (110) | 0.32 mW (178) |
+| total | 58.26 mW | 22.89 mW |
+
+Clock figures at the slow corner with sign-off's extraction (`make
+tree-report`):
+
+| Figure | Before, run 43 | After, run 48 |
+|---|---|---|
+| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink |
+| tree power a sink | 3.65 uW | 1.15 uW |
+| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 |
+| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns |
+| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns |
+| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps |
+
+The plan's own aims for the tree, insertion under 2.0 ns and skew under
+0.35 ns, are not reached: the gated branches are deeper than the free ones,
+and the tree builder pads the free registers to them.
+
+The block is signed off. Run 48 ended SIGNOFF PASS: 29 checks passed and
 `signoff/pending` is empty. The release run on its database ended
-SIGNOFF PASS with 30 checks passed (section Releases). The project's own checks passed on the
-final netlist and database (`runs/signoff_42.rst`).
+SIGNOFF PASS with 30 checks passed (section Releases). The project's own
+checks passed on the final netlist and database (`runs/signoff_48.rst`).
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 42's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
+run 48's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
 by `make signoff`), is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | +0.164 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | +0.420 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | +1.270 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | +0.723 ns |
-| store port `store_q` | 64 | +0.313 ns |
-| load port `load_q` | 32 | +1.002 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +4.103 ns |
-
-Read port 0 carries the multiplexer of the doubled operand A ahead of lane
-0's operand-A register and stays the tightest port (run 40: +0.146 ns).
+| read port 0, lane 0 `rd_a_q` | 32 | +0.395 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | +0.775 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | +1.145 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | +0.668 ns |
+| store port `store_q` | 64 | +0.410 ns |
+| load port `load_q` | 32 | +2.005 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +3.580 ns |
 
 ## Tools
 
@@ -259,9 +302,11 @@ content of its inputs changes.
 Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS. Run 42 built the design from the sources to GDS with three ECO rounds
-and ran the whole sign-off command in both modes: SIGNOFF PASS with 29
-checks passed (`runs/signoff_42.rst`). The rtl check passes on the synthesized and
+sources to GDS, the clock gating and the planned clock tree of release 1.3,
+and the scan capture mode. Run 48 built the design from the sources to GDS
+with three ECO rounds and ran the whole sign-off command in its three
+modes: SIGNOFF PASS with 29 checks passed, power 22.888 mW against the
+35 mW goal (`runs/signoff_48.rst`). The rtl check passes on the synthesized and
 the final netlists (`runs/rtl_38.rst`). The revised schedule brings the
 slowest of four paths to 8,541 cycles from its own last tone, and paths are
 processed in the order of their step-71 tones, so a reverse order takes
@@ -280,36 +325,41 @@ Open:
   rules, so metal and active density are not judged. The TopMetal1 straps
   cover about 12% of the block, below the kit's minimum density for that
   layer, which the chip's fill must make up.
-- Scan capture (`scan_en` low, `test_mode` high) is a mode of its own
-  (`capture`, both clocks at 40 ns from the tester). On run 43's final
-  database of release 1.2 it met setup, hold, recovery and removal at
-  every corner, with hold +0.020 ns at the fast corner, and passed the
-  crossing check (`runs/capture_43.rst`). It has not been timed on release
-  1.3's gated design.
-- Release 1.3's gated RTL and clock tree have no sign-off run. Judged at
-  global route (run 45), setup met after repair and global route had no
-  overflow, but the `clk_core` tree reads 2.90 to 3.59 ns at the slow
-  corner with 0.687 ns of skew on the flow's estimate, against the plan's
-  aims of 2.0 ns and 0.35 ns, and one flop clock pin reads 182 ps at the
-  typical corner against sign-off's 150 ps (`runs/gating_44.rst`).
-- Two mutants of the gated RTL survive sign-off's draw: a lane gate's
-  clock inverted where it meets a channel-table gate, and the correlator's
-  `collecting_q` stuck at 1 in its unit gate's enable, which only opens the
-  gate more often and would show in the gate duty check, which the mutants
-  check does not run.
+- Run 48's checkout moved from 31660f7 to a2cf667 during its global route;
+  the later commit changes only `flow/eco.tcl` and documents, which no
+  stage before the ECO reads. A `make signoff` from an empty folder on
+  a2cf667 with no such move has not run.
+- The clock tree misses the plan's own aims (insertion under 2.0 ns and
+  skew under 0.35 ns at the slow corner): `clk_core` reaches its sinks in
+  2.635 to 4.301 ns, and the port-register skew is 0.442 ns against
+  sign-off's 0.5 ns (run 48).
+- `make clock-report` stops on release 1.3's database: a gated register's
+  clock arrives 3.93 ns after the edge at the slow corner, after half the
+  period, which the report takes as an error. `make tree-report` gives the
+  insertion delays instead, and the integration notes' clock table stays
+  run 42's.
+- Mutants of the gated RTL survive sign-off's draw: a lane gate's clock
+  inverted where it meets a channel-table gate (runs 46 and 48), the
+  correlator's `collecting_q` stuck at 1 in its unit gate's enable (runs 46
+  and 48), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
+  open a gate in more cycles; the gate duty check of `make test` bounds
+  those gates, but the mutants check does not run it.
 - The AXI, BIST and scan outputs come from registers that the placer puts
-  beside their logic, not beside their pins: up to 438 um (`axi_rdata`),
-  998 um (`bist_dout`) and 1,275 um (`scan_out`) in run 42. They meet
+  beside their logic, not beside their pins: up to 331 um (`axi_rdata`),
+  805 um (`bist_dout`) and 1,348 um (`scan_out`) in run 48 (run 42: 438,
+  998 and 1,275 um). They meet
   their port budgets, but the plan puts every output register beside its
   pin.
 - The hand-off SDC counts every port budget from one register for each
   clock, chosen over all corners, where sign-off chooses one at each
-  corner. The views as delivered read hold from 2.1 ps below to 2.2 ps above, optimistic at the fast corner, against sign-off in
-  run 42 (`make views-check`).
-- The clock ports tolerate `clk_fabric` from 0.071 ns early to 0.828 ns
-  late against `clk_core` on run 42's database at the three corners
-  (`make clock-offset`, integration notes section 4.1). The early limit is
-  a hold path of the fabric bridge and is thin.
+  corner. In run 48 the views as delivered read every hold figure as
+  sign-off did and setup within 1 ps (run 42: hold within 2.2 ps,
+  optimistic at the fast corner; `make views-check`).
+- The clock ports tolerate `clk_fabric` from 0.054 ns early to 0.858 ns
+  late against `clk_core` on run 48's database at the three corners
+  (`make clock-offset`; run 42: 0.071 and 0.828 ns). The early limit is a
+  hold path into the sequencer's configuration copy at the fast corner and
+  is thin.
 - The path-latency margin is 459 cycles. It holds when firmware releases a
   held result half within 3,299 cycles of `PATH_DONE` and `res_ready` is
   high while a path's first beat waits (specification section 6.3).
