@@ -236,7 +236,7 @@ check of the views alone against the command's slack (`make views-check`).
 The views check times the views with the reference register of each port
 budget that sign-off chose at that corner, since the hand-off SDC takes one
 register for every corner, and shows the views as delivered beside it.
-It runs outside CI. Run 42 took 4 hours 25 minutes from an empty folder to
+It runs outside CI. Run 48 took 3 hours from an empty folder to the end of the views check at 12 threads: synthesis to global route 37 minutes, detailed route 36, three ECO rounds 66, finishing 5, the sign-off command 35 (DRC 1,736 s) (`runs/signoff_48.rst`). Run 42 took 4 hours 25 minutes from an empty folder to
 the end of the views check at 12 threads, with a stop of 22 minutes after
 the second ECO round: synthesis to global route 17 minutes, detailed route
 87 (two router markers held it), three ECO rounds 64, finishing 6 each
