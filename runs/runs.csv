@@ -90,3 +90,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 46,ci,f84977e,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 46: passed in 12 min 45 s"
 48,signoff,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder; started on 31660f7, checkout moved to a2cf667 (only flow/eco.tcl and documents differ) during global route; three ECO rounds with the new rules; SIGNOFF PASS, 29 checks passed, power 22.888 mW (goal 35), setup +0.195 ns, hold +0.039 ns at fast, clock slew 100.5 ps; every project check passed (runs/signoff_48.rst)"
 48,release,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"signoff run --release -j 10 on run 48's database with its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 18 min (runs/signoff_48.rst)"
+48,ci,c83b207,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 11 min 40 s"
