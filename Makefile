@@ -234,7 +234,6 @@ signoff: finish
 	  scripts/xcheck.sh > $(OWN_OUT)/xcheck.log 2>&1 || own="$$own xcheck"; \
 	  $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/6_final.odb > $(OWN_OUT)/outline.log 2>&1 || own="$$own outline"; \
 	  $(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || own="$$own copies"; \
-	  $(MAKE) --no-print-directory gate-check > $(OWN_OUT)/gate_check.log 2>&1 || own="$$own gate_check"; \
 	  echo "$$own" > $(OWN_OUT)/own.failed ) & \
 	own_pid=$$!; \
 	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
@@ -244,7 +243,7 @@ signoff: finish
 	$(MAKE) --no-print-directory views-check VIEWS_REPORT=$(SIGNOFF_OUT)/report.json > $(OWN_OUT)/views_check.log 2>&1 || failed="$$failed views_check"; \
 	wait $$own_pid; \
 	failed="$$failed $$(cat $(OWN_OUT)/own.failed 2>/dev/null || echo own_checks)"; \
-	for log in scan_shift xcheck outline copies gate_check rf_ports views_check; do \
+	for log in scan_shift xcheck outline copies rf_ports views_check; do \
 	  echo "---- $$log"; tail -n 12 $(OWN_OUT)/$$log.log; \
 	done; \
 	failed=$$(echo $$failed); \
@@ -653,7 +652,10 @@ activity-report-selftest:
 # the resets low from time zero, so the builds take that first fall as an
 # edge (--x-initial-edge), as the flops see it in silicon: otherwise a
 # register behind a gate that is closed during reset never takes its reset
-# value in simulation.
+# value in simulation.  The check showed that release 1.3's clock gating
+# kept release 1.2's function; it passes with GATE_FILES taken from commit
+# a2cf667.  Release 1.4 changes the reset clears and STATUS on purpose, so
+# make signoff no longer runs it.
 GATE_REFERENCE  ?= cd9bdea
 GATE_FILES      ?= $(RTL_FILES)
 GATE_DIR        ?= $(BUILD_DIR)/gate_check

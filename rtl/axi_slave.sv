@@ -7,6 +7,8 @@ module axi_slave
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          clear,
+  input  logic          core_rst_n,
   input  logic          scan_en,
 
   // ---- AXI4-Lite ----
@@ -51,12 +53,6 @@ module axi_slave
   input  logic          bridge_clear_active
 );
 
-  typedef enum logic [1:0] {
-    STATE_IDLE,
-    STATE_ACCEPT,
-    STATE_BRIDGE
-  } state_t;
-
   localparam logic [6:0] OFFSET_READ_LATCH = 7'h40;
 
   // ---- pin registers ----
@@ -69,7 +65,11 @@ module axi_slave
   logic [15:0] araddr_q;
 
   // ---- access in service ----
-  state_t      state_q;
+  logic        write_ready_q;
+  logic        read_ready_q;
+  logic        bridge_q;
+  logic        accept;
+  logic        idle;
   logic        write_q;
   logic [15:0] addr_q;
   logic [31:0] data_q;
@@ -123,31 +123,45 @@ module axi_slave
 
   // The ready pulse goes out one cycle after the registered valid is seen.
   // The master still holds the address then, so the registered copy taken
-  // here is the one handshaken on the next edge.
+  // here is the one handshaken on the next edge.  The cycle in which a ready
+  // is high is the accept cycle of the sequence: the ready registers are the
+  // sequence's accept state, so the handshake at the pins and the access
+  // served inside can never disagree.
+  assign accept        = write_ready_q || read_ready_q;
+  assign idle          = !accept && !bridge_q;
   assign write_waiting = awvalid_q && wvalid_q;
   assign read_waiting  = arvalid_q;
   assign response_open = axi_bvalid || axi_rvalid;
-  assign start         = (state_q == STATE_IDLE) && !response_open && !bridge_clear_active && (write_waiting || read_waiting);
+  assign start         = idle && !response_open && !clear && !bridge_clear_active && (write_waiting || read_waiting);
 
-  // Each ready pin has a register of its own, although awready and wready
-  // carry the same value; keep stops synthesis from merging the two.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      axi_arready <= 1'b0;
+  // One register serves awready and wready, and one arready.  Only these two
+  // registers read the core reset as the fabric clock sees it, which falls at
+  // once, so that no ready rises at a fabric edge after rst_core_n has fallen.
+  // A fall close to an edge may be taken at that edge or not; with a single
+  // register for each direction, and the two directions exclusive, either
+  // outcome leaves the pins and the sequence in step.  Neither register has
+  // an asynchronous reset, because the bridge request and the configuration
+  // write are formed from them and may change only at fabric edges: the
+  // fabric reset empties the valid registers at once, which takes the
+  // readies low at the next edge, and the sampled clear holds them there.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_ready_q <= 1'b0;
+      read_ready_q  <= 1'b0;
     end else begin
-      axi_awready <= start && write_waiting;
-      axi_wready  <= start && write_waiting;
-      axi_arready <= start && !write_waiting;
+      write_ready_q <= start && write_waiting && core_rst_n;
+      read_ready_q  <= start && !write_waiting && core_rst_n;
     end
   end
+
+  assign axi_awready = write_ready_q;
+  assign axi_wready  = write_ready_q;
+  assign axi_arready = read_ready_q;
 
   // Loaded in every idle cycle, since nothing reads the access until the
   // ready pulse, and this keeps the clear and the handshake off the enable.
   always_ff @(posedge clk) begin
-    if (state_q == STATE_IDLE) begin
+    if (idle) begin
       write_q <= write_waiting;
       addr_q  <= write_waiting ? awaddr_q : araddr_q;
       data_q  <= wdata_q;
@@ -204,17 +218,17 @@ module axi_slave
     end
   end
 
-  assign csr_wr_valid = (state_q == STATE_ACCEPT) && write_q && in_config && csr_wr_hit;
+  assign csr_wr_valid = accept && write_q && in_config && csr_wr_hit;
 
   // ---- accesses through the bridge ----
-  assign bridge_req_valid  = (state_q == STATE_ACCEPT) && !local_access;
+  assign bridge_req_valid  = accept && !local_access;
   assign bridge_req.write  = write_q;
   assign bridge_req.addr   = addr_q;
   assign bridge_req.wdata  = data_q;
   assign bridge_req.wstrb  = strb_q;
 
   // A u_cov read at offset 0 keeps bits 63:32 for the read at offset 4.
-  assign csr_latch_valid = (state_q == STATE_BRIDGE) && bridge_resp_valid && !bridge_aborted && !write_q && in_cov && (bridge_resp.resp == RESP_OKAY);
+  assign csr_latch_valid = bridge_q && bridge_resp_valid && !bridge_aborted && !write_q && in_cov && (bridge_resp.resp == RESP_OKAY);
   assign csr_latch_data  = bridge_resp.rdata[63:32];
 
   // ============================================================================
@@ -223,32 +237,16 @@ module axi_slave
 
   // The sequence returns to idle with the answer and waits there while the
   // response is open, so the ready inputs reach only the valid registers.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      state_q <= STATE_IDLE;
-    end else begin
-      case (state_q)
-        STATE_IDLE: begin
-          if (start) begin
-            state_q <= STATE_ACCEPT;
-          end
-        end
-        STATE_ACCEPT: begin
-          if (local_access) begin
-            state_q <= STATE_IDLE;
-          end else begin
-            state_q <= STATE_BRIDGE;
-          end
-        end
-        STATE_BRIDGE: begin
-          if (answer) begin
-            state_q <= STATE_IDLE;
-          end
-        end
-        default: begin
-          state_q <= STATE_IDLE;
-        end
-      endcase
+  // The bridge state has no asynchronous reset either: it forms the bridge
+  // request's enable, and it ends with the answer, which the bridge gives as
+  // SLVERR when its clear cuts the access off, or with the sampled clear.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      bridge_q <= 1'b0;
+    end else if (accept) begin
+      bridge_q <= !local_access;
+    end else if (answer) begin
+      bridge_q <= 1'b0;
     end
   end
 
@@ -261,9 +259,9 @@ module axi_slave
     answer      = 1'b0;
     answer_resp = local_resp;
     answer_data = local_data;
-    if (state_q == STATE_ACCEPT) begin
+    if (accept) begin
       answer = local_access;
-    end else if (state_q == STATE_BRIDGE) begin
+    end else if (bridge_q) begin
       answer      = bridge_aborted || bridge_resp_valid;
       answer_resp = bridge_aborted ? RESP_SLVERR : bridge_resp.resp;
       answer_data = bridge_aborted ? 32'h0000_0000 : bridge_resp.rdata[31:0];

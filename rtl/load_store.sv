@@ -544,34 +544,34 @@ module load_store
     .gclk        (access_clk)
   );
 
+  // No reset on the kind, window and offset: they select the response that
+  // the bridge takes, and are read only after the accept that loads them.
+  always_ff @(posedge access_clk) begin
+    if (bus_accept_q) begin
+      axi_write_q   <= bus_req.write;
+      axi_target_q  <= bus_target;
+      axi_offset4_q <= bus_offset4;
+    end
+  end
+
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      axi_write_q   <= 1'b0;
-      axi_target_q  <= 2'd0;
       axi_addr_q    <= 8'd0;
-      axi_offset4_q <= 1'b0;
       axi_wdata_q   <= 24'd0;
       axi_wstrb_q   <= 3'd0;
     end else if (bus_accept_q) begin
-      axi_write_q   <= bus_req.write;
-      axi_target_q  <= bus_target;
       axi_addr_q    <= (bus_target == WINDOW_MAG) ? bus_req.addr[9:2] : bus_req.addr[10:3];
-      axi_offset4_q <= bus_offset4;
       axi_wdata_q   <= bus_req.wdata[23:0];
       axi_wstrb_q   <= bus_req.wstrb[2:0];
     end
   end
 
-  // axi_issue_q follows a granted access to the SRAM pins and to its capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_accept_q   <= 1'b0;
-      axi_wait_q     <= 4'd0;
-      axi_issue_q    <= 3'd0;
-      bus_busy_q     <= 1'b0;
-      bus_answered_q <= 1'b0;
-      bus_resp_valid <= 1'b0;
-    end else if (bridge_clear) begin
+  // axi_issue_q follows a granted access to the SRAM pins and to its capture.
+  // These registers form the enable and the valid of the response that the
+  // bridge takes, so they have no asynchronous reset and change only at
+  // clock edges; the bridge clear empties them.
+  always_ff @(posedge clk) begin
+    if (bridge_clear) begin
       bus_accept_q   <= 1'b0;
       axi_wait_q     <= 4'd0;
       axi_issue_q    <= 3'd0;
@@ -625,10 +625,8 @@ module load_store
     .gclk        (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_resp <= '0;
-    end else if (bus_accept_q && bus_no_access) begin
+  always_ff @(posedge response_clk) begin
+    if (bus_accept_q && bus_no_access) begin
       bus_resp.resp  <= bus_req.write ? RESP_SLVERR : RESP_OKAY;
       bus_resp.rdata <= 64'd0;
     end else if (axi_issue_q[0] && axi_write_q) begin

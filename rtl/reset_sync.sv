@@ -23,8 +23,7 @@ module reset_sync
   // Each branch of the reset tree gets a two-stage synchronizer of its own,
   // and keep stops synthesis from merging the copies back into one.  A
   // shared first stage would let the copies resolve a late release on
-  // different edges.  A single copy goes without keep, so a sampler with
-  // no domain reset loses both stages.
+  // different edges.
   for (genvar copy = 0; copy < COPIES; copy++) begin : g_release
     (* keep = COPIES > 1 *)
     always_ff @(posedge clk or negedge rst_in_n) begin
@@ -42,10 +41,13 @@ module reset_sync
 
   // ---- synchronous clear --------------------------------------------------------
   // No asynchronous clear here: the clear feeds flops that the other domain
-  // reads, so it may only change on this domain's edges.  Test mode leaves
-  // it alone, since every user reaches it through scan flops.
+  // reads, so it may only change on this domain's edges.  The sampler reads
+  // the first copy's release register, not the port, so that a pulse shorter
+  // than a clock period, which the release register holds until two edges
+  // after the port rises, is never missed.  Test mode leaves it alone, since
+  // every user reaches it through scan flops.
   always_ff @(posedge clk) begin
-    sample_q <= {sample_q[0], rst_in_n};
+    sample_q <= {sample_q[0], release_q[0]};
   end
 
   assign clear_q = !sample_q[1];

@@ -1361,18 +1361,26 @@ module sequencer
   // The bridge signals go straight into the accept register, and the access
   // is served a cycle later from the request that the bridge still holds.
   // The request stays up until the cycle after the response, so the two
-  // cycles after an accept take nothing new.
+  // cycles after an accept take nothing new.  The accept registers open the
+  // gate of the response that the bridge takes, so they have no asynchronous
+  // reset and change only at clock edges; the bridge clear empties them.
+  always_ff @(posedge clk) begin
+    if (bridge_clear) begin
+      accept_q      <= 1'b0;
+      accept_hold_q <= 1'b0;
+    end else begin
+      accept_q      <= request;
+      accept_hold_q <= accept_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_registers_n) begin
     if (!rst_registers_n) begin
-      accept_q           <= 1'b0;
-      accept_hold_q      <= 1'b0;
       write_cmd_q        <= 1'b0;
       write_start_q      <= 1'b0;
       write_irq_status_q <= 1'b0;
       write_irq_enable_q <= 1'b0;
     end else begin
-      accept_q           <= request;
-      accept_hold_q      <= accept_q;
       write_cmd_q        <= request_write && (offset == REG_CMD);
       write_start_q      <= request_write && (offset == REG_CMD) && bus_req.wdata[0] && !busy_q;
       write_irq_status_q <= request_write && (offset == REG_IRQ_STATUS);
@@ -1381,12 +1389,10 @@ module sequencer
   end
 
   // ---- address decode of the access, for its response ----
-  always_ff @(posedge clk or negedge rst_registers_n) begin
-    if (!rst_registers_n) begin
-      core_range_q <= 1'b0;
-      write_q      <= 1'b0;
-      offset_q     <= 7'd0;
-    end else if (request) begin
+  // No reset: these select the response that the bridge takes, and are read
+  // only in the cycle after the request that loads them.
+  always_ff @(posedge clk) begin
+    if (request) begin
       core_range_q <= core_range;
       write_q      <= bus_req.write;
       offset_q     <= offset;
@@ -1432,7 +1438,7 @@ module sequencer
                         conflict_q,
                         overflow_q,
                         path,
-                        state_q == STATE_HELD,
+                        (state_q == STATE_HELD) && !holds_clear,
                         busy_q};
 
   always_ff @(posedge clk or negedge rst_registers_n) begin
@@ -1573,13 +1579,11 @@ module sequencer
   end
 
   // The bridge takes the response data only with the valid, so the clear
-  // leaves the data alone.
-  always_ff @(posedge clk or negedge rst_registers_n) begin
-    if (!rst_registers_n) begin
-      bus_resp_valid <= 1'b0;
-    end else begin
-      bus_resp_valid <= accept_q && !bridge_clear;
-    end
+  // leaves the data alone.  The valid and the data are the enable and data
+  // of bridge registers, so neither has an asynchronous reset: the valid is
+  // cleared by the bridge clear and the data is not cleared.
+  always_ff @(posedge clk) begin
+    bus_resp_valid <= accept_q && !bridge_clear;
   end
 
   logic response_clk;
@@ -1591,10 +1595,8 @@ module sequencer
     .gclk        (response_clk)
   );
 
-  always_ff @(posedge response_clk or negedge rst_registers_n) begin
-    if (!rst_registers_n) begin
-      bus_resp <= '0;
-    end else if (accept_q) begin
+  always_ff @(posedge response_clk) begin
+    if (accept_q) begin
       bus_resp.resp  <= response;
       bus_resp.rdata <= {32'd0, write_q ? 32'd0 : read_word};
     end

@@ -75,6 +75,7 @@ module weevil_csre
   logic                core_clear;
   logic                fabric_clear;
   logic                fabric_clear_in_core;
+  logic                core_rst_in_fabric_n;
   logic                bridge_clear;
   logic                proc_clear_q;
   logic                core_half_clear_q;
@@ -108,6 +109,18 @@ module weevil_csre
     .test_mode (test_mode),
     .rst_out_n (),
     .clear_q   (fabric_clear_in_core)
+  );
+
+  // The fabric clock also takes the core reset, asserted at once, so that the
+  // AXI slave raises no ready at a fabric edge after rst_core_n has fallen.
+  // Only the slave's ready registers read it (section 7.2 of the
+  // specification gives why that is safe).
+  reset_sync u_rst_core_in_fabric (
+    .clk       (clk_fabric),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_in_fabric_n),
+    .clear_q   ()
   );
 
   // ---- bridge clears ----
@@ -346,6 +359,8 @@ module weevil_csre
   axi_slave u_axi_slave (
     .clk                 (clk_fabric),
     .rst_n               (fabric_rst_n),
+    .clear               (fabric_clear),
+    .core_rst_n          (core_rst_in_fabric_n),
     .scan_en             (scan_en),
     .axi_awvalid         (axi_awvalid),
     .axi_awready         (axi_awready),

@@ -104,14 +104,18 @@ output_ns = [0.0, 3.5]
 
 # ---- clock-domain crossings ------------------------------------------------------
 
-# Each reset port is asserted at once and released through two core-clock
-# stages.  The core reset's second stage is built once per branch of its
-# reset tree.
+# Each reset port is asserted at once and released by a two-stage
+# synchronizer in each domain that it reaches: the core reset by u_rst_core on
+# the core clock, with its second stage built once per branch of its reset
+# tree, and by u_rst_core_in_fabric on the fabric clock; the fabric reset by
+# u_rst_fabric on the fabric clock and by u_rst_fabric_in_core on the core
+# clock.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_fabric_n"]
-to     = ["u_rst_core.arm_q", "u_rst_core.release_q", "u_rst_fabric.arm_q", "u_rst_fabric.release_q"]
-reason = "reset ports, asserted asynchronously and released by two-stage synchronizers"
+to     = ["u_rst_core.arm_q", "u_rst_core.release_q", "u_rst_core_in_fabric.arm_q", "u_rst_core_in_fabric.release_q",
+          "u_rst_fabric.arm_q", "u_rst_fabric.release_q", "u_rst_fabric_in_core.arm_q", "u_rst_fabric_in_core.release_q"]
+reason = "reset ports, asserted asynchronously and released by two-stage synchronizers in each domain that they reach"
 
 # In capture test_mode hands each reset port to every register of its
 # domain, and the tester holds both resets high through the capture pulses.
@@ -121,13 +125,10 @@ modes  = ["capture"]
 from   = ["rst_core_n", "rst_fabric_n"]
 reason = "resets bypass their synchronizers in capture and are held static by the tester while it pulses the clocks"
 
-# Both reset ports are also sampled as data, so that the bridge's clear
-# changes only on core clock edges.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["rst_core_n", "rst_fabric_n"]
-to     = ["u_rst_core.sample_q", "u_rst_fabric.sample_q", "u_rst_fabric_in_core.sample_q"]
-reason = "reset ports sampled by two core-clock stages to form the synchronous bridge clear"
+# The synchronous clears (the core clock's bridge clear from u_rst_core and
+# u_rst_fabric_in_core, the fabric clock's configuration and AXI slave clear
+# from u_rst_fabric) sample each synchronizer's own release register in its
+# own clock domain, so they take no signal across a domain and need no entry.
 
 # ---- structure ---------------------------------------------------------------------
 
