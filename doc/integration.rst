@@ -366,10 +366,12 @@ names the register nearest each clock's mean arrival as its reference
 
 Each domain has an asynchronous active-low reset port, which is asserted at
 once and released inside the block two edges of its domain's clock after the
-port rises (specification section 7.2). The two resets need no order. Both
-clocks must run while a reset is low, because the configuration registers
-and the bridge between the domains are cleared from samples of the reset
-ports on the clocks.
+port rises (specification section 7.2). The two resets need no order and no
+minimum pulse width: a pulse of any width is held inside the block until two
+clock edges after the port rises. Both clocks must run while a reset is low
+and for four cycles after it rises, because the configuration registers and
+the bridge between the domains are cleared from samples of the synchronizers
+on the clocks.
 
 Either reset clears the bridge. The AXI slave takes no new access while that
 clear lasts and for four fabric cycles after it ends. An access presented
@@ -395,8 +397,11 @@ both                    All of the above, with the configuration   3.1, 6.1
 The bench holds both resets low for 12 core cycles at its start. Its run
 ``resets`` holds ``rst_fabric_n`` alone low for 4 fabric cycles and
 ``rst_core_n`` alone for 24 core cycles, each with AXI transfers in flight.
-Shorter pulses have not been simulated. In ``test_mode`` the domain resets
-are taken from the ports directly.
+The reset bench (``tb/reset_tb.sv``, run by the test command) drives pulses
+of 1 to 13 ns at many phases of both clocks, resets in the setup window of
+an edge during bridge and configuration accesses, and core resets during
+back-to-back reads. In ``test_mode`` the domain resets are taken from the
+ports directly.
 
 6. Test
 =======

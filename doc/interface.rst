@@ -104,7 +104,9 @@ Port                   Dir    Description
 =====================  =====  ====================================================
 
 The slave serves one access at a time. When a write and a read are both
-waiting, the write is served first. ``axi_awready``, ``axi_wready`` and
+waiting, the write is served first. A write waits once both its address and
+its data valid are seen, and a read that waits while the write's data is late
+is served first. ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` are one-cycle pulses that the slave raises after it has seen
 the matching valid. A response stays valid until its ready is high on a
 rising edge.
@@ -128,6 +130,8 @@ Port                   Dir    Description
 ``bist_dout[63:0]``    out    read data of the selected SRAM
 =====================  =====  ====================================================
 
+The BIST inputs are ignored while ``bist_en`` is low.
+
 2. Address map
 ==============
 
@@ -147,7 +151,8 @@ Range                Contents                                              Domai
 An access outside these ranges, or to an unlisted register, gets DECERR. A
 write to a read-only register or window gets SLVERR and changes nothing. In
 a tone window, offset 0 of a word reads the local half as
-``{8'h00, I[11:0], Q[11:0]}`` and cannot be written. Offset 4 reads and
+``{8'h00, I[11:0], Q[11:0]}``, and a write to it gets SLVERR and changes
+nothing. Offset 4 reads and
 writes the peer half in the same format, with ``axi_wstrb[2:0]`` as byte
 masks. In the ``u_cov`` window, offset 0 reads bits 31:0 of the word and
 copies bits 63:32 into ``READ_LATCH``. Offset 4 returns ``READ_LATCH``
@@ -183,7 +188,7 @@ Offset  Register        Access   Fields                                    Reset
 0x040   ``READ_LATCH``  RO       bits 63:32 of the last ``u_cov`` read      0
 ======  ==============  =======  ========================================  =============
 
-The ``ID`` reset value is shown for LANES = 2.
+Bits outside the fields read 0 and ignore writes.
 
 3.2 Core registers
 ------------------
@@ -209,6 +214,9 @@ Offset  Register          Access   Fields
 0x0C0   ``ATTACK0..7``    RO       [23:0] attack metric of offset 0 to 7, 4 bytes
                                    apart
 ======  ================  =======  ===================================================
+
+Bits outside the fields of ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0 and ignore
+writes.
 
 ``START`` copies the configuration, clears ``OVERFLOW``, ``RF_CONFLICT``,
 ``SHORT_TONE`` and ``TONE_DROP``, sets ``BUSY`` and arms the procedure at path 0. ``START``
@@ -289,6 +297,8 @@ SRAM is idle at least every other cycle of the combine. The tone unit's
 one-word buffer is written in the next idle cycle, and tones are at least
 18 x 2^k cycles apart, so no tone is lost. An AXI access waits for an idle
 cycle, and AXI accesses complete in the order they were accepted. An AXI
+access to an SRAM window while ``bist_en`` is high waits until BIST has ended
+and the memory enables are back, and then completes. An AXI
 peer write and a load of the same word in one cycle cannot happen, because
 the load ranks first and the write follows in a later cycle. The firmware
 writes the peer values of a path before its last tone. A peer value written
@@ -319,7 +329,8 @@ covariance and magnitudes of a path are never overwritten before its
 
 ``START`` while ``BUSY`` is ignored and does not change the configuration
 copy. A new ``iq_sync`` rising edge while the correlator is armed re-arms it
-and discards the current window.
+and discards the current window (specification section 5.8 gives the edge
+just after a crossing).
 
 The radio can deliver the next procedure's tones while the current one is
 still processing, for example while path 3 of a four-path procedure waits
@@ -349,29 +360,37 @@ sets the same hold bit leaves it set.
 6. Resets of one domain
 =======================
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A reset
+pulse of any width acts in full, because each synchronizer holds it until two
+of its clock's edges after the port rises.
 
 6.1 Fabric reset alone
 ----------------------
 
 The AXI slave and the configuration registers are cleared. Both halves of the
 bridge and any AXI access waiting in the core are cleared synchronously. The
-core goes on with its current procedure on its configuration copy. While the
-fabric reset or the bridge clear is active, every AXI output is low, and the
-slave accepts no new access until four fabric cycles after the bridge clear
-ends, as after a core reset.
+core goes on with its current procedure on its configuration copy.
+``axi_bvalid``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``, ``axi_bresp`` and
+``axi_irq`` are low at once, and ``axi_awready``, ``axi_wready`` and
+``axi_arready`` from the first fabric edge after ``rst_fabric_n`` falls. All
+stay low while the fabric reset or the bridge clear is active, and the slave
+accepts no new access until four fabric cycles after the bridge clear ends,
+as after a core reset.
 
 6.2 Core reset alone
 --------------------
 
 Processing stops, the core registers and the results-held flags are cleared,
 and ``res_valid`` and ``ts_strobe`` are low. Samples are ignored. SRAM
-contents are kept but are not valid results. Both halves of the bridge are
-cleared synchronously. An AXI access that the slave has accepted and not
-answered completes with SLVERR (read data 0) when the bridge clear reaches
-the fabric. The slave accepts no new access while the bridge clear is active
-and for four fabric cycles after it ends. Configuration registers keep their
-values.
+contents are kept but are not valid results, and a word being written when
+the core reset falls may change. Both halves of the bridge are cleared
+synchronously. An AXI access that the slave has accepted and not answered
+completes with SLVERR (read data 0) when the bridge clear reaches the fabric,
+unless the core answered it first. The slave raises no ready at a fabric edge
+after ``rst_core_n`` falls, and accepts no new access until four fabric
+cycles after the bridge clear ends. A ready raised before the fall is taken
+at the next edge, and that access completes as above. Configuration registers
+keep their values.
 
 6.3 First access after a reset
 ------------------------------

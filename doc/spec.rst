@@ -24,8 +24,9 @@ or are read over AXI4-Lite on the north edge. The correlator bank and the
 attack detector watch the same samples and drive the timestamp strobe on the
 east edge.
 
-The lane count ``LANES`` is a package parameter (2 or 3) and sets the size of
-the block. Section 11 records how it was chosen.
+The lane count ``LANES`` is 2. It is a package parameter, but the schedule of
+section 6.3 is written for two lanes, so no other value is supported.
+Section 11 records how it was chosen.
 
 2. Units
 ========
@@ -205,7 +206,8 @@ ignored. A run that ends before 2^k samples sets the sticky ``SHORT_TONE``
 status bit and writes nothing. The path is ``iq_ant``. With the average the
 tone unit also records ``iq_chan`` of the completing sample in the channel
 table, which all paths share. A sample with a step index above 71 is ignored
-entirely.
+entirely. A tone sample with a step above 71 does not end a run, and a sample
+with ``iq_tone`` = 0 ends it whatever its step field.
 
 A tone is judged in the cycle in which its 2^k-th valid sample is at the
 pins, and a short run in the cycle in which the sample that ends it is at the
@@ -248,7 +250,8 @@ CORDIC vectoring in units of 2^-16 turn:
 The per-step increment is ``inc = (theta x RECIP) >> 8`` (signed, 2^-24 turn,
 24 bits, arithmetic shift), where ``RECIP`` is 2^16 / (DRIFT_B - DRIFT_A)
 rounded by firmware. ``START`` clears every increment to 0, so a path
-whose increment was not computed since uses 0. ``RECIP`` and ``FDEV`` are
+whose increment was not computed since uses 0. T_A is 0 until the path's
+``DRIFT_A`` tone after ``START`` is averaged. ``RECIP`` and ``FDEV`` are
 unsigned.
 
 5.3 Phasors
@@ -354,7 +357,8 @@ The correlator is armed in the cycle in which the registered ``iq_sync`` is 1
 after being 0. Arming clears the counters, shift registers, scores,
 metrics, ``CROSSED``, ``NO_CROSS`` and ``CROSS_OFFSET``, and the
 discriminator's previous sample. A valid correlator sample in the arming
-cycle is sample 0. While armed, every valid
+cycle is sample 0: at the pins, the sample sampled on the same edge as the
+first ``iq_sync`` = 1. While armed, every valid
 sample with ``iq_tone`` = 0 is a correlator sample, numbered n = 0, 1, 2 ...
 from arming. Sample n belongs to offset o = n mod 8 and is bit
 j = n div 8 of that offset.
@@ -368,12 +372,19 @@ which the register equals ``REF``. The first final score that is at least
 ``THRESHOLD`` crosses. Its offset is latched, ``CROSSED`` is set, and the
 timestamp strobe fires. Later crossings set nothing. When offset 7 has its
 final score the window closes: the correlator disarms, and if nothing crossed
-``NO_CROSS`` is set. Both raise ``CORR_DONE``.
+``NO_CROSS`` is set. The crossing and the close of the window each raise
+``CORR_DONE``.
 
 The timestamp strobe ``ts_strobe`` is high for exactly one core cycle. If the
 sample that completes the crossing offset is sampled at the pins on rising
 edge 0, ``ts_strobe`` is high from rising edge 8 to rising edge 9. The
-latency of 8 cycles is fixed.
+latency of 8 cycles is fixed. A re-arm whose ``iq_sync`` rise is sampled 1 to
+3 cycles after that sample drops the crossing and its strobe; a rise sampled 4
+or more cycles after it leaves the strobe at rising edge 8.
+
+Until the next ``START`` after a core reset the correlator works on a
+configuration copy of 0, and its outputs, ``ts_strobe`` included, have no
+meaning.
 
 5.9 Attack detector
 -------------------
@@ -518,7 +529,7 @@ at most 2,181 + 3 x 2,138 - 3 x 18 x 2^k cycles, about 8,541 at
 ``TONE_LOG2`` = 0, in any order of the paths. The bench's workload is such
 a procedure, with the last tones of the four paths in adjacent slots.
 ``FIGURE path_cycles`` gives the count of its slowest path, and the limit is
-9,000 x 2 / LANES cycles.
+9,000 cycles.
 
 A path uses the half of the path processed two before it, and reaches its
 magnitude phase no earlier than 3,299 cycles after that path's
@@ -576,17 +587,33 @@ Branch                 Units
 ``BRANCH_DRIFT``       drift unit
 =====================  ===========================================================
 
-The core clock also samples both reset ports in flops, without an
-asynchronous clear, and forms from them a registered synchronous clear,
-``bridge_clear``, in one copy for the core and one for each half of the
+Each ``reset_sync`` also forms a synchronous clear by sampling its first
+release register in two flops without a reset. The release register holds a
+reset pulse of any width until two edges after the port rises, so every
+pulse clears in full. The core clock forms ``bridge_clear`` from the clears
+of ``u_rst_core`` and of ``u_rst_fabric_in_core`` (the fabric reset on the
+core clock), in one register copy for the core and one for each half of the
 bridge. It clears both bridge halves, any access waiting in them and every
-flop whose output the other domain reads. The fabric clock samples its own
-reset the same way for the configuration registers. An asynchronous reset
-therefore never changes a flop that feeds the other domain at an untimed
-moment, and every path from the clear to its users is timed. In ``test_mode``
-the domain resets are taken from the reset ports directly. The sampled clears
+flop whose output the fabric reads. The fabric clock's clear of
+``u_rst_fabric`` clears the configuration registers and the AXI slave's
+ready and bridge registers. The core reset also reaches the fabric clock
+through ``u_rst_core_in_fabric``, asserted at once, which only the slave's two
+ready registers read, so that no ready rises at a fabric edge after
+``rst_core_n`` falls.
+
+No register whose output reaches the gate enable or the data of a bridge
+register or of a configuration register has an asynchronous reset: the
+slave's ready and bridge registers, and the core's accept, issue and
+response registers in the sequencer and in load/store. They are cleared by the
+sampled clears or not at all. An asynchronous reset therefore never changes
+a flop that the other domain reads, or the inputs of such a flop, at an
+untimed moment, and every path from a clear to its users is timed. A reset
+port that falls close to a clock edge reaches the two ready registers as data;
+there is one register for each direction and the directions are exclusive, so
+either outcome leaves the pins and the slave in step. In ``test_mode`` the
+domain resets are taken from the reset ports directly. The sampled clears
 have no test-mode bypass, since they reach their users only through scan
-flops. Interface section 5 gives what each reset alone does at the ports.
+flops. Interface section 6 gives what each reset alone does at the ports.
 
 7.3 Modes
 ---------

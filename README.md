@@ -105,7 +105,7 @@ Release 1.2's figures (run 42) are in `runs/signoff_42.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles; 5,139 with the step-71 tones in reverse path order | bench `+test=workload` and `+test=reverse`, run 48 |
+| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 48 |
 | Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 48 |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
@@ -309,8 +309,9 @@ modes: SIGNOFF PASS with 29 checks passed, power 22.888 mW against the
 35 mW goal (`runs/signoff_48.rst`). The rtl check passes on the synthesized and
 the final netlists (`runs/rtl_38.rst`). The revised schedule brings the
 slowest of four paths to 8,541 cycles from its own last tone, and paths are
-processed in the order of their step-71 tones, so a reverse order takes
-5,139 (`runs/schedule_38.rst`). The bits of every bus stand in order on
+processed in the order of their step-71 tones. The reverse run, at
+`TONE_LOG2` = 6 with the last tones 1,152 cycles apart, takes 5,139
+(`runs/schedule_38.rst`). The bits of every bus stand in order on
 their edge (`runs/pins_38.rst`), and the fill holds decap cells
 (`runs/decap_37.rst`). The result and timestamp registers stand beside
 their east pins and the timestamp stages are spaced across the block
