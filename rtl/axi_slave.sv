@@ -255,11 +255,16 @@ module axi_slave
   // ============================================================================
 
   // An access that the bridge clear cut off completes with SLVERR and data 0.
+  // The fabric reset drops the access in service instead, since the master is
+  // reset with the slave: the valid registers are held low while the reset
+  // lasts, and the sampled clear, which outlasts it, gives no answer.
   always_comb begin
     answer      = 1'b0;
     answer_resp = local_resp;
     answer_data = local_data;
-    if (accept) begin
+    if (clear) begin
+      answer = 1'b0;
+    end else if (accept) begin
       answer = local_access;
     end else if (bridge_q) begin
       answer      = bridge_aborted || bridge_resp_valid;
