@@ -368,8 +368,10 @@ of its clock's edges after the port rises.
 ----------------------
 
 The AXI slave and the configuration registers are cleared. Both halves of the
-bridge and any AXI access waiting in the core are cleared synchronously. The
-core goes on with its current procedure on its configuration copy.
+bridge and any AXI access waiting in the core are cleared synchronously. An
+access that the slave has accepted and not answered when ``rst_fabric_n``
+falls gets no response, since the master is reset with the slave. The core
+goes on with its current procedure on its configuration copy.
 ``axi_bvalid``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``, ``axi_bresp`` and
 ``axi_irq`` are low at once, and ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` from the first fabric edge after ``rst_fabric_n`` falls. All

@@ -36,6 +36,10 @@ step "signoff lock,design,bench,coverage,mutants" \
 step "register activity and gate duty bounds" make --no-print-directory activity-report NUM_CORES="$jobs"
 step "every gate held open and closed" make --no-print-directory gate-faults NUM_CORES="$jobs"
 
+# ---- reset pulses, reset crossings and WAIT_HELD ----
+step "reset bench" scripts/reset_bench.sh
+step "reset bench fails with mends undone" scripts/reset_bench_selftest.sh
+
 # ---- four-state reset simulation ----
 step "four-state reset simulation" scripts/xcheck.sh
 step "four-state check fails on a bad input" scripts/xcheck.sh --selftest
