@@ -108,7 +108,7 @@ Release 1.2's figures (run 42) are in `runs/signoff_42.rst`.
 | Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 48 |
 | Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 48 |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
-| Lanes | 2 to 3 | 2 | bench, `FIGURE lanes` |
+| Lanes | 2 to 3 | 2, the count that the schedule is written for | bench, `FIGURE lanes` |
 | Core clock, setup at slow corner | 6.944 ns | met, WNS +0.195 ns (run 42: +0.108 ns) | run 48, sign-off slack check |
 | Recovery and removal | met | met, recovery +0.435 ns at slow, removal +0.333 ns at fast | run 48, sign-off slack check |
 | Hold at fast and typical corners | met | met, +0.039 ns at fast, +0.098 ns at typical (run 42: +0.020, +0.080) | run 48, sign-off slack check |
@@ -193,7 +193,12 @@ It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, runs the workload with every clock gate's duty held to its bound
 (`make activity-report`), holds every gate group open and closed in turn
-(`make gate-faults`), and runs the four-state reset simulation with its
+(`make gate-faults`), runs the reset bench (`tb/reset_tb.sv` by
+`scripts/reset_bench.sh`: reset pulses of 1 to 13 ns, resets in the setup
+window of a bridge or configuration edge, a core reset during back-to-back
+reads, `STATUS.WAIT_HELD` around the held check and `READ_LATCH`) and its
+self-test, which undoes three mends in a copy of the RTL and requires their
+cases to fail, and runs the four-state reset simulation with its
 self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow
 through global placement with the floorplan check and its self-test and the
@@ -227,10 +232,13 @@ only and no optimization.
 signoff/weevil_csre.toml`, and beside it the project's own checks of what
 the command does not judge: the scan shift through all eight chains of the
 final netlist (`scripts/scan_shift.sh`), the four-state reset simulation,
-the floorplan and outline check on the final database, the register
-copies check, and the gate check, which runs every bench run on the RTL and
-on release 1.2's in lockstep and compares every common register after
-every edge (`make gate-check`; it needs the repository's history). After the command it writes the hand-off views from the
+the floorplan and outline check on the final database and the register
+copies check. The gate check (`make gate-check`), which runs every bench
+run on the RTL and on release 1.2's in lockstep and compares every common
+register after every edge, showed that release 1.3's clock gating kept
+release 1.2's function; it passes at commit a2cf667 and needs the
+repository's history. Release 1.4 changes the reset clears and `STATUS` on
+purpose, so `make signoff` no longer runs it. After the command it writes the hand-off views from the
 command's own extraction, and runs the register-file port report and the
 check of the views alone against the command's slack (`make views-check`).
 The views check times the views with the reference register of each port
