@@ -384,11 +384,14 @@ describe it.
 Reset                   Effect                                     Interface
 ======================  =========================================  =========
 ``rst_fabric_n`` alone  AXI slave, configuration registers and     6.1
-                        bridge cleared. Processing goes on with
+                        bridge cleared. An accepted AXI access
+                        gets no response. Processing goes on with
                         its configuration copy.
 ``rst_core_n`` alone    Processing stopped. Core registers,        6.2
                         results-held flags and bridge cleared. An
-                        accepted AXI access ends with SLVERR. The
+                        accepted AXI access ends with SLVERR
+                        unless the core answered it first. No
+                        ready rises after the fall. The
                         configuration is kept.
 both                    All of the above, with the configuration   3.1, 6.1
                         registers at their reset values.           and 6.2

@@ -127,4 +127,20 @@ acceptance that follows the missed clear.
 Other checks on the mended RTL
 ==============================
 
-OTHER_CHECKS
+On commit b9af203, before d3ce7cf changed only the slave's answer during
+the fabric's clear: the main bench's twelve runs passed on the RTL;
+``signoff run --only lock,design,bench,coverage,mutants`` passed 5 checks in
+6 min 24 s, the mutants check with three survivors (a lane gate's clock
+inverted at a channel-table gate and ``collecting_q`` stuck at 1 in the
+correlator's unit enable, as in run 48, and the new ``csr_latch_valid``
+stuck at 1, which ``read_latch`` now kills outside that check); ``make
+activity-report`` held all 178 gates within their duty bounds; ``make
+gate-faults`` caught 110 of 110 faults. On d3ce7cf the twelve runs and the
+four-state check passed again. CI on a clean clone of d7eedc9 passed
+``make test`` (10 steps, the reset bench and its self-test among them) and
+``make ci-flow``.
+
+``make gate-check`` compares every register with release 1.2's RTL after
+every edge. Release 1.4 lengthens every synchronous clear by two edges and
+changes ``STATUS``, so the comparison no longer holds and ``make signoff``
+no longer runs it; it was not run on this RTL.

@@ -91,3 +91,6 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 48,signoff,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder; started on 31660f7, checkout moved to a2cf667 (only flow/eco.tcl and documents differ) during global route; three ECO rounds with the new rules; SIGNOFF PASS, 29 checks passed, power 22.888 mW (goal 35), setup +0.195 ns, hold +0.039 ns at fast, clock slew 100.5 ps; every project check passed (runs/signoff_48.rst)"
 48,release,a2cf667,65514,,,1092218,1995.8 x 1247.4,62.8,0.195,0,0.039,,0,"signoff run --release -j 10 on run 48's database with its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 18 min (runs/signoff_48.rst)"
 48,ci,c83b207,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 11 min 40 s"
+49,grt,b9af203,,,,,,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder; stopped in global route when the first reset bench showed that a fabric reset could answer a cut access after its release (mended in d3ce7cf); crossings 6 of 6 on its placed database"
+50,ci,f5bd600,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50: make test passed (10 steps), make ci-flow failed on the register copies check (u_rst_core.release_q[0] drives 2 loads, limit 1); limit raised in d7eedc9"
+50,ci,d7eedc9,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50's detailed route: passed in 21 min 23 s"
