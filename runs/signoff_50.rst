@@ -1,0 +1,77 @@
+.. ============================================================================
+.. signoff_50.rst : run 50, sign-off of release 1.4
+.. ============================================================================
+
+==========================================
+Run 50: Sign-off of Release 1.4
+==========================================
+
+Run
+===
+
+``make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12`` from an empty build
+folder, 2026-12-24 from 21:12 UTC, one command from the sources to the
+views and the project's checks. It started on commit d3ce7cf, the mended
+RTL of ``runs/resets_50.rst``. At 22:17, during detailed route, its
+checkout moved to commit d7eedc9, which adds the reset bench and its
+self-test, raises one load limit of ``scripts/register_copies.txt`` and
+changes documents. No flow stage reads any of those files; the register
+copies check, run by ``make signoff`` after the flow, reads the list.
+Run 49, the same command on commit b9af203, was stopped in global route
+when the first reset bench found the fault that d3ce7cf mends.
+
+=======================================  ==========  =========
+Stage                                    Ended       Minutes
+=======================================  ==========  =========
+Start                                    21:12       0
+Synthesis and floorplan                  21:15       3
+Placement with its repair                21:33       18
+Clock tree and its repair                21:42       9
+Global route with its repair             21:55       13
+Detailed route with antenna repair       23:05       70
+ECO, first round                         00:10       65
+=======================================  ==========  =========
+
+CI ran on a clean clone beside placement and detailed route (21:50 to
+22:12 and 22:17 to 22:39). Detailed route and the first ECO round each
+routed the design three times, for two rounds of antenna diodes.
+
+ECO
+===
+
+Each round reads the sign-off command's extraction of its input.
+
+=====  =====================  ================================================  ==========
+Round  Input on sign-off's    Repair                                            Nets
+       extraction                                                               routed
+=====  =====================  ================================================  ==========
+1      setup -0.152 ns,       128 row segments beside SRAM sides cut (29        393 of 641
+       hold -0.015 ns         cells), 20 buffers for slew, fan-out and
+                              capacitance, 31 clock buffer twins, 11 trunk
+                              registers and 33 leaf-net buffers for clock
+                              slew, 2 SRAM inputs buffered, 53 fan-out
+                              buffers sized to ``sg13g2_buf_4``
+2      setup +0.141 ns,       6 buffers for slew, fan-out and capacitance, 9    65 of 124
+       hold -0.003 ns         fan-out buffers sized up, 49 hold buffers
+=====  =====================  ================================================  ==========
+
+The first round's hold repair ended with RSZ-0064 (not every hold check
+within its margin); the second round's input shows hold -0.003 ns left.
+
+Result
+======
+
+At this commit the run was in its second ECO round, rerouting after its
+antenna repair. The third round, finishing, the sign-off command, the
+views and the project's checks on its database had not run, so this record
+holds no sign-off figure. ``signoff run --only crossings`` on the placed
+database passed 6 of 6 items (``runs/resets_50.rst``).
+
+Not run
+=======
+
+- The sign-off command on run 50's final database, the release run, the
+  views, ``make rf-ports``, ``make views-check`` and the project's checks
+  on the final netlist and database.
+- ``make power-table`` and ``make tree-report``: no power or clock-tree
+  figure of run 50 was read.

@@ -21,10 +21,37 @@ Each release is named by its commit. Run records are in `runs/`.
 
 | Release | Commit | Layout | `make signoff` | `--release` |
 |---|---|---|---|---|
+| 1.4 | d7eedc9 (RTL and tests) | run 50, not finished | not reached | not run |
 | 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | cd9bdea | run 42 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 | 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
+
+**Release 1.4 is not signed off.** Its RTL and tests are commit d7eedc9,
+and its layout is run 50, which has not finished (`runs/signoff_50.rst`).
+It mends five faults of release 1.3 around the
+resets (`runs/resets_50.rst`): a reset pulse shorter than a clock period
+was missed by the synchronous clears, so the configuration and the bridge
+kept their state while the AXI slave restarted; the slave raised its ready
+for up to two fabric edges after `rst_core_n` fell; registers with an
+asynchronous reset fed the enables and data of the bridge's registers, so
+a reset close to an edge could load part of a request or a response;
+`STATUS.WAIT_HELD` read 1 in every path's held-check slot; and the
+crossing entries of the sign-off configuration misdescribed the reset
+samplers. The reset bench (`tb/reset_tb.sv`) fails on release 1.3's RTL in
+six of its seven cases and passes on release 1.4's. Run 50 is `make
+signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` from an empty build folder.
+It started on commit d3ce7cf; during detailed route its checkout moved to
+d7eedc9, which adds the reset bench, its self-test, a load limit of the
+register copies list and documents, none of which a flow stage reads.
+Run 50's flow ran from the sources through detailed route with no
+global-route overflow and no router violation. Its ECO read setup
+-0.152 ns and hold -0.015 ns on sign-off's extraction of the routed
+database, and +0.141 ns and -0.003 ns after the first round. At this
+commit it was in its second ECO round: its sign-off command, views and
+project checks have not run, so release 1.4 has no sign-off result, and
+the targets below remain release 1.3's. Release 1.3 stays the signed-off
+layout, and its RTL has the faults above.
 
 **Release 1.3 is signed off.** It is commit a2cf667, the layout of run 48
 and the views written from it (`runs/signoff_48.rst`). It recovers power:
@@ -91,7 +118,10 @@ the tone unit's run length and rounding decoded from one register and the
 Booth constant's bit 32 moved to the product, for run 38's rtl check
 (`runs/rtl_38.rst`); and the revised path schedule of review findings 14 to
 18 (`runs/schedule_38.rst`). Releases 1.1 and 1.2 share the RTL; 1.2
-changes the placement regions, the ECO and the project's checks.
+changes the placement regions, the ECO and the project's checks. Release
+1.4 changes the reset clears, the AXI slave's accept and bridge registers,
+the registers that feed the bridge's response, and `STATUS.WAIT_HELD`, for
+the reset bench's cases (`runs/resets_50.rst`).
 
 ## Targets and results
 
@@ -101,7 +131,9 @@ layout figures come from run 48, release 1.3, `make signoff RECORD=1` at 12
 threads from an empty build folder, which built the design from the sources
 to GDS with three ECO rounds, ran the whole sign-off command in its three
 modes and wrote the views (`runs/signoff_48.rst`, `runs/signoff.csv`).
-Release 1.2's figures (run 42) are in `runs/signoff_42.rst`.
+Release 1.2's figures (run 42) are in `runs/signoff_42.rst`. Release 1.4's
+RTL is not in that layout, and its own layout, run 50, has not reached
+sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -330,6 +362,19 @@ the hand-off views load alone in OpenSTA and give sign-off's slack
 
 Open:
 
+- Release 1.4 is not laid out to sign-off. Run 50 had reached its second
+  ECO round at this commit (`runs/signoff_50.rst`); its sign-off command,
+  the release run, the views and the project's checks on its database have
+  not run, and the targets table is release 1.3's.
+- The sign-off mutants check left `csr_latch_valid` stuck at 1 alive on
+  release 1.4's RTL (commit b9af203). The reset bench's `read_latch` case
+  kills it, but the mutants check runs only the main bench.
+- The setup-window cases of the reset bench model the window in a
+  zero-delay simulation, by dropping the reset 0.1 ns before the edge and
+  requiring the bridge registers' enables and data to hold still; no
+  simulation with cell delays and timing checks was run.
+- `make gate-check` is no longer run: it compares with release 1.2's RTL,
+  and release 1.4 changes the reset clears and `STATUS` on purpose.
 - The DRC of the sign-off command ran the kit's rules but not the density
   rules, so metal and active density are not judged. The TopMetal1 straps
   cover about 12% of the block, below the kit's minimum density for that
