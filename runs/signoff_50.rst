@@ -30,6 +30,8 @@ Clock tree and its repair                21:42       9
 Global route with its repair             21:55       13
 Detailed route with antenna repair       23:05       70
 ECO, first round                         00:10       65
+ECO, second round                        01:05       55
+ECO, third round                         01:09       4
 =======================================  ==========  =========
 
 CI ran on a clean clone beside placement and detailed route (21:50 to
@@ -53,17 +55,22 @@ Round  Input on sign-off's    Repair                                            
                               buffers sized to ``sg13g2_buf_4``
 2      setup +0.141 ns,       6 buffers for slew, fan-out and capacitance, 9    65 of 124
        hold -0.003 ns         fan-out buffers sized up, 49 hold buffers
+3      setup +0.292 ns,       none: the input was written unchanged             0
+       hold +0.044 ns
 =====  =====================  ================================================  ==========
 
 The first round's hold repair ended with RSZ-0064 (not every hold check
-within its margin); the second round's input shows hold -0.003 ns left.
+within its margin); the second round's input shows hold -0.003 ns left,
+and the third round's input, on sign-off's extraction, met setup and hold
+at both corners. The second round routed the design three times, for two
+rounds of antenna diodes.
 
 Result
 ======
 
-At this commit the run was in its second ECO round, rerouting after its
-antenna repair. The third round, finishing, the sign-off command, the
-views and the project's checks on its database had not run, so this record
+The ECO ended at 01:09 and finishing began. At this commit the run was
+finishing or in its sign-off command; the command's verdict, the views and
+the project's checks on the final database are not in this record, so it
 holds no sign-off figure. ``signoff run --only crossings`` on the placed
 database passed 6 of 6 items (``runs/resets_50.rst``).
 

@@ -47,10 +47,12 @@ register copies list and documents, none of which a flow stage reads.
 Run 50's flow ran from the sources through detailed route with no
 global-route overflow and no router violation. Its ECO read setup
 -0.152 ns and hold -0.015 ns on sign-off's extraction of the routed
-database, and +0.141 ns and -0.003 ns after the first round. At this
-commit it was in its second ECO round: its sign-off command, views and
-project checks have not run, so release 1.4 has no sign-off result, and
-the targets below remain release 1.3's. Release 1.3 stays the signed-off
+database, +0.141 ns and -0.003 ns after the first round, and +0.292 ns
+and +0.044 ns after the second, so the third round changed nothing. At
+this commit it was finishing or in its sign-off command; the command's
+verdict, the views and the project checks on its database are not in
+this commit, so release 1.4 has no sign-off result, and the targets below
+remain release 1.3's. Release 1.3 stays the signed-off
 layout, and its RTL has the faults above.
 
 **Release 1.3 is signed off.** It is commit a2cf667, the layout of run 48
@@ -362,10 +364,10 @@ the hand-off views load alone in OpenSTA and give sign-off's slack
 
 Open:
 
-- Release 1.4 is not laid out to sign-off. Run 50 had reached its second
-  ECO round at this commit (`runs/signoff_50.rst`); its sign-off command,
-  the release run, the views and the project's checks on its database have
-  not run, and the targets table is release 1.3's.
+- Release 1.4 is not signed off. Run 50 had ended its ECO rounds at this
+  commit (`runs/signoff_50.rst`); the verdict of its sign-off command, the
+  release run, the views and the project's checks on its database are not
+  in this commit, and the targets table is release 1.3's.
 - The sign-off mutants check left `csr_latch_valid` stuck at 1 alive on
   release 1.4's RTL (commit b9af203). The reset bench's `read_latch` case
   kills it, but the mutants check runs only the main bench.
