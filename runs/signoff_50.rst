@@ -68,17 +68,35 @@ rounds of antenna diodes.
 Result
 ======
 
-The ECO ended at 01:09 and finishing began. At this commit the run was
-finishing or in its sign-off command; the command's verdict, the views and
-the project's checks on the final database are not in this record, so it
-holds no sign-off figure. ``signoff run --only crossings`` on the placed
+The ECO ended at 01:09, finishing at about 01:18, and the sign-off
+command began. At this commit the command had not ended, so its verdict,
+the DRC, LVS, power, IR, mutants, gatesim and rtl checks, the views and the
+project's checks on the final database are not in this record. The checks
+that had ended by 01:25 all passed: lock, design, size, placement,
+structure, antenna, equiv, bench (16 of 16), parasitics, electrical (28 of
+28), slack (57 of 57), corners, crossings (6 of 6), grid and coverage;
+frozen and rebuilt were not applicable. The worst slacks of the slack
+check, from its timing reports:
+
+==========================  ============  ============
+Item                        Run 48        Run 50
+==========================  ============  ============
+setup, func, slow           +0.195 ns     +0.292 ns
+hold, func, fast            +0.039 ns     +0.044 ns
+hold, func, typ             +0.098 ns     +0.079 ns
+recovery, func, slow        +0.435 ns     +0.341 ns
+removal, func, fast         +0.333 ns     +0.322 ns
+capture, recovery, slow     +12.413 ns    +12.337 ns
+capture, hold, fast         +0.039 ns     +0.044 ns
+==========================  ============  ============ ``signoff run --only crossings`` on the placed
 database passed 6 of 6 items (``runs/resets_50.rst``).
 
 Not run
 =======
 
-- The sign-off command on run 50's final database, the release run, the
-  views, ``make rf-ports``, ``make views-check`` and the project's checks
-  on the final netlist and database.
+- The end of the sign-off command on run 50's final database (its
+  verdict and the checks named above), the release run, the views, ``make
+  rf-ports``, ``make views-check`` and the project's checks on the final
+  netlist and database.
 - ``make power-table`` and ``make tree-report``: no power or clock-tree
   figure of run 50 was read.

@@ -49,10 +49,13 @@ global-route overflow and no router violation. Its ECO read setup
 -0.152 ns and hold -0.015 ns on sign-off's extraction of the routed
 database, +0.141 ns and -0.003 ns after the first round, and +0.292 ns
 and +0.044 ns after the second, so the third round changed nothing. At
-this commit it was finishing or in its sign-off command; the command's
-verdict, the views and the project checks on its database are not in
-this commit, so release 1.4 has no sign-off result, and the targets below
-remain release 1.3's. Release 1.3 stays the signed-off
+this commit its sign-off command had not ended. The checks that had ended
+all passed, among them bench, equiv, electrical, crossings and slack, with
+setup +0.292 ns, hold +0.044 ns at fast and +0.079 ns at typical, and
+capture hold +0.044 ns. The verdict, DRC, LVS, power, IR, mutants, the
+views and the project checks on its database are not in this commit, so
+release 1.4 has no sign-off result, and the targets below remain release
+1.3's. Release 1.3 stays the signed-off
 layout, and its RTL has the faults above.
 
 **Release 1.3 is signed off.** It is commit a2cf667, the layout of run 48
