@@ -94,4 +94,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 49,grt,b9af203,,,,,,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder; stopped in global route when the first reset bench showed that a fabric reset could answer a cut access after its release (mended in d3ce7cf); crossings 6 of 6 on its placed database"
 50,ci,f5bd600,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50: make test passed (10 steps), make ci-flow failed on the register copies check (u_rst_core.release_q[0] drives 2 loads, limit 1); limit raised in d7eedc9"
 50,ci,d7eedc9,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50's detailed route: passed in 21 min 23 s"
-50,eco,d7eedc9,,,,,,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder, started on d3ce7cf, checkout moved to d7eedc9 (tests, copies list, documents) during detailed route; global route no overflow, detailed route 0 violations (70 min with two antenna rounds); ECO input on sign-off extraction: round 1 setup -0.152 hold -0.015, round 2 setup +0.141 hold -0.003, round 3 setup +0.292 hold +0.044 (written unchanged); ECO ended 01:09; finishing or sign-off command running at this commit, no sign-off figure (runs/signoff_50.rst)"
+50,eco,d7eedc9,,,,,,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder, started on d3ce7cf, checkout moved to d7eedc9 (tests, copies list, documents) during detailed route; global route no overflow, detailed route 0 violations (70 min with two antenna rounds); ECO input on sign-off extraction: round 1 setup -0.152 hold -0.015, round 2 setup +0.141 hold -0.003, round 3 setup +0.292 hold +0.044 (written unchanged); ECO ended 01:09; sign-off command running at this commit: clocks FAILED on clk_core port-register skew 0.5036 ns (limit 0.5) at slow; slack passed (setup +0.292, hold +0.044 fast); other ended checks passed (runs/signoff_50.rst)"

@@ -76,7 +76,15 @@ that had ended by 01:25 all passed: lock, design, size, placement,
 structure, antenna, equiv, bench (16 of 16), parasitics, electrical (28 of
 28), slack (57 of 57), corners, crossings (6 of 6), grid and coverage;
 frozen and rebuilt were not applicable. The worst slacks of the slack
-check, from its timing reports:
+check, from its timing reports, are below. By 01:35 exceptions,
+constrained, sdc, macros, gatesim (24 of 24) and power had also passed,
+and one check had failed: clocks, 23 of 24 items, on the port-register
+skew of ``clk_core`` at the slow corner, 0.5036 ns against at most 0.5 ns
+(run 48: 0.442 ns). Three of 277 port registers are over; the latest is
+``u_proc/u_result_stream/read_pointer_q`` with its clock at 3.389 ns
+against a mean of 2.885 ns. Its cause has not been traced. Run 50 can
+therefore not end SIGNOFF PASS as it stands; the miss needs a repair of
+those registers' clock on the routed database.
 
 ==========================  ============  ============
 Item                        Run 48        Run 50

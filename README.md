@@ -49,8 +49,12 @@ global-route overflow and no router violation. Its ECO read setup
 -0.152 ns and hold -0.015 ns on sign-off's extraction of the routed
 database, +0.141 ns and -0.003 ns after the first round, and +0.292 ns
 and +0.044 ns after the second, so the third round changed nothing. At
-this commit its sign-off command had not ended. The checks that had ended
-all passed, among them bench, equiv, electrical, crossings and slack, with
+this commit its sign-off command had not ended, and one of its checks had
+failed: clocks, on the port-register skew of `clk_core` at the slow corner
+(0.5036 ns against at most 0.5 ns, three of 277 port registers over, the
+latest `u_result_stream/read_pointer_q`; run 48: 0.442 ns), whose cause has
+not been traced. The other checks that had ended passed, among them bench,
+gatesim, equiv, electrical, crossings, power and slack, with
 setup +0.292 ns, hold +0.044 ns at fast and +0.079 ns at typical, and
 capture hold +0.044 ns. The verdict, DRC, LVS, power, IR, mutants, the
 views and the project checks on its database are not in this commit, so
@@ -367,10 +371,12 @@ the hand-off views load alone in OpenSTA and give sign-off's slack
 
 Open:
 
-- Release 1.4 is not signed off. Run 50 had ended its ECO rounds at this
-  commit (`runs/signoff_50.rst`); the verdict of its sign-off command, the
-  release run, the views and the project's checks on its database are not
-  in this commit, and the targets table is release 1.3's.
+- Release 1.4 is not signed off. Run 50's sign-off command failed the
+  clocks check on the port-register skew of `clk_core` (0.5036 ns against
+  0.5 ns at the slow corner) and had not ended at this commit
+  (`runs/signoff_50.rst`); the release run, the views and the project's
+  checks on its database are not in this commit, and the targets table is
+  release 1.3's.
 - The sign-off mutants check left `csr_latch_valid` stuck at 1 alive on
   release 1.4's RTL (commit b9af203). The reset bench's `read_latch` case
   kills it, but the mutants check runs only the main bench.
