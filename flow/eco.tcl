@@ -275,13 +275,129 @@ proc buffer_macro_inputs {block cell} {
   return $made
 }
 
+# ---- port registers late on the clock tree ----------------------------------------------
+# Sign-off holds the clock of every register on a port path to within 0.5 ns
+# of the mean over its clock's registers, at every corner.  In run 50 the
+# result stream's pointer and count registers in the east port box read
+# 0.504 ns over the mean at the slow corner: their leaf buffer
+# (sg13g2_buf_4) and its parent (sg13g2_buf_8) each drive wire from 466 um
+# west of the box, and each took 0.29 ns at a slew of 0.26 ns.  On that
+# database, on sign-off's parasitics, the leaf at sg13g2_buf_8 took 0.058 ns
+# off and the parent at sg13g2_buf_16 another 0.124 ns.  While a port
+# register reads more than AIM over its clock's mean, the buffer nearest to
+# it on its clock path that has a larger size takes the next size, up to
+# DEPTH buffers above the register and COUNT swaps in all.  Clock gates and
+# the tree's root are left alone.  Scan and reset ports are not port paths
+# here: the first are held by case analysis in the mission mode, and the
+# resets are timed by their own bound, with no port budget.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk_core|clk_fabric|rst_core_n|rst_fabric_n|scan_en|test_mode|scan_in(\[\d+\])?)$} $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[regexp {^scan_out(\[\d+\])?$} [get_full_name $port]]} continue
+    lappend outputs $port
+  }
+  set cells [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $cells
+}
+
+# Port registers over AIM: {clock pin excess} items, latest first.
+proc late_port_registers {aim} {
+  set ports [port_registers]
+  set late {}
+  foreach clock [all_clocks] {
+    set sum 0.0
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -rise_clock $clock] {
+      set at [get_property $pin arrival_max_rise]
+      if {![string is double -strict $at]} continue
+      set sum [expr {$sum + $at}]
+      lappend arrivals [list $pin $at]
+    }
+    if {[llength $arrivals] == 0} continue
+    set mean [expr {$sum / [llength $arrivals]}]
+    foreach item $arrivals {
+      lassign $item pin at
+      if {![dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} continue
+      if {$at - $mean > $aim} {
+        lappend late [list [get_name $clock] $pin [expr {$at - $mean}]]
+      }
+    }
+  }
+  return [lsort -real -decreasing -index 2 $late]
+}
+
+# The buffers on PIN's clock path, nearest first, up to DEPTH of them; the
+# walk stops at a clock gate, a port or the tree's root buffer.
+proc clock_path_buffers {pin depth} {
+  set buffers {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {[llength $buffers] < $depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
+    set driver [driver_iterm $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} break
+    if {[string match *_root* [$inst getName]]} break
+    lappend buffers $inst
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $buffers
+}
+
+proc upsize_late_port_clocks {aim depth count} {
+  set swapped 0
+  while {$swapped < $count} {
+    set late [late_port_registers $aim]
+    if {[llength $late] == 0} break
+    set done 0
+    foreach item $late {
+      lassign $item clock pin excess
+      foreach inst [clock_path_buffers $pin $depth] {
+        set next [next_size [$inst getMaster]]
+        if {$next eq ""} continue
+        utl::info FLW 994 [format "%s %+.3f ns over the mean of %s: %s from %s to %s" \
+          [get_full_name $pin] $excess $clock [$inst getName] [[$inst getMaster] getName] [$next getName]]
+        $inst swapMaster $next
+        incr swapped
+        set done 1
+        break
+      }
+      if {$done} break
+    }
+    if {!$done} {
+      lassign [lindex $late 0] clock pin excess
+      utl::warn FLW 995 [format "%d port registers still over %.2f ns, the latest %s %+.3f ns, with no buffer left to size up" \
+        [llength $late] $aim [get_full_name $pin] $excess]
+      break
+    }
+  }
+  utl::info FLW 996 "$swapped clock buffers of late port registers sized up"
+  return $swapped
+}
+
 if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
   utl::error FLW 962 "ECO_SPEF_DIR is not set"
 }
 read_corner_spefs $::env(ECO_SPEF_DIR)
 report_slack "before (sign-off parasitics of the routed database)"
 if {[env_flag ECO_REPORT_ONLY]} {
-  return
+  exit 0
 }
 
 # ---- router markers left in the input ---------------------------------------------
@@ -316,6 +432,8 @@ utl::info FLW 987 "[llength $marker_nets] nets under router markers in $marker_r
 
 # A round with nothing to mend writes its input unchanged, which spares the
 # second round its reroute when the first one closed.
+# The script ends there by exit: a return outside a procedure stopped run
+# 50's third round with an error after it had written its result.
 if {[llength $marker_nets] == 0
     && [sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0
@@ -324,11 +442,12 @@ if {[llength $marker_nets] == 0
     && [llength [trunk_sinks [ord::get_db_block] 0.15]] == 0
     && [llength [slow_leaf_sinks [ord::get_db_block] 0.15]] == 0
     && [lindex [cut_macro_sides [ord::get_db_block] 2.40 1] 0] == 0
+    && [llength [late_port_registers 0.40]] == 0
     && (![env_flag ECO_WIDE_NETS] || [llength [wide_nets [ord::get_db_block] 8]] == 0)} {
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
   close [open $::env(REPORTS_DIR)/${eco_stem}_drc.rpt w]
-  return
+  exit 0
 }
 
 # ---- what the database holds before the repair -------------------------------------
@@ -698,6 +817,7 @@ split_slow_nets $block 8 sg13g2_buf_4
 split_clock_fanout $block 8
 buffer_trunk_sinks $block sg13g2_buf_4
 buffer_slow_leaf_sinks $block sg13g2_buf_4 0.15 80000
+upsize_late_port_clocks 0.40 3 40
 if {[env_flag ECO_WIDE_NETS]} {
   split_wide_nets $block 8 sg13g2_buf_4
 }
