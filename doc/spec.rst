@@ -1063,8 +1063,8 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
 ``flow/eco.tcl`` takes these steps:
 
 1. Writes its input unchanged when the extraction shows no setup, hold,
-   slew, capacitance or fan-out miss and the router's report of the input
-   holds no marker.
+   slew, capacitance or fan-out miss, no port register over the skew aim
+   of step 4 and the router's report of the input holds no marker.
 2. Cuts any row segment whose n-well side faces an SRAM's n-well edge
    closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
    the tone SRAMs the halo left 1.79 um. The floorplan stage cuts these
@@ -1090,7 +1090,15 @@ extraction of it (``signoff run --only parasitics``), one SPEF a corner.
    slew limit on leaf nets, grouped within 80 um, get a buffer at their
    centre, and SRAM inputs over their slew limit a buffer beside the pin
    (run 46). The design repair uses no buffer below sg13g2_buf_4 and no
-   delay cell (run 46).
+   delay cell (run 46). Each register on a port path (every input and
+   output but the clocks, resets and scan ports) whose clock arrives more
+   than 0.40 ns after its clock's mean over all its registers gets the
+   buffer nearest to it on its clock path, within three buffers of the
+   register, at the next larger size, one at a time until none is over.
+   Sign-off holds these registers to 0.5 ns of the mean; in run 50 the
+   result stream's pointer and count registers read 0.504 ns at the slow
+   corner, behind a leaf and a branch buffer that each drove wire from
+   466 um west of the east port box.
 5. Sizes every sg13g2_buf_1 or _2 other than a hold buffer on the worst
    200 paths within 0.3 ns of the setup limit to sg13g2_buf_4 (run 46),
    then repairs setup and hold with the flow's margins (0.10 and 0.05 ns).

@@ -31,7 +31,7 @@ Global route with its repair             21:55       13
 Detailed route with antenna repair       23:05       70
 ECO, first round                         00:10       65
 ECO, second round                        01:05       55
-ECO, third round                         01:09       4
+ECO, third round (stopped on an error)   01:09       4
 =======================================  ==========  =========
 
 CI ran on a clean clone beside placement and detailed route (21:50 to
@@ -55,8 +55,8 @@ Round  Input on sign-off's    Repair                                            
                               buffers sized to ``sg13g2_buf_4``
 2      setup +0.141 ns,       6 buffers for slew, fan-out and capacitance, 9    65 of 124
        hold -0.003 ns         fan-out buffers sized up, 49 hold buffers
-3      setup +0.292 ns,       none: the input was written unchanged             0
-       hold +0.044 ns
+3      setup +0.292 ns,       none: the input was written unchanged, and the    0
+       hold +0.044 ns         script then stopped on an error (below)
 =====  =====================  ================================================  ==========
 
 The first round's hold repair ended with RSZ-0064 (not every hold check
@@ -64,6 +64,14 @@ within its margin); the second round's input shows hold -0.003 ns left,
 and the third round's input, on sign-off's extraction, met setup and hold
 at both corners. The second round routed the design three times, for two
 rounds of antenna diodes.
+
+The third round wrote its output and then stopped with the Tcl error
+'invoked "return" outside of a proc' at the end of its branch for a round
+with nothing to mend, which no earlier run had reached. ``make eco`` then
+finished from the second round's database, which is the same layout, and
+wrote ``eco.failed``, so ``make signoff`` would have ended in failure
+whatever the sign-off command found. That branch ends by ``exit 0`` since
+commit bc9d33b.
 
 Result
 ======
@@ -82,9 +90,21 @@ and one check had failed: clocks, 23 of 24 items, on the port-register
 skew of ``clk_core`` at the slow corner, 0.5036 ns against at most 0.5 ns
 (run 48: 0.442 ns). Three of 277 port registers are over; the latest is
 ``u_proc/u_result_stream/read_pointer_q`` with its clock at 3.389 ns
-against a mean of 2.885 ns. Its cause has not been traced. Run 50 can
-therefore not end SIGNOFF PASS as it stands; the miss needs a repair of
-those registers' clock on the routed database.
+against a mean of 2.885 ns. Run 50 can therefore not end SIGNOFF PASS as
+it stands.
+
+Cause, traced afterwards on the second round's database with the third
+round's sign-off extraction (OpenROAD, both corners loaded, so the
+figures read about 5% above sign-off's): the result stream's pointer,
+count and last-line registers sit in the east port box at x = 1,975 um
+behind leaf buffer ``clkbuf_leaf_151`` (``sg13g2_buf_4``, 7 loads), whose
+parent ``clkbuf_5_21__f`` (``sg13g2_buf_8``) stands at x = 1,512 um and
+drives six loads up to 466 um away. Each of the two stages took 0.29 ns
+at an input slew of 0.26 ns, where the tree's other leaves take about
+0.2 ns. Sized up on that database, the leaf to ``sg13g2_buf_8`` took
+0.058 ns off those registers and the parent to ``sg13g2_buf_16`` another
+0.124 ns; the ECO rule of bc9d33b (specification section 11.4) sizes up
+such buffers, and run 51 carries it.
 
 ==========================  ============  ============
 Item                        Run 48        Run 50
