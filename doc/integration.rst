@@ -17,18 +17,21 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-Release 1.3 (commit a2cf667, run 48) keeps release 1.2's ports, outline,
-floorplan and SRAM places, and gates the clocks of most registers inside
-the block. Run 48 ended SIGNOFF PASS; its power on the workload of section
-8 is 22.888 mW at the slow corner (9.72 mW in the clock network), its
-static drop 0.053%, its setup slack +0.195 ns and hold +0.039 ns, and it
-tolerates ``clk_fabric`` from 0.054 ns early to 0.858 ns late against
-``clk_core`` (``runs/signoff_48.rst``). The scan capture mode (``scan_en``
-0, ``test_mode`` 1, both clocks at 40 ns) is timed in release 1.3 and met
-setup, hold and recovery at every corner. The clock arrival at the port
-registers was not measured again on run 48 (``make clock-report`` stops on
-its gated registers), and the other figures of these notes were not
-measured again on it either.
+Release 1.4 (commit bc9d33b, run 51) keeps release 1.3's ports, outline,
+floorplan, SRAM places and clock gating, and changes the reset clears and
+the AXI slave as interface sections 6.1 and 6.2 describe. Run 51 ended
+SIGNOFF PASS; its power on the workload of section 8 is 22.821 mW at the
+slow corner (9.68 mW in the clock network), its static drop 0.068%, its
+setup slack +0.290 ns and hold +0.044 ns, its port-register skew of
+``clk_core`` 0.361 ns at the slow corner, and it tolerates ``clk_fabric``
+from 0.080 ns early to 0.977 ns late against ``clk_core`` (``make
+clock-offset``, ``runs/signoff_51.rst``). The scan capture mode
+(``scan_en`` 0, ``test_mode`` 1, both clocks at 40 ns) is timed and met
+setup, hold and recovery at every corner. Release 1.3 (commit a2cf667, run
+48) read 22.888 mW, setup +0.195 ns and hold +0.039 ns. The clock arrival
+at the port registers was not measured with ``make clock-report`` on runs
+48 and 51 (it stops on release 1.3's gated registers), and the other
+figures of these notes were not measured again on them.
 
 The figures below come from run 42, the layout of release 1.2
 at commit cd9bdea: the flow from the sources to GDS, the whole sign-off

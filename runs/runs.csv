@@ -95,3 +95,6 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 50,ci,f5bd600,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50: make test passed (10 steps), make ci-flow failed on the register copies check (u_rst_core.release_q[0] drives 2 loads, limit 1); limit raised in d7eedc9"
 50,ci,d7eedc9,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 50's detailed route: passed in 21 min 23 s"
 50,eco,d7eedc9,,,,,,,,,,,,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 from an empty build folder, started on d3ce7cf, checkout moved to d7eedc9 (tests, copies list, documents) during detailed route; global route no overflow, detailed route 0 violations (70 min with two antenna rounds); ECO input on sign-off extraction: round 1 setup -0.152 hold -0.015, round 2 setup +0.141 hold -0.003, round 3 setup +0.292 hold +0.044 (written unchanged); ECO ended 01:09; sign-off command running at this commit: clocks FAILED on clk_core port-register skew 0.5036 ns (limit 0.5) at slow; slack passed (setup +0.292, hold +0.044 fast); other ended checks passed (runs/signoff_50.rst)"
+50,signoff,d7eedc9,,,,,,,,,,,0,"signoff run --only drc,lvs,ir,goals,rtl,mutants -j 3 on run 50's final database: drc 0 items, lvs, ir 0.068%, rtl, mutants (29/30, 18/20) passed; goals failed for want of figures that --only left out (runs/signoff_50.rst)"
+51,ci,3496a9f,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 51's third ECO round: passed in 19 min 15 s"
+51,signoff,bc9d33b,65648,,,1096565,1995.8 x 1247.4,63.0,0.290,0,0.044,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 on bc9d33b in a copy of run 50's build folder (stages to detailed route kept by content stamps); three ECO rounds with the port-register clock rule (6 clock buffers sized up); SIGNOFF PASS, 29 checks passed, port-register skew 0.361 ns at slow (run 50: 0.504), power 22.821 mW, setup +0.290 ns, hold +0.044 ns at fast; every project check passed (runs/signoff_51.rst)"

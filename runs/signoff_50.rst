@@ -119,12 +119,22 @@ capture, hold, fast         +0.039 ns     +0.044 ns
 ==========================  ============  ============ ``signoff run --only crossings`` on the placed
 database passed 6 of 6 items (``runs/resets_50.rst``).
 
+Later checks
+============
+
+``signoff run --only drc,lvs,ir,goals,rtl,mutants -j 3`` on run 50's
+final database, beside run 51's first two ECO rounds: drc (0 items, density
+not checked), lvs (12 of 12), ir (0.068%), rtl (6 of 6) and mutants (29 of
+30 and 18 of 20 caught; survivors as in run 51) passed; goals failed only
+because ``--only`` left out the checks that measure its figures. Run 51
+replaces run 50 as release 1.4's layout (``runs/signoff_51.rst``).
+
 Not run
 =======
 
-- The end of the sign-off command on run 50's final database (its
-  verdict and the checks named above), the release run, the views, ``make
-  rf-ports``, ``make views-check`` and the project's checks on the final
-  netlist and database.
+- The end of the sign-off command on run 50's final database as one
+  command (its verdict), the release run, the views, ``make rf-ports``,
+  ``make views-check`` and the project's checks on the final netlist and
+  database.
 - ``make power-table`` and ``make tree-report``: no power or clock-tree
   figure of run 50 was read.
