@@ -96,6 +96,16 @@ placed cells                                  65,514        65,648
 utilization with the SRAMs                    62.8%         63.0%
 ============================================  ============  ============
 
+The release run, ``signoff run signoff/weevil_csre.toml --release -j 10``
+on run 51's database from 06:00 to 06:54 (DRC 1,506 s), ended **SIGNOFF
+PASS** with 30 checks passed, record 21 of 21 against ``runs/signoff.csv``.
+
+``make clock-offset`` on the final database with the views' SPEFs:
+``clk_fabric`` may arrive from 0.080 ns early (hold into the sequencer's
+configuration copy at the fast corner) to 0.977 ns late (hold of the
+bridge's response into the read latch at the fast corner) against
+``clk_core``; run 48: 0.054 and 0.858 ns.
+
 Port-register skew by corner (``clk_core``, limit 0.5 ns): 0.361 ns at
 slow (latest ``u_bist/wen_q``), 0.198 ns at typical and 0.126 ns at fast
 (latest ``u_result_stream/read_pointer_q``); ``clk_fabric`` at most

@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Layout of release 1.3 (run 48), Metal2 to Metal5](runs/final.png)
+![Layout of release 1.4 (run 51), Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -21,48 +21,48 @@ Each release is named by its commit. Run records are in `runs/`.
 
 | Release | Commit | Layout | `make signoff` | `--release` |
 |---|---|---|---|---|
-| 1.4 | d7eedc9 (RTL and tests) | run 50, not finished | not reached | not run |
+| 1.4 | bc9d33b | run 51 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.2 | cd9bdea | run 42 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 | 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
 
-**Release 1.4 is not signed off.** Its RTL and tests are commit d7eedc9,
-and its layout is run 50, which has not finished (`runs/signoff_50.rst`).
-It mends five faults of release 1.3 around the
-resets (`runs/resets_50.rst`): a reset pulse shorter than a clock period
-was missed by the synchronous clears, so the configuration and the bridge
-kept their state while the AXI slave restarted; the slave raised its ready
-for up to two fabric edges after `rst_core_n` fell; registers with an
-asynchronous reset fed the enables and data of the bridge's registers, so
-a reset close to an edge could load part of a request or a response;
-`STATUS.WAIT_HELD` read 1 in every path's held-check slot; and the
-crossing entries of the sign-off configuration misdescribed the reset
-samplers. The reset bench (`tb/reset_tb.sv`) fails on release 1.3's RTL in
-six of its seven cases and passes on release 1.4's. Run 50 is `make
-signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` from an empty build folder.
-It started on commit d3ce7cf; during detailed route its checkout moved to
-d7eedc9, which adds the reset bench, its self-test, a load limit of the
-register copies list and documents, none of which a flow stage reads.
-Run 50's flow ran from the sources through detailed route with no
-global-route overflow and no router violation. Its ECO read setup
--0.152 ns and hold -0.015 ns on sign-off's extraction of the routed
-database, +0.141 ns and -0.003 ns after the first round, and +0.292 ns
-and +0.044 ns after the second, so the third round changed nothing. At
-this commit its sign-off command had not ended, and one of its checks had
-failed: clocks, on the port-register skew of `clk_core` at the slow corner
-(0.5036 ns against at most 0.5 ns, three of 277 port registers over, the
-latest `u_result_stream/read_pointer_q`; run 48: 0.442 ns), whose cause has
-not been traced. The other checks that had ended passed, among them bench,
-gatesim, equiv, electrical, crossings, power and slack, with
-setup +0.292 ns, hold +0.044 ns at fast and +0.079 ns at typical, and
-capture hold +0.044 ns. The verdict, DRC, LVS, power, IR, mutants, the
-views and the project checks on its database are not in this commit, so
-release 1.4 has no sign-off result, and the targets below remain release
-1.3's. Release 1.3 stays the signed-off
-layout, and its RTL has the faults above.
+**Release 1.4 is signed off.** It is commit bc9d33b, the layout of run 51
+and the views written from it (`runs/signoff_51.rst`). It mends five
+faults of release 1.3 around the resets (`runs/resets_50.rst`): a reset
+pulse shorter than a clock period was missed by the synchronous clears, so
+the configuration and the bridge kept their state while the AXI slave
+restarted; the slave raised its ready for up to two fabric edges after
+`rst_core_n` fell; registers with an asynchronous reset fed the enables
+and data of the bridge's registers, so a reset close to an edge could load
+part of a request or a response; `STATUS.WAIT_HELD` read 1 in every path's
+held-check slot; and the crossing entries of the sign-off configuration
+misdescribed the reset samplers. The reset bench (`tb/reset_tb.sv`) fails
+on release 1.3's RTL in six of its seven cases and passes on release
+1.4's.
 
-**Release 1.3 is signed off.** It is commit a2cf667, the layout of run 48
+Run 51 is `make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` on bc9d33b
+in a copy of run 50's build folder. Every stage is stamped with a hash of
+its inputs' content, so the stages from synthesis to detailed route are run
+50's, made from an empty folder at 12 threads on files equal to bc9d33b's;
+the ECO, finishing, the sign-off command, the views and the project's
+checks ran on bc9d33b. It ended SIGNOFF PASS with 29 checks passed and
+`signoff/pending` empty, every project check passed, and the release run
+on its database ended SIGNOFF PASS with 30 checks passed, record 21 of 21. A run of bc9d33b from an empty
+folder in one piece has not been made.
+
+Run 50, the first layout of release 1.4's RTL (`runs/signoff_50.rst`),
+failed the sign-off clocks check: the result stream's registers in the east
+port box had their clock 0.504 ns after `clk_core`'s mean at the slow
+corner, against at most 0.5 ns, behind a leaf and a branch buffer that
+each drove wire from 466 um west of the box. The ECO now sizes up the
+clock buffers of every port register more than 0.40 ns after its clock's
+mean (specification section 11.4), and run 51 reads 0.361 ns. Run 50's
+third ECO round also stopped on a script error in its branch for a round
+with nothing to mend; that branch now ends by `exit 0`.
+
+**Release 1.3 is signed off**, and its RTL has the reset faults that
+release 1.4 mends. It is commit a2cf667, the layout of run 48
 and the views written from it (`runs/signoff_48.rst`). It recovers power:
 on release 1.2's four-path workload 94% of the 58.3 mW went into the clock
 tree and the flops' clock pins (run 43, `runs/power_43.rst`). Release 1.3
@@ -136,83 +136,83 @@ the reset bench's cases (`runs/resets_50.rst`).
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 48, release 1.3, `make signoff RECORD=1` at 12
-threads from an empty build folder, which built the design from the sources
-to GDS with three ECO rounds, ran the whole sign-off command in its three
-modes and wrote the views (`runs/signoff_48.rst`, `runs/signoff.csv`).
-Release 1.2's figures (run 42) are in `runs/signoff_42.rst`. Release 1.4's
-RTL is not in that layout, and its own layout, run 50, has not reached
-sign-off.
+layout figures come from run 51, release 1.4, `make signoff RECORD=1` at 12
+threads, whose stages to detailed route are run 50's from an empty build
+folder; it ran three ECO rounds, the whole sign-off command in its three
+modes and wrote the views (`runs/signoff_51.rst`, `runs/signoff.csv`).
+Release 1.3's figures (run 48) are in `runs/signoff_48.rst` and release
+1.2's (run 42) in `runs/signoff_42.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 48 |
-| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 48 |
+| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 51 |
+| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 51 |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2, the count that the schedule is written for | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.195 ns (run 42: +0.108 ns) | run 48, sign-off slack check |
-| Recovery and removal | met | met, recovery +0.435 ns at slow, removal +0.333 ns at fast | run 48, sign-off slack check |
-| Hold at fast and typical corners | met | met, +0.039 ns at fast, +0.098 ns at typical (run 42: +0.020, +0.080) | run 48, sign-off slack check |
-| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.413 ns at slow, hold +0.039 ns at fast, recovery +12.413 ns | run 48, sign-off slack check, mode `capture` |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 48, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.442 ns at slow (limit 0.5; run 42: 0.132) | run 48, sign-off |
-| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 100.5 ps at typical (limit 150) | run 48, sign-off electrical and clocks checks |
-| Fan-out limit of 8 | met | met, no pin over in any mode | run 48, sign-off electrical check |
-| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 48, floorplan check |
-| Timestamp stages | none over half the block's width (1,018 um) | spans of 118, 69, 835 and 143 um | run 48, floorplan check |
-| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 48, sign-off goals |
-| Core utilization, final database | no limit; reported | 62.8% with the SRAMs (run 42: 65.6%) | run 48, sign-off |
-| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.888 mW at the slow corner, 9.72 mW of it in the clock network (run 42: 58.28 and 30.60 mW) | run 48, sign-off power check |
-| Static IR drop | 3% per rail | 0.053% (run 42: VDD 0.094%) | run 48, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,514 | run 48, sign-off |
+| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.290 ns (run 48: +0.195 ns) | run 51, sign-off slack check |
+| Recovery and removal | met | met, recovery +0.341 ns at slow, removal +0.322 ns at fast | run 51, sign-off slack check |
+| Hold at fast and typical corners | met | met, +0.044 ns at fast, +0.079 ns at typical (run 48: +0.039, +0.098) | run 51, sign-off slack check |
+| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.334 ns at slow, hold +0.044 ns at fast, recovery +12.334 ns | run 51, sign-off slack check, mode `capture` |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 51, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.361 ns at slow (limit 0.5; run 48: 0.442, run 50: 0.504) | run 51, sign-off |
+| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 88.4 ps at typical (limit 150) | run 51, sign-off electrical and clocks checks |
+| Fan-out limit of 8 | met | met, no pin over in any mode | run 51, sign-off electrical check |
+| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 51, floorplan check |
+| Timestamp stages | none over half the block's width (1,018 um) | spans of 117, 157, 744 and 114 um | run 51, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 51, sign-off goals |
+| Core utilization, final database | no limit; reported | 63.0% with the SRAMs (run 48: 62.8%) | run 51, sign-off |
+| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.821 mW at the slow corner, 9.68 mW of it in the clock network (run 48: 22.888 and 9.72 mW) | run 51, sign-off power check |
+| Static IR drop | 3% per rail | 0.068% (run 48: 0.053%) | run 51, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,648 | run 51, sign-off |
 
 Power by part, by `make power-table` on sign-off's `power/instances.tsv`
 (run 43 is release 1.2's design rebuilt, `runs/power_43.rst`; run 48 is
-release 1.3, `runs/power_48.txt`):
+release 1.3, `runs/power_48.txt`; run 51 is release 1.4,
+`runs/power_51.txt`):
 
-| Part | Before, run 43 | After, run 48 |
-|---|---|---|
-| clock buffers and inverters | 30.40 mW (2,820 cells, 2,444 `sg13g2_buf_16`) | 9.40 mW (2,732 cells, 2 `sg13g2_buf_16`, 2,215 `_8`, 515 `_4`) |
-| flops and latches | 24.02 mW | 9.55 mW |
-| logic | 2.93 mW | 2.90 mW |
-| SRAMs | 0.70 mW | 0.70 mW |
-| clock gates | 0.20 mW (110) | 0.32 mW (178) |
-| total | 58.26 mW | 22.89 mW |
+| Part | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 |
+|---|---|---|---|
+| clock buffers and inverters | 30.40 mW (2,820 cells, 2,444 `sg13g2_buf_16`) | 9.40 mW (2,732 cells, 2 `sg13g2_buf_16`, 2,215 `_8`, 515 `_4`) | 9.37 mW (2,739 cells) |
+| flops and latches | 24.02 mW | 9.55 mW | 9.55 mW |
+| logic | 2.93 mW | 2.90 mW | 2.88 mW |
+| SRAMs | 0.70 mW | 0.70 mW | 0.70 mW |
+| clock gates | 0.20 mW (110) | 0.32 mW (178) | 0.32 mW (178) |
+| total | 58.26 mW | 22.89 mW | 22.82 mW |
 
 Clock figures at the slow corner with sign-off's extraction (`make
 tree-report`):
 
-| Figure | Before, run 43 | After, run 48 |
-|---|---|---|
-| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink |
-| tree power a sink | 3.65 uW | 1.15 uW |
-| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 |
-| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns |
-| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns |
-| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps |
+| Figure | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 |
+|---|---|---|---|
+| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink | 78,500 um, 9.3 um a sink |
+| tree power a sink | 3.65 uW | 1.15 uW | 1.15 uW |
+| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 | 7,325 of 8,422 |
+| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns | 2.478 / 3.006 / 3.630 ns |
+| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns | 0.361 ns |
+| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps | 88.4 ps |
 
 The plan's own aims for the tree, insertion under 2.0 ns and skew under
 0.35 ns, are not reached: the gated branches are deeper than the free ones,
 and the tree builder pads the free registers to them.
 
-The block is signed off. Run 48 ended SIGNOFF PASS: 29 checks passed and
+The block is signed off. Run 51 ended SIGNOFF PASS: 29 checks passed and
 `signoff/pending` is empty. The release run on its database ended
-SIGNOFF PASS with 30 checks passed (section Releases). The project's own
-checks passed on the final netlist and database (`runs/signoff_48.rst`).
+SIGNOFF PASS with 30 checks passed, record 21 of 21 (section Releases). The project's own checks passed on
+the final netlist and database (`runs/signoff_51.rst`).
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 48's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
+run 51's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
 by `make signoff`), is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | +0.395 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | +0.775 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | +1.145 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | +0.668 ns |
-| store port `store_q` | 64 | +0.410 ns |
-| load port `load_q` | 32 | +2.005 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +3.580 ns |
+| read port 0, lane 0 `rd_a_q` | 32 | +0.915 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | +1.001 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | +1.382 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | +0.897 ns |
+| store port `store_q` | 64 | +0.916 ns |
+| load port `load_q` | 32 | +2.090 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +3.562 ns |
 
 ## Tools
 
@@ -250,7 +250,8 @@ legality and the supply grid to the detailed placement and says so. CI took
 on an otherwise idle machine, and 10 minutes 30 seconds on commit cd9bdea
 beside run 42's sign-off command and a release run, and 12 minutes 14
 seconds on commit fd2ec25, with the gate duty and gate fault checks, beside
-other runs. With the flow through the full placement it had
+other runs. With the reset bench it took 19 minutes 15 seconds on commit
+3496a9f beside run 51's third ECO round. With the flow through the full placement it had
 taken 23.8 and 36.9 minutes.
 
 CI failed once, on commit 2567972, in the mutants check's run with no
@@ -285,7 +286,11 @@ check of the views alone against the command's slack (`make views-check`).
 The views check times the views with the reference register of each port
 budget that sign-off chose at that corner, since the hand-off SDC takes one
 register for every corner, and shows the views as delivered beside it.
-It runs outside CI. Run 48 took 3 hours from an empty folder to the end of the views check at 12 threads: synthesis to global route 37 minutes, detailed route 36, three ECO rounds 66, finishing 5, the sign-off command 35 (DRC 1,736 s) (`runs/signoff_48.rst`). Run 42 took 4 hours 25 minutes from an empty folder to
+It runs outside CI. Run 51 took 3 hours 28 minutes from run 50's detailed
+route to the end of the views check at 12 threads: three ECO rounds 124
+minutes, finishing 10, the sign-off command 70 (DRC 3,601 s) and the views
+and checks 4 (`runs/signoff_51.rst`); run 50 had taken 1 hour 53 minutes
+from an empty folder to the end of detailed route. Run 48 took 3 hours from an empty folder to the end of the views check at 12 threads: synthesis to global route 37 minutes, detailed route 36, three ECO rounds 66, finishing 5, the sign-off command 35 (DRC 1,736 s) (`runs/signoff_48.rst`). Run 42 took 4 hours 25 minutes from an empty folder to
 the end of the views check at 12 threads, with a stop of 22 minutes after
 the second ECO round: synthesis to global route 17 minutes, detailed route
 87 (two router markers held it), three ECO rounds 64, finishing 6 each
@@ -352,10 +357,11 @@ Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
 sources to GDS, the clock gating and the planned clock tree of release 1.3,
-and the scan capture mode. Run 48 built the design from the sources to GDS
+and the scan capture mode, and release 1.4's reset mends. Run 51 (with run
+50's stages to detailed route) built the design from the sources to GDS
 with three ECO rounds and ran the whole sign-off command in its three
-modes: SIGNOFF PASS with 29 checks passed, power 22.888 mW against the
-35 mW goal (`runs/signoff_48.rst`). The rtl check passes on the synthesized and
+modes: SIGNOFF PASS with 29 checks passed, power 22.821 mW against the
+35 mW goal (`runs/signoff_51.rst`). The rtl check passes on the synthesized and
 the final netlists (`runs/rtl_38.rst`). The revised schedule brings the
 slowest of four paths to 8,541 cycles from its own last tone, and paths are
 processed in the order of their step-71 tones. The reverse run, at
@@ -371,14 +377,12 @@ the hand-off views load alone in OpenSTA and give sign-off's slack
 
 Open:
 
-- Release 1.4 is not signed off. Run 50's sign-off command failed the
-  clocks check on the port-register skew of `clk_core` (0.5036 ns against
-  0.5 ns at the slow corner) and had not ended at this commit
-  (`runs/signoff_50.rst`); the release run, the views and the project's
-  checks on its database are not in this commit, and the targets table is
-  release 1.3's.
-- The sign-off mutants check left `csr_latch_valid` stuck at 1 alive on
-  release 1.4's RTL (commit b9af203). The reset bench's `read_latch` case
+- Run 51 took its stages up to detailed route from run 50 by their
+  content stamps (run 50 started on d3ce7cf and its checkout moved to
+  d7eedc9 during detailed route; neither move changed a stage's input). A
+  `make signoff` from an empty folder on bc9d33b in one piece has not run.
+- The sign-off mutants check leaves `csr_latch_valid` stuck at 1 alive on
+  release 1.4's RTL (commit b9af203 and run 51). The reset bench's `read_latch` case
   kills it, but the mutants check runs only the main bench.
 - The setup-window cases of the reset bench model the window in a
   zero-delay simulation, by dropping the reset 0.1 ns before the edge and
@@ -390,39 +394,38 @@ Open:
   rules, so metal and active density are not judged. The TopMetal1 straps
   cover about 12% of the block, below the kit's minimum density for that
   layer, which the chip's fill must make up.
-- Run 48's checkout moved from 31660f7 to a2cf667 during its global route;
-  the later commit changes only `flow/eco.tcl` and documents, which no
-  stage before the ECO reads. A `make signoff` from an empty folder on
-  a2cf667 with no such move has not run.
 - The clock tree misses the plan's own aims (insertion under 2.0 ns and
   skew under 0.35 ns at the slow corner): `clk_core` reaches its sinks in
-  2.635 to 4.301 ns, and the port-register skew is 0.442 ns against
-  sign-off's 0.5 ns (run 48).
-- `make clock-report` stops on release 1.3's database: a gated register's
+  2.478 to 3.630 ns, and the port-register skew is 0.361 ns against
+  sign-off's 0.5 ns after the ECO sized up six clock buffers of late port
+  registers (run 51).
+- `make clock-report` stops on release 1.3's database (not tried on
+  release 1.4's): a gated register's
   clock arrives 3.93 ns after the edge at the slow corner, after half the
   period, which the report takes as an error. `make tree-report` gives the
   insertion delays instead, and the integration notes' clock table stays
   run 42's.
 - Mutants of the gated RTL survive sign-off's draw: a lane gate's clock
-  inverted where it meets a channel-table gate (runs 46 and 48), the
-  correlator's `collecting_q` stuck at 1 in its unit gate's enable (runs 46
-  and 48), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
+  inverted where it meets a channel-table gate (runs 46, 48 and 51), the
+  correlator's `collecting_q` stuck at 1 in its unit gate's enable (runs 46,
+  48 and 51), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
   open a gate in more cycles; the gate duty check of `make test` bounds
   those gates, but the mutants check does not run it.
 - The AXI, BIST and scan outputs come from registers that the placer puts
-  beside their logic, not beside their pins: up to 331 um (`axi_rdata`),
-  805 um (`bist_dout`) and 1,348 um (`scan_out`) in run 48 (run 42: 438,
-  998 and 1,275 um). They meet
+  beside their logic, not beside their pins: up to 361.5 um (`axi_rdata`),
+  709.8 um (`bist_dout`) and 1,367.6 um (`scan_out`) in run 51 (run 48:
+  331, 805 and 1,348 um). They meet
   their port budgets, but the plan puts every output register beside its
   pin.
 - The hand-off SDC counts every port budget from one register for each
   clock, chosen over all corners, where sign-off chooses one at each
-  corner. In run 48 the views as delivered read every hold figure as
-  sign-off did and setup within 1 ps (run 42: hold within 2.2 ps,
-  optimistic at the fast corner; `make views-check`).
-- The clock ports tolerate `clk_fabric` from 0.054 ns early to 0.858 ns
-  late against `clk_core` on run 48's database at the three corners
-  (`make clock-offset`; run 42: 0.071 and 0.828 ns). The early limit is a
+  corner. The views check passed on run 51 in its nine sessions; in run 48
+  the views as delivered read every hold figure as sign-off did and setup
+  within 1 ps (run 42: hold within 2.2 ps, optimistic at the fast corner;
+  `make views-check`).
+- The clock ports tolerate `clk_fabric` from 0.080 ns early to 0.977 ns
+  late against `clk_core` on run 51's database at the three corners
+  (`make clock-offset`; run 48: 0.054 and 0.858 ns). The early limit is a
   hold path into the sequencer's configuration copy at the fast corner and
   is thin.
 - The path-latency margin is 459 cycles. It holds when firmware releases a
