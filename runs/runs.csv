@@ -99,3 +99,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 51,ci,3496a9f,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 51's third ECO round: passed in 19 min 15 s"
 51,signoff,bc9d33b,65648,,,1096565,1995.8 x 1247.4,63.0,0.290,0,0.044,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 on bc9d33b in a copy of run 50's build folder (stages to detailed route kept by content stamps); three ECO rounds with the port-register clock rule (6 clock buffers sized up); SIGNOFF PASS, 29 checks passed, port-register skew 0.361 ns at slow (run 50: 0.504), power 22.821 mW, setup +0.290 ns, hold +0.044 ns at fast; every project check passed (runs/signoff_51.rst)"
 51,release,bc9d33b,65648,,,1096565,1995.8 x 1247.4,63.0,0.290,0,0.044,,0,"signoff run --release -j 10 on run 51's database with its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 54 min (runs/signoff_51.rst)"
+51,ci,86c2661,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 18 min 0 s"
