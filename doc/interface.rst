@@ -370,8 +370,13 @@ of its clock's edges after the port rises.
 The AXI slave and the configuration registers are cleared. Both halves of the
 bridge and any AXI access waiting in the core are cleared synchronously. An
 access that the slave has accepted and not answered when ``rst_fabric_n``
-falls gets no response, since the master is reset with the slave. The core
-goes on with its current procedure on its configuration copy.
+falls gets no response, since the master is reset with the slave. An access
+whose ready is high but whose handshake has not taken place when
+``rst_fabric_n`` falls is not transferred, because the master drops its
+valids at the fall. It never reaches the core, and a configuration register
+that it addresses is cleared with the others. An access handshaken before
+the fall may still take effect in the core. The core goes on with its
+current procedure on its configuration copy.
 ``axi_bvalid``, ``axi_rvalid``, ``axi_rdata``, ``axi_rresp``, ``axi_bresp`` and
 ``axi_irq`` are low at once, and ``axi_awready``, ``axi_wready`` and
 ``axi_arready`` from the first fabric edge after ``rst_fabric_n`` falls. All

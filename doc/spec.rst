@@ -596,21 +596,25 @@ core clock), in one register copy for the core and one for each half of the
 bridge. It clears both bridge halves, any access waiting in them and every
 flop whose output the fabric reads. The fabric clock's clear of
 ``u_rst_fabric`` clears the configuration registers and the AXI slave's
-ready and bridge registers. The core reset also reaches the fabric clock
+ready, handshake and bridge registers. The core reset also reaches the fabric clock
 through ``u_rst_core_in_fabric``, asserted at once, which only the slave's two
 ready registers read, so that no ready rises at a fabric edge after
 ``rst_core_n`` falls.
 
 No register whose output reaches the gate enable or the data of a bridge
 register or of a configuration register has an asynchronous reset: the
-slave's ready and bridge registers, and the core's accept, issue and
-response registers in the sequencer and in load/store. They are cleared by the
+slave's ready, handshake and bridge registers, and the core's accept, issue
+and response registers in the sequencer and in load/store. They are cleared by the
 sampled clears or not at all. An asynchronous reset therefore never changes
 a flop that the other domain reads, or the inputs of such a flop, at an
 untimed moment, and every path from a clear to its users is timed. A reset
 port that falls close to a clock edge reaches the two ready registers as data;
 there is one register for each direction and the directions are exclusive, so
-either outcome leaves the pins and the slave in step. In ``test_mode`` the
+either outcome leaves the pins and the slave in step. The master drops its
+valids at once when ``rst_fabric_n`` falls, so a ready cycle can end without
+a handshake. The slave's handshake register samples the valid pins at the
+edge that ends the ready cycle, and the bridge takes an access only in the
+fabric cycle after a handshake that took place. In ``test_mode`` the
 domain resets are taken from the reset ports directly. The sampled clears
 have no test-mode bypass, since they reach their users only through scan
 flops. Interface section 6 gives what each reset alone does at the ports.

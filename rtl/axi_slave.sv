@@ -68,6 +68,7 @@ module axi_slave
   logic        write_ready_q;
   logic        read_ready_q;
   logic        bridge_q;
+  logic        handshake_q;
   logic        accept;
   logic        idle;
   logic        write_q;
@@ -125,8 +126,9 @@ module axi_slave
   // The master still holds the address then, so the registered copy taken
   // here is the one handshaken on the next edge.  The cycle in which a ready
   // is high is the accept cycle of the sequence: the ready registers are the
-  // sequence's accept state, so the handshake at the pins and the access
-  // served inside can never disagree.
+  // sequence's accept state.  A master out of reset holds its valids through
+  // that cycle, so the handshake follows; handshake_q records whether it took
+  // place, which matters only when rst_fabric_n falls inside the cycle.
   assign accept        = write_ready_q || read_ready_q;
   assign idle          = !accept && !bridge_q;
   assign write_waiting = awvalid_q && wvalid_q;
@@ -140,10 +142,11 @@ module axi_slave
   // A fall close to an edge may be taken at that edge or not; with a single
   // register for each direction, and the two directions exclusive, either
   // outcome leaves the pins and the sequence in step.  Neither register has
-  // an asynchronous reset, because the bridge request and the configuration
-  // write are formed from them and may change only at fabric edges: the
-  // fabric reset empties the valid registers at once, which takes the
-  // readies low at the next edge, and the sampled clear holds them there.
+  // an asynchronous reset, because the configuration write and, through
+  // handshake_q, the bridge request are formed from them and may change only
+  // at fabric edges: the fabric reset empties the valid registers at once,
+  // which takes the readies low at the next edge, and the sampled clear
+  // holds them there.
   always_ff @(posedge clk) begin
     if (clear) begin
       write_ready_q <= 1'b0;
@@ -157,6 +160,22 @@ module axi_slave
   assign axi_awready = write_ready_q;
   assign axi_wready  = write_ready_q;
   assign axi_arready = read_ready_q;
+
+  // The handshake itself: a ready is high for one cycle, and the transfer
+  // takes place at the edge that ends it only if the master still drives the
+  // valids then.  A master in reset drives them low (the AMBA AXI protocol
+  // specification, section A3.1.2), so a ready cycle that rst_fabric_n cuts
+  // short leaves this register low, and the access never reaches the
+  // bridge.  The register samples the valid pins without an asynchronous
+  // reset, since it forms the bridge request's enable; the sampled clear
+  // holds it low while the fabric reset lasts.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      handshake_q <= 1'b0;
+    end else begin
+      handshake_q <= (write_ready_q && axi_awvalid && axi_wvalid) || (read_ready_q && axi_arvalid);
+    end
+  end
 
   // Loaded in every idle cycle, since nothing reads the access until the
   // ready pulse, and this keeps the clear and the handshake off the enable.
@@ -221,7 +240,9 @@ module axi_slave
   assign csr_wr_valid = accept && write_q && in_config && csr_wr_hit;
 
   // ---- accesses through the bridge ----
-  assign bridge_req_valid  = accept && !local_access;
+  // The bridge takes an access in the cycle after its handshake, from the
+  // access registers, which bridge_q holds until the answer.
+  assign bridge_req_valid  = handshake_q && bridge_q;
   assign bridge_req.write  = write_q;
   assign bridge_req.addr   = addr_q;
   assign bridge_req.wdata  = data_q;

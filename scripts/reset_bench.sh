@@ -24,7 +24,8 @@ cd "$(dirname "$0")/.."
 rtl_dir=${rtl_dir:-$PWD/rtl}
 work=${work:-$PWD/build/reset_bench}
 
-cases=(pulse_config pulse_bridge core_reset_ready setup_window_resp setup_window_req wait_held read_latch)
+cases=(pulse_config pulse_bridge core_reset_ready setup_window_resp setup_window_req wait_held read_latch
+       cut_write cut_start)
 case_seconds=150
 parallel=4
 

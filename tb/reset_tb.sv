@@ -25,6 +25,8 @@ module reset_tb;
   localparam int     STEPS           = 72;
   localparam int     RESET_CYCLES    = 12;
   localparam int     SETTLE_CYCLES   = 40;
+  localparam int     CUT_LOW_CYCLES  = 6;
+  localparam int     CUT_WAIT_CYCLES = 30;
   localparam int     READY_FALLS     = 32;
   localparam int     BUSY_LIMIT      = 6000;
   localparam int     HELD_FIRST      = 1130;
@@ -44,6 +46,8 @@ module reset_tb;
   localparam logic [15:0] ADDR_MAG         = 16'h2800;
 
   localparam logic [31:0] CMD_START        = 32'h0000_0001;
+  localparam logic [31:0] IRQ_ENABLE_KEPT  = 32'h0000_0005;
+  localparam logic [31:0] IRQ_ENABLE_CUT   = 32'h0000_000A;
   localparam logic [31:0] CFG_PROC_RESET   = 32'h0000_0108;
   localparam logic [31:0] CFG_PROC_WRITTEN = 32'h0000_0203;
   localparam logic [31:0] CFG_SHIFT_RESET  = 32'h0000_000B;
@@ -1192,6 +1196,153 @@ module reset_tb;
   endtask
 
   // ==========================================================================
+  // Cases cut_write and cut_start
+  // ==========================================================================
+
+  // fall offsets into each core cycle of the ready cycle, ns
+  real cut_offsets [8] = '{0.3, 1.0, 2.0, 3.0, 4.0, 5.0, 6.0, 6.6};
+
+  function automatic string cut_place(input int cycle, input int point);
+    return $sformatf("fall %.1f ns into the %s core cycle of the ready cycle", cut_offsets[point],
+                     pick(cycle == 0, "first", "second"));
+  endfunction
+
+  // The slave raises AWREADY and WREADY together for one fabric cycle.
+  task automatic find_ready_edge(input longint from, output longint index);
+    index = from + 2;
+    forever begin
+      wait_until(edge_time(index) + SAMPLE_GUARD);
+      if (axi_awready && axi_wready) return;
+      index += 2;
+      if (index > from + 2 * AXI_TIMEOUT) begin
+        index = -1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic settle_after_fabric_reset(input string label);
+    int waited;
+    wait_until($realtime + CUT_WAIT_CYCLES * CORE_PERIOD);
+    waited = 0;
+    while (dut.u_bridge.clear_active) begin
+      fabric_cycles(1);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: bridge clear still active %0d fabric cycles after the reset", label, waited));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fabric_reset_after_idle(input string label);
+    fabric_cycles(2);
+    pulse(1'b0, edge_time(fabric_edge_after($realtime)) + 2.0, CUT_LOW_CYCLES * CORE_PERIOD, label);
+    settle_after_fabric_reset(label);
+  endtask
+
+  // A write goes out with AW and W together, and rst_fabric_n falls offset ns
+  // after the fabric edge that raised the readies, before the edge that would
+  // take the handshake. The master drops its valids at the fall, so no
+  // transfer takes place and the write must change nothing.
+  task automatic cut_run(input logic [15:0] address, input logic [31:0] data, input real offset,
+                         input string label, output real fall);
+    access_t cut;
+    longint  ready_edge;
+    int      started;
+
+    fall    = -1.0;
+    started = starts;
+    fork
+      axi_write(address, data, cut);
+      begin
+        wait (starts != started);
+        find_ready_edge(start_edge, ready_edge);
+        if (ready_edge < 0) begin
+          fail($sformatf("bench: %s: AWREADY and WREADY never high together", label));
+        end else begin
+          fall = edge_time(ready_edge) + offset;
+          wait_until(fall - 2 * TIME_SLACK);
+          if (!(axi_awvalid && axi_wvalid && axi_awready && axi_wready))
+            fail($sformatf("bench: %s: valids and readies not all high just before the fall at %.3f ns",
+                           label, fall));
+          pulse(1'b0, fall, CUT_LOW_CYCLES * CORE_PERIOD, label);
+        end
+      end
+    join
+    if (!cut.aborted)
+      fail($sformatf("%s: the write cut before its handshake ended: %s", label, describe(cut)));
+    settle_after_fabric_reset(label);
+  endtask
+
+  // The control write completes before the same fabric reset, which keeps
+  // core registers, so the sweep's reads tell a cut write from a lost one.
+  task automatic case_cut_write();
+    access_t access;
+    real     fall;
+    int      kept;
+    string   label;
+
+    // control
+    label = "cut_write control, write answered before the fall";
+    reset_all();
+    write_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_KEPT, {label, ": first write"}, access);
+    write_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_CUT, {label, ": second write"}, access);
+    fabric_reset_after_idle(label);
+    read_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_CUT, '1, {label, ": IRQ_ENABLE after the reset"}, access);
+
+    // sweep
+    kept = 0;
+    for (int cycle = 0; cycle < 2; cycle++)
+      foreach (cut_offsets[point]) begin
+        label = $sformatf("cut_write %s", cut_place(cycle, point));
+        reset_all();
+        write_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_KEPT, {label, ": first write"}, access);
+        read_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_KEPT, '1, {label, ": first value"}, access);
+
+        cut_run(ADDR_IRQ_ENABLE, IRQ_ENABLE_CUT, real'(cycle) * CORE_PERIOD + cut_offsets[point], label, fall);
+        label = $sformatf("%s, at %.3f ns", label, fall);
+        read_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_KEPT, '1, {label, ": IRQ_ENABLE after the reset"}, access);
+        if (access.done && access.response === RESP_OKAY && access.data === IRQ_ENABLE_KEPT) kept++;
+        $display("INFO %s: IRQ_ENABLE read: %s", label, describe(access));
+      end
+    $display("INFO cut_write: %0d falls, IRQ_ENABLE read 0x%08h after %0d", 2 * $size(cut_offsets),
+             IRQ_ENABLE_KEPT, kept);
+  endtask
+
+  // START on the reset configuration sets BUSY, and with no tones BUSY stays
+  // set until a core reset, which also ends each sweep point.
+  task automatic case_cut_start();
+    access_t access;
+    real     fall;
+    int      idle;
+    string   label;
+
+    // control
+    label = "cut_start control, START answered before the fall";
+    reset_all();
+    write_checked(ADDR_CMD, CMD_START, {label, ": START"}, access);
+    fabric_reset_after_idle(label);
+    read_checked(ADDR_STATUS, 32'h1, 32'h1, {label, ": STATUS.BUSY after the reset"}, access);
+
+    // sweep
+    idle = 0;
+    for (int cycle = 0; cycle < 2; cycle++)
+      foreach (cut_offsets[point]) begin
+        label = $sformatf("cut_start %s", cut_place(cycle, point));
+        reset_all();
+        read_checked(ADDR_STATUS, 32'h0, 32'h1, {label, ": STATUS.BUSY before START"}, access);
+
+        cut_run(ADDR_CMD, CMD_START, real'(cycle) * CORE_PERIOD + cut_offsets[point], label, fall);
+        label = $sformatf("%s, at %.3f ns", label, fall);
+        read_checked(ADDR_STATUS, 32'h0, 32'h1, {label, ": STATUS.BUSY after the reset"}, access);
+        if (access.done && access.response === RESP_OKAY && !access.data[STATUS_BUSY]) idle++;
+        $display("INFO %s: STATUS read: %s", label, describe(access));
+      end
+    $display("INFO cut_start: %0d falls, BUSY clear after %0d", 2 * $size(cut_offsets), idle);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1255,6 +1406,8 @@ module reset_tb;
       "setup_window_req":  case_setup_window_req();
       "wait_held":         case_wait_held();
       "read_latch":        case_read_latch();
+      "cut_write":         case_cut_write();
+      "cut_start":         case_cut_start();
       default:             fail($sformatf("unknown case %s", test_name));
     endcase
     finish_case();
