@@ -8,10 +8,14 @@ FLOW_CONFIG  ?= flow/config.mk
 NUM_CORES    ?= 8
 OPENROAD     ?= openroad
 
+# FLOW_VARIANT handshake is release 1.5's layout (section below).
+FLOW_VARIANT ?= base
+VARIANT_TAG  := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
+
 BUILD_DIR    := $(abspath $(FLOW_BUILD))
-RESULTS      := $(BUILD_DIR)/results/ihp-sg13g2/weevil_csre/base
-LOGS         := $(BUILD_DIR)/logs/ihp-sg13g2/weevil_csre/base
-STAMPS       := $(BUILD_DIR)/stamps
+RESULTS      := $(BUILD_DIR)/results/ihp-sg13g2/weevil_csre/$(FLOW_VARIANT)
+LOGS         := $(BUILD_DIR)/logs/ihp-sg13g2/weevil_csre/$(FLOW_VARIANT)
+STAMPS       := $(BUILD_DIR)/stamps$(if $(VARIANT_TAG),/$(FLOW_VARIANT))
 
 RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES    := $(sort $(wildcard flow/*.sdc))
@@ -21,7 +25,7 @@ PLACE_HOOKS     := $(addprefix flow/,global_place_pre.tcl port_registers.tcl reg
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
-	WORK_HOME=$(BUILD_DIR) \
+	WORK_HOME=$(BUILD_DIR) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" \
 	$(if $(FLOORPLAN_UTILIZATION),FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) FROZEN_DIE=)
 
@@ -97,30 +101,39 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 # 3; a round with nothing to mend writes its input unchanged.  When a round
 # fails, finishing goes on from the last database that was written, so that
 # sign-off still sees a layout, and eco.failed makes 'make signoff' fail.
-ECO_FAILED := $(BUILD_DIR)/eco.failed
-ECO_RC     := $(BUILD_DIR)/eco_parasitics
+ECO_FAILED := $(BUILD_DIR)/eco$(VARIANT_TAG).failed
+ECO_RC     := $(BUILD_DIR)/eco_parasitics$(VARIANT_TAG)
 ECO_ROUNDS ?= 3
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
+
+# The variant's start: the routed database, or the handshake ECO's.
+ifeq ($(FLOW_VARIANT),handshake)
+ECO_AFTER := handshake-eco
+ECO_START := 5_4_handshake
+else
+ECO_AFTER := route
+ECO_START := 5_3_routed
+endif
 
 # One ECO round, from the shell variables round, suffix, input and output.
 # Nets over the fan-out limit in any mode are split from the second round
 # on, or in the one round when there is only one.
 eco_round = signoff run signoff/weevil_csre.toml --only parasitics --out $(ECO_RC)$$suffix \
-	       -D layout=$(RESULTS)/$$input -j $(NUM_CORES) && \
+	       -D results=$(RESULTS) -D layout=$(RESULTS)/$$input -j $(NUM_CORES) && \
 	     ECO_SPEF_DIR=$(ECO_RC)$$suffix/parasitics ECO_INPUT=$$input.odb ECO_OUTPUT=$$output.odb ECO_ROUND=$$round \
 	       ECO_WIDE_NETS=$$( [ $$round -ge 2 ] || [ $(ECO_ROUNDS) -eq 1 ] && echo 1 || echo 0 ) \
 	       $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$$output && \
 	     [ -f $(RESULTS)/$$output.odb ]
 
-eco: route
+eco: $(ECO_AFTER)
 	@mkdir -p $(STAMPS)
-	@hash=$$( { sha256sum $(ECO_INPUTS); echo "rounds $(ECO_ROUNDS)"; cat $(STAMPS)/route; $(OPENROAD) -version; yosys -V; signoff --version; } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { sha256sum $(ECO_INPUTS); echo "rounds $(ECO_ROUNDS)"; cat $(STAMPS)/$(ECO_AFTER); $(OPENROAD) -version; yosys -V; signoff --version; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(RESULTS)/5_route.odb ] && [ "$$(cat $(STAMPS)/eco 2>/dev/null)" = "$$hash" ]; then \
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
 	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco*.log" >&2; fi; \
 	else \
 	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco*.odb; \
-	  last=5_3_routed; round=1; \
+	  last=$(ECO_START); round=1; \
 	  while [ $$round -le $(ECO_ROUNDS) ]; do \
 	    suffix=$$( [ $$round -eq 1 ] || echo $$round ); \
 	    input=$$last; output=5_4_eco$$suffix; \
@@ -146,6 +159,56 @@ FINAL_TIMING  = $(ORFS) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) RUN_LOG_
 $(eval $(call stage,finish,6_,$(FINISH_HOOKS) $(FLOW_CONFIG),eco,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.gds,$(FINAL_TIMING)))
 
 # ============================================================================
+# Release 1.5's layout
+# ============================================================================
+
+# Release 1.5 differs from release 1.4 only in the AXI slave's handshake
+# register (u_axi_slave.handshake_q).  Its layout is release 1.4's, made at
+# HANDSHAKE_BASE in a folder of its own, with the register added on the
+# database that 1.4's timing ECO wrote (flow/handshake_eco.tcl), and the
+# same change in the synthesized netlist and the scan chain record
+# (scripts/handshake_eco.py).  Timing ECO rounds, finishing, sign-off and
+# the views follow as for the base variant:
+#
+#     make signoff FLOW_VARIANT=handshake
+#
+# The base folder's stages keep their content stamps, so a base that is
+# already built is not built again.
+HANDSHAKE_BASE     ?= bc9d33b
+HANDSHAKE_BASE_DIR := $(dir $(BUILD_DIR))base_$(HANDSHAKE_BASE)
+HANDSHAKE_RESULTS  := $(HANDSHAKE_BASE_DIR)/flow/results/ihp-sg13g2/weevil_csre/base
+HANDSHAKE_INPUTS   := flow/handshake_eco.tcl scripts/handshake_eco.py flow/fastroute.tcl $(FLOW_CONFIG)
+
+.PHONY: handshake-base handshake-eco
+
+handshake-base:
+	@if [ ! -f $(HANDSHAKE_BASE_DIR)/src/Makefile ]; then \
+	  rm -rf $(HANDSHAKE_BASE_DIR)/src && mkdir -p $(HANDSHAKE_BASE_DIR)/src && \
+	  git archive $(HANDSHAKE_BASE) | tar -x -C $(HANDSHAKE_BASE_DIR)/src; \
+	fi
+	$(MAKE) --no-print-directory -C $(HANDSHAKE_BASE_DIR)/src eco FLOW_BUILD=$(HANDSHAKE_BASE_DIR)/flow \
+	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+	@if [ -f $(HANDSHAKE_BASE_DIR)/flow/eco.failed ]; then echo "handshake-base: the base's ECO failed" >&2; exit 1; fi
+
+handshake-eco: handshake-base
+	@if [ "$(FLOW_VARIANT)" != handshake ]; then echo "handshake-eco: run with FLOW_VARIANT=handshake" >&2; exit 1; fi
+	@mkdir -p $(STAMPS) $(RESULTS)
+	@hash=$$( { sha256sum $(HANDSHAKE_INPUTS); cat $(HANDSHAKE_BASE_DIR)/flow/stamps/eco; $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/5_4_handshake.odb ] && [ "$$(cat $(STAMPS)/handshake-eco 2>/dev/null)" = "$$hash" ]; then \
+	  echo "handshake-eco: inputs unchanged, $(RESULTS)/5_4_handshake.odb kept"; \
+	else \
+	  rm -f $(STAMPS)/handshake-eco $(RESULTS)/5_4_handshake.odb && \
+	  cp $(HANDSHAKE_RESULTS)/5_route.odb $(RESULTS)/5_3_base.odb && \
+	  cp $(HANDSHAKE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
+	  python3 scripts/handshake_eco.py $(HANDSHAKE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	    $(HANDSHAKE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
+	  HANDSHAKE_INPUT=5_3_base.odb HANDSHAKE_OUTPUT=5_4_handshake.odb \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handshake_eco.tcl) RUN_LOG_NAME_STEM=5_4_handshake && \
+	  [ -f $(RESULTS)/5_4_handshake.odb ] && \
+	  echo "$$hash" > $(STAMPS)/handshake-eco; \
+	fi
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -154,8 +217,8 @@ $(eval $(call stage,finish,6_,$(FINISH_HOOKS) $(FLOW_CONFIG),eco,do-6_1_fill do-
 # the ECO, so that the views time as sign-off does.  Each Liberty view is
 # written in an OpenROAD session of its own, and each mode's SDC in one with
 # every corner (scripts/write_mode_sdc.tcl).
-VIEWS_DIR  := $(BUILD_DIR)/views
-VIEWS_RC   := $(BUILD_DIR)/views_parasitics
+VIEWS_DIR  := $(BUILD_DIR)/views$(VARIANT_TAG)
+VIEWS_RC   := $(BUILD_DIR)/views_parasitics$(VARIANT_TAG)
 orfs_value  = $(shell $(ORFS) -s print-$(1) | sed -n 's/^$(1): //p')
 view_libs   = VIEW_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" VIEW_TYP_LIBS="$(call orfs_value,TYP_LIB_FILES)" \
 	      VIEW_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)"
@@ -167,7 +230,7 @@ VIEWS_SPEF_FROM ?=
 views: finish
 	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	$(if $(VIEWS_SPEF_FROM),,signoff run signoff/weevil_csre.toml --only parasitics --out $(VIEWS_RC) \
-	  -D layout=$(RESULTS)/6_final -j $(NUM_CORES))
+	  $(SIGNOFF_LAYOUT) -j $(NUM_CORES))
 	@set -e; for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(call orfs_value,SLOW_LIB_FILES)"; rc=slow_1p08V_125C ;; \
@@ -218,9 +281,10 @@ liberty-report:
 # Everything from the sources to GDS, the sign-off command, and the
 # project's own checks of what the command does not judge.  The run goes on
 # past a failing step, so that every result is seen, and fails at the end.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_OUT  ?= build/signoff/weevil_csre
-OWN_OUT      := $(BUILD_DIR)/own
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_LAYOUT := -D results=$(RESULTS) -D layout=$(RESULTS)/6_final
+SIGNOFF_OUT  ?= build/signoff/weevil_csre$(VARIANT_TAG)
+OWN_OUT      := $(BUILD_DIR)/own$(VARIANT_TAG)
 
 # The project's checks that need only the final database run beside the
 # sign-off command, and the views take its extraction rather than making
@@ -236,7 +300,7 @@ signoff: finish
 	  $(MAKE) --no-print-directory copies > $(OWN_OUT)/copies.log 2>&1 || own="$$own copies"; \
 	  echo "$$own" > $(OWN_OUT)/own.failed ) & \
 	own_pid=$$!; \
-	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) \
+	signoff run signoff/weevil_csre.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) $(SIGNOFF_LAYOUT) \
 	  | tee $(OWN_OUT)/signoff.log || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views VIEWS_SPEF_FROM=$(SIGNOFF_OUT) > $(OWN_OUT)/views.log 2>&1 || failed="$$failed views"; \
 	$(MAKE) --no-print-directory rf-ports RF_DB=$(RESULTS)/6_final.odb RF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(OWN_OUT)/rf_ports.log 2>&1 || failed="$$failed rf_ports"; \

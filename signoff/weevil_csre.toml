@@ -10,12 +10,14 @@ design  = "design.json"
 related_clocks = [["clk_core", "clk_fabric"]]
 
 # The database to judge: the final one, or the routed one ahead of the ECO,
-# whose parasitics the ECO reads (make eco).
+# whose parasitics the ECO reads (make eco).  results is the flow variant's
+# folder, which holds the synthesized netlist.
 [vars]
-layout = "build/flow/results/ihp-sg13g2/weevil_csre/base/6_final"
+results = "build/flow/results/ihp-sg13g2/weevil_csre/base"
+layout  = "build/flow/results/ihp-sg13g2/weevil_csre/base/6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/weevil_csre/base/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb   = "$layout.odb"
 gds   = "$layout.gds"
 
