@@ -496,8 +496,9 @@ copies-selftest:
 # Checks
 # ============================================================================
 
+# The handshake variant keeps its base's floorplan.
 CHECK_DB           ?= $(RESULTS)/3_place.odb
-CHECK_FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
+CHECK_FLOORPLAN_DB ?= $(if $(filter handshake,$(FLOW_VARIANT)),$(HANDSHAKE_RESULTS),$(RESULTS))/2_1_floorplan.odb
 CHECK_SETTINGS     ?= $(FLOW_CONFIG)
 CHECK_STAGE        ?= placed
 SELFTEST_DIR       := $(BUILD_DIR)/selftest
