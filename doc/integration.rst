@@ -17,6 +17,18 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
+Release 1.5 (commit 654da80, run 52) is release 1.4's layout with one
+register and five cells added by ECO in the AXI slave, which passes an
+access to the bridge only in the fabric cycle after its handshake
+(interface section 6.1). Ports, outline, floorplan and clock tree are
+release 1.4's. Run 52 ended SIGNOFF PASS with setup slack
++0.292 ns, hold +0.045 ns, a port-register skew of ``clk_core`` of 0.361 ns
+at the slow corner and a static drop of 0.068%, and it tolerates
+``clk_fabric`` from 0.080 ns early to 0.977 ns late against ``clk_core``
+(``make clock-offset``). Its power on the workload of section 8 is
+22.431 mW at the slow corner, below run 51's because the workload run is
+3.9% longer, and its energy 2.1% higher (``runs/signoff_52.rst``).
+
 Release 1.4 (commit bc9d33b, run 51) keeps release 1.3's ports, outline,
 floorplan, SRAM places and clock gating, and changes the reset clears and
 the AXI slave as interface sections 6.1 and 6.2 describe. Run 51 ended

@@ -100,3 +100,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 51,signoff,bc9d33b,65648,,,1096565,1995.8 x 1247.4,63.0,0.290,0,0.044,,0,"make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 on bc9d33b in a copy of run 50's build folder (stages to detailed route kept by content stamps); three ECO rounds with the port-register clock rule (6 clock buffers sized up); SIGNOFF PASS, 29 checks passed, port-register skew 0.361 ns at slow (run 50: 0.504), power 22.821 mW, setup +0.290 ns, hold +0.044 ns at fast; every project check passed (runs/signoff_51.rst)"
 51,release,bc9d33b,65648,,,1096565,1995.8 x 1247.4,63.0,0.290,0,0.044,,0,"signoff run --release -j 10 on run 51's database with its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 54 min (runs/signoff_51.rst)"
 51,ci,86c2661,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 18 min 0 s"
+52,eco,654da80,,,,,,,0.292,0,0.045,,0,"make signoff FLOW_VARIANT=handshake RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 on 654da80: release 1.4 (bc9d33b) kept by its content stamps in a copy of run 51's folder; handshake ECO on its final routed database (6 cells, 17 nets routed again, detailed route 1,206 violations to 0, 14 min); three timing ECO rounds on sign-off's extraction with nothing to mend (setup +0.292 ns, hold +0.045 ns)"
+52,ci,654da80,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 52's finishing and sign-off command: passed in 19 min 36 s"
+52,signoff,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"sign-off command of run 52: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.5's RTL, power 22.431 mW (workload run 3.9% longer than run 51's); make signoff failed only its floorplan step, which looked for a floorplan database in the variant's folder; after d370e73 the check passed on run 52's database, 68 of 68 (runs/signoff_52.rst)"
+52,release,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"signoff run --release -j 10 with the variant's results and layout on run 52's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 33 min (runs/signoff_52.rst)"
