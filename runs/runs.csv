@@ -104,3 +104,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 52,ci,654da80,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 52's finishing and sign-off command: passed in 19 min 36 s"
 52,signoff,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"sign-off command of run 52: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.5's RTL, power 22.431 mW (workload run 3.9% longer than run 51's); make signoff failed only its floorplan step, which looked for a floorplan database in the variant's folder; after d370e73 the check passed on run 52's database, 68 of 68 (runs/signoff_52.rst)"
 52,release,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"signoff run --release -j 10 with the variant's results and layout on run 52's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 33 min (runs/signoff_52.rst)"
+52,ci,6b0e52a,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 19 min 30 s"
