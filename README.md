@@ -542,6 +542,9 @@ Open:
   -0.008 ns on the same database, which the third round repaired.
 - The order table of the bus pins stands in both `flow/pins.tcl` and the
   floorplan check, which must be edited together.
+- `flow/handshake_eco.tcl` repeats the routing steps at the end of
+  `flow/eco.tcl` (detailed route, antenna rounds, fill and write), which
+  must be kept in step.
 
 | Surviving mutant | Why no output changes |
 |---|---|
