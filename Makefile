@@ -8,7 +8,8 @@ FLOW_CONFIG  ?= flow/config.mk
 NUM_CORES    ?= 8
 OPENROAD     ?= openroad
 
-# FLOW_VARIANT handshake is release 1.5's layout (section below).
+# FLOW_VARIANT pulse is release 1.6's layout, and handshake release 1.5's
+# (sections below).
 FLOW_VARIANT ?= base
 VARIANT_TAG  := $(if $(filter-out base,$(FLOW_VARIANT)),_$(FLOW_VARIANT))
 
@@ -106,8 +107,11 @@ ECO_RC     := $(BUILD_DIR)/eco_parasitics$(VARIANT_TAG)
 ECO_ROUNDS ?= 3
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
-# The variant's start: the routed database, or the handshake ECO's.
-ifeq ($(FLOW_VARIANT),handshake)
+# The variant's start: the routed database, or a netlist ECO's.
+ifeq ($(FLOW_VARIANT),pulse)
+ECO_AFTER := pulse-eco
+ECO_START := 5_4_pulse
+else ifeq ($(FLOW_VARIANT),handshake)
 ECO_AFTER := handshake-eco
 ECO_START := 5_4_handshake
 else
@@ -167,7 +171,7 @@ $(eval $(call stage,finish,6_,$(FINISH_HOOKS) $(FLOW_CONFIG),eco,do-6_1_fill do-
 # HANDSHAKE_BASE in a folder of its own, with the register added on the
 # database that 1.4's timing ECO wrote (flow/handshake_eco.tcl), and the
 # same change in the synthesized netlist and the scan chain record
-# (scripts/handshake_eco.py).  Timing ECO rounds, finishing, sign-off and
+# (scripts/netlist_eco.py).  Timing ECO rounds, finishing, sign-off and
 # the views follow as for the base variant:
 #
 #     make signoff FLOW_VARIANT=handshake
@@ -177,7 +181,7 @@ $(eval $(call stage,finish,6_,$(FINISH_HOOKS) $(FLOW_CONFIG),eco,do-6_1_fill do-
 HANDSHAKE_BASE     ?= bc9d33b
 HANDSHAKE_BASE_DIR := $(dir $(BUILD_DIR))base_$(HANDSHAKE_BASE)
 HANDSHAKE_RESULTS  := $(HANDSHAKE_BASE_DIR)/flow/results/ihp-sg13g2/weevil_csre/base
-HANDSHAKE_INPUTS   := flow/handshake_eco.tcl scripts/handshake_eco.py flow/fastroute.tcl $(FLOW_CONFIG)
+HANDSHAKE_INPUTS   := flow/handshake_eco.tcl flow/netlist_eco.tcl scripts/netlist_eco.py flow/fastroute.tcl $(FLOW_CONFIG)
 
 .PHONY: handshake-base handshake-eco
 
@@ -187,7 +191,7 @@ handshake-base:
 	  git archive $(HANDSHAKE_BASE) | tar -x -C $(HANDSHAKE_BASE_DIR)/src; \
 	fi
 	$(MAKE) --no-print-directory -C $(HANDSHAKE_BASE_DIR)/src eco FLOW_BUILD=$(HANDSHAKE_BASE_DIR)/flow \
-	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+	  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 	@if [ -f $(HANDSHAKE_BASE_DIR)/flow/eco.failed ]; then echo "handshake-base: the base's ECO failed" >&2; exit 1; fi
 
 handshake-eco: handshake-base
@@ -200,12 +204,53 @@ handshake-eco: handshake-base
 	  rm -f $(STAMPS)/handshake-eco $(RESULTS)/5_4_handshake.odb && \
 	  cp $(HANDSHAKE_RESULTS)/5_route.odb $(RESULTS)/5_3_base.odb && \
 	  cp $(HANDSHAKE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
-	  python3 scripts/handshake_eco.py $(HANDSHAKE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	  python3 scripts/netlist_eco.py handshake $(HANDSHAKE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
 	    $(HANDSHAKE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
 	  HANDSHAKE_INPUT=5_3_base.odb HANDSHAKE_OUTPUT=5_4_handshake.odb \
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handshake_eco.tcl) RUN_LOG_NAME_STEM=5_4_handshake && \
 	  [ -f $(RESULTS)/5_4_handshake.odb ] && \
 	  echo "$$hash" > $(STAMPS)/handshake-eco; \
+	fi
+
+# ============================================================================
+# Release 1.6's layout
+# ============================================================================
+
+# Release 1.6 differs from release 1.5 only in the bridge's request valid to
+# the core, which is now low while bridge_clear is high.  Its layout is
+# release 1.5's (FLOW_VARIANT=handshake, made in the same build folder),
+# with the gate added on the database that 1.5's timing ECO wrote
+# (flow/pulse_eco.tcl), and the same change in 1.5's synthesized netlist
+# and scan chain record (scripts/netlist_eco.py).  Timing ECO rounds,
+# finishing, sign-off and the views follow as for the base variant:
+#
+#     make signoff FLOW_VARIANT=pulse
+PULSE_RESULTS := $(BUILD_DIR)/results/ihp-sg13g2/weevil_csre/handshake
+PULSE_INPUTS  := flow/pulse_eco.tcl flow/netlist_eco.tcl scripts/netlist_eco.py flow/fastroute.tcl $(FLOW_CONFIG)
+
+.PHONY: pulse-base pulse-eco
+
+pulse-base:
+	$(MAKE) --no-print-directory eco FLOW_VARIANT=handshake FLOW_BUILD=$(FLOW_BUILD) \
+	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+	@if [ -f $(BUILD_DIR)/eco_handshake.failed ]; then echo "pulse-base: release 1.5's ECO failed" >&2; exit 1; fi
+
+pulse-eco: pulse-base
+	@if [ "$(FLOW_VARIANT)" != pulse ]; then echo "pulse-eco: run with FLOW_VARIANT=pulse" >&2; exit 1; fi
+	@mkdir -p $(STAMPS) $(RESULTS)
+	@hash=$$( { sha256sum $(PULSE_INPUTS); cat $(BUILD_DIR)/stamps/handshake/eco; $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/5_4_pulse.odb ] && [ "$$(cat $(STAMPS)/pulse-eco 2>/dev/null)" = "$$hash" ]; then \
+	  echo "pulse-eco: inputs unchanged, $(RESULTS)/5_4_pulse.odb kept"; \
+	else \
+	  rm -f $(STAMPS)/pulse-eco $(RESULTS)/5_4_pulse.odb && \
+	  cp $(PULSE_RESULTS)/5_route.odb $(RESULTS)/5_3_base.odb && \
+	  cp $(PULSE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
+	  python3 scripts/netlist_eco.py pulse $(PULSE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	    $(PULSE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
+	  PULSE_INPUT=5_3_base.odb PULSE_OUTPUT=5_4_pulse.odb \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/pulse_eco.tcl) RUN_LOG_NAME_STEM=5_4_pulse && \
+	  [ -f $(RESULTS)/5_4_pulse.odb ] && \
+	  echo "$$hash" > $(STAMPS)/pulse-eco; \
 	fi
 
 # ============================================================================
@@ -496,9 +541,9 @@ copies-selftest:
 # Checks
 # ============================================================================
 
-# The handshake variant keeps its base's floorplan.
+# The netlist ECO variants keep release 1.4's floorplan.
 CHECK_DB           ?= $(RESULTS)/3_place.odb
-CHECK_FLOORPLAN_DB ?= $(if $(filter handshake,$(FLOW_VARIANT)),$(HANDSHAKE_RESULTS),$(RESULTS))/2_1_floorplan.odb
+CHECK_FLOORPLAN_DB ?= $(if $(filter handshake pulse,$(FLOW_VARIANT)),$(HANDSHAKE_RESULTS),$(RESULTS))/2_1_floorplan.odb
 CHECK_SETTINGS     ?= $(FLOW_CONFIG)
 CHECK_STAGE        ?= placed
 SELFTEST_DIR       := $(BUILD_DIR)/selftest

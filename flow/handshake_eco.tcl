@@ -13,14 +13,10 @@
 # Inputs from the environment:
 #   HANDSHAKE_INPUT   routed database in the results folder
 #   HANDSHAKE_OUTPUT  database written in the results folder
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  return $default
-}
 set eco_dir    [file dirname [file normalize [info script]]]
+source $eco_dir/netlist_eco.tcl
 set eco_input  [env_or HANDSHAKE_INPUT 5_3_base.odb]
 set eco_output [env_or HANDSHAKE_OUTPUT 5_4_handshake.odb]
-set eco_stem   [file rootname $eco_output]
 file delete -force $::env(RESULTS_DIR)/$eco_output
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input 5_route.sdc
@@ -31,32 +27,6 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-
-# ---- lookups -------------------------------------------------------------------
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 1001 "instance $name is not in the database"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 1002 "[$inst getName]/$pin has no net"
-  }
-  return [$iterm getNet]
-}
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return [expr {$count + [llength [$net getBTerms]]}]
-}
 
 # ---- the slave's registers ------------------------------------------------------
 
@@ -152,31 +122,6 @@ foreach {net what} [list $fabric_clock "the clock leaf" $scan_enable "the scan e
 remove_fillers
 global_route -start_incremental
 
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 1012 "cannot create net $name"
-  }
-  $net setSigType SIGNAL
-  return $net
-}
-
-# CONNECTIONS is a list of pin and net pairs.  X and Y are in database
-# units; legalisation moves the cell to the nearest free site.
-proc new_cell {master_name name x y connections} {
-  set master [[ord::get_db] findMaster $master_name]
-  set inst   [odb::dbInst_create [ord::get_db_block] $master $name]
-  if {$master eq "NULL" || $inst eq "NULL"} {
-    utl::error FLW 1013 "cannot create $master_name $name"
-  }
-  foreach {pin net} $connections {
-    [$inst findITerm $pin] connect $net
-  }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
 # New nets
 set valids_net    [new_net "$slave/handshake_valids"]
 set taken_n_net   [new_net "$slave/handshake_taken_n"]
@@ -221,52 +166,11 @@ $awvalid_scan connect $handshake_net
 
 # ---- legalisation -----------------------------------------------------------------
 # Only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $cells $inst] >= 0} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-foreach inst $cells {
-  lassign [$inst getLocation] x y
-  utl::info FLW 1014 [format "%s %s at (%.2f, %.2f) um" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
+place_new_cells $cells
 
 # ---- routing -----------------------------------------------------------------------
 # Every net that gained or lost a pin loses its wires and is routed again.
 set touched [list $valids_net $taken_n_net $handshake_d $handshake_net $tie_net $request_net $accept_net \
   $awvalid_pin $wvalid_pin $arvalid_pin $write_ready $read_ready $clear_net $bridge_q \
   $fabric_clock $scan_enable $scan_from]
-set stripped 0
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr stripped
-  }
-}
-utl::info FLW 1015 "$stripped of [llength $touched] touched nets lose their wires"
-global_route -end_incremental
-
-set droute_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt -verbose 1]
-detailed_route {*}$droute_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
-  detailed_route {*}$droute_args
-}
-check_antennas
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-if {![design_is_routed]} {
-  utl::error FLW 1016 "the handshake ECO left unrouted nets"
-}
-orfs_write_db $::env(RESULTS_DIR)/$eco_output
+route_touched $touched $eco_output

@@ -128,7 +128,9 @@ module fabric_bridge
   // valid is formed from the next values of req_seen_q and the clear, so it
   // falls in the cycle after the response exactly as the toggles do, is low
   // in every cycle of the clear, and rises one core cycle after the fabric
-  // toggles.
+  // toggles.  The core also sees it low from the edge at which the clear's
+  // samples rise, one edge before the clear copies: a core reset pulse that
+  // no core edge sees releases the core at that edge.
   assign resp_taken    = bus_req_valid_q && bus_resp_valid;
   assign req_seen_next = resp_taken ? req_toggle_q : req_seen_q;
 
@@ -185,7 +187,7 @@ module fabric_bridge
     bus_req_q <= req_q;
   end
 
-  assign bus_req_valid = bus_req_valid_q;
+  assign bus_req_valid = bus_req_valid_q && !next_clear;
   assign bus_req       = bus_req_q;
 
   // ---- check ----
