@@ -194,23 +194,31 @@ handshake-base:
 	  FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 	@if [ -f $(HANDSHAKE_BASE_DIR)/flow/eco.failed ]; then echo "handshake-base: the base's ECO failed" >&2; exit 1; fi
 
-handshake-eco: handshake-base
-	@if [ "$(FLOW_VARIANT)" != handshake ]; then echo "handshake-eco: run with FLOW_VARIANT=handshake" >&2; exit 1; fi
+# A netlist ECO: the base's final routed database and its synthesized
+# netlist and chain record, changed by flow/$(1)_eco.tcl and
+# 'scripts/netlist_eco.py $(1)'.  $(1) change, $(2) base results, $(3) stamp
+# of the base's ECO, $(4) inputs.
+define netlist_eco
+$(1)-eco: $(1)-base
+	@if [ "$(FLOW_VARIANT)" != $(1) ]; then echo "$(1)-eco: run with FLOW_VARIANT=$(1)" >&2; exit 1; fi
 	@mkdir -p $(STAMPS) $(RESULTS)
-	@hash=$$( { sha256sum $(HANDSHAKE_INPUTS); cat $(HANDSHAKE_BASE_DIR)/flow/stamps/eco; $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(RESULTS)/5_4_handshake.odb ] && [ "$$(cat $(STAMPS)/handshake-eco 2>/dev/null)" = "$$hash" ]; then \
-	  echo "handshake-eco: inputs unchanged, $(RESULTS)/5_4_handshake.odb kept"; \
+	@hash=$$$$( { sha256sum $(4); cat $(3); $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/5_4_$(1).odb ] && [ "$$$$(cat $(STAMPS)/$(1)-eco 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1)-eco: inputs unchanged, $(RESULTS)/5_4_$(1).odb kept"; \
 	else \
-	  rm -f $(STAMPS)/handshake-eco $(RESULTS)/5_4_handshake.odb && \
-	  cp $(HANDSHAKE_RESULTS)/5_route.odb $(RESULTS)/5_3_base.odb && \
-	  cp $(HANDSHAKE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
-	  python3 scripts/netlist_eco.py handshake $(HANDSHAKE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
-	    $(HANDSHAKE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
-	  HANDSHAKE_INPUT=5_3_base.odb HANDSHAKE_OUTPUT=5_4_handshake.odb \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/handshake_eco.tcl) RUN_LOG_NAME_STEM=5_4_handshake && \
-	  [ -f $(RESULTS)/5_4_handshake.odb ] && \
-	  echo "$$hash" > $(STAMPS)/handshake-eco; \
+	  rm -f $(STAMPS)/$(1)-eco $(RESULTS)/5_4_$(1).odb && \
+	  cp $(2)/5_route.odb $(RESULTS)/5_3_base.odb && \
+	  cp $(2)/5_route.sdc $(RESULTS)/5_route.sdc && \
+	  python3 scripts/netlist_eco.py $(1) $(2)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
+	    $(2)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
+	  NETLIST_ECO_INPUT=5_3_base.odb NETLIST_ECO_OUTPUT=5_4_$(1).odb \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1)_eco.tcl) RUN_LOG_NAME_STEM=5_4_$(1) && \
+	  [ -f $(RESULTS)/5_4_$(1).odb ] && \
+	  echo "$$$$hash" > $(STAMPS)/$(1)-eco; \
 	fi
+endef
+
+$(eval $(call netlist_eco,handshake,$(HANDSHAKE_RESULTS),$(HANDSHAKE_BASE_DIR)/flow/stamps/eco,$(HANDSHAKE_INPUTS)))
 
 # ============================================================================
 # Release 1.6's layout
@@ -235,23 +243,7 @@ pulse-base:
 	  NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
 	@if [ -f $(BUILD_DIR)/eco_handshake.failed ]; then echo "pulse-base: release 1.5's ECO failed" >&2; exit 1; fi
 
-pulse-eco: pulse-base
-	@if [ "$(FLOW_VARIANT)" != pulse ]; then echo "pulse-eco: run with FLOW_VARIANT=pulse" >&2; exit 1; fi
-	@mkdir -p $(STAMPS) $(RESULTS)
-	@hash=$$( { sha256sum $(PULSE_INPUTS); cat $(BUILD_DIR)/stamps/handshake/eco; $(OPENROAD) -version; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(RESULTS)/5_4_pulse.odb ] && [ "$$(cat $(STAMPS)/pulse-eco 2>/dev/null)" = "$$hash" ]; then \
-	  echo "pulse-eco: inputs unchanged, $(RESULTS)/5_4_pulse.odb kept"; \
-	else \
-	  rm -f $(STAMPS)/pulse-eco $(RESULTS)/5_4_pulse.odb && \
-	  cp $(PULSE_RESULTS)/5_route.odb $(RESULTS)/5_3_base.odb && \
-	  cp $(PULSE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc && \
-	  python3 scripts/netlist_eco.py pulse $(PULSE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v \
-	    $(PULSE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt && \
-	  PULSE_INPUT=5_3_base.odb PULSE_OUTPUT=5_4_pulse.odb \
-	    $(ORFS) run RUN_SCRIPT=$(abspath flow/pulse_eco.tcl) RUN_LOG_NAME_STEM=5_4_pulse && \
-	  [ -f $(RESULTS)/5_4_pulse.odb ] && \
-	  echo "$$hash" > $(STAMPS)/pulse-eco; \
-	fi
+$(eval $(call netlist_eco,pulse,$(PULSE_RESULTS),$(BUILD_DIR)/stamps/handshake/eco,$(PULSE_INPUTS)))
 
 # ============================================================================
 # Hand-off views

@@ -7,24 +7,13 @@
 # u_axi_slave's handshake_q: a scan register on clk_fabric that samples the
 # valid pins in the ready cycle, and an AND of it with bridge_q that now
 # drives the bridge's request valid.  The old request term keeps its loads
-# inside the slave.  scripts/handshake_eco.py makes the same change in the
+# inside the slave.  'scripts/netlist_eco.py handshake' makes the same change in the
 # synthesized netlist and in the scan chain record.
-#
-# Inputs from the environment:
-#   HANDSHAKE_INPUT   routed database in the results folder
-#   HANDSHAKE_OUTPUT  database written in the results folder
-set eco_dir    [file dirname [file normalize [info script]]]
-source $eco_dir/netlist_eco.tcl
-set eco_input  [env_or HANDSHAKE_INPUT 5_3_base.odb]
-set eco_output [env_or HANDSHAKE_OUTPUT 5_4_handshake.odb]
-file delete -force $::env(RESULTS_DIR)/$eco_output
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input 5_route.sdc
-source $eco_dir/fastroute.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] netlist_eco.tcl]
+set eco_input  [env_or NETLIST_ECO_INPUT 5_3_base.odb]
+set eco_output [env_or NETLIST_ECO_OUTPUT 5_4_handshake.odb]
+open_routed $eco_input $eco_output
 
 set block [ord::get_db_block]
 

@@ -5,10 +5,28 @@
 # Sourced by the netlist ECOs (handshake_eco.tcl, pulse_eco.tcl).  Only the
 # new cells are legalised, and only the nets that gained or lost a pin are
 # routed again.
+#
+# Inputs from the environment:
+#   NETLIST_ECO_INPUT   routed database in the results folder
+#   NETLIST_ECO_OUTPUT  database written in the results folder
+set netlist_eco_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
+}
+
+# ---- routed database -------------------------------------------------------------
+# An old result goes first, so that a failed run leaves none.
+
+proc open_routed {input output} {
+  file delete -force $::env(RESULTS_DIR)/$output
+  load_design $input 5_route.sdc
+  source $::netlist_eco_dir/fastroute.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 # ---- lookups -------------------------------------------------------------------

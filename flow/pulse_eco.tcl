@@ -8,24 +8,13 @@
 # drives the core's loads in the sequencer and load/store, low while
 # bridge_clear (the bridge's next_clear) is high.  The register takes the
 # name that synthesis gives it once the port no longer names its output.
-# scripts/pulse_eco.py makes the same change in the synthesized netlist and
+# 'scripts/netlist_eco.py pulse' makes the same change in the synthesized netlist and
 # in the scan chain record.
-#
-# Inputs from the environment:
-#   PULSE_INPUT   routed database in the results folder
-#   PULSE_OUTPUT  database written in the results folder
-set eco_dir    [file dirname [file normalize [info script]]]
-source $eco_dir/netlist_eco.tcl
-set eco_input  [env_or PULSE_INPUT 5_3_base.odb]
-set eco_output [env_or PULSE_OUTPUT 5_4_pulse.odb]
-file delete -force $::env(RESULTS_DIR)/$eco_output
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $eco_input 5_route.sdc
-source $eco_dir/fastroute.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [file normalize [info script]]] netlist_eco.tcl]
+set eco_input  [env_or NETLIST_ECO_INPUT 5_3_base.odb]
+set eco_output [env_or NETLIST_ECO_OUTPUT 5_4_pulse.odb]
+open_routed $eco_input $eco_output
 
 set block [ord::get_db_block]
 
