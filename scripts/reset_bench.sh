@@ -25,7 +25,7 @@ rtl_dir=${rtl_dir:-$PWD/rtl}
 work=${work:-$PWD/build/reset_bench}
 
 cases=(pulse_config pulse_bridge core_reset_ready setup_window_resp setup_window_req wait_held read_latch
-       cut_write cut_start)
+       cut_write cut_start core_pulse_write core_pulse_start)
 case_seconds=150
 parallel=4
 

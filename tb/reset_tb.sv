@@ -19,6 +19,7 @@ module reset_tb;
   localparam real    SETUP_PROBE     = 0.01;
   localparam real    EDGE_CLEARANCE  = 0.1;
   localparam real    TIME_SLACK      = 0.0005;
+  localparam real    PULSE_GAP       = 0.2;
 
   localparam int     AXI_TIMEOUT     = 400;
   localparam int     SLOT_CYCLES     = 18;
@@ -28,6 +29,8 @@ module reset_tb;
   localparam int     CUT_LOW_CYCLES  = 6;
   localparam int     CUT_WAIT_CYCLES = 30;
   localparam int     READY_FALLS     = 32;
+  localparam int     PULSE_BEFORE    = 2;
+  localparam int     PULSE_AFTER     = 6;
   localparam int     BUSY_LIMIT      = 6000;
   localparam int     HELD_FIRST      = 1130;
   localparam int     HELD_LAST       = 1235;
@@ -1343,6 +1346,199 @@ module reset_tb;
   endtask
 
   // ==========================================================================
+  // Cases core_pulse_write and core_pulse_start
+  // ==========================================================================
+
+  // fall offsets into each swept core cycle, ns
+  real pulse_phases [9] = '{0.2, 0.7, 1.3, 2.0, 2.7, 3.4, 4.1, 4.8, 5.5};
+
+  // core edges with rst_core_n low
+  longint reset_edges;
+
+  always @(posedge clk_core) if (!rst_core_n) reset_edges++;
+
+  typedef struct {
+    int runs;
+    int okay;
+    int slverr;
+    int cleared;
+  } pulse_tally_t;
+
+  function automatic string pulse_place(input int cycle, input real phase, input real width);
+    return $sformatf("%.1f ns into the core cycle after core edge H%s%0d, %.3f ns wide", phase,
+                     pick(cycle < 0, "-", "+"), (cycle < 0) ? -cycle : cycle, width);
+  endfunction
+
+  function automatic string tally_text(input pulse_tally_t tally);
+    return $sformatf("%0d OKAY, %0d SLVERR, %0d cleared", tally.okay, tally.slverr, tally.cleared);
+  endfunction
+
+  task automatic settle_after_core_pulse(input real rise, input string label);
+    int waited;
+    wait_until(rise + SETTLE_CYCLES * CORE_PERIOD);
+    waited = 0;
+    while (dut.u_bridge.clear_active) begin
+      fabric_cycles(1);
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("%s: bridge clear still active %0d fabric cycles after the pulse", label, waited));
+        return;
+      end
+    end
+  endtask
+
+  // The pulse is placed against this run's handshake edge H, taken from the
+  // readies, so it keeps its place if acceptance moves. A pulse that falls in
+  // the ready cycle must not stop the handshake at H.
+  task automatic core_pulse_run(input bit start, input int cycle, input real phase, input real width, input bit seen,
+                                input string label, inout pulse_tally_t tally);
+    access_t access;
+    access_t cut;
+    longint  ready_edge;
+    longint  handshake;
+    longint  edges_before;
+    longint  edges_seen;
+    real     fall;
+    int      started;
+    bit      cleared;
+
+    // A reset that did not act leaves the first value, 0x5, which tells it
+    // apart from a cut write that acted after the reset, 0xA.
+    reset_all();
+    if (!start) write_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_KEPT, {label, ": first write"}, access);
+
+    // write cut by the pulse
+    edges_before = reset_edges;
+    handshake    = -1;
+    fall         = -1.0;
+    started      = starts;
+    fork
+      if (start) axi_write(ADDR_CMD, CMD_START, cut);
+      else axi_write(ADDR_IRQ_ENABLE, IRQ_ENABLE_CUT, cut);
+      begin
+        wait (starts != started);
+        find_ready_edge(start_edge, ready_edge);
+        if (ready_edge < 0) begin
+          fail($sformatf("bench: %s: AWREADY and WREADY never high together", label));
+        end else begin
+          handshake = ready_edge + 2;
+          fall      = edge_time(handshake + cycle) + phase;
+          if (fall <= $realtime)
+            fail($sformatf("bench: %s: the fall at %.3f ns is already past", label, fall));
+          else
+            pulse(1'b1, fall, width, label);
+        end
+      end
+    join
+    if (fall < 0.0) return;
+
+    // pulse and response
+    label      = $sformatf("%s, fall at %.3f ns", label, fall);
+    edges_seen = reset_edges - edges_before;
+    if (!seen && edges_seen != 0)
+      fail($sformatf("bench: %s: %0d core edges saw rst_core_n low", label, edges_seen));
+    if (seen && edges_seen == 0)
+      fail($sformatf("bench: %s: no core edge saw rst_core_n low", label));
+    check_cut(cut, 1'b0, 1'b0, label);
+    if (cut.done && cut.accept_edge != handshake)
+      fail($sformatf("%s: handshake at core edge %0d, readies raised at core edge %0d", label, cut.accept_edge,
+                     ready_edge));
+    tally.runs++;
+    if (cut.done && cut.response === RESP_OKAY) tally.okay++;
+    if (cut.done && cut.response === RESP_SLVERR) tally.slverr++;
+
+    // state after the reset
+    settle_after_core_pulse(fall + width, label);
+    if (start) begin
+      read_checked(ADDR_STATUS, 32'h0, 32'h1 << STATUS_BUSY, {label, ": STATUS.BUSY after the reset"}, access);
+      cleared = access.done && access.response === RESP_OKAY && !access.data[STATUS_BUSY];
+      read_checked(ADDR_IRQ_STATUS, 32'h0, '1, {label, ": IRQ_STATUS after the reset"}, access);
+      cleared &= access.done && access.response === RESP_OKAY && access.data === 32'h0;
+      wait_until($realtime + SETTLE_CYCLES * CORE_PERIOD);
+      read_checked(ADDR_STATUS, 32'h0, 32'h1 << STATUS_BUSY, {label, ": STATUS.BUSY later"}, access);
+      cleared &= access.done && access.response === RESP_OKAY && !access.data[STATUS_BUSY];
+    end else begin
+      read_checked(ADDR_IRQ_ENABLE, 32'h0, '1, {label, ": IRQ_ENABLE after the reset"}, access);
+      cleared = access.done && access.response === RESP_OKAY && access.data === 32'h0;
+    end
+    if (cleared) tally.cleared++;
+    if (trace) $display("TRACE %s: write %s, %s", label, describe(cut), pick(cleared, "cleared", "not cleared"));
+  endtask
+
+  // Pulses no core edge sees cover each core cycle from the ready cycle to a
+  // few cycles past the undisturbed response. Each swept cycle also gets two
+  // control pulses, which one and six core edges see.
+  task automatic case_core_pulse(input bit start);
+    access_t      access;
+    pulse_tally_t cycle_tally;
+    pulse_tally_t control_tally;
+    pulse_tally_t total;
+    pulse_tally_t control_total;
+    longint       latency;
+    int           last;
+    real          limit;
+    real          control_widths [2];
+    string        register_name;
+    string        label;
+
+    register_name     = pick(start, "STATUS.BUSY", "IRQ_ENABLE");
+    control_widths[0] = CORE_PERIOD;
+    control_widths[1] = CUT_LOW_CYCLES * CORE_PERIOD;
+
+    // undisturbed write
+    reset_all();
+    if (start) write_checked(ADDR_CMD, CMD_START, {test_name, ": undisturbed START"}, access);
+    else write_checked(ADDR_IRQ_ENABLE, IRQ_ENABLE_CUT, {test_name, ": undisturbed write"}, access);
+    latency = access.answer_edge - access.accept_edge;
+    last    = int'(latency) + PULSE_AFTER;
+    $display("INFO %s: undisturbed write answered %0d core cycles after the handshake, pulses from H-%0d to H+%0d",
+             test_name, latency, PULSE_BEFORE, last + 1);
+
+    // sweep
+    total         = '{default: 0};
+    control_total = '{default: 0};
+    for (int cycle = -PULSE_BEFORE; cycle <= last; cycle++) begin
+      cycle_tally   = '{default: 0};
+      control_tally = '{default: 0};
+
+      // pulses no core edge sees
+      foreach (pulse_phases[point]) begin
+        limit = CORE_PERIOD - pulse_phases[point] - PULSE_GAP;
+        for (int width = 1; real'(width) <= limit - PULSE_GAP; width++) begin
+          label = $sformatf("%s pulse %s", test_name, pulse_place(cycle, pulse_phases[point], real'(width)));
+          core_pulse_run(start, cycle, pulse_phases[point], real'(width), 1'b0, label, cycle_tally);
+        end
+        label = $sformatf("%s pulse %s", test_name, pulse_place(cycle, pulse_phases[point], limit));
+        core_pulse_run(start, cycle, pulse_phases[point], limit, 1'b0, label, cycle_tally);
+      end
+
+      // control pulses
+      foreach (control_widths[number]) begin
+        label = $sformatf("%s control pulse %s", test_name,
+                          pulse_place(cycle, pulse_phases[2], control_widths[number]));
+        core_pulse_run(start, cycle, pulse_phases[2], control_widths[number], 1'b1, label, control_tally);
+      end
+
+      $display("INFO %s: core cycle after H%s%0d, %0d pulses no core edge saw, %s, %0d control pulses, %s",
+               test_name, pick(cycle < 0, "-", "+"), (cycle < 0) ? -cycle : cycle, cycle_tally.runs,
+               tally_text(cycle_tally), control_tally.runs, tally_text(control_tally));
+      total.runs            += cycle_tally.runs;
+      total.okay            += cycle_tally.okay;
+      total.slverr          += cycle_tally.slverr;
+      total.cleared         += cycle_tally.cleared;
+      control_total.runs    += control_tally.runs;
+      control_total.okay    += control_tally.okay;
+      control_total.slverr  += control_tally.slverr;
+      control_total.cleared += control_tally.cleared;
+    end
+    $display("INFO %s: %0d pulses no core edge saw, writes %0d OKAY and %0d SLVERR, %s 0 after %0d",
+             test_name, total.runs, total.okay, total.slverr, register_name, total.cleared);
+    $display("INFO %s: %0d control pulses, writes %0d OKAY and %0d SLVERR, %s 0 after %0d",
+             test_name, control_total.runs, control_total.okay, control_total.slverr, register_name,
+             control_total.cleared);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1385,6 +1581,7 @@ module reset_tb;
     ready_watch   = 1'b0;
     write_latency = 0;
     read_latency  = 0;
+    reset_edges   = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     if (!$value$plusargs("print_limit=%d", print_limit)) print_limit = 40;
@@ -1408,6 +1605,8 @@ module reset_tb;
       "read_latch":        case_read_latch();
       "cut_write":         case_cut_write();
       "cut_start":         case_cut_start();
+      "core_pulse_write":  case_core_pulse(1'b0);
+      "core_pulse_start":  case_core_pulse(1'b1);
       default:             fail($sformatf("unknown case %s", test_name));
     endcase
     finish_case();
