@@ -17,6 +17,18 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
+Release 1.6 (commit 56b7ff6, run 53) is release 1.5's layout with one
+gate added by ECO in the bridge, which holds its request valid to the core
+low while the bridge clear's next value is high, so that a core reset
+pulse that no core edge sees cuts a bridged write as a longer pulse does
+(interface section 6.2). Ports, outline, floorplan and clock tree are
+release 1.4's. Run 53 ended SIGNOFF PASS with setup slack +0.289 ns, hold
++0.046 ns, a port-register skew of ``clk_core`` of 0.361 ns at the slow
+corner and a static drop of 0.068%, and it tolerates ``clk_fabric`` from
+0.080 ns early to 0.977 ns late against ``clk_core`` (``make
+clock-offset``). Its power on the workload of section 8 is 22.431 mW at
+the slow corner, as release 1.5's (``runs/signoff_53.rst``).
+
 Release 1.5 (commit 654da80, run 52) is release 1.4's layout with one
 register and five cells added by ECO in the AXI slave, which passes an
 access to the bridge only in the fabric cycle after its handshake
@@ -418,7 +430,8 @@ The bench holds both resets low for 12 core cycles at its start. Its run
 The reset bench (``tb/reset_tb.sv``, run by the test command) drives pulses
 of 1 to 13 ns at many phases of both clocks, resets in the setup window of
 an edge during bridge and configuration accesses, and core resets during
-back-to-back reads. In ``test_mode`` the domain resets are taken from the
+back-to-back reads, and cuts bridged writes with core reset pulses that no
+core edge sees. In ``test_mode`` the domain resets are taken from the
 ports directly.
 
 6. Test

@@ -105,3 +105,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 52,signoff,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"sign-off command of run 52: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.5's RTL, power 22.431 mW (workload run 3.9% longer than run 51's); make signoff failed only its floorplan step, which looked for a floorplan database in the variant's folder; after d370e73 the check passed on run 52's database, 68 of 68 (runs/signoff_52.rst)"
 52,release,654da80,65654,,,1096672,1995.8 x 1247.4,63.0,0.292,0,0.045,,0,"signoff run --release -j 10 with the variant's results and layout on run 52's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 33 min (runs/signoff_52.rst)"
 52,ci,6b0e52a,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 19 min 30 s"
+53,eco,ff91ac7,,,,,,,0.289,0,0.046,,0,"make signoff FLOW_VARIANT=pulse RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12 on ff91ac7 (checkout at 56b7ff6 from finishing): release 1.4 kept by its content stamps in a copy of run 52's folder; release 1.5's handshake ECO and timing rounds again with the shared ECO scripts (run 52's cells, places and slack); pulse ECO on 1.5's final routed database (1 gate, 3 nets routed again, 954 violations to 0, 13 min); three timing ECO rounds with nothing to mend (setup +0.289 ns, hold +0.046 ns)"
+53,ci,56b7ff6,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 53's finishing and sign-off command: passed in 22 min 50 s"
+53,signoff,56b7ff6,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"sign-off command of run 53: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.6's RTL, power 22.431 mW; every project check of make signoff passed, floorplan and outline 68 of 68 (runs/signoff_53.rst)"
+53,release,8166a28,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"signoff run --release -j 10 with the variant's results and layout on run 53's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 36 min (runs/signoff_53.rst)"

@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Layout of release 1.5 (run 52), Metal2 to Metal5](runs/final.png)
+![Layout of release 1.6 (run 53), Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -21,6 +21,7 @@ Each release is named by its commit. Run records are in `runs/`.
 
 | Release | Commit | Layout | `make signoff` | `--release` |
 |---|---|---|---|---|
+| 1.6 | 56b7ff6 | run 53, ECO on run 52 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.5 | 654da80 | run 52, ECO on run 51 | SIGNOFF PASS (outline check run after, d370e73) | SIGNOFF PASS |
 | 1.4 | bc9d33b | run 51 | SIGNOFF PASS | SIGNOFF PASS |
 | 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS |
@@ -28,7 +29,45 @@ Each release is named by its commit. Run records are in `runs/`.
 | 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
 | 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
 
-**Release 1.5 is signed off.** It is commit 654da80, the layout of run 52
+**Release 1.6 is signed off.** It is commit 56b7ff6, the layout of run 53
+and the views written from it (`runs/signoff_53.rst`). It mends one fault
+of release 1.5: a `rst_core_n` pulse that no core edge sees released the
+core at the edge at which the clear's samples rose, one edge before the
+clear's register copies, so a bridged write cut by the pulse still acted
+in the core after the reset (`IRQ_ENABLE` kept the cut write, a cut
+`START` ran a procedure). The bridge's request valid to the core is now
+also low while `bridge_clear`, the copies' next value, is high
+(`rtl/fabric_bridge.sv`), so no core unit takes a request in any cycle of
+a reset. The reset bench's `core_pulse_write` and `core_pulse_start`
+cases fail on release 1.5's RTL at every pulse in the core cycle that ends
+one fabric edge after the handshake and pass on release 1.6's.
+
+Release 1.6's layout is release 1.5's with one gate added by ECO. `make
+signoff FLOW_VARIANT=pulse` makes release 1.5's layout in the same build
+folder (`make pulse-base`, which is `make eco FLOW_VARIANT=handshake` on
+release 1.4's layout), adds a `sg13g2_nor2b_1` to the routed database that
+1.5's timing ECO wrote, between the valid register and its loads in the
+sequencer and load/store (`flow/pulse_eco.tcl`), makes the same change in
+1.5's netlist and scan chain record (`scripts/netlist_eco.py pulse`), and
+then runs the timing ECO rounds, finishing, the whole sign-off command,
+the views and the project's checks on that variant.
+
+Run 53 is `make signoff FLOW_VARIANT=pulse RECORD=1 SIGNOFF_JOBS=12
+NUM_CORES=12` on ff91ac7, its checkout moved before finishing to 56b7ff6,
+which adds only the reset bench's cases, in a copy of run 52's folder.
+Release 1.4's stages kept their content stamps (run 51's). Release 1.5's
+ECO and its timing rounds ran again, since the two ECOs now share their
+scripts, and gave run 52's cells, places and slack. The pulse ECO added
+one gate and routed three nets again, and the three timing ECO rounds
+found nothing to mend (setup +0.289 ns, hold +0.046 ns on sign-off's
+extraction). The sign-off command ended SIGNOFF PASS with 29 checks passed
+and `signoff/pending` empty, its rtl check proving the final netlist equal
+to release 1.6's RTL, and every project check passed. The release run on
+run 53's database, at 8166a28, which adds the record of figures, ended
+SIGNOFF PASS with 30 checks passed, record 21 of 21.
+
+**Release 1.5 is signed off**, and its RTL has the core reset fault that
+release 1.6 mends. It is commit 654da80, the layout of run 52
 and the views written from it (`runs/signoff_52.rst`). It mends one fault
 of release 1.4: an AXI access whose ready cycle `rst_fabric_n` cut short
 before the handshake still reached the core, so a cut write of
@@ -41,17 +80,16 @@ cycle more (interface section 6.1). The reset bench's `cut_write` and
 core cycle of the ready cycle and pass on release 1.5's.
 
 Release 1.5's layout is release 1.4's with the register added by ECO. `make
-signoff FLOW_VARIANT=handshake` builds release 1.4 at bc9d33b in a folder
-of its own (`make handshake-base`), adds the register, its four gates and
-its tie cell to the routed database that 1.4's timing ECO wrote, beside the
-valid pin registers and on their clock leaf and scan chain
+signoff FLOW_VARIANT=handshake` at 654da80 builds release 1.4 at bc9d33b in
+a folder of its own (`make handshake-base`), adds the register, its four
+gates and its tie cell to the routed database that 1.4's timing ECO wrote,
+beside the valid pin registers and on their clock leaf and scan chain
 (`flow/handshake_eco.tcl`), makes the same change in 1.4's synthesized
-netlist and scan chain record (`scripts/handshake_eco.py`), and then runs
-the timing ECO rounds, finishing, the whole sign-off command, the views and
-the project's checks on that variant. The ECO script and its netlist patch
-run at commit 654da80 and later on release 1.4's database; `make signoff`
-without the variant builds release 1.5's RTL from the sources, which has
-not been run (section Status).
+netlist and scan chain record (`scripts/handshake_eco.py` at 654da80,
+`scripts/netlist_eco.py handshake` since), and then runs the timing ECO
+rounds, finishing, the whole sign-off command, the views and the
+project's checks on that variant. Release 1.6's layout starts from the
+same steps.
 
 Run 52 is `make signoff FLOW_VARIANT=handshake RECORD=1 SIGNOFF_JOBS=12
 NUM_CORES=12` on 654da80, with release 1.4's folder copied from run 51's,
@@ -173,46 +211,50 @@ changes the placement regions, the ECO and the project's checks. Release
 the registers that feed the bridge's response, and `STATUS.WAIT_HELD`, for
 the reset bench's cases (`runs/resets_50.rst`). Release 1.5 adds the AXI
 slave's handshake register, for the reset bench's cut-write cases
-(`runs/signoff_52.rst`).
+(`runs/signoff_52.rst`). Release 1.6 gates the bridge's request valid to
+the core with the clear's next value, for the reset bench's core-pulse
+cases (`runs/signoff_53.rst`).
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
 result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 52, release 1.5, `make signoff
-FLOW_VARIANT=handshake RECORD=1` at 12 threads: release 1.4's layout of run
-51 with the handshake register added by ECO, three timing ECO rounds, the
-whole sign-off command in its three modes and the views
-(`runs/signoff_52.rst`, `runs/signoff.csv`). Release 1.4's figures (run 51)
-are in `runs/signoff_51.rst`, release 1.3's (run 48) in
+layout figures come from run 53, release 1.6, `make signoff
+FLOW_VARIANT=pulse RECORD=1` at 12 threads: release 1.5's layout of run 52
+with the bridge's gate added by ECO, three timing ECO rounds, the whole
+sign-off command in its three modes and the views (`runs/signoff_53.rst`,
+`runs/signoff.csv`). Release 1.5's figures (run 52) are in
+`runs/signoff_52.rst`, release 1.4's (run 51) in `runs/signoff_51.rst`,
+release 1.3's (run 48) in
 `runs/signoff_48.rst` and release 1.2's (run 42) in `runs/signoff_42.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 52 |
-| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 52 |
+| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 53 |
+| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 53 |
 | Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
 | Lanes | 2 to 3 | 2, the count that the schedule is written for | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.292 ns (run 51: +0.290 ns) | run 52, sign-off slack check |
-| Recovery and removal | met | met, recovery +0.341 ns at slow, removal +0.322 ns at fast | run 52, sign-off slack check |
-| Hold at fast and typical corners | met | met, +0.045 ns at fast, +0.079 ns at typical (run 51: +0.044, +0.079) | run 52, sign-off slack check |
-| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.334 ns at slow, hold +0.045 ns at fast, recovery +12.334 ns | run 52, sign-off slack check, mode `capture` |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 52, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.361 ns at slow (limit 0.5; run 51: 0.361, run 50: 0.504) | run 52, sign-off |
-| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 88.4 ps at typical (limit 150) | run 52, sign-off electrical and clocks checks |
-| Fan-out limit of 8 | met | met, no pin over in any mode | run 52, sign-off electrical check |
-| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 52, floorplan check |
-| Timestamp stages | none over half the block's width (1,018 um) | spans of 117, 157, 744 and 114 um | run 52, floorplan check |
-| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 52, sign-off goals |
-| Core utilization, final database | no limit; reported | 63.0% with the SRAMs (run 51: 63.0%) | run 52, sign-off |
-| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.431 mW at the slow corner, 9.61 mW of it in the clock network (run 51: 22.821 and 9.68 mW; the workload run is 3.9% longer) | run 52, sign-off power check |
-| Static IR drop | 3% per rail | 0.068% (run 51: 0.068%) | run 52, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,654 (run 51: 65,648) | run 52, sign-off |
+| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.289 ns (run 52: +0.292 ns) | run 53, sign-off slack check |
+| Recovery and removal | met | met, recovery +0.341 ns at slow, removal +0.322 ns at fast | run 53, sign-off slack check |
+| Hold at fast and typical corners | met | met, +0.046 ns at fast, +0.079 ns at typical (run 52: +0.045, +0.079) | run 53, sign-off slack check |
+| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.335 ns at slow, hold +0.046 ns at fast, recovery +12.335 ns | run 53, sign-off slack check, mode `capture` |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 53, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.361 ns at slow (limit 0.5; runs 51 and 52: 0.361, run 50: 0.504) | run 53, sign-off |
+| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 88.4 ps at typical (limit 150) | run 53, sign-off electrical and clocks checks |
+| Fan-out limit of 8 | met | met, no pin over in any mode | run 53, sign-off electrical check |
+| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 53, floorplan check |
+| Timestamp stages | none over half the block's width (1,018 um) | spans of 117, 157, 744 and 114 um | run 53, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 53, sign-off goals |
+| Core utilization, final database | no limit; reported | 63.0% with the SRAMs (run 52: 63.0%) | run 53, sign-off |
+| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.431 mW at the slow corner, 9.61 mW of it in the clock network (run 52: 22.431 and 9.61 mW; run 51: 22.821 mW over a workload run 3.9% shorter) | run 53, sign-off power check |
+| Static IR drop | 3% per rail | 0.068% (run 52: 0.068%) | run 53, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,655 (run 52: 65,654) | run 53, sign-off |
 
 Power by part, by `make power-table` on sign-off's `power/instances.tsv`
 (run 43 is release 1.2's design rebuilt, `runs/power_43.rst`; run 48 is
 release 1.3, `runs/power_48.txt`; run 51 is release 1.4,
-`runs/power_51.txt`; run 52 is release 1.5, `runs/power_52.txt`):
+`runs/power_51.txt`; run 52 is release 1.5, `runs/power_52.txt`; run 53 is
+release 1.6, `runs/power_53.txt`, equal to run 52's within 1 uW by part):
 
 | Part | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 | Release 1.5, run 52 |
 |---|---|---|---|---|
@@ -223,45 +265,46 @@ release 1.3, `runs/power_48.txt`; run 51 is release 1.4,
 | clock gates | 0.20 mW (110) | 0.32 mW (178) | 0.32 mW (178) | 0.31 mW (178) |
 | total | 58.26 mW | 22.89 mW | 22.82 mW | 22.43 mW |
 
-Release 1.5's workload run lasts 268.5 us against release 1.4's 258.5 us,
-since each bridged access takes one fabric cycle more, so its average
-power is lower and its energy 2.1% higher (6,023 nJ against 5,898).
+The workload run of releases 1.5 and 1.6 lasts 268.5 us against release
+1.4's 258.5 us, since each bridged access takes one fabric cycle more from
+release 1.5 on, so their average power is lower and their energy 2.1%
+higher (6,023 nJ against 5,898).
 
 Clock figures at the slow corner with sign-off's extraction (`make
 tree-report`):
 
-| Figure | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 | Release 1.5, run 52 |
-|---|---|---|---|---|
-| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink | 78,500 um, 9.3 um a sink | 78,508 um, 9.3 um a sink |
-| tree power a sink | 3.65 uW | 1.15 uW | 1.15 uW | 1.14 uW |
-| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 | 7,325 of 8,422 | 7,325 of 8,423 |
-| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns | 2.478 / 3.006 / 3.630 ns | 2.477 / 3.006 / 3.630 ns |
-| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns | 0.361 ns | 0.361 ns |
-| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps | 88.4 ps | 88.4 ps |
+| Figure | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 | Release 1.5, run 52 | Release 1.6, run 53 |
+|---|---|---|---|---|---|
+| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink | 78,500 um, 9.3 um a sink | 78,508 um, 9.3 um a sink | 78,503 um, 9.3 um a sink |
+| tree power a sink | 3.65 uW | 1.15 uW | 1.15 uW | 1.14 uW | 1.14 uW |
+| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 | 7,325 of 8,422 | 7,325 of 8,423 | 7,325 of 8,423 |
+| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns | 2.478 / 3.006 / 3.630 ns | 2.477 / 3.006 / 3.630 ns | 2.478 / 3.006 / 3.630 ns |
+| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns | 0.361 ns | 0.361 ns | 0.361 ns |
+| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps | 88.4 ps | 88.4 ps | 88.4 ps |
 
 The plan's own aims for the tree, insertion under 2.0 ns and skew under
 0.35 ns, are not reached: the gated branches are deeper than the free ones,
 and the tree builder pads the free registers to them.
 
-The block is signed off. Run 52 ended SIGNOFF PASS: 29 checks passed and
-`signoff/pending` is empty. The release run on its database ended
-SIGNOFF PASS with 30 checks passed, record 21 of 21 (section Releases). The project's own checks passed on the final
-netlist and database, the floorplan check after the fix of d370e73
-(`runs/signoff_52.rst`).
+The block is signed off. Run 53 ended SIGNOFF PASS: 29 checks passed and
+`signoff/pending` is empty. The release run on its database ended SIGNOFF
+PASS with 30 checks passed, record 21 of 21 (section Releases). The
+project's own checks passed on the final netlist and database
+(`runs/signoff_53.rst`).
 
 The worst setup slack of each register-file port and of the lane bypass, on
-run 52's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
+run 53's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
 by `make signoff`), is given below.
 
 | Port | Bits | Slack |
 |---|---|---|
 | read port 0, lane 0 `rd_a_q` | 32 | +0.917 ns |
 | read port 1, lane 0 `rd_b_q` | 32 | +1.000 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | +1.381 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | +0.898 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | +1.382 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | +0.897 ns |
 | store port `store_q` | 64 | +0.916 ns |
 | load port `load_q` | 32 | +2.090 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +3.561 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +3.562 ns |
 
 ## Tools
 
@@ -288,8 +331,9 @@ mutants, runs the workload with every clock gate's duty held to its bound
 window of a bridge or configuration edge, a core reset during back-to-back
 reads, `STATUS.WAIT_HELD` around the held check, `READ_LATCH`, and a write
 of `IRQ_ENABLE` or `CMD` cut by `rst_fabric_n` in its ready cycle before the
-handshake) and its self-test, which undoes four mends in a copy of the RTL
-and requires their cases to fail, and runs the four-state reset simulation
+handshake, or by a `rst_core_n` pulse that no core edge sees in any core
+cycle of its transfer) and its self-test, which undoes five mends in a copy
+of the RTL and requires their cases to fail, and runs the four-state reset simulation
 with its self-test. CI
 (`.ci/run`) runs the test command and, side by side with it, the flow
 through global placement with the floorplan check and its self-test and the
@@ -303,7 +347,8 @@ seconds on commit fd2ec25, with the gate duty and gate fault checks, beside
 other runs. With the reset bench it took 19 minutes 15 seconds on commit
 3496a9f beside run 51's third ECO round, and 19 minutes 36 seconds on
 commit 654da80, with the cut-write cases, beside run 52's sign-off
-command. With the flow through the full placement it had
+command, and 22 minutes 50 seconds on commit 56b7ff6, with the core-pulse
+cases, beside run 53's finishing and sign-off command. With the flow through the full placement it had
 taken 23.8 and 36.9 minutes.
 
 CI failed once, on commit 2567972, in the mutants check's run with no
@@ -338,11 +383,14 @@ check of the views alone against the command's slack (`make views-check`).
 The views check times the views with the reference register of each port
 budget that sign-off chose at that corner, since the hand-off SDC takes one
 register for every corner, and shows the views as delivered beside it.
-It runs outside CI. Run 52 took 111 minutes at 12 threads from release
-1.4's kept stages to the end of the views check: the handshake ECO 14
-minutes, three timing ECO rounds with nothing to mend 13, finishing 11,
-the sign-off command 63 (DRC 3,808 s) and the views and checks 10
-(`runs/signoff_52.rst`). Run 51 took 3 hours 28 minutes from run 50's detailed
+It runs outside CI. Run 53 took 138 minutes at 12 threads from release
+1.4's kept stages to the end of the views check: release 1.5's handshake
+ECO and timing rounds 28 minutes, the pulse ECO 13, three timing ECO
+rounds with nothing to mend 13, finishing 11, the sign-off command 70
+(DRC 3,777 s) and the views and checks 3 (`runs/signoff_53.rst`). Run 52
+took 111 minutes from the same start: the handshake ECO 14 minutes, three
+timing ECO rounds 13, finishing 11, the sign-off command 63 (DRC 3,808 s)
+and the views and checks 10 (`runs/signoff_52.rst`). Run 51 took 3 hours 28 minutes from run 50's detailed
 route to the end of the views check at 12 threads: three ECO rounds 124
 minutes, finishing 10, the sign-off command 70 (DRC 3,601 s) and the views
 and checks 4 (`runs/signoff_51.rst`); run 50 had taken 1 hour 53 minutes
@@ -376,7 +424,9 @@ corner's RC (`flow/final_timing.tcl`).
 | `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (3 by default; `flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
 | `make handshake-base` | release 1.4's layout at `HANDSHAKE_BASE` (bc9d33b) through its ECO, in `build/base_bc9d33b`, kept by its stamps once built |
-| `make handshake-eco FLOW_VARIANT=handshake` | release 1.5's handshake register added to that layout's routed database (`flow/handshake_eco.tcl`) and to its synthesized netlist and scan chain record (`scripts/handshake_eco.py`) |
+| `make handshake-eco FLOW_VARIANT=handshake` | release 1.5's handshake register added to that layout's routed database (`flow/handshake_eco.tcl`) and to its synthesized netlist and scan chain record (`scripts/netlist_eco.py handshake`) |
+| `make pulse-base` | release 1.5's layout through its timing ECO (`make eco FLOW_VARIANT=handshake`) in the same build folder |
+| `make pulse-eco FLOW_VARIANT=pulse` | release 1.6's gate of the bridge's request valid added to that layout's routed database (`flow/pulse_eco.tcl`) and to its synthesized netlist and scan chain record (`scripts/netlist_eco.py pulse`) |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, netlist, Liberty and the sign-off command's SPEF at three corners, and a plain SDC of each mode |
 | `make views-check` | times the views alone in OpenSTA against the sign-off report's slack, judged with sign-off's reference registers at each corner and shown as delivered |
 | `make views-check-selftest` | shows that check failing on damaged copies of the views |
@@ -406,12 +456,16 @@ corner's RC (`flow/final_timing.tcl`).
 | `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
 Each stage keeps its database under `build/flow` and runs again only when the
-content of its inputs changes. `FLOW_VARIANT=handshake` on `make eco`,
-`make finish`, `make signoff`, `make views` and the reports of the final
-database takes release 1.5's layout, which starts from `make
-handshake-eco`, in place of the layout built from the sources. Its results
-are in `build/flow/results/ihp-sg13g2/weevil_csre/handshake`, and its views
-and sign-off folders carry the suffix `_handshake`.
+content of its inputs changes. `FLOW_VARIANT=pulse` on `make eco`, `make
+finish`, `make signoff`, `make views` and the reports of the final database
+takes release 1.6's layout, which starts from `make pulse-eco`, in place of
+the layout built from the sources. `FLOW_VARIANT=handshake` does the same
+for release 1.5's layout, which starts from `make handshake-eco`; its
+sign-off compares it with release 1.5's RTL, so it signs off only at
+commit 654da80. Each variant's results are in
+`build/flow/results/ihp-sg13g2/weevil_csre/<variant>`, and its views and
+sign-off folders carry the suffix `_<variant>`. The netlist ECOs share
+their cell, legalisation and routing steps (`flow/netlist_eco.tcl`).
 
 
 ## Status
@@ -420,14 +474,15 @@ Closed: the specification, the reference model, the whole RTL at full size,
 the bench against the model, coverage, mutants, the four-state reset check,
 the scan shift simulation, the constraints by mode, and the flow from the
 sources to GDS, the clock gating and the planned clock tree of release 1.3,
-and the scan capture mode, release 1.4's reset mends and release 1.5's
-handshake register. Run 51 (with run 50's stages to detailed route) built
-release 1.4 from the sources to GDS with three ECO rounds, and run 52 added
-release 1.5's register to it by ECO and ran the whole sign-off command in
-its three modes: SIGNOFF PASS with 29 checks passed, power 22.431 mW
-against the 35 mW goal (`runs/signoff_52.rst`). The rtl check passes on the
-synthesized and the final netlists (`runs/rtl_38.rst`, and run 52 on
-release 1.5's). The revised schedule brings the
+and the scan capture mode, release 1.4's reset mends, release 1.5's
+handshake register and release 1.6's gate of the bridge's request valid.
+Run 51 (with run 50's stages to detailed route) built release 1.4 from the
+sources to GDS with three ECO rounds, run 52 added release 1.5's register
+to it by ECO, and run 53 added release 1.6's gate to run 52's layout by ECO
+and ran the whole sign-off command in its three modes: SIGNOFF PASS with 29
+checks passed, power 22.431 mW against the 35 mW goal
+(`runs/signoff_53.rst`). The rtl check passes on the synthesized and the
+final netlists (`runs/rtl_38.rst`, and run 53 on release 1.6's). The revised schedule brings the
 slowest of four paths to 8,541 cycles from its own last tone, and paths are
 processed in the order of their step-71 tones. The reverse run, at
 `TONE_LOG2` = 6 with the last tones 1,152 cycles apart, takes 5,139
@@ -442,11 +497,11 @@ the hand-off views load alone in OpenSTA and give sign-off's slack
 
 Open:
 
-- Release 1.5's layout is an ECO on release 1.4's (run 52). `make signoff`
-  without `FLOW_VARIANT=handshake` builds release 1.5's RTL from the
-  sources; that run has not been made, so no layout of release 1.5 from its
-  sources exists.
-- Run 51, the base of run 52, took its stages up to detailed route from run
+- Release 1.6's layout is an ECO on release 1.5's (run 53), which is an
+  ECO on release 1.4's (runs 52 and 51). `make signoff` without a variant
+  builds release 1.6's RTL from the sources; that run has not been made,
+  so no layout of release 1.5 or 1.6 from its sources exists.
+- Run 51, the base of runs 52 and 53, took its stages up to detailed route from run
   50 by their content stamps (run 50 started on d3ce7cf and its checkout
   moved to d7eedc9 during detailed route; neither move changed a stage's
   input). A `make signoff` from an empty folder on bc9d33b in one piece has
@@ -457,20 +512,38 @@ Open:
   configuration registers, so neither would show at the ports on release
   1.4's RTL either. The cut cases place the fall at 16 fixed times with AW
   and W presented together, in a zero-delay simulation.
+- The core-pulse cases cut only writes of `IRQ_ENABLE` and `START`, with
+  AW and W together; cut writes of `IRQ_STATUS`, the `RELEASE` bits and
+  tone writes through load/store take the same request gate but are not
+  run. Each pulse keeps 0.2 ns from the core edges, in a zero-delay
+  simulation at the bench's one clock relation (each fabric edge on a core
+  edge). The bench records whether a cut write is answered OKAY or SLVERR
+  but requires neither, since interface section 6.2 allows both.
+- The mend holds while every reset branch sees a pulse no earlier than
+  `u_rst_core`'s first release register, which the clear samples. A branch
+  that sees the pulse end before a core edge, while the sample misses the
+  fall at that edge, leaves reset one edge before the clear rises. On run
+  53's database at the slow corner the reset tree reaches the sequencer's
+  register branch when it reaches that register (1.78 ns from the port)
+  and the load/store branch 0.95 ns later, so for these the window is the
+  flops' own, a pulse near the reset pin's minimum width (0.18 ns at a
+  sharp slew) ending at the edge. The channel table's branch sees the
+  pulse 0.82 ns earlier but takes no bridged access. No simulation with
+  cell delays covers it.
 - A fall of `rst_fabric_n` inside the handshake register's setup window
   meets the master's valids as they drop, so that access may be
   transferred or not; a register that goes metastable has the rest of the
   fabric cycle to settle before the bridge reads it. No simulation with
   cell delays covers it.
 - The sign-off mutants check leaves `csr_latch_valid` stuck at 1 alive on
-  release 1.4's and 1.5's RTL (commit b9af203, runs 51 and 52). The reset bench's `read_latch` case
+  the RTL of releases 1.4 to 1.6 (commit b9af203, runs 51 to 53). The reset bench's `read_latch` case
   kills it, but the mutants check runs only the main bench.
 - The setup-window cases of the reset bench model the window in a
   zero-delay simulation, by dropping the reset 0.1 ns before the edge and
   requiring the bridge registers' enables and data to hold still; no
   simulation with cell delays and timing checks was run.
 - `make gate-check` is no longer run: it compares with release 1.2's RTL,
-  and releases 1.4 and 1.5 change the reset clears, `STATUS` and the
+  and releases 1.4 to 1.6 change the reset clears, `STATUS` and the
   bridged access's timing on purpose.
 - The DRC of the sign-off command ran the kit's rules but not the density
   rules, so metal and active density are not judged. The TopMetal1 straps
@@ -478,36 +551,36 @@ Open:
   layer, which the chip's fill must make up.
 - The clock tree misses the plan's own aims (insertion under 2.0 ns and
   skew under 0.35 ns at the slow corner): `clk_core` reaches its sinks in
-  2.477 to 3.630 ns, and the port-register skew is 0.361 ns against
+  2.478 to 3.630 ns, and the port-register skew is 0.361 ns against
   sign-off's 0.5 ns after the ECO sized up six clock buffers of late port
-  registers (runs 51 and 52).
+  registers (runs 51 to 53).
 - `make clock-report` stops on release 1.3's database (not tried on
-  releases 1.4 and 1.5): a gated register's
+  releases 1.4 to 1.6): a gated register's
   clock arrives 3.93 ns after the edge at the slow corner, after half the
   period, which the report takes as an error. `make tree-report` gives the
   insertion delays instead, and the integration notes' clock table stays
   run 42's.
 - Mutants of the gated RTL survive sign-off's draw: a lane gate's clock
-  inverted where it meets a channel-table gate (runs 46, 48, 51 and 52), the
+  inverted where it meets a channel-table gate (runs 46, 48 and 51 to 53), the
   correlator's `collecting_q` stuck at 1 in its unit gate's enable (runs 46,
-  48, 51 and 52), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
+  48 and 51 to 53), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
   open a gate in more cycles; the gate duty check of `make test` bounds
   those gates, but the mutants check does not run it.
 - The AXI, BIST and scan outputs come from registers that the placer puts
   beside their logic, not beside their pins: up to 361.5 um (`axi_rdata`),
-  709.8 um (`bist_dout`) and 1,367.6 um (`scan_out`) in runs 51 and 52
+  709.8 um (`bist_dout`) and 1,367.6 um (`scan_out`) in runs 51 to 53
   (run 48: 331, 805 and 1,348 um). They meet
   their port budgets, but the plan puts every output register beside its
   pin.
 - The hand-off SDC counts every port budget from one register for each
   clock, chosen over all corners, where sign-off chooses one at each
-  corner. The views check passed on runs 51 and 52 in its nine sessions; in run 48
+  corner. The views check passed on runs 51 to 53 in its nine sessions; in run 48
   the views as delivered read every hold figure as sign-off did and setup
   within 1 ps (run 42: hold within 2.2 ps, optimistic at the fast corner;
   `make views-check`).
 - The clock ports tolerate `clk_fabric` from 0.080 ns early to 0.977 ns
-  late against `clk_core` on run 52's database at the three corners, as on
-  run 51's (`make clock-offset`; run 48: 0.054 and 0.858 ns). The early limit is a
+  late against `clk_core` on run 53's database at the three corners, as on
+  runs 51 and 52 (`make clock-offset`; run 48: 0.054 and 0.858 ns). The early limit is a
   hold path into the sequencer's configuration copy at the fast corner and
   is thin.
 - The path-latency margin is 459 cycles. It holds when firmware releases a
@@ -542,9 +615,9 @@ Open:
   -0.008 ns on the same database, which the third round repaired.
 - The order table of the bus pins stands in both `flow/pins.tcl` and the
   floorplan check, which must be edited together.
-- `flow/handshake_eco.tcl` repeats the routing steps at the end of
-  `flow/eco.tcl` (detailed route, antenna rounds, fill and write), which
-  must be kept in step.
+- The netlist ECOs' routing step (`flow/netlist_eco.tcl`) repeats the
+  antenna rounds, fill and write at the end of `flow/eco.tcl`, which must
+  be kept in step.
 
 | Surviving mutant | Why no output changes |
 |---|---|
