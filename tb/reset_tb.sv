@@ -1225,8 +1225,13 @@ module reset_tb;
   endtask
 
   task automatic settle_after_fabric_reset(input string label);
+    settle_bridge_clear($realtime + CUT_WAIT_CYCLES * CORE_PERIOD, label);
+  endtask
+
+  // wait until a moment, then until the bridge clear ends
+  task automatic settle_bridge_clear(input real moment, input string label);
     int waited;
-    wait_until($realtime + CUT_WAIT_CYCLES * CORE_PERIOD);
+    wait_until(moment);
     waited = 0;
     while (dut.u_bridge.clear_active) begin
       fabric_cycles(1);
@@ -1373,20 +1378,6 @@ module reset_tb;
     return $sformatf("%0d OKAY, %0d SLVERR, %0d cleared", tally.okay, tally.slverr, tally.cleared);
   endfunction
 
-  task automatic settle_after_core_pulse(input real rise, input string label);
-    int waited;
-    wait_until(rise + SETTLE_CYCLES * CORE_PERIOD);
-    waited = 0;
-    while (dut.u_bridge.clear_active) begin
-      fabric_cycles(1);
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("%s: bridge clear still active %0d fabric cycles after the pulse", label, waited));
-        return;
-      end
-    end
-  endtask
-
   // The pulse is placed against this run's handshake edge H, taken from the
   // readies, so it keeps its place if acceptance moves. A pulse that falls in
   // the ready cycle must not stop the handshake at H.
@@ -1448,7 +1439,7 @@ module reset_tb;
     if (cut.done && cut.response === RESP_SLVERR) tally.slverr++;
 
     // state after the reset
-    settle_after_core_pulse(fall + width, label);
+    settle_bridge_clear(fall + width + SETTLE_CYCLES * CORE_PERIOD, label);
     if (start) begin
       read_checked(ADDR_STATUS, 32'h0, 32'h1 << STATUS_BUSY, {label, ": STATUS.BUSY after the reset"}, access);
       cleared = access.done && access.response === RESP_OKAY && !access.data[STATUS_BUSY];
