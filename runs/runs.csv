@@ -109,3 +109,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 53,ci,56b7ff6,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 53's finishing and sign-off command: passed in 22 min 50 s"
 53,signoff,56b7ff6,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"sign-off command of run 53: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.6's RTL, power 22.431 mW; every project check of make signoff passed, floorplan and outline 68 of 68 (runs/signoff_53.rst)"
 53,release,8166a28,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"signoff run --release -j 10 with the variant's results and layout on run 53's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 36 min (runs/signoff_53.rst)"
+53,ci,761c551,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 21 min 6 s"
