@@ -95,16 +95,19 @@ $(eval $(call stage,route,5_,$(ROUTE_HOOKS) $(FLOW_CONFIG),grt,do-5_2_route do-5
 # repair sees the parasitics that sign-off times with.  The first round
 # repairs the routed database (5_4_eco.odb), and each further round the
 # last round's result on its own fresh extraction (5_4_eco2.odb,
-# 5_4_eco3.odb).  One round stops short because the flow's extraction reads
-# better than sign-off's: on run 16 the second round took sign-off's setup
-# from -0.967 to -0.450 ns and cleared recovery and hold (runs/eco_17.rst).
-# Run 42's second round left -0.008 ns after its reroute, so ECO_ROUNDS is
-# 3; a round with nothing to mend writes its input unchanged.  When a round
-# fails, finishing goes on from the last database that was written, so that
-# sign-off still sees a layout, and eco.failed makes 'make signoff' fail.
+# 5_4_eco3.odb and so on).  A round's repair times its new and changed nets
+# on placement estimates, and their routed wires can come out slower, so a
+# round's result is only known to be clean when the next round finds
+# nothing to mend on its extraction.  The rounds therefore go on until one
+# from the second on finds nothing to mend (it writes its input unchanged
+# and a .clean marker beside it), up to ECO_ROUNDS.  The first round does
+# not stop the rounds, since only the later ones split the nets over the
+# fan-out limit in any mode.  When a round fails, finishing goes on from
+# the last database that was written, so that sign-off still sees a
+# layout, and eco.failed makes 'make signoff' fail.
 ECO_FAILED := $(BUILD_DIR)/eco$(VARIANT_TAG).failed
 ECO_RC     := $(BUILD_DIR)/eco_parasitics$(VARIANT_TAG)
-ECO_ROUNDS ?= 3
+ECO_ROUNDS ?= 5
 ECO_INPUTS := flow/eco.tcl flow/well_gap.tcl flow/rc_fitted.tcl $(FLOW_CONFIG) signoff/weevil_csre.toml signoff/weevil_csre.limits.toml
 
 # The variant's start: the routed database, or a netlist ECO's.
@@ -136,13 +139,19 @@ eco: $(ECO_AFTER)
 	  echo "eco: inputs unchanged, $(RESULTS)/5_route.odb kept"; \
 	  if [ -f $(ECO_FAILED) ]; then echo "eco: the last ECO failed, see $(LOGS)/5_4_eco*.log" >&2; fi; \
 	else \
-	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco*.odb; \
+	  rm -f $(STAMPS)/eco $(ECO_FAILED) $(RESULTS)/5_4_eco*.odb $(RESULTS)/5_4_eco*.clean; \
 	  last=$(ECO_START); round=1; \
 	  while [ $$round -le $(ECO_ROUNDS) ]; do \
 	    suffix=$$( [ $$round -eq 1 ] || echo $$round ); \
 	    input=$$last; output=5_4_eco$$suffix; \
 	    if $(eco_round); then \
 	      last=$$output; \
+	      if [ $$round -ge 2 ] && [ -f $(RESULTS)/$$output.clean ]; then \
+	        echo "eco: round $$round found nothing to mend"; break; \
+	      fi; \
+	      if [ $$round -eq $(ECO_ROUNDS) ]; then \
+	        echo "eco: round $$round mended and was the last; sign-off judges its result" >&2; \
+	      fi; \
 	    else \
 	      echo "eco: round $$round failed, see $(LOGS)/$$output.log" >&2; \
 	      echo "$$hash" > $(ECO_FAILED); \

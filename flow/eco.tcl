@@ -2,20 +2,28 @@
 # eco.tcl : repair on the routed database, against sign-off's parasitics
 # ============================================================================
 
-# Run by 'make eco' through ORFS's run target, between routing and finishing.
-# A first round reads the routed database kept as 5_3_routed.odb and writes
-# 5_4_eco.odb; a second round reads that and writes 5_4_eco2.odb.  make
-# copies the last to 5_route.odb.  An old result goes first, so that a
-# failed run leaves none.
+# Run by 'make eco' through ORFS's run target, between routing and finishing,
+# once a round.  The first round reads the routed database kept as
+# 5_3_routed.odb and writes 5_4_eco.odb; each further round reads the last
+# round's result and writes 5_4_eco2.odb, 5_4_eco3.odb and so on.  make
+# copies the last result to 5_route.odb.  The old output is deleted first,
+# so that a failed round leaves none.
 #
-# Inputs from the environment:
+# Inputs from the environment (defaults in parentheses):
 #   ECO_SPEF_DIR    the parasitics that the sign-off command extracted from
-#                   the input database at each corner (make eco runs it first)
+#                   the input database at each corner (make eco runs it
+#                   first); required
 #   ECO_INPUT       input database in the results folder (5_3_routed.odb)
 #   ECO_OUTPUT      output database in the results folder (5_4_eco.odb)
 #   ECO_ROUND       round number, appended to the names of new cells (1)
 #   ECO_REPORT_ONLY 1: stop after the report before the repair
 #   ECO_STRIP_ALL   1: route every signal net again, not only those changed
+#   ECO_WIDE_NETS   1: split every signal net over fan-out 8, whatever the
+#                   mode (make eco sets it from the second round on, or
+#                   in its only round when it runs one)
+#   OR_SEED         seed for the detailed router, if set
+# ORFS supplies RESULTS_DIR, REPORTS_DIR, SCRIPTS_DIR, FLOW_SDC_FILE,
+# CORNERS, RCX_RULES and FILL_CELLS.
 set eco_dir [file dirname [file normalize [info script]]]
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -25,7 +33,7 @@ set eco_input  [env_or ECO_INPUT 5_3_routed.odb]
 set eco_output [env_or ECO_OUTPUT 5_4_eco.odb]
 set eco_round  [env_or ECO_ROUND 1]
 set eco_stem   [file rootname $eco_output]
-file delete -force $::env(RESULTS_DIR)/$eco_output
+file delete -force $::env(RESULTS_DIR)/$eco_output $::env(RESULTS_DIR)/${eco_stem}.clean
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $eco_input 5_route.sdc
 source $eco_dir/well_gap.tcl
@@ -41,8 +49,8 @@ proc env_flag {name} {
 # ---- parasitics ------------------------------------------------------------------
 # The repair reads the sign-off command's own extraction of this database,
 # one SPEF a corner, so that it sees the corner RC that sign-off times with.
-# The flow's extraction at nominal RC read 0.75 ns better than sign-off's
-# slow corner on run 10.
+# The flow's own extraction at nominal RC reads setup better than sign-off's
+# slow corner does.
 proc read_corner_spefs {dir} {
   set sign_off_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
   foreach corner $::env(CORNERS) {
@@ -77,8 +85,8 @@ proc report_slack {label} {
 }
 
 # ---- signal nets over the fan-out limit ----------------------------------------------
-# Defined ahead of the check below, which a round with nothing else to mend
-# reaches first (run 39).
+# Defined ahead of the check for a round with nothing to mend, which calls
+# wide_nets.
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -103,13 +111,11 @@ proc wide_nets {block limit} {
 
 # ---- registers on clock trunk nets -----------------------------------------------
 # The tree builder can leave a register on a net that also drives leaf
-# buffers, at the end of a long trunk wire: in run 39 one drift unit flop
-# sat 400 um from its driver with a clock slew of 469 ps at the typical
-# corner, against sign-off's 150.  Each register on a trunk net whose clock
+# buffers, at the end of a long trunk wire, where its clock slew can reach
+# several times the 0.15 ns limit.  Each register on a trunk net whose clock
 # slew exceeds LIMIT at a loaded corner gets a buffer of its own beside it,
 # on the trunk net, like the leaf buffers there.  The slow corner reads
-# above the typical one, and of the 36 registers on trunk nets in run 39
-# only that flop read over 0.15 ns there (0.523 ns, the next 0.130 ns).
+# above the typical one, so it sets the slew that LIMIT is checked against.
 proc trunk_sinks {block limit} {
   set sinks {}
   foreach net [$block getNets] {
@@ -139,14 +145,14 @@ proc trunk_sinks {block limit} {
 
 # ---- registers at the far end of a detoured leaf net ---------------------------------
 # A gated subtree's leaf buffer can stand 150 um or more from its registers,
-# and the router then took such a net round the crowded rows: in run 46 one
-# leaf net of the drift unit's accumulator gate held 1,857 um of wire for six
-# registers whose pins lay within 266 um, and their clock slew read 508 ps
-# at the typical corner against sign-off's 150 (31 registers on 8 nets).
-# Registers on nets with no leaf buffer whose clock slew exceeds LIMIT at a
-# loaded corner are grouped by position, each group within SPAN of its
-# first register, and each group gets a buffer of its own at its centre on
-# the same net; the net loses its wire and is routed again.
+# and the router can then take such a net round the crowded rows, so that
+# the net holds several times the wire that its pins span and its
+# registers' clock slew exceeds the 0.15 ns limit.  On nets driven by a
+# clock buffer or a clock gate, with no leaf buffer among their loads,
+# registers whose clock slew exceeds LIMIT at a loaded corner are grouped
+# by position, each group within SPAN of its first register, and each group
+# gets a buffer of its own at its centre on the same net; the net loses its
+# wire and is routed again.
 proc slow_leaf_sinks {block limit} {
   set sinks {}
   foreach net [$block getNets] {
@@ -211,14 +217,15 @@ proc buffer_slow_leaf_sinks {block cell limit span} {
 
 # ---- rows beside the SRAMs' sides -----------------------------------------------------
 # The floorplan cuts the rows whose n-well faces an SRAM's top or bottom edge
-# (flow/well_gap.tcl).  Beside an SRAM's east side the rows begin 2.08 to
-# 2.24 um from it, and in run 46 the clock gate that the tree's plan had
-# moved to its registers' centre stood in the first site there: its n-well
-# came within 1.6 um of the SRAM's (NW.b1, 1.8 um), at the one height where
-# the SRAM's n-well reaches its side.  Every row segment within SPACE of an
-# SRAM's side is cut, and the cells that stood on it are legalised again.
-# The cell's n-well reaches 0.39 um past its edge and the SRAM's about 0.09
-# um past its box, so 1.80 + 0.39 + 0.09 = 2.28 um is needed; SPACE is 2.40.
+# (::well_gap::cut_rows, which the repair below also calls).  Beside an
+# SRAM's east or west side the rows begin 2.08 to 2.24 um from it, so a cell
+# in the first site there leaves 1.6 um between its n-well and the SRAM's,
+# at the one height where the SRAM's n-well reaches its side, against the
+# 1.8 um of rule NW.b1.  Every row segment within SPACE of an SRAM's side is
+# cut, and the cells that stood on it are legalised again; with COUNT_ONLY
+# the segments are only counted.  The cell's n-well reaches 0.39 um past its
+# edge and the SRAM's about 0.09 um past its box, so 1.80 + 0.39 + 0.09 =
+# 2.28 um is needed; SPACE is 2.40.
 proc cut_macro_sides {block space_um {count_only 0}} {
   set space [expr {round($space_um * [$block getDbUnitsPerMicron])}]
   set moved {}
@@ -248,10 +255,9 @@ proc cut_macro_sides {block space_um {count_only 0}} {
 }
 
 # ---- SRAM inputs over their slew limit ---------------------------------------------------
-# An SRAM data input at the end of a long broadcast net read 0.41 ns at the
-# fast corner against its 0.38 ns limit in run 46 (u_ifft_ping's
-# A_BIST_DIN[12]), and no driver size on the net mended it.  Each such pin
-# gets a buffer of its own beside the SRAM's edge.
+# An SRAM data input at the end of a long broadcast net can exceed its slew
+# limit at the fast corner where no driver size on the net mends it.  Each
+# such pin gets a buffer of its own beside the SRAM's edge.
 proc buffer_macro_inputs {block cell} {
   set master [[ord::get_db] findMaster $cell]
   set made 0
@@ -277,31 +283,27 @@ proc buffer_macro_inputs {block cell} {
 
 # ---- port registers late on the clock tree ----------------------------------------------
 # Sign-off holds the clock of every register on a port path to within 0.5 ns
-# of the mean over its clock's registers, at every corner.  In run 50 the
-# result stream's pointer and count registers in the east port box read
-# 0.504 ns over the mean at the slow corner: their leaf buffer
-# (sg13g2_buf_4) and its parent (sg13g2_buf_8) each drive wire from 466 um
-# west of the box, and each took 0.29 ns at a slew of 0.26 ns.  On that
-# database, on sign-off's parasitics, the leaf at sg13g2_buf_8 took 0.058 ns
-# off and the parent at sg13g2_buf_16 another 0.124 ns.  While a port
+# of the mean over its clock's registers, at every corner.  A late port
+# register is mostly behind a weak leaf buffer or parent that drives a long
+# wire; the next size of either takes 0.05 to 0.12 ns off.  While a port
 # register reads more than AIM over its clock's mean, the buffer nearest to
 # it on its clock path that has a larger size takes the next size, up to
 # DEPTH buffers above the register and COUNT swaps in all.  Clock gates and
-# the tree's root are left alone.  Scan and reset ports are not port paths
-# here: the first are held by case analysis in the mission mode, and the
-# resets are timed by their own bound, with no port budget.
+# the tree's root are left alone.
+#
+# The port paths are those that sign-off times in the functional mode.  The
+# scan ports carry a budget there, so the first and last register of each
+# chain are port registers.  The clocks, the resets (timed by their own
+# bound, with no port budget) and scan_en and test_mode (held by case
+# analysis in every sign-off mode) are not port paths.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
-    if {[regexp {^(clk_core|clk_fabric|rst_core_n|rst_fabric_n|scan_en|test_mode|scan_in(\[\d+\])?)$} $name]} continue
+    if {[regexp {^(clk_core|clk_fabric|rst_core_n|rst_fabric_n|scan_en|test_mode)$} $name]} continue
     lappend inputs $port
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {[regexp {^scan_out(\[\d+\])?$} [get_full_name $port]]} continue
-    lappend outputs $port
-  }
+  set outputs [all_outputs]
   set cells [dict create]
   foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[get_property $pin is_port]} continue
@@ -401,9 +403,10 @@ if {[env_flag ECO_REPORT_ONLY]} {
 }
 
 # ---- router markers left in the input ---------------------------------------------
-# The router can stop with markers that its iterations did not clear (run
-# 42: two Metal2 spacing markers between a register-file net and a clock
-# net).  Their nets lose their wires and are routed again in this round.
+# The router can stop with markers that its iterations did not clear, such
+# as Metal2 spacing between two nets.  Their nets lose their wires and are
+# routed again in this round.  The report is 5_route_drc.rpt for the routed
+# database and the input's own _drc.rpt for an ECO round's result.
 set marker_report [expr {$eco_input eq "5_3_routed.odb" ? "5_route_drc.rpt" : "[file rootname $eco_input]_drc.rpt"}]
 set marker_path   $::env(REPORTS_DIR)/$marker_report
 if {![file exists $marker_path]} {
@@ -430,10 +433,10 @@ foreach line [split [read $report] "\n"] {
 close $report
 utl::info FLW 987 "[llength $marker_nets] nets under router markers in $marker_report"
 
-# A round with nothing to mend writes its input unchanged, which spares the
-# second round its reroute when the first one closed.
-# The script ends there by exit: a return outside a procedure stopped run
-# 50's third round with an error after it had written its result.
+# A round with nothing to mend writes its input unchanged, with an empty
+# router report for the next round's marker check and a .clean marker that
+# ends make's rounds.  The script ends there by exit,
+# since a return outside a procedure stops the run with an error.
 if {[llength $marker_nets] == 0
     && [sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0
@@ -447,6 +450,9 @@ if {[llength $marker_nets] == 0
   utl::info FLW 979 "nothing to repair on sign-off's parasitics, $eco_output is $eco_input unchanged"
   orfs_write_db $::env(RESULTS_DIR)/$eco_output
   close [open $::env(REPORTS_DIR)/${eco_stem}_drc.rpt w]
+  set marker [open $::env(RESULTS_DIR)/${eco_stem}.clean w]
+  puts $marker "nothing to mend on sign-off's parasitics of $eco_input"
+  close $marker
   exit 0
 }
 
@@ -547,10 +553,10 @@ proc load_groups {net driver limit} {
 }
 
 # ---- clock buffers over the fan-out limit --------------------------------------------
-# The tree builder left four buffers behind the correlator bank's clock gates
-# with 16 sinks each against the kit's limit of 8 (run 10).  Each such buffer
-# gets twins on the same input net, one for each further group of sinks,
-# grouped by position; legalisation places them.
+# The tree builder can leave buffers behind clock gates with more sinks than
+# the fan-out limit of 8.  Each clock buffer over LIMIT gets twins on the
+# same input net, one for each further group of sinks, grouped by position;
+# legalisation places them.
 proc split_clock_fanout {block limit} {
   set made 0
   foreach inst [$block getInsts] {
@@ -595,11 +601,11 @@ proc buffer_trunk_sinks {block cell} {
 }
 
 # ---- nets that the design repair cannot buffer --------------------------------------
-# RSZ-0075 (makeBufferedNet failed) left one lane select net of 33 loads at
-# a slew of 4.5 ns (runs 10 and 11).  Each net that still has slew violators
-# after the design repair and more loads than the fan-out limit gets one
-# buffer for each group of loads, grouped by position; the next design
-# repair sizes them.
+# The design repair can fail to buffer a net with many loads (RSZ-0075,
+# makeBufferedNet failed) and leave it several times over the slew limit.
+# Each signal net that still has slew violators after the design repair and
+# more loads than LIMIT gets one buffer for each group of loads, grouped by
+# position; the next design repair sizes them.
 proc split_slow_nets {block limit cell} {
   sta::with_output_to_variable text {
     report_check_types -max_slew -violators
@@ -638,13 +644,13 @@ proc split_slow_nets {block limit cell} {
 # The flow times its own mode, with test_mode held low.  There the core
 # reset's test-mode selection, one gate that synthesis shares among the 15
 # reset branches, drives a constant, so the design repair leaves its 15 loads
-# alone; sign-off's shift mode, with test_mode high, found it over the
-# fan-out limit of 8 (run 33).  Every signal net inside the block with more
-# loads than the limit, whatever the mode, gets one buffer for each group of
-# loads, grouped by position.  The split waits for the last round
-# (ECO_WIDE_NETS): made in the first round of run 34, it changed that round's
-# repair and reroute, and the second round's reroute left setup at -0.242 ns
-# on a register-file clock gate where run 33 had ended at +0.118 ns.
+# alone; sign-off's shift mode, with test_mode high, times it over the
+# fan-out limit of 8.  Every signal net inside the block with more loads
+# than LIMIT, whatever the mode, gets one buffer for each group of loads,
+# grouped by position.  The split is made only when ECO_WIDE_NETS is set,
+# which keeps it out of the first of several rounds: made there, it changes
+# that round's repair and reroute, and the next round's reroute can cost
+# setup.
 proc split_wide_nets {block limit cell} {
   set master [[ord::get_db] findMaster $cell]
   set made   0
@@ -664,9 +670,9 @@ proc split_wide_nets {block limit cell} {
 
 # ---- drivers over their limits -------------------------------------------------------
 # The design repair leaves some drivers over the capacitance or slew limit on
-# the routed nets' parasitics (62 and 10 after two rounds on run 10), mostly
-# sg13g2_buf_1 fan-out buffers on long wires.  Each such driver takes the next
-# larger size of its own cell, for up to three rounds.
+# the routed nets' parasitics, mostly sg13g2_buf_1 fan-out buffers on long
+# wires.  Each such driver, other than on a clock net or an SRAM, takes the
+# next larger size of its own cell, for up to three rounds.
 proc violator_pins {check} {
   # The body runs in the redirect's own scope, so the check goes in by value.
   sta::with_output_to_variable text [list report_check_types $check -violators]
@@ -690,9 +696,8 @@ proc next_size {master} {
   return ""
 }
 
-# SRAM outputs over their capacitance limit (A_DOUT at 64 fF at the fast
-# corner; 12 pins on run 10) get a buffer beside the pin that takes over
-# every load.
+# SRAM outputs over their capacitance limit (A_DOUT at the fast corner) get
+# a buffer beside the SRAM's edge at the pin that takes over every load.
 proc buffer_macro_outputs {block cell} {
   set master [[ord::get_db] findMaster $cell]
   set made 0
@@ -757,9 +762,9 @@ proc upsize_violators {} {
 # ---- weak buffers on paths near the limit --------------------------------------------
 # The flow's fan-out buffers on a long path are mostly sg13g2_buf_1 and _2,
 # whose delay follows the wire they drive.  A net that the ECO routes again
-# came out longer than its placement estimate, and in run 46 the register
-# file's write-enable path lost 0.37 ns that way after the last round.  Every
-# such buffer on the worst COUNT paths with less than SLACK of setup slack
+# can come out longer than its placement estimate, and behind such a weak
+# driver that costs up to 0.4 ns of setup.  Every such buffer other than a
+# hold buffer, on the worst COUNT paths with less than SLACK of setup slack,
 # takes CELL, of the same footprint, ahead of the timing repair.
 proc upsize_critical_buffers {slack count cell} {
   set master [[ord::get_db] findMaster $cell]
@@ -787,10 +792,10 @@ lassign [snapshot $block] before_insts before_nets
 global_route -start_incremental
 # Nets that the repair makes or changes are timed on placement estimates
 # from here on; every other net keeps sign-off's extracted parasitics.
-# Without the estimates run 13's repair timed new fan-out buffers with no
-# wire (EST-0027) and left a sg13g2_buf_1 driving 340 fF.  The estimate
-# follows the incremental start: ahead of it, on a database that an ECO
-# round has written, repair_design stops with EST-0104 (parasitics state
+# Without the estimates the repair times new fan-out buffers with no wire
+# (EST-0027) and can leave a small buffer driving a heavy load.  The
+# estimate follows the incremental start: ahead of it, on a database that an
+# ECO round has written, repair_design stops with EST-0104 (parasitics state
 # inconsistent).
 estimate_parasitics -placement
 read_corner_spefs $::env(ECO_SPEF_DIR)
@@ -802,15 +807,13 @@ foreach inst $off_row {
   dict set off_row_names [$inst getName] 1
 }
 
-# The repair buffers with nothing smaller than sg13g2_buf_4.  Run 46's second
-# and third rounds split a fan-out net of the register-file write enables
-# with an sg13g2_buf_1 that drove 203 fF of estimated wire, and the setup of
-# an entry's clock gate fell from -0.22 to -1.23 ns at once; the routed
-# wire then came out longer than the estimate, which a weak driver turns
-# into most of the 0.37 ns that sign-off read after the last round.
-# The delay cells share the buffers' function, and without the two smallest
-# buffers the design repair took sg13g2_dlygate4sd3_1 (0.78 ns) in their
-# place: they are held back until the hold repair.
+# The repair buffers with nothing smaller than sg13g2_buf_4.  A repair that
+# may use sg13g2_buf_1 can leave a weak driver on a long estimated wire; the
+# routed wire comes out longer than the estimate, and the weak driver turns
+# that into up to 0.4 ns of setup at sign-off.  The delay cells share the
+# buffers' function, and without the two smallest buffers the design repair
+# takes sg13g2_dlygate4sd3_1 (0.78 ns) in their place, so they are held
+# back until the hold repair.
 set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate4sd*}]
 repair_design_helper
 split_slow_nets $block 8 sg13g2_buf_4
@@ -828,9 +831,9 @@ upsize_violators
 upsize_critical_buffers 0.3 200 sg13g2_buf_4
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/sg13g2_dlygate4sd*}]
-# The hold repair keeps the flow's 0.05 ns.  With 0.15 ns in hand (run 13)
-# it inserted 1,040 buffers against 82, hold at sign-off rose from -0.081 to
-# -0.018 ns, and setup fell from -1.62 to -2.20 ns, so the margin went back.
+# The hold repair keeps the flow's 0.05 ns margin.  A margin of 0.15 ns
+# inserts over ten times as many hold buffers and costs more setup than it
+# gains in hold.
 repair_timing_helper -hold
 
 # Only new, resized and displaced cells move: every other cell is locked
@@ -853,12 +856,13 @@ foreach inst $locked {
 check_placement
 
 # ---- routing ---------------------------------------------------------------------------
-# A net is routed again when its pins or any of its cells changed.  Run 10's
-# ECO stopped with DRT-1010 (non-orthogonal wires) on 31 kept nets on SRAM or
-# block pins, so those are kept only on the first try: should the router
-# refuse them, they are routed again too.  Rerouting all of them (1,890 of
-# 1,963 nets in run 17) lengthened nets after the design repair and left
-# the slew and capacitance misses.
+# A net is routed again when its pins or any of its cells changed.  Kept
+# wires on SRAM pins or ports can make the router stop with DRT-1010
+# (non-orthogonal wires), so those are kept only on the first try: should
+# the router refuse them, they are routed again too.  Routing every net
+# again lengthens nets after the design repair and leaves slew and
+# capacitance misses, so unchanged nets keep their wires unless
+# ECO_STRIP_ALL is set.
 proc nets_to_route {block before_insts before_nets with_macro_nets} {
   set names {}
   foreach net [$block getNets] {
@@ -921,9 +925,9 @@ set droute_args [list -output_drc $::env(REPORTS_DIR)/${eco_stem}_drc.rpt -verbo
 if {[info exists ::env(OR_SEED)]} {
   lappend droute_args -or_seed $::env(OR_SEED)
 }
-# Should the router refuse a kept wire, the nets on SRAM and block pins are
-# routed again, and then every signal net from its guides, which converged
-# on run 11.
+# Should the router refuse a kept wire, the nets on SRAM pins and ports are
+# routed again, and should it refuse again, every signal net from its
+# guides.  Antennas are then repaired in up to three rounds.
 if {[catch {detailed_route {*}$droute_args} message]} {
   utl::warn FLW 974 "detailed route of the changed nets stopped ($message); routing the SRAM and port nets again"
   set redo [nets_to_route $block $before_insts $before_nets 1]
@@ -947,8 +951,8 @@ if {![design_is_routed]} {
   utl::error FLW 970 "the ECO left unrouted nets"
 }
 # The database is written ahead of the extraction, which drops the router's
-# patches: run 12 wrote it after, and sign-off's routing check then found
-# 19,380 minimum-area violations where the patches had stood.
+# patches; written after it, the database lacks them, and sign-off's routing
+# check finds minimum-area violations where they stood.
 orfs_write_db $::env(RESULTS_DIR)/$eco_output
 
 extract_nominal $::env(RESULTS_DIR)/${eco_stem}_after.spef
