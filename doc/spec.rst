@@ -1057,108 +1057,89 @@ about 6 um2 smaller would have narrowed the core by a site.
 11.4 Repair on the routed database
 ----------------------------------
 
-Until run 16 the repairs before routing timed the wires with the platform's
-layer RC, which lies well below extraction on this block's long crowded
-nets. Run 10 met setup at global route (+0.10 ns) and missed it by 2.59 ns
-at sign-off. The flow now reads wire RC fitted to the sign-off command's
-extraction from the floorplan on (``flow/rc_fitted.tcl``), and ``make eco``
-repairs the routed database once more, against the command's own
-extraction of it (``signoff run --only parasitics``), one SPEF a corner.
-``flow/eco.tcl`` takes these steps:
+The repairs before routing time the wires with RC fitted to the sign-off
+command's extraction (``flow/rc_fitted.tcl``). ``make eco`` then repairs the
+routed database against the command's own extraction of it (``signoff run
+--only parasitics``), one SPEF for each corner, so that the repair sees the
+corner RC that sign-off times with. The flow's own extraction at nominal RC
+reads setup better than sign-off's slow corner.
 
-1. Writes its input unchanged when the extraction shows no setup, hold,
-   slew, capacitance or fan-out miss, no port register over the skew aim
-   of step 4 and the router's report of the input holds no marker.
-2. Cuts any row segment whose n-well side faces an SRAM's n-well edge
-   closer than the kit's 1.8 um p-well width (``flow/well_gap.tcl``). Above
-   the tone SRAMs the halo left 1.79 um. The floorplan stage cuts these
-   rows since run 25, so the step finds none left on a new floorplan. It
-   also cuts every row segment within 2.40 um of an SRAM's east or west
-   side, where the rows begin 2.08 to 2.24 um away: in run 46 a clock gate
-   in the first site beside ``u_tone_b`` left 1.6 um of p-well between the
-   two n-wells (NW.b1). The cells that stood on a cut segment are
-   legalised again.
-3. Times every net that the repair makes or changes on placement
-   estimates, and every other net on the extracted SPEFs. Without the
-   estimates the repair timed new fan-out buffers with no wire (run 13).
-4. Repairs slew, capacitance and fan-out; buffers by position every net
-   that the design repair cannot buffer; gives each clock buffer over
-   fan-out 8 a twin on the same input; gives each register on a clock trunk
-   net whose clock slew exceeds 0.15 ns a buffer of its own (run 39 found
-   one at 469 ps at the typical corner); in the last round, buffers by
-   position every signal net over fan-out 8 whatever the mode, since the
-   flow times its own mode with ``test_mode`` low, where the core reset's
-   shared test-mode selection is constant (run 33 found it driving 15 loads
-   in the shift mode); buffers SRAM outputs over their capacitance limit;
-   and sizes up the drivers still over a limit. Registers over the clock
-   slew limit on leaf nets, grouped within 80 um, get a buffer at their
-   centre, and SRAM inputs over their slew limit a buffer beside the pin
-   (run 46). The design repair uses no buffer below sg13g2_buf_4 and no
-   delay cell (run 46). Each register on a port path (every input and
-   output but the clocks, resets and scan ports) whose clock arrives more
-   than 0.40 ns after its clock's mean over all its registers gets the
-   buffer nearest to it on its clock path, within three buffers of the
-   register, at the next larger size, one at a time until none is over.
-   Sign-off holds these registers to 0.5 ns of the mean; in run 50 the
-   result stream's pointer and count registers read 0.504 ns at the slow
-   corner, behind a leaf and a branch buffer that each drove wire from
-   466 um west of the east port box.
-5. Sizes every sg13g2_buf_1 or _2 other than a hold buffer on the worst
-   200 paths within 0.3 ns of the setup limit to sg13g2_buf_4 (run 46),
-   then repairs setup and hold with the flow's margins (0.10 and 0.05 ns).
-6. Legalises with every unchanged cell locked.
-7. Routes again every net whose pins or cells changed, and every net under
-   a marker that the router left in the input (run 42's detailed route
-   held two Metal2 spacing markers from its 16th iteration until its
-   antenna repair rerouted them). The wires of
-   unchanged SRAM and port nets are kept, and routed again only if the
-   router refuses them (run 10 stopped with DRT-1010 on 31 such nets), then
-   every signal net if it still refuses. It repairs antennas in up to three
-   rounds.
-8. Places the fill cells and writes the database, then reports slack on the
-   flow's own extraction.
+``flow/eco.tcl`` runs in rounds. The first round reads the routed database,
+each further round the last round's result, each on a fresh extraction. A
+round's repair times new and changed nets on placement estimates, and their
+routed wires can come out slower, so a round's result is known clean only
+when the next round finds nothing to mend on its extraction. The rounds
+therefore go on until a round from the second on finds nothing to mend, up
+to ``ECO_ROUNDS`` rounds (5); that round writes its input unchanged and a
+``.clean`` marker. The first round does not end the rounds, since only
+later rounds split the nets over the fan-out limit in any mode
+(``ECO_WIDE_NETS``, step 7). If the last allowed round still mended
+something, sign-off judges its result. Finishing starts from the last
+round's result; when a round fails, it starts from the last database
+written, and ``make signoff`` fails. A round takes these steps:
 
-Runs 12 to 17 in ``runs/`` give the figures. The flow's extraction after
-the repair read about 0.5 ns better than sign-off's on the same layout
-(runs 15 and 16: setup -0.455 against -0.967 ns), so one round stopped
-short of the target. ``make eco`` therefore runs a second round
-(``ECO_ROUNDS``, now 3 by default) on the sign-off command's extraction of the
-first round's database. As a probe on run 16's first round it took setup
-from -0.967 to -0.450 ns and cleared recovery and hold (run 17).
-
-Run 33 ran the fitted RC, the two rounds and the kept SRAM and port nets to
-GDS from an empty build folder. The routed database read setup -0.239 ns on
-sign-off's extraction; the first round repaired it to -0.067 ns after its
-reroute, the second to +0.118 ns, and sign-off read +0.118 ns setup and
-+0.047 ns hold (``runs/signoff_33.rst``). The slack that the finishing stage
-reports at each corner's RC (``flow/final_timing.tcl``) equalled sign-off's
-setup figure. Run 37, one ``make signoff`` from an empty build folder with
-the last round's fan-out split, repeated each of these figures
-(``runs/signoff_37.rst``).
-
-On the RTL of the revised schedule the first round of run 39 closed setup
-and hold on sign-off's extraction, and its second round, with only the
-fan-out split left to make, stopped on a procedure that the script defined
-after the check that calls it (``runs/signoff_39.rst``). The same run left
-one register on a trunk net of the clock tree, 400 um from its driver, at a
-clock slew of 469 ps against sign-off's 150 ps. Each round now gives such a
-register, where its clock slew exceeds 0.15 ns at a loaded corner, a buffer
-of its own beside it. In run 40 the first round found the one register and
-left setup +0.046 ns and hold -0.076 ns on sign-off's extraction, and the
-second split the two wide nets and repaired hold (``runs/signoff_40.rst``).
-
-In run 42 the second round read +0.121 ns setup before its reroute and
-sign-off read -0.008 ns after it, on the enable of a register-file clock
-gate. ``make eco`` now runs three rounds, each on the sign-off command's
-extraction of the last round's result, and splits wide nets from the
-second round on. Run 42's third round sized up two cells and swapped one
-gate's pins, and routed the six nets that changed (``runs/signoff_42.rst``).
-
-In run 46, on the gated design, the rounds' input read -0.011, -0.035 and
--0.224 ns, and sign-off read -0.366 ns after the third, on the enable of a
-register-file entry's clock gate. Each round's design repair had split a
-fan-out net of that path with an sg13g2_buf_1 on placement estimates, and
-the routed wire then came out longer than the estimate; the same run left
-31 registers at up to 508 ps of clock slew at the ends of detoured leaf
-nets, and one SRAM input over its slew limit (``runs/signoff_46.rst``).
-The rules of steps 4 and 5 marked run 46 came from it.
+1. Reads the extraction at each corner and collects the nets under markers
+   that the router left in the input.
+2. Writes its input unchanged, with the ``.clean`` marker, when there is no
+   router marker, no setup, hold, slew, capacitance or fan-out miss, no row
+   segment beside an SRAM's side, no register over the clock slew limit of
+   step 5, no port register over the aim of step 6 and, when step 7
+   applies, no net over 8 loads.
+3. Times every net that the repair makes or changes on placement estimates,
+   every other net on the extraction. Without the estimates the repair
+   times new fan-out buffers with no wire.
+4. Cuts every row segment whose n-well faces an SRAM's top or bottom edge
+   with less than the 1.80 um of rule NW.b1 between the n-wells
+   (``flow/well_gap.tcl``; the floorplan cuts these already), and every row
+   segment within 2.40 um of an SRAM's east or west side, where the rows
+   begin 2.08 to 2.24 um away. A cell's n-well reaches 0.39 um past its edge
+   and the SRAM's about 0.09 um past its box, so 1.80 + 0.39 + 0.09 =
+   2.28 um is needed there. The cells on a cut segment are legalised again.
+5. Repairs slew, capacitance and fan-out with no buffer below sg13g2_buf_4:
+   a weak driver on a long estimated wire turns the longer routed wire into
+   up to 0.4 ns of setup. Delay cells, which the design repair would take
+   in place of the small buffers, are held back until the hold repair. Nets
+   with slew violators and over 8 loads get a buffer for each group of
+   loads by position, and clock buffers over fan-out 8 a twin for each
+   further group of sinks. Registers whose clock slew exceeds sign-off's
+   0.15 ns at a loaded corner get a buffer of their own on a clock trunk
+   net, or, on a leaf net, one for each group within 80 um.
+6. Sizes up the clock buffers of late port registers. The port paths are
+   every input and output except the clocks (``clk_core``, ``clk_fabric``),
+   the resets (``rst_core_n``, ``rst_fabric_n``), ``scan_en`` and
+   ``test_mode``: the resets are timed by their own bound, and ``scan_en``
+   and ``test_mode`` are held by case analysis. The scan ports are timed
+   with a budget in the functional mode, so the first and last register of
+   each scan chain are port registers. Sign-off holds each port register's
+   clock to within 0.5 ns of its clock's mean at every corner; the repair
+   aims at 0.40 ns. While a port register is over the aim, the nearest
+   buffer with a larger size on its clock path, within three buffers of it,
+   takes the next size. The next size of a weak leaf buffer or its parent
+   takes 0.05 to 0.12 ns off. Clock gates and the tree's root keep theirs.
+7. With ``ECO_WIDE_NETS`` set, splits by position every signal net over 8
+   loads whatever the mode. The flow times its own mode with ``test_mode``
+   low, where the core reset's shared test-mode selection drives a
+   constant; sign-off's shift mode times its 15 loads against the fan-out
+   limit of 8. Made in the first of several rounds, the split would change
+   that round's repair and reroute, and the next round's reroute can cost
+   setup.
+8. Repairs the design again, buffers each SRAM output over its capacitance
+   limit and each SRAM input over its slew limit beside the SRAM's edge,
+   and sizes each driver still over a limit, other than on a clock net or
+   an SRAM, to the next size of its cell.
+9. Sizes every sg13g2_buf_1 or _2 other than a hold buffer on the worst 200
+   paths with less than 0.3 ns of setup slack to sg13g2_buf_4, for the
+   reason of step 5. Then repairs setup and hold with the flow's margins,
+   0.10 and 0.05 ns. A hold margin of 0.15 ns inserts over ten times as
+   many hold buffers and costs more setup than it gains.
+10. Legalises with every unchanged cell locked, so that only new, resized
+    and displaced cells move.
+11. Routes again every net whose pins or cells changed and every net under
+    a router marker. Other nets keep their wires, since routing all of them
+    again lengthens nets and leaves slew and capacitance misses. Should the
+    router refuse a kept wire (DRT-1010), the SRAM and port nets are routed
+    again, then every signal net. Antennas are repaired in up to three
+    rounds.
+12. Places the fill cells and writes the database ahead of the flow's own
+    extraction, which drops the router's patches that sign-off's routing
+    check needs. Then reports slack on that extraction.
