@@ -9,8 +9,34 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Each gate moves to the mean position of the clock pins it drives, so that
-# its subtree starts where its registers are.
+# its subtree starts where its registers are.  A gate whose enable driver
+# lies across an SRAM from that point stays where the placer put it, beside
+# its enable logic: moved, its enable net must run round the SRAM, and the
+# gate's setup check gives the enable one period less the gated subtree's
+# insertion, so the detour decides the path.  The segment from the driver
+# to the registers' centre is sampled at 64 points against each SRAM's box.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+
+proc crosses_macro {x1 y1 x2 y2 boxes} {
+  foreach box $boxes {
+    for {set k 0} {$k <= 64} {incr k} {
+      set x [expr {$x1 + ($x2 - $x1) * $k / 64.0}]
+      set y [expr {$y1 + ($y2 - $y1) * $k / 64.0}]
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set moved 0
+set kept {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -27,11 +53,29 @@ foreach inst [$block getInsts] {
     incr sum_y $y
   }
   if {$count == 0} continue
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set enable [[$inst findITerm GATE] getNet]
+  set across 0
+  if {$enable ne "NULL"} {
+    foreach iterm [$enable getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {$found && [crosses_macro $x $y $centre_x $centre_y $macro_boxes]} {
+        set across 1
+      }
+    }
+  }
+  if {$across} {
+    lappend kept [$inst getName]
+    continue
+  }
   set master [$inst getMaster]
-  $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-    [expr {$sum_y / $count - [$master getHeight] / 2}]
+  $inst setLocation [expr {$centre_x - [$master getWidth] / 2}] \
+    [expr {$centre_y - [$master getHeight] / 2}]
   incr moved
 }
+utl::info FLW 972 "[llength $kept] clock gates kept beside their enable logic, across an SRAM from their registers: [join $kept {, }]"
 utl::info FLW 970 "$moved clock gates moved to the centre of their registers"
 
 # ============================================================================
