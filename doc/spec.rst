@@ -836,7 +836,11 @@ SRAM tap           the wire from the tap to the SRAM's     ``sg13g2_buf_16``
 =================  ======================================  ====================
 
 Every clock gate is moved to the mean position of the clock pins it drives
-before the tree is built, and its subtree is built below it. The tree builder
+before the tree is built, and its subtree is built below it. A gate whose
+enable driver lies across an SRAM from that position stays where the placer
+put it, beside its enable logic: the gate's setup check gives the enable one
+period less the gated subtree's insertion, and an enable net that runs round
+an SRAM then misses it. The tree builder
 balances the gated subtrees against the free registers. The SRAM clock pins
 are left off the tree, since the builder would otherwise balance them with
 the gates against the registers. Once the tree stands, each SRAM joins the
