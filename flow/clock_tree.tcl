@@ -75,7 +75,37 @@ foreach inst [$block getInsts] {
     [expr {$centre_y - [$master getHeight] / 2}]
   incr moved
 }
-utl::info FLW 972 "[llength $kept] clock gates kept beside their enable logic, across an SRAM from their registers: [join $kept {, }]"
+
+# A gate's cell is too weak for a long wire, and the tree builder starts a
+# gated subtree at the centre of its registers, so a gate kept away from its
+# registers drives its subtree through an sg13g2_buf_16 beside it.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_16]
+set index 0
+foreach name $kept {
+  set gate  [$block findInst $name]
+  set gclk  [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set drive [odb::dbInst_create $block $drive_master gate_drive_$index]
+  set net   [odb::dbNet_create $block gate_drive_net_$index]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$drive findITerm A] connect $gclk
+  [$drive findITerm X] connect $net
+  lassign [$gate getLocation] x y
+  $drive setLocation $x $y
+  $drive setPlacementStatus PLACED
+  incr index
+}
+global_connect
+utl::info FLW 972 "[llength $kept] clock gates kept beside their enable logic, across an SRAM from their registers, each driving its subtree through a buffer: [join $kept {, }]"
 utl::info FLW 970 "$moved clock gates moved to the centre of their registers"
 
 # ============================================================================
