@@ -840,7 +840,9 @@ before the tree is built, and its subtree is built below it. A gate whose
 enable driver lies across an SRAM from that position stays where the placer
 put it, beside its enable logic: the gate's setup check gives the enable one
 period less the gated subtree's insertion, and an enable net that runs round
-an SRAM then misses it. The tree builder
+an SRAM then misses it. Such a gate drives its subtree through an
+``sg13g2_buf_16`` beside it, since the gate's own cell is too weak for the
+trunk to its registers. The tree builder
 balances the gated subtrees against the free registers. The SRAM clock pins
 are left off the tree, since the builder would otherwise balance them with
 the gates against the registers. Once the tree stands, each SRAM joins the
