@@ -110,3 +110,7 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 53,signoff,56b7ff6,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"sign-off command of run 53: SIGNOFF PASS, 29 checks passed, rtl proves the final netlist equal to release 1.6's RTL, power 22.431 mW; every project check of make signoff passed, floorplan and outline 68 of 68 (runs/signoff_53.rst)"
 53,release,8166a28,65655,,,1096681,1995.8 x 1247.4,63.0,0.289,0,0.046,,0,"signoff run --release -j 10 with the variant's results and layout on run 53's database and its record: SIGNOFF PASS, 30 checks passed, record 21 of 21; 36 min (runs/signoff_53.rst)"
 53,ci,761c551,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME on an otherwise idle machine: passed in 21 min 6 s"
+54,grt,24b6637,,,,,,,,,,,,"make signoff RECORD=1 at the Makefile's defaults (NUM_CORES=8) in a build folder that began empty; synthesis to placement at e54c8bc (same stage inputs); clock tree plan keeps 9 of 178 gates beside their enable logic, each with an sg13g2_buf_16; global route without overflow"
+54,eco,24b6637,,,,,,,0.117,0,0.039,,0,"four ECO rounds on sign-off's extraction: setup before each -1.543, -0.126, +0.118, +0.117 ns; round 4 found nothing to mend; no port register over 0.40 ns (runs/signoff_54.rst)"
+54,ci,24b6637,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 54's clock tree and global route: passed in 16 min 32 s"
+54,signoff,24b6637,65501,,,1093601,1995.8 x 1247.4,62.8,0.117,0,0.039,,0,"sign-off command of run 54: SIGNOFF PASS, 29 checks passed, power 22.478 mW; project checks of make signoff in runs/signoff_54.rst"
