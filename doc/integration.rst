@@ -17,45 +17,22 @@ Liberty timing views at the slow, typical and fast corners. The Liberty
 views leave out the drivers of the inputs, which the chip's timing
 supplies.
 
-Release 1.6 (commit 56b7ff6, run 53) is release 1.5's layout with one
-gate added by ECO in the bridge, which holds its request valid to the core
-low while the bridge clear's next value is high, so that a core reset
-pulse that no core edge sees cuts a bridged write as a longer pulse does
-(interface section 6.2). Ports, outline, floorplan and clock tree are
-release 1.4's. Run 53 ended SIGNOFF PASS with setup slack +0.289 ns, hold
-+0.046 ns, a port-register skew of ``clk_core`` of 0.361 ns at the slow
-corner and a static drop of 0.068%, and it tolerates ``clk_fabric`` from
-0.080 ns early to 0.977 ns late against ``clk_core`` (``make
-clock-offset``). Its power on the workload of section 8 is 22.431 mW at
-the slow corner, as release 1.5's (``runs/signoff_53.rst``).
-
-Release 1.5 (commit 654da80, run 52) is release 1.4's layout with one
-register and five cells added by ECO in the AXI slave, which passes an
-access to the bridge only in the fabric cycle after its handshake
-(interface section 6.1). Ports, outline, floorplan and clock tree are
-release 1.4's. Run 52 ended SIGNOFF PASS with setup slack
-+0.292 ns, hold +0.045 ns, a port-register skew of ``clk_core`` of 0.361 ns
-at the slow corner and a static drop of 0.068%, and it tolerates
-``clk_fabric`` from 0.080 ns early to 0.977 ns late against ``clk_core``
-(``make clock-offset``). Its power on the workload of section 8 is
-22.431 mW at the slow corner, below run 51's because the workload run is
-3.9% longer, and its energy 2.1% higher (``runs/signoff_52.rst``).
-
-Release 1.4 (commit bc9d33b, run 51) keeps release 1.3's ports, outline,
-floorplan, SRAM places and clock gating, and changes the reset clears and
-the AXI slave as interface sections 6.1 and 6.2 describe. Run 51 ended
-SIGNOFF PASS; its power on the workload of section 8 is 22.821 mW at the
-slow corner (9.68 mW in the clock network), its static drop 0.068%, its
-setup slack +0.290 ns and hold +0.044 ns, its port-register skew of
-``clk_core`` 0.361 ns at the slow corner, and it tolerates ``clk_fabric``
-from 0.080 ns early to 0.977 ns late against ``clk_core`` (``make
-clock-offset``, ``runs/signoff_51.rst``). The scan capture mode
-(``scan_en`` 0, ``test_mode`` 1, both clocks at 40 ns) is timed and met
-setup, hold and recovery at every corner. Release 1.3 (commit a2cf667, run
-48) read 22.888 mW, setup +0.195 ns and hold +0.039 ns. The clock arrival
-at the port registers was not measured with ``make clock-report`` on runs
-48 and 51 (it stops on release 1.3's gated registers), and the other
-figures of these notes were not measured again on them.
+Release 1.7 (commit 24b6637, run 54) is the layout of release 1.6's
+RTL made from the sources in one ``make signoff``. Its ports and outline
+are those of the earlier releases. Run 54 ended SIGNOFF PASS, with every project
+check passed, with setup slack +0.117 ns, hold +0.039 ns, a port-register skew of
+``clk_core`` of 0.319 ns at the slow corner and a static
+drop of 0.116% (an estimate, from the SRAMs' abstracts), and it
+tolerates ``clk_fabric`` from 0.063 ns early to
+1.017 ns late against ``clk_core`` (``make clock-offset``). Its
+power on the workload of section 8 is 22.478 mW at the slow corner
+(``runs/signoff_54.rst``). The scan capture mode (``scan_en`` 0,
+``test_mode`` 1, both clocks at 40 ns) is timed and met at every corner.
+The reset clears and the AXI slave behave as interface sections 6.1 and
+6.2 describe; a bridged access passes to the core in the fabric cycle
+after its handshake. The clock arrival at the port registers is not
+measured with ``make clock-report`` (it stops on the gated registers), and
+the other figures of these notes were not measured again on run 54.
 
 The figures below come from run 42, the layout of release 1.2
 at commit cd9bdea: the flow from the sources to GDS, the whole sign-off

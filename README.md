@@ -8,7 +8,7 @@ lanes. A correlator bank with an attack detector drives a fixed-latency
 timestamp strobe. The block is hardened flat on IHP SG13G2 at 144 MHz, with an
 AXI4-Lite slave at 72 MHz and six SRAMs.
 
-![Layout of release 1.6 (run 53), Metal2 to Metal5](runs/final.png)
+![Layout of release 1.7 (run 54), Metal2 to Metal5](runs/final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their tests are in
@@ -17,294 +17,145 @@ The integration notes for the chip are in `doc/integration.rst`.
 
 ## Releases
 
-Each release is named by its commit. Run records are in `runs/`.
+Each release is named by its commit. Run records are in `runs/`, listed in
+`runs/runs.csv`; each release's history is in its record and the commit
+messages.
 
-| Release | Commit | Layout | `make signoff` | `--release` |
-|---|---|---|---|---|
-| 1.6 | 56b7ff6 | run 53, ECO on run 52 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.5 | 654da80 | run 52, ECO on run 51 | SIGNOFF PASS (outline check run after, d370e73) | SIGNOFF PASS |
-| 1.4 | bc9d33b | run 51 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.2 | cd9bdea | run 42 | SIGNOFF PASS | SIGNOFF PASS |
-| 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) |
-| 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL |
+| Release | Commit | Layout | `make signoff` | `--release` | Change | Record |
+|---|---|---|---|---|---|---|
+| 1.7 | 24b6637 | run 54, from the sources | SIGNOFF PASS | not finished | flow only: clock gates across an SRAM from their registers kept beside their enable logic; ECO with scan chain ends as port registers and rounds until one is clean; RTL of 1.6 | `runs/signoff_54.rst` |
+| 1.6 | 56b7ff6 | run 53, ECO on run 52 | SIGNOFF PASS | SIGNOFF PASS | bridge's request valid to the core low while `bridge_clear` is high | `runs/signoff_53.rst` |
+| 1.5 | 654da80 | run 52, ECO on run 51 | SIGNOFF PASS (outline check run after, d370e73) | SIGNOFF PASS | AXI slave passes an access to the bridge only after its handshake | `runs/signoff_52.rst` |
+| 1.4 | bc9d33b | run 51 | SIGNOFF PASS | SIGNOFF PASS | reset clears, bridge registers and `STATUS.WAIT_HELD` for the reset bench | `runs/signoff_51.rst` |
+| 1.3 | a2cf667 | run 48 | SIGNOFF PASS | SIGNOFF PASS | clock gating, planned clock tree, scan capture mode | `runs/signoff_48.rst` |
+| 1.2 | cd9bdea | run 42 | SIGNOFF PASS | SIGNOFF PASS | placement regions, three ECO rounds, project checks; RTL of 1.1 | `runs/signoff_42.rst` |
+| 1.1 | dd4075b | run 40 | SIGNOFF FAIL (electrical) | SIGNOFF FAIL (electrical) | revised path schedule, RTL mends for the rtl check | `runs/signoff_40.rst` |
+| 1.0 | 9dabe42 | run 37 | SIGNOFF OPEN | SIGNOFF FAIL | first release | `runs/signoff_37.rst` |
 
-**Release 1.6 is signed off.** It is commit 56b7ff6, the layout of run 53
-and the views written from it (`runs/signoff_53.rst`). It mends one fault
-of release 1.5: a `rst_core_n` pulse that no core edge sees released the
-core at the edge at which the clear's samples rose, one edge before the
-clear's register copies, so a bridged write cut by the pulse still acted
-in the core after the reset (`IRQ_ENABLE` kept the cut write, a cut
-`START` ran a procedure). The bridge's request valid to the core is now
-also low while `bridge_clear`, the copies' next value, is high
-(`rtl/fabric_bridge.sv`), so no core unit takes a request in any cycle of
-a reset. The reset bench's `core_pulse_write` and `core_pulse_start`
-cases fail on release 1.5's RTL at every pulse in the core cycle that ends
-one fabric edge after the handshake and pass on release 1.6's.
-
-Release 1.6's layout is release 1.5's with one gate added by ECO. `make
-signoff FLOW_VARIANT=pulse` makes release 1.5's layout in the same build
-folder (`make pulse-base`, which is `make eco FLOW_VARIANT=handshake` on
-release 1.4's layout), adds a `sg13g2_nor2b_1` to the routed database that
-1.5's timing ECO wrote, between the valid register and its loads in the
-sequencer and load/store (`flow/pulse_eco.tcl`), makes the same change in
-1.5's netlist and scan chain record (`scripts/netlist_eco.py pulse`), and
-then runs the timing ECO rounds, finishing, the whole sign-off command,
-the views and the project's checks on that variant.
-
-Run 53 is `make signoff FLOW_VARIANT=pulse RECORD=1 SIGNOFF_JOBS=12
-NUM_CORES=12` on ff91ac7, its checkout moved before finishing to 56b7ff6,
-which adds only the reset bench's cases, in a copy of run 52's folder.
-Release 1.4's stages kept their content stamps (run 51's). Release 1.5's
-ECO and its timing rounds ran again, since the two ECOs now share their
-scripts, and gave run 52's cells, places and slack. The pulse ECO added
-one gate and routed three nets again, and the three timing ECO rounds
-found nothing to mend (setup +0.289 ns, hold +0.046 ns on sign-off's
-extraction). The sign-off command ended SIGNOFF PASS with 29 checks passed
-and `signoff/pending` empty, its rtl check proving the final netlist equal
-to release 1.6's RTL, and every project check passed. The release run on
-run 53's database, at 8166a28, which adds the record of figures, ended
-SIGNOFF PASS with 30 checks passed, record 21 of 21.
-
-**Release 1.5 is signed off**, and its RTL has the core reset fault that
-release 1.6 mends. It is commit 654da80, the layout of run 52
-and the views written from it (`runs/signoff_52.rst`). It mends one fault
-of release 1.4: an AXI access whose ready cycle `rst_fabric_n` cut short
-before the handshake still reached the core, so a cut write of
-`IRQ_ENABLE` took effect and a cut `START` started a procedure. The slave
-now passes an access to the bridge only in the fabric cycle after its
-handshake, from a register that samples the valid pins
-(`u_axi_slave.handshake_q`), so every bridged access takes one fabric
-cycle more (interface section 6.1). The reset bench's `cut_write` and
-`cut_start` cases fail on release 1.4's RTL at every fall in the second
-core cycle of the ready cycle and pass on release 1.5's.
-
-Release 1.5's layout is release 1.4's with the register added by ECO. `make
-signoff FLOW_VARIANT=handshake` at 654da80 builds release 1.4 at bc9d33b in
-a folder of its own (`make handshake-base`), adds the register, its four
-gates and its tie cell to the routed database that 1.4's timing ECO wrote,
-beside the valid pin registers and on their clock leaf and scan chain
-(`flow/handshake_eco.tcl`), makes the same change in 1.4's synthesized
-netlist and scan chain record (`scripts/handshake_eco.py` at 654da80,
-`scripts/netlist_eco.py handshake` since), and then runs the timing ECO
-rounds, finishing, the whole sign-off command, the views and the
-project's checks on that variant. Release 1.6's layout starts from the
-same steps.
-
-Run 52 is `make signoff FLOW_VARIANT=handshake RECORD=1 SIGNOFF_JOBS=12
-NUM_CORES=12` on 654da80, with release 1.4's folder copied from run 51's,
-whose content stamps matched, so 1.4's stages are run 51's. The ECO added
-six cells and routed 17 nets again, and the three timing ECO rounds found
-nothing to mend (setup +0.292 ns, hold +0.045 ns on sign-off's
-extraction). The sign-off command ended SIGNOFF PASS with 29 checks passed
-and `signoff/pending` empty, its rtl check proving the final netlist equal
-to release 1.5's RTL. `make signoff` itself ended failed on one project
-check, the floorplan and outline check, which looked for a floorplan
-database in the variant's folder; with the variant pointed at its base's
-floorplan (d370e73) the check passed on run 52's database, 68 of 68. Every
-other project check passed. The release run on run 52's database ended
-SIGNOFF PASS with 30 checks passed, record 21 of 21.
-
-**Release 1.4 is signed off**, and its RTL has the handshake fault that
-release 1.5 mends. It is commit bc9d33b, the layout of run 51
-and the views written from it (`runs/signoff_51.rst`). It mends five
-faults of release 1.3 around the resets (`runs/resets_50.rst`): a reset
-pulse shorter than a clock period was missed by the synchronous clears, so
-the configuration and the bridge kept their state while the AXI slave
-restarted; the slave raised its ready for up to two fabric edges after
-`rst_core_n` fell; registers with an asynchronous reset fed the enables
-and data of the bridge's registers, so a reset close to an edge could load
-part of a request or a response; `STATUS.WAIT_HELD` read 1 in every path's
-held-check slot; and the crossing entries of the sign-off configuration
-misdescribed the reset samplers. The reset bench (`tb/reset_tb.sv`) fails
-on release 1.3's RTL in six of its seven cases and passes on release
-1.4's.
-
-Run 51 is `make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` on bc9d33b
-in a copy of run 50's build folder. Every stage is stamped with a hash of
-its inputs' content, so the stages from synthesis to detailed route are run
-50's, made from an empty folder at 12 threads on files equal to bc9d33b's;
-the ECO, finishing, the sign-off command, the views and the project's
-checks ran on bc9d33b. It ended SIGNOFF PASS with 29 checks passed and
-`signoff/pending` empty, every project check passed, and the release run
-on its database ended SIGNOFF PASS with 30 checks passed, record 21 of 21. A run of bc9d33b from an empty
-folder in one piece has not been made.
-
-Run 50, the first layout of release 1.4's RTL (`runs/signoff_50.rst`),
-failed the sign-off clocks check: the result stream's registers in the east
-port box had their clock 0.504 ns after `clk_core`'s mean at the slow
-corner, against at most 0.5 ns, behind a leaf and a branch buffer that
-each drove wire from 466 um west of the box. The ECO now sizes up the
-clock buffers of every port register more than 0.40 ns after its clock's
-mean (specification section 11.4), and run 51 reads 0.361 ns. Run 50's
-third ECO round also stopped on a script error in its branch for a round
-with nothing to mend; that branch now ends by `exit 0`.
-
-**Release 1.3 is signed off**, and its RTL has the reset faults that
-release 1.4 mends. It is commit a2cf667, the layout of run 48
-and the views written from it (`runs/signoff_48.rst`). It recovers power:
-on release 1.2's four-path workload 94% of the 58.3 mW went into the clock
-tree and the flops' clock pins (run 43, `runs/power_43.rst`). Release 1.3
-gates every register group that holds its value in most cycles
-(specification section 7.4: 178 gates, 7,326 of 8,421 clock sinks behind
-a gate), builds the clock tree from a plan sized by its loads
-(`flow/clock_tree.tcl`, section 7.6), and times scan capture as a mode of
-its own (`flow/weevil_csre_capture.sdc`). Run 48 read 22.888 mW against the
-goal of at most 35 mW. Function is release 1.2's: the bench, and
-`make gate-check`, which runs every bench run on both RTLs in lockstep and
-compares every common register after every edge.
-
-Run 48 is `make signoff RECORD=1 SIGNOFF_JOBS=12 NUM_CORES=12` from an empty
-build folder, one command from the sources to the views. It started on
-commit 31660f7; while global route ran, its checkout moved to a2cf667, which
-changes only `flow/eco.tcl` (a rule from run 46's DRC) and documents. The ECO
-and all later stages ran on a2cf667, and the stages before read no file that
-differs between the two commits. A run from an empty folder on a2cf667
-without that move has not been made. It ended SIGNOFF PASS with 29 checks
-passed and `signoff/pending` empty, every project check passed, and the
-release run on its database ended SIGNOFF PASS with 30 checks passed,
-record 21 of 21. Run 46, the first full run of the gated design, failed
-setup, clock slew, one SRAM input slew and one DRC item; their causes and
-the ECO fixes are in `runs/signoff_46.rst`.
-
-Release 1.2 stays the signed-off release of cd9bdea and builds from that
-commit. It is the layout of run 42 and the hand-off views written from it
-(`runs/signoff_42.rst`). Run 42 is `make signoff RECORD=1 SIGNOFF_JOBS=12
-NUM_CORES=12` from an empty build folder. The flow stages up to detailed route ran
-on commit 3a662ab, whose design and flow files equal cd9bdea's but for the
-ECO's: the ECO script of 01093d2 ran its first two rounds under the
-Makefile's two rounds of then. The second round left setup at -0.008 ns on
-sign-off's extraction, so `make eco` now runs three rounds (cd9bdea). The
-third round ran by the same commands as the Makefile's, its stamp was
-written as the Makefile computes it, and `make signoff` went on from there
-on cd9bdea: finishing, the whole sign-off command in both modes, the views
-and the project's checks. The design, flow and sign-off files of the
-release are those of cd9bdea; later commits change only documents, `runs/`
-and the record of figures (`runs/signoff.csv`).
-
-**Release 1.2 is signed off.** Run 42's sign-off command ended
-SIGNOFF PASS with 29 checks passed and none open, and the release run on
-its database ended SIGNOFF PASS with 30 checks passed, the record of
-figures among them (section Status).
-
-Release 1.1 (run 40) was not signed off: one port buffer of `res_data[19]`
-stood at 300.1 fF against its limit of 300 fF, because the result port
-registers sat about 1,050 um from their pins (`runs/signoff_40.rst`).
-Release 1.0 was the first release and is not signed off. `make signoff`
-(run 37) ended SIGNOFF OPEN with the rtl check open against a 'tool:' row,
-and the release run on its database ended SIGNOFF FAIL on that check
-(`runs/signoff_37.rst`).
+Release 1.7 is commit 24b6637, the layout of run 54 and the views
+written from it (`runs/signoff_54.rst`). Its RTL is release 1.6's
+(56b7ff6). It changes only the flow. The clock tree plan
+(`flow/clock_tree.tcl`, specification section 7.6) moves each clock gate
+to the centre of its registers, except a gate whose enable driver lies
+across an SRAM from that point: such a gate stays beside its enable logic
+and drives its subtree through an `sg13g2_buf_16`. The ECO stage
+(`flow/eco.tcl`, `make eco`, specification section 11.4) counts the first
+and last register of each scan chain as port registers, since sign-off
+times the scan ports with a budget in the functional mode and holds every
+port register's clock to within 0.5 ns of its clock's mean, and its
+rounds go on until one from the second on finds nothing to mend, up to
+`ECO_ROUNDS` = 5. Release 1.7 is
+the first layout of release 1.6's RTL made from the sources. Run 54 is
+`make signoff RECORD=1` at the Makefile's default thread count
+(`NUM_CORES` = 8, `SIGNOFF_JOBS` = 8) in a build folder that began empty:
+synthesis to placement ran at e54c8bc, whose inputs to those stages equal
+24b6637's, and were kept by their content stamps; every later stage ran at
+24b6637. Its ECO ran four rounds. `make signoff` ended SIGNOFF PASS with 29 checks passed and every project check passed, and
+the release run on its database with this record (`signoff run --release`)
+has not finished at this commit.
 
 The RTL was frozen at commit 7dd877c, and the outline with it: die
 2,036.16 x 1,292.76 um (2,632,266 um2), core 1,995.84 x 1,247.40 um
 (specification section 11.3). Since then the RTL has changed only where a
-report or a review finding named the cause: the register-file read selects
-and the core reset branches, for run 16's worst setup and recovery paths;
-lane 0 without the operand-A bypass, for run 18's 5.2 ns slew; the AXI
-ready registers, for run 16's rtl check; the tone hold of review finding 13;
-the tone unit's run length and rounding decoded from one register and the
-Booth constant's bit 32 moved to the product, for run 38's rtl check
-(`runs/rtl_38.rst`); and the revised path schedule of review findings 14 to
-18 (`runs/schedule_38.rst`). Releases 1.1 and 1.2 share the RTL; 1.2
-changes the placement regions, the ECO and the project's checks. Release
-1.4 changes the reset clears, the AXI slave's accept and bridge registers,
-the registers that feed the bridge's response, and `STATUS.WAIT_HELD`, for
-the reset bench's cases (`runs/resets_50.rst`). Release 1.5 adds the AXI
-slave's handshake register, for the reset bench's cut-write cases
-(`runs/signoff_52.rst`). Release 1.6 gates the bridge's request valid to
-the core with the clear's next value, for the reset bench's core-pulse
-cases (`runs/signoff_53.rst`).
+report or a review finding named the cause:
+
+- register-file read selects and core reset branches (run 16's worst
+  setup and recovery paths);
+- lane 0 without the operand-A bypass (run 18's 5.2 ns slew);
+- the AXI ready registers (run 16's rtl check);
+- the tone hold (review finding 13);
+- release 1.1: the tone unit's run length and rounding decoded from one
+  register and the Booth constant's bit 32 moved to the product (run 38's
+  rtl check, `runs/rtl_38.rst`), and the revised path schedule (review
+  findings 14 to 18, `runs/schedule_38.rst`);
+- release 1.3: clock gates on every register group that holds its value in
+  most cycles (specification section 7.4; run 43's power, `runs/power_43.rst`);
+- release 1.4: the reset clears, the AXI slave's accept and bridge
+  registers, the registers that feed the bridge's response, and
+  `STATUS.WAIT_HELD` (reset bench, `runs/resets_50.rst`);
+- release 1.5: the AXI slave's handshake register `u_axi_slave.handshake_q`;
+  a bridged access takes one fabric cycle more (interface section 6.1);
+- release 1.6: the bridge's request valid to the core low while
+  `bridge_clear`, the clear's next value, is high.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result and the run that made it. Runs are listed in `runs/runs.csv`. The
-layout figures come from run 53, release 1.6, `make signoff
-FLOW_VARIANT=pulse RECORD=1` at 12 threads: release 1.5's layout of run 52
-with the bridge's gate added by ECO, three timing ECO rounds, the whole
-sign-off command in its three modes and the views (`runs/signoff_53.rst`,
-`runs/signoff.csv`). Release 1.5's figures (run 52) are in
-`runs/signoff_52.rst`, release 1.4's (run 51) in `runs/signoff_51.rst`,
-release 1.3's (run 48) in
-`runs/signoff_48.rst` and release 1.2's (run 42) in `runs/signoff_42.rst`.
+result and the run that made it. The bench figures come from the sign-off
+command's bench check in run 54, and the reverse run from the bench in run
+53 on the same RTL. The
+layout figures come from run 54, release 1.7 (`runs/signoff_54.rst`,
+`runs/signoff.csv`). Earlier releases' figures are in their records in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | bench `+test=workload` and `+test=reverse`, run 53 |
-| Antenna paths in the workload | at least 4 | 4 | bench `FIGURE paths`, run 53 |
-| Timestamp latency | at most 8 cycles, fixed | 8 cycles in every run | bench, every run with a strobe |
-| Lanes | 2 to 3 | 2, the count that the schedule is written for | bench, `FIGURE lanes` |
-| Core clock, setup at slow corner | 6.944 ns | met, WNS +0.289 ns (run 52: +0.292 ns) | run 53, sign-off slack check |
-| Recovery and removal | met | met, recovery +0.341 ns at slow, removal +0.322 ns at fast | run 53, sign-off slack check |
-| Hold at fast and typical corners | met | met, +0.046 ns at fast, +0.079 ns at typical (run 52: +0.045, +0.079) | run 53, sign-off slack check |
-| Scan capture (`scan_en` low, `test_mode` high) | timed | met at every corner: setup +12.335 ns at slow, hold +0.046 ns at fast, recovery +12.335 ns | run 53, sign-off slack check, mode `capture` |
-| Fabric clock | 13.888 ns | included in the setup figure above | run 53, sign-off slack check |
-| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | met, `sdc` and `clocks` pass; port-register skew at most 0.361 ns at slow (limit 0.5; runs 51 and 52: 0.361, run 50: 0.504) | run 53, sign-off |
-| Slew and capacitance limits | met | met, no pin over in any mode; clock slew at most 88.4 ps at typical (limit 150) | run 53, sign-off electrical and clocks checks |
-| Fan-out limit of 8 | met | met, no pin over in any mode | run 53, sign-off electrical check |
-| East outputs from registers beside their pins | beside the pin | within the floorplan check's 300 um | run 53, floorplan check |
-| Timestamp stages | none over half the block's width (1,018 um) | spans of 117, 157, 744 and 114 um | run 53, floorplan check |
-| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | run 53, sign-off goals |
-| Core utilization, final database | no limit; reported | 63.0% with the SRAMs (run 52: 63.0%) | run 53, sign-off |
-| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.431 mW at the slow corner, 9.61 mW of it in the clock network (run 52: 22.431 and 9.61 mW; run 51: 22.821 mW over a workload run 3.9% shorter) | run 53, sign-off power check |
-| Static IR drop | 3% per rail | 0.068% (run 52: 0.068%) | run 53, sign-off |
-| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,655 (run 52: 65,654) | run 53, sign-off |
+| Path processing at two lanes | at most 9,000 cycles from a path's own last tone | slowest of four paths 8,541 cycles at `TONE_LOG2` = 0; 5,139 in the reverse run at `TONE_LOG2` = 6, tones 1,152 cycles apart | sign-off bench check `+test=workload`, run 54; `+test=reverse`, run 53 |
+| Antenna paths in the workload | at least 4 | 4 | sign-off bench check `FIGURE paths`, run 54 |
+| Timestamp latency | at most 8 cycles, fixed | 8 cycles in every bench run with a strobe | sign-off bench check, run 54 |
+| Lanes | 2 to 3 | 2, the count that the schedule is written for | sign-off bench check `FIGURE lanes`, run 54 |
+| Core clock, setup at slow corner | 6.944 ns | WNS +0.117 ns | run 54, sign-off slack check |
+| Recovery and removal | met | recovery +0.645 ns at slow, removal +0.251 ns at fast | run 54, sign-off slack check |
+| Hold at fast and typical corners | met | +0.039 ns at fast, +0.109 ns at typical | run 54, sign-off slack check |
+| Scan capture (`scan_en` low, `test_mode` high) | timed | setup +12.671 ns at slow, hold +0.039 ns at fast | run 54, sign-off slack check, mode `capture` |
+| Fabric clock | 13.888 ns | included in the setup figure above | run 54, sign-off slack check |
+| Port budgets (IQ 2.8, east 3.5, AXI 6.2 ns) | met | in the setup and hold figures above; port-register skew at slow `clk_core` 0.319 ns, `clk_fabric` 0.046 ns (limit 0.5) | run 54, sign-off `sdc` and `clocks` checks |
+| Slew, capacitance and fan-out (8) limits | met | no pins over a limit in any mode; clock slew at most 99.4 ps at typical (limit 150) | run 54, sign-off electrical and clocks checks |
+| East outputs from registers beside their pins | beside the pin | floorplan check (300 um bound): 68 of 68 items pass, east output registers at most 218.9 um from their pins | run 54, floorplan check |
+| Timestamp stages | none over half the block's width (1,018 um) | spans of 105, 79, 786 and 132 um | run 54, floorplan check |
+| Die area | at most 2,632,300 um2 | 2,632,266 um2, the frozen outline | outline of 7dd877c; run 54, sign-off goals |
+| Core utilization, final database | no limit; reported | 62.8% with the SRAMs | run 54, sign-off |
+| Power, four-path workload | at most 35 mW (goal of release 1.3) | 22.478 mW at the slow corner, 9.64 mW of it in the clock network | run 54, sign-off power check |
+| Static IR drop | 3% per rail | 0.116%, an estimate (SRAM abstracts, section Status) | run 54, sign-off |
+| Placed cells | about 64,000 (planned size, at most 1.5 times) | 65,501 | run 54, sign-off |
 
 Power by part, by `make power-table` on sign-off's `power/instances.tsv`
-(run 43 is release 1.2's design rebuilt, `runs/power_43.rst`; run 48 is
-release 1.3, `runs/power_48.txt`; run 51 is release 1.4,
-`runs/power_51.txt`; run 52 is release 1.5, `runs/power_52.txt`; run 53 is
-release 1.6, `runs/power_53.txt`, equal to run 52's within 1 uW by part):
+of run 54. Earlier tables are in `runs/power_43.rst` (release 1.2's design
+rebuilt), `runs/power_48.txt` and `runs/power_51.txt` to `runs/power_53.txt`.
 
-| Part | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 | Release 1.5, run 52 |
-|---|---|---|---|---|
-| clock buffers and inverters | 30.40 mW (2,820 cells, 2,444 `sg13g2_buf_16`) | 9.40 mW (2,732 cells, 2 `sg13g2_buf_16`, 2,215 `_8`, 515 `_4`) | 9.37 mW (2,739 cells) | 9.29 mW (2,739 cells) |
-| flops and latches | 24.02 mW | 9.55 mW | 9.55 mW | 9.37 mW |
-| logic | 2.93 mW | 2.90 mW | 2.88 mW | 2.77 mW |
-| SRAMs | 0.70 mW | 0.70 mW | 0.70 mW | 0.67 mW |
-| clock gates | 0.20 mW (110) | 0.32 mW (178) | 0.32 mW (178) | 0.31 mW (178) |
-| total | 58.26 mW | 22.89 mW | 22.82 mW | 22.43 mW |
+| Part | Release 1.7, run 54 |
+|---|---|
+| clock buffers and inverters | 9.32 mW |
+| flops and latches | 9.36 mW |
+| logic | 2.80 mW |
+| SRAMs | 0.67 mW |
+| clock gates | 0.32 mW |
+| total | 22.478 mW |
 
-The workload run of releases 1.5 and 1.6 lasts 268.5 us against release
-1.4's 258.5 us, since each bridged access takes one fabric cycle more from
-release 1.5 on, so their average power is lower and their energy 2.1%
-higher (6,023 nJ against 5,898).
+The four-path workload run lasts 268.5 us on the RTL of releases 1.5 and
+1.6 (runs 52 and 53), which release 1.7 shares, against 258.5 us on
+release 1.4's (run 51), since each bridged access takes one fabric cycle
+more. Run 54's energy over it is 6,036 nJ.
 
 Clock figures at the slow corner with sign-off's extraction (`make
-tree-report`):
+tree-report`). Earlier releases' figures are in their records in `runs/`.
 
-| Figure | Before, run 43 | Release 1.3, run 48 | Release 1.4, run 51 | Release 1.5, run 52 | Release 1.6, run 53 |
-|---|---|---|---|---|---|
-| routed clock wire | 143,048 um, 17.1 um a sink | 76,053 um, 9.0 um a sink | 78,500 um, 9.3 um a sink | 78,508 um, 9.3 um a sink | 78,503 um, 9.3 um a sink |
-| tree power a sink | 3.65 uW | 1.15 uW | 1.15 uW | 1.14 uW | 1.14 uW |
-| sinks behind a gate | 3,680 of 8,380 | 7,326 of 8,421 | 7,325 of 8,422 | 7,325 of 8,423 | 7,325 of 8,423 |
-| `clk_core` insertion, least / median / most | 2.48 / - / 2.93 ns | 2.635 / 3.058 / 4.301 ns | 2.478 / 3.006 / 3.630 ns | 2.477 / 3.006 / 3.630 ns | 2.478 / 3.006 / 3.630 ns |
-| `clk_core` port-register skew | 0.132 ns (run 42) | 0.442 ns | 0.361 ns | 0.361 ns | 0.361 ns |
-| worst sink clock slew at typical | 87.9 ps (run 42) | 100.5 ps | 88.4 ps | 88.4 ps | 88.4 ps |
+| Figure | Release 1.7, run 54 |
+|---|---|
+| routed clock wire | 106,789 um, 12.7 um a sink |
+| tree power a sink | 1.14 uW |
+| sinks behind a gate | 7,327 of 8,425 |
+| `clk_core` insertion, least / median / most | 2.718 / 3.097 / 3.867 ns |
+| `clk_core` port-register skew | 0.319 ns |
+| worst sink clock slew at typical | 99.4 ps |
 
 The plan's own aims for the tree, insertion under 2.0 ns and skew under
 0.35 ns, are not reached: the gated branches are deeper than the free ones,
 and the tree builder pads the free registers to them.
 
-The block is signed off. Run 53 ended SIGNOFF PASS: 29 checks passed and
-`signoff/pending` is empty. The release run on its database ended SIGNOFF
-PASS with 30 checks passed, record 21 of 21 (section Releases). The
-project's own checks passed on the final netlist and database
-(`runs/signoff_53.rst`).
-
 The worst setup slack of each register-file port and of the lane bypass, on
-run 53's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
-by `make signoff`), is given below.
+run 54's layout with sign-off's slow-corner parasitics (`make rf-ports`, run
+by `make signoff`):
 
 | Port | Bits | Slack |
 |---|---|---|
-| read port 0, lane 0 `rd_a_q` | 32 | +0.917 ns |
-| read port 1, lane 0 `rd_b_q` | 32 | +1.000 ns |
-| read port 2, lane 1 `rd_a_q` | 32 | +1.382 ns |
-| read port 3, lane 1 `rd_b_q` | 32 | +0.897 ns |
-| store port `store_q` | 64 | +0.916 ns |
-| load port `load_q` | 32 | +2.090 ns |
-| bypass, `wb_q` to `rd_*_q` | 128 | +3.562 ns |
+| read port 0, lane 0 `rd_a_q` | 32 | +0.472 ns |
+| read port 1, lane 0 `rd_b_q` | 32 | +1.026 ns |
+| read port 2, lane 1 `rd_a_q` | 32 | +0.593 ns |
+| read port 3, lane 1 `rd_b_q` | 32 | +1.034 ns |
+| store port `store_q` | 64 | +0.382 ns |
+| load port `load_q` | 32 | +1.346 ns |
+| bypass, `wb_q` to `rd_*_q` | 128 | +2.977 ns |
 
 ## Tools
 
@@ -326,42 +177,35 @@ It checks the reference model, regenerates the bench cases and compares them
 with `tests/cases/`, runs `signoff` on the lock, design, bench, coverage and
 mutants, runs the workload with every clock gate's duty held to its bound
 (`make activity-report`), holds every gate group open and closed in turn
-(`make gate-faults`), runs the reset bench (`tb/reset_tb.sv` by
-`scripts/reset_bench.sh`: reset pulses of 1 to 13 ns, resets in the setup
-window of a bridge or configuration edge, a core reset during back-to-back
-reads, `STATUS.WAIT_HELD` around the held check, `READ_LATCH`, and a write
-of `IRQ_ENABLE` or `CMD` cut by `rst_fabric_n` in its ready cycle before the
-handshake, or by a `rst_core_n` pulse that no core edge sees in any core
-cycle of its transfer) and its self-test, which undoes five mends in a copy
-of the RTL and requires their cases to fail, and runs the four-state reset simulation
-with its self-test. CI
-(`.ci/run`) runs the test command and, side by side with it, the flow
+(`make gate-faults`), runs the reset bench and its self-test, and runs the
+four-state reset simulation with its self-test. The reset bench
+(`tb/reset_tb.sv` by `scripts/reset_bench.sh`) applies reset pulses of 1
+to 13 ns, resets in the setup window of a bridge or configuration edge, a
+core reset during back-to-back reads, `STATUS.WAIT_HELD` around the held
+check, `READ_LATCH`, and a write of `IRQ_ENABLE` or `CMD` cut by
+`rst_fabric_n` in its ready cycle before the handshake, or by a
+`rst_core_n` pulse that no core edge sees in any core cycle of its
+transfer. Its self-test undoes five mends in a copy of the RTL and
+requires their cases to fail.
+
+CI (`.ci/run`) runs the test command and, side by side with it, the flow
 through global placement with the floorplan check and its self-test and the
 register copies check (`make ci-flow`), then `signoff run --early` on the
 globally placed database. On a global placement the floorplan check leaves
-legality and the supply grid to the detailed placement and says so. CI took
-5 minutes 39 seconds on a clean clone of commit b3e501e with an empty HOME
-on an otherwise idle machine, and 10 minutes 30 seconds on commit cd9bdea
-beside run 42's sign-off command and a release run, and 12 minutes 14
-seconds on commit fd2ec25, with the gate duty and gate fault checks, beside
-other runs. With the reset bench it took 19 minutes 15 seconds on commit
-3496a9f beside run 51's third ECO round, and 19 minutes 36 seconds on
-commit 654da80, with the cut-write cases, beside run 52's sign-off
-command, and 22 minutes 50 seconds on commit 56b7ff6, with the core-pulse
-cases, beside run 53's finishing and sign-off command. With the flow through the full placement it had
-taken 23.8 and 36.9 minutes.
+legality and the supply grid to the detailed placement and says so. CI's
+latest run took 16 minutes 32 seconds on a clean clone of commit 24b6637
+(`runs/runs.csv`).
 
-CI failed once, on commit 2567972, in the mutants check's run with no
-mutant on: an AXI write to 0x0004 was answered SLVERR at cycle 44. The
-same line came back once here, and in that run the check's own Yosys read
-of the RTL had dropped the CSR bank's write-decode table, which it infers
-as a ROM; the next run of the same files passed. Repeats of the read and a
-sweep of 240 runs over start states and clock and reset edge orders found
-no cause in the design or the bench (`runs/mutants_38.rst`). The check
-therefore fails on rare runs whatever the design. `.ci/run` prints the
-compiler, the compiler flags in its environment, the tool versions and the
-md5 of the check's netlist, and on such a failure repeats the run once from
-its own command, leaving the verdict as it was.
+The mutants check's run with no mutant on fails on rare runs whatever the
+design: the check's own Yosys read of the RTL can drop the CSR bank's
+write-decode table, which it infers as a ROM, and an AXI write to 0x0004 is
+then answered SLVERR. A run of the same files after it passes. Repeats of
+the read and a sweep of 240 runs over start states and clock and reset edge
+orders show no cause in the design or the bench (`runs/mutants_38.rst`).
+`.ci/run` prints the machine, the tool versions, the compiler and the
+compiler flags in its environment. When the test command fails, it prints
+the md5 of the check's netlist and repeats each failed run of the check with
+no mutant on once from its own command. The verdict stays the check's.
 
 Icarus cannot parse some SystemVerilog of the RTL, so the four-state run
 (`scripts/xcheck.sh`) simulates the RTL as yosys elaborates it, with processes
@@ -372,36 +216,14 @@ signoff/weevil_csre.toml`, and beside it the project's own checks of what
 the command does not judge: the scan shift through all eight chains of the
 final netlist (`scripts/scan_shift.sh`), the four-state reset simulation,
 the floorplan and outline check on the final database and the register
-copies check. The gate check (`make gate-check`), which runs every bench
-run on the RTL and on release 1.2's in lockstep and compares every common
-register after every edge, showed that release 1.3's clock gating kept
-release 1.2's function; it passes at commit a2cf667 and needs the
-repository's history. Release 1.4 changes the reset clears and `STATUS` on
-purpose, so `make signoff` no longer runs it. After the command it writes the hand-off views from the
+copies check. After the command it writes the hand-off views from the
 command's own extraction, and runs the register-file port report and the
-check of the views alone against the command's slack (`make views-check`).
-The views check times the views with the reference register of each port
-budget that sign-off chose at that corner, since the hand-off SDC takes one
-register for every corner, and shows the views as delivered beside it.
-It runs outside CI. Run 53 took 138 minutes at 12 threads from release
-1.4's kept stages to the end of the views check: release 1.5's handshake
-ECO and timing rounds 28 minutes, the pulse ECO 13, three timing ECO
-rounds with nothing to mend 13, finishing 11, the sign-off command 70
-(DRC 3,777 s) and the views and checks 3 (`runs/signoff_53.rst`). Run 52
-took 111 minutes from the same start: the handshake ECO 14 minutes, three
-timing ECO rounds 13, finishing 11, the sign-off command 63 (DRC 3,808 s)
-and the views and checks 10 (`runs/signoff_52.rst`). Run 51 took 3 hours 28 minutes from run 50's detailed
-route to the end of the views check at 12 threads: three ECO rounds 124
-minutes, finishing 10, the sign-off command 70 (DRC 3,601 s) and the views
-and checks 4 (`runs/signoff_51.rst`); run 50 had taken 1 hour 53 minutes
-from an empty folder to the end of detailed route. Run 48 took 3 hours from an empty folder to the end of the views check at 12 threads: synthesis to global route 37 minutes, detailed route 36, three ECO rounds 66, finishing 5, the sign-off command 35 (DRC 1,736 s) (`runs/signoff_48.rst`). Run 42 took 4 hours 25 minutes from an empty folder to
-the end of the views check at 12 threads, with a stop of 22 minutes after
-the second ECO round: synthesis to global route 17 minutes, detailed route
-87 (two router markers held it), three ECO rounds 64, finishing 6 each
-time, the sign-off command 43 (DRC 2,594 s) and the views and checks after
-it 10 (`runs/signoff_42.rst`). Run 40's detailed route took 38 minutes.
+check of the views alone against the command's slack (`make views-check`,
+with sign-off's reference register of each port budget at each corner).
 Finishing ends with the final slack on the flow's own extraction at each
-corner's RC (`flow/final_timing.tcl`).
+corner's RC (`flow/final_timing.tcl`). `make signoff` runs outside CI. Run
+54 took 4 hours 15 minutes of stage time at 8 threads from an empty build folder to the end of the views
+check (`runs/signoff_54.rst`).
 
 ## Make targets
 
@@ -421,7 +243,7 @@ corner's RC (`flow/final_timing.tcl`).
 | `make cts` | clock tree by `flow/clock_tree.tcl`, SRAM clock taps and timing repair |
 | `make grt` | global route with repair and antenna diodes |
 | `make route` | detailed route with antenna repair and fill |
-| `make eco` | repair on the routed database against sign-off's own extraction of it, in `ECO_ROUNDS` rounds (3 by default; `flow/eco.tcl`, specification section 11.4) |
+| `make eco` | repair on the routed database against sign-off's own extraction of it, in rounds until one from the second on finds nothing to mend, at most `ECO_ROUNDS` (5 by default; `flow/eco.tcl`, specification section 11.4) |
 | `make finish` | final database and GDS |
 | `make handshake-base` | release 1.4's layout at `HANDSHAKE_BASE` (bc9d33b) through its ECO, in `build/base_bc9d33b`, kept by its stamps once built |
 | `make handshake-eco FLOW_VARIANT=handshake` | release 1.5's handshake register added to that layout's routed database (`flow/handshake_eco.tcl`) and to its synthesized netlist and scan chain record (`scripts/netlist_eco.py handshake`) |
@@ -456,62 +278,52 @@ corner's RC (`flow/final_timing.tcl`).
 | `make picture-final` | draws `runs/final.png`, Metal2 to Metal5 of the final GDS |
 
 Each stage keeps its database under `build/flow` and runs again only when the
-content of its inputs changes. `FLOW_VARIANT=pulse` on `make eco`, `make
-finish`, `make signoff`, `make views` and the reports of the final database
-takes release 1.6's layout, which starts from `make pulse-eco`, in place of
-the layout built from the sources. `FLOW_VARIANT=handshake` does the same
-for release 1.5's layout, which starts from `make handshake-eco`; its
-sign-off compares it with release 1.5's RTL, so it signs off only at
-commit 654da80. Each variant's results are in
+content of its inputs changes. Without a variant the flow builds the layout
+from the sources, release 1.7's. `FLOW_VARIANT=handshake` and
+`FLOW_VARIANT=pulse` on `make eco`, `make finish`, `make signoff`, `make
+views` and the reports of the final database take the layouts of releases
+1.5 and 1.6, which start from `make handshake-eco` and `make pulse-eco`, in
+place of the layout built from the sources. The variants make those
+layouts only at their own commits, 654da80 and 56b7ff6, since the ECO
+scripts that they run have changed since. Each variant's results are in
 `build/flow/results/ihp-sg13g2/weevil_csre/<variant>`, and its views and
 sign-off folders carry the suffix `_<variant>`. The netlist ECOs share
 their cell, legalisation and routing steps (`flow/netlist_eco.tcl`).
 
-
 ## Status
 
-Closed: the specification, the reference model, the whole RTL at full size,
-the bench against the model, coverage, mutants, the four-state reset check,
-the scan shift simulation, the constraints by mode, and the flow from the
-sources to GDS, the clock gating and the planned clock tree of release 1.3,
-and the scan capture mode, release 1.4's reset mends, release 1.5's
-handshake register and release 1.6's gate of the bridge's request valid.
-Run 51 (with run 50's stages to detailed route) built release 1.4 from the
-sources to GDS with three ECO rounds, run 52 added release 1.5's register
-to it by ECO, and run 53 added release 1.6's gate to run 52's layout by ECO
-and ran the whole sign-off command in its three modes: SIGNOFF PASS with 29
-checks passed, power 22.431 mW against the 35 mW goal
-(`runs/signoff_53.rst`). The rtl check passes on the synthesized and the
-final netlists (`runs/rtl_38.rst`, and run 53 on release 1.6's). The revised schedule brings the
-slowest of four paths to 8,541 cycles from its own last tone, and paths are
-processed in the order of their step-71 tones. The reverse run, at
-`TONE_LOG2` = 6 with the last tones 1,152 cycles apart, takes 5,139
-(`runs/schedule_38.rst`). The bits of every bus stand in order on
-their edge (`runs/pins_38.rst`), and the fill holds decap cells
-(`runs/decap_37.rst`). The result and timestamp registers stand beside
-their east pins and the timestamp stages are spaced across the block
-(specification section 8), which cleared run 40's capacitance item. The
-flow's final timing at each corner's RC and sign-off's agree on setup, and
-the hand-off views load alone in OpenSTA and give sign-off's slack
-(`make views-check`; the method is in `runs/views_33.rst`).
+Closed:
+
+- The specification, the reference model, the whole RTL at full size, the
+  bench against the model, coverage, mutants, the four-state reset check,
+  the scan shift simulation, the constraints by mode, and the flow from the
+  sources to GDS in one `make signoff`.
+- The clock gating, the planned clock tree and the scan capture mode of
+  release 1.3; the reset mends of releases 1.4 to 1.6, each with reset
+  bench cases that fail on the RTL before it.
+- The rtl check passes on the synthesized and the final netlists
+  (`runs/rtl_38.rst`; run 54 on release 1.7's final netlist).
+- Paths are processed in the order of their step-71 tones
+  (`runs/schedule_38.rst`).
+- The bits of every bus stand in order on their edge (`runs/pins_38.rst`);
+  the fill holds decap cells (`runs/decap_37.rst`); the result and
+  timestamp registers stand beside their east pins, and the timestamp
+  stages are spaced across the block (specification section 8).
+- The flow's final timing at each corner's RC and sign-off's agree on
+  setup, and the hand-off views load alone in OpenSTA and give sign-off's
+  slack (`make views-check`; the method is in `runs/views_33.rst`).
 
 Open:
 
-- Release 1.6's layout is an ECO on release 1.5's (run 53), which is an
-  ECO on release 1.4's (runs 52 and 51). `make signoff` without a variant
-  builds release 1.6's RTL from the sources; that run has not been made,
-  so no layout of release 1.5 or 1.6 from its sources exists.
-- Run 51, the base of runs 52 and 53, took its stages up to detailed route from run
-  50 by their content stamps (run 50 started on d3ce7cf and its checkout
-  moved to d7eedc9 during detailed route; neither move changed a stage's
-  input). A `make signoff` from an empty folder on bc9d33b in one piece has
-  not run.
 - The reset bench cuts writes of core registers only. A read cut the same
   way and a cut write of a configuration register are not tested: from the
   RTL, a read has no side effect and the fabric reset clears the
-  configuration registers, so neither would show at the ports on release
-  1.4's RTL either. The cut cases place the fall at 16 fixed times with AW
-  and W presented together, in a zero-delay simulation.
+  configuration registers, so neither case would fail even on release
+  1.4's RTL. The cut cases place the fall at 16 fixed times with AW and W
+  presented together, in a zero-delay simulation. The setup-window cases
+  drop the reset 0.1 ns before the edge and require the bridge registers'
+  enables and data to hold still, also with zero delay; no simulation
+  with cell delays and timing checks is run.
 - The core-pulse cases cut only writes of `IRQ_ENABLE` and `START`, with
   AW and W together; cut writes of `IRQ_STATUS`, the `RELEASE` bits and
   tone writes through load/store take the same request gate but are not
@@ -519,100 +331,110 @@ Open:
   simulation at the bench's one clock relation (each fabric edge on a core
   edge). The bench records whether a cut write is answered OKAY or SLVERR
   but requires neither, since interface section 6.2 allows both.
-- The mend holds while every reset branch sees a pulse no earlier than
-  `u_rst_core`'s first release register, which the clear samples. A branch
-  that sees the pulse end before a core edge, while the sample misses the
-  fall at that edge, leaves reset one edge before the clear rises. On run
-  53's database at the slow corner the reset tree reaches the sequencer's
-  register branch when it reaches that register (1.78 ns from the port)
-  and the load/store branch 0.95 ns later, so for these the window is the
-  flops' own, a pulse near the reset pin's minimum width (0.18 ns at a
-  sharp slew) ending at the edge. The channel table's branch sees the
-  pulse 0.82 ns earlier but takes no bridged access. No simulation with
-  cell delays covers it.
+- Release 1.6's request gate holds while every reset branch sees a pulse
+  no earlier than `u_rst_core`'s first release register, which the clear
+  samples. A branch that sees the pulse end before a core edge, while the
+  sample misses the fall at that edge, leaves reset one edge before the
+  clear rises. On run 53's database at the slow corner the reset tree
+  reaches the sequencer's register branch when it reaches that register
+  (1.78 ns from the port) and the load/store branch 0.95 ns later, so for
+  these the window is the flops' own, a pulse near the reset pin's minimum
+  width (0.18 ns at a sharp slew) ending at the edge. The channel table's
+  branch sees the pulse 0.82 ns earlier but takes no bridged access. No
+  simulation with cell delays covers it.
 - A fall of `rst_fabric_n` inside the handshake register's setup window
   meets the master's valids as they drop, so that access may be
   transferred or not; a register that goes metastable has the rest of the
   fabric cycle to settle before the bridge reads it. No simulation with
   cell delays covers it.
 - The sign-off mutants check leaves `csr_latch_valid` stuck at 1 alive on
-  the RTL of releases 1.4 to 1.6 (commit b9af203, runs 51 to 53). The reset bench's `read_latch` case
-  kills it, but the mutants check runs only the main bench.
-- The setup-window cases of the reset bench model the window in a
-  zero-delay simulation, by dropping the reset 0.1 ns before the edge and
-  requiring the bridge registers' enables and data to hold still; no
-  simulation with cell delays and timing checks was run.
-- `make gate-check` is no longer run: it compares with release 1.2's RTL,
-  and releases 1.4 to 1.6 change the reset clears, `STATUS` and the
-  bridged access's timing on purpose.
-- The DRC of the sign-off command ran the kit's rules but not the density
+  the RTL of releases 1.4 to 1.7 (runs 51 to 54). The reset bench's
+  `read_latch` case kills it, but the mutants check runs only the main
+  bench.
+- `make gate-check` is not run by `make signoff`: it compares with release
+  1.2's RTL, and releases 1.4 to 1.6 change the reset clears, `STATUS` and
+  the bridged access's timing on purpose. It passes at commit a2cf667,
+  where it shows that release 1.3's clock gating keeps release 1.2's
+  function, and it needs the repository's history.
+- The DRC of the sign-off command runs the kit's rules but not the density
   rules, so metal and active density are not judged. The TopMetal1 straps
   cover about 12% of the block, below the kit's minimum density for that
-  layer, which the chip's fill must make up.
+  layer, which the chip's fill must make up (run 42, `doc/integration.rst`).
 - The clock tree misses the plan's own aims (insertion under 2.0 ns and
-  skew under 0.35 ns at the slow corner): `clk_core` reaches its sinks in
-  2.478 to 3.630 ns, and the port-register skew is 0.361 ns against
-  sign-off's 0.5 ns after the ECO sized up six clock buffers of late port
-  registers (runs 51 to 53).
-- `make clock-report` stops on release 1.3's database (not tried on
-  releases 1.4 to 1.6): a gated register's
-  clock arrives 3.93 ns after the edge at the slow corner, after half the
-  period, which the report takes as an error. `make tree-report` gives the
-  insertion delays instead, and the integration notes' clock table stays
-  run 42's.
+  skew under 0.35 ns at the slow corner): in run 54 `clk_core` reaches its
+  sinks in 2.718 / 3.097 / 3.867 ns, and the port-register skew is
+  0.319 ns against sign-off's 0.5 ns. The ECO sizes up the
+  clock buffers of port registers more than 0.40 ns after their clock's
+  mean.
+- `make clock-report` stops on release 1.3's database (run 48) and is not
+  run on later layouts: a gated register's clock arrives 3.93 ns after the
+  edge at the slow corner, after half the period, which the report takes as
+  an error. `make tree-report` gives the insertion delays instead, and the
+  integration notes' clock table is run 42's.
 - Mutants of the gated RTL survive sign-off's draw: a lane gate's clock
-  inverted where it meets a channel-table gate (runs 46, 48 and 51 to 53), the
-  correlator's `collecting_q` stuck at 1 in its unit gate's enable (runs 46,
-  48 and 51 to 53), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only
-  open a gate in more cycles; the gate duty check of `make test` bounds
-  those gates, but the mutants check does not run it.
+  inverted where it meets a channel-table gate and the correlator's
+  `collecting_q` stuck at 1 in its unit gate's enable (runs 46, 48 and 51
+  to 54), and lane 0's `wb_valid_q` stuck at 1 (run 46). The last two only open a gate in more cycles; the gate duty check of
+  `make test` bounds those gates, but the mutants check does not run it.
 - The AXI, BIST and scan outputs come from registers that the placer puts
-  beside their logic, not beside their pins: up to 361.5 um (`axi_rdata`),
-  709.8 um (`bist_dout`) and 1,367.6 um (`scan_out`) in runs 51 to 53
-  (run 48: 331, 805 and 1,348 um). They meet
-  their port budgets, but the plan puts every output register beside its
-  pin.
+  beside their logic, not beside their pins: up to 247.7 um (`axi_rdata`),
+  707.9 um (`bist_dout`) and 1,302.0 um (`scan_out`) in run 54. They
+  meet their port budgets there, but the plan puts every output register
+  beside its pin.
 - The hand-off SDC counts every port budget from one register for each
   clock, chosen over all corners, where sign-off chooses one at each
-  corner. The views check passed on runs 51 to 53 in its nine sessions; in run 48
-  the views as delivered read every hold figure as sign-off did and setup
-  within 1 ps (run 42: hold within 2.2 ps, optimistic at the fast corner;
-  `make views-check`).
-- The clock ports tolerate `clk_fabric` from 0.080 ns early to 0.977 ns
-  late against `clk_core` on run 53's database at the three corners, as on
-  runs 51 and 52 (`make clock-offset`; run 48: 0.054 and 0.858 ns). The early limit is a
-  hold path into the sequencer's configuration copy at the fast corner and
-  is thin.
+  corner. The views check judges the views with sign-off's choice and shows
+  them as delivered beside it; on run 48's views, the views as delivered
+  read every hold figure as sign-off did and setup within 1 ps.
+- The clock ports tolerate `clk_fabric` from 0.063 ns early
+  to 1.017 ns late against `clk_core` on run 54's database at
+  the three corners (`make clock-offset`). The early limit is a hold
+  path from `u_bridge/busy` into the enable of the bridge's request clock
+  gate at the fast corner, and it is thin.
 - The path-latency margin is 459 cycles. It holds when firmware releases a
   held result half within 3,299 cycles of `PATH_DONE` and `res_ready` is
   high while a path's first beat waits (specification section 6.3).
   Firmware speed is not measured, and no case combines a firmware hold with
-  a path order other than ascending.
-- The mutants check's own Yosys read of the RTL dropped the CSR
-  write-decode table in one run here, and CI failed once the same way
-  (`runs/mutants_38.rst`). The cause inside the read is not known.
+  a path order other than ascending (`runs/schedule_38.rst`).
+- The mutants check's own Yosys read of the RTL drops the CSR write-decode
+  table on rare runs (section Tests). The cause inside the read is not
+  known.
 - The power grid joins the Metal1 rails to TopMetal1 straps directly. Metal5
-  straps stand only over the SRAMs, because across the rows they blocked the
-  rails' vias and the grid generator stopped.
+  straps stand only over the SRAMs, because across the rows they block the
+  rails' vias and the grid generator stops.
 - The IR-drop figure assumes the chip's TopMetal2 straps every 100 um
   (interface section 7), and it rests on the SRAMs' abstracts, which draw
   their current at their Metal4 supply pins, so the drop inside the SRAMs
   is left out and the figure is an estimate there.
 - No stimulus at the ports sets `OVERFLOW` (specification section 3.3), so
   the review's overflow case is not run.
-- On release 1.2's RTL two mutants survived the draw of the mutation
-  check, which passed its bars (29 of 30 and 19 of 20). Neither changes what the ports show
-  under legal stimulus, and the check's proof does not settle either in its
-  time; the table gives the reasons.
+- On release 1.2's RTL two mutants survive the draw of the mutation check,
+  which passes its bars (29 of 30 and 19 of 20). Neither changes what the
+  ports show under legal stimulus, and the check's proof does not settle
+  either in its time; the table below gives the reasons.
 - The Liberty views leave out the SDC's 5% derates, which
   `write_timing_model` does not carry. On run 42 their input setup and hold
   constraints read up to 0.16 ns and their output delays up to 0.17 ns
   optimistic at the slow corner (`res_ready`, `bist_dout[63]`; `make
   liberty-report`, the method is in `runs/views_33.rst`).
 - The ECO's own before-and-after report in its log reads its after-figure
-  on the nominal extraction; the repair itself reads sign-off's parasitics.
-  In run 42 the second round read +0.281 ns setup there, and sign-off read
-  -0.008 ns on the same database, which the third round repaired.
+  on the flow's nominal extraction, which reads setup better than
+  sign-off's slow corner. The repair itself reads sign-off's parasitics,
+  and a round's result is judged by the next round's extraction.
+- The clock tree plan keeps a gate beside its enable logic when the
+  straight line from its enable driver to its registers' centre crosses an
+  SRAM's box; a detour that other cells cause is not looked for. In run
+  54's placement the drift unit straddles the tone_a SRAM, so some of its
+  data paths also run round the SRAM; the ECO closed them (four rounds,
+  `runs/signoff_54.rst`).
+- In run 54 one clock tree buffer input, `clkbuf_leaf_75_clk_core_tree13274_regs/A`,
+  reads 0.869 ns of slew at the slow corner and 0.711 ns at the typical
+  (`make tree-report`). Sign-off's clock slew limit applies at the
+  registers' clock pins, which read at most 0.149 ns at slow and 0.099 ns
+  at typical, and its electrical check passes; the tree's own slew is not
+  held to a limit of the plan. The routed clock wire is 106,789 um, 36%
+  over run 53's 78,503 um on release 1.6's ECO layout; its cause is not
+  measured.
 - The order table of the bus pins stands in both `flow/pins.tcl` and the
   floorplan check, which must be edited together.
 - The netlist ECOs' routing step (`flow/netlist_eco.tcl`) repeats the
