@@ -13,18 +13,17 @@ Misses of the earlier flow
 clean checkout of e54c8bc, builds release 1.6's RTL from the sources. It
 ended with three items failed, none of them on the pending list:
 
-=================================================  ==============================
-Item                                               Figure
-=================================================  ==============================
-``slack:setup/func/slow_1p08V_125C``               -0.171 ns, ``rotate_busy_q``
-                                                   to the GATE pin of
-                                                   ``u_drift_unit/u_gate_unit``
-``clocks:port_skew/func/slow_1p08V_125C/clk_core`` 0.618 ns (at most 0.5),
-                                                   ``u_corr_bank/gen_bank[6].bank_q[14]``
-                                                   at 3.611 ns, mean 2.992
-``record``                                         setup slack and excepted
-                                                   endpoints of run 53's layout
-=================================================  ==============================
+====================================================  ======================================
+Item                                                  Figure
+====================================================  ======================================
+``slack:setup/func/slow_1p08V_125C``                  -0.171 ns, ``rotate_busy_q`` to the
+                                                      GATE pin of ``u_drift_unit/u_gate_unit``
+``clocks:port_skew/func/slow_1p08V_125C/clk_core``    0.618 ns (at most 0.5),
+                                                      ``u_corr_bank/gen_bank[6].bank_q[14]``
+                                                      at 3.611 ns, mean 2.992
+``record``                                            setup slack and excepted endpoints of
+                                                      run 53's layout
+====================================================  ======================================
 
 Run 54 repeated that build to global route (same stage inputs, 8
 threads) and read its database:
