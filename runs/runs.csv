@@ -114,3 +114,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 54,eco,24b6637,,,,,,,0.117,0,0.039,,0,"four ECO rounds on sign-off's extraction: setup before each -1.543, -0.126, +0.118, +0.117 ns; round 4 found nothing to mend; no port register over 0.40 ns (runs/signoff_54.rst)"
 54,ci,24b6637,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 54's clock tree and global route: passed in 16 min 32 s"
 54,signoff,24b6637,65501,,,1093601,1995.8 x 1247.4,62.8,0.117,0,0.039,,0,"sign-off command of run 54: SIGNOFF PASS, 29 checks passed, power 22.478 mW; project checks of make signoff in runs/signoff_54.rst"
+54,ci,aefedb0,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 54's release run: passed in 17 min 29 s"

@@ -193,7 +193,7 @@ through global placement with the floorplan check and its self-test and the
 register copies check (`make ci-flow`), then `signoff run --early` on the
 globally placed database. On a global placement the floorplan check leaves
 legality and the supply grid to the detailed placement and says so. CI's
-latest run took 16 minutes 32 seconds on a clean clone of commit 24b6637
+latest run took 17 minutes 29 seconds on a clean clone of commit aefedb0
 (`runs/runs.csv`).
 
 The mutants check's run with no mutant on fails on rare runs whatever the
