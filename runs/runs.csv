@@ -115,3 +115,4 @@ run,stage,rtl,cells,buffers,tie_cells,std_area_um2,core_um,utilization_pct,setup
 54,ci,24b6637,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 54's clock tree and global route: passed in 16 min 32 s"
 54,signoff,24b6637,65501,,,1093601,1995.8 x 1247.4,62.8,0.117,0,0.039,,0,"sign-off command of run 54: SIGNOFF PASS, 29 checks passed, power 22.478 mW; project checks of make signoff in runs/signoff_54.rst"
 54,ci,aefedb0,,,,,,,,,,,,".ci/run on a clean clone with an empty HOME beside run 54's release run: passed in 17 min 29 s"
+54,release,2f8d451,65501,,,1093601,1995.8 x 1247.4,62.8,0.117,0,0.039,,0,"signoff run --release -j 6 with run 54's results and layout and the record of 2f8d451: SIGNOFF PASS, 30 checks passed, record 21 of 21; 33 min (runs/signoff_54.rst)"

@@ -23,7 +23,7 @@ messages.
 
 | Release | Commit | Layout | `make signoff` | `--release` | Change | Record |
 |---|---|---|---|---|---|---|
-| 1.7 | 24b6637 | run 54, from the sources | SIGNOFF PASS | not finished | flow only: clock gates across an SRAM from their registers kept beside their enable logic; ECO with scan chain ends as port registers and rounds until one is clean; RTL of 1.6 | `runs/signoff_54.rst` |
+| 1.7 | 24b6637 | run 54, from the sources | SIGNOFF PASS | SIGNOFF PASS | flow only: clock gates across an SRAM from their registers kept beside their enable logic; ECO with scan chain ends as port registers and rounds until one is clean; RTL of 1.6 | `runs/signoff_54.rst` |
 | 1.6 | 56b7ff6 | run 53, ECO on run 52 | SIGNOFF PASS | SIGNOFF PASS | bridge's request valid to the core low while `bridge_clear` is high | `runs/signoff_53.rst` |
 | 1.5 | 654da80 | run 52, ECO on run 51 | SIGNOFF PASS (outline check run after, d370e73) | SIGNOFF PASS | AXI slave passes an access to the bridge only after its handshake | `runs/signoff_52.rst` |
 | 1.4 | bc9d33b | run 51 | SIGNOFF PASS | SIGNOFF PASS | reset clears, bridge registers and `STATUS.WAIT_HELD` for the reset bench | `runs/signoff_51.rst` |
@@ -51,8 +51,9 @@ the first layout of release 1.6's RTL made from the sources. Run 54 is
 synthesis to placement ran at e54c8bc, whose inputs to those stages equal
 24b6637's, and were kept by their content stamps; every later stage ran at
 24b6637. Its ECO ran four rounds. `make signoff` ended SIGNOFF PASS with 29 checks passed and every project check passed, and
-the release run on its database with this record (`signoff run --release`)
-has not finished at this commit.
+the release run on its database (`signoff run --release` with the
+record of 2f8d451) ended SIGNOFF PASS with 30 checks passed, record 21
+of 21.
 
 The RTL was frozen at commit 7dd877c, and the outline with it: die
 2,036.16 x 1,292.76 um (2,632,266 um2), core 1,995.84 x 1,247.40 um
